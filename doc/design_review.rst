@@ -1,0 +1,203 @@
+Athenry-BPE design review
+=========================
+
+These tables keep the faults found in the plan before design work, each with
+the case that shows it, its severity, the fix or the reason for none, and the
+run that covers it. The first set was found from the requirements and the plan
+alone, the second by reading the refined plan, and the third while writing the
+specification. Runs named ``test=NAME`` are bench runs listed in the
+specification, section Test plan.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A grant of 8,192 words (32 KB) could never be reserved in the 16 KB
+       ring, so it and every later grant waited. Two contiguous 3,072-word
+       grants underran.
+     - high
+     - The ring is a stream: space is reserved per AXI read, a word is
+       readable the cycle after its write and freed when the burst unit reads
+       it.
+     - ``test=big_grant``, ``test=contiguous_grants``
+   * - R2
+     - 64-byte SDUs with GrantSize 200 need 11 descriptors, but a slot was
+       freed only at retirement, so the grant could never complete.
+     - high
+     - A slot is freed when the read of its last frame is issued. The queue's
+       retired position is its checkpoint and a rewind refills from host
+       memory.
+     - ``test=small_sdu``
+   * - R3
+     - A schedule already at the PHY could not be withdrawn when the PLOAM
+       state left Operation or the core was reset.
+     - high
+     - ``phy_flush`` and ``phy_flush_ack``, reset value 1. The acknowledge
+       also waits for the burst in progress to end.
+     - ``test=ploam_stop``, ``test=core_reset``
+   * - R4
+     - Grant Y of frame 8 at StartTime 2,000 was sent at word 2,000 of frame
+       7, because the schedule had no frame tag.
+     - high
+     - ``phy_sched_frame`` carries the grant's frame tag, tied to the PHY's
+       frame count.
+     - ``test=frame_interleave``
+   * - R5
+     - A late read left a strobe without data; the idle word was outside the
+       BIP and the late word shifted the rest of the burst into the next one.
+     - medium
+     - BIP is computed at the output register. After an underrun the burst
+       ends with idle words, late words are never read, the queue restarts
+       after the last SDU sent whole, and later grants are rewound.
+     - ``test=underrun``
+   * - R6
+     - 64-byte SDUs at offset 2 need 5.5 bus cycles for 72 line bytes
+       (8.7 Gb/s), and beat-by-beat fills held the R channel.
+     - medium
+     - Fills land in a four-beat buffer. Line rate is promised from about
+       256-byte SDUs; the specification states the small-SDU floor.
+     - ``test=workload``, ``test=small_sdu``
+   * - R7
+     - SRAM address and mask pins allow 40 ps of transition; repair with
+       buffers left about 160 violations.
+     - high
+     - Each such pin has its own ``inv_16`` driver placed at the pin by the
+       floorplan script and kept through repair and ECO.
+     - sign-off electrical checks at the slow corner on the routed design; CI
+       placement check of driver distance
+   * - R8
+     - A capture flop 150 um from a read pin loads it with about 34 fF
+       against 27.56 fF.
+     - medium
+     - One capture flop within 50 um of each read pin, placed by script.
+     - sign-off electrical checks after routing; CI placement check of
+       capture distance
+   * - R9
+     - The fetch loop budget ignored clock-to-Q, scan mux, setup and OCV.
+     - medium
+     - Budgets carry register overhead (10.5 ns, about 10.0 ns with OCV);
+       the tree aims at 2.5 ns insertion with port registers within 300 ps
+       of the mean.
+     - placed timing at ss with scan and clock gates; first CTS run
+   * - R10
+     - FS orientation put the cache read port's address east and data south.
+     - low
+     - The cache macro is placed S (R180).
+     - CI floorplan check of macro orientation
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A frame tag counted from first-of-BWmap marks loses step with the PHY
+       after a BWmap without grants or a core reset.
+     - high
+     - The tag is ``alloc_frame``, the low bits of the frame count that the
+       PHY also uses.
+     - ``test=frame_interleave``, ``test=core_reset``
+   * - 2
+     - A flag that arrives after the schedule was sent was only counted, so
+       the errored grant's data went out.
+     - high
+     - Every flag on a scheduled grant causes a rewind, with a flush that
+       withdraws the schedule; a flag during the burst returns the queue to
+       its retired position at the burst's end.
+     - ``test=flag_points``
+   * - 3
+     - After a core reset, strobes of an old burst consume a new grant's
+       words.
+     - high
+     - ``phy_flush`` stays high from reset until acknowledged, the
+       acknowledge waits for the old burst to end, and a strobe with no
+       schedule waiting gets a zero word.
+     - ``test=core_reset``
+   * - 4
+     - Cancelling the first grant of a burst leaves the next grant without
+       room for the header.
+     - none
+     - Cannot occur: every grant is a burst with its own header and trailer.
+     - ``test=flag_points`` checks the header of every burst
+   * - 5
+     - An underrun restarted the queue while its later grants, already
+       fetched, still went out, so their SDUs were sent out of order and again.
+     - high
+     - An underrun is a rewind: later grants are withdrawn and scheduled
+       again from the restarted queue.
+     - ``test=underrun``
+   * - 6
+     - Eight-descriptor fills into eight slots wait until the queue's cache is
+       empty, so the fetch stalls and misses line rate.
+     - medium
+     - Fills read four descriptors as soon as four slots are free.
+     - ``test=small_sdu``
+
+Found while writing the specification
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A grant whose frames leave exactly 4 bytes of fill cannot be filled,
+       since the smallest idle frame is 8 bytes.
+     - medium
+     - The scheduler's fit rules never leave one 4-byte unit; an odd fill
+       starts with a 12-byte idle frame.
+     - ``test=workload``, ``test=small_sdu``
+   * - S2
+     - An 8-byte header, a 16-byte beat and padding can arrive in one cycle,
+       27 bytes, while R cannot be stalled and the ring took one word per
+       cycle.
+     - high
+     - The realign unit writes up to two words per cycle, one per bank.
+     - ``test=small_sdu``
+   * - S3
+     - The 5-cycle allocation latency cannot include a cache read, because the
+       macro wrapper returns data in the third cycle.
+     - high
+     - One head descriptor register per queue, loaded from the macro or the
+       fill buffer.
+     - ``test=latency``
+   * - S4
+     - A flag for a structure still in the intake pipeline finds nothing, and
+       the grant is then sent.
+     - medium
+     - Flags are delayed so that they are applied after every earlier
+       structure has been inserted.
+     - ``test=flag_points``
+   * - S5
+     - A flush acknowledged while a burst is in progress leaves the engine
+       unsure which later strobes belong to which schedule.
+     - high
+     - The PHY acknowledges only after the burst in progress has ended.
+     - ``test=ploam_stop``, ``test=core_reset``
+   * - S6
+     - After an underrun, a schedule the PHY starts before it sees the flush
+       has no ring words to send.
+     - low
+     - That burst is sent with idle words and treated as an underrun.
+     - ``test=underrun``
