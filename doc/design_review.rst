@@ -4,8 +4,9 @@ Athenry-BPE design review
 These tables keep the faults found in the plan before design work, each with
 the case that shows it, its severity, the fix or the reason for none, and the
 run that covers it. The first set was found from the requirements and the plan
-alone, the second by reading the refined plan, and the third while writing the
-specification. Runs named ``test=NAME`` are bench runs listed in the
+alone, the second by reading the refined plan, the third while writing the
+specification, and the fourth by the protocol models (specification, section
+Protocol models) and while their rules were written into the specification. Runs named ``test=NAME`` are bench runs listed in the
 specification, section Test plan.
 
 Plan review
@@ -201,3 +202,83 @@ Found while writing the specification
      - low
      - That burst is sent with idle words and treated as an underrun.
      - ``test=underrun``
+
+Found by the protocol models
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Grant A sends fragment 0 of an SDU and retires. Grant B starts with
+       the last fragment, its header goes out and its payload underruns, so
+       ``c = 0`` and the retired position stays at the fragment. The OLT
+       drops the SDU, and the next grant sends the last fragment alone.
+     - high
+     - With ``c = 0`` and the first header sent, the queue restarts at byte 0
+       of the SDU (``burst_done_header_sent``).
+     - ``test=underrun``
+   * - M2
+     - Grant A underruns inside fragment 0 after its header. The OLT keeps
+       the chain open, appends the SDU sent again from byte 0, and drops it
+       at LF 1.
+     - high
+     - The first idle word carries an empty LF 1 frame on the same Port-ID.
+     - ``test=underrun``
+   * - M3
+     - A and B are contiguous grants of one queue. A flag for A arrives after
+       A's last strobe, with B started. A keeps the retired position, B
+       retires and moves it past the SDU that the OLT never completed.
+     - high
+     - Such a flag counts as after the burst (``burst_last_strobe``).
+     - ``test=flag_points``
+   * - M4
+     - Two fills issued one after the other into an empty fill buffer; the
+       second lands while the first is still being written.
+     - high
+     - The buffer's room counts fills still on AXI.
+     - ``test=small_sdu``
+   * - M5
+     - A stopped grant leaves its queue's fetch position behind descriptors in
+       the fragment FIFO, so a head load reads a freed slot. A load started
+       in the cycle of the request lands after the execution has cleared the
+       head registers.
+     - high
+     - No head load starts while a rewind is pending, and the rewind waits
+       for ``head_load_idle``.
+     - ``test=flag_points``
+   * - M6
+     - Frames of an unstarted grant are still in the fragment FIFO when the
+       rewind executes, and the fetch issuer issues one against the reset
+       cache.
+     - high
+     - The rewind execution clears the fragment FIFO.
+     - ``test=flag_points``
+   * - M7
+     - With the rewind starting at the errored grant, the flush leaves a
+       committed grant ahead of it with nothing at the PHY.
+     - none
+     - Cannot occur: the rewind point is the earliest grant not started.
+     - ``test=flag_points``
+   * - M8
+     - With the rewind starting at the errored grant, the refill from its
+       checkpoint gives an earlier grant of the same queue, still fetching,
+       the wrong descriptor.
+     - none
+     - Cannot occur, for the same reason.
+     - ``test=flag_points``
+   * - M9
+     - The message model raises ``phy_flush`` in the same step as the flag.
+       In the RTL a flag on A a cycle before its last strobe lets the PHY
+       start B, same queue, before the flush arrives, and B then retires as
+       in M3.
+     - high
+     - A per-queue bit set when a flagged grant retires makes every grant of
+       that queue retire as flagged until the rewind executes.
+     - ``test=flag_points``

@@ -812,6 +812,16 @@ Meeting requests
        causes a rewind. The SDU order on the line is the same in both cases.
    * - Error flag against a structure still in the intake
      - The flag is applied after the structure has been inserted.
+   * - Error flag against the last strobe of its grant's burst
+     - A flag sampled more than three edges before the edge that samples the
+       last strobe counts as during the burst: a rewind follows, and the
+       grant's SDUs, and those of a grant of the same queue that the PHY
+       starts before it sees ``phy_flush``, are sent again later. A flag
+       sampled more than three edges after it counts as after the burst: no
+       rewind, and FLAG_AFTER_COMMIT if the grant's end has not yet been
+       reported, FLAG_MISS if it has. Within three edges either way the
+       order is free. No SDU is lost and the order on the line is kept in
+       every case.
    * - Two flags in consecutive cycles, or a flag during a rewind
      - Each is applied in turn. Flags while a rewind is pending mark their
        grants and are covered by the same rewind.

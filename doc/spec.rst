@@ -299,6 +299,21 @@ reaches them. For a scheduled entry it also requests a rewind, and if the
 entry is committed or started it counts FLAG_AFTER_COMMIT. A flag that matches
 nothing counts FLAG_MISS.
 
+A flag for the head entry after ``burst_last_strobe`` has been seen for it
+counts as a flag after the burst, although the entry stays in the table until
+the end report. It counts FLAG_AFTER_COMMIT, but the entry is not marked and
+no rewind is requested, so the grant retires normally. This is needed because
+the next burst may already have started behind it. That burst was fitted from
+the flagged grant's end position, and if the flagged grant kept its queue's
+retired position, the next one would move it past an SDU whose first fragment
+the OLT never completed.
+
+For the same reason the table keeps one bit per queue that is set when a
+flagged grant of the queue retires and cleared when the rewind executes.
+While it is set, every other grant of that queue retires as flagged. Such a
+grant can only be one whose burst started in the few cycles before
+``phy_flush`` reached the PHY.
+
 *Retire.* When the burst unit reports the end of a burst, the head entry is
 removed and its queue's retired position is updated (see Queue state).
 
@@ -381,12 +396,25 @@ head grant's queue updates its retired position:
      - Retired position becomes
    * - normally, not flagged
      - the grant's end position
-   * - flagged (in any state)
+   * - flagged (in any state), or the queue's flagged bit is set
      - unchanged
-   * - after an underrun, not flagged
-     - ``(index + c, 0)`` if ``c > 0``, else unchanged, where ``c`` is the
-       number of SDUs of the grant whose last frame was sent whole before the
-       first idle word (section Underrun)
+   * - after an underrun, not flagged, ``c > 0``
+     - ``(index + c, 0)``, where ``c`` is the number of SDUs of the grant
+       whose last frame was sent whole before the first idle word (section
+       Underrun)
+   * - after an underrun, not flagged, ``c = 0``, header of the grant's first
+       frame sent
+     - ``(index, 0)``
+   * - after an underrun, not flagged, ``c = 0``, no ring word sent
+     - unchanged
+
+The ``c = 0`` case with the header sent restarts the queue at byte 0 of the SDU
+even when the grant began with a continuation fragment. For example, grant A
+sends fragment 0 of SDU 5 and retires at (5, 536). Grant B starts with the
+rest of SDU 5, its header goes out and its payload underruns. The OLT drops
+SDU 5 when it sees the broken frame with LF 1, so B retiring at (5, 536) would
+make the next grant send the last fragment alone and lose the SDU. B retires at
+(5, 0) instead.
 
 The retired position is the checkpoint of the queue's oldest unretired grant,
 because the scheduler fits each queue's grants one after another from where
@@ -408,7 +436,12 @@ For each queue the cache keeps ``free`` (descriptors below it have been freed),
 a frame with LF 1 (or the zero-byte entry of a skipped descriptor).
 
 A fill for queue ``q`` may be issued when ``fill`` is below Q_PRODUCER, at
-least four slots are free (``fill - free <= 4``) and the fill buffer has room.
+least four slots are free (``fill - free <= 4``) and the fill buffer has room
+for two more beats. The room counts the beats of fills that are still on AXI
+as well as those in the buffer, so at most two fills are issued and not yet
+written at any time. Counting only the buffer would let two fills be issued
+back to back into an empty buffer, and the second one's beats would land while
+the first one's rows are still being written.
 It reads the 32-byte block that holds descriptor ``fill`` (two beats at
 ``Q_BASE + 32 ((fill mod 2^SIZE_LOG2) / 4)``) and takes
 ``n = min(4 - fill mod 4, Q_PRODUCER - fill)`` descriptors from it; ``fill``
@@ -424,6 +457,16 @@ queue it is working on. Both are loaded from port 1, or directly from the fill
 buffer in the cycle in which the wanted descriptor's second row is written.
 The head registers are what make the allocation latency possible: the fit
 stage never waits for the macro when the descriptor is cached.
+
+While ``rewind_request`` is high, no head or next register load starts, from
+port 1 or from the fill buffer. A grant stopped by the rewind leaves its
+queue's fetch position behind descriptors that are already in the fragment
+FIFO and whose slots may have been freed, so a load from that position could
+read a slot that a fill is about to overwrite. A port 1 load that started
+before the request completes, and the cache reports ``head_load_idle`` to the
+grant table once none is in flight. The rewind waits for it, because a load
+that lands after the execution would refill a register that the execution has
+just cleared.
 
 A rewind sets ``free``, ``fill`` and ``written`` of every queue to the retired
 index and clears every head and next register.
@@ -492,9 +535,17 @@ happen, since one cycle can bring up to 27 new bytes; the two words are in
 different banks, so the ring takes both.
 
 For the underrun rule the realign unit keeps a 16-entry history indexed by
-ring address bits [3:0]: for each word written, the number of frames of the
-current grant with LF 1 whose last byte (padding included) is in that word or
-an earlier word of the grant. The count restarts at each END.
+ring address bits [3:0]. For each word written it holds:
+
+* the number of frames of the current grant with LF 1 whose last byte (padding
+  included) is in that word or an earlier word of the grant;
+* the open frame: whether a frame has all eight header bytes in that word or
+  an earlier one and its last byte in a later word, and that frame's Port-ID
+  and LF.
+
+The count restarts at each END. The history has two read ports, the lookup of
+``c`` after an underrun and the open-frame lookup that the burst unit's loader
+makes with every ring read.
 
 Staging ring
 ~~~~~~~~~~~~
@@ -528,7 +579,10 @@ bridge, idle) go through the same three-cycle pipeline as ring reads, so the
 FIFO order is the burst order. Ring words are read while ``DP < WP`` and, once
 ``Nr`` is known, until ``Nr`` words are read. The trailer is pushed as a marker.
 The loader works ahead into the next record as soon as the current one is
-loaded, so the next burst's first words wait in the FIFO.
+loaded, so the next burst's first words wait in the FIFO. With each ring read
+the loader also looks up the history's open frame for that word, and the entry
+travels with the word through the FIFO. The pop stage keeps the entry of the
+last ring word it popped, for the closing frame after an underrun.
 
 *Strobes.* The pop stage takes the FIFO head on every strobe. The first strobe
 with no burst in progress starts the oldest committed record; with none, the
@@ -581,14 +635,18 @@ The sequence is the same for all three:
    in progress, and raises ``phy_flush_ack``. Every grant that started before
    then has now ended and been reported, so every scheduled grant left in the
    table has not started.
-#. The table waits until no AXI read is outstanding, the fill buffer is empty
-   and the realign unit is idle.
+#. The table waits until no AXI read is outstanding, the fill buffer is empty,
+   no port 1 head load is in flight (``head_load_idle``) and the realign unit
+   is idle.
 #. The rewind executes in one cycle. Every scheduled entry returns to accepted
    (flagged ones stay flagged and are deleted when the scheduler reaches them);
    on a stop every entry is deleted instead. Every queue's fetch position
    becomes its retired position and its cache state restarts there. The
-   fragment FIFO and the realign command FIFO are empty. WP and DP are set to
-   RP. The burst unit clears its record table, its FIFO and its loader.
+   fragment FIFO is cleared, together with the fetch issuer's current frame,
+   because it still holds frames of grants that were stopped. The realign
+   command FIFO is empty by then. WP and DP are set to RP. The burst unit
+   clears its record table, its FIFO and its loader, and the table clears its
+   per-queue flagged bits.
 #. ``phy_flush`` falls. Scheduling resumes, and schedules are offered again
    after ``phy_flush_ack`` falls.
 
@@ -615,7 +673,11 @@ each kind of event this gives:
    * - Flag during the grant's burst
      - The burst completes as prepared. Its queue's retired position does not
        move, so its SDUs are sent again in later grants. Rewind of every
-       later grant.
+       later grant. A later grant of the same queue whose burst started before
+       the flush took effect is sent and also retires as flagged.
+   * - Flag after the burst's last strobe, before its end report
+     - Counted as after the burst: FLAG_AFTER_COMMIT, no rewind, and the
+       grant retires normally.
    * - Flag after the burst has ended
      - The grant has left the table, so the flag counts FLAG_MISS and is
        otherwise ignored.
@@ -638,8 +700,19 @@ word, and so is every later word of the burst except the last, which is the
 trailer with the BIP of the words actually sent. The FIFO and the loader's
 words in flight are dropped, and the loader moves to the next record without
 reading more ring words until the rewind executes; a burst that starts in the
-meantime therefore underruns at its first ring word as well, and is treated
-the same way.
+meantime therefore underruns at its first ring word as well, and is treated the
+same way.
+
+One exception applies to the first idle word. If the last ring word sent in the
+burst left a frame open (its header sent, its last byte not) and that frame has
+LF 0, the first idle word carries a closing frame in bytes 0 to 7: an XGEM
+header with PLI 0, the open frame's Port-ID and LF 1, check bits and parity
+computed as usual. Bytes 8 to 15 hold IDLE8. Without it the OLT keeps the
+broken SDU's chain open, appends the SDU that the queue sends again from
+byte 0, and drops the lot at its LF 1, so the SDU is lost. For Port-ID 0x401 the
+closing header is 0x0000_0401_0000_38DA, and the word is
+``0x9E290000_FFFF0000_DA380000_01040000`` as a 128-bit value. The BIP covers it
+like any other word sent.
 
 ``c`` is found as follows. The burst unit knows the ring address ``Wu`` of the
 first ring word it did not send. If ``Wu`` is the grant's first ring word, or
@@ -649,6 +722,18 @@ cycle after the underrun, it asks the realign unit for history entry
 ten words can have been written after ``Wu - 1`` by then, so the entry is still
 that word's. If every ring word of the grant was sent before the underrun, the
 grant retires normally. The burst end is reported only once ``c`` is known.
+
+When ``c = 0`` and ``Wu`` is after the grant's first ring word, the header of
+the grant's first frame has gone out, because it always sits in bytes 0 to 7
+of the first ring word. The burst unit reports this with the end
+(``burst_done_header_sent``), and the queue restarts at byte 0 of that frame's
+SDU (section Queue state).
+
+The open-frame entry that the pop stage holds is current for the word before
+``Wu``. When the loader read that word, at most a few words had been written
+after it, since otherwise ``Wu`` would have been in the FIFO in time, so its
+history entry had not been overwritten. For words read further behind the
+write pointer the entry may be stale, but it is then never used.
 
 A late ring word of the grant is simply never read: the rewind sets DP to RP
 once its read has returned.
@@ -876,6 +961,14 @@ From the burst unit (B) to the grant table (A):
    * - ``burst_done_sdu_count``
      - 16
      - with ``burst_done``: ``c`` (0 when not underrun)
+   * - ``burst_done_header_sent``
+     - 1
+     - with ``burst_done``: the burst underran with ``c = 0`` after the
+       header of its first frame went out
+   * - ``burst_last_strobe``
+     - 1
+     - pulse at the pop stage of the burst's last strobe; from then on a flag
+       for the head grant counts as after the burst
    * - ``burst_underrun``
      - 1
      - pulse at the pop stage of the first idle word; requests a rewind
@@ -998,12 +1091,16 @@ Within group A
      - read comb, write at ``finish``
    * - grant table to queue state
      - ``retire`` with queue, mode (normal, flagged, underrun), end position,
-       ``c``
+       ``c``, header sent
      - pulse at ``burst_done``
    * - scheduler to descriptor cache
      - head and next register selection, port 1 read request (row address),
        ``written`` per queue
      - head registers are levels; port 1 data three cycles after the request
+   * - descriptor cache to grant table
+     - ``head_load_idle``
+     - level: no port 1 head or next register load in flight; the rewind
+       executes only while it is high
    * - scheduler to fetch issuer
      - fragment FIFO: queue (4), address (32), bytes (14), Port-ID (16), LF,
        grant end
@@ -1044,6 +1141,11 @@ Within group B
      - ``history_request``, ``history_address`` (4); ``history_count`` (16)
      - request pulse in the cycle after an underrun, count valid in the next
        cycle
+   * - burst to realign
+     - ``history_open_address`` (4); ``history_open``,
+       ``history_open_port`` (16), ``history_open_lf``
+     - address with every ring read of the loader, open frame valid in the
+       next cycle
    * - registers to burst
      - ``cfg_onu_id`` (10), ``cfg_ind`` (9), ``cfg_occupancy`` (16 x 24),
        ``cfg_ploam`` (12 x 32), ``ploam_pending``
@@ -1057,6 +1159,37 @@ Within group B
        ``acknowledge``, read data (32)
      - four-phase level handshake; address and data stable while the request
        is high
+
+Interface changes for the model rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rules found by the protocol models changed these interfaces. The signals
+are already in the tables above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Rule
+     - Interface
+   * - Queue restarts at byte 0 of the SDU after an underrun with ``c = 0``
+       and the first header sent
+     - New ``burst_done_header_sent`` from the burst unit to the grant table,
+       passed on with ``retire`` to the queue state.
+   * - Closing LF 1 frame after an underrun in an LF 0 frame
+     - New open-frame fields in the realign history and its second read port
+       (``history_open_address``, ``history_open``, ``history_open_port``,
+       ``history_open_lf``). The burst unit's FIFO entries grow by the entry.
+   * - Flag after the last strobe counts as after the burst
+     - New ``burst_last_strobe`` from the burst unit to the grant table.
+   * - Fill-buffer room counts fills on AXI
+     - None. The fill engine counts the fills it has issued.
+   * - No head load during a pending rewind, rewind waits for a load in
+       flight
+     - New ``head_load_idle`` from the descriptor cache to the grant table.
+       The cache already receives ``rewind_request``.
+   * - Rewind clears the fragment FIFO
+     - None. The FIFO's owner already receives ``rewind_execute``.
 
 Sizes and margins
 -----------------
@@ -1208,6 +1341,107 @@ pass the raw reset, so resets are controlled from the pins during test. The RTL
 ties ``scan_out`` low; the flow inserts and stitches the chains after
 placement, ordered by location.
 
+Protocol models
+---------------
+
+The rewind is a replay protocol, and the scheduler and fetch issuer read queue
+state and write it back several cycles later, so both were checked in Murphi
+(rumur) before their RTL was written. ``make model`` builds and runs them
+outside CI, on 8 threads, and stops any run at five minutes. Each model is
+cut to the smallest size at which requests collide: two queues and three
+grants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - Model
+     - Contents
+     - Size
+   * - ``grant_protocol``
+     - Messages between the grant table, scheduler, fetch issuer, descriptor
+       cache, AXI, ring, burst unit, PHY and the OLT's reassembly by
+       Port-ID. A message that a state does not expect is an error.
+     - Two descriptors cached per queue, three ring words, two AXI reads
+       outstanding, one frame per grant, every SDU two fragments.
+   * - ``fetch_pipeline``
+     - The scheduler, fragment FIFO, fetch issuer, fill engine, fill buffer
+       and port 1 head loads, one clock per rule, with every table and only
+       the stalls and bypasses given here. A retirement or a rewind request
+       can come in any cycle, and every operation carries its rewind epoch.
+     - Four slots per queue filled in aligned blocks of two (the fill rule at
+       half scale), five descriptors posted per queue, each frame one whole
+       descriptor, two reads outstanding, a two-entry fragment FIFO.
+
+Both check, as invariants:
+
+* ownership: a ring word, a cache slot and a head register have one owner,
+  and no write from before a rewind lands after it;
+* data: the OLT receives each queue's SDUs once and whole, no descriptor is
+  released to the host before the OLT has its SDU, and every fill reads at or
+  above the retired index;
+* order: schedules are committed and started in key order, SDUs arrive in
+  order, and the PHY never starts a withdrawn schedule;
+* deadlock: while work is pending, some unit other than the environment can
+  move. Allocations, flags and resets may come at any time, so this is
+  checked as an invariant rather than by the tool's deadlock search.
+
+.. list-table:: Last run, 8 threads
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+   * - ``grant_protocol``
+     - 21,258,302
+     - 71,671,055
+     - 69 s
+   * - ``fetch_pipeline``
+     - 4,948,494
+     - 70,907,848
+     - 39 s
+
+To see that the checks bite, the wait for the burst end report was removed
+from the rewind guard in a scratch copy, and rumur reported the error
+``rewind reached a started grant`` within seconds.
+
+The models leave out the following. The message model applies flags, PLOAM
+stops and core resets only while no rewind is pending (underruns may still
+come at any time), and it raises ``phy_flush`` in the same step as the rewind
+request, so the few cycles before the flush reaches the PHY are not in it. The
+rule for a grant of the same queue that starts in those cycles (section Queue
+state) was added when the rules were written here. It has no idle fill for an
+empty host ring, no DBRu, PLOAMu or BIP words, and no SDU order across a core
+reset, where it checks only the flush, the zero words of the old burst and
+that no old schedule starts. The OLT is modeled as joining fragments by
+Port-ID until LF 1 and dropping a chain that holds a cut frame. It does not
+follow the OLT's delineation by PLI through the words after a cut. The
+pipeline model has no bursts or ring data, and its fetch issuer keeps draining
+the fragment FIFO during a pending rewind instead of stopping, which leaves no
+frame of the old epoch either. Liveness (every state can reach an empty
+table) took far longer than five minutes and is not run.
+
+The models found six rules, which are written into the sections above:
+
+#. After an underrun with ``c = 0`` in which the first frame's header went
+   out, the queue restarts at byte 0 of that frame's SDU (Queue state).
+#. An underrun inside an LF 0 frame is followed by a closing LF 1 frame on
+   the same Port-ID (Underrun).
+#. A flag after the burst's last strobe, before its end report, counts as a
+   flag after the burst (Grant table, Rewind).
+#. The fill buffer's room counts fills still on AXI (Descriptor cache).
+#. No head load starts during a pending rewind, and the rewind waits for a
+   load in flight (Descriptor cache, Rewind).
+#. The rewind clears the fragment FIFO (Rewind).
+
+A first version of the message model rewound from the errored grant alone. It
+showed that the flush then leaves a committed grant ahead of the errored one
+with nothing at the PHY, and that a refill from the errored grant's checkpoint
+gives an earlier grant of the same queue the wrong descriptor. The rewind
+point of this specification, the earliest grant that has not started, avoids
+both. Each counterexample is a scenario in the test plan below.
+
 Test plan
 ---------
 
@@ -1237,7 +1471,10 @@ is a ``test=NAME`` plusarg:
      - 64-byte SDUs at offset 2: one grant of GrantSize 4,000 (222 frames,
        far more than 8 descriptors) fetched with the PHY idle, printing
        ``FIGURE small_sdu_gbps``; then grants of GrantSize 200 needing 11
-       descriptors each, sent without deadlock.
+       descriptors each, sent without deadlock. Last, two queues run short of
+       descriptors at the same time with the AXI model at 12 cycles, so that
+       two fills are issued back to back; every frame must carry its own
+       descriptor's address, length and Port-ID.
    * - ``test=core_reset``
      - ``rst_n`` alone in mid-traffic, with schedules pending at the PHY model
        and a burst in progress. Checks the reset port values, that the old
@@ -1254,7 +1491,20 @@ is a ``test=NAME`` plusarg:
      - Errored flags at each point of a grant's life: still in the intake,
        accepted, scheduled, committed, during its burst, and after it. Checks
        deletions, rewinds, counters, the flush, and that no SDU is sent out of
-       order or twice except the SDUs of a grant flagged during its burst.
+       order or twice except the SDUs of a grant flagged during its burst and
+       of a grant of the same queue that started before the flush took
+       effect. Scenarios from the protocol models: two contiguous grants of
+       one queue whose SDU is split between them, with the flag for the first
+       at every cycle from three before to three after its last strobe (a
+       flag after it counts FLAG_AFTER_COMMIT or FLAG_MISS, causes no rewind,
+       and no SDU is lost); the second of two committed grants flagged (both
+       are sent); a flag while the grant before it, same queue, is still
+       issuing reads; flags swept cycle by cycle over the first ten cycles
+       after a structure is taken, so that the rewind request meets a head
+       descriptor load, with the first fit after the rewind checked; and a
+       flag while ``axi_arready`` is held low and the fragment FIFO is full,
+       after which every AXI read must belong to a grant scheduled after the
+       rewind.
    * - ``test=ploam_stop``
      - ``alloc_operation`` falls with several schedules pending and a burst in
        progress, then returns. Checks that the burst completes, no withdrawn
@@ -1263,7 +1513,12 @@ is a ``test=NAME`` plusarg:
    * - ``test=underrun``
      - The AXI model stalls mid-grant to force an underrun. Checks the idle
        words and BIP of that burst, ``c``, the rewind of later grants, the
-       next burst's content and the queue's SDU order.
+       next burst's content and the queue's SDU order. Scenarios from the
+       protocol models: a stall after the header word of a grant that begins
+       with the last fragment of an SDU (the queue's next burst sends the SDU
+       from byte 0), and a stall inside an LF 0 fragment that ends a grant,
+       after its header (the first idle word carries the closing frame, and
+       the next burst sends the whole SDU).
    * - ``test=drops``
      - Structures with single and double bit errors, odd parity, unmatched
        and disabled Alloc-IDs, too small grants and out-of-order keys,
