@@ -1,0 +1,718 @@
+// Descriptor cache: eight descriptors per queue in the 256x32 macro, the fill
+// engine, and the head and next registers of the scheduler
+//
+// For each queue we keep the fill index and the low four bits of the free,
+// head (the scheduler's fetch position) and written indices, which is enough
+// because all of them lie within eight below the fill index. Fills read the
+// 32-byte block that holds the fill index into a four-beat buffer, which
+// writes one row per cycle through port 0. Port 1
+// loads the head register of each queue and the next register of the queue
+// the scheduler is working on, two rows per descriptor. A descriptor whose
+// second row is being written goes straight into a head or next register
+// that waits for it.
+
+module bpe_desc_cache (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // configuration
+  input  logic [431:0] cfg_base,
+  input  logic [63:0]  cfg_size_log2,
+  input  logic [255:0] cfg_producer,
+
+  // scheduler
+  input  logic [3:0]   select_queue,
+  output logic         head_valid,
+  output logic [63:0]  head_descriptor,
+  input  logic [3:0]   current_queue,
+  input  logic         current_active,
+  input  logic         consume,
+  output logic         next_descriptor_valid,
+  output logic [63:0]  next_descriptor,
+
+  // fetch issuer
+  input  logic         free_valid,
+  input  logic [3:0]   free_queue,
+
+  // AXI master
+  output logic         fill_request_valid,
+  input  logic         fill_request_ready,
+  output logic [31:4]  fill_request_address,
+  input  logic         fill_beat_valid,
+  input  logic [127:0] fill_beat_data,
+
+  // rewind
+  input  logic         rewind_request,
+  input  logic         rewind_execute,
+  input  logic [255:0] retired_index,
+  output logic         fill_idle,
+  output logic         head_load_idle
+);
+
+  // Per-queue indices
+  logic [15:0] fill_index  [16];
+  logic [3:0]  free_low    [16];
+  logic [3:0]  head_low    [16];
+  logic [3:0]  written_low [16];
+  logic [3:0]  cached      [16];
+  logic [3:0]  fill_low    [16];
+  logic [15:0] available;
+  logic [15:0] second_available;
+
+
+  for (genvar q = 0; q < 16; q++) begin : g_index
+    assign fill_low[q]         = fill_index[q][3:0];
+    assign cached[q]           = written_low[q] - head_low[q];
+    assign available[q]        = cached[q] != 4'd0;
+    assign second_available[q] = cached[q] > 4'd1;
+  end
+
+  // Head and next registers
+  logic [15:0] head_valid_q;
+  logic [63:0] head_data [16];
+  logic [15:0] head_loading_q;
+  logic        next_valid_q;
+  logic [3:0]  next_queue_q;
+  logic        next_held;
+  logic [63:0] next_data_q;
+  logic        next_loading_q;
+
+  // The scheduler's consume is registered here, because it comes late in the
+  // scheduler's fit cycle. Until the head and next registers have moved, in
+  // the cycle after, neither the consumed head nor the next register is
+  // offered again.
+  logic       consume_q;
+  logic [3:0] consumed_queue_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      consume_q <= 1'b0;
+    end else begin
+      consume_q <= consume && !rewind_execute;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    consumed_queue_q <= current_queue;
+  end
+
+  assign head_valid      = head_valid_q[select_queue] && !(consume_q && select_queue == consumed_queue_q);
+  assign head_descriptor = head_data[select_queue];
+  assign next_held       = next_valid_q && (next_queue_q == current_queue);
+  assign next_descriptor_valid = next_held && !consume_q;
+  assign next_descriptor = next_data_q;
+
+  // Head of the current queue after the consume that lands this cycle
+  logic [3:0]  current_head_index;
+  logic        current_head_valid;
+
+  assign current_head_index = head_low[current_queue] + 4'(consume_q);
+  assign current_head_valid = consume_q ? next_held : head_valid_q[current_queue];
+
+  // Delivery of a descriptor that arrives from port 1 or from the fill buffer
+  // to the register that waits for it
+  logic        load_done;
+  logic [3:0]  load_queue;
+  logic [3:0]  load_index;
+  logic [63:0] load_data;
+  logic        load_to_head;
+  logic        load_to_next;
+
+  logic        bypass_done;
+  logic [3:0]  bypass_queue;
+  logic [3:0]  bypass_index;
+  logic [63:0] bypass_data;
+  logic        bypass_to_head;
+  logic        bypass_to_next;
+
+  function automatic logic wants_head(logic [3:0] queue, logic [3:0] index, logic [3:0] current,
+                                      logic [3:0] current_index, logic current_valid,
+                                      logic [3:0] queue_index, logic queue_valid);
+    if (queue == current) begin
+      return !current_valid && (index == current_index);
+    end
+    return !queue_valid && (index == queue_index);
+  endfunction
+
+  assign load_to_head = load_done && wants_head(load_queue, load_index, current_queue, current_head_index,
+                                                current_head_valid,
+                                                head_low[load_queue],
+                                                head_valid_q[load_queue]);
+  assign load_to_next = load_done && current_active && (load_queue == current_queue) &&
+                        (load_index == current_head_index + 4'd1) && (consume_q || !next_held);
+
+  assign bypass_to_head = bypass_done && !rewind_request && wants_head(bypass_queue, bypass_index, current_queue, current_head_index,
+                                                    current_head_valid,
+                                                    head_low[bypass_queue],
+                                                    head_valid_q[bypass_queue]);
+  assign bypass_to_next = bypass_done && !rewind_request && current_active && (bypass_queue == current_queue) &&
+                          (bypass_index == current_head_index + 4'd1) && (consume_q || !next_held);
+
+  // One head register is written per cycle: the consume moves the next
+  // register into the head, else a port 1 load, else the fill buffer. A
+  // descriptor that loses is read again later.
+  logic        head_write;
+  logic [3:0]  head_write_queue;
+  logic [63:0] head_write_data;
+
+  logic move_next;
+
+  assign move_next  = consume_q && next_held;
+  assign head_write = move_next || load_to_head || bypass_to_head;
+
+  always_comb begin
+    if (move_next) begin
+      head_write_queue = consumed_queue_q;
+      head_write_data  = next_data_q;
+    end else if (load_to_head) begin
+      head_write_queue = load_queue;
+      head_write_data  = load_data;
+    end else begin
+      head_write_queue = bypass_queue;
+      head_write_data  = bypass_data;
+    end
+  end
+
+  for (genvar q = 0; q < 16; q++) begin : g_head
+    logic        write_enable;
+    logic        head_clk;
+    logic [63:0] data_q;
+
+    assign write_enable = head_write && (head_write_queue == 4'(q));
+
+    bpe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_enable),
+      .test_enable (scan_en),
+      .gclk        (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      data_q <= head_write_data;
+    end
+
+    assign head_data[q] = data_q;
+  end
+
+  // Port 1 loader
+  // A load reads row 0 and then row 1 of one descriptor; each row's data is
+  // valid three cycles after its request.
+  logic        read_enable;
+  logic [7:0]  read_address;
+  logic [31:0] read_data;
+
+  logic        stage_valid_q [3];
+  logic        stage_row_q   [3];
+  logic        stage_next_q  [3];
+  logic [3:0]  stage_queue_q [3];
+  logic [3:0]  stage_index_q [3];
+  logic [31:0] row0_data_q;
+
+  logic        start_load;
+  logic        start_next;
+  logic [3:0]  start_queue;
+  logic [3:0]  start_index;
+
+  // Candidates: the current queue's head, its next descriptor, then the other
+  // heads in turn
+  logic [15:0] head_wanted;
+  logic [3:0]  turn_q;
+  logic        other_found;
+  logic [3:0]  other_queue;
+  logic        current_head_wanted;
+  logic        current_next_wanted;
+
+  for (genvar q = 0; q < 16; q++) begin : g_wanted
+    assign head_wanted[q] = !head_valid_q[q] && !head_loading_q[q] && available[q];
+  end
+
+  assign current_head_wanted = current_active && head_wanted[current_queue];
+  assign current_next_wanted = current_active && !next_held && !next_loading_q &&
+                               second_available[current_queue] &&
+                               (head_valid_q[current_queue] || head_loading_q[current_queue]);
+
+  // Round robin: the first wanted queue at or after the turn, else the
+  // first wanted queue, through a log-depth priority select
+  function automatic logic [4:0] round_robin(logic [15:0] wanted, logic [3:0] turn);
+    logic [15:0] upper;
+    logic [15:0] target;
+    logic [15:0] below;
+    logic [15:0] onehot;
+    logic [3:0]  index;
+    upper  = wanted & (16'hFFFF << turn);
+    target = (upper != 16'd0) ? upper : wanted;
+    below  = target << 1;
+    for (int step = 1; step < 16; step = step * 2) begin
+      below = below | (below << step);
+    end
+    onehot = target & ~below;
+    index  = 4'd0;
+    for (int k = 0; k < 16; k++) begin
+      index = index | ({4{onehot[k]}} & 4'(k));
+    end
+    return {wanted != 16'd0, index};
+  endfunction
+
+  assign {other_found, other_queue} = round_robin(head_wanted, turn_q);
+
+  // No load starts while a rewind is pending: a stopped grant can leave its
+  // queue's fetch position behind slots that are already freed and refilled.
+  always_comb begin
+    start_load  = 1'b0;
+    start_next  = 1'b0;
+    start_queue = other_queue;
+    if (!(stage_valid_q[0] && !stage_row_q[0]) && !rewind_request && !rewind_execute) begin
+      if (current_head_wanted) begin
+        start_load  = 1'b1;
+        start_queue = current_queue;
+      end else if (current_next_wanted) begin
+        start_load  = 1'b1;
+        start_next  = 1'b1;
+        start_queue = current_queue;
+      end else if (other_found) begin
+        start_load  = 1'b1;
+      end
+    end
+  end
+
+  assign start_index = head_low[start_queue] + 4'(start_next);
+
+  always_comb begin
+    read_enable  = 1'b0;
+    read_address = {start_queue, start_index[2:0], 1'b0};
+    if (stage_valid_q[0] && !stage_row_q[0]) begin
+      read_enable  = 1'b1;
+      read_address = {stage_queue_q[0], stage_index_q[0][2:0], 1'b1};
+    end else if (start_load) begin
+      read_enable = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 3; k++) begin
+        stage_valid_q[k] <= 1'b0;
+      end
+      turn_q <= '0;
+    end else begin
+      stage_valid_q[0] <= read_enable && !rewind_execute;
+      stage_valid_q[1] <= stage_valid_q[0] && !rewind_execute;
+      stage_valid_q[2] <= stage_valid_q[1] && !rewind_execute;
+      if (start_load && !start_next && start_queue != current_queue) begin
+        turn_q <= start_queue + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid_q[0] && !stage_row_q[0]) begin
+      stage_row_q[0]   <= 1'b1;
+      stage_next_q[0]  <= stage_next_q[0];
+      stage_queue_q[0] <= stage_queue_q[0];
+      stage_index_q[0] <= stage_index_q[0];
+    end else begin
+      stage_row_q[0]   <= 1'b0;
+      stage_next_q[0]  <= start_next;
+      stage_queue_q[0] <= start_queue;
+      stage_index_q[0] <= start_index;
+    end
+    for (int k = 1; k < 3; k++) begin
+      stage_row_q[k]   <= stage_row_q[k-1];
+      stage_next_q[k]  <= stage_next_q[k-1];
+      stage_queue_q[k] <= stage_queue_q[k-1];
+      stage_index_q[k] <= stage_index_q[k-1];
+    end
+    if (stage_valid_q[2] && !stage_row_q[2]) begin
+      row0_data_q <= read_data;
+    end
+  end
+
+  assign load_done      = stage_valid_q[2] && stage_row_q[2];
+  assign head_load_idle = !stage_valid_q[0] && !stage_valid_q[1] && !stage_valid_q[2];
+  assign load_queue = stage_queue_q[2];
+  assign load_index = stage_index_q[2];
+  assign load_data  = {read_data, row0_data_q};
+
+  // Loading flags
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_loading_q <= '0;
+      next_loading_q <= 1'b0;
+    end else if (rewind_execute) begin
+      head_loading_q <= '0;
+      next_loading_q <= 1'b0;
+    end else begin
+      for (int q = 0; q < 16; q++) begin
+        if (start_load && !start_next && start_queue == 4'(q)) begin
+          head_loading_q[q] <= 1'b1;
+        end else if (load_done && !stage_next_q[2] && load_queue == 4'(q)) begin
+          head_loading_q[q] <= 1'b0;
+        end
+      end
+      if (start_load && start_next) begin
+        next_loading_q <= 1'b1;
+      end else if (load_done && stage_next_q[2]) begin
+        next_loading_q <= 1'b0;
+      end
+    end
+  end
+
+  // Head and next valid bits
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid_q <= '0;
+      next_valid_q <= 1'b0;
+    end else if (rewind_execute) begin
+      head_valid_q <= '0;
+      next_valid_q <= 1'b0;
+    end else begin
+      for (int q = 0; q < 16; q++) begin
+        if (head_write && head_write_queue == 4'(q)) begin
+          head_valid_q[q] <= 1'b1;
+        end else if (consume_q && consumed_queue_q == 4'(q)) begin
+          head_valid_q[q] <= 1'b0;
+        end
+      end
+      if (load_to_next || bypass_to_next) begin
+        next_valid_q <= 1'b1;
+      end else if (consume_q) begin
+        next_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_to_next) begin
+      next_data_q  <= load_data;
+      next_queue_q <= load_queue;
+    end else if (bypass_to_next) begin
+      next_data_q  <= bypass_data;
+      next_queue_q <= bypass_queue;
+    end
+  end
+
+  // Fill engine
+  // A queue is picked in one cycle, its block and count are formed in the
+  // next and its address in the one after, and the request then waits in the
+  // candidate register for AR.
+  logic [15:0] fill_wanted;
+  logic [15:0] producer [16];
+
+  for (genvar q = 0; q < 16; q++) begin : g_fill_wanted
+    assign producer[q]    = cfg_producer[16*q+:16];
+    assign fill_wanted[q] = (producer[q] != fill_index[q]) && (4'(fill_low[q] - free_low[q]) <= 4'd4);
+  end
+
+  logic        candidate_valid_q;
+  logic [3:0]  candidate_queue_q;
+  logic [31:5] candidate_address_q;
+  logic [13:0] candidate_block_q;
+  logic        candidate_ready_q;
+  logic [1:0]  candidate_position_q;
+  logic [2:0]  candidate_count_q;
+  logic [1:0]  fills_active_q;
+  logic        fill_issue;
+  logic [3:0]  fill_turn_q;
+
+  // Pick stage: the queue to fill next, the scheduler's current queue first.
+  // The queue already waiting in the candidate register is left out.
+  logic [15:0] pick_wanted;
+  logic        pick_found;
+  logic [3:0]  pick_queue;
+  logic        pick_valid_q;
+  logic [3:0]  pick_queue_q;
+
+  assign pick_wanted = fill_wanted & ~({16{candidate_valid_q}} & (16'd1 << candidate_queue_q));
+
+  always_comb begin
+    {pick_found, pick_queue} = round_robin(pick_wanted, fill_turn_q);
+    if (current_active && pick_wanted[current_queue]) begin
+      pick_found = 1'b1;
+      pick_queue = current_queue;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_valid_q <= 1'b0;
+      pick_queue_q <= '0;
+    end else begin
+      pick_valid_q <= pick_found && !rewind_execute;
+      pick_queue_q <= pick_queue;
+    end
+  end
+
+  // Candidate stage: the block address and descriptor count of the picked
+  // queue, formed from its indices as they are now
+  logic [15:0] chosen_fill;
+  logic [15:0] chosen_waiting;
+  logic [3:0]  chosen_size;
+  logic [13:0] chosen_block;
+  logic [2:0]  chosen_room;
+  logic [2:0]  chosen_count;
+  logic        candidate_load;
+
+  assign chosen_fill    = fill_index[pick_queue_q];
+  assign chosen_waiting = producer[pick_queue_q] - chosen_fill;
+  assign chosen_size    = cfg_size_log2[4*pick_queue_q+:4];
+  assign chosen_block   = 14'((chosen_fill & ~(16'hFFFF << chosen_size)) >> 2);
+  assign chosen_room    = 3'd4 - 3'(chosen_fill[1:0]);
+  assign chosen_count   = (chosen_waiting < 16'(chosen_room)) ? chosen_waiting[2:0] : chosen_room;
+
+  // During a rewind only the queue of a grant that is still being sent may
+  // fill, so that the bus drains.
+  logic fill_allowed;
+
+  assign fill_allowed       = !rewind_request || (current_active && candidate_queue_q == current_queue);
+  assign fill_request_valid = candidate_valid_q && candidate_ready_q && fill_allowed && !rewind_execute &&
+                              (fills_active_q != 2'd2);
+  assign fill_issue         = fill_request_valid && fill_request_ready;
+
+  assign candidate_load = (!candidate_valid_q || fill_issue) && pick_valid_q && fill_wanted[pick_queue_q] &&
+                          !(candidate_valid_q && pick_queue_q == candidate_queue_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_valid_q <= 1'b0;
+      fill_turn_q       <= '0;
+    end else if (rewind_execute) begin
+      candidate_valid_q <= 1'b0;
+    end else if (!candidate_valid_q || fill_issue) begin
+      candidate_valid_q <= candidate_load;
+      if (candidate_load && pick_queue_q != current_queue) begin
+        fill_turn_q <= pick_queue_q + 4'd1;
+      end
+    end
+  end
+
+  // The block address is added one cycle after the candidate loads.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_ready_q <= 1'b0;
+    end else begin
+      candidate_ready_q <= candidate_valid_q && !candidate_load && !fill_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (candidate_load) begin
+      candidate_queue_q    <= pick_queue_q;
+      candidate_block_q    <= chosen_block;
+      candidate_position_q <= chosen_fill[1:0];
+      candidate_count_q    <= chosen_count;
+    end
+    candidate_address_q <= cfg_base[27*candidate_queue_q+:27] + 27'(candidate_block_q);
+  end
+
+  assign fill_request_address = {candidate_address_q, 1'b0};
+
+  // Fills in flight and in the buffer, oldest first
+  logic [3:0]  fifo_queue_q    [2];
+  logic [1:0]  fifo_position_q [2];
+  logic [2:0]  fifo_count_q    [2];
+  logic [3:0]  fifo_first_q    [2];
+  logic        fifo_write_q;
+  logic        fifo_read_q;
+  logic        beat_slot_q;
+  logic        beat_number_q;
+  logic [1:0]  beats_in_q      [2];
+
+  // Buffer beats, one gate each
+  logic [127:0] buffer_beat [2][2];
+
+  for (genvar f = 0; f < 2; f++) begin : g_buffer_slot
+    for (genvar b = 0; b < 2; b++) begin : g_buffer_beat
+      logic         beat_enable;
+      logic         beat_clk;
+      logic [127:0] beat_q;
+
+      assign beat_enable = fill_beat_valid && (beat_slot_q == f[0]) && (beat_number_q == b[0]);
+
+      bpe_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (beat_enable),
+        .test_enable (scan_en),
+        .gclk        (beat_clk)
+      );
+
+      always_ff @(posedge beat_clk) begin
+        beat_q <= fill_beat_data;
+      end
+
+      assign buffer_beat[f][b] = beat_q;
+    end
+  end
+
+  // Row writer
+  logic        writer_busy;
+  logic [1:0]  writer_progress_q;
+  logic [1:0]  writer_position;
+  logic        writer_row_q;
+  logic [3:0]  writer_queue;
+  logic [3:0]  writer_index;
+  logic        writer_ready;
+  logic        writer_last;
+  logic        write_enable;
+  logic [7:0]  write_address;
+  logic [31:0] write_data;
+  logic [63:0] writer_descriptor;
+
+  assign writer_busy       = (fills_active_q != 2'd0);
+  assign writer_position   = fifo_position_q[fifo_read_q] + writer_progress_q;
+  assign writer_queue      = fifo_queue_q[fifo_read_q];
+  assign writer_index      = fifo_first_q[fifo_read_q] + 4'(writer_position);
+  assign writer_ready      = beats_in_q[fifo_read_q] > {1'b0, writer_position[1]};
+  assign writer_descriptor = buffer_beat[fifo_read_q][writer_position[1]][64*writer_position[0]+:64];
+  assign writer_last       = (3'(writer_position) + 3'd1 ==
+                              3'(fifo_position_q[fifo_read_q]) + fifo_count_q[fifo_read_q]);
+
+  assign write_enable  = writer_busy && writer_ready;
+  assign write_address = {writer_queue, writer_index[2:0], writer_row_q};
+  assign write_data    = writer_row_q ? writer_descriptor[63:32] : writer_descriptor[31:0];
+
+  assign bypass_done  = write_enable && writer_row_q;
+  assign bypass_queue = writer_queue;
+  assign bypass_index = writer_index;
+  assign bypass_data  = writer_descriptor;
+
+  logic fill_retired;
+
+  assign fill_retired = write_enable && writer_row_q && writer_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_write_q      <= 1'b0;
+      fifo_read_q       <= 1'b0;
+      fills_active_q    <= '0;
+      beat_slot_q       <= 1'b0;
+      beat_number_q     <= 1'b0;
+      beats_in_q[0]     <= '0;
+      beats_in_q[1]     <= '0;
+      writer_progress_q <= '0;
+      writer_row_q      <= 1'b0;
+    end else if (rewind_execute) begin
+      fifo_write_q      <= 1'b0;
+      fifo_read_q       <= 1'b0;
+      fills_active_q    <= '0;
+      beat_slot_q       <= 1'b0;
+      beat_number_q     <= 1'b0;
+      beats_in_q[0]     <= '0;
+      beats_in_q[1]     <= '0;
+      writer_progress_q <= '0;
+      writer_row_q      <= 1'b0;
+    end else begin
+      if (fill_issue) begin
+        fifo_write_q <= !fifo_write_q;
+      end
+      fills_active_q <= fills_active_q + 2'(fill_issue) - 2'(fill_retired);
+
+      if (fill_beat_valid) begin
+        beat_number_q <= !beat_number_q;
+        if (beat_number_q) begin
+          beat_slot_q <= !beat_slot_q;
+        end
+      end
+
+      for (int f = 0; f < 2; f++) begin
+        if (fill_retired && fifo_read_q == f[0]) begin
+          beats_in_q[f] <= '0;
+        end else if (fill_beat_valid && beat_slot_q == f[0]) begin
+          beats_in_q[f] <= beats_in_q[f] + 2'd1;
+        end
+      end
+
+      if (write_enable) begin
+        writer_row_q <= !writer_row_q;
+        if (writer_row_q) begin
+          if (writer_last) begin
+            fifo_read_q       <= !fifo_read_q;
+            writer_progress_q <= '0;
+          end else begin
+            writer_progress_q <= writer_progress_q + 2'd1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_issue) begin
+      fifo_queue_q[fifo_write_q]    <= candidate_queue_q;
+      fifo_position_q[fifo_write_q] <= candidate_position_q;
+      fifo_count_q[fifo_write_q]    <= candidate_count_q;
+      fifo_first_q[fifo_write_q]    <= fill_low[candidate_queue_q] - 4'(candidate_position_q);
+    end
+  end
+
+  assign fill_idle = !writer_busy;
+
+  // Macro
+  bpe_sram_256x32 u_sram (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_data),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (read_data)
+  );
+
+  // Per-queue counters
+  // One fill is issued at a time, so its queue's new fill index is formed
+  // once for all queues.
+  logic [15:0] fill_after_issue;
+
+  assign fill_after_issue = fill_index[candidate_queue_q] + 16'(candidate_count_q);
+
+  for (genvar q = 0; q < 16; q++) begin : g_counter
+    logic        issued_here;
+    logic        written_here;
+    logic        consumed_here;
+    logic        freed_here;
+    logic [15:0] fill_q;
+    logic [3:0]  free_q;
+    logic [3:0]  head_q;
+    logic [3:0]  written_q;
+
+    assign issued_here   = fill_issue && candidate_queue_q == 4'(q);
+    assign written_here  = write_enable && writer_row_q && writer_queue == 4'(q);
+    assign consumed_here = consume_q && consumed_queue_q == 4'(q);
+    assign freed_here    = free_valid && free_queue == 4'(q);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fill_q    <= '0;
+        free_q    <= '0;
+        head_q    <= '0;
+        written_q <= '0;
+      end else if (rewind_execute) begin
+        fill_q    <= retired_index[16*q+:16];
+        free_q    <= retired_index[16*q+:4];
+        head_q    <= retired_index[16*q+:4];
+        written_q <= retired_index[16*q+:4];
+      end else begin
+        if (issued_here) begin
+          fill_q <= fill_after_issue;
+        end
+        if (freed_here) begin
+          free_q <= free_q + 4'd1;
+        end
+        if (consumed_here) begin
+          head_q <= head_q + 4'd1;
+        end
+        if (written_here) begin
+          written_q <= written_q + 4'd1;
+        end
+      end
+    end
+
+    assign fill_index[q] = fill_q;
+    assign free_low[q]   = free_q;
+    assign head_low[q]   = head_q;
+    assign written_low[q] = written_q;
+  end
+
+endmodule

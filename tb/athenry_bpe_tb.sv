@@ -1,0 +1,1924 @@
+// Self-checking top-level testbench of athenry_bpe
+`timescale 1ns/1ps
+
+module athenry_bpe_tb;
+  import athenry_bpe_model_pkg::*;
+
+  // Clocks
+
+  real clk_period_ns = 12.0;
+  real hclk_period_ns = 16.0;
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  // hclk starts off the clk edges, since the two are asynchronous
+  initial begin
+    #(3.7);
+    forever #(hclk_period_ns / 2.0) hclk = ~hclk;
+  end
+
+  // Design ports
+
+  logic         rst_n = 1'b1;
+  logic         hresetn = 1'b1;
+  logic         alloc_valid = 1'b0;
+  logic         alloc_ready;
+  logic [63:0]  alloc_data = '0;
+  logic         alloc_first = 1'b0;
+  logic [1:0]   alloc_frame = '0;
+  logic         alloc_flag_valid = 1'b0;
+  logic [1:0]   alloc_flag_frame = '0;
+  logic [15:0]  alloc_flag_start = '0;
+  logic         alloc_operation = 1'b0;
+  logic         axi_arvalid;
+  logic         axi_arready = 1'b0;
+  logic [31:0]  axi_araddr;
+  logic [7:0]   axi_arlen;
+  logic         axi_rvalid = 1'b0;
+  logic         axi_rready;
+  logic [127:0] axi_rdata = '0;
+  logic [1:0]   axi_rresp = '0;
+  logic         axi_rlast = 1'b0;
+  logic         phy_sched_valid;
+  logic         phy_sched_ready = 1'b0;
+  logic [1:0]   phy_sched_frame;
+  logic [15:0]  phy_sched_start;
+  logic [14:0]  phy_sched_words;
+  logic [1:0]   phy_sched_profile;
+  logic         phy_sched_fwi;
+  logic         phy_flush;
+  logic         phy_flush_ack = 1'b0;
+  logic         phy_req = 1'b0;
+  logic [127:0] phy_data;
+  logic         ahb_hsel = 1'b0;
+  logic [11:0]  ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = '0;
+  logic         ahb_hwrite = 1'b0;
+  logic [2:0]   ahb_hsize = 3'd2;
+  logic [31:0]  ahb_hwdata = '0;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_irq;
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [11:0]  scan_in = '0;
+  logic [11:0]  scan_out;
+
+  // The engine is the only AHB slave, so HREADY is its own HREADYOUT
+  assign ahb_hready = ahb_hreadyout;
+
+  athenry_bpe dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .hclk              (hclk),
+    .hresetn           (hresetn),
+    .alloc_valid       (alloc_valid),
+    .alloc_ready       (alloc_ready),
+    .alloc_data        (alloc_data),
+    .alloc_first       (alloc_first),
+    .alloc_frame       (alloc_frame),
+    .alloc_flag_valid  (alloc_flag_valid),
+    .alloc_flag_frame  (alloc_flag_frame),
+    .alloc_flag_start  (alloc_flag_start),
+    .alloc_operation   (alloc_operation),
+    .axi_arvalid       (axi_arvalid),
+    .axi_arready       (axi_arready),
+    .axi_araddr        (axi_araddr),
+    .axi_arlen         (axi_arlen),
+    .axi_rvalid        (axi_rvalid),
+    .axi_rready        (axi_rready),
+    .axi_rdata         (axi_rdata),
+    .axi_rresp         (axi_rresp),
+    .axi_rlast         (axi_rlast),
+    .phy_sched_valid   (phy_sched_valid),
+    .phy_sched_ready   (phy_sched_ready),
+    .phy_sched_frame   (phy_sched_frame),
+    .phy_sched_start   (phy_sched_start),
+    .phy_sched_words   (phy_sched_words),
+    .phy_sched_profile (phy_sched_profile),
+    .phy_sched_fwi     (phy_sched_fwi),
+    .phy_flush         (phy_flush),
+    .phy_flush_ack     (phy_flush_ack),
+    .phy_req           (phy_req),
+    .phy_data          (phy_data),
+    .ahb_hsel          (ahb_hsel),
+    .ahb_haddr         (ahb_haddr),
+    .ahb_htrans        (ahb_htrans),
+    .ahb_hwrite        (ahb_hwrite),
+    .ahb_hsize         (ahb_hsize),
+    .ahb_hwdata        (ahb_hwdata),
+    .ahb_hready        (ahb_hready),
+    .ahb_hreadyout     (ahb_hreadyout),
+    .ahb_hresp         (ahb_hresp),
+    .ahb_hrdata        (ahb_hrdata),
+    .ahb_irq           (ahb_irq),
+    .scan_en           (scan_en),
+    .scan_mode         (scan_mode),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+
+  // Run control
+
+  string test_name = "workload";
+  int unsigned seed = 1;
+  int max_errors = 1;
+  int errors = 0;
+  longint cycle = 0;
+  random_source rng = new(1);
+  host_memory memory = new();
+  bpe_model model = new(memory);
+  grant by_id[int];
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  function automatic void fail(string reason);
+    errors++;
+    $display("MISMATCH at %0.1f ns (cycle %0d): %s", $realtime, cycle, reason);
+    if (errors >= max_errors) begin
+      $display("BENCH FAIL %s", reason);
+      $finish;
+    end
+  endfunction
+
+  function automatic string hex128(logic [127:0] value);
+    return $sformatf("%08h_%08h_%08h_%08h", value[127:96], value[95:64], value[63:32], value[31:0]);
+  endfunction
+
+  // Reset state as the ports see it
+
+  int core_epoch = 0;
+  longint core_high_edges = 0;
+  logic core_reset_seen = 1'b0;
+  logic ahb_reset_seen = 1'b0;
+  logic reset_flush_pending = 1'b1;
+  logic ack_seen_after_reset = 1'b0;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      core_high_edges <= 0;
+    else
+      core_high_edges <= core_high_edges + 1;
+
+  // Flops behind the reset synchronizer may only be reset at the first clock edge with the reset low,
+  // so reset values are judged from the second such edge.
+  longint core_low_edges = 0;
+  longint ahb_low_edges = 0;
+
+  always @(posedge clk)
+    core_low_edges <= rst_n ? 0 : core_low_edges + 1;
+
+  always @(posedge hclk)
+    ahb_low_edges <= hresetn ? 0 : ahb_low_edges + 1;
+
+  always @(negedge rst_n) begin
+    core_epoch++;
+    rewind_due = 1'b0;
+    phy_pending.delete();
+    framer_queue.delete();
+    core_reset_seen = 1'b1;
+    reset_flush_pending = 1'b1;
+    ack_seen_after_reset = 1'b0;
+    model.reset();
+    by_id.delete();
+  end
+
+  always @(negedge hresetn)
+    ahb_reset_seen = 1'b1;
+
+  // core out of reset at this edge
+  function automatic bit core_running();
+    return core_reset_seen && rst_n && core_high_edges >= 3;
+  endfunction
+
+  // Framer
+
+  typedef struct {
+    logic [63:0] data;
+    logic first;
+    int frame_count;
+    longint due;
+    int flag_after;
+  } structure_t;
+
+  structure_t framer_queue[$];
+  logic operation_sampled = 1'b0;
+  logic flag_from_framer = 1'b0;
+  int flag_countdown = 0;
+  logic [1:0] flag_pending_frame;
+  logic [15:0] flag_pending_start;
+  int framer_gap_percent = 0;
+  longint last_accept_cycle = -1;
+
+  // A flag applies after every structure taken at or before its edge, so the model takes both here, in that order.
+  always @(posedge clk) begin
+    logic taken;
+    grant accepted;
+    taken = alloc_valid && alloc_ready === 1'b1 && rst_n && core_reset_seen;
+    if (flag_from_framer) begin
+      alloc_flag_valid <= 1'b0;
+      flag_from_framer = 1'b0;
+    end
+    if (taken && framer_queue[0].flag_after > 0) begin
+      flag_countdown = framer_queue[0].flag_after;
+      flag_pending_frame = 2'(framer_queue[0].frame_count);
+      flag_pending_start = framer_queue[0].data[47:32];
+    end
+    if (flag_countdown == 1) begin
+      alloc_flag_valid <= 1'b1;
+      alloc_flag_frame <= flag_pending_frame;
+      alloc_flag_start <= flag_pending_start;
+      flag_from_framer = 1'b1;
+    end
+    if (flag_countdown > 0)
+      flag_countdown--;
+    if (taken) begin
+      last_accept_cycle = cycle;
+      accepted = model.intake(framer_queue[0].data, framer_queue[0].frame_count, framer_queue[0].due, alloc_operation);
+      if (accepted != null)
+        by_id[accepted.id] = accepted;
+      void'(framer_queue.pop_front());
+    end
+    if (core_running()) begin
+      if (alloc_flag_valid && alloc_operation)
+        model.flag(alloc_flag_frame, alloc_flag_start);
+      if (operation_sampled && !alloc_operation)
+        model.stopping = 1'b1;
+    end
+    operation_sampled <= alloc_operation;
+
+    if (framer_queue.size() != 0 && (alloc_valid && !taken || !rng.chance(framer_gap_percent))) begin
+      alloc_valid <= 1'b1;
+      alloc_data <= framer_queue[0].data;
+      alloc_first <= framer_queue[0].first;
+      alloc_frame <= 2'(framer_queue[0].frame_count);
+    end else begin
+      alloc_valid <= 1'b0;
+      alloc_data <= rng.next();
+      alloc_first <= 1'(rng.range(0, 1));
+      alloc_frame <= 2'(rng.range(0, 3));
+    end
+  end
+
+  // Upstream frame n begins at phy_origin + n * frame_cycles, and a StartTime counts 4-byte words, four to a cycle.
+  longint phy_origin = 2000;
+  int frame_cycles = 2400;
+
+  function automatic longint due_cycle(int frame_count, int start);
+    return phy_origin + longint'(frame_count) * frame_cycles + start / 4;
+  endfunction
+
+  // flag_after: the structure is flagged errored at that many edges after the one that takes it
+  task automatic send(int frame_count, int alloc_id, int start, int size, bit dbru = 0, bit ploamu = 0,
+                      bit fwi = 0, int profile = 0, bit first = 0, logic [63:0] flip = '0, int flag_after = 0);
+    structure_t item;
+    item.flag_after = flag_after;
+    item.data = allocation(alloc_id, dbru, ploamu, start, size, fwi, profile) ^ flip;
+    item.first = first;
+    item.frame_count = frame_count;
+    item.due = due_cycle(frame_count, start);
+    framer_queue.push_back(item);
+  endtask
+
+  // Error flags
+
+  task automatic send_flag(int frame_count, int start);
+    @(posedge clk);
+    #1;
+    alloc_flag_valid <= 1'b1;
+    alloc_flag_frame <= 2'(frame_count);
+    alloc_flag_start <= 16'(start);
+    @(posedge clk);
+    #1;
+    alloc_flag_valid <= 1'b0;
+    alloc_flag_frame <= 2'(rng.range(0, 3));
+    alloc_flag_start <= 16'(rng.next());
+  endtask
+
+
+  // AXI4 read slave
+
+  typedef struct {
+    int unsigned address;
+    int beats;
+    int sent;
+    longint due;
+  } axi_read_t;
+
+  axi_read_t axi_reads[$];
+  int axi_latency_min = 12;
+  int axi_latency_max = 12;
+  int axi_arready_percent = 100;
+  int axi_rvalid_percent = 100;
+  longint axi_stall_from = -1;
+  longint axi_stall_to = -1;
+  longint axi_beats_returned = 0;
+  int axi_error_every = 0;
+  int axi_beats_allowed = -1;
+  logic axi_rlast_noise = 1'b0;
+  logic axi_ar_waiting = 1'b0;
+  logic [31:0] axi_ar_held_address;
+  logic [7:0] axi_ar_held_length;
+  longint first_payload_ar = -1;
+  longint last_payload_beat = -1;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      axi_reads.delete();
+      axi_ar_waiting = 1'b0;
+      axi_arready <= 1'b0;
+      axi_rvalid <= 1'b0;
+      axi_rlast <= 1'b0;
+      axi_rresp <= 2'b00;
+    end else begin
+      axi_read_t request;
+      logic stalled;
+
+      // read data channel, in order
+      if (axi_rvalid && axi_rready === 1'b1) begin
+        if (axi_rresp != 0)
+          model.count(AXI_ERROR);
+        if (memory.kind(axi_reads[0].address, 16) == 2) begin
+          last_payload_beat = cycle;
+          if (axi_beats_allowed > 0)
+            axi_beats_allowed--;
+        end
+        axi_beats_returned++;
+        axi_reads[0].sent++;
+        if (axi_reads[0].sent == axi_reads[0].beats)
+          void'(axi_reads.pop_front());
+      end
+
+      // address channel
+      if (axi_ar_waiting && (axi_arvalid !== 1'b1 || axi_araddr !== axi_ar_held_address || axi_arlen !== axi_ar_held_length))
+        fail($sformatf("axi_araddr/axi_arlen changed or axi_arvalid fell before axi_arready: held %h/%0d, now %b %h/%0d",
+                       axi_ar_held_address, axi_ar_held_length, axi_arvalid, axi_araddr, axi_arlen));
+      if (axi_arvalid === 1'b1 && axi_arready && core_running()) begin
+        check_read_request(axi_araddr, axi_arlen);
+        request.address = axi_araddr;
+        request.beats = axi_arlen + 1;
+        request.sent = 0;
+        request.due = cycle + rng.range(axi_latency_min, axi_latency_max);
+        axi_reads.push_back(request);
+        if (axi_reads.size() > 8)
+          fail($sformatf("%0d reads outstanding, more than eight", axi_reads.size()));
+      end
+      axi_ar_waiting = axi_arvalid === 1'b1 && !axi_arready && core_running();
+      axi_ar_held_address = axi_araddr;
+      axi_ar_held_length = axi_arlen;
+      axi_arready <= rng.chance(axi_arready_percent);
+
+      stalled = cycle >= axi_stall_from && cycle < axi_stall_to || axi_beats_allowed == 0;
+      if (axi_rvalid && axi_rready !== 1'b1) begin
+        // the beat stays offered
+      end else if (axi_reads.size() != 0 && cycle >= axi_reads[0].due && !stalled && rng.chance(axi_rvalid_percent)) begin
+        axi_rvalid <= 1'b1;
+        axi_rdata <= memory.read_beat(axi_reads[0].address + 16 * axi_reads[0].sent);
+        axi_rlast <= axi_rlast_noise ? 1'(rng.range(0, 1)) : axi_reads[0].sent == axi_reads[0].beats - 1;
+        axi_rresp <= axi_error_every != 0 && rng.range(1, axi_error_every) == 1 ? 2'(rng.range(1, 3)) : 2'b00;
+      end else begin
+        axi_rvalid <= 1'b0;
+        axi_rdata <= {rng.next(), rng.next()};
+        axi_rlast <= 1'(rng.range(0, 1));
+        axi_rresp <= 2'(rng.range(0, 3));
+      end
+    end
+  end
+
+  // A fill reads a block holding at least one posted descriptor that has not been retired
+  function automatic void check_fill(logic [31:0] address);
+    int size;
+    int block;
+    int first;
+    int posted;
+    bit useful;
+    for (int q = 0; q < 16; q++) begin
+      size = model.ring_size(q);
+      if (address < model.base[q] || address >= model.base[q] + 8 * size)
+        continue;
+      block = (address - model.base[q]) / 32;
+      posted = (model.producer[q] - model.retired[q].index) & 16'hFFFF;
+      first = model.retired[q].index % size;
+      useful = posted >= size;
+      for (int p = 0; p < 4 && !useful; p++)
+        useful = ((4 * block + p - first + size) % size) < posted;
+      if (!useful)
+        fail($sformatf("descriptor fill at %h of queue %0d reads no posted descriptor (retired %0d, producer %0d)",
+                       address, q, model.retired[q].index, model.producer[q]));
+      return;
+    end
+  endfunction
+
+  function automatic void check_read_request(logic [31:0] address, logic [7:0] length);
+    int unsigned bytes;
+    int kind;
+    bytes = 16 * (int'(length) + 1);
+    if (address[3:0] != 0)
+      fail($sformatf("axi_araddr %h is not 16-byte aligned", address));
+    if (length > 15)
+      fail($sformatf("axi_arlen %0d is over 15", length));
+    if ((address & 32'hFF) + bytes > 256)
+      fail($sformatf("read of %0d bytes at %h crosses a 256-byte boundary", bytes, address));
+    kind = memory.kind(address, bytes);
+    if (kind == 0)
+      fail($sformatf("read of %0d bytes at %h is outside every descriptor ring and buffer", bytes, address));
+    if (kind == 1) begin
+      if (length != 1 || address[4:0] != 0)
+        fail($sformatf("descriptor fill at %h with ARLEN %0d, expected a 32-byte block", address, length));
+      check_fill(address);
+    end else begin
+      reads_seen.push_back({address, length});
+      if (first_payload_ar < 0)
+        first_payload_ar = cycle;
+      if (latency_watch >= 0) begin
+        latency_seen = cycle - latency_watch;
+        latency_watch = -1;
+      end
+    end
+  endfunction
+
+  // Payload reads in fetch order, checked against the model's sizing
+  logic [39:0] reads_seen[$];
+  logic read_order_check = 1'b1;
+  logic flush_before_reads = 1'b1;
+
+  always @(posedge clk) begin
+    while (reads_seen.size() != 0 && model.reads_expected.size() != 0) begin
+      if (read_order_check && reads_seen[0] !== model.reads_expected[0])
+        fail($sformatf("payload read at %h with ARLEN %0d, expected %h with ARLEN %0d", reads_seen[0][39:8],
+                       reads_seen[0][7:0], model.reads_expected[0][39:8], model.reads_expected[0][7:0]));
+      void'(reads_seen.pop_front());
+      void'(model.reads_expected.pop_front());
+    end
+    // Reads of the grants that a rewind stopped are over once it has executed, and it executes before
+    // phy_flush falls, two cycles at least before the first read of a grant scheduled again.
+    if (!read_order_check || !rst_n || phy_flush === 1'b0 && flush_before_reads === 1'b1) begin
+      reads_seen.delete();
+      model.reads_expected.delete();
+    end
+    flush_before_reads = phy_flush;
+  end
+
+  longint latency_watch = -1;
+  longint latency_seen = -1;
+
+  // PHY
+
+  typedef struct {
+    longint due;
+    int grant_id;
+    int index;
+    int epoch;
+  } strobe_t;
+
+  int phy_pending[$];
+  strobe_t phy_strobes[$];
+  int phy_burst_left = 0;
+  int phy_burst_grant = -1;
+  int phy_burst_epoch = 0;
+  int phy_burst_index = 0;
+  int phy_gap_percent = 0;
+  int phy_ready_percent = 100;
+  int phy_stray_percent = 0;
+  int phy_ack_delay = 3;
+  int phy_min_lead = 100;
+  int phy_ack_timer = 0;
+  int late_schedules = 0;
+  longint phy_words_taken = 0;
+  longint first_strobe_cycle = -1;
+  longint last_strobe_cycle = -1;
+  longint bursts_started = 0;
+  longint flushes = 0;
+  longint underruns_seen = 0;
+  longint idle_words_seen = 0;
+  logic phy_check_enable = 1'b0;
+  logic rewind_due = 1'b0;
+  longint last_flush_rise = -1;
+  int flush_acknowledged_for = 0;
+
+  always @(posedge clk) begin
+    strobe_t strobe;
+    grant entry;
+    logic stray;
+
+    // word check, three cycles after the strobe was sampled
+    if (phy_strobes.size() != 0 && phy_strobes[0].due == cycle) begin
+      strobe = phy_strobes.pop_front();
+      check_word(strobe);
+    end else if (phy_check_enable && phy_data !== '0) begin
+      fail($sformatf("phy_data is %s with no word due", hex128(phy_data)));
+    end
+
+    model.now = cycle;
+    if (phy_flush === 1'b1 && !flush_before)
+      last_flush_rise = cycle;
+    model.settle_flags(last_flush_rise);
+
+    // The rewind takes effect once the last words of the bursts that started have been checked,
+    // since their ends move the retired positions that it restores.
+    if (rewind_due && phy_strobes.size() == 0) begin
+      model.rewind();
+      rewind_due = 1'b0;
+    end
+
+    // schedule channel
+    if (phy_sched_valid === 1'b1 && phy_sched_ready && core_running()) begin
+      entry = model.schedule(phy_sched_frame, phy_sched_start, phy_sched_words, phy_sched_profile, phy_sched_fwi);
+      if (entry == null) begin
+        fail(model.complaint);
+      end else begin
+        if (entry.due < cycle + 1)
+          late_schedules++;
+        if (entry.due < cycle + phy_min_lead)
+          entry.due = cycle + phy_min_lead;
+        entry.epoch = core_epoch;
+        phy_pending.push_back(entry.id);
+      end
+    end
+
+    // flush handshake: withdraw, let the burst in progress end, then acknowledge
+    if (phy_flush === 1'b1 && !phy_flush_ack) begin
+      if (phy_burst_left != 0 || phy_ack_timer < phy_ack_delay) begin
+        phy_ack_timer++;
+      end else begin
+        phy_pending.delete();
+        phy_flush_ack <= 1'b1;
+        phy_ack_timer = 0;
+        if (core_running() && !reset_flush_pending) begin
+          flushes++;
+          rewind_due = 1'b1;
+        end
+      end
+    end else if (phy_flush !== 1'b1 && phy_flush_ack) begin
+      phy_flush_ack <= 1'b0;
+    end else begin
+      phy_ack_timer = 0;
+    end
+    if (phy_flush_ack)
+      ack_seen_after_reset = 1'b1;
+    flush_acknowledged_for = phy_flush === 1'b1 && phy_flush_ack ? flush_acknowledged_for + 1 : 0;
+    if (flush_acknowledged_for == 3000)
+      fail("phy_flush stays high 3,000 cycles after phy_flush_ack rose: the rewind does not execute");
+    if (core_running() && phy_flush === 1'b0)
+      reset_flush_pending = 1'b0;
+
+    // strobes for the next cycle
+    stray = 1'b0;
+    if (phy_burst_left == 0 && phy_pending.size() != 0 && by_id[phy_pending[0]].due <= cycle + 1 &&
+        phy_flush !== 1'b1 && !phy_flush_ack) begin
+      entry = by_id[phy_pending.pop_front()];
+      phy_burst_left = entry.words;
+      phy_burst_grant = entry.id;
+      phy_burst_epoch = core_epoch;
+      phy_burst_index = 0;
+      bursts_started++;
+      model.start(entry);
+      entry.strobes_left = entry.words;
+      entry.first_strobe = cycle + 1;
+    end
+    if (phy_burst_left != 0 && !(phy_burst_index != 0 && rng.chance(phy_gap_percent))) begin
+      phy_req <= 1'b1;
+      strobe.due = cycle + 4;
+      strobe.grant_id = phy_burst_grant;
+      strobe.index = phy_burst_index;
+      strobe.epoch = phy_burst_epoch;
+      phy_strobes.push_back(strobe);
+      phy_burst_index++;
+      phy_burst_left--;
+      phy_words_taken++;
+      if (by_id.exists(phy_burst_grant) && phy_burst_epoch == core_epoch) begin
+        by_id[phy_burst_grant].strobes_left = phy_burst_left;
+        if (phy_burst_left == 0)
+          by_id[phy_burst_grant].last_strobe = cycle + 1;
+      end
+      if (first_strobe_cycle < 0)
+        first_strobe_cycle = cycle + 1;
+      last_strobe_cycle = cycle + 1;
+    end else if (phy_burst_left == 0 && phy_pending.size() == 0 && phy_flush === 1'b0 && !phy_flush_ack &&
+                 rng.chance(phy_stray_percent)) begin
+      // a stray strobe with no schedule taken gets a zero word
+      stray = 1'b1;
+      phy_req <= 1'b1;
+      strobe.due = cycle + 4;
+      strobe.grant_id = -1;
+      strobe.index = 0;
+      strobe.epoch = core_epoch;
+      phy_strobes.push_back(strobe);
+    end else begin
+      phy_req <= 1'b0;
+    end
+    phy_sched_ready <= !stray && phy_flush !== 1'b1 && !phy_flush_ack && rng.chance(phy_ready_percent);
+  end
+
+  function automatic void check_word(strobe_t strobe);
+    grant entry;
+    if (strobe.grant_id < 0 || strobe.epoch != core_epoch || !core_running()) begin
+      if (phy_data !== '0)
+        fail($sformatf("phy_data is %s for a strobe that has no word, expected zero", hex128(phy_data)));
+      return;
+    end
+    entry = by_id[strobe.grant_id];
+    if (!model.word(entry, strobe.index, phy_data))
+      fail(model.complaint);
+    if (entry.underrun_at == strobe.index)
+      underruns_seen++;
+    if (phy_data === IDLE_WORD)
+      idle_words_seen++;
+  endfunction
+
+  // Schedule channel and flush rules
+  logic sched_waiting = 1'b0;
+  logic flush_before = 1'b1;
+  logic [35:0] sched_held;
+
+  always @(posedge clk) begin
+    logic [35:0] fields;
+    fields = {phy_sched_frame, phy_sched_start, phy_sched_words, phy_sched_profile, phy_sched_fwi};
+    if (core_running()) begin
+      if (sched_waiting && !(phy_sched_valid === 1'b1 && fields === sched_held) && !(phy_flush === 1'b1 && !flush_before))
+        fail("phy_sched_valid fell or the schedule changed before phy_sched_ready");
+      if (phy_sched_valid === 1'b1 && (phy_flush !== 1'b0 || phy_flush_ack))
+        fail("a schedule is offered while phy_flush or phy_flush_ack is high");
+      if (phy_flush === 1'b0 && flush_before && !ack_seen_after_reset)
+        fail("phy_flush fell after reset before phy_flush_ack was seen");
+    end
+    sched_waiting = core_running() && phy_sched_valid === 1'b1 && !phy_sched_ready;
+    sched_held = fields;
+    flush_before = phy_flush;
+  end
+
+  // Port values while the core is in reset, up to the release at the second edge
+  always @(posedge clk) begin
+    if (core_reset_seen && (!rst_n && core_low_edges >= 1 || rst_n && core_high_edges <= 2)) begin
+      if (alloc_ready !== 1'b0 || axi_arvalid !== 1'b0 || axi_araddr !== '0 || axi_arlen !== '0 || axi_rready !== 1'b0 ||
+          phy_sched_valid !== 1'b0 || phy_sched_frame !== '0 || phy_sched_start !== '0 || phy_sched_words !== '0 ||
+          phy_sched_profile !== '0 || phy_sched_fwi !== 1'b0 || phy_flush !== 1'b1 || phy_data !== '0)
+        fail($sformatf("port not at its reset value %0d edges after rst_n rose: alloc_ready %b arvalid %b araddr %h arlen %h rready %b sched_valid %b flush %b phy_data %s",
+                       core_high_edges, alloc_ready, axi_arvalid, axi_araddr, axi_arlen, axi_rready, phy_sched_valid,
+                       phy_flush, hex128(phy_data)));
+    end else if (core_reset_seen && rst_n && core_high_edges == 3 && alloc_ready !== 1'b1) begin
+      fail("alloc_ready did not rise at the third edge after rst_n rose");
+    end
+    if (core_reset_seen && rst_n && core_high_edges >= 3 && axi_rready !== 1'b1)
+      fail("axi_rready is low while the core is out of reset");
+    if (core_reset_seen && rst_n && core_high_edges >= 3 && scan_out !== '0)
+      fail("scan_out is not zero");
+  end
+
+  // alloc_ready is high whenever the intake is empty and the table has room, and ahb_irq is low while nothing is enabled
+  longint last_take = -10;
+  longint irq_quiet_since = 0;
+
+  always @(posedge clk) begin
+    if (alloc_valid && alloc_ready === 1'b1)
+      last_take = cycle;
+    if (core_running() && core_high_edges > 6 && cycle - last_take > 3 && model.grants.size() < 27 &&
+        phy_flush === 1'b0 && !phy_flush_ack && !rewind_due && alloc_ready !== 1'b1)
+      fail($sformatf("alloc_ready is low with the intake empty and at most %0d grants in the table", model.grants.size()));
+  end
+
+  always @(posedge hclk) begin
+    if (model.irq_enable != 0 || !hresetn || ahb_busy)
+      irq_quiet_since = cycle;
+    if (hresetn && cycle - irq_quiet_since > 8 && ahb_irq !== 1'b0)
+      fail("ahb_irq is high with IRQ_ENABLE zero");
+  end
+
+  // AHB-Lite master
+
+  logic ahb_data_phase = 1'b0;
+  logic ahb_error_first = 1'b0;
+  int ahb_wait_states = 0;
+
+  logic ahb_busy = 1'b0;
+
+  // A task waiting on an edge runs ahead of the logic clocked by that edge in this simulator, so the bench
+  // drives ports from tasks 1 ns after an edge and samples them at the edge itself.
+  task automatic ahb_access(input logic write, input logic [11:0] address, input logic [31:0] write_data,
+                            input logic [2:0] size, output logic [31:0] read_data, output logic error);
+    ahb_busy = 1'b1;
+    #1;
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= address;
+    ahb_hwrite <= write;
+    ahb_hsize <= size;
+    do
+      @(posedge hclk);
+    while (ahb_hready !== 1'b1);
+    #1;
+    ahb_hsel <= 1'(rng.range(0, 1));
+    ahb_htrans <= 2'b00;
+    ahb_haddr <= 12'(rng.next());
+    ahb_hwrite <= 1'(rng.range(0, 1));
+    ahb_hsize <= 3'(rng.range(0, 7));
+    ahb_hwdata <= write ? write_data : 32'(rng.next());
+    ahb_wait_states = 0;
+    do begin
+      @(posedge hclk);
+      ahb_wait_states++;
+    end while (ahb_hready !== 1'b1);
+    read_data = ahb_hrdata;
+    error = ahb_hresp;
+    #1;
+    ahb_hwdata <= 32'(rng.next());
+    ahb_busy = 1'b0;
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] ignored;
+    logic error;
+    ahb_access(1'b1, address, value, 3'd2, ignored, error);
+    if (error)
+      fail($sformatf("AHB write of %h to %h got ERROR", value, address));
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] value);
+    logic error;
+    ahb_access(1'b0, address, '0, 3'd2, value, error);
+    if (error)
+      fail($sformatf("AHB read of %h got ERROR", address));
+  endtask
+
+  task automatic ahb_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    ahb_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s (AHB %h) reads %h, expected %h", what, address, value, expected));
+  endtask
+
+  // Response rules: an ERROR takes two cycles, an idle data phase is answered OKAY at once,
+  // and the front end shows its reset values until its release
+  always @(posedge hclk) begin
+    if (ahb_reset_seen && hresetn && ahb_front_edges >= 3) begin
+      if (ahb_error_first && !(ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1))
+        fail("second cycle of an AHB ERROR response missing");
+      if (!ahb_data_phase && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+        fail($sformatf("ahb_hreadyout %b and ahb_hresp %b in a cycle with no transfer in its data phase",
+                       ahb_hreadyout, ahb_hresp));
+      if (ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1 && !ahb_error_first)
+        fail("AHB ERROR response without its first cycle");
+    end
+    if (ahb_reset_seen && (!hresetn && ahb_low_edges >= 1 || hresetn && ahb_front_edges <= 2) &&
+        (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== '0 || ahb_irq !== 1'b0))
+      fail($sformatf("AHB front end not at its reset values: hreadyout %b hresp %b hrdata %h irq %b",
+                     ahb_hreadyout, ahb_hresp, ahb_hrdata, ahb_irq));
+    ahb_error_first <= ahb_data_phase && ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0;
+    if (ahb_hready === 1'b1)
+      ahb_data_phase <= ahb_hsel && ahb_htrans[1] && hresetn;
+  end
+
+  longint ahb_front_edges = 0;
+
+  always @(posedge hclk or negedge hresetn)
+    if (!hresetn)
+      ahb_front_edges <= 0;
+    else
+      ahb_front_edges <= ahb_front_edges + 1;
+
+  // Register access through the model's mirror
+
+  task automatic check_configuration(int queues);
+    reg_expect(CTRL, "CTRL");
+    reg_expect(IRQ_ENABLE, "IRQ_ENABLE");
+    reg_expect(PLOAM_CTRL, "PLOAM_CTRL");
+    for (int i = 0; i < 12; i++)
+      reg_expect(PLOAMU_0 + 12'(4 * i), "PLOAMU");
+    for (int q = 0; q < queues; q++)
+      for (int offset = 0; offset < 32; offset += 4)
+        if (offset != Q_CONSUMER)
+          reg_expect(queue_register(q, 12'(offset)), $sformatf("queue %0d register %h", q, offset));
+  endtask
+
+  // The mirror changes as the access starts, since the write lands on the clk side before the AHB transfer ends.
+  task automatic reg_write(logic [11:0] address, logic [31:0] value);
+    model.mirror(address, value);
+    ahb_write(address, value);
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, string what);
+    logic [31:0] value;
+    logic [31:0] mask;
+    void'(model.readable(address, value, mask));
+    ahb_expect(address, value, what);
+  endtask
+
+  // Host queues
+
+  int unsigned buffer_next = 32'h2000_0000;
+  int unsigned ring_next = 32'h1000_0000;
+  int alloc_ids[16];
+
+  task automatic configure_queue(int queue, int alloc_id, int size_log2, bit match = 1);
+    int unsigned base_address;
+    base_address = ring_next;
+    ring_next += 32'h0004_0000;
+    memory.add_ring(base_address, 8 << size_log2);
+    alloc_ids[queue] = alloc_id;
+    reg_write(queue_register(queue, Q_BASE), base_address | 32'(rng.range(0, 31)));
+    reg_write(queue_register(queue, Q_SIZE), size_log2 | (rng.next() & 32'hFFF0));
+    reg_write(queue_register(queue, Q_OCCUPANCY), 32'(rng.next()));
+    reg_write(queue_register(queue, Q_ALLOC), {15'(rng.next()), match, 2'(rng.next()), 14'(alloc_id)});
+  endtask
+
+  // Posts SDUs of random length at random byte alignment; a zero-length SDU is skipped by the engine.
+  task automatic post(int queue, int count, int shortest, int longest, int zero_percent = 0, int offset = -1);
+    bit [63:0] item;
+    int length;
+    int unsigned address;
+    int index;
+    for (int n = 0; n < count; n++) begin
+      length = rng.chance(zero_percent) ? 0 : rng.range(shortest, longest);
+      address = buffer_next + (offset < 0 ? rng.range(0, 15) : offset);
+      buffer_next = (address + length + rng.range(0, 64) + 15) & ~32'hF;
+      memory.fill_random(address, length, rng);
+      memory.add_buffer(address, length);
+      item = {16'(rng.range(0, 16'hFFFE)), 2'(rng.next()), 14'(length), address};
+      index = model.producer[queue] + n;
+      memory.write_word64(model.base[queue] + 8 * (index % model.ring_size(queue)), item);
+    end
+    reg_write(queue_register(queue, Q_PRODUCER), 32'((model.producer[queue] + count) % 65536) | (rng.next() & 32'hFFFF_0000));
+  endtask
+
+  task automatic base_setup(int queues, int size_log2, int sdus, int shortest, int longest, int zero_percent = 0);
+    reg_write(CTRL, 1 | rng.range(0, 1023) << 4 | rng.range(0, 511) << 16 | (rng.next() & 32'hFE00_C00E));
+    for (int i = 0; i < 12; i++)
+      reg_write(PLOAMU_0 + 12'(4 * i), 32'(rng.next()));
+    for (int q = 0; q < queues; q++) begin
+      configure_queue(q, 16'h0400 + 37 * q + rng.range(0, 30), size_log2);
+      if (sdus > 0)
+        post(q, sdus, shortest, longest, zero_percent);
+    end
+    set_operation(1'b1);
+  endtask
+
+  task automatic set_operation(logic value);
+    #1;
+    alloc_operation = value;
+  endtask
+
+  // Waiting
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_until(longint when);
+    while (cycle < when)
+      @(posedge clk);
+  endtask
+
+  // Every taken grant sent and every burst over
+  task automatic drain(int limit = 200000);
+    longint give_up;
+    give_up = cycle + limit;
+    while ((framer_queue.size() != 0 || model.open_grants() != 0 || phy_burst_left != 0 || phy_strobes.size() != 0 ||
+            phy_flush !== 1'b0 || phy_flush_ack) && cycle < give_up)
+      @(posedge clk);
+    wait_cycles(40);
+    if (read_order_check && (reads_seen.size() != 0 || model.reads_expected.size() != 0))
+      fail($sformatf("%0d payload reads issued beyond the model's and %0d of the model's never issued",
+                     reads_seen.size(), model.reads_expected.size()));
+    if (cycle >= give_up)
+      fail($sformatf("not drained: %0d structures to send, %0d grants open, burst words left %0d, flush %b",
+                     framer_queue.size(), model.open_grants(), phy_burst_left, phy_flush));
+  endtask
+
+  logic rewinds_expected = 1'b1;
+
+  // A flag just after a burst counts as FLAG_AFTER_COMMIT or FLAG_MISS, as the end report falls
+  task automatic check_flag_counters();
+    logic [31:0] after_commit;
+    logic [31:0] missed;
+    longint certain_after_commit;
+    longint certain_missed;
+    certain_after_commit = model.counters[FLAG_AFTER_COMMIT];
+    certain_missed = model.counters[FLAG_MISS];
+    ahb_read(COUNTERS + 4 * FLAG_AFTER_COMMIT, after_commit);
+    ahb_read(COUNTERS + 4 * FLAG_MISS, missed);
+    if (after_commit < certain_after_commit || missed < certain_missed ||
+        after_commit + missed != certain_after_commit + certain_missed + model.flags_after)
+      fail($sformatf("FLAG_AFTER_COMMIT_COUNT %0d and FLAG_MISS_COUNT %0d, expected %0d and %0d with %0d either",
+                     after_commit, missed, certain_after_commit, certain_missed, model.flags_after));
+    model.counters[FLAG_AFTER_COMMIT] = after_commit;
+    model.counters[FLAG_MISS] = missed;
+    model.flags_after = 0;
+  endtask
+
+  // Counters, consumer indices and interrupt state against the model
+  task automatic check_registers(int queues);
+    logic [31:0] value;
+    bit [10:0] enable;
+    if (!rewinds_expected && flushes != 0)
+      fail($sformatf("%0d flushes in a run with no flag, underrun or stop", flushes));
+    for (int i = 0; i < COUNTER_COUNT; i++)
+      if (i != FLAG_AFTER_COMMIT && i != FLAG_MISS)
+        reg_expect(COUNTERS + 12'(4 * i), COUNTER_NAMES[i]);
+    check_flag_counters();
+    for (int q = 0; q < queues; q++)
+      reg_expect(queue_register(q, Q_CONSUMER), $sformatf("Q_CONSUMER of queue %0d", q));
+    ahb_read(IRQ_STATUS, value);
+    if ((value[10:0] & ~model.events_either) !== (model.events & ~model.events_either) ||
+        model.flags_after != 0 && !(value[FLAG_AFTER_COMMIT] || value[FLAG_MISS]))
+      fail($sformatf("IRQ_STATUS reads %h, expected %h with %h either", value, model.events, model.events_either));
+    model.events |= value[10:0] & model.events_either;
+    model.events_either = '0;
+    reg_expect(PLOAM_CTRL, "PLOAM_CTRL");
+
+    enable = 11'(rng.next()) | 11'h400;
+    reg_write(IRQ_ENABLE, 32'(enable));
+    repeat (6) @(posedge hclk);
+    if (ahb_irq !== |(model.events & enable))
+      fail($sformatf("ahb_irq is %b with IRQ_STATUS %h and IRQ_ENABLE %h", ahb_irq, model.events, enable));
+    reg_write(IRQ_STATUS, 32'(model.events));
+    repeat (6) @(posedge hclk);
+    if (ahb_irq !== 1'b0)
+      fail("ahb_irq stays high after IRQ_STATUS was cleared");
+    reg_expect(IRQ_STATUS, "IRQ_STATUS after clearing");
+    ahb_read(STATUS, value);
+    if (value[1] !== 1'b0 || value[13:8] !== 6'(model.open_grants()) || value[2] !== 1'b0 || value[0] !== alloc_operation)
+      fail($sformatf("STATUS reads %h when idle with %0d grants and operation %b", value, model.open_grants(), alloc_operation));
+  endtask
+
+  // Grants back to back from StartTime 0, filling a frame unless fill_words is given
+
+  task automatic send_frame(int frame_count, int queues, int smallest, int largest, int dbru_percent, int ploamu_percent,
+                            int fill_words = -1);
+    int start;
+    int words;
+    int left;
+    bit first;
+    start = 0;
+    first = 1;
+    left = fill_words < 0 ? 4 * frame_cycles : fill_words;
+    while (left > 0) begin
+      words = rng.range(smallest, largest);
+      if (left - 4 * words < 4 * smallest)
+        words = left / 4;
+      send(frame_count, alloc_ids[rng.range(0, queues - 1)], start, 4 * words, rng.chance(dbru_percent),
+           rng.chance(ploamu_percent), 1'(rng.range(0, 1)), rng.range(0, 3), first);
+      first = 0;
+      start += 4 * words;
+      left -= 4 * words;
+    end
+  endtask
+
+  logic underrun_allowed = 1'b0;
+
+  always @(posedge clk)
+    if (underruns_seen != 0 && !underrun_allowed)
+      fail("a burst underran in a run that gives the engine time to fetch every word");
+
+  // Sustained workload: four queues, SDUs of 512 to 1,518 bytes at random byte alignment, 400 contiguous grants
+  // of GrantSize 256 with DBRu on every grant and PLOAMu on every sixteenth, the first strobe 2,000 cycles after
+  // the first structure, so the PHY strobes in every cycle from the first burst to the last
+  task automatic test_workload();
+    real nanoseconds;
+    int grants;
+    base_setup(4, 11, 130, 512, 1518);
+    rewinds_expected = 1'b0;
+    phy_min_lead = 1;
+    frame_cycles = 150 * 64;
+    phy_origin = cycle + 2000;
+    grants = 0;
+    for (int f = 0; grants < 400; f++) begin
+      wait_until(phy_origin + f * frame_cycles - 2000);
+      for (int g = 0; g < 150 && grants < 400; g++) begin
+        send(f, alloc_ids[rng.range(0, 3)], 256 * g, 256, 1, grants % 16 == 15, 1'(rng.range(0, 1)), rng.range(0, 3), g == 0);
+        grants++;
+      end
+    end
+    drain();
+    check_registers(4);
+    nanoseconds = (last_strobe_cycle - first_strobe_cycle) * clk_period_ns;
+    $display("workload: %0d words in %0d bursts, %0d idle words, %0d late schedules",
+             phy_words_taken, bursts_started, idle_words_seen, late_schedules);
+    $display("FIGURE upstream_gbps %0.3f", 128.0 * phy_words_taken / nanoseconds);
+    if (late_schedules != 0)
+      fail($sformatf("%0d schedules reached the PHY after their StartTime", late_schedules));
+    if (phy_words_taken != last_strobe_cycle - first_strobe_cycle + 1)
+      fail("the PHY did not strobe in every cycle from the first burst to the last");
+  endtask
+
+  // 64-byte SDUs at byte offset 2: one grant of 222 frames fetched while the PHY is idle, then grants of
+  // GrantSize 200 that each need 11 descriptors against the 8 cache slots
+  task automatic test_small_sdu();
+    longint line_bits;
+    real predicted_cycles;
+    real measured;
+    real predicted;
+    grant first;
+    base_setup(1, 10, 0, 0, 0);
+    rewinds_expected = 1'b0;
+    post(0, 320, 64, 64, 0, 2);
+    wait_cycles(300);
+    frame_cycles = 8000;
+    phy_origin = cycle + 3000;
+    send(0, alloc_ids[0], 0, 4000, 0, 0, 0, 1, 1);
+    while (!(by_id.exists(0) && by_id[0].state != WAITING))
+      @(posedge clk);
+    first = by_id[0];
+    if (first.frames.size() != 222)
+      fail($sformatf("the model fits %0d frames into GrantSize 4,000", first.frames.size()));
+    while (cycle < first.due - 20)
+      @(posedge clk);
+    if (first_strobe_cycle >= 0 || model.reads_expected.size() != 0)
+      fail("the grant of 222 frames was not fetched before its burst");
+    line_bits = 0;
+    predicted_cycles = 0;
+    foreach (first.frames[i]) begin
+      line_bits += 8 * (8 + 4 * ((first.frames[i].pli + 3) / 4));
+      predicted_cycles += (first.frames[i].address % 16 + first.frames[i].pli + 15) / 16 + 0.5;
+    end
+    measured = line_bits / ((last_payload_beat - first_payload_ar) * clk_period_ns);
+    predicted = line_bits / (predicted_cycles * clk_period_ns);
+    if (predicted > 128.0 / clk_period_ns)
+      predicted = 128.0 / clk_period_ns;
+    $display("small SDUs: %0d line bits from the first payload read at cycle %0d to the last beat at cycle %0d; floor %0.3f Gb/s",
+             line_bits, first_payload_ar, last_payload_beat, predicted);
+    $display("FIGURE small_sdu_gbps %0.3f", measured);
+    if (measured < 0.97 * predicted || measured > 1.03 * predicted)
+      fail($sformatf("64-byte SDUs give %0.3f Gb/s, more than 3%% from the floor of %0.3f", measured, predicted));
+    for (int g = 0; g < 8; g++)
+      send(0, alloc_ids[0], 4000 + 200 * g, 200, 0, 0, 0, 2, 0);
+    drain();
+
+    // two queues run short of descriptors together, so that their fills go out back to back
+    configure_queue(1, 16'h0101, 8);
+    configure_queue(2, 16'h0202, 8);
+    post(1, 70, 64, 64, 0, 2);
+    post(2, 70, 64, 64, 0, 2);
+    wait_cycles(200);
+    phy_origin = cycle + 400 - frame_cycles;
+    for (int g = 0; g < 6; g++) begin
+      send(1, alloc_ids[1], 400 * g, 200, 0, 0, 0, 0, g == 0);
+      send(1, alloc_ids[2], 400 * g + 200, 200, 0, 0, 0, 0);
+    end
+    drain();
+    check_registers(3);
+  endtask
+
+  // A grant of 8,192 words and one of the largest GrantSize right behind it, each many times the ring
+  task automatic test_big_grant();
+    base_setup(2, 11, 0, 0, 0);
+    rewinds_expected = 1'b0;
+    phy_min_lead = 1;
+    post(0, 170, 512, 1518);
+    post(1, 330, 512, 1518);
+    frame_cycles = 24600;
+    phy_origin = cycle + 1500;
+    send(0, alloc_ids[0], 0, 32768, 1, 0, 0, 1, 1);
+    send(0, alloc_ids[1], 32768, 65535, 0, 1, 1, 2);
+    drain(60000);
+    check_registers(2);
+    if (late_schedules != 0)
+      fail($sformatf("%0d schedules reached the PHY after their StartTime", late_schedules));
+  endtask
+
+  // Two contiguous grants of 3,072 words, then two of GrantSize 3,072; either pair is larger than the ring
+  task automatic test_contiguous_grants();
+    base_setup(3, 10, 0, 0, 0);
+    rewinds_expected = 1'b0;
+    phy_min_lead = 1;
+    post(0, 60, 512, 1518);
+    post(1, 60, 512, 1518);
+    post(2, 20, 512, 1518);
+    frame_cycles = 6400;
+    phy_origin = cycle + 1500;
+    send(0, alloc_ids[0], 400, 12288, 0, 0, 0, 2, 1);
+    send(0, alloc_ids[1], 400 + 12288, 12288, 1, 0, 1, 3);
+    send(1, alloc_ids[2], 0, 3072, 1, 1, 0, 0, 1);
+    send(1, alloc_ids[2], 3072, 3072, 0, 0, 0, 1);
+    drain();
+    check_registers(3);
+    if (late_schedules != 0)
+      fail($sformatf("%0d schedules reached the PHY after their StartTime", late_schedules));
+  endtask
+
+  // Two BWmaps whose StartTimes interleave, across the wrap of the two-bit frame tag, and a BWmap without grants
+  task automatic test_frame_interleave();
+    base_setup(4, 9, 60, 64, 900);
+    rewinds_expected = 1'b0;
+    frame_cycles = 1200;
+    phy_origin = cycle + 300 - 7 * frame_cycles;
+    send(7, alloc_ids[0], 1000, 400, 1, 0, 0, 1, 1);
+    send(7, alloc_ids[1], 3000, 802, 0, 0, 1, 2);
+    send(8, alloc_ids[2], 500, 600, 0, 1, 0, 3, 1);
+    send(8, alloc_ids[3], 2000, 1203, 1, 1, 1, 0);
+    send(8, alloc_ids[0], 3300, 64, 0, 0, 0, 0);
+    wait_until(phy_origin + 9 * frame_cycles - 600);
+    send(10, alloc_ids[1], 40, 1000, 1, 0, 0, 1, 1);
+    send(11, alloc_ids[2], 20, 500, 0, 0, 0, 2, 1);
+    send(11, alloc_ids[3], 1200, 700, 1, 1, 0, 2);
+    wait_until(phy_origin + 12 * frame_cycles - 600);
+    send(12, alloc_ids[0], 4000, 240, 0, 0, 0, 0, 1);
+    send(13, alloc_ids[0], 10, 240, 0, 0, 0, 0, 1);
+    send(14, alloc_ids[1], 10, 240, 1, 0, 0, 0, 1);
+    send(15, alloc_ids[2], 10, 240, 0, 1, 0, 0, 1);
+    drain();
+    check_registers(4);
+  endtask
+
+  // Registers, the allocation latency and the PLOAMu handover
+
+  task automatic test_latency();
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    logic error;
+    logic [11:0] address;
+    int shortest;
+    int longest;
+
+    rewinds_expected = 1'b0;
+    // reset values, then registers written with ones and read back through their masks
+    for (int a = 0; a < 12'h300; a += 4)
+      if (model.readable(12'(a), expected, mask) && a != STATUS)
+        reg_expect(12'(a), "reset value");
+    ahb_expect(STATUS, 32'h0000_0000, "STATUS after reset");
+    for (int a = 0; a < 12'h300; a += 4) begin
+      address = 12'(a);
+      if (address >= QUEUES && !((address - QUEUES) / 32 inside {0, 7, 15}))
+        continue;
+      if (address == PLOAM_CTRL || address == IRQ_STATUS || address >= QUEUES && address[4:0] == Q_PRODUCER)
+        continue;
+      reg_write(address | 12'(rng.range(0, 3)), '1);
+      reg_expect(address, "register written with ones");
+      reg_write(address, '0);
+    end
+    reg_write(queue_register(5, Q_PRODUCER), 32'hFFFF_0000);
+    reg_expect(queue_register(5, Q_PRODUCER), "Q_PRODUCER upper bits");
+    reg_write(PLOAM_CTRL, 32'hFFFF_FFFE);
+    reg_expect(PLOAM_CTRL, "PLOAM_CTRL written with zero in PENDING");
+    for (int i = 0; i < 8; i++) begin
+      address = 12'h300 + 12'(rng.range(0, 12'hCFF)) & ~12'h3;
+      ahb_write(address, '1);
+      ahb_expect(address, '0, "unmapped address");
+    end
+    ahb_expect(12'h0AC, '0, "unmapped address after the counters");
+    ahb_expect(12'h118, '0, "unmapped queue offset");
+
+    // sizes other than 32 bits get ERROR and change nothing
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2)
+        continue;
+      ahb_access(1'b1, PLOAMU_0, 32'h1234_5678, 3'(size), value, error);
+      if (!error)
+        fail($sformatf("AHB write with HSIZE %0d was not answered ERROR", size));
+      ahb_access(1'b0, CTRL, '0, 3'(size), value, error);
+      if (!error)
+        fail($sformatf("AHB read with HSIZE %0d was not answered ERROR", size));
+    end
+    reg_expect(PLOAMU_0, "PLOAMU_0 after writes with a wrong size");
+
+    // data phase length without contention
+    shortest = 100;
+    longest = 0;
+    for (int i = 0; i < 6; i++) begin
+      ahb_read(CTRL, value);
+      shortest = ahb_wait_states < shortest ? ahb_wait_states : shortest;
+      longest = ahb_wait_states > longest ? ahb_wait_states : longest;
+    end
+    $display("AHB data phase %0d to %0d hclk cycles", shortest, longest);
+
+    // queues and a duplicate Alloc-ID served by the lower queue
+    base_setup(4, 8, 40, 1, 700);
+    wait_cycles(300);
+    frame_cycles = 5000;
+    phy_origin = cycle + 400;
+
+    // allocation to first payload read, with the descriptor cached and nothing else in the table
+    for (int i = 0; i < 4; i++) begin
+      send(0, alloc_ids[i], 4000 * i + 400, 400, i[0], i[1], 0, i, i == 0);
+      while (framer_queue.size() != 0)
+        @(posedge clk);
+      latency_watch = last_accept_cycle;
+      wait_cycles(20);
+      assert (latency_seen >= 0 && latency_seen <= 6)
+      else fail($sformatf("allocation accepted at cycle %0d gave its first payload read after %0d cycles, limit 6",
+                          last_accept_cycle, latency_seen));
+      $display("allocation to first payload read: %0d cycles", latency_seen);
+      latency_seen = -1;
+      wait_cycles(200);
+    end
+
+    // PLOAMu message handed over and cleared by the engine
+    for (int i = 0; i < 12; i++)
+      reg_write(PLOAMU_0 + 12'(4 * i), 32'(rng.next()));
+    reg_write(PLOAM_CTRL, 32'h1);
+    reg_expect(PLOAM_CTRL, "PLOAM_CTRL.PENDING set by software");
+    send(1, alloc_ids[3], 100, 40, 0, 1, 0, 0, 1);
+
+    // discarded without a count while disabled
+    drain();
+    reg_write(CTRL, {7'd0, 9'(model.ind), 2'd0, 10'(model.onu_id), 4'd0});
+    send(2, alloc_ids[0], 100, 300);
+    send(2, alloc_ids[0], 200, 300, 0, 0, 0, 0, 0, 64'h10);
+    wait_cycles(30);
+    reg_write(CTRL, {7'd0, 9'(model.ind), 2'd0, 10'(model.onu_id), 4'd1});
+    phy_stray_percent = 20;
+    drain();
+    phy_stray_percent = 0;
+    check_registers(4);
+  endtask
+
+  // Error flags at each point of a grant's life
+
+  function automatic grant find(int frame_count, int start);
+    foreach (by_id[id])
+      if (by_id[id].frame_count == frame_count && by_id[id].start == start)
+        return by_id[id];
+    return null;
+  endfunction
+
+  // A flag sampled at the given edge
+  task automatic flag_at(longint sample_edge, int frame_count, int start);
+    while (cycle < sample_edge - 1)
+      @(posedge clk);
+    #1;
+    alloc_flag_valid <= 1'b1;
+    alloc_flag_frame <= 2'(frame_count);
+    alloc_flag_start <= 16'(start);
+    @(posedge clk);
+    #1;
+    alloc_flag_valid <= 1'b0;
+  endtask
+
+  // Until the PHY has taken the grant's schedule
+  task automatic await_commit(int frame_count, int start);
+    grant found;
+    longint give_up;
+    await_grant(frame_count, start, found);
+    give_up = cycle + 5000;
+    while (found.state == WAITING && cycle < give_up)
+      @(posedge clk);
+    if (found.state == WAITING)
+      fail($sformatf("the schedule of %s was never taken", found.name()));
+  endtask
+
+  // The latest grant whose schedule the PHY holds
+  function automatic grant last_committed();
+    grant found;
+    found = null;
+    foreach (by_id[id])
+      if (by_id[id].state == COMMITTED && !by_id[id].deleted && (found == null || model.later(by_id[id], found)))
+        found = by_id[id];
+    if (found == null) begin
+      fail("no schedule is waiting at the PHY");
+      found = new();
+    end
+    return found;
+  endfunction
+
+  // The grant once the engine has taken its structure
+  task automatic await_grant(int frame_count, int start, output grant found);
+    longint give_up;
+    give_up = cycle + 2000;
+    found = find(frame_count, start);
+    while (found == null && cycle < give_up) begin
+      @(posedge clk);
+      found = find(frame_count, start);
+    end
+    if (found == null) begin
+      fail($sformatf("the structure of frame %0d StartTime %0d was never taken", frame_count, start));
+      found = new();
+    end
+  endtask
+
+  // The PHY acknowledges a flush only after the burst in progress, so a rewind is looked for after that burst.
+  task automatic expect_rewind(longint earlier, bit wanted, string what);
+    wait_cycles(10);
+    while (phy_burst_left != 0)
+      @(posedge clk);
+    wait_cycles(150);
+    if (wanted && flushes == earlier)
+      fail($sformatf("no rewind after %s", what));
+    if (!wanted && flushes != earlier)
+      fail($sformatf("a rewind after %s", what));
+  endtask
+
+  task automatic test_flag_points();
+    grant target;
+    longint earlier;
+    base_setup(3, 10, 120, 64, 1200);
+    frame_cycles = 6000;
+    phy_origin = cycle + 400;
+
+    // flagged in the cycle after it was taken, while still in the intake; whether the scheduler
+    // deletes it or a rewind removes it is free, and either way it is never sent
+    send(0, alloc_ids[0], 100, 400, 1, 0, 0, 0, 1);
+    send(0, alloc_ids[1], 200, 400, 0, 0, 0, 0, 0, 0, 1);
+    send(0, alloc_ids[2], 300, 400, 0, 0, 0, 0);
+    wait_cycles(100);
+    if (find(0, 200) == null || !find(0, 200).flagged)
+      fail("the flag in the intake did not reach its grant in the model");
+
+    // frame 0: ten short grants far ahead, so the PHY holds the schedules that the record table allows
+    // and at least the last grant waits behind them
+    for (int g = 0; g < 10; g++)
+      send(0, alloc_ids[g % 3], 8000 + 256 * g, 256, g[0], g == 4, 0, g % 4, 0);
+    wait_cycles(200);
+
+    // accepted, not scheduled: deleted without a rewind
+    await_grant(0, 8000 + 256 * 9, target);
+    if (target.state != WAITING)
+      fail("the tenth grant is not waiting behind the others");
+    earlier = flushes;
+    send_flag(0, 8000 + 256 * 9);
+    expect_rewind(earlier, 0, "a flag on an accepted grant");
+
+    // taken by the PHY, not started: withdrawn by the flush
+    target = last_committed();
+    earlier = flushes;
+    send_flag(0, target.start);
+    expect_rewind(earlier, 1, "a flag on a committed grant");
+
+    // two flags in consecutive cycles, one of them on nothing
+    target = last_committed();
+    earlier = flushes;
+    fork
+      send_flag(0, target.start);
+      begin
+        @(posedge clk);
+        send_flag(0, 8001);
+      end
+    join
+    expect_rewind(earlier, 1, "two flags in a row");
+
+    // offered but not taken: a rewind without FLAG_AFTER_COMMIT
+    wait_until(phy_origin + 8000 / 4 + 3 * 64 + 20);
+    phy_ready_percent = 0;
+    send(1, alloc_ids[0], 100, 800, 0, 0, 0, 1, 1);
+    send(1, alloc_ids[1], 400, 1600, 1, 0, 0, 1);
+    earlier = cycle;
+    while (!(phy_sched_valid === 1'b1 && phy_sched_start === 16'd100 && phy_sched_frame === 2'd1) && cycle < earlier + 3000)
+      @(posedge clk);
+    if (cycle >= earlier + 3000)
+      fail("the schedule of a new grant is not offered while the PHY holds phy_sched_ready low");
+    earlier = flushes;
+    send_flag(1, 100);
+    wait_cycles(10);
+    phy_ready_percent = 100;
+    expect_rewind(earlier, 1, "a flag on an offered schedule");
+
+    // during its burst: the burst completes as prepared and its SDUs go again
+    await_grant(1, 400, target);
+    while (target.state != STARTED || phy_burst_index < 150)
+      @(posedge clk);
+    earlier = flushes;
+    send_flag(1, 400);
+    expect_rewind(earlier, 1, "a flag during a burst");
+
+    // after its burst: the grant has left the table
+    target = null;
+    foreach (by_id[id])
+      if (by_id[id].state == ENDED && !by_id[id].flagged && by_id[id].frame_count == 0)
+        target = by_id[id];
+    if (target == null)
+      fail("no burst of frame 0 has ended");
+    earlier = flushes;
+    send_flag(0, target.start);
+    expect_rewind(earlier, 0, "a flag after the burst");
+
+    // flags during a rewind are covered by it
+    send(2, alloc_ids[2], 100, 400, 0, 0, 0, 0, 1);
+    send(2, alloc_ids[0], 200, 400, 0, 0, 0, 0);
+    send(2, alloc_ids[1], 300, 400, 0, 0, 0, 0);
+    await_commit(2, 100);
+    phy_ack_delay = 12;
+    earlier = flushes;
+    send_flag(2, 100);
+    while (phy_flush !== 1'b1)
+      @(posedge clk);
+    send_flag(2, 300);
+    expect_rewind(earlier, 1, "flags during a rewind");
+    if (flushes != earlier + 1)
+      fail("a flag during a rewind started a second rewind");
+    phy_ack_delay = 3;
+    drain();
+
+    // two contiguous grants of one queue with an SDU split between them, the first flagged from three
+    // edges before to three after its last strobe; a flag after it gives no rewind, and no SDU is lost
+    configure_queue(3, 16'h0333, 10);
+    post(3, 40, 600, 600);
+    for (int offset = -3; offset <= 3; offset++) begin
+      int start;
+      longint last;
+      grant second;
+      start = 512 * (offset + 3);
+      phy_origin = cycle + 200 - 3 * frame_cycles - start / 4;
+      send(3, alloc_ids[3], start, 256, 1, 0, 0, 0, offset == -3);
+      send(3, alloc_ids[3], start + 256, 256, 0, 0, 0, 1);
+      await_grant(3, start, target);
+      await_grant(3, start + 256, second);
+      while (target.state != STARTED)
+        @(posedge clk);
+      last = target.first_strobe + target.words - 1;
+      flag_at(last + offset, 3, start);
+      while (second.state != ENDED)
+        @(posedge clk);
+      drain();
+    end
+
+    // the second of two committed grants of one queue flagged, and a flag on a grant whose predecessor
+    // of the same queue is still issuing reads
+    phy_origin = cycle + 600 - 4 * frame_cycles;
+    send(4, alloc_ids[1], 100, 400, 0, 0, 0, 0, 1);
+    send(4, alloc_ids[1], 500, 400, 1, 0, 0, 0);
+    await_commit(4, 500);
+    earlier = flushes;
+    send_flag(4, 500);
+    expect_rewind(earlier, 1, "a flag on the second of two committed grants");
+    send(4, alloc_ids[2], 2000, 6000, 0, 0, 0, 0);
+    send(4, alloc_ids[2], 8000, 400, 0, 0, 0, 0);
+    await_grant(4, 8000, target);
+    wait_cycles(30);
+    send_flag(4, 8000);
+    drain();
+
+    // flags at each of the ten edges after a structure is taken, while the PHY takes no schedule
+    phy_origin = cycle + 400 - 5 * frame_cycles;
+    phy_ready_percent = 0;
+    for (int delay = 1; delay <= 10; delay++) begin
+      send(5, alloc_ids[delay % 3], 100 * delay, 200, 0, 0, 0, 0, delay == 1, 0, delay);
+      wait_cycles(40);
+    end
+    send(5, alloc_ids[0], 2000, 400, 0, 0, 0, 0);
+    send(5, alloc_ids[1], 2400, 400, 0, 0, 0, 0);
+    send(5, alloc_ids[2], 2800, 400, 0, 0, 0, 0);
+    wait_cycles(60);
+    phy_ready_percent = 100;
+    drain();
+
+    // a flag while axi_arready is held low with the fragment FIFO full; the reads after the rewind
+    // must all belong to grants scheduled again
+    phy_origin = cycle + 800 - 6 * frame_cycles;
+    axi_arready_percent = 0;
+    send(6, alloc_ids[0], 100, 1600, 0, 0, 0, 0, 1);
+    send(6, alloc_ids[0], 1700, 400, 0, 0, 0, 0);
+    wait_cycles(60);
+    earlier = flushes;
+    send_flag(6, 100);
+    wait_cycles(40);
+    axi_arready_percent = 100;
+    expect_rewind(earlier, 1, "a flag while AR is held");
+    drain();
+    check_registers(4);
+  endtask
+
+  // PLOAM state leaving Operation with schedules at the PHY
+
+  task automatic test_ploam_stop();
+    grant target;
+    longint earlier;
+    base_setup(3, 10, 120, 64, 1500);
+    frame_cycles = 3000;
+    phy_origin = cycle + 800;
+
+    // a burst in progress and five schedules waiting
+    for (int g = 0; g < 7; g++)
+      send(0, alloc_ids[g % 3], 1000 * g, 1000, g[0], g == 2, 0, 0, g == 0);
+    await_grant(0, 1000, target);
+    while (target.state != STARTED || phy_burst_index < 100)
+      @(posedge clk);
+    if (phy_pending.size() < 3)
+      fail("fewer than three schedules are waiting at the PHY for the stop");
+    earlier = flushes;
+    set_operation(1'b0);
+    wait_cycles(3);
+    send(0, alloc_ids[0], 7500, 400, 0, 0, 0, 0);
+    send(1, alloc_ids[1], 100, 400, 0, 0, 0, 0, 1);
+    while (phy_flush !== 1'b0 || flushes == earlier)
+      @(posedge clk);
+    wait_cycles(50);
+    reg_expect(STATUS, "STATUS after a stop");
+    if (target.state != ENDED)
+      fail("the burst in progress at the stop did not complete");
+    set_operation(1'b1);
+    wait_cycles(10);
+
+    // traffic again from the retired positions, then a stop with nothing started
+    send(1, alloc_ids[0], 200, 800, 1, 0, 0, 1, 1);
+    send(1, alloc_ids[1], 1000, 800, 0, 0, 0, 1);
+    send(1, alloc_ids[2], 1800, 800, 0, 1, 0, 1);
+    wait_cycles(200);
+    earlier = flushes;
+    set_operation(1'b0);
+    while (phy_flush !== 1'b0 || flushes == earlier)
+      @(posedge clk);
+    wait_cycles(20);
+    set_operation(1'b1);
+    wait_cycles(10);
+
+    // leaving Operation while a flag's rewind is pending turns it into a stop
+    send(2, alloc_ids[2], 100, 800, 0, 0, 0, 0, 1);
+    send(2, alloc_ids[0], 300, 800, 0, 0, 0, 0);
+    send(2, alloc_ids[1], 500, 800, 0, 0, 0, 0);
+    await_commit(2, 300);
+    phy_ack_delay = 12;
+    earlier = flushes;
+    send_flag(2, 300);
+    while (phy_flush !== 1'b1)
+      @(posedge clk);
+    set_operation(1'b0);
+    while (phy_flush !== 1'b0)
+      @(posedge clk);
+    phy_ack_delay = 3;
+    wait_cycles(20);
+    if (flushes != earlier + 1)
+      fail("a stop during a rewind gave a rewind of its own");
+    set_operation(1'b1);
+    wait_cycles(10);
+    send(3, alloc_ids[0], 100, 600, 0, 0, 0, 0, 1);
+    send(3, alloc_ids[1], 800, 600, 1, 0, 0, 0);
+    send(3, alloc_ids[2], 1600, 600, 1, 1, 0, 0);
+    drain();
+    check_registers(3);
+  endtask
+
+  // Underruns from stalls of the read data channel, and read errors
+  task automatic test_underrun();
+    grant target;
+    underrun_allowed = 1'b1;
+    phy_min_lead = 1;
+    base_setup(3, 10, 120, 256, 1518);
+    frame_cycles = 5000;
+    phy_origin = cycle + 1500;
+
+    // a long grant that outruns the ring while R stalls, with grants right behind it
+    send(0, alloc_ids[0], 0, 6000, 1, 0, 0, 0, 1);
+    send(0, alloc_ids[1], 6000, 2000, 0, 0, 0, 1);
+    send(0, alloc_ids[0], 8000, 1200, 1, 1, 0, 2);
+    send(0, alloc_ids[2], 9200, 1200, 0, 0, 0, 3);
+    await_grant(0, 0, target);
+    while (target.state != STARTED)
+      @(posedge clk);
+    axi_stall_from = cycle + 50;
+    axi_stall_to = cycle + 1300;
+    while (underruns_seen == 0 && cycle < axi_stall_to)
+      @(posedge clk);
+    if (underruns_seen == 0)
+      fail("no underrun while the read data channel stalled");
+
+    // short stalls over contiguous grants, with read errors
+    wait_until(phy_origin + frame_cycles - 1200);
+    axi_error_every = 300;
+    send_frame(1, 3, 40, 300, 50, 10);
+    for (int i = 0; i < 6; i++) begin
+      wait_until(phy_origin + frame_cycles + 300 + 700 * i + rng.range(0, 300));
+      axi_stall_from = cycle;
+      axi_stall_to = cycle + rng.range(60, 400);
+    end
+    axi_error_every = 0;
+    drain();
+
+    // a stall just after the header of a grant that begins with the last fragment of an SDU: the queue's
+    // next burst sends that SDU from byte 0
+    configure_queue(3, 16'h0777, 8);
+    post(3, 12, 600, 600, 0, 0);
+    phy_origin = cycle + 300 - 2 * frame_cycles;
+    send(2, alloc_ids[3], 0, 400, 0, 0, 0, 0, 1);
+    await_grant(2, 0, target);
+    while (target.state != ENDED)
+      @(posedge clk);
+    axi_beats_allowed = 3;
+    phy_origin = cycle + 60 - 2 * frame_cycles - 1000 / 4;
+    send(2, alloc_ids[3], 1000, 256, 0, 0, 0, 0);
+    await_grant(2, 1000, target);
+    while (target.state != ENDED)
+      @(posedge clk);
+    axi_beats_allowed = -1;
+    if (target.underrun_at < 0)
+      fail("no underrun in the grant that begins with the last fragment of an SDU");
+    send(2, alloc_ids[3], 2000, 400, 0, 0, 0, 0);
+    drain();
+
+    // a stall inside an LF 0 fragment that ends a grant, after its header: the first idle word closes
+    // the frame, and the next burst sends the whole SDU
+    configure_queue(4, 16'h0888, 8);
+    post(4, 4, 1500, 1500, 0, 0);
+    wait_cycles(100);
+    axi_beats_allowed = 3;
+    phy_origin = cycle + 60 - 2 * frame_cycles - 3000 / 4;
+    send(2, alloc_ids[4], 3000, 200, 0, 0, 0, 0);
+    await_grant(2, 3000, target);
+    while (target.state != ENDED)
+      @(posedge clk);
+    axi_beats_allowed = -1;
+    if (target.underrun_at < 0 || target.expected[target.underrun_at] === IDLE_WORD)
+      fail("no underrun inside the LF 0 fragment that ends its grant");
+    send(2, alloc_ids[4], 4000, 1600, 0, 0, 0, 0);
+    drain();
+    $display("underrun: %0d underruns", underruns_seen);
+    check_registers(5);
+  endtask
+
+  // rst_n alone in mid-traffic, with an allocation and an AHB access in the first cycle after it ends
+  task automatic test_core_reset();
+    logic [31:0] value;
+    logic error;
+    longint release_cycle;
+    structure_t item;
+
+    base_setup(4, 10, 100, 64, 1518);
+    frame_cycles = 2000;
+    phy_origin = cycle + 800;
+    reg_write(IRQ_ENABLE, 32'h400);
+    send_frame(0, 4, 40, 300, 50, 10);
+    wait_until(phy_origin + frame_cycles - 1000);
+    send_frame(1, 4, 40, 300, 50, 10);
+    while (!(phy_burst_left > 40 && phy_pending.size() >= 2 && phy_burst_index > 10))
+      @(posedge clk);
+    if (ahb_irq !== 1'b1)
+      fail("ahb_irq is low with BURST_DONE set and enabled");
+
+    // assert between edges, as an asynchronous reset may
+    #(clk_period_ns / 3.0);
+    rst_n = 1'b0;
+    repeat (4) @(posedge hclk);
+    if (ahb_irq !== 1'b0)
+      fail("ahb_irq did not fall within three hclk edges of rst_n");
+    ahb_access(1'b0, CTRL, '0, 3'd2, value, error);
+    if (!error)
+      fail("an AHB access while the core is in reset was not answered ERROR");
+    wait_cycles(20);
+
+    // release just after an edge, offering a structure and an AHB access at once
+    @(negedge clk);
+    item.data = allocation(alloc_ids[0], 0, 0, 100, 400, 0, 0);
+    item.flag_after = 0;
+    item.first = 1;
+    item.frame_count = 0;
+    item.due = cycle + 1000;
+    framer_queue.push_back(item);
+    @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    ahb_access(1'b0, IRQ_ENABLE, '0, 3'd2, value, error);
+    if (!error)
+      fail("an AHB access in the first hclk cycle after rst_n rose was not answered ERROR");
+    while (framer_queue.size() != 0)
+      @(posedge clk);
+    if (last_accept_cycle != release_cycle + 3)
+      fail($sformatf("the structure offered in the first cycle after reset was taken at edge %0d, expected edge 4",
+                     last_accept_cycle - release_cycle + 1));
+    while (phy_flush !== 1'b0)
+      @(posedge clk);
+    repeat (4) @(posedge hclk);
+    check_registers(4);
+
+    // configuration again, and traffic
+    memory.clear();
+    set_operation(1'b0);
+    wait_cycles(2);
+    base_setup(4, 10, 100, 64, 1518);
+    phy_origin = cycle + 800;
+    send_frame(0, 4, 40, 300, 50, 10);
+    wait_until(phy_origin + frame_cycles - 1000);
+    send_frame(1, 4, 40, 300, 50, 10, 2000);
+    drain();
+    check_registers(4);
+  endtask
+
+  // hresetn alone in mid-traffic, with an AHB access in the first cycles after it ends
+  task automatic test_ahb_reset();
+    logic [31:0] value;
+    logic error;
+    logic [31:0] counter;
+
+    base_setup(3, 10, 100, 64, 1518);
+    configure_queue(9, 16'h0999, 4, 0);
+    frame_cycles = 2000;
+    phy_origin = cycle + 800;
+    send_frame(0, 3, 40, 300, 50, 0);
+    wait_until(phy_origin + frame_cycles - 1000);
+    send_frame(1, 3, 40, 300, 50, 0);
+    wait_until(phy_origin + 400);
+
+    // a read crossing the bridge when hresetn falls
+    fork
+      ahb_access(1'b0, COUNTERS + 4 * 9, '0, 3'd2, value, error);
+      begin
+        repeat (4) @(posedge hclk);
+        #(hclk_period_ns / 3.0);
+        hresetn = 1'b0;
+      end
+    join
+    repeat (12) @(posedge hclk);
+
+    // edge 1 after the release: not seen, completed at once with OKAY
+    @(posedge hclk);
+    #1;
+    hresetn = 1'b1;
+    ahb_access(1'b1, queue_register(9, Q_OCCUPANCY), 32'h00AB_CDEF, 3'd2, value, error);
+    if (error || ahb_wait_states != 1)
+      fail($sformatf("an AHB write at the first edge after hresetn rose took %0d cycles with hresp %b, expected one cycle OKAY",
+                     ahb_wait_states, error));
+
+    // edge 3: served normally
+    ahb_access(1'b0, queue_register(9, Q_OCCUPANCY), '0, 3'd2, value, error);
+    if (error || value !== 32'(model.occupancy[9]))
+      fail($sformatf("Q_OCCUPANCY read at the third edge after hresetn rose gives %h with hresp %b, expected %h",
+                     value, error, model.occupancy[9]));
+    check_configuration(10);
+
+    // once more while idle between frames
+    wait_until(phy_origin + frame_cycles + 600);
+    #(hclk_period_ns / 5.0);
+    hresetn = 1'b0;
+    repeat (3) @(posedge hclk);
+    #2;
+    hresetn = 1'b1;
+    repeat (2) @(posedge hclk);
+    reg_write(queue_register(9, Q_OCCUPANCY), 32'h0012_3456);
+    reg_expect(queue_register(9, Q_OCCUPANCY), "Q_OCCUPANCY after a second hresetn");
+    drain();
+    check_registers(3);
+  endtask
+
+  // Intake drops among random traffic: any SDU length including zero, an empty queue, grants of any size
+  // with gaps, slow and jittery AXI, PHY strobe gaps and stray strobes, corrupted structures and flags
+  task automatic test_drops();
+    grant entry;
+    int candidates[$];
+    structure_t item;
+    base_setup(5, 9, 0, 0, 0);
+    for (int q = 0; q < 4; q++)
+      post(q, 150, 1, 2000, 3);
+    configure_queue(6, alloc_ids[2], 8);
+    configure_queue(7, 16'h3FFF, 8, 0);
+    frame_cycles = 4000;
+    phy_origin = cycle + 300;
+    send(0, alloc_ids[0], 16, 300, 0, 0, 0, 0, 1);
+
+    // structures that are dropped, interleaved with good ones
+    send(0, alloc_ids[0], 100, 300, 0, 0, 0, 0, 1, 64'h1);
+    send(0, alloc_ids[1], 200, 300, 0, 0, 0, 0, 0, 64'h8000_0000_0000_0000);
+    send(0, alloc_ids[1], 300, 300, 0, 0, 0, 0, 0, 64'h0000_0400_0000_0000);
+    send(0, alloc_ids[1], 400, 300, 0, 0, 0, 0, 0, 64'h0000_0000_0001_0100);
+    send(0, alloc_ids[2], 500, 300, 0, 0, 0, 0, 0, 64'h0003_0000_0000_0000);
+    send(0, alloc_ids[0], 600, 300, 1, 0, 1, 1, 0);
+    send(0, 16'h3FFF, 900, 300);
+    send(0, 16'h2222, 1000, 300);
+    send(0, alloc_ids[1], 1100, 7);
+    send(0, alloc_ids[1], 1101, 21, 1, 1);
+    send(0, alloc_ids[1], 1102, 0);
+    send(0, alloc_ids[3], 1103, 20, 1, 1);
+    send(0, alloc_ids[3], 1104, 4);
+    send(0, alloc_ids[2], 1105, 24, 1, 1);
+    send(0, alloc_ids[2], 1200, 256, 1, 0);
+    send(0, alloc_ids[3], 1300, 5, 0, 0);
+    await_commit(0, 1300);
+
+    // out of order: a key not later than a grant whose schedule the PHY holds
+    send(0, alloc_ids[0], 1250, 300, 0, 0, 0, 0);
+    send(0, alloc_ids[1], 1300, 64, 0, 0, 0, 0);
+    wait_cycles(50);
+
+    // the worked example of the specification, taken literally
+    configure_queue(8, 16'h0401, 4);
+    post(8, 4, 64, 300);
+    item.data = 64'h1006_1234_0190_3FF1;
+    item.flag_after = 0;
+    item.first = 0;
+    item.frame_count = 0;
+    item.due = due_cycle(0, 16'h1234);
+    framer_queue.push_back(item);
+    wait_cycles(50);
+
+    // HEC drops in every cycle, cleared and counted while they arrive
+    for (int i = 0; i < 240; i++)
+      send(1, alloc_ids[0], 10 * i, 300, 0, 0, 0, 0, i == 0, 64'(1) << rng.range(0, 63));
+    wait_cycles(2);
+    for (int i = 0; i < 3; i++) begin
+      longint low;
+      logic [31:0] value;
+      reg_write(IRQ_STATUS, 32'h1);
+      low = model.counters[0];
+      ahb_read(COUNTERS, value);
+      if (value < low || value > model.counters[0])
+        fail($sformatf("HEC_DROP_COUNT read %0d while it counted from %0d to %0d", value, low, model.counters[0]));
+    end
+    while (framer_queue.size() != 0)
+      @(posedge clk);
+    wait_cycles(10);
+    reg_expect(IRQ_STATUS, "IRQ_STATUS after clearing HEC_DROP while drops arrived");
+
+    drain();
+    check_registers(8);
+
+    underrun_allowed = 1'b1;
+    phy_min_lead = 1;
+    axi_rlast_noise = 1'b1;
+    axi_latency_min = 3;
+    axi_latency_max = 20;
+    axi_arready_percent = 70;
+    axi_rvalid_percent = 85;
+    phy_gap_percent = 8;
+    phy_stray_percent = 5;
+    phy_ready_percent = 80;
+    framer_gap_percent = 30;
+    frame_cycles = 2500;
+    phy_origin = cycle + 1000;
+    for (int f = 0; f < 8; f++) begin
+      wait_until(phy_origin + f * frame_cycles - 1500);
+      for (int g = 0, start = rng.range(0, 200); start < 4 * frame_cycles - 400; g++) begin
+        int words;
+        words = rng.range(2, 300);
+        send(f, rng.chance(5) ? 16'h2222 : alloc_ids[rng.range(0, 4)], start, 4 * words - rng.range(0, 3),
+             rng.chance(40), rng.chance(10), 1'(rng.range(0, 1)), rng.range(0, 3), g == 0,
+             rng.chance(4) ? 64'(1) << rng.range(0, 63) : 64'(0));
+        start += 4 * words + 4 * rng.range(0, 60);
+      end
+      for (int k = 0; k < 3; k++) begin
+        wait_cycles(rng.range(100, 600));
+        candidates.delete();
+        foreach (by_id[id])
+          if (by_id[id].state == COMMITTED && by_id[id].due > cycle + 40 ||
+              by_id[id].state == STARTED && phy_burst_grant == id && phy_burst_left > 10)
+            candidates.push_back(id);
+        if (candidates.size() != 0) begin
+          entry = by_id[candidates[rng.range(0, candidates.size() - 1)]];
+          send_flag(entry.frame_count, entry.start);
+        end else begin
+          send_flag(f, 16'hFFFF);
+        end
+      end
+    end
+    drain(400000);
+    $display("drops: %0d bursts, %0d underruns, %0d rewinds", bursts_started, underruns_seen, flushes);
+    check_registers(8);
+  endtask
+
+  // Run
+
+  longint watchdog = 60000;
+
+  always @(posedge clk)
+    if (cycle >= watchdog) begin
+      $display("BENCH FAIL watchdog: test %s still running at cycle %0d", test_name, cycle);
+      $finish;
+    end
+
+  initial begin
+    int name_hash;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    name_hash = 0;
+    for (int i = 0; i < test_name.len(); i++)
+      name_hash = name_hash * 31 + test_name[i];
+    rng = new(longint'(seed) << 32 ^ longint'(name_hash));
+
+    // Both resets are asserted only after the synchronizers have seen them high, so that every flop with an
+    // asynchronous reset sees a falling edge even where its clock is gated off during reset.
+    repeat (3) @(posedge clk);
+    repeat (3) @(posedge hclk);
+    #1;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (6) @(posedge hclk);
+    #1;
+    hresetn = 1'b1;
+    repeat (5) @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    while (phy_flush !== 1'b0)
+      @(posedge clk);
+    repeat (6) @(posedge hclk);
+    phy_check_enable = 1'b1;
+
+    case (test_name)
+      "workload": test_workload();
+      "small_sdu": test_small_sdu();
+      "core_reset": test_core_reset();
+      "ahb_reset": test_ahb_reset();
+      "flag_points": test_flag_points();
+      "ploam_stop": test_ploam_stop();
+      "underrun": test_underrun();
+      "drops": test_drops();
+      "big_grant": test_big_grant();
+      "contiguous_grants": test_contiguous_grants();
+      "frame_interleave": test_frame_interleave();
+      "latency": test_latency();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+
+    if (errors != 0)
+      $display("BENCH FAIL %0d mismatches", errors);
+    else
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,5 @@
+# Testbench: build and run every test
+.PHONY: bench
+
+bench:
+	tb/run.sh
