@@ -14,8 +14,11 @@ means the rising edge at which a flop captures the input; a value "from edge
 Ports
 -----
 
-The parameter ``GRANT_DEPTH`` (default 32, accepted 16 to 40) sets the number of
-grant-table entries. It changes no port.
+The parameter ``GRANT_DEPTH`` (default 16, accepted 16 to 40) sets the number of
+grant-table entries. It changes no port. The default was set at the first
+synthesis, which counted about 47,000 cells with 32 entries, so the smallest
+accepted depth comes nearest the planned 38,000 (see the specification, section
+Sizes and margins).
 
 Clocks, resets and scan
 ~~~~~~~~~~~~~~~~~~~~~~~

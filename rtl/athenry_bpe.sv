@@ -1,7 +1,7 @@
 // Athenry-BPE upstream burst prefetch engine
 
 module athenry_bpe #(
-  parameter int GRANT_DEPTH = 32
+  parameter int GRANT_DEPTH = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -125,7 +125,7 @@ module athenry_bpe #(
   logic [3:0]  insert_queue;
   logic [1:0]  insert_frame;
   logic [15:0] insert_start;
-  logic [14:0] insert_words;
+  logic [14:0] insert_payload;
   logic        insert_ploamu;
   logic        insert_dbru;
   logic [1:0]  insert_profile;
@@ -143,7 +143,13 @@ module athenry_bpe #(
   logic [3:0]  next_queue;
   logic [1:0]  next_frame;
   logic [15:0] next_start;
-  logic [14:0] next_words;
+  logic [14:0] next_payload;
+  logic              next_from_insert;
+  logic [3:0]        accepted_queue;
+  logic [15:0]       insert_position_index;
+  logic [13:0]       insert_position_offset;
+  logic              insert_head_valid;
+  logic [63:0]       insert_head_descriptor;
   logic        next_ploamu;
   logic        next_dbru;
   logic [1:0]  next_profile;
@@ -303,7 +309,7 @@ module athenry_bpe #(
     .insert_queue     (insert_queue),
     .insert_frame     (insert_frame),
     .insert_start     (insert_start),
-    .insert_words     (insert_words),
+    .insert_payload     (insert_payload),
     .insert_ploamu    (insert_ploamu),
     .insert_dbru      (insert_dbru),
     .insert_profile   (insert_profile),
@@ -333,7 +339,7 @@ module athenry_bpe #(
     .insert_queue            (insert_queue),
     .insert_frame            (insert_frame),
     .insert_start            (insert_start),
-    .insert_words            (insert_words),
+    .insert_payload            (insert_payload),
     .insert_ploamu           (insert_ploamu),
     .insert_dbru             (insert_dbru),
     .insert_profile          (insert_profile),
@@ -349,12 +355,14 @@ module athenry_bpe #(
     .next_queue              (next_queue),
     .next_frame              (next_frame),
     .next_start              (next_start),
-    .next_words              (next_words),
+    .next_payload              (next_payload),
     .next_ploamu             (next_ploamu),
     .next_dbru               (next_dbru),
     .next_profile            (next_profile),
     .next_fwi                (next_fwi),
     .next_flagged            (next_flagged),
+    .next_from_insert        (next_from_insert),
+    .accepted_queue          (accepted_queue),
     .sched_take              (sched_take),
     .sched_delete            (sched_delete),
     .sched_finish            (sched_finish),
@@ -403,12 +411,15 @@ module athenry_bpe #(
     .next_queue            (next_queue),
     .next_frame            (next_frame),
     .next_start            (next_start),
-    .next_words            (next_words),
+    .next_payload            (next_payload),
     .next_ploamu           (next_ploamu),
     .next_dbru             (next_dbru),
     .next_profile          (next_profile),
     .next_fwi              (next_fwi),
     .next_flagged          (next_flagged),
+    .next_from_insert      (next_from_insert),
+    .accepted_queue        (accepted_queue),
+    .insert_queue          (insert_queue),
     .sched_take            (sched_take),
     .sched_delete          (sched_delete),
     .sched_finish          (sched_finish),
@@ -420,10 +431,14 @@ module athenry_bpe #(
     .position_queue        (position_queue),
     .position_index        (position_index),
     .position_offset       (position_offset),
+    .insert_position_index  (insert_position_index),
+    .insert_position_offset (insert_position_offset),
     .cfg_producer          (cfg_producer),
     .select_queue          (select_queue),
     .head_valid            (head_valid),
     .head_descriptor       (head_descriptor),
+    .insert_head_valid      (insert_head_valid),
+    .insert_head_descriptor (insert_head_descriptor),
     .current_queue         (current_queue),
     .current_active        (current_active),
     .consume               (consume),
@@ -459,6 +474,9 @@ module athenry_bpe #(
     .read_queue         (position_queue),
     .read_index         (position_index),
     .read_offset        (position_offset),
+    .insert_read_queue  (insert_queue),
+    .insert_read_index  (insert_position_index),
+    .insert_read_offset (insert_position_offset),
     .write_valid        (sched_finish),
     .write_queue        (current_queue),
     .write_index        (sched_finish_index),
@@ -484,6 +502,9 @@ module athenry_bpe #(
     .select_queue          (select_queue),
     .head_valid            (head_valid),
     .head_descriptor       (head_descriptor),
+    .insert_select_queue    (insert_queue),
+    .insert_head_valid      (insert_head_valid),
+    .insert_head_descriptor (insert_head_descriptor),
     .current_queue         (current_queue),
     .current_active        (current_active),
     .consume               (consume),

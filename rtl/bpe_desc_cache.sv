@@ -25,6 +25,9 @@ module bpe_desc_cache (
   input  logic [3:0]   select_queue,
   output logic         head_valid,
   output logic [63:0]  head_descriptor,
+  input  logic [3:0]   insert_select_queue,
+  output logic         insert_head_valid,
+  output logic [63:0]  insert_head_descriptor,
   input  logic [3:0]   current_queue,
   input  logic         current_active,
   input  logic         consume,
@@ -99,6 +102,12 @@ module bpe_desc_cache (
 
   assign head_valid      = head_valid_q[select_queue] && !(consume_q && select_queue == consumed_queue_q);
   assign head_descriptor = head_data[select_queue];
+
+  // A second read for the grant at the table's insert port, so that the
+  // scheduler can pick between the two after the bypass decision
+  assign insert_head_valid      = head_valid_q[insert_select_queue] &&
+                                  !(consume_q && insert_select_queue == consumed_queue_q);
+  assign insert_head_descriptor = head_data[insert_select_queue];
   assign next_held       = next_valid_q && (next_queue_q == current_queue);
   assign next_descriptor_valid = next_held && !consume_q;
   assign next_descriptor = next_data_q;
@@ -135,6 +144,10 @@ module bpe_desc_cache (
     return !queue_valid && (index == queue_index);
   endfunction
 
+  logic bypass_allowed;
+
+  assign bypass_allowed = !rewind_request || (current_active && bypass_queue == current_queue);
+
   assign load_to_head = load_done && wants_head(load_queue, load_index, current_queue, current_head_index,
                                                 current_head_valid,
                                                 head_low[load_queue],
@@ -142,30 +155,39 @@ module bpe_desc_cache (
   assign load_to_next = load_done && current_active && (load_queue == current_queue) &&
                         (load_index == current_head_index + 4'd1) && (consume_q || !next_held);
 
-  assign bypass_to_head = bypass_done && !rewind_request && wants_head(bypass_queue, bypass_index, current_queue, current_head_index,
+  assign bypass_to_head = bypass_done && bypass_allowed && wants_head(bypass_queue, bypass_index, current_queue, current_head_index,
                                                     current_head_valid,
                                                     head_low[bypass_queue],
                                                     head_valid_q[bypass_queue]);
-  assign bypass_to_next = bypass_done && !rewind_request && current_active && (bypass_queue == current_queue) &&
+  assign bypass_to_next = bypass_done && bypass_allowed && current_active && (bypass_queue == current_queue) &&
                           (bypass_index == current_head_index + 4'd1) && (consume_q || !next_held);
 
   // One head register is written per cycle: the consume moves the next
   // register into the head, else a port 1 load, else the fill buffer. A
-  // descriptor that loses is read again later.
+  // descriptor that loses is read again later. The data selects use only
+  // flops (a load completes, a move is due), so that the late delivery
+  // decision drives just the gate enables and not the wide muxes.
   logic        head_write;
   logic [3:0]  head_write_queue;
   logic [63:0] head_write_data;
+  logic        move_next;
+  logic        head_from_load;
+  logic        head_from_bypass;
 
-  logic move_next;
+  assign move_next        = consume_q && next_held;
+  assign head_from_load   = !move_next && load_to_head;
+  assign head_from_bypass = !move_next && !load_done && bypass_to_head;
+  assign head_write       = move_next || head_from_load || head_from_bypass;
 
-  assign move_next  = consume_q && next_held;
-  assign head_write = move_next || load_to_head || bypass_to_head;
+  logic next_write;
+
+  assign next_write = load_to_next || (!load_done && bypass_to_next);
 
   always_comb begin
     if (move_next) begin
       head_write_queue = consumed_queue_q;
       head_write_data  = next_data_q;
-    end else if (load_to_head) begin
+    end else if (load_done) begin
       head_write_queue = load_queue;
       head_write_data  = load_data;
     end else begin
@@ -256,13 +278,15 @@ module bpe_desc_cache (
 
   assign {other_found, other_queue} = round_robin(head_wanted, turn_q);
 
-  // No load starts while a rewind is pending: a stopped grant can leave its
-  // queue's fetch position behind slots that are already freed and refilled.
+  // While a rewind is pending only the queue of a grant that is still being
+  // sent loads: a stopped grant can leave its queue's fetch position behind
+  // slots that are already freed and refilled, but the grant whose burst
+  // runs must get its descriptors or underrun.
   always_comb begin
     start_load  = 1'b0;
     start_next  = 1'b0;
     start_queue = other_queue;
-    if (!(stage_valid_q[0] && !stage_row_q[0]) && !rewind_request && !rewind_execute) begin
+    if (!(stage_valid_q[0] && !stage_row_q[0]) && !rewind_execute) begin
       if (current_head_wanted) begin
         start_load  = 1'b1;
         start_queue = current_queue;
@@ -270,7 +294,7 @@ module bpe_desc_cache (
         start_load  = 1'b1;
         start_next  = 1'b1;
         start_queue = current_queue;
-      end else if (other_found) begin
+      end else if (other_found && !rewind_request) begin
         start_load  = 1'b1;
       end
     end
@@ -374,7 +398,7 @@ module bpe_desc_cache (
           head_valid_q[q] <= 1'b0;
         end
       end
-      if (load_to_next || bypass_to_next) begin
+      if (next_write) begin
         next_valid_q <= 1'b1;
       end else if (consume_q) begin
         next_valid_q <= 1'b0;
@@ -383,12 +407,9 @@ module bpe_desc_cache (
   end
 
   always_ff @(posedge clk) begin
-    if (load_to_next) begin
-      next_data_q  <= load_data;
-      next_queue_q <= load_queue;
-    end else if (bypass_to_next) begin
-      next_data_q  <= bypass_data;
-      next_queue_q <= bypass_queue;
+    if (next_write) begin
+      next_data_q  <= load_done ? load_data : bypass_data;
+      next_queue_q <= load_done ? load_queue : bypass_queue;
     end
   end
 

@@ -221,7 +221,8 @@ module bpe_fetch (
     logic shift_here;
     logic advance_here;
 
-    assign load_here    = (count - 3'(pop) == 3'(e));
+    // the entry after this cycle's pop, with both cases formed ahead of pop
+    assign load_here    = pop ? (count == 3'(e + 1)) : (count == 3'(e));
     assign write_here   = push && load_here;
     assign shift_here   = pop && (e != DEPTH - 1) && entry_valid_q[NEXT];
     assign advance_here = (e == 0) && issue && !rest_fits;

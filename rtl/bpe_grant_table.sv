@@ -23,7 +23,7 @@ module bpe_grant_table #(
   input  logic [3:0]             insert_queue,
   input  logic [1:0]             insert_frame,
   input  logic [15:0]            insert_start,
-  input  logic [14:0]            insert_words,
+  input  logic [14:0]            insert_payload,
   input  logic                   insert_ploamu,
   input  logic                   insert_dbru,
   input  logic [1:0]             insert_profile,
@@ -43,12 +43,14 @@ module bpe_grant_table #(
   output logic [3:0]             next_queue,
   output logic [1:0]             next_frame,
   output logic [15:0]            next_start,
-  output logic [14:0]            next_words,
+  output logic [14:0]            next_payload,
   output logic                   next_ploamu,
   output logic                   next_dbru,
   output logic [1:0]             next_profile,
   output logic                   next_fwi,
   output logic                   next_flagged,
+  output logic                   next_from_insert,
+  output logic [3:0]             accepted_queue,
   input  logic                   sched_take,
   input  logic                   sched_delete,
   input  logic                   sched_finish,
@@ -114,7 +116,7 @@ module bpe_grant_table #(
   logic [SLOT_WIDTH-1:0] rank_slot      [DEPTH];
 
   // Slot registers
-  logic [14:0] slot_words     [DEPTH];
+  logic [14:0] slot_payload   [DEPTH];
   logic [3:0]  slot_queue     [DEPTH];
   logic        slot_ploamu    [DEPTH];
   logic        slot_dbru      [DEPTH];
@@ -261,7 +263,7 @@ module bpe_grant_table #(
   // Slot reads, through one-hot selects
   logic [DEPTH-1:0] first_select;
   logic [DEPTH-1:0] head_select;
-  logic [14:0]      first_words;
+  logic [14:0]      first_payload;
   logic [3:0]       first_queue;
   logic             first_ploamu;
   logic             first_dbru;
@@ -275,7 +277,7 @@ module bpe_grant_table #(
   end
 
   always_comb begin
-    first_words     = '0;
+    first_payload   = '0;
     first_queue     = '0;
     first_ploamu    = 1'b0;
     first_dbru      = 1'b0;
@@ -283,7 +285,7 @@ module bpe_grant_table #(
     first_fwi       = 1'b0;
     head_queue      = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      first_words     = first_words     | ({15{first_select[i]}} & slot_words[i]);
+      first_payload   = first_payload   | ({15{first_select[i]}} & slot_payload[i]);
       first_queue     = first_queue     | ({4{first_select[i]}}  & slot_queue[i]);
       first_ploamu    = first_ploamu    | (first_select[i] & slot_ploamu[i]);
       first_dbru      = first_dbru      | (first_select[i] & slot_dbru[i]);
@@ -298,12 +300,15 @@ module bpe_grant_table #(
   assign next_queue   = bypass ? insert_queue   : first_queue;
   assign next_frame   = bypass ? insert_frame   : first_frame;
   assign next_start   = bypass ? insert_start   : first_start;
-  assign next_words   = bypass ? insert_words   : first_words;
+  assign next_payload = bypass ? insert_payload : first_payload;
   assign next_ploamu  = bypass ? insert_ploamu  : first_ploamu;
   assign next_dbru    = bypass ? insert_dbru    : first_dbru;
   assign next_profile = bypass ? insert_profile : first_profile;
   assign next_fwi     = bypass ? insert_fwi     : first_fwi;
-  assign next_flagged = !bypass && delete_first;
+  assign next_flagged = delete_first;
+
+  assign next_from_insert = bypass;
+  assign accepted_queue   = first_queue;
 
   // Flag search
   logic [DEPTH-1:0] flag_match;
@@ -493,7 +498,7 @@ module bpe_grant_table #(
       .gclk        (grant_clk)
     );
 
-    logic [14:0] words_q;
+    logic [14:0] payload_q;
     logic [3:0]  queue_q;
     logic        ploamu_q;
     logic        dbru_q;
@@ -501,7 +506,7 @@ module bpe_grant_table #(
     logic        fwi_q;
 
     always_ff @(posedge grant_clk) begin
-      words_q   <= insert_words;
+      payload_q <= insert_payload;
       queue_q   <= insert_queue;
       ploamu_q  <= insert_ploamu;
       dbru_q    <= insert_dbru;
@@ -509,7 +514,7 @@ module bpe_grant_table #(
       fwi_q     <= insert_fwi;
     end
 
-    assign slot_words[i]      = words_q;
+    assign slot_payload[i]    = payload_q;
     assign slot_queue[i]      = queue_q;
     assign slot_ploamu[i]     = ploamu_q;
     assign slot_dbru[i]       = dbru_q;

@@ -33,7 +33,7 @@ module bpe_intake (
   output logic [3:0]   insert_queue,
   output logic [1:0]   insert_frame,
   output logic [15:0]  insert_start,
-  output logic [14:0]  insert_words,
+  output logic [14:0]  insert_payload,
   output logic         insert_ploamu,
   output logic         insert_dbru,
   output logic [1:0]   insert_profile,
@@ -166,13 +166,17 @@ module bpe_intake (
   assign id_match = |id_hit;
 
   // Burst size against its overhead words
+  // The table keeps the payload words W - O, which is what the scheduler
+  // fills, so that no subtraction follows the bypass.
   logic [14:0] words;
   logic [2:0]  overhead;
+  logic [15:0] payload;
   logic        too_small;
 
   assign words        = {1'b0, input_data_q[31:18]} + 15'(input_data_q[17:16] != 2'd0);
   assign overhead     = 3'd2 + (input_data_q[48] ? 3'd3 : 3'd0) + (input_data_q[49] ? 3'd1 : 3'd0);
-  assign too_small    = words < 15'(overhead);
+  assign payload      = {1'b0, words} - 16'(overhead);
+  assign too_small    = payload[15];
 
   // Check result
   logic discard;
@@ -207,7 +211,7 @@ module bpe_intake (
                           id_queue,
                           input_frame_q,
                           input_data_q[47:32],
-                          words,
+                          payload[14:0],
                           input_data_q[48],
                           input_data_q[49],
                           input_data_q[14:13],
@@ -272,7 +276,7 @@ module bpe_intake (
           insert_queue,
           insert_frame,
           insert_start,
-          insert_words,
+          insert_payload,
           insert_ploamu,
           insert_dbru,
           insert_profile,

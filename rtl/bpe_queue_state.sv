@@ -14,6 +14,9 @@ module bpe_queue_state (
   input  logic [3:0]   read_queue,
   output logic [15:0]  read_index,
   output logic [13:0]  read_offset,
+  input  logic [3:0]   insert_read_queue,
+  output logic [15:0]  insert_read_index,
+  output logic [13:0]  insert_read_offset,
   input  logic         write_valid,
   input  logic [3:0]   write_queue,
   input  logic [15:0]  write_index,
@@ -40,6 +43,36 @@ module bpe_queue_state (
   logic [13:0] fetch_offset   [16];
   logic [15:0] retired_index  [16];
 
+  // Retirement, registered on arrival because its fields come late from the
+  // grant table. A rewind never executes in the cycle after a burst end, so
+  // the update is always in place before the fetch positions copy it.
+  logic        retire_valid_q;
+  logic [3:0]  retire_queue_q;
+  logic [1:0]  retire_mode_q;
+  logic [15:0] retire_index_q;
+  logic [13:0] retire_offset_q;
+  logic [15:0] retire_count_q;
+  logic        retire_header_sent_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      retire_valid_q <= 1'b0;
+    end else begin
+      retire_valid_q <= retire_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (retire_valid) begin
+      retire_queue_q       <= retire_queue;
+      retire_mode_q        <= retire_mode;
+      retire_index_q       <= retire_index;
+      retire_offset_q      <= retire_offset;
+      retire_count_q       <= retire_count;
+      retire_header_sent_q <= retire_header_sent;
+    end
+  end
+
   // Retired position after a burst
   // A flagged burst leaves it alone. An underrun moves it past the SDUs that
   // went out whole, or back to byte 0 of the first frame's SDU once that
@@ -50,13 +83,13 @@ module bpe_queue_state (
 
   always_comb begin
     retire_move         = 1'b0;
-    retired_index_next  = retire_index;
-    retired_offset_next = retire_offset;
-    if (retire_mode == RETIRE_NORMAL) begin
+    retired_index_next  = retire_index_q;
+    retired_offset_next = retire_offset_q;
+    if (retire_mode_q == RETIRE_NORMAL) begin
       retire_move = 1'b1;
-    end else if (retire_mode == RETIRE_UNDERRUN && (retire_count != 16'd0 || retire_header_sent)) begin
+    end else if (retire_mode_q == RETIRE_UNDERRUN && (retire_count_q != 16'd0 || retire_header_sent_q)) begin
       retire_move         = 1'b1;
-      retired_index_next  = retired_index[retire_queue] + retire_count;
+      retired_index_next  = retired_index[retire_queue_q] + retire_count_q;
       retired_offset_next = 14'd0;
     end
   end
@@ -68,7 +101,7 @@ module bpe_queue_state (
     logic retired_clk;
 
     assign fetch_enable   = rewind_execute || (write_valid && write_queue == 4'(q));
-    assign retired_enable = retire_valid && retire_move && retire_queue == 4'(q);
+    assign retired_enable = retire_valid_q && retire_move && retire_queue_q == 4'(q);
 
     bpe_clock_gate u_fetch_gate (
       .clk         (clk),
@@ -119,7 +152,11 @@ module bpe_queue_state (
     assign consumer_index[16*q+:16] = retired_index_q;
   end
 
-  assign read_index  = fetch_index[read_queue];
-  assign read_offset = fetch_offset[read_queue];
+  // Two reads: the table's first accepted grant and the grant at its insert
+  // port, one of which the scheduler takes
+  assign read_index         = fetch_index[read_queue];
+  assign read_offset        = fetch_offset[read_queue];
+  assign insert_read_index  = fetch_index[insert_read_queue];
+  assign insert_read_offset = fetch_offset[insert_read_queue];
 
 endmodule

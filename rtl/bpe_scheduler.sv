@@ -16,12 +16,15 @@ module bpe_scheduler (
   input  logic [3:0]   next_queue,
   input  logic [1:0]   next_frame,
   input  logic [15:0]  next_start,
-  input  logic [14:0]  next_words,
+  input  logic [14:0]  next_payload,
   input  logic         next_ploamu,
   input  logic         next_dbru,
   input  logic [1:0]   next_profile,
   input  logic         next_fwi,
   input  logic         next_flagged,
+  input  logic         next_from_insert,
+  input  logic [3:0]   accepted_queue,
+  input  logic [3:0]   insert_queue,
   output logic         sched_take,
   output logic         sched_delete,
   output logic         sched_finish,
@@ -35,19 +38,23 @@ module bpe_scheduler (
   output logic [3:0]   position_queue,
   input  logic [15:0]  position_index,
   input  logic [13:0]  position_offset,
+  input  logic [15:0]  insert_position_index,
+  input  logic [13:0]  insert_position_offset,
 
   input  logic [255:0] cfg_producer,
 
   // descriptor cache
   output logic [3:0]   select_queue,
   input  logic         head_valid,
-  // bits [47:46] of a descriptor are reserved
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [63:0]  head_descriptor,
+  input  logic         insert_head_valid,
   output logic [3:0]   current_queue,
   output logic         current_active,
   output logic         consume,
   input  logic         next_descriptor_valid,
+  // bits [47:46] of a descriptor are reserved
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0]  head_descriptor,
+  input  logic [63:0]  insert_head_descriptor,
   input  logic [63:0]  next_descriptor,
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -96,32 +103,62 @@ module bpe_scheduler (
   assign current_active = busy_q && allowed;
 
   // Take or delete the earliest accepted grant
-  logic        record_free;
-  logic        able;
-  logic        take;
-  logic [2:0]  overhead_words;
-  logic [14:0] payload_words;
+  // The record is offered one cycle after the take, once W has been formed
+  // again from the payload words and the overhead. A flagged first entry is
+  // deleted without waiting for a record slot, and the delete does not look
+  // at next_valid, which depends on the insert port.
+  logic       record_pending_q;
+  logic       record_free;
+  logic [2:0] overhead_words;
+  logic       able;
+  logic       take;
 
-  assign record_free = !record_valid || record_ready;
-  assign able        = !busy_q && !rewind_request && !rewind_execute && next_valid && record_free;
-  assign take        = able && !next_flagged;
+  assign overhead_words = 3'd2 + (record_ploam ? 3'd3 : 3'd0) + (record_dbru ? 3'd1 : 3'd0);
+  assign record_free    = !record_pending_q && (!record_valid || record_ready);
+  assign able           = !busy_q && !rewind_request && !rewind_execute && next_valid && record_free;
+  assign take           = able && !next_flagged;
 
   assign sched_take   = take;
-  assign sched_delete = able && next_flagged;
+  assign sched_delete = !busy_q && !rewind_request && !rewind_execute && next_flagged;
 
-  assign overhead_words = 3'd2 + (next_ploamu ? 3'd3 : 3'd0) + (next_dbru ? 3'd1 : 3'd0);
-  assign payload_words  = next_words - 15'(overhead_words);
+  // The queue state, the head registers and the producer index are read for
+  // both candidates, the table's first accepted grant and the grant at its
+  // insert port, so that the late bypass decision picks between the results.
+  logic [15:0] first_producer;
+  logic [15:0] insert_producer;
+  logic        taken_valid;
+  logic [61:0] taken_descriptor;
+  logic [15:0] taken_index;
+  logic [13:0] taken_offset;
+  logic [15:0] taken_producer;
 
-  assign select_queue   = busy_q ? queue_q : next_queue;
-  assign position_queue = next_queue;
+  assign select_queue   = busy_q ? queue_q : accepted_queue;
+  assign position_queue = accepted_queue;
+
+  assign first_producer  = cfg_producer[16*accepted_queue+:16];
+  assign insert_producer = cfg_producer[16*insert_queue+:16];
+
+  always_comb begin
+    if (next_from_insert) begin
+      taken_valid      = insert_head_valid;
+      taken_descriptor = {insert_head_descriptor[63:48], insert_head_descriptor[45:0]};
+      taken_index      = insert_position_index;
+      taken_offset     = insert_position_offset;
+      taken_producer   = insert_producer;
+    end else begin
+      taken_valid      = head_valid;
+      taken_descriptor = {head_descriptor[63:48], head_descriptor[45:0]};
+      taken_index      = position_index;
+      taken_offset     = position_offset;
+      taken_producer   = first_producer;
+    end
+  end
 
   // Fit of one frame
-  // Offsets are always whole 4-byte units, so the units left in the SDU are
-  // ceil(length / 4) minus the offset in units. One sum, the balance
-  // D = S - 2 - units left, decides: D >= 0 sends the rest whole unless
-  // D = 1, which leaves room only for a shorter fragment. The balance is
-  // written as one multi-operand sum and the new offsets are formed beside
-  // it, so that no adder waits for another.
+  // Offsets are always whole 4-byte units, so one sum, the balance
+  // D = S - 2 - ceil(length / 4) + offset / 4, decides: D >= 0 sends the
+  // rest whole unless D = 1, which leaves room only for a shorter fragment.
+  // The new offsets are formed beside it so that no adder waits for another.
   logic [31:0] buffer_address;
   logic [13:0] sdu_length;
   logic [15:0] port;
@@ -155,19 +192,20 @@ module bpe_scheduler (
   assign fits_short    = (balance == 18'd1) && rest_two_units;
 
   assign offset_fragment = offset_q + 14'((space_q - 17'd2) << 2);
-  assign offset_short    = offset_fragment - 14'd8;
+  assign offset_short    = offset_q + 14'((space_q - 17'd4) << 2);
+
+  // The offsets are picked with an AND-OR rather than a multiplexer, so that
+  // synthesis does not share their adders behind the fit decision.
+  assign offset_after = ({14{fits_fragment}} & offset_fragment) | ({14{fits_short}} & offset_short);
 
   always_comb begin
     fragment_size = 14'((space_q - 17'd2) << 2);
-    offset_after  = offset_fragment;
     space_after   = 17'd0;
     if (fits_whole) begin
       fragment_size = rest;
-      offset_after  = 14'd0;
       space_after   = balance[16:0];
     end else if (fits_short) begin
       fragment_size = 14'((space_q - 17'd4) << 2);
-      offset_after  = offset_short;
       space_after   = 17'd2;
     end
   end
@@ -234,30 +272,34 @@ module bpe_scheduler (
       full_q             <= 1'b0;
       descriptor_valid_q <= 1'b0;
       record_valid       <= 1'b0;
+      record_pending_q   <= 1'b0;
       record_end_valid   <= 1'b0;
     end else if (rewind_execute) begin
       busy_q             <= 1'b0;
       full_q             <= 1'b0;
       descriptor_valid_q <= 1'b0;
       record_valid       <= 1'b0;
+      record_pending_q   <= 1'b0;
       record_end_valid   <= 1'b0;
     end else begin
       record_end_valid <= finish;
+      record_pending_q <= take;
       if (take || finish) begin
         full_q <= 1'b0;
       end else if (nothing_fits && !(space_q == 17'd0 || queue_empty)) begin
         full_q <= 1'b1;
       end
+      if (record_pending_q) begin
+        record_valid <= 1'b1;
+      end else if (record_valid && record_ready) begin
+        record_valid <= 1'b0;
+      end
       if (take) begin
         busy_q             <= 1'b1;
-        descriptor_valid_q <= head_valid;
-        record_valid       <= 1'b1;
+        descriptor_valid_q <= taken_valid;
       end else begin
         if (finish) begin
           busy_q <= 1'b0;
-        end
-        if (record_valid && record_ready) begin
-          record_valid <= 1'b0;
         end
         if (consume) begin
           descriptor_valid_q <= next_descriptor_valid;
@@ -269,17 +311,21 @@ module bpe_scheduler (
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (record_pending_q) begin
+      record_words <= total_q[16:2] + 15'(overhead_words);
+    end
+    // While idle the grant fields follow the offered grant, so that only the
+    // busy flag waits for the take decision.
+    if (!busy_q) begin
       queue_q        <= next_queue;
-      space_q        <= {payload_words, 2'b00};
-      total_q        <= {payload_words, 2'b00};
-      index_q        <= position_index;
-      offset_q       <= position_offset;
-      producer_q     <= cfg_producer[16*next_queue+:16];
-      descriptor_q   <= {head_descriptor[63:48], head_descriptor[45:0]};
+      space_q        <= {next_payload, 2'b00};
+      total_q        <= {next_payload, 2'b00};
+      index_q        <= taken_index;
+      offset_q       <= taken_offset;
+      producer_q     <= taken_producer;
+      descriptor_q   <= taken_descriptor;
       record_frame   <= next_frame;
       record_start   <= next_start;
-      record_words   <= next_words;
       record_profile <= next_profile;
       record_fwi     <= next_fwi;
       record_ploam   <= next_ploamu;

@@ -285,7 +285,6 @@ package athenry_bpe_model_pkg;
     int strobes_left;
     longint first_strobe;
     longint last_strobe;
-    longint ended_at;
     longint flag_pending_since;
 
     function int overhead();
@@ -532,7 +531,6 @@ package athenry_bpe_model_pkg;
       entry.state = WAITING;
       entry.underrun_at = -1;
       entry.last_strobe = -1;
-      entry.ended_at = -1;
       entry.flag_pending_since = -1;
 
       // A key not later than a grant that has been scheduled is out of order; the bench only
@@ -879,7 +877,6 @@ package athenry_bpe_model_pkg;
       int queue;
       queue = entry.queue;
       entry.state = ENDED;
-      entry.ended_at = now;
       count(BURST_DONE);
       if (entry.flagged || queue_flagged[queue]) begin
         queue_flagged[queue] = 1;

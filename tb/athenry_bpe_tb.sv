@@ -321,7 +321,6 @@ module athenry_bpe_tb;
   int axi_rvalid_percent = 100;
   longint axi_stall_from = -1;
   longint axi_stall_to = -1;
-  longint axi_beats_returned = 0;
   int axi_error_every = 0;
   int axi_beats_allowed = -1;
   logic axi_rlast_noise = 1'b0;
@@ -352,7 +351,6 @@ module athenry_bpe_tb;
           if (axi_beats_allowed > 0)
             axi_beats_allowed--;
         end
-        axi_beats_returned++;
         axi_reads[0].sent++;
         if (axi_reads[0].sent == axi_reads[0].beats)
           void'(axi_reads.pop_front());
@@ -503,6 +501,7 @@ module athenry_bpe_tb;
   logic phy_check_enable = 1'b0;
   logic rewind_due = 1'b0;
   longint last_flush_rise = -1;
+  logic phy_flush_seen = 1'b1;
   int flush_acknowledged_for = 0;
 
   always @(posedge clk) begin
@@ -519,8 +518,9 @@ module athenry_bpe_tb;
     end
 
     model.now = cycle;
-    if (phy_flush === 1'b1 && !flush_before)
+    if (phy_flush === 1'b1 && !phy_flush_seen)
       last_flush_rise = cycle;
+    phy_flush_seen = phy_flush === 1'b1;
     model.settle_flags(last_flush_rise);
 
     // The rewind takes effect once the last words of the bursts that started have been checked,
@@ -675,13 +675,16 @@ module athenry_bpe_tb;
   end
 
   // alloc_ready is high whenever the intake is empty and the table has room, and ahb_irq is low while nothing is enabled
+  // The table has the default 16 entries; the intake needs three of them free, and two more cover the
+  // structures that the model may not yet count.
+  localparam int GRANT_DEPTH = 16;
   longint last_take = -10;
   longint irq_quiet_since = 0;
 
   always @(posedge clk) begin
     if (alloc_valid && alloc_ready === 1'b1)
       last_take = cycle;
-    if (core_running() && core_high_edges > 6 && cycle - last_take > 3 && model.grants.size() < 27 &&
+    if (core_running() && core_high_edges > 6 && cycle - last_take > 3 && model.grants.size() < GRANT_DEPTH - 5 &&
         phy_flush === 1'b0 && !phy_flush_ack && !rewind_due && alloc_ready !== 1'b1)
       fail($sformatf("alloc_ready is low with the intake empty and at most %0d grants in the table", model.grants.size()));
   end
@@ -1472,7 +1475,31 @@ module athenry_bpe_tb;
     axi_arready_percent = 100;
     expect_rewind(earlier, 1, "a flag while AR is held");
     drain();
-    check_registers(4);
+
+    // a grant larger than the ring flagged while its fit is still going on: the scheduler finishes it
+    phy_origin = cycle + 1200 - 7 * frame_cycles;
+    send(7, alloc_ids[0], 100, 8000, 0, 0, 0, 0, 1);
+    send(7, alloc_ids[1], 8100, 400, 0, 0, 0, 0);
+    await_grant(7, 100, target);
+    while (target.state != STARTED || phy_burst_index < 200)
+      @(posedge clk);
+    earlier = flushes;
+    send_flag(7, 100);
+    expect_rewind(earlier, 1, "a flag during a burst larger than the ring");
+    drain();
+
+    // the first grant fitted after a rewind is one of an empty queue
+    configure_queue(4, 16'h0444, 4);
+    phy_origin = cycle + 600 - 8 * frame_cycles;
+    send(8, alloc_ids[1], 100, 400, 0, 0, 0, 0, 1);
+    send(8, alloc_ids[4], 500, 200, 1, 0, 0, 0);
+    send(8, alloc_ids[2], 700, 400, 0, 0, 0, 0);
+    await_commit(8, 100);
+    earlier = flushes;
+    send_flag(8, 100);
+    expect_rewind(earlier, 1, "a flag ahead of a grant of an empty queue");
+    drain();
+    check_registers(5);
   endtask
 
   // PLOAM state leaving Operation with schedules at the PHY
@@ -1618,8 +1645,26 @@ module athenry_bpe_tb;
       fail("no underrun inside the LF 0 fragment that ends its grant");
     send(2, alloc_ids[4], 4000, 1600, 0, 0, 0, 0);
     drain();
+
+    // stalls after a random number of beats, so that underruns fall on every slot of the ring history
+    configure_queue(5, 16'h0555, 9);
+    post(5, 160, 60, 1400);
+    wait_cycles(100);
+    for (int i = 0; i < 16; i++) begin
+      axi_beats_allowed = rng.range(1, 30);
+      phy_origin = cycle + 120 - 3 * frame_cycles - 75 * i;
+      send(3, alloc_ids[5], 300 * i, 4 * rng.range(30, 70), rng.chance(50), 0, 0, 0, i == 0);
+      await_grant(3, 300 * i, target);
+      while (target.state != ENDED)
+        @(posedge clk);
+      axi_beats_allowed = -1;
+      drain();
+    end
+    phy_origin = cycle + 200 - 3 * frame_cycles - 75 * 16;
+    send(3, alloc_ids[5], 300 * 16, 1200, 0, 0, 0, 0);
+    drain();
     $display("underrun: %0d underruns", underruns_seen);
-    check_registers(5);
+    check_registers(6);
   endtask
 
   // rst_n alone in mid-traffic, with an allocation and an AHB access in the first cycle after it ends
@@ -1732,6 +1777,27 @@ module athenry_bpe_tb;
                      value, error, model.occupancy[9]));
     check_configuration(10);
 
+    // hresetn at each point of an access; a write in flight writes the value already there
+    for (int delay = 1; delay <= 9; delay++) begin
+      fork
+        if (delay[0])
+          ahb_access(1'b1, queue_register(9, Q_OCCUPANCY), 32'(model.occupancy[9]), 3'd2, value, error);
+        else
+          ahb_access(1'b0, PLOAMU_0 + 12'(4 * delay), '0, 3'd2, value, error);
+        begin
+          repeat (delay) @(posedge hclk);
+          #(hclk_period_ns / 3.0);
+          hresetn = 1'b0;
+        end
+      join
+      repeat (3) @(posedge hclk);
+      #1;
+      hresetn = 1'b1;
+      repeat (2) @(posedge hclk);
+      reg_expect(PLOAMU_0 + 12'(4 * delay), "PLOAMU after hresetn during an access");
+      reg_expect(queue_register(9, Q_OCCUPANCY), "Q_OCCUPANCY after hresetn during an access");
+    end
+
     // once more while idle between frames
     wait_until(phy_origin + frame_cycles + 600);
     #(hclk_period_ns / 5.0);
@@ -1748,6 +1814,20 @@ module athenry_bpe_tb;
 
   // Intake drops among random traffic: any SDU length including zero, an empty queue, grants of any size
   // with gaps, slow and jittery AXI, PHY strobe gaps and stray strobes, corrupted structures and flags
+  // Grants ahead of this one in the table; from twelve on it cannot have been scheduled
+  function automatic int depth(grant entry);
+    int ahead;
+    ahead = 0;
+    foreach (model.grants[i])
+      if (model.grants[i] == entry)
+        return ahead;
+      else if (!model.grants[i].deleted && model.grants[i].state != ENDED)
+        ahead++;
+    return ahead;
+  endfunction
+
+  int queue_pool[];
+
   task automatic test_drops();
     grant entry;
     int candidates[$];
@@ -1817,6 +1897,14 @@ module athenry_bpe_tb;
     drain();
     check_registers(8);
 
+    // every queue in use: tiny SDUs on one, none on two
+    for (int q = 9; q < 16; q++)
+      configure_queue(q, 16'h0900 + 16 * q, 9);
+    for (int q = 9; q < 13; q++)
+      post(q, 40, 1, 900, 3);
+    post(13, 200, 1, 8);
+    post(14, 40, 200, 1518);
+    queue_pool = '{0, 1, 2, 3, 4, 9, 10, 11, 12, 13, 14, 15};
     underrun_allowed = 1'b1;
     phy_min_lead = 1;
     axi_rlast_noise = 1'b1;
@@ -1835,7 +1923,8 @@ module athenry_bpe_tb;
       for (int g = 0, start = rng.range(0, 200); start < 4 * frame_cycles - 400; g++) begin
         int words;
         words = rng.range(2, 300);
-        send(f, rng.chance(5) ? 16'h2222 : alloc_ids[rng.range(0, 4)], start, 4 * words - rng.range(0, 3),
+        send(f, rng.chance(5) ? 16'h2222 : alloc_ids[queue_pool[rng.range(0, queue_pool.size() - 1)]], start,
+             4 * words - rng.range(0, 3),
              rng.chance(40), rng.chance(10), 1'(rng.range(0, 1)), rng.range(0, 3), g == 0,
              rng.chance(4) ? 64'(1) << rng.range(0, 63) : 64'(0));
         start += 4 * words + 4 * rng.range(0, 60);
@@ -1845,7 +1934,8 @@ module athenry_bpe_tb;
         candidates.delete();
         foreach (by_id[id])
           if (by_id[id].state == COMMITTED && by_id[id].due > cycle + 40 ||
-              by_id[id].state == STARTED && phy_burst_grant == id && phy_burst_left > 10)
+              by_id[id].state == STARTED && phy_burst_grant == id && phy_burst_left > 10 ||
+              by_id[id].state == WAITING && !by_id[id].flagged && depth(by_id[id]) >= 12)
             candidates.push_back(id);
         if (candidates.size() != 0) begin
           entry = by_id[candidates[rng.range(0, candidates.size() - 1)]];
