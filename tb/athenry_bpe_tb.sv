@@ -1488,6 +1488,50 @@ module athenry_bpe_tb;
     expect_rewind(earlier, 1, "a flag during a burst larger than the ring");
     drain();
 
+    // every other grant behind the eight that can be scheduled is flagged, and keys inserted ahead of them
+    // move the flags up the table until it is full
+    phy_origin = cycle + 1500 - 9 * frame_cycles;
+    for (int g = 0; g < GRANT_DEPTH - 2; g++)
+      send(9, alloc_ids[g % 3], 512 * g, 256, 0, 0, 0, 0, g == 0);
+    while (framer_queue.size() != 0)
+      @(posedge clk);
+    wait_cycles(20);
+    for (int g = 9; g < GRANT_DEPTH - 2; g += 2)
+      send_flag(9, 512 * g);
+    send(9, alloc_ids[1], 512 * 8 + 256, 64, 0, 0, 0, 0);
+    send(9, alloc_ids[2], 512 * 10 + 256, 64, 0, 0, 0, 0);
+    drain();
+
+    // flags while reads stream in and no burst is in progress, acknowledged at once, so that the
+    // rewind meets the last beats on their way through the realign unit
+    phy_ack_delay = 0;
+    for (int i = 0; i < 8; i++) begin
+      phy_origin = cycle + 1500 - 10 * frame_cycles;
+      send(10, alloc_ids[i % 3], 200 * i, 1200, 0, 0, 0, 0, 1);
+      await_commit(10, 200 * i);
+      wait_cycles(rng.range(0, 40));
+      send_flag(10, 200 * i);
+      send(10, alloc_ids[(i + 1) % 3], 200 * i + 100, 200, 0, 0, 0, 0);
+      drain();
+    end
+    phy_ack_delay = 3;
+
+    // a rewind that restarts a queue in the middle of an SDU, from the end of a grant that retired
+    for (int i = 0; i < 3; i++) begin
+      phy_origin = cycle + 300 - 11 * frame_cycles;
+      send(11, alloc_ids[3], 2000 * i, 256, 1, 0, 0, 0, 1);
+      await_grant(11, 2000 * i, target);
+      while (target.state != ENDED)
+        @(posedge clk);
+      send(11, alloc_ids[3], 2000 * i + 1000, 256, 0, 0, 0, 0);
+      send(11, alloc_ids[0], 2000 * i + 1400, 256, 0, 0, 0, 0);
+      await_commit(11, 2000 * i + 1400);
+      earlier = flushes;
+      send_flag(11, 2000 * i + 1400);
+      expect_rewind(earlier, 1, "a flag behind a grant that restarts mid-SDU");
+      drain();
+    end
+
     // the first grant fitted after a rewind is one of an empty queue
     configure_queue(4, 16'h0444, 4);
     phy_origin = cycle + 600 - 8 * frame_cycles;
@@ -1646,25 +1690,33 @@ module athenry_bpe_tb;
     send(2, alloc_ids[4], 4000, 1600, 0, 0, 0, 0);
     drain();
 
-    // stalls after a random number of beats, so that underruns fall on every slot of the ring history
+    // stalls after a random number of beats, so that underruns fall on every slot of the ring history,
+    // alternately in short SDUs and inside fragments of SDUs longer than the grant
     configure_queue(5, 16'h0555, 9);
-    post(5, 160, 60, 1400);
+    configure_queue(6, 16'h0666, 9);
+    post(5, 400, 40, 120);
+    for (int i = 0; i < 60; i++)
+      if (rng.chance(50))
+        post(6, 1, 2000, 4000);
+      else
+        post(6, 1, 64, 200);
     wait_cycles(100);
-    for (int i = 0; i < 16; i++) begin
-      axi_beats_allowed = rng.range(1, 30);
+    for (int i = 0; i < 40; i++) begin
+      axi_beats_allowed = rng.range(1, 24);
       phy_origin = cycle + 120 - 3 * frame_cycles - 75 * i;
-      send(3, alloc_ids[5], 300 * i, 4 * rng.range(30, 70), rng.chance(50), 0, 0, 0, i == 0);
+      send(3, alloc_ids[5 + i % 2], 300 * i, 4 * rng.range(30, 70), rng.chance(50), 0, 0, 0, i == 0);
       await_grant(3, 300 * i, target);
       while (target.state != ENDED)
         @(posedge clk);
       axi_beats_allowed = -1;
       drain();
     end
-    phy_origin = cycle + 200 - 3 * frame_cycles - 75 * 16;
-    send(3, alloc_ids[5], 300 * 16, 1200, 0, 0, 0, 0);
+    phy_origin = cycle + 200 - 3 * frame_cycles - 75 * 40;
+    send(3, alloc_ids[5], 300 * 40, 1200, 0, 0, 0, 0);
+    send(3, alloc_ids[6], 300 * 40 + 1200, 1200, 0, 0, 0, 0);
     drain();
     $display("underrun: %0d underruns", underruns_seen);
-    check_registers(6);
+    check_registers(7);
   endtask
 
   // rst_n alone in mid-traffic, with an allocation and an AHB access in the first cycle after it ends
@@ -1790,7 +1842,7 @@ module athenry_bpe_tb;
           hresetn = 1'b0;
         end
       join
-      repeat (3) @(posedge hclk);
+      repeat (1 + delay % 3) @(posedge hclk);
       #1;
       hresetn = 1'b1;
       repeat (2) @(posedge hclk);
@@ -1904,7 +1956,9 @@ module athenry_bpe_tb;
       post(q, 40, 1, 900, 3);
     post(13, 200, 1, 8);
     post(14, 40, 200, 1518);
-    queue_pool = '{0, 1, 2, 3, 4, 9, 10, 11, 12, 13, 14, 15};
+    configure_queue(7, 16'h0977, 9);
+    post(7, 40, 1, 1518);
+    queue_pool = '{0, 1, 2, 3, 4, 7, 9, 10, 11, 12, 13, 14, 15};
     underrun_allowed = 1'b1;
     phy_min_lead = 1;
     axi_rlast_noise = 1'b1;
