@@ -248,8 +248,6 @@ module bpe_burst (
             flush_state_q   <= FLUSH;
             phy_flush       <= 1'b1;
             phy_sched_valid <= 1'b0;
-          end else if (handshake) begin
-            phy_sched_valid <= 1'b0;
           end else if (offer) begin
             phy_sched_valid   <= 1'b1;
             phy_sched_frame   <= record_frame_q[offer_slot];
@@ -257,6 +255,11 @@ module bpe_burst (
             phy_sched_words   <= record_words_q[offer_slot];
             phy_sched_profile <= record_profile_q[offer_slot];
             phy_sched_fwi     <= record_fwi_q[offer_slot];
+          end else if (handshake) begin
+            // phy_sched_ready arrives late in the cycle, so it reaches only
+            // this flop, the offer pointer and burst_committed. An offer needs
+            // valid low, so it never meets a handshake.
+            phy_sched_valid <= 1'b0;
           end
         end
 

@@ -1,0 +1,31 @@
+# Timing repair against the built tree at both corners
+
+source [file join [file dirname [info script]] load.tcl]
+
+# Port budgets now count from the register nearest the mean arrival, which
+# the SDC finds once the tree is built.
+set ::clock_tree_built 1
+load_stage 4_1_cts.odb both
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -repair_tns 100
+
+# Hold repair may use the delay cells that placement kept back.
+unset_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate* */sky130_fd_sc_hd__dlymetal*}]
+repair_timing -hold -hold_margin 0.02
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+set reports $build/reports
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew
+report_checks -path_delay max -sort_by_slack -group_path_count 20 -digits 3 > $reports/4_cts_setup.rpt
+report_checks -path_delay min -sort_by_slack -group_path_count 20 -digits 3 > $reports/4_cts_hold.rpt
+global_connect
+write_db $build/4_cts.odb

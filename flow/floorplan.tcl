@@ -1,0 +1,441 @@
+# Floorplan: die from utilization, macros and pins from the data flow
+
+source [file join [file dirname [info script]] load.tcl]
+
+# Netlist
+read_lef $platform/lef/sky130_fd_sc_hd.tlef
+read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+foreach macro $macros { read_lef $macro_views/$macro.lef }
+read_libraries
+read_verilog $build/1_synth.v
+link_design athenry_bpe
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
+proc dbu {value} { return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}] }
+
+# Area
+# Registers count at the size of their scan twins, which replace them in the
+# next stage, and taps at one 0.46 um cell per two tap distances of row.
+set cell_area 0.0
+set macro_area 0.0
+set blocked_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set twin [$db findMaster [scan_twin [$master getName]]]
+    if {$twin ne "NULL"} { set master $twin }
+    set width [um [$master getWidth]]
+    set height [um [$master getHeight]]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $width * $height}]
+        set blocked_area [expr {$blocked_area + ($width + 2 * $macro_halo) * ($height + 2 * $macro_halo)}]
+    } else {
+        set cell_area [expr {$cell_area + $width * $height}]
+    }
+}
+set tap_share [expr {0.46 / (2 * $tap_distance)}]
+set core_area [expr {($cell_area + $macro_area - $tap_share * $blocked_area) / ($utilization - $tap_share)}]
+puts [format "Area: cells %.0f um2, macros %.0f um2, core %.0f um2 at %.0f%%" $cell_area $macro_area $core_area [expr {100 * $utilization}]]
+
+# Die
+# The die is aspect_ratio times as wide as it is tall; with a margin m all
+# round, (aspect H + (aspect - 1) 2m) H is the core area.
+foreach lib [$db getLibs] {
+    if {[$lib findSite unithd] ne "NULL"} { set site [$lib findSite unithd] }
+}
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+set grow [expr {($aspect_ratio - 1) * 2 * $core_margin}]
+set core_height [expr {(-$grow + sqrt($grow * $grow + 4 * $aspect_ratio * $core_area)) / (2 * $aspect_ratio)}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+set die_width [expr {round($aspect_ratio * $die_height / $site_width) * $site_width}]
+initialize_floorplan -site unithd \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+puts [format "Die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+
+# Staging ring
+# Eight macros in two columns (bank 0 west, bank 1 east) and four rows (lane
+# 0 at the bottom), all R0, so that write data and addresses come from the
+# realign region to the west and the read port faces the burst column to the
+# east. Every side has pins, so every gap is a channel.
+set ring_master [$db findMaster sky130_sram_2kbyte_1rw1r_32x512_8]
+set ring_width [um [$ring_master getWidth]]
+set ring_height [um [$ring_master getHeight]]
+set ring {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $ring_master} continue
+    if {![regexp {g_bank\\?\[(\d+)\\?\]\.g_lane\\?\[(\d+)\\?\]} [$inst getName] -> bank lane]} {
+        error "ring macro [$inst getName] has no bank and lane in its name"
+    }
+    dict set ring $bank $lane $inst
+}
+
+# Top edges are snapped down to the routable offset, which widens a channel
+# by up to one offset pitch, so the planned channel leaves that room.
+set gaps [expr {$core_height - 4 * $ring_height}]
+set channel [expr {min($channel_max - $macro_top_pitch, $gaps / 5.0)}]
+if {$channel < $channel_min} {
+    error [format "four ring rows leave %.1f um channels in a %.1f um core" $channel $core_height]
+}
+
+# The column east of the ring holds the read-port drivers in one channel's
+# width and the PHY port registers in another.
+set ring_x1 [expr {$core_x1 - 2 * $channel_max}]
+set ring_x0 [expr {$ring_x1 - 2 * $ring_width - $channel}]
+set ring_x0 [expr {$core_x0 + round(($ring_x0 - $core_x0) / $site_width) * $site_width}]
+
+# Each top edge sits at the routable offset just below its row's place,
+# counted from the top: channels above the top row and between rows, and the
+# rest of the height below the bottom row for the register bridge.
+set row_top [expr {$core_y1 - $channel}]
+for {set lane 3} {$lane >= 0} {incr lane -1} {
+    set top [expr {floor(($row_top - $macro_top_offset) / $macro_top_pitch) * $macro_top_pitch + $macro_top_offset}]
+    foreach bank {0 1} {
+        set inst [dict get $ring $bank $lane]
+        set x [expr {$ring_x0 + $bank * ($ring_width + $channel)}]
+        set x [expr {$core_x0 + round(($x - $core_x0) / $site_width) * $site_width}]
+        $inst setOrient R0
+        $inst setLocation [dbu $x] [dbu [expr {$top - $ring_height}]]
+        $inst setPlacementStatus FIRM
+    }
+    set row_top [expr {$top - $ring_height - $channel}]
+}
+set bottom [expr {$row_top + $channel - $core_y0}]
+if {$bottom < $channel_min} {
+    error [format "the bottom ring row is %.1f um from the core edge" $bottom]
+}
+
+# Descriptor cache
+# Turned to S, its fill port (data on top, address on the right) faces the
+# AXI pins and its read port (data below, address on the left) faces the
+# scheduler. It sits under the north edge, midway across the logic west of
+# the ring.
+set cache_master [$db findMaster sky130_sram_1kbyte_1rw1r_32x256_8]
+set cache_width [um [$cache_master getWidth]]
+set cache_height [um [$cache_master getHeight]]
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $cache_master} continue
+    set x [expr {$core_x0 + ($ring_x0 - $core_x0 - $cache_width) / 2}]
+    set x [expr {$core_x0 + round(($x - $core_x0) / $site_width) * $site_width}]
+    set top [expr {floor(($core_y1 - $channel - $macro_top_offset) / $macro_top_pitch) * $macro_top_pitch + $macro_top_offset}]
+    $inst setOrient R180
+    $inst setLocation [dbu $x] [dbu [expr {$top - $cache_height}]]
+    $inst setPlacementStatus FIRM
+    set cache $inst
+}
+
+# Flush macros
+# A row between a macro and the core edge that is under the tap distance
+# would get no tap, so such a macro moves onto the edge.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set shift_x 0
+    set shift_y 0
+    set west [expr {[um [$box xMin]] - $core_x0}]
+    set east [expr {$core_x1 - [um [$box xMax]]}]
+    set south [expr {[um [$box yMin]] - $core_y0}]
+    set north [expr {$core_y1 - [um [$box yMax]]}]
+    if {$west > 0 && $west < $tap_distance + $macro_halo} { set shift_x [expr {-$west}] }
+    if {$east > 0 && $east < $tap_distance + $macro_halo} { set shift_x $east }
+    if {$south > 0 && $south < $tap_distance + $macro_halo} { set shift_y [expr {-$south}] }
+    if {$north > 0 && $north < $tap_distance + $macro_halo} { set shift_y $north }
+    if {$shift_x != 0 || $shift_y != 0} {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + [dbu $shift_x]}] [expr {$y + [dbu $shift_y]}]
+        puts "Macro [$inst getName] moved onto the core edge"
+    }
+}
+
+# Keep-outs
+# Rows are cut around each macro at the halo, and a hard blockage over the
+# halo keeps the global placer out as well.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set halo [dbu $macro_halo]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Taps
+tapcell -distance $tap_distance -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Cells at the macro pins
+# Each address, select and mask pin has its own inv_16, and each read data
+# pin its capture register. Both go to the nearest free sites just outside
+# the halo, facing the pin, and stay there. Each gets the room of the widest
+# cell that repair could swap in (for a register, of its scan twin). A
+# dont_touch would stop the placer's buffering (RSZ-3006) and the clock tree.
+proc occupy {inst master} {
+    global occupied
+    lassign [$inst getLocation] x y
+    dict lappend occupied $y [list $x [expr {$x + [$master getWidth]}]]
+}
+
+proc is_free {y x0 x1} {
+    global occupied
+    if {![dict exists $occupied $y]} { return 1 }
+    foreach span [dict get $occupied $y] {
+        if {$x0 < [lindex $span 1] && $x1 > [lindex $span 0]} { return 0 }
+    }
+    return 1
+}
+
+proc place_near {inst master x y} {
+    set width [$master getWidth]
+    set target_x [dbu $x]
+    set target_y [dbu $y]
+    set best {}
+    foreach row [[ord::get_db_block] getRows] {
+        lassign [$row getOrigin] row_x row_y
+        set dy [expr {abs($row_y - $target_y)}]
+        if {$dy > [dbu 40]} continue
+        set site [[$row getSite] getWidth]
+        set row_end [expr {$row_x + [$row getSiteCount] * $site}]
+        set start [expr {$row_x + round(($target_x - $row_x) / double($site)) * $site}]
+        for {set step 0} {$step < 200} {incr step} {
+            set found 0
+            foreach sign {1 -1} {
+                set x0 [expr {$start + $sign * $step * $site}]
+                if {$x0 < $row_x || $x0 + $width > $row_end || ![is_free $row_y $x0 [expr {$x0 + $width}]]} continue
+                set cost [expr {$dy + abs($x0 - $target_x)}]
+                if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $x0 $row_y [$row getOrient]] }
+                set found 1
+            }
+            if {$found} break
+        }
+    }
+    if {![llength $best]} { error "no free site near [$inst getName]" }
+    lassign $best cost x0 y0 orient
+    $inst setOrient $orient
+    $inst setLocation $x0 $y0
+    occupy $inst $master
+}
+
+proc room {master} {
+    set reserve $master
+    set family [scan_twin [$master getName]]
+    if {$family eq ""} { set family [$master getName] }
+    foreach strength {1 2 4 8 16} {
+        set variant [[ord::get_db] findMaster [regsub {_\d+$} $family _$strength]]
+        if {$variant ne "NULL" && [$variant getWidth] > [$reserve getWidth]} { set reserve $variant }
+    }
+    return $reserve
+}
+
+proc center {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc pin_edge {bterm} {
+    set die [[ord::get_db_block] getDieArea]
+    return [pin_side $die [[lindex [$bterm getBPins] 0] getBBox]]
+}
+
+proc pin_side {box pin} {
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set distances [list \
+        [list north [expr {[$box yMax] - $y}]] [list south [expr {$y - [$box yMin]}]] \
+        [list east [expr {[$box xMax] - $x}]] [list west [expr {$x - [$box xMin]}]]]
+    return [lindex [lsort -real -index 1 $distances] 0 0]
+}
+
+set occupied {}
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} { occupy $inst [$inst getMaster] }
+}
+
+set pinned 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$iterm isInputSignal]} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set cells [list [$driver getInst]]
+            if {![string match *u_pin_drv* [[$driver getInst] getName]]} continue
+        } elseif {[string match dout1* [[$iterm getMTerm] getName]]} {
+            set cells {}
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && [[$load getInst] getMaster] ne [$macro getMaster]} {
+                    lappend cells [$load getInst]
+                }
+            }
+        } else {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set pin_x [um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+        set pin_y [um [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+        set side [pin_side $box $pin]
+        foreach cell $cells {
+            set reserve [room [$cell getMaster]]
+            set width [um [$reserve getWidth]]
+            switch $side {
+                north { set x [expr {$pin_x - $width / 2}]; set y [expr {[um [$box yMax]] + $macro_halo}] }
+                south { set x [expr {$pin_x - $width / 2}]; set y [expr {[um [$box yMin]] - $macro_halo - $row_height}] }
+                east  { set x [expr {[um [$box xMax]] + $macro_halo}]; set y [expr {$pin_y - $row_height / 2}] }
+                west  { set x [expr {[um [$box xMin]] - $macro_halo - $width}]; set y [expr {$pin_y - $row_height / 2}] }
+            }
+            place_near $cell $reserve $x $y
+            $cell setPlacementStatus FIRM
+            incr pinned
+        }
+    }
+}
+puts "Placed $pinned cells at macro pins"
+
+# Channel blockages
+# Soft blockages over the channels inside the ring keep the global placer
+# from filling them, which would block routes at their mouths. Drivers,
+# capture registers and repair buffers may still use them.
+foreach lane {0 1 2} {
+    set lower [[dict get $ring 0 $lane] getBBox]
+    set upper [[dict get $ring 0 [expr {$lane + 1}]] getBBox]
+    set east [[dict get $ring 1 $lane] getBBox]
+    set blockage [odb::dbBlockage_create $block [$lower xMin] [expr {[$lower yMax] + [dbu $macro_halo]}] \
+        [$east xMax] [expr {[$upper yMin] - [dbu $macro_halo]}]]
+    $blockage setSoft
+}
+set west [[dict get $ring 0 0] getBBox]
+set east [[dict get $ring 1 3] getBBox]
+set blockage [odb::dbBlockage_create $block [expr {[$west xMax] + [dbu $macro_halo]}] [$west yMin] \
+    [expr {[$east xMin] - [dbu $macro_halo]}] [$east yMax]]
+$blockage setSoft
+
+# Pins
+# Each interface faces the unit that it serves: allocations on the west, AXI
+# over the fetch and realign region, PHY lanes beside their ring rows, and
+# AHB, scan and clocks on the south.
+proc ports {pattern} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string match $pattern [$bterm getName]] && [$bterm getSigType] ni {POWER GROUND}} {
+            lappend names [$bterm getName]
+        }
+    }
+    return $names
+}
+
+# Spread the pins evenly between two points of an edge, on the tracks of the
+# edge's layer.
+proc place_edge {names edge from to} {
+    global pin_layer_vertical pin_layer_horizontal
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    if {$edge in {north south}} { set layer $pin_layer_vertical } else { set layer $pin_layer_horizontal }
+    set tracks [$block findTrackGrid [[$block getTech] findLayer $layer]]
+    if {$edge in {north south}} { set grid [$tracks getGridX] } else { set grid [$tracks getGridY] }
+    set origin [lindex $grid 0]
+    set pitch [expr {[lindex $grid 1] - $origin}]
+    set step [expr {($to - $from) / double([llength $names])}]
+    set index 0
+    foreach name $names {
+        set along [dbu [expr {$from + ($index + 0.5) * $step}]]
+        set along [um [expr {$origin + round(($along - $origin) / double($pitch)) * $pitch}]]
+        switch $edge {
+            north { set location [list $along [expr {[um [$die yMax]] - 0.5}]]; set size {0.28 1.0} }
+            south { set location [list $along [expr {[um [$die yMin]] + 0.5}]]; set size {0.28 1.0} }
+            east  { set location [list [expr {[um [$die xMax]] - 0.5}] $along]; set size {1.0 0.3} }
+            west  { set location [list [expr {[um [$die xMin]] + 0.5}] $along]; set size {1.0 0.3} }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+        incr index
+    }
+}
+set cache_box [$cache getBBox]
+set ring_west [[dict get $ring 0 0] getBBox]
+place_edge [lsort -dictionary [ports alloc_*]] west [expr {$core_y0 + 0.2 * $core_height}] [expr {$core_y0 + 0.8 * $core_height}]
+place_edge [lsort -dictionary [ports axi_*]] north [um [$cache_box xMin]] [um [$ring_west xMin]]
+
+set lanes {}
+set controls {}
+foreach port [lsort -dictionary [ports phy_*]] {
+    if {[regexp {^phy_data\[(\d+)\]$} $port -> bit]} {
+        dict lappend lanes [expr {$bit / 32}] $port
+    } else {
+        lappend controls $port
+    }
+}
+set east_order [concat [dict get $lanes 0] [dict get $lanes 1] $controls [dict get $lanes 2] [dict get $lanes 3]]
+set low [um [[[dict get $ring 1 0] getBBox] yMin]]
+set high [um [[[dict get $ring 1 3] getBBox] yMax]]
+place_edge $east_order east $low $high
+
+set south_west [concat [lsort -dictionary [ports ahb_*]] hclk hresetn]
+set south_east [concat clk rst_n [lsort -dictionary [ports scan_*]]]
+set middle [expr {($core_x0 + $core_x1) / 2}]
+place_edge $south_west south [expr {$core_x0 + 0.15 * $core_width}] [expr {$middle - 10}]
+place_edge $south_east south $middle [expr {$core_x0 + 0.75 * $core_width}]
+
+# Port registers
+# A register that alone drives an output, or alone takes an input, goes to
+# the core edge beside its pin, so that the port budget (3.84 ns at the PHY)
+# is not spent on a wire across the die. The placer had left the PHY output
+# registers 1.9 mm from their pins.
+proc is_register {inst} {
+    return [expr {[$inst findITerm Q] ne "NULL" && [$inst findITerm CLK] ne "NULL"}]
+}
+
+set ported 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk hclk rst_n hresetn}} continue
+    set cell ""
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [is_register [$driver getInst]]} { set cell [$driver getInst] }
+    } else {
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+        if {[llength $loads] == 1 && [is_register [lindex $loads 0]]} { set cell [lindex $loads 0] }
+    }
+    if {$cell eq "" || [$cell isFixed]} continue
+    set reserve [room [$cell getMaster]]
+    set width [um [$reserve getWidth]]
+    lassign [center [[lindex [$bterm getBPins] 0] getBBox]] pin_x pin_y
+    set pin_x [um $pin_x]
+    set pin_y [um $pin_y]
+    switch [pin_edge $bterm] {
+        north { set x [expr {$pin_x - $width / 2}]; set y [expr {$core_y1 - $row_height}] }
+        south { set x [expr {$pin_x - $width / 2}]; set y $core_y0 }
+        east  { set x [expr {$core_x1 - $width}]; set y [expr {$pin_y - $row_height / 2}] }
+        west  { set x $core_x0; set y [expr {$pin_y - $row_height / 2}] }
+    }
+    place_near $cell $reserve $x $y
+    $cell setPlacementStatus FIRM
+    incr ported
+}
+puts "Placed $ported port registers at their pins"
+
+# Utilization
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set twin [$db findMaster [scan_twin [$master getName]]]
+    if {$twin ne "NULL"} { set master $twin }
+    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+puts [format "Utilization %.2f%% (cells, taps and macros over the core, registers as scan twins)" \
+    [expr {100 * $used / ($core_width * $core_height)}]]
+
+write_db $build/2_1_floorplan.odb

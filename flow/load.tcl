@@ -1,0 +1,106 @@
+# Libraries, settings and parasitics shared by the stages
+
+set repo [file normalize [file join [file dirname [info script]] ..]]
+set build $::env(FLOW_BUILD)
+source $repo/flow/settings.tcl
+set_thread_count 8
+
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set macro_views $build/macros
+set macros {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+set slow_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+
+# Placement times the slow corner alone. From the clock tree on, hold is
+# repaired at the fast corner too; the SRAMs have their typical view in both.
+proc read_libraries {{corners slow}} {
+    global slow_lib fast_lib macro_views macros
+    if {$corners eq "slow"} {
+        read_liberty $slow_lib
+        foreach macro $macros { read_liberty $macro_views/$macro.lib }
+        return
+    }
+    define_corners slow fast
+    read_liberty -corner slow $slow_lib
+    read_liberty -corner fast $fast_lib
+    foreach macro $macros {
+        read_liberty -corner slow $macro_views/$macro.lib
+        read_liberty -corner fast $macro_views/$macro.lib
+    }
+}
+
+# Wire parasitics from the extraction rules
+# Each routing layer gets the resistance of a minimum-width wire and the
+# capacitance of one between neighbours at minimum pitch, over the layer
+# below, from the same rules that sign-off extracts with (max for the slow
+# corner, min for the fast). Vias keep the platform's values.
+proc rule_value {rules table spacing column} {
+    set lines [split $rules "\n"]
+    set start [lsearch -exact $lines $table]
+    if {$start < 0} { error "no table '$table' in the extraction rules" }
+    foreach line [lrange $lines [expr {$start + 2}] end] {
+        if {[string match "END*" $line]} break
+        if {[lindex $line 0] >= $spacing - 1e-6} { return [lindex $line $column] }
+    }
+    error "no spacing $spacing in '$table'"
+}
+
+proc set_parasitics {{corner ""}} {
+    global rc_rules
+    set extreme [expr {$corner eq "fast" ? "min" : "max"}]
+    set scope [expr {$corner eq "" ? {} : [list -corner $corner]}]
+    set file [open $rc_rules.$extreme.calibre]
+    set rules [read $file]
+    close $file
+    set tech [[ord::get_db] getTech]
+    # Metal N of the rules is li1 for N = 1, met1 for N = 2 and so on.
+    foreach layer {met1 met2 met3 met4 met5} index {2 3 4 5 6} {
+        set routing [$tech findLayer $layer]
+        set spacing [expr {[$routing getPitch] / 1000.0 - [$routing getWidth] / 1000.0}]
+        set table "Metal $index OVER [expr {$index - 1}]"
+        set coupling [rule_value $rules $table $spacing 1]
+        set fringe [rule_value $rules $table $spacing 2]
+        set resistance [rule_value $rules $table $spacing 3]
+        # Rules give pF and kohm per um, set_layer_rc takes the session's units per um.
+        set_layer_rc {*}$scope -layer $layer -capacitance [expr {2 * $coupling + $fringe}] -resistance $resistance
+    }
+    foreach via {mcon via via2 via3 via4} resistance {9.249146E-3 4.5E-3 3.368786E-3 0.376635E-3 0.00580E-3} {
+        set_layer_rc {*}$scope -via $via -resistance $resistance
+    }
+    set_wire_rc {*}$scope -signal -layer met2
+    set_wire_rc {*}$scope -clock -layer met3
+}
+
+proc load_stage {database {corners slow}} {
+    global build repo
+    read_db $build/$database
+    read_libraries $corners
+    read_sdc $repo/flow/athenry_bpe.sdc
+    if {$corners eq "slow"} {
+        set_parasitics
+    } else {
+        set_parasitics slow
+        set_parasitics fast
+    }
+
+    # Repair and placement settings
+    # The platform keeps these cells out of synthesis, and repair must not
+    # bring them back. Delay cells are held back for hold repair, or repair
+    # buffers high fanout nets with them.
+    set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_8 */sky130_fd_sc_hd__probec_p_8 */sky130_fd_sc_hd__lpflow_*}]
+    set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate* */sky130_fd_sc_hd__dlymetal*}]
+
+    # Test controls
+    # The flow leaves scan_en and scan_mode free, so that the scan paths get
+    # hold repair. Neither changes in either sign-off mode, which hold them by
+    # case analysis, so the flow does not time paths from them. Timed, they
+    # failed by up to 3.3 ns against the hclk-relative delay of scan_en.
+    set_false_path -from [get_ports {scan_en scan_mode}]
+}
+
+# The scan flop that replaces a register, or nothing for other cells
+proc scan_twin {name} {
+    if {[regexp {^sky130_fd_sc_hd__(e?df[a-z]+_\d+)$} $name -> base]} { return sky130_fd_sc_hd__s$base }
+    return ""
+}

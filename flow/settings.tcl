@@ -1,0 +1,36 @@
+# Flow settings of athenry_bpe by stage
+
+# Floorplan
+set utilization 0.45
+set aspect_ratio 1.5
+set core_margin 10.0
+set macro_halo 5.0
+set channel_min 60.0
+set channel_max 80.0
+set tap_distance 14.0
+# An SRAM whose top edge lies 0.8 um above a multiple of 6.9 um routes clean.
+set macro_top_pitch 6.9
+set macro_top_offset 0.8
+set capture_distance 50.0
+
+# Pins
+set pin_layer_vertical met2
+set pin_layer_horizontal met3
+
+# Power grid
+set grid_layers {met4 met5}
+set strap_width 1.6
+set strap_pitch_met4 60.0
+set strap_pitch_met5 60.0
+
+# Scan
+set chains_core 11
+set chains_fabric 1
+
+# Placement and repair
+set place_density 0.55
+set max_fanout 20
+
+# Routing
+set signal_layers {met1 met4}
+set clock_layers {met3 met4}

@@ -1,0 +1,60 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is at ss_100C_1v60 with
+5% derates, 0.36 ns setup uncertainty and placement parasitics from the
+slow-corner extraction rules, scan flops and clock gates in. Hold is not
+judged before the clock tree. Overflow and DRC count are not measured before
+routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL and flow
+     - Stage reached
+     - Cells (synthesis)
+     - Utilization
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Record
+   * - P1
+     - RTL before 6aa0835, GRANT_DEPTH 32
+     - detailed placement
+     - 66,467
+     - 45.07%
+     - -9.90
+     - -25,884
+     - not run
+     - not run
+     - not run
+     - p1_first_placement.rst
+   * - P2
+     - RTL 42a87be, GRANT_DEPTH 16
+     - detailed placement
+     - 60,607
+     - 45.13%
+     - -0.30
+     - -2.66
+     - not run
+     - not run
+     - not run
+     - p3_depth16_placement.rst
+   * - P3
+     - RTL 42a87be, flow of commit FLOWCOMMIT
+     - detailed placement
+     - 60,607
+     - 45.13%
+     - -0.54
+     - -1.21
+     - not run
+     - not run
+     - not run
+     - p3_depth16_placement.rst
+
+The cell counts are those of the synthesized netlist (ABC's delay script,
+``SYNTH_ARGS = -noabc``, no adder map), before scan, taps and repair. The
+stock script gave 47,330 cells on the RTL of P1.
