@@ -44,7 +44,7 @@ routing.
      - not run
      - p3_depth16_placement.rst
    * - P3
-     - RTL 42a87be, flow of commit FLOWCOMMIT
+     - RTL 42a87be, flow of commit ce744e6
      - detailed placement
      - 60,607
      - 45.13%

@@ -1690,6 +1690,32 @@ module athenry_bpe_tb;
     send(2, alloc_ids[4], 4000, 1600, 0, 0, 0, 0);
     drain();
 
+    // A stall right after an LF 0 fragment's header comes in with the first beat of its read, at fill 8, so
+    // that the ring write carries two words and the second is the last word sent. A first frame that ends on
+    // word j and a second one of 232 bytes put that word 16 ring words after word j, where no frame is open.
+    // Stepping j over a whole ring history moves the word across all 16 history slots.
+    configure_queue(7, 16'h0999, 8);
+    for (int j = 0; j < 16; j++) begin
+      post(7, 1, 16 * j + 8, 16 * j + 8, 0, 0);
+      post(7, 1, 224, 224, 0, 0);
+      post(7, 1, 1500, 1500, 0, 0);
+      wait_cycles(100);
+      axi_beats_allowed = j + 16;
+      phy_origin = cycle + 200 - 2 * frame_cycles - (5000 + 200 * j) / 4;
+      send(2, alloc_ids[7], 5000 + 200 * j, 4 * j + 108, 0, 0, 0, 0);
+      await_grant(2, 5000 + 200 * j, target);
+      while (target.state != ENDED)
+        @(posedge clk);
+      axi_beats_allowed = -1;
+      if (target.underrun_at != j + 18)
+        fail($sformatf("underrun at word %0d of the grant, expected at word %0d", target.underrun_at, j + 18));
+      if (model.closing_word(target, j + 18) === IDLE_WORD)
+        fail("the last ring word sent before the underrun leaves no LF 0 frame open");
+      phy_origin = cycle + 200 - 2 * frame_cycles - (5100 + 200 * j) / 4;
+      send(2, alloc_ids[7], 5100 + 200 * j, 1000, 0, 0, 0, 0);
+      drain();
+    end
+
     // stalls after a random number of beats, so that underruns fall on every slot of the ring history,
     // alternately in short SDUs and inside fragments of SDUs longer than the grant
     configure_queue(5, 16'h0555, 9);
@@ -1716,7 +1742,7 @@ module athenry_bpe_tb;
     send(3, alloc_ids[6], 300 * 40 + 1200, 1200, 0, 0, 0, 0);
     drain();
     $display("underrun: %0d underruns", underruns_seen);
-    check_registers(7);
+    check_registers(8);
   endtask
 
   // rst_n alone in mid-traffic, with an allocation and an AHB access in the first cycle after it ends
@@ -1850,16 +1876,24 @@ module athenry_bpe_tb;
       reg_expect(queue_register(9, Q_OCCUPANCY), "Q_OCCUPANCY after hresetn during an access");
     end
 
-    // once more while idle between frames
+    // once more while idle between frames, with the interrupt up: ahb_irq falls with hresetn, ahead of any hclk edge
     wait_until(phy_origin + frame_cycles + 600);
+    reg_write(IRQ_ENABLE, 32'h400);
+    repeat (6) @(posedge hclk);
+    if (ahb_irq !== 1'b1)
+      fail("ahb_irq is low with BURST_DONE set and enabled");
     #(hclk_period_ns / 5.0);
     hresetn = 1'b0;
+    #1;
+    if (ahb_irq !== 1'b0)
+      fail("ahb_irq is still high 1 ns after hresetn fell");
     repeat (3) @(posedge hclk);
     #2;
     hresetn = 1'b1;
     repeat (2) @(posedge hclk);
     reg_write(queue_register(9, Q_OCCUPANCY), 32'h0012_3456);
     reg_expect(queue_register(9, Q_OCCUPANCY), "Q_OCCUPANCY after a second hresetn");
+    reg_write(IRQ_ENABLE, 32'h0);
     drain();
     check_registers(3);
   endtask
