@@ -7,9 +7,7 @@ set_clock_uncertainty -setup 0.36 [all_clocks]
 set_clock_uncertainty -hold 0.04 [all_clocks]
 
 # Boundary
-# Clock and reset ports have no budget entry in functional mode, so they get
-# no driving cell there; the interface ports take the specification's driver.
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [get_ports -filter "direction == input" {alloc_* axi_* phy_* ahb_* scan_*}]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Port budgets

@@ -37,3 +37,29 @@ scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
 reason = "asynchronous resets, released through bpe_reset_sync in their own domain"
+
+# Clock and reset ports carry no interface prefix, so the specification's port
+# entries leave out their driver; they take the same buf_2 as every other port.
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "hclk"
+modes = ["func"]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20

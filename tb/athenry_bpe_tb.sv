@@ -1693,7 +1693,8 @@ module athenry_bpe_tb;
     // A stall right after an LF 0 fragment's header comes in with the first beat of its read, at fill 8, so
     // that the ring write carries two words and the second is the last word sent. A first frame that ends on
     // word j and a second one of 232 bytes put that word 16 ring words after word j, where no frame is open.
-    // Stepping j over a whole ring history moves the word across all 16 history slots.
+    // Stepping j over a whole ring history, with a fixed ring advance per grant pair, moves the word across
+    // the history slots.
     configure_queue(7, 16'h0999, 8);
     for (int j = 0; j < 16; j++) begin
       post(7, 1, 16 * j + 8, 16 * j + 8, 0, 0);
@@ -1702,7 +1703,7 @@ module athenry_bpe_tb;
       wait_cycles(100);
       axi_beats_allowed = j + 16;
       phy_origin = cycle + 200 - 2 * frame_cycles - (5000 + 200 * j) / 4;
-      send(2, alloc_ids[7], 5000 + 200 * j, 4 * j + 108, 0, 0, 0, 0);
+      send(2, alloc_ids[7], 5000 + 200 * j, 172, 0, 0, 0, 0);
       await_grant(2, 5000 + 200 * j, target);
       while (target.state != ENDED)
         @(posedge clk);
@@ -1876,7 +1877,7 @@ module athenry_bpe_tb;
       reg_expect(queue_register(9, Q_OCCUPANCY), "Q_OCCUPANCY after hresetn during an access");
     end
 
-    // once more while idle between frames, with the interrupt up: ahb_irq falls with hresetn, ahead of any hclk edge
+    // once more while idle between frames, with ahb_irq high, which must fall with hresetn and not wait for an hclk edge
     wait_until(phy_origin + frame_cycles + 600);
     reg_write(IRQ_ENABLE, 32'h400);
     repeat (6) @(posedge hclk);

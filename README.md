@@ -29,7 +29,7 @@ Figures come from the runs named in the last column; runs/README.rst has the run
 | 64-byte SDUs at offset 2 | the specification's floor, 8.73 Gb/s | 8.641 Gb/s (`FIGURE small_sdu_gbps`, within the bench's 3%) | bench, test=small_sdu |
 | strobe to word at the pins | at most 5 cycles | exactly 3, asserted on every strobe | bench, every run |
 | allocation accepted to first payload AR | at most 6 cycles | 5, asserted | bench, test=latency |
-| mutants, all modules / control | 26 of 30 / 14 of 20 | 24 of 30 / passed | signoff --only mutants, commit 2257242 |
+| mutants, all modules / control | 26 of 30 / 14 of 20 | 25 of 30 / passed | signoff --only mutants on the bench of this README's commit |
 
 ## What is closed and what is open
 
@@ -39,7 +39,9 @@ replacement and stitching (12 chains), power grid and placement with placed timi
 period.
 
 Open, each with its figure in signoff/pending or above:
-- Mutants: 24 of 30 caught in the all-modules draw, 26 needed.
+- Mutants: 25 of 30 caught in the all-modules draw, 26 needed; the survivors are listed in signoff/pending.
+- A probe of the bench reports that the intake's reserve of three free entries keeps grant-table ranks 14
+  and 15 empty at GRANT_DEPTH 16, so two entries never hold a grant. This has not been proved or fixed.
 - Clock tree, routing, GDS, the hand-off views and the full `signoff run`: not reached in a committed run.
   No hold, skew, slew, IR-drop, DRC or LVS figure exists yet.
 - Scan shift simulation through every chain and the four-state reset simulation: not written yet.
