@@ -16,7 +16,7 @@ Figures come from the runs named in the last column; runs/README.rst has the run
 
 | target (specification) | limit | measured | run |
 | --- | --- | --- | --- |
-| setup, every mode, 360 ps uncertainty, ss 1.60 V 100 C, 5% OCV | slack >= 0 | -0.54 ns (func, after detailed placement, no routing) | P3, flow and RTL of commit 42a87be |
+| setup, every mode, 360 ps uncertainty, ss 1.60 V 100 C, 5% OCV | slack >= 0 | -0.54 ns (func, after detailed placement, no routing) | P3 (RTL 42a87be, flow ce744e6) |
 | placed timing before routing | within 5% of 12 ns (-0.6 ns) | -0.54 ns WNS, -1.21 ns TNS | P3 |
 | hold, base revision, 40 ps, ss and ff | slack >= 0 | not measured (no clock tree yet) | |
 | max transition, data / clock | 1.5 ns / 0.5 ns | not measured after routing | |
@@ -25,7 +25,7 @@ Figures come from the runs named in the last column; runs/README.rst has the run
 | utilization (cells, taps and macros over the core) | 45% | 45.13% | P3 floorplan |
 | die aspect | width 1.5 x height | 3285.78 x 2190.56 um (1.50) | P3 floorplan |
 | cells | about 38,000 planned, 76,000 ceiling | 60,607 synthesized at GRANT_DEPTH 16 | P2/P3 synthesis |
-| upstream rate | 9.95328 Gb/s or more | 10.667 Gb/s (`FIGURE upstream_gbps`) | bench, test=workload, commit 42a87be |
+| upstream rate | 9.95328 Gb/s or more | 10.667 Gb/s (`FIGURE upstream_gbps`); the PHY model strobes every cycle, so a run without underrun gives exactly 128 bits per 12 ns | bench, test=workload, commit 307fdae |
 | 64-byte SDUs at offset 2 | the specification's floor, 8.73 Gb/s | 8.641 Gb/s (`FIGURE small_sdu_gbps`, within the bench's 3%) | bench, test=small_sdu |
 | strobe to word at the pins | at most 5 cycles | exactly 3, asserted on every strobe | bench, every run |
 | allocation accepted to first payload AR | at most 6 cycles | 5, asserted | bench, test=latency |
