@@ -48,7 +48,7 @@ Open, each with its figure in signoff/pending or above:
 - The hold and slew ECO revision: not started.
 - Coverage: not run (it starts at RTL freeze, which is not declared).
 
-- CI takes about 45 minutes on this machine, over the 20-minute aim: full-size synthesis and global
+- CI takes about 30 minutes on this machine (a clean-clone run of .ci/run on commit 307fdae), over the 20-minute aim: full-size synthesis and global
   placement take most of it.
 - The worst placed path of P3 (`phy_sched_ready`) was moved off the schedule data enables in the RTL
   afterwards; no committed placement run has measured that RTL yet.
