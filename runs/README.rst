@@ -58,3 +58,6 @@ routing.
 The cell counts are those of the synthesized netlist (ABC's delay script,
 ``SYNTH_ARGS = -noabc``, no adder map), before scan, taps and repair. The
 stock script gave 47,330 cells on the RTL of P1.
+
+Runs past placement were made once with flow scripts that did not land; their
+figures are in exploratory_cts_route.rst and are not in the table.
