@@ -177,11 +177,12 @@ Found while writing the specification
      - The realign unit writes up to two words per cycle, one per bank.
      - ``test=small_sdu``
    * - S3
-     - The 5-cycle allocation latency cannot include a cache read, because the
-       macro wrapper returns data in the third cycle.
+     - The plan's 5-cycle allocation latency cannot include a cache read,
+       because the macro wrapper returns data in the third cycle.
      - high
      - One head descriptor register per queue, loaded from the macro or the
-       fill buffer.
+       fill buffer. The grant table's head register later added one cycle,
+       so the latency is 6 cycles, the limit.
      - ``test=latency``
    * - S4
      - A flag for a structure still in the intake pipeline finds nothing, and

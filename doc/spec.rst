@@ -317,6 +317,24 @@ grant can only be one whose burst started in the few cycles before
 *Retire.* When the burst unit reports the end of a burst, the head entry is
 removed and its queue's retired position is updated (see Queue state).
 
+*Head register.* The scheduler is offered the earliest accepted entry from a
+register, not from the entries themselves, because picking the entry and
+reading its fields takes most of a cycle. At each edge the register loads the
+table's first accepted entry, or the new grant when an insert in that cycle
+sorts ahead of every accepted entry (or the table has none). So an insert
+alone keeps the register current. A take, a delete, a retirement, any flag
+and a rewind execution change the first accepted entry, its rank or its
+flagged bit in ways that the register does not follow, so in the cycle after
+any of them the register is stale: ``next_valid`` is low and the register
+loads again from the table. A PLOAM stop acts through the rewind execution.
+``next_flagged``, which lets the scheduler delete a flagged first entry, is
+formed from the entries directly and is not delayed.
+
+For example, with grant A (StartTime 900) accepted and grant B (StartTime 500)
+inserted in cycle k, the register holds B from cycle k+1 on and the scheduler
+can take B in k+1. If the scheduler takes A in cycle k instead, ``next_valid``
+is low in k+1 and the register holds B, the new first entry, from k+2.
+
 *Operations per cycle.* A rewind execution excludes everything else. Otherwise
 the table may mark one entry scheduled and apply one flag in the same cycle as
 one shifting operation, chosen in the order retire, delete of a flagged entry,
@@ -329,9 +347,10 @@ Scheduler
 ~~~~~~~~~
 
 ``bpe_scheduler`` works on one grant at a time, always the earliest accepted
-entry. When it takes an entry it marks it scheduled, sends the grant's record
-to the burst unit, and loads the queue's fetch position and the space
-``S = 4 Wp`` in 4-byte units. If the entry is flagged it deletes it instead.
+entry, which the table's head register offers. When it takes an entry it marks
+it scheduled, sends the grant's record to the burst unit, and loads the queue's
+fetch position and the space ``S = 4 Wp`` in 4-byte units. If the entry is
+flagged it deletes it instead.
 
 It then fits frames one per step. For the descriptor at the fetch position,
 with ``R`` bytes still to send and ``R4 = ceil(R / 4)``:
@@ -794,7 +813,7 @@ Latencies
    * - N+3
      - The word is on ``phy_data``.
 
-*Allocation to first payload read, 5 cycles (limit 6).* This holds when the
+*Allocation to first payload read, 6 cycles (limit 6).* This holds when the
 table has no earlier accepted grant, the scheduler is idle, no rewind is
 pending, the queue's head register holds its descriptor, no fill takes AR, and
 ``axi_arready`` is high.
@@ -813,15 +832,17 @@ pending, the queue's head register holds its descriptor, no fill takes AR, and
        loads.
    * - N+2
      - Key compare and insert. The new grant is the earliest accepted one, so
-       the scheduler takes it through the bypass in the same cycle, selects
-       the queue's head register and loads ``S``; the record goes to the
-       burst unit.
+       the table's head register loads it.
    * - N+3
-     - Fit of the first frame; the fragment FIFO loads.
+     - The scheduler takes the grant from the head register, selects the
+       queue's head descriptor register and loads ``S``; the record goes to
+       the burst unit.
    * - N+4
+     - Fit of the first frame; the fragment FIFO loads.
+   * - N+5
      - Read sizing and ring reservation; the AR output register loads and the
        realign command is pushed.
-   * - N+5
+   * - N+6
      - ``axi_arvalid`` high, handshake at the end of the cycle.
 
 Unit interfaces
@@ -1079,9 +1100,9 @@ Within group A
      - ``free_entries`` (6)
      - level, for ``alloc_ready``
    * - grant table to scheduler
-     - ``next_valid``, entry fields, ``next_flagged``; bypass of the insert
-       port when the new grant is the earliest accepted
-     - comb from the table and the check register
+     - ``next_valid``, entry fields, ``next_flagged``
+     - entry fields from the head register; ``next_valid`` and
+       ``next_flagged`` comb from the table's flops
    * - scheduler to grant table
      - ``take`` (mark scheduled), ``delete`` (flagged), ``finish`` with end
        index (16) and offset (14)
@@ -1535,7 +1556,7 @@ is a ``test=NAME`` plusarg:
        every schedule.
    * - ``test=latency``
      - Measures strobe to word (exactly 3 cycles) and allocation to first
-       payload AR handshake (5 cycles under the stated conditions, limit 6).
+       payload AR handshake (6 cycles under the stated conditions, limit 6).
 
 Changes from the architecture
 -----------------------------
@@ -1565,4 +1586,9 @@ These decisions refine or replace statements of the architecture:
   never falls behind the R channel, which is never stalled.
 * The scheduler keeps one head descriptor register per queue, loaded from the
   cache macro or straight from the fill buffer, to meet the allocation latency.
+* The grant table offers its earliest accepted grant from a head register and
+  does not bypass its insert port to the scheduler. Selecting the entry and
+  feeding it through the bypass into the scheduler's grant registers took
+  about 30 logic levels. The allocation latency becomes 6 cycles, which is
+  the limit, instead of 5.
 * Zero-length descriptors are skipped rather than sent as header-only frames.

@@ -144,12 +144,6 @@ module athenry_bpe #(
   logic [1:0]  next_frame;
   logic [15:0] next_start;
   logic [14:0] next_payload;
-  logic              next_from_insert;
-  logic [3:0]        accepted_queue;
-  logic [15:0]       insert_position_index;
-  logic [13:0]       insert_position_offset;
-  logic              insert_head_valid;
-  logic [63:0]       insert_head_descriptor;
   logic        next_ploamu;
   logic        next_dbru;
   logic [1:0]  next_profile;
@@ -361,8 +355,6 @@ module athenry_bpe #(
     .next_profile            (next_profile),
     .next_fwi                (next_fwi),
     .next_flagged            (next_flagged),
-    .next_from_insert        (next_from_insert),
-    .accepted_queue          (accepted_queue),
     .sched_take              (sched_take),
     .sched_delete            (sched_delete),
     .sched_finish            (sched_finish),
@@ -417,9 +409,6 @@ module athenry_bpe #(
     .next_profile          (next_profile),
     .next_fwi              (next_fwi),
     .next_flagged          (next_flagged),
-    .next_from_insert      (next_from_insert),
-    .accepted_queue        (accepted_queue),
-    .insert_queue          (insert_queue),
     .sched_take            (sched_take),
     .sched_delete          (sched_delete),
     .sched_finish          (sched_finish),
@@ -431,14 +420,10 @@ module athenry_bpe #(
     .position_queue        (position_queue),
     .position_index        (position_index),
     .position_offset       (position_offset),
-    .insert_position_index  (insert_position_index),
-    .insert_position_offset (insert_position_offset),
     .cfg_producer          (cfg_producer),
     .select_queue          (select_queue),
     .head_valid            (head_valid),
     .head_descriptor       (head_descriptor),
-    .insert_head_valid      (insert_head_valid),
-    .insert_head_descriptor (insert_head_descriptor),
     .current_queue         (current_queue),
     .current_active        (current_active),
     .consume               (consume),
@@ -474,9 +459,6 @@ module athenry_bpe #(
     .read_queue         (position_queue),
     .read_index         (position_index),
     .read_offset        (position_offset),
-    .insert_read_queue  (insert_queue),
-    .insert_read_index  (insert_position_index),
-    .insert_read_offset (insert_position_offset),
     .write_valid        (sched_finish),
     .write_queue        (current_queue),
     .write_index        (sched_finish_index),
@@ -502,9 +484,6 @@ module athenry_bpe #(
     .select_queue          (select_queue),
     .head_valid            (head_valid),
     .head_descriptor       (head_descriptor),
-    .insert_select_queue    (insert_queue),
-    .insert_head_valid      (insert_head_valid),
-    .insert_head_descriptor (insert_head_descriptor),
     .current_queue         (current_queue),
     .current_active        (current_active),
     .consume               (consume),

@@ -25,9 +25,6 @@ module bpe_desc_cache (
   input  logic [3:0]   select_queue,
   output logic         head_valid,
   output logic [63:0]  head_descriptor,
-  input  logic [3:0]   insert_select_queue,
-  output logic         insert_head_valid,
-  output logic [63:0]  insert_head_descriptor,
   input  logic [3:0]   current_queue,
   input  logic         current_active,
   input  logic         consume,
@@ -103,11 +100,6 @@ module bpe_desc_cache (
   assign head_valid      = head_valid_q[select_queue] && !(consume_q && select_queue == consumed_queue_q);
   assign head_descriptor = head_data[select_queue];
 
-  // A second read for the grant at the table's insert port, so that the
-  // scheduler can pick between the two after the bypass decision
-  assign insert_head_valid      = head_valid_q[insert_select_queue] &&
-                                  !(consume_q && insert_select_queue == consumed_queue_q);
-  assign insert_head_descriptor = head_data[insert_select_queue];
   assign next_held       = next_valid_q && (next_queue_q == current_queue);
   assign next_descriptor_valid = next_held && !consume_q;
   assign next_descriptor = next_data_q;
@@ -415,8 +407,8 @@ module bpe_desc_cache (
 
   // Fill engine
   // A queue is picked in one cycle, its block and count are formed in the
-  // next and its address in the one after, and the request then waits in the
-  // candidate register for AR.
+  // next and its address and new fill index in the one after, and the request
+  // then waits in the candidate register for AR.
   logic [15:0] fill_wanted;
   logic [15:0] producer [16];
 
@@ -428,6 +420,7 @@ module bpe_desc_cache (
   logic        candidate_valid_q;
   logic [3:0]  candidate_queue_q;
   logic [31:5] candidate_address_q;
+  logic [15:0] candidate_fill_after_q;
   logic [13:0] candidate_block_q;
   logic        candidate_ready_q;
   logic [1:0]  candidate_position_q;
@@ -507,7 +500,8 @@ module bpe_desc_cache (
     end
   end
 
-  // The block address is added one cycle after the candidate loads.
+  // The block address and the new fill index are added one cycle after the
+  // candidate loads.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       candidate_ready_q <= 1'b0;
@@ -524,6 +518,9 @@ module bpe_desc_cache (
       candidate_count_q    <= chosen_count;
     end
     candidate_address_q <= cfg_base[27*candidate_queue_q+:27] + 27'(candidate_block_q);
+    // Only this candidate's issue, or a rewind that drops the candidate, can
+    // move its queue's fill index, so the sum still holds at the issue.
+    candidate_fill_after_q <= fill_index[candidate_queue_q] + 16'(candidate_count_q);
   end
 
   assign fill_request_address = {candidate_address_q, 1'b0};
@@ -682,12 +679,6 @@ module bpe_desc_cache (
   );
 
   // Per-queue counters
-  // One fill is issued at a time, so its queue's new fill index is formed
-  // once for all queues.
-  logic [15:0] fill_after_issue;
-
-  assign fill_after_issue = fill_index[candidate_queue_q] + 16'(candidate_count_q);
-
   for (genvar q = 0; q < 16; q++) begin : g_counter
     logic        issued_here;
     logic        written_here;
@@ -716,7 +707,7 @@ module bpe_desc_cache (
         written_q <= retired_index[16*q+:4];
       end else begin
         if (issued_here) begin
-          fill_q <= fill_after_issue;
+          fill_q <= candidate_fill_after_q;
         end
         if (freed_here) begin
           free_q <= free_q + 4'd1;

@@ -7,7 +7,9 @@
 // entry whose key is earlier or equal, so the compare result is a thermometer
 // code whose edge is the insert rank. Each cycle allows one shift (retire,
 // delete of a flagged entry or insert, in that order) together with one take
-// by the scheduler and one flag.
+// by the scheduler and one flag. The entry offered to the scheduler is held in
+// a register that is loaded with the earliest accepted entry as it will be
+// after this cycle's changes.
 
 module bpe_grant_table #(
   parameter  int GRANT_DEPTH = 32,
@@ -38,7 +40,7 @@ module bpe_grant_table #(
   input  logic                   flag_intake_hit,
   input  logic                   stop_request,
 
-  // earliest accepted grant, with the insert port bypassed
+  // earliest accepted grant, from the head register
   output logic                   next_valid,
   output logic [3:0]             next_queue,
   output logic [1:0]             next_frame,
@@ -49,8 +51,6 @@ module bpe_grant_table #(
   output logic [1:0]             next_profile,
   output logic                   next_fwi,
   output logic                   next_flagged,
-  output logic                   next_from_insert,
-  output logic [3:0]             accepted_queue,
   input  logic                   sched_take,
   input  logic                   sched_delete,
   input  logic                   sched_finish,
@@ -208,14 +208,10 @@ module bpe_grant_table #(
   assign shift_down = {DEPTH{insert}} & goes_before & ~insert_at;
   assign shift_up   = retire ? valid_mask : ({DEPTH{delete}} & valid_mask & ~scheduled_mask);
 
-  // Next grant for the scheduler
-  // The new grant is bypassed when it will be the earliest accepted entry. A
-  // flagged first entry is offered for deletion first, without bypass.
+  // A flagged first entry is offered for deletion first.
   logic delete_first;
-  logic bypass;
 
   assign delete_first = |(first_accepted & flagged_mask);
-  assign bypass       = insert && !delete_first && !insert_flagged && !(|(accepted_mask & ~goes_before));
 
   // Slot numbers of the first accepted entry and of rank 0, and a free slot
   // for the new grant
@@ -295,29 +291,79 @@ module bpe_grant_table #(
     end
   end
 
-  // The burst unit holds eight records, so no more grants are scheduled.
-  assign next_valid   = !execute && !retire && !scheduled_mask[SCHEDULED_LIMIT-1] && (bypass || any_accepted);
-  assign next_queue   = bypass ? insert_queue   : first_queue;
-  assign next_frame   = bypass ? insert_frame   : first_frame;
-  assign next_start   = bypass ? insert_start   : first_start;
-  assign next_payload = bypass ? insert_payload : first_payload;
-  assign next_ploamu  = bypass ? insert_ploamu  : first_ploamu;
-  assign next_dbru    = bypass ? insert_dbru    : first_dbru;
-  assign next_profile = bypass ? insert_profile : first_profile;
-  assign next_fwi     = bypass ? insert_fwi     : first_fwi;
-  assign next_flagged = delete_first;
+  // Head register
+  // It holds the earliest accepted entry as it is after the previous cycle's
+  // changes: a new grant that sorts ahead of every accepted entry replaces
+  // the table's first one. A take, delete, retire, flag or rewind execution
+  // can change the first entry in ways the register does not follow, so after
+  // any of them it is marked stale for one cycle and loaded again from the
+  // table.
+  logic        insert_first;
+  logic        head_change;
+  logic        head_current_q;
+  logic        head_present_q;
+  logic [3:0]  head_queue_q;
+  logic [1:0]  head_frame_q;
+  logic [15:0] head_start_q;
+  logic [14:0] head_payload_q;
+  logic        head_ploamu_q;
+  logic        head_dbru_q;
+  logic [1:0]  head_profile_q;
+  logic        head_fwi_q;
 
-  assign next_from_insert = bypass;
-  assign accepted_queue   = first_queue;
+  assign insert_first = !any_accepted || (|(first_accepted & goes_before));
+  assign head_change  = execute || retire || delete || sched_take || flag_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_current_q <= 1'b0;
+      head_present_q <= 1'b0;
+    end else begin
+      head_current_q <= !head_change;
+      head_present_q <= any_accepted || insert;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (insert && insert_first) begin
+      head_queue_q   <= insert_queue;
+      head_frame_q   <= insert_frame;
+      head_start_q   <= insert_start;
+      head_payload_q <= insert_payload;
+      head_ploamu_q  <= insert_ploamu;
+      head_dbru_q    <= insert_dbru;
+      head_profile_q <= insert_profile;
+      head_fwi_q     <= insert_fwi;
+    end else begin
+      head_queue_q   <= first_queue;
+      head_frame_q   <= first_frame;
+      head_start_q   <= first_start;
+      head_payload_q <= first_payload;
+      head_ploamu_q  <= first_ploamu;
+      head_dbru_q    <= first_dbru;
+      head_profile_q <= first_profile;
+      head_fwi_q     <= first_fwi;
+    end
+  end
+
+  // The burst unit holds eight records, so no more grants are scheduled.
+  assign next_valid   = !execute && !retire && !scheduled_mask[SCHEDULED_LIMIT-1] && head_current_q && head_present_q;
+  assign next_queue   = head_queue_q;
+  assign next_frame   = head_frame_q;
+  assign next_start   = head_start_q;
+  assign next_payload = head_payload_q;
+  assign next_ploamu  = head_ploamu_q;
+  assign next_dbru    = head_dbru_q;
+  assign next_profile = head_profile_q;
+  assign next_fwi     = head_fwi_q;
+  assign next_flagged = delete_first;
 
   // Flag search
   logic [DEPTH-1:0] flag_match;
   logic             new_match;
-  logic             take_new;
   logic [DEPTH-1:0] take_rank;
 
-  assign take_new  = sched_take && bypass;
-  assign take_rank = {DEPTH{sched_take && !bypass}} & first_accepted;
+  assign take_rank = {DEPTH{sched_take}} & first_accepted;
 
   // Once the head's last word has been strobed, a flag for it counts as
   // after the burst: it is counted but neither marks the entry nor rewinds,
@@ -351,7 +397,7 @@ module bpe_grant_table #(
   logic flag_committed;
   logic flag_miss;
 
-  assign flag_scheduled = (|(flag_match & (scheduled_mask | take_rank))) || (new_match && take_new);
+  assign flag_scheduled = |(flag_match & (scheduled_mask | take_rank));
   assign flag_committed = (|(flag_match & committed_mask)) || flag_after_burst;
   assign flag_miss      = flag_valid && !(|flag_key_match) && !new_match && !flag_intake_hit;
 
@@ -439,7 +485,7 @@ module bpe_grant_table #(
         flagged_d   = updated_flagged[DOWN];
       end else if (from_insert) begin
         valid_d     = 1'b1;
-        scheduled_d = take_new;
+        scheduled_d = 1'b0;
         flagged_d   = insert_flagged || new_match;
       end else begin
         valid_d     = updated_valid[r];
@@ -680,19 +726,10 @@ module bpe_grant_table #(
   assign underrun_seen  = underrun_q;
 
   // The scheduler's grant is the last scheduled one; it may go on during a
-  // rewind only while its burst is running and nothing has underrun.
-  logic [COUNT_WIDTH-1:0] scheduled_count;
-
-  always_comb begin
-    scheduled_count = '0;
-    for (int r = 0; r < DEPTH; r++) begin
-      if (scheduled_mask[r]) begin
-        scheduled_count = COUNT_WIDTH'(r + 1);
-      end
-    end
-  end
-
-  assign sched_continue = !underrun_q && (scheduled_count <= COUNT_WIDTH'(started_count_q));
+  // rewind only while its burst is running and nothing has underrun. The
+  // scheduled ranks are a prefix, so at most started_count_q of them are
+  // scheduled exactly when the rank at that index is not.
+  assign sched_continue = !underrun_q && !scheduled_mask[SLOT_WIDTH'(started_count_q)];
 
   // Rewind controller
   // The rewind executes one cycle after every condition holds, so the

@@ -14,9 +14,6 @@ module bpe_queue_state (
   input  logic [3:0]   read_queue,
   output logic [15:0]  read_index,
   output logic [13:0]  read_offset,
-  input  logic [3:0]   insert_read_queue,
-  output logic [15:0]  insert_read_index,
-  output logic [13:0]  insert_read_offset,
   input  logic         write_valid,
   input  logic [3:0]   write_queue,
   input  logic [15:0]  write_index,
@@ -152,11 +149,8 @@ module bpe_queue_state (
     assign consumer_index[16*q+:16] = retired_index_q;
   end
 
-  // Two reads: the table's first accepted grant and the grant at its insert
-  // port, one of which the scheduler takes
-  assign read_index         = fetch_index[read_queue];
-  assign read_offset        = fetch_offset[read_queue];
-  assign insert_read_index  = fetch_index[insert_read_queue];
-  assign insert_read_offset = fetch_offset[insert_read_queue];
+  // Fetch position of the grant that the scheduler is offered
+  assign read_index  = fetch_index[read_queue];
+  assign read_offset = fetch_offset[read_queue];
 
 endmodule

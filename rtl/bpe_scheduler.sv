@@ -22,9 +22,6 @@ module bpe_scheduler (
   input  logic [1:0]   next_profile,
   input  logic         next_fwi,
   input  logic         next_flagged,
-  input  logic         next_from_insert,
-  input  logic [3:0]   accepted_queue,
-  input  logic [3:0]   insert_queue,
   output logic         sched_take,
   output logic         sched_delete,
   output logic         sched_finish,
@@ -38,15 +35,12 @@ module bpe_scheduler (
   output logic [3:0]   position_queue,
   input  logic [15:0]  position_index,
   input  logic [13:0]  position_offset,
-  input  logic [15:0]  insert_position_index,
-  input  logic [13:0]  insert_position_offset,
 
   input  logic [255:0] cfg_producer,
 
   // descriptor cache
   output logic [3:0]   select_queue,
   input  logic         head_valid,
-  input  logic         insert_head_valid,
   output logic [3:0]   current_queue,
   output logic         current_active,
   output logic         consume,
@@ -54,7 +48,6 @@ module bpe_scheduler (
   // bits [47:46] of a descriptor are reserved
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]  head_descriptor,
-  input  logic [63:0]  insert_head_descriptor,
   input  logic [63:0]  next_descriptor,
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -121,38 +114,13 @@ module bpe_scheduler (
   assign sched_take   = take;
   assign sched_delete = !busy_q && !rewind_request && !rewind_execute && next_flagged;
 
-  // The queue state, the head registers and the producer index are read for
-  // both candidates, the table's first accepted grant and the grant at its
-  // insert port, so that the late bypass decision picks between the results.
-  logic [15:0] first_producer;
-  logic [15:0] insert_producer;
-  logic        taken_valid;
+  // The offered grant comes from the table's head register, so the queue
+  // state, the head descriptor and the producer index are read for its queue.
   logic [61:0] taken_descriptor;
-  logic [15:0] taken_index;
-  logic [13:0] taken_offset;
-  logic [15:0] taken_producer;
 
-  assign select_queue   = busy_q ? queue_q : accepted_queue;
-  assign position_queue = accepted_queue;
-
-  assign first_producer  = cfg_producer[16*accepted_queue+:16];
-  assign insert_producer = cfg_producer[16*insert_queue+:16];
-
-  always_comb begin
-    if (next_from_insert) begin
-      taken_valid      = insert_head_valid;
-      taken_descriptor = {insert_head_descriptor[63:48], insert_head_descriptor[45:0]};
-      taken_index      = insert_position_index;
-      taken_offset     = insert_position_offset;
-      taken_producer   = insert_producer;
-    end else begin
-      taken_valid      = head_valid;
-      taken_descriptor = {head_descriptor[63:48], head_descriptor[45:0]};
-      taken_index      = position_index;
-      taken_offset     = position_offset;
-      taken_producer   = first_producer;
-    end
-  end
+  assign select_queue     = busy_q ? queue_q : next_queue;
+  assign position_queue   = next_queue;
+  assign taken_descriptor = {head_descriptor[63:48], head_descriptor[45:0]};
 
   // Fit of one frame
   // Offsets are always whole 4-byte units, so one sum, the balance
@@ -296,7 +264,7 @@ module bpe_scheduler (
       end
       if (take) begin
         busy_q             <= 1'b1;
-        descriptor_valid_q <= taken_valid;
+        descriptor_valid_q <= head_valid;
       end else begin
         if (finish) begin
           busy_q <= 1'b0;
@@ -320,9 +288,9 @@ module bpe_scheduler (
       queue_q        <= next_queue;
       space_q        <= {next_payload, 2'b00};
       total_q        <= {next_payload, 2'b00};
-      index_q        <= taken_index;
-      offset_q       <= taken_offset;
-      producer_q     <= taken_producer;
+      index_q        <= position_index;
+      offset_q       <= position_offset;
+      producer_q     <= cfg_producer[16*next_queue+:16];
       descriptor_q   <= taken_descriptor;
       record_frame   <= next_frame;
       record_start   <= next_start;

@@ -1694,27 +1694,32 @@ module athenry_bpe_tb;
     // that the ring write carries two words and the second is the last word sent. A first frame that ends on
     // word j and a second one of 232 bytes put that word 16 ring words after word j, where no frame is open.
     // Stepping j over a whole ring history, with a fixed ring advance per grant pair, moves the word across
-    // the history slots.
+    // the history slots. The second pass makes the second frame 236 bytes, so the header starts at fill 12
+    // and is split between the two words: the first of them leaves no frame open and the second does.
     configure_queue(7, 16'h0999, 8);
-    for (int j = 0; j < 16; j++) begin
-      post(7, 1, 16 * j + 8, 16 * j + 8, 0, 0);
-      post(7, 1, 224, 224, 0, 0);
-      post(7, 1, 1500, 1500, 0, 0);
-      wait_cycles(100);
-      axi_beats_allowed = j + 16;
-      phy_origin = cycle + 200 - 2 * frame_cycles - (5000 + 200 * j) / 4;
-      send(2, alloc_ids[7], 5000 + 200 * j, 172, 0, 0, 0, 0);
-      await_grant(2, 5000 + 200 * j, target);
-      while (target.state != ENDED)
-        @(posedge clk);
-      axi_beats_allowed = -1;
-      if (target.underrun_at != j + 18)
-        fail($sformatf("underrun at word %0d of the grant, expected at word %0d", target.underrun_at, j + 18));
-      if (model.closing_word(target, j + 18) === IDLE_WORD)
-        fail("the last ring word sent before the underrun leaves no LF 0 frame open");
-      phy_origin = cycle + 200 - 2 * frame_cycles - (5100 + 200 * j) / 4;
-      send(2, alloc_ids[7], 5100 + 200 * j, 1000, 0, 0, 0, 0);
-      drain();
+    for (int pass = 0; pass < 2; pass++) begin
+      int frame_count;
+      frame_count = 2 + 4 * pass;
+      for (int j = 0; j < 16; j++) begin
+        post(7, 1, 16 * j + 8, 16 * j + 8, 0, 0);
+        post(7, 1, 224 + 4 * pass, 224 + 4 * pass, 0, 0);
+        post(7, 1, 1500, 1500, 0, 0);
+        wait_cycles(100);
+        axi_beats_allowed = j + 16 + pass;
+        phy_origin = cycle + 200 - frame_count * frame_cycles - (5000 + 200 * j) / 4;
+        send(frame_count, alloc_ids[7], 5000 + 200 * j, 172, 0, 0, 0, 0);
+        await_grant(frame_count, 5000 + 200 * j, target);
+        while (target.state != ENDED)
+          @(posedge clk);
+        axi_beats_allowed = -1;
+        if (target.underrun_at != j + 18)
+          fail($sformatf("underrun at word %0d of the grant, expected at word %0d", target.underrun_at, j + 18));
+        if (model.closing_word(target, j + 18) === IDLE_WORD)
+          fail("the last ring word sent before the underrun leaves no LF 0 frame open");
+        phy_origin = cycle + 200 - frame_count * frame_cycles - (5100 + 200 * j) / 4;
+        send(frame_count, alloc_ids[7], 5100 + 200 * j, 1000, 0, 0, 0, 0);
+        drain();
+      end
     end
 
     // stalls after a random number of beats, so that underruns fall on every slot of the ring history,
@@ -1875,6 +1880,39 @@ module athenry_bpe_tb;
       repeat (2) @(posedge hclk);
       reg_expect(PLOAMU_0 + 12'(4 * delay), "PLOAMU after hresetn during an access");
       reg_expect(queue_register(9, Q_OCCUPANCY), "Q_OCCUPANCY after hresetn during an access");
+    end
+
+    // hresetn falls just after the clk side has sampled a write's request, and the master, reset as well,
+    // drives other data on HWDATA, which AHB-Lite does not constrain during reset. The write may be lost,
+    // but if it lands it must carry its own data.
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      logic [31:0] previous;
+      logic [31:0] written;
+      logic [31:0] stray;
+      previous = 32'(model.occupancy[9]);
+      written = (previous ^ 32'h0000_5A5A ^ 32'(attempt)) & 32'h00FF_FFFF;
+      stray = ~written & 32'h00FF_FFFF;
+      repeat (8) @(posedge hclk);
+      #2;
+      fork
+        ahb_access(1'b1, queue_register(9, Q_OCCUPANCY), written, 3'd2, value, error);
+        begin
+          repeat (2) @(posedge hclk);
+          @(posedge clk);
+          #1;
+          hresetn = 1'b0;
+          ahb_hwdata = stray;
+        end
+      join
+      repeat (3) @(posedge hclk);
+      #1;
+      hresetn = 1'b1;
+      repeat (2) @(posedge hclk);
+      ahb_read(queue_register(9, Q_OCCUPANCY), value);
+      if (value !== previous && value !== written)
+        fail($sformatf("Q_OCCUPANCY reads %h after hresetn cut a write of %h over %h, with %h on HWDATA in reset",
+                       value, written, previous, stray));
+      model.mirror(queue_register(9, Q_OCCUPANCY), value);
     end
 
     // once more while idle between frames, with ahb_irq high, which must fall with hresetn and not wait for an hclk edge
@@ -2041,7 +2079,7 @@ module athenry_bpe_tb;
 
   // Run
 
-  longint watchdog = 60000;
+  longint watchdog = 80000;
 
   always @(posedge clk)
     if (cycle >= watchdog) begin
