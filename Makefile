@@ -7,6 +7,7 @@ SIGNOFF_CONFIG := signoff/athenry_bpe.toml
 include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
+include tests/tests.mk
 
 .PHONY: help ci ci-signoff signoff
 
@@ -19,8 +20,15 @@ ci: ci-signoff ci-place
 	$(MAKE) check-floorplan check-floorplan-bad
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 
-# full sign-off from a clean checkout
-signoff: final
-	signoff run $(SIGNOFF_CONFIG)
+# Full sign-off from a clean checkout
+# Every check runs even when an earlier one fails, and the target fails if
+# any of them did.
+signoff: final views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full --record || status=1; \
+	for check in scan-shift scan-shift-bad reset-x reset-x-bad clock-report check-floorplan; do \
+		$(MAKE) --no-print-directory $$check || { echo "FAIL  $$check"; status=1; }; \
+	done; \
+	exit $$status

@@ -6,6 +6,11 @@
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
+# Resets held
+# scan_mode routes rst_n and hresetn straight to the reset pins, and the
+# tester holds both inactive for the whole shift, so neither switches here.
+set_case_analysis 1 [get_ports {rst_n hresetn}]
+
 # Clocks
 create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name hclk -period 40.0 [get_ports hclk]

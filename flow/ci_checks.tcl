@@ -29,18 +29,19 @@ foreach line [split $messages "\n"] {
 # Each exception of the SDC is run again with its command replaced, so that
 # its objects are found as the SDC found them, and must then have a path.
 proc exception_paths {command args} {
+    global line
     set query {}
     foreach {option} {-from -to -through} {
         set index [lsearch -exact $args $option]
         if {$index >= 0} { lappend query $option [lindex $args [expr {$index + 1}]] }
     }
-    if {![llength [find_timing_paths -path_delay max {*}$query]]} { fail "SDC: no path for $command $args" }
+    if {![llength [find_timing_paths -path_delay max {*}$query]]} { fail "SDC: no path for '[string trim $line]'" }
 }
 
 set file [open $sdc]
-foreach command [split [read $file] "\n"] {
-    if {[regexp {^\s*(set_max_delay|set_false_path|set_multicycle_path)\s} $command -> name]} {
-        uplevel #0 [regsub $name $command "exception_paths $name"]
+foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*(set_max_delay|set_false_path|set_multicycle_path)\s} $line -> name]} {
+        uplevel #0 [regsub $name $line "exception_paths $name"]
     }
 }
 close $file

@@ -21,8 +21,9 @@ export ADDITIONAL_LIBS = $(MACRO_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
                          $(MACRO_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lib
 
 # Mapping
-# ABC's area script maps for delay here, and the kit's adder cells and the
-# second ABC pass inside Yosys's synth made slower logic at this size.
+# ABC's area script maps for delay against the slow corner. The kit's adder
+# cells and the ABC pass inside Yosys's synth are left out, because on
+# sky130hd they give slower logic at this size.
 export ABC_AREA = 1
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc

@@ -271,9 +271,8 @@ foreach macro [$block getInsts] {
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
         if {[$iterm isInputSignal]} {
             set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} continue
+            if {$driver eq "NULL" || ![string match *u_pin_drv* [[$driver getInst] getName]]} continue
             set cells [list [$driver getInst]]
-            if {![string match *u_pin_drv* [[$driver getInst] getName]]} continue
         } elseif {[string match dout1* [[$iterm getMTerm] getName]]} {
             set cells {}
             foreach load [$net getITerms] {
@@ -299,6 +298,9 @@ foreach macro [$block getInsts] {
             }
             place_near $cell $reserve $x $y
             $cell setPlacementStatus FIRM
+            lassign [center [$cell getBBox]] cell_x cell_y
+            set gap [expr {abs([um $cell_x] - $pin_x) + abs([um $cell_y] - $pin_y)}]
+            if {$gap > $capture_distance} { error [format "[$cell getName] lies %.1f um from its macro pin" $gap] }
             incr pinned
         }
     }
@@ -392,9 +394,24 @@ place_edge $south_east south $middle [expr {$core_x0 + 0.75 * $core_width}]
 # A register that alone drives an output, or alone takes an input, goes to
 # the core edge beside its pin, so that the port budget (3.84 ns at the PHY)
 # is not spent on a wire across the die. The placer had left the PHY output
-# registers 1.9 mm from their pins.
+# registers 1.9 mm from their pins. An output register whose next state
+# depends on an input port through logic stays with that logic: pinned, its
+# path ran from the pin into the die and back (phy_sched_ready to
+# phy_sched_valid, 1.1 ns short).
 proc is_register {inst} {
     return [expr {[$inst findITerm Q] ne "NULL" && [$inst findITerm CLK] ne "NULL"}]
+}
+
+proc reaches_input {net depth} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { return 1 }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $depth == 0 || [is_register [$driver getInst]]} { return 0 }
+    foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [reaches_input [$iterm getNet] [expr {$depth - 1}]]} { return 1 }
+    }
+    return 0
 }
 
 set ported 0
@@ -405,6 +422,7 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] eq "OUTPUT"} {
         set driver [$net getFirstOutput]
         if {$driver ne "NULL" && [is_register [$driver getInst]]} { set cell [$driver getInst] }
+        if {$cell ne "" && [reaches_input [[$cell findITerm D] getNet] 10]} { set cell "" }
     } else {
         set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
         if {[llength $loads] == 1 && [is_register [lindex $loads 0]]} { set cell [lindex $loads 0] }

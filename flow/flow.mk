@@ -104,9 +104,12 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_1_cts.odb flow/cts_repair.tcl $(STAGE_C
 # Routing and the final database
 route: $(FLOW_BUILD)/5_route.odb
 
-$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/4_cts.odb flow/route.tcl $(STAGE_COMMON)
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb flow/route.tcl $(STAGE_COMMON)
 	@mkdir -p $(FLOW_BUILD)/reports
 	$(call stage,route)
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/route_detail.tcl $(STAGE_COMMON)
+	$(call stage,route_detail)
 
 final: $(FLOW_BUILD)/6_final.gds
 
@@ -127,3 +130,40 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(KLAYOUT_TECH)
 	klayout -zz -rd design_name=athenry_bpe -rd in_def=$(abspath $(FLOW_BUILD))/6_final.def \
 		-rd in_files="$(GDS_INPUTS)" -rd seal_file="" -rd out_file=$(abspath $@) \
 		-rd tech_file=$(abspath $(KLAYOUT_TECH)) -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py
+
+# Hand-off views
+# Each corner's SPEF and timing model come from a session of their own.
+VIEWS ?= $(BUILD)/views
+VIEW_FILES := $(addprefix $(VIEWS)/athenry_bpe,.gds .lef .v _func.sdc _shift.sdc _slow.spef _fast.spef _slow.lib _fast.lib)
+VIEW_RUN = FLOW_BUILD=$(abspath $(FLOW_BUILD)) VIEWS=$(abspath $(VIEWS)) $(OPENROAD) flow/views.tcl
+
+.PHONY: views
+views: $(VIEW_FILES)
+
+$(VIEWS)/athenry_bpe.lef $(VIEWS)/athenry_bpe.v $(VIEWS)/athenry_bpe_func.sdc $(VIEWS)/athenry_bpe_slow.spef $(VIEWS)/athenry_bpe_slow.lib &: $(FLOW_BUILD)/6_final.odb flow/views.tcl $(STAGE_COMMON)
+	@mkdir -p $(VIEWS)
+	VIEW_CORNER=slow $(VIEW_RUN) 2>&1 | tee $(VIEWS)/slow.log
+
+$(VIEWS)/athenry_bpe_fast.spef $(VIEWS)/athenry_bpe_fast.lib &: $(FLOW_BUILD)/6_final.odb flow/views.tcl $(STAGE_COMMON)
+	@mkdir -p $(VIEWS)
+	VIEW_CORNER=fast $(VIEW_RUN) 2>&1 | tee $(VIEWS)/fast.log
+
+$(VIEWS)/athenry_bpe_shift.sdc: $(FLOW_BUILD)/6_final.odb flow/views.tcl flow/athenry_bpe_shift.sdc $(STAGE_COMMON)
+	@mkdir -p $(VIEWS)
+	VIEW_CORNER=slow VIEW_MODE=shift $(VIEW_RUN) 2>&1 | tee $(VIEWS)/shift.log
+
+$(VIEWS)/athenry_bpe.gds: $(FLOW_BUILD)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# Clock report
+# Insertion, skew and port-register spread a corner at a time, on sign-off's
+# extracted parasitics when they exist.
+CLOCK_DATABASE ?= $(FLOW_BUILD)/6_final.odb
+CLOCK_SPEF ?= $(BUILD)/signoff/full/parasitics
+
+.PHONY: clock-report
+clock-report: $(CLOCK_DATABASE) scripts/clock_report.tcl
+	DATABASE=$< FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
+		$(if $(wildcard $(CLOCK_SPEF)/ss_100C_1v60.spef),SPEF_SLOW=$(abspath $(CLOCK_SPEF))/ss_100C_1v60.spef SPEF_FAST=$(abspath $(CLOCK_SPEF))/ff_n40C_1v95.spef) \
+		$(OPENROAD) scripts/clock_report.tcl

@@ -54,10 +54,11 @@ proc set_parasitics {{corner ""}} {
     set rules [read $file]
     close $file
     set tech [[ord::get_db] getTech]
+    set micron [expr {double([$tech getDbUnitsPerMicron])}]
     # Metal N of the rules is li1 for N = 1, met1 for N = 2 and so on.
     foreach layer {met1 met2 met3 met4 met5} index {2 3 4 5 6} {
         set routing [$tech findLayer $layer]
-        set spacing [expr {[$routing getPitch] / 1000.0 - [$routing getWidth] / 1000.0}]
+        set spacing [expr {([$routing getPitch] - [$routing getWidth]) / $micron}]
         set table "Metal $index OVER [expr {$index - 1}]"
         set coupling [rule_value $rules $table $spacing 1]
         set fringe [rule_value $rules $table $spacing 2]

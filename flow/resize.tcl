@@ -2,6 +2,14 @@
 
 source [file join [file dirname [info script]] load.tcl]
 load_stage 3_1_global_place.odb
+
+# Ties
+# Synthesis leaves one tie cell of each level, whose net then crosses the die
+# to every SRAM write enable and constant AXI bit (8 ns of slew at the slow
+# corner). Each load gets its own tie beside it.
+repair_tie_fanout -separation 5 [get_lib_pins */sky130_fd_sc_hd__conb_1/LO]
+repair_tie_fanout -separation 5 [get_lib_pins */sky130_fd_sc_hd__conb_1/HI]
+
 estimate_parasitics -placement
 
 # Ports

@@ -99,8 +99,9 @@ dict for {index chain} $chains {
         }
     }
 
-    # scan_out is tied low in the RTL. The tie cell goes with its net once
-    # nothing else uses it.
+    # scan_out is tied low in the RTL, through a tie cell or a buffer from a
+    # shared constant. That driver goes with its net once nothing else uses
+    # it, or the netlist would drive the port twice under one name.
     set scan_out [$block findBTerm "scan_out\[$index\]"]
     set tie [$scan_out getNet]
     $scan_out disconnect
@@ -108,8 +109,8 @@ dict for {index chain} $chains {
     if {$tie ne "NULL" && [llength [$tie getITerms]] <= 1 && [llength [$tie getBTerms]] == 0} {
         foreach iterm [$tie getITerms] {
             set cell [$iterm getInst]
-            set used [lsearch -all -not -exact [lmap pin [$cell getITerms] {expr {[$pin isInputSignal] || [$pin isOutputSignal] ? [$pin getNet] : "NULL"}}] NULL]
-            if {[llength $used] <= 1} { odb::dbInst_destroy $cell }
+            set outputs [lmap pin [$cell getITerms] {expr {[$pin isOutputSignal] && [$pin getNet] ne "NULL" ? [$pin getNet] : [continue]}}]
+            if {[llength $outputs] == 1} { odb::dbInst_destroy $cell }
         }
         if {![llength [$tie getITerms]]} { odb::dbNet_destroy $tie }
     }

@@ -63,3 +63,30 @@ name = "hresetn"
 modes = ["func"]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_bridge.request_q", "u_regs.irq", "u_regs.reg_acknowledge", "u_regs.reg_core_ready"]
+reason = "register bridge request and acknowledge, the interrupt and the core-ready status, each into a two-flop bpe_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.reg_address", "u_ahb_bridge.reg_write", "u_ahb_bridge.reg_write_data"]
+reason = "held by the bridge from its request until the synchronized acknowledge returns; the core reads them only when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.reg_read_data"]
+to = ["u_ahb_bridge.ahb_hrdata"]
+reason = "held by the core from its acknowledge until the next request; the bridge captures it only on the synchronized acknowledge"
+
+# Ports that the function leaves constant or unread
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "reads are whole 16-byte beats from aligned addresses, in bursts of at most 16 beats"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "alloc_first", "axi_rlast"]
+reason = "registers are word-wide, so the byte address bits are ignored; NONSEQ and SEQ start the same access; ordering comes from alloc_frame, not from the first-structure flag; the read unit counts beats against ARLEN"

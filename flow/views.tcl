@@ -1,0 +1,42 @@
+# Hand-off views of one corner: SPEF and Liberty, with the LEF, netlist and SDC once
+
+source [file join [file dirname [info script]] load.tcl]
+set corner $::env(VIEW_CORNER)
+set views $::env(VIEWS)
+file mkdir $views
+
+# One corner a session
+# With both corners loaded, the fast timing model takes the slow corner's
+# clock-to-output and hides hold misses at the chip level.
+read_db $build/6_final.odb
+if {$corner eq "fast"} {
+    read_liberty $fast_lib
+} else {
+    read_liberty $slow_lib
+}
+foreach macro $macros { read_liberty $macro_views/$macro.lib }
+
+# Shift mode needs only its constraints.
+if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) eq "shift"} {
+    read_sdc $repo/flow/athenry_bpe_shift.sdc
+    write_sdc $views/athenry_bpe_shift.sdc
+    exit
+}
+read_sdc $repo/flow/athenry_bpe_func.sdc
+
+# Extraction
+# The slow corner takes the rules' maximum, the fast corner their minimum.
+set extreme [expr {$corner eq "fast" ? "min" : "max"}]
+define_process_corner -ext_model_index 0 $corner
+extract_parasitics -ext_model_file $rc_rules.$extreme.calibre
+write_spef $views/athenry_bpe_$corner.spef
+read_spef $views/athenry_bpe_$corner.spef
+
+# Timing model
+write_timing_model -library_name athenry_bpe_$corner $views/athenry_bpe_$corner.lib
+
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/athenry_bpe.lef
+    write_verilog $views/athenry_bpe.v
+    write_sdc $views/athenry_bpe_func.sdc
+}
