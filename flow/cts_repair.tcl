@@ -13,7 +13,9 @@ repair_timing -setup -repair_tns 100
 
 # Hold repair may use the delay cells that placement kept back.
 unset_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate* */sky130_fd_sc_hd__dlymetal*}]
+set cells_before [llength [[ord::get_db_block] getInsts]]
 repair_timing -hold -hold_margin 0.02
+puts "hold buffers: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]"
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
@@ -24,7 +26,14 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-report_clock_skew
+# The timer gives slack per corner in seconds.
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "corner %s: setup %.3f ns, hold %.3f ns, TNS %.3f ns" $corner \
+        [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::worst_slack_scene $scene min] * 1e9}] \
+        [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}]]
+}
+report_clock_latency -clock clk
 report_checks -path_delay max -sort_by_slack -group_path_count 20 -digits 3 > $reports/4_cts_setup.rpt
 report_checks -path_delay min -sort_by_slack -group_path_count 20 -digits 3 > $reports/4_cts_hold.rpt
 global_connect
