@@ -332,14 +332,16 @@ formed from the entries directly and is not delayed.
 
 For example, with grant A (StartTime 900) accepted and grant B (StartTime 500)
 inserted in cycle k, the register holds B from cycle k+1 on and the scheduler
-can take B in k+1. If the scheduler takes A in cycle k instead, ``next_valid``
-is low in k+1 and the register holds B, the new first entry, from k+2.
+can take B in k+1. If the scheduler takes A in cycle k, B is not inserted in
+k: an insert waits out every take, because B would otherwise land in front of
+the scheduled A, and the late check sees A's key only from k+1. In k+1 B is
+later than the last scheduled key, so it is dropped as out of order.
 
 *Operations per cycle.* A rewind execution excludes everything else. Otherwise
 the table may mark one entry scheduled and apply one flag in the same cycle as
 one shifting operation, chosen in the order retire, delete of a flagged entry,
-insert. An insert that loses waits in the intake, and ``alloc_ready`` accounts
-for it.
+insert. No insert happens in a cycle with a take. An insert that loses waits
+in the intake, and ``alloc_ready`` accounts for it.
 
 The table also runs the rewind sequence (section Rewind).
 
@@ -1386,13 +1388,16 @@ grants.
      - Two descriptors cached per queue, three ring words, two AXI reads
        outstanding, one frame per grant, every SDU two fragments.
    * - ``fetch_pipeline``
-     - The scheduler, fragment FIFO, fetch issuer, fill engine, fill buffer
-       and port 1 head loads, one clock per rule, with every table and only
-       the stalls and bypasses given here. A retirement or a rewind request
-       can come in any cycle, and every operation carries its rewind epoch.
+     - The grant table with its head register, the scheduler, fragment FIFO,
+       fetch issuer, fill engine, fill buffer and port 1 head loads, one
+       clock per rule, with every table and only the stalls and bypasses
+       given here. A new grant can sort anywhere in the table, a retirement
+       and one flag, underrun or PLOAM stop can come in any cycle, and every
+       operation carries its rewind epoch.
      - Four slots per queue filled in aligned blocks of two (the fill rule at
        half scale), five descriptors posted per queue, each frame one whole
-       descriptor, two reads outstanding, a two-entry fragment FIFO.
+       descriptor and each grant one frame, two reads outstanding, a
+       two-entry fragment FIFO.
 
 Both check, as invariants:
 
@@ -1419,9 +1424,9 @@ Both check, as invariants:
      - 71,671,055
      - 69 s
    * - ``fetch_pipeline``
-     - 4,948,494
-     - 70,907,848
-     - 39 s
+     - 10,173,426
+     - 138,165,778
+     - 235 s
 
 To see that the checks bite, the wait for the burst end report was removed
 from the rewind guard in a scratch copy, and rumur reported the error
@@ -1440,10 +1445,13 @@ Port-ID until LF 1 and dropping a chain that holds a cut frame. It does not
 follow the OLT's delineation by PLI through the words after a cut. The
 pipeline model has no bursts or ring data, and its fetch issuer keeps draining
 the fragment FIFO during a pending rewind instead of stopping, which leaves no
-frame of the old epoch either. Liveness (every state can reach an empty
-table) took far longer than five minutes and is not run.
+frame of the old epoch either. With two frames per grant it ran past five
+minutes, so it has one, and it leaves out the burst unit's record stall, the
+limit of eight scheduled grants and the wrap of frame tags in the key.
+Liveness (every state can reach an empty table) took far longer than five
+minutes and is not run.
 
-The models found six rules, which are written into the sections above:
+The models found seven rules, which are written into the sections above:
 
 #. After an underrun with ``c = 0`` in which the first frame's header went
    out, the queue restarts at byte 0 of that frame's SDU (Queue state).
@@ -1455,6 +1463,8 @@ The models found six rules, which are written into the sections above:
 #. No head load starts during a pending rewind, and the rewind waits for a
    load in flight (Descriptor cache, Rewind).
 #. The rewind clears the fragment FIFO (Rewind).
+#. A new grant waits in the intake in a cycle in which the scheduler takes a
+   grant, so that it cannot be inserted ahead of the taken one (Grant table).
 
 A first version of the message model rewound from the errored grant alone. It
 showed that the flush then leaves a committed grant ahead of the errored one

@@ -1,8 +1,9 @@
--- Athenry-BPE scheduler and fetch pipeline, one rule firing per clock cycle
+-- Athenry-BPE grant table, scheduler and fetch pipeline, one rule firing per clock cycle
 --
--- Every frame is one whole descriptor, each queue has five descriptors posted, the cache has
--- four slots per queue filled in aligned blocks of two, and a grant carries one or two frames.
--- Bursts and ring data are left out; a retirement or a rewind request may come in any cycle.
+-- Every frame is one whole descriptor and every grant one frame, each queue has five descriptors
+-- posted, and the cache has four slots per queue filled in aligned blocks of two. Keys are kept as
+-- the order of the table, so a new grant picks its place among the entries. Bursts and ring data
+-- are left out. A retirement and one of a flag, an underrun or a PLOAM stop may come in any cycle.
 
 const
   QUEUES: 2;
@@ -13,24 +14,41 @@ const
   READS: 2;
   FIFO: 2;
 
+  -- events besides a flag of rank 0..GRANTS-1
+  FLAG_NEW: GRANTS;
+  UNDERRUN: GRANTS + 1;
+  STOP: GRANTS + 2;
+  NO_EVENT: GRANTS + 3;
+
 type
   queue_t: scalarset(QUEUES);
   rank_t: 0..GRANTS-1;
   count_t: 0..GRANTS;
   index_t: 0..POSTED;
-  frames_t: 1..2;
+  -- two frames per grant runs past five minutes
+  frames_t: 1..1;
   epoch_t: 0..1;
   fifo_t: 0..FIFO-1;
   fifo_count_t: 0..FIFO;
   read_t: 0..READS-1;
   reads_t: 0..READS;
+  event_t: 0..NO_EVENT;
 
   grant_t: record
     queue: queue_t;
     frames: frames_t;
     scheduled: boolean;
+    flagged: boolean;
     finished: boolean;
     last: index_t;
+  end;
+
+  -- the earliest accepted grant as offered to the scheduler
+  head_register_t: record
+    current: boolean;
+    present: boolean;
+    queue: queue_t;
+    frames: frames_t;
   end;
 
   queue_record_t: record
@@ -57,6 +75,21 @@ type
     epoch: epoch_t;
   end;
 
+  pick_t: record
+    valid: boolean;
+    queue: queue_t;
+  end;
+
+  -- fill request waiting for AR, whose address and new fill index are formed in its second cycle
+  candidate_t: record
+    valid: boolean;
+    ready: boolean;
+    queue: queue_t;
+    first: index_t;
+    size: 0..BLOCK;
+    after: index_t;
+  end;
+
   -- port 1 reads the two rows of a descriptor in two cycles, then loads the head register
   head_load_t: record
     stage: 0..2;
@@ -68,10 +101,13 @@ type
 var
   table: array [rank_t] of grant_t;
   count: count_t;
+  bound: count_t;
+  head: head_register_t;
   queue: array [queue_t] of queue_record_t;
 
   busy: boolean;
   current: rank_t;
+  current_queue: queue_t;
   position: index_t;
   left: 0..2;
   taken_epoch: epoch_t;
@@ -82,12 +118,16 @@ var
   read: array [read_t] of read_entry_t;
   reads: reads_t;
 
+  pick: pick_t;
+  candidate: candidate_t;
+
   buffer: read_entry_t;
   buffer_valid: boolean;
 
   load: head_load_t;
 
   rewind: boolean;
+  stop: boolean;
   epoch: epoch_t;
 
 procedure drop_grant(k: rank_t);
@@ -120,10 +160,23 @@ begin
   return false;
 end;
 
+function block_size(f: index_t): index_t;
+begin
+  if POSTED - f < BLOCK - f % BLOCK then
+    return POSTED - f;
+  endif;
+  return BLOCK - f % BLOCK;
+end;
+
 startstate
 begin
   undefine table;
   count := 0;
+  bound := 0;
+  head.current := false;
+  head.present := false;
+  undefine head.queue;
+  undefine head.frames;
   for q: queue_t do
     queue[q].fetch := 0;
     queue[q].retired := 0;
@@ -135,6 +188,7 @@ begin
   endfor;
   busy := false;
   undefine current;
+  undefine current_queue;
   undefine position;
   undefine left;
   undefine taken_epoch;
@@ -142,6 +196,14 @@ begin
   fifo_count := 0;
   undefine read;
   reads := 0;
+  pick.valid := false;
+  undefine pick.queue;
+  candidate.valid := false;
+  candidate.ready := false;
+  undefine candidate.queue;
+  undefine candidate.first;
+  undefine candidate.size;
+  undefine candidate.after;
   undefine buffer;
   buffer_valid := false;
   load.stage := 0;
@@ -149,32 +211,142 @@ begin
   undefine load.index;
   undefine load.epoch;
   rewind := false;
+  stop := false;
   epoch := 0;
 end;
 
--- One clock edge. The inputs are a new grant, an AXI beat, a burst end and a rewind request.
-ruleset arrival: boolean; arrival_queue: queue_t; size: frames_t; beat: boolean;
-        burst_end: boolean; request: boolean do
-  rule "clock"
-    (!arrival | count < GRANTS) & (arrival | size = 1) &
-    (!beat | reads > 0) & !(request & rewind)
-  ==>
-  var
-    g: grant_t;
-    k: index_t;
-    q: queue_t;
-    fill_issued: boolean;
-    written_now: boolean;
-    written_queue: queue_t;
-    written_index: index_t;
-    done: boolean;
-  begin
-    fill_issued := false;
-    written_now := false;
+-- The rewind executes alone, once AXI, the fill buffer, the fragment FIFO, the scheduler and
+-- port 1 are idle.
+function executing(): boolean;
+begin
+  return rewind & reads = 0 & !buffer_valid & fifo_count = 0 & !busy & load.stage = 0;
+end;
 
-    -- rewind executes alone, once AXI, the fill buffer, the fragment FIFO, the scheduler and
-    -- port 1 are idle
-    if rewind & reads = 0 & !buffer_valid & fifo_count = 0 & !busy & load.stage = 0 then
+function first_flagged(): boolean;
+begin
+  for j: rank_t do
+    if j < count then
+      if !table[j].scheduled then
+        return table[j].flagged;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- An arrival that the table would not insert is the same as none.
+function insertable(place: count_t; burst_end: boolean): boolean;
+var
+  idle: boolean;
+begin
+  idle := !busy & !rewind & !executing();
+  return count < GRANTS & place <= count & !stop & !executing() & !burst_end &
+         !(idle & first_flagged()) & !(idle & head.current & head.present) &
+         !(count > 0 & table[0].scheduled & place < bound);
+end;
+
+function retirable(): boolean;
+begin
+  return count > 0 & table[0].finished & queue[table[0].queue].free >= table[0].last;
+end;
+
+-- One clock edge. The inputs are a new grant with its place in key order, an AXI beat, a burst
+-- end and one event (a flag of an entry or of the new grant, an underrun or a PLOAM stop).
+procedure clock(arrival: boolean; place: count_t; var incoming: grant_t; beat: boolean;
+                burst_end: boolean; event: event_t);
+var
+  k: index_t;
+  q: queue_t;
+  execute: boolean;
+  any_accepted: boolean;
+  first: rank_t;
+  first_queue: queue_t;
+  first_frames: frames_t;
+  retire: boolean;
+  next_valid: boolean;
+  next_flagged: boolean;
+  sched_delete: boolean;
+  delete: boolean;
+  take: boolean;
+  late: boolean;
+  insert: boolean;
+  insert_first: boolean;
+  flag_valid: boolean;
+  active: boolean;
+  fill_issued: boolean;
+  candidate_load: boolean;
+  picked: boolean;
+  picked_queue: queue_t;
+  after: index_t;
+  written_now: boolean;
+  written_queue: queue_t;
+  written_index: index_t;
+  done: boolean;
+begin
+  execute := executing();
+
+  -- grant table outputs, from the registers at the start of the cycle
+  any_accepted := false;
+  undefine first;
+  undefine first_queue;
+  undefine first_frames;
+  for j: rank_t do
+    if !any_accepted & j < count then
+      if !table[j].scheduled then
+        any_accepted := true;
+        first := j;
+        first_queue := table[j].queue;
+        first_frames := table[j].frames;
+      endif;
+    endif;
+  endfor;
+
+  retire := burst_end & !execute;
+  next_valid := !execute & !retire & head.current & head.present;
+  next_flagged := any_accepted & table[first].flagged;
+  sched_delete := !busy & !rewind & !execute & next_flagged;
+  delete := sched_delete & !retire;
+  take := !busy & !rewind & !execute & next_valid & !next_flagged;
+
+  -- A new grant waits in the intake while the scheduler takes one. If it sorted ahead of the
+  -- taken grant it would be left accepted in front of a scheduled entry.
+  late := count > 0 & table[0].scheduled & place < bound;
+  insert := arrival & !execute & !retire & !sched_delete & !take & !late & !stop;
+  assert insert = arrival "arrival guard differs from the insert rule";
+  insert_first := !any_accepted | place <= first;
+  flag_valid := event <= FLAG_NEW;
+
+  active := busy & !rewind;
+
+  -- fill engine decisions, from the indices at the start of the cycle
+  fill_issued := candidate.valid & candidate.ready & !rewind & !execute & reads < READS &
+                 !buffer_valid & !fill_in_flight();
+  candidate_load := (!candidate.valid | fill_issued) & pick.valid & !execute;
+  if candidate_load then
+    candidate_load := fill_wanted(pick.queue) & !(candidate.valid & pick.queue = candidate.queue);
+  endif;
+  picked := false;
+  undefine picked_queue;
+  for p: queue_t do
+    if fill_wanted(p) & !(candidate.valid & candidate.queue = p) then
+      if !picked | (active & current_queue = p) then
+        picked := true;
+        picked_queue := p;
+      endif;
+    endif;
+  endfor;
+  undefine after;
+  if candidate.valid & !candidate_load & !fill_issued then
+    after := queue[candidate.queue].fill + candidate.size;
+  endif;
+
+  written_now := false;
+
+  if execute then
+    if stop then
+      undefine table;
+      count := 0;
+    else
       for j: rank_t do
         if j < count then
           table[j].scheduled := false;
@@ -182,209 +354,330 @@ ruleset arrival: boolean; arrival_queue: queue_t; size: frames_t; beat: boolean;
           undefine table[j].last;
         endif;
       endfor;
-      for p: queue_t do
-        queue[p].fetch := queue[p].retired;
-        queue[p].free := queue[p].retired;
-        queue[p].fill := queue[p].retired;
-        queue[p].written := queue[p].retired;
-        queue[p].head_valid := false;
-        undefine queue[p].head;
+    endif;
+    for p: queue_t do
+      queue[p].fetch := queue[p].retired;
+      queue[p].free := queue[p].retired;
+      queue[p].fill := queue[p].retired;
+      queue[p].written := queue[p].retired;
+      queue[p].head_valid := false;
+      undefine queue[p].head;
+    endfor;
+    epoch := 1 - epoch;
+    rewind := false;
+    stop := false;
+    pick.valid := false;
+    undefine pick.queue;
+    candidate.valid := false;
+    candidate.ready := false;
+    undefine candidate.queue;
+    undefine candidate.first;
+    undefine candidate.size;
+    undefine candidate.after;
+  else
+
+    -- port 1 head register load
+    if load.stage = 2 then
+      assert load.epoch = epoch "head register loaded with a descriptor from before the rewind";
+      assert load.index >= queue[load.queue].free "head register loaded from a freed slot";
+      queue[load.queue].head_valid := true;
+      queue[load.queue].head := load.index;
+      load.stage := 0;
+      undefine load.queue;
+      undefine load.index;
+      undefine load.epoch;
+    elsif load.stage = 1 then
+      load.stage := 2;
+    endif;
+
+    -- fill buffer writes one descriptor per cycle
+    if buffer_valid then
+      assert buffer.epoch = epoch "fill written from before the rewind";
+      assert buffer.first = queue[buffer.queue].written "fill rows out of order";
+      written_now := true;
+      written_queue := buffer.queue;
+      written_index := buffer.first;
+      queue[buffer.queue].written := queue[buffer.queue].written + 1;
+      buffer.first := buffer.first + 1;
+      buffer.size := buffer.size - 1;
+      if buffer.size = 0 then
+        buffer_valid := false;
+        undefine buffer;
+      endif;
+    endif;
+
+    -- AXI returns in order
+    if beat then
+      if read[0].fill then
+        assert !buffer_valid "fill buffer overrun";
+        buffer := read[0];
+        buffer_valid := true;
+      else
+        assert read[0].epoch = epoch | rewind "payload read crossed a rewind";
+      endif;
+      for r: read_t do
+        if r + 1 < reads then
+          read[r] := read[r + 1];
+        endif;
       endfor;
-      epoch := 1 - epoch;
-      rewind := false;
+      reads := reads - 1;
+      undefine read[reads];
+    endif;
+
+    -- fill issue from the candidate register, ahead of payload reads
+    if fill_issued then
+      q := candidate.queue;
+      assert candidate.first = queue[q].fill "fill address formed from a moved fill index";
+      assert candidate.after = queue[q].fill + candidate.size "new fill index formed from a moved fill index";
+      read[reads].fill := true;
+      read[reads].queue := q;
+      read[reads].first := queue[q].fill;
+      read[reads].size := candidate.size;
+      read[reads].epoch := epoch;
+      queue[q].fill := candidate.after;
+      reads := reads + 1;
+    endif;
+
+    -- candidate and pick stages
+    if candidate_load then
+      q := pick.queue;
+      candidate.valid := true;
+      candidate.ready := false;
+      candidate.queue := q;
+      candidate.first := queue[q].fill;
+      candidate.size := block_size(queue[q].fill);
+      undefine candidate.after;
+    elsif fill_issued then
+      candidate.valid := false;
+      candidate.ready := false;
+      undefine candidate.queue;
+      undefine candidate.first;
+      undefine candidate.size;
+      undefine candidate.after;
+    elsif candidate.valid then
+      candidate.ready := true;
+      candidate.after := after;
+    endif;
+    pick.valid := picked;
+    if picked then
+      pick.queue := picked_queue;
     else
+      undefine pick.queue;
+    endif;
 
-      -- port 1 head register load
-      if load.stage = 2 then
-        assert load.epoch = epoch "head register loaded with a descriptor from before the rewind";
-        assert load.index >= queue[load.queue].free "head register loaded from a freed slot";
-        queue[load.queue].head_valid := true;
-        queue[load.queue].head := load.index;
-        load.stage := 0;
-        undefine load.queue;
-        undefine load.index;
-        undefine load.epoch;
-      elsif load.stage = 1 then
-        load.stage := 2;
-      endif;
-
-      -- fill buffer writes one descriptor per cycle
-      if buffer_valid then
-        assert buffer.epoch = epoch "fill written from before the rewind";
-        assert buffer.first = queue[buffer.queue].written "fill rows out of order";
-        written_now := true;
-        written_queue := buffer.queue;
-        written_index := buffer.first;
-        queue[buffer.queue].written := queue[buffer.queue].written + 1;
-        buffer.first := buffer.first + 1;
-        buffer.size := buffer.size - 1;
-        if buffer.size = 0 then
-          buffer_valid := false;
-          undefine buffer;
-        endif;
-      endif;
-
-      -- AXI returns in order
-      if beat then
-        if read[0].fill then
-          assert !buffer_valid "fill buffer overrun";
-          buffer := read[0];
-          buffer_valid := true;
-        else
-          assert read[0].epoch = epoch | rewind "payload read crossed a rewind";
-        endif;
-        for r: read_t do
-          if r + 1 < reads then
-            read[r] := read[r + 1];
-          endif;
-        endfor;
-        reads := reads - 1;
-        undefine read[reads];
-      endif;
-
-      -- descriptor fill: the scheduler's queue first
-      for p: queue_t do
-        if !fill_issued & reads < READS & !buffer_valid & !fill_in_flight() & !rewind & fill_wanted(p) &
-           (!busy | table[current].queue = p | !fill_wanted(table[current].queue)) then
-          fill_issued := true;
-          read[reads].fill := true;
-          read[reads].queue := p;
-          read[reads].first := queue[p].fill;
-          read[reads].size := BLOCK - queue[p].fill % BLOCK;
-          if POSTED - queue[p].fill < read[reads].size then
-            read[reads].size := POSTED - queue[p].fill;
-          endif;
-          read[reads].epoch := epoch;
-          queue[p].fill := queue[p].fill + read[reads].size;
-          reads := reads + 1;
+    -- fetch issuer: one read per cycle, frees the slot of a whole frame
+    if fifo_count > 0 & !fill_issued & reads < READS then
+      assert fifo[0].epoch = epoch "frame from before the rewind issued";
+      assert fifo[0].index = queue[fifo[0].queue].free "slot freed out of order";
+      queue[fifo[0].queue].free := queue[fifo[0].queue].free + 1;
+      read[reads].fill := false;
+      undefine read[reads].queue;
+      undefine read[reads].first;
+      undefine read[reads].size;
+      read[reads].epoch := epoch;
+      reads := reads + 1;
+      for f: fifo_t do
+        if f + 1 < fifo_count then
+          fifo[f] := fifo[f + 1];
         endif;
       endfor;
+      fifo_count := fifo_count - 1;
+      undefine fifo[fifo_count];
+    endif;
 
-      -- fetch issuer: one read per cycle, frees the slot of a whole frame
-      if fifo_count > 0 & !fill_issued & reads < READS then
-        assert fifo[0].epoch = epoch "frame from before the rewind issued";
-        assert fifo[0].index = queue[fifo[0].queue].free "slot freed out of order";
-        queue[fifo[0].queue].free := queue[fifo[0].queue].free + 1;
-        read[reads].fill := false;
-        undefine read[reads].queue;
-        undefine read[reads].first;
-        undefine read[reads].size;
-        read[reads].epoch := epoch;
-        reads := reads + 1;
-        for f: fifo_t do
-          if f + 1 < fifo_count then
-            fifo[f] := fifo[f + 1];
-          endif;
-        endfor;
-        fifo_count := fifo_count - 1;
-        undefine fifo[fifo_count];
+    -- scheduler: fit one frame, or finish and write the fetch position back
+    if busy & rewind then
+      busy := false;
+      undefine current;
+      undefine current_queue;
+      undefine position;
+      undefine left;
+      undefine taken_epoch;
+    elsif busy then
+      q := current_queue;
+      done := false;
+      if left = 0 | position = POSTED then
+        done := true;
+      elsif queue[q].head_valid & fifo_count < FIFO then
+        assert queue[q].head = position "scheduler used another descriptor";
+        fifo[fifo_count].queue := q;
+        fifo[fifo_count].index := position;
+        fifo[fifo_count].epoch := epoch;
+        fifo_count := fifo_count + 1;
+        position := position + 1;
+        left := left - 1;
+        queue[q].head_valid := false;
+        undefine queue[q].head;
+        if left = 0 | position = POSTED then
+          done := true;
+        endif;
       endif;
-
-      -- scheduler: fit one frame, or finish and write the fetch position back
-      if busy & rewind then
+      if done then
+        assert taken_epoch = epoch "fetch position written back across a rewind";
+        assert table[current].scheduled & table[current].queue = q "scheduler finished another grant";
+        queue[q].fetch := position;
+        table[current].finished := true;
+        table[current].last := position;
         busy := false;
         undefine current;
+        undefine current_queue;
         undefine position;
         undefine left;
         undefine taken_epoch;
-      elsif busy then
-        q := table[current].queue;
-        done := false;
-        if left = 0 | position = POSTED then
-          done := true;
-        elsif queue[q].head_valid & fifo_count < FIFO then
-          assert queue[q].head = position "scheduler used another descriptor";
-          fifo[fifo_count].queue := q;
-          fifo[fifo_count].index := position;
-          fifo[fifo_count].epoch := epoch;
-          fifo_count := fifo_count + 1;
-          position := position + 1;
-          left := left - 1;
-          queue[q].head_valid := false;
-          undefine queue[q].head;
-          if left = 0 | position = POSTED then
-            done := true;
-          endif;
-        endif;
-        if done then
-          assert taken_epoch = epoch "fetch position written back across a rewind";
-          queue[q].fetch := position;
-          table[current].finished := true;
-          table[current].last := position;
-          busy := false;
-          undefine current;
-          undefine position;
-          undefine left;
-          undefine taken_epoch;
-        endif;
-      endif;
-
-      -- Head register: start a port 1 read, or take the descriptor from the fill buffer. No load
-      -- starts while a rewind is pending, because a stopped grant leaves a stale fetch position.
-      for p: queue_t do
-        if load.stage = 0 & !queue[p].head_valid & !rewind then
-          if busy & table[current].queue = p then
-            k := position;
-          else
-            k := queue[p].fetch;
-          endif;
-          if k < POSTED then
-            if written_now & written_queue = p & written_index = k then
-              queue[p].head_valid := true;
-              queue[p].head := k;
-            elsif k < queue[p].written & !(written_now & written_queue = p) then
-              load.stage := 1;
-              load.queue := p;
-              load.index := k;
-              load.epoch := epoch;
-            endif;
-          endif;
-        endif;
-      endfor;
-
-      -- scheduler takes the earliest accepted grant
-      if !busy & !rewind then
-        for j: rank_t do
-          if !busy & j < count then
-            if !table[j].scheduled then
-              busy := true;
-              current := j;
-              table[j].scheduled := true;
-              position := queue[table[j].queue].fetch;
-              left := table[j].frames;
-              taken_epoch := epoch;
-            endif;
-          endif;
-        endfor;
       endif;
     endif;
 
-    -- burst end retires the oldest grant
-    if burst_end & count > 0 then
-      if table[0].finished & queue[table[0].queue].free >= table[0].last then
-        queue[table[0].queue].retired := table[0].last;
-        if busy then
-          current := current - 1;
+    -- Descriptor head registers: start a port 1 read, or take the descriptor from the fill
+    -- buffer. No load starts while a rewind is pending, because a stopped grant leaves a stale
+    -- fetch position.
+    for p: queue_t do
+      if load.stage = 0 & !queue[p].head_valid & !rewind then
+        if busy & current_queue = p then
+          k := position;
+        else
+          k := queue[p].fetch;
         endif;
-        drop_grant(0);
+        if k < POSTED then
+          if written_now & written_queue = p & written_index = k then
+            queue[p].head_valid := true;
+            queue[p].head := k;
+          elsif k < queue[p].written & !(written_now & written_queue = p) then
+            load.stage := 1;
+            load.queue := p;
+            load.index := k;
+            load.epoch := epoch;
+          endif;
+        endif;
       endif;
-    endif;
+    endfor;
 
-    -- intake
-    if arrival then
-      table[count].queue := arrival_queue;
-      table[count].frames := size;
-      table[count].scheduled := false;
-      table[count].finished := false;
-      undefine table[count].last;
-      count := count + 1;
+    -- scheduler takes the grant in the table's head register
+    if take then
+      assert any_accepted "scheduler offered a grant with none accepted";
+      assert head.queue = first_queue & head.frames = first_frames
+        "scheduler offered a grant other than the earliest accepted";
+      busy := true;
+      current := first;
+      current_queue := head.queue;
+      position := queue[head.queue].fetch;
+      left := head.frames;
+      taken_epoch := epoch;
+      table[first].scheduled := true;
+      bound := first + 1;
     endif;
+  endif;
 
-    if request then
+  -- flag: marks the entry, and a scheduled one requests a rewind
+  if event < GRANTS & !(execute & stop) then
+    table[event].flagged := true;
+    if !execute & (table[event].scheduled | take & event = first) then
       rewind := true;
     endif;
+  endif;
+
+  -- one shift per cycle: retire, delete of a flagged first entry, or insert
+  if retire then
+    assert table[0].scheduled "retired a grant that was not scheduled";
+    queue[table[0].queue].retired := table[0].last;
+    drop_grant(0);
+    if busy then
+      current := current - 1;
+    endif;
+    if bound > 0 then
+      bound := bound - 1;
+    endif;
+  elsif delete then
+    drop_grant(first);
+    if busy & current > first then
+      current := current - 1;
+    endif;
+    if bound > first then
+      bound := bound - 1;
+    endif;
+  elsif insert then
+    for j := GRANTS - 1 to 1 by -1 do
+      if j > place & j <= count then
+        table[j] := table[j - 1];
+      endif;
+    endfor;
+    table[place].queue := incoming.queue;
+    table[place].frames := incoming.frames;
+    table[place].scheduled := false;
+    table[place].flagged := event = FLAG_NEW;
+    table[place].finished := false;
+    undefine table[place].last;
+    count := count + 1;
+    if busy & current >= place then
+      current := current + 1;
+    endif;
+    if place < bound then
+      bound := bound + 1;
+    endif;
+  endif;
+
+  -- table's head register loads the first accepted entry, or the new grant if it sorts ahead of it
+  head.current := !(execute | retire | delete | take | flag_valid);
+  head.present := any_accepted | insert;
+  if insert & insert_first then
+    head.queue := incoming.queue;
+    head.frames := incoming.frames;
+  elsif any_accepted then
+    head.queue := first_queue;
+    head.frames := first_frames;
+  else
+    undefine head.queue;
+    undefine head.frames;
+  endif;
+
+  -- the last taken key only matters while a grant is scheduled
+  if !(exists j: rank_t do j < count & table[j].scheduled endexists) then
+    bound := 0;
+  endif;
+
+  if event = UNDERRUN then
+    rewind := true;
+  elsif event = STOP then
+    rewind := true;
+    stop := true;
+  endif;
+end;
+
+ruleset beat: boolean; burst_end: boolean; event: event_t do
+  rule "clock"
+    (!beat | reads > 0) & (!burst_end | retirable()) &
+    (event >= GRANTS | event < count & !table[event].flagged) & event != FLAG_NEW &
+    (event != UNDERRUN | !rewind) & (event != STOP | !stop)
+  ==>
+  var
+    incoming: grant_t;
+  begin
+    undefine incoming;
+    clock(false, 0, incoming, beat, burst_end, event);
   end;
 endruleset;
+
+ruleset place: count_t; arrival_queue: queue_t; size: frames_t; beat: boolean; burst_end: boolean;
+        event: event_t do
+  rule "clock with a new grant"
+    insertable(place, burst_end) &
+    (!beat | reads > 0) & (!burst_end | retirable()) &
+    (event >= GRANTS | event < count & !table[event].flagged) &
+    (event != UNDERRUN | !rewind) & (event != STOP | !stop)
+  ==>
+  var
+    incoming: grant_t;
+  begin
+    undefine incoming;
+    incoming.queue := arrival_queue;
+    incoming.frames := size;
+    clock(true, place, incoming, beat, burst_end, event);
+  end;
+endruleset;
+
+invariant "scheduled grants form a prefix of the table"
+  forall j: rank_t do
+    j + 1 >= count | table[j].scheduled | !table[j + 1].scheduled
+  endforall;
 
 invariant "slots owned once"
   forall q: queue_t do
@@ -403,8 +696,8 @@ invariant "fetch position not behind the retired position"
     queue[q].retired <= queue[q].fetch
   endforall;
 
--- The clock rule is always enabled, so a deadlock shows as a scheduler waiting for a
+-- The plain clock rule is always enabled, so a deadlock shows as a scheduler waiting for a
 -- descriptor that nothing will bring.
 invariant "wanted descriptor is on its way"
-  !busy | rewind | left = 0 | position = POSTED | queue[table[current].queue].head_valid |
-  position < queue[table[current].queue].fill | fill_wanted(table[current].queue) | fifo_count > 0;
+  !busy | rewind | left = 0 | position = POSTED | queue[current_queue].head_valid |
+  position < queue[current_queue].fill | fill_wanted(current_queue) | fifo_count > 0;

@@ -200,7 +200,10 @@ module bpe_grant_table #(
   assign retire   = burst_done;
   assign delete   = sched_delete && !retire;
 
-  assign insert_ready = !execute && !retire && !sched_delete && !full;
+  // A grant that sorts ahead of the one being taken would land in front of a
+  // scheduled entry, and the late check sees the taken key only a cycle
+  // later, so an insert waits out every take.
+  assign insert_ready = !execute && !retire && !sched_delete && !sched_take && !full;
   assign transfer     = insert_valid && insert_ready;
   assign insert       = transfer && !late;
 
