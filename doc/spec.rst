@@ -1553,7 +1553,9 @@ is a ``test=NAME`` plusarg:
    * - ``test=drops``
      - Structures with single and double bit errors, odd parity, unmatched
        and disabled Alloc-IDs, too small grants and out-of-order keys,
-       including the worked example. Checks counters and interrupt bits,
+       including the worked example, and a grant with an earlier StartTime
+       sent 0 to 4 idle cycles after one that the scheduler takes (the
+       pipeline model's insert rule). Checks counters and interrupt bits,
        W1C against a new event, and counter reads during updates.
    * - ``test=big_grant``
      - One grant of 8,192 words (GrantSize 32,768) and one of the largest
@@ -1567,6 +1569,16 @@ is a ``test=NAME`` plusarg:
    * - ``test=latency``
      - Measures strobe to word (exactly 3 cycles) and allocation to first
        payload AR handshake (6 cycles under the stated conditions, limit 6).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1740785. Its last two changes came from reports:
+the grant table's head register from the placed timing of the exploratory
+runs (30 to 43 logic levels in the head selection), and the insert guard from
+the pipeline model. From then on an RTL change needs a reason from a report,
+a review or a failing test, and is listed here with that reason. Coverage
+runs in CI from the freeze on.
 
 Changes from the architecture
 -----------------------------

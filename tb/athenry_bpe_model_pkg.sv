@@ -261,6 +261,7 @@ package athenry_bpe_model_pkg;
     longint due;
 
     grant_state_t state;
+    longint taken_at;
     bit flagged;
     bit deleted;
     int epoch;
@@ -328,6 +329,7 @@ package athenry_bpe_model_pkg;
     int flags_after;
     bit queue_flagged[16];
     bit stopping;
+    longint idle_from;
     longint now;
     string complaint;
 
@@ -364,6 +366,7 @@ package athenry_bpe_model_pkg;
       foreach (queue_flagged[q])
         queue_flagged[q] = 0;
       stopping = 0;
+      idle_from = -1;
     endfunction
 
     function void count(event_t which);
@@ -486,13 +489,15 @@ package athenry_bpe_model_pkg;
 
     // Intake
 
-    // Returns the new grant, or null when the structure is discarded or dropped.
-    function grant intake(logic [63:0] data, int frame_count, longint due, bit operation);
+    // Returns the new grant, or null when the structure is discarded or dropped. accepted_at is the
+    // edge that took the structure.
+    function grant intake(logic [63:0] data, int frame_count, longint due, bit operation, longint accepted_at);
       grant entry;
       int queue;
       int size;
       int words;
       int overhead;
+      longint insert_at;
 
       if (!enable || !operation || stopping)
         return null;
@@ -529,14 +534,23 @@ package athenry_bpe_model_pkg;
       entry.profile = data[14:13];
       entry.due = due;
       entry.state = WAITING;
+      entry.taken_at = -1;
       entry.underrun_at = -1;
       entry.last_strobe = -1;
       entry.flag_pending_since = -1;
 
-      // A key not later than a grant that has been scheduled is out of order; the bench only
-      // sends such a key against a grant whose schedule the PHY has already taken.
+      // The table sees the structure two cycles after the edge that took it, or three if the scheduler
+      // takes a grant in that cycle, since no insert happens together with a take.
+      insert_at = accepted_at + 2;
       foreach (grants[i])
-        if (grants[i].state != WAITING && grants[i].state != ENDED && !later(entry, grants[i])) begin
+        if (grants[i].taken_at == insert_at)
+          insert_at++;
+
+      // A key not later than a scheduled grant is out of order. The bench sends such a key only against
+      // a grant whose schedule the PHY holds, or one whose take cycle is known below.
+      foreach (grants[i])
+        if (grants[i].state != ENDED && !later(entry, grants[i]) &&
+            (grants[i].state != WAITING || grants[i].taken_at >= 0 && grants[i].taken_at < insert_at)) begin
           count(ORDER_DROP);
           return null;
         end
@@ -545,6 +559,13 @@ package athenry_bpe_model_pkg;
           grants.insert(i, entry);
           break;
         end
+
+      // In an engine that the bench has marked idle (empty table, scheduler free, no rewind) the first
+      // grant is taken from the head register in the cycle after its insert.
+      if (idle_from >= 0 && accepted_at >= idle_from) begin
+        entry.taken_at = insert_at + 1;
+        idle_from = -1;
+      end
       return entry;
     endfunction
 
@@ -608,6 +629,7 @@ package athenry_bpe_model_pkg;
       foreach (grants[i]) begin
         if (grants[i].state == WAITING || grants[i].state == COMMITTED) begin
           grants[i].state = WAITING;
+          grants[i].taken_at = -1;
           if (grants[i].flagged || stopping)
             grants[i].deleted = 1;
         end

@@ -208,6 +208,7 @@ module athenry_bpe_tb;
     int frame_count;
     longint due;
     int flag_after;
+    int idle_cycles;
   } structure_t;
 
   structure_t framer_queue[$];
@@ -218,6 +219,7 @@ module athenry_bpe_tb;
   logic [15:0] flag_pending_start;
   int framer_gap_percent = 0;
   longint last_accept_cycle = -1;
+  longint previous_accept_cycle = -1;
 
   // A flag applies after every structure taken at or before its edge, so the model takes both here, in that order.
   always @(posedge clk) begin
@@ -242,8 +244,10 @@ module athenry_bpe_tb;
     if (flag_countdown > 0)
       flag_countdown--;
     if (taken) begin
+      previous_accept_cycle = last_accept_cycle;
       last_accept_cycle = cycle;
-      accepted = model.intake(framer_queue[0].data, framer_queue[0].frame_count, framer_queue[0].due, alloc_operation);
+      accepted = model.intake(framer_queue[0].data, framer_queue[0].frame_count, framer_queue[0].due, alloc_operation,
+                              cycle);
       if (accepted != null)
         by_id[accepted.id] = accepted;
       void'(framer_queue.pop_front());
@@ -256,7 +260,8 @@ module athenry_bpe_tb;
     end
     operation_sampled <= alloc_operation;
 
-    if (framer_queue.size() != 0 && (alloc_valid && !taken || !rng.chance(framer_gap_percent))) begin
+    if (framer_queue.size() != 0 && (alloc_valid && !taken || !rng.chance(framer_gap_percent)) &&
+        cycle - last_accept_cycle >= framer_queue[0].idle_cycles) begin
       alloc_valid <= 1'b1;
       alloc_data <= framer_queue[0].data;
       alloc_first <= framer_queue[0].first;
@@ -278,10 +283,13 @@ module athenry_bpe_tb;
   endfunction
 
   // flag_after: the structure is flagged errored at that many edges after the one that takes it
+  // idle_cycles: the stream is idle at least that many cycles after the previous structure was taken
   task automatic send(int frame_count, int alloc_id, int start, int size, bit dbru = 0, bit ploamu = 0,
-                      bit fwi = 0, int profile = 0, bit first = 0, logic [63:0] flip = '0, int flag_after = 0);
+                      bit fwi = 0, int profile = 0, bit first = 0, logic [63:0] flip = '0, int flag_after = 0,
+                      int idle_cycles = 0);
     structure_t item;
     item.flag_after = flag_after;
+    item.idle_cycles = idle_cycles;
     item.data = allocation(alloc_id, dbru, ploamu, start, size, fwi, profile) ^ flip;
     item.first = first;
     item.frame_count = frame_count;
@@ -1785,6 +1793,7 @@ module athenry_bpe_tb;
     @(negedge clk);
     item.data = allocation(alloc_ids[0], 0, 0, 100, 400, 0, 0);
     item.flag_after = 0;
+    item.idle_cycles = 0;
     item.first = 1;
     item.frame_count = 0;
     item.due = cycle + 1000;
@@ -1995,6 +2004,7 @@ module athenry_bpe_tb;
     post(8, 4, 64, 300);
     item.data = 64'h1006_1234_0190_3FF1;
     item.flag_after = 0;
+    item.idle_cycles = 0;
     item.first = 0;
     item.frame_count = 0;
     item.due = due_cycle(0, 16'h1234);
@@ -2021,6 +2031,36 @@ module athenry_bpe_tb;
 
     drain();
     check_registers(8);
+
+    // A grant and one with an earlier StartTime, 0 to 4 idle cycles apart on the stream, into an idle engine.
+    // With no gap the second reaches the table in the cycle in which the scheduler takes the first, so it
+    // waits a cycle and meets the taken key; it must never land ahead of the scheduled grant.
+    reg_write(IRQ_ENABLE, 32'(1) << ORDER_DROP);
+    for (int gap = 0; gap <= 4; gap++) begin
+      longint dropped;
+      dropped = model.counters[ORDER_DROP];
+      phy_origin = cycle + 100;
+      model.idle_from = cycle;
+      send(0, alloc_ids[gap % 4], 900, 64);
+      send(0, alloc_ids[(gap + 1) % 4], 500, 64, .idle_cycles(gap));
+      while (framer_queue.size() != 0)
+        @(posedge clk);
+      if (last_accept_cycle - previous_accept_cycle != gap + 1)
+        fail($sformatf("structures taken at edges %0d and %0d, expected %0d idle cycles between them",
+                       previous_accept_cycle, last_accept_cycle, gap));
+      $display("pair %0d idle cycles apart, taken at edges %0d and %0d: %0s", gap, previous_accept_cycle,
+               last_accept_cycle, model.counters[ORDER_DROP] > dropped ? "second dropped" : "both accepted");
+      drain();
+      reg_expect(COUNTERS + 4 * ORDER_DROP, $sformatf("ORDER_DROP_COUNT after the pair %0d idle cycles apart", gap));
+      reg_expect(IRQ_STATUS, $sformatf("IRQ_STATUS after the pair %0d idle cycles apart", gap));
+      if (ahb_irq !== model.events[ORDER_DROP])
+        fail($sformatf("ahb_irq is %b after the pair %0d idle cycles apart, with ORDER_DROP enabled and %0s",
+                       ahb_irq, gap, model.events[ORDER_DROP] ? "set" : "clear"));
+      reg_write(IRQ_STATUS, 32'(model.events));
+      repeat (6) @(posedge hclk);
+      if (ahb_irq !== 1'b0)
+        fail("ahb_irq stays high after IRQ_STATUS was cleared");
+    end
 
     // every queue in use: tiny SDUs on one, none on two
     for (int q = 9; q < 16; q++)
