@@ -177,11 +177,12 @@ tapcell -distance $tap_distance -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Cells at the macro pins
-# Each address, select and mask pin has its own inv_16, and each read data
-# pin its capture register. Both go to the nearest free sites just outside
-# the halo, facing the pin, and stay there. Each gets the room of the widest
-# cell that repair could swap in (for a register, of its scan twin). A
-# dont_touch would stop the placer's buffering (RSZ-3006) and the clock tree.
+# Each address, select and mask pin has its own inv_16, each write data pin
+# its data register and each read data pin its capture register. All go to
+# the nearest free sites just outside the halo, facing the pin, and stay
+# there. Each gets the room of the widest cell that repair could swap in (for
+# a register, of its scan twin). A dont_touch would stop the placer's
+# buffering (RSZ-3006) and the clock tree.
 proc occupy {inst master} {
     global occupied
     lassign [$inst getLocation] x y
@@ -271,7 +272,9 @@ foreach macro [$block getInsts] {
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
         if {[$iterm isInputSignal]} {
             set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || ![string match *u_pin_drv* [[$driver getInst] getName]]} continue
+            if {$driver eq "NULL"} continue
+            set driver_name [[$driver getInst] getName]
+            if {![string match *u_pin_drv* $driver_name] && ![string match *write_data_q* $driver_name]} continue
             set cells [list [$driver getInst]]
         } elseif {[string match dout1* [[$iterm getMTerm] getName]]} {
             set cells {}

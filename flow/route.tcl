@@ -1,10 +1,20 @@
-# Global and detailed routing on met1 to met4, with antenna repair
+# Global routing, timing repair on its parasitics, and antenna repair
 
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
 load_stage 4_cts.odb both
+set block [ord::get_db_block]
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Clock nets
+# The tree's non-default rules made the incremental router fail on a clock
+# net during repair (GRT-0183, heap underflow), so clock nets route on the
+# default rule.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
 
 # Global routing
 # Lower layers keep more tracks back for pin access. These adjustments
@@ -13,23 +23,46 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
-global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+global_route -congestion_report_file $build/reports/5_1_congestion.rpt
+
+# Repair on routed estimates
+# The first run lost 3.6 ns of setup and 1.1 ns of hold from the tree's
+# placement estimates to these, so repair runs again before the antennas.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+unset_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate* */sky130_fd_sc_hd__dlymetal*}]
+repair_timing -hold -hold_margin 0.02
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+puts "Before antenna repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 
 # Antennas
-repair_antennas -iterations 5 -ratio_margin 30
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# The router first jumps to a higher layer near the sink, then adds diodes.
+# The margin is small and the rounds few because detailed routing gets its
+# own round for what global routing misjudges. A diode helps little where the
+# driver's diffusion already shares the wire, and the 30% margin and five
+# rounds of the first run spent 10,900 diodes mostly on such nets.
+repair_antennas -iterations 3 -ratio_margin 15
+
+# Slew and capacitance after the diodes
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design
 detailed_placement
+global_route -end_incremental
 check_placement -verbose
 global_connect
 
 estimate_parasitics -global_routing
+puts "After antenna repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 write_db $build/5_1_grt.odb
-
-# Detailed routing
-detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
-    -output_drc $build/reports/5_route_drc.rpt -verbose 1
-check_antennas
-write_db $build/5_route.odb

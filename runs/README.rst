@@ -55,9 +55,24 @@ routing.
      - not run
      - p3_depth16_placement.rst
 
+   * - R1
+     - RTL 7d34636, flow 288e170
+     - clock tree and repair
+     - 56,755
+     - 46%
+     - +0.014
+     - 0
+     - +0.021 (ff)
+     - not run
+     - not run
+     - r1_clock_tree.rst
+
 The cell counts are those of the synthesized netlist (ABC's delay script,
 ``SYNTH_ARGS = -noabc``, no adder map), before scan, taps and repair. The
 stock script gave 47,330 cells on the RTL of P1.
 
 Runs past placement were made once with flow scripts that did not land; their
-figures are in exploratory_cts_route.rst and are not in the table.
+figures are in exploratory_cts_route.rst and s1_first_signoff.rst and are not
+in the table. From R1 on, WNS, TNS and hold after the clock tree are the
+repair stage's own figures with both corners loaded and placement
+parasitics.
