@@ -3,7 +3,10 @@
 set repo [file normalize [file join [file dirname [info script]] ..]]
 set build $::env(FLOW_BUILD)
 source $repo/flow/settings.tcl
-set_thread_count 8
+# Threads
+# Runs repeat exactly only at the same count, so it is pinned, 8 unless
+# FLOW_THREADS says otherwise.
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set macro_views $build/macros

@@ -20,10 +20,7 @@ buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2
 # No fanout limit: repair meets one with chains of small buffers, which cost
 # 7 to 11 ns on the worst paths of the first run. The large nets already have
 # their trees from the scan stage.
-# Wires are cut at 1 mm. Longer ones from a repeater to a single gate broke
-# the antenna rule even with the driver's diffusion counted, and took most of
-# the 10,900 diodes of the first routing.
-repair_design -max_wire_length 1000
+repair_design
 
 estimate_parasitics -placement
 report_worst_slack -max

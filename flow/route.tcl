@@ -50,13 +50,7 @@ report_tns
 # driver's diffusion already shares the wire, and the 30% margin and five
 # rounds of the first run spent 10,900 diodes mostly on such nets.
 repair_antennas -iterations 3 -ratio_margin 15
-
-# Slew and capacitance after the diodes
-global_route -start_incremental
-estimate_parasitics -global_routing
-repair_design
 detailed_placement
-global_route -end_incremental
 check_placement -verbose
 global_connect
 
