@@ -3,7 +3,9 @@ Athenry-BPE design review
 
 These tables keep the faults found in the plan before design work, each with
 the case that shows it, its severity, the fix or the reason for none, and the
-run that covers it. The first set was found from the requirements and the plan
+run that covers it, with its result. Bench results are from
+``signoff run --only bench,mutants,coverage`` on the frozen RTL (1740785)
+with the bench of d057bbd. The first set was found from the requirements and the plan
 alone, the second by reading the refined plan, the third while writing the
 specification, and the fourth by the protocol models (specification, section
 Protocol models) and while their rules were written into the specification. Runs named ``test=NAME`` are bench runs listed in the
@@ -29,7 +31,7 @@ Plan review
      - The ring is a stream: space is reserved per AXI read, a word is
        readable the cycle after its write and freed when the burst unit reads
        it.
-     - ``test=big_grant``, ``test=contiguous_grants``
+     - ``test=big_grant``, ``test=contiguous_grants``: pass
    * - R2
      - 64-byte SDUs with GrantSize 200 need 11 descriptors, but a slot was
        freed only at retirement, so the grant could never complete.
@@ -37,21 +39,21 @@ Plan review
      - A slot is freed when the read of its last frame is issued. The queue's
        retired position is its checkpoint and a rewind refills from host
        memory.
-     - ``test=small_sdu``
+     - ``test=small_sdu``: pass
    * - R3
      - A schedule already at the PHY could not be withdrawn when the PLOAM
        state left Operation or the core was reset.
      - high
      - ``phy_flush`` and ``phy_flush_ack``, reset value 1. The acknowledge
        also waits for the burst in progress to end.
-     - ``test=ploam_stop``, ``test=core_reset``
+     - ``test=ploam_stop``, ``test=core_reset``: pass
    * - R4
      - Grant Y of frame 8 at StartTime 2,000 was sent at word 2,000 of frame
        7, because the schedule had no frame tag.
      - high
      - ``phy_sched_frame`` carries the grant's frame tag, tied to the PHY's
        frame count.
-     - ``test=frame_interleave``
+     - ``test=frame_interleave``: pass
    * - R5
      - A late read left a strobe without data; the idle word was outside the
        BIP and the late word shifted the rest of the burst into the next one.
@@ -59,41 +61,46 @@ Plan review
      - BIP is computed at the output register. After an underrun the burst
        ends with idle words, late words are never read, the queue restarts
        after the last SDU sent whole, and later grants are rewound.
-     - ``test=underrun``
+     - ``test=underrun``: pass
    * - R6
      - 64-byte SDUs at offset 2 need 5.5 bus cycles for 72 line bytes
        (8.7 Gb/s), and beat-by-beat fills held the R channel.
      - medium
      - Fills land in a four-beat buffer. Line rate is promised from about
        256-byte SDUs; the specification states the small-SDU floor.
-     - ``test=workload``, ``test=small_sdu``
+     - ``test=workload``: pass, 10.667 Gb/s. ``test=small_sdu``: pass,
+       8.641 Gb/s against the floor of 8.73 within the bench's 3%
    * - R7
      - SRAM address and mask pins allow 40 ps of transition; repair with
        buffers left about 160 violations.
      - high
      - Each such pin has its own ``inv_16`` driver placed at the pin by the
        floorplan script and kept through repair and ECO.
-     - sign-off electrical checks at the slow corner on the routed design; CI
-       placement check of driver distance
+     - sign-off electrical checks at the slow corner on the routed design:
+       not yet run on the frozen RTL (the exploratory layout's misses came
+       from one tie net and antenna diodes, not from these pins); CI
+       placement check of driver distance: pass (run R2)
    * - R8
      - A capture flop 150 um from a read pin loads it with about 34 fF
        against 27.56 fF.
      - medium
      - One capture flop within 50 um of each read pin, placed by script.
-     - sign-off electrical checks after routing; CI placement check of
-       capture distance
+     - sign-off electrical checks after routing: not yet run on the frozen
+       RTL; CI placement check of capture distance: pass (run R2)
    * - R9
      - The fetch loop budget ignored clock-to-Q, scan mux, setup and OCV.
      - medium
      - Budgets carry register overhead (10.5 ns, about 10.0 ns with OCV);
        the tree aims at 2.5 ns insertion with port registers within 300 ps
        of the mean.
-     - placed timing at ss with scan and clock gates; first CTS run
+     - placed timing at ss with scan and clock gates: +0.02 ns (run R2);
+       clock tree: port registers within 0.102 ns of the mean, insertion
+       5.27 ns against the 2.5 ns aim (a miss, run R2)
    * - R10
      - FS orientation put the cache read port's address east and data south.
      - low
      - The cache macro is placed S (R180).
-     - CI floorplan check of macro orientation
+     - CI floorplan check of macro orientation: pass (run R2)
 
 Second review
 -------------

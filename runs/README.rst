@@ -67,6 +67,18 @@ routing.
      - not run
      - r1_clock_tree.rst
 
+   * - R2
+     - RTL 1740785, flow 3cb1624
+     - global route (detailed route running)
+     - 56,851
+     - 45.7%
+     - -1.21
+     - -17.12
+     - -0.17
+     - 0
+     - not reached
+     - r2_first_full_pass.rst
+
 The cell counts are those of the synthesized netlist (ABC's delay script,
 ``SYNTH_ARGS = -noabc``, no adder map), before scan, taps and repair. The
 stock script gave 47,330 cells on the RTL of P1.
@@ -75,4 +87,5 @@ Runs past placement were made once with flow scripts that did not land; their
 figures are in exploratory_cts_route.rst and s1_first_signoff.rst and are not
 in the table. From R1 on, WNS, TNS and hold after the clock tree are the
 repair stage's own figures with both corners loaded and placement
-parasitics.
+parasitics; R2's are the routing stage's, on global-route parasitics after
+antenna repair.

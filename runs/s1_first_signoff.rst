@@ -56,7 +56,9 @@ Failures, their causes and the fixes
      - ``164 nets break an antenna rule: net19156 on met4 at
        u_ring.g_bank[1].g_lane[0].u_sram.u_macro/din0[2] (ratio 8729.20, at
        most 2956.40)``
-     - Open; the routing stage is being reworked.
+     - Long repeater wires and SRAM data pins far from their registers
+       (runs/r2_first_full_pass.rst). The write-data registers now sit at
+       the pins; the long wires are still open.
    * - slack
      - ``setup/func/ss_100C_1v60: -2.3059 ns ... u_desc_cache.pick_queue_q[1]
        to u_desc_cache.candidate_count_q[0]; 120 of 31266 endpoints miss``
@@ -78,7 +80,7 @@ Failures, their causes and the fixes
        ``slew/func/tt_025C_1v80: 342.64 ps (at most 150)``
      - The tree reached 6.2 ns mean latency at the slow corner, 1.4 ns of it
        at the ``clk`` port (248 fF on a ``buf_2`` driver, 1.86 ns slew). The
-       clock tree stage is being reworked.
+       tree was rebuilt (runs/r1_clock_tree.rst).
    * - rtl
      - ``505 of 13251 registers' next states differ from the RTL``
      - The layout is older than the RTL (expected for this run).

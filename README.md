@@ -7,53 +7,64 @@ descriptors and payload over a 128-bit AXI4 read master ahead of each grant, pac
 An AHB-Lite slave on its own clock holds configuration and counters. It is one flat block in sky130hd
 with nine SRAM macros, closed at 83.33 MHz (`clk`, 12.0 ns) with a 62.5 MHz fabric clock (`hclk`).
 
-![placed layout](runs/layout.png)
+![placed layout of run R2: logic west, the staging ring's eight SRAMs east, the descriptor cache north-west](runs/layout.png)
 
 ## Targets and results
 
-Figures come from the runs named in the last column; runs/README.rst has the run table. The design is
-**not signed off**: only placement has been reached (see below).
+The design is **not signed off**. No complete `signoff run` exists for the frozen RTL yet: run R2 (RTL
+1740785, flow 3cb1624) reached detailed routing, and the only full sign-off run so far (S1) read the
+older exploratory layout. runs/README.rst has the run table. Bench figures come from
+`signoff run --only bench,mutants,coverage` on the frozen RTL with the bench of d057bbd.
 
-| target (specification) | limit | measured | run |
+| target (specification) | limit | measured | source |
 | --- | --- | --- | --- |
-| setup, every mode, 360 ps uncertainty, ss 1.60 V 100 C, 5% OCV | slack >= 0 | -0.54 ns (func, after detailed placement, no routing) | P3 (RTL 42a87be, flow ce744e6) |
-| placed timing before routing | within 5% of 12 ns (-0.6 ns) | -0.54 ns WNS, -1.21 ns TNS | P3 |
-| hold, base revision, 40 ps, ss and ff | slack >= 0 | not measured (no clock tree yet) | |
-| max transition, data / clock | 1.5 ns / 0.5 ns | not measured after routing | |
-| clock skew | 0.6 ns | not measured (no clock tree yet) | |
-| static IR drop per rail, 6 mW per SRAM | 3% | not measured | |
-| utilization (cells, taps and macros over the core) | 45% | 45.13% | P3 floorplan |
-| die aspect | width 1.5 x height | 3285.78 x 2190.56 um (1.50) | P3 floorplan |
-| cells | about 38,000 planned, 76,000 ceiling | 60,607 synthesized at GRANT_DEPTH 16 | P2/P3 synthesis |
-| upstream rate | 9.95328 Gb/s or more | 10.667 Gb/s (`FIGURE upstream_gbps`); the PHY model strobes every cycle, so a run without underrun gives exactly 128 bits per 12 ns | bench, test=workload, commit 307fdae |
+| setup, every mode, 360 ps uncertainty, ss 1.60 V 100 C, 5% OCV | slack >= 0 | -1.21 ns WNS, -17.1 ns TNS at global route after antenna repair (estimated parasitics) | R2 |
+| hold, base revision, 40 ps, ss and ff (and tt, as sign-off reads it) | slack >= 0 | -0.17 ns at global route; the flow's hold repair stopped at -0.07 ns (RSZ-0064) | R2 |
+| max transition, data / clock | 1.5 ns / 0.5 ns | not measured on R2. On the exploratory layout: 2,363 data pins over at ss (tie net and diodes, both changed since) | S1 |
+| clock skew | 0.6 ns | 0.426 ns (ss), 0.166 ns (ff) after the tree, `scripts/clock_report.tcl`, placement parasitics | R2 |
+| port registers from the mean clock arrival | sign-off's 0.5 ns window with macros | 0.102 ns worst (ss) | R2 clock report |
+| static IR drop per rail, 6 mW per SRAM | 3% | not measured on R2. 0.99% (vccd1), 1.09% (vssd1) on the exploratory layout | S1 |
+| utilization (cells, taps and macros over the core) | 45% | 45.7% after global placement (`scripts/check_floorplan.tcl`) | R2 |
+| die aspect | width 1.5 x height | 3277.5 x 2185.1 um (1.4999) | R2 floorplan |
+| cells | about 38,000 planned, 76,000 ceiling | 56,851 synthesized | R2 synthesis |
+| upstream rate | 9.95328 Gb/s or more | 10.667 Gb/s (`FIGURE upstream_gbps`); the PHY model strobes every cycle, so a run without underrun gives exactly 128 bits per 12 ns | bench, test=workload |
 | 64-byte SDUs at offset 2 | the specification's floor, 8.73 Gb/s | 8.641 Gb/s (`FIGURE small_sdu_gbps`, within the bench's 3%) | bench, test=small_sdu |
 | strobe to word at the pins | at most 5 cycles | exactly 3, asserted on every strobe | bench, every run |
-| allocation accepted to first payload AR | at most 6 cycles | 5, asserted | bench, test=latency |
-| mutants, all modules / control | 26 of 30 / 14 of 20 | 25 of 30 / passed | signoff --only mutants on the bench of this README's commit |
+| allocation accepted to first payload AR | at most 6 cycles | 6, asserted (the limit) | bench, test=latency |
+| mutants, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20 | signoff --only mutants |
+| coverage, lines / branches | 90% / 90% | 99.2% / 98.8% | signoff --only coverage |
+| DRC, LVS, antennas | clean | not run on R2. Exploratory layout: DRC and LVS clean, 164 antenna nets | S1 |
+| scan shift through every chain | all 12 chains | not run on R2's netlist. On a copy of the exploratory netlist with its double `scan_out` drivers removed: 12 of 12 chains, 12,950 registers | `make scan-shift` |
+| no X or Z on control outputs after each reset (four-state) | none | 389 samples of 8 outputs, none unknown | `make reset-x` on the frozen RTL |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review documents; the protocol models (`make model`, no error);
-the full RTL at GRANT_DEPTH 16; the bench, whose 12 runs pass on the RTL; synthesis, floorplan, scan
-replacement and stitching (12 chains), power grid and placement with placed timing inside 5% of the
-period.
+Closed: the specification, interface and review documents; the protocol models (`make model`, no error;
+the pipeline model now has the grant table's head register and found the insert fault that 1740785
+fixes); the full RTL, frozen at 1740785; the bench, whose 12 runs pass and which catches 27 of 30 mutants;
+coverage in CI; the scan shift and four-state reset simulations, each seen to fail on a broken input; the
+clock tree, which meets the skew limit at both corners before routing; the hand-off view targets
+(`make views`, tried on the exploratory layout).
 
-Open, each with its figure in signoff/pending or above:
-- Mutants: 25 of 30 caught in the all-modules draw, 26 needed; the survivors are listed in signoff/pending.
-- A probe of the bench reports that the intake's reserve of three free entries keeps grant-table ranks 14
-  and 15 empty at GRANT_DEPTH 16, so two entries never hold a grant. This has not been proved or fixed.
-- Clock tree, routing, GDS, the hand-off views and the full `signoff run`: not reached in a committed run.
-  No hold, skew, slew, IR-drop, DRC or LVS figure exists yet.
-- Scan shift simulation through every chain and the four-state reset simulation: not written yet.
+Open:
+- No complete `signoff run` of the frozen RTL. R2 was in detailed routing when this commit was made; its
+  setup (-1.21 ns) and hold (-0.17 ns) at global route miss, and the in-place repair stage on extracted
+  parasitics that should mend the last misses does not yet route cleanly (the router cannot read back some
+  of its own wires, DRT-1010, and after those are rerouted an ECO pass stopped with DRT-0206).
+- Antenna diodes: 7,921 in R2 at global route, 165 nets left before detailed routing. Most sit on long
+  wires from repeaters to single gates, where a diode barely helps.
+- Clock insertion is about 5.3 ns at ss, twice the 2.5 ns of the specification's budget; the budget's skew
+  limit is met.
+- Three mutants survive: a clock-gate pin inverted on queue 13's fetch position, a grant-table flag shift
+  into rank 13 and a take at rank 8. The last two need more than 14 grants in the table, which the intake's
+  three-entry reserve never allows at GRANT_DEPTH 16, so ranks 14 and 15 are never filled. This is a
+  weakness of the design found by a bench probe, not proved.
 - The hold and slew ECO revision: not started.
-- Coverage: not run (it starts at RTL freeze, which is not declared).
+- `make` rebuilds a stage when an input's date changes, not its content, so an edit to a flow script's
+  comment reruns every later stage.
+- CI took about 18 minutes at the last landing, without coverage.
 
-- CI takes about 30 minutes on this machine (a clean-clone run of .ci/run on commit 307fdae), over the 20-minute aim: full-size synthesis and global
-  placement take most of it.
-- The worst placed path of P3 (`phy_sched_ready`) was moved off the schedule data enables in the RTL
-  afterwards; no committed placement run has measured that RTL yet.
-
-RTL freeze is not declared. The bench and mutant figures are from the RTL and bench of commit 307fdae.
+RTL freeze is declared at commit 1740785 (doc/spec.rst, section RTL freeze).
 
 ## Building and testing
 
@@ -65,18 +76,33 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/athenry_bpe.toml --only lock,design,bench`, the flow from synthesis
-through global placement with its own checks, `signoff run --early` on the placed database, and the
-floorplan and scan check (`scripts/check_floorplan.tcl`), once on the placed design and once on a
+It runs `signoff run signoff/athenry_bpe.toml --only lock,design,bench,mutants,coverage`, the flow from
+synthesis through global placement with its own checks, `signoff run --early` on the placed database, and
+the floorplan and scan check (`scripts/check_floorplan.tcl`), once on the placed design and once on a
 database with a turned macro, which it must reject.
 
-Other targets: `make model` (the protocol models, outside CI), `make bench` (all bench runs),
-`make synth`, `make floorplan`, `make place`, and `make signoff` (every stage, then the whole
-sign-off run).
+Other targets: `make model` (the protocol models, outside CI), `make bench`, `make synth`,
+`make floorplan`, `make place`, `make cts`, `make route`, `make final` (fill and GDS), `make views`
+(GDS, LEF, netlist, SDC of both modes, and SPEF and Liberty at the slow and fast corners, in
+build/views), `make clock-report`, `make scan-shift` and `make reset-x` (each with a `-bad` target that
+must fail on a broken input), and `make signoff`, which rebuilds every stage, writes the views, runs the
+whole sign-off with `--record` and then the project's own checks. Stages use 8 threads unless
+`FLOW_THREADS` says otherwise.
+
+Checks of the project's own, for what `signoff` does not measure:
+- `scripts/scan_shift.sh` traces the twelve chains in the final netlist and shifts a pseudo-random stream
+  through each in Icarus with the kit's cell models. The SRAMs are empty modules there, since no chain
+  passes through them.
+- `scripts/reset_x.sh` simulates the RTL four-state in Icarus through both resets and each alone, and fails
+  on an X or Z on a control output. Icarus cannot read the RTL or the kit's SRAM models directly, so it runs
+  on Yosys's elaboration of the RTL with behavioural SRAM models from tests/.
+- `scripts/clock_report.tcl` measures insertion, skew and port-register spread a corner at a time.
+- `scripts/check_floorplan.tcl` holds the placed design to the floorplan and scan targets.
 
 ## Documents
 
-- doc/spec.rst: the specification and plan, with floorplan, clocking and test plan
+- doc/spec.rst: the specification and plan, with floorplan, clocking, test plan and the RTL freeze
 - doc/interface.rst: ports, registers and the outcome where requests meet
-- doc/design_review.rst: the plan review's findings and their covering tests
+- doc/design_review.rst: the review findings, their covering tests and results
+- model/findings.rst: what the protocol models found
 - runs/: the table of runs and a record of each run that decided something
