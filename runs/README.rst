@@ -69,14 +69,14 @@ routing.
 
    * - R2
      - RTL 1740785, flow 3cb1624
-     - global route (detailed route running)
+     - GDS and full sign-off
      - 56,851
      - 45.7%
-     - -1.21
-     - -17.12
-     - -0.17
+     - -2.198
+     - -53.87
+     - -0.934
      - 0
-     - not reached
+     - 0 (router and KLayout deck)
      - r2_first_full_pass.rst
 
 The cell counts are those of the synthesized netlist (ABC's delay script,
@@ -87,5 +87,4 @@ Runs past placement were made once with flow scripts that did not land; their
 figures are in exploratory_cts_route.rst and s1_first_signoff.rst and are not
 in the table. From R1 on, WNS, TNS and hold after the clock tree are the
 repair stage's own figures with both corners loaded and placement
-parasitics; R2's are the routing stage's, on global-route parasitics after
-antenna repair.
+parasitics; R2's are sign-off's, on extracted parasitics at ss_100C_1v60.

@@ -50,12 +50,17 @@ Stages
      - -0.17
      - 7,921 diodes and 599 jumpers in three rounds; 165 nets left
    * - detailed route
-     - not reached
      -
      -
-     - 29,651 router violations after the first pass, 28,289 after the
-       second (9 minutes a pass at 14 threads); still running when the
-       repository was committed
+     -
+     - 0 router violations after 12 passes (about 40 minutes at 14
+       threads), 5.66 m of wire; three antenna rounds added 953, 217 and
+       86 diodes and left 3 nets
+   * - sign-off, ss_100C_1v60
+     - -2.198
+     - -53.87
+     - -0.934
+     - extracted parasitics; hold -0.668 at tt and -0.371 at ff
 
 The clock report (``scripts/clock_report.tcl`` on the tree's database,
 placement parasitics) gave a mean insertion of 5.27 ns at ss and 1.94 ns at
@@ -82,8 +87,59 @@ most of the diodes. The next floorplan should put the burst unit and the
 ring's read side between the ring and the PHY edge, and let the logic use
 the south-west of the core.
 
-Not run
--------
+Sign-off
+--------
 
-No sign-off group, scan shift, view or clock report after routing ran on
-this layout, because detailed routing had not finished.
+``signoff run signoff/athenry_bpe.toml -j 13 --out build/signoff/full
+--record`` read the final database, GDS and netlists. Passed: lock, design,
+size, structure (with the new ``[[allow]]`` entries and the ``scan_out``
+fix), bench, equiv, coverage, mutants (27 of 30), placement, grid, macros,
+parasitics, corners, crossings (with the three ``[[crossing]]`` entries),
+exceptions, constrained, SDC, routing, LVS and DRC (236 KLayout rules, no
+marker; SRAM interiors and density not checked). Its last line::
+
+    SIGNOFF FAIL athenry_bpe (not signed off): 21 passed; failed: gatesim, rtl,
+    antenna, power, ir, slack, clocks, electrical
+
+The failures, each now in
+signoff/pending:
+
+::
+
+    fail final/test=workload: ... BENCH FAIL scan_out is not zero, after:
+         MISMATCH at 270.0 ns (cycle 22): scan_out is not zero
+    fail nets: 3 nets break an antenna rule: net14450 on met3 at
+         u_burst.pop_data_q[71]$_SDFF_PN0_/D (ratio 20483.47, at most 14076.08) ...
+    fail slew/func/ss_100C_1v60: 3003 pins over; worst ANTENNA_1103/DIODE 5.432 ns
+    fail setup/func/ss_100C_1v60: -2.1981 ns (at least 0), u_burst.flush_ack_q
+         to u_burst.pop_data_q[20]; 103 of 31394 endpoints miss, by 53.87 ns in all
+    fail hold/func/ss_100C_1v60: -0.93356 ns (at least 0), u_realign.written_count[0][16]
+         to u_realign.accumulator_q[71]/SCD; 116 of 29608 endpoints miss
+    fail port_skew/func/ss_100C_1v60/clk: 1.3278 ns (at most 0.5),
+         u_ring.g_bank[0].g_lane[0].u_sram.write_data_q[1]/CLK at 7.31, mean 5.982
+    fail slew/func/tt_025C_1v80: 150.85 ps (at most 150); 16 of 13014 pins over
+    fail registers: 505 of 13311 registers' next states differ from the RTL:
+         u_grant_table.end_entry_q[1][10] ...
+
+The gate-level runs fail because the stitched ``scan_out`` ports now carry
+each chain's last register in functional mode, where the bench (from the
+interface document) expects 0; the power and IR checks then have no
+activity. The next stitch gates each ``scan_out`` with ``scan_mode``.
+The setup, slew and antenna misses share one cause, the long wires across
+the ring (above). The write-data registers at the SRAM pins got leaves of
+their own, 1.3 ns late, which breaks the port-register window. The ``rtl``
+check failed the same way on the exploratory layout while ``equiv`` passes,
+so the naming of unpacked register arrays is suspected; it has not been
+investigated.
+
+``make scan-shift`` on the final netlist: 12 of 12 chains, 13,014
+registers, 0 mismatches, 0 unknown bits (237 s of simulation).
+
+After this run the SRAM address and mask pins (196 pins at about 0.23 ns
+against their Liberty's 40 ps, which no cell meets) were listed under
+``[[timing.macro_pin]]``. ``signoff run --only electrical,sdc`` on the same
+layout then counted 2,807 slew misses at ss instead of 3,003, with the note
+"196 listed macro pins are held to the SDC's limits in place of their own".
+
+Not run on this layout: the views and the clock report on extracted
+parasitics.

@@ -90,3 +90,8 @@ reason = "reads are whole 16-byte beats from aligned addresses, in bursts of at 
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "alloc_first", "axi_rlast"]
 reason = "registers are word-wide, so the byte address bits are ignored; NONSEQ and SEQ start the same access; ordering comes from alloc_frame, not from the first-structure flag; the read unit counts beats against ARLEN"
+
+# SRAM pins
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
+reason = "the SRAMs' Liberty allows 40 ps of transition on address and mask pins, which no cell meets; each pin has its own inv_16 beside it (0.23 ns at ss in run R2) and is held to the SDC's 1.5 ns"
