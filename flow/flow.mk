@@ -12,12 +12,41 @@ OPENROAD := openroad -threads 8 -no_init -exit
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
+# Rebuilds by content
+# A fresh checkout gives every file a new date, so targets are judged by the
+# hash of their inputs instead. NAME.inputs holds that hash and is written on
+# every make. It is dated at the epoch while it equals NAME.done, which the
+# recipe writes when it succeeds, and dated now when it differs. Each stage
+# hashes the .inputs of the stage before it, so a change reruns every later
+# stage, and takes the database before it as an order-only prerequisite.
+HASH := $(FLOW_BUILD)/hash
+.PHONY: hash-check
+hash-check:
+
+%.inputs: hash-check
+	+@mkdir -p $(@D)
+	+@sha256sum $(filter-out hash-check,$^) | cut -d' ' -f1 | sha256sum > $@.new
+	+@if cmp -s $@.new $*.done; then touch -d @0 $@.new; fi; mv $@.new $@
+
+DONE = cp $< $(<:.inputs=.done)
+
+# A build made before these hashes has no .done files, and every stage would
+# run again. hash-adopt takes the outputs in FLOW_BUILD as built from the
+# present inputs.
+HASHED := macro_views synth floorplan scan_replace pdn global_place resize detail_place place_picture \
+	cts cts_repair route route_detail final klayout_tech gds
+
+.PHONY: hash-adopt
+hash-adopt: $(HASHED:%=$(HASH)/%.inputs)
+	for file in $^; do cp $$file $${file%.inputs}.done; done
+
 # Each stage reads the database before it and writes its own, with a log beside.
 STAGE_COMMON := flow/load.tcl flow/settings.tcl flow/athenry_bpe.sdc
 
 define stage
 	@mkdir -p $(FLOW_BUILD)/logs
 	FLOW_BUILD=$(abspath $(FLOW_BUILD)) $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log
+	$(DONE)
 endef
 
 .PHONY: macro-views synth floorplan place place-picture cts route final ci-place check-floorplan check-floorplan-bad
@@ -25,45 +54,65 @@ endef
 # Macro views
 macro-views: $(MACRO_VIEWS)
 
-$(MACRO_VIEWS) &: flow/macro_views.tcl
+$(HASH)/macro_views.inputs: flow/macro_views.tcl
+
+$(MACRO_VIEWS) &: $(HASH)/macro_views.inputs
 	tclsh flow/macro_views.tcl $(FLOW_BUILD)/macros
+	$(DONE)
 
 # Synthesis
 # ORFS reads LIB_FILES for mapping only, so we give it the slow corner that
-# setup is signed off at.
+# setup is signed off at. Its own results go first, because ORFS judges them
+# by date and would keep a netlist that our hash has found out of date.
 synth: $(FLOW_BUILD)/1_synth.v
 
-$(FLOW_BUILD)/1_synth.v: $(RTL_SOURCES) flow/config.mk flow/athenry_bpe.sdc $(MACRO_VIEWS)
+$(HASH)/synth.inputs: $(RTL_SOURCES) flow/config.mk flow/athenry_bpe.sdc $(HASH)/macro_views.inputs
+
+$(FLOW_BUILD)/1_synth.v: $(HASH)/synth.inputs | $(MACRO_VIEWS)
 	@mkdir -p $(FLOW_BUILD)
+	rm -f $(ORFS_RESULTS)/1_1_yosys_canonicalize.rtlil $(ORFS_RESULTS)/1_2_yosys.v
 	$(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
 		DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_BUILD)) \
 		FLOW_HOME=$(FLOW_HOME) LIB_FILES="$(SLOW_LIB) $(filter %.lib,$(abspath $(MACRO_VIEWS)))" \
 		$(abspath $(ORFS_RESULTS))/1_2_yosys.v
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 	grep -E "Number of cells|Chip area" $(FLOW_BUILD)/reports/sky130hd/athenry_bpe/base/synth_stat.txt | tail -2
+	$(DONE)
 
 # Floorplan, scan replacement and power grid
 floorplan: $(FLOW_BUILD)/2_3_pdn.odb
 
-$(FLOW_BUILD)/2_1_floorplan.odb: $(FLOW_BUILD)/1_synth.v flow/floorplan.tcl $(STAGE_COMMON)
+$(HASH)/floorplan.inputs: flow/floorplan.tcl $(STAGE_COMMON) $(HASH)/synth.inputs
+
+$(FLOW_BUILD)/2_1_floorplan.odb: $(HASH)/floorplan.inputs | $(FLOW_BUILD)/1_synth.v
 	$(call stage,floorplan)
 
-$(FLOW_BUILD)/2_2_scan.odb: $(FLOW_BUILD)/2_1_floorplan.odb flow/scan_replace.tcl $(STAGE_COMMON)
+$(HASH)/scan_replace.inputs: flow/scan_replace.tcl $(STAGE_COMMON) $(HASH)/floorplan.inputs
+
+$(FLOW_BUILD)/2_2_scan.odb: $(HASH)/scan_replace.inputs | $(FLOW_BUILD)/2_1_floorplan.odb
 	$(call stage,scan_replace)
 
-$(FLOW_BUILD)/2_3_pdn.odb: $(FLOW_BUILD)/2_2_scan.odb flow/pdn.tcl $(STAGE_COMMON)
+$(HASH)/pdn.inputs: flow/pdn.tcl $(STAGE_COMMON) $(HASH)/scan_replace.inputs
+
+$(FLOW_BUILD)/2_3_pdn.odb: $(HASH)/pdn.inputs | $(FLOW_BUILD)/2_2_scan.odb
 	$(call stage,pdn)
 
 # Placement
 place: $(FLOW_BUILD)/3_place.odb
 
-$(FLOW_BUILD)/3_1_global_place.odb: $(FLOW_BUILD)/2_3_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl $(STAGE_COMMON)
+$(HASH)/global_place.inputs: flow/global_place.tcl flow/scan_stitch.tcl $(STAGE_COMMON) $(HASH)/pdn.inputs
+
+$(FLOW_BUILD)/3_1_global_place.odb: $(HASH)/global_place.inputs | $(FLOW_BUILD)/2_3_pdn.odb
 	$(call stage,global_place)
 
-$(FLOW_BUILD)/3_2_resize.odb: $(FLOW_BUILD)/3_1_global_place.odb flow/resize.tcl $(STAGE_COMMON)
+$(HASH)/resize.inputs: flow/resize.tcl $(STAGE_COMMON) $(HASH)/global_place.inputs
+
+$(FLOW_BUILD)/3_2_resize.odb: $(HASH)/resize.inputs | $(FLOW_BUILD)/3_1_global_place.odb
 	$(call stage,resize)
 
-$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_2_resize.odb flow/detail_place.tcl $(STAGE_COMMON)
+$(HASH)/detail_place.inputs: flow/detail_place.tcl $(STAGE_COMMON) $(HASH)/resize.inputs
+
+$(FLOW_BUILD)/3_place.odb: $(HASH)/detail_place.inputs | $(FLOW_BUILD)/3_2_resize.odb
 	$(call stage,detail_place)
 
 # CI: synthesis through global placement, then the checks that must hold there
@@ -88,48 +137,67 @@ check-floorplan-bad: $(FLOW_BUILD)/3_1_global_place.odb
 # Picture of the placed design
 place-picture: $(FLOW_BUILD)/3_place.png
 
-$(FLOW_BUILD)/3_place.png: $(FLOW_BUILD)/3_place.odb flow/layout_picture.py
+$(HASH)/place_picture.inputs: flow/layout_picture.py $(HASH)/detail_place.inputs
+
+$(FLOW_BUILD)/3_place.png: $(HASH)/place_picture.inputs | $(FLOW_BUILD)/3_place.odb
 	klayout -b -r flow/layout_picture.py -rd def=$(FLOW_BUILD)/3_place.def -rd png=$@ \
 		-rd lefs="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(abspath $(filter %.lef,$(MACRO_VIEWS)))"
+	$(DONE)
 
 # Clock tree
 cts: $(FLOW_BUILD)/4_cts.odb
 
-$(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/3_place.odb flow/cts.tcl $(STAGE_COMMON)
+$(HASH)/cts.inputs: flow/cts.tcl $(STAGE_COMMON) $(HASH)/detail_place.inputs
+
+$(FLOW_BUILD)/4_1_cts.odb: $(HASH)/cts.inputs | $(FLOW_BUILD)/3_place.odb
 	$(call stage,cts)
 
-$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_1_cts.odb flow/cts_repair.tcl $(STAGE_COMMON)
+$(HASH)/cts_repair.inputs: flow/cts_repair.tcl $(STAGE_COMMON) $(HASH)/cts.inputs
+
+$(FLOW_BUILD)/4_cts.odb: $(HASH)/cts_repair.inputs | $(FLOW_BUILD)/4_1_cts.odb
 	$(call stage,cts_repair)
 
 # Routing and the final database
 route: $(FLOW_BUILD)/5_route.odb
 
-$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb flow/route.tcl $(STAGE_COMMON)
+$(HASH)/route.inputs: flow/route.tcl $(STAGE_COMMON) $(HASH)/cts_repair.inputs
+
+$(FLOW_BUILD)/5_1_grt.odb: $(HASH)/route.inputs | $(FLOW_BUILD)/4_cts.odb
 	@mkdir -p $(FLOW_BUILD)/reports
 	$(call stage,route)
 
-$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/route_detail.tcl $(STAGE_COMMON)
+$(HASH)/route_detail.inputs: flow/route_detail.tcl $(STAGE_COMMON) $(HASH)/route.inputs
+
+$(FLOW_BUILD)/5_route.odb: $(HASH)/route_detail.inputs | $(FLOW_BUILD)/5_1_grt.odb
 	$(call stage,route_detail)
 
 final: $(FLOW_BUILD)/6_final.gds
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_route.odb flow/final.tcl $(STAGE_COMMON)
+$(HASH)/final.inputs: flow/final.tcl $(STAGE_COMMON) $(HASH)/route_detail.inputs
+
+$(FLOW_BUILD)/6_final.odb: $(HASH)/final.inputs | $(FLOW_BUILD)/5_route.odb
 	$(call stage,final)
 
 # GDS: the DEF merged with the cell and SRAM layouts by ORFS's klayout script
 KLAYOUT_TECH := $(FLOW_BUILD)/klayout.lyt
 GDS_INPUTS := $(wildcard $(FLOW_HOME)/platforms/sky130hd/gds/*.gds) $(foreach macro,$(MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds)
 
-$(KLAYOUT_TECH): $(MACRO_VIEWS)
+$(HASH)/klayout_tech.inputs: $(HASH)/macro_views.inputs
+
+$(KLAYOUT_TECH): $(HASH)/klayout_tech.inputs | $(MACRO_VIEWS)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
 		--output $@ --lef-files $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 		$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(abspath $(filter %.lef,$(MACRO_VIEWS))) \
 		--reference-dir $(abspath $(FLOW_BUILD))
+	$(DONE)
 
-$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(KLAYOUT_TECH)
+$(HASH)/gds.inputs: $(HASH)/final.inputs $(HASH)/klayout_tech.inputs
+
+$(FLOW_BUILD)/6_final.gds: $(HASH)/gds.inputs | $(FLOW_BUILD)/6_final.odb $(KLAYOUT_TECH)
 	klayout -zz -rd design_name=athenry_bpe -rd in_def=$(abspath $(FLOW_BUILD))/6_final.def \
 		-rd in_files="$(GDS_INPUTS)" -rd seal_file="" -rd out_file=$(abspath $@) \
 		-rd tech_file=$(abspath $(KLAYOUT_TECH)) -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py
+	$(DONE)
 
 # Hand-off views
 # Each corner's SPEF and timing model come from a session of their own.
@@ -140,21 +208,30 @@ VIEW_RUN = FLOW_BUILD=$(abspath $(FLOW_BUILD)) VIEWS=$(abspath $(VIEWS)) $(OPENR
 .PHONY: views
 views: $(VIEW_FILES)
 
-$(VIEWS)/athenry_bpe.lef $(VIEWS)/athenry_bpe.v $(VIEWS)/athenry_bpe_func.sdc $(VIEWS)/athenry_bpe_slow.spef $(VIEWS)/athenry_bpe_slow.lib &: $(FLOW_BUILD)/6_final.odb flow/views.tcl $(STAGE_COMMON)
+$(VIEWS)/hash/slow.inputs $(VIEWS)/hash/fast.inputs: flow/views.tcl $(STAGE_COMMON) $(HASH)/final.inputs
+$(VIEWS)/hash/shift.inputs: flow/views.tcl flow/athenry_bpe_shift.sdc $(STAGE_COMMON) $(HASH)/final.inputs
+
+$(VIEWS)/athenry_bpe.lef $(VIEWS)/athenry_bpe.v $(VIEWS)/athenry_bpe_func.sdc $(VIEWS)/athenry_bpe_slow.spef $(VIEWS)/athenry_bpe_slow.lib &: $(VIEWS)/hash/slow.inputs | $(FLOW_BUILD)/6_final.odb
 	@mkdir -p $(VIEWS)
 	VIEW_CORNER=slow $(VIEW_RUN) 2>&1 | tee $(VIEWS)/slow.log
+	$(DONE)
 
-$(VIEWS)/athenry_bpe_fast.spef $(VIEWS)/athenry_bpe_fast.lib &: $(FLOW_BUILD)/6_final.odb flow/views.tcl $(STAGE_COMMON)
+$(VIEWS)/athenry_bpe_fast.spef $(VIEWS)/athenry_bpe_fast.lib &: $(VIEWS)/hash/fast.inputs | $(FLOW_BUILD)/6_final.odb
 	@mkdir -p $(VIEWS)
 	VIEW_CORNER=fast $(VIEW_RUN) 2>&1 | tee $(VIEWS)/fast.log
+	$(DONE)
 
-$(VIEWS)/athenry_bpe_shift.sdc: $(FLOW_BUILD)/6_final.odb flow/views.tcl flow/athenry_bpe_shift.sdc $(STAGE_COMMON)
+$(VIEWS)/athenry_bpe_shift.sdc: $(VIEWS)/hash/shift.inputs | $(FLOW_BUILD)/6_final.odb
 	@mkdir -p $(VIEWS)
 	VIEW_CORNER=slow VIEW_MODE=shift $(VIEW_RUN) 2>&1 | tee $(VIEWS)/shift.log
+	$(DONE)
 
-$(VIEWS)/athenry_bpe.gds: $(FLOW_BUILD)/6_final.gds
+$(VIEWS)/hash/gds.inputs: $(HASH)/gds.inputs
+
+$(VIEWS)/athenry_bpe.gds: $(VIEWS)/hash/gds.inputs | $(FLOW_BUILD)/6_final.gds
 	@mkdir -p $(VIEWS)
-	cp $< $@
+	cp $(FLOW_BUILD)/6_final.gds $@
+	$(DONE)
 
 # Clock report
 # Insertion, skew and port-register spread a corner at a time, on sign-off's

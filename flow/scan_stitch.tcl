@@ -83,6 +83,8 @@ foreach {root count first} [list clk $chains_core 0 hclk $chains_fabric $chains_
 if {[dict size $units]} { error "scan registers on unknown clocks: [dict keys $units]" }
 
 # Stitch
+set and_master [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1]
+set scan_mode [[$block findBTerm scan_mode] getNet]
 set stitched 0
 dict for {index chain} $chains {
     set scan_in [$block findBTerm "scan_in\[$index\]"]
@@ -95,6 +97,7 @@ dict for {index chain} $chains {
         foreach inst [lindex $unit 0] {
             [$inst findITerm SCD] connect $previous
             set previous [output_net $inst]
+            set last $inst
             incr stitched
         }
     }
@@ -105,7 +108,6 @@ dict for {index chain} $chains {
     set scan_out [$block findBTerm "scan_out\[$index\]"]
     set tie [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $previous
     if {$tie ne "NULL" && [llength [$tie getITerms]] <= 1 && [llength [$tie getBTerms]] == 0} {
         foreach iterm [$tie getITerms] {
             set cell [$iterm getInst]
@@ -114,6 +116,23 @@ dict for {index chain} $chains {
         }
         if {![llength [$tie getITerms]]} { odb::dbNet_destroy $tie }
     }
+
+    # Functional mode
+    # The chain reaches its port through an and2 with scan_mode, so the port
+    # stays low outside test as in the RTL. The gate starts beside the last
+    # register, in its region if it has one, and detailed placement
+    # legalizes it.
+    set gate [odb::dbInst_create $block $and_master "scan_out_gate_$index"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_mode
+    set shared [$block findNet "scan_out\[$index\]"]
+    if {$shared ne "NULL"} { $shared rename "scan_out_tie_$index" }
+    set port_net [odb::dbNet_create $block "scan_out\[$index\]"]
+    [$gate findITerm X] connect $port_net
+    $scan_out connect $port_net
+    $gate setLocation {*}[$last getLocation]
+    $gate setPlacementStatus PLACED
+    if {[$last getGroup] ne "NULL"} { [$last getGroup] addInst $gate }
     puts "Chain $index: [llength [concat {*}[lmap unit $chain {lindex $unit 0}]]] registers"
 }
 puts "Stitched $stitched registers into [dict size $chains] chains"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy a netlist with one scan chain broken at its middle register."""
+"""Copy a netlist with one scan chain broken at its middle register or at its scan_out gate."""
 
 import argparse
 import re
@@ -11,8 +11,9 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("members", help="chain members as written by scan_chains.py --members")
     parser.add_argument("chain", type=int)
-    parser.add_argument("fault", choices=["scd", "sce"],
-                        help="scd: the scan input takes the register's own D net; sce: scan enable tied low")
+    parser.add_argument("fault", choices=["scd", "sce", "gate"],
+                        help="scd: the scan input takes the register's own D net; sce: scan enable tied low; "
+                             "gate: the scan_out gate's scan_mode input tied high")
     parser.add_argument("output")
     arguments = parser.parse_args()
 
@@ -25,6 +26,8 @@ def main():
     if len(chain) < 3:
         sys.exit("chain %d has %d registers, too few to break" % (arguments.chain, len(chain)))
     register = chain[len(chain) // 2]
+    if arguments.fault == "gate":
+        register = "scan_out_gate_%d" % arguments.chain
 
     with open(arguments.netlist) as source:
         text = source.read()
@@ -33,12 +36,15 @@ def main():
     name = ("\\" + register + " ") if escaped else register
     start = re.search(r"\s" + re.escape(name) + r"\s*\(", text)
     if not start:
-        sys.exit("register %s not found" % register)
+        sys.exit("instance %s not found" % register)
     end = text.index(");", start.end())
     statement = text[start.start():end]
 
     pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", statement))
-    if arguments.fault == "scd":
+    if arguments.fault == "gate":
+        statement = statement.replace(".B(%s)" % pins["B"], ".B(1'b1)")
+        change = "B tied high in place of %s" % pins["B"].strip()
+    elif arguments.fault == "scd":
         statement = statement.replace(".SCD(%s)" % pins["SCD"], ".SCD(%s)" % pins["D"])
         change = "SCD moved from %s to its D net %s" % (pins["SCD"].strip(), pins["D"].strip())
     else:
@@ -47,7 +53,10 @@ def main():
 
     with open(arguments.output, "w") as output:
         output.write(text[:start.start()] + statement + text[end:])
-    print("chain %d, register %d of %d (%s): %s" % (arguments.chain, len(chain) // 2 + 1, len(chain), register, change))
+    if arguments.fault == "gate":
+        print("chain %d, %s: %s" % (arguments.chain, register, change))
+    else:
+        print("chain %d, register %d of %d (%s): %s" % (arguments.chain, len(chain) // 2 + 1, len(chain), register, change))
 
 
 if __name__ == "__main__":

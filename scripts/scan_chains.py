@@ -15,6 +15,7 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBoOdDhH][0-9a-fA-F
 BUFFER = re.compile(r"__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*|bufbuf)_\d+$")
 INVERTER = re.compile(r"__(inv|clkinv|clkinvlp)_\d+$")
 CLOCK_GATE = re.compile(r"__(sdlclkp|dlclkp)_\d+$")
+AND2 = re.compile(r"__and2_\d+$")
 
 
 def pin_directions(paths):
@@ -254,8 +255,27 @@ def main():
                 return "none"
         return "none"
 
+    # Input port behind a net, through buffers
+    def port_behind(net):
+        for _ in range(64):
+            sources = drivers.get(net, [])
+            if len(sources) != 1:
+                return None
+            source, pin = sources[0]
+            if source == "port":
+                return pin
+            if source == "assign":
+                net = pin
+            elif BUFFER.search(cell_of(source)):
+                net = pin_net(source, "A")
+            else:
+                return None
+        return None
+
     # Successors of a chain net: scan inputs and output ports reached
-    # through buffers. Each net passed on the way must have one driver.
+    # through buffers, and through the and2 with scan_mode that holds each
+    # scan_out low in functional mode. Each net passed on the way must have
+    # one driver.
     def successors(net):
         found = []
         pending = [net]
@@ -278,6 +298,11 @@ def main():
                 elif pin == "A" and BUFFER.search(cell_of(sink)):
                     output = pin_net(sink, "X")
                     if output:
+                        pending.append(output)
+                elif pin in ("A", "B") and AND2.search(cell_of(sink)):
+                    other = pin_net(sink, "B" if pin == "A" else "A")
+                    output = pin_net(sink, "X")
+                    if output and other and port_behind(other) == "scan_mode":
                         pending.append(output)
         return found
 

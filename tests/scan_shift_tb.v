@@ -19,7 +19,7 @@ module scan_shift_tb;
   reg          rst_n = 1'b1;
   reg          hresetn = 1'b1;
   reg          scan_en = 1'b1;
-  reg          scan_mode = 1'b1;
+  reg          scan_mode = 1'b0;
   reg  [11:0]  scan_in = 12'd0;
   wire [11:0]  scan_out;
 
@@ -117,6 +117,9 @@ module scan_shift_tb;
   integer        step;
   integer        failed;
   integer        registers;
+  integer        held_ones;
+  integer        early_leaks;
+  integer        leaks;
   reg            good;
 
   initial begin
@@ -141,6 +144,20 @@ module scan_shift_tb;
     // Twice the longest chain, so every chain is loaded and then unloaded
     // completely with checked bits.
     steps = 2 * longest + 16;
+
+    // Functional mode before the shift
+    // Every register is still unknown, so a scan_out that scan_mode does not
+    // hold low reads X here.
+    early_leaks = 0;
+    for (step = 0; step < 4; step = step + 1) begin
+      @(negedge clk);
+      if (scan_out !== {CHAINS{1'b0}}) begin
+        if (early_leaks == 0)
+          $display("functional mode: scan_out %b with scan_mode 0 before the shift", scan_out);
+        early_leaks = early_leaks + 1;
+      end
+    end
+    scan_mode = 1'b1;
 
     // Shift
     // Inputs change and outputs are sampled at the falling edge. The bit
@@ -168,6 +185,27 @@ module scan_shift_tb;
       @(negedge clk);
     end
 
+    // Functional mode after the shift
+    // The chains are full, so some last registers hold a one. With scan_mode
+    // low every scan_out must read 0. The reset synchronizers then pass
+    // whatever they were loaded with, so a chain may be cleared as well.
+    held_ones = 0;
+    for (chain = 0; chain < CHAINS; chain = chain + 1)
+      if (scan_out[chain] === 1'b1)
+        held_ones = held_ones + 1;
+    leaks = 0;
+    scan_mode = 1'b0;
+    for (step = 0; step < 8; step = step + 1) begin
+      #1;
+      if (scan_out !== {CHAINS{1'b0}}) begin
+        if (leaks == 0)
+          $display("functional mode: scan_out %b with scan_mode 0 after the shift", scan_out);
+        leaks = leaks + 1;
+      end
+      @(negedge clk);
+    end
+    scan_mode = 1'b1;
+
     // Report
     registers = 0;
     for (chain = 0; chain < CHAINS; chain = chain + 1) begin
@@ -191,8 +229,13 @@ module scan_shift_tb;
       end
     end
     $display("total     length %5d  %0d steps at %0.1f ns", registers, steps, PERIOD);
+    good = early_leaks == 0 && leaks == 0 && held_ones != 0;
+    if (!good)
+      failed = failed + 1;
+    $display("scan_mode 0  scan_out not zero in %0d of 4 cycles before the shift and %0d of 8 after it, %0d chains held a one  %s",
+             early_leaks, leaks, held_ones, good ? "pass" : "FAIL");
     if (failed != 0) begin
-      $display("shift FAIL: %0d of %0d chains", failed, CHAINS);
+      $display("shift FAIL: %0d of %0d checks", failed, CHAINS + 1);
       $fatal(1);
     end
     $display("shift pass");
