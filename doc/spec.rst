@@ -1324,9 +1324,23 @@ north edge over the middle of the die, above the descriptor cache, fetch
 issuer, AXI master and realign unit; the queue state sits below them. The
 staging ring fills the east half of the core as two columns (bank 0 and bank
 1) of four rows (lanes 0 to 3), all in R0, with channels of 60 to 80 um. The
-burst unit and its output FIFO form a narrow column at the east edge against
-the PHY pins. The AHB, scan and clock pins are on the south edge, and the
-``hclk`` logic is a small region in the south.
+burst unit and its output FIFO form a column at the east edge against the PHY
+pins, between the ring's east channel and the core edge. The AHB, scan and
+clock pins are on the south edge, and the ``hclk`` logic is a small region in
+the south.
+
+The burst unit is placed in a region of its own. Synthesis is flat, so the
+floorplan finds the unit from its registers (and the read port's pin
+registers, which its loader drives): every combinational cell whose loads are
+all burst cells or PHY ports belongs to it. The column is as wide as the
+unit's cell area at the placement density, plus a quarter for repair buffers
+and the clock tree (124 um for 9,401 cells and 117,800 um2 of the frozen RTL).
+The ring stands one channel west of it. Every other cell is in a second
+region west of the ring, so no logic fills the ring's channels. Without the
+burst region, the placer kept the unit in the west with the rest of the logic,
+and its paths to the PHY registers crossed all eight macros on 0.7 to 2.8 mm
+wires (run R2). The outline is capped at the specification's 7.25 mm2; the
+utilization rises above 45% if the cells need more than that outline gives.
 
 Payload crosses the ring from west to east: the realign unit writes through
 the lower channel of each row and the burst unit reads through the upper one.
@@ -1335,8 +1349,9 @@ top and address on the right, faces the AXI pins, and its read port, with data
 below and address on the left, faces the scheduler. Every macro keeps a
 channel of at least 60 um on each side with pins, and rows beside macros are at
 least 14 um tall so that they get taps. Each macro address, chip-select and
-mask pin has its own ``u_pin_drv`` inverter placed at the pin, and each read
-pin its ``read_data_q`` capture flop within 50 um. The floorplan script finds
+mask pin has its own ``u_pin_drv`` inverter placed at the pin, with a
+``buf_8`` beside it that gives it a sharp input edge, and each read pin its
+``read_data_q`` capture flop within 50 um. The floorplan script finds
 macros, drivers and pins by query.
 
 Signals route on met1 to met4. The power grid uses met4 and met5, with the

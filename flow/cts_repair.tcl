@@ -1,11 +1,11 @@
-# Timing repair against the built tree at both corners
+# Timing repair against the built tree at all three corners
 
 source [file join [file dirname [info script]] load.tcl]
 
 # Port budgets now count from the register nearest the mean arrival, which
 # the SDC finds once the tree is built.
 set ::clock_tree_built 1
-load_stage 4_1_cts.odb both
+load_stage 4_1_cts.odb all
 estimate_parasitics -placement
 
 repair_design
@@ -18,6 +18,7 @@ repair_timing -hold -hold_margin 0.02
 puts "hold buffers: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]"
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+join_regions
 detailed_placement
 check_placement -verbose
 
@@ -27,7 +28,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 # The timer gives slack per corner in seconds.
-foreach corner {slow fast} {
+foreach corner [corner_names all] {
     set scene [sta::find_scene $corner]
     puts [format "corner %s: setup %.3f ns, hold %.3f ns, TNS %.3f ns" $corner \
         [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::worst_slack_scene $scene min] * 1e9}] \

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] load.tcl]
 load_stage 3_2_resize.odb
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+join_regions
 detailed_placement
 optimize_mirroring
 check_placement -verbose

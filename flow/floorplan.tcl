@@ -39,6 +39,62 @@ set tap_share [expr {0.46 / (2 * $tap_distance)}]
 set core_area [expr {($cell_area + $macro_area - $tap_share * $blocked_area) / ($utilization - $tap_share)}]
 puts [format "Area: cells %.0f um2, macros %.0f um2, core %.0f um2 at %.0f%%" $cell_area $macro_area $core_area [expr {100 * $utilization}]]
 
+# Burst unit
+# Synthesis is flat, so the unit is found from its registers: every
+# combinational cell whose loads are all burst cells or PHY ports belongs to
+# it. Its area sizes the column that it gets between the ring and the PHY
+# edge.
+proc is_register {inst} {
+    return [expr {[$inst findITerm Q] ne "NULL" && [$inst findITerm CLK] ne "NULL"}]
+}
+
+proc feeds_only {inst members} {
+    set feeds 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        foreach bterm [$net getBTerms] {
+            if {![string match phy_* [$bterm getName]]} { return 0 }
+        }
+        foreach load [$net getITerms] {
+            if {$load ne $iterm && [$load isInputSignal] && ![dict exists $members [[$load getInst] getName]]} { return 0 }
+        }
+        set feeds 1
+    }
+    return $feeds
+}
+
+set burst_members {}
+foreach inst [$block getInsts] {
+    if {[string match u_burst.* [$inst getName]] && [is_register $inst]} { dict set burst_members [$inst getName] $inst }
+}
+# The read port's pin registers, which the burst unit's loader drives, go
+# with it.
+foreach inst [$block getInsts] {
+    if {![string match *u_pin_drv_addr1* [$inst getName]] && ![string match *u_pin_drv_csb1* [$inst getName]]} continue
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [is_register [$driver getInst]]} { dict set burst_members [[$driver getInst] getName] [$driver getInst] }
+}
+set grown 1
+while {$grown} {
+    set grown 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $burst_members [$inst getName]] || [is_register $inst] || [[$inst getMaster] isBlock]} continue
+        if {[feeds_only $inst $burst_members]} {
+            dict set burst_members [$inst getName] $inst
+            set grown 1
+        }
+    }
+}
+set burst_area 0.0
+dict for {name inst} $burst_members {
+    set master [$inst getMaster]
+    set twin [$db findMaster [scan_twin [$master getName]]]
+    if {$twin ne "NULL"} { set master $twin }
+    set burst_area [expr {$burst_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+puts [format "Burst unit: %d cells, %.0f um2" [dict size $burst_members] $burst_area]
+
 # Die
 # The die is aspect_ratio times as wide as it is tall; with a margin m all
 # round, (aspect H + (aspect - 1) 2m) H is the core area.
@@ -51,7 +107,15 @@ set grow [expr {($aspect_ratio - 1) * 2 * $core_margin}]
 set core_height [expr {(-$grow + sqrt($grow * $grow + 4 * $aspect_ratio * $core_area)) / (2 * $aspect_ratio)}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-set die_width [expr {round($aspect_ratio * $die_height / $site_width) * $site_width}]
+# The outline is capped at the specification's die area; above it the
+# utilization rises instead.
+if {$aspect_ratio * $die_height * $die_height > $die_area_max} {
+    set die_height [expr {sqrt($die_area_max / $aspect_ratio)}]
+    set core_height [expr {floor(($die_height - 2 * $core_margin) / $row_height) * $row_height}]
+    set die_height [expr {$core_height + 2 * $core_margin}]
+    puts [format "Die capped at %.0f um2" $die_area_max]
+}
+set die_width [expr {floor($aspect_ratio * $die_height / $site_width) * $site_width}]
 initialize_floorplan -site unithd \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
@@ -91,9 +155,14 @@ if {$channel < $channel_min} {
     error [format "four ring rows leave %.1f um channels in a %.1f um core" $channel $core_height]
 }
 
-# The column east of the ring holds the read-port drivers in one channel's
-# width and the PHY port registers in another.
-set ring_x1 [expr {$core_x1 - 2 * $channel_max}]
+# East of the ring, a channel holds the read-port drivers of bank 1 and then
+# the burst unit's column runs up to the PHY edge. The column is sized for
+# the unit's cells at the placement density, with room for repair buffers
+# and the clock tree.
+set burst_width [expr {$burst_growth * $burst_area / ($place_density * $core_height)}]
+set burst_x0 [expr {$core_x1 - $burst_width}]
+set burst_x0 [expr {$core_x0 + floor(($burst_x0 - $core_x0) / $site_width) * $site_width}]
+set ring_x1 [expr {$burst_x0 - $channel_max}]
 set ring_x0 [expr {$ring_x1 - 2 * $ring_width - $channel}]
 set ring_x0 [expr {$core_x0 + round(($ring_x0 - $core_x0) / $site_width) * $site_width}]
 
@@ -258,6 +327,26 @@ proc pin_side {box pin} {
     return [lindex [lsort -real -index 1 $distances] 0 0]
 }
 
+# An inv_16 driven straight from its register, across the die, had an input
+# edge so slow that its pin saw 0.23 ns at the slow corner. A buffer beside
+# it gives it a sharp input.
+proc add_pre_driver {driver x y} {
+    global pre_driver
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $pre_driver]
+    set input [$driver findITerm A]
+    set source [$input getNet]
+    set name [string map {u_pin_drv u_pin_pre} [$driver getName]]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    $input disconnect
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $net
+    $input connect $net
+    place_near $buffer $master $x $y
+    $buffer setPlacementStatus FIRM
+}
+
 set occupied {}
 foreach inst [$block getInsts] {
     if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} { occupy $inst [$inst getMaster] }
@@ -304,6 +393,7 @@ foreach macro [$block getInsts] {
             lassign [center [$cell getBBox]] cell_x cell_y
             set gap [expr {abs([um $cell_x] - $pin_x) + abs([um $cell_y] - $pin_y)}]
             if {$gap > $capture_distance} { error [format "[$cell getName] lies %.1f um from its macro pin" $gap] }
+            if {[string match *u_pin_drv* [$cell getName]]} { add_pre_driver $cell [um $cell_x] [um $cell_y] }
             incr pinned
         }
     }
@@ -327,6 +417,32 @@ set east [[dict get $ring 1 3] getBBox]
 set blockage [odb::dbBlockage_create $block [expr {[$west xMax] + [dbu $macro_halo]}] [$west yMin] \
     [expr {[$east xMin] - [dbu $macro_halo]}] [$east yMax]]
 $blockage setSoft
+
+# Burst region
+# The unit's cells must stay in the column; other cells may also use it.
+set burst_region [odb::dbRegion_create $block burst]
+odb::dbBox_create $burst_region [dbu $burst_x0] [dbu $core_y0] [dbu $core_x1] [dbu $core_y1]
+set burst_group [odb::dbGroup_create $burst_region burst]
+dict for {name inst} $burst_members {
+    if {![$inst isFixed]} { $burst_group addInst $inst }
+}
+puts [format "Burst column %.1f um wide from x = %.1f um, %d cells" [expr {$core_x1 - $burst_x0}] $burst_x0 [llength [$burst_group getInsts]]]
+
+# Logic region
+# Every other cell stays west of the ring. The placer cannot use blockages
+# together with regions (see the placement stage), so this region keeps the
+# logic out of the ring's channels, which the soft blockages did before:
+# placed without it, 13,400 cells went into the channels and global routing
+# had not finished after 40 minutes.
+set logic_x1 [expr {[um [[[dict get $ring 0 0] getBBox] xMin]] - $macro_halo}]
+set logic_region [odb::dbRegion_create $block logic]
+odb::dbBox_create $logic_region [dbu $core_x0] [dbu $core_y0] [dbu $logic_x1] [dbu $core_y1]
+set logic_group [odb::dbGroup_create $logic_region logic]
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock] || [dict exists $burst_members [$inst getName]]} continue
+    $logic_group addInst $inst
+}
+puts [format "Logic region up to x = %.1f um, %d cells" $logic_x1 [llength [$logic_group getInsts]]]
 
 # Pins
 # Each interface faces the unit that it serves: allocations on the west, AXI
@@ -401,10 +517,6 @@ place_edge $south_east south $middle [expr {$core_x0 + 0.75 * $core_width}]
 # depends on an input port through logic stays with that logic: pinned, its
 # path ran from the pin into the die and back (phy_sched_ready to
 # phy_sched_valid, 1.1 ns short).
-proc is_register {inst} {
-    return [expr {[$inst findITerm Q] ne "NULL" && [$inst findITerm CLK] ne "NULL"}]
-}
-
 proc reaches_input {net depth} {
     foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "INPUT"} { return 1 }

@@ -6,7 +6,34 @@ load_stage 2_3_pdn.odb
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# Blockages
+# The placer counts every blockage of the die as fixed area inside each
+# region, which leaves the burst region a negative density (GPL-0302).
+# Blockages are therefore lifted while it runs, the logic region keeps the
+# cells out of the ring's channels meanwhile, and the blockages are put back
+# for legalisation.
+set block [ord::get_db_block]
+set blockages {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage isSoft]]
+    odb::dbBlockage_destroy $blockage
+}
+
 global_placement -timing_driven -density $place_density
+
+foreach blockage $blockages {
+    lassign $blockage x0 y0 x1 y1 soft
+    set restored [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    if {$soft} { $restored setSoft }
+}
+
+# The logic region served the placer alone. With it the legaliser crashed
+# (signal 11 in its padding check), so it goes before legalisation, and the
+# burst region stays.
+set logic [$block findGroup logic]
+odb::dbGroup_destroy $logic
+odb::dbRegion_destroy [$block findRegion logic]
 
 source $repo/flow/scan_stitch.tcl
 

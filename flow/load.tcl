@@ -13,23 +13,34 @@ set macro_views $build/macros
 set macros {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 set slow_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set fast_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set typical_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
 # Placement times the slow corner alone. From the clock tree on, hold is
-# repaired at the fast corner too; the SRAMs have their typical view in both.
+# repaired at the fast corner too ("both"), and at the typical one as well
+# ("all"), as sign-off judges hold at all three; the SRAMs have their typical
+# view in each.
+proc corner_names {corners} {
+    switch $corners {
+        slow { return {slow} }
+        both { return {slow fast} }
+        all { return {slow typical fast} }
+    }
+    error "unknown corner set $corners"
+}
+
 proc read_libraries {{corners slow}} {
-    global slow_lib fast_lib macro_views macros
+    global slow_lib typical_lib fast_lib macro_views macros
     if {$corners eq "slow"} {
         read_liberty $slow_lib
         foreach macro $macros { read_liberty $macro_views/$macro.lib }
         return
     }
-    define_corners slow fast
-    read_liberty -corner slow $slow_lib
-    read_liberty -corner fast $fast_lib
-    foreach macro $macros {
-        read_liberty -corner slow $macro_views/$macro.lib
-        read_liberty -corner fast $macro_views/$macro.lib
+    set names [corner_names $corners]
+    define_corners {*}$names
+    foreach corner $names {
+        read_liberty -corner $corner [set ${corner}_lib]
+        foreach macro $macros { read_liberty -corner $corner $macro_views/$macro.lib }
     }
 }
 
@@ -51,7 +62,7 @@ proc rule_value {rules table spacing column} {
 
 proc set_parasitics {{corner ""}} {
     global rc_rules
-    set extreme [expr {$corner eq "fast" ? "min" : "max"}]
+    set extreme [dict get {"" max slow max typical nom fast min} $corner]
     set scope [expr {$corner eq "" ? {} : [list -corner $corner]}]
     set file [open $rc_rules.$extreme.calibre]
     set rules [read $file]
@@ -84,8 +95,7 @@ proc load_stage {database {corners slow}} {
     if {$corners eq "slow"} {
         set_parasitics
     } else {
-        set_parasitics slow
-        set_parasitics fast
+        foreach corner [corner_names $corners] { set_parasitics $corner }
     }
 
     # Repair and placement settings
@@ -107,4 +117,29 @@ proc load_stage {database {corners slow}} {
 proc scan_twin {name} {
     if {[regexp {^sky130_fd_sc_hd__(e?df[a-z]+_\d+)$} $name -> base]} { return sky130_fd_sc_hd__s$base }
     return ""
+}
+
+# Region members
+# Buffers added by repair and the clock tree join no group, and the legaliser
+# keeps cells of no group out of a region. A new cell that the placer or the
+# repair put inside the burst column therefore joins its group before each
+# legalisation, so that the PHY port buffers stay at their pins.
+proc join_regions {} {
+    set block [ord::get_db_block]
+    set joined 0
+    foreach group [$block getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} continue
+        foreach box [$region getBoundaries] {
+            foreach inst [$block getInsts] {
+                if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced] || [$inst isFixed]} continue
+                lassign [$inst getLocation] x y
+                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                    $group addInst $inst
+                    incr joined
+                }
+            }
+        }
+    }
+    puts "Cells joining their region's group: $joined"
 }

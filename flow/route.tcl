@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
-load_stage 4_cts.odb both
+load_stage 4_cts.odb all
 set block [ord::get_db_block]
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -34,6 +34,7 @@ repair_design
 repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate* */sky130_fd_sc_hd__dlymetal*}]
 repair_timing -hold -hold_margin 0.02
+join_regions
 detailed_placement
 global_route -end_incremental
 
@@ -50,6 +51,7 @@ report_tns
 # driver's diffusion already shares the wire, and the 30% margin and five
 # rounds of the first run spent 10,900 diodes mostly on such nets.
 repair_antennas -iterations 3 -ratio_margin 15
+join_regions
 detailed_placement
 check_placement -verbose
 global_connect

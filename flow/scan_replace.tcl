@@ -21,11 +21,13 @@ foreach inst [$block getInsts] {
     set location [$inst getLocation]
     set orient [$inst getOrient]
     set status [$inst getPlacementStatus]
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
 
     set inst [odb::dbInst_create $block $twin $name]
     foreach {pin net} $connections { [$inst findITerm $pin] connect $net }
     [$inst findITerm SCE] connect $scan_enable
+    if {$group ne "NULL"} { $group addInst $inst }
     if {$status ne "NONE"} {
         $inst setOrient $orient
         $inst setLocation {*}$location

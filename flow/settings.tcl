@@ -2,6 +2,7 @@
 
 # Floorplan
 set utilization 0.45
+set die_area_max 7250000.0
 set aspect_ratio 1.5
 set core_margin 10.0
 set macro_halo 5.0
@@ -12,6 +13,10 @@ set tap_distance 14.0
 set macro_top_pitch 6.9
 set macro_top_offset 0.8
 set capture_distance 50.0
+set pre_driver sky130_fd_sc_hd__buf_8
+# Burst column: the unit's cell area at placement density, grown by a
+# quarter for repair buffers and the clock tree
+set burst_growth 1.25
 
 # Pins
 set pin_layer_vertical met2
@@ -28,7 +33,10 @@ set chains_core 11
 set chains_fabric 1
 
 # Placement and repair
-set place_density 0.55
+# At 0.55 the logic packed into a band along the ring's west side and global
+# routing did not converge there (run R3); the free area allows a lower
+# target.
+set place_density 0.42
 set max_fanout 20
 
 # Routing

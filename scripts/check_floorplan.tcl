@@ -200,6 +200,26 @@ foreach macro [concat [dict values [dict get $ring 0]] [dict values [dict get $r
 result [expr {$drivers > 0 && $far_drivers == 0}] [format "%d address, select and mask pins each driven by a u_pin_drv cell within %.0f um (worst %.1f)" $drivers $driver_distance $worst_driver]
 result [expr {$captures > 0 && $far_captures == 0}] [format "%d read data pins each captured by a register within %.0f um (worst %.1f)" $captures $capture_limit $worst_capture]
 
+# Burst column
+# The burst unit's registers sit in the column between the ring and the PHY
+# edge.
+set column [$block findRegion burst]
+set outside 0
+set in_unit 0
+if {$column ne "NULL"} {
+    set box [lindex [$column getBoundaries] 0]
+    set ring_east 0
+    foreach lane {0 1 2 3} { set ring_east [expr {max($ring_east, [[[dict get $ring 1 $lane] getBBox] xMax])}] }
+    foreach inst [$block getInsts] {
+        if {![string match u_burst.* [$inst getName]] || [$inst findITerm CLK] eq "NULL" || ![$inst isPlaced]} continue
+        incr in_unit
+        lassign [center [$inst getBBox]] x y
+        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} { incr outside }
+    }
+    result [expr {[$box xMin] > $ring_east && [$box xMax] == [$core xMax]}] [format "burst column from %.1f um to the core's east edge, east of the ring (%.1f um)" [um [$box xMin]] [um $ring_east]]
+}
+result [expr {$column ne "NULL" && $in_unit > 0 && $outside == 0}] "$in_unit burst unit registers, $outside outside the burst column"
+
 # Pins
 proc edge_of {bterm} {
     set die [[ord::get_db_block] getDieArea]
@@ -314,13 +334,31 @@ proc next_register {net} {
     return ""
 }
 
+proc source_port {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} { return "" }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+}
+
+# A chain reaches its scan_out through buffers and one and2 whose other
+# input is scan_mode, which holds the port low in functional mode.
 proc source_register {net} {
+    set gated 0
     while {$net ne "NULL"} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} { return "" }
         set inst [$driver getInst]
-        if {[$inst findITerm SCD] ne "NULL"} { return $inst }
-        if {![is_buffer $inst]} { return "" }
+        if {[$inst findITerm SCD] ne "NULL"} { return [expr {$gated ? $inst : ""}] }
+        if {[string match *__and2_* [[$inst getMaster] getName]] && !$gated
+            && [source_port [[$inst findITerm B] getNet]] eq "scan_mode"} {
+            set gated 1
+        } elseif {![is_buffer $inst]} {
+            return ""
+        }
         set net [[$inst findITerm A] getNet]
     }
     return ""
@@ -350,7 +388,7 @@ for {set index 0} {$index < $chains_core + $chains_fabric} {incr index} {
     set pure [expr {[dict size $roots] == 1}]
     set root [lindex [dict keys $roots] 0]
     if {$pure && [dict exists $counts $root]} { dict incr counts $root }
-    result [expr {$length > 0 && $ends && $pure}] "chain $index: $length registers on [join [dict keys $roots] {, }], ends at scan_out\[$index\]"
+    result [expr {$length > 0 && $ends && $pure}] "chain $index: $length registers on [join [dict keys $roots] {, }], ends at scan_out\[$index\] through the scan_mode gate"
     if {$last ne ""} {
         result [expr {![string match *meta_q* [$last getName]]}] "chain $index does not end on a synchronizer's first stage"
     }

@@ -1,8 +1,10 @@
 # Clock insertion, skew and port-register offsets: DATABASE=FILE openroad -exit scripts/clock_report.tcl
 #
 # Each corner is timed in a session of its own (the script runs itself once
-# for each), with the functional SDC, propagated clocks and placement
-# parasitics, or the SPEF named by SPEF_SLOW or SPEF_FAST. The latency of a
+# for each, or only for CLOCK_REPORT_CORNERS), with the functional SDC,
+# propagated clocks and placement parasitics, or the SPEF named by SPEF_SLOW,
+# SPEF_TYPICAL or SPEF_FAST. Placement estimates at the typical corner use
+# the max rules, which overstates its clock slew a little. The latency of a
 # sink is the midpoint of its early and late arrival, as sign-off takes it,
 # so the 5% derates do not count as skew. SRAM clock pins are taken at the
 # rising edge, which registers their inputs, although the timer lists them
@@ -16,7 +18,9 @@ set repo [file normalize [file join [file dirname [info script]] ..]]
 set skew_limit 0.6
 set port_window 0.5
 set port_aim 0.3
-set clock_ports {clk {phy_ axi_ alloc_} hclk {ahb_}}
+set clock_slew_limit 0.5
+set typical_slew_limit 0.15
+set clock_ports {clk {phy_ axi_ alloc_ scan_in scan_out} hclk {ahb_ scan_in scan_out}}
 
 if {![info exists ::env(DATABASE)]} {
     puts "FAIL  DATABASE is not set"
@@ -31,7 +35,9 @@ if {![file exists $database]} {
 # One session per corner
 if {![info exists ::env(CLOCK_REPORT_CORNER)]} {
     set failed 0
-    foreach corner {slow fast} {
+    set corners {slow typical fast}
+    if {[info exists ::env(CLOCK_REPORT_CORNERS)]} { set corners $::env(CLOCK_REPORT_CORNERS) }
+    foreach corner $corners {
         set ::env(CLOCK_REPORT_CORNER) $corner
         set status [catch {exec [info nameofexecutable] -threads 4 -no_init -exit [info script] 2>@1} output]
         set lines [lsearch -all -inline -regexp [split $output "\n"] {^(corner|  |PASS|FAIL)}]
@@ -73,6 +79,7 @@ proc is_macro {pin} {
 }
 
 # Design and corner
+set typical_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 read_db $database
 define_corners $corner
 read_liberty -corner $corner [set ${corner}_lib]
@@ -134,6 +141,21 @@ dict for {clock_name prefixes} $clock_ports {
         incr failures
     }
 
+    # Clock pin slew
+    set slew_limit [expr {$corner eq "typical" ? $typical_slew_limit : $clock_slew_limit}]
+    set worst_slew {0.0 ""}
+    set over 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[is_macro $pin]} continue
+        set vertex [lindex [$pin vertices] 0]
+        set slew [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e9}]
+        if {$slew > $slew_limit} { incr over }
+        if {$slew > [lindex $worst_slew 0]} { set worst_slew [list $slew [get_full_name $pin]] }
+    }
+    puts [format "  clock pin slew max %.1f ps (limit %.0f), %d pins over, at %s" \
+        [expr {1000 * [lindex $worst_slew 0]}] [expr {1000 * $slew_limit}] $over [lindex $worst_slew 1]]
+    if {$over} { incr failures }
+
     # Port registers by interface
     foreach prefix $prefixes {
         set inputs [get_ports -quiet -filter "direction == input" ${prefix}*]
@@ -161,7 +183,13 @@ dict for {clock_name prefixes} $clock_ports {
                 if {$worst eq "" || $offset > [lindex $worst 0]} { set worst [list $offset $name] }
             }
         }
-        if {![llength $values]} { fail "no register of clock $clock_name at the ${prefix}* ports" }
+        if {![llength $values]} {
+            if {[string match scan_* $prefix]} {
+                puts "  port registers $prefix none of clock $clock_name"
+                continue
+            }
+            fail "no register of clock $clock_name at the ${prefix}* ports"
+        }
         lassign [stats $values] low mean high
         puts [format "  port registers %-6s %4d  min %6.3f  max %6.3f  spread %.3f  worst offset %.3f ns (window %.2f, aim %.2f) at %s" \
             $prefix [llength $values] $low $high [expr {$high - $low}] [lindex $worst 0] $port_window $port_aim [lindex $worst 1]]
