@@ -7,12 +7,13 @@ SIGNOFF_CONFIG := signoff/athenry_bpe.toml
 include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
+include flow/eco.mk
 include tests/tests.mk
 
-.PHONY: help ci ci-signoff signoff
+.PHONY: help ci ci-signoff signoff signoff-eco
 
 help:
-	@echo "targets: model bench synth floorplan place cts route final views ci signoff"
+	@echo "targets: model bench synth floorplan place cts route final views eco ci signoff signoff-eco"
 
 # checks on every landing (see README)
 ci: ci-signoff ci-place
@@ -31,4 +32,12 @@ signoff: final views
 	for check in scan-shift scan-shift-bad reset-x reset-x-bad clock-report check-floorplan; do \
 		$(MAKE) --no-print-directory $$check || { echo "FAIL  $$check"; status=1; }; \
 	done; \
+	exit $$status
+
+# Sign-off of the ECO revision on the base's routed database, with its
+# hold-buffer check and that check's bad input
+signoff-eco: final
+	status=0; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory hold-buffer-share-bad || { echo "FAIL  hold-buffer-share-bad"; status=1; }; \
 	exit $$status

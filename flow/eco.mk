@@ -1,0 +1,47 @@
+# Industrial revision: the hold and slew ECO on the base's routed database, its GDS and sign-off
+
+ECO_BUILD ?= $(BUILD)/eco
+ECO_CONFIG := signoff/athenry_bpe_eco.toml
+ECO_STAGE = FLOW_BUILD=$(abspath $(FLOW_BUILD)) ECO_BUILD=$(abspath $(ECO_BUILD)) $(OPENROAD)
+
+.PHONY: eco eco-signoff hold-buffer-share hold-buffer-share-bad
+
+eco: $(ECO_BUILD)/7_eco.gds
+
+$(ECO_BUILD)/7_eco.odb $(ECO_BUILD)/7_eco.def $(ECO_BUILD)/7_eco.v &: $(FLOW_BUILD)/6_final.odb flow/eco.tcl flow/eco_wires.tcl flow/athenry_bpe_eco.sdc $(STAGE_COMMON)
+	@mkdir -p $(ECO_BUILD)
+	$(ECO_STAGE) flow/eco.tcl 2>&1 | tee $(ECO_BUILD)/eco.log
+
+# GDS
+# The layer file finds its LEFs relative to the DEF, so the ECO has its own.
+$(ECO_BUILD)/klayout.lyt: $(MACRO_VIEWS)
+	@mkdir -p $(ECO_BUILD)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+		--output $@ --lef-files $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+		$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(abspath $(filter %.lef,$(MACRO_VIEWS))) \
+		--reference-dir $(abspath $(ECO_BUILD))
+
+$(ECO_BUILD)/7_eco.gds: $(ECO_BUILD)/7_eco.def $(ECO_BUILD)/klayout.lyt
+	klayout -zz -rd design_name=athenry_bpe -rd in_def=$(abspath $(ECO_BUILD))/7_eco.def \
+		-rd in_files="$(GDS_INPUTS)" -rd seal_file="" -rd out_file=$(abspath $@) \
+		-rd tech_file=$(abspath $(ECO_BUILD))/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py
+
+# Sign-off of the revision, and the hold-buffer target that it does not measure
+eco-signoff: eco
+	status=0; \
+	signoff run $(ECO_CONFIG) -D base=$(FLOW_BUILD) -D eco=$(ECO_BUILD) --out $(BUILD)/signoff/eco || status=1; \
+	$(MAKE) --no-print-directory hold-buffer-share || { echo "FAIL  hold-buffer-share"; status=1; }; \
+	exit $$status
+
+hold-buffer-share: $(ECO_BUILD)/7_eco.odb scripts/hold_buffer_share.tcl
+	DATABASE=$< BASE_DATABASE=$(FLOW_BUILD)/6_final.odb $(OPENROAD) scripts/hold_buffer_share.tcl
+
+# The check must fail on a copy of the revision with 8% of its cell area added
+# as hold-named delay cells, and on a database that is not there.
+hold-buffer-share-bad: $(ECO_BUILD)/7_eco.odb scripts/hold_buffer_share.tcl flow/eco_bad_hold.tcl
+	DATABASE=$< BAD_DATABASE=$(ECO_BUILD)/hold_bad.odb $(OPENROAD) flow/eco_bad_hold.tcl
+	! DATABASE=$(ECO_BUILD)/hold_bad.odb $(OPENROAD) scripts/hold_buffer_share.tcl > $(ECO_BUILD)/hold_bad.log
+	grep -q "^FAIL  hold buffers are" $(ECO_BUILD)/hold_bad.log
+	! DATABASE=$(ECO_BUILD)/missing.odb $(OPENROAD) scripts/hold_buffer_share.tcl > $(ECO_BUILD)/hold_missing.log
+	grep -q "^FAIL  the check cannot run" $(ECO_BUILD)/hold_missing.log
+	@echo "hold-buffer-share-bad: the padded copy and the missing database both failed"

@@ -1,0 +1,243 @@
+# Hold and slew ECO of the industrial revision, on the routed base database
+
+source [file join [file dirname [info script]] load.tcl]
+source $repo/flow/eco_wires.tcl
+set eco_build $::env(ECO_BUILD)
+set reports $eco_build/reports
+file mkdir $reports
+set ::clock_tree_built 1
+
+# Base database
+# We start from 6_final.odb, the layout that the base revision signs off, so
+# that sign-off's extraction of it can be read and the frozen check compares
+# against it. Its fill goes out here and is placed again after routing.
+set base_database $build/6_final.odb
+read_db $base_database
+set block [ord::get_db_block]
+remove_fillers
+
+# Sign-off's parasitics
+# Sign-off's SPEF is read only if its report lists this database's checksum
+# among its inputs, so an extraction of an older layout is never used. Else
+# each corner is extracted here with sign-off's rules and via resistances.
+set signoff_run [expr {[info exists ::env(SIGNOFF_RUN)] ? $::env(SIGNOFF_RUN) : "$repo/build/signoff/full"}]
+set corners {slow typical fast}
+set spef_names {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
+set checksum [lindex [exec sha256sum $base_database] 0]
+set signed_off 0
+if {[file exists $signoff_run/report.json]} {
+    set inputs [exec python3 -c {import json, sys; print(*json.load(open(sys.argv[1]))["inputs"].values())} $signoff_run/report.json]
+    set signed_off [expr {$checksum in $inputs}]
+}
+set spef {}
+if {$signed_off} {
+    foreach corner $corners { dict set spef $corner $signoff_run/parasitics/[dict get $spef_names $corner].spef }
+    puts "ECO: parasitics of sign-off run $signoff_run"
+} else {
+    foreach {layer resistance} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $resistance
+    }
+    foreach corner $corners extreme {max nom min} {
+        define_process_corner -ext_model_index 0 $corner
+        extract_parasitics -ext_model_file $rc_rules.$extreme.calibre
+        write_spef $eco_build/base_$corner.spef
+        dict set spef $corner $eco_build/base_$corner.spef
+    }
+    puts "ECO: no sign-off run of this database, parasitics extracted here"
+}
+
+# Libraries at sign-off's three corners
+set typical_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+define_corners {*}$corners
+foreach corner $corners lib [list $slow_lib $typical_lib $fast_lib] {
+    read_liberty -corner $corner $lib
+    foreach macro $macros { read_liberty -corner $corner $macro_views/$macro.lib }
+}
+
+# Parasitics
+# New and changed nets get placement estimates from the layer values, and
+# every other net keeps its extracted parasitics.
+foreach corner $corners { set_parasitics $corner }
+estimate_parasitics -placement
+foreach corner $corners { read_spef -corner $corner [dict get $spef $corner] }
+
+read_sdc $repo/flow/athenry_bpe_eco.sdc
+
+# Test controls left free, as in the flow's stages
+set_false_path -from [get_ports {scan_en scan_mode}]
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_8 */sky130_fd_sc_hd__probec_p_8 */sky130_fd_sc_hd__lpflow_*}]
+set delay_cells [get_lib_cells {*/sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate* */sky130_fd_sc_hd__dlymetal*}]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# Misses on the base
+proc report_state {label} {
+    global corners
+    puts "ECO: $label"
+    foreach corner $corners {
+        puts "ECO: $label $corner"
+        report_checks -path_delay max -scenes $corner -format slack_only
+        report_checks -path_delay min -scenes $corner -format slack_only
+    }
+    report_tns
+    puts "ECO: $label slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"
+}
+
+report_state "base"
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_base_electrical.rpt
+report_checks -path_delay min -group_path_count 200 -format end > $reports/eco_base_hold.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout input} > $reports/eco_base_hold_paths.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout input} > $reports/eco_base_setup_paths.rpt
+
+# Slew misses by cause
+# Each failing net is listed with its driver, its loads and its span, so a
+# weak driver (short net) can be told from a long wire.
+set slew_nets [eco_slew_nets $reports/eco_base_electrical.rpt $reports/eco_base_slew_nets.rpt]
+puts "ECO: $slew_nets nets over the slew limit, worst 10:"
+puts [exec head -12 $reports/eco_base_slew_nets.rpt]
+
+# Cells and pins before repair
+set masters {}
+set pins_before {}
+set places {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set pins_before [$net getName] [eco_net_pins $net]
+}
+set worst_setup [sta::worst_slack_cmd max]
+set base_antennas [check_antennas]
+
+
+# Slew and capacitance
+# repair_design sizes a weak driver up first and splits a long wire with
+# buffers where that is not enough. The margin covers the new wires, which
+# are timed on placement estimates until sign-off extracts them.
+set_dont_use $delay_cells
+repair_design -slew_margin 10 -cap_margin 10
+report_state "after slew repair"
+
+# Hold
+# A hold miss is a short path, so delay goes in at the capture end: repair
+# puts delay cells in front of the failing register pins, at all three
+# corners, and never where setup would fail. The 20 ps beyond the
+# uncertainty covers the reroute of the new nets, and the buffer cap keeps
+# the ECO inside its budget of added cells.
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 0.02 -skip_buffer_removal -max_buffer_percent 1.5
+set_dont_use $delay_cells
+
+# Setup
+# The ECO must not cost setup. Repair runs only if the worst slack fell below
+# both the base's and zero, and then without removing base buffers.
+set worst_now [sta::worst_slack_cmd max]
+if {$worst_now < min($worst_setup, 0.0) - 1e-12} {
+    repair_timing -setup -skip_buffer_removal -repair_tns 100
+}
+report_state "after hold repair"
+
+# Legalization
+# Unchanged cells are locked, so that only new and resized cells move. A
+# resized cell that the floorplan fixed (a pin driver, a capture or port
+# register) is freed for this step and fixed again where it lands.
+set locked {}
+set freed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set status [$inst getPlacementStatus]
+    if {$status ni {PLACED FIRM FIXED} || [[$inst getMaster] isBlock] || ![dict exists $masters $name]} continue
+    set same [expr {[dict get $masters $name] eq [[$inst getMaster] getName]}]
+    if {$same && $status eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    } elseif {!$same && $status ne "PLACED"} {
+        $inst setPlacementStatus PLACED
+        lappend freed [list $inst $status]
+    }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+join_regions
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach pair $freed {
+    lassign $pair inst status
+    $inst setPlacementStatus $status
+}
+puts "ECO: [llength $freed] fixed cells resized"
+check_placement -verbose
+
+# Cell changes
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+        incr added
+        continue
+    }
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} { incr resized }
+    if {[dict get $places $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} { incr moved }
+}
+
+# Wires of the changed nets
+# A net is routed again when a pin was added or removed, or its cell changed
+# or moved. Nets whose routing the detailed router cannot read back are
+# routed again too (see eco_wires.tcl).
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [eco_net_pins $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr rerouted
+}
+set unreadable [eco_destroy_unreadable $block]
+puts "ECO: $added cells added, $resized resized, $moved moved, $rerouted nets rerouted for their pins, $unreadable for unreadable wires"
+
+# Global routing
+# Every net gets new guides, and the detailed router uses them only for the
+# nets without wires. We route the whole design because the incremental
+# router (global_route -start_incremental, -end_incremental) was still in its
+# maze routing after 70 minutes on run R2's 7,565 changed nets, where this
+# takes three. Ten rounds on the overflow are enough: with fifty the router
+# took 20 minutes and still left some, which the detailed router settles.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+global_route -allow_congestion -congestion_iterations 10
+
+# Detailed routing of the nets without wires
+eco_detailed_route $reports eco_route
+
+# Antennas on the rerouted nets
+# Nets that the base left over the limit stay so, so rounds run only while
+# there are more than in the base, and stop once they no longer help. On
+# run R2 the detailed route after repair_antennas stopped with DRT-0352
+# (input route guides are congested), so the guides are made again first,
+# with the overflow taken as above.
+set violations [check_antennas]
+set round 0
+while {$violations > $base_antennas && $round < 3} {
+    repair_antennas
+    global_route -allow_congestion -congestion_iterations 10
+    eco_detailed_route $reports eco_antenna_$round
+    incr round
+    set left [check_antennas]
+    if {$left >= $violations} break
+    set violations $left
+}
+check_antennas -report_file $reports/eco_antenna.rpt
+
+# Fill
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+
+write_db $eco_build/7_eco.odb
+write_def $eco_build/7_eco.def
+write_verilog $eco_build/7_eco.v

@@ -1,0 +1,181 @@
+# Net and wire helpers of the ECO
+
+# Instance, pin, cell and location of each pin of a net, sorted
+proc eco_net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return [lsort $pins]
+}
+
+# Nets over the slew limit, worst first, with driver, loads and the span of
+# their pins (half the perimeter of the box around them),
+# from the max slew section of a report_check_types report
+proc eco_slew_nets {report file} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set worst {}
+    set section ""
+    set in [open $report]
+    foreach line [split [read $in] "\n"] {
+        if {[regexp {^max (\S+)} $line -> section]} continue
+        if {$section ne "slew" || ![regexp {^(\S+)\s+\S+\s+\S+\s+(-\S+) \(VIOLATED\)} $line -> pin slack]} continue
+        set object [get_pins -quiet $pin]
+        if {$object eq ""} { set object [get_ports -quiet $pin] }
+        set net [get_nets -quiet -of_objects $object]
+        if {$net eq ""} continue
+        set net [sta::sta_to_db_net $net]
+        if {![dict exists $worst $net] || $slack < [dict get $worst $net]} { dict set worst $net $slack }
+    }
+    close $in
+    set rows {}
+    dict for {net slack} $worst {
+        set name [$net getName]
+        set driver "port"
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [[[$iterm getInst] getMaster] getName]
+            } else {
+                incr loads
+            }
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {$found} {
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        set length 0
+        if {[llength $xs]} {
+            set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        }
+        lappend rows [list $slack $name $driver $loads $length]
+    }
+    set out [open $file w]
+    puts $out [format "%-8s %-10s %-6s %-32s %s" "slack" "span um" "loads" "driver" "net"]
+    foreach row [lsort -real -index 0 $rows] {
+        lassign $row slack name driver loads length
+        puts $out [format "%-8.2f %-10.0f %-6d %-32s %s" $slack $length $loads $driver $name]
+    }
+    close $out
+    return [dict size $worst]
+}
+
+# Wires that the detailed router cannot read back
+# Some nets leave the base's detailed routing with an L on one layer whose
+# leg ends flush (extension 0). detailed_route reads such an L back as a
+# diagonal between the far ends and stops (DRT-1010), and a net whose wire
+# it read wrongly can later fail its connectivity check (DRT-0206). Their
+# wires are destroyed, so they are routed again from their guides. The scan
+# takes every such L, a superset of what one run rejects.
+proc eco_flush_corner {decoder wire} {
+    set starts [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]
+    set vias [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]
+    set ends {}
+    set corners {}
+    set layer ""
+    set last ""
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op in $starts} {
+            set layer [[$decoder getLayer] getName]
+            set last ""
+            continue
+        }
+        if {$op in $vias} {
+            set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+            set bottom [[$via getBottomLayer] getName]
+            set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
+            continue
+        }
+        if {$op == $odb::dbWireDecoder_POINT} {
+            set point [concat [$decoder getPoint] {{}}]
+        } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+            set point [$decoder getPoint_ext]
+        } else {
+            continue
+        }
+
+        # Segment ends by layer and point, and the corners behind flush ends
+        lassign $point x y extension
+        if {$last ne ""} {
+            lassign $last x0 y0 extension0
+            if {$x != $x0 || $y != $y0} {
+                set direction [expr {$y == $y0 ? "horizontal" : "vertical"}]
+                dict lappend ends "$layer $x0 $y0" $direction
+                dict lappend ends "$layer $x $y" $direction
+                if {$extension0 eq "0"} { lappend corners "$layer $x $y" }
+                if {$extension eq "0"} { lappend corners "$layer $x0 $y0" }
+            }
+        }
+        set last $point
+    }
+    foreach corner $corners {
+        if {[llength [lsort -unique [dict get $ends $corner]]] > 1} { return 1 }
+    }
+    return 0
+}
+
+proc eco_destroy_unreadable {block} {
+    set decoder [odb::dbWireDecoder]
+    set count 0
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[eco_flush_corner $decoder $wire]} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    return $count
+}
+
+# Detailed routing with the nets that it cannot take as they are
+# An untouched net that the router rips up beside a rerouted one can lack
+# access points (DRT-1231), and one whose wires it read wrongly fails its
+# connectivity check (DRT-0206) or keeps a short that the router cannot mend.
+# Each such net loses its wires and the router runs again, a few times at
+# most.
+proc eco_detailed_route {reports name} {
+    set block [ord::get_db_block]
+    set drc $reports/$name.drc.rpt
+    for {set attempt 0} {$attempt < 4} {incr attempt} {
+        set log $reports/$name.$attempt.log
+        set command [list detailed_route -output_drc $drc -verbose 1]
+        set failed [catch {tee -file $log $command} message]
+        set nets {}
+        if {$failed} {
+            set file [open $log]
+            set text [read $file]
+            close $file
+            foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+                set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+                if {$net ne ""} { lappend nets [[sta::sta_to_db_net $net] getName] }
+            }
+            foreach {line net} [regexp -all -inline {checkConnectivity break, net (\S+)} $text] { lappend nets $net }
+            if {![llength $nets]} { error "detailed routing failed: $message" }
+        } elseif {[file exists $drc]} {
+            set file [open $drc]
+            set text [read $file]
+            close $file
+            foreach {line net} [regexp -all -inline {net:(\S+)} $text] { lappend nets $net }
+        }
+        set wires {}
+        foreach net_name [lsort -unique $nets] {
+            set net [$block findNet $net_name]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            lappend wires $net_name
+        }
+        if {![llength $wires]} { return }
+        puts "ECO: detailed routing left [llength $wires] nets failing ([join [lrange $wires 0 9] {, }]); their wires are routed again"
+    }
+    if {$failed} { error "detailed routing still failing after $attempt attempts: $message" }
+    puts "ECO: detailed routing still leaves violations after $attempt attempts"
+}
