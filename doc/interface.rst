@@ -151,7 +151,8 @@ Allocation stream (west edge)
      - 16
      - clk
      -
-     - StartTime of the flagged structure.
+     - StartTime of the flagged structure, the effective StartTime for a
+       chained one (see Chained structures).
    * - ``alloc_operation``
      - in
      - 1
@@ -276,7 +277,8 @@ PHY (east edge)
      - 15
      - clk
      - 0
-     - Burst length in 128-bit words, ``ceil(GrantSize / 4)``.
+     - Burst length in 128-bit words, the sum of ``ceil(GrantSize / 4)`` over
+       the grants of the burst.
    * - ``phy_sched_profile``
      - out
      - 2
@@ -409,14 +411,16 @@ need not stay high. ``alloc_ready`` is a flop: it is high at edge *k* only if
 the engine can take one more structure whatever happens at edge *k*. It is
 low while the core is in reset and may fall at other times; the framer must not
 depend on when. It is always high when the core is out of reset, the intake
-holds no structure and the grant table has at least three free entries.
+holds no structure and the grant table has a free entry. The intake keeps back
+no spare entries, so every entry of the table can fill.
 
 Structures are taken and discarded without a count while ``alloc_operation``
 is low, while a rewind caused by leaving Operation has not finished, and while
 CTRL.ENABLE is 0. A structure with a bad HEC, one whose Alloc-ID matches no
 enabled queue, one that arrives out of order and one too small for its own
 overhead words are dropped and counted (see the specification, section
-Intake).
+Intake), and so is a chained structure that cannot continue a chain (see
+below).
 
 ``alloc_flag_valid`` is a pulse and needs no ready. The flag is delayed through
 the intake so that it is applied after every structure taken at or before the
@@ -427,6 +431,53 @@ ignored while ``alloc_operation`` is low and while the core is in reset.
 
 ``alloc_operation`` is sampled through one flop. A falling edge starts a stop
 (see Rewind below); it has no other timing relation to the stream.
+
+Chained structures
+~~~~~~~~~~~~~~~~~~
+
+A structure with StartTime 0xFFFF is chained: it continues the burst of the
+structure taken just before it. Its effective StartTime is the predecessor's
+effective StartTime plus the predecessor's GrantSize, and it is matched by
+flags under that value, so the framer must compute it the same way when it
+flags a chained structure. Each grant of a burst occupies exactly its own
+``ceil(GrantSize / 4)`` words from its effective StartTime. A chained structure
+is dropped and counted in CHAIN_DROP_COUNT when:
+
+* the structure taken just before it was discarded or dropped for any reason;
+* it carries ``alloc_first``, or its ``alloc_frame`` differs from that of its
+  predecessor;
+* its chain already holds 16 grants;
+* its effective StartTime would be 0xFFFF or more, or is not a whole number
+  of 128-bit words (four StartTime units) after the StartTime of the chain's
+  first structure;
+* the chain was closed by a gap (below), or its burst was closed because the
+  grant table was full with it (see the specification, section Scheduler).
+
+A chain stays open only while structures keep coming. At every ``clk`` edge at
+which ``alloc_valid`` is sampled low while ``alloc_ready`` is high and the
+engine holds no unchecked structure, a gap count rises by one, and an edge
+with ``alloc_valid`` high clears it. When the count reaches 64 the chain is
+closed. The framer must offer the structures of one chain with fewer than 64
+such edges between them. The edge that takes a structure clears the count
+and the edge right after it never counts, so after a take at edge *k* the
+next structure of the chain continues it if it is taken at edge *k+65* or
+earlier. The two rules above already hold a burst within the 32,767 words
+of ``phy_sched_words``, so no structure is dropped for the length of its
+burst. While ``alloc_ready`` is low the count stands still,
+so the framer may drop ``alloc_valid`` while it waits.
+
+The same count closes the last chain of a BWmap: its burst's schedule is
+offered only after the next structure arrives or 64 counted edges have passed,
+up to about 1 us after its last structure. This rests on the ONU's response
+time in XGS-PON, about 35 us between the downstream frame that carries a BWmap
+and the upstream frame that it describes, so a burst's StartTime lies tens of
+microseconds after its structure.
+
+A flag withdraws the one allocation that it names, and the later grants of its
+chain keep the effective StartTimes computed from the flagged structure's
+GrantSize. Where the framer's error can affect a structure's StartTime or
+GrantSize, the framer must flag that structure and every later structure of
+its chain, one pulse each.
 
 AXI read channels
 ~~~~~~~~~~~~~~~~~
@@ -442,8 +493,11 @@ priority when both are ready in the same cycle.
 PHY schedule channel
 ~~~~~~~~~~~~~~~~~~~~
 
-The engine offers one schedule per grant, in grant order, with
-``phy_sched_valid``. The fields stay stable while valid is high, and valid
+The engine offers one schedule per burst, in grant order, with
+``phy_sched_valid``. A burst is one grant or a chain of grants. Its schedule
+carries the frame tag, StartTime, burst profile and FWI of its first grant and
+the total length of its grants, and it is offered only once the burst's last
+grant is known and every grant of it has been scheduled. The fields stay stable while valid is high, and valid
 stays high until a handshake, with one exception: valid drops without a
 handshake in the cycle in which ``phy_flush`` rises. The engine never drives
 ``phy_sched_valid`` and ``phy_flush`` high together, and it offers no schedule
@@ -590,13 +644,13 @@ Global registers
      - Grants in the table.
    * - 0x008
      - IRQ_STATUS
-     - [10:0]
+     - [11:0]
      - W1C
      - 0
      - Event bits, listed below. An event sets its bit; writing 1 clears it.
    * - 0x00C
      - IRQ_ENABLE
-     - [10:0]
+     - [11:0]
      - RW
      - 0
      - Same bit positions. ``ahb_irq`` is the OR of STATUS AND ENABLE.
@@ -635,7 +689,8 @@ IRQ_STATUS and IRQ_ENABLE bits:
      - a structure is dropped as out of order
    * - 3
      - SMALL_DROP
-     - a structure is dropped because its burst cannot hold its overhead words
+     - a structure is dropped, or a grant deleted, because it cannot hold its
+       overhead words
    * - 4
      - FLAG_AFTER_COMMIT
      - a flag finds its grant committed or started
@@ -657,6 +712,9 @@ IRQ_STATUS and IRQ_ENABLE bits:
    * - 10
      - BURST_DONE
      - the last word of a burst is strobed
+   * - 11
+     - CHAIN_DROP
+     - a chained structure is dropped because it cannot continue a chain
 
 Counters
 ~~~~~~~~
@@ -682,7 +740,8 @@ only by ``rst_n``.
      - structures dropped as out of order
    * - 0x08C
      - SMALL_DROP_COUNT
-     - structures whose burst cannot hold its overhead words
+     - structures, and grants that had to open a burst, too small for their
+       overhead words
    * - 0x090
      - FLAG_AFTER_COMMIT_COUNT
      - flags that found their grant committed or started
@@ -704,6 +763,9 @@ only by ``rst_n``.
    * - 0x0A8
      - REWIND_COUNT
      - rewinds executed
+   * - 0x0AC
+     - CHAIN_DROP_COUNT
+     - chained structures that could not continue a chain
 
 Queue registers
 ~~~~~~~~~~~~~~~
@@ -799,9 +861,9 @@ Meeting requests
        used from the cycle after the write lands. Order is free.
    * - AHB write to PLOAMU_n, Q_OCCUPANCY, CTRL.ONU_ID or CTRL.IND while a
        burst is being prepared
-     - Each burst word is built from the register values in the cycle in which
-       that word is loaded into the output FIFO, which can be up to eight
-       words ahead of the strobe. Software should write PLOAMU only while
+     - Each burst word is built from register values at most two cycles older
+       than the cycle in which that word is loaded into the output FIFO,
+       which can be up to eight words ahead of the strobe. Software should write PLOAMU only while
        PLOAM_CTRL.PENDING is 0. Order is otherwise free.
    * - AHB write to Q_ALLOC, Q_BASE or Q_SIZE of a queue in use
      - Q_ALLOC applies to structures checked after the write lands; grants
@@ -811,20 +873,42 @@ Meeting requests
        table.
    * - Error flag against the scheduler starting the same grant
      - Order is free. If the flag is applied first, the grant is deleted and
-       nothing else changes. If the scheduler starts the grant first, the flag
+       nothing else changes, except that the next grant of its chain opens a
+       burst. If the scheduler starts the grant first, the flag
        causes a rewind. The SDU order on the line is the same in both cases.
    * - Error flag against a structure still in the intake
      - The flag is applied after the structure has been inserted.
-   * - Error flag against the last strobe of its grant's burst
-     - A flag sampled more than three edges before the edge that samples the
-       last strobe counts as during the burst: a rewind follows, and the
-       grant's SDUs, and those of a grant of the same queue that the PHY
-       starts before it sees ``phy_flush``, are sent again later. A flag
-       sampled more than three edges after it counts as after the burst: no
-       rewind, and FLAG_AFTER_COMMIT if the grant's end has not yet been
-       reported, FLAG_MISS if it has. Within three edges either way the
-       order is free. No SDU is lost and the order on the line is kept in
-       every case.
+   * - Chained structure against the gap count
+     - A chained structure offered after the gap count has reached 64 is
+       dropped as CHAIN_DROP; one offered while the count is 63 or less
+       continues its chain.
+   * - Error flag against the chained grant that follows it
+     - A flag for a grant still accepted deletes it when the scheduler
+       reaches it, whether or not its chained successor has arrived; the
+       successor then opens a burst of its own. A flag for a grant whose
+       burst has started or starts before the flush silences every later
+       grant of its queue in that burst, as above; grants of other queues in
+       the burst are sent as prepared.
+   * - Chained structure against the close of its burst
+     - The burst stays open while its chain is open in the intake or a
+       chained structure of it waits there. If an unchained grant that
+       arrived earlier with a later StartTime is accepted behind the burst,
+       the scheduler may take it first, which closes the burst; the rest of
+       the chain is then dropped (ORDER_DROP or CHAIN_DROP).
+   * - Error flag against the last strobe of its grant's words
+     - A grant's words end with the last of its own ``ceil(GrantSize / 4)``
+       strobes (the trailer for the last grant of a burst). A flag sampled
+       more than two edges before the edge that samples that strobe counts as
+       during the grant: a rewind follows, every later grant of the same
+       queue in the same burst sends idle words in place of its ring and
+       bridge words (its DBRu word is still sent), and the SDUs of the
+       flagged grant, of those silenced grants and of a grant of the same
+       queue in a later burst that goes out before the rewind executes are
+       sent again later. A flag sampled more than two edges
+       after it counts as after the grant: no rewind, and FLAG_AFTER_COMMIT
+       if the grant's end has not yet been reported, FLAG_MISS if it has.
+       Within two edges either way the order is free. No SDU is lost and the
+       order on the line is kept in every case.
    * - Two flags in consecutive cycles, or a flag during a rewind
      - Each is applied in turn. Flags while a rewind is pending mark their
        grants and are covered by the same rewind.

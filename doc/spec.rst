@@ -12,13 +12,18 @@ grant, packs XGEM frames into a 16 KB staging ring, and streams each burst to
 the PHY one 128-bit word per request strobe. Software configures it and reads
 its counters over an AHB-Lite slave on its own clock.
 
-Every grant is sent as a burst of its own. The scheduler takes grants in key
-order (frame tag, then StartTime) and fills each one with XGEM frames from the
-queue of its Alloc-ID, fragmenting the last SDU that does not fit. The fetch
-issuer turns each frame into AXI reads of at most 16 beats, reserving ring
-space for each read as it issues it. The realign unit inserts the XGEM headers
-and padding and writes ring words. The burst unit offers each grant's schedule
-to the PHY, builds the burst header, PLOAMu and DBRu words itself, reads the
+An upstream burst carries one or more grants of the ONU back to back. The OLT
+chains grants into one burst by giving every grant after the first the
+StartTime 0xFFFF, which means "right after the previous one". The burst has one
+header (and the PLOAMu message, if any) at its start, each grant's DBRu word
+ahead of that grant's frames, and one BIP trailer at its end, and the PHY gets
+one schedule for it. Each grant keeps exactly the words that the OLT gave it. The scheduler takes grants in key order (frame tag, then
+StartTime) and fills each one with XGEM frames from the queue of its Alloc-ID,
+fragmenting the last SDU that does not fit. The fetch issuer turns each frame
+into AXI reads of at most 16 beats, reserving ring space for each read as it
+issues it. The realign unit inserts the XGEM headers and padding and writes
+ring words. The burst unit offers each burst's schedule to the PHY once the
+burst is complete, builds the header, PLOAMu and DBRu words itself, reads the
 frames from the ring into a small output FIFO, and appends the BIP trailer.
 
 Errors are handled by one mechanism, the rewind. When an accepted grant is
@@ -26,7 +31,7 @@ flagged errored, when a burst underruns, or when the PLOAM state leaves
 Operation, the engine withdraws every schedule that the PHY has not started,
 lets the burst in progress finish, waits for its outstanding reads, and puts
 every queue back at its retired position, after the last SDU that went out
-whole in a burst that counts. The
+whole in a grant that counts. The
 grants that were withdrawn are then scheduled again from scratch. Because the
 ring is one stream in transmission order, rewinding is cheap to get right: all
 ring pointers return to one value.
@@ -76,16 +81,17 @@ Allocation structure
      - matched against Q_ALLOC
    * - [49]
      - DBRu flag
-     - the burst carries a DBRu word
+     - the grant carries a DBRu word
    * - [48]
      - PLOAMu flag
-     - the burst carries the PLOAMu message
+     - the burst carries the PLOAMu message (only on the grant that opens
+       the burst)
    * - [47:32]
      - StartTime
-     - in 4-byte words of the upstream frame
+     - in 4-byte words of the upstream frame; 0xFFFF marks a chained grant
    * - [31:16]
      - GrantSize
-     - burst size in 4-byte words
+     - grant size in 4-byte words
    * - [15]
      - FWI
      - passed to the PHY
@@ -131,6 +137,12 @@ BWmap without grants and after a reset, and it is sent unchanged as
 grants of more than four consecutive frames, which holds whenever the PHY
 starts each schedule in its own frame.
 
+For a chained grant the StartTime in the key is its effective StartTime, the
+predecessor's effective StartTime plus the predecessor's GrantSize (section
+Intake). A chain's grants therefore sort one after another, as long as the
+OLT's allocations of one frame do not overlap, and a flag names a chained
+grant by its effective StartTime.
+
 Descriptors
 ~~~~~~~~~~~
 
@@ -166,44 +178,162 @@ that skipped one, an SDU of that grant can be sent twice.
 Burst layout
 ~~~~~~~~~~~~
 
-A grant of GrantSize ``G`` gives a burst of ``W = ceil(G / 4)`` words, which is
-``phy_sched_words``. Byte ``k`` of a word is in bits ``[8k+7:8k]``, and byte 0
-goes first on the line. A multi-byte field is placed most significant byte
-first: a 64-bit header ``H`` placed at byte ``p`` puts ``H[63:56]`` in byte
-``p``.
+A burst is a chain of grants ``g1`` to ``gn`` (``n`` from 1 to 16) that the
+OLT placed back to back. ``g1`` opens the burst and every later grant is
+chained to the one before it. A grant of GrantSize ``G`` takes
+``W = ceil(G / 4)`` words of the burst, so the burst has ``W1 + ... + Wn``
+words, which is ``phy_sched_words``. Byte ``k`` of a word is in bits
+``[8k+7:8k]``, and byte 0 goes first on the line. A multi-byte field is placed
+most significant byte first: a 64-bit header ``H`` placed at byte ``p`` puts
+``H[63:56]`` in byte ``p``.
+
+Every grant occupies exactly its own ``W`` words, starting at the word that its
+effective StartTime gives, so grant ``gi`` begins at word ``W1 + ... + W(i-1)``
+of the burst. The last word of every grant is the burst's trailer for the last
+grant and an idle word for the others. Each grant pays for its own overhead
+words ``O`` and leaves ``Wp = W - O`` words of payload area for XGEM frames:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 60
+   :widths: 30 70
+
+   * - Grant
+     - Overhead ``O`` in words
+   * - opens the burst
+     - ``2 + 3 PLOAMu + DBRu`` (header, last word, PLOAMu words, DBRu word)
+   * - chained
+     - ``1 + DBRu`` (last word, DBRu word)
+
+The PLOAMu flag of a chained grant is ignored. A structure with ``W < O`` is
+dropped and counted in SMALL_DROP_COUNT. The words of grant ``gi`` are, in
+order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
 
    * - Words
      - Content
      - Present
-   * - 0
+   * - 1
      - header word
-     - always
-   * - next 3
+     - ``gi`` opens the burst
+   * - 3
      - PLOAMu words
-     - PLOAMu flag set
-   * - next 1
+     - ``gi`` opens the burst and its PLOAMu flag is set
+   * - 1
      - DBRu word
-     - DBRu flag set
-   * - next ``Nr``
+     - DBRu flag of ``gi`` set
+   * - ``Nr``
      - ring words
-     - XGEM frames, written by the realign unit
-   * - next 1
+     - XGEM frames of ``gi``, written by the realign unit
+   * - 1
      - bridge word
-     - the frames end at byte 12 of a word and there is fill
-   * - up to ``W - 2``
+     - the frames of ``gi`` end at byte 12 of a word and there is fill
+   * - the rest of ``Wp``
      - idle words
-     - the rest of the payload area
-   * - ``W - 1``
-     - trailer word
-     - always
+     - fill of ``gi``'s payload area
+   * - 1
+     - last word
+     - the trailer if ``gi`` is the last grant of the burst, else an idle word
 
-The overhead is ``O = 2 + 3 PLOAMu + DBRu`` words and the payload area holds
-``Wp = W - O`` words. A structure with ``W < O`` is dropped and counted in
-SMALL_DROP_COUNT.
+A single grant's burst is laid out exactly as before chains existed: header,
+PLOAMu, DBRu, frames, fill, trailer in ``W`` words. Every grant is filled on
+its own. Its frames, its fill and its DBRu word never mix with those of its
+neighbours, so the frame and fill rules below apply to each grant's payload
+area unchanged.
+
+The PHY sends whole 128-bit words, so a chained grant can only start on a word
+boundary of its burst. A chained structure whose effective StartTime is not a
+whole number of words after the burst's opening StartTime
+(``(S_eff - S_open) mod 4 != 0``) is dropped as CHAIN_DROP, and the chain
+closes. This is a limitation: an OLT that chains grants of GrantSizes that are
+not multiples of 4 loses the rest of the chain. Placing such a grant would need
+a 32-bit lane rotator in the output stage and one more cycle of strobe latency.
+
+*Example.* Queue 0 serves Alloc-ID 0x401 and queue 1 serves 0x402. In one BWmap
+the ONU gets three structures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 16 14 10 10 8 20
+
+   * - Grant
+     - Alloc-ID
+     - StartTime
+     - GrantSize
+     - DBRu
+     - PLOAMu
+     - ``W``
+     - ``O``, ``Wp``
+   * - ``g1``
+     - 0x401
+     - 1,000
+     - 400
+     - 1
+     - 1
+     - 100
+     - 6, 94
+   * - ``g2``
+     - 0x402
+     - 0xFFFF (1,400)
+     - 200
+     - 1
+     - 0
+     - 50
+     - 2, 48
+   * - ``g3``
+     - 0x401
+     - 0xFFFF (1,600)
+     - 120
+     - 0
+     - 0
+     - 30
+     - 1, 29
+
+Queue 0 holds SDUs of 1,000 and 600 bytes and queue 1 one of 300 bytes. ``g1``
+sends the 1,000-byte SDU whole and a 488-byte fragment of the next
+(``U = 376``, ``Nr = 94``, no fill). ``g2`` sends the 300-byte SDU whole and
+empties queue 1 (``U = 77``, ``Nr = 20``, the last ring word ends with IDLE12,
+then 28 idle words). ``g3`` sends the last 112 bytes of the 600-byte SDU
+(``U = 30``, ``Nr = 8``, the last ring word ends with IDLE8, then 21 idle
+words). The PHY gets one schedule: frame tag and StartTime 1,000, 180 words,
+and the profile and FWI of ``g1``. The burst is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Words
+     - Content
+   * - 0
+     - header
+   * - 1 to 3
+     - PLOAMu
+   * - 4
+     - DBRu of queue 0
+   * - 5 to 98
+     - ``g1``'s ring words
+   * - 99
+     - ``g1``'s last word, idle
+   * - 100
+     - DBRu of queue 1, at StartTime 1,400
+   * - 101 to 120
+     - ``g2``'s ring words
+   * - 121 to 149
+     - ``g2``'s idle words and last word
+   * - 150 to 157
+     - ``g3``'s ring words, from StartTime 1,600
+   * - 158 to 178
+     - ``g3``'s idle words
+   * - 179
+     - trailer, BIP over words 0 to 178
+
+If ``g1`` is flagged errored before its burst starts, ``g2`` opens the burst
+instead (section Rewind). It then pays ``O = 2 + 0 + 1 = 3`` words, so
+``Wp = 47``, and the schedule becomes StartTime 1,400 and 80 words: header,
+DBRu of queue 1, ``g2``'s 47 words of payload area, an idle last word, then
+``g3``'s 30 words from word 50.
 
 *Header word.* Bytes 0 to 3 hold the 32-bit burst header: ONU-ID in [31:22],
 IND in [21:13], check bits in [12:1] and even parity in [0]. The check bits are
@@ -232,8 +362,8 @@ LF 1 the header is 0x0100_0401_0000_34D7, sent as 01 00 04 01 00 00 34 D7.
 IDLE8 (PLI 0, header 0x0000_FFFF_0000_299E) and IDLE12 (PLI 4, header
 0x0010_FFFF_0000_268D, followed by four zero bytes).
 
-*Frames and fill.* The frames are packed back to back from byte 0 of the first
-ring word. Let ``U`` be the number of 4-byte units they use, so the fill is
+*Frames and fill.* A grant's frames are packed back to back from byte 0 of its
+first ring word. Let ``U`` be the number of 4-byte units they use, so the fill is
 ``F = 4 Wp - U`` units; the scheduler guarantees that ``F`` is never 1. The
 fill is one IDLE12 frame if ``F`` is odd or one IDLE8 frame if ``F`` is even and
 non-zero, followed by IDLE8 frames. Laid out in words this gives:
@@ -249,10 +379,11 @@ non-zero, followed by IDLE8 frames. Laid out in words this gives:
 
 *Trailer word.* Bits [31:0] hold the BIP-32 and bits [127:32] are zero. The
 BIP is the XOR, over every word of the burst from the header word to the word
-before the trailer, of ``w[31:0] ^ w[63:32] ^ w[95:64] ^ w[127:96]``, using
-the words exactly as they left the output register (idle words sent after an
-underrun included). Byte ``j`` of the BIP is thus the XOR of bytes ``j``,
-``j+4``, ``j+8`` and ``j+12`` of all those words.
+before the trailer, the words of all its grants, of
+``w[31:0] ^ w[63:32] ^ w[95:64] ^ w[127:96]``, using the words exactly as they
+left the output register (idle words sent after an underrun included). Byte
+``j`` of the BIP is thus the XOR of bytes ``j``, ``j+4``, ``j+8`` and ``j+12``
+of all those words.
 
 Units
 -----
@@ -268,60 +399,154 @@ in the next cycle. The checks and their order are:
 #. Non-zero syndrome or odd parity: HEC_DROP.
 #. Alloc-ID equals Q_ALLOC.ALLOC_ID of no queue with MATCH set: UNMATCHED. If
    several queues match, the lowest-numbered one is used.
-#. ``W < O``: SMALL_DROP.
+#. StartTime 0xFFFF and the structure does not continue an open chain (see
+   below): CHAIN_DROP.
+#. ``W < O``, with ``O`` as for a chained grant if the structure continues a
+   chain and as for an opening grant otherwise: SMALL_DROP.
 
 A structure that passes goes to the grant table with its queue number, frame
-tag, StartTime, ``W``, flags, profile and FWI. Flags and ``alloc_operation``
-are registered at the same edge as structures; flags are delayed by one more
-stage so that a flag is matched after every structure that was taken at or
-before its own edge has been inserted. A falling ``alloc_operation`` requests a
-stop rewind.
+tag, effective StartTime, ``W``, flags, profile, FWI, a chained bit and its
+chain number. Flags and ``alloc_operation`` are registered at the same edge as
+structures, and flags run one more stage behind. A flag is compared with the
+structures held in the intake's input, check and waiting registers, and a
+structure that it matches carries a flagged bit into the table. The table
+compares the same flag with its entries and an insert two cycles later
+(section Grant table). So a flag for a structure
+taken at or before the flag's own edge always finds it. The first flag
+stage also goes to the burst unit, which decides there whether a flag came
+during a grant's words (section Burst unit). A falling
+``alloc_operation`` requests a stop rewind, and while the stop is pending the
+check and waiting registers are emptied instead of inserted, so no structure
+taken before the stop survives it.
+
+*Chains.* The intake keeps the open chain: its number, the frame tag, the
+effective StartTime of its opening structure, the effective end (effective
+StartTime plus GrantSize) of the last structure that passed every check, and
+the number of grants. Chain numbers are 6 bits and count chains modulo 64,
+more than the grants that the table and the intake can hold together, so a
+number is never in use twice. A structure with StartTime 0xFFFF continues the
+open chain when all of these hold:
+
+* a chain is open;
+* its ``alloc_frame`` equals the chain's frame tag and ``alloc_first`` is low;
+* the chain's effective end is below 0xFFFF and a whole number of 128-bit
+  words after the chain's opening StartTime (section Burst layout).
+
+Its effective StartTime is then the chain's effective end. These two rules
+already hold a burst within the 15 bits of ``phy_sched_words``. Every grant
+before the last one ends on the word grid, so its GrantSize is a multiple of
+4 and its ``W`` is exactly a quarter of it, and together they end below
+0xFFFF, so they have at most 16,383 words. The last grant has at most
+``ceil(65,535 / 4) = 16,384``, so a burst never exceeds 32,767 words, and the
+intake has no separate check of the sum. Every structure that
+is checked and does not pass closes the open chain, whatever the reason, and a
+structure that passes without continuing it closes it and opens a new one.
+So does a structure discarded while disabled or stopped. A falling
+``alloc_operation`` also closes it, and so does a quiet stream: at every edge
+at which ``alloc_valid`` is sampled low while ``alloc_ready`` is high and the
+input register is empty, a gap count rises by one, an edge with ``alloc_valid``
+high clears it, and when it reaches 64 the chain is closed. The edge right
+after a take never counts, because the input register still holds the
+structure taken. So with a take at edge *k* the count runs from edge *k+2*,
+a structure taken at edge *k+65* or earlier still continues the chain (at
+most 63 counted edges lie between), and one taken at edge *k+66* after 64
+counted edges finds it closed. A framer that drops
+``alloc_valid`` while the engine holds it off with ``alloc_ready`` low
+therefore does not close a chain. The framer must offer the structures of one
+chain back to back (section Allocation stream of the interface document). A
+chain is closed at once when it reaches 16 grants, the size of the burst unit's
+record table, which must hold every grant of a burst before the burst can be
+offered (section Burst unit).
+
+The intake reports to the scheduler the number of its open chain, if one is
+open, and the numbers of the chained structures in its check and waiting
+registers. A burst can still grow exactly while one of these is its own chain.
+
+The grant table's late check comes after the intake, so a structure that the
+table drops as out of order cannot close the chain in the intake. The table
+drops a chained structure that follows it as CHAIN_DROP instead (section Grant
+table).
 
 Grant table
 ~~~~~~~~~~~
 
 ``bpe_grant_table`` holds ``GRANT_DEPTH`` entries kept sorted by key, oldest
-first. An entry holds its frame tag, StartTime, ``W``, queue, DBRu and PLOAMu
-flags, profile, FWI, a state (accepted or scheduled), a flagged bit, and the
-queue position at which its fitting ended (descriptor index and byte offset,
-written when the scheduler finishes the grant). Scheduled entries always form a
-prefix of the table. The table also counts how many of them are committed (their
-schedule has been taken by the PHY) and whether the first one has started.
+first. An entry holds its frame tag, effective StartTime, ``W``, queue, DBRu
+and PLOAMu flags, profile, FWI, a state (accepted or scheduled), a flagged bit,
+a chained bit, and the queue position at which its fitting ended (descriptor
+index and byte offset, written when the scheduler finishes the grant), and its
+chain number. Scheduled entries always form a prefix of the table, and at most
+16 entries are scheduled at a time, the size of the burst unit's record table.
+The table also counts how many of the scheduled entries are committed (their
+burst's schedule has been taken by the PHY) and how many are ended (the last
+strobe of their own words has been seen). Each count covers a prefix of the
+table, because bursts are committed and grants ended in key order.
+
+The chained bit says that the entry continues the burst of the entry before it.
+It is set from the intake's chained bit at insert and only ever cleared: a
+delete clears it in the entry after the deleted one, which then opens a burst
+of its own, and a take clears it when the scheduler takes the entry as an
+opening grant (section Scheduler).
 
 *Insert.* The new key is compared with every entry in parallel. If the table
 holds a scheduled grant and the new key is not later than the key of the last
 scheduled grant, the structure is dropped as out of order (ORDER_DROP).
-Otherwise it is inserted after every entry whose key is earlier or equal.
+Otherwise it is inserted after every entry whose key is earlier or equal. A
+chained structure whose predecessor, the structure passed on just before it,
+was dropped here (as out of order or as CHAIN_DROP), or has already ended and
+left the table, is dropped as CHAIN_DROP, since its burst is over. A chained
+structure whose predecessor has already been deleted from the table is
+inserted with its chained bit clear, so it opens a burst.
 
 *Flag.* A flag marks every entry with the same frame tag and StartTime. For an
 accepted entry that is all: the scheduler deletes flagged entries when it
 reaches them. For a scheduled entry it also requests a rewind, and if the
 entry is committed or started it counts FLAG_AFTER_COMMIT. A flag that matches
-nothing counts FLAG_MISS.
+nothing, neither in the table nor in the intake, counts FLAG_MISS.
 
-A flag for the head entry after ``burst_last_strobe`` has been seen for it
-counts as a flag after the burst, although the entry stays in the table until
-the end report. It counts FLAG_AFTER_COMMIT, but the entry is not marked and
+The table applies each flag two cycles after the intake hands it over, four
+edges after the pins. The burst unit sees the same flag two edges after the
+pins and decides from its own strobe count whether it came during a grant's
+words (section Burst unit). A grant's last strobe reaches the table's ended
+count exactly two cycles later than the burst unit's, so with the delay both
+see the same grants as ended and take the same decision for every grant. A
+grant that sampled its last strobe at edge *S* counts as flagged during its
+words for a flag sampled at edge *S - 1* or earlier, and as flagged after them
+for one sampled at edge *S* or later.
+
+A flag for an ended entry (``burst_last_strobe`` has been seen for it)
+counts as a flag after the grant, although the entry stays in the table until
+its end report. It counts FLAG_AFTER_COMMIT, but the entry is not marked and
 no rewind is requested, so the grant retires normally. This is needed because
-the next burst may already have started behind it. That burst was fitted from
-the flagged grant's end position, and if the flagged grant kept its queue's
-retired position, the next one would move it past an SDU whose first fragment
-the OLT never completed.
+the next grant of the queue, in the same burst or the next, may already be
+on the line behind it. That grant was fitted from the flagged grant's end
+position, and if the flagged grant kept its queue's retired position, the next
+one would move it past an SDU whose first fragment the OLT never completed.
 
 For the same reason the table keeps one bit per queue that is set when a
 flagged grant of the queue retires and cleared when the rewind executes.
 While it is set, every other grant of that queue retires as flagged. Such a
-grant can only be one whose burst started in the few cycles before
+grant can only be a later grant of the same started burst, which the burst
+unit has silenced, or one whose burst started in the few cycles before
 ``phy_flush`` reached the PHY.
 
-*Retire.* When the burst unit reports the end of a burst, the head entry is
-removed and its queue's retired position is updated (see Queue state).
+*Retire.* The burst unit reports the end of each grant of a burst separately,
+when the last strobe of that grant's words has been seen (section Burst unit).
+The head entry is then removed and its queue's retired position is updated
+(see Queue state). A long burst therefore frees its entries and records as it
+goes, and the grants behind it are fetched meanwhile.
+
+*Chain status.* The scheduler needs to know whether the burst of the last
+scheduled entry can still grow. The table gives it, straight from its flops,
+whether there is an accepted entry, whether the first accepted entry is
+chained, whether the table is full, and the chain number of rank 0.
 
 *Head register.* The scheduler is offered the earliest accepted entry from a
 register, not from the entries themselves, because picking the entry and
 reading its fields takes most of a cycle. At each edge the register loads the
-table's first accepted entry, or the new grant when an insert in that cycle
-sorts ahead of every accepted entry (or the table has none). So an insert
+table's first accepted entry, chained bit included, or the new grant when an
+insert in that cycle sorts ahead of every accepted entry (or the table has
+none). So an insert
 alone keeps the register current. A take, a delete, a retirement, any flag
 and a rewind execution change the first accepted entry, its rank or its
 flagged bit in ways that the register does not follow, so in the cycle after
@@ -333,15 +558,19 @@ formed from the entries directly and is not delayed.
 For example, with grant A (StartTime 900) accepted and grant B (StartTime 500)
 inserted in cycle k, the register holds B from cycle k+1 on and the scheduler
 can take B in k+1. If the scheduler takes A in cycle k, B is not inserted in
-k: an insert waits out every take, because B would otherwise land in front of
-the scheduled A, and the late check sees A's key only from k+1. In k+1 B is
-later than the last scheduled key, so it is dropped as out of order.
+k: an insert waits out every cycle in which the scheduler is idle and offered
+an entry, since it may take or delete one then, because B would otherwise land
+in front of the scheduled A, and the late check sees A's key only from k+1. In
+k+1 B is later than the last scheduled key, so it is dropped as out of order.
+The guard uses that wider condition rather than the take itself so that it
+does not wait for the take decision.
 
 *Operations per cycle.* A rewind execution excludes everything else. Otherwise
 the table may mark one entry scheduled and apply one flag in the same cycle as
-one shifting operation, chosen in the order retire, delete of a flagged entry,
-insert. No insert happens in a cycle with a take. An insert that loses waits
-in the intake, and ``alloc_ready`` accounts for it.
+one shifting operation, chosen in the order retire, delete of a flagged or too
+small entry, insert. No insert happens in a cycle in which the scheduler is idle and
+offered an entry. An insert that loses waits in the intake, and
+``alloc_ready`` accounts for it.
 
 The table also runs the rewind sequence (section Rewind).
 
@@ -353,6 +582,49 @@ entry, which the table's head register offers. When it takes an entry it marks
 it scheduled, sends the grant's record to the burst unit, and loads the queue's
 fetch position and the space ``S = 4 Wp`` in 4-byte units. If the entry is
 flagged it deletes it instead.
+
+*Opening or chained.* The scheduler keeps the open burst: a bit and the chain
+number of the burst's grants, set when it sends a record, cleared when it
+closes the burst and by a rewind execution. An entry whose chained bit is clear
+is taken as an opening grant. An entry whose chained bit is set is taken as
+chained if a burst is open with the entry's chain number, and is otherwise
+deleted and counted in CHAIN_DROP_COUNT, because its burst has been closed
+without it. ``O`` and with it ``Wp`` follow from the choice (section Burst
+layout), and the PLOAMu flag goes into the record only for an opening grant.
+An entry that must open a burst but has ``W < 2 + 3 PLOAMu + DBRu`` is deleted
+and counted in SMALL_DROP_COUNT. This can only happen to a chained grant whose
+predecessor was deleted, which then has to pay for the header itself.
+
+*Closing a burst.* The burst unit offers a burst's schedule only once it knows
+the burst's last grant. A record of an opening grant tells it that the burst
+before is complete. Otherwise the scheduler sends a close (``record_close``)
+when a burst is open, no record is waiting to be sent, it takes nothing in
+that cycle, no rewind is pending, the table's first accepted entry is not
+chained, and either of these holds:
+
+* the intake reports neither an open chain nor a waiting chained structure
+  with the burst's chain number, so the chain has finished;
+* the table is full and its rank 0 has the burst's chain number, so no entry
+  can free before this burst is sent. The rest of the chain is then dropped as
+  CHAIN_DROP when it arrives, instead of waiting forever for room.
+
+A chain that has not finished in the intake therefore keeps its burst open,
+however long its next structure takes within the gap count, unless an
+unchained accepted grant waits behind it (below). A flagged
+chained first entry keeps the burst open until it is deleted, and then its
+successor, now unchained, no longer does. Fitting never waits for a close, so
+the fetch of a chain's grants runs ahead while the chain is still arriving.
+
+The second condition was written for a chain as long as the table. Chains now
+close at 16 grants in the intake, so at every accepted depth such a chain
+closes by the first condition, and the waiting structure of the next chain
+does not hold it. The second condition can still hold when accepted grants
+with later keys, which arrived before the chain, fill the table behind an open
+burst whose chain is still arriving. The scheduler then also takes the first
+of them as an opening grant as soon as it is idle, and that record closes the
+burst as well. Either way the rest of the chain is dropped, as CHAIN_DROP, or
+as ORDER_DROP when it sorts ahead of the grant just taken, so such a chain goes
+out short. This is a limitation. The RTL keeps the second condition.
 
 It then fits frames one per step. For the descriptor at the fetch position,
 with ``R`` bytes still to send and ``R4 = ceil(R / 4)``:
@@ -381,7 +653,8 @@ queue state and to the entry's end position, computes ``U = 4 Wp - S``, sends
 the burst unit ``Nr = ceil(U / 4)`` and the bridge bit ``U mod 4 = 3``, and
 puts a grant-end marker in the fragment FIFO.
 
-Example: ``W = 100`` with DBRu gives ``Wp = 97`` and ``S = 388``. A 1,000-byte
+Example: an opening grant with ``W = 100`` and DBRu gives ``Wp = 97`` and
+``S = 388``. A 1,000-byte
 SDU (``R4 = 250``) goes whole and leaves ``S = 136``. A 600-byte SDU
 (``R4 = 150``) does not fit, so a 536-byte fragment is sent and ``S = 0``. The
 next grant of the queue starts that SDU at offset 536. With a single 64-byte
@@ -392,9 +665,10 @@ Each frame goes to the fetch issuer through a four-entry fragment FIFO as
 (queue, address = buffer address + offset, bytes, Port-ID, LF). A skipped
 descriptor goes as a zero-byte entry so that the fetch issuer frees its slot.
 
-While a rewind is pending the scheduler takes no new grant. It finishes the
-grant it is on only if that grant's burst has started and has not underrun;
-otherwise it stops at once.
+While a rewind is pending the scheduler takes no new grant. Until the flush is
+done it finishes the grant it is on if that grant's burst has been committed
+and nothing has underrun, because the PHY may still start that burst before it
+sees ``phy_flush``. Otherwise, and once the flush is done, it stops.
 
 Queue state
 ~~~~~~~~~~~
@@ -404,16 +678,18 @@ and a byte offset:
 
 * the fetch position, where the scheduler continues;
 * the retired position, after the last SDU of the queue that was sent whole
-  in a burst that is over (offset non-zero when a fragment ended that burst).
+  by a grant that has ended (offset non-zero when a fragment ended that
+  grant).
 
-Q_CONSUMER reads the index of the retired position. At the end of a burst the
-head grant's queue updates its retired position:
+Q_CONSUMER reads the index of the retired position. When the burst unit
+reports the end of a grant, the head grant's queue updates its retired
+position:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - Burst ended
+   * - Grant ended
      - Retired position becomes
    * - normally, not flagged
      - the grant's end position
@@ -427,6 +703,8 @@ head grant's queue updates its retired position:
        frame sent
      - ``(index, 0)``
    * - after an underrun, not flagged, ``c = 0``, no ring word sent
+     - unchanged
+   * - later grant of a burst that underran
      - unchanged
 
 The ``c = 0`` case with the header sent restarts the queue at byte 0 of the SDU
@@ -532,8 +810,9 @@ registers R at the pins, and keeps an eight-entry table of outstanding reads
 realign unit, in order. A non-zero ``axi_rresp`` is counted; the beat is used as
 returned.
 
-While a rewind is pending the fetch issuer follows the scheduler's rule: it
-continues only with frames of a started grant that has not underrun.
+While a rewind is pending the fetch issuer follows the scheduler's rule: until
+the flush is done it continues only with frames of a grant whose burst has
+been committed, and only while nothing has underrun.
 
 Realign
 ~~~~~~~
@@ -564,9 +843,9 @@ ring address bits [3:0]. For each word written it holds:
   an earlier one and its last byte in a later word, and that frame's Port-ID
   and LF.
 
-The count restarts at each END. The history has two read ports, the lookup of
-``c`` after an underrun and the open-frame lookup that the burst unit's loader
-makes with every ring read.
+The count restarts at each END. The history has one read port, which the burst
+unit's loader uses with every ring read to fetch the count and the open frame
+of that word.
 
 Staging ring
 ~~~~~~~~~~~~
@@ -584,40 +863,108 @@ the wrapper (wrapper register, macro clock, capture flop ``read_data_q``).
 Burst unit
 ~~~~~~~~~~
 
-``bpe_burst`` holds an eight-entry record table, one record per scheduled
-grant: frame tag, StartTime, ``W``, profile, FWI, PLOAMu and DBRu flags, queue,
-and, once the scheduler has finished the grant, ``Nr`` and the bridge bit.
-The scheduler waits when the table is full.
+``bpe_burst`` holds a 16-entry record table, one record per scheduled grant:
+frame tag, StartTime, ``W``, profile, FWI, PLOAMu and DBRu flags, queue, the
+chained bit, a last bit (the grant is the last of its burst), and, once the
+scheduler has finished the grant, ``Nr`` and the bridge bit. The scheduler
+waits when the table is full. A record's PLOAMu flag is set only for an
+opening grant.
 
-*Schedules.* The oldest record whose schedule has not been taken is offered on
-the schedule channel when no flush is in progress and no rewind is requested.
-A handshake makes the grant committed.
+*Bursts.* A record with the chained bit clear opens a burst and marks the record
+before it as the last of its burst. A close from the scheduler marks the newest
+record as last. While records arrive, the burst unit sums ``W`` and counts the
+records of the newest burst, and when the burst's last record is known it
+stores the sum and the count with the burst's opening record. A burst of ``n``
+grants holds ``n`` records until its grants end, so no burst can have more
+grants than the table has records, which is why chains stop at 16.
 
-*Loader.* The loader builds each record's words in burst order and pushes them
-into an eight-word output FIFO, one per cycle, as long as the FIFO has credit
-(free entries minus words in flight). Generated words (header, PLOAMu, DBRu,
-bridge, idle) go through the same three-cycle pipeline as ring reads, so the
-FIFO order is the burst order. Ring words are read while ``DP < WP`` and, once
-``Nr`` is known, until ``Nr`` words are read. The trailer is pushed as a marker.
-The loader works ahead into the next record as soon as the current one is
+*Schedules.* The oldest burst whose schedule has not been taken is offered on
+the schedule channel when its last record is known, no flush is in progress,
+no rewind is requested and no flag has arrived in the last three cycles (see
+Flags below). The schedule carries the opening record's frame tag,
+StartTime, profile and FWI, and the sum of ``W`` over the burst. A handshake
+makes every grant of the burst committed, and the burst unit reports it to the
+grant table with the number of grants.
+
+*Loader.* The loader builds each burst's words in order and pushes them into an
+eight-word output FIFO, one per cycle, as long as the FIFO has credit (free
+entries minus words in flight). Generated words (header, PLOAMu, DBRu, bridge,
+idle) go through the same three-cycle pipeline as ring reads, so the FIFO order
+is the burst order. For each record it loads the record's own ``W`` words:
+header and PLOAMu for an opening record, DBRu, payload area and last word. Ring
+words are read while ``DP < WP`` and, once ``Nr`` is known, until ``Nr`` words
+are read. For the last word it needs to know whether the record ends its burst.
+It then pushes the trailer marker, or an idle word when the next record is
+present (it is then chained), and otherwise waits. A burst is offered only
+when its last record is known, so the loader never waits inside a burst that
+has started. It works ahead into the next burst as soon as the current one is
 loaded, so the next burst's first words wait in the FIFO. With each ring read
-the loader also looks up the history's open frame for that word, and the entry
-travels with the word through the FIFO. The pop stage keeps the entry of the
-last ring word it popped, for the closing frame after an underrun.
+the loader also looks up the word's history entry, and the entry travels with
+the word through the FIFO. The pop stage keeps the entry of the last ring word it popped, for the
+closing frame after an underrun.
 
 *Strobes.* The pop stage takes the FIFO head on every strobe. The first strobe
-with no burst in progress starts the oldest committed record; with none, the
-strobe gets a zero word. The output stage puts the BIP into the trailer word
-and updates the BIP on every other word, starting from the header word. The
-burst ends with its ``W``-th strobe, and the burst unit then reports it to the
-grant table.
+with no burst in progress starts the oldest committed burst; with no committed
+burst the strobe gets a zero word. The pop stage counts the ``W`` strobes of
+each grant of the burst, and at the last of them it pulses
+``burst_last_strobe`` and reports the grant's end. The output stage puts the
+BIP into the trailer word, the last word of the burst's last grant, and
+updates the BIP on each of the other words, starting from the header word.
+
+*End reports.* Each grant's end goes to the grant table as ``burst_done`` with
+its underrun details in the cycle after the last strobe of its words, at most
+one a cycle and always in key order. Everything the report needs is known by
+then, because the SDU count travels with the ring words (section Underrun).
+
+*Flags.* The burst unit takes every flag from the intake's first flag stage,
+through its boundary register, and compares it with the frame tag and
+StartTime of every record, and of a record arriving in the same cycle. A
+matching record is marked flagged. A flag counts as during a grant when it
+arrives before the pop stage has passed the last strobe of the grant's words,
+and the grant table, which applies the flag two cycles later, takes the same
+view (section Grant table). When the pop stage ends a flagged grant, it marks
+the grant's queue as silenced for the rest of the burst, and every later grant
+of that queue in the burst is silenced. Marks on records that have already
+ended do nothing, since their ends have passed, and every burst start clears
+the silenced queues.
+
+A silenced grant keeps its ``W`` words and their places. Its ring words are
+read from the ring as usual, so the ring is freed, but at the pop stage each
+ring word and the bridge word are replaced by an idle word. The other words
+are unchanged: the DBRu word still carries the queue's occupancy, and the
+fill and last words are idle words or the trailer anyway. We keep the DBRu
+word because it belongs to the allocation rather than to the queue's frames.
+The OLT expects it at the start of every allocation with the DBRu flag set
+and reads the queue's report from it, and the occupancy it carries is still
+correct. The bridge word must go, because it holds the last four bytes of an
+IDLE12 frame whose header was in the last ring word, so left alone it would be
+a frame tail after an idle word, and the OLT would lose its delineation. With
+the ring words gone, the grant's payload area is idle frames throughout. A
+silenced ring word also leaves no frame open for the closing frame after an
+underrun, since the OLT never saw that frame begin.
+
+For example, in the chain of the section Burst layout, a flag for ``g1``
+sampled at least one edge before the edge that samples the strobe of its last
+word (word 99) silences ``g3``, the other grant of queue 0. Words 150 to 157
+then go out as idle words, word 100 is still ``g2``'s DBRu word and ``g2`` is
+sent whole. ``g1`` and ``g3`` retire without
+moving queue 0, and ``g2`` retires normally.
+
+A record that arrives after a flag is not compared with it. If the flag names
+that grant, the grant table's rewind request reaches the burst unit four cycles
+after the flag, so no schedule is offered in the three cycles between, and the
+burst of an unmarked flagged grant can never be started.
 
 *Flush.* After a core reset ``phy_flush`` is 1 until ``phy_flush_ack`` is seen,
 then 0, and schedules wait for ``phy_flush_ack`` low. A rewind request raises
 ``phy_flush`` (and drops ``phy_sched_valid``). The burst unit reports the flush
-done when ``phy_flush_ack`` is high and its own burst has ended and been
-reported. It lowers ``phy_flush`` after the rewind executes and waits for
-``phy_flush_ack`` low before the next schedule.
+done when ``phy_flush_ack`` is high and its own burst has ended and every grant
+of it has been reported. It lowers ``phy_flush`` after the rewind executes and
+waits for ``phy_flush_ack`` low before the next schedule.
+
+The burst unit sits at the east edge, about 1 mm from the scheduler, grant
+table and realign unit, so every signal between it and them crosses one
+register stage at its boundary (section Register stages).
 
 Registers and AHB bridge
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -635,7 +982,10 @@ the front end waits, it ends the transfer with ERROR.
 
 ``bpe_regs`` holds the register map of the interface document, the counters
 and the interrupt logic. Counter increments and event bits come as one-cycle
-pulses from the units.
+pulses from the units. SMALL_DROP_COUNT and CHAIN_DROP_COUNT each have two
+sources (intake and scheduler, intake and grant table), and grow by two when
+both pulse in one cycle. ``bpe_regs`` also selects the Q_OCCUPANCY and PLOAMU
+values that the burst unit asks for (section Register stages).
 
 Rewind
 ------
@@ -650,12 +1000,17 @@ A rewind is requested by:
 The sequence is the same for all three:
 
 #. The request is raised. The scheduler takes no new grant, the fetch issuer
-   stops except for a started grant that has not underrun, and the burst unit
-   stops offering schedules and raises ``phy_flush``.
+   stops except for the grants of committed bursts while nothing has underrun,
+   and the burst unit stops offering schedules and raises ``phy_flush``. The
+   PHY can start any committed burst until it sees ``phy_flush``, and the
+   engine learns which it started only from the acknowledge, so every grant of
+   a committed burst is fitted and fetched until the flush is done. A burst in
+   progress is then fetched to its end, and the work on the others is
+   discarded by the execution.
 #. The PHY withdraws every schedule that has not started, finishes the burst
-   in progress, and raises ``phy_flush_ack``. Every grant that started before
-   then has now ended and been reported, so every scheduled grant left in the
-   table has not started.
+   in progress, and raises ``phy_flush_ack``. Every grant of a burst that
+   started before then has now ended and been reported, so every scheduled
+   grant left in the table has not started.
 #. The table waits until no AXI read is outstanding, the fill buffer is empty,
    no port 1 head load is in flight (``head_load_idle``) and the realign unit
    is idle.
@@ -666,8 +1021,8 @@ The sequence is the same for all three:
    fragment FIFO is cleared, together with the fetch issuer's current frame,
    because it still holds frames of grants that were stopped. The realign
    command FIFO is empty by then. WP and DP are set to RP. The burst unit
-   clears its record table, its FIFO and its loader, and the table clears its
-   per-queue flagged bits.
+   clears its record table, its FIFO and its loader, the scheduler closes its
+   open burst, and the table clears its per-queue flagged bits.
 #. ``phy_flush`` falls. Scheduling resumes, and schedules are offered again
    after ``phy_flush_ack`` falls.
 
@@ -675,8 +1030,12 @@ Structures are discarded while a stop is pending and while
 ``alloc_operation`` is low. Requests that arrive while a rewind is pending are
 covered by it; a stop turns it into a stop.
 
-The rewind point is thus always the earliest grant that has not started. For
-each kind of event this gives:
+The rewind point is thus always the earliest grant whose burst has not started.
+A chain is never split by it: either its burst has started and every grant of
+it goes out, or none has and the whole chain is scheduled again. A grant deleted
+on the way opens the burst with the grant after it in the chain, which is
+fitted again with the burst overhead and takes its own effective StartTime as
+the schedule's. For each kind of event this gives:
 
 .. list-table::
    :header-rows: 1
@@ -685,26 +1044,37 @@ each kind of event this gives:
    * - Event
      - Result
    * - Flag on an accepted grant
-     - Grant deleted when the scheduler reaches it. No rewind.
+     - Grant deleted when the scheduler reaches it, and the next grant of its
+       chain opens a burst. No rewind: a burst is offered only once all its
+       grants are scheduled, so nothing of this burst has left the engine.
    * - Flag on a scheduled grant, schedule not yet taken
      - Rewind. The grant is deleted; every other unstarted grant is scheduled
        again from its queue's retired position.
    * - Flag after the schedule was taken, burst not started
      - The same. The flush removes the schedule from the PHY.
-   * - Flag during the grant's burst
-     - The burst completes as prepared. Its queue's retired position does not
-       move, so its SDUs are sent again in later grants. Rewind of every
-       later grant. A later grant of the same queue whose burst started before
-       the flush took effect is sent and also retires as flagged.
-   * - Flag after the burst's last strobe, before its end report
-     - Counted as after the burst: FLAG_AFTER_COMMIT, no rewind, and the
+   * - Flag during the grant's burst, sampled at least one edge before the
+       last strobe of its own words
+     - The burst completes with every grant of it in its place. Every later
+       grant of the same queue in the burst is silenced: its ring and bridge
+       words go out as idle words, its DBRu word is still sent (section Burst
+       unit). The flagged grant and the silenced ones retire without moving
+       their queue, so their SDUs are sent again in later grants, and so do
+       grants of the same queue in a later burst that end before the rewind
+       executes. Grants of other queues retire normally. Rewind of every
+       grant of a later burst.
+   * - Flag sampled at the edge of the last strobe of the grant's own words or
+       later, before its end report
+     - Counted as after the grant: FLAG_AFTER_COMMIT, no rewind, and the
        grant retires normally.
-   * - Flag after the burst has ended
+   * - Flag after the grant's end report
      - The grant has left the table, so the flag counts FLAG_MISS and is
        otherwise ignored.
    * - Underrun
-     - The burst completes with idle words. Its queue restarts after the last
-       SDU sent whole. Rewind of every later grant.
+     - The burst completes with idle words and its trailer. Grants of the burst
+       before the one that underran retire normally. The queue of the grant
+       that underran restarts after its last SDU sent whole. Later grants of
+       the burst sent nothing and retire without moving their queues. Rewind
+       of every grant of a later burst.
    * - PLOAM state leaves Operation
      - The burst in progress completes and retires normally. Every other grant
        is deleted. Structures are discarded until ``alloc_operation`` returns.
@@ -712,17 +1082,41 @@ each kind of event this gives:
 The cost of rewinding grants that were not themselves at fault is a refetch of
 at most one ring (1,024 words, about 12 us of bus time) on a rare event.
 
+*Limits.* A flag withdraws one allocation whose fields were received sound. The
+later grants of its chain keep the effective StartTimes that the intake
+computed from the flagged structure's GrantSize. If the framer's error could
+have changed a StartTime or GrantSize, the framer must flag that structure and
+every later structure of its chain, one pulse each (interface document,
+Chained structures). The engine does not drop the rest of a chain on its own,
+because the grant after a cancelled first grant must open the burst.
+
+A rewind first drains the outstanding reads, at most eight of 16 beats after
+12 cycles of fabric latency, about 140 cycles or 1.7 us, and then fits the
+rewound grants again. The ONU's response time in XGS-PON is about 35 us, and
+a flag arrives while its BWmap is being delivered, so the reopened burst's
+schedule normally reaches the PHY long before its StartTime. A flag that comes
+within about 2 us of the StartTime of a committed burst can still make the new
+schedule late. What the PHY does with a late schedule is outside the engine,
+and this remains a risk.
+
 Underrun
 --------
 
 An underrun is a strobe of a burst in progress that finds the output FIFO
 empty. In practice it happens only at a ring word. The word sent is an idle
 word, and so is every later word of the burst except the last, which is the
-trailer with the BIP of the words actually sent. The FIFO and the loader's
-words in flight are dropped, and the loader moves to the next record without
-reading more ring words until the rewind executes; a burst that starts in the
-meantime therefore underruns at its first ring word as well, and is treated the
-same way.
+trailer with the BIP of the words actually sent. In a chained burst this
+covers the words of every later grant of the burst too. The FIFO and the
+loader's words in flight are dropped, and the loader moves to the first record
+of the next burst without reading more ring words until the rewind executes;
+a burst that starts in the meantime therefore underruns at its first ring word
+as well, and is treated the same way.
+
+The grant whose words hold the first idle word is the one that underran. The
+grants of the burst before it sent everything and retire normally, and the
+grants after it sent nothing of their own (not even their DBRu word) and retire
+without moving their queues. Their time slots have passed, so they are not
+scheduled again; their SDUs go out in later grants of their queues.
 
 One exception applies to the first idle word. If the last ring word sent in the
 burst left a frame open (its header sent, its last byte not) and that frame has
@@ -735,26 +1129,28 @@ closing header is 0x0000_0401_0000_38DA, and the word is
 ``0x9E290000_FFFF0000_DA380000_01040000`` as a 128-bit value. The BIP covers it
 like any other word sent.
 
-``c`` is found as follows. The burst unit knows the ring address ``Wu`` of the
-first ring word it did not send. If ``Wu`` is the grant's first ring word, or
-the underrun happened before the ring words, ``c = 0``. Otherwise, in the
-cycle after the underrun, it asks the realign unit for history entry
-``(Wu - 1) mod 16``, which the realign unit returns in the next cycle. At most
-ten words can have been written after ``Wu - 1`` by then, so the entry is still
-that word's. If every ring word of the grant was sent before the underrun, the
-grant retires normally. The burst end is reported only once ``c`` is known.
+``c`` is found as follows. With each ring read the loader looks up the word's
+history entry, SDU count and open frame together, and the entry travels with
+the word through the FIFO. The pop stage keeps the entry of the last ring word
+that it sent of the current grant. If the grant underran before any of its
+ring words went out, ``c = 0``. Otherwise ``c`` is the kept count. If every
+ring word of the grant was sent before the underrun, the grant retires
+normally. The grant's end is reported, with ``c``, at the last strobe of its
+words.
 
-When ``c = 0`` and ``Wu`` is after the grant's first ring word, the header of
-the grant's first frame has gone out, because it always sits in bytes 0 to 7
-of the first ring word. The burst unit reports this with the end
+When ``c = 0`` and at least one of the grant's ring words went out, the header
+of the grant's first frame has gone out, because it always sits in bytes 0 to
+7 of the first ring word. The burst unit reports this with the end
 (``burst_done_header_sent``), and the queue restarts at byte 0 of that frame's
 SDU (section Queue state).
 
-The open-frame entry that the pop stage holds is current for the word before
-``Wu``. When the loader read that word, at most a few words had been written
-after it, since otherwise ``Wu`` would have been in the FIFO in time, so its
-history entry had not been overwritten. For words read further behind the
-write pointer the entry may be stale, but it is then never used.
+The entry that the pop stage holds is current for the last word sent, the one
+before the missing word. The loader had to wait for the missing word, so when
+it read the word before, the missing word had not been written, and the lookup
+two cycles later sees at most six newer words (two a cycle, and the loader sees
+the write pointer one cycle late). With 16 entries it is still that word's.
+For words read further behind the write pointer the entry may be stale, but
+it is then never used.
 
 A late ring word of the grant is simply never read: the rewind sets DP to RP
 once its read has returned.
@@ -837,8 +1233,8 @@ pending, the queue's head register holds its descriptor, no fill takes AR, and
        the table's head register loads it.
    * - N+3
      - The scheduler takes the grant from the head register, selects the
-       queue's head descriptor register and loads ``S``; the record goes to
-       the burst unit.
+       queue's head descriptor register and loads ``S``. The grant's record is
+       handed to the burst unit two cycles later.
    * - N+4
      - Fit of the first frame; the fragment FIFO loads.
    * - N+5
@@ -906,9 +1302,14 @@ From group A to ``bpe_regs``:
      - retired index per queue (Q_CONSUMER), level
    * - ``event_hec_drop``, ``event_unmatched``, ``event_order_drop``,
        ``event_small_drop``, ``event_flag_after_commit``, ``event_flag_miss``,
-       ``event_axi_error``, ``event_rewind_done``
+       ``event_axi_error``, ``event_rewind_done``, ``event_chain_drop``
      - 1 each
      - pulses; each increments its counter and sets its IRQ_STATUS bit
+   * - ``event_small_delete``, ``event_chain_late``
+     - 1 each
+     - pulses from the scheduler and the grant table, counted in
+       SMALL_DROP_COUNT and CHAIN_DROP_COUNT beside the intake's pulses; a
+       counter whose two pulses meet in one cycle grows by two
    * - ``status_operation``, ``status_rewind``
      - 1 each
      - levels for STATUS
@@ -925,10 +1326,12 @@ From the scheduler (A) to the burst unit (B):
    * - Signal
      - Width
      - Meaning
-   * - ``record_valid`` / ``record_ready``
-     - 1 / 1
-     - valid/ready; ``record_ready`` (B, from the record count) is low when
-       the record table is full
+   * - ``record_valid``
+     - 1
+     - pulse: a record is handed over. The scheduler holds 16 credits after
+       reset and after each rewind execution, spends one on every record and
+       gets one back with every ``burst_done``, and hands a record over only
+       while it holds a credit
    * - ``record_frame``
      - 2
      - frame tag
@@ -943,10 +1346,16 @@ From the scheduler (A) to the burst unit (B):
      -
    * - ``record_ploam``, ``record_dbru``
      - 1, 1
-     - flags
+     - flags; ``record_ploam`` only on an opening grant
+   * - ``record_chained``
+     - 1
+     - the grant continues the burst of the record before it
    * - ``record_queue``
      - 4
      - queue, for the DBRu word
+   * - ``record_close``
+     - 1
+     - pulse: the newest record is the last of its burst
    * - ``record_end_valid``
      - 1
      - pulse: the scheduler has finished the oldest record without an end
@@ -957,8 +1366,9 @@ From the scheduler (A) to the burst unit (B):
      - 1
      - ``U mod 4 = 3``, with ``record_end_valid``
 
-A record is sent in the cycle the scheduler takes the grant, and its end at the
-earliest in the cycle after.
+A record is handed over in the second cycle after the scheduler takes the
+grant, or later if no credit is left, and its end and a close come only once
+it has been handed over.
 
 From the burst unit (B) to the grant table (A):
 
@@ -969,29 +1379,27 @@ From the burst unit (B) to the grant table (A):
    * - Signal
      - Width
      - Meaning
-   * - ``burst_committed``
-     - 1
-     - pulse: a schedule handshake took place
-   * - ``burst_started``
-     - 1
-     - pulse: the oldest committed record got its first strobe
+   * - ``burst_committed``, ``burst_committed_grants``
+     - 1, 5
+     - pulse: a schedule handshake took place, for a burst of that many grants
    * - ``burst_done``
      - 1
-     - pulse: the burst in progress has ended; the head grant retires
+     - pulse: the head grant's words have all been strobed; it retires
    * - ``burst_done_underrun``
      - 1
-     - with ``burst_done``: the burst underran
+     - with ``burst_done``: the grant underran, or a grant before it in the
+       same burst did
    * - ``burst_done_sdu_count``
      - 16
      - with ``burst_done``: ``c`` (0 when not underrun)
    * - ``burst_done_header_sent``
      - 1
-     - with ``burst_done``: the burst underran with ``c = 0`` after the
+     - with ``burst_done``: the grant underran with ``c = 0`` after the
        header of its first frame went out
    * - ``burst_last_strobe``
      - 1
-     - pulse at the pop stage of the burst's last strobe; from then on a flag
-       for the head grant counts as after the burst
+     - pulse at the pop stage of the last strobe of a grant's words; from then
+       on a flag for that grant counts as after it
    * - ``burst_underrun``
      - 1
      - pulse at the pop stage of the first idle word; requests a rewind
@@ -1026,6 +1434,10 @@ From the grant table and fetch issuer (A) to group B:
    * - ``ring_reserve_pointer``
      - 11
      - RP, level; WP and DP take this value at ``rewind_execute``
+   * - ``burst_flag_valid``, ``burst_flag_frame``, ``burst_flag_start``
+     - 1, 2, 16
+     - from the intake's first flag stage: pulse with the frame tag and
+       StartTime of a flag sampled at the pins at the edge before
 
 From the fetch issuer (A) to the realign unit (B), one command per read or grant
 end:
@@ -1089,12 +1501,21 @@ Within group A
      - Signals
      - Relation
    * - intake to grant table
-     - ``insert_valid``, queue (4), frame (2), StartTime (16), ``W`` (15),
-       PLOAMu, DBRu, profile (2), FWI; ``insert_ready`` (comb)
+     - ``insert_valid``, queue (4), frame (2), effective StartTime (16),
+       ``W`` (15), PLOAMu, DBRu, profile (2), FWI, chained, chain number (6);
+       ``insert_ready`` (comb)
      - valid/ready from the check register
+   * - intake to scheduler
+     - ``chain_open`` with ``chain_open_number`` (6); ``chain_held`` (2) with
+       ``chain_held_number`` (2 x 6)
+     - levels from flops: the open chain, and each chained structure in the
+       check and waiting registers
    * - intake to grant table
-     - ``flag_valid``, ``flag_frame`` (2), ``flag_start`` (16)
-     - pulse, two stages after the pins
+     - ``flag_valid``, ``flag_frame`` (2), ``flag_start`` (16),
+       ``flag_intake_hit`` (comb)
+     - pulse, two stages after the pins; the table applies it two cycles
+       later, and ``flag_intake_hit`` says that the intake held a structure
+       it matched
    * - intake to grant table
      - ``stop_request``
      - pulse on the falling edge of ``alloc_operation``
@@ -1102,13 +1523,24 @@ Within group A
      - ``free_entries`` (6)
      - level, for ``alloc_ready``
    * - grant table to scheduler
-     - ``next_valid``, entry fields, ``next_flagged``
+     - ``next_valid``, entry fields with ``next_chained``, ``next_flagged``
      - entry fields from the head register; ``next_valid`` and
        ``next_flagged`` comb from the table's flops
+   * - grant table to scheduler
+     - ``accepted_present``, ``accepted_chained``, ``table_full``,
+       ``head_chain`` (6)
+     - comb from the table's flops: an accepted entry exists, the first one
+       is chained, every entry is used, and the chain number of rank 0
+   * - grant table to scheduler and fetch issuer
+     - ``continue_grants`` (5)
+     - level: the number of scheduled grants, counted from rank 0, that go on
+       during a pending rewind; the committed count until ``flush_done``,
+       then 0
    * - scheduler to grant table
-     - ``take`` (mark scheduled), ``delete`` (flagged), ``finish`` with end
-       index (16) and offset (14)
-     - pulses
+     - ``take`` (mark scheduled) with ``opening``, ``delete`` (flagged, too
+       small or chain lost), ``acting`` (idle with an entry offered),
+       ``finish`` with end index (16) and offset (14)
+     - pulses; ``acting`` comb
    * - scheduler to queue state
      - read and write of the fetch position (index, offset) of one queue
      - read comb, write at ``finish``
@@ -1161,18 +1593,21 @@ Within group B
        ``read_data`` (128)
      - read data valid in the third cycle after the request
    * - burst to realign
-     - ``history_request``, ``history_address`` (4); ``history_count`` (16)
-     - request pulse in the cycle after an underrun, count valid in the next
-       cycle
-   * - burst to realign
-     - ``history_open_address`` (4); ``history_open``,
-       ``history_open_port`` (16), ``history_open_lf``
-     - address with every ring read of the loader, open frame valid in the
+     - ``history_open_address`` (4); ``history_count`` (16),
+       ``history_open``, ``history_open_port`` (16), ``history_open_lf``
+     - address with every ring read of the loader, entry valid in the
        next cycle
    * - registers to burst
-     - ``cfg_onu_id`` (10), ``cfg_ind`` (9), ``cfg_occupancy`` (16 x 24),
-       ``cfg_ploam`` (12 x 32), ``ploam_pending``
-     - levels, read when a word is loaded
+     - ``cfg_onu_id`` (10), ``cfg_ind`` (9), ``ploam_pending``
+     - levels
+   * - burst to registers, registers to burst
+     - ``occupancy_queue`` (4); ``occupancy`` (24)
+     - the queue of a DBRu word being loaded; Q_OCCUPANCY of that queue from
+       a register, valid in the next cycle
+   * - burst to registers, registers to burst
+     - ``ploam_index`` (2); ``ploam_words`` (128)
+     - the PLOAMu word being loaded; PLOAMU registers ``4 m`` to ``4 m + 3``
+       from a register, valid in the next cycle
    * - burst to registers
      - ``event_underrun``, ``event_burst_done``, ``event_word``,
        ``event_ploam_sent``
@@ -1182,6 +1617,98 @@ Within group B
        ``acknowledge``, read data (32)
      - four-phase level handshake; address and data stable while the request
        is high
+
+Register stages
+~~~~~~~~~~~~~~~
+
+The burst unit sits against the east edge and the ring lies between it and the
+scheduler, grant table and realign unit, about 1 mm away. A path of that length
+takes most of a cycle in wire and buffers at the slow corner, so every signal
+between the burst unit and those units or the registers crosses exactly one
+extra flop, placed inside ``bpe_burst`` at its boundary. The units' own ports
+are as in the tables above; the stage is invisible to them except for the
+added cycle. The ring's read port is the exception, because its timing is
+already set by the macro wrappers' pin registers and capture flops, which the
+floorplan places at the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Signals
+     - Direction
+     - Added cycle and why it is safe
+   * - records (``record_valid`` and fields, ``record_chained``),
+       ``record_close``, ``record_end_*``
+     - in
+     - A record, its end and a close reach the record table one cycle later,
+       all through the same stage, so their order holds.
+   * - ``burst_done`` to the scheduler's record credits
+     - out
+     - A credit comes back two cycles after its record is freed, so the
+       scheduler never hands over a record that has no room, and all 16
+       records stay usable. A ready signal with a margin for the records in
+       flight would keep the last records of a 16-grant chain out for good.
+   * - ``burst_committed`` and its count, ``burst_done`` and its fields,
+       ``burst_last_strobe``, ``burst_underrun``
+     - out
+     - The grant table, scheduler and fetch issuer see every burst event one
+       cycle later and in the same order. A commit or end is the PHY's, so a
+       cycle later only shifts when a flag counts as after it (interface
+       document, Meeting requests), and a rewind request from an underrun is
+       one cycle later.
+   * - ``flush_done``
+     - out
+     - The rewind executes one cycle later. After an execution the table sees
+       the old high level for two more cycles, so it executes again only after
+       it has seen ``flush_done`` low once. ``phy_flush`` falls after each
+       execution, so a new flush always shows a low level first.
+   * - ``ring_read_pointer``
+     - out
+     - The fetch issuer sees DP one cycle late and so counts at most one freed
+       word too few. Ring room is underestimated, never overestimated.
+   * - ``burst_flag_valid`` and its fields
+     - in
+     - The flag reaches the records two edges after the pins, which is why
+       the grant table applies it two cycles after the intake hands it over
+       (section Grant table).
+   * - ``rewind_request``
+     - in
+     - ``phy_flush`` rises one cycle later. A schedule handshake in that cycle
+       is a normal commit, which the flush then withdraws.
+   * - ``rewind_execute`` with ``ring_reserve_pointer``
+     - in
+     - The burst unit clears its state and sets DP one cycle after the rest.
+       RP is taken through the same stage, so DP gets the value that WP got.
+       Anything the burst unit does in that cycle is cleared with it, and DP
+       lags, which only makes the ring room smaller.
+   * - ``write_pointer``
+     - in
+     - A ring word becomes readable for the loader one cycle later than it is
+       written. The loader's lead over the strobes covers it.
+   * - ``history_open_address``; ``history_count``, ``history_open``,
+       ``history_open_port``, ``history_open_lf``
+     - out; in
+     - The two stages replace two internal stages that aligned the entry with
+       the ring read data, so the entry still reaches the FIFO with its word.
+   * - ``cfg_onu_id``, ``cfg_ind``, ``ploam_pending``
+     - in
+     - A register write reaches the burst words one cycle later.
+   * - ``occupancy_queue``, ``ploam_index``; ``occupancy``, ``ploam_words``
+     - out; in
+     - The selection is made in ``bpe_regs`` and registered there. Request
+       and answer take the place of the pipeline's first three stages, so the
+       DBRu and PLOAMu words are built when they reach the FIFO as before,
+       from register values two cycles older.
+   * - ``event_underrun``, ``event_burst_done``, ``event_word``,
+       ``event_ploam_sent``, STATUS.FLUSH
+     - out
+     - Counters, interrupt bits, PENDING and STATUS change one cycle later.
+
+None of these paths is in the two latencies that the requirements fix. The
+allocation path (intake, table, scheduler, fetch issuer, AXI master) lies in
+the west and north, and the strobe path (input flop, pop, output register) lies
+inside the burst unit.
 
 Interface changes for the model rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1200,9 +1727,11 @@ are already in the tables above.
      - New ``burst_done_header_sent`` from the burst unit to the grant table,
        passed on with ``retire`` to the queue state.
    * - Closing LF 1 frame after an underrun in an LF 0 frame
-     - New open-frame fields in the realign history and its second read port
+     - New open-frame fields in the realign history and its read port
        (``history_open_address``, ``history_open``, ``history_open_port``,
        ``history_open_lf``). The burst unit's FIFO entries grow by the entry.
+       The SDU count now travels the same way, which replaced the separate
+       lookup of ``c`` after an underrun.
    * - Flag after the last strobe counts as after the burst
      - New ``burst_last_strobe`` from the burst unit to the grant table.
    * - Fill-buffer room counts fills on AXI
@@ -1303,15 +1832,42 @@ through it once its burst has started.
 bytes onto at most 15 bytes already held, 42 bytes, so two word writes per
 cycle always suffice and at most 10 bytes remain.
 
-*Underrun history.* When an underrun is detected, at most two words have been
-written after the missing word's predecessor (the loader issues as soon as a
-word is written, and the realign unit writes at most two words per cycle).
-In the two cycles of the lookup at most four more are written, so 16 entries
-cover it with room.
+*Underrun history.* The entry of the last ring word sent before an underrun is
+looked up two cycles after the loader read that word, and the missing word had
+not been written when the loader read it. The realign unit writes at most two
+words per cycle and the loader sees the write pointer one cycle late, so at
+most six newer words can have been written by the lookup. 16 entries cover it
+with room.
 
-*Intake.* A structure taken at edge *k* is inserted at edge *k+2*, so
-``alloc_ready`` needs three free entries to cover the two structures in the
-intake and the one that may be taken at the same edge.
+*Records.* A burst can be offered only when every grant of it has a record, so
+the record table bounds the chain. 16 records take the longest chain of an ONU
+with one grant for each of its 16 Alloc-IDs, and the intake closes a chain at
+16 grants. The grant table schedules at most 16 entries for the same reason,
+which at the default depth of 16 is no limit.
+
+*Intake reserve.* ``alloc_ready`` is a flop, so the value computed in cycle
+*k* is sampled at edge *k+2*. By then the intake may hold the structures that
+are in its registers after edge *k+1*, which the check already knows in cycle
+*k* because it includes a structure taken at edge *k+1*, and it takes one more
+at edge *k+2*. The table's free count after edge *k+1* is the count in cycle
+*k* less an insert in cycle *k* (retirements and deletes only add to it). So
+``alloc_ready`` is loaded high at edge *k+1* when
+
+  free entries in cycle *k* >= held after edge *k+1* + insert in cycle *k* + 1
+
+and the three intake registers are not all full after edge *k+1*. The reserve
+beyond the structures held is one entry, for the structure that may be taken
+at the edge that samples the flop. Every rank of the table can fill. With the
+stream offered in every cycle, ``alloc_ready`` falls after a cycle in which
+three entries are free and one is being inserted, and the two structures then
+held in the intake take the last two.
+
+*Chain gap.* A chain is closed after 64 cycles in which no structure is offered
+(section Intake), 768 ns. The framer delivers a BWmap's structures much faster
+than the engine takes them, so a gap that long only occurs after the last
+structure of a BWmap. It delays the last burst's schedule by less than 1 us,
+against an ONU response time of about 35 us between a BWmap and the
+StartTimes in it.
 
 Floorplan and clocking
 ----------------------
@@ -1369,10 +1925,11 @@ Protocol models
 
 The rewind is a replay protocol, and the scheduler and fetch issuer read queue
 state and write it back several cycles later, so both were checked in Murphi
-(rumur) before their RTL was written. ``make model`` builds and runs them
-outside CI, on 8 threads, and stops any run at five minutes. Each model is
-cut to the smallest size at which requests collide: two queues and three
-grants.
+(rumur) before their RTL was written. Chained allocations changed the messages
+between the intake, grant table, scheduler and burst unit, so the message model
+was extended and checked again before the chain RTL. ``make model`` builds and
+runs both models outside CI, on 8 threads, and stops any run at five minutes.
+Each model is cut to the smallest size at which requests collide.
 
 .. list-table::
    :header-rows: 1
@@ -1382,10 +1939,12 @@ grants.
      - Contents
      - Size
    * - ``grant_protocol``
-     - Messages between the grant table, scheduler, fetch issuer, descriptor
-       cache, AXI, ring, burst unit, PHY and the OLT's reassembly by
-       Port-ID. A message that a state does not expect is an error.
-     - Two descriptors cached per queue, three ring words, two AXI reads
+     - Messages between the intake's chain, the grant table, scheduler, fetch
+       issuer, descriptor cache, AXI, ring, burst unit, PHY and the OLT's
+       reassembly by Port-ID. A message that a state does not expect is an
+       error.
+     - Two queues, two grants (also the chain limit and the record table),
+       two descriptors cached per queue, two ring words, one AXI read
        outstanding, one frame per grant, every SDU two fragments.
    * - ``fetch_pipeline``
      - The grant table with its head register, the scheduler, fragment FIFO,
@@ -1394,23 +1953,29 @@ grants.
        given here. A new grant can sort anywhere in the table, a retirement
        and one flag, underrun or PLOAM stop can come in any cycle, and every
        operation carries its rewind epoch.
-     - Four slots per queue filled in aligned blocks of two (the fill rule at
-       half scale), five descriptors posted per queue, each frame one whole
-       descriptor and each grant one frame, two reads outstanding, a
-       two-entry fragment FIFO.
+     - Two queues, three grants, four slots per queue filled in aligned
+       blocks of two (the fill rule at half scale), five descriptors posted
+       per queue, each frame one whole descriptor and each grant one frame,
+       two reads outstanding, a two-entry fragment FIFO.
 
 Both check, as invariants:
 
 * ownership: a ring word, a cache slot and a head register have one owner,
-  and no write from before a rewind lands after it;
+  a chained entry sits behind the grant it continues, and no write from
+  before a rewind lands after it;
 * data: the OLT receives each queue's SDUs once and whole, no descriptor is
   released to the host before the OLT has its SDU, and every fill reads at or
   above the retired index;
 * order: schedules are committed and started in key order, SDUs arrive in
-  order, and the PHY never starts a withdrawn schedule;
+  order, the PHY never starts a withdrawn schedule, every burst has one header
+  as its first word and one trailer as its last, its schedule counts the
+  words of all its grants, and each grant's words sit where the OLT expects
+  them;
 * deadlock: while work is pending, some unit other than the environment can
   move. Allocations, flags and resets may come at any time, so this is
-  checked as an invariant rather than by the tool's deadlock search.
+  checked as an invariant rather than by the tool's deadlock search. The
+  intake's gap count counts as a unit that always moves, unless a structure
+  waits for an entry.
 
 .. list-table:: Last run, 8 threads
    :header-rows: 1
@@ -1420,58 +1985,96 @@ Both check, as invariants:
      - Rules fired
      - Time
    * - ``grant_protocol``
-     - 21,258,302
-     - 71,671,055
-     - 69 s
+     - 23,340,230
+     - 87,108,308
+     - 120 s
    * - ``fetch_pipeline``
      - 10,173,426
      - 138,165,778
-     - 235 s
+     - 253 s
 
 To see that the checks bite, the wait for the burst end report was removed
 from the rewind guard in a scratch copy, and rumur reported the error
-``rewind reached a started grant`` within seconds.
+``rewind reached a started grant`` within seconds. In the same way, with a
+delete no longer clearing the chained bit of the entry behind it, rumur
+reported ``chained entries sit behind their predecessors`` after 2,014 states
+(a chained grant kept relying on the header of a cancelled predecessor), and
+with that invariant also removed, ``chained grant found its burst closed``.
 
-The models leave out the following. The message model applies flags, PLOAM
-stops and core resets only while no rewind is pending (underruns may still
-come at any time), and it raises ``phy_flush`` in the same step as the rewind
-request, so the few cycles before the flush reaches the PHY are not in it. The
-rule for a grant of the same queue that starts in those cycles (section Queue
-state) was added when the rules were written here. It has no idle fill for an
-empty host ring, no DBRu, PLOAMu or BIP words, and no SDU order across a core
-reset, where it checks only the flush, the zero words of the old burst and
-that no old schedule starts. The OLT is modeled as joining fragments by
-Port-ID until LF 1 and dropping a chain that holds a cut frame. It does not
-follow the OLT's delineation by PLI through the words after a cut. The
-pipeline model has no bursts or ring data, and its fetch issuer keeps draining
-the fragment FIFO during a pending rewind instead of stopping, which leaves no
-frame of the old epoch either. With two frames per grant it ran past five
-minutes, so it has one, and it leaves out the burst unit's record stall, the
-limit of eight scheduled grants and the wrap of frame tags in the key.
-Liveness (every state can reach an empty table) took far longer than five
-minutes and is not run.
+The models leave out the following. The message model applies flags and PLOAM
+stops only while no rewind is pending (underruns may still come at any time),
+and it raises ``phy_flush`` in the same step as the rewind request, so the few
+cycles before the flush reaches the PHY are not in it. It has no core reset,
+no chain of three grants, no structure dropped as out of order while its chain
+is open, no idle fill for an empty host ring, and no DBRu, PLOAMu or BIP
+words, and a strobe that ends a grant waits for the report of the grant
+before it. With three grants, three ring words and two reads it ran past
+five minutes. The OLT is modeled as joining fragments by Port-ID until LF 1,
+dropping a chain that holds a cut frame and receiving nothing of a flagged
+grant. It does not follow the OLT's delineation by PLI through the words after
+a cut. The pipeline model has no bursts, chains or ring data, and its fetch
+issuer keeps draining the fragment FIFO during a pending rewind instead of
+stopping, which leaves no frame of the old epoch either. Chains do not change
+its reads and writes of queue state, and the chained bit reaches the scheduler
+through the head register, which is stale after every take and delete like
+its other fields. With two frames per grant it ran past five minutes, so it
+has one, and it leaves out the burst unit's record stall, the limit of
+scheduled grants and the wrap of frame tags in the key. Liveness (every state
+can reach an empty table) took far longer than five minutes and is not run.
 
-The models found seven rules, which are written into the sections above:
+The models found ten rules. The first seven are written into the sections
+above. The last three were found against the chain rules as first written, and
+they take precedence over the close conditions of the section Scheduler and
+the flag outcomes of the section Rewind:
 
 #. After an underrun with ``c = 0`` in which the first frame's header went
    out, the queue restarts at byte 0 of that frame's SDU (Queue state).
 #. An underrun inside an LF 0 frame is followed by a closing LF 1 frame on
    the same Port-ID (Underrun).
-#. A flag after the burst's last strobe, before its end report, counts as a
-   flag after the burst (Grant table, Rewind).
+#. A flag after the last strobe of a grant's words, before its end report,
+   counts as a flag after the grant (Grant table, Rewind).
 #. The fill buffer's room counts fills still on AXI (Descriptor cache).
 #. No head load starts during a pending rewind, and the rewind waits for a
    load in flight (Descriptor cache, Rewind).
 #. The rewind clears the fragment FIFO (Rewind).
 #. A new grant waits in the intake in a cycle in which the scheduler takes a
    grant, so that it cannot be inserted ahead of the taken one (Grant table).
+#. The scheduler closes its open burst only when the first accepted entry is
+   not chained and the intake reports no open chain, or an open chain other
+   than the burst's. The intake numbers its chains, passes the number with
+   every structure, and reports its current chain's number with
+   ``chain_open``. A structure still in the intake counts only for its own
+   chain. The model's number is one bit that flips whenever a structure opens
+   a chain, which is enough with two grants. The RTL counts chains modulo 64
+   in 6 bits (section Intake), so that no number is in use twice at any
+   depth. Without the
+   number, a grant with a later StartTime that arrived ahead of a chain
+   closes the burst before the chain's next structure is inserted, and that
+   structure then opens a burst of its own right behind the first.
+#. The same rule keeps a full table from deadlocking. When a chain as long as
+   the table (16 grants at the default depth) is scheduled and the next
+   structure waits in the intake for an entry, ``chain_open`` counted the
+   waiting structure and held the burst open, so its schedule was never
+   offered and no entry was ever freed. The waiting structure belongs to the
+   next chain, so under the rule above it does not hold the burst.
+#. When a grant is flagged during its burst, every later grant of the same
+   queue in that burst sends idle words in place of its frames (its ring
+   words are read and dropped) and retires without moving the queue. The
+   burst unit, which counts the strobes, decides this together with whether
+   the flag is during or after the flagged grant, so that no later grant of
+   the queue starts its frames before it is silenced. The grant table applies
+   the flag two cycles later so that it takes the same decision (sections
+   Grant table and Burst unit). Without it the OLT,
+   which gets nothing of the flagged grant, joins the later grant's frames to
+   the SDU that the flagged grant was to finish, and drops that SDU, which
+   the queue then sends only from the flagged grant's position.
 
 A first version of the message model rewound from the errored grant alone. It
 showed that the flush then leaves a committed grant ahead of the errored one
 with nothing at the PHY, and that a refill from the errored grant's checkpoint
 gives an earlier grant of the same queue the wrong descriptor. The rewind
-point of this specification, the earliest grant that has not started, avoids
-both. Each counterexample is a scenario in the test plan below.
+point of this specification, the earliest grant whose burst has not started,
+avoids both. Each counterexample is a scenario in the test plan below.
 
 Test plan
 ---------
@@ -1494,10 +2097,11 @@ is a ``test=NAME`` plusarg:
      - Content and checks
    * - ``test=workload``
      - Sustained traffic on four queues: SDUs of 512 to 1,518 bytes at random
-       byte alignment, 400 contiguous grants of GrantSize 256 with DBRu on
-       every grant and PLOAMu on every sixteenth, the first strobe 2,000
-       cycles after the first structure. No underrun allowed. Prints
-       ``FIGURE upstream_gbps`` and dumps activity for power.
+       byte alignment, 400 contiguous grants of GrantSize 256 in chains of one
+       to four, with DBRu on every grant and PLOAMu on every sixteenth burst,
+       the first strobe 2,000 cycles after the first structure. No underrun
+       allowed. Prints ``FIGURE upstream_gbps`` and dumps activity for
+       power.
    * - ``test=small_sdu``
      - 64-byte SDUs at offset 2: one grant of GrantSize 4,000 (222 frames,
        far more than 8 descriptors) fetched with the PHY idle, printing
@@ -1535,7 +2139,11 @@ is a ``test=NAME`` plusarg:
        descriptor load, with the first fit after the rewind checked; and a
        flag while ``axi_arready`` is held low and the fragment FIFO is full,
        after which every AXI read must belong to a grant scheduled after the
-       rewind.
+       rewind. Chains of three grants of two queues: the first, middle and
+       last grant flagged while accepted, before the schedule is taken, after
+       it is taken and during the burst, checking the new opening grant's
+       header, overhead, StartTime and word count; and a new opening grant
+       too small for the burst overhead (SMALL_DROP).
    * - ``test=ploam_stop``
      - ``alloc_operation`` falls with several schedules pending and a burst in
        progress, then returns. Checks that the burst completes, no withdrawn
@@ -1549,23 +2157,35 @@ is a ``test=NAME`` plusarg:
        with the last fragment of an SDU (the queue's next burst sends the SDU
        from byte 0), and a stall inside an LF 0 fragment that ends a grant,
        after its header (the first idle word carries the closing frame, and
-       the next burst sends the whole SDU).
+       the next burst sends the whole SDU). A stall in the middle grant of a
+       chain of three: the first grant retires normally, the third sends
+       nothing and its queue does not move.
    * - ``test=drops``
      - Structures with single and double bit errors, odd parity, unmatched
        and disabled Alloc-IDs, too small grants and out-of-order keys,
        including the worked example, and a grant with an earlier StartTime
        sent 0 to 4 idle cycles after one that the scheduler takes (the
-       pipeline model's insert rule). Checks counters and interrupt bits,
-       W1C against a new event, and counter reads during updates.
+       pipeline model's insert rule). Chained structures after an HEC drop,
+       an unmatched and an out-of-order one, with ``alloc_first``, with
+       another frame tag, after a gap of 64 cycles, as the 17th grant of a
+       chain, with an effective StartTime of 0xFFFF, off the 128-bit word
+       grid of its burst (CHAIN_DROP), one after a gap
+       of 63 counted edges (accepted), and a gap while ``alloc_ready`` is low
+       (not counted). Checks counters and interrupt
+       bits, W1C against a new event, and counter reads during updates.
    * - ``test=big_grant``
      - One grant of 8,192 words (GrantSize 32,768) and one of the largest
        GrantSize, larger than the ring. No underrun allowed.
    * - ``test=contiguous_grants``
-     - Two contiguous grants of 3,072 words. No underrun allowed.
+     - Two contiguous grants of 3,072 words. No underrun allowed. The example
+       of the section Burst layout, checked word by word with its schedule.
+       A stream offered in every cycle until the table is full: every rank
+       fills (STATUS.GRANTS reads ``GRANT_DEPTH``) and no structure is
+       lost.
    * - ``test=frame_interleave``
      - Grants of two BWmaps whose StartTimes interleave, a BWmap without
-       grants, and frame counts that wrap. Checks the frame tag and order of
-       every schedule.
+       grants, and frame counts that wrap, with chains in each. Checks the
+       frame tag, StartTime, word count and order of every schedule.
    * - ``test=latency``
      - Measures strobe to word (exactly 3 cycles) and allocation to first
        payload AR handshake (6 cycles under the stated conditions, limit 6).
@@ -1580,14 +2200,47 @@ the pipeline model. From then on an RTL change needs a reason from a report,
 a review or a failing test, and is listed here with that reason. Coverage
 runs in CI from the freeze on.
 
+Chained allocations reopened the freeze. Sending every grant as a burst of its
+own corrupts a burst that carries several allocations of the ONU (section
+Changes from the architecture), so the intake, grant table, scheduler, burst
+unit, registers and top level changed as this document describes, and the
+burst unit's boundary registers (section Register stages) came with them. The
+intake's ready reserve dropped from three entries to one at the same time,
+because the old figure kept the last two ranks of the table empty. Three later
+changes came from the chain work's own checks. The burst unit silences the
+later grants of a flagged grant's queue (rule 10 of the section Protocol
+models, which the flag run of the testbench found missing), and the grant
+table applies flags two cycles later to agree with it. The intake's check of a
+burst's word sum was removed because the end and grid rules already bound it.
+The grant table's end positions are kept one register per entry, because
+synthesis merged the array into wide rows whose names the sign-off register
+pairing could not match.
+
 Changes from the architecture
 -----------------------------
 
 These decisions refine or replace statements of the architecture:
 
-* Every grant is a burst with its own header and trailer, so a burst header is
-  never missing when a grant is cancelled; the case of a cancelled first grant
-  leaving the next one without room for the header cannot occur.
+* A burst carries one or more chained grants with one header, one trailer and
+  one schedule, as the XGS-PON transmission convergence layer sends them.
+  An earlier version of this document made every grant a burst of its own,
+  which put a header and trailer between the allocations of a chained burst
+  and so corrupted it at the OLT. Every grant keeps exactly its own words from
+  its effective StartTime, and its last word is the trailer if it ends the
+  burst and an idle word otherwise, because the end of a chain is not known
+  when its grants are fitted.
+* With chains, the second review's case 4 (a cancelled first grant leaves the
+  next grant without room for the header) does occur, and the earlier version
+  wrongly said it could not. The grant after a deleted grant opens a burst of
+  its own and is fitted again with the burst overhead, taking its own
+  effective StartTime. If it has too few words for that overhead it is
+  deleted and counted as too small, and the grant after it opens the burst in
+  turn. The burst unit offers a burst only once every grant of it is
+  scheduled, so a grant cancelled before then changes nothing that the PHY
+  has seen, and one cancelled later is handled by the rewind.
+* A chain is closed by the next structure that does not continue it, or after
+  64 cycles without a structure, so the last burst of a BWmap is offered to
+  the PHY up to 768 ns after its last structure arrives.
 * The frame tag is the structure's ``alloc_frame``, not a count of
   first-of-BWmap marks, so the tag cannot lose step with the PHY.
 * The rewind point is always the earliest grant that has not started, and a
