@@ -97,9 +97,12 @@ module athenry_bpe #(
   logic [15:0][15:0] cfg_producer;
   logic [9:0]        cfg_onu_id;
   logic [8:0]        cfg_ind;
-  logic [15:0][23:0] cfg_occupancy;
-  logic [11:0][31:0] cfg_ploam;
   logic              ploam_pending;
+  logic [3:0]        occupancy_queue;
+  logic [23:0]       occupancy;
+  logic [1:0]        ploam_index;
+  logic [127:0]      ploam_words;
+  logic              status_flush;
   logic [15:0][15:0] consumer_index;
   logic              status_operation;
   logic              status_rewind;
@@ -110,6 +113,10 @@ module athenry_bpe #(
   logic event_unmatched;
   logic event_order_drop;
   logic event_small_drop;
+  logic event_small_delete;
+  logic event_chain_drop;
+  logic event_chain_late;
+  logic event_chain_lost;
   logic event_flag_after_commit;
   logic event_flag_miss;
   logic event_axi_error;
@@ -125,17 +132,26 @@ module athenry_bpe #(
   logic [3:0]  insert_queue;
   logic [1:0]  insert_frame;
   logic [15:0] insert_start;
-  logic [14:0] insert_payload;
+  logic [14:0] insert_words;
   logic        insert_ploamu;
   logic        insert_dbru;
   logic [1:0]  insert_profile;
   logic        insert_fwi;
   logic        insert_flagged;
+  logic        insert_chained;
+  logic [5:0]  insert_chain;
+  logic        chain_open;
+  logic [5:0]  chain_open_number;
+  logic [1:0]  chain_held;
+  logic [11:0] chain_held_number;
   logic [5:0]  free_entries;
   logic        flag_valid;
   logic [1:0]  flag_frame;
   logic [15:0] flag_start;
   logic        flag_intake_hit;
+  logic        burst_flag_valid;
+  logic [1:0]  burst_flag_frame;
+  logic [15:0] burst_flag_start;
   logic        stop_request;
 
   // Grant table and scheduler
@@ -143,19 +159,27 @@ module athenry_bpe #(
   logic [3:0]  next_queue;
   logic [1:0]  next_frame;
   logic [15:0] next_start;
-  logic [14:0] next_payload;
+  logic [14:0] next_words;
   logic        next_ploamu;
   logic        next_dbru;
   logic [1:0]  next_profile;
   logic        next_fwi;
+  logic        next_chained;
+  logic [5:0]  next_chain;
   logic        next_flagged;
+  logic        accepted_present;
+  logic        accepted_chained;
+  logic        table_full;
+  logic [5:0]  head_chain;
   logic        sched_take;
+  logic        sched_opening;
   logic        sched_delete;
+  logic        sched_acting;
   logic        sched_finish;
   logic [15:0] sched_finish_index;
   logic [13:0] sched_finish_offset;
   logic        sched_continue;
-  logic [1:0]  started_grants;
+  logic [4:0]  continue_grants;
   logic        underrun_seen;
 
   // Retirement
@@ -230,7 +254,6 @@ module athenry_bpe #(
 
   // Records
   logic        record_valid;
-  logic        record_ready;
   logic [1:0]  record_frame;
   logic [15:0] record_start;
   logic [14:0] record_words;
@@ -238,14 +261,16 @@ module athenry_bpe #(
   logic        record_fwi;
   logic        record_ploam;
   logic        record_dbru;
+  logic        record_chained;
   logic [3:0]  record_queue;
+  logic        record_close;
   logic        record_end_valid;
   logic [14:0] record_end_ring_words;
   logic        record_end_bridge;
 
   // Burst progress
   logic        burst_committed;
-  logic        burst_started;
+  logic [4:0]  burst_committed_grants;
   logic        burst_done;
   logic        burst_done_underrun;
   logic [15:0] burst_done_sdu_count;
@@ -263,10 +288,8 @@ module athenry_bpe #(
   logic              read_valid;
   logic [9:0]        read_address;
   logic [127:0]      read_data;
-  logic              history_request;
-  logic [3:0]        history_address;
-  logic [15:0]       history_count;
   logic [3:0]        history_open_address;
+  logic [15:0]       history_count;
   logic              history_open;
   logic [15:0]       history_open_port;
   logic              history_open_lf;
@@ -303,22 +326,32 @@ module athenry_bpe #(
     .insert_queue     (insert_queue),
     .insert_frame     (insert_frame),
     .insert_start     (insert_start),
-    .insert_payload     (insert_payload),
+    .insert_words     (insert_words),
     .insert_ploamu    (insert_ploamu),
     .insert_dbru      (insert_dbru),
     .insert_profile   (insert_profile),
     .insert_fwi       (insert_fwi),
     .insert_flagged   (insert_flagged),
+    .insert_chained   (insert_chained),
+    .insert_chain     (insert_chain),
+    .chain_open       (chain_open),
+    .chain_open_number (chain_open_number),
+    .chain_held       (chain_held),
+    .chain_held_number (chain_held_number),
     .free_entries     (free_entries),
     .flag_valid       (flag_valid),
     .flag_frame       (flag_frame),
     .flag_start       (flag_start),
     .flag_intake_hit  (flag_intake_hit),
+    .burst_flag_valid (burst_flag_valid),
+    .burst_flag_frame (burst_flag_frame),
+    .burst_flag_start (burst_flag_start),
     .stop_request     (stop_request),
     .rewind_stop      (rewind_stop),
     .event_hec_drop   (event_hec_drop),
     .event_unmatched  (event_unmatched),
     .event_small_drop (event_small_drop),
+    .event_chain_drop (event_chain_drop),
     .status_operation (status_operation)
   );
 
@@ -333,12 +366,14 @@ module athenry_bpe #(
     .insert_queue            (insert_queue),
     .insert_frame            (insert_frame),
     .insert_start            (insert_start),
-    .insert_payload            (insert_payload),
+    .insert_words            (insert_words),
     .insert_ploamu           (insert_ploamu),
     .insert_dbru             (insert_dbru),
     .insert_profile          (insert_profile),
     .insert_fwi              (insert_fwi),
     .insert_flagged          (insert_flagged),
+    .insert_chained          (insert_chained),
+    .insert_chain            (insert_chain),
     .free_entries            (free_entries),
     .flag_valid              (flag_valid),
     .flag_frame              (flag_frame),
@@ -349,22 +384,30 @@ module athenry_bpe #(
     .next_queue              (next_queue),
     .next_frame              (next_frame),
     .next_start              (next_start),
-    .next_payload              (next_payload),
+    .next_words              (next_words),
     .next_ploamu             (next_ploamu),
     .next_dbru               (next_dbru),
     .next_profile            (next_profile),
     .next_fwi                (next_fwi),
+    .next_chained            (next_chained),
+    .next_chain              (next_chain),
     .next_flagged            (next_flagged),
+    .accepted_present        (accepted_present),
+    .accepted_chained        (accepted_chained),
+    .table_full              (table_full),
+    .head_chain              (head_chain),
     .sched_take              (sched_take),
+    .sched_opening           (sched_opening),
     .sched_delete            (sched_delete),
+    .sched_acting            (sched_acting),
     .sched_finish            (sched_finish),
     .sched_finish_index      (sched_finish_index),
     .sched_finish_offset     (sched_finish_offset),
     .sched_continue          (sched_continue),
-    .started_grants          (started_grants),
+    .continue_grants         (continue_grants),
     .underrun_seen           (underrun_seen),
     .burst_committed         (burst_committed),
-    .burst_started           (burst_started),
+    .burst_committed_grants  (burst_committed_grants),
     .burst_done              (burst_done),
     .burst_done_underrun     (burst_done_underrun),
     .burst_done_sdu_count    (burst_done_sdu_count),
@@ -387,6 +430,7 @@ module athenry_bpe #(
     .rewind_execute          (rewind_execute),
     .rewind_stop             (rewind_stop),
     .event_order_drop        (event_order_drop),
+    .event_chain_late        (event_chain_late),
     .event_flag_after_commit (event_flag_after_commit),
     .event_flag_miss         (event_flag_miss),
     .event_rewind_done       (event_rewind_done),
@@ -403,14 +447,26 @@ module athenry_bpe #(
     .next_queue            (next_queue),
     .next_frame            (next_frame),
     .next_start            (next_start),
-    .next_payload            (next_payload),
+    .next_words            (next_words),
     .next_ploamu           (next_ploamu),
     .next_dbru             (next_dbru),
     .next_profile          (next_profile),
     .next_fwi              (next_fwi),
+    .next_chained          (next_chained),
+    .next_chain            (next_chain),
     .next_flagged          (next_flagged),
+    .accepted_present      (accepted_present),
+    .accepted_chained      (accepted_chained),
+    .table_full            (table_full),
+    .head_chain            (head_chain),
+    .chain_open            (chain_open),
+    .chain_open_number     (chain_open_number),
+    .chain_held            (chain_held),
+    .chain_held_number     (chain_held_number),
     .sched_take            (sched_take),
+    .sched_opening         (sched_opening),
     .sched_delete          (sched_delete),
+    .sched_acting          (sched_acting),
     .sched_finish          (sched_finish),
     .sched_finish_index    (sched_finish_index),
     .sched_finish_offset   (sched_finish_offset),
@@ -438,7 +494,7 @@ module athenry_bpe #(
     .fragment_lf           (fragment_lf),
     .fragment_end          (fragment_end),
     .record_valid          (record_valid),
-    .record_ready          (record_ready),
+    .burst_done            (burst_done),
     .record_frame          (record_frame),
     .record_start          (record_start),
     .record_words          (record_words),
@@ -446,10 +502,14 @@ module athenry_bpe #(
     .record_fwi            (record_fwi),
     .record_ploam          (record_ploam),
     .record_dbru           (record_dbru),
+    .record_chained        (record_chained),
     .record_queue          (record_queue),
+    .record_close          (record_close),
     .record_end_valid      (record_end_valid),
     .record_end_ring_words (record_end_ring_words),
-    .record_end_bridge     (record_end_bridge)
+    .record_end_bridge     (record_end_bridge),
+    .event_small_delete    (event_small_delete),
+    .event_chain_lost      (event_chain_lost)
   );
 
   bpe_queue_state u_queue_state (
@@ -535,7 +595,7 @@ module athenry_bpe #(
     .ring_reserve_pointer    (ring_reserve_pointer),
     .rewind_request          (rewind_request),
     .rewind_execute          (rewind_execute),
-    .started_grants          (started_grants),
+    .continue_grants         (continue_grants),
     .underrun_seen           (underrun_seen),
     .burst_done              (burst_done)
   );
@@ -587,10 +647,8 @@ module athenry_bpe #(
     .write_valid           (write_valid),
     .write_data            (write_data),
     .write_pointer         (write_pointer[3:0]),
-    .history_request       (history_request),
-    .history_address       (history_address),
-    .history_count         (history_count),
     .history_open_address  (history_open_address),
+    .history_count         (history_count),
     .history_open          (history_open),
     .history_open_port     (history_open_port),
     .history_open_lf       (history_open_lf),
@@ -616,7 +674,6 @@ module athenry_bpe #(
     .clk                    (clk),
     .rst_n                  (core_rst_n),
     .record_valid           (record_valid),
-    .record_ready           (record_ready),
     .record_frame           (record_frame),
     .record_start           (record_start),
     .record_words           (record_words),
@@ -624,12 +681,17 @@ module athenry_bpe #(
     .record_fwi             (record_fwi),
     .record_ploam           (record_ploam),
     .record_dbru            (record_dbru),
+    .record_chained         (record_chained),
     .record_queue           (record_queue),
+    .record_close           (record_close),
     .record_end_valid       (record_end_valid),
     .record_end_ring_words  (record_end_ring_words),
     .record_end_bridge      (record_end_bridge),
+    .flag_valid             (burst_flag_valid),
+    .flag_frame             (burst_flag_frame),
+    .flag_start             (burst_flag_start),
     .burst_committed        (burst_committed),
-    .burst_started          (burst_started),
+    .burst_committed_grants (burst_committed_grants),
     .burst_done             (burst_done),
     .burst_done_underrun    (burst_done_underrun),
     .burst_done_sdu_count   (burst_done_sdu_count),
@@ -645,22 +707,23 @@ module athenry_bpe #(
     .read_valid             (read_valid),
     .read_address           (read_address),
     .read_data              (read_data),
-    .history_request        (history_request),
-    .history_address        (history_address),
-    .history_count          (history_count),
     .history_open_address   (history_open_address),
+    .history_count          (history_count),
     .history_open           (history_open),
     .history_open_port      (history_open_port),
     .history_open_lf        (history_open_lf),
     .cfg_onu_id             (cfg_onu_id),
     .cfg_ind                (cfg_ind),
-    .cfg_occupancy          (cfg_occupancy),
-    .cfg_ploam              (cfg_ploam),
     .ploam_pending          (ploam_pending),
+    .occupancy_queue        (occupancy_queue),
+    .occupancy              (occupancy),
+    .ploam_index            (ploam_index),
+    .ploam_words            (ploam_words),
     .event_underrun         (event_underrun),
     .event_burst_done       (event_burst_done),
     .event_word             (event_word),
     .event_ploam_sent       (event_ploam_sent),
+    .flush_status           (status_flush),
     .phy_sched_valid        (phy_sched_valid),
     .phy_sched_ready        (phy_sched_ready),
     .phy_sched_frame        (phy_sched_frame),
@@ -724,18 +787,24 @@ module athenry_bpe #(
     .cfg_producer            (cfg_producer),
     .cfg_onu_id              (cfg_onu_id),
     .cfg_ind                 (cfg_ind),
-    .cfg_occupancy           (cfg_occupancy),
-    .cfg_ploam               (cfg_ploam),
     .ploam_pending           (ploam_pending),
+    .occupancy_queue         (occupancy_queue),
+    .occupancy               (occupancy),
+    .ploam_index             (ploam_index),
+    .ploam_words             (ploam_words),
     .consumer_index          (consumer_index),
     .status_operation        (status_operation),
     .status_rewind           (status_rewind),
-    .status_flush            (phy_flush),
+    .status_flush            (status_flush),
     .status_grants           (status_grants),
     .event_hec_drop          (event_hec_drop),
     .event_unmatched         (event_unmatched),
     .event_order_drop        (event_order_drop),
     .event_small_drop        (event_small_drop),
+    .event_small_delete      (event_small_delete),
+    .event_chain_drop        (event_chain_drop),
+    .event_chain_late        (event_chain_late),
+    .event_chain_lost        (event_chain_lost),
     .event_flag_after_commit (event_flag_after_commit),
     .event_flag_miss         (event_flag_miss),
     .event_axi_error         (event_axi_error),

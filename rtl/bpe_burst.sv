@@ -1,13 +1,16 @@
 // Burst unit: PHY schedules, burst words, output FIFO and strobe answers
 //
-// Each scheduled grant leaves a record here, and we offer the records'
-// schedules to the PHY in order. A loader builds every record's words in
-// burst order into an eight-word output FIFO under credit, with generated
-// words travelling beside the ring reads so that the order holds. A strobe
-// pops the FIFO into the pop register and then the output register, where
-// the BIP goes into the trailer. A strobe that finds the FIFO empty turns
-// the rest of its burst into idle words, the first of which closes a frame
-// that the last ring word left open with LF 0.
+// Each scheduled grant leaves a record here, and the records of one chain
+// form a burst. Once a burst's last record is known we offer its schedule to
+// the PHY with the summed length. A loader builds every burst's words in
+// order into an eight-word output FIFO under credit: the header and PLOAMu
+// once, then each grant's DBRu word, ring words, fill and last word, which
+// is the trailer for the burst's last grant.
+// A strobe pops the FIFO into the pop register and then the output register,
+// where the BIP goes into the trailer, and the pop stage reports each grant's
+// end at the last of its W strobes. A strobe that finds the FIFO empty
+// turns the rest of its burst into idle words, the first of which closes a
+// frame that the last ring word left open with LF 0.
 
 module bpe_burst (
   input  logic                  clk,
@@ -15,7 +18,6 @@ module bpe_burst (
 
   // records from the scheduler
   input  logic                  record_valid,
-  output logic                  record_ready,
   input  logic [1:0]            record_frame,
   input  logic [15:0]           record_start,
   input  logic [14:0]           record_words,
@@ -23,14 +25,21 @@ module bpe_burst (
   input  logic                  record_fwi,
   input  logic                  record_ploam,
   input  logic                  record_dbru,
+  input  logic                  record_chained,
   input  logic [3:0]            record_queue,
+  input  logic                  record_close,
   input  logic                  record_end_valid,
   input  logic [14:0]           record_end_ring_words,
   input  logic                  record_end_bridge,
 
+  // errored flags from the intake
+  input  logic                  flag_valid,
+  input  logic [1:0]            flag_frame,
+  input  logic [15:0]           flag_start,
+
   // burst progress to the grant table
   output logic                  burst_committed,
-  output logic                  burst_started,
+  output logic [4:0]            burst_committed_grants,
   output logic                  burst_done,
   output logic                  burst_done_underrun,
   output logic [15:0]           burst_done_sdu_count,
@@ -51,11 +60,9 @@ module bpe_burst (
   output logic [9:0]            read_address,
   input  logic [127:0]          read_data,
 
-  // SDU history in the realign unit
-  output logic                  history_request,
-  output logic [3:0]            history_address,
-  input  logic [15:0]           history_count,
+  // history of each ring word in the realign unit
   output logic [3:0]            history_open_address,
+  input  logic [15:0]           history_count,
   input  logic                  history_open,
   input  logic [15:0]           history_open_port,
   input  logic                  history_open_lf,
@@ -63,13 +70,16 @@ module bpe_burst (
   // registers
   input  logic [9:0]            cfg_onu_id,
   input  logic [8:0]            cfg_ind,
-  input  logic [15:0][23:0]     cfg_occupancy,
-  input  logic [11:0][31:0]     cfg_ploam,
   input  logic                  ploam_pending,
+  output logic [3:0]            occupancy_queue,
+  input  logic [23:0]           occupancy,
+  output logic [1:0]            ploam_index,
+  input  logic [127:0]          ploam_words,
   output logic                  event_underrun,
   output logic                  event_burst_done,
   output logic                  event_word,
   output logic                  event_ploam_sent,
+  output logic                  flush_status,
 
   // PHY
   output logic                  phy_sched_valid,
@@ -84,6 +94,8 @@ module bpe_burst (
   input  logic                  phy_req,
   output logic [127:0]          phy_data
 );
+
+  localparam int RECORDS = 16;
 
   // Fixed words, byte 0 in bits [7:0]
   localparam logic [127:0] IDLE_WORD   = 128'h9E29_0000_FFFF_0000_9E29_0000_FFFF_0000;
@@ -133,65 +145,212 @@ module bpe_burst (
     return crc;
   endfunction
 
-  // Record table
-
-  logic [1:0]  record_frame_q        [8];
-  logic [15:0] record_start_q        [8];
-  logic [14:0] record_words_q        [8];
-  logic [1:0]  record_profile_q      [8];
-  logic        record_fwi_q          [8];
-  logic        record_ploam_q        [8];
-  logic        record_dbru_q         [8];
-  logic [3:0]  record_queue_q        [8];
-  logic        record_ended_q        [8];
-  logic [14:0] record_ring_words_q   [8];
-  logic        record_bridge_q       [8];
-
-  // Pointers, with a wrap bit
-  logic [3:0] tail_q;
-  logic [3:0] end_q;
-  logic [3:0] offer_q;
-  logic [3:0] start_q;
-  logic [3:0] head_q;
-  logic [3:0] load_q;
-
-  logic       record_push;
-  logic [2:0] end_slot;
-
-  assign record_push    = record_valid && record_ready;
-  assign end_slot       = end_q[2:0];
-
-  always_ff @(posedge clk) begin
-    if (record_push) begin
-      record_frame_q[tail_q[2:0]]   <= record_frame;
-      record_start_q[tail_q[2:0]]   <= record_start;
-      record_words_q[tail_q[2:0]]   <= record_words;
-      record_profile_q[tail_q[2:0]] <= record_profile;
-      record_fwi_q[tail_q[2:0]]     <= record_fwi;
-      record_ploam_q[tail_q[2:0]]   <= record_ploam;
-      record_dbru_q[tail_q[2:0]]    <= record_dbru;
-      record_queue_q[tail_q[2:0]]   <= record_queue;
-    end
-    if (record_end_valid) begin
-      record_ring_words_q[end_slot] <= record_end_ring_words;
-      record_bridge_q[end_slot]     <= record_end_bridge;
-    end
-  end
+  // Boundary registers, inputs from the west
+  // Every signal from the scheduler, grant table, fetch issuer, realign
+  // unit, ring write side and registers is registered here once, because
+  // the ring lies between them and this unit.
+  logic         link_push_q;
+  logic [1:0]   link_frame_q;
+  logic [15:0]  link_start_q;
+  logic [14:0]  link_words_q;
+  logic [1:0]   link_profile_q;
+  logic         link_fwi_q;
+  logic         link_ploam_q;
+  logic         link_dbru_q;
+  logic         link_chained_q;
+  logic [3:0]   link_queue_q;
+  logic         link_close_q;
+  logic         link_end_q;
+  logic [14:0]  link_ring_words_q;
+  logic         link_bridge_q;
+  logic         link_rewind_request_q;
+  logic         link_rewind_execute_q;
+  logic [10:0]  link_reserve_pointer_q;
+  logic [10:0]  link_write_pointer_q;
+  logic [9:0]   link_onu_id_q;
+  logic [8:0]   link_ind_q;
+  logic         link_ploam_pending_q;
+  logic [23:0]  link_occupancy_q;
+  logic [127:0] link_ploam_words_q;
+  logic [15:0]  link_count_q;
+  logic         link_open_q;
+  logic [15:0]  link_port_q;
+  logic         link_lf_q;
+  logic         link_flag_q;
+  logic [1:0]   link_flag_frame_q;
+  logic [15:0]  link_flag_start_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 8; i++) begin
-        record_ended_q[i] <= 1'b0;
-      end
+      link_push_q           <= 1'b0;
+      link_close_q          <= 1'b0;
+      link_end_q            <= 1'b0;
+      link_rewind_request_q <= 1'b0;
+      link_rewind_execute_q <= 1'b0;
+      link_write_pointer_q  <= '0;
+      link_flag_q           <= 1'b0;
     end else begin
-      for (int i = 0; i < 8; i++) begin
-        if (rewind_execute) begin
-          record_ended_q[i] <= 1'b0;
-        end else if (record_end_valid && end_slot == 3'(i)) begin
-          record_ended_q[i] <= 1'b1;
-        end else if (record_push && tail_q[2:0] == 3'(i)) begin
-          record_ended_q[i] <= 1'b0;
-        end
+      link_push_q           <= record_valid;
+      link_close_q          <= record_close;
+      link_end_q            <= record_end_valid;
+      link_rewind_request_q <= rewind_request;
+      link_rewind_execute_q <= rewind_execute;
+      link_write_pointer_q  <= write_pointer;
+      link_flag_q           <= flag_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    link_frame_q           <= record_frame;
+    link_start_q           <= record_start;
+    link_words_q           <= record_words;
+    link_profile_q         <= record_profile;
+    link_fwi_q             <= record_fwi;
+    link_ploam_q           <= record_ploam;
+    link_dbru_q            <= record_dbru;
+    link_chained_q         <= record_chained;
+    link_queue_q           <= record_queue;
+    link_ring_words_q      <= record_end_ring_words;
+    link_bridge_q          <= record_end_bridge;
+    link_reserve_pointer_q <= ring_reserve_pointer;
+    link_onu_id_q          <= cfg_onu_id;
+    link_ind_q             <= cfg_ind;
+    link_ploam_pending_q   <= ploam_pending;
+    link_occupancy_q       <= occupancy;
+    link_ploam_words_q     <= ploam_words;
+    link_count_q           <= history_count;
+    link_open_q            <= history_open;
+    link_port_q            <= history_open_port;
+    link_lf_q              <= history_open_lf;
+    link_flag_frame_q      <= flag_frame;
+    link_flag_start_q      <= flag_start;
+  end
+
+  // Record table
+
+  logic [1:0]         record_frame_q      [RECORDS];
+  logic [15:0]        record_start_q      [RECORDS];
+  logic [14:0]        record_words_q      [RECORDS];
+  logic [1:0]         record_profile_q    [RECORDS];
+  logic               record_fwi_q        [RECORDS];
+  logic               record_ploam_q      [RECORDS];
+  logic               record_dbru_q       [RECORDS];
+  logic [3:0]         record_queue_q      [RECORDS];
+  logic [14:0]        record_ring_words_q [RECORDS];
+  logic               record_bridge_q     [RECORDS];
+  logic [14:0]        record_total_q      [RECORDS];
+  logic [4:0]         record_count_q      [RECORDS];
+  logic [RECORDS-1:0] record_last_q;
+  logic [RECORDS-1:0] record_ended_q;
+  logic [RECORDS-1:0] record_closed_q;
+  logic [RECORDS-1:0] record_flagged_q;
+
+  // Pointers, with a wrap bit
+  logic [4:0] tail_q;
+  logic [4:0] end_q;
+  logic [4:0] offer_q;
+  logic [4:0] start_q;
+  logic [4:0] head_q;
+  logic [4:0] load_q;
+
+  logic [3:0] tail_slot;
+  logic [3:0] newest_slot;
+  logic [3:0] end_slot;
+
+  assign tail_slot   = tail_q[3:0];
+  assign newest_slot = tail_slot - 4'd1;
+  assign end_slot    = end_q[3:0];
+
+  // Bursts
+  // While the records of the newest burst arrive we sum their words and
+  // count them. A record that opens a burst, or a close, completes the burst
+  // before it: its last record is marked and the sum and count are kept
+  // with its opening record.
+  logic        gather_active_q;
+  logic [3:0]  gather_open_q;
+  logic [14:0] gather_total_q;
+  logic [4:0]  gather_count_q;
+  logic        push_chained;
+  logic        gather_store;
+
+  assign push_chained = link_chained_q && gather_active_q;
+  assign gather_store = gather_active_q && ((link_push_q && !push_chained) || link_close_q);
+
+  always_ff @(posedge clk) begin
+    if (link_push_q) begin
+      record_frame_q[tail_slot]   <= link_frame_q;
+      record_start_q[tail_slot]   <= link_start_q;
+      record_words_q[tail_slot]   <= link_words_q;
+      record_profile_q[tail_slot] <= link_profile_q;
+      record_fwi_q[tail_slot]     <= link_fwi_q;
+      record_ploam_q[tail_slot]   <= link_ploam_q;
+      record_dbru_q[tail_slot]    <= link_dbru_q;
+      record_queue_q[tail_slot]   <= link_queue_q;
+      if (push_chained) begin
+        gather_total_q <= gather_total_q + link_words_q;
+        gather_count_q <= gather_count_q + 5'd1;
+      end else begin
+        gather_open_q  <= tail_slot;
+        gather_total_q <= link_words_q;
+        gather_count_q <= 5'd1;
+      end
+    end
+    if (link_end_q) begin
+      record_ring_words_q[end_slot] <= link_ring_words_q;
+      record_bridge_q[end_slot]     <= link_bridge_q;
+    end
+    if (gather_store) begin
+      record_total_q[gather_open_q] <= gather_total_q;
+      record_count_q[gather_open_q] <= gather_count_q;
+    end
+  end
+
+  // Flags
+  // A flag that names a grant before the last strobe of its words counts as
+  // during that grant, and the record is marked. The grant table applies
+  // the same flag two cycles later, when its count of ended grants has
+  // caught up with ours, so both sides take the same decision. Ended records
+  // may be marked too, which is harmless because their ends have passed.
+  logic [RECORDS-1:0] flag_hit;
+  logic               incoming_hit;
+
+  for (genvar i = 0; i < RECORDS; i++) begin : g_flag
+    assign flag_hit[i] = link_flag_q && (record_frame_q[i] == link_flag_frame_q) &&
+                         (record_start_q[i] == link_flag_start_q);
+  end
+
+  assign incoming_hit = link_flag_q && (link_frame_q == link_flag_frame_q) && (link_start_q == link_flag_start_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_last_q    <= '0;
+      record_ended_q   <= '0;
+      record_closed_q  <= '0;
+      record_flagged_q <= '0;
+      gather_active_q  <= 1'b0;
+    end else if (link_rewind_execute_q) begin
+      record_last_q    <= '0;
+      record_ended_q   <= '0;
+      record_closed_q  <= '0;
+      record_flagged_q <= '0;
+      gather_active_q  <= 1'b0;
+    end else begin
+      record_flagged_q <= record_flagged_q | flag_hit;
+      if (gather_store) begin
+        record_last_q[newest_slot]     <= 1'b1;
+        record_closed_q[gather_open_q] <= 1'b1;
+      end
+      if (link_end_q) begin
+        record_ended_q[end_slot] <= 1'b1;
+      end
+      if (link_push_q) begin
+        record_last_q[tail_slot]    <= 1'b0;
+        record_ended_q[tail_slot]   <= 1'b0;
+        record_closed_q[tail_slot]  <= 1'b0;
+        record_flagged_q[tail_slot] <= incoming_hit;
+        gather_active_q             <= 1'b1;
+      end else if (link_close_q) begin
+        gather_active_q <= 1'b0;
       end
     end
   end
@@ -220,13 +379,20 @@ module bpe_burst (
   } flush_state_t;
 
   flush_state_t flush_state_q;
+  logic         flush_done_q;
   logic         handshake;
   logic         offer;
-  logic [2:0]   offer_slot;
+  logic [3:0]   offer_slot;
+  logic [4:0]   offer_count_q;
+  logic [2:0]   flag_hold_q;
 
+  // A record that arrives after a flag is not marked by it. If the flag names
+  // that grant, the grant table's rewind request reaches us four cycles after
+  // the flag, so no schedule is offered in between.
   assign handshake  = phy_sched_valid && phy_sched_ready;
-  assign offer_slot = offer_q[2:0];
-  assign offer      = (flush_state_q == NORMAL) && !rewind_request && !phy_sched_valid && (offer_q != tail_q);
+  assign offer_slot = offer_q[3:0];
+  assign offer      = (flush_state_q == NORMAL) && !link_rewind_request_q && !phy_sched_valid && (offer_q != tail_q) &&
+                      record_closed_q[offer_slot] && !(|flag_hold_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -238,13 +404,13 @@ module bpe_burst (
       phy_sched_words   <= '0;
       phy_sched_profile <= '0;
       phy_sched_fwi     <= 1'b0;
-      burst_committed   <= 1'b0;
+      offer_count_q     <= '0;
+      flag_hold_q       <= '0;
     end else begin
-      burst_committed <= handshake;
-
+      flag_hold_q <= {flag_hold_q[1:0], link_flag_q};
       case (flush_state_q)
         NORMAL: begin
-          if (rewind_request) begin
+          if (link_rewind_request_q) begin
             flush_state_q   <= FLUSH;
             phy_flush       <= 1'b1;
             phy_sched_valid <= 1'b0;
@@ -252,19 +418,20 @@ module bpe_burst (
             phy_sched_valid   <= 1'b1;
             phy_sched_frame   <= record_frame_q[offer_slot];
             phy_sched_start   <= record_start_q[offer_slot];
-            phy_sched_words   <= record_words_q[offer_slot];
+            phy_sched_words   <= record_total_q[offer_slot];
             phy_sched_profile <= record_profile_q[offer_slot];
             phy_sched_fwi     <= record_fwi_q[offer_slot];
+            offer_count_q     <= record_count_q[offer_slot];
           end else if (handshake) begin
             // phy_sched_ready arrives late in the cycle, so it reaches only
-            // this flop, the offer pointer and burst_committed. An offer needs
-            // valid low, so it never meets a handshake.
+            // this flop, the offer pointer and the commit report. An offer
+            // needs valid low, so it never meets a handshake.
             phy_sched_valid <= 1'b0;
           end
         end
 
         FLUSH: begin
-          if (rewind_execute || (flush_done && !rewind_request)) begin
+          if (link_rewind_execute_q || (flush_done_q && !link_rewind_request_q)) begin
             flush_state_q <= RELEASE;
             phy_flush     <= 1'b0;
           end
@@ -286,7 +453,8 @@ module bpe_burst (
     PLOAM,
     DBRU,
     RING,
-    FILL
+    FILL,
+    LAST
   } phase_t;
 
   typedef enum logic [2:0] {
@@ -307,88 +475,122 @@ module bpe_burst (
   logic [3:0]  reserved_q;
   logic [10:0] read_pointer_q;
 
-  logic [2:0]  load_slot;
+  logic [3:0]  load_slot;
+  logic [3:0]  follow_slot;
   logic        load_present;
+  logic        follow_present;
   logic        ring_complete;
   logic        ring_ready;
+  logic [14:0] left_now;
+  logic        issue_wanted;
   logic        issue;
+  logic        advance;
   item_t       item;
+  phase_t      phase_after;
   phase_t      phase_next;
-  logic        record_loaded;
-  logic        trailer_due;
+  phase_t      follow_phase;
 
-  assign load_slot     = load_q[2:0];
-  assign load_present  = load_q != tail_q;
-  assign ring_complete = record_ended_q[load_slot] && (ring_loaded_q == record_ring_words_q[load_slot]);
-  assign ring_ready    = !ring_blocked_q && (read_pointer_q != write_pointer);
-  assign trailer_due   = load_left_q == 15'd1;
+  assign load_slot      = load_q[3:0];
+  assign follow_slot    = load_slot + 4'd1;
+  assign load_present   = load_q != tail_q;
+  assign follow_present = (load_q + 5'd1) != tail_q;
+  assign ring_complete  = record_ended_q[load_slot] && (ring_loaded_q == record_ring_words_q[load_slot]);
+  assign ring_ready     = !ring_blocked_q && (read_pointer_q != link_write_pointer_q);
+
+  // Words of the record still to load, this cycle's included
+  assign left_now = (phase_q == HEADER) ? record_words_q[load_slot] : load_left_q;
+
+  // A chained record starts at its DBRu word, at its ring words, or, with a
+  // single word, at its last word.
+  always_comb begin
+    if (record_words_q[follow_slot] == 15'd1) begin
+      follow_phase = LAST;
+    end else if (record_dbru_q[follow_slot]) begin
+      follow_phase = DBRU;
+    end else begin
+      follow_phase = RING;
+    end
+  end
 
   always_comb begin
-    issue         = 1'b0;
-    item          = ITEM_IDLE;
-    phase_next    = phase_q;
-    record_loaded = 1'b0;
+    issue_wanted = 1'b0;
+    item         = ITEM_IDLE;
+    phase_after  = phase_q;
 
     case (phase_q)
       HEADER: begin
-        issue = 1'b1;
-        item  = ITEM_HEADER;
+        issue_wanted = 1'b1;
+        item         = ITEM_HEADER;
         if (record_ploam_q[load_slot]) begin
-          phase_next = PLOAM;
+          phase_after = PLOAM;
         end else if (record_dbru_q[load_slot]) begin
-          phase_next = DBRU;
+          phase_after = DBRU;
         end else begin
-          phase_next = RING;
+          phase_after = RING;
         end
       end
 
       PLOAM: begin
-        issue = 1'b1;
-        item  = ITEM_PLOAM;
+        issue_wanted = 1'b1;
+        item         = ITEM_PLOAM;
         if (ploam_index_q == 2'd2 && record_dbru_q[load_slot]) begin
-          phase_next = DBRU;
+          phase_after = DBRU;
         end else if (ploam_index_q == 2'd2) begin
-          phase_next = RING;
+          phase_after = RING;
         end
       end
 
       DBRU: begin
-        issue      = 1'b1;
-        item       = ITEM_DBRU;
-        phase_next = RING;
+        issue_wanted = 1'b1;
+        item         = ITEM_DBRU;
+        phase_after  = RING;
       end
 
       RING: begin
         if (ring_complete) begin
-          issue      = 1'b1;
-          phase_next = FILL;
+          issue_wanted = 1'b1;
+          phase_after  = FILL;
           if (record_bridge_q[load_slot]) begin
             item = ITEM_BRIDGE;
-          end else if (trailer_due) begin
-            item          = ITEM_TRAILER;
-            phase_next    = HEADER;
-            record_loaded = 1'b1;
           end
         end else if (ring_ready) begin
-          issue = 1'b1;
-          item  = ITEM_RING;
+          issue_wanted = 1'b1;
+          item         = ITEM_RING;
         end
       end
 
+      FILL: begin
+        issue_wanted = 1'b1;
+      end
+
+      // The record's last word is the trailer if it ends its burst and an
+      // idle word if a chained record follows. With neither known yet we
+      // wait, which can only happen in a burst that has not been offered.
       default: begin
-        issue = 1'b1;
-        if (trailer_due) begin
-          item          = ITEM_TRAILER;
-          phase_next    = HEADER;
-          record_loaded = 1'b1;
+        issue_wanted = record_last_q[load_slot] || follow_present;
+        if (record_last_q[load_slot]) begin
+          item = ITEM_TRAILER;
         end
       end
     endcase
+  end
+
+  always_comb begin
+    issue      = issue_wanted;
+    advance    = 1'b0;
+    phase_next = phase_after;
+
+    if (phase_q == LAST) begin
+      advance    = issue_wanted;
+      phase_next = !issue_wanted ? LAST : (record_last_q[load_slot] ? HEADER : follow_phase);
+    end else if (issue_wanted && left_now == 15'd2) begin
+      phase_next = LAST;
+    end
 
     if (!load_present || reserved_q[3]) begin
-      issue         = 1'b0;
-      phase_next    = phase_q;
-      record_loaded = 1'b0;
+      issue      = 1'b0;
+      advance    = 1'b0;
+      phase_next = phase_q;
     end
   end
 
@@ -397,49 +599,31 @@ module bpe_burst (
   logic [3:0]       stage_valid_q;
   item_t            stage_item_q  [4];
   logic [1:0]       stage_index_q [4];
-  logic [3:0]       stage_queue_q [4];
+  logic [3:0]       stage_queue_q;
 
   always_ff @(posedge clk) begin
     stage_item_q[0]  <= item;
     stage_index_q[0] <= ploam_index_q;
-    stage_queue_q[0] <= record_queue_q[load_slot];
+    stage_queue_q    <= record_queue_q[load_slot];
     for (int s = 1; s < 4; s++) begin
       stage_item_q[s]  <= stage_item_q[s-1];
       stage_index_q[s] <= stage_index_q[s-1];
-      stage_queue_q[s] <= stage_queue_q[s-1];
     end
   end
 
-  // Open frame of each ring word, looked up in the realign history with
-  // its read and carried to the FIFO beside the data
-  logic        lookup_open_q [2];
-  logic [15:0] lookup_port_q [2];
-  logic        lookup_lf_q   [2];
-
-  assign history_open_address = read_address[3:0];
-
-  always_ff @(posedge clk) begin
-    lookup_open_q[0] <= history_open;
-    lookup_port_q[0] <= history_open_port;
-    lookup_lf_q[0]   <= history_open_lf;
-    lookup_open_q[1] <= lookup_open_q[0];
-    lookup_port_q[1] <= lookup_port_q[0];
-    lookup_lf_q[1]   <= lookup_lf_q[0];
-  end
-
-  // Words are built from the registers as they enter the FIFO
+  // Words are built as they enter the FIFO. The DBRu occupancy and the
+  // PLOAMu words are selected in the register file on request from the first
+  // stage and arrive, through both boundary registers, with the fourth.
   logic [31:0]  burst_header;
-  logic [23:0]  occupancy;
   logic [127:0] built_word;
   item_t        built_item;
   logic [1:0]   built_index;
 
   assign built_item  = stage_item_q[3];
   assign built_index = stage_index_q[3];
-  assign occupancy   = cfg_occupancy[stage_queue_q[3]];
 
   always_comb begin
-    burst_header = {cfg_onu_id, cfg_ind, 13'd0};
+    burst_header = {link_onu_id_q, link_ind_q, 13'd0};
     for (int k = 0; k < 12; k++) begin
       burst_header[k+1] = ^(burst_header & CHECK_MASK[64*k+:32]);
     end
@@ -449,9 +633,8 @@ module bpe_burst (
   always_comb begin
     case (built_item)
       ITEM_HEADER:  built_word = {96'd0, byte_swap(burst_header)};
-      ITEM_PLOAM:   built_word = {cfg_ploam[4*built_index+3], cfg_ploam[4*built_index+2],
-                                  cfg_ploam[4*built_index+1], cfg_ploam[4*built_index]};
-      ITEM_DBRU:    built_word = {96'd0, byte_swap({occupancy, dbru_crc(occupancy)})};
+      ITEM_PLOAM:   built_word = link_ploam_words_q;
+      ITEM_DBRU:    built_word = {96'd0, byte_swap({link_occupancy_q, dbru_crc(link_occupancy_q)})};
       ITEM_RING:    built_word = read_data;
       ITEM_BRIDGE:  built_word = BRIDGE_WORD;
       ITEM_IDLE:    built_word = IDLE_WORD;
@@ -460,13 +643,18 @@ module bpe_burst (
   end
 
   // Output FIFO
+  // Each ring word carries its history entry: the SDU count and the frame
+  // left open at its end. Ring and bridge words are marked as frame words,
+  // which a silenced grant sends as idle words.
 
-  logic [127:0] fifo_data_q     [8];
-  logic         fifo_ring_q     [8];
-  logic         fifo_ploam_q    [8];
-  logic         fifo_open_q     [8];
-  logic [15:0]  fifo_port_q     [8];
-  logic         fifo_lf_q       [8];
+  logic [127:0] fifo_data_q  [8];
+  logic         fifo_ring_q  [8];
+  logic         fifo_frame_q [8];
+  logic         fifo_ploam_q [8];
+  logic         fifo_open_q  [8];
+  logic [15:0]  fifo_port_q  [8];
+  logic         fifo_lf_q    [8];
+  logic [15:0]  fifo_count_q [8];
   logic [3:0]   fifo_write_q;
   logic [3:0]   fifo_read_q;
   logic         fifo_push;
@@ -481,80 +669,128 @@ module bpe_burst (
     if (fifo_push) begin
       fifo_data_q[fifo_write_q[2:0]]  <= built_word;
       fifo_ring_q[fifo_write_q[2:0]]  <= built_item == ITEM_RING;
-      fifo_ploam_q[fifo_write_q[2:0]] <= (built_item == ITEM_PLOAM) && (built_index == 2'd2) && ploam_pending;
-      fifo_open_q[fifo_write_q[2:0]]  <= (built_item == ITEM_RING) && lookup_open_q[1];
-      fifo_port_q[fifo_write_q[2:0]]  <= lookup_port_q[1];
-      fifo_lf_q[fifo_write_q[2:0]]    <= lookup_lf_q[1];
+      fifo_frame_q[fifo_write_q[2:0]] <= (built_item == ITEM_RING) || (built_item == ITEM_BRIDGE);
+      fifo_ploam_q[fifo_write_q[2:0]] <= (built_item == ITEM_PLOAM) && (built_index == 2'd2) && link_ploam_pending_q;
+      fifo_open_q[fifo_write_q[2:0]]  <= (built_item == ITEM_RING) && link_open_q;
+      fifo_port_q[fifo_write_q[2:0]]  <= link_port_q;
+      fifo_lf_q[fifo_write_q[2:0]]    <= link_lf_q;
+      fifo_count_q[fifo_write_q[2:0]] <= link_count_q;
     end
   end
 
   // Pop stage
+  // A burst runs from its opening record over its chained records, and each
+  // grant takes exactly its own W words, the last of which is the trailer
+  // for the burst's last grant.
 
   logic        burst_active_q;
-  logic [14:0] remaining_q;
-  logic [3:0]  burst_record_q;
+  logic [4:0]  current_q;
+  logic [14:0] part_rest_q;
+  logic [4:0]  burst_first_q;
+  logic [4:0]  burst_grants_q;
   logic        underrun_q;
+  logic        part_underran_q;
   logic [14:0] ring_sent_q;
-  logic [10:0] sent_pointer_q;
 
+  logic [3:0]  start_slot;
+  logic [4:0]  start_grants;
   logic        starting;
   logic        continuing;
   logic        burst_word;
+  logic [4:0]  record_now;
+  logic [3:0]  now_slot;
+  logic [4:0]  follow_record;
+  logic [14:0] start_rest;
+  logic [14:0] follow_rest;
+  logic        part_end;
   logic        last_word;
   logic        take_fifo;
   logic        new_underrun;
-  logic [3:0]  current_record;
-  logic [14:0] current_sent;
-  logic        all_sent;
   logic        pop_ring;
+  logic [14:0] sent_now;
+  logic [4:0]  first_now;
+  logic [4:0]  grants_now;
 
-  assign starting       = request_q && !burst_active_q && !flush_ack_q && (start_q != offer_q);
-  assign continuing     = request_q && burst_active_q;
-  assign burst_word     = starting || continuing;
-  assign last_word      = continuing && (remaining_q == 15'd1);
-  assign take_fifo      = burst_word && !(continuing && underrun_q) && !fifo_empty;
-  assign new_underrun   = burst_word && !(continuing && underrun_q) && fifo_empty;
-  assign current_record = starting ? start_q : burst_record_q;
-  assign current_sent   = starting ? 15'd0 : ring_sent_q;
-  assign all_sent       = record_ended_q[burst_record_q[2:0]] && (record_ring_words_q[burst_record_q[2:0]] == ring_sent_q);
-  assign pop_ring       = take_fifo && fifo_ring_q[fifo_head];
+  assign start_slot    = start_q[3:0];
+  assign start_grants  = record_count_q[start_slot];
+  assign starting      = request_q && !burst_active_q && !flush_ack_q && (start_q != offer_q);
+  assign continuing    = request_q && burst_active_q;
+  assign burst_word    = starting || continuing;
+  assign record_now    = starting ? start_q : current_q;
+  assign now_slot      = record_now[3:0];
+  assign start_rest    = record_words_q[start_slot];
 
-  // Burst reports, oldest first
-  // A burst is reported once its last word is strobed and, after an
-  // underrun, its SDU count has come back from the realign history. The
-  // next burst may start meanwhile, so each burst gets its own entry.
-  logic [3:0]  report_valid_q;
-  logic [3:0]  report_started_q;
-  logic [3:0]  report_ended_q;
-  logic [3:0]  report_waiting_q;
-  logic [3:0]  report_underrun_q;
-  logic [15:0] report_count_q [4];
-  logic [3:0]  report_header_q;
-  logic [1:0]  report_head_q;
-  logic [1:0]  report_tail_q;
-  logic [1:0]  lookup_entry_q;
-  logic        lookup_q;
-  logic        underrun_seen_q;
-  logic [1:0]  underrun_entry_q;
-  logic [1:0]  current_entry;
-  logic        start_now;
-  logic        done_now;
+  // The strobe arrives late in the cycle, so the counts that it steps are
+  // formed beside it and it only selects among them. The AND-OR selects keep
+  // synthesis from moving the adders behind it.
+  logic        start_single;
+  logic        part_single;
+  logic [14:0] start_rest_after;
+  logic [14:0] part_rest_after;
+  logic [14:0] rest_after;
+  logic [14:0] sent_after_pop;
+  logic [14:0] sent_after;
 
-  // Start and end are reported for the oldest burst only, start first, so
-  // the grant table always sees them in burst order.
-  assign current_entry = starting ? report_tail_q : report_tail_q - 2'd1;
-  assign start_now     = report_valid_q[report_head_q] && !report_started_q[report_head_q];
-  assign done_now      = report_valid_q[report_head_q] && report_started_q[report_head_q] &&
-                         report_ended_q[report_head_q] && !report_waiting_q[report_head_q] && !underrun_seen_q;
+  // The record after the current one, for a burst going on and for one
+  // starting now, each with the length of its words
+  logic [4:0]  current_follow;
+  logic [4:0]  start_follow;
+  logic [14:0] current_follow_rest;
+  logic [14:0] start_follow_rest;
 
-  // Closing frame
-  // The pop stage keeps the open frame of the last ring word it sent. If an
-  // underrun cuts that frame and it is not the SDU's last fragment, the first
-  // idle word starts with an empty LF 1 frame on its Port-ID, so that the OLT
-  // closes the broken SDU instead of joining it to the resent one.
+  assign current_follow      = current_q + 5'd1;
+  assign start_follow        = start_q + 5'd1;
+  assign current_follow_rest = record_words_q[current_follow[3:0]];
+  assign start_follow_rest   = record_words_q[start_follow[3:0]];
+  assign follow_record       = ({5{starting}} & start_follow) | ({5{!starting}} & current_follow);
+  assign follow_rest         = ({15{starting}} & start_follow_rest) | ({15{!starting}} & current_follow_rest);
+
+  assign start_single     = start_rest == 15'd1;
+  assign part_single      = part_rest_q == 15'd1;
+  assign start_rest_after = start_rest - 15'd1;
+  assign part_rest_after  = part_rest_q - 15'd1;
+  assign rest_after       = ({15{starting}} & start_rest_after) | ({15{!starting}} & part_rest_after);
+  assign sent_after_pop   = ({15{starting}} & 15'd1) | ({15{!starting}} & (ring_sent_q + 15'd1));
+  assign sent_after       = pop_ring ? sent_after_pop : sent_now;
+  assign part_end         = burst_word && (starting ? start_single : part_single);
+  assign last_word     = part_end && record_last_q[now_slot];
+  assign take_fifo     = burst_word && !(continuing && underrun_q) && !fifo_empty;
+  assign new_underrun  = burst_word && !(continuing && underrun_q) && fifo_empty;
+  assign pop_ring      = take_fifo && fifo_ring_q[fifo_head];
+  assign sent_now      = starting ? 15'd0 : ring_sent_q;
+  assign first_now     = starting ? start_q : burst_first_q;
+  assign grants_now    = starting ? start_grants : burst_grants_q;
+
+  // The pop stage keeps the history entry of the last ring word that it sent
+  // of the current grant, for the grant's SDU count and for the closing
+  // frame after an underrun.
   logic        sent_open_q;
   logic [15:0] sent_port_q;
   logic        sent_lf_q;
+  logic [15:0] sent_count_q;
+
+  // End report of a grant
+  // The grant whose words held the first idle word underran; a grant after
+  // it in the same burst sent nothing of its own.
+  logic        this_underran;
+  logic        earlier_underran;
+  logic        all_sent;
+  logic        report_underrun;
+  logic [15:0] report_count;
+  logic        report_header;
+
+  assign this_underran    = new_underrun || (continuing && part_underran_q);
+  assign earlier_underran = continuing && underrun_q && !part_underran_q;
+  assign all_sent         = record_ended_q[now_slot] && (record_ring_words_q[now_slot] == sent_now);
+  assign report_underrun  = this_underran ? !all_sent : earlier_underran;
+  assign report_count     = (this_underran && sent_now != 15'd0) ? sent_count_q : 16'd0;
+  assign report_header    = this_underran && (sent_now != 15'd0) && (sent_count_q == 16'd0);
+
+  // Closing frame
+  // If an underrun cuts the frame that the last ring word sent left open,
+  // and that frame is not the SDU's last fragment, the first idle word
+  // starts with an empty LF 1 frame on its Port-ID, so that the OLT closes
+  // the broken SDU instead of joining it to the resent one.
   logic [63:0] closing_header;
   logic        closing_due;
 
@@ -567,6 +803,20 @@ module bpe_burst (
   end
 
   assign closing_due = new_underrun && continuing && sent_open_q && !sent_lf_q;
+
+  // Silenced grants
+  // When a flagged grant ends, every later grant of its queue in the same
+  // burst sends idle words in place of its ring and bridge words. The OLT
+  // discards the flagged grant, so those frames would otherwise continue the
+  // SDU that it left unfinished. The DBRu word is still sent.
+  logic [15:0] silent_queue_q;
+  logic        flagged_now;
+  logic        silent_now;
+  logic        silent_word;
+
+  assign flagged_now = record_flagged_q[now_slot] || flag_hit[now_slot];
+  assign silent_now  = continuing && silent_queue_q[record_queue_q[now_slot]];
+  assign silent_word = silent_now && fifo_frame_q[fifo_head];
 
   // Pop and output registers
   logic         pop_valid_q;
@@ -587,24 +837,17 @@ module bpe_burst (
   assign folded = pop_data_q[31:0] ^ pop_data_q[63:32] ^ pop_data_q[95:64] ^ pop_data_q[127:96];
 
   always_ff @(posedge clk) begin
-    if (take_fifo) begin
+    if (take_fifo && !silent_word) begin
       pop_data_q <= fifo_data_q[fifo_head];
     end else if (closing_due) begin
       pop_data_q <= closing_word;
     end else begin
       pop_data_q <= IDLE_WORD;
     end
-    if (starting) begin
-      report_count_q[report_tail_q]  <= '0;
-      report_header_q[report_tail_q] <= 1'b0;
-    end
-    if (lookup_q) begin
-      report_count_q[lookup_entry_q]  <= history_count;
-      report_header_q[lookup_entry_q] <= history_count == 16'd0;
-    end
     if (pop_ring) begin
-      sent_port_q <= fifo_port_q[fifo_head];
-      sent_lf_q   <= fifo_lf_q[fifo_head];
+      sent_port_q  <= fifo_port_q[fifo_head];
+      sent_lf_q    <= fifo_lf_q[fifo_head];
+      sent_count_q <= fifo_count_q[fifo_head];
     end
   end
 
@@ -648,94 +891,101 @@ module bpe_burst (
     endcase
   end
 
+  // Reports, registered here before their boundary register
+  logic        committed_q;
+  logic [4:0]  committed_grants_q;
+  logic        done_q;
+  logic        done_underrun_q;
+  logic [15:0] done_count_q;
+  logic        done_header_q;
+  logic        last_strobe_q;
+  logic        underrun_pulse_q;
+  logic        event_word_q;
+  logic        event_burst_done_q;
+  logic        event_underrun_q;
+  logic        event_ploam_sent_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tail_q                 <= '0;
-      end_q                  <= '0;
-      offer_q                <= '0;
-      start_q                <= '0;
-      head_q                 <= '0;
-      load_q                 <= '0;
-      record_ready           <= 1'b0;
-      phase_q                <= HEADER;
-      ploam_index_q          <= '0;
-      ring_loaded_q          <= '0;
-      load_left_q            <= '0;
-      ring_blocked_q         <= 1'b0;
-      reserved_q             <= '0;
-      read_pointer_q         <= '0;
-      read_valid             <= 1'b0;
-      read_address           <= '0;
-      stage_valid_q          <= '0;
-      fifo_write_q           <= '0;
-      fifo_read_q            <= '0;
-      burst_active_q         <= 1'b0;
-      remaining_q            <= '0;
-      burst_record_q         <= '0;
-      underrun_q             <= 1'b0;
-      ring_sent_q            <= '0;
-      sent_pointer_q         <= '0;
-      history_request        <= 1'b0;
-      history_address        <= '0;
-      lookup_q               <= 1'b0;
-      lookup_entry_q         <= '0;
-      underrun_seen_q        <= 1'b0;
-      underrun_entry_q       <= '0;
-      report_valid_q         <= '0;
-      report_started_q       <= '0;
-      report_ended_q         <= '0;
-      report_waiting_q       <= '0;
-      report_underrun_q      <= '0;
-      report_head_q          <= '0;
-      report_tail_q          <= '0;
-      burst_started          <= 1'b0;
-      burst_done             <= 1'b0;
-      burst_done_underrun    <= 1'b0;
-      burst_done_sdu_count   <= '0;
-      burst_done_header_sent <= 1'b0;
-      burst_last_strobe      <= 1'b0;
-      burst_underrun         <= 1'b0;
-      sent_open_q            <= 1'b0;
-      flush_done             <= 1'b0;
-      event_underrun         <= 1'b0;
-      event_burst_done       <= 1'b0;
-      event_word             <= 1'b0;
-      event_ploam_sent       <= 1'b0;
+      tail_q             <= '0;
+      end_q              <= '0;
+      offer_q            <= '0;
+      start_q            <= '0;
+      head_q             <= '0;
+      load_q             <= '0;
+      phase_q            <= HEADER;
+      ploam_index_q      <= '0;
+      ring_loaded_q      <= '0;
+      load_left_q        <= '0;
+      ring_blocked_q     <= 1'b0;
+      reserved_q         <= '0;
+      read_pointer_q     <= '0;
+      read_valid         <= 1'b0;
+      read_address       <= '0;
+      stage_valid_q      <= '0;
+      fifo_write_q       <= '0;
+      fifo_read_q        <= '0;
+      burst_active_q     <= 1'b0;
+      current_q          <= '0;
+      part_rest_q        <= '0;
+      burst_first_q      <= '0;
+      burst_grants_q     <= '0;
+      underrun_q         <= 1'b0;
+      part_underran_q    <= 1'b0;
+      ring_sent_q        <= '0;
+      sent_open_q        <= 1'b0;
+      silent_queue_q     <= '0;
+      flush_done_q       <= 1'b0;
+      committed_q        <= 1'b0;
+      committed_grants_q <= '0;
+      done_q             <= 1'b0;
+      done_underrun_q    <= 1'b0;
+      done_count_q       <= '0;
+      done_header_q      <= 1'b0;
+      last_strobe_q      <= 1'b0;
+      underrun_pulse_q   <= 1'b0;
+      event_word_q       <= 1'b0;
+      event_burst_done_q <= 1'b0;
+      event_underrun_q   <= 1'b0;
+      event_ploam_sent_q <= 1'b0;
     end else begin
-      // events of this strobe
-      event_word        <= burst_word;
-      event_burst_done  <= last_word;
-      burst_last_strobe <= last_word;
-      event_underrun    <= new_underrun;
-      burst_underrun    <= new_underrun;
-      event_ploam_sent  <= take_fifo && fifo_ploam_q[fifo_head];
+      // reports of this cycle
+      committed_q        <= handshake;
+      committed_grants_q <= offer_count_q;
+      done_q             <= part_end;
+      done_underrun_q    <= report_underrun;
+      done_count_q       <= report_count;
+      done_header_q      <= report_header;
+      last_strobe_q      <= part_end;
+      underrun_pulse_q   <= new_underrun;
+      event_word_q       <= burst_word;
+      event_burst_done_q <= last_word;
+      event_underrun_q   <= new_underrun;
+      event_ploam_sent_q <= take_fifo && fifo_ploam_q[fifo_head];
 
       // record table
-      if (record_push) begin
-        tail_q <= tail_q + 4'd1;
+      if (link_push_q) begin
+        tail_q <= tail_q + 5'd1;
       end
-      if (record_end_valid) begin
-        end_q <= end_q + 4'd1;
+      if (link_end_q) begin
+        end_q <= end_q + 5'd1;
       end
       if (handshake) begin
-        offer_q <= offer_q + 4'd1;
+        offer_q <= offer_q + offer_count_q;
       end
-      if (starting) begin
-        start_q <= start_q + 4'd1;
-      end
-      if (done_now) begin
-        head_q <= head_q + 4'd1;
-        if (end_q == head_q && !record_end_valid) begin
-          end_q <= end_q + 4'd1;
-        end
-      end
-      record_ready <= (tail_q + 4'(record_push) - head_q) != 4'd8;
 
       // loader
       phase_q <= phase_next;
-      if (record_loaded) begin
-        load_q        <= load_q + 4'd1;
+      if (advance) begin
+        load_q        <= load_q + 5'd1;
         ring_loaded_q <= '0;
+      end else if (issue && item == ITEM_RING) begin
+        ring_loaded_q <= ring_loaded_q + 15'd1;
+      end
+      if (advance) begin
+        load_left_q <= record_words_q[follow_slot];
+      end else if (issue) begin
+        load_left_q <= left_now - 15'd1;
       end
       if (issue && item == ITEM_HEADER) begin
         ploam_index_q <= '0;
@@ -743,13 +993,7 @@ module bpe_burst (
         ploam_index_q <= ploam_index_q + 2'd1;
       end
       if (issue && item == ITEM_RING) begin
-        ring_loaded_q  <= ring_loaded_q + 15'd1;
         read_pointer_q <= read_pointer_q + 11'd1;
-      end
-      if (issue && phase_q == HEADER) begin
-        load_left_q <= record_words_q[load_slot] - 15'd1;
-      end else if (issue) begin
-        load_left_q <= load_left_q - 15'd1;
       end
       read_valid    <= issue && item == ITEM_RING;
       read_address  <= read_pointer_q[9:0];
@@ -767,109 +1011,126 @@ module bpe_burst (
       // bursts
       if (starting) begin
         burst_active_q <= 1'b1;
-        remaining_q    <= record_words_q[start_q[2:0]] - 15'd1;
-        burst_record_q <= start_q;
-        underrun_q     <= 1'b0;
-        ring_sent_q    <= '0;
-      end else if (continuing) begin
-        remaining_q <= remaining_q - 15'd1;
-        if (last_word) begin
-          burst_active_q <= 1'b0;
+        burst_first_q  <= start_q;
+        burst_grants_q <= start_grants;
+        start_q        <= start_q + start_grants;
+      end
+      if (burst_word) begin
+        underrun_q <= (continuing && underrun_q) || new_underrun;
+        if (part_end) begin
+          head_q          <= head_q + 5'd1;
+          current_q       <= follow_record;
+          part_rest_q     <= follow_rest;
+          part_underran_q <= 1'b0;
+          ring_sent_q     <= '0;
+          if (record_last_q[now_slot]) begin
+            burst_active_q <= 1'b0;
+          end
+          // a grant that ends before its fitting finished has no end to wait for
+          if (end_q == head_q && !link_end_q) begin
+            end_q <= end_q + 5'd1;
+          end
+        end else begin
+          current_q       <= record_now;
+          part_rest_q     <= rest_after;
+          part_underran_q <= (continuing && part_underran_q) || new_underrun;
+          ring_sent_q     <= sent_after;
         end
       end
       if (pop_ring) begin
-        ring_sent_q    <= current_sent + 15'd1;
-        sent_pointer_q <= sent_pointer_q + 11'd1;
-        sent_open_q    <= fifo_open_q[fifo_head];
+        sent_open_q <= fifo_open_q[fifo_head] && !silent_now;
       end else if (starting) begin
-        sent_open_q    <= 1'b0;
+        sent_open_q <= 1'b0;
+      end
+
+      if (starting) begin
+        silent_queue_q <= '0;
+      end
+      if (part_end && flagged_now) begin
+        silent_queue_q[record_queue_q[now_slot]] <= 1'b1;
       end
 
       // underrun: drop the FIFO and the words in flight, and move the
-      // loader to the next record without further ring reads
-      history_request <= 1'b0;
-      lookup_q        <= history_request;
-      underrun_seen_q <= new_underrun;
+      // loader to the next burst without further ring reads
       if (new_underrun) begin
-        underrun_q       <= 1'b1;
-        underrun_entry_q <= current_entry;
-        stage_valid_q    <= '0;
-        read_valid       <= 1'b0;
-        reserved_q       <= '0;
-        fifo_write_q     <= '0;
-        fifo_read_q      <= '0;
-        load_q           <= current_record + 4'd1;
-        phase_q          <= HEADER;
-        ring_loaded_q    <= '0;
-        ring_blocked_q   <= 1'b1;
+        stage_valid_q  <= '0;
+        read_valid     <= 1'b0;
+        reserved_q     <= '0;
+        fifo_write_q   <= '0;
+        fifo_read_q    <= '0;
+        load_q         <= first_now + grants_now;
+        phase_q        <= HEADER;
+        ring_loaded_q  <= '0;
+        ring_blocked_q <= 1'b1;
       end
 
-      // reports
-      if (starting) begin
-        report_valid_q[report_tail_q]    <= 1'b1;
-        report_started_q[report_tail_q]  <= 1'b0;
-        report_ended_q[report_tail_q]    <= 1'b0;
-        report_waiting_q[report_tail_q]  <= 1'b0;
-        report_underrun_q[report_tail_q] <= 1'b0;
-        report_tail_q                    <= report_tail_q + 2'd1;
-      end
-      if (start_now) begin
-        report_started_q[report_head_q] <= 1'b1;
-      end
-      // The underrun burst's record and ring words sent are in registers
-      // from the next cycle on, so the SDU lookup is decided there.
-      if (underrun_seen_q) begin
-        report_underrun_q[underrun_entry_q] <= !all_sent;
-        report_waiting_q[underrun_entry_q]  <= !all_sent && ring_sent_q != 15'd0;
-        lookup_entry_q                      <= underrun_entry_q;
-        history_request                     <= !all_sent && ring_sent_q != 15'd0;
-        history_address                     <= sent_pointer_q[3:0] - 4'd1;
-      end
-      if (lookup_q) begin
-        report_waiting_q[lookup_entry_q] <= 1'b0;
-      end
-      if (last_word) begin
-        report_ended_q[current_entry] <= 1'b1;
-      end
-      if (done_now) begin
-        report_valid_q[report_head_q] <= 1'b0;
-        report_head_q                 <= report_head_q + 2'd1;
-      end
-
-      burst_started <= start_now;
-      burst_done    <= done_now;
-      if (done_now) begin
-        burst_done_underrun    <= report_underrun_q[report_head_q];
-        burst_done_sdu_count   <= report_count_q[report_head_q];
-        burst_done_header_sent <= report_header_q[report_head_q];
-      end
-
-      flush_done <= phy_flush && flush_ack_q && !burst_active_q && (report_valid_q == 4'd0) && !rewind_execute;
+      flush_done_q <= phy_flush && flush_ack_q && !burst_active_q && !link_rewind_execute_q;
 
       // rewind
-      if (rewind_execute) begin
+      if (link_rewind_execute_q) begin
         tail_q         <= '0;
         end_q          <= '0;
         offer_q        <= '0;
         start_q        <= '0;
         head_q         <= '0;
         load_q         <= '0;
-        record_ready   <= 1'b1;
         phase_q        <= HEADER;
         ring_loaded_q  <= '0;
         ring_blocked_q <= 1'b0;
         reserved_q     <= '0;
-        read_pointer_q <= ring_reserve_pointer;
-        sent_pointer_q <= ring_reserve_pointer;
+        read_pointer_q <= link_reserve_pointer_q;
         read_valid     <= 1'b0;
         stage_valid_q  <= '0;
         fifo_write_q   <= '0;
         fifo_read_q    <= '0;
         sent_open_q    <= 1'b0;
+        silent_queue_q <= '0;
       end
     end
   end
 
-  assign ring_read_pointer = read_pointer_q;
+  // Boundary registers, outputs to the west
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      burst_committed        <= 1'b0;
+      burst_committed_grants <= '0;
+      burst_done             <= 1'b0;
+      burst_done_underrun    <= 1'b0;
+      burst_done_sdu_count   <= '0;
+      burst_done_header_sent <= 1'b0;
+      burst_last_strobe      <= 1'b0;
+      burst_underrun         <= 1'b0;
+      flush_done             <= 1'b0;
+      ring_read_pointer      <= '0;
+      history_open_address   <= '0;
+      occupancy_queue        <= '0;
+      ploam_index            <= '0;
+      event_underrun         <= 1'b0;
+      event_burst_done       <= 1'b0;
+      event_word             <= 1'b0;
+      event_ploam_sent       <= 1'b0;
+      flush_status           <= 1'b1;
+    end else begin
+      burst_committed        <= committed_q;
+      burst_committed_grants <= committed_grants_q;
+      burst_done             <= done_q;
+      burst_done_underrun    <= done_underrun_q;
+      burst_done_sdu_count   <= done_count_q;
+      burst_done_header_sent <= done_header_q;
+      burst_last_strobe      <= last_strobe_q;
+      burst_underrun         <= underrun_pulse_q;
+      flush_done             <= flush_done_q;
+      ring_read_pointer      <= read_pointer_q;
+      history_open_address   <= read_address[3:0];
+      occupancy_queue        <= stage_queue_q;
+      ploam_index            <= stage_index_q[0];
+      event_underrun         <= event_underrun_q;
+      event_burst_done       <= event_burst_done_q;
+      event_word             <= event_word_q;
+      event_ploam_sent       <= event_ploam_sent_q;
+      flush_status           <= phy_flush;
+    end
+  end
 
 endmodule

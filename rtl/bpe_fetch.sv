@@ -52,7 +52,7 @@ module bpe_fetch (
   // rewind and burst progress
   input  logic         rewind_request,
   input  logic         rewind_execute,
-  input  logic [1:0]   started_grants,
+  input  logic [4:0]   continue_grants,
   input  logic         underrun_seen,
   input  logic         burst_done
 );
@@ -78,11 +78,12 @@ module bpe_fetch (
   logic [5:0]  grants_passed_q;
   logic [10:0] reserve_q;
 
-  // During a rewind only frames of a grant whose burst is running go on.
+  // During a rewind only frames of a grant of a committed burst go on, until
+  // the flush is done.
   logic allowed;
 
   assign allowed = !rewind_execute &&
-                   (!rewind_request || (!underrun_seen && (grants_passed_q < 6'(started_grants))));
+                   (!rewind_request || (!underrun_seen && (grants_passed_q < 6'(continue_grants))));
 
   // Candidate reads
   logic [31:0] address;

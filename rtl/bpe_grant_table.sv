@@ -6,10 +6,12 @@
 // grant is compared against every entry at once and goes in after the last
 // entry whose key is earlier or equal, so the compare result is a thermometer
 // code whose edge is the insert rank. Each cycle allows one shift (retire,
-// delete of a flagged entry or insert, in that order) together with one take
-// by the scheduler and one flag. The entry offered to the scheduler is held in
-// a register that is loaded with the earliest accepted entry as it will be
-// after this cycle's changes.
+// delete or insert, in that order) together with one take by the scheduler
+// and one flag. The entry offered to the scheduler is held in a register that
+// is loaded with the earliest accepted entry as it will be after this cycle's
+// changes. A chained bit per rank says that the entry continues the burst of
+// the entry before it; it is only ever cleared, by a delete of the entry
+// before it or a take as an opening grant.
 
 module bpe_grant_table #(
   parameter  int GRANT_DEPTH = 32,
@@ -25,12 +27,14 @@ module bpe_grant_table #(
   input  logic [3:0]             insert_queue,
   input  logic [1:0]             insert_frame,
   input  logic [15:0]            insert_start,
-  input  logic [14:0]            insert_payload,
+  input  logic [14:0]            insert_words,
   input  logic                   insert_ploamu,
   input  logic                   insert_dbru,
   input  logic [1:0]             insert_profile,
   input  logic                   insert_fwi,
   input  logic                   insert_flagged,
+  input  logic                   insert_chained,
+  input  logic [5:0]             insert_chain,
   output logic [5:0]             free_entries,
 
   // errored flag and stop from the intake
@@ -45,24 +49,32 @@ module bpe_grant_table #(
   output logic [3:0]             next_queue,
   output logic [1:0]             next_frame,
   output logic [15:0]            next_start,
-  output logic [14:0]            next_payload,
+  output logic [14:0]            next_words,
   output logic                   next_ploamu,
   output logic                   next_dbru,
   output logic [1:0]             next_profile,
   output logic                   next_fwi,
+  output logic                   next_chained,
+  output logic [5:0]             next_chain,
   output logic                   next_flagged,
+  output logic                   accepted_present,
+  output logic                   accepted_chained,
+  output logic                   table_full,
+  output logic [5:0]             head_chain,
   input  logic                   sched_take,
+  input  logic                   sched_opening,
   input  logic                   sched_delete,
+  input  logic                   sched_acting,
   input  logic                   sched_finish,
   input  logic [15:0]            sched_finish_index,
   input  logic [13:0]            sched_finish_offset,
   output logic                   sched_continue,
-  output logic [1:0]             started_grants,
+  output logic [4:0]             continue_grants,
   output logic                   underrun_seen,
 
   // burst unit
   input  logic                   burst_committed,
-  input  logic                   burst_started,
+  input  logic [4:0]             burst_committed_grants,
   input  logic                   burst_done,
   input  logic                   burst_done_underrun,
   input  logic [15:0]            burst_done_sdu_count,
@@ -91,6 +103,7 @@ module bpe_grant_table #(
 
   // events and status
   output logic                   event_order_drop,
+  output logic                   event_chain_late,
   output logic                   event_flag_after_commit,
   output logic                   event_flag_miss,
   output logic                   event_rewind_done,
@@ -105,18 +118,21 @@ module bpe_grant_table #(
   localparam logic [1:0] RETIRE_UNDERRUN = 2'd2;
 
   localparam int SLOT_WIDTH      = $clog2(DEPTH);
-  localparam int SCHEDULED_LIMIT = 8;
+  localparam int SCHEDULED_LIMIT = (DEPTH < 16) ? DEPTH : 16;
+  localparam int END_WIDTH       = $clog2(SCHEDULED_LIMIT + 1);
 
   // Rank registers, in key order
   logic                  rank_valid     [DEPTH];
   logic                  rank_scheduled [DEPTH];
   logic                  rank_flagged   [DEPTH];
+  logic                  rank_chained   [DEPTH];
   logic [1:0]            rank_frame     [DEPTH];
   logic [15:0]           rank_start     [DEPTH];
   logic [SLOT_WIDTH-1:0] rank_slot      [DEPTH];
 
   // Slot registers
-  logic [14:0] slot_payload   [DEPTH];
+  logic [14:0] slot_words     [DEPTH];
+  logic [5:0]  slot_chain     [DEPTH];
   logic [3:0]  slot_queue     [DEPTH];
   logic        slot_ploamu    [DEPTH];
   logic        slot_dbru      [DEPTH];
@@ -127,10 +143,12 @@ module bpe_grant_table #(
   logic [DEPTH-1:0] scheduled_mask;
   logic [DEPTH-1:0] accepted_mask;
   logic [DEPTH-1:0] flagged_mask;
+  logic [DEPTH-1:0] chained_mask;
 
   for (genvar r = 0; r < DEPTH; r++) begin : g_mask
     assign valid_mask[r]     = rank_valid[r];
     assign flagged_mask[r]   = rank_flagged[r];
+    assign chained_mask[r]   = rank_chained[r];
     assign scheduled_mask[r] = rank_valid[r] && rank_scheduled[r];
     assign accepted_mask[r]  = rank_valid[r] && !rank_scheduled[r];
   end
@@ -202,10 +220,23 @@ module bpe_grant_table #(
 
   // A grant that sorts ahead of the one being taken would land in front of a
   // scheduled entry, and the late check sees the taken key only a cycle
-  // later, so an insert waits out every take.
-  assign insert_ready = !execute && !retire && !sched_delete && !sched_take && !full;
+  // later, so an insert waits out every cycle in which the scheduler may
+  // take or delete.
+  assign insert_ready = !execute && !retire && !sched_acting && !full;
   assign transfer     = insert_valid && insert_ready;
-  assign insert       = transfer && !late;
+
+  // A chained grant whose predecessor was dropped here is dropped too, since
+  // the intake passed it on before it could know, and so is one whose
+  // predecessor has already ended. One whose predecessor was deleted opens a
+  // burst of its own.
+  logic chain_late;
+  logic insert_linked;
+  logic previous_dropped_q;
+  logic newest_gone_q;
+
+  assign chain_late    = insert_chained && previous_dropped_q;
+  assign insert        = transfer && !late && !chain_late;
+  assign insert_linked = insert_chained && !newest_gone_q;
 
   assign insert_at  = goes_before & ~(goes_before << 1);
   assign shift_down = {DEPTH{insert}} & goes_before & ~insert_at;
@@ -222,6 +253,9 @@ module bpe_grant_table #(
   logic [SLOT_WIDTH-1:0] head_slot;
   logic [1:0]            first_frame;
   logic [15:0]           first_start;
+  logic                  first_chained;
+
+  assign first_chained = |(first_accepted & chained_mask);
 
   always_comb begin
     first_slot  = '0;
@@ -262,7 +296,8 @@ module bpe_grant_table #(
   // Slot reads, through one-hot selects
   logic [DEPTH-1:0] first_select;
   logic [DEPTH-1:0] head_select;
-  logic [14:0]      first_payload;
+  logic [14:0]      first_words;
+  logic [5:0]       first_chain;
   logic [3:0]       first_queue;
   logic             first_ploamu;
   logic             first_dbru;
@@ -276,23 +311,64 @@ module bpe_grant_table #(
   end
 
   always_comb begin
-    first_payload   = '0;
+    first_words     = '0;
+    first_chain     = '0;
     first_queue     = '0;
     first_ploamu    = 1'b0;
     first_dbru      = 1'b0;
     first_profile   = '0;
     first_fwi       = 1'b0;
     head_queue      = '0;
+    head_chain      = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      first_payload   = first_payload   | ({15{first_select[i]}} & slot_payload[i]);
+      first_words     = first_words     | ({15{first_select[i]}} & slot_words[i]);
+      first_chain     = first_chain     | ({6{first_select[i]}}  & slot_chain[i]);
       first_queue     = first_queue     | ({4{first_select[i]}}  & slot_queue[i]);
       first_ploamu    = first_ploamu    | (first_select[i] & slot_ploamu[i]);
       first_dbru      = first_dbru      | (first_select[i] & slot_dbru[i]);
       first_profile   = first_profile   | ({2{first_select[i]}}  & slot_profile[i]);
       first_fwi       = first_fwi       | (first_select[i] & slot_fwi[i]);
       head_queue      = head_queue      | ({4{head_select[i]}}   & slot_queue[i]);
+      head_chain      = head_chain      | ({6{head_select[i]}}   & slot_chain[i]);
     end
   end
+
+  // Flag delay
+  // The burst unit decides from its own strobe count whether a flag came
+  // during a grant's words, two cycles after the intake hands the flag to
+  // us. We apply each flag two cycles late, when the last strobes that the
+  // burst unit had counted by then have reached our ended count, so that a
+  // grant is flagged here exactly when the burst unit silences behind it.
+  logic [1:0]  flag_delay_valid_q;
+  logic [1:0]  flag_delay_hit_q;
+  logic [1:0]  flag_delay_frame_q [2];
+  logic [15:0] flag_delay_start_q [2];
+  logic        applied_flag;
+  logic        applied_intake_hit;
+  logic [1:0]  applied_frame;
+  logic [15:0] applied_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flag_delay_valid_q <= '0;
+      flag_delay_hit_q   <= '0;
+    end else begin
+      flag_delay_valid_q <= {flag_delay_valid_q[0], flag_valid};
+      flag_delay_hit_q   <= {flag_delay_hit_q[0], flag_intake_hit};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flag_delay_frame_q[0] <= flag_frame;
+    flag_delay_start_q[0] <= flag_start;
+    flag_delay_frame_q[1] <= flag_delay_frame_q[0];
+    flag_delay_start_q[1] <= flag_delay_start_q[0];
+  end
+
+  assign applied_flag       = flag_delay_valid_q[1];
+  assign applied_intake_hit = flag_delay_hit_q[1];
+  assign applied_frame      = flag_delay_frame_q[1];
+  assign applied_start      = flag_delay_start_q[1];
 
   // Head register
   // It holds the earliest accepted entry as it is after the previous cycle's
@@ -308,14 +384,16 @@ module bpe_grant_table #(
   logic [3:0]  head_queue_q;
   logic [1:0]  head_frame_q;
   logic [15:0] head_start_q;
-  logic [14:0] head_payload_q;
+  logic [14:0] head_words_q;
   logic        head_ploamu_q;
   logic        head_dbru_q;
   logic [1:0]  head_profile_q;
   logic        head_fwi_q;
+  logic        head_chained_q;
+  logic [5:0]  head_chain_q;
 
   assign insert_first = !any_accepted || (|(first_accepted & goes_before));
-  assign head_change  = execute || retire || delete || sched_take || flag_valid;
+  assign head_change  = execute || retire || delete || sched_take || applied_flag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -332,34 +410,44 @@ module bpe_grant_table #(
       head_queue_q   <= insert_queue;
       head_frame_q   <= insert_frame;
       head_start_q   <= insert_start;
-      head_payload_q <= insert_payload;
+      head_words_q   <= insert_words;
       head_ploamu_q  <= insert_ploamu;
       head_dbru_q    <= insert_dbru;
       head_profile_q <= insert_profile;
       head_fwi_q     <= insert_fwi;
+      head_chained_q <= insert_linked;
+      head_chain_q   <= insert_chain;
     end else begin
       head_queue_q   <= first_queue;
       head_frame_q   <= first_frame;
       head_start_q   <= first_start;
-      head_payload_q <= first_payload;
+      head_words_q   <= first_words;
       head_ploamu_q  <= first_ploamu;
       head_dbru_q    <= first_dbru;
       head_profile_q <= first_profile;
       head_fwi_q     <= first_fwi;
+      head_chained_q <= first_chained;
+      head_chain_q   <= first_chain;
     end
   end
 
-  // The burst unit holds eight records, so no more grants are scheduled.
+  // The burst unit holds 16 records, so no more grants are scheduled.
   assign next_valid   = !execute && !retire && !scheduled_mask[SCHEDULED_LIMIT-1] && head_current_q && head_present_q;
   assign next_queue   = head_queue_q;
   assign next_frame   = head_frame_q;
   assign next_start   = head_start_q;
-  assign next_payload = head_payload_q;
+  assign next_words   = head_words_q;
   assign next_ploamu  = head_ploamu_q;
   assign next_dbru    = head_dbru_q;
   assign next_profile = head_profile_q;
   assign next_fwi     = head_fwi_q;
+  assign next_chained = head_chained_q;
+  assign next_chain   = head_chain_q;
   assign next_flagged = delete_first;
+
+  assign accepted_present = any_accepted;
+  assign accepted_chained = first_chained;
+  assign table_full       = full;
 
   // Flag search
   logic [DEPTH-1:0] flag_match;
@@ -368,25 +456,25 @@ module bpe_grant_table #(
 
   assign take_rank = {DEPTH{sched_take}} & first_accepted;
 
-  // Once the head's last word has been strobed, a flag for it counts as
-  // after the burst: it is counted but neither marks the entry nor rewinds,
-  // because the next burst of the queue may already be running behind it.
-  logic             head_last_q;
-  logic [DEPTH-1:0] flag_key_match;
-  logic             flag_after_burst;
+  // Once a grant's last word has been strobed, a flag for it counts as after
+  // the grant: it is counted but neither marks the entry nor rewinds,
+  // because the next grant of the queue may already be on the line behind
+  // it. Ended and committed grants are each a prefix of the ranks.
+  logic [COUNT_WIDTH-1:0] ended_count_q;
+  logic [DEPTH-1:0]       ended_mask;
+  logic [DEPTH-1:0]       flag_key_match;
+  logic                   flag_after_burst;
 
   for (genvar r = 0; r < DEPTH; r++) begin : g_flag
-    assign flag_key_match[r] = flag_valid && rank_valid[r] && (rank_frame[r] == flag_frame) && (rank_start[r] == flag_start);
-    if (r == 0) begin : g_head
-      assign flag_match[r] = flag_key_match[r] && !head_last_q;
-    end else begin : g_other
-      assign flag_match[r] = flag_key_match[r];
-    end
+    assign ended_mask[r]     = (COUNT_WIDTH'(r) < ended_count_q);
+    assign flag_key_match[r] = applied_flag && rank_valid[r] && (rank_frame[r] == applied_frame) &&
+                               (rank_start[r] == applied_start);
+    assign flag_match[r]     = flag_key_match[r] && !ended_mask[r];
   end
 
-  assign flag_after_burst = flag_key_match[0] && head_last_q;
+  assign flag_after_burst = |(flag_key_match & ended_mask);
 
-  assign new_match = flag_valid && insert && (insert_frame == flag_frame) && (insert_start == flag_start);
+  assign new_match = applied_flag && insert && (insert_frame == applied_frame) && (insert_start == applied_start);
 
   // Committed entries are the first committed_count ranks.
   logic [COUNT_WIDTH-1:0] committed_count_q;
@@ -402,18 +490,20 @@ module bpe_grant_table #(
 
   assign flag_scheduled = |(flag_match & (scheduled_mask | take_rank));
   assign flag_committed = (|(flag_match & committed_mask)) || flag_after_burst;
-  assign flag_miss      = flag_valid && !(|flag_key_match) && !new_match && !flag_intake_hit;
+  assign flag_miss      = applied_flag && !(|flag_key_match) && !new_match && !applied_intake_hit;
 
   // In-place updates, before the shift
   logic        updated_valid     [DEPTH];
   logic        updated_scheduled [DEPTH];
   logic        updated_flagged   [DEPTH];
+  logic        updated_chained   [DEPTH];
   logic [DEPTH-1:0] state_change;
 
   for (genvar r = 0; r < DEPTH; r++) begin : g_update
     assign updated_valid[r]     = rank_valid[r] && !(execute && stop_q);
     assign updated_scheduled[r] = !execute && (rank_scheduled[r] || take_rank[r]);
     assign updated_flagged[r]   = rank_flagged[r] || flag_match[r];
+    assign updated_chained[r]   = rank_chained[r] && !(take_rank[r] && sched_opening);
 
     assign state_change[r] = rank_valid[r] && (execute || take_rank[r] || flag_match[r]);
   end
@@ -460,6 +550,7 @@ module bpe_grant_table #(
     logic                  valid_d;
     logic                  scheduled_d;
     logic                  flagged_d;
+    logic                  chained_d;
 
     always_comb begin
       if (from_up) begin
@@ -477,29 +568,35 @@ module bpe_grant_table #(
       end
     end
 
+    // The entry that moves into a deleted rank has lost its predecessor.
     always_comb begin
       if (from_up) begin
         valid_d     = (r != DEPTH - 1) && updated_valid[UP];
         scheduled_d = updated_scheduled[UP];
         flagged_d   = updated_flagged[UP];
+        chained_d   = updated_chained[UP] && !(delete && first_accepted[r]);
       end else if (from_down) begin
         valid_d     = updated_valid[DOWN];
         scheduled_d = updated_scheduled[DOWN];
         flagged_d   = updated_flagged[DOWN];
+        chained_d   = updated_chained[DOWN];
       end else if (from_insert) begin
         valid_d     = 1'b1;
         scheduled_d = 1'b0;
         flagged_d   = insert_flagged || new_match;
+        chained_d   = insert_linked;
       end else begin
         valid_d     = updated_valid[r];
         scheduled_d = updated_scheduled[r];
         flagged_d   = updated_flagged[r];
+        chained_d   = updated_chained[r];
       end
     end
 
     logic                  valid_q;
     logic                  scheduled_q;
     logic                  flagged_q;
+    logic                  chained_q;
     logic [1:0]            frame_q;
     logic [15:0]           start_q;
     logic [SLOT_WIDTH-1:0] slot_q;
@@ -515,6 +612,7 @@ module bpe_grant_table #(
     always_ff @(posedge state_clk) begin
       scheduled_q <= scheduled_d;
       flagged_q   <= flagged_d;
+      chained_q   <= chained_d;
     end
 
     always_ff @(posedge move_clk) begin
@@ -526,6 +624,7 @@ module bpe_grant_table #(
     assign rank_valid[r]     = valid_q;
     assign rank_scheduled[r] = scheduled_q;
     assign rank_flagged[r]   = flagged_q;
+    assign rank_chained[r]   = chained_q;
     assign rank_frame[r]     = frame_q;
     assign rank_start[r]     = start_q;
     assign rank_slot[r]      = slot_q;
@@ -547,15 +646,17 @@ module bpe_grant_table #(
       .gclk        (grant_clk)
     );
 
-    logic [14:0] payload_q;
+    logic [14:0] words_q;
     logic [3:0]  queue_q;
     logic        ploamu_q;
     logic        dbru_q;
     logic [1:0]  profile_q;
     logic        fwi_q;
+    logic [5:0]  chain_q;
 
     always_ff @(posedge grant_clk) begin
-      payload_q <= insert_payload;
+      words_q   <= insert_words;
+      chain_q   <= insert_chain;
       queue_q   <= insert_queue;
       ploamu_q  <= insert_ploamu;
       dbru_q    <= insert_dbru;
@@ -563,7 +664,8 @@ module bpe_grant_table #(
       fwi_q     <= insert_fwi;
     end
 
-    assign slot_payload[i]    = payload_q;
+    assign slot_words[i]      = words_q;
+    assign slot_chain[i]      = chain_q;
     assign slot_queue[i]      = queue_q;
     assign slot_ploamu[i]     = ploamu_q;
     assign slot_dbru[i]       = dbru_q;
@@ -583,60 +685,97 @@ module bpe_grant_table #(
     end
   end
 
+  // Link for the next chained grant: whether the structure passed on last was
+  // dropped, and whether the newest entry has left the table.
+  logic [SLOT_WIDTH-1:0] newest_slot_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_dropped_q <= 1'b0;
+      newest_gone_q      <= 1'b1;
+    end else if (execute && stop_q) begin
+      newest_gone_q <= 1'b1;
+    end else begin
+      // A chained grant after one that has already ended finds its burst
+      // over, so it is dropped like one after a dropped structure.
+      if (transfer) begin
+        previous_dropped_q <= !insert;
+      end else if (retire && head_slot == newest_slot_q && !newest_gone_q) begin
+        previous_dropped_q <= 1'b1;
+      end
+      if (insert) begin
+        newest_gone_q <= 1'b0;
+      end else if ((delete && first_slot == newest_slot_q) || (retire && head_slot == newest_slot_q)) begin
+        newest_gone_q <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (insert) begin
+      newest_slot_q <= free_slot;
+    end
+  end
+
   // End positions
   // Grants are finished and retired in key order, and at most
   // SCHEDULED_LIMIT are scheduled at a time, so the end positions wait in a
   // short FIFO that the head grant pops. A head grant that was never
   // finished (its burst underran) pops nothing, and the rewind then empties
   // the FIFO.
-  logic [29:0] end_entry_q [SCHEDULED_LIMIT];
-  logic [3:0]  end_count_q;
-  logic        end_pop;
-  logic        end_push;
-  logic [29:0] end_push_entry;
-  logic [29:0] end_head;
-  logic [3:0]  end_count_next;
+  logic [29:0]          end_entry [SCHEDULED_LIMIT];
+  logic [END_WIDTH-1:0] end_count_q;
+  logic                 end_pop;
+  logic                 end_push;
+  logic [29:0]          end_push_entry;
+  logic [29:0]          end_head;
+  logic [END_WIDTH-1:0] end_count_next;
 
   assign end_push       = sched_finish;
   assign end_push_entry = {sched_finish_index, sched_finish_offset};
-  assign end_pop        = retire && (end_count_q != 4'd0);
-  assign end_head       = (end_count_q == 4'd0) ? end_push_entry : end_entry_q[0];
+  assign end_pop        = retire && (end_count_q != '0);
+  assign end_head       = (end_count_q == '0) ? end_push_entry : end_entry[0];
 
   always_comb begin
     end_count_next = end_count_q;
     if (execute) begin
-      end_count_next = 4'd0;
+      end_count_next = '0;
     end else if (end_push && !end_pop) begin
-      end_count_next = end_count_q + 4'd1;
+      end_count_next = end_count_q + 1'b1;
     end else if (end_pop && !end_push) begin
-      end_count_next = end_count_q - 4'd1;
+      end_count_next = end_count_q - 1'b1;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      end_count_q <= 4'd0;
+      end_count_q <= '0;
     end else begin
       end_count_q <= end_count_next;
     end
   end
 
+  // Each entry is a register of its own, so that synthesis keeps one
+  // register name per entry instead of merging the array into wide rows.
   for (genvar e = 0; e < SCHEDULED_LIMIT; e++) begin : g_end
     localparam int NEXT = (e + 1) % SCHEDULED_LIMIT;
 
-    logic write_here;
-    logic shift_here;
+    logic        write_here;
+    logic        shift_here;
+    logic [29:0] entry_q;
 
-    assign write_here = end_push && (end_count_q - 4'(end_pop) == 4'(e));
+    assign write_here = end_push && (end_count_q - END_WIDTH'(end_pop) == END_WIDTH'(e));
     assign shift_here = end_pop && (e != SCHEDULED_LIMIT - 1);
 
     always_ff @(posedge clk) begin
       if (write_here) begin
-        end_entry_q[e] <= end_push_entry;
+        entry_q <= end_push_entry;
       end else if (shift_here) begin
-        end_entry_q[e] <= end_entry_q[NEXT];
+        entry_q <= end_entry[NEXT];
       end
     end
+
+    assign end_entry[e] = entry_q;
   end
 
   // Retirement of the head entry
@@ -648,8 +787,8 @@ module bpe_grant_table #(
 
   // A flagged grant that retires marks its queue until the rewind executes,
   // and every other grant of that queue then retires as flagged too. Only a
-  // grant whose burst started just before the flush reached the PHY can be
-  // one of them.
+  // later grant of the same burst, or one whose burst started just before the
+  // flush reached the PHY, can be one of them.
   logic [15:0] queue_flagged_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -697,65 +836,70 @@ module bpe_grant_table #(
   assign status_grants = 6'(grant_count_q);
 
   // Burst progress
-  // Bursts can start before the previous one is reported, so the started
-  // grants are counted rather than flagged.
-  logic [1:0] started_count_q;
-  logic       underrun_q;
+  // A burst commits all its grants at once and ends them one by one, so each
+  // state is a count of grants from rank 0.
+  logic [COUNT_WIDTH-1:0] committed_add;
+  logic                   underrun_q;
+
+  assign committed_add = burst_committed ? COUNT_WIDTH'(burst_committed_grants) : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       committed_count_q <= '0;
-      started_count_q   <= '0;
+      ended_count_q     <= '0;
       underrun_q        <= 1'b0;
-      head_last_q       <= 1'b0;
     end else if (execute) begin
       committed_count_q <= '0;
-      started_count_q   <= '0;
+      ended_count_q     <= '0;
       underrun_q        <= 1'b0;
-      head_last_q       <= 1'b0;
     end else begin
-      if (retire) begin
-        head_last_q <= 1'b0;
-      end else if (burst_last_strobe) begin
-        head_last_q <= 1'b1;
-      end
-      committed_count_q <= committed_count_q + COUNT_WIDTH'(burst_committed) - COUNT_WIDTH'(retire);
-      started_count_q   <= started_count_q + 2'(burst_started) - 2'(retire);
+      committed_count_q <= committed_count_q + committed_add - COUNT_WIDTH'(retire);
+      ended_count_q     <= ended_count_q + COUNT_WIDTH'(burst_last_strobe) - COUNT_WIDTH'(retire);
       underrun_q        <= underrun_q || burst_underrun;
     end
   end
 
-  assign started_grants = started_count_q;
-  assign underrun_seen  = underrun_q;
+  assign underrun_seen = underrun_q;
 
-  // The scheduler's grant is the last scheduled one; it may go on during a
-  // rewind only while its burst is running and nothing has underrun. The
-  // scheduled ranks are a prefix, so at most started_count_q of them are
-  // scheduled exactly when the rank at that index is not.
-  assign sched_continue = !underrun_q && !scheduled_mask[SLOT_WIDTH'(started_count_q)];
+  // During a rewind the grants of committed bursts go on until the flush is
+  // done, because the PHY may start any of them until it sees phy_flush. The
+  // scheduler's grant is the last scheduled one, so it goes on while every
+  // scheduled rank is a committed one.
+  assign continue_grants = flush_done ? 5'd0 : 5'(committed_count_q);
+  assign sched_continue  = !underrun_q && !flush_done && !(|(scheduled_mask & ~committed_mask));
 
   // Rewind controller
   // The rewind executes one cycle after every condition holds, so the
-  // execute pulse and the falling request come from flops.
+  // execute pulse and the falling request come from flops. flush_done
+  // reaches us through the burst unit's boundary register and stays high
+  // for two cycles after an execution, so a new rewind waits until it has
+  // been seen low.
   logic pending_q;
   logic execute_q;
+  logic flush_armed_q;
   logic start_execute;
   logic new_request;
 
   assign new_request   = (flag_scheduled && !execute) || burst_underrun || stop_request;
-  assign start_execute = pending_q && !execute_q && flush_done && axi_idle && fill_idle && head_load_idle && realign_idle &&
-                         !burst_done;
+  assign start_execute = pending_q && !execute_q && flush_armed_q && flush_done && axi_idle && fill_idle &&
+                         head_load_idle && realign_idle && !burst_done;
   assign execute       = execute_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending_q <= 1'b0;
-      stop_q    <= 1'b0;
-      execute_q <= 1'b0;
+      pending_q     <= 1'b0;
+      stop_q        <= 1'b0;
+      execute_q     <= 1'b0;
+      flush_armed_q <= 1'b1;
     end else begin
       pending_q <= (pending_q && !start_execute) || new_request;
       stop_q    <= (stop_q && !execute_q) || stop_request;
       execute_q <= start_execute;
+      if (execute_q) begin
+        flush_armed_q <= 1'b0;
+      end else if (!flush_done) begin
+        flush_armed_q <= 1'b1;
+      end
     end
   end
 
@@ -768,11 +912,13 @@ module bpe_grant_table #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_order_drop        <= 1'b0;
+      event_chain_late        <= 1'b0;
       event_flag_after_commit <= 1'b0;
       event_flag_miss         <= 1'b0;
       event_rewind_done       <= 1'b0;
     end else begin
-      event_order_drop        <= transfer && late;
+      event_order_drop        <= transfer && late && !chain_late;
+      event_chain_late        <= transfer && chain_late;
       event_flag_after_commit <= flag_committed;
       event_flag_miss         <= flag_miss;
       event_rewind_done       <= execute_q;

@@ -39,10 +39,8 @@ module bpe_realign (
   input  logic [3:0]        write_pointer,
 
   // SDU history for the underrun rule
-  input  logic              history_request,
-  input  logic [3:0]        history_address,
-  output logic [15:0]       history_count,
   input  logic [3:0]        history_open_address,
+  output logic [15:0]       history_count,
   output logic              history_open,
   output logic [15:0]       history_open_port,
   output logic              history_open_lf,
@@ -467,9 +465,7 @@ module bpe_realign (
         history_lf_q[slot]   <= written_lf;
       end
     end
-    if (history_request) begin
-      history_count <= history_q[history_address];
-    end
+    history_count     <= history_q[history_open_address];
     history_open      <= history_open_q[history_open_address];
     history_open_port <= history_port_q[history_open_address];
     history_open_lf   <= history_lf_q[history_open_address];

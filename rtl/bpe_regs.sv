@@ -4,7 +4,8 @@
 // and write data held steady. We perform the access in the first cycle we
 // see it, hold the read data and raise the acknowledge, and drop the
 // acknowledge when the request falls. Wide registers and the counters sit
-// behind clock gates.
+// behind clock gates. The burst unit gets its Q_OCCUPANCY and PLOAMU values
+// through a registered selection rather than the whole registers.
 
 module bpe_regs (
   input  logic              clk,
@@ -30,9 +31,13 @@ module bpe_regs (
   output logic [15:0][15:0] cfg_producer,
   output logic [9:0]        cfg_onu_id,
   output logic [8:0]        cfg_ind,
-  output logic [15:0][23:0] cfg_occupancy,
-  output logic [11:0][31:0] cfg_ploam,
   output logic              ploam_pending,
+
+  // selections for the burst unit
+  input  logic [3:0]        occupancy_queue,
+  output logic [23:0]       occupancy,
+  input  logic [1:0]        ploam_index,
+  output logic [127:0]      ploam_words,
 
   // status
   input  logic [15:0][15:0] consumer_index,
@@ -46,6 +51,10 @@ module bpe_regs (
   input  logic              event_unmatched,
   input  logic              event_order_drop,
   input  logic              event_small_drop,
+  input  logic              event_small_delete,
+  input  logic              event_chain_drop,
+  input  logic              event_chain_late,
+  input  logic              event_chain_lost,
   input  logic              event_flag_after_commit,
   input  logic              event_flag_miss,
   input  logic              event_axi_error,
@@ -95,14 +104,15 @@ module bpe_regs (
   assign queue_offset = queue_word[2:0];
 
   // Global registers
-  logic [10:0] irq_status_q;
-  logic [10:0] irq_enable_q;
-  logic [10:0] irq_events;
+  logic [11:0] irq_status_q;
+  logic [11:0] irq_enable_q;
+  logic [11:0] irq_events;
   logic        ctrl_clk;
 
-  assign irq_events = {event_burst_done, event_rewind_done, event_ploam_sent, event_axi_error,
-                       event_underrun, event_flag_miss, event_flag_after_commit, event_small_drop,
-                       event_order_drop, event_unmatched, event_hec_drop};
+  assign irq_events = {event_chain_drop || event_chain_late || event_chain_lost, event_burst_done,
+                       event_rewind_done, event_ploam_sent, event_axi_error, event_underrun, event_flag_miss,
+                       event_flag_after_commit, event_small_drop || event_small_delete, event_order_drop,
+                       event_unmatched, event_hec_drop};
 
   bpe_clock_gate u_ctrl_gate (
     .clk         (clk),
@@ -133,12 +143,12 @@ module bpe_regs (
       irq           <= 1'b0;
     end else begin
       if (write_access && global_space && reg_address[3:0] == 4'h2) begin
-        irq_status_q <= (irq_status_q & ~reg_write_data[10:0]) | irq_events;
+        irq_status_q <= (irq_status_q & ~reg_write_data[11:0]) | irq_events;
       end else begin
         irq_status_q <= irq_status_q | irq_events;
       end
       if (write_access && global_space && reg_address[3:0] == 4'h3) begin
-        irq_enable_q <= reg_write_data[10:0];
+        irq_enable_q <= reg_write_data[11:0];
       end
       if (write_access && global_space && reg_address[3:0] == 4'h4 && reg_write_data[0]) begin
         ploam_pending <= 1'b1;
@@ -150,6 +160,8 @@ module bpe_regs (
   end
 
   // PLOAMu message
+  logic [11:0][31:0] cfg_ploam;
+
   for (genvar n = 0; n < 12; n++) begin : g_ploam
     logic        ploam_clk;
     logic [31:0] ploam_q;
@@ -173,20 +185,26 @@ module bpe_regs (
   end
 
   // Counters
-  logic [10:0]      counter_events;
-  logic [10:0][31:0] counter_q;
+  // SMALL_DROP and CHAIN_DROP each have a second source in the west, and
+  // grow by two when the intake's pulse meets it. The grant table's and the
+  // scheduler's chain drops never pulse in the same cycle, because an insert
+  // and a delete never share one.
+  logic [11:0]       counter_events;
+  logic [11:0]       counter_second;
+  logic [11:0][31:0] counter_q;
 
-  assign counter_events = {event_rewind_done, event_word, event_burst_done, event_axi_error,
+  assign counter_events = {event_chain_drop, event_rewind_done, event_word, event_burst_done, event_axi_error,
                            event_underrun, event_flag_miss, event_flag_after_commit, event_small_drop,
                            event_order_drop, event_unmatched, event_hec_drop};
+  assign counter_second = {event_chain_late || event_chain_lost, 7'd0, event_small_delete, 3'd0};
 
-  for (genvar c = 0; c < 11; c++) begin : g_counter
+  for (genvar c = 0; c < 12; c++) begin : g_counter
     logic        counter_clk;
     logic [31:0] count_q;
 
     bpe_clock_gate u_gate (
       .clk         (clk),
-      .enable      (counter_events[c]),
+      .enable      (counter_events[c] || counter_second[c]),
       .test_enable (scan_en),
       .gclk        (counter_clk)
     );
@@ -195,7 +213,7 @@ module bpe_regs (
       if (!rst_n) begin
         count_q <= '0;
       end else begin
-        count_q <= count_q + 32'd1;
+        count_q <= count_q + 32'(counter_events[c]) + 32'(counter_second[c]);
       end
     end
 
@@ -205,6 +223,7 @@ module bpe_regs (
   // Queue registers
   logic [15:0][15:0] producer_q;
   logic [15:0][3:0]  size_q;
+  logic [15:0][23:0] cfg_occupancy;
 
   for (genvar q = 0; q < 16; q++) begin : g_queue
     logic        selected;
@@ -291,8 +310,8 @@ module bpe_regs (
     case (reg_address[3:0])
       4'h0:    global_data = {7'd0, cfg_ind, 2'd0, cfg_onu_id, 3'd0, cfg_enable};
       4'h1:    global_data = {18'd0, status_grants, 5'd0, status_flush, status_rewind, status_operation};
-      4'h2:    global_data = {21'd0, irq_status_q};
-      4'h3:    global_data = {21'd0, irq_enable_q};
+      4'h2:    global_data = {20'd0, irq_status_q};
+      4'h3:    global_data = {20'd0, irq_enable_q};
       4'h4:    global_data = {31'd0, ploam_pending};
       default: global_data = '0;
     endcase
@@ -315,7 +334,7 @@ module bpe_regs (
       read_value = global_data;
     end else if (ploam_space) begin
       read_value = cfg_ploam[reg_address[3:0]];
-    end else if (reg_address[9:4] == 6'h02 && reg_address[3:0] < 4'd11) begin
+    end else if (reg_address[9:4] == 6'h02 && reg_address[3:0] < 4'd12) begin
       read_value = counter_q[reg_address[3:0]];
     end else if (queue_space) begin
       read_value = queue_data;
@@ -330,6 +349,16 @@ module bpe_regs (
     end else if (access && !reg_write) begin
       reg_read_data <= read_value;
     end
+  end
+
+  // Selections for the burst unit
+  always_ff @(posedge clk) begin
+    occupancy <= cfg_occupancy[occupancy_queue];
+    case (ploam_index)
+      2'd0:    ploam_words <= {cfg_ploam[3], cfg_ploam[2], cfg_ploam[1], cfg_ploam[0]};
+      2'd1:    ploam_words <= {cfg_ploam[7], cfg_ploam[6], cfg_ploam[5], cfg_ploam[4]};
+      default: ploam_words <= {cfg_ploam[11], cfg_ploam[10], cfg_ploam[9], cfg_ploam[8]};
+    endcase
   end
 
 endmodule

@@ -6,6 +6,9 @@
 // leaving a fill of zero or at least two 4-byte units. The grant ends when
 // its space is used up or the queue is empty; the position then goes back to
 // the queue state and the grant table, and an end marker follows the frames.
+// A grant continues the open burst when it is chained to it, and otherwise
+// opens a burst and pays for the header; we close the open burst for the
+// burst unit once the intake has finished its chain.
 
 module bpe_scheduler (
   input  logic         clk,
@@ -16,14 +19,26 @@ module bpe_scheduler (
   input  logic [3:0]   next_queue,
   input  logic [1:0]   next_frame,
   input  logic [15:0]  next_start,
-  input  logic [14:0]  next_payload,
+  input  logic [14:0]  next_words,
   input  logic         next_ploamu,
   input  logic         next_dbru,
   input  logic [1:0]   next_profile,
   input  logic         next_fwi,
+  input  logic         next_chained,
+  input  logic [5:0]   next_chain,
   input  logic         next_flagged,
+  input  logic         accepted_present,
+  input  logic         accepted_chained,
+  input  logic         table_full,
+  input  logic [5:0]   head_chain,
+  input  logic         chain_open,
+  input  logic [5:0]   chain_open_number,
+  input  logic [1:0]   chain_held,
+  input  logic [11:0]  chain_held_number,
   output logic         sched_take,
+  output logic         sched_opening,
   output logic         sched_delete,
+  output logic         sched_acting,
   output logic         sched_finish,
   output logic [15:0]  sched_finish_index,
   output logic [13:0]  sched_finish_offset,
@@ -63,7 +78,7 @@ module bpe_scheduler (
 
   // burst unit
   output logic         record_valid,
-  input  logic         record_ready,
+  input  logic         burst_done,
   output logic [1:0]   record_frame,
   output logic [15:0]  record_start,
   output logic [14:0]  record_words,
@@ -71,10 +86,15 @@ module bpe_scheduler (
   output logic         record_fwi,
   output logic         record_ploam,
   output logic         record_dbru,
+  output logic         record_chained,
   output logic [3:0]   record_queue,
+  output logic         record_close,
   output logic         record_end_valid,
   output logic [14:0]  record_end_ring_words,
-  output logic         record_end_bridge
+  output logic         record_end_bridge,
+
+  output logic         event_small_delete,
+  output logic         event_chain_lost
 );
 
   // Grant in progress
@@ -88,31 +108,66 @@ module bpe_scheduler (
   logic        descriptor_valid_q;
   logic [61:0] descriptor_q;
 
-  // During a rewind only the grant whose burst is running goes on.
+  // During a rewind only a grant of a committed burst goes on, until the
+  // flush is done.
   logic allowed;
 
   assign allowed        = !rewind_execute && (!rewind_request || sched_continue);
   assign current_queue  = queue_q;
   assign current_active = busy_q && allowed;
 
+  // Opening or chained
+  // The open burst is the one of the last record sent, until we close it,
+  // with the chain number of its grants. A chained entry continues it only
+  // if it belongs to the same chain; otherwise its burst was closed without
+  // it and it is deleted.
+  logic        burst_open_q;
+  logic [5:0]  burst_chain_q;
+  logic        opening;
+  logic        chain_lost;
+  logic [2:0]  open_overhead;
+  logic [2:0]  overhead_words;
+  logic        too_small;
+
+  assign opening        = !next_chained;
+  assign chain_lost     = next_chained && !(burst_open_q && next_chain == burst_chain_q);
+  assign open_overhead  = 3'd2 + (next_ploamu ? 3'd3 : 3'd0) + (next_dbru ? 3'd1 : 3'd0);
+  assign overhead_words = opening ? open_overhead : 3'd1 + {2'd0, next_dbru};
+  assign too_small      = opening && (next_words < 15'(open_overhead));
+
   // Take or delete the earliest accepted grant
-  // The record is offered one cycle after the take, once W has been formed
-  // again from the payload words and the overhead. A flagged first entry is
-  // deleted without waiting for a record slot, and the delete does not look
-  // at next_valid, which depends on the insert port.
+  // The record is offered one cycle after the take. A flagged first entry is
+  // deleted without waiting for a record slot, and so is a grant that has to
+  // open a burst but cannot hold the header and trailer.
+  // The burst unit holds 16 records and frees one with every grant end, so
+  // we hand a record over only while we hold a credit for it. The count is
+  // exact whatever the delay of the boundary registers between us.
   logic       record_pending_q;
+  logic       record_offer_q;
+  logic [4:0] record_credit_q;
   logic       record_free;
-  logic [2:0] overhead_words;
+  logic       idle;
   logic       able;
   logic       take;
+  logic       small_delete;
+  logic       lost_delete;
 
-  assign overhead_words = 3'd2 + (record_ploam ? 3'd3 : 3'd0) + (record_dbru ? 3'd1 : 3'd0);
-  assign record_free    = !record_pending_q && (!record_valid || record_ready);
-  assign able           = !busy_q && !rewind_request && !rewind_execute && next_valid && record_free;
-  assign take           = able && !next_flagged;
+  assign record_valid = record_offer_q && (record_credit_q != 5'd0);
+  assign record_free  = !record_pending_q && (!record_offer_q || record_valid);
+  assign idle         = !busy_q && !rewind_request && !rewind_execute;
+  assign able         = idle && next_valid && record_free;
+  assign take         = able && !next_flagged && !too_small && !chain_lost;
+  assign small_delete = idle && next_valid && !next_flagged && too_small;
+  assign lost_delete  = idle && next_valid && !next_flagged && chain_lost;
 
-  assign sched_take   = take;
-  assign sched_delete = !busy_q && !rewind_request && !rewind_execute && next_flagged;
+  assign sched_take    = take;
+  assign sched_opening = opening;
+  assign sched_delete  = (idle && next_flagged) || small_delete || lost_delete;
+
+  // Every take and delete happens in a cycle in which we are idle and an
+  // entry is offered. The table holds inserts back in all such cycles, so
+  // that its insert guard need not wait for the take decision.
+  assign sched_acting = idle && (next_valid || next_flagged);
 
   // The offered grant comes from the table's head register, so the queue
   // state, the head descriptor and the producer index are read for its queue.
@@ -233,35 +288,72 @@ module bpe_scheduler (
   assign sched_finish_index  = index_q;
   assign sched_finish_offset = offset_q;
 
+  // Close of the open burst
+  // Sent only while no record waits, so that it follows the burst's last
+  // record. The burst can still grow while the first accepted entry is
+  // chained, or while the intake has the burst's chain open or holds a
+  // chained structure of it. A table that is full with this burst from rank
+  // 0 on can free no entry before the burst is sent, so the burst is closed
+  // then too.
+  logic chain_growing;
+  logic chain_stuck;
+  logic close;
+
+  assign chain_growing = (chain_open && chain_open_number == burst_chain_q) ||
+                         (chain_held[0] && chain_held_number[5:0] == burst_chain_q) ||
+                         (chain_held[1] && chain_held_number[11:6] == burst_chain_q);
+  assign chain_stuck   = table_full && (head_chain == burst_chain_q);
+  assign close         = burst_open_q && !take && !record_pending_q && !record_offer_q && !rewind_request &&
+                         !rewind_execute && !(accepted_present && accepted_chained) && (!chain_growing || chain_stuck);
+
   // Registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy_q             <= 1'b0;
       full_q             <= 1'b0;
       descriptor_valid_q <= 1'b0;
-      record_valid       <= 1'b0;
+      record_offer_q     <= 1'b0;
+      record_credit_q    <= 5'd16;
       record_pending_q   <= 1'b0;
       record_end_valid   <= 1'b0;
+      record_close       <= 1'b0;
+      burst_open_q       <= 1'b0;
+      event_small_delete <= 1'b0;
+      event_chain_lost   <= 1'b0;
     end else if (rewind_execute) begin
       busy_q             <= 1'b0;
       full_q             <= 1'b0;
       descriptor_valid_q <= 1'b0;
-      record_valid       <= 1'b0;
+      record_offer_q     <= 1'b0;
+      record_credit_q    <= 5'd16;
       record_pending_q   <= 1'b0;
       record_end_valid   <= 1'b0;
+      record_close       <= 1'b0;
+      burst_open_q       <= 1'b0;
+      event_small_delete <= 1'b0;
+      event_chain_lost   <= 1'b0;
     end else begin
-      record_end_valid <= finish;
-      record_pending_q <= take;
+      record_end_valid   <= finish;
+      record_pending_q   <= take;
+      record_close       <= close;
+      event_small_delete <= small_delete;
+      event_chain_lost   <= lost_delete;
+      if (take) begin
+        burst_open_q <= 1'b1;
+      end else if (close) begin
+        burst_open_q <= 1'b0;
+      end
       if (take || finish) begin
         full_q <= 1'b0;
       end else if (nothing_fits && !(space_q == 17'd0 || queue_empty)) begin
         full_q <= 1'b1;
       end
       if (record_pending_q) begin
-        record_valid <= 1'b1;
-      end else if (record_valid && record_ready) begin
-        record_valid <= 1'b0;
+        record_offer_q <= 1'b1;
+      end else if (record_valid) begin
+        record_offer_q <= 1'b0;
       end
+      record_credit_q <= record_credit_q - 5'(record_valid) + 5'(burst_done);
       if (take) begin
         busy_q             <= 1'b1;
         descriptor_valid_q <= head_valid;
@@ -278,16 +370,20 @@ module bpe_scheduler (
     end
   end
 
+  logic [14:0] payload_words;
+
+  assign payload_words = next_words - 15'(overhead_words);
+
   always_ff @(posedge clk) begin
-    if (record_pending_q) begin
-      record_words <= total_q[16:2] + 15'(overhead_words);
+    if (take) begin
+      burst_chain_q <= next_chain;
     end
     // While idle the grant fields follow the offered grant, so that only the
     // busy flag waits for the take decision.
     if (!busy_q) begin
       queue_q        <= next_queue;
-      space_q        <= {next_payload, 2'b00};
-      total_q        <= {next_payload, 2'b00};
+      space_q        <= {payload_words, 2'b00};
+      total_q        <= {payload_words, 2'b00};
       index_q        <= position_index;
       offset_q       <= position_offset;
       producer_q     <= cfg_producer[16*next_queue+:16];
@@ -296,8 +392,10 @@ module bpe_scheduler (
       record_start   <= next_start;
       record_profile <= next_profile;
       record_fwi     <= next_fwi;
-      record_ploam   <= next_ploamu;
+      record_words   <= next_words;
+      record_ploam   <= next_ploamu && opening;
       record_dbru    <= next_dbru;
+      record_chained <= !opening;
       record_queue   <= next_queue;
     end else begin
       producer_q <= cfg_producer[16*queue_q+:16];
