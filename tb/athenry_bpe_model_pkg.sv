@@ -93,13 +93,20 @@ package athenry_bpe_model_pkg;
 
   typedef enum int {
     HEC_DROP, UNMATCHED, ORDER_DROP, SMALL_DROP, FLAG_AFTER_COMMIT, FLAG_MISS, UNDERRUN, AXI_ERROR,
-    PLOAM_SENT, REWIND_DONE, BURST_DONE
+    PLOAM_SENT, REWIND_DONE, BURST_DONE, CHAIN_DROP
   } event_t;
 
-  localparam int COUNTER_COUNT = 11;
+  localparam int EVENT_COUNT = 12;
+  localparam int COUNTER_COUNT = 12;
   localparam string COUNTER_NAMES[COUNTER_COUNT] = '{"HEC_DROP_COUNT", "UNMATCHED_COUNT", "ORDER_DROP_COUNT",
       "SMALL_DROP_COUNT", "FLAG_AFTER_COMMIT_COUNT", "FLAG_MISS_COUNT", "UNDERRUN_COUNT", "AXI_ERROR_COUNT",
-      "BURST_COUNT", "WORD_COUNT", "REWIND_COUNT"};
+      "BURST_COUNT", "WORD_COUNT", "REWIND_COUNT", "CHAIN_DROP_COUNT"};
+
+  // StartTime of a structure that continues the burst of the one before it
+  localparam int CHAINED = 16'hFFFF;
+  localparam int CHAIN_GAP = 64;
+  localparam int CHAIN_LIMIT = 16;
+  localparam int BURST_LIMIT = 32767;
 
   function automatic logic [11:0] queue_register(input int queue, input logic [11:0] offset);
     return QUEUES + 12'(32 * queue) + offset;
@@ -260,11 +267,24 @@ package athenry_bpe_model_pkg;
     int profile;
     longint due;
 
+    // chain as the intake passed it: the grant continues the burst of its predecessor
+    bit chained;
+    grant predecessor;
+
     grant_state_t state;
     longint taken_at;
     bit flagged;
     bit deleted;
+    bit reached;
     int epoch;
+
+    // burst: the opening grant holds every grant of its burst and the burst's words
+    bit opening;
+    grant head;
+    grant members[$];
+    int burst_words;
+    int first_word;
+    int last_word;
 
     // fit
     position_t begin_position;
@@ -273,27 +293,41 @@ package athenry_bpe_model_pkg;
     int units;
     int ring_first;
     int ring_words;
+    int frames_end;
     int last_frame_word[$];
+
+    // a later grant of the same queue in the burst of a grant flagged during its words sends idle words in place
+    // of its frames; while that flag's outcome is open, either is accepted
+    bit silenced;
+    bit maybe_silenced;
 
     // open frame after each ring word, for the closing frame after an underrun
     bit open_frame[];
     int open_port[];
 
-    // burst as seen
+    // burst as seen, on the opening grant
     logic [127:0] expected[];
     int underrun_at;
     logic [31:0] bip;
+
+    // own words as seen
     int strobes_left;
     longint first_strobe;
     longint last_strobe;
     longint flag_pending_since;
 
-    function int overhead();
+    // overhead words when the grant opens a burst
+    function int opening_overhead();
       return 2 + 3 * ploamu + dbru;
     endfunction
 
+    function int overhead();
+      return opening ? opening_overhead() : 1 + dbru;
+    endfunction
+
     function string name();
-      return $sformatf("grant %0d (queue %0d, frame %0d, StartTime %0d, %0d words)", id, queue, frame_count, start, words);
+      return $sformatf("grant %0d (queue %0d, frame %0d, StartTime %0d, %0d words%0s)", id, queue, frame_count, start,
+                       words, chained ? ", chained" : "");
     endfunction
   endclass
 
@@ -314,7 +348,7 @@ package athenry_bpe_model_pkg;
     int producer[16];
     int occupancy[16];
     bit ploam_pending;
-    bit [10:0] irq_enable;
+    bit [EVENT_COUNT-1:0] irq_enable;
 
     // queue positions
     position_t fetch[16];
@@ -324,12 +358,23 @@ package athenry_bpe_model_pkg;
     int next_id;
     bit [39:0] reads_expected[$];
     longint counters[COUNTER_COUNT];
-    bit [10:0] events;
-    bit [10:0] events_either;
+    bit [EVENT_COUNT-1:0] events;
+    bit [EVENT_COUNT-1:0] events_either;
     int flags_after;
     bit queue_flagged[16];
     bit stopping;
     longint idle_from;
+
+    // open chain in the intake, the grant of the last structure to pass its checks, and whether the table
+    // dropped that structure
+    bit chain_open;
+    int chain_frame;
+    int chain_start;
+    int chain_end;
+    int chain_grants;
+    int chain_words;
+    grant chain_last;
+    bit chain_last_dropped;
     longint now;
     string complaint;
 
@@ -367,6 +412,9 @@ package athenry_bpe_model_pkg;
         queue_flagged[q] = 0;
       stopping = 0;
       idle_from = -1;
+      chain_open = 0;
+      chain_last = null;
+      chain_last_dropped = 0;
     endfunction
 
     function void count(event_t which);
@@ -378,6 +426,8 @@ package athenry_bpe_model_pkg;
           counters[8]++;
         REWIND_DONE:
           counters[10]++;
+        CHAIN_DROP:
+          counters[11]++;
         default: ;
       endcase
     endfunction
@@ -392,10 +442,10 @@ package athenry_bpe_model_pkg;
         onu_id = value[13:4];
         ind = value[24:16];
       end else if (address == IRQ_STATUS) begin
-        events &= ~value[10:0];
-        events_either &= ~value[10:0];
+        events &= ~value[EVENT_COUNT-1:0];
+        events_either &= ~value[EVENT_COUNT-1:0];
       end else if (address == IRQ_ENABLE) begin
-        irq_enable = value[10:0];
+        irq_enable = value[EVENT_COUNT-1:0];
       end else if (address == PLOAM_CTRL) begin
         if (value[0])
           ploam_pending = 1;
@@ -429,11 +479,11 @@ package athenry_bpe_model_pkg;
         value = {7'd0, 9'(ind), 2'd0, 10'(onu_id), 3'd0, enable};
         mask = 32'h01FF_3FF1;
       end else if (address == IRQ_STATUS) begin
-        value = {21'd0, events};
-        mask = 32'h7FF;
+        value = {20'd0, events};
+        mask = 32'hFFF;
       end else if (address == IRQ_ENABLE) begin
-        value = {21'd0, irq_enable};
-        mask = 32'h7FF;
+        value = {20'd0, irq_enable};
+        mask = 32'hFFF;
       end else if (address == PLOAM_CTRL) begin
         value = {31'd0, ploam_pending};
         mask = 32'h1;
@@ -489,20 +539,28 @@ package athenry_bpe_model_pkg;
 
     // Intake
 
-    // Returns the new grant, or null when the structure is discarded or dropped. accepted_at is the
-    // edge that took the structure.
-    function grant intake(logic [63:0] data, int frame_count, longint due, bit operation, longint accepted_at);
+    // Returns the new grant, or null when the structure is discarded or dropped. accepted_at is the edge that
+    // took the structure, and gap the intake's count of quiet edges before it.
+    function grant intake(logic [63:0] data, int frame_count, bit first, int gap, bit operation, longint accepted_at);
       grant entry;
       int queue;
       int size;
       int words;
       int overhead;
+      int start;
+      bit chained;
+      bit continues;
       longint insert_at;
 
-      if (!enable || !operation || stopping)
+      if (gap >= CHAIN_GAP)
+        chain_open = 0;
+      if (!enable || !operation || stopping) begin
+        chain_open = 0;
         return null;
+      end
       if (!hec_good(data)) begin
         count(HEC_DROP);
+        chain_open = 0;
         return null;
       end
       queue = -1;
@@ -511,13 +569,41 @@ package athenry_bpe_model_pkg;
           queue = q;
       if (queue < 0) begin
         count(UNMATCHED);
+        chain_open = 0;
         return null;
       end
+      chained = data[47:32] == CHAINED;
       size = data[31:16];
       words = (size + 3) / 4;
-      overhead = 2 + 3 * data[48] + data[49];
+      continues = chained && chain_open && chain_frame == frame_count % 4 && !first && chain_end < CHAINED &&
+                  (chain_end - chain_start) % 4 == 0 && chain_words + words <= BURST_LIMIT;
+      if (chained && !continues) begin
+        count(CHAIN_DROP);
+        chain_open = 0;
+        return null;
+      end
+      overhead = continues ? 1 + data[49] : 2 + 3 * data[48] + data[49];
       if (words < overhead) begin
         count(SMALL_DROP);
+        chain_open = 0;
+        return null;
+      end
+
+      // the structure passed, so it continues the open chain or opens a new one; a chain closes at 16 grants
+      start = continues ? chain_end : int'(data[47:32]);
+      if (continues) begin
+        chain_grants++;
+        chain_words += words;
+      end else begin
+        chain_grants = 1;
+        chain_words = words;
+        chain_frame = frame_count % 4;
+        chain_start = start;
+      end
+      chain_open = chain_grants < CHAIN_LIMIT;
+      chain_end = start + size;
+      if (continues && (chain_last_dropped || chain_last.state == ENDED)) begin
+        count(CHAIN_DROP);
         return null;
       end
 
@@ -525,14 +611,15 @@ package athenry_bpe_model_pkg;
       entry.id = next_id++;
       entry.queue = queue;
       entry.frame_count = frame_count;
-      entry.start = data[47:32];
+      entry.start = start;
       entry.size = size;
       entry.words = words;
       entry.dbru = data[49];
       entry.ploamu = data[48];
       entry.fwi = data[15];
       entry.profile = data[14:13];
-      entry.due = due;
+      entry.chained = continues;
+      entry.predecessor = continues ? chain_last : null;
       entry.state = WAITING;
       entry.taken_at = -1;
       entry.underrun_at = -1;
@@ -549,9 +636,10 @@ package athenry_bpe_model_pkg;
       // A key not later than a scheduled grant is out of order. The bench sends such a key only against
       // a grant whose schedule the PHY holds, or one whose take cycle is known below.
       foreach (grants[i])
-        if (grants[i].state != ENDED && !later(entry, grants[i]) &&
+        if (grants[i].state != ENDED && !grants[i].deleted && !later(entry, grants[i]) &&
             (grants[i].state != WAITING || grants[i].taken_at >= 0 && grants[i].taken_at < insert_at)) begin
           count(ORDER_DROP);
+          chain_last_dropped = 1;
           return null;
         end
       for (int i = 0; i <= grants.size(); i++)
@@ -559,6 +647,8 @@ package athenry_bpe_model_pkg;
           grants.insert(i, entry);
           break;
         end
+      chain_last = entry;
+      chain_last_dropped = 0;
 
       // In an engine that the bench has marked idle (empty table, scheduler free, no rewind) the first
       // grant is taken from the head register in the cycle after its insert.
@@ -569,6 +659,12 @@ package athenry_bpe_model_pkg;
       return entry;
     endfunction
 
+    // A falling alloc_operation starts a stop and closes the open chain
+    function void stop();
+      stopping = 1;
+      chain_open = 0;
+    endfunction
+
     function bit later(grant first, grant second);
       if (first.frame_count != second.frame_count)
         return first.frame_count > second.frame_count;
@@ -577,11 +673,12 @@ package athenry_bpe_model_pkg;
 
     // Flags and stops
 
-    // A flag sampled more than three edges before the last strobe of a started grant counts as during
-    // its burst, more than three after as after it, and in between the order is free; the bench then
-    // learns the outcome from whether a rewind follows. After the burst, whether the end was already
-    // reported decides between FLAG_AFTER_COMMIT and FLAG_MISS, which the ports do not show, so such
-    // flags count as one or the other.
+    // A flag sampled more than two edges before the edge that samples the last strobe of a grant's own words
+    // counts as during the grant, more than two after as after it, and in between the order is free; the
+    // bench then learns the outcome from whether a rewind follows. strobes_left counts from the strobe
+    // sampled at this edge or the next, so three or more left is certainly during. After the grant, whether
+    // its end was already reported decides between FLAG_AFTER_COMMIT and FLAG_MISS, which the ports do not
+    // show, so such flags count as one or the other.
     function void flag(int frame, int start);
       bit found;
       found = 0;
@@ -593,18 +690,37 @@ package athenry_bpe_model_pkg;
         if (entry.state == ENDED && now > entry.last_strobe + 12)
           continue;
         found = 1;
-        if (entry.state == ENDED || entry.state == STARTED && entry.strobes_left == 0 && now > entry.last_strobe + 3) begin
+        if (entry.state == ENDED || entry.state == STARTED && entry.strobes_left == 0 && now >= entry.last_strobe + 3) begin
           after_flag();
-        end else if (entry.state == STARTED && entry.strobes_left <= 5) begin
+        end else if (entry.state == STARTED && entry.strobes_left < 3) begin
           entry.flag_pending_since = now;
+          silence(entry, 0);
         end else begin
           entry.flagged = 1;
           if (entry.state != WAITING)
             count(FLAG_AFTER_COMMIT);
+          if (entry.state == STARTED)
+            silence(entry, 1);
         end
       end
       if (!found)
         count(FLAG_MISS);
+    endfunction
+
+    // The later grants of the flagged grant's queue in its burst
+    function void silence(grant entry, bit certain);
+      bit later;
+      later = 0;
+      foreach (entry.head.members[k]) begin
+        if (later && entry.head.members[k].queue == entry.queue) begin
+          if (certain)
+            entry.head.members[k].silenced = 1;
+          else
+            entry.head.members[k].maybe_silenced = 1;
+        end
+        if (entry.head.members[k] == entry)
+          later = 1;
+      end
     endfunction
 
     function void after_flag();
@@ -630,8 +746,13 @@ package athenry_bpe_model_pkg;
         if (grants[i].state == WAITING || grants[i].state == COMMITTED) begin
           grants[i].state = WAITING;
           grants[i].taken_at = -1;
-          if (grants[i].flagged || stopping)
+          grants[i].opening = 0;
+          grants[i].members.delete();
+          // a flagged grant stays in the table until the scheduler reaches it, while a stop empties the table
+          if (grants[i].flagged || stopping) begin
             grants[i].deleted = 1;
+            grants[i].reached = stopping;
+          end
         end
         if (grants[i].flag_pending_since >= 0) begin
           grants[i].flag_pending_since = -1;
@@ -650,38 +771,113 @@ package athenry_bpe_model_pkg;
 
     // Ended grants stay a little while for flags that arrive just after their burst
     function void prune();
-      while (grants.size() != 0 && (grants[0].deleted || grants[0].state == ENDED && now > grants[0].last_strobe + 50 &&
+      while (grants.size() != 0 && (grants[0].deleted && grants[0].reached || grants[0].state == ENDED && now > grants[0].last_strobe + 50 &&
                                     grants[0].flag_pending_since < 0))
         void'(grants.pop_front());
     endfunction
 
     // Schedules
 
-    // The schedule the PHY has just taken, or null with the complaint set.
+    // A grant that must open a burst: it is not chained, or its predecessor has been deleted
+    function bit must_open(grant entry);
+      return !entry.chained || entry.predecessor == null || entry.predecessor.deleted;
+    endfunction
+
+    // Deleted by the scheduler when it reaches the grant
+    function void delete(grant entry);
+      entry.deleted = 1;
+      entry.reached = 1;
+    endfunction
+
+    // The burst whose schedule the PHY has just taken, as its opening grant, or null with the complaint set.
+    // The scheduler deletes a flagged grant, a chained grant whose burst was closed without it, and a chained
+    // grant that has to open a burst without room for the burst overhead, when it reaches them. A flagged
+    // grant that the scheduler took before its flag is in the burst, and its rewind follows.
     function grant schedule(logic [1:0] frame, int start, int words, int profile, bit fwi);
-      foreach (grants[i]) begin
-        grant entry;
-        entry = grants[i];
-        if (entry.deleted || entry.state != WAITING)
-          continue;
-        if (entry.frame_count % 4 == frame && entry.start == start && entry.words == words &&
-            entry.profile == profile && entry.fwi == fwi) begin
-          entry.state = COMMITTED;
-          fit(entry);
-          return entry;
+      grant first;
+      grant last;
+      grant next;
+      grant burst[$];
+      int total;
+      int i;
+      int j;
+
+      i = 0;
+      forever begin
+        while (i < grants.size() && (grants[i].deleted || grants[i].state != WAITING))
+          i++;
+        if (i == grants.size()) begin
+          complaint = $sformatf("schedule frame %0d StartTime %0d words %0d with no grant waiting", frame, start, words);
+          return null;
         end
-        // the scheduler deletes a flagged grant when it reaches it
-        if (entry.flagged) begin
-          entry.deleted = 1;
+        first = grants[i];
+        if (first.flagged && !(first.frame_count % 4 == frame && first.start == start)) begin
+          delete(first);
           continue;
         end
-        complaint = $sformatf("schedule frame %0d StartTime %0d words %0d profile %0d FWI %0d, expected %0d %0d %0d %0d %0d of %s",
-                              frame, start, words, profile, fwi, entry.frame_count % 4, entry.start, entry.words,
-                              entry.profile, entry.fwi, entry.name());
+        // a chained grant whose burst was closed without it
+        if (!must_open(first)) begin
+          delete(first);
+          count(CHAIN_DROP);
+          continue;
+        end
+        if (first.chained && first.words < first.opening_overhead()) begin
+          delete(first);
+          count(SMALL_DROP);
+          continue;
+        end
+        break;
+      end
+
+      // the scheduler has passed every grant before the burst
+      for (int k = 0; k < i; k++)
+        grants[k].reached = 1;
+
+      // the burst: the opening grant and every grant chained to it, up to the words of the schedule
+      burst.push_back(first);
+      total = first.words;
+      last = first;
+      j = i + 1;
+      forever begin
+        next = null;
+        while (j < grants.size() && grants[j].deleted)
+          j++;
+        if (j < grants.size() && grants[j].state == WAITING && grants[j].chained && grants[j].predecessor == last)
+          next = grants[j];
+        if (next == null)
+          break;
+        if (total >= words) begin
+          if (!next.flagged) begin
+            complaint = $sformatf("schedule of %0d words ends before %s, which continues the burst of %s",
+                                  words, next.name(), first.name());
+            return null;
+          end
+          delete(next);
+          break;
+        end
+        burst.push_back(next);
+        total += next.words;
+        last = next;
+        j++;
+      end
+
+      if (first.frame_count % 4 != frame || first.start != start || total != words || first.profile != profile ||
+          first.fwi != fwi) begin
+        complaint = $sformatf("schedule frame %0d StartTime %0d words %0d profile %0d FWI %0d, expected %0d %0d %0d %0d %0d for the burst of %0d grants opened by %s",
+                              frame, start, words, profile, fwi, first.frame_count % 4, first.start, total,
+                              first.profile, first.fwi, burst.size(), first.name());
         return null;
       end
-      complaint = $sformatf("schedule frame %0d StartTime %0d words %0d with no grant waiting", frame, start, words);
-      return null;
+
+      first.members = burst;
+      first.burst_words = words;
+      foreach (burst[k]) begin
+        burst[k].state = COMMITTED;
+        burst[k].opening = k == 0;
+        burst[k].head = first;
+        fit(burst[k]);
+      end
+      return first;
     endfunction
 
     // Fit, as the scheduler does it from the queue's fetch position
@@ -689,8 +885,6 @@ package athenry_bpe_model_pkg;
       int queue;
       int space;
       position_t position;
-      int bytes;
-      int units_used;
       bit [63:0] item;
       int length;
       int rest;
@@ -744,7 +938,6 @@ package athenry_bpe_model_pkg;
       foreach (entry.frames[i])
         plan_reads(entry.frames[i].address, entry.frames[i].pli);
       entry.units = 4 * (entry.words - entry.overhead()) - space;
-      entry.ring_first = 1 + 3 * entry.ploamu + entry.dbru;
       entry.ring_words = (entry.units + 3) / 4;
     endfunction
 
@@ -765,28 +958,47 @@ package athenry_bpe_model_pkg;
       end
     endfunction
 
-    // Words of a burst, built when it starts from the register values at that time
-    function void build(grant entry);
-      logic [7:0] stream[$];
-      logic [63:0] header;
+    // Words of a burst, built when it starts from the register values at that time. Every grant has its own
+    // words: the header and PLOAMu if it opens the burst, its DBRu word, ring words, bridge and idle words, and a
+    // last word, which is the trailer for the last grant and an idle word for the others.
+    function void build(grant head);
       logic [31:0] top;
       int word;
-      int bytes;
 
-      entry.expected = new[entry.words];
+      head.expected = new[head.burst_words];
+      head.underrun_at = -1;
+      head.bip = '0;
+      word = 0;
+      foreach (head.members[k]) begin
+        grant entry;
+        entry = head.members[k];
+        entry.first_word = word;
+        entry.last_word = word + entry.words - 1;
+        if (k == 0) begin
+          top = burst_header(onu_id, ind);
+          head.expected[word++] = {96'd0, top[7:0], top[15:8], top[23:16], top[31:24]};
+          if (head.ploamu)
+            for (int m = 0; m < 3; m++)
+              head.expected[word++] = {ploam[4 * m + 3], ploam[4 * m + 2], ploam[4 * m + 1], ploam[4 * m]};
+        end
+        if (entry.dbru)
+          head.expected[word++] = {96'd0, crc8(occupancy[entry.queue][23:0]), occupancy[entry.queue][7:0],
+                                   occupancy[entry.queue][15:8], occupancy[entry.queue][23:16]};
+        entry.ring_first = word;
+        pack(head, entry, word);
+        while (word <= entry.last_word)
+          head.expected[word++] = IDLE_WORD;
+      end
+      if (word != head.burst_words)
+        $display("model: burst of %s fills %0d of %0d words", head.name(), word, head.burst_words);
+    endfunction
+
+    // A grant's frames in its ring words, completed as the realign unit does, then the bridge word
+    function void pack(grant head, grant entry, inout int word);
+      logic [7:0] stream[$];
+      logic [63:0] header;
+
       entry.last_frame_word.delete();
-      entry.underrun_at = -1;
-      entry.bip = '0;
-      top = burst_header(onu_id, ind);
-      entry.expected[0] = {96'd0, top[7:0], top[15:8], top[23:16], top[31:24]};
-      word = 1;
-      if (entry.ploamu)
-        for (int m = 0; m < 3; m++)
-          entry.expected[word++] = {ploam[4 * m + 3], ploam[4 * m + 2], ploam[4 * m + 1], ploam[4 * m]};
-      if (entry.dbru)
-        entry.expected[word++] = {96'd0, crc8(occupancy[entry.queue][23:0]), occupancy[entry.queue][7:0],
-                                  occupancy[entry.queue][15:8], occupancy[entry.queue][23:16]};
-
       entry.open_frame = new[entry.ring_words + 1];
       entry.open_port = new[entry.ring_words + 1];
       foreach (entry.frames[i]) begin
@@ -826,62 +1038,92 @@ package athenry_bpe_model_pkg;
       endcase
       for (int n = 0; n < entry.ring_words; n++) begin
         for (int b = 0; b < 16; b++)
-          entry.expected[word][8 * b +: 8] = stream[16 * n + b];
+          head.expected[word][8 * b +: 8] = stream[16 * n + b];
         word++;
       end
+      entry.frames_end = word + (entry.units % 4 == 3);
       if (entry.units % 4 == 3) begin
-        entry.expected[word] = '0;
+        head.expected[word] = '0;
         for (int b = 3; b >= 0; b--)
-          entry.expected[word][8 * (3 - b) +: 8] = IDLE12[8 * b +: 8];
+          head.expected[word][8 * (3 - b) +: 8] = IDLE12[8 * b +: 8];
         for (int b = 7; b >= 0; b--)
-          entry.expected[word][8 * (15 - b) +: 8] = IDLE8[8 * b +: 8];
+          head.expected[word][8 * (15 - b) +: 8] = IDLE8[8 * b +: 8];
         word++;
       end
-      while (word < entry.words - 1)
-        entry.expected[word++] = IDLE_WORD;
     endfunction
 
-    function void start(grant entry);
-      entry.state = STARTED;
-      build(entry);
+    // The first strobe starts every grant of the burst
+    function void start(grant head);
+      foreach (head.members[k]) begin
+        head.members[k].state = STARTED;
+        head.members[k].silenced = 0;
+        head.members[k].maybe_silenced = 0;
+      end
+      build(head);
+      foreach (head.members[k])
+        head.members[k].strobes_left = head.members[k].last_word + 1;
+    endfunction
+
+    // The grant of a burst that owns a word
+    function grant owner(grant head, int index);
+      foreach (head.members[k])
+        if (index <= head.members[k].last_word)
+          return head.members[k];
+      return head.members[head.members.size() - 1];
     endfunction
 
     // One burst word as taken by the PHY. Returns 0 with the complaint set on a mismatch.
-    function bit word(grant entry, int index, logic [127:0] seen);
+    function bit word(grant head, int index, logic [127:0] seen);
       logic [127:0] expected;
+      grant entry;
 
-      if (index == entry.words - 1) begin
-        expected = {96'd0, entry.bip};
-        finish(entry);
-      end else if (entry.underrun_at >= 0) begin
+      entry = owner(head, index);
+      if (index == head.burst_words - 1) begin
+        expected = {96'd0, head.bip};
+      end else if (head.underrun_at >= 0) begin
         expected = IDLE_WORD;
       end else begin
         // an underrun turns the word that found the FIFO empty and the rest before the trailer into idle words
-        expected = entry.expected[index];
-        if (seen !== expected && (seen === IDLE_WORD || seen === closing_word(entry, index))) begin
-          entry.underrun_at = index;
+        expected = head.expected[index];
+        if (index >= entry.ring_first && index < entry.frames_end) begin
+          if (entry.maybe_silenced && seen === IDLE_WORD && seen !== expected)
+            entry.silenced = 1;
+          if (entry.silenced)
+            expected = IDLE_WORD;
+        end
+        if (seen !== expected && (seen === IDLE_WORD || seen === closing_word(head, index))) begin
+          head.underrun_at = index;
           count(UNDERRUN);
-          expected = closing_word(entry, index);
+          expected = closing_word(head, index);
         end
       end
       if (seen !== expected) begin
-        complaint = $sformatf("phy_data word %0d of %s is %032h, expected %032h", index, entry.name(), seen, expected);
+        complaint = $sformatf("phy_data word %0d of the burst of %s (word %0d of %s) is %032h, expected %032h", index,
+                              head.name(), index - entry.first_word, entry.name(), seen, expected);
         return 0;
       end
-      entry.bip ^= seen[31:0] ^ seen[63:32] ^ seen[95:64] ^ seen[127:96];
+      head.bip ^= seen[31:0] ^ seen[63:32] ^ seen[95:64] ^ seen[127:96];
       counters[9]++;
-      if (entry.ploamu && index == 3 && ploam_pending) begin
+      if (head.ploamu && index == 3 && ploam_pending) begin
         ploam_pending = 0;
         count(PLOAM_SENT);
+      end
+      if (index == entry.last_word)
+        finish(head, entry);
+      if (index == head.burst_words - 1) begin
+        count(BURST_DONE);
+        prune();
       end
       return 1;
     endfunction
 
     // The first idle word after an underrun closes an open LF 0 frame with an empty last fragment
-    function logic [127:0] closing_word(grant entry, int index);
+    function logic [127:0] closing_word(grant head, int index);
+      grant entry;
       int sent;
       logic [63:0] header;
       logic [127:0] closing;
+      entry = owner(head, index);
       sent = index - entry.ring_first;
       if (sent < 1 || sent > entry.ring_words || !entry.open_frame[sent])
         return IDLE_WORD;
@@ -892,20 +1134,23 @@ package athenry_bpe_model_pkg;
       return closing;
     endfunction
 
-    // Burst end: the queue's retired position moves as the queue-state table says
-    function void finish(grant entry);
+    // End of a grant's own words: its queue's retired position moves as the queue-state table says
+    function void finish(grant head, grant entry);
       int sent;
       int whole;
       int queue;
+      int underrun;
       queue = entry.queue;
+      underrun = head.underrun_at;
       entry.state = ENDED;
-      count(BURST_DONE);
       if (entry.flagged || queue_flagged[queue]) begin
         queue_flagged[queue] = 1;
-      end else if (entry.underrun_at < 0 || entry.underrun_at >= entry.ring_first + entry.ring_words) begin
+      end else if (underrun < 0 || underrun > entry.last_word || underrun >= entry.ring_first + entry.ring_words) begin
         retired[queue] = entry.end_position;
+      end else if (underrun < entry.first_word) begin
+        // a later grant of a burst that underran sent nothing of its own
       end else begin
-        sent = entry.underrun_at - entry.ring_first;
+        sent = underrun - entry.ring_first;
         whole = 0;
         foreach (entry.last_frame_word[i])
           if (entry.last_frame_word[i] < sent)
@@ -915,17 +1160,42 @@ package athenry_bpe_model_pkg;
         else if (sent > 0)
           retired[queue] = '{retired[queue].index, 0};
       end
-      prune();
     endfunction
 
-    // Grants that are taken and not yet over; a flagged grant that has not been scheduled will never be sent
+    // A waiting grant that the scheduler will delete when it reaches it: flagged, or chained behind one
+    // that is deleted or will be, without room for the burst overhead
+    function bit doomed(grant entry);
+      if (entry.deleted)
+        return 1;
+      if (entry.state != WAITING)
+        return 0;
+      if (entry.flagged)
+        return 1;
+      return entry.chained && entry.words < entry.opening_overhead() &&
+             (entry.predecessor == null || doomed(entry.predecessor));
+    endfunction
+
+    // Grants that are taken and not yet over
     function int open_grants();
       int open;
       open = 0;
       foreach (grants[i])
-        if (!grants[i].deleted && grants[i].state != ENDED && !(grants[i].flagged && grants[i].state == WAITING))
+        if (grants[i].state != ENDED && !doomed(grants[i]))
           open++;
       return open;
+    endfunction
+
+    // Once the engine is idle the scheduler has reached every waiting grant, so the doomed ones are gone
+    function void settle();
+      foreach (grants[i]) begin
+        if (!grants[i].deleted && grants[i].state == WAITING && doomed(grants[i])) begin
+          if (!grants[i].flagged)
+            count(SMALL_DROP);
+          delete(grants[i]);
+        end
+        grants[i].reached = 1;
+      end
+      prune();
     endfunction
   endclass
 

@@ -206,8 +206,8 @@ module athenry_bpe_tb;
     logic [63:0] data;
     logic first;
     int frame_count;
-    longint due;
     int flag_after;
+    bit flag_on_take;
     int idle_cycles;
   } structure_t;
 
@@ -220,20 +220,27 @@ module athenry_bpe_tb;
   int framer_gap_percent = 0;
   longint last_accept_cycle = -1;
   longint previous_accept_cycle = -1;
+  int chain_gap = 0;
+  logic intake_loaded = 1'b0;
 
   // A flag applies after every structure taken at or before its edge, so the model takes both here, in that order.
+  // The gap count rises at each edge that samples alloc_valid low while alloc_ready is high and the input
+  // register is empty.
   always @(posedge clk) begin
     logic taken;
     grant accepted;
+    int gap;
     taken = alloc_valid && alloc_ready === 1'b1 && rst_n && core_reset_seen;
+    model.now = cycle;
+    gap = chain_gap;
+    if (alloc_valid)
+      chain_gap = 0;
+    else if (alloc_ready === 1'b1 && !intake_loaded)
+      chain_gap++;
+    intake_loaded = taken;
     if (flag_from_framer) begin
       alloc_flag_valid <= 1'b0;
       flag_from_framer = 1'b0;
-    end
-    if (taken && framer_queue[0].flag_after > 0) begin
-      flag_countdown = framer_queue[0].flag_after;
-      flag_pending_frame = 2'(framer_queue[0].frame_count);
-      flag_pending_start = framer_queue[0].data[47:32];
     end
     if (flag_countdown == 1) begin
       alloc_flag_valid <= 1'b1;
@@ -246,17 +253,32 @@ module athenry_bpe_tb;
     if (taken) begin
       previous_accept_cycle = last_accept_cycle;
       last_accept_cycle = cycle;
-      accepted = model.intake(framer_queue[0].data, framer_queue[0].frame_count, framer_queue[0].due, alloc_operation,
-                              cycle);
-      if (accepted != null)
+      accepted = model.intake(framer_queue[0].data, framer_queue[0].frame_count, framer_queue[0].first, gap,
+                              alloc_operation, cycle);
+      if (accepted != null) begin
+        accepted.due = due_cycle(accepted.frame_count, accepted.start);
         by_id[accepted.id] = accepted;
+      end
+      // a chained structure is flagged under its effective StartTime
+      if (framer_queue[0].flag_after > 0) begin
+        flag_countdown = framer_queue[0].flag_after;
+        flag_pending_frame = 2'(framer_queue[0].frame_count);
+        flag_pending_start = accepted != null ? 16'(accepted.start) : framer_queue[0].data[47:32];
+        if (flag_countdown == 1) begin
+          alloc_flag_valid <= 1'b1;
+          alloc_flag_frame <= flag_pending_frame;
+          alloc_flag_start <= flag_pending_start;
+          flag_from_framer = 1'b1;
+        end
+        flag_countdown--;
+      end
       void'(framer_queue.pop_front());
     end
     if (core_running()) begin
       if (alloc_flag_valid && alloc_operation)
         model.flag(alloc_flag_frame, alloc_flag_start);
       if (operation_sampled && !alloc_operation)
-        model.stopping = 1'b1;
+        model.stop();
     end
     operation_sampled <= alloc_operation;
 
@@ -266,6 +288,13 @@ module athenry_bpe_tb;
       alloc_data <= framer_queue[0].data;
       alloc_first <= framer_queue[0].first;
       alloc_frame <= 2'(framer_queue[0].frame_count);
+      // a flag sampled at the edge that takes the structure, which the run offers only with alloc_ready high
+      if (framer_queue[0].flag_on_take) begin
+        alloc_flag_valid <= 1'b1;
+        alloc_flag_frame <= 2'(framer_queue[0].frame_count);
+        alloc_flag_start <= framer_queue[0].data[47:32];
+        flag_from_framer = 1'b1;
+      end
     end else begin
       alloc_valid <= 1'b0;
       alloc_data <= rng.next();
@@ -283,17 +312,18 @@ module athenry_bpe_tb;
   endfunction
 
   // flag_after: the structure is flagged errored at that many edges after the one that takes it
+  // flag_on_take: it is flagged at the edge that takes it
   // idle_cycles: the stream is idle at least that many cycles after the previous structure was taken
   task automatic send(int frame_count, int alloc_id, int start, int size, bit dbru = 0, bit ploamu = 0,
                       bit fwi = 0, int profile = 0, bit first = 0, logic [63:0] flip = '0, int flag_after = 0,
-                      int idle_cycles = 0);
+                      int idle_cycles = 0, bit flag_on_take = 0);
     structure_t item;
     item.flag_after = flag_after;
+    item.flag_on_take = flag_on_take;
     item.idle_cycles = idle_cycles;
     item.data = allocation(alloc_id, dbru, ploamu, start, size, fwi, profile) ^ flip;
     item.first = first;
     item.frame_count = frame_count;
-    item.due = due_cycle(frame_count, start);
     framer_queue.push_back(item);
   endtask
 
@@ -486,8 +516,16 @@ module athenry_bpe_tb;
     int epoch;
   } strobe_t;
 
+  typedef struct {
+    int frame;
+    int start;
+    int words;
+  } schedule_t;
+
   int phy_pending[$];
   strobe_t phy_strobes[$];
+  schedule_t schedules_taken[$];
+  logic [127:0] burst_seen[$];
   int phy_burst_left = 0;
   int phy_burst_grant = -1;
   int phy_burst_epoch = 0;
@@ -550,6 +588,7 @@ module athenry_bpe_tb;
           entry.due = cycle + phy_min_lead;
         entry.epoch = core_epoch;
         phy_pending.push_back(entry.id);
+        schedules_taken.push_back('{phy_sched_frame, phy_sched_start, phy_sched_words});
       end
     end
 
@@ -584,14 +623,14 @@ module athenry_bpe_tb;
     if (phy_burst_left == 0 && phy_pending.size() != 0 && by_id[phy_pending[0]].due <= cycle + 1 &&
         phy_flush !== 1'b1 && !phy_flush_ack) begin
       entry = by_id[phy_pending.pop_front()];
-      phy_burst_left = entry.words;
+      phy_burst_left = entry.burst_words;
       phy_burst_grant = entry.id;
       phy_burst_epoch = core_epoch;
       phy_burst_index = 0;
       bursts_started++;
       model.start(entry);
-      entry.strobes_left = entry.words;
-      entry.first_strobe = cycle + 1;
+      foreach (entry.members[k])
+        entry.members[k].first_strobe = cycle + 1;
     end
     if (phy_burst_left != 0 && !(phy_burst_index != 0 && rng.chance(phy_gap_percent))) begin
       phy_req <= 1'b1;
@@ -603,11 +642,13 @@ module athenry_bpe_tb;
       phy_burst_index++;
       phy_burst_left--;
       phy_words_taken++;
-      if (by_id.exists(phy_burst_grant) && phy_burst_epoch == core_epoch) begin
-        by_id[phy_burst_grant].strobes_left = phy_burst_left;
-        if (phy_burst_left == 0)
-          by_id[phy_burst_grant].last_strobe = cycle + 1;
-      end
+      if (by_id.exists(phy_burst_grant) && phy_burst_epoch == core_epoch)
+        foreach (by_id[phy_burst_grant].members[k]) begin
+          entry = by_id[phy_burst_grant].members[k];
+          entry.strobes_left = entry.last_word >= phy_burst_index ? entry.last_word - phy_burst_index + 1 : 0;
+          if (entry.last_word == phy_burst_index - 1)
+            entry.last_strobe = cycle + 1;
+        end
       if (first_strobe_cycle < 0)
         first_strobe_cycle = cycle + 1;
       last_strobe_cycle = cycle + 1;
@@ -635,6 +676,9 @@ module athenry_bpe_tb;
       return;
     end
     entry = by_id[strobe.grant_id];
+    if (strobe.index == 0)
+      burst_seen.delete();
+    burst_seen.push_back(phy_data);
     if (!model.word(entry, strobe.index, phy_data))
       fail(model.complaint);
     if (entry.underrun_at == strobe.index)
@@ -682,19 +726,30 @@ module athenry_bpe_tb;
       fail("scan_out is not zero");
   end
 
-  // alloc_ready is high whenever the intake is empty and the table has room, and ahb_irq is low while nothing is enabled
-  // The table has the default 16 entries; the intake needs three of them free, and two more cover the
-  // structures that the model may not yet count.
+  // alloc_ready is high whenever the intake is empty and the table has a free entry, and ahb_irq is low while
+  // nothing is enabled. The table still holds a grant for a few cycles after its words end, and a grant
+  // deleted by a rewind until the scheduler reaches it, so those are counted too.
   localparam int GRANT_DEPTH = 16;
   longint last_take = -10;
   longint irq_quiet_since = 0;
 
+  function automatic int table_bound();
+    int held;
+    held = 0;
+    foreach (model.grants[i])
+      if (!(model.grants[i].deleted && model.grants[i].reached) &&
+          !(model.grants[i].state == ENDED && cycle > model.grants[i].last_strobe + 12))
+        held++;
+    return held;
+  endfunction
+
   always @(posedge clk) begin
     if (alloc_valid && alloc_ready === 1'b1)
       last_take = cycle;
-    if (core_running() && core_high_edges > 6 && cycle - last_take > 3 && model.grants.size() < GRANT_DEPTH - 5 &&
+    if (core_running() && core_high_edges > 6 && cycle - last_take > 3 && table_bound() < GRANT_DEPTH &&
         phy_flush === 1'b0 && !phy_flush_ack && !rewind_due && alloc_ready !== 1'b1)
-      fail($sformatf("alloc_ready is low with the intake empty and at most %0d grants in the table", model.grants.size()));
+      fail($sformatf("alloc_ready is low with the intake empty and at most %0d grants in the table (%0d open)",
+                     table_bound(), model.open_grants()));
   end
 
   always @(posedge hclk) begin
@@ -928,7 +983,8 @@ module athenry_bpe_tb;
   // Counters, consumer indices and interrupt state against the model
   task automatic check_registers(int queues);
     logic [31:0] value;
-    bit [10:0] enable;
+    bit [EVENT_COUNT-1:0] enable;
+    model.settle();
     if (!rewinds_expected && flushes != 0)
       fail($sformatf("%0d flushes in a run with no flag, underrun or stop", flushes));
     for (int i = 0; i < COUNTER_COUNT; i++)
@@ -938,14 +994,14 @@ module athenry_bpe_tb;
     for (int q = 0; q < queues; q++)
       reg_expect(queue_register(q, Q_CONSUMER), $sformatf("Q_CONSUMER of queue %0d", q));
     ahb_read(IRQ_STATUS, value);
-    if ((value[10:0] & ~model.events_either) !== (model.events & ~model.events_either) ||
+    if ((value[EVENT_COUNT-1:0] & ~model.events_either) !== (model.events & ~model.events_either) ||
         model.flags_after != 0 && !(value[FLAG_AFTER_COMMIT] || value[FLAG_MISS]))
       fail($sformatf("IRQ_STATUS reads %h, expected %h with %h either", value, model.events, model.events_either));
-    model.events |= value[10:0] & model.events_either;
+    model.events |= value[EVENT_COUNT-1:0] & model.events_either;
     model.events_either = '0;
     reg_expect(PLOAM_CTRL, "PLOAM_CTRL");
 
-    enable = 11'(rng.next()) | 11'h400;
+    enable = EVENT_COUNT'(rng.next()) | EVENT_COUNT'(1 << BURST_DONE);
     reg_write(IRQ_ENABLE, 32'(enable));
     repeat (6) @(posedge hclk);
     if (ahb_irq !== |(model.events & enable))
@@ -990,29 +1046,44 @@ module athenry_bpe_tb;
       fail("a burst underran in a run that gives the engine time to fetch every word");
 
   // Sustained workload: four queues, SDUs of 512 to 1,518 bytes at random byte alignment, 400 contiguous grants
-  // of GrantSize 256 with DBRu on every grant and PLOAMu on every sixteenth, the first strobe 2,000 cycles after
-  // the first structure, so the PHY strobes in every cycle from the first burst to the last
+  // of GrantSize 256 in chains of one to four with DBRu on every grant and PLOAMu on every sixteenth burst, the
+  // first strobe 2,000 cycles after the first structure, so the PHY strobes in every cycle from the first burst
+  // to the last
   task automatic test_workload();
     real nanoseconds;
     int grants;
+    int bursts;
+    int chain_left;
     base_setup(4, 11, 130, 512, 1518);
     rewinds_expected = 1'b0;
     phy_min_lead = 1;
     frame_cycles = 150 * 64;
     phy_origin = cycle + 2000;
     grants = 0;
+    bursts = 0;
     for (int f = 0; grants < 400; f++) begin
       wait_until(phy_origin + f * frame_cycles - 2000);
+      chain_left = 0;
       for (int g = 0; g < 150 && grants < 400; g++) begin
-        send(f, alloc_ids[rng.range(0, 3)], 256 * g, 256, 1, grants % 16 == 15, 1'(rng.range(0, 1)), rng.range(0, 3), g == 0);
+        if (chain_left == 0) begin
+          chain_left = rng.range(1, 4);
+          bursts++;
+          send(f, alloc_ids[rng.range(0, 3)], 256 * g, 256, 1, bursts % 16 == 0, 1'(rng.range(0, 1)), rng.range(0, 3),
+               g == 0);
+        end else begin
+          send(f, alloc_ids[rng.range(0, 3)], CHAINED, 256, 1, rng.chance(20), 1'(rng.range(0, 1)), rng.range(0, 3));
+        end
+        chain_left--;
         grants++;
       end
     end
     drain();
     check_registers(4);
     nanoseconds = (last_strobe_cycle - first_strobe_cycle) * clk_period_ns;
-    $display("workload: %0d words in %0d bursts, %0d idle words, %0d late schedules",
-             phy_words_taken, bursts_started, idle_words_seen, late_schedules);
+    $display("workload: %0d words in %0d bursts of %0d grants, %0d idle words, %0d late schedules",
+             phy_words_taken, bursts_started, grants, idle_words_seen, late_schedules);
+    if (bursts_started != bursts)
+      fail($sformatf("%0d bursts sent for %0d chains", bursts_started, bursts));
     $display("FIGURE upstream_gbps %0.3f", 128.0 * phy_words_taken / nanoseconds);
     if (late_schedules != 0)
       fail($sformatf("%0d schedules reached the PHY after their StartTime", late_schedules));
@@ -1095,49 +1166,180 @@ module athenry_bpe_tb;
       fail($sformatf("%0d schedules reached the PHY after their StartTime", late_schedules));
   endtask
 
-  // Two contiguous grants of 3,072 words, then two of GrantSize 3,072; either pair is larger than the ring
+  // The example of the burst layout: a chain of three grants of two queues, checked word by word with its
+  // schedule. Then two contiguous grants of 3,072 words and two of GrantSize 3,072, either pair larger than the
+  // ring. Last, a stream offered in every cycle while the PHY takes no schedule, until every rank of the table
+  // is full.
   task automatic test_contiguous_grants();
-    base_setup(3, 10, 0, 0, 0);
+    grant chain[3];
+    logic [31:0] value;
+    logic [31:0] bip;
+    int from;
+    int taken;
+
+    base_setup(0, 0, 0, 0, 0);
     rewinds_expected = 1'b0;
     phy_min_lead = 1;
-    post(0, 60, 512, 1518);
-    post(1, 60, 512, 1518);
-    post(2, 20, 512, 1518);
+    configure_queue(0, 16'h0401, 4);
+    configure_queue(1, 16'h0402, 4);
+    post(0, 1, 1000, 1000);
+    post(0, 1, 600, 600);
+    post(1, 1, 300, 300);
+    wait_cycles(100);
     frame_cycles = 6400;
-    phy_origin = cycle + 1500;
-    send(0, alloc_ids[0], 400, 12288, 0, 0, 0, 2, 1);
-    send(0, alloc_ids[1], 400 + 12288, 12288, 1, 0, 1, 3);
-    send(1, alloc_ids[2], 0, 3072, 1, 1, 0, 0, 1);
-    send(1, alloc_ids[2], 3072, 3072, 0, 0, 0, 1);
+    phy_origin = cycle + 600 - 1000 / 4;
+    from = schedules_taken.size();
+    send(0, 16'h0401, 1000, 400, 1, 1, 1, 2, 1);
+    send(0, 16'h0402, CHAINED, 200, 1, 0, 0, 1);
+    send(0, 16'h0401, CHAINED, 120, 0, 0, 0, 3);
+    for (int k = 0; k < 3; k++)
+      await_grant(0, k == 0 ? 1000 : 1000 + 200 * k + 200, chain[k]);
+    while (chain[2].state != ENDED)
+      @(posedge clk);
+    expect_schedules(from, '{0, 1000, 180});
+    if (chain[0].units != 376 || chain[0].ring_words != 94 || chain[1].units != 77 || chain[1].ring_words != 20 ||
+        chain[2].units != 30 || chain[2].ring_words != 8 || chain[1].first_word != 100 || chain[2].first_word != 150)
+      fail($sformatf("the example fits U %0d, %0d, %0d and Nr %0d, %0d, %0d from words 0, %0d, %0d; expected 376, 77, 30 and 94, 20, 8 from words 0, 100, 150",
+                     chain[0].units, chain[1].units, chain[2].units, chain[0].ring_words, chain[1].ring_words,
+                     chain[2].ring_words, chain[1].first_word, chain[2].first_word));
+    if (burst_seen.size() != 180) begin
+      fail($sformatf("%0d words seen of the example's burst, expected 180", burst_seen.size()));
+    end else begin
+      if (burst_seen[4] !== {96'd0, dbru_bytes(0)} || burst_seen[100] !== {96'd0, dbru_bytes(1)})
+        fail("words 4 and 100 of the example are not the DBRu words of its two queues");
+      for (int w = 0; w < 179; w++)
+        if ((w == 99 || w >= 121 && w <= 149 || w >= 158) && burst_seen[w] !== IDLE_WORD)
+          fail($sformatf("word %0d of the example is %s, expected an idle word", w, hex128(burst_seen[w])));
+      bip = '0;
+      for (int w = 0; w < 179; w++)
+        bip ^= burst_seen[w][31:0] ^ burst_seen[w][63:32] ^ burst_seen[w][95:64] ^ burst_seen[w][127:96];
+      if (burst_seen[179] !== {96'd0, bip})
+        fail($sformatf("trailer of the example is %s, expected BIP %08h over words 0 to 178", hex128(burst_seen[179]), bip));
+    end
     drain();
-    check_registers(3);
+    check_registers(2);
+
+    // the same chain with SDUs enough to fill every grant, so that each grant's overhead decides its frames
+    post(0, 12, 200, 1500);
+    post(1, 12, 200, 1500);
+    wait_cycles(100);
+    phy_origin = cycle + 600 - 3000 / 4;
+    from = schedules_taken.size();
+    send(0, 16'h0401, 3000, 800, 1, 0, 0, 1, 1);
+    send(0, 16'h0402, CHAINED, 600, 1, 1, 1, 2);
+    send(0, 16'h0401, CHAINED, 400, 0, 0, 0, 3);
+    drain();
+    expect_schedules(from, '{0, 3000, 450});
+    check_registers(2);
+
+    configure_queue(2, 16'h0520, 10);
+    configure_queue(3, 16'h0530, 10);
+    configure_queue(4, 16'h0540, 10);
+    post(2, 60, 512, 1518);
+    post(3, 60, 512, 1518);
+    post(4, 20, 512, 1518);
+    phy_origin = cycle + 1500 - 2 * frame_cycles;
+    send(2, alloc_ids[2], 400, 12288, 0, 0, 0, 2, 1);
+    send(2, alloc_ids[3], 400 + 12288, 12288, 1, 0, 1, 3);
+    send(3, alloc_ids[4], 0, 3072, 1, 1, 0, 0, 1);
+    send(3, alloc_ids[4], 3072, 3072, 0, 0, 0, 1);
+    drain();
+    check_registers(5);
     if (late_schedules != 0)
       fail($sformatf("%0d schedules reached the PHY after their StartTime", late_schedules));
+
+    // every rank of the table fills, and the structures behind wait at the pins without being lost
+    phy_ready_percent = 0;
+    phy_origin = cycle + 800 - 4 * frame_cycles;
+    taken = by_id.size();
+    for (int g = 0; g < GRANT_DEPTH + 4; g++)
+      send(4, alloc_ids[2 + g % 3], 100 + 64 * g, 64, g[0], 0, 0, 0, g == 0);
+    wait_cycles(200);
+    ahb_read(STATUS, value);
+    if (value[13:8] != GRANT_DEPTH || by_id.size() - taken != GRANT_DEPTH || framer_queue.size() != 4 ||
+        alloc_ready !== 1'b0)
+      fail($sformatf("with the table full STATUS.GRANTS reads %0d, %0d structures were taken and %0d wait, alloc_ready %b; expected %0d, %0d, 4 and 0",
+                     value[13:8], by_id.size() - taken, framer_queue.size(), alloc_ready, GRANT_DEPTH, GRANT_DEPTH));
+    phy_ready_percent = 100;
+    drain();
+    if (by_id.size() - taken != GRANT_DEPTH + 4)
+      fail($sformatf("%0d of %0d structures became grants", by_id.size() - taken, GRANT_DEPTH + 4));
+    check_registers(5);
   endtask
 
-  // Two BWmaps whose StartTimes interleave, across the wrap of the two-bit frame tag, and a BWmap without grants
+  // DBRu bytes of a queue's occupancy, as the DBRu word's low 32 bits
+  function automatic logic [31:0] dbru_bytes(int queue);
+    logic [23:0] occupancy;
+    occupancy = model.occupancy[queue][23:0];
+    return {crc8(occupancy), occupancy[7:0], occupancy[15:8], occupancy[23:16]};
+  endfunction
+
+  // Two BWmaps whose StartTimes interleave, across the wrap of the two-bit frame tag, and a BWmap without grants,
+  // with chains in each. The last grant of a chain may have a GrantSize that is not a multiple of 4, and a chained
+  // grant of one word has only its last word, an idle word inside the burst and the trailer at its end. Queues 4
+  // and 5 hold an SDU of 20 and one of 36 bytes, whose frames end at byte 12 of a word, so that their grants need
+  // a bridge word.
   task automatic test_frame_interleave();
+    int expected[$];
     base_setup(4, 9, 60, 64, 900);
+    configure_queue(4, 16'h0444, 4);
+    configure_queue(5, 16'h0555, 4);
+    post(4, 1, 20, 20);
+    post(5, 1, 36, 36);
     rewinds_expected = 1'b0;
     frame_cycles = 1200;
     phy_origin = cycle + 300 - 7 * frame_cycles;
     send(7, alloc_ids[0], 1000, 400, 1, 0, 0, 1, 1);
+    send(7, alloc_ids[2], CHAINED, 200, 1, 1, 1, 3);
     send(7, alloc_ids[1], 3000, 802, 0, 0, 1, 2);
     send(8, alloc_ids[2], 500, 600, 0, 1, 0, 3, 1);
-    send(8, alloc_ids[3], 2000, 1203, 1, 1, 1, 0);
-    send(8, alloc_ids[0], 3300, 64, 0, 0, 0, 0);
+    send(8, alloc_ids[3], 2000, 1200, 1, 1, 1, 0);
+    send(8, alloc_ids[0], CHAINED, 100, 1, 0, 0, 1);
+    send(8, alloc_ids[1], CHAINED, 63, 0, 1, 0, 2);
+    send(8, alloc_ids[0], 3400, 64, 0, 0, 0, 0);
     wait_until(phy_origin + 9 * frame_cycles - 600);
     send(10, alloc_ids[1], 40, 1000, 1, 0, 0, 1, 1);
+    send(10, alloc_ids[2], CHAINED, 4, 0, 0, 0, 0);
+    send(10, alloc_ids[3], CHAINED, 300, 0, 0, 0, 0);
     send(11, alloc_ids[2], 20, 500, 0, 0, 0, 2, 1);
     send(11, alloc_ids[3], 1200, 700, 1, 1, 0, 2);
+    send(11, alloc_ids[0], CHAINED, 100, 1, 0, 0, 0);
+    send(11, alloc_ids[1], CHAINED, 4, 0, 0, 0, 0);
     wait_until(phy_origin + 12 * frame_cycles - 600);
     send(12, alloc_ids[0], 4000, 240, 0, 0, 0, 0, 1);
-    send(13, alloc_ids[0], 10, 240, 0, 0, 0, 0, 1);
+    send(12, alloc_ids[4], CHAINED, 64, 1, 0, 0, 0);
+    send(13, alloc_ids[5], 10, 240, 0, 0, 0, 0, 1);
     send(14, alloc_ids[1], 10, 240, 1, 0, 0, 0, 1);
     send(15, alloc_ids[2], 10, 240, 0, 1, 0, 0, 1);
     drain();
-    check_registers(4);
+    check_registers(6);
+    if (find(12, 4240).units != 7 || find(13, 10).units != 11)
+      fail("the grants of the 20-byte and the 36-byte SDU do not end their frames at byte 12 of a word");
+
+    // frame tag, StartTime and words of every schedule, in order
+    expected = '{3, 1000, 150,  3, 3000, 201,  0, 500, 150,  0, 2000, 341,  0, 3400, 16,  2, 40, 326,  3, 20, 125,
+                 3, 1200, 201,  0, 4000, 76,  1, 10, 60,  2, 10, 60,  3, 10, 60};
+    expect_schedules(0, expected);
   endtask
+
+  // The schedules taken from the given one on, as frame tag, StartTime and words
+  function automatic void expect_schedules(int from, int expected[$]);
+    if (schedules_taken.size() - from != expected.size() / 3) begin
+      fail($sformatf("%0d schedules taken, expected %0d", schedules_taken.size() - from, expected.size() / 3));
+      return;
+    end
+    for (int i = 0; i < expected.size() / 3; i++)
+      if (schedules_taken[from + i].frame != expected[3 * i] || schedules_taken[from + i].start != expected[3 * i + 1] ||
+          schedules_taken[from + i].words != expected[3 * i + 2])
+        fail($sformatf("schedule %0d is frame %0d StartTime %0d with %0d words, expected frame %0d StartTime %0d with %0d words",
+                       i, schedules_taken[from + i].frame, schedules_taken[from + i].start,
+                       schedules_taken[from + i].words, expected[3 * i], expected[3 * i + 1], expected[3 * i + 2]));
+  endfunction
+
+  // The last schedules taken, after any rewind
+  function automatic void expect_last_schedules(int expected[$]);
+    expect_schedules(schedules_taken.size() - expected.size() / 3, expected);
+  endfunction
 
   // Registers, the allocation latency and the PLOAMu handover
 
@@ -1175,7 +1377,7 @@ module athenry_bpe_tb;
       ahb_write(address, '1);
       ahb_expect(address, '0, "unmapped address");
     end
-    ahb_expect(12'h0AC, '0, "unmapped address after the counters");
+    ahb_expect(12'h0B0, '0, "unmapped address after the counters");
     ahb_expect(12'h118, '0, "unmapped queue offset");
 
     // sizes other than 32 bits get ERROR and change nothing
@@ -1305,6 +1507,16 @@ module athenry_bpe_tb;
     end
   endtask
 
+  // Until the PHY has taken the given number of words of the burst that the grant opens
+  task automatic await_strobe(grant first, int index);
+    longint give_up;
+    give_up = cycle + 5000;
+    while (!(phy_burst_grant == first.id && phy_burst_left != 0 && phy_burst_index >= index) && cycle < give_up)
+      @(posedge clk);
+    if (cycle >= give_up)
+      fail($sformatf("word %0d of the burst of %s was never strobed", index, first.name()));
+  endtask
+
   // The PHY acknowledges a flush only after the burst in progress, so a rewind is looked for after that burst.
   task automatic expect_rewind(longint earlier, bit wanted, string what);
     wait_cycles(10);
@@ -1317,9 +1529,26 @@ module athenry_bpe_tb;
       fail($sformatf("a rewind after %s", what));
   endtask
 
+  // A grant of 2,000 words from queue 6, larger than the ring, whose burst starts the given number of cycles
+  // from now. Once the ring is full the scheduler stays on it, so grants behind it stay accepted.
+  task automatic hold_scheduler(int frame_count, int lead);
+    phy_origin = cycle + lead - frame_count * frame_cycles;
+    send(frame_count, alloc_ids[6], 0, 8000, 0, 0, 0, 0, 1);
+    wait_cycles(lead - 700);
+  endtask
+
+  // A chain of three grants of two queues: 100 words with PLOAMu and DBRu, then 50 with DBRu, then 40. With tiny
+  // set the second has 2 words, too few for the header, last word and DBRu word if it has to open the burst.
+  task automatic send_chain(int frame_count, int start, bit tiny = 0);
+    send(frame_count, alloc_ids[0], start, 400, 1, 1, 0, 1);
+    send(frame_count, alloc_ids[1], CHAINED, tiny ? 8 : 200, 1, 0, 1, 2);
+    send(frame_count, alloc_ids[0], CHAINED, 160, 0, 0, 0, 3);
+  endtask
+
   task automatic test_flag_points();
     grant target;
     longint earlier;
+    int keys[$];
     base_setup(3, 10, 120, 64, 1200);
     frame_cycles = 6000;
     phy_origin = cycle + 400;
@@ -1338,14 +1567,6 @@ module athenry_bpe_tb;
     for (int g = 0; g < 10; g++)
       send(0, alloc_ids[g % 3], 8000 + 256 * g, 256, g[0], g == 4, 0, g % 4, 0);
     wait_cycles(200);
-
-    // accepted, not scheduled: deleted without a rewind
-    await_grant(0, 8000 + 256 * 9, target);
-    if (target.state != WAITING)
-      fail("the tenth grant is not waiting behind the others");
-    earlier = flushes;
-    send_flag(0, 8000 + 256 * 9);
-    expect_rewind(earlier, 0, "a flag on an accepted grant");
 
     // taken by the PHY, not started: withdrawn by the flush
     target = last_committed();
@@ -1496,18 +1717,42 @@ module athenry_bpe_tb;
     expect_rewind(earlier, 1, "a flag during a burst larger than the ring");
     drain();
 
-    // every other grant behind the eight that can be scheduled is flagged, and keys inserted ahead of them
-    // move the flags up the table until it is full
-    phy_origin = cycle + 1500 - 9 * frame_cycles;
-    for (int g = 0; g < GRANT_DEPTH - 2; g++)
-      send(9, alloc_ids[g % 3], 512 * g, 256, 0, 0, 0, 0, g == 0);
+    // accepted, not scheduled: a grant larger than the ring holds the scheduler until its burst starts, while
+    // every other grant behind it is flagged and keys inserted ahead of them move the flags up the table until
+    // it is full. The flagged grants are deleted without a rewind, and flags one bit away from a key miss.
+    configure_queue(6, 16'h0666, 7);
+    post(6, 60, 1500, 1500);
+    $display("flag_points: grants held behind a grant larger than the ring from cycle %0d", cycle);
+    hold_scheduler(9, 3000);
+    for (int g = 0; g < GRANT_DEPTH - 3; g++)
+      send(9, alloc_ids[g % 3], 9000 + 512 * g, 256, 0, 0, 0, 0);
     while (framer_queue.size() != 0)
       @(posedge clk);
     wait_cycles(20);
-    for (int g = 9; g < GRANT_DEPTH - 2; g += 2)
-      send_flag(9, 512 * g);
-    send(9, alloc_ids[1], 512 * 8 + 256, 64, 0, 0, 0, 0);
-    send(9, alloc_ids[2], 512 * 10 + 256, 64, 0, 0, 0, 0);
+    earlier = flushes;
+    for (int g = 1; g < GRANT_DEPTH - 3; g += 2)
+      send_flag(9, 9000 + 512 * g);
+    send(9, alloc_ids[1], 9000 + 512 * 4 + 256, 64, 0, 0, 0, 0);
+    send(9, alloc_ids[2], 9000 + 512 * 6 + 256, 64, 0, 0, 0, 0);
+    while (framer_queue.size() != 0)
+      @(posedge clk);
+    wait_cycles(10);
+
+    // flags one bit away from the key of every grant in the full table, which match no grant unless they
+    // hit another one's key
+    keys.delete();
+    foreach (model.grants[i])
+      if (model.grants[i].frame_count == 9 && !model.grants[i].deleted && model.grants[i].start != 0)
+        keys.push_back(model.grants[i].start);
+    foreach (keys[i])
+      for (int b = 0; b < 18; b++)
+        if (b < 16)
+          send_flag(9, keys[i] ^ (1 << b));
+        else
+          send_flag(9 ^ (1 << (b - 16)), keys[i]);
+    wait_cycles(100);
+    if (flushes != earlier)
+      fail("a rewind after flags on grants held behind a grant larger than the ring");
     drain();
 
     // flags while reads stream in and no burst is in progress, acknowledged at once, so that the
@@ -1551,7 +1796,126 @@ module athenry_bpe_tb;
     send_flag(8, 100);
     expect_rewind(earlier, 1, "a flag ahead of a grant of an empty queue");
     drain();
-    check_registers(5);
+    check_registers(7);
+    test_chain_flags();
+    check_registers(7);
+  endtask
+
+  // Chains of three grants of two queues, with the first, the middle or the last grant flagged at each point
+  // of its life. A deleted grant takes no words; the grant after a deleted first one opens the burst with its
+  // own StartTime, header and overhead, and a second grant too small for that is deleted as well.
+  task automatic test_chain_flags();
+    grant first;
+    longint earlier;
+    longint too_small;
+    position_t retired_before[2];
+
+    // accepted: no rewind, and the bursts are formed without the deleted grants
+    $display("flag_points: chains with accepted grants flagged from cycle %0d", cycle);
+    hold_scheduler(12, 2200);
+    too_small = model.counters[SMALL_DROP];
+    send_chain(12, 10000);
+    send_chain(12, 11000);
+    send_chain(12, 12000);
+    send_chain(12, 13000, 1);
+    send(12, alloc_ids[0], 14000, 400, 1, 0, 0, 1);
+    send(12, alloc_ids[1], CHAINED, 200, 1, 1, 1, 2);
+    send(12, alloc_ids[0], CHAINED, 160, 0, 0, 0, 3);
+    while (framer_queue.size() != 0)
+      @(posedge clk);
+    wait_cycles(20);
+    earlier = flushes;
+    send_flag(12, 10000);
+    send_flag(12, 11400);
+    send_flag(12, 12600);
+    send_flag(12, 13000);
+    send_flag(12, 14000);
+    wait_cycles(100);
+    if (flushes != earlier)
+      fail("a rewind after flags on accepted grants of chains");
+    drain();
+    expect_last_schedules('{0, 0, 2000,  0, 10400, 90,  0, 11000, 100,  0, 11600, 40,  0, 12000, 150,  0, 13408, 40,
+                            0, 14400, 90});
+    first = find(12, 14400);
+    if (first == null || !first.ploamu || first.ring_first != first.first_word + 5)
+      fail("the second grant of a chain, opening its burst with its own PLOAMu flag, did not carry the PLOAMu words");
+    model.settle();
+    if (model.counters[SMALL_DROP] != too_small + 1)
+      fail($sformatf("%0d grants deleted as too small to open a burst, expected 1", model.counters[SMALL_DROP] - too_small));
+
+    // offered, the PHY not yet ready for it
+    $display("flag_points: chains flagged while offered from cycle %0d", cycle);
+    phy_ready_percent = 0;
+    phy_origin = cycle + 600 - 13 * frame_cycles;
+    send_chain(13, 1000);
+    send_chain(13, 2000);
+    send_chain(13, 3000);
+    earlier = cycle;
+    while (!(phy_sched_valid === 1'b1 && phy_sched_start === 16'd1000 && phy_sched_frame === 2'd1) && cycle < earlier + 3000)
+      @(posedge clk);
+    if (cycle >= earlier + 3000)
+      fail("the schedule of a chain is not offered while the PHY holds phy_sched_ready low");
+    if (phy_sched_words !== 15'd190)
+      fail($sformatf("the schedule of a chain of 100, 50 and 40 words offers %0d words", phy_sched_words));
+    earlier = flushes;
+    send_flag(13, 1000);
+    send_flag(13, 2400);
+    send_flag(13, 3600);
+    wait_cycles(10);
+    phy_ready_percent = 100;
+    expect_rewind(earlier, 1, "flags on chains whose schedule is offered");
+    drain();
+    expect_last_schedules('{1, 1400, 90,  1, 2000, 100,  1, 2600, 40,  1, 3000, 150});
+
+    // taken by the PHY, burst not started
+    $display("flag_points: chains flagged while the PHY holds their schedules from cycle %0d", cycle);
+    phy_origin = cycle + 1500 - 14 * frame_cycles;
+    send_chain(14, 1000);
+    send_chain(14, 2000);
+    send_chain(14, 3000);
+    await_commit(14, 3600);
+    earlier = flushes;
+    send_flag(14, 1000);
+    send_flag(14, 2400);
+    send_flag(14, 3600);
+    expect_rewind(earlier, 1, "flags on chains whose schedule the PHY holds");
+    drain();
+    expect_last_schedules('{2, 1400, 90,  2, 2000, 100,  2, 2600, 40,  2, 3000, 150});
+
+    // during the burst: every grant of it goes out, the flagged grant's queue stays, and a later grant of the
+    // same queue in the burst sends idle words in place of its frames and leaves its queue as well
+    $display("flag_points: chains flagged during their bursts from cycle %0d", cycle);
+    phy_origin = cycle + 600 - 15 * frame_cycles;
+    send_chain(15, 1000);
+    send_chain(15, 3000);
+    send_chain(15, 5000);
+    for (int c = 0; c < 3; c++) begin
+      await_grant(15, 2000 * c + 1000, first);
+      retired_before[0] = model.retired[0];
+      retired_before[1] = model.retired[1];
+      await_strobe(first, c == 2 ? 160 : 20);
+      earlier = flushes;
+      send_flag(15, 2000 * c + 1000 + (c == 0 ? 0 : c == 1 ? 400 : 600));
+      while (first.members[2].state != ENDED)
+        @(posedge clk);
+      if (first.members.size() != 3 || first.burst_words != 190)
+        fail($sformatf("the chain at StartTime %0d went out as a burst of %0d grants and %0d words, expected 3 and 190",
+                       first.start, first.members.size(), first.burst_words));
+      if (c == 0 && (first.members[2].ring_words == 0 || !first.members[2].silenced))
+        fail("the third grant of the chain, of the flagged first grant's queue, was not silenced");
+      for (int w = first.members[2].ring_first; c == 0 && w < first.members[2].frames_end; w++)
+        if (burst_seen[w] !== IDLE_WORD)
+          fail($sformatf("word %0d of the chain, a frame word of its third grant behind the flagged first grant of its queue, is %s, expected an idle word",
+                         w, hex128(burst_seen[w])));
+      if (model.retired[0].index != (c == 0 ? retired_before[0].index : first.members[c == 1 ? 2 : 0].end_position.index) ||
+          model.retired[1].index != (c == 1 ? retired_before[1].index : first.members[1].end_position.index))
+        fail($sformatf("after the chain at StartTime %0d with grant %0d flagged, queues 0 and 1 retired at %0d and %0d",
+                       first.start, c + 1, model.retired[0].index, model.retired[1].index));
+      reg_expect(queue_register(0, Q_CONSUMER), "Q_CONSUMER of queue 0 after a chain with a flagged grant");
+      reg_expect(queue_register(1, Q_CONSUMER), "Q_CONSUMER of queue 1 after a chain with a flagged grant");
+      expect_rewind(earlier, 1, "a flag during a chain's burst");
+    end
+    drain();
   endtask
 
   // PLOAM state leaving Operation with schedules at the PHY
@@ -1559,6 +1923,7 @@ module athenry_bpe_tb;
   task automatic test_ploam_stop();
     grant target;
     longint earlier;
+    longint chain_drops;
     base_setup(3, 10, 120, 64, 1500);
     frame_cycles = 3000;
     phy_origin = cycle + 800;
@@ -1621,6 +1986,30 @@ module athenry_bpe_tb;
     send(3, alloc_ids[1], 800, 600, 1, 0, 0, 0);
     send(3, alloc_ids[2], 1600, 600, 1, 1, 0, 0);
     drain();
+    check_registers(3);
+
+    // a stop in the middle of a chain: its grants are deleted, its next structure is discarded while the
+    // stop lasts, and a chained structure after the return cannot continue it
+    chain_drops = model.counters[CHAIN_DROP];
+    phy_origin = cycle + 600 - 4 * frame_cycles;
+    send(4, alloc_ids[0], 100, 400, 1, 1, 0, 1, 1);
+    send(4, alloc_ids[1], CHAINED, 200, 1, 0, 0, 2);
+    while (framer_queue.size() != 0)
+      @(posedge clk);
+    wait_cycles(30);
+    earlier = flushes;
+    set_operation(1'b0);
+    send(4, alloc_ids[2], CHAINED, 200);
+    while (phy_flush !== 1'b0 || flushes == earlier)
+      @(posedge clk);
+    wait_cycles(20);
+    set_operation(1'b1);
+    wait_cycles(10);
+    send(4, alloc_ids[0], CHAINED, 200);
+    send(4, alloc_ids[1], 900, 400, 0, 0, 0, 0);
+    drain();
+    if (model.counters[CHAIN_DROP] != chain_drops + 1 || find(4, 100).state == ENDED || find(4, 900) == null)
+      fail("a stop in the middle of a chain did not delete the chain and close it");
     check_registers(3);
   endtask
 
@@ -1755,8 +2144,58 @@ module athenry_bpe_tb;
     send(3, alloc_ids[5], 300 * 40, 1200, 0, 0, 0, 0);
     send(3, alloc_ids[6], 300 * 40 + 1200, 1200, 0, 0, 0, 0);
     drain();
+    test_chain_underrun();
     $display("underrun: %0d underruns", underruns_seen);
-    check_registers(8);
+    check_registers(10);
+  endtask
+
+  // A stall in the middle grant of a chain of three. The first grant sends two 256-byte SDUs (32 beats) and
+  // retires normally. The second sends a whole 1,500-byte SDU (94 beats) and stalls two beats into the LF 0
+  // fragment behind it, so the first idle word closes that frame and its queue moves by one SDU. The third
+  // sends nothing, not even its DBRu word, and its queue stays.
+  task automatic test_chain_underrun();
+    grant chain[3];
+    position_t retired_before;
+    grant head;
+    configure_queue(8, 16'h0AAA, 8);
+    configure_queue(9, 16'h0BBB, 8);
+    post(8, 6, 256, 256, 0, 0);
+    post(9, 4, 1500, 1500, 0, 0);
+    wait_cycles(100);
+    retired_before = model.retired[9];
+    axi_beats_allowed = 32 + 94 + 2;
+    phy_origin = cycle + 300 - 4 * frame_cycles - 6000 / 4;
+    send(4, alloc_ids[8], 6000, 144, 1, 0, 0, 0, 1);
+    send(4, alloc_ids[9], CHAINED, 400, 1, 0, 0, 0);
+    send(4, alloc_ids[8], CHAINED, 200, 1, 0, 0, 0);
+    await_grant(4, 6000, chain[0]);
+    await_grant(4, 6144, chain[1]);
+    await_grant(4, 6544, chain[2]);
+    while (chain[2].state != ENDED)
+      @(posedge clk);
+    axi_beats_allowed = -1;
+    head = chain[0];
+    if (head.underrun_at < chain[1].ring_first || head.underrun_at >= chain[1].ring_first + chain[1].ring_words)
+      fail($sformatf("the chain underran at word %0d, expected among the ring words %0d to %0d of its second grant",
+                     head.underrun_at, chain[1].ring_first, chain[1].ring_first + chain[1].ring_words - 1));
+    if (head.expected[head.underrun_at] === IDLE_WORD || model.closing_word(head, head.underrun_at) === IDLE_WORD)
+      fail("the underrun in the chain's second grant left no LF 0 frame to close");
+    for (int w = chain[2].first_word; w < head.burst_words - 1; w++)
+      if (burst_seen[w] !== IDLE_WORD)
+        fail($sformatf("word %0d of the chain, in its third grant, is %s, expected an idle word", w, hex128(burst_seen[w])));
+    if (model.retired[8].index != chain[0].end_position.index || model.retired[8].offset != chain[0].end_position.offset ||
+        model.retired[9].index != retired_before.index + 1 || model.retired[9].offset != 0)
+      fail($sformatf("after the chain's underrun queue 8 retired at (%0d, %0d) and queue 9 at (%0d, %0d), expected (%0d, %0d) and (%0d, 0)",
+                     model.retired[8].index, model.retired[8].offset, model.retired[9].index, model.retired[9].offset,
+                     chain[0].end_position.index, chain[0].end_position.offset, retired_before.index + 1));
+    reg_expect(queue_register(8, Q_CONSUMER), "Q_CONSUMER of queue 8 after the chain's underrun");
+    reg_expect(queue_register(9, Q_CONSUMER), "Q_CONSUMER of queue 9 after the chain's underrun");
+
+    // the queues carry on from there
+    phy_origin = cycle + 300 - 4 * frame_cycles - 7000 / 4;
+    send(4, alloc_ids[9], 7000, 800, 0, 0, 0, 0);
+    send(4, alloc_ids[8], CHAINED, 400, 1, 0, 0, 0);
+    drain();
   endtask
 
   // rst_n alone in mid-traffic, with an allocation and an AHB access in the first cycle after it ends
@@ -1796,7 +2235,6 @@ module athenry_bpe_tb;
     item.idle_cycles = 0;
     item.first = 1;
     item.frame_count = 0;
-    item.due = cycle + 1000;
     framer_queue.push_back(item);
     @(posedge clk);
     #1;
@@ -1962,6 +2400,75 @@ module athenry_bpe_tb;
 
   int queue_pool[];
 
+  // Chained structures that cannot continue a chain, each counted in CHAIN_DROP_COUNT, and ones that just can
+  task automatic test_chain_drops();
+    longint dropped;
+    grant entry;
+    dropped = model.counters[CHAIN_DROP];
+    phy_origin = cycle + 400 - 2 * frame_cycles;
+    send(2, alloc_ids[0], 100, 200, 0, 0, 0, 0, 1);
+    send(2, alloc_ids[1], CHAINED, 200, 0, 0, 0, 0, 0, 64'h0000_0100_0000_0000);
+    send(2, alloc_ids[1], CHAINED, 200);
+    send(2, alloc_ids[2], 600, 200);
+    send(2, 16'h2222, CHAINED, 200);
+    send(2, alloc_ids[0], CHAINED, 200);
+    send(2, alloc_ids[0], 1000, 200);
+    send(2, alloc_ids[1], CHAINED, 200, 0, 0, 0, 0, 1);
+    send(2, alloc_ids[1], CHAINED, 200);
+    send(2, alloc_ids[2], 1500, 200);
+    send(3, alloc_ids[2], CHAINED, 200);
+    send(2, alloc_ids[3], 2000, 200);
+    send(2, alloc_ids[3], CHAINED, 200, .idle_cycles(CHAIN_GAP + 1));
+    send(2, alloc_ids[0], 2500, 200);
+    send(2, alloc_ids[1], CHAINED, 200, 1, 0, 0, 0, .idle_cycles(CHAIN_GAP - 1));
+    send(2, alloc_ids[1], 3000, 202);
+    send(2, alloc_ids[2], CHAINED, 200);
+    drain();
+    if (model.counters[CHAIN_DROP] - dropped != 7)
+      fail($sformatf("the model counts %0d chain drops, expected 7", model.counters[CHAIN_DROP] - dropped));
+    entry = find(2, 2700);
+    if (entry == null || entry.state != ENDED || !entry.chained)
+      fail("the chained structure 63 counted edges after its predecessor did not continue the chain");
+    check_registers(8);
+
+    // a chain that reaches the top of the StartTime range
+    phy_origin = cycle + 400 - 3 * frame_cycles - 65500 / 4;
+    send(3, alloc_ids[2], 65500, 20, 0, 0, 0, 0, 1);
+    send(3, alloc_ids[2], CHAINED, 16);
+    send(3, alloc_ids[3], CHAINED, 12);
+    drain();
+    entry = find(3, 65520);
+    if (entry == null || entry.state != ENDED || model.counters[CHAIN_DROP] - dropped != 8)
+      fail("a chain ending past 0xFFFF was not closed there");
+
+    // sixteen grants, which fill the table, and a seventeenth chained one waiting behind them
+    phy_origin = cycle + 400 - frame_cycles;
+    for (int g = 0; g < CHAIN_LIMIT + 1; g++)
+      send(1, alloc_ids[g % 4], g == 0 ? 0 : CHAINED, 40, g[0], g == 0, 0, 0, g == 0);
+    send(1, alloc_ids[1], 800, 40, 0, 0, 0, 0);
+    drain();
+    if (model.counters[CHAIN_DROP] - dropped != 9 || find(1, 640) != null || find(1, 600) == null || find(1, 800) == null)
+      fail("the seventeenth grant of a chain was not the only one dropped");
+
+    // a quiet stream while the table is full and alloc_ready low does not close a chain
+    phy_ready_percent = 0;
+    phy_origin = cycle + 800;
+    for (int g = 0; g < GRANT_DEPTH; g++)
+      send(0, alloc_ids[g % 4], 100 + 64 * g, 64, 0, 0, 0, 0, g == 0);
+    send(0, alloc_ids[1], CHAINED, 64, .idle_cycles(CHAIN_GAP + 40));
+    while (!(framer_queue.size() == 1 && alloc_valid))
+      @(posedge clk);
+    wait_cycles(20);
+    if (alloc_ready !== 1'b0)
+      fail("alloc_ready is high with the table full");
+    phy_ready_percent = 100;
+    drain();
+    entry = find(0, 100 + 64 * GRANT_DEPTH);
+    if (entry == null || !entry.chained)
+      fail("a chained structure held off by alloc_ready low for more than 64 edges did not continue its chain");
+    check_registers(8);
+  endtask
+
   task automatic test_drops();
     grant entry;
     int candidates[$];
@@ -1994,8 +2501,10 @@ module athenry_bpe_tb;
     send(0, alloc_ids[3], 1300, 5, 0, 0);
     await_commit(0, 1300);
 
-    // out of order: a key not later than a grant whose schedule the PHY holds
+    // out of order: a key not later than a grant whose schedule the PHY holds, and a chained structure behind
+    // one that the table dropped so
     send(0, alloc_ids[0], 1250, 300, 0, 0, 0, 0);
+    send(0, alloc_ids[2], CHAINED, 64, 0, 0, 0, 0);
     send(0, alloc_ids[1], 1300, 64, 0, 0, 0, 0);
     wait_cycles(50);
 
@@ -2007,7 +2516,6 @@ module athenry_bpe_tb;
     item.idle_cycles = 0;
     item.first = 0;
     item.frame_count = 0;
-    item.due = due_cycle(0, 16'h1234);
     framer_queue.push_back(item);
     wait_cycles(50);
 
@@ -2031,6 +2539,7 @@ module athenry_bpe_tb;
 
     drain();
     check_registers(8);
+    test_chain_drops();
 
     // A grant and one with an earlier StartTime, 0 to 4 idle cycles apart on the stream, into an idle engine.
     // With no gap the second reaches the table in the cycle in which the scheduler takes the first, so it
@@ -2060,6 +2569,31 @@ module athenry_bpe_tb;
       repeat (6) @(posedge hclk);
       if (ahb_irq !== 1'b0)
         fail("ahb_irq stays high after IRQ_STATUS was cleared");
+    end
+
+    // flags sampled at the edge that takes a structure and one and two edges later, on one of three structures
+    // sent back to back into an idle engine, whose inserts wait while the scheduler takes the first: the flag
+    // finds the structure in the intake and the grant is never sent
+    for (int flagged = 0; flagged < 9; flagged++) begin
+      grant triple[3];
+      int when;
+      int which;
+      when = flagged / 3;
+      which = flagged % 3;
+      phy_origin = cycle + 200;
+      model.idle_from = cycle;
+      for (int k = 0; k < 3; k++)
+        send(0, alloc_ids[k], 2000 + 400 * flagged + 100 * k, 64, .flag_after(which == k && when > 0 ? when : 0),
+             .flag_on_take(which == k && when == 0));
+      drain();
+      for (int k = 0; k < 3; k++)
+        triple[k] = find(0, 2000 + 400 * flagged + 100 * k);
+      for (int k = 0; k < 3; k++)
+        if (triple[k] == null || (k == which) != (triple[k].flagged && triple[k].state != ENDED) ||
+            k != which && triple[k].state != ENDED)
+          fail($sformatf("a flag %0d edges after the take of structure %0d of three was not applied to it alone", when,
+                         which));
+      model.settle();
     end
 
     // every queue in use: tiny SDUs on one, none on two
@@ -2119,10 +2653,12 @@ module athenry_bpe_tb;
 
   // Run
 
-  longint watchdog = 80000;
+  longint watchdog = 100000;
 
   always @(posedge clk)
     if (cycle >= watchdog) begin
+      $display("watchdog: %0d structures to send, %0d grants open, %0d schedules at the PHY, burst words left %0d, flush %b, acknowledge %b",
+               framer_queue.size(), model.open_grants(), phy_pending.size(), phy_burst_left, phy_flush, phy_flush_ack);
       $display("BENCH FAIL watchdog: test %s still running at cycle %0d", test_name, cycle);
       $finish;
     end

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Builds the testbench as the sign-off bench check does and runs every test from the project's root.
-# Usage: tb/run.sh [test ...]
+# Usage: [BENCH_BUILD=dir] [BENCH_RTL="files"] [BENCH_OPT=-O0] tb/run.sh [test ...]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -39,7 +39,7 @@ verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOP
     --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
     "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$build/models.sv" "${rtl[@]}" "${bench_files[@]}" \
     > "$build/build.log" 2>&1 || { grep -m5 '%Error' "$build/build.log"; echo "build failed, see $build/build.log"; exit 1; }
-make -s -C "$build/obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= > "$build/compile.log" 2>&1 \
+make -s -C "$build/obj" -f Vbench.mk -j "$(nproc)" OPT_FAST="${BENCH_OPT:--O1}" OPT_GLOBAL="${BENCH_OPT:--O1}" OBJCACHE= > "$build/compile.log" 2>&1 \
     || { tail -20 "$build/compile.log"; exit 1; }
 
 # Runs side by side, each with its own log
