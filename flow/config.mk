@@ -1,7 +1,7 @@
 # OpenROAD-flow-scripts settings for the synthesis of athenry_bpe
 
 REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-MACRO_VIEWS := $(REPO)/build/flow/macros
+MACRO_VIEWS := $(WORK_HOME)/macros
 
 export DESIGN_NAME = athenry_bpe
 export DESIGN_NICKNAME = athenry_bpe
@@ -23,8 +23,10 @@ export ADDITIONAL_LIBS = $(MACRO_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
 # Mapping
 # ABC's area script maps for delay against the slow corner. The kit's adder
 # cells and the ABC pass inside Yosys's synth are left out, because on
-# sky130hd they give slower logic at this size.
+# sky130hd they give slower logic at this size. State registers keep their
+# RTL encoding, because sign-off pairs each flop with its RTL register by name
+# and found no partner for recoded ones.
 export ABC_AREA = 1
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nofsm
 export ABC_CLOCK_PERIOD_IN_PS = 12000

@@ -202,18 +202,23 @@ $(FLOW_BUILD)/6_final.gds: $(HASH)/gds.inputs | $(FLOW_BUILD)/6_final.odb $(KLAY
 # Hand-off views
 # Each corner's SPEF and timing model come from a session of their own.
 VIEWS ?= $(BUILD)/views
-VIEW_FILES := $(addprefix $(VIEWS)/athenry_bpe,.gds .lef .v _func.sdc _shift.sdc _slow.spef _fast.spef _slow.lib _fast.lib)
+VIEW_FILES := $(addprefix $(VIEWS)/athenry_bpe,.gds .lef .v _func.sdc _shift.sdc _slow.spef _typical.spef _fast.spef _slow.lib _typical.lib _fast.lib)
 VIEW_RUN = FLOW_BUILD=$(abspath $(FLOW_BUILD)) VIEWS=$(abspath $(VIEWS)) $(OPENROAD) flow/views.tcl
 
 .PHONY: views
 views: $(VIEW_FILES)
 
-$(VIEWS)/hash/slow.inputs $(VIEWS)/hash/fast.inputs: flow/views.tcl $(STAGE_COMMON) $(HASH)/final.inputs
+$(VIEWS)/hash/slow.inputs $(VIEWS)/hash/typical.inputs $(VIEWS)/hash/fast.inputs: flow/views.tcl $(STAGE_COMMON) $(HASH)/final.inputs
 $(VIEWS)/hash/shift.inputs: flow/views.tcl flow/athenry_bpe_shift.sdc $(STAGE_COMMON) $(HASH)/final.inputs
 
 $(VIEWS)/athenry_bpe.lef $(VIEWS)/athenry_bpe.v $(VIEWS)/athenry_bpe_func.sdc $(VIEWS)/athenry_bpe_slow.spef $(VIEWS)/athenry_bpe_slow.lib &: $(VIEWS)/hash/slow.inputs | $(FLOW_BUILD)/6_final.odb
 	@mkdir -p $(VIEWS)
 	VIEW_CORNER=slow $(VIEW_RUN) 2>&1 | tee $(VIEWS)/slow.log
+	$(DONE)
+
+$(VIEWS)/athenry_bpe_typical.spef $(VIEWS)/athenry_bpe_typical.lib &: $(VIEWS)/hash/typical.inputs | $(FLOW_BUILD)/6_final.odb
+	@mkdir -p $(VIEWS)
+	VIEW_CORNER=typical $(VIEW_RUN) 2>&1 | tee $(VIEWS)/typical.log
 	$(DONE)
 
 $(VIEWS)/athenry_bpe_fast.spef $(VIEWS)/athenry_bpe_fast.lib &: $(VIEWS)/hash/fast.inputs | $(FLOW_BUILD)/6_final.odb

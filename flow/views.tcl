@@ -9,12 +9,12 @@ file mkdir $views
 # With both corners loaded, the fast timing model takes the slow corner's
 # clock-to-output and hides hold misses at the chip level.
 read_db $build/6_final.odb
-if {$corner eq "fast"} {
-    read_liberty $fast_lib
-} else {
-    read_liberty $slow_lib
-}
+read_liberty [set ${corner}_lib]
 foreach macro $macros { read_liberty $macro_views/$macro.lib }
+
+# The tree is built, so the port budgets count from the registers' mean
+# arrival and the timing model carries the block's insertion delay.
+set ::clock_tree_built 1
 
 # Shift mode needs only its constraints.
 if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) eq "shift"} {
@@ -25,8 +25,9 @@ if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) eq "shift"} {
 read_sdc $repo/flow/athenry_bpe_func.sdc
 
 # Extraction
-# The slow corner takes the rules' maximum, the fast corner their minimum.
-set extreme [expr {$corner eq "fast" ? "min" : "max"}]
+# The slow corner takes the rules' maximum, the typical their nominal and
+# the fast corner their minimum.
+set extreme [dict get {slow max typical nom fast min} $corner]
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $rc_rules.$extreme.calibre
 write_spef $views/athenry_bpe_$corner.spef
