@@ -8,7 +8,10 @@ run that covers it, with its result. Bench results are from
 with the bench of d057bbd. The first set was found from the requirements and the plan
 alone, the second by reading the refined plan, the third while writing the
 specification, and the fourth by the protocol models (specification, section
-Protocol models) and while their rules were written into the specification. Runs named ``test=NAME`` are bench runs listed in the
+Protocol models) and while their rules were written into the specification.
+The last set is the review of the change to chained allocations, made from
+the requirements and the changed specification alone; its bench results are
+from the RTL and bench of that change. Runs named ``test=NAME`` are bench runs listed in the
 specification, section Test plan.
 
 Plan review
@@ -143,9 +146,13 @@ Second review
    * - 4
      - Cancelling the first grant of a burst leaves the next grant without
        room for the header.
-     - none
-     - Cannot occur: every grant is a burst with its own header and trailer.
-     - ``test=flag_points`` checks the header of every burst
+     - high
+     - First answered as impossible, since every grant was a burst of its
+       own. With chained allocations (section Chained allocations below) the
+       next grant opens the burst and is fitted again with the burst
+       overhead; one too small for it is deleted and counted.
+     - ``test=flag_points``: the first grant of a chain flagged before and
+       after its schedule is sent, and a new first grant too small
    * - 5
      - An underrun restarted the queue while its later grants, already
        fetched, still went out, so their SDUs were sent out of order and again.
@@ -293,3 +300,142 @@ Found by the protocol models
      - A per-queue bit set when a flagged grant retires makes every grant of
        that queue retire as flagged until the rewind executes.
      - ``test=flag_points``
+   * - M10
+     - Grant X (StartTime 5,000) arrives before A (1,000), which opens a
+       chain. The scheduler takes A, finds X first and not chained, and
+       closes the burst; A's chained successor arrives two cycles later and
+       opens a burst of its own.
+     - high
+     - The intake numbers its chains; a burst closes only when no entry and
+       no structure in the intake belongs to its chain.
+     - ``test=contiguous_grants``, ``test=drops``
+   * - M11
+     - A chain as long as the table is scheduled and the next structure,
+       of a new chain, waits for an entry. It held the burst open, so its
+       schedule was never offered and no entry freed.
+     - high
+     - The same rule; a chain also closes at 16 grants.
+     - ``test=contiguous_grants`` (full table of 16)
+   * - M12
+     - A sends fragment 0 of an SDU; B (fragment 1) and C (fragment 0 of the
+       next SDU) of the same queue share a burst. B is flagged during the
+       burst. The OLT joins C's frame to the unfinished SDU and drops both.
+     - high
+     - After a flag during a burst, later grants of that queue in the burst
+       send idle words in place of their frames and leave the queue where it
+       was.
+     - ``test=flag_points``: pass
+
+Chained allocations
+-------------------
+
+An XGS-PON upstream burst carries the ONU's chained allocations under one
+header and one trailer, so the plan was changed (specification, section
+Changes from the architecture) and reviewed again from the requirements and
+the changed plan. The table keeps each fault with the answer. Bench results:
+12 of 12 runs pass, mutants 28 of 30 and 17 of 20, coverage 99.7% of lines and
+99.4% of branches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A later unchained grant already in the table closes a chain whose next
+       structure arrives ten idle cycles later, which the interface allows.
+     - high
+     - As M10.
+     - ``test=drops``, ``test=contiguous_grants``
+   * - C2
+     - A 16-grant chain with one record free waits forever for a ready that
+       needs two.
+     - high
+     - The scheduler hands records over on 16 credits returned by the burst
+       unit.
+     - ``test=contiguous_grants``
+   * - C3
+     - A 16-grant chain fills the table at depth 16 and the next structure
+       waits; the burst never closes.
+     - high
+     - As M11.
+     - ``test=contiguous_grants``
+   * - C4
+     - A flag for a chained structure whose insert was delayed by a retire
+       counted as missed.
+     - high
+     - Flags also match the intake's registers and a same-cycle insert.
+     - ``test=drops`` (flags at the take edge and one and two edges later)
+   * - C5
+     - A PLOAM stop with a checked structure waiting in the intake left it to
+       be inserted after the stop.
+     - high
+     - The stop also clears the intake.
+     - ``test=ploam_stop``
+   * - C6
+     - Charging a chained grant's burst trailer to the opener sends every
+       later grant one word early against its StartTime.
+     - high
+     - Every grant keeps its own words; its last word is idle, or the trailer
+       for the burst's last grant (chained overhead 1 + DBRu).
+     - ``test=contiguous_grants`` (the specification's example, word by word)
+   * - C7
+     - A GrantSize that is not a multiple of 4 in a chain shifts every later
+       grant by part of a word.
+     - high
+     - A chained structure off the 128-bit word grid is dropped and counted
+       (CHAIN_DROP); the PHY takes whole words.
+     - ``test=drops``
+   * - C8
+     - A flagged opener's fields place its successors; if they were wrong,
+       the successors go out in the wrong slot.
+     - high
+     - No change: the interface requires the framer to flag every later
+       structure of a chain when its error can affect StartTime or GrantSize.
+     - not tested (a duty of the framer)
+   * - C9
+     - The last burst of a BWmap waits for the 64-cycle gap before its
+       schedule.
+     - low
+     - No change: the ONU response time is about 35 us, far beyond 0.77 us.
+     - ``test=drops`` (gaps of 63 and 65 counted edges)
+   * - C10
+     - After a rewind late before a StartTime, the reopened burst's schedule
+       can reach the PHY after its start.
+     - medium
+     - No change: a rewind drains in about 1.7 us, within the response time;
+       recorded as a residual risk in the specification.
+     - not tested
+   * - C11
+     - The gap count ran while ``alloc_ready`` was low, closing a chain under
+       flow control.
+     - medium
+     - A gap edge counts only while ``alloc_ready`` is high.
+     - ``test=drops``
+   * - C12
+     - A rewind requested as a burst starts stopped its later grants mid-fetch.
+     - medium
+     - Every grant of a committed burst continues until the flush is done.
+     - ``test=flag_points``
+   * - C13
+     - Chained GrantSizes could sum past the 15-bit ``phy_sched_words``.
+     - low
+     - Cannot be reached: the 0xFFFF and word-grid rules cap a chain at
+       32,767 words.
+     - none needed
+   * - C14
+     - Two document faults: the BIP wording and two hand-over latencies.
+     - low
+     - Corrected.
+     - none needed
+
+Two weaknesses remain, found while the RTL was written and not yet shown by a
+test. An idle scheduler takes any unchained accepted grant as a new burst's
+opener, which closes the current burst even if its chain is still arriving;
+the rest of that chain is then dropped. And the silencing of M12 ends at the
+burst: a grant of the same queue in a later burst that starts before the flush
+still sends its frames, which can lose an SDU in the same way.
