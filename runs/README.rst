@@ -79,6 +79,30 @@ routing.
      - 0 (router and KLayout deck)
      - r2_first_full_pass.rst
 
+   * - R3
+     - RTL 1740785 (R2's netlist), flow 77e32e4
+     - clock tree and repair; global route did not converge
+     - 56,851
+     - 46%
+     - -0.422
+     - -0.912
+     - +0.021 (ff)
+     - 68,666 after 3 rounds
+     - not run
+     - r3_burst_column.rst
+
+   * - E1
+     - ECO script of 9344600 on R2's final database
+     - repair and detailed route; stopped at the antenna round
+     - 68,267 (base cells)
+     -
+     - -0.52 (estimate)
+     -
+     - +0.02 (estimate)
+     - not measured
+     - 0 after detailed route
+     - e1_eco_trial.rst
+
 The cell counts are those of the synthesized netlist (ABC's delay script,
 ``SYNTH_ARGS = -noabc``, no adder map), before scan, taps and repair. The
 stock script gave 47,330 cells on the RTL of P1.
@@ -88,3 +112,5 @@ figures are in exploratory_cts_route.rst and s1_first_signoff.rst and are not
 in the table. From R1 on, WNS, TNS and hold after the clock tree are the
 repair stage's own figures with both corners loaded and placement
 parasitics; R2's are sign-off's, on extracted parasitics at ss_100C_1v60.
+R3's are the tree's repair with ss, tt and ff loaded; its overflow is from a
+global route of three congestion rounds (r3_burst_column.rst).
