@@ -101,5 +101,16 @@ over the 0.6 ns limit, with insertion from 5.26 to 6.19 ns at ss; on E it read
 0.577 ns. Eight clock pins at tt were over 150 ps (183.7 ps), all on the
 write-data registers at the SRAM pins, whose leaves are sparse.
 
+R2's tree after routing
+-----------------------
+
+``scripts/clock_report.tcl`` on R2's final database with sign-off's
+extracted parasitics gave 3.25 ns of skew at ss, 1.95 ns at tt and 1.17 ns at
+ff, the latest register at 8.55 ns. One traced path shows the mechanism: a
+tree net at level 6 carried 0.60 pF after routing and reached a chain of four
+``clkbuf_4`` balance buffers with a 2.61 ns edge and 1.37 ns of wire delay;
+195 registers arrived after 7 ns. That tree had 3,095 balance buffers, one
+set per leaf. R3's tree balances per group of leaves with 402.
+
 What was not run: detailed routing, extraction and sign-off of any R3
 placement. The run table gives R3 at the tree's repair.

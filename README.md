@@ -1,80 +1,89 @@
 # Athenry-BPE
 
 Athenry-BPE is the upstream burst prefetch engine of an XGS-PON ONU. It takes the ONU's allocation
-structures from the downstream framer, keeps the grants of its 16 Alloc-IDs in StartTime order, fetches
-descriptors and payload over a 128-bit AXI4 read master ahead of each grant, packs XGEM frames into a
-16 KB staging ring of eight SRAM macros, and streams each burst to the PHY one 128-bit word per strobe.
-An AHB-Lite slave on its own clock holds configuration and counters. It is one flat block in sky130hd
-with nine SRAM macros, closed at 83.33 MHz (`clk`, 12.0 ns) with a 62.5 MHz fabric clock (`hclk`).
+structures from the downstream framer, keeps the grants of its 16 Alloc-IDs in StartTime order, chains
+allocations that share one upstream burst, fetches descriptors and payload over a 128-bit AXI4 read master
+ahead of each grant, packs XGEM frames into a 16 KB staging ring of eight SRAM macros, and streams each
+burst to the PHY one 128-bit word per strobe, with one header and one BIP trailer per burst. An AHB-Lite
+slave on its own clock holds configuration and counters. It is one flat block in sky130hd with nine SRAM
+macros, to be closed at 83.33 MHz (`clk`, 12.0 ns) with a 62.5 MHz fabric clock (`hclk`), and a second
+revision, `athenry_bpe_eco`, repairs hold and slew on the routed base for the industrial stepping.
 
-![placed layout of run R2: logic west, the staging ring's eight SRAMs east, the descriptor cache north-west](runs/layout.png)
+![placed layout of run R3: logic west of the staging ring's eight SRAMs, the burst unit in its column at the PHY edge, the descriptor cache north-west](runs/layout.png)
+
+## Status
+
+Neither revision is signed off. The figures below name their run; the run records are in runs/.
+
+- The RTL is at commit 48ba8f7 (allocations chained into one burst, boundary registers at the burst unit,
+  one-entry intake reserve). Its bench, mutants and coverage figures are from `signoff run --only
+  design,bench,mutants,coverage` on that RTL. It has been synthesized and placed in CI only; no run has
+  taken it past placement yet.
+- The last complete sign-off is run R2 (RTL 1740785, flow 3cb1624, old floorplan): `SIGNOFF FAIL`, every
+  failure in signoff/pending (runs/r2_first_full_pass.rst).
+- Run R3 (R2's netlist, flow 77e32e4) placed the burst unit in its own column at the PHY edge and built
+  the new clock tree; global routing did not converge, because RTL 1740785's burst unit reads 768 bits of
+  register tables across the ring (runs/r3_burst_column.rst). The chained RTL registers that interface.
+- The ECO revision has its script, configuration and hold-buffer check; one trial on R2's database (E1)
+  measured the script, not the revision (runs/e1_eco_trial.rst).
 
 ## Targets and results
 
-The design is **not signed off**. Run R2 took the frozen RTL (1740785) with the flow of 3cb1624 to GDS,
-and one complete `signoff run` read it: `SIGNOFF FAIL`, every failure listed in signoff/pending with its
-figure (runs/r2_first_full_pass.rst). runs/README.rst has the run table. Bench figures come from the same
-sign-off run.
-
 | target (specification) | limit | measured | source |
 | --- | --- | --- | --- |
-| setup, every mode, 360 ps uncertainty, ss 1.60 V 100 C, 5% OCV | slack >= 0 | -2.198 ns WNS, 103 endpoints, -53.87 ns TNS (func, ss) | R2 sign-off |
-| hold, base revision, 40 ps, ss and ff (and tt, as sign-off reads it) | slack >= 0 | -0.934 ns (ss), -0.668 ns (tt), -0.371 ns (ff), mostly scan inputs | R2 sign-off |
-| max transition, data / clock | 1.5 ns / 0.5 ns | data: 2,807 pins over at ss, worst 5.43 ns (3,003 in the full run, before the SRAM address and mask pins were listed under `[[timing.macro_pin]]`); clock pins at tt: 150.85 ps against sign-off's 150 ps (16 pins) | R2 sign-off |
-| clock skew | 0.6 ns | 0.426 ns (ss), 0.166 ns (ff) after the tree, `scripts/clock_report.tcl`, placement parasitics; not measured after routing | R2 |
-| port registers from the mean clock arrival | sign-off's 0.5 ns window with macros | 1.328 ns at ss after routing (a write-data register at an SRAM pin); 0.102 ns after the tree | R2 sign-off, clock report |
-| static IR drop per rail, 6 mW per SRAM | 3% | not measured on R2 (no activity, see gate-level below). 0.99% (vccd1), 1.09% (vssd1) on the exploratory layout | S1 |
-| utilization (cells, taps and macros over the core) | 45% | 45.7% after global placement (`scripts/check_floorplan.tcl`) | R2 |
-| die aspect | width 1.5 x height | 3277.5 x 2185.1 um (1.4999) | R2 floorplan |
-| cells | about 38,000 planned, 76,000 ceiling | 56,851 synthesized | R2 synthesis |
-| upstream rate | 9.95328 Gb/s or more | 10.667 Gb/s (`FIGURE upstream_gbps`); the PHY model strobes every cycle, so a run without underrun gives exactly 128 bits per 12 ns | bench, test=workload |
+| setup, every mode, 360 ps uncertainty, ss 1.60 V 100 C, 5% OCV | slack >= 0 | -2.198 ns WNS (func, ss), TNS -53.87 ns; -0.422 ns after the tree's repair in R3 (placement parasitics) | R2 sign-off; R3 |
+| hold, base revision, 40 ps, ss, tt and ff | slack >= 0 | -0.934 ns (ss), -0.668 ns (tt), -0.371 ns (ff); R3 after the tree: met at all three (226 hold buffers), not routed | R2 sign-off; R3 |
+| max transition, data / clock | 1.5 ns / 0.5 ns (150 ps at tt) | data: 2,807 pins over at ss; clock pins at tt 150.85 ps (16 pins) in R2, 183.7 ps (8 pins) after R3's tree | R2 sign-off; R3 clock report |
+| clock skew | 0.6 ns | R2 after routing: 3.25 ns (ss), 1.95 ns (tt), 1.17 ns (ff) on sign-off's extraction; R3 after the tree: 0.921 ns (ss), 0.522 ns (tt) | `scripts/clock_report.tcl` |
+| port registers from the mean clock arrival | sign-off's 0.5 ns window | 1.328 ns at ss after routing in R2; 0.124 ns worst (PHY) after R3's tree at ss | R2 sign-off; R3 clock report |
+| static IR drop per rail, 6 mW per SRAM | 3% | not measured on a current layout; 0.99% (vccd1), 1.09% (vssd1) on the exploratory layout | S1 |
+| die area | at most 7,250,000 um2 (locked outline) | 7.16 mm2 (R2, R3); 7.23 mm2 for the chained RTL in the CI dry run | R2; CI |
+| utilization (cells, taps and macros over the core) | 45% | 46% (R3); 47.2% for the chained RTL, whose cells need more than the capped outline gives at 45% | `scripts/check_floorplan.tcl` |
+| die aspect | width 1.5 x height | 3277.5 x 2185.1 um (R3); 3293.6 x 2196.0 um (chained RTL) | floorplan |
+| cells | about 38,000 planned | 56,851 synthesized (RTL 1740785) | R2 synthesis |
+| upstream rate | 9.95328 Gb/s or more | 10.667 Gb/s (`FIGURE upstream_gbps`) | bench, test=workload, RTL 48ba8f7 |
 | 64-byte SDUs at offset 2 | the specification's floor, 8.73 Gb/s | 8.641 Gb/s (`FIGURE small_sdu_gbps`, within the bench's 3%) | bench, test=small_sdu |
 | strobe to word at the pins | at most 5 cycles | exactly 3, asserted on every strobe | bench, every run |
 | allocation accepted to first payload AR | at most 6 cycles | 6, asserted (the limit) | bench, test=latency |
-| mutants, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20 | signoff --only mutants |
-| coverage, lines / branches | 90% / 90% | 99.2% / 98.8% | signoff --only coverage |
-| DRC, LVS, antennas | clean | DRC clean (236 KLayout rules, SRAM interiors and density not checked); LVS clean; 3 antenna nets | R2 sign-off |
-| gate-level bench on the final netlist | every run passes | fails every run: `scan_out` carries the chains in functional mode, the bench expects 0 | R2 sign-off |
-| equivalence, final netlist to RTL / to synthesized netlist | proved | 505 registers not matched to the RTL / proved | R2 sign-off |
-| scan shift through every chain | all 12 chains | 12 of 12 chains, 13,014 registers, 0 mismatches | `make scan-shift` on R2's final netlist |
-| no X or Z on control outputs after each reset (four-state) | none | 389 samples of 8 outputs, none unknown | `make reset-x` on the frozen RTL |
+| mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | signoff --only mutants, RTL 48ba8f7 |
+| coverage, lines / branches | 90% / 90% | 99.7% / 99.4% | signoff --only coverage, RTL 48ba8f7 |
+| DRC, LVS, antennas | clean | DRC clean, LVS clean, 3 antenna nets | R2 sign-off |
+| gate-level bench on the final netlist | every run passes | R2 failed every run on `scan_out`; with the `scan_mode` gate on R2's final netlist (a database edit for the trial) 24 of 24 passed | R2 sign-off; trial |
+| equivalence to the RTL / to the synthesized netlist | proved | R2: 505 registers not matched / proved. With `-nofsm` and one register per end-position entry the `rtl` check passed 7 of 7 on a fresh synthesis of RTL 1740785 with that change; not yet run on RTL 48ba8f7 | R2; trial |
+| scan shift through every chain | all 12 chains | 12 of 12, 13,014 registers, 0 mismatches on R2's final netlist | `make scan-shift` |
+| no X or Z on control outputs after each reset | none | 389 samples of 8 outputs, none unknown, on RTL 48ba8f7 | `make reset-x` |
+| ECO revision: hold 60 ps, slew 1.0 ns, setup kept, at most 3% added, 2% resized or moved, hold buffers under 8% | as stated | trial E1 on R2: 1.58% added, 4.85% resized or moved (R2's own slew misses), hold buffers 1.50% of cell area; not routed to the end | E1 |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review documents; the protocol models (`make model`, no error;
-the pipeline model now has the grant table's head register and found the insert fault that 1740785
-fixes); the full RTL, frozen at 1740785; the bench, whose 12 runs pass and which catches 27 of 30 mutants;
-coverage in CI; the scan shift and four-state reset simulations, each seen to fail on a broken input, and
-passing on R2's netlist and the frozen RTL; the clock tree, which meets the skew limit at both corners
-before routing; the first full pass to GDS with a complete sign-off run (R2).
+Closed: the specification with chained allocations, reviewed again from the requirements and the changed
+plan (doc/design_review.rst, section Chained allocations); the protocol models (`make model`, no error,
+three faults of the first chain text found and fixed); the RTL with chained allocations and registered
+boundaries at the burst unit; the bench, 12 of 12 runs, with chains, flags and underruns inside a chain
+and every grant-table rank filled; mutants and coverage above their bars; the `scan_mode` gate on
+`scan_out`; synthesis settings that keep register names for the `rtl` check; a floorplan with the burst
+unit in its own column; a clock trunk with far fewer balance buffers; hold repair at three corners; views
+at three corners; stage rebuilds by content; the ECO script, its sign-off configuration and its
+hold-buffer check; doc/integration.rst.
 
-Open, each with its figure in signoff/pending:
-- The gate-level bench fails on the final netlist, because the stitched `scan_out` ports carry each
-  chain's last register in functional mode; power and IR drop then have no activity. The stitch stage is
-  to gate them with `scan_mode`.
-- Setup (-2.198 ns), slew (2,807 pins), capacitance and 3 antenna nets share one cause seen in the layout
-  picture: the logic sits west of the staging ring and the PHY registers east of it, so the burst unit's
-  wires cross all eight SRAMs. The floorplan needs the burst unit between the ring and the PHY edge.
-- Hold (-0.934 ns at ss, -0.668 ns at tt): the routing stage's repair stopped with RSZ-0064, and no stage
-  repairs at tt. The in-place repair stage on extracted parasitics that should mend the last misses does
-  not yet route cleanly (the router cannot read back some of its own wires, DRT-1010, and an ECO pass then
-  stopped with DRT-0206), so it is not in the flow.
-- The write-data registers fixed at the SRAM pins are clocked 1.33 ns after the mean at ss, outside the
-  port-register window.
-- The `rtl` check leaves 505 registers unmatched (unpacked register arrays such as
-  `u_grant_table.end_entry_q`), while the final netlist is proved equal to the synthesized one.
-- Clock insertion is about 5.3 ns at ss, twice the 2.5 ns of the specification's budget.
-- Three mutants survive: a clock-gate pin inverted on queue 13's fetch position, a grant-table flag shift
-  into rank 13 and a take at rank 8. The last two need more than 14 grants in the table, which the
-  intake's three-entry reserve never allows at GRANT_DEPTH 16, so ranks 14 and 15 are never filled. This
-  is a weakness of the design found by a bench probe, not proved.
-- The hand-off views (`make views`) have been written only from the exploratory layout.
-- The hold and slew ECO revision: not started.
-- `make` rebuilds a stage when an input's date changes, not its content, so an edit to a flow script's
-  comment reruns every later stage.
-- CI took about 18 minutes at the last landing, without coverage.
-
-RTL freeze is declared at commit 1740785 (doc/spec.rst, section RTL freeze).
+Open, each with its figure in signoff/pending or the run records:
+- No layout of the current RTL exists past placement. The next run (R4) takes RTL 48ba8f7 through the
+  R3 floorplan; it must show that global routing converges once the burst interface is registered.
+- Setup, hold, slew, capacitance, antennas, port skew and clock slew are R2's figures until R4 is signed
+  off; the gate-level bench, power and IR drop need a final netlist with the `scan_mode` gate.
+- Clock skew before routing is 0.92 ns at ss on R3 (0.58 ns on the denser placement E), over the 0.6 ns
+  limit, and R2's tree grew to 3.25 ns after routing; insertion is 5.3 to 6.2 ns at ss against the
+  specification's 2.5 ns aim. Eight clock pins at tt are over 150 ps on sparse write-data leaves.
+- The intake's syndrome paths (alloc pins to `alloc_ready`) miss setup at placement by 1.5 ns in R3.
+- The ECO revision has not been run on a base that meets its own targets, and its trial resized or moved
+  4.85% of cells against 2%.
+- Two weaknesses of the chained RTL, found while it was written and not yet shown by a test: an idle
+  scheduler can take an unchained grant as a new opener while the current burst's chain is still
+  arriving, and the silencing after a flag ends at the burst boundary (doc/design_review.rst).
+- Five mutants survive (a clock-gate pin, `place_valid_q`, a fetch constant, `part_underran_q`,
+  `retire_valid`); no test has yet been written for them.
+- CI took 26 minutes in a clean-clone dry run, over its 20-minute aim.
+- Release 1.0 is not declared.
 
 ## Building and testing
 
@@ -93,10 +102,13 @@ database with a turned macro, which it must reject.
 
 Other targets: `make model` (the protocol models, outside CI), `make bench`, `make synth`,
 `make floorplan`, `make place`, `make cts`, `make route`, `make final` (fill and GDS), `make views`
-(GDS, LEF, netlist, SDC of both modes, and SPEF and Liberty at the slow and fast corners, in
-build/views), `make clock-report`, `make scan-shift` and `make reset-x` (each with a `-bad` target that
-must fail on a broken input), and `make signoff`, which rebuilds every stage, writes the views, runs the
-whole sign-off with `--record` and then the project's own checks. Stages use 8 threads unless
+(GDS, LEF, netlist, SDC of both modes, and SPEF and Liberty at the slow, typical and fast corners, each
+corner in a session of its own, in build/views), `make clock-report`, `make scan-shift` and
+`make reset-x` (each with a `-bad` target that must fail on a broken input), `make signoff`, which
+rebuilds every stage, writes the views, runs the whole sign-off with `--record` and then the project's own
+checks, and for the ECO revision `make eco` and `make signoff-eco` (the revision's sign-off, the
+hold-buffer check and its bad input). A stage reruns when the content of its inputs changes, not their
+dates; `make hash-adopt` takes a build folder made before that as current. Stages use 8 threads unless
 `FLOW_THREADS` says otherwise.
 
 Checks of the project's own, for what `signoff` does not measure:
@@ -107,12 +119,16 @@ Checks of the project's own, for what `signoff` does not measure:
   on an X or Z on a control output. Icarus cannot read the RTL or the kit's SRAM models directly, so it runs
   on Yosys's elaboration of the RTL with behavioural SRAM models from tests/.
 - `scripts/clock_report.tcl` measures insertion, skew and port-register spread a corner at a time.
-- `scripts/check_floorplan.tcl` holds the placed design to the floorplan and scan targets.
+- `scripts/check_floorplan.tcl` holds the placed design to the floorplan and scan targets, the burst
+  column and the `scan_mode` gate on every `scan_out` included.
+- `scripts/hold_buffer_share.tcl` measures the ECO revision's hold buffers as a share of cell area
+  against 8%, and fails on a copy padded with delay cells.
 
 ## Documents
 
 - doc/spec.rst: the specification and plan, with floorplan, clocking, test plan and the RTL freeze
 - doc/interface.rst: ports, registers and the outcome where requests meet
 - doc/design_review.rst: the review findings, their covering tests and results
+- doc/integration.rst: the block as chip integration sees it
 - model/findings.rst: what the protocol models found
 - runs/: the table of runs and a record of each run that decided something
