@@ -94,4 +94,4 @@ reason = "registers are word-wide, so the byte address bits are ignored; NONSEQ 
 # SRAM pins
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
-reason = "the SRAMs' Liberty allows 40 ps of transition on address and mask pins, which no cell meets; each pin has its own inv_16 beside it (0.23 ns at ss in run R2) and is held to the SDC's 1.5 ns"
+reason = "the SRAMs' Liberty allows 40 ps of transition on address and mask pins; each pin has its own inv_16 a few um away, fed by a buf_8 beside it, and run R3's placement reached 47 ps at worst at ss (214 of 223 control pins over 40 ps, against 0.23 ns with the inv_16 alone in run R2), since the inv_16's own edge into the pin is about 34 ps with a sharp input; held to the SDC's 1.5 ns"
