@@ -123,9 +123,12 @@ proc scan_twin {name} {
 # Buffers added by repair and the clock tree join no group, and the legaliser
 # keeps cells of no group out of a region. A new cell that the placer or the
 # repair put inside the burst column therefore joins its group before each
-# legalisation, so that the PHY port buffers stay at their pins.
+# legalisation, so that the PHY port buffers stay at their pins. A port
+# buffer starts on its pin, outside the core, and counts as where it will be
+# legalised: its place moved onto the core.
 proc join_regions {} {
     set block [ord::get_db_block]
+    set core [$block getCoreArea]
     set joined 0
     foreach group [$block getGroups] {
         set region [$group getRegion]
@@ -134,6 +137,8 @@ proc join_regions {} {
             foreach inst [$block getInsts] {
                 if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced] || [$inst isFixed]} continue
                 lassign [$inst getLocation] x y
+                set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1)}]
+                set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1)}]
                 if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
                     $group addInst $inst
                     incr joined

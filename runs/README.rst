@@ -91,6 +91,18 @@ routing.
      - not run
      - r3_burst_column.rst
 
+   * - R4
+     - RTL 48ba8f7, flow of the commit that records it
+     - clock tree and repair; global route of three rounds
+     - 63,837
+     - 46%
+     - -0.337
+     - -16.16
+     - +0.020 (ff)
+     - 29,589 after 3 rounds
+     - not run
+     - r4_chained_rtl.rst
+
    * - E1
      - ECO script of 9344600 on R2's final database
      - repair and detailed route; stopped at the antenna round
