@@ -17,8 +17,10 @@ Neither revision is signed off. The figures below name their run; the run record
 
 - The RTL is at commit 48ba8f7 (allocations chained into one burst, boundary registers at the burst unit,
   one-entry intake reserve). Its bench, mutants and coverage figures are from `signoff run --only
-  design,bench,mutants,coverage` on that RTL. It has been synthesized and placed in CI only; no run has
-  taken it past placement yet.
+  design,bench,mutants,coverage` on that RTL. Run R4 took it through the burst-column floorplan to the
+  clock tree (-0.337 ns after the tree's repair, hold met at ss, tt and ff) and a global route of three
+  rounds, whose overflow (29,589) is less than half of R3's but not yet routable
+  (runs/r4_chained_rtl.rst).
 - The last complete sign-off is run R2 (RTL 1740785, flow 3cb1624, old floorplan): `SIGNOFF FAIL`, every
   failure in signoff/pending (runs/r2_first_full_pass.rst).
 - Run R3 (R2's netlist, flow 77e32e4) placed the burst unit in its own column at the PHY edge and built
@@ -31,8 +33,8 @@ Neither revision is signed off. The figures below name their run; the run record
 
 | target (specification) | limit | measured | source |
 | --- | --- | --- | --- |
-| setup, every mode, 360 ps uncertainty, ss 1.60 V 100 C, 5% OCV | slack >= 0 | -2.198 ns WNS (func, ss), TNS -53.87 ns; -0.422 ns after the tree's repair in R3 (placement parasitics) | R2 sign-off; R3 |
-| hold, base revision, 40 ps, ss, tt and ff | slack >= 0 | -0.934 ns (ss), -0.668 ns (tt), -0.371 ns (ff); R3 after the tree: met at all three (226 hold buffers), not routed | R2 sign-off; R3 |
+| setup, every mode, 360 ps uncertainty, ss 1.60 V 100 C, 5% OCV | slack >= 0 | -2.198 ns WNS (func, ss), TNS -53.87 ns; after the tree's repair on placement parasitics -0.422 ns (R3) and -0.337 ns (R4, chained RTL) | R2 sign-off; R3; R4 |
+| hold, base revision, 40 ps, ss, tt and ff | slack >= 0 | -0.934 ns (ss), -0.668 ns (tt), -0.371 ns (ff); after the tree met at all three in R3 (226 hold buffers) and R4 (288), not routed | R2 sign-off; R3; R4 |
 | max transition, data / clock | 1.5 ns / 0.5 ns (150 ps at tt) | data: 2,807 pins over at ss; clock pins at tt 150.85 ps (16 pins) in R2, 183.7 ps (8 pins) after R3's tree | R2 sign-off; R3 clock report |
 | clock skew | 0.6 ns | R2 after routing: 3.25 ns (ss), 1.95 ns (tt), 1.17 ns (ff) on sign-off's extraction; R3 after the tree: 0.921 ns (ss), 0.522 ns (tt) | `scripts/clock_report.tcl` |
 | port registers from the mean clock arrival | sign-off's 0.5 ns window | 1.328 ns at ss after routing in R2; 0.124 ns worst (PHY) after R3's tree at ss | R2 sign-off; R3 clock report |
@@ -40,7 +42,7 @@ Neither revision is signed off. The figures below name their run; the run record
 | die area | at most 7,250,000 um2 (locked outline) | 7.16 mm2 (R2, R3); 7.23 mm2 for the chained RTL in the CI dry run | R2; CI |
 | utilization (cells, taps and macros over the core) | 45% | 46% (R3); 47.2% for the chained RTL, whose cells need more than the capped outline gives at 45% | `scripts/check_floorplan.tcl` |
 | die aspect | width 1.5 x height | 3277.5 x 2185.1 um (R3); 3293.6 x 2196.0 um (chained RTL) | floorplan |
-| cells | about 38,000 planned | 56,851 synthesized (RTL 1740785) | R2 synthesis |
+| cells | about 38,000 planned | 63,837 synthesized (RTL 48ba8f7); 56,851 (RTL 1740785) | R4, R2 synthesis |
 | upstream rate | 9.95328 Gb/s or more | 10.667 Gb/s (`FIGURE upstream_gbps`) | bench, test=workload, RTL 48ba8f7 |
 | 64-byte SDUs at offset 2 | the specification's floor, 8.73 Gb/s | 8.641 Gb/s (`FIGURE small_sdu_gbps`, within the bench's 3%) | bench, test=small_sdu |
 | strobe to word at the pins | at most 5 cycles | exactly 3, asserted on every strobe | bench, every run |
@@ -67,12 +69,13 @@ at three corners; stage rebuilds by content; the ECO script, its sign-off config
 hold-buffer check; doc/integration.rst.
 
 Open, each with its figure in signoff/pending or the run records:
-- No layout of the current RTL exists past placement. The next run (R4) takes RTL 48ba8f7 through the
-  R3 floorplan; it must show that global routing converges once the burst interface is registered.
+- No layout of the current RTL is routed. R4's global route still overflows at the west mouths of the
+  ring's row channels and over bank 0; the next run must make it converge (layer adjustments, channel
+  widths or read data over the macros, runs/r4_chained_rtl.rst) before detailed routing and sign-off.
 - Setup, hold, slew, capacitance, antennas, port skew and clock slew are R2's figures until R4 is signed
   off; the gate-level bench, power and IR drop need a final netlist with the `scan_mode` gate.
-- Clock skew before routing is 0.92 ns at ss on R3 (0.58 ns on the denser placement E), over the 0.6 ns
-  limit, and R2's tree grew to 3.25 ns after routing; insertion is 5.3 to 6.2 ns at ss against the
+- Clock skew before routing is 1.14 ns at ss on R4 and 0.92 ns on R3 (0.58 ns on R3's denser placement
+  E), over the 0.6 ns limit, and R2's tree grew to 3.25 ns after routing; insertion is 5.3 to 6.2 ns at ss against the
   specification's 2.5 ns aim. Eight clock pins at tt are over 150 ps on sparse write-data leaves.
 - The intake's syndrome paths (alloc pins to `alloc_ready`) miss setup at placement by 1.5 ns in R3.
 - The ECO revision has not been run on a base that meets its own targets, and its trial resized or moved
