@@ -47,10 +47,39 @@ The overflow lies west of the ring at the mouth of the channel between rows
 over bank 0's lower rows, as in R3 but less than half as much. The nets named
 there are mostly the ring's (3,984 mentions), the descriptor cache's (2,831)
 and unnamed logic. Each row channel carries the write data of the row above
-in from the west and bank 0's read data out to the east, at 73 um wide. This
-run does not yet say which change routes: lower layer adjustments on met1 and
-met2 than R2's 0.45 and 0.35, wider row channels than the floorplan's 80 um
-limit allows, or read data over the macros on met4.
+in from the west and bank 0's read data out to the east, at 73 um wide. Two more global routes of the same database tried lower layer adjustments
+on met1 and met2 (0.2 each, met3 and met4 unchanged at 0.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Adjustments met1/met2
+     - Congestion rounds
+     - Overflow
+     - Wirelength
+     - Time
+   * - 0.45 / 0.35 (the flow's)
+     - 3
+     - 29,589
+     - 9.08 m
+     - 55 s
+   * - 0.2 / 0.2
+     - 3
+     - 7,801
+     - 8.80 m
+     - 41 s
+   * - 0.2 / 0.2
+     - 20
+     - 13,319
+     - 10.23 m
+     - 7 min 23 s
+
+More rounds made it worse, so the lower adjustments do not cure it alone. In
+both the overflow stays at the ring's west side around its middle channel (x
+from 1,400 to 1,800 um, y from 800 to 1,400 um), where the nets between the
+logic and the burst column enter the ring. The next floorplan has to spread
+those nets over all row channels and around the ring's north and south ends,
+or shorten them, before detailed routing is worth starting.
 
 The tree is the other open point: its skew before routing is already over
 the limit at ss and tt, so the trunk's taps and the sparse write-data leaves
