@@ -2229,7 +2229,8 @@ table applies flags two cycles later to agree with it. The intake's check of a
 burst's word sum was removed because the end and grid rules already bound it.
 The grant table's end positions are kept one register per entry, because
 synthesis merged the array into wide rows whose names the sign-off register
-pairing could not match.
+pairing could not match. The RTL with these changes is frozen again at commit
+48ba8f7.
 
 Changes from the architecture
 -----------------------------
