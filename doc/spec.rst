@@ -1891,8 +1891,16 @@ registers, which its loader drives): every combinational cell whose loads are
 all burst cells or PHY ports belongs to it. The column is as wide as the
 unit's cell area at the placement density, plus a quarter for repair buffers
 and the clock tree (124 um for 9,401 cells and 117,800 um2 of the frozen RTL).
-The ring stands one channel west of it. Every other cell is in a second
-region west of the ring, so no logic fills the ring's channels. Without the
+The ring stands one channel west of it. The unit's cells that share a net
+with the rest of the logic (its interface registers and the cells that drive
+the logic) form a third region, a strip under the ring from the logic region
+to the column, below the ring's lowest macros. The nets between the logic and
+the unit then end at the strip's west end and the unit's own nets run under
+the ring, so the ring's row channels carry only the ring's write and read
+data: with the column alone, 736 nets crossed the middle of the ring, 180 of
+them in one channel, and global routing did not converge at the channels'
+west mouths (run R4). Every other cell is in a region west of the ring, so no
+logic fills the ring's channels. Without the
 burst region, the placer kept the unit in the west with the rest of the logic,
 and its paths to the PHY registers crossed all eight macros on 0.7 to 2.8 mm
 wires (run R2). The outline is capped at the specification's 7.25 mm2; the

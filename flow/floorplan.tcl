@@ -444,6 +444,42 @@ foreach inst [$block getInsts] {
 }
 puts [format "Logic region up to x = %.1f um, %d cells" $logic_x1 [llength [$logic_group getInsts]]]
 
+# Burst interface strip
+# The unit's cells that share a net with the logic (its input registers and
+# the cells that drive the logic) go to a strip under the ring, which runs
+# from the logic region to the column. The nets between the logic and the
+# unit then end at the strip's west end, and the unit's own nets cross under
+# the ring, rather than through its row channels, which carry the ring's
+# write and read data: with the column alone, 736 nets crossed the ring's
+# middle, 180 of them in the channel over lane 0 and 150 over lane 1, and
+# global routing overflowed at those channels' west mouths (run R4). A
+# second box on the burst region made the global placer diverge (GPL-0307),
+# so the strip is a region of its own.
+set strip_x0 $logic_x1
+set strip_y1 $core_y1
+foreach bank {0 1} {
+    set strip_y1 [expr {min($strip_y1, [um [[[dict get $ring $bank 0] getBBox] yMin]] - $macro_halo)}]
+}
+set strip_region [odb::dbRegion_create $block burst_strip]
+odb::dbBox_create $strip_region [dbu $strip_x0] [dbu $core_y0] [dbu $burst_x0] [dbu $strip_y1]
+set strip_group [odb::dbGroup_create $strip_region burst_strip]
+set interface {}
+foreach inst [$burst_group getInsts] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+            if {[[$other getInst] getGroup] eq $logic_group} { lappend interface $inst; break }
+        }
+        if {[lindex $interface end] eq $inst} break
+    }
+}
+foreach inst $interface {
+    $burst_group removeInst $inst
+    $strip_group addInst $inst
+}
+puts [format "Burst interface strip from x = %.1f to %.1f um, up to y = %.1f um, %d cells" $strip_x0 $burst_x0 $strip_y1 [llength $interface]]
+
 # Pins
 # Each interface faces the unit that it serves: allocations on the west, AXI
 # over the fetch and realign region, PHY lanes beside their ring rows, and

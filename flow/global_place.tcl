@@ -20,7 +20,12 @@ foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
 }
 
-global_placement -timing_driven -density $place_density
+# Buffers that the timing-driven steps insert belong to no region, and the
+# placer then spread them over the whole die: with the interface strip, the
+# top level never converged (overflow 0.5 after 1,600 iterations, wire length
+# 40 m against 5 m). The steps therefore only weight the nets, and repair
+# runs after placement.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 
 foreach blockage $blockages {
     lassign $blockage x0 y0 x1 y1 soft

@@ -201,24 +201,40 @@ result [expr {$drivers > 0 && $far_drivers == 0}] [format "%d address, select an
 result [expr {$captures > 0 && $far_captures == 0}] [format "%d read data pins each captured by a register within %.0f um (worst %.1f)" $captures $capture_limit $worst_capture]
 
 # Burst column
-# The burst unit's registers sit in the column between the ring and the PHY
-# edge.
+# The burst unit's registers sit in its regions: the column between the
+# ring and the PHY edge, and the interface strip under the ring, which may
+# not reach above the ring's lowest macros.
 set column [$block findRegion burst]
+set strip [$block findRegion burst_strip]
 set outside 0
 set in_unit 0
+set boxes {}
+foreach region [list $column $strip] {
+    if {$region ne "NULL"} { lappend boxes {*}[$region getBoundaries] }
+}
+set ring_east 0
+set ring_south [[[dict get $ring 0 0] getBBox] yMin]
+foreach lane {0 1 2 3} { set ring_east [expr {max($ring_east, [[[dict get $ring 1 $lane] getBBox] xMax])}] }
+foreach bank {0 1} { set ring_south [expr {min($ring_south, [[[dict get $ring $bank 0] getBBox] yMin])}] }
+foreach inst [$block getInsts] {
+    if {![string match u_burst.* [$inst getName]] || [$inst findITerm CLK] eq "NULL" || ![$inst isPlaced]} continue
+    incr in_unit
+    lassign [center [$inst getBBox]] x y
+    set inside 0
+    foreach box $boxes {
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { set inside 1 }
+    }
+    if {!$inside} { incr outside }
+}
 if {$column ne "NULL"} {
     set box [lindex [$column getBoundaries] 0]
-    set ring_east 0
-    foreach lane {0 1 2 3} { set ring_east [expr {max($ring_east, [[[dict get $ring 1 $lane] getBBox] xMax])}] }
-    foreach inst [$block getInsts] {
-        if {![string match u_burst.* [$inst getName]] || [$inst findITerm CLK] eq "NULL" || ![$inst isPlaced]} continue
-        incr in_unit
-        lassign [center [$inst getBBox]] x y
-        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} { incr outside }
-    }
     result [expr {[$box xMin] > $ring_east && [$box xMax] == [$core xMax]}] [format "burst column from %.1f um to the core's east edge, east of the ring (%.1f um)" [um [$box xMin]] [um $ring_east]]
 }
-result [expr {$column ne "NULL" && $in_unit > 0 && $outside == 0}] "$in_unit burst unit registers, $outside outside the burst column"
+if {$strip ne "NULL"} {
+    set box [lindex [$strip getBoundaries] 0]
+    result [expr {[$box yMax] <= $ring_south}] [format "burst interface strip up to y = %.1f um, under the ring's south edge (%.1f um)" [um [$box yMax]] [um $ring_south]]
+}
+result [expr {$column ne "NULL" && $in_unit > 0 && $outside == 0}] "$in_unit burst unit registers, $outside outside the burst regions"
 
 # Pins
 proc edge_of {bterm} {
