@@ -1925,7 +1925,17 @@ Whitespace is left for the ECO, which may add 3% of instances.
 
 ``clk`` drives one tree with the macro clock pins balanced against the flops:
 skew within 0.6 ns (aim 0.3 ns), insertion at most 2.5 ns at ss, and port
-registers within 300 ps of the mean. ``hclk`` drives a small tree in the south.
+registers within 300 ps of the mean. A trunk of ``clkbuf_16`` runs from the
+pin to 16 taps, each at the weighted centre of its share of the sinks, and
+the tree builder makes the leaves below the taps. The SRAM clock pins join the
+tree after it is built, each on a buffer of its own halfway between its pin
+and the nearest ungated leaf. The groups under each tap and each clock gate
+are then balanced by their mean, and each leaf, with every sink below it,
+is padded towards the median sink latency when it comes more than 0.1 ns
+early. A leaf buffer whose clock pins are slower than 0.22 ns at ss is split
+in two across its loads' longer spread, or moved to its only load, since the
+clock pins must stay within 150 ps at tt. ``hclk`` drives a small tree in the
+south.
 The modes are ``func`` and ``shift``; in ``shift`` both clocks run at 25 MHz.
 The only crossings are the bridge's two synchronized handshake bits, the
 interrupt and the core-ready bit, whose data paths are held stable by the

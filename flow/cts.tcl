@@ -273,15 +273,19 @@ foreach iterm $sram_pins {
 # pins must stay within 150 ps at the typical corner, which is about 0.24 ns
 # at the slow one. A leaf buffer whose pins are slower than leaf_slew gets a
 # copy, fed from its own input net, that takes the half of its loads
-# farther from it, so that no load gains a stage.
+# farther from it, so that no load gains a stage. A leaf buffer with one load
+# moves next to it. Clock gates count as well as registers: in run R4 the
+# SRAM capture gates, alone on their leaves, saw 305 ps at the typical
+# corner. The limit leaves room for the routed wires.
 set leaf_slew 0.22
 set split_index 0
+set moved_leaves 0
 # A sparse leaf (six write-data registers over 440 x 550 um in run R3) needs
 # more than one split, so the split repeats on the new edges.
 for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
     set slow_leaves [dict create]
-    foreach pin [all_registers -clock_pins] {
+    foreach pin [get_pins -hierarchical */CLK] {
         set vertex [lindex [$pin vertices] 0]
         if {max([$vertex slew rise max], [$vertex slew fall max]) * 1e9 <= $leaf_slew} continue
         set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
@@ -297,20 +301,40 @@ for {set round 0} {$round < 3} {incr round} {
             lassign [$iterm getAvgXY] - x y
             lappend loads [list [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}] $x $y $iterm]
         }
-        if {[llength $loads] < 2} continue
-        set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
-        lassign [centre [lmap load $far { lrange $load 1 2 }]] x y
+        if {[llength $loads] < 2} {
+            lassign [lindex $loads 0] - x y
+            lassign [free_point [expr {$x / $micron}] [expr {$y / $micron}]] x y
+            $leaf setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+            incr moved_leaves
+            continue
+        }
+        # The loads are halved across their longer spread, and the half
+        # whose centre lies farther from the buffer moves: cut by distance
+        # alone, a net that also fed a leaf buffer 1.2 mm away gave one copy
+        # a load on each side of it.
+        set parts [halves [lmap load $loads { list [lindex $load 1] [lindex $load 2] [lindex $load 3] 1.0 }]]
+        set far {}
+        set far_distance -1
+        foreach part $parts {
+            lassign [centre $part] x y
+            set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+            if {$distance > $far_distance} {
+                set far $part
+                set far_distance $distance
+            }
+        }
+        lassign [centre $far] x y
         set net [add_buffer [[$leaf getMaster] getName] clk_split_$split_index [expr {$x / $micron}] [expr {$y / $micron}] \
             [[$leaf findITerm A] getNet]]
         foreach load $far {
-            set iterm [lindex $load 3]
+            set iterm [lindex $load 2]
             $iterm disconnect
             $iterm connect $net
         }
         incr split_index
     }
 }
-puts "leaf buffers split for slew: $split_index"
+puts "leaf buffers split for slew: $split_index, moved to their one load: $moved_leaves"
 
 # Balance between taps and gates
 # The leaf trees differ in depth, and a gate adds a stage, so the registers
@@ -423,6 +447,152 @@ foreach {phase members} $phases {
     }
 }
 puts "balance buffers: $pad_index"
+
+# SRAM clock pins on buffers of their own
+# A pin hung on a register leaf 120 to 480 um away made that leaf, and the
+# registers on it, the latest of the tree: 0.3 to 0.4 ns after the median
+# at the slow corner in run R4. Each pin gets a buffer of its own, fed from
+# the leaf buffer's input net and placed halfway between the leaf buffer and
+# the pin, so that neither net carries the whole distance (placed beside the
+# leaf buffer, the farthest pin came 0.43 ns after the median). The leaf trim
+# below brings it to the median like any other leaf.
+set sram_index 0
+foreach iterm $sram_pins {
+    set leaf [[[$iterm getNet] getFirstOutput] getInst]
+    lassign [$leaf getLocation] leaf_x leaf_y
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    set x [expr {($leaf_x + $pin_x) / 2}]
+    set y [expr {($leaf_y + $pin_y) / 2}]
+    set own [add_buffer $trunk_cell clk_sram_$sram_index [expr {$x / $micron}] [expr {$y / $micron}] [[$leaf findITerm A] getNet]]
+    $iterm disconnect
+    $iterm connect $own
+    incr sram_index
+}
+puts "SRAM clock pins on their own buffers: $sram_index"
+
+# Leaf trim
+# Groups are balanced by their mean, but the leaves of a group still differ:
+# in run R4, 98% of the sinks lay within 0.42 ns at the slow corner, while
+# the earliest leaves came 0.5 ns before the median and the latest 0.4 ns
+# after it. A leaf whose sinks come early by more than trim_tolerance gets
+# pad buffers in front of it; a late leaf buffer becomes the strongest one,
+# or gives the farther half of its loads to a copy of itself.
+set trim_tolerance 0.1
+set trim_cell sky130_fd_sc_hd__clkbuf_4
+set trim_delay 0.2
+# A leaf is any cell that drives a sink; its sinks are all those below it,
+# through the clock buffers and gates that it also drives, since padding it
+# delays them all. Leaves are taken from the largest down, and once one is
+# padded, the cells below it wait for the next pass.
+proc leaf_latencies {} {
+    set latency [dict create]
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+        dict set latency [sta::sta_to_db_pin $pin] [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+    }
+    set leaves [dict create]
+    dict for {iterm value} $latency {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL"} { dict set leaves [$driver getInst] 1 }
+    }
+    set result [dict create]
+    foreach leaf [dict keys $leaves] {
+        set values {}
+        set below {}
+        set nets [list [[clock_output $leaf] getNet]]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                if {[dict exists $latency $load]} {
+                    lappend values [dict get $latency $load]
+                } else {
+                    set output [clock_output [$load getInst]]
+                    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                        lappend below [$load getInst]
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+        if {[llength $values]} { dict set result $leaf [list $values $below] }
+    }
+    return $result
+}
+proc clock_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+set trim_index 0
+for {set pass 1} {$pass <= 5} {incr pass} {
+    estimate_parasitics -placement
+    set leaves [leaf_latencies]
+    set latency [dict create]
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+        dict set latency [sta::sta_to_db_pin $pin] [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+    }
+    set all [lsort -real [dict values $latency]]
+    set median [lindex $all [expr {[llength $all] / 2}]]
+    set padded [dict create]
+    set upsized 0
+    set late {}
+    set waiting [dict create]
+    set order [lsort -integer -decreasing -index 1 [lmap leaf [dict keys $leaves] { list $leaf [llength [lindex [dict get $leaves $leaf] 0]] }]]
+    foreach entry $order {
+        set leaf [lindex $entry 0]
+        if {[dict exists $waiting $leaf]} continue
+        lassign [dict get $leaves $leaf] values below
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        set master [[$leaf getMaster] getName]
+        if {$low < $median - $trim_tolerance} {
+            set count [expr {int(round(($median - $mean) / $trim_delay))}]
+            while {$count > 0 && $high + $count * $trim_delay > $median + $trim_tolerance + $trim_delay / 2} { incr count -1 }
+            set input [clock_input $leaf]
+            if {$count < 1 || $input eq "NULL"} continue
+            set feed [$input getNet]
+            lassign [$leaf getLocation] x y
+            $input disconnect
+            for {set index 0} {$index < $count} {incr index} {
+                set feed [add_buffer $trim_cell clk_trim_$trim_index [expr {$x / $micron}] [expr {$y / $micron}] $feed]
+                incr trim_index
+            }
+            $input connect $feed
+            dict set padded $leaf [list $mean $count]
+            foreach inst $below { dict set waiting $inst 1 }
+        } elseif {$high > $median + $trim_tolerance} {
+            if {[string match sky130_fd_sc_hd__clkbuf_* $master] && $master ne $trunk_cell} {
+                $leaf swapMaster [[ord::get_db] findMaster $trunk_cell]
+                incr upsized
+                continue
+            }
+            lappend late [$leaf getName]
+        }
+    }
+    puts [format "leaf trim pass %d: %d sinks from %.3f to %.3f ns, median %.3f, pad delay %.3f, %d leaves padded, %d upsized, %d late: %s" \
+        $pass [llength $all] [lindex $all 0] [lindex $all end] $median $trim_delay [dict size $padded] $upsized [llength $late] [lrange $late 0 9]]
+    if {![dict size $padded] && !$upsized} break
+    # Each pad is worth what a pad added in this pass.
+    if {[dict size $padded]} {
+        estimate_parasitics -placement
+        set after [leaf_latencies]
+        set shifts {}
+        dict for {leaf entry} $padded {
+            lassign $entry mean count
+            if {![dict exists $after $leaf]} continue
+            set values [lindex [dict get $after $leaf] 0]
+            lappend shifts [expr {([tcl::mathop::+ {*}$values] / [llength $values] - $mean) / $count}]
+        }
+        if {[llength $shifts]} {
+            set shifts [lsort -real $shifts]
+            set trim_delay [expr {max(0.05, [lindex $shifts [expr {[llength $shifts] / 2}]])}]
+        }
+    }
+}
+puts "leaf trim buffers: $trim_index"
 
 estimate_parasitics -placement
 join_regions

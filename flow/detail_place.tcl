@@ -5,7 +5,10 @@ load_stage 3_2_resize.odb
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 join_regions
-detailed_placement
+# Repair puts buffers along a long net's route, some of them over a macro,
+# up to 340 um from its nearest edge, beyond the legaliser's default reach
+# (207 cells failed with DPL-0036), so the reach covers half a macro.
+detailed_placement -max_displacement {800 160}
 optimize_mirroring
 check_placement -verbose
 

@@ -463,11 +463,26 @@ foreach bank {0 1} {
 set strip_region [odb::dbRegion_create $block burst_strip]
 odb::dbBox_create $strip_region [dbu $strip_x0] [dbu $core_y0] [dbu $burst_x0] [dbu $strip_y1]
 set strip_group [odb::dbGroup_create $strip_region burst_strip]
+# Cells on a port net stay in the column: the PHY port registers are placed
+# at their pins on the east edge. Nets with more loads than strip_fanout
+# (clock, resets, scan enables) do not count: through them every register
+# shares a net with the logic, and the first strip took 3,455 registers,
+# 97,000 um2, and overflowed along its length at global routing.
+set strip_fanout 64
 set interface {}
 foreach inst [$burst_group getInsts] {
+    set on_port 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {$net eq "NULL"} continue
+        foreach bterm [$net getBTerms] {
+            if {[string match phy_* [$bterm getName]]} { set on_port 1 }
+        }
+    }
+    if {$on_port} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $strip_fanout} continue
         foreach other [$net getITerms] {
             if {[[$other getInst] getGroup] eq $logic_group} { lappend interface $inst; break }
         }

@@ -20,12 +20,14 @@ foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
 }
 
-# Buffers that the timing-driven steps insert belong to no region, and the
-# placer then spread them over the whole die: with the interface strip, the
-# top level never converged (overflow 0.5 after 1,600 iterations, wire length
-# 40 m against 5 m). The steps therefore only weight the nets, and repair
-# runs after placement.
-global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
+# Wire length only. Buffers that the timing-driven steps insert belong to no
+# region, and the placer then spread them over the whole die: with the
+# interface strip, the top level never converged (overflow 0.5 after 1,600
+# iterations, wire length 40 m against 5 m). With the steps weighting nets
+# only, placement took 48 minutes against 4 without them, for the same wire
+# length (9.78 against 9.75 m), so repair and timing wait for the stages
+# after placement.
+global_placement -density $place_density
 
 foreach blockage $blockages {
     lassign $blockage x0 y0 x1 y1 soft

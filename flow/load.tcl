@@ -130,20 +130,52 @@ proc join_regions {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set joined 0
+    set boxes {}
     foreach group [$block getGroups] {
         set region [$group getRegion]
         if {$region eq "NULL"} continue
-        foreach box [$region getBoundaries] {
-            foreach inst [$block getInsts] {
-                if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced] || [$inst isFixed]} continue
-                lassign [$inst getLocation] x y
-                set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1)}]
-                set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1)}]
-                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-                    $group addInst $inst
-                    incr joined
+        foreach box [$region getBoundaries] { lappend boxes [list $group $box] }
+    }
+    # Macros with their keep-outs: a cell there has to leave, and one that
+    # repair put over a macro next to a region (wire buffers over the lowest
+    # ring row, beside the interface strip) can only go into that region.
+    set macros {}
+    set reach [expr {round(60 * [$block getDbUnitsPerMicron])}]
+    set halo [expr {round(5 * [$block getDbUnitsPerMicron])}]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced] || [$inst isFixed]} continue
+        lassign [$inst getLocation] x y
+        set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1)}]
+        set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1)}]
+        set target NULL
+        foreach entry $boxes {
+            lassign $entry group box
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} { set target $group }
+        }
+        if {$target eq "NULL"} {
+            set covered 0
+            foreach box $macros {
+                if {$x >= [$box xMin] - $halo && $x < [$box xMax] + $halo && $y >= [$box yMin] - $halo && $y < [$box yMax] + $halo} { set covered 1 }
+            }
+            if {$covered} {
+                set nearest $reach
+                foreach entry $boxes {
+                    lassign $entry group box
+                    set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+                    set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+                    if {$dx + $dy < $nearest} {
+                        set nearest [expr {$dx + $dy}]
+                        set target $group
+                    }
                 }
             }
+        }
+        if {$target ne "NULL"} {
+            $target addInst $inst
+            incr joined
         }
     }
     puts "Cells joining their region's group: $joined"
