@@ -115,6 +115,18 @@ routing.
      - 0 after detailed route
      - e1_eco_trial.rst
 
+   * - R5
+     - RTL 48ba8f7, flow 598205e
+     - clock tree and repair; global route stopped
+     - 63,837
+     - 45.95%
+     - -1.145
+     - -485.2
+     - +0.020 (ff)
+     - 86,683 (3 rounds, without the clock)
+     - not run
+     - r5_interface_strip.rst
+
 The cell counts are those of the synthesized netlist (ABC's delay script,
 ``SYNTH_ARGS = -noabc``, no adder map), before scan, taps and repair. The
 stock script gave 47,330 cells on the RTL of P1.

@@ -9,7 +9,7 @@ slave on its own clock holds configuration and counters. It is one flat block in
 macros, to be closed at 83.33 MHz (`clk`, 12.0 ns) with a 62.5 MHz fabric clock (`hclk`), and a second
 revision, `athenry_bpe_eco`, repairs hold and slew on the routed base for the industrial stepping.
 
-![placed layout of run R3: logic west of the staging ring's eight SRAMs, the burst unit in its column at the PHY edge, the descriptor cache north-west](runs/layout.png)
+![placed layout of run R5 (flow/layout_picture.py): logic west of the staging ring's eight SRAMs, the burst unit in its column at the PHY edge and its interface cells in a strip under the ring, the descriptor cache north-west](runs/layout.png)
 
 ## Status
 
@@ -21,6 +21,12 @@ Neither revision is signed off. The figures below name their run; the run record
   clock tree (-0.337 ns after the tree's repair, hold met at ss, tt and ff) and a global route of three
   rounds, whose overflow (29,589) is less than half of R3's but not yet routable
   (runs/r4_chained_rtl.rst).
+- Run R5 (RTL 48ba8f7, flow 598205e) moved the burst unit's interface cells (456, on nets of at most 64
+  loads) into a strip under the ring, which took them off the ring's row channels, and trimmed the clock
+  tree: skew 0.52 ns at ss and no clock pin over 150 ps at tt on placement parasitics (R4: 1.14 ns, 11
+  pins). Setup after the tree's repair is -1.145 ns (TNS -485 ns), worse than R4 because placement is
+  now on wire length only; global routing still does not converge, over the ring's macros and in the logic
+  band (runs/r5_interface_strip.rst). No layout of the current RTL is routed.
 - The last complete sign-off is run R2 (RTL 1740785, flow 3cb1624, old floorplan): `SIGNOFF FAIL`, every
   failure in signoff/pending (runs/r2_first_full_pass.rst).
 - Run R3 (R2's netlist, flow 77e32e4) placed the burst unit in its own column at the PHY edge and built
@@ -36,7 +42,7 @@ Neither revision is signed off. The figures below name their run; the run record
 | setup, every mode, 360 ps uncertainty, ss 1.60 V 100 C, 5% OCV | slack >= 0 | -2.198 ns WNS (func, ss), TNS -53.87 ns; after the tree's repair on placement parasitics -0.422 ns (R3) and -0.337 ns (R4, chained RTL) | R2 sign-off; R3; R4 |
 | hold, base revision, 40 ps, ss, tt and ff | slack >= 0 | -0.934 ns (ss), -0.668 ns (tt), -0.371 ns (ff); after the tree met at all three in R3 (226 hold buffers) and R4 (288), not routed | R2 sign-off; R3; R4 |
 | max transition, data / clock | 1.5 ns / 0.5 ns (150 ps at tt) | data: 2,807 pins over at ss; clock pins at tt 150.85 ps (16 pins) in R2, 183.7 ps (8 pins) after R3's tree | R2 sign-off; R3 clock report |
-| clock skew | 0.6 ns | R2 after routing: 3.25 ns (ss), 1.95 ns (tt), 1.17 ns (ff) on sign-off's extraction; R3 after the tree: 0.921 ns (ss), 0.522 ns (tt) | `scripts/clock_report.tcl` |
+| clock skew | 0.6 ns | R5 after the tree: 0.52 ns (ss) on placement parasitics; R2 after routing: 3.25 ns (ss), 1.95 ns (tt), 1.17 ns (ff) on sign-off's extraction; R3 after the tree: 0.921 ns (ss), 0.522 ns (tt) | `scripts/clock_report.tcl` |
 | port registers from the mean clock arrival | sign-off's 0.5 ns window | 1.328 ns at ss after routing in R2; 0.124 ns worst (PHY) after R3's tree at ss | R2 sign-off; R3 clock report |
 | static IR drop per rail, 6 mW per SRAM | 3% | not measured on a current layout; 0.99% (vccd1), 1.09% (vssd1) on the exploratory layout | S1 |
 | die area | at most 7,250,000 um2 (locked outline) | 7.16 mm2 (R2, R3); 7.23 mm2 for the chained RTL in the CI dry run | R2; CI |
@@ -69,14 +75,16 @@ at three corners; stage rebuilds by content; the ECO script, its sign-off config
 hold-buffer check; doc/integration.rst.
 
 Open, each with its figure in signoff/pending or the run records:
-- No layout of the current RTL is routed. R4's global route still overflows at the west mouths of the
-  ring's row channels and over bank 0; the next run must make it converge (layer adjustments, channel
-  widths or read data over the macros, runs/r4_chained_rtl.rst) before detailed routing and sign-off.
+- No layout of the current RTL is routed. R4's global route overflowed at the west mouths of the ring's
+  row channels; R5's interface strip took the burst unit's nets off them, but the ring's write data is
+  still routed over the macros and the logic band west of the ring overflows too (runs/r5_interface_strip.rst).
+  The next floorplan must give the write data a path into the ring and spread the logic over the west of
+  the die, with timing-driven placement again, before detailed routing and sign-off.
 - Setup, hold, slew, capacitance, antennas, port skew and clock slew are R2's figures until R4 is signed
   off; the gate-level bench, power and IR drop need a final netlist with the `scan_mode` gate.
-- Clock skew before routing is 1.14 ns at ss on R4 and 0.92 ns on R3 (0.58 ns on R3's denser placement
-  E), over the 0.6 ns limit, and R2's tree grew to 3.25 ns after routing; insertion is 5.3 to 6.2 ns at ss against the
-  specification's 2.5 ns aim. Eight clock pins at tt are over 150 ps on sparse write-data leaves.
+- Clock skew before routing is 0.52 ns at ss on R5 (1.14 ns on R4), within the 0.6 ns limit but not yet
+  measured after routing, where R2's tree grew to 3.25 ns; insertion is 5.2 to 5.8 ns at ss against the
+  specification's 2.5 ns aim. No clock pin is over 150 ps at tt on R5's placement.
 - The intake's syndrome paths (alloc pins to `alloc_ready`) miss setup at placement by 1.5 ns in R3.
 - The ECO revision has not been run on a base that meets its own targets, and its trial resized or moved
   4.85% of cells against 2%.
@@ -85,7 +93,8 @@ Open, each with its figure in signoff/pending or the run records:
   arriving, and the silencing after a flag ends at the burst boundary (doc/design_review.rst).
 - Five mutants survive (a clock-gate pin, `place_valid_q`, a fetch constant, `part_underran_q`,
   `retire_valid`); no test has yet been written for them.
-- CI took 26 minutes in a clean-clone dry run, over its 20-minute aim.
+- CI: a clean-clone dry run of `.ci/run` on commit c6184f4 passed in 6 min 20 s (placement on wire length
+  alone took 1.2 minutes where timing-driven placement took 22); the 20-minute aim is met.
 - Release 1.0 is not declared.
 
 ## Building and testing
