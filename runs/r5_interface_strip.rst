@@ -73,6 +73,11 @@ Figures
      - total overflow 86,683; what is left lies over the ring's macros
        (edges of no capacity) and in the logic band west of the ring at
        (1,000, 600) um, mostly the ring's write data (``u_ring.bank_data``)
+   * - global route after the tree, 3 rounds, as R4 was judged
+     - overflow 96,603 with met1/met2 adjustments 0.45/0.35 (R4: 29,589) and
+       43,359 with 0.2/0.2 (R4: 7,801); wire length 12.3 and 12.1 m (R4:
+       9.08 and 8.80 m); the most over bank 0 (x 1,600 to 2,000 um, y 800 to
+       1,400 um), under the ring along the strip, and in the logic band
    * - global route of the routing stage, 20 rounds
      - still in its maze routing after three hours; stopped
 
@@ -80,8 +85,11 @@ Reading
 -------
 
 The strip takes the interface off the ring's middle, and the clock tree meets
-the clock-pin slew limit at tt with half of R4's skew. Global routing still
-does not converge: the ring's own write data cannot get through the row
+the clock-pin slew limit at tt with half of R4's skew. Judged as R4 was, the
+global route is worse, not better: a third more wire and three to five times
+the overflow. The placement on wire length alone ends with 9.7 m of wire
+against R4's 5.9 m after legalisation, and the strip's nets now run under the
+ring as well. Global routing does not converge: the ring's own write data cannot get through the row
 channels and the router takes it over the macros, and the logic, packed at
 0.42 into a band beside the ring while the west third of the die stays empty,
 adds its own overflow at the band. Placing on wire length alone cost setup

@@ -25,8 +25,9 @@ Neither revision is signed off. The figures below name their run; the run record
   loads) into a strip under the ring, which took them off the ring's row channels, and trimmed the clock
   tree: skew 0.52 ns at ss and no clock pin over 150 ps at tt on placement parasitics (R4: 1.14 ns, 11
   pins). Setup after the tree's repair is -1.145 ns (TNS -485 ns), worse than R4 because placement is
-  now on wire length only; global routing still does not converge, over the ring's macros and in the logic
-  band (runs/r5_interface_strip.rst). No layout of the current RTL is routed.
+  now on wire length only; global routing is worse than R4's at the same settings (43,359 against 7,801
+  overflow after three rounds, 12.1 against 8.8 m of wire), over the ring's macros, under the ring and in
+  the logic band (runs/r5_interface_strip.rst). No layout of the current RTL is routed.
 - The last complete sign-off is run R2 (RTL 1740785, flow 3cb1624, old floorplan): `SIGNOFF FAIL`, every
   failure in signoff/pending (runs/r2_first_full_pass.rst).
 - Run R3 (R2's netlist, flow 77e32e4) placed the burst unit in its own column at the PHY edge and built
