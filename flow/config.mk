@@ -13,6 +13,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(R
 export VERILOG_FILES ?= $(addprefix $(REPO)/,$(RTL_FILES))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(REPO)/flow/athenry_bpe.sdc
+export SYNTH_CANONICALIZE_TCL = $(REPO)/flow/synth_keep.tcl
 
 # SRAM macros, run-time views from flow/macro_views.tcl
 export ADDITIONAL_LEFS = $(MACRO_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \

@@ -202,7 +202,7 @@ foreach iterm [dict keys $gates] { dict set gate_cells [$iterm getInst] 1 }
 # The builder works on the listed nets only, so the trunk is kept as built,
 # and splits the list at spaces, so the names go in as one string.
 estimate_parasitics -placement
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_ties
 set leaf_nets [join [lmap net [concat $taps [dict values $gates] [list $fabric_tap]] { $net getName }]]
 clock_tree_synthesis -clk_nets $leaf_nets -root_buf $trunk_cell \
     -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} -sink_clustering_enable

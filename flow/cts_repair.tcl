@@ -17,8 +17,8 @@ set cells_before [llength [[ord::get_db_block] getInsts]]
 repair_timing -hold -hold_margin 0.02
 puts "hold buffers: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]"
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 join_regions
+write_db $build/4_2_repair.odb
 detailed_placement
 check_placement -verbose
 

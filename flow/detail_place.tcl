@@ -3,7 +3,6 @@
 source [file join [file dirname [info script]] load.tcl]
 load_stage 3_2_resize.odb
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 join_regions
 # Repair puts buffers along a long net's route, some of them over a macro,
 # up to 340 um from its nearest edge, beyond the legaliser's default reach

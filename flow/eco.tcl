@@ -157,7 +157,6 @@ foreach inst [$block getInsts] {
         lappend freed [list $inst $status]
     }
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 join_regions
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }

@@ -66,7 +66,7 @@ $(MACRO_VIEWS) &: $(HASH)/macro_views.inputs
 # by date and would keep a netlist that our hash has found out of date.
 synth: $(FLOW_BUILD)/1_synth.v
 
-$(HASH)/synth.inputs: $(RTL_SOURCES) flow/config.mk flow/athenry_bpe.sdc $(HASH)/macro_views.inputs
+$(HASH)/synth.inputs: $(RTL_SOURCES) flow/config.mk flow/synth_keep.tcl flow/athenry_bpe.sdc $(HASH)/macro_views.inputs
 
 $(FLOW_BUILD)/1_synth.v: $(HASH)/synth.inputs | $(MACRO_VIEWS)
 	@mkdir -p $(FLOW_BUILD)
@@ -100,7 +100,7 @@ $(FLOW_BUILD)/2_3_pdn.odb: $(HASH)/pdn.inputs | $(FLOW_BUILD)/2_2_scan.odb
 # Placement
 place: $(FLOW_BUILD)/3_place.odb
 
-$(HASH)/global_place.inputs: flow/global_place.tcl flow/scan_stitch.tcl $(STAGE_COMMON) $(HASH)/pdn.inputs
+$(HASH)/global_place.inputs: flow/global_place.tcl flow/fanout_tree.tcl flow/scan_stitch.tcl $(STAGE_COMMON) $(HASH)/pdn.inputs
 
 $(FLOW_BUILD)/3_1_global_place.odb: $(HASH)/global_place.inputs | $(FLOW_BUILD)/2_3_pdn.odb
 	$(call stage,global_place)

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] load.tcl]
 load_stage 2_3_pdn.odb
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_ties
 
 # Blockages
 # The placer counts every blockage of the die as fixed area inside each
@@ -42,6 +42,7 @@ set logic [$block findGroup logic]
 odb::dbGroup_destroy $logic
 odb::dbRegion_destroy [$block findRegion logic]
 
+source $repo/flow/fanout_tree.tcl
 source $repo/flow/scan_stitch.tcl
 
 estimate_parasitics -placement

@@ -179,4 +179,26 @@ proc join_regions {} {
         }
     }
     puts "Cells joining their region's group: $joined"
+    # Legalisation follows: the tie padding goes by the groups just joined.
+    pad_ties
+}
+
+# Tie cells
+# A conb_1 beside some cells breaks npc.2, so each keeps a site free on either
+# side. The legaliser crashed in its padding check (signal 11 in groupRefine)
+# with a padded tie inside a region's group (run R6, after the tree's
+# repair), so ties in a group go without the padding.
+proc pad_ties {} {
+    set ties {}
+    set grouped 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} continue
+        if {[$inst getGroup] ne "NULL"} {
+            incr grouped
+        } else {
+            lappend ties [$inst getName]
+        }
+    }
+    if {[llength $ties]} { set_placement_padding -instances [get_cells $ties] -left 1 -right 1 }
+    puts "Tie cells padded: [llength $ties], in a group without padding: $grouped"
 }

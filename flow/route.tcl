@@ -6,7 +6,6 @@ load_stage 4_cts.odb all
 set block [ord::get_db_block]
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Clock nets
 # The tree's non-default rules made the incremental router fail on a clock
