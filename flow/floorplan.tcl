@@ -446,23 +446,23 @@ puts [format "Logic region up to x = %.1f um, %d cells" $logic_x1 [llength [$log
 
 # Burst interface strip
 # The unit's cells that share a net with the logic (its input registers and
-# the cells that drive the logic) go to a strip under the ring, which runs
-# from the logic region to the column. The nets between the logic and the
-# unit then end at the strip's west end, and the unit's own nets cross under
-# the ring, rather than through its row channels, which carry the ring's
-# write and read data: with the column alone, 736 nets crossed the ring's
-# middle, 180 of them in the channel over lane 0 and 150 over lane 1, and
-# global routing overflowed at those channels' west mouths (run R4). A
-# second box on the burst region made the global placer diverge (GPL-0307),
-# so the strip is a region of its own.
+# the cells that drive the logic) go to a strip under the ring, at the foot
+# of the column. The nets between the logic and the unit then run under the
+# ring, rather than through its row channels, which carry the ring's write
+# and read data: with the column alone, 736 nets crossed the ring's middle,
+# 180 of them in the channel over lane 0 and 150 over lane 1, and global
+# routing overflowed at those channels' west mouths (run R4). The strip is
+# as wide as its cells need at the placement density, with the column's
+# room for repair: a strip from the logic region to the column let the
+# placer spread the interface registers along it, and their nets to the
+# column ran diagonally over the lowest macros (run R6). A second box on the
+# burst region made the global placer diverge (GPL-0307), so the strip is a
+# region of its own.
 set strip_x0 $logic_x1
 set strip_y1 $core_y1
 foreach bank {0 1} {
     set strip_y1 [expr {min($strip_y1, [um [[[dict get $ring $bank 0] getBBox] yMin]] - $macro_halo)}]
 }
-set strip_region [odb::dbRegion_create $block burst_strip]
-odb::dbBox_create $strip_region [dbu $strip_x0] [dbu $core_y0] [dbu $burst_x0] [dbu $strip_y1]
-set strip_group [odb::dbGroup_create $strip_region burst_strip]
 # Cells on a port net stay in the column: the PHY port registers are placed
 # at their pins on the east edge. Nets with more loads than strip_fanout
 # (clock, resets, scan enables) do not count: through them every register
@@ -489,6 +489,16 @@ foreach inst [$burst_group getInsts] {
         if {[lindex $interface end] eq $inst} break
     }
 }
+set strip_area 0
+foreach inst $interface {
+    set master [$inst getMaster]
+    set strip_area [expr {$strip_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set strip_x0 [expr {max($strip_x0, $burst_x0 - $burst_growth * $strip_area / ($place_density * ($strip_y1 - $core_y0)))}]
+set strip_x0 [expr {$core_x0 + floor(($strip_x0 - $core_x0) / $site_width) * $site_width}]
+set strip_region [odb::dbRegion_create $block burst_strip]
+odb::dbBox_create $strip_region [dbu $strip_x0] [dbu $core_y0] [dbu $burst_x0] [dbu $strip_y1]
+set strip_group [odb::dbGroup_create $strip_region burst_strip]
 foreach inst $interface {
     $burst_group removeInst $inst
     $strip_group addInst $inst

@@ -24,7 +24,7 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 # A placement that does not route shows its overflow in the report after 20
 # rounds instead of leaving the router searching for an hour (run R3).
-global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $build/reports/5_1_congestion.rpt
+global_route -congestion_iterations 20 -allow_congestion -verbose -congestion_report_file $build/reports/5_1_congestion.rpt
 
 # Repair on routed estimates
 # The first run lost 3.6 ns of setup and 1.1 ns of hold from the tree's

@@ -127,6 +127,18 @@ routing.
      - not run
      - r5_interface_strip.rst
 
+   * - R6
+     - RTL 48ba8f7, flow e7f3f04
+     - clock tree and repair; routing stage stopped after its global route
+     - 64,066
+     - 46.03%
+     - -0.634
+     - -132.2
+     - +0.021 (ff)
+     - 15,817 (3 rounds); 31,674 (20 rounds)
+     - not run
+     - r6_pin_registers.rst
+
 The cell counts are those of the synthesized netlist (ABC's delay script,
 ``SYNTH_ARGS = -noabc``, no adder map), before scan, taps and repair. The
 stock script gave 47,330 cells on the RTL of P1.
