@@ -16,10 +16,12 @@ foreach net [$block getNets] {
 }
 
 # Global routing
-# Lower layers keep more tracks back for pin access. These adjustments
-# routed a flat sky130 block with six SRAMs where the stock 0.2 overflowed.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+# Lower layers keep more tracks back for pin access. At 0.45 on met1 and
+# 0.35 on met2, more congestion rounds made the overflow grow (run R6:
+# 15,817 after 3 rounds, 31,674 after 20); at 0.3 and 0.25 it fell with each
+# round (run R7: 4,730 after 3 rounds, 1,348 after 8).
+set_global_routing_layer_adjustment met1 0.3
+set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 # A placement that does not route shows its overflow in the report after 20
