@@ -1,17 +1,33 @@
-# Hold and slew ECO of the industrial revision, on the routed base database
+# Repair on a routed database: the hold and slew ECO of the industrial
+# revision, and the base revision's own last repair after detailed routing
+#
+# flow/route_repair.tcl sets repair_mode to base and sources this script.
 
 source [file join [file dirname [info script]] load.tcl]
 source $repo/flow/eco_wires.tcl
-set eco_build $::env(ECO_BUILD)
-set reports $eco_build/reports
-file mkdir $reports
+if {![info exists repair_mode]} { set repair_mode eco }
 set ::clock_tree_built 1
 
-# Base database
-# We start from 6_final.odb, the layout that the base revision signs off, so
-# that sign-off's extraction of it can be read and the frozen check compares
-# against it. Its fill goes out here and is placed again after routing.
-set base_database $build/6_final.odb
+# Start
+# The ECO starts from 6_final.odb, the layout that the base revision signs
+# off, so that sign-off's extraction of it can be read and the frozen check
+# compares against it; its fill goes out here and is placed again after
+# routing. The base's repair starts from the detailed route, whose wires are
+# the first that show the long nets as they are: on run R7, global routing
+# gave 7,846 slew and capacitance misses that placement's estimates had not,
+# and repair on global routing, which reroutes every changed net in the
+# congested router, was still on its first pass after 40 minutes.
+if {$repair_mode eq "eco"} {
+    set eco_build $::env(ECO_BUILD)
+    set base_database $build/6_final.odb
+    set mode_sdc $repo/flow/athenry_bpe_eco.sdc
+} else {
+    set eco_build $build
+    set base_database $build/5_route.odb
+    set mode_sdc $repo/flow/athenry_bpe.sdc
+}
+set reports $eco_build/reports
+file mkdir $reports
 read_db $base_database
 set block [ord::get_db_block]
 remove_fillers
@@ -61,7 +77,7 @@ foreach corner $corners { set_parasitics $corner }
 estimate_parasitics -placement
 foreach corner $corners { read_spef -corner $corner [dict get $spef $corner] }
 
-read_sdc $repo/flow/athenry_bpe_eco.sdc
+read_sdc $mode_sdc
 
 # Test controls left free, as in the flow's stages
 set_false_path -from [get_ports {scan_en scan_mode}]
@@ -116,7 +132,12 @@ set base_antennas [check_antennas]
 # buffers where that is not enough. The margin covers the new wires, which
 # are timed on placement estimates until sign-off extracts them.
 set_dont_use $delay_cells
-repair_design -slew_margin 10 -cap_margin 10
+if {$repair_mode eq "eco"} {
+    repair_design -slew_margin 10 -cap_margin 10
+} else {
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -repair_tns 100
+}
 report_state "after slew repair"
 
 # Hold
@@ -126,7 +147,11 @@ report_state "after slew repair"
 # uncertainty covers the reroute of the new nets, and the buffer cap keeps
 # the ECO inside its budget of added cells.
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 0.02 -skip_buffer_removal -max_buffer_percent 1.5
+if {$repair_mode eq "eco"} {
+    repair_timing -hold -hold_margin 0.02 -skip_buffer_removal -max_buffer_percent 1.5
+} else {
+    repair_timing -hold -hold_margin 0.02 -skip_buffer_removal
+}
 set_dont_use $delay_cells
 
 # Setup
@@ -204,10 +229,7 @@ puts "ECO: $added cells added, $resized resized, $moved moved, $rerouted nets re
 # maze routing after 70 minutes on run R2's 7,565 changed nets, where this
 # takes three. Ten rounds on the overflow are enough: with fifty the router
 # took 20 minutes and still left some, which the detailed router settles.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+routing_adjustments
 global_route -allow_congestion -congestion_iterations 10
 
 # Detailed routing of the nets without wires
@@ -232,7 +254,16 @@ while {$violations > $base_antennas && $round < 3} {
 }
 check_antennas -report_file $reports/eco_antenna.rpt
 
-# Fill
+report_state "after routing"
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout input} > $reports/repair_setup_paths.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout input} > $reports/repair_hold_paths.rpt
+
+# Fill: the base's final stage places it
+if {$repair_mode eq "base"} {
+    global_connect
+    write_db $build/5_3_repair.odb
+    return
+}
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement -verbose

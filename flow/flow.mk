@@ -34,7 +34,7 @@ DONE = cp $< $(<:.inputs=.done)
 # run again. hash-adopt takes the outputs in FLOW_BUILD as built from the
 # present inputs.
 HASHED := macro_views synth floorplan scan_replace pdn global_place resize detail_place place_picture \
-	cts cts_repair route route_detail final klayout_tech gds
+	cts cts_repair route route_detail route_repair final klayout_tech gds
 
 .PHONY: hash-adopt
 hash-adopt: $(HASHED:%=$(HASH)/%.inputs)
@@ -171,11 +171,17 @@ $(HASH)/route_detail.inputs: flow/route_detail.tcl $(STAGE_COMMON) $(HASH)/route
 $(FLOW_BUILD)/5_route.odb: $(HASH)/route_detail.inputs | $(FLOW_BUILD)/5_1_grt.odb
 	$(call stage,route_detail)
 
+# Repair on the detailed route, with the ECO's machinery
+$(HASH)/route_repair.inputs: flow/route_repair.tcl flow/eco.tcl flow/eco_wires.tcl $(STAGE_COMMON) $(HASH)/route_detail.inputs
+
+$(FLOW_BUILD)/5_3_repair.odb: $(HASH)/route_repair.inputs | $(FLOW_BUILD)/5_route.odb
+	$(call stage,route_repair)
+
 final: $(FLOW_BUILD)/6_final.gds
 
-$(HASH)/final.inputs: flow/final.tcl $(STAGE_COMMON) $(HASH)/route_detail.inputs
+$(HASH)/final.inputs: flow/final.tcl $(STAGE_COMMON) $(HASH)/route_repair.inputs
 
-$(FLOW_BUILD)/6_final.odb: $(HASH)/final.inputs | $(FLOW_BUILD)/5_route.odb
+$(FLOW_BUILD)/6_final.odb: $(HASH)/final.inputs | $(FLOW_BUILD)/5_3_repair.odb
 	$(call stage,final)
 
 # GDS: the DEF merged with the cell and SRAM layouts by ORFS's klayout script

@@ -202,3 +202,14 @@ proc pad_ties {} {
     if {[llength $ties]} { set_placement_padding -instances [get_cells $ties] -left 1 -right 1 }
     puts "Tie cells padded: [llength $ties], in a group without padding: $grouped"
 }
+
+# Global-route layer adjustments
+# Lower layers keep more tracks back for pin access. At 0.45 on met1 and 0.35
+# on met2, more congestion rounds made the overflow grow (run R6: 15,817
+# after 3 rounds, 31,674 after 20); at 0.3 and 0.25 it fell with the rounds
+# (run R7: 4,730 after 3, 1,348 after 8, 2,330 after 20).
+proc routing_adjustments {} {
+    foreach {layer adjustment} {met1 0.3 met2 0.25 met3 0.1 met4 0.1} {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
