@@ -1893,13 +1893,15 @@ unit's cell area at the placement density, plus a quarter for repair buffers
 and the clock tree (124 um for 9,401 cells and 117,800 um2 of the frozen RTL).
 The ring stands one channel west of it. The unit's cells that share a net
 with the rest of the logic (its interface registers and the cells that drive
-the logic) form a third region, a strip under the ring from the logic region
-to the column, below the ring's lowest macros. The nets between the logic and
-the unit then end at the strip's west end and the unit's own nets run under
-the ring, so the ring's row channels carry only the ring's write and read
-data: with the column alone, 736 nets crossed the middle of the ring, 180 of
-them in one channel, and global routing did not converge at the channels'
-west mouths (run R4). Every other cell is in a region west of the ring, so no
+the logic) form a third region, a strip under the ring's lowest macros at the
+foot of the column, as wide as its cells need at the placement density. The
+nets between the logic and the unit then run under the ring, so the ring's
+row channels carry only the ring's write and read data: with the column
+alone, 736 nets crossed the middle of the ring, 180 of them in one channel,
+and global routing did not converge at the channels' west mouths (run R4).
+A strip reaching from the logic region to the column let the interface
+registers spread along it, and their nets to the column ran over the lowest
+macros (run R6). Every other cell is in a region west of the ring, so no
 logic fills the ring's channels. Without the
 burst region, the placer kept the unit in the west with the rest of the logic,
 and its paths to the PHY registers crossed all eight macros on 0.7 to 2.8 mm
@@ -1915,8 +1917,14 @@ channel of at least 60 um on each side with pins, and rows beside macros are at
 least 14 um tall so that they get taps. Each macro address, chip-select and
 mask pin has its own ``u_pin_drv`` inverter placed at the pin, with a
 ``buf_8`` beside it that gives it a sharp input edge, and each read pin its
-``read_data_q`` capture flop within 50 um. The floorplan script finds
-macros, drivers and pins by query.
+``read_data_q`` capture flop within 50 um. Synthesis keeps every register of
+the SRAM wrappers, so each macro has its own pin registers: flat synthesis
+had merged those of the four lanes of a bank, whose nets then crossed the
+ring's macro rows (run R6). The ``scan_en`` and ``core_rst_n`` trees are built
+after global placement, one per ring channel with its root at the channel's
+west mouth and one for the cells east of the ring, so that none of their
+branches crosses a macro row. The floorplan script finds macros, drivers and
+pins by query.
 
 Signals route on met1 to met4. The power grid uses met4 and met5, with the
 macros joined on met4, and is fed at the ends of its met5 straps on the west

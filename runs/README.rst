@@ -139,6 +139,18 @@ routing.
      - not run
      - r6_pin_registers.rst
 
+   * - R7
+     - RTL 48ba8f7, flow c05afaf (routing e89c1c2, no repair at global routing)
+     - detailed routing started
+     - 64,066
+     - 46.03%
+     - -0.516
+     - -61.0
+     - +0.026 (ff)
+     - 2,330 (20 rounds)
+     - not yet measured
+     - r7_strip_at_column.rst
+
 The cell counts are those of the synthesized netlist (ABC's delay script,
 ``SYNTH_ARGS = -noabc``, no adder map), before scan, taps and repair. The
 stock script gave 47,330 cells on the RTL of P1.

@@ -9,7 +9,7 @@ slave on its own clock holds configuration and counters. It is one flat block in
 macros, to be closed at 83.33 MHz (`clk`, 12.0 ns) with a 62.5 MHz fabric clock (`hclk`), and a second
 revision, `athenry_bpe_eco`, repairs hold and slew on the routed base for the industrial stepping.
 
-![placed layout of run R5 (flow/layout_picture.py): logic west of the staging ring's eight SRAMs, the burst unit in its column at the PHY edge and its interface cells in a strip under the ring, the descriptor cache north-west](runs/layout.png)
+![placed layout of run R7 (flow/layout_picture.py): logic west of the staging ring's eight SRAMs, the burst unit in its column at the PHY edge with its interface cells at the column's foot under the ring, the descriptor cache north-west](runs/layout.png)
 
 ## Status
 
@@ -17,39 +17,39 @@ Neither revision is signed off. The figures below name their run; the run record
 
 - The RTL is at commit 48ba8f7 (allocations chained into one burst, boundary registers at the burst unit,
   one-entry intake reserve). Its bench, mutants and coverage figures are from `signoff run --only
-  design,bench,mutants,coverage` on that RTL. Run R4 took it through the burst-column floorplan to the
-  clock tree (-0.337 ns after the tree's repair, hold met at ss, tt and ff) and a global route of three
-  rounds, whose overflow (29,589) is less than half of R3's but not yet routable
-  (runs/r4_chained_rtl.rst).
-- Run R5 (RTL 48ba8f7, flow 598205e) moved the burst unit's interface cells (456, on nets of at most 64
-  loads) into a strip under the ring, which took them off the ring's row channels, and trimmed the clock
-  tree: skew 0.52 ns at ss and no clock pin over 150 ps at tt on placement parasitics (R4: 1.14 ns, 11
-  pins). Setup after the tree's repair is -1.145 ns (TNS -485 ns), worse than R4 because placement is
-  now on wire length only; global routing is worse than R4's at the same settings (43,359 against 7,801
-  overflow after three rounds, 12.1 against 8.8 m of wire), over the ring's macros, under the ring and in
-  the logic band (runs/r5_interface_strip.rst). No layout of the current RTL is routed.
+  design,bench,mutants,coverage` on that RTL.
+- Run R6 (flow e7f3f04) found that synthesis had merged the pin registers of lanes 1 to 3 into lane 0's,
+  whose nets then crossed the ring's macro rows, and that the name-order trees of `scan_en` and
+  `core_rst_n` crossed them too. Each macro now keeps its own pin registers and the two trees are built
+  again by channel after placement: global-route overflow after the tree fell from R5's 96,603 to 15,817
+  (three rounds, the same settings), wire from 12.3 to 9.3 m (runs/r6_pin_registers.rst).
+- Run R7 (flow c05afaf and later, builds r15 and r18) puts the interface strip at the column's foot. Its
+  global route converges at met1/met2 adjustments of 0.3/0.25 (2,330 overflow after 20 rounds, 9.65 m);
+  setup after the tree's repair is -0.516 ns at ss, hold met at ss, tt and ff; skew 0.768 ns at ss on
+  placement parasitics, over the 0.6 ns limit. On the global route's parasitics setup is -9.72 ns, from
+  7,846 slew and capacitance misses on long register-file nets that repair at placement did not see;
+  repair on the global route was too slow and now runs on the detailed route (`flow/route_repair.tcl`).
+  R7 is the first layout of the current RTL in detailed routing (runs/r7_strip_at_column.rst).
 - The last complete sign-off is run R2 (RTL 1740785, flow 3cb1624, old floorplan): `SIGNOFF FAIL`, every
-  failure in signoff/pending (runs/r2_first_full_pass.rst).
-- Run R3 (R2's netlist, flow 77e32e4) placed the burst unit in its own column at the PHY edge and built
-  the new clock tree; global routing did not converge, because RTL 1740785's burst unit reads 768 bits of
-  register tables across the ring (runs/r3_burst_column.rst). The chained RTL registers that interface.
+  failure in signoff/pending (runs/r2_first_full_pass.rst). Runs R3 to R5 are recorded in runs/.
 - The ECO revision has its script, configuration and hold-buffer check; one trial on R2's database (E1)
-  measured the script, not the revision (runs/e1_eco_trial.rst).
+  measured the script, not the revision (runs/e1_eco_trial.rst). The base revision's repair after
+  detailed routing now uses the same script.
 
 ## Targets and results
 
 | target (specification) | limit | measured | source |
 | --- | --- | --- | --- |
-| setup, every mode, 360 ps uncertainty, ss 1.60 V 100 C, 5% OCV | slack >= 0 | -2.198 ns WNS (func, ss), TNS -53.87 ns; after the tree's repair on placement parasitics -0.422 ns (R3) and -0.337 ns (R4, chained RTL) | R2 sign-off; R3; R4 |
-| hold, base revision, 40 ps, ss, tt and ff | slack >= 0 | -0.934 ns (ss), -0.668 ns (tt), -0.371 ns (ff); after the tree met at all three in R3 (226 hold buffers) and R4 (288), not routed | R2 sign-off; R3; R4 |
+| setup, every mode, 360 ps uncertainty, ss 1.60 V 100 C, 5% OCV | slack >= 0 | -2.198 ns WNS (func, ss), TNS -53.87 ns (R2, old RTL); current RTL: -0.516 ns after the tree's repair on placement parasitics, -9.72 ns on the global route before repair (R7) | R2 sign-off; R7 |
+| hold, base revision, 40 ps, ss, tt and ff | slack >= 0 | -0.934 ns (ss), -0.668 ns (tt), -0.371 ns (ff) (R2); current RTL after the tree: +0.251, +0.071, +0.026 ns with 312 hold buffers on placement parasitics (R7) | R2 sign-off; R7 |
 | max transition, data / clock | 1.5 ns / 0.5 ns (150 ps at tt) | data: 2,807 pins over at ss; clock pins at tt 150.85 ps (16 pins) in R2, 183.7 ps (8 pins) after R3's tree | R2 sign-off; R3 clock report |
-| clock skew | 0.6 ns | R5 after the tree: 0.52 ns (ss) on placement parasitics; R2 after routing: 3.25 ns (ss), 1.95 ns (tt), 1.17 ns (ff) on sign-off's extraction; R3 after the tree: 0.921 ns (ss), 0.522 ns (tt) | `scripts/clock_report.tcl` |
+| clock skew | 0.6 ns | R7 after the tree: 0.768 ns (ss), 0.439 ns (tt), 0.268 ns (ff) on placement parasitics (R5: 0.52 ns at ss); R2 after routing: 3.25 ns (ss), 1.95 ns (tt), 1.17 ns (ff) on sign-off's extraction | `scripts/clock_report.tcl` |
 | port registers from the mean clock arrival | sign-off's 0.5 ns window | 1.328 ns at ss after routing in R2; 0.124 ns worst (PHY) after R3's tree at ss | R2 sign-off; R3 clock report |
 | static IR drop per rail, 6 mW per SRAM | 3% | not measured on a current layout; 0.99% (vccd1), 1.09% (vssd1) on the exploratory layout | S1 |
 | die area | at most 7,250,000 um2 (locked outline) | 7.16 mm2 (R2, R3); 7.23 mm2 for the chained RTL in the CI dry run | R2; CI |
 | utilization (cells, taps and macros over the core) | 45% | 46% (R3); 47.2% for the chained RTL, whose cells need more than the capped outline gives at 45% | `scripts/check_floorplan.tcl` |
 | die aspect | width 1.5 x height | 3277.5 x 2185.1 um (R3); 3293.6 x 2196.0 um (chained RTL) | floorplan |
-| cells | about 38,000 planned | 63,837 synthesized (RTL 48ba8f7); 56,851 (RTL 1740785) | R4, R2 synthesis |
+| cells | about 38,000 planned | 64,066 synthesized (RTL 48ba8f7, each macro with its own pin registers); 56,851 (RTL 1740785) | R6, R2 synthesis |
 | upstream rate | 9.95328 Gb/s or more | 10.667 Gb/s (`FIGURE upstream_gbps`) | bench, test=workload, RTL 48ba8f7 |
 | 64-byte SDUs at offset 2 | the specification's floor, 8.73 Gb/s | 8.641 Gb/s (`FIGURE small_sdu_gbps`, within the bench's 3%) | bench, test=small_sdu |
 | strobe to word at the pins | at most 5 cycles | exactly 3, asserted on every strobe | bench, every run |
@@ -76,16 +76,17 @@ at three corners; stage rebuilds by content; the ECO script, its sign-off config
 hold-buffer check; doc/integration.rst.
 
 Open, each with its figure in signoff/pending or the run records:
-- No layout of the current RTL is routed. R4's global route overflowed at the west mouths of the ring's
-  row channels; R5's interface strip took the burst unit's nets off them, but the ring's write data is
-  still routed over the macros and the logic band west of the ring overflows too (runs/r5_interface_strip.rst).
-  The next floorplan must give the write data a path into the ring and spread the logic over the west of
-  the die, with timing-driven placement again, before detailed routing and sign-off.
-- Setup, hold, slew, capacitance, antennas, port skew and clock slew are R2's figures until R4 is signed
-  off; the gate-level bench, power and IR drop need a final netlist with the `scan_mode` gate.
-- Clock skew before routing is 0.52 ns at ss on R5 (1.14 ns on R4), within the 0.6 ns limit but not yet
-  measured after routing, where R2's tree grew to 3.25 ns; insertion is 5.2 to 5.8 ns at ss against the
-  specification's 2.5 ns aim. No clock pin is over 150 ps at tt on R5's placement.
+- No layout of the current RTL has been routed to the end and signed off. R7's global route converges
+  (2,330 overflow after 20 rounds); its detailed route, the repair on it and sign-off had not finished
+  when this was written (runs/r7_strip_at_column.rst).
+- Setup on the global route is -9.72 ns at ss, from 7,846 slew and capacitance misses on long nets; the
+  repair on the detailed route has run only as a trial on R2's database.
+- Setup, hold, slew, capacitance, antennas, port skew and clock slew in signoff/pending are R2's figures
+  until a layout of the current RTL is signed off; the gate-level bench, power and IR drop need its final
+  netlist.
+- Clock skew after the tree is 0.768 ns at ss on R7's placement parasitics, over the 0.6 ns limit
+  (R5's tree on R5's placement: 0.52 ns); insertion is 5.2 to 6.0 ns at ss against the specification's
+  2.5 ns aim. No clock pin is over 150 ps at tt on R7's placement.
 - The intake's syndrome paths (alloc pins to `alloc_ready`) miss setup at placement by 1.5 ns in R3.
 - The ECO revision has not been run on a base that meets its own targets, and its trial resized or moved
   4.85% of cells against 2%.
