@@ -90,3 +90,37 @@ timing of the global route and writes it; repair, hold included, runs on
 the detailed route with the ECO's machinery (``flow/route_repair.tcl``),
 which routes the whole design globally once after its edits and then only
 the nets without wires in detail.
+
+Detailed routing
+----------------
+
+``flow/route_detail.tcl`` on the global route of build r18, 13 threads,
+adjustments 0.3/0.25: the router's violation count after each pass, read
+from its log. The run was stopped with the session after the fourth pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations
+     - Minutes
+   * - 0
+     - 92,694
+     - 12
+   * - 1
+     - 61,840
+     - 17
+   * - 2
+     - 58,296
+     - 17
+   * - 3
+     - 22,777 (met1 shorts 12,382, met1 spacing 4,419, met2 shorts 2,826)
+     - 17
+
+Most of them are met1 shorts, where global routing at 0.3 left more met1
+demand than the detailed router can place beside the cells' pins. Two
+global routes of the same tree database, 8 rounds each, measured the trade:
+0.45 on met1 with 0.25 on met2 gave 2,719 overflow and 272,331 met1 demand
+(against 1,348 and 338,274 at 0.3/0.25), and 0.4/0.3 gave 4,003. The next
+run keeps met2 at 0.25 and tries met1 at 0.45, judged by the first passes of
+detailed routing.

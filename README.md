@@ -29,7 +29,8 @@ Neither revision is signed off. The figures below name their run; the run record
   placement parasitics, over the 0.6 ns limit. On the global route's parasitics setup is -9.72 ns, from
   7,846 slew and capacitance misses on long register-file nets that repair at placement did not see;
   repair on the global route was too slow and now runs on the detailed route (`flow/route_repair.tcl`).
-  R7 is the first layout of the current RTL in detailed routing (runs/r7_strip_at_column.rst).
+  R7 is the first layout of the current RTL in detailed routing: 92,694 violations after the first pass,
+  22,777 after the fourth, stopped there (runs/r7_strip_at_column.rst).
 - The last complete sign-off is run R2 (RTL 1740785, flow 3cb1624, old floorplan): `SIGNOFF FAIL`, every
   failure in signoff/pending (runs/r2_first_full_pass.rst). Runs R3 to R5 are recorded in runs/.
 - The ECO revision has its script, configuration and hold-buffer check; one trial on R2's database (E1)
@@ -77,8 +78,9 @@ hold-buffer check; doc/integration.rst.
 
 Open, each with its figure in signoff/pending or the run records:
 - No layout of the current RTL has been routed to the end and signed off. R7's global route converges
-  (2,330 overflow after 20 rounds); its detailed route, the repair on it and sign-off had not finished
-  when this was written (runs/r7_strip_at_column.rst).
+  (2,330 overflow after 20 rounds); its detailed route was at 22,777 violations after four passes, most
+  of them met1 shorts, when it was stopped; the repair on it and sign-off have not run
+  (runs/r7_strip_at_column.rst).
 - Setup on the global route is -9.72 ns at ss, from 7,846 slew and capacitance misses on long nets; the
   repair on the detailed route has run only as a trial on R2's database.
 - Setup, hold, slew, capacitance, antennas, port skew and clock slew in signoff/pending are R2's figures
@@ -95,8 +97,8 @@ Open, each with its figure in signoff/pending or the run records:
   arriving, and the silencing after a flag ends at the burst boundary (doc/design_review.rst).
 - Five mutants survive (a clock-gate pin, `place_valid_q`, a fetch constant, `part_underran_q`,
   `retire_valid`); no test has yet been written for them.
-- CI: a clean-clone dry run of `.ci/run` on commit c6184f4 passed in 6 min 20 s (placement on wire length
-  alone took 1.2 minutes where timing-driven placement took 22); the 20-minute aim is met.
+- CI: a clean-clone dry run of `.ci/run` on commit 736d022 passed in 11 min 30 s, sharing the machine
+  with a 13-thread detailed route (c6184f4 alone: 6 min 20 s); the 20-minute aim is met.
 - Release 1.0 is not declared.
 
 ## Building and testing
@@ -115,7 +117,8 @@ the floorplan and scan check (`scripts/check_floorplan.tcl`), once on the placed
 database with a turned macro, which it must reject.
 
 Other targets: `make model` (the protocol models, outside CI), `make bench`, `make synth`,
-`make floorplan`, `make place`, `make cts`, `make route`, `make final` (fill and GDS), `make views`
+`make floorplan`, `make place`, `make cts`, `make route`, `make final` (the repair on the detailed
+route, `flow/route_repair.tcl`, then fill and GDS), `make views`
 (GDS, LEF, netlist, SDC of both modes, and SPEF and Liberty at the slow, typical and fast corners, each
 corner in a session of its own, in build/views), `make clock-report`, `make scan-shift` and
 `make reset-x` (each with a `-bad` target that must fail on a broken input), `make signoff`, which
