@@ -141,14 +141,14 @@ routing.
 
    * - R7
      - RTL 48ba8f7, flow c05afaf (routing e89c1c2, no repair at global routing)
-     - detailed routing, stopped after 4 passes
+     - detailed routing, stopped after 8 passes
      - 64,066
      - 46.03%
      - -0.516
      - -61.0
      - +0.026 (ff)
      - 2,330 (20 rounds)
-     - 22,777 (router, pass 3)
+     - 5,635 (router, pass 7)
      - r7_strip_at_column.rst
 
 The cell counts are those of the synthesized netlist (ABC's delay script,

@@ -96,7 +96,8 @@ Detailed routing
 
 ``flow/route_detail.tcl`` on the global route of build r18, 13 threads,
 adjustments 0.3/0.25: the router's violation count after each pass, read
-from its log. The run was stopped with the session after the fourth pass.
+from its log. The run was stopped with the session after the eighth pass,
+still falling but more slowly.
 
 .. list-table::
    :header-rows: 1
@@ -116,6 +117,18 @@ from its log. The run was stopped with the session after the fourth pass.
    * - 3
      - 22,777 (met1 shorts 12,382, met1 spacing 4,419, met2 shorts 2,826)
      - 17
+   * - 4
+     - 11,381
+     - 11
+   * - 5
+     - 8,098
+     - 8
+   * - 6
+     - 6,312
+     - 6
+   * - 7
+     - 5,635 (met1 shorts 2,792, met1 spacing 1,014, met2 shorts 863)
+     - 6
 
 Most of them are met1 shorts, where global routing at 0.3 left more met1
 demand than the detailed router can place beside the cells' pins. Two

@@ -30,7 +30,7 @@ Neither revision is signed off. The figures below name their run; the run record
   7,846 slew and capacitance misses on long register-file nets that repair at placement did not see;
   repair on the global route was too slow and now runs on the detailed route (`flow/route_repair.tcl`).
   R7 is the first layout of the current RTL in detailed routing: 92,694 violations after the first pass,
-  22,777 after the fourth, stopped there (runs/r7_strip_at_column.rst).
+  5,635 after the eighth, stopped there (runs/r7_strip_at_column.rst).
 - The last complete sign-off is run R2 (RTL 1740785, flow 3cb1624, old floorplan): `SIGNOFF FAIL`, every
   failure in signoff/pending (runs/r2_first_full_pass.rst). Runs R3 to R5 are recorded in runs/.
 - The ECO revision has its script, configuration and hold-buffer check; one trial on R2's database (E1)
@@ -78,8 +78,8 @@ hold-buffer check; doc/integration.rst.
 
 Open, each with its figure in signoff/pending or the run records:
 - No layout of the current RTL has been routed to the end and signed off. R7's global route converges
-  (2,330 overflow after 20 rounds); its detailed route was at 22,777 violations after four passes, most
-  of them met1 shorts, when it was stopped; the repair on it and sign-off have not run
+  (2,330 overflow after 20 rounds); its detailed route was at 5,635 violations after eight passes, most
+  of them met1 shorts, still falling, when it was stopped; the repair on it and sign-off have not run
   (runs/r7_strip_at_column.rst).
 - Setup on the global route is -9.72 ns at ss, from 7,846 slew and capacitance misses on long nets; the
   repair on the detailed route has run only as a trial on R2's database.
