@@ -236,14 +236,17 @@ global_route -allow_congestion -congestion_iterations 10
 eco_detailed_route $reports eco_route
 
 # Antennas on the rerouted nets
-# Nets that the base left over the limit stay so, so rounds run only while
-# there are more than in the base, and stop once they no longer help. On
+# In the ECO, nets that the base left over the limit stay so, so rounds run
+# only while there are more than in the base; the base's repair aims at
+# none, since its detailed route left the antennas to this stage. Rounds stop
+# once they no longer help. On
 # run R2 the detailed route after repair_antennas stopped with DRT-0352
 # (input route guides are congested), so the guides are made again first,
 # with the overflow taken as above.
 set violations [check_antennas]
 set round 0
-while {$violations > $base_antennas && $round < 3} {
+set antenna_target [expr {$repair_mode eq "base" ? 0 : $base_antennas}]
+while {$violations > $antenna_target && $round < 3} {
     repair_antennas
     global_route -allow_congestion -congestion_iterations 10
     eco_detailed_route $reports eco_antenna_$round

@@ -9,6 +9,9 @@ MACRO_VIEWS := $(foreach macro,$(MACROS),$(FLOW_BUILD)/macros/$(macro).lef $(FLO
 ORFS_RESULTS := $(FLOW_BUILD)/results/sky130hd/athenry_bpe/base
 RTL_SOURCES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") design.json
 OPENROAD := openroad -threads 8 -no_init -exit
+# Detailed routing takes most of a run's time, so its stages get the machine's
+# cores (15) less one; the count is fixed so that runs repeat exactly.
+ROUTE_THREADS := 14
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
@@ -45,7 +48,7 @@ STAGE_COMMON := flow/load.tcl flow/settings.tcl flow/athenry_bpe.sdc
 
 define stage
 	@mkdir -p $(FLOW_BUILD)/logs
-	FLOW_BUILD=$(abspath $(FLOW_BUILD)) $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log
+	FLOW_BUILD=$(abspath $(FLOW_BUILD)) $(if $(2),openroad -threads $(2) -no_init -exit,$(OPENROAD)) flow/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log
 	$(DONE)
 endef
 
@@ -169,13 +172,13 @@ $(FLOW_BUILD)/5_1_grt.odb: $(HASH)/route.inputs | $(FLOW_BUILD)/4_cts.odb
 $(HASH)/route_detail.inputs: flow/route_detail.tcl $(STAGE_COMMON) $(HASH)/route.inputs
 
 $(FLOW_BUILD)/5_route.odb: $(HASH)/route_detail.inputs | $(FLOW_BUILD)/5_1_grt.odb
-	$(call stage,route_detail)
+	$(call stage,route_detail,$(ROUTE_THREADS))
 
 # Repair on the detailed route, with the ECO's machinery
 $(HASH)/route_repair.inputs: flow/route_repair.tcl flow/eco.tcl flow/eco_wires.tcl $(STAGE_COMMON) $(HASH)/route_detail.inputs
 
 $(FLOW_BUILD)/5_3_repair.odb: $(HASH)/route_repair.inputs | $(FLOW_BUILD)/5_route.odb
-	$(call stage,route_repair)
+	$(call stage,route_repair,$(ROUTE_THREADS))
 
 final: $(FLOW_BUILD)/6_final.gds
 

@@ -6,16 +6,10 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 detailed_route -output_drc $build/reports/5_route_drc.rpt -verbose 1
 
-# Antennas on the routed wires
-# The detailed router takes other paths and layers than global routing near
-# many pins, so a few nets break the rule again. Each round gives them diodes
-# and reroutes only the changed region.
-set round 0
-while {[check_antennas] > 0 && $round < 3} {
-    repair_antennas
-    detailed_route -output_drc $build/reports/5_route_drc.rpt -verbose 1
-    incr round
-}
+# Antennas on the routed wires are only reported here: the repair stage
+# (route_repair.tcl) routes its changed nets again anyway and gives the
+# antennas their diodes after that, which saves a detailed route of the
+# whole design per round here.
 check_antennas -report_file $build/reports/5_route_antenna.rpt
 global_connect
 write_db $build/5_route.odb
