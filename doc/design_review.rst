@@ -439,3 +439,59 @@ opener, which closes the current burst even if its chain is still arriving;
 the rest of that chain is then dropped. And the silencing of M12 ends at the
 burst: a grant of the same queue in a later burst that starts before the flush
 still sends its frames, which can lose an SDU in the same way.
+
+Surviving mutants
+-----------------
+
+``signoff run --only mutants`` on RTL 48ba8f7 left five mutants alive. Two
+now fail the bench, and ``signoff run --only mutants`` with the sharper bench
+gives 28 of 30 over all modules and 19 of 20 on the control modules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Mutant
+     - What the bench now does, or why nothing can
+     - Result
+   * - ``u_burst.part_underran_q`` stuck at 1
+     - ``test=underrun`` chains an opening grant that underruns after one
+       SDU, a one-word grant and a grant of a queue whose only descriptor
+       has length 0, and checks that queue's Q_CONSUMER, which the Queue
+       state table leaves unchanged for a later grant of a burst that
+       underran
+     - killed (Q_CONSUMER of queue 11 reads 1, expected 0)
+   * - ``if (retire_valid)`` inverted for ``retire_offset_q`` alone
+     - ``test=flag_points`` chains a one-word grant behind a grant that ends
+       344 bytes into an SDU, so that their end reports come in consecutive
+       cycles, then flags a later grant of the one-word grant's queue; the
+       rewind must restart that queue at byte 0
+     - killed (payload read 0x158 bytes too far)
+   * - clock of queue 13's fetch-position gate inverted
+     - Equivalent. The registers then load at the falling edge the value
+       that they would load at the next rising edge, and the scheduler,
+       their only reader, loads them only while idle and uses them only
+       while busy, so no rising edge sees another value.
+     - survives, no test possible
+   * - a rewind sets ``grant_read_q`` to 1 instead of 0
+     - Equivalent in every case found. The extra END reaches the realign
+       unit in its reset state, where it writes nothing, and its only
+       effect, ``realign_idle`` low for four cycles, ends before any new
+       rewind can wait on it (6 such ENDs in the twelve runs, none within
+       10 us of a rewind).
+     - survives
+   * - ``!place_valid_q`` in ``realign_idle`` stuck at 1
+     - Not equivalent: a rewind whose last condition is the realign drain
+       executes one cycle earlier (84 of 172 executions in the twelve runs),
+       with every word already written. The specification gives the rewind
+       no latency, and a bench that checked the exact cycle would test the
+       RTL's own timing, so no test was added.
+     - survives
+
+A probe written for the last mutant found a third weakness. A flag that the
+grant table applies in exactly the cycle in which a rewind's execution starts
+sets the rewind request again, because a new request is masked by the
+execution and not by its start, so a second, needless rewind follows. The
+interface description (section Meeting requests) says that flags during a
+pending rewind are covered by the same rewind. The probe saw one extra flush
+and no lost SDU; it is not in the bench, and the RTL is unchanged.

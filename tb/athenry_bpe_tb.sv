@@ -1785,6 +1785,38 @@ module athenry_bpe_tb;
       drain();
     end
 
+    // A grant that ends 344 bytes into an SDU, with a one-word grant of another queue chained behind it, so that
+    // the two end reports come in consecutive cycles. The one-word grant retires at its own queue's position,
+    // byte 0 of an SDU, and a rewind then restarts that queue there.
+    begin
+      grant opening;
+      grant follower;
+      configure_queue(10, 16'h0A10, 8);
+      configure_queue(11, 16'h0B11, 8);
+      post(10, 4, 600, 600, 0, 0);
+      post(11, 4, 1000, 1000, 0, 0);
+      wait_cycles(100);
+      phy_origin = cycle + 300 - 11 * frame_cycles - 6000 / 4;
+      send(11, alloc_ids[10], 6000, 400, 0, 0, 0, 0);
+      send(11, alloc_ids[11], CHAINED, 4);
+      send(11, alloc_ids[11], 8000, 200, 0, 0, 0, 0);
+      send(11, alloc_ids[11], 9000, 400, 0, 0, 0, 0);
+      await_grant(11, 6000, opening);
+      await_grant(11, 6400, follower);
+      while (follower.state != ENDED)
+        @(posedge clk);
+      if (follower.last_strobe != opening.last_strobe + 1 || opening.end_position.offset != 344 ||
+          follower.end_position.offset != 0)
+        fail($sformatf("the one-word grant ended %0d cycles after a grant that ends at byte %0d and itself ends at byte %0d, expected 1, 344 and 0",
+                       follower.last_strobe - opening.last_strobe, opening.end_position.offset,
+                       follower.end_position.offset));
+      await_commit(11, 8000);
+      earlier = flushes;
+      send_flag(11, 8000);
+      expect_rewind(earlier, 1, "a flag on the grant after a one-word grant");
+      drain();
+    end
+
     // the first grant fitted after a rewind is one of an empty queue
     configure_queue(4, 16'h0444, 4);
     phy_origin = cycle + 600 - 8 * frame_cycles;
@@ -2196,6 +2228,44 @@ module athenry_bpe_tb;
     send(4, alloc_ids[9], 7000, 800, 0, 0, 0, 0);
     send(4, alloc_ids[8], CHAINED, 400, 1, 0, 0, 0);
     drain();
+
+    // The same underrun in an opening grant, then a grant of one word whose end report follows in the next
+    // cycle, then a grant of a queue whose only descriptor has length 0. The one-word grant must not move the
+    // first grant's queue a second time, and the last grant retires without moving its queue, although it has
+    // no ring word for the underrun to miss.
+    configure_queue(10, 16'h0CCC, 8);
+    configure_queue(11, 16'h0DDD, 8);
+    post(10, 2, 1500, 1500, 0, 0);
+    post(11, 1, 0, 0);
+    wait_cycles(100);
+    retired_before = model.retired[10];
+    axi_beats_allowed = 94 + 2;
+    phy_origin = cycle + 300 - 4 * frame_cycles - 9000 / 4;
+    send(4, alloc_ids[10], 9000, 400, 1, 0, 0, 0);
+    send(4, alloc_ids[8], CHAINED, 4);
+    send(4, alloc_ids[11], CHAINED, 40);
+    await_grant(4, 9000, chain[0]);
+    await_grant(4, 9400, chain[1]);
+    await_grant(4, 9404, chain[2]);
+    while (chain[2].state != ENDED)
+      @(posedge clk);
+    axi_beats_allowed = -1;
+    if (chain[0].underrun_at < 0 || model.retired[10].index != retired_before.index + 1)
+      fail("the opening grant of queue 10 did not underrun after one whole SDU");
+    if (chain[1].last_strobe != chain[0].last_strobe + 1)
+      fail($sformatf("the one-word grant had its last strobe at cycle %0d, %0d cycles after the grant before it",
+                     chain[1].last_strobe, chain[1].last_strobe - chain[0].last_strobe));
+    if (chain[2].ring_words != 0 || chain[2].end_position.index != model.retired[11].index + 1)
+      fail("the grant of queue 11 did not skip its length-0 descriptor without ring words");
+    reg_expect(queue_register(10, Q_CONSUMER), "Q_CONSUMER of queue 10, whose grant underran before a one-word grant");
+    reg_expect(queue_register(11, Q_CONSUMER),
+               "Q_CONSUMER of queue 11 after its grant of a length-0 descriptor followed an underrun");
+    phy_origin = cycle + 300 - 4 * frame_cycles - 10000 / 4;
+    send(4, alloc_ids[11], 10000, 40);
+    send(4, alloc_ids[10], CHAINED, 400);
+    drain();
+    reg_expect(queue_register(10, Q_CONSUMER), "Q_CONSUMER of queue 10 after its next grant");
+    reg_expect(queue_register(11, Q_CONSUMER), "Q_CONSUMER of queue 11 after its next grant");
   endtask
 
   // rst_n alone in mid-traffic, with an allocation and an AHB access in the first cycle after it ends

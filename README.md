@@ -55,7 +55,7 @@ Neither revision is signed off. The figures below name their run; the run record
 | 64-byte SDUs at offset 2 | the specification's floor, 8.73 Gb/s | 8.641 Gb/s (`FIGURE small_sdu_gbps`, within the bench's 3%) | bench, test=small_sdu |
 | strobe to word at the pins | at most 5 cycles | exactly 3, asserted on every strobe | bench, every run |
 | allocation accepted to first payload AR | at most 6 cycles | 6, asserted (the limit) | bench, test=latency |
-| mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | signoff --only mutants, RTL 48ba8f7 |
+| mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | signoff --only mutants, RTL 48ba8f7, bench of this commit |
 | coverage, lines / branches | 90% / 90% | 99.7% / 99.4% | signoff --only coverage, RTL 48ba8f7 |
 | DRC, LVS, antennas | clean | DRC clean, LVS clean, 3 antenna nets | R2 sign-off |
 | gate-level bench on the final netlist | every run passes | R2 failed every run on `scan_out`; with the `scan_mode` gate on R2's final netlist (a database edit for the trial) 24 of 24 passed | R2 sign-off; trial |
@@ -92,11 +92,14 @@ Open, each with its figure in signoff/pending or the run records:
 - The intake's syndrome paths (alloc pins to `alloc_ready`) miss setup at placement by 1.5 ns in R3.
 - The ECO revision has not been run on a base that meets its own targets, and its trial resized or moved
   4.85% of cells against 2%.
-- Two weaknesses of the chained RTL, found while it was written and not yet shown by a test: an idle
-  scheduler can take an unchained grant as a new opener while the current burst's chain is still
-  arriving, and the silencing after a flag ends at the burst boundary (doc/design_review.rst).
-- Five mutants survive (a clock-gate pin, `place_valid_q`, a fetch constant, `part_underran_q`,
-  `retire_valid`); no test has yet been written for them.
+- Three weaknesses of the chained RTL, not shown by a bench test: an idle scheduler can take an
+  unchained grant as a new opener while the current burst's chain is still arriving, the silencing after a
+  flag ends at the burst boundary, and a flag applied in the cycle in which a rewind's execution starts
+  causes a second, needless rewind (found by a probe; doc/design_review.rst, sections Chained allocations
+  and Surviving mutants).
+- Three mutants survive: two are equivalent (an inverted clock on one fetch-position gate, the
+  `grant_read_q` value after a rewind) and one moves a rewind's execution one cycle earlier, which the
+  specification does not fix (doc/design_review.rst, section Surviving mutants).
 - CI: a clean-clone dry run of `.ci/run` on commit 736d022 passed in 11 min 30 s, sharing the machine
   with a 13-thread detailed route (c6184f4 alone: 6 min 20 s); the 20-minute aim is met.
 - Release 1.0 is not declared.
@@ -125,8 +128,8 @@ corner in a session of its own, in build/views), `make clock-report`, `make scan
 rebuilds every stage, writes the views, runs the whole sign-off with `--record` and then the project's own
 checks, and for the ECO revision `make eco` and `make signoff-eco` (the revision's sign-off, the
 hold-buffer check and its bad input). A stage reruns when the content of its inputs changes, not their
-dates; `make hash-adopt` takes a build folder made before that as current. Stages use 8 threads unless
-`FLOW_THREADS` says otherwise.
+dates; `make hash-adopt` takes a build folder made before that as current. Stages run on 8 threads, and the
+detailed-routing stages (`route_detail`, `route_repair`) on 14; the counts are fixed so that runs repeat.
 
 Checks of the project's own, for what `signoff` does not measure:
 - `scripts/scan_shift.sh` traces the twelve chains in the final netlist and shifts a pseudo-random stream
