@@ -207,13 +207,12 @@ proc pad_ties {} {
 # Lower layers keep more tracks back for pin access. At 0.45 on met1 and 0.35
 # on met2, more congestion rounds made the overflow grow (run R6: 15,817
 # after 3 rounds, 31,674 after 20); at 0.3 and 0.25 it fell with the rounds
-# (run R7: 4,730 after 3, 1,348 after 8, 2,330 after 20). R7's detailed route
-# at 0.3 on met1 was left with met1 shorts above all (2,792 of 5,635 after
-# eight passes): met1 goes to 0.45, which in a global route of R7's tree
-# database took met1 demand from 338,274 to 272,331 for 2,719 overflow after
-# 8 rounds (1,348 at 0.3), with met2 kept at 0.25.
+# (run R7: 4,730 after 3, 1,348 after 8, 2,330 after 20). Run R8 tried 0.45
+# on met1 against R7's met1 shorts: after 20 rounds its overflow was 8,449,
+# and 4,172 gcells over the SRAMs carried wires (1,117 at 0.3), which the
+# detailed router cannot keep, so met1 stays at 0.3.
 proc routing_adjustments {} {
-    foreach {layer adjustment} {met1 0.45 met2 0.25 met3 0.1 met4 0.1} {
+    foreach {layer adjustment} {met1 0.3 met2 0.25 met3 0.1 met4 0.1} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
 }
