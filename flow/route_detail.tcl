@@ -4,7 +4,10 @@ source [file join [file dirname [info script]] load.tcl]
 read_db $build/5_1_grt.odb
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-detailed_route -output_drc $build/reports/5_route_drc.rpt -verbose 1
+# The violation report is written every fourth pass as well, because a
+# route that has not converged by the session's end leaves nothing else to
+# show where its violations are.
+detailed_route -output_drc $build/reports/5_route_drc.rpt -drc_report_iter_step 4 -verbose 1
 
 # Antennas on the routed wires are only reported here: the repair stage
 # (route_repair.tcl) routes its changed nets again anyway and gives the
