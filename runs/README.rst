@@ -150,6 +150,17 @@ routing.
      - 2,330 (20 rounds)
      - 5,635 (router, pass 7)
      - r7_strip_at_column.rst
+   * - R8
+     - RTL 48ba8f7, flow 8fc941e (met1 adjustment 0.45)
+     - detailed routing, stopped after 14 passes
+     - 64,066
+     - 46.03%
+     - -0.516
+     - -61.0
+     - +0.026 (ff)
+     - 8,449 (20 rounds)
+     - 3,243 (router, pass 13)
+     - r8_met1_adjustment.rst
 
 The cell counts are those of the synthesized netlist (ABC's delay script,
 ``SYNTH_ARGS = -noabc``, no adder map), before scan, taps and repair. The

@@ -44,7 +44,10 @@ rounds, build r20) gave R7's figures again, 2,330 overflow and WNS
 -9.72 ns, with 1,117 gcells over the SRAMs and 943 of other overflow. At
 0.45 the router found less room on met1 beside the cells and pushed four
 times as many wires over the macros, so the flow went back to 0.3 (commit
-610dd53).
+610dd53). The routing stage and detailed routing of that setting on the
+same tree database (build r22) repeated R7's figures exactly, 2,330
+overflow and 92,694, 61,840 and 58,296 violations after the first three
+passes, and were stopped there to free the machine.
 
 Where the room runs out
 -----------------------
@@ -54,8 +57,44 @@ tree database 615 nets cross y = 420 um with a pin east of the ring (x from
 2,962 um), against about 800 vertical tracks on met2 and met4 over those
 321 um. The interface strip feeds the whole column from its foot: 62 of
 the nets are ``u_burst.link_ploam_words_q`` and 181 more are repair
-buffers' nets. Spreading that interface over the column's height, without
-sending it through the ring's row channels, is the next floorplan change.
+buffers' nets. 
+Probes for the next run
+-----------------------
+
+Both from R8's netlist, judged after the tree's repair and a global route of
+20 rounds at 0.3/0.25, against R8's tree routed the same way (2,330
+overflow, 1,117 gcells over the SRAMs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - After the tree
+     - Global route
+     - Seen
+   * - column channel 120 um instead of 80 (ring 40 um further west),
+       build r23
+     - -1.092 ns, TNS -80.0 ns (``u_burst.flush_done`` to the descriptor
+       cache's read address)
+     - 5,300 overflow, 2,346 gcells over SRAMs; WNS -14.79 ns
+     - the column's foot fell from about 600 overflow to 46; the logic
+       round the descriptor cache, 40 um narrower, overflowed (about
+       1,340), and the AXI read data (``u_axi_read.r_data_q``,
+       ``beat_data``) ran over the cache, whose width the AXI pins spanned
+   * - as r23, with the AXI pins from the cache's east edge to the ring
+       (build r24)
+     - -0.563 ns, TNS -54.0 ns; hold +0.294, +0.087, +0.020 ns
+     - 190 overflow, 15 gcells over SRAMs, 9.68 m; WNS -9.21 ns, TNS
+       -6,544 ns, 8,196 slew misses
+     - no bin over 18; the column's foot and the cache clear
+
+Build r24's floorplan (a 120 um column channel and the AXI pins east of the
+cache) is the flow's from the commit that records this table. Its global route still
+gives long slews: ``_23213_``, a ``nand2_1`` output with loads within
+410 um, has guides from y = 172 to 814 um and x = 414 to 1,187 um, a detour
+that the congestion rounds left in the logic west of the ring. Repair on
+the global route, which R7's congestion made too slow, and detailed routing
+of r24 were started as probes at the end of the session (see below).
 
 Variant: the strip sized with scan twins
 ----------------------------------------

@@ -29,8 +29,14 @@ Neither revision is signed off. The figures below name their run; the run record
   placement parasitics, over the 0.6 ns limit. On the global route's parasitics setup is -9.72 ns, from
   7,846 slew and capacitance misses on long register-file nets that repair at placement did not see;
   repair on the global route was too slow and now runs on the detailed route (`flow/route_repair.tcl`).
-  R7 is the first layout of the current RTL in detailed routing: 92,694 violations after the first pass,
-  5,635 after the eighth, stopped there (runs/r7_strip_at_column.rst).
+  Its detailed route was at 5,635 violations after eight passes when stopped
+  (runs/r7_strip_at_column.rst).
+- Run R8 (flow 8fc941e, build r20) rebuilt R7 from the committed files on a new machine, with the same
+  figures up to the tree, and routed it with 0.45 on met1. Global routing then left 8,449 overflow, and
+  wires over 4,172 gcells of the SRAMs (1,117 at 0.3), so the flow went back to 0.3. The worst overflow at
+  either setting is at the foot of the burst column, where the interface strip feeds the whole column
+  (615 nets cross y = 420 um east of the ring). Detailed routing fell from 94,374 violations after the
+  first pass to 3,243 after the fourteenth, about 20 minutes a pass by then (runs/r8_met1_adjustment.rst).
 - The last complete sign-off is run R2 (RTL 1740785, flow 3cb1624, old floorplan): `SIGNOFF FAIL`, every
   failure in signoff/pending (runs/r2_first_full_pass.rst). Runs R3 to R5 are recorded in runs/.
 - The ECO revision has its script, configuration and hold-buffer check; one trial on R2's database (E1)
@@ -77,10 +83,15 @@ at three corners; stage rebuilds by content; the ECO script, its sign-off config
 hold-buffer check; doc/integration.rst.
 
 Open, each with its figure in signoff/pending or the run records:
-- No layout of the current RTL has been routed to the end and signed off. R7's global route converges
-  (2,330 overflow after 20 rounds); its detailed route was at 5,635 violations after eight passes, most
-  of them met1 shorts, still falling, when it was stopped; the repair on it and sign-off have not run
-  (runs/r7_strip_at_column.rst).
+- No layout of the current RTL has been routed to the end and signed off. Detailed routing does not
+  converge in a session: R7 was at 5,635 violations after eight passes and R8 at 3,243 after fourteen, with
+  the passes slowing to about 20 minutes while most of the 14 threads were idle. Where the last violations
+  lie was not seen, since the router wrote its report only at the end (it now writes one every fourth
+  pass). R8's global route overflowed most at the column's foot, in the interface strip, in the logic west of
+  the ring and over the SRAMs. The flow's floorplan now has a 120 um channel between the ring and the
+  column and the AXI pins east of the descriptor cache: on R8's netlist its global route left 190
+  overflow (R8 at the same adjustments: 2,330) and 15 gcells of wire over the SRAMs (1,117), with -0.563 ns
+  after the tree (probe r24, runs/r8_met1_adjustment.rst). It has not been routed in detail.
 - Setup on the global route is -9.72 ns at ss, from 7,846 slew and capacitance misses on long nets; the
   repair on the detailed route has run only as a trial on R2's database.
 - Setup, hold, slew, capacitance, antennas, port skew and clock slew in signoff/pending are R2's figures
