@@ -162,7 +162,7 @@ if {$channel < $channel_min} {
 set burst_width [expr {$burst_growth * $burst_area / ($place_density * $core_height)}]
 set burst_x0 [expr {$core_x1 - $burst_width}]
 set burst_x0 [expr {$core_x0 + floor(($burst_x0 - $core_x0) / $site_width) * $site_width}]
-set ring_x1 [expr {$burst_x0 - $column_channel}]
+set ring_x1 [expr {$burst_x0 - $channel_max}]
 set ring_x0 [expr {$ring_x1 - 2 * $ring_width - $channel}]
 set ring_x0 [expr {$core_x0 + round(($ring_x0 - $core_x0) / $site_width) * $site_width}]
 
@@ -548,10 +548,7 @@ proc place_edge {names edge from to} {
 set cache_box [$cache getBBox]
 set ring_west [[dict get $ring 0 0] getBBox]
 place_edge [lsort -dictionary [ports alloc_*]] west [expr {$core_y0 + 0.2 * $core_height}] [expr {$core_y0 + 0.8 * $core_height}]
-# The AXI pins start at the cache's east edge: spread over the cache too, the
-# read data's nets crossed the macro to reach their registers (run R8's
-# probe with the wider column channel).
-place_edge [lsort -dictionary [ports axi_*]] north [expr {[um [$cache_box xMax]] + $macro_halo}] [um [$ring_west xMin]]
+place_edge [lsort -dictionary [ports axi_*]] north [um [$cache_box xMin]] [um [$ring_west xMin]]
 
 set lanes {}
 set controls {}

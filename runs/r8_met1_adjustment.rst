@@ -88,8 +88,13 @@ overflow, 1,117 gcells over the SRAMs).
        -6,544 ns, 8,196 slew misses
      - no bin over 18; the column's foot and the cache clear
 
-Build r24's floorplan (a 120 um column channel and the AXI pins east of the
-cache) is the flow's from the commit that records this table. Its global route still
+Build r24's pins fail the project's floorplan check: the 175 AXI pins
+between the cache's east edge and the ring stand 2.76 um apart, against the
+5 um that ``scripts/check_floorplan.tcl`` asks (found by the CI run of the
+commit that first took the change, which was then taken back). The flow
+keeps R8's floorplan until an arrangement meets both, for example the cache
+further west, which lengthens its read paths, already the worst after the
+tree. Its global route still
 gives long slews: ``_23213_``, a ``nand2_1`` output with loads within
 410 um, has guides from y = 172 to 814 um and x = 414 to 1,187 um, a detour
 that the congestion rounds left in the logic west of the ring. Repair on

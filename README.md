@@ -88,10 +88,11 @@ Open, each with its figure in signoff/pending or the run records:
   the passes slowing to about 20 minutes while most of the 14 threads were idle. Where the last violations
   lie was not seen, since the router wrote its report only at the end (it now writes one every fourth
   pass). R8's global route overflowed most at the column's foot, in the interface strip, in the logic west of
-  the ring and over the SRAMs. The flow's floorplan now has a 120 um channel between the ring and the
-  column and the AXI pins east of the descriptor cache: on R8's netlist its global route left 190
-  overflow (R8 at the same adjustments: 2,330) and 15 gcells of wire over the SRAMs (1,117), with -0.563 ns
-  after the tree (probe r24, runs/r8_met1_adjustment.rst). It has not been routed in detail.
+  the ring and over the SRAMs. A probe with a 120 um channel between the ring and the column and the AXI
+  pins east of the descriptor cache left 190 overflow (R8 at the same adjustments: 2,330) and 15 gcells of
+  wire over the SRAMs (1,117), with -0.563 ns after the tree (probe r24, runs/r8_met1_adjustment.rst), but
+  its AXI pins stand 2.76 um apart against the floorplan check's 5 um, so the flow keeps R8's floorplan
+  until both are met.
 - Setup on the global route is -9.72 ns at ss, from 7,846 slew and capacitance misses on long nets; the
   repair on the detailed route has run only as a trial on R2's database.
 - Setup, hold, slew, capacitance, antennas, port skew and clock slew in signoff/pending are R2's figures
