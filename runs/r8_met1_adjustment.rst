@@ -99,7 +99,7 @@ gives long slews: ``_23213_``, a ``nand2_1`` output with loads within
 410 um, has guides from y = 172 to 814 um and x = 414 to 1,187 um, a detour
 that the congestion rounds left in the logic west of the ring. Repair on
 the global route, which R7's congestion made too slow, and detailed routing
-of r24 were started as probes at the end of the session (see below).
+of r24 ran as probes at the end of the session (below).
 
 Variant: the strip sized with scan twins
 ----------------------------------------
@@ -112,3 +112,21 @@ was -0.848 ns (TNS -187.6 ns), and global routing, 20 rounds at 0.45/0.25,
 left 9,460 overflow, with 403 in the strip's bin (R8: 336). The strip is
 where the nets between the logic and the unit meet, not a density problem,
 so the change was not taken.
+
+Probes on r24 at the end of the session
+---------------------------------------
+
+Both ran beside the clean-clone CI run and were stopped with the session.
+
+- Detailed routing of r24's global route (8 threads, not the flow's 14):
+  87,167 violations after the first pass (met1 shorts 40,486) and 59,428
+  after the second, against R7's 92,694 and 61,840. The first passes are
+  set by pin access beside the cells and say little about the tail, where
+  R7 and R8 slowed.
+- Repair on r24's global route with the incremental router (the flow's
+  repair before R7): 7,224 slew and 972 capacitance misses at its start,
+  and still in ``repair_design``'s first iteration after 34 minutes. Low
+  overflow alone does not make that repair usable, so repair stays after
+  detailed routing.
+
+Not run in R8: the repair stage, the final stage, GDS and sign-off.

@@ -112,8 +112,8 @@ Open, each with its figure in signoff/pending or the run records:
 - Three mutants survive: two are equivalent (an inverted clock on one fetch-position gate, the
   `grant_read_q` value after a rewind) and one moves a rewind's execution one cycle earlier, which the
   specification does not fix (doc/design_review.rst, section Surviving mutants).
-- CI: a clean-clone dry run of `.ci/run` on commit 736d022 passed in 11 min 30 s, sharing the machine
-  with a 13-thread detailed route (c6184f4 alone: 6 min 20 s); the 20-minute aim is met.
+- CI: a clean-clone dry run of `.ci/run` on commit 8f31b3a passed in 9 min 35 s, sharing the machine
+  with two routing probes; the 20-minute aim is met.
 - Release 1.0 is not declared.
 
 ## Building and testing
