@@ -57,7 +57,8 @@ tree database 615 nets cross y = 420 um with a pin east of the ring (x from
 2,962 um), against about 800 vertical tracks on met2 and met4 over those
 321 um. The interface strip feeds the whole column from its foot: 62 of
 the nets are ``u_burst.link_ploam_words_q`` and 181 more are repair
-buffers' nets. 
+buffers' nets.
+
 Probes for the next run
 -----------------------
 
@@ -94,8 +95,9 @@ between the cache's east edge and the ring stand 2.76 um apart, against the
 commit that first took the change, which was then taken back). The flow
 keeps R8's floorplan until an arrangement meets both, for example the cache
 further west, which lengthens its read paths, already the worst after the
-tree. Its global route still
-gives long slews: ``_23213_``, a ``nand2_1`` output with loads within
+tree.
+
+r24's global route still gives long slews: ``_23213_``, a ``nand2_1`` output with loads within
 410 um, has guides from y = 172 to 814 um and x = 414 to 1,187 um, a detour
 that the congestion rounds left in the logic west of the ring. Repair on
 the global route, which R7's congestion made too slow, and detailed routing
@@ -120,9 +122,8 @@ Both ran beside the clean-clone CI run and were stopped with the session.
 
 - Detailed routing of r24's global route (8 threads, not the flow's 14):
   87,167 violations after the first pass (met1 shorts 40,486) and 59,428
-  after the second, against R7's 92,694 and 61,840. The first passes are
-  set by pin access beside the cells and say little about the tail, where
-  R7 and R8 slowed.
+  after the second, against R7's 92,694 and 61,840. The first passes say
+  little about the tail, where R7 and R8 slowed.
 - Repair on r24's global route with the incremental router (the flow's
   repair before R7): 7,224 slew and 972 capacitance misses at its start,
   and still in ``repair_design``'s first iteration after 34 minutes. Low
