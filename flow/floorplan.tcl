@@ -162,7 +162,7 @@ if {$channel < $channel_min} {
 set burst_width [expr {$burst_growth * $burst_area / ($place_density * $core_height)}]
 set burst_x0 [expr {$core_x1 - $burst_width}]
 set burst_x0 [expr {$core_x0 + floor(($burst_x0 - $core_x0) / $site_width) * $site_width}]
-set ring_x1 [expr {$burst_x0 - $channel_max}]
+set ring_x1 [expr {$burst_x0 - $column_channel}]
 set ring_x0 [expr {$ring_x1 - 2 * $ring_width - $channel}]
 set ring_x0 [expr {$core_x0 + round(($ring_x0 - $core_x0) / $site_width) * $site_width}]
 
@@ -190,14 +190,18 @@ if {$bottom < $channel_min} {
 # Descriptor cache
 # Turned to S, its fill port (data on top, address on the right) faces the
 # AXI pins and its read port (data below, address on the left) faces the
-# scheduler. It sits under the north edge, midway across the logic west of
-# the ring.
+# scheduler. It sits under the north edge, one channel in from the west
+# edge, which takes the read address; the AXI pins run from its east side to
+# the ring, at least pin_pitch_min apart. Midway across the logic, with the
+# pins over it, the read data's nets crossed the macro to their registers,
+# and with the pins east of it only, the pins stood 2.76 um apart (run R8's
+# probes).
 set cache_master [$db findMaster sky130_sram_1kbyte_1rw1r_32x256_8]
 set cache_width [um [$cache_master getWidth]]
 set cache_height [um [$cache_master getHeight]]
 foreach inst [$block getInsts] {
     if {[$inst getMaster] ne $cache_master} continue
-    set x [expr {$core_x0 + ($ring_x0 - $core_x0 - $cache_width) / 2}]
+    set x [expr {$core_x0 + $channel}]
     set x [expr {$core_x0 + round(($x - $core_x0) / $site_width) * $site_width}]
     set top [expr {floor(($core_y1 - $channel - $macro_top_offset) / $macro_top_pitch) * $macro_top_pitch + $macro_top_offset}]
     $inst setOrient R180
@@ -530,11 +534,17 @@ proc place_edge {names edge from to} {
     if {$edge in {north south}} { set grid [$tracks getGridX] } else { set grid [$tracks getGridY] }
     set origin [lindex $grid 0]
     set pitch [expr {[lindex $grid 1] - $origin}]
-    set step [expr {($to - $from) / double([llength $names])}]
+    # A whole number of tracks between neighbours keeps the spacing even.
+    set count [llength $names]
+    set step [expr {max(1, int(floor([dbu [expr {($to - $from) / double($count)}]] / double($pitch)))) * $pitch}]
+    if {[um $step] < $::pin_pitch_min} {
+        error [format "%d pins on the %s edge from %.1f to %.1f um stand %.2f um apart" $count $edge $from $to [um $step]]
+    }
+    set first [expr {[dbu [expr {($from + $to) / 2.0}]] - ($count - 1) * $step / 2.0}]
+    set first [expr {$origin + round(($first - $origin) / double($pitch)) * $pitch}]
     set index 0
     foreach name $names {
-        set along [dbu [expr {$from + ($index + 0.5) * $step}]]
-        set along [um [expr {$origin + round(($along - $origin) / double($pitch)) * $pitch}]]
+        set along [um [expr {$first + $index * $step}]]
         switch $edge {
             north { set location [list $along [expr {[um [$die yMax]] - 0.5}]]; set size {0.28 1.0} }
             south { set location [list $along [expr {[um [$die yMin]] + 0.5}]]; set size {0.28 1.0} }
@@ -548,7 +558,7 @@ proc place_edge {names edge from to} {
 set cache_box [$cache getBBox]
 set ring_west [[dict get $ring 0 0] getBBox]
 place_edge [lsort -dictionary [ports alloc_*]] west [expr {$core_y0 + 0.2 * $core_height}] [expr {$core_y0 + 0.8 * $core_height}]
-place_edge [lsort -dictionary [ports axi_*]] north [um [$cache_box xMin]] [um [$ring_west xMin]]
+place_edge [lsort -dictionary [ports axi_*]] north [expr {[um [$cache_box xMax]] + $macro_halo}] [um [$ring_west xMin]]
 
 set lanes {}
 set controls {}

@@ -8,6 +8,10 @@ set core_margin 10.0
 set macro_halo 5.0
 set channel_min 60.0
 set channel_max 80.0
+# Between the ring and the burst column, the read-port drivers of bank 1 and
+# the nets from the interface strip up the column share one channel; at
+# channel_max it overflowed beside the lowest macro (runs R7 and R8).
+set column_channel 120.0
 set tap_distance 14.0
 # An SRAM whose top edge lies 0.8 um above a multiple of 6.9 um routes clean.
 set macro_top_pitch 6.9
@@ -21,6 +25,8 @@ set burst_growth 1.25
 # Pins
 set pin_layer_vertical met2
 set pin_layer_horizontal met3
+# Least spacing of neighbouring pins on an edge
+set pin_pitch_min 5.0
 
 # Power grid
 set grid_layers {met4 met5}
