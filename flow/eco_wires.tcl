@@ -141,13 +141,17 @@ proc eco_destroy_unreadable {block} {
 # access points (DRT-1231), and one whose wires it read wrongly fails its
 # connectivity check (DRT-0206) or keeps a short that the router cannot mend.
 # Each such net loses its wires and the router runs again, a few times at
-# most.
+# most, and only while fewer nets fail than before: on a base whose own
+# detailed route stopped with violations, their nets fail in every attempt.
+# Each attempt stops after repair_route_passes passes.
+set repair_route_passes 3
 proc eco_detailed_route {reports name} {
     set block [ord::get_db_block]
     set drc $reports/$name.drc.rpt
+    set failing_before -1
     for {set attempt 0} {$attempt < 4} {incr attempt} {
         set log $reports/$name.$attempt.log
-        set command [list detailed_route -output_drc $drc -verbose 1]
+        set command [list detailed_route -output_drc $drc -verbose 1 -droute_end_iter $::repair_route_passes]
         set failed [catch {tee -file $log $command} message]
         set nets {}
         if {$failed} {
@@ -170,10 +174,15 @@ proc eco_detailed_route {reports name} {
         foreach net_name [lsort -unique $nets] {
             set net [$block findNet $net_name]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-            odb::dbWire_destroy [$net getWire]
             lappend wires $net_name
         }
         if {![llength $wires]} { return }
+        if {!$failed && $failing_before >= 0 && [llength $wires] >= $failing_before} {
+            puts "ECO: detailed routing left [llength $wires] nets failing, $failing_before before; no further attempt"
+            return
+        }
+        set failing_before [llength $wires]
+        foreach net_name $wires { odb::dbWire_destroy [[$block findNet $net_name] getWire] }
         puts "ECO: detailed routing left [llength $wires] nets failing ([join [lrange $wires 0 9] {, }]); their wires are routed again"
     }
     if {$failed} { error "detailed routing still failing after $attempt attempts: $message" }
