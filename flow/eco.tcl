@@ -233,7 +233,19 @@ routing_adjustments
 global_route -allow_congestion -congestion_iterations 10
 
 # Detailed routing of the nets without wires
-eco_detailed_route $reports eco_route
+# Where the base's own detailed route stopped with violations (its pass
+# limit, route_detail.tcl), their nets are not ripped up again and antennas
+# get one round: each round or attempt is a detailed route of the design.
+set base_violations 0
+if {$repair_mode eq "base" && [file exists $build/reports/5_route_drc.rpt]} {
+    set file [open $build/reports/5_route_drc.rpt]
+    set base_violations [regexp -all {violation type} [read $file]]
+    close $file
+}
+set ripup [expr {$base_violations == 0}]
+set antenna_rounds [expr {$ripup ? 3 : 1}]
+puts "ECO: the base's detailed route left $base_violations violations"
+eco_detailed_route $reports eco_route $ripup
 
 # Antennas on the rerouted nets
 # In the ECO, nets that the base left over the limit stay so, so rounds run
@@ -246,10 +258,10 @@ eco_detailed_route $reports eco_route
 set violations [check_antennas]
 set round 0
 set antenna_target [expr {$repair_mode eq "base" ? 0 : $base_antennas}]
-while {$violations > $antenna_target && $round < 3} {
+while {$violations > $antenna_target && $round < $antenna_rounds} {
     repair_antennas
     global_route -allow_congestion -congestion_iterations 10
-    eco_detailed_route $reports eco_antenna_$round
+    eco_detailed_route $reports eco_antenna_$round $ripup
     incr round
     set left [check_antennas]
     if {$left >= $violations} break

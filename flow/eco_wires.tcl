@@ -141,11 +141,13 @@ proc eco_destroy_unreadable {block} {
 # access points (DRT-1231), and one whose wires it read wrongly fails its
 # connectivity check (DRT-0206) or keeps a short that the router cannot mend.
 # Each such net loses its wires and the router runs again, a few times at
-# most, and only while fewer nets fail than before: on a base whose own
-# detailed route stopped with violations, their nets fail in every attempt.
-# Each attempt stops after repair_route_passes passes.
+# most, and only while fewer nets fail than before. With ripup 0 only nets
+# that stop the router are routed again, not those that the violation report
+# names: on a base whose own detailed route stopped with violations, those
+# nets fail in every attempt, and each attempt costs a detailed route of the
+# design. Each attempt stops after repair_route_passes passes.
 set repair_route_passes 3
-proc eco_detailed_route {reports name} {
+proc eco_detailed_route {reports name {ripup 1}} {
     set block [ord::get_db_block]
     set drc $reports/$name.drc.rpt
     set failing_before -1
@@ -164,7 +166,7 @@ proc eco_detailed_route {reports name} {
             }
             foreach {line net} [regexp -all -inline {checkConnectivity break, net (\S+)} $text] { lappend nets $net }
             if {![llength $nets]} { error "detailed routing failed: $message" }
-        } elseif {[file exists $drc]} {
+        } elseif {$ripup && [file exists $drc]} {
             set file [open $drc]
             set text [read $file]
             close $file
