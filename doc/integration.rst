@@ -5,7 +5,7 @@ Athenry-BPE is delivered to the chip as one flat hard block in sky130hd. It
 holds nine SRAM macros (the eight of the staging ring and the descriptor
 cache), runs on two asynchronous clocks and one supply pair, routes its
 signals on met1 to met4 and carries its own power grid on met4 and met5. The
-die is 3,277.5 x 2,185.1 um and the core 3,257.3 x 2,162.4 um (run R2). Two
+die is 3,293.6 x 2,196.0 um and the core 3,273.4 x 2,173.3 um (run R9). Two
 revisions ship from the same RTL: the base revision ``athenry_bpe`` and the
 industrial revision ``athenry_bpe_eco``, a hold and slew ECO on the routed
 base database.
@@ -26,24 +26,25 @@ west and east edges and from west to east on the north and south edges.
 ======  ================================  ====  =====  ====================  ============
 Edge    Ports                             Pins  Layer  Stretch (um)          Spacing (um)
 ======  ================================  ====  =====  ====================  ============
-West    ``alloc_*``                         89  met3   y 450.5 to 1,733.7    14.3 to 15.0
-North   ``axi_*``                          175  met2   x 602.4 to 1,665.0    6.0 to 6.4
-East    ``phy_*``                          169  met3   y 217.9 to 2,092.7    10.9 to 11.6
-South   ``ahb_*``, ``hclk``, ``hresetn``    89  met2   x 504.9 to 1,622.2    12.4 to 12.9
-South   ``clk``, ``rst_n``, ``scan_*``      28  met2   x 1,653.5 to 2,438.7  29.0 to 29.4
+West    ``alloc_*``                         89  met3   y 469.5 to 1,726.2    14.28
+North   ``axi_*``                          175  met2   x 585.4 to 1,465.8    5.06
+East    ``phy_*``                          169  met3   y 248.5 to 2,076.4    10.88
+South   ``ahb_*``, ``hclk``, ``hresetn``    89  met2   x 522.3 to 1,615.3    12.42
+South   ``clk``, ``rst_n``, ``scan_*``      28  met2   x 1,665.0 to 2,447.4  28.98
 ======  ================================  ====  =====  ====================  ============
 
-Positions and spacings are those of run R2. Pins on met2 are 0.28 x 1.0 um
-and pins on met3 1.0 x 0.3 um. On the east edge ``phy_data[63:0]`` come
-first, then the PHY control pins, then ``phy_data[127:64]``, so each 32-bit
-lane lies beside the ring row that feeds it. The AXI pins run from the
-descriptor cache's west side to the ring's west side. The current floorplan
-adds a column for the burst unit between the ring and the east edge and moves
-the ring west, which shortens that stretch, so the north spacing is to be
-measured again on the next routed run.
+Positions and spacings are those of run R9's floorplan (build r25), read
+from its database. Neighbouring pins of a group stand a whole number of
+tracks apart, so each group's spacing is even, and the floorplan stops if a
+group would stand closer than 5 um. Pins on met2 are 0.28 x 1.0 um and pins
+on met3 1.0 x 0.3 um. On the east edge ``phy_data[63:0]`` come first, then
+the PHY control pins, then ``phy_data[127:64]``, so each 32-bit lane lies
+beside the ring row that feeds it. The descriptor cache sits one channel in
+from the west edge under the north edge (x 83.3 to 563.0 um), and the AXI
+pins run from its east side to the ring's west side.
 
 We place a register that alone drives an output, or alone takes an input,
-against the core edge beside its pin (456 port registers in run R2). The
+against the core edge beside its pin (457 port registers in run R9). The
 abstract LEF blocks every layer that the block uses, met5 included, so no
 chip wiring may cross the block.
 

@@ -1875,13 +1875,17 @@ Floorplan and clocking
 The die is a rectangle 1.5 times as wide as it is tall, at 45% utilization
 counted as cells, taps and macros over the core area. The floorplan follows the
 data flow from west to east. The allocation pins are on the west edge, and the
-intake, grant table and scheduler sit beside them. The AXI pins are along the
-north edge over the middle of the die, above the descriptor cache, fetch
-issuer, AXI master and realign unit; the queue state sits below them. The
+intake, grant table and scheduler sit beside them. The descriptor cache sits
+under the north edge, one channel in from the west edge, which takes its read
+address pins. The AXI pins run along the north edge from the cache's east side
+to the ring, at least 5 um apart, above the fetch issuer, AXI master and
+realign unit; the queue state sits below them. With the pins spread over the
+cache as well, the read data's nets crossed the macro (run R8's probes). The
 staging ring fills the east half of the core as two columns (bank 0 and bank
 1) of four rows (lanes 0 to 3), all in R0, with channels of 60 to 80 um. The
 burst unit and its output FIFO form a column at the east edge against the PHY
-pins, between the ring's east channel and the core edge. The AHB, scan and
+pins, 120 um east of the ring, so that the read-port drivers of bank 1 and
+the nets up the column from its foot share a wider channel. The AHB, scan and
 clock pins are on the south edge, and the ``hclk`` logic is a small region in
 the south.
 

@@ -1,0 +1,128 @@
+R9: the descriptor cache at the west edge, AXI pins east of it
+===============================================================
+
+Run R9 (RTL 48ba8f7, flow c25fc5c for the floorplan, 7c82eab for detailed
+routing; build folder r25) takes R8's netlist through a floorplan that keeps
+the routability of R8's probe r24 and meets the floorplan check's 5 um pin
+pitch.
+
+Floorplan
+---------
+
+Probe r24 had cleared the logic round the descriptor cache by starting the
+175 AXI pins at the cache's east edge, but the pins then stood 2.76 um
+apart. R9 moves the cache (still R180, under the north edge) to one channel
+from the west edge of the core, x = 83.1 um, so that its read address pins
+on its west side keep a 73 um channel; the AXI pins run from the cache's
+east side plus the keep-out (568 um) to the ring's west side (1,478 um).
+The spreading step of ``place_edge`` now takes a whole number of tracks
+between neighbours, so the spacing is even: 11 met2 tracks, 5.06 um. The
+floorplan stops with an error when a group of pins would stand closer than
+``pin_pitch_min`` (5 um); a probe of this floorplan at a placement density
+of 0.34, whose wider burst column moves the ring 57 um west, stopped there:
+
+.. code-block:: text
+
+   Error: floorplan.tcl, 561 175 pins on the north edge from 568.0 to 1426.0 um stand 4.60 um apart
+
+R8's probe r23's 120 um channel between the ring and the burst column is
+kept. The floorplan check (``scripts/check_floorplan.tcl``) passes on the
+placed database, north edge pin pitch 5.06 um.
+
+Placement, tree and global route
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - R9 (build r25)
+     - R8 (build r20)
+   * - detailed placement, ss
+     - -5.71 ns, TNS -5,903 ns
+     - -6.75 ns, TNS -5,810 ns
+   * - after the tree's repair, ss / tt / ff setup
+     - -0.413 / +1.725 / +2.528 ns, TNS -18.2 ns
+     - -0.516 ns, TNS -61.0 ns
+   * - after the tree's repair, hold ss / tt / ff
+     - +0.133 / +0.037 / +0.020 ns (225 hold buffers)
+     - +0.251 / +0.071 / +0.026 ns
+   * - global route, 20 rounds at 0.3/0.25/0.1/0.1
+     - 216 overflow, 5 gcells of wire over SRAMs
+     - 2,330 overflow, 1,117 gcells over SRAMs
+   * - setup on the global route
+     - WNS -8.76 ns, TNS -5,855 ns, 7,040 slew pins
+     - WNS -9.72 ns
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            935916        323630           34.58%             1 /  0 /  5
+   met2           1008606        379888           37.66%             0 /  1 / 36
+   met3            867964        235907           27.18%             2 /  1 / 94
+   met4            590126        154435           26.17%             1 /  2 / 81
+   Total          3402612       1093860           32.15%             4 /  4 / 216
+
+The overflow left is at the foot of the burst column (x 2,960 to 3,240 um,
+y 480 to 580 um, 2 to 3 a 20 um bin) and in the interface strip. The worst
+endpoints on the global route are the descriptor cache's pick and candidate
+registers (``u_desc_cache.pick_queue_q[3]``, -8.76 ns), on nets whose
+global route detours; their slew is repaired after detailed routing.
+
+Two global-route probes on the same tree database judged higher
+adjustments on the lower layers, which the kit's experience ties to shorter
+detailed routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - met1 / met2 adjustment
+     - Overflow
+     - Gcells over SRAMs
+     - WNS
+   * - 0.3 / 0.25 (the flow)
+     - 216
+     - 5
+     - -8.76 ns
+   * - 0.5 / 0.25
+     - 4,486
+     - 1,716
+     - -11.76 ns
+   * - 0.45 / 0.35
+     - 27,780
+     - 10,237
+     - -19.26 ns
+
+At 0.5 on met1 the overflow sits in the logic west of the ring, x 900 to
+1,100 um and y 500 to 700 um, where the cell density (cell area over a
+100 um bin, from the tree database) reaches 55 to 66%, against 40 to 50%
+over most of the block. The flow keeps 0.3/0.25.
+
+Detailed routing
+----------------
+
+The first detailed route (14 threads, no pass limit) gave 85,999, 58,058
+and 54,730 violations after passes 0 to 2 (R8: 94,374, 56,343, 53,844),
+about 17 minutes a pass, 38,830 of the first pass's on met1 shorts. It was
+stopped in the fourth pass and started again with the pass limit of commit
+7c82eab, so that the run reaches repair, the final stage and sign-off.
+
+Clock tree
+----------
+
+``make clock-report`` on the tree database (placement parasitics, one
+corner at a time):
+
+.. code-block:: text
+
+   corner slow clock clk: 14986 registers, 18 macro clock pins
+     insertion registers     min  5.313  mean  5.572  max  5.876 ns
+     skew all sinks 0.563 ns (limit 0.60), registers alone 0.563 ns
+     clock pin slew max 240.0 ps (limit 500), 0 pins over
+   corner typical clock clk: skew 0.300 ns, clock pin slew max 142.6 ps (limit 150)
+   corner fast clock clk: skew 0.187 ns, clock pin slew max 105.9 ps
+   PASS  clock report
+
+The skew at ss is within the 0.6 ns limit on this placement (R7: 0.768 ns);
+port registers are within 0.167 ns of the mean at ss (window 0.5 ns).
+Insertion stays at 5.6 ns at ss against the specification's 2.5 ns aim.
