@@ -126,3 +126,42 @@ corner at a time):
 The skew at ss is within the 0.6 ns limit on this placement (R7: 0.768 ns);
 port registers are within 0.167 ns of the mean at ss (window 0.5 ns).
 Insertion stays at 5.6 ns at ss against the specification's 2.5 ns aim.
+
+The route with the pass limit repeated the first three passes exactly
+(85,999, 58,058, 54,730) and went on to 21,084 and 10,308 after passes 3
+and 4 (R8: 22,754 and 14,089). The report written after pass 4
+(``5_route_drc.rpt-4.rpt``) gives where they are:
+
+.. code-block:: text
+
+   10308 violations
+   Short met1 5681, Metal Spacing met1 2239, Short met2 1359,
+   Metal Spacing met2 789, Metal Spacing met3 124, Short met3 87,
+   Cut Spacing mcon 20, Short met4 4, Min Hole 4, Cut Spacing via 1
+
+   100 um bin (x, y)   violations
+   (3100, 500)         1332      burst column
+   (900, 500)          1192      logic west of the ring
+   (900, 600)           741
+   (1100, 500)          661
+   (1000, 500)          638
+   (1000, 600)          534
+   (700, 400)           394
+   (700, 500)           365
+   (900, 700)           343
+   (700, 300)           327
+   (1000, 700)          323
+   (3200, 500)          295      burst column
+
+They lie where the cells are densest. The tree database's cell density,
+cell area over each 100 um bin, is 40 to 50% over most of the logic and the
+column, and 53 to 66% in these bins (for example 59% at (1100, 700), 64% at
+(1100, 800), 66% at (1000, 300), 53% at (3100, 500)); the global route's
+remaining overflow is also at the column's bins. Global routing at higher
+adjustments overflowed in the same bins (above). The detailed router's last
+violations are therefore a matter of peak cell density, not of the
+floorplan's channels.
+
+Passes 5 and 6 left 6,424 and 4,724 violations (R8 after pass 6: 8,765),
+and the stage stopped at its limit after 1 h 38 min (10 h 13 min of CPU),
+with 1,692 nets over the antenna rule, which the repair stage takes.
