@@ -2,7 +2,8 @@
 
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
-load_stage 5_3_repair.odb all
+# The repair stage's database, or the one that FINAL_START names (flow.mk)
+load_stage [expr {[info exists ::env(FINAL_START)] ? $::env(FINAL_START) : "5_3_repair.odb"}] all
 
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect

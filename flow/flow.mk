@@ -182,9 +182,16 @@ $(FLOW_BUILD)/5_3_repair.odb: $(HASH)/route_repair.inputs | $(FLOW_BUILD)/5_rout
 
 final: $(FLOW_BUILD)/6_final.gds
 
-$(HASH)/final.inputs: flow/final.tcl $(STAGE_COMMON) $(HASH)/route_repair.inputs
+# FINAL_START=5_route.odb takes the detailed route as it is, without the
+# repair stage, for a sign-off of the route alone (run R9, whose repair
+# stage's reroute did not end in the session).
+FINAL_START ?= 5_3_repair.odb
+export FINAL_START
+FINAL_AFTER := $(if $(filter 5_route.odb,$(FINAL_START)),route_detail,route_repair)
 
-$(FLOW_BUILD)/6_final.odb: $(HASH)/final.inputs | $(FLOW_BUILD)/5_3_repair.odb
+$(HASH)/final.inputs: flow/final.tcl $(STAGE_COMMON) $(HASH)/$(FINAL_AFTER).inputs
+
+$(FLOW_BUILD)/6_final.odb: $(HASH)/final.inputs | $(FLOW_BUILD)/$(FINAL_START)
 	$(call stage,final)
 
 # GDS: the DEF merged with the cell and SRAM layouts by ORFS's klayout script
