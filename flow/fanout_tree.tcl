@@ -58,7 +58,9 @@ proc tree_buffer {name master x y loads} {
     # A placed buffer at (x, y) driving loads; returns {x y input}.
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create $block $name]
+    # A net of the buffer's own name would stand beside a cell of that name
+    # in the Verilog netlist, which Yosys refuses.
+    set net [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm X] connect $net
     foreach iterm $loads {
         $iterm disconnect

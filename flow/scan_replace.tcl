@@ -59,7 +59,7 @@ proc fanout_tree {net} {
         for {set first 0} {$first < [llength $loads]} {incr first $max_fanout} {
             set name "[$net getName]_fanout_${level}_[expr {$first / $max_fanout}]"
             set buffer [odb::dbInst_create $block $master $name]
-            set branch [odb::dbNet_create $block $name]
+            set branch [odb::dbNet_create $block ${name}_net]
             [$buffer findITerm X] connect $branch
             foreach iterm [lrange $loads $first [expr {$first + $max_fanout - 1}]] {
                 $iterm disconnect
