@@ -88,8 +88,8 @@ reason = "reads are whole 16-byte beats from aligned addresses, in bursts of at 
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "alloc_first", "axi_rlast"]
-reason = "registers are word-wide, so the byte address bits are ignored; NONSEQ and SEQ start the same access; ordering comes from alloc_frame, not from the first-structure flag; the read unit counts beats against ARLEN"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "axi_rlast"]
+reason = "registers are word-wide, so the byte address bits are ignored; NONSEQ and SEQ start the same access; the read unit counts beats against ARLEN"
 
 # SRAM pins
 [[timing.macro_pin]]
