@@ -27,7 +27,15 @@ foreach blockage [$block getBlockages] {
 # only, placement took 48 minutes against 4 without them, for the same wire
 # length (9.78 against 9.75 m), so repair and timing wait for the stages
 # after placement.
-global_placement -density $place_density
+#
+# Each cell counts one site wider on either side. Without it the detailed
+# router's last violations lay in the bins of 53 to 66% cell density (run
+# R9); with it, on the same netlist, 100 um bins at 50% or more fell from 29
+# to 6 after the tree, global routing left 88 overflow (R9: 216), and
+# detailed routing 62,049 and 34,509 violations after its first two passes
+# (R9: 85,999 and 58,058), for -0.836 ns after the tree's repair (R9:
+# -0.413 ns; probe r26, runs/r9_cache_west.rst).
+global_placement -density $place_density -pad_left 1 -pad_right 1
 
 foreach blockage $blockages {
     lassign $blockage x0 y0 x1 y1 soft

@@ -165,3 +165,54 @@ floorplan's channels.
 Passes 5 and 6 left 6,424 and 4,724 violations (R8 after pass 6: 8,765),
 and the stage stopped at its limit after 1 h 38 min (10 h 13 min of CPU),
 with 1,692 nets over the antenna rule, which the repair stage takes.
+
+Repair stage
+------------
+
+The repair stage (``flow/route_repair.tcl``, 14 threads) extracted the
+detailed route at ss, tt and ff and found, before repair:
+
+.. code-block:: text
+
+   setup  ss -9.31 ns (TNS -6,881.88 ns), tt +0.81 ns, ff +2.04 ns
+   hold   ss -0.26 ns, tt -0.18 ns, ff -0.12 ns
+   slew 8,159 pins, capacitance 1,199 pins; 1,338 nets over the slew limit
+
+The worst slew nets are ``nand2_1`` outputs with two loads whose routes run
+far beyond their span (``_24008_``: 434 um span, slack -7.61 ns), the nets
+that R8's global route already showed. ``repair_design`` resized 1,663 cells
+and added 218 buffers (1,973 slew and 147 capacitance misses found), and
+``repair_timing`` took setup from -5.739 ns (3,784 endpoints) to
+-2.296 ns (79 endpoints, TNS -7.9 ns), worst at the descriptor cache's read
+address register ``u_desc_cache.u_sram.read_address_n_q[3]``, now that the
+cache sits at the west edge. Hold repair met +0.020 ns at all three corners
+with 95 buffers. Slew then stood at 117 pins and capacitance at 25.
+
+Legalisation and the changed nets: 562 cells added, 2,356 resized, 1,031
+moved; 7,112 nets lost their wires for their pins and 814 for unreadable
+wires. The detailed route of those nets (3 passes at most) stood at 307,887
+violations halfway through its first pass, against 19,176 at the same point
+of the full route's first pass: the resized and added cells sit under other
+nets' existing met1 wires, so the router meets a short wherever a cell grew.
+It was stopped there, since it could not end in the session. Repair of this
+size on a routed database needs the changed cells' neighbours' wires ripped
+up as well, or the repair before detailed routing.
+
+Sign-off of the detailed route
+------------------------------
+
+To measure every class on the current RTL, the final stage took the
+detailed route as it is (``FINAL_START=5_route.odb``, commit 5aaad95), and
+``signoff run signoff/athenry_bpe.toml --record`` ran on it (commit 97a0a24, with the final
+stage's net renaming, below). Its first attempt
+stopped in Yosys on the final netlist:
+
+.. code-block:: text
+
+   ERROR: Cannot add cell `\core_rst_n_tree_channel0_root' because a signal
+   with the same name was already created
+
+The reset and scan-enable trees (``flow/fanout_tree.tcl``) named each
+buffer's output net after the buffer, 1,056 nets in all. The final stage
+now renames such nets (commit 97a0a24), and the trees name them apart from
+the next placement on (commit 62024dd).

@@ -9,7 +9,7 @@ slave on its own clock holds configuration and counters. It is one flat block in
 macros, to be closed at 83.33 MHz (`clk`, 12.0 ns) with a 62.5 MHz fabric clock (`hclk`), and a second
 revision, `athenry_bpe_eco`, repairs hold and slew on the routed base for the industrial stepping.
 
-![placed layout of run R7 (flow/layout_picture.py): logic west of the staging ring's eight SRAMs, the burst unit in its column at the PHY edge with its interface cells at the column's foot under the ring, the descriptor cache north-west](runs/layout.png)
+![placed layout of run R9 (flow/layout_picture.py): the descriptor cache at the north-west with the AXI pins east of it, logic west of the staging ring's eight SRAMs, the burst unit in its column at the PHY edge with its interface cells at the column's foot](runs/layout.png)
 
 ## Status
 
@@ -17,45 +17,40 @@ Neither revision is signed off. The figures below name their run; the run record
 
 - The RTL is at commit 48ba8f7 (allocations chained into one burst, boundary registers at the burst unit,
   one-entry intake reserve). Its bench, mutants and coverage figures are from `signoff run --only
-  design,bench,mutants,coverage` on that RTL.
-- Run R6 (flow e7f3f04) found that synthesis had merged the pin registers of lanes 1 to 3 into lane 0's,
-  whose nets then crossed the ring's macro rows, and that the name-order trees of `scan_en` and
-  `core_rst_n` crossed them too. Each macro now keeps its own pin registers and the two trees are built
-  again by channel after placement: global-route overflow after the tree fell from R5's 96,603 to 15,817
-  (three rounds, the same settings), wire from 12.3 to 9.3 m (runs/r6_pin_registers.rst).
-- Run R7 (flow c05afaf and later, builds r15 and r18) puts the interface strip at the column's foot. Its
-  global route converges at met1/met2 adjustments of 0.3/0.25 (2,330 overflow after 20 rounds, 9.65 m);
-  setup after the tree's repair is -0.516 ns at ss, hold met at ss, tt and ff; skew 0.768 ns at ss on
-  placement parasitics, over the 0.6 ns limit. On the global route's parasitics setup is -9.72 ns, from
-  7,846 slew and capacitance misses on long register-file nets that repair at placement did not see;
-  repair on the global route was too slow and now runs on the detailed route (`flow/route_repair.tcl`).
-  Its detailed route was at 5,635 violations after eight passes when stopped
-  (runs/r7_strip_at_column.rst).
-- Run R8 (flow 8fc941e, build r20) rebuilt R7 from the committed files on a new machine, with the same
-  figures up to the tree, and routed it with 0.45 on met1. Global routing then left 8,449 overflow, and
-  wires over 4,172 gcells of the SRAMs (1,117 at 0.3), so the flow went back to 0.3. The worst overflow at
-  either setting is at the foot of the burst column, where the interface strip feeds the whole column
-  (615 nets cross y = 420 um east of the ring). Detailed routing fell from 94,374 violations after the
-  first pass to 3,243 after the fourteenth, about 20 minutes a pass by then (runs/r8_met1_adjustment.rst).
-- The last complete sign-off is run R2 (RTL 1740785, flow 3cb1624, old floorplan): `SIGNOFF FAIL`, every
-  failure in signoff/pending (runs/r2_first_full_pass.rst). Runs R3 to R5 are recorded in runs/.
+  design,bench,mutants,coverage` on that RTL, and again from run R9's full sign-off.
+- Run R9 (build r25; floorplan c25fc5c, detailed routing 7c82eab, final stage 97a0a24) is the first layout
+  of the current RTL routed to the end and signed off: `SIGNOFF FAIL`, on antennas, slew and capacitance,
+  setup, hold, clock slew at tt, routing, LVS shorts and DRC, each listed in signoff/pending with its
+  figure. Its descriptor cache sits at the west edge with the 175 AXI pins 5.06 um apart east of it;
+  global routing left 216 overflow (R8: 2,330) and skew after the tree was 0.563 ns at ss. Detailed
+  routing now stops after seven passes (4,724 violations left, R8 after seven: 8,765). The repair stage's
+  reroute after its repair did not end in the session (307,887 violations halfway through its first pass,
+  where resized cells sit under other nets' wires), so the final stage took the detailed route without
+  repair (`FINAL_START=5_route.odb`); the timing and electrical failures are those of the unrepaired route.
+  Bench, equivalence, the `rtl` check, gate-level simulation on the final netlist, power, IR drop, port
+  skew, crossings, mutants and coverage pass there (runs/r9_cache_west.rst).
+- After R9's sign-off the flow pads each cell by one site on either side in global placement: on R9's
+  netlist the densest bins fell from 29 at 50% or more to 6, and detailed routing's first passes from
+  85,999 / 58,058 / 54,730 to 62,049 / 34,509 / 31,710 violations (probe r26), for -0.836 ns after the
+  tree (R9: -0.413 ns). No run of that flow has reached sign-off yet.
+- Runs R1 to R8 are recorded in runs/; R2 (RTL 1740785, old floorplan) was the previous complete sign-off.
 - The ECO revision has its script, configuration and hold-buffer check; one trial on R2's database (E1)
   measured the script, not the revision (runs/e1_eco_trial.rst). The base revision's repair after
-  detailed routing now uses the same script.
+  detailed routing uses the same script.
 
 ## Targets and results
 
 | target (specification) | limit | measured | source |
 | --- | --- | --- | --- |
-| setup, every mode, 360 ps uncertainty, ss 1.60 V 100 C, 5% OCV | slack >= 0 | -2.198 ns WNS (func, ss), TNS -53.87 ns (R2, old RTL); current RTL: -0.516 ns after the tree's repair on placement parasitics, -9.72 ns on the global route before repair (R7) | R2 sign-off; R7 |
-| hold, base revision, 40 ps, ss, tt and ff | slack >= 0 | -0.934 ns (ss), -0.668 ns (tt), -0.371 ns (ff) (R2); current RTL after the tree: +0.251, +0.071, +0.026 ns with 312 hold buffers on placement parasitics (R7) | R2 sign-off; R7 |
-| max transition, data / clock | 1.5 ns / 0.5 ns (150 ps at tt) | data: 2,807 pins over at ss; clock pins at tt 150.85 ps (16 pins) in R2, 183.7 ps (8 pins) after R3's tree | R2 sign-off; R3 clock report |
+| setup, every mode, 360 ps uncertainty, ss 1.60 V 100 C, 5% OCV | slack >= 0 | R9, detailed route without repair: -9.312 ns (func, ss), TNS -6,882 ns, 4,674 endpoints; -3.212 ns (shift, 52 endpoints). The repair stage reached -2.296 ns (79 endpoints) on the same route before its reroute, which did not end | R9 sign-off; R9 repair log |
+| hold, base revision, 40 ps, ss, tt and ff | slack >= 0 | R9 without repair: -0.256 ns (ss), -0.179 ns (tt), -0.117 ns (ff); the repair stage met +0.020 ns at all three with 95 buffers before its reroute | R9 sign-off; R9 repair log |
+| max transition, data / clock | 1.5 ns / 0.5 ns (150 ps at tt) | R9 without repair: data 8,197 pins over at ss (worst 9.11 ns), capacitance 1,200 pins; clock pins at tt 156.57 ps (32 pins over 150) | R9 sign-off |
 | clock skew | 0.6 ns | R7 after the tree: 0.768 ns (ss), 0.439 ns (tt), 0.268 ns (ff) on placement parasitics (R5: 0.52 ns at ss); R2 after routing: 3.25 ns (ss), 1.95 ns (tt), 1.17 ns (ff) on sign-off's extraction | `scripts/clock_report.tcl` |
-| port registers from the mean clock arrival | sign-off's 0.5 ns window | 1.328 ns at ss after routing in R2; 0.124 ns worst (PHY) after R3's tree at ss | R2 sign-off; R3 clock report |
-| static IR drop per rail, 6 mW per SRAM | 3% | not measured on a current layout; 0.99% (vccd1), 1.09% (vssd1) on the exploratory layout | S1 |
-| die area | at most 7,250,000 um2 (locked outline) | 7.16 mm2 (R2, R3); 7.23 mm2 for the chained RTL in the CI dry run | R2; CI |
-| utilization (cells, taps and macros over the core) | 45% | 46% (R3); 47.2% for the chained RTL, whose cells need more than the capped outline gives at 45% | `scripts/check_floorplan.tcl` |
-| die aspect | width 1.5 x height | 3277.5 x 2185.1 um (R3); 3293.6 x 2196.0 um (chained RTL) | floorplan |
+| port registers from the mean clock arrival | sign-off's 0.5 ns window | within the window at every corner after routing (R9, `clocks` port_skew items pass); 0.167 ns worst at ss after the tree | R9 sign-off; R9 clock report |
+| static IR drop per rail, 6 mW per SRAM | 3% | 0.91% (vccd1), 0.96% (vssd1), from the workload's activity on R9's final netlist | R9 sign-off |
+| die area | at most 7,250,000 um2 (locked outline) | 7.233 mm2 (3293.6 x 2196.0 um) | R9 |
+| utilization (cells, taps and macros over the core) | 45% | 46.1% (R9 placed database; the capped outline gives the chained RTL's cells a little more than 45%) | `scripts/check_floorplan.tcl` |
+| die aspect | width 1.5 x height | 3293.6 x 2196.0 um, 1.4998 | R9 floorplan |
 | cells | about 38,000 planned | 64,066 synthesized (RTL 48ba8f7, each macro with its own pin registers); 56,851 (RTL 1740785) | R6, R2 synthesis |
 | upstream rate | 9.95328 Gb/s or more | 10.667 Gb/s (`FIGURE upstream_gbps`) | bench, test=workload, RTL 48ba8f7 |
 | 64-byte SDUs at offset 2 | the specification's floor, 8.73 Gb/s | 8.641 Gb/s (`FIGURE small_sdu_gbps`, within the bench's 3%) | bench, test=small_sdu |
@@ -63,9 +58,9 @@ Neither revision is signed off. The figures below name their run; the run record
 | allocation accepted to first payload AR | at most 6 cycles | 6, asserted (the limit) | bench, test=latency |
 | mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | signoff --only mutants, RTL 48ba8f7, bench of this commit |
 | coverage, lines / branches | 90% / 90% | 99.7% / 99.4% | signoff --only coverage, RTL 48ba8f7 |
-| DRC, LVS, antennas | clean | DRC clean, LVS clean, 3 antenna nets | R2 sign-off |
-| gate-level bench on the final netlist | every run passes | R2 failed every run on `scan_out`; with the `scan_mode` gate on R2's final netlist (a database edit for the trial) 24 of 24 passed | R2 sign-off; trial |
-| equivalence to the RTL / to the synthesized netlist | proved | R2: 505 registers not matched / proved. With `-nofsm` and one register per end-position entry the `rtl` check passed 7 of 7 on a fresh synthesis of RTL 1740785 with that change; not yet run on RTL 48ba8f7 | R2; trial |
+| DRC, LVS, antennas | clean | R9 (detailed route stopped after seven passes, no antenna repair): 3,639 router rule violations and 981 shorts (`routing`), LVS 170 shorts, 1,692 antenna nets; KLayout DRC: see the R9 record | R9 sign-off |
+| gate-level bench on the final netlist | every run passes | 24 of 24 runs pass on R9's final netlist | R9 sign-off |
+| equivalence to the RTL / to the synthesized netlist | proved | `rtl`: passes on R9, 34 of 46,311 compare points (grant-table end positions) rest on 20,000 random cycles, not a proof; `equiv`: proved | R9 sign-off |
 | scan shift through every chain | all 12 chains | 12 of 12, 13,014 registers, 0 mismatches on R2's final netlist | `make scan-shift` |
 | no X or Z on control outputs after each reset | none | 389 samples of 8 outputs, none unknown, on RTL 48ba8f7 | `make reset-x` |
 | ECO revision: hold 60 ps, slew 1.0 ns, setup kept, at most 3% added, 2% resized or moved, hold buffers under 8% | as stated | trial E1 on R2: 1.58% added, 4.85% resized or moved (R2's own slew misses), hold buffers 1.50% of cell area; not routed to the end | E1 |
@@ -80,27 +75,24 @@ and every grant-table rank filled; mutants and coverage above their bars; the `s
 `scan_out`; synthesis settings that keep register names for the `rtl` check; a floorplan with the burst
 unit in its own column; a clock trunk with far fewer balance buffers; hold repair at three corners; views
 at three corners; stage rebuilds by content; the ECO script, its sign-off configuration and its
-hold-buffer check; doc/integration.rst.
+hold-buffer check; doc/integration.rst. Measured on run R9's final netlist and passing: the gate-level bench
+(24 of 24), the `rtl` and `equiv` checks, power, IR drop (0.91% and 0.96%), the port-register window, crossings.
 
 Open, each with its figure in signoff/pending or the run records:
-- No layout of the current RTL has been routed to the end and signed off. Detailed routing does not
-  converge in a session: R7 was at 5,635 violations after eight passes and R8 at 3,243 after fourteen, with
-  the passes slowing to about 20 minutes while most of the 14 threads were idle. Where the last violations
-  lie was not seen, since the router wrote its report only at the end (it now writes one every fourth
-  pass). R8's global route overflowed most at the column's foot, in the interface strip, in the logic west of
-  the ring and over the SRAMs. A probe with a 120 um channel between the ring and the column and the AXI
-  pins east of the descriptor cache left 190 overflow (R8 at the same adjustments: 2,330) and 15 gcells of
-  wire over the SRAMs (1,117), with -0.563 ns after the tree (probe r24, runs/r8_met1_adjustment.rst), but
-  its AXI pins stand 2.76 um apart against the floorplan check's 5 um, so the flow keeps R8's floorplan
-  until both are met.
-- Setup on the global route is -9.72 ns at ss, from 7,846 slew and capacitance misses on long nets; the
-  repair on the detailed route has run only as a trial on R2's database.
-- Setup, hold, slew, capacitance, antennas, port skew and clock slew in signoff/pending are R2's figures
-  until a layout of the current RTL is signed off; the gate-level bench, power and IR drop need its final
-  netlist.
-- Clock skew after the tree is 0.768 ns at ss on R7's placement parasitics, over the 0.6 ns limit
-  (R5's tree on R5's placement: 0.52 ns); insertion is 5.2 to 6.0 ns at ss against the specification's
-  2.5 ns aim. No clock pin is over 150 ps at tt on R7's placement.
+- No layout of the current RTL is signed off. Run R9 was routed and signed off without the repair stage:
+  its detailed route stops after seven passes with 4,724 violations (the last ones in the densest cell
+  bins, 53 to 66% of a 100 um bin), so `routing`, `lvs` (170 shorts) and DRC fail, and without repair
+  1,692 nets break the antenna rule and 8,197 pins the slew limit, from which setup misses by 9.3 ns at ss.
+- The repair stage's repair works on the routed layout (setup -2.296 ns, hold met, 117 slew pins left in
+  R9), but its reroute of 7,926 changed nets met the resized cells under other nets' wires and did not end;
+  repair of that size needs either their neighbours' wires ripped up too, or to run before detailed
+  routing on a route that detours less. The worst setup path after that repair is the descriptor cache's
+  read address, longer since the cache moved to the west edge.
+- The cell padding in global placement (after R9) has been judged at global route and in the first
+  passes of detailed routing only.
+- Clock skew after the tree is 0.563 ns at ss on R9's placement parasitics (limit 0.6); insertion is 5.6 ns
+  at ss against the specification's 2.5 ns aim. 32 register clock pins are over 150 ps at tt after
+  routing in R9 (156.57 ps).
 - The intake's syndrome paths (alloc pins to `alloc_ready`) miss setup at placement by 1.5 ns in R3.
 - The ECO revision has not been run on a base that meets its own targets, and its trial resized or moved
   4.85% of cells against 2%.
