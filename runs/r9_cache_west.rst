@@ -216,3 +216,64 @@ The reset and scan-enable trees (``flow/fanout_tree.tcl``) named each
 buffer's output net after the buffer, 1,056 nets in all. The final stage
 now renames such nets (commit 97a0a24), and the trees name them apart from
 the next placement on (commit 62024dd).
+
+The second attempt (``build/signoff/full``, 7 cores) gave ``SIGNOFF FAIL``:
+
+.. code-block:: text
+
+   PASS  lock, design, size, bench (16 of 16), equiv (6 of 6), crossings,
+         coverage, grid, placement, macros, parasitics, corners, mutants,
+         exceptions, constrained, sdc
+   FAIL  structure    6 of 7: an allowance for alloc_first, which the
+                      chained RTL now reads (taken out after the run)
+   FAIL  gatesim      24 of 25, power 4 of 5, ir 2 of 3, rtl 7 of 8: only
+                      their signoff/pending rows, since nothing fails
+   OPEN  antenna      1,692 nets (worst ratio 1063.63 against 400)
+   OPEN  electrical   slew 8,197 pins at ss (worst 9.111 ns), capacitance
+                      1,200 pins (worst 977.2 fF against 341.5)
+   FAIL  slack        setup func ss -9.312 ns (4,674 endpoints, TNS
+                      -6,882 ns); setup shift ss -3.212 ns (52); hold
+                      -0.256 (ss), -0.179 (tt), -0.117 ns (ff)
+   FAIL  clocks       14 of 17: clock pin slew at tt 156.57 ps on 32 pins
+                      (limit 150); port skew passes (its row is gone)
+   FAIL  lvs          10 of 11: 170 shorts
+   FAIL  routing      4 of 12: 3,639 rule violations, 981 shorts
+
+IR drop is 0.91% on vccd1 and 0.96% on vssd1 from the workload's activity,
+within 3%. The ``rtl`` check matched every register; 34 of its 46,311
+compare points, the grant table's end-position entries, rest on 20,000
+random cycles rather than a proof. The timing and electrical failures are
+those of a route without repair: the repair stage on the same route
+reached -2.296 ns, hold met and 117 slew pins before its reroute.
+
+Probe r26: the cells padded in global placement
+-----------------------------------------------
+
+Build r26 is R9 with ``-pad_left 1 -pad_right 1`` on global placement (4
+threads up to global routing, detailed routing on 8 threads instead of 14):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R9 (r25)
+     - r26
+   * - 100 um bins at 50% cell density or more, after the tree
+     - 29 (45% or more: 84)
+     - 6 (45% or more: 29)
+   * - detailed placement, ss
+     - -5.71 ns, TNS -5,903 ns
+     - -7.75 ns, TNS -7,291 ns
+   * - after the tree's repair, ss / hold ff
+     - -0.413 ns, TNS -18.2 ns / +0.020 ns
+     - -0.836 ns, TNS -250.7 ns / +0.020 ns
+   * - global route (20 rounds)
+     - 216 overflow, WNS -8.76 ns, 7,040 slew pins
+     - 88 overflow, no gcell over an SRAM, WNS -3.56 ns, 6,244 slew pins
+   * - detailed routing after passes 0 to 3
+     - 85,999 / 58,058 / 54,730 / 21,084
+     - 62,049 / 34,509 / 31,710 / 5,138
+
+The padding cut the peak density where R9's last violations lay, and the
+global route detours less; the flow takes it (commit 620fba8). The tree's
+repair then leaves more to do (-0.836 ns), which the repair stage must take.
