@@ -161,6 +161,19 @@ routing.
      - 8,449 (20 rounds)
      - 3,243 (router, pass 13)
      - r8_met1_adjustment.rst
+   * - R9
+     - RTL 48ba8f7, flow c25fc5c to 97a0a24 (cache at the west edge, seven
+       detailed-routing passes, final stage from the detailed route)
+     - sign-off of the detailed route without the repair stage
+       (``SIGNOFF FAIL``)
+     - 64,066
+     - 46.1%
+     - -0.413 after the tree; -9.312 at sign-off (no repair)
+     - -18.2; -6,882
+     - +0.020 (ff) after the tree; -0.256 (ss) at sign-off
+     - 216 (20 rounds)
+     - 4,724 (router, pass 6); sign-off 3,639 and 981 shorts
+     - r9_cache_west.rst
 
 The cell counts are those of the synthesized netlist (ABC's delay script,
 ``SYNTH_ARGS = -noabc``, no adder map), before scan, taps and repair. The
