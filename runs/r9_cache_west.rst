@@ -277,3 +277,28 @@ threads up to global routing, detailed routing on 8 threads instead of 14):
 The padding cut the peak density where R9's last violations lay, and the
 global route detours less; the flow takes it (commit 620fba8). The tree's
 repair then leaves more to do (-0.836 ns), which the repair stage must take.
+
+KLayout DRC, the last check (2,148 s into the run), found 786 violations at
+the router's leftovers: 549 m1.2, 175 m2.2, 23 m1.7, 10 m2.7, 10 m3.2, 9
+m1.1, 8 ct.2 and 2 m3.1.
+
+Clock report on the routed layout
+---------------------------------
+
+``scripts/clock_report.tcl`` on R9's final database with sign-off's SPEF
+of each corner:
+
+.. code-block:: text
+
+   corner slow clock clk: insertion registers min 6.048 mean 6.535 max 7.327 ns
+     skew all sinks 1.278 ns (limit 0.60); clock pin slew max 251.8 ps
+     port registers: worst offset 0.479 ns (axi_), window 0.50
+   corner typical clock clk: skew 0.733 ns (limit 0.60)
+   corner fast clock clk: insertion mean 2.357 ns, skew 0.433 ns
+   FAIL  clock report
+
+On the tree database (placement parasitics) the skew at ss was 0.563 ns;
+the routed clock nets add 0.7 ns of spread at ss. The clock nets route on
+the default rule (the tree's non-default rules stopped the incremental
+router, GRT-0183), among the signal nets of the densest bins. The skew
+after routing is open.
