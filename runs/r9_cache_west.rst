@@ -270,12 +270,16 @@ threads up to global routing, detailed routing on 8 threads instead of 14):
    * - global route (20 rounds)
      - 216 overflow, WNS -8.76 ns, 7,040 slew pins
      - 88 overflow, no gcell over an SRAM, WNS -3.56 ns, 6,244 slew pins
-   * - detailed routing after passes 0 to 3
-     - 85,999 / 58,058 / 54,730 / 21,084
-     - 62,049 / 34,509 / 31,710 / 5,138
+   * - detailed routing after passes 0 to 6
+     - 85,999 / 58,058 / 54,730 / 21,084 / 10,308 / 6,424 / 4,724
+     - 62,049 / 34,509 / 31,710 / 5,138 / 33 / 7 / 7
+   * - detailed routing time, antenna nets left
+     - 1 h 38 min on 14 threads, 1,692
+     - 36 min on 8 threads, 1,664
 
-The padding cut the peak density where R9's last violations lay, and the
-global route detours less; the flow takes it (commit 620fba8). The tree's
+The padding cut the peak density where R9's last violations lay, the
+global route detours less, and detailed routing converged within its pass
+limit in a third of the time; the flow takes it (commit 620fba8). The tree's
 repair then leaves more to do (-0.836 ns), which the repair stage must take.
 
 KLayout DRC, the last check (2,148 s into the run), found 786 violations at

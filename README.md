@@ -30,9 +30,10 @@ Neither revision is signed off. The figures below name their run; the run record
   Bench, equivalence, the `rtl` check, gate-level simulation on the final netlist, power, IR drop, port
   skew, crossings, mutants and coverage pass there (runs/r9_cache_west.rst).
 - After R9's sign-off the flow pads each cell by one site on either side in global placement: on R9's
-  netlist the densest bins fell from 29 at 50% or more to 6, and detailed routing's first passes from
-  85,999 / 58,058 / 54,730 to 62,049 / 34,509 / 31,710 violations (probe r26), for -0.836 ns after the
-  tree (R9: -0.413 ns). No run of that flow has reached sign-off yet.
+  netlist (probe r26) the bins at 50% cell density or more fell from 29 to 6, global routing left 88
+  overflow, and detailed routing converged, 62,049 / 34,509 / 31,710 / 5,138 / 33 / 7 / 7 violations after
+  its seven passes in 36 minutes on 8 threads (R9: 4,724 left after 1 h 38 min on 14), for -0.836 ns
+  after the tree (R9: -0.413 ns). No run of that flow has reached sign-off yet.
 - Runs R1 to R8 are recorded in runs/; R2 (RTL 1740785, old floorplan) was the previous complete sign-off.
 - The ECO revision has its script, configuration and hold-buffer check; one trial on R2's database (E1)
   measured the script, not the revision (runs/e1_eco_trial.rst). The base revision's repair after
@@ -45,7 +46,7 @@ Neither revision is signed off. The figures below name their run; the run record
 | setup, every mode, 360 ps uncertainty, ss 1.60 V 100 C, 5% OCV | slack >= 0 | R9, detailed route without repair: -9.312 ns (func, ss), TNS -6,882 ns, 4,674 endpoints; -3.212 ns (shift, 52 endpoints). The repair stage reached -2.296 ns (79 endpoints) on the same route before its reroute, which did not end | R9 sign-off; R9 repair log |
 | hold, base revision, 40 ps, ss, tt and ff | slack >= 0 | R9 without repair: -0.256 ns (ss), -0.179 ns (tt), -0.117 ns (ff); the repair stage met +0.020 ns at all three with 95 buffers before its reroute | R9 sign-off; R9 repair log |
 | max transition, data / clock | 1.5 ns / 0.5 ns (150 ps at tt) | R9 without repair: data 8,197 pins over at ss (worst 9.11 ns), capacitance 1,200 pins; clock pins at tt 156.57 ps (32 pins over 150) | R9 sign-off |
-| clock skew | 0.6 ns | R7 after the tree: 0.768 ns (ss), 0.439 ns (tt), 0.268 ns (ff) on placement parasitics (R5: 0.52 ns at ss); R2 after routing: 3.25 ns (ss), 1.95 ns (tt), 1.17 ns (ff) on sign-off's extraction | `scripts/clock_report.tcl` |
+| clock skew | 0.6 ns | R9 after routing, on sign-off's SPEF: 1.278 ns (ss), 0.733 ns (tt), 0.433 ns (ff); after the tree, on placement parasitics: 0.563, 0.300, 0.187 ns | `scripts/clock_report.tcl` on R9 |
 | port registers from the mean clock arrival | sign-off's 0.5 ns window | within the window at every corner after routing (R9, `clocks` port_skew items pass); 0.167 ns worst at ss after the tree | R9 sign-off; R9 clock report |
 | static IR drop per rail, 6 mW per SRAM | 3% | 0.91% (vccd1), 0.96% (vssd1), from the workload's activity on R9's final netlist | R9 sign-off |
 | die area | at most 7,250,000 um2 (locked outline) | 7.233 mm2 (3293.6 x 2196.0 um) | R9 |
@@ -88,10 +89,11 @@ Open, each with its figure in signoff/pending or the run records:
   repair of that size needs either their neighbours' wires ripped up too, or to run before detailed
   routing on a route that detours less. The worst setup path after that repair is the descriptor cache's
   read address, longer since the cache moved to the west edge.
-- The cell padding in global placement (after R9) has been judged at global route and in the first
-  passes of detailed routing only.
-- Clock skew after the tree is 0.563 ns at ss on R9's placement parasitics (limit 0.6); insertion is 5.6 ns
-  at ss against the specification's 2.5 ns aim. 32 register clock pins are over 150 ps at tt after
+- The cell padding in global placement (after R9) has been run to the end of detailed routing only, in
+  probe r26 (7 violations left, 1,664 antenna nets before repair); its repair stage and sign-off have not
+  run to the end.
+- Clock skew after routing is 1.278 ns at ss and 0.733 ns at tt on R9's extracted parasitics (limit 0.6;
+  0.563 ns at ss after the tree); insertion is 6.5 ns at ss against the specification's 2.5 ns aim. 32 register clock pins are over 150 ps at tt after
   routing in R9 (156.57 ps).
 - The intake's syndrome paths (alloc pins to `alloc_ready`) miss setup at placement by 1.5 ns in R3.
 - The ECO revision has not been run on a base that meets its own targets, and its trial resized or moved
