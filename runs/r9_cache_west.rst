@@ -306,3 +306,44 @@ the routed clock nets add 0.7 ns of spread at ss. The clock nets route on
 the default rule (the tree's non-default rules stopped the incremental
 router, GRT-0183), among the signal nets of the densest bins. The skew
 after routing is open.
+
+Repair stage on r26's route
+---------------------------
+
+``flow/route_repair.tcl`` (flow 7cfc405 and later, 10 threads) on r26's
+detailed route, extracted here:
+
+.. code-block:: text
+
+   base            setup ss -4.70 ns (TNS -3,635 ns), hold ss -0.10, tt -0.16, ff -0.12 ns
+                   slew 5,508 pins, capacitance 850 (R9: 8,159 and 1,199)
+   after repair    setup ss -1.344 ns (75 endpoints, TNS -10.8 ns), worst at
+                   u_desc_cache.u_sram.read_address_n_q[1]; hold +0.25, +0.05, +0.02 ns;
+                   slew 74, capacitance 21
+   changes         343 cells added, 2,126 resized, 719 moved;
+                   6,183 nets rerouted for their pins, 754 for unreadable wires
+
+The detailed route of the changed nets ended its first pass with
+1,200,764 violations, against 62,049 for the first pass of the whole
+design from nothing:
+
+.. code-block:: text
+
+   Viol/Layer         li1   mcon   met1    via   met2   via2   met3   via3   met4
+   Cut Spacing          0     17      0      0      0      0      0      0      0
+   Metal Spacing        0      0  12064      0 117350      0  14349      0    439
+   Min Area             0      0  48140      0      0      0   9598      0    391
+   Min Hole             0      0     57      0     57      0      0      0      0
+   NS Metal             0      0      6      0      0      0      0      0      0
+   Recheck             22      0   1815      0   2542      0   1320      0    338
+   Short                0      2 199222      5 624951      2  93937      4  74136
+
+It was stopped there. Some 7,000 rerouted nets among 66,000 routed ones
+cannot make a million violations, and 48,140 met1 and 9,598 met3 min-area
+violations point at wires that the router read back from the database
+short of what it wrote. The first step of the next run is to run the
+router on the unchanged detailed route, with no net ripped up, and read
+its first pass: if that alone gives such counts, the reroute after repair
+cannot rest on the stored wires, and repair goes before detailed routing
+(on the global route, whose detours padding has cut) or the whole design is
+routed again after repair, which now takes about 36 minutes.
