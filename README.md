@@ -84,11 +84,12 @@ Open, each with its figure in signoff/pending or the run records:
   its detailed route stops after seven passes with 4,724 violations (the last ones in the densest cell
   bins, 53 to 66% of a 100 um bin), so `routing`, `lvs` (170 shorts) and DRC fail, and without repair
   1,692 nets break the antenna rule and 8,197 pins the slew limit, from which setup misses by 9.3 ns at ss.
-- The repair stage's repair works on the routed layout (setup -2.296 ns, hold met, 117 slew pins left in
-  R9), but its reroute of 7,926 changed nets met the resized cells under other nets' wires and did not end;
-  repair of that size needs either their neighbours' wires ripped up too, or to run before detailed
-  routing on a route that detours less. The worst setup path after that repair is the descriptor cache's
-  read address, longer since the cache moved to the west edge.
+- The repair stage's repair works on the routed layout (R9: setup -2.296 ns, hold met, 117 slew pins;
+  probe r26: -1.344 ns, 74 slew pins), but its detailed route of the ~7,000 changed nets does not end: on
+  r26's converged route its first pass gave 1,200,764 violations, 48,140 of them met1 min-area, which
+  points at stored wires that the router does not read back as written (runs/r9_cache_west.rst). The
+  worst setup path after repair is the descriptor cache's read address, longer since the cache moved to
+  the west edge.
 - The cell padding in global placement (after R9) has been run to the end of detailed routing only, in
   probe r26 (7 violations left, 1,664 antenna nets before repair); its repair stage and sign-off have not
   run to the end.
@@ -106,8 +107,8 @@ Open, each with its figure in signoff/pending or the run records:
 - Three mutants survive: two are equivalent (an inverted clock on one fetch-position gate, the
   `grant_read_q` value after a rewind) and one moves a rewind's execution one cycle earlier, which the
   specification does not fix (doc/design_review.rst, section Surviving mutants).
-- CI: a clean-clone dry run of `.ci/run` on commit 8f31b3a passed in 9 min 35 s, sharing the machine
-  with two routing probes; the 20-minute aim is met.
+- CI: a clean-clone dry run of `.ci/run` on commit 97b82a4 passed in 6 min 15 s, beside a repair probe;
+  the 20-minute aim is met.
 - Release 1.0 is not declared.
 
 ## Building and testing
