@@ -338,12 +338,14 @@ design from nothing:
    Recheck             22      0   1815      0   2542      0   1320      0    338
    Short                0      2 199222      5 624951      2  93937      4  74136
 
-It was stopped there. Some 7,000 rerouted nets among 66,000 routed ones
-cannot make a million violations, and 48,140 met1 and 9,598 met3 min-area
-violations point at wires that the router read back from the database
-short of what it wrote. The first step of the next run is to run the
-router on the unchanged detailed route, with no net ripped up, and read
-its first pass: if that alone gives such counts, the reroute after repair
-cannot rest on the stored wires, and repair goes before detailed routing
-(on the global route, whose detours padding has cut) or the whole design is
-routed again after repair, which now takes about 36 minutes.
+It was stopped there. A probe then ran the router for one pass on r26's
+unchanged detailed route, with no net ripped up (14 threads): it stood at 7
+violations 70% through the pass when stopped at the session's end, the
+7 that the route had left. The router reads the stored wires back as
+written, so the million violations come from the repair's changes: the
+2,126 resized and 343 added cells legalised under existing wires, and the
+~7,000 rerouted nets forced through regions whose tracks the kept wires
+already fill, since the global route gave every net new guides without the
+kept wires. The next run either routes the whole design again after repair
+(destroy every signal wire; the full route took 36 minutes on 8 threads on
+r26) or repairs before detailed routing on the global route.

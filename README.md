@@ -86,8 +86,10 @@ Open, each with its figure in signoff/pending or the run records:
   1,692 nets break the antenna rule and 8,197 pins the slew limit, from which setup misses by 9.3 ns at ss.
 - The repair stage's repair works on the routed layout (R9: setup -2.296 ns, hold met, 117 slew pins;
   probe r26: -1.344 ns, 74 slew pins), but its detailed route of the ~7,000 changed nets does not end: on
-  r26's converged route its first pass gave 1,200,764 violations, 48,140 of them met1 min-area, which
-  points at stored wires that the router does not read back as written (runs/r9_cache_west.rst). The
+  r26's converged route its first pass gave 1,200,764 violations. The router alone on the unchanged route
+  stood at 7 (the route's own) 70% through a pass, so the violations come from the resized and added cells
+  under kept wires and the rerouted nets squeezed between them; the next run routes the whole design again
+  after repair, or repairs before detailed routing (runs/r9_cache_west.rst). The
   worst setup path after repair is the descriptor cache's read address, longer since the cache moved to
   the west edge.
 - The cell padding in global placement (after R9) has been run to the end of detailed routing only, in
