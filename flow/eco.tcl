@@ -209,18 +209,22 @@ foreach inst [$block getInsts] {
 # Wires of the changed nets
 # A net is routed again when a pin was added or removed, or its cell changed
 # or moved. Nets whose routing the detailed router cannot read back are
-# routed again too (see eco_wires.tcl).
+# routed again too (see eco_wires.tcl). The base's repair routes every net
+# again: on probe r26 its reroute of the 6,937 changed nets between the kept
+# wires stood at 1,200,764 violations after the first pass, while the router
+# alone on the same unchanged route kept its own 7.
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [eco_net_pins $net]} continue
     set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {$wire eq "NULL"} continue
+    if {$repair_mode eq "eco" && [dict exists $pins_before $name] && [dict get $pins_before $name] eq [eco_net_pins $net]} continue
+    odb::dbWire_destroy $wire
     incr rerouted
 }
 set unreadable [eco_destroy_unreadable $block]
-puts "ECO: $added cells added, $resized resized, $moved moved, $rerouted nets rerouted for their pins, $unreadable for unreadable wires"
+puts "ECO: $added cells added, $resized resized, $moved moved, $rerouted nets rerouted, $unreadable for unreadable wires"
 
 # Global routing
 # Every net gets new guides, and the detailed router uses them only for the
@@ -232,29 +236,46 @@ puts "ECO: $added cells added, $resized resized, $moved moved, $rerouted nets re
 routing_adjustments
 global_route -allow_congestion -congestion_iterations 10
 
-# Detailed routing of the nets without wires
-# Where the base's own detailed route stopped with violations (its pass
-# limit, route_detail.tcl), their nets are not ripped up again and antennas
-# get one round: each round or attempt is a detailed route of the design.
-set base_violations 0
-if {$repair_mode eq "base" && [file exists $build/reports/5_route_drc.rpt]} {
-    set file [open $build/reports/5_route_drc.rpt]
-    set base_violations [regexp -all {violation type} [read $file]]
-    close $file
+# Antennas of the new route
+# The base's wires are all new, so its long wires get their diodes on the
+# global route, ahead of the one detailed route. R9's detailed route had
+# 1,692 nets over the side-area ratio, most on met3.
+#
+# Jumpers to a higher layer come first, as they add no cells. The legaliser
+# inside repair_antennas keeps a cell of no group out of a region, so on
+# probe r26 7 of its 7,120 diodes beside sinks in the burst column found no
+# site and the stage stopped (DPL-0036). The regions served placement, and
+# every cell is placed by now, so they go first.
+if {$repair_mode eq "base"} {
+    write_db $build/5_2_repair_grt.odb
+    foreach group [$block getGroups] {
+        foreach inst [$group getInsts] { $group removeInst $inst }
+        set region [$group getRegion]
+        odb::dbGroup_destroy $group
+        if {$region ne "NULL"} { odb::dbRegion_destroy $region }
+    }
+    repair_antennas -jumper_only -iterations 3 -ratio_margin 30 -allow_congestion
+    repair_antennas -iterations 3 -ratio_margin 10 -allow_congestion
+    check_antennas -report_file $reports/eco_grt_antenna.rpt
+    set ::repair_route_passes 7
 }
-set ripup [expr {$base_violations == 0}]
+
+# Detailed routing of the nets without wires
+# The base's route gets the seven passes of its first detailed route
+# (route_detail.tcl). Only nets that stop the router are routed again, not those that the
+# violation report names: each attempt costs a detailed route of the design,
+# and in the base it starts from no wires at all.
+set ripup [expr {$repair_mode eq "eco"}]
 set antenna_rounds [expr {$ripup ? 3 : 1}]
-puts "ECO: the base's detailed route left $base_violations violations"
 eco_detailed_route $reports eco_route $ripup
 
 # Antennas on the rerouted nets
 # In the ECO, nets that the base left over the limit stay so, so rounds run
-# only while there are more than in the base; the base's repair aims at
-# none, since its detailed route left the antennas to this stage. Rounds stop
-# once they no longer help. On
-# run R2 the detailed route after repair_antennas stopped with DRT-0352
-# (input route guides are congested), so the guides are made again first,
-# with the overflow taken as above.
+# only while there are more than in the base. The base aims at none, with one
+# round, as each round is another detailed route. Rounds stop once they no
+# longer help. On run R2 the detailed route after repair_antennas stopped
+# with DRT-0352 (input route guides are congested), so the guides are made
+# again first, with the overflow taken as above.
 set violations [check_antennas]
 set round 0
 set antenna_target [expr {$repair_mode eq "base" ? 0 : $base_antennas}]

@@ -10,7 +10,8 @@ ORFS_RESULTS := $(FLOW_BUILD)/results/sky130hd/athenry_bpe/base
 RTL_SOURCES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") design.json
 OPENROAD := openroad -threads 8 -no_init -exit
 # Detailed routing takes most of a run's time, so its stages get the machine's
-# cores (15) less one; the count is fixed so that runs repeat exactly.
+# cores (15) less one; the count is fixed so that runs repeat exactly. Runs up
+# to R9 and probe r26 set 8 threads in load.tcl for these stages as well.
 ROUTE_THREADS := 14
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -48,7 +49,7 @@ STAGE_COMMON := flow/load.tcl flow/settings.tcl flow/athenry_bpe.sdc
 
 define stage
 	@mkdir -p $(FLOW_BUILD)/logs
-	FLOW_BUILD=$(abspath $(FLOW_BUILD)) $(if $(2),openroad -threads $(2) -no_init -exit,$(OPENROAD)) flow/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log
+	FLOW_BUILD=$(abspath $(FLOW_BUILD)) $(if $(2),FLOW_THREADS=$(2) openroad -threads $(2) -no_init -exit,$(OPENROAD)) flow/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log
 	$(DONE)
 endef
 
