@@ -174,6 +174,18 @@ routing.
      - 216 (20 rounds)
      - 4,724 (router, pass 6); sign-off 3,639 and 981 shorts
      - r9_cache_west.rst
+   * - R10
+     - RTL 48ba8f7, flow eef66e9 (cells padded in global placement; the
+       repair stage routes the whole design again)
+     - final stage after the repair stage; sign-off in runs/signoff.csv
+     - 64,066
+     - 46.1%
+     - -0.836 after the tree; -1.34 after repair (estimates for changed nets)
+     - -117.2; -10.8
+     - hold met at ss, tt and ff after repair
+     - 88 (20 rounds, probe r26)
+     - 7 (first route); 400 after the repair stage's route and antenna round
+     - r10_full_reroute.rst
 
 The cell counts are those of the synthesized netlist (ABC's delay script,
 ``SYNTH_ARGS = -noabc``, no adder map), before scan, taps and repair. The
