@@ -57,7 +57,9 @@ proc add_buffer {master name x y input} {
     set net [odb::dbNet_create $block clknet_$name]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input
-    [$inst findITerm X] connect $net
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { $iterm connect $net }
+    }
     return $net
 }
 
@@ -78,14 +80,8 @@ proc gated_net {iterm} {
     return NULL
 }
 
-# Sink map of clk
-# Registers and clock gates on the pin's net are split in two at the median
-# across the longer side of their spread, again and again, so that every tap
-# serves about the same number of sinks and sits the same number of trunk
-# stages from the pin. A node buffer stands at the centre of its sinks.
+# Sinks of clk
 # SRAM clock pins stay off the trunk until the leaves are built.
-set tree_fanouts {2 2 4}
-set max_segment 1500.0
 set clock_net [[$block findBTerm clk] getNet]
 set sinks {}
 set sram_pins {}
@@ -97,25 +93,10 @@ foreach iterm [$clock_net getITerms] {
         continue
     }
     lassign [$iterm getAvgXY] - x y
-    lappend sinks [list [expr {$x / $micron}] [expr {$y / $micron}] $iterm]
+    lappend sinks [list [expr {$x / $micron}] [expr {$y / $micron}] $iterm 1.0]
     set gated [gated_net $iterm]
     if {$gated ne "NULL"} { dict set gates $iterm $gated }
 }
-
-# Sink weights
-# Where sinks are sparse, as along the SRAMs, a leaf tree needs long wires
-# and comes out late. A sink counts for more there, so that sparse parts
-# get smaller taps.
-set density_cell 200.0
-set density_reference 60.0
-set counts [dict create]
-foreach sink $sinks {
-    dict incr counts [expr {int([lindex $sink 0] / $density_cell)}],[expr {int([lindex $sink 1] / $density_cell)}]
-}
-set sinks [lmap sink $sinks {
-    set count [dict get $counts [expr {int([lindex $sink 0] / $density_cell)}],[expr {int([lindex $sink 1] / $density_cell)}]]
-    lappend sink [expr {max(1.0, $density_reference / $count)}]
-}]
 
 proc centre {sinks} {
     set x 0.0
@@ -143,41 +124,286 @@ proc halves {sinks} {
     return [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
 }
 
-# Trunk nodes and taps
+# Ring channels
+# The SRAMs block met1 to met4, so a clock wire crosses the ring only in
+# the corridor between its banks or the channels between its rows. Routed
+# around a macro, a trunk net of R9 came out far longer than its estimate.
+set ring_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match u_ring.* [$inst getName]]} continue
+    set box [$inst getBBox]
+    lappend ring_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / $micron} }]
+}
+set ring_x0 [tcl::mathfunc::min {*}[lmap box $ring_boxes { lindex $box 0 }]]
+set ring_x1 [tcl::mathfunc::max {*}[lmap box $ring_boxes { lindex $box 2 }]]
+set ring_y0 [tcl::mathfunc::min {*}[lmap box $ring_boxes { lindex $box 1 }]]
+set ring_y1 [tcl::mathfunc::max {*}[lmap box $ring_boxes { lindex $box 3 }]]
+set lefts [lsort -real -unique [lmap box $ring_boxes { lindex $box 0 }]]
+set rights [lsort -real -unique [lmap box $ring_boxes { lindex $box 2 }]]
+set corridor_x [expr {([lindex $rights 0] + [lindex $lefts 1]) / 2}]
+set bottoms [lsort -real -unique [lmap box $ring_boxes { lindex $box 1 }]]
+set tops [lsort -real -unique [lmap box $ring_boxes { lindex $box 3 }]]
+set channels [list [expr {($core_y0 + $ring_y0) / 2}]]
+foreach top [lrange $tops 0 end-1] bottom [lrange $bottoms 1 end] { lappend channels [expr {($top + $bottom) / 2}] }
+lappend channels [expr {($ring_y1 + $core_y1) / 2}]
+set middle_y [lindex [lsort -real -index 1 [lmap y [lrange $channels 1 end-1] { list $y [expr {abs($y - ($core_y0 + $core_y1) / 2)}] }]] 0 0]
+
+# Trunk
+# Inverters drive the trunk: at the slow corner a clkinv_16 has about half
+# the intrinsic delay of a clkbuf_16 and a little more drive. Each branch
+# has an inverter of its own at the node where it starts, so a net carries
+# one branch, and every path from the root passes the same number of
+# inverters, an even number in all.
+set trunk_inverter sky130_fd_sc_hd__clkinv_16
+set max_segment 550.0
 set taps {}
-proc branch {input sinks fanouts name} {
-    global trunk_cell taps max_segment
-    lassign [centre $sinks] x y
-    set net [add_buffer $trunk_cell $name $x $y $input]
-    if {[llength $fanouts]} {
-        set parts [list $sinks]
-        for {set split 1} {$split < [lindex $fanouts 0]} {set split [expr {$split * 2}]} {
-            set parts [concat {*}[lmap part $parts { halves $part }]]
-        }
-        set index 0
-        foreach part $parts {
-            lassign [centre $part] part_x part_y
-            set feed $net
-            if {abs($part_x - $x) + abs($part_y - $y) > $max_segment} {
-                set feed [add_buffer $trunk_cell ${name}_${index}_wire [expr {($x + $part_x) / 2}] [expr {($y + $part_y) / 2}] $net]
-            }
-            branch $feed $part [lrange $fanouts 1 end] ${name}_$index
-            incr index
-        }
-        return
+set trunk_places [dict create]
+
+proc drive {name x y input} {
+    set net [add_buffer $::trunk_inverter $name $x $y $input]
+    set inst [[$net getFirstOutput] getInst]
+    dict set ::trunk_places $inst [$inst getLocation]
+    return $net
+}
+
+# Places along a path of points at equal steps from its start, count of them
+proc along {points count} {
+    set length 0.0
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+        set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
     }
+    set places {}
+    for {set step 0} {$step < $count} {incr step} {
+        set want [expr {$length * $step / $count}]
+        foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+            set piece [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+            if {$want <= $piece} {
+                set share [expr {$piece > 0 ? $want / $piece : 0}]
+                lappend places [list [expr {[lindex $a 0] + $share * ([lindex $b 0] - [lindex $a 0])}] \
+                    [expr {[lindex $a 1] + $share * ([lindex $b 1] - [lindex $a 1])}]]
+                break
+            }
+            set want [expr {$want - $piece}]
+        }
+    }
+    return [list $places $length]
+}
+
+# A run of inverters along a path; returns the net at its far end, and
+# leaves its nodes in run_nodes
+proc run {input points count name} {
+    set net $input
+    set index 0
+    set ::run_nodes {}
+    foreach place [lindex [along $points $count] 0] {
+        lappend ::run_nodes [list $net {*}$place]
+        set net [drive ${name}_$index {*}$place $net]
+        incr index
+    }
+    return $net
+}
+
+# H-tree over a box: each level halves the longer side, and the branch
+# drivers stand at the node. A tap is the net of a last-level driver,
+# kept with its place and the nodes above it, each as its input net and
+# place.
+proc htree {input x y width height levels name {above {}}} {
+    if {!$levels} return
+    set axis [expr {$width >= $height ? 0 : 1}]
+    foreach side {-1 1} index {0 1} {
+        if {$axis == 0} {
+            set child [list [expr {$x + $side * $width / 4}] $y [expr {$width / 2}] $height]
+        } else {
+            set child [list $x [expr {$y + $side * $height / 4}] $width [expr {$height / 2}]]
+        }
+        set net [drive ${name}_$index $x $y $input]
+        set nodes [concat $above [list [list $input $x $y]]]
+        if {$levels == 1} {
+            lappend ::taps [list {*}[lrange $child 0 1] $net $nodes]
+        } else {
+            htree $net {*}$child [expr {$levels - 1}] ${name}_$index $nodes
+        }
+    }
+}
+
+# Points on a line, paired into a binary tree whose nodes stand halfway
+# between their two children, so that siblings are equally far
+proc line_node {points} {
+    if {[llength $points] == 1} { return [lindex $points 0] }
+    set half [expr {([llength $points] + 1) / 2}]
+    set a [line_node [lrange $points 0 [expr {$half - 1}]]]
+    set b [line_node [lrange $points $half end]]
+    return [list [expr {([lindex $a 0] + [lindex $b 0]) / 2}] [expr {([lindex $a 1] + [lindex $b 1]) / 2}]]
+}
+proc line_tree {input points name {above {}}} {
+    lassign [line_node $points] x y
+    if {[llength $points] == 1} return
+    set half [expr {([llength $points] + 1) / 2}]
+    set index 0
+    foreach part [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]] {
+        set net [drive ${name}_$index $x $y $input]
+        set nodes [concat $above [list [list $input $x $y]]]
+        if {[llength $part] == 1} {
+            lappend ::taps [list {*}[lindex $part 0] $net $nodes]
+        } else {
+            line_tree $net $part ${name}_$index $nodes
+        }
+        incr index
+    }
+}
+proc line_depth {count} {
+    return [expr {$count <= 1 ? 0 : 1 + [line_depth [expr {($count + 1) / 2}]]}]
+}
+
+# Branches
+# The logic west of the ring and the burst column east of it each get an
+# H-tree. The ring's own registers (read capture flops and the interface
+# strip) sit in its channels and get a tap in each channel that holds
+# some, on the corridor.
+set west_box [list $core_x0 $core_y0 [expr {$ring_x0 - $macro_clearance}] $core_y1]
+set east_box [list [expr {$ring_x1 + $macro_clearance}] $core_y0 $core_x1 $core_y1]
+set west_levels 5
+set east_levels 3
+set ring_rows {}
+foreach y $channels {
     foreach sink $sinks {
-        set iterm [lindex $sink 2]
+        lassign $sink x sink_y
+        if {$x > $ring_x0 && $x < $ring_x1 - $macro_clearance && abs($sink_y - $y) < 100} {
+            lappend ring_rows [list $corridor_x $y]
+            break
+        }
+    }
+}
+proc box_centre {box} {
+    lassign $box x0 y0 x1 y1
+    return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+# Path from a node at the box centre down to a tap
+proc htree_length {box levels} {
+    lassign $box x0 y0 x1 y1
+    set width [expr {$x1 - $x0}]
+    set height [expr {$y1 - $y0}]
+    set length 0.0
+    for {set level 0} {$level < $levels} {incr level} {
+        if {$width >= $height} {
+            set length [expr {$length + $width / 4}]
+            set width [expr {$width / 2}]
+        } else {
+            set length [expr {$length + $height / 4}]
+            set height [expr {$height / 2}]
+        }
+    }
+    return $length
+}
+
+# Root
+# The root stands in the middle channel, where the paths to the two
+# H-trees are equally long.
+lassign [box_centre $west_box] west_x west_y
+lassign [box_centre $east_box] east_x east_y
+set east_y $middle_y
+set west_length [htree_length $west_box $west_levels]
+set east_length [htree_length $east_box $east_levels]
+set root_x [expr {($west_x + $east_x + $east_length - $west_length - abs($middle_y - $west_y)) / 2}]
+set root_x [expr {min(max($root_x, $ring_x0 + $macro_clearance), $corridor_x)}]
+set root_y $middle_y
+
+# Every branch from the root passes the same number of inverters: the
+# shorter trees get more repeaters on the way to their centre.
+set ring_node [line_node $ring_rows]
+set depth [expr {max($west_levels, $east_levels, [line_depth [llength $ring_rows]]) + 1}]
+set spine_x [expr {$ring_x0 - $macro_clearance}]
+lassign [pin_centre $block clk] pin_x pin_y
+set spine [list [list $pin_x $pin_y] [list $spine_x $pin_y] [list $spine_x $root_y] [list $root_x $root_y]]
+set spine_count [expr {int(ceil([lindex [along $spine 1] 1] / $max_segment))}]
+if {($spine_count - 1 + $depth) % 2} { incr spine_count }
+puts [format "clk trunk: root at (%.0f, %.0f), spine %.0f um in %d segments, %d inverters to each tap, corridor at x %.0f, %d ring taps" \
+    $root_x $root_y [lindex [along $spine 1] 1] $spine_count [expr {$spine_count - 1 + $depth}] $corridor_x [llength $ring_rows]]
+
+# The pin's buffer keeps the port's load small.
+set pin_net [add_buffer $trunk_cell clk_pin $pin_x $pin_y $clock_net]
+set root_net $pin_net
+set index 0
+foreach place [lrange [lindex [along $spine $spine_count] 0] 1 end] {
+    set root_net [drive clk_spine_$index {*}$place $root_net]
+    incr index
+}
+
+set net [run $root_net [list [list $root_x $root_y] [list $west_x $root_y] [list $west_x $west_y]] [expr {$depth - $west_levels}] clk_west]
+htree $net $west_x $west_y [expr {[lindex $west_box 2] - [lindex $west_box 0]}] [expr {[lindex $west_box 3] - [lindex $west_box 1]}] $west_levels clk_west_h $run_nodes
+set net [run $root_net [list [list $root_x $root_y] [list $east_x $root_y] [list $east_x $east_y]] [expr {$depth - $east_levels}] clk_east]
+htree $net $east_x $east_y [expr {[lindex $east_box 2] - [lindex $east_box 0]}] [expr {[lindex $east_box 3] - [lindex $east_box 1]}] $east_levels clk_east_h $run_nodes
+if {[llength $ring_rows]} {
+    lassign $ring_node ring_x ring_y
+    set net [run $root_net [list [list $root_x $root_y] [list $ring_x $root_y] [list $ring_x $ring_y]] \
+        [expr {$depth - [line_depth [llength $ring_rows]]}] clk_ring]
+    line_tree $net $ring_rows clk_ring_t $run_nodes
+}
+
+# Sinks to taps
+# A register joins the nearest tap. A clock gate is fed two nodes above its
+# tap, by feed buffers of at most gate_fanout gates each standing at that
+# node, so that the gate and the leaf tree below it stand in for the last
+# trunk level and the tap's leaf tree. Behind a root buffer of their own,
+# or fed three nodes above through the builder's buffers, the gates came
+# out up to 0.6 ns after the registers; at twelve gates a feed, the longer
+# feed nets left 20 gates 0.3 ns after the latest tap (probe cts on
+# 3_place.odb of r26).
+set gate_fanout 4
+set tap_sinks [dict create]
+set node_gates [dict create]
+foreach sink $sinks {
+    lassign $sink x y iterm
+    set best ""
+    foreach tap $taps {
+        set distance [expr {abs([lindex $tap 0] - $x) + abs([lindex $tap 1] - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $tap] }
+    }
+    set tap [lindex $best 1]
+    set nodes [lindex $tap 3]
+    if {[dict exists $gates $iterm] && [llength $nodes] >= 2} {
+        dict lappend node_gates [lindex $nodes end-1] $sink
+    } else {
+        dict lappend tap_sinks [lindex $tap 2] $iterm
+    }
+}
+set tap_nets {}
+foreach tap $taps {
+    set net [lindex $tap 2]
+    if {![dict exists $tap_sinks $net]} {
+        odb::dbInst_destroy [[$net getFirstOutput] getInst]
+        odb::dbNet_destroy $net
+        continue
+    }
+    foreach iterm [dict get $tap_sinks $net] {
         $iterm disconnect
         $iterm connect $net
     }
-    lappend taps $net
+    lappend tap_nets $net
 }
-
-lassign [pin_centre $block clk] pin_x pin_y
-set pin_net [add_buffer $trunk_cell clk_pin $pin_x $pin_y $clock_net]
-branch $pin_net $sinks $tree_fanouts clk_h
-puts "clk: [llength $sinks] sinks, [llength $taps] taps, [dict size $gates] clock gates, [llength $sram_pins] SRAM clock pins"
+set feeds 0
+proc feed_gates {node members} {
+    global gate_fanout trunk_cell trunk_places feeds
+    lassign $node input x y
+    set parts [list $members]
+    while {[tcl::mathfunc::max {*}[lmap part $parts { llength $part }]] > $gate_fanout} {
+        set parts [concat {*}[lmap part $parts { if {[llength $part] > $gate_fanout} { halves $part } else { list $part } }]]
+    }
+    foreach part $parts {
+        set net [add_buffer $trunk_cell clk_gate_feed_$feeds $x $y $input]
+        set feed [[$net getFirstOutput] getInst]
+        dict set trunk_places $feed [$feed getLocation]
+        foreach sink $part {
+            set iterm [lindex $sink 2]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        incr feeds
+    }
+}
+dict for {node members} $node_gates { feed_gates $node $members }
+puts "clk: [llength $sinks] sinks, [llength $tap_nets] taps, [dict size $gates] clock gates on $feeds feeds, [llength $sram_pins] SRAM clock pins"
+set taps $tap_nets
 
 # hclk
 # The AHB registers sit together at the south edge; one buffer at the pin
@@ -208,22 +434,14 @@ clock_tree_synthesis -clk_nets $leaf_nets -root_buf $trunk_cell \
     -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} -sink_clustering_enable
 set_propagated_clock [all_clocks]
 
-# The builder puts root buffers of its own (one for registers, one for
-# gates) beside each tap buffer. The tap buffer goes, and the root buffers
-# take its place on the trunk.
-set tap_roots {}
-foreach net $taps {
-    set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
-    set tap [[$net getFirstOutput] getInst]
-    set feed [[$tap findITerm A] getNet]
-    odb::dbInst_destroy $tap
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $feed
-        lappend tap_roots [$iterm getInst]
-    }
-    odb::dbNet_destroy $net
-}
+# The builder moves the driver of each listed net beside its own root
+# buffer, and some gate feeds as well, which made trunk nets up to 2,000 um
+# long and unequal (probe cts on 3_place.odb of r26). The trunk inverters
+# and gate feeds go back to their nodes.
+dict for {inst place} $trunk_places { $inst setLocation {*}$place }
+
+# The tap drivers are the roots of the leaf trees.
+set tap_roots [lmap net $taps { [$net getFirstOutput] getInst }]
 
 # SRAM clock pins
 # Each pin joins the leaf net of the nearest ungated registers, which are
@@ -286,6 +504,9 @@ for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
     set slow_leaves [dict create]
     foreach pin [get_pins -hierarchical */CLK] {
+        # Clock gates are fed from the trunk, and a copy of their feed would
+        # load a trunk net.
+        if {[dict exists $gate_cells [[sta::sta_to_db_pin $pin] getInst]]} continue
         set vertex [lindex [$pin vertices] 0]
         if {max([$vertex slew rise max], [$vertex slew fall max]) * 1e9 <= $leaf_slew} continue
         set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
@@ -401,6 +622,7 @@ foreach iterm [dict keys $gates] {
 }
 estimate_parasitics -placement
 set means [group_latencies $groups]
+
 set pad_cell sky130_fd_sc_hd__clkbuf_8
 set pad_delay 0.3
 set pad_index 0
