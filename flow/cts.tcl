@@ -350,12 +350,20 @@ if {[llength $ring_rows]} {
 # feed nets left 20 gates 0.3 ns after the latest tap (probe cts on
 # 3_place.odb of r26).
 set gate_fanout 4
+set gate_nodes [dict create]
 set tap_sinks [dict create]
 set node_gates [dict create]
+# Registers and gates between the ring's banks go to ring taps only. Given
+# to the nearest tap, the read capture flops at the west bank joined a tap
+# of the west tree, whose leaf tree then ran along the channel and gained
+# 0.9 ns in global routing (probe cts, route of 4_cts.odb from r26).
+set ring_taps [lmap tap $taps { if {![string match *clk_ring* [[lindex $tap 2] getName]]} continue; set tap }]
+set other_taps [lmap tap $taps { if {[string match *clk_ring* [[lindex $tap 2] getName]]} continue; set tap }]
 foreach sink $sinks {
     lassign $sink x y iterm
     set best ""
-    foreach tap $taps {
+    set choices [expr {[llength $ring_taps] && $x > $ring_x0 && $x < $ring_x1 - 50 ? $ring_taps : $other_taps}]
+    foreach tap $choices {
         set distance [expr {abs([lindex $tap 0] - $x) + abs([lindex $tap 1] - $y)}]
         if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $tap] }
     }
@@ -363,6 +371,7 @@ foreach sink $sinks {
     set nodes [lindex $tap 3]
     if {[dict exists $gates $iterm] && [llength $nodes] >= 2} {
         dict lappend node_gates [lindex $nodes end-1] $sink
+        dict set gate_nodes $iterm $nodes
     } else {
         dict lappend tap_sinks [lindex $tap 2] $iterm
     }
@@ -382,12 +391,12 @@ foreach tap $taps {
     lappend tap_nets $net
 }
 set feeds 0
-proc feed_gates {node members} {
-    global gate_fanout trunk_cell trunk_places feeds
+proc feed_gates {node members fanout} {
+    global trunk_cell trunk_places feeds
     lassign $node input x y
     set parts [list $members]
-    while {[tcl::mathfunc::max {*}[lmap part $parts { llength $part }]] > $gate_fanout} {
-        set parts [concat {*}[lmap part $parts { if {[llength $part] > $gate_fanout} { halves $part } else { list $part } }]]
+    while {[tcl::mathfunc::max {*}[lmap part $parts { llength $part }]] > $fanout} {
+        set parts [concat {*}[lmap part $parts { if {[llength $part] > $fanout} { halves $part } else { list $part } }]]
     }
     foreach part $parts {
         set net [add_buffer $trunk_cell clk_gate_feed_$feeds $x $y $input]
@@ -401,7 +410,12 @@ proc feed_gates {node members} {
         incr feeds
     }
 }
-dict for {node members} $node_gates { feed_gates $node $members }
+# The ring's capture gates lie far apart along its channels, and the ring's
+# taps come early, so each gate there gets a feed of its own.
+dict for {node members} $node_gates {
+    set fanout [expr {[string match *clk_ring* [[lindex $node 0] getName]] ? 1 : $gate_fanout}]
+    feed_gates $node $members $fanout
+}
 puts "clk: [llength $sinks] sinks, [llength $tap_nets] taps, [dict size $gates] clock gates on $feeds feeds, [llength $sram_pins] SRAM clock pins"
 set taps $tap_nets
 
@@ -440,8 +454,38 @@ set_propagated_clock [all_clocks]
 # and gate feeds go back to their nodes.
 dict for {inst place} $trunk_places { $inst setLocation {*}$place }
 
-# The tap drivers are the roots of the leaf trees.
-set tap_roots [lmap net $taps { [$net getFirstOutput] getInst }]
+# Leaf roots
+# The builder puts a root buffer of its own at the end of each tap net. A
+# clkinv_16 on the tap driver's input net takes the place of both: one
+# stage less, with the same polarity.
+set tap_roots {}
+set root_inverter [[ord::get_db] findMaster $trunk_inverter]
+set root_index 0
+foreach net $taps {
+    set tap [[$net getFirstOutput] getInst]
+    set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    set root [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || [[$root getMaster] getName] ne $trunk_cell} {
+        lappend tap_roots $tap
+        continue
+    }
+    set feed [[$tap findITerm A] getNet]
+    set output [[$root findITerm X] getNet]
+    set place [$root getLocation]
+    dict unset trunk_places $tap
+    odb::dbInst_destroy $tap
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $net
+    # An inverter has other pin names than a buffer, so it replaces the
+    # root buffer as a new instance.
+    set inverter [odb::dbInst_create $block $root_inverter clk_leaf_root_$root_index]
+    $inverter setLocation {*}$place
+    $inverter setPlacementStatus PLACED
+    [$inverter findITerm A] connect $feed
+    [$inverter findITerm Y] connect $output
+    lappend tap_roots $inverter
+    incr root_index
+}
 
 # SRAM clock pins
 # Each pin joins the leaf net of the nearest ungated registers, which are
@@ -622,6 +666,58 @@ foreach iterm [dict keys $gates] {
 }
 estimate_parasitics -placement
 set means [group_latencies $groups]
+
+# Late gates
+# A gate whose registers still come after those of the latest tap moves to
+# a feed of its own two nodes further up, which keeps the polarity. One
+# that comes out later there goes back. A node takes at most
+# late_per_node of them, so that their feeds load its net little.
+set late_margin 0.05
+set late_per_node 10
+set latest_tap [tcl::mathfunc::max {*}[lmap inst $tap_roots { if {![dict exists $means $inst]} continue; dict get $means $inst }]]
+set late {}
+dict for {iterm nodes} $gate_nodes {
+    set inst [$iterm getInst]
+    if {[llength $nodes] < 4 || ![dict exists $means $inst] || [dict get $means $inst] < $latest_tap + $late_margin} continue
+    lappend late [list [dict get $means $inst] $iterm [lindex $nodes end-3]]
+}
+set taken [dict create]
+set moved {}
+foreach entry [lsort -real -decreasing -index 0 $late] {
+    lassign $entry mean iterm node
+    if {[dict exists $taken $node] && [dict get $taken $node] >= $late_per_node} continue
+    dict incr taken $node
+    set old [$iterm getNet]
+    lassign $node input x y
+    set net [add_buffer $trunk_cell clk_gate_feed_$feeds $x $y $input]
+    incr feeds
+    $iterm disconnect
+    $iterm connect $net
+    lappend moved [list $iterm $old $net $mean]
+}
+estimate_parasitics -placement
+set means [group_latencies $groups]
+set kept 0
+foreach entry $moved {
+    lassign $entry iterm old net mean
+    set inst [$iterm getInst]
+    if {[dict get $means $inst] < $mean} {
+        incr kept
+        continue
+    }
+    $iterm disconnect
+    $iterm connect $old
+    odb::dbInst_destroy [[$net getFirstOutput] getInst]
+    odb::dbNet_destroy $net
+}
+foreach old [lsort -unique [lmap entry $moved { lindex $entry 1 }]] {
+    if {[llength [$old getITerms]] > 1} continue
+    odb::dbInst_destroy [[$old getFirstOutput] getInst]
+    odb::dbNet_destroy $old
+}
+estimate_parasitics -placement
+set means [group_latencies $groups]
+puts [format "late gates: %d tried on earlier feeds, %d kept, latest tap %.3f ns" [llength $moved] $kept $latest_tap]
 
 set pad_cell sky130_fd_sc_hd__clkbuf_8
 set pad_delay 0.3
