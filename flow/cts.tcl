@@ -1,4 +1,4 @@
-# Clock trees: a buffered trunk from the clk pin to balanced taps, leaf trees below
+# Clock trees: an inverter trunk from the clk pin to balanced taps, leaf trees below
 
 source [file join [file dirname [info script]] load.tcl]
 
