@@ -23,17 +23,25 @@ Neither revision is signed off. The figures below name their run; the run record
   setup, hold, clock slew at tt, routing, LVS shorts and DRC, each listed in signoff/pending with its
   figure. Its descriptor cache sits at the west edge with the 175 AXI pins 5.06 um apart east of it;
   global routing left 216 overflow (R8: 2,330) and skew after the tree was 0.563 ns at ss. Detailed
-  routing now stops after seven passes (4,724 violations left, R8 after seven: 8,765). The repair stage's
+  routing now stops after seven passes (4,724 violations left, R8 after seven: 8,765). That repair stage's
   reroute after its repair did not end in the session (307,887 violations halfway through its first pass,
   where resized cells sit under other nets' wires), so the final stage took the detailed route without
   repair (`FINAL_START=5_route.odb`); the timing and electrical failures are those of the unrepaired route.
   Bench, equivalence, the `rtl` check, gate-level simulation on the final netlist, power, IR drop, port
   skew, crossings, mutants and coverage pass there (runs/r9_cache_west.rst).
-- After R9's sign-off the flow pads each cell by one site on either side in global placement: on R9's
-  netlist (probe r26) the bins at 50% cell density or more fell from 29 to 6, global routing left 88
-  overflow, and detailed routing converged, 62,049 / 34,509 / 31,710 / 5,138 / 33 / 7 / 7 violations after
-  its seven passes in 36 minutes on 8 threads (R9: 4,724 left after 1 h 38 min on 14), for -0.836 ns
-  after the tree (R9: -0.413 ns). No run of that flow has reached sign-off yet.
+- Run R10 (build r27, RTL 48ba8f7, flow eef66e9) is the first run of the flow with cells padded in
+  global placement and the first whose repair stage ends. Its first detailed route converged to 7
+  violations in seven passes. The repair stage repaired on the extracted route (setup -4.70 to -1.34 ns at
+  ss, hold met at ss, tt and ff, slew pins 5,547 to 74), then routed the whole design again, with jumpers
+  and 9,671 diodes placed on the global route; that route and one antenna round left 400 violations and
+  116 antenna nets. Sign-off of its final database (run at commit eef66e9, runs/signoff.csv):
+  `SIGNOFF FAIL`; setup -3.462 ns (func, ss, 2,312 endpoints) and -1.213 ns (shift), hold -0.013 ns (tt)
+  and -0.025 ns (ff, 4 endpoints), 1,050 slew pins at ss, since repair timed the old wires and the new
+  route differs; see runs/r10_full_reroute.rst.
+- After R10 the flow takes a new clock trunk (inverter H-trees west and east of the ring, branches
+  through its channels): on probe r26's placement its insertion at ss fell from 5.94 to 3.74 ns (mean)
+  and skew on placement estimates from 0.564 to 0.343 ns; on a global route the spread is 0.75 ns. No run
+  of it has passed the global route yet.
 - Runs R1 to R8 are recorded in runs/; R2 (RTL 1740785, old floorplan) was the previous complete sign-off.
 - The ECO revision has its script, configuration and hold-buffer check; one trial on R2's database (E1)
   measured the script, not the revision (runs/e1_eco_trial.rst). The base revision's repair after
@@ -43,12 +51,12 @@ Neither revision is signed off. The figures below name their run; the run record
 
 | target (specification) | limit | measured | source |
 | --- | --- | --- | --- |
-| setup, every mode, 360 ps uncertainty, ss 1.60 V 100 C, 5% OCV | slack >= 0 | R9, detailed route without repair: -9.312 ns (func, ss), TNS -6,882 ns, 4,674 endpoints; -3.212 ns (shift, 52 endpoints). The repair stage reached -2.296 ns (79 endpoints) on the same route before its reroute, which did not end | R9 sign-off; R9 repair log |
-| hold, base revision, 40 ps, ss, tt and ff | slack >= 0 | R9 without repair: -0.256 ns (ss), -0.179 ns (tt), -0.117 ns (ff); the repair stage met +0.020 ns at all three with 95 buffers before its reroute | R9 sign-off; R9 repair log |
-| max transition, data / clock | 1.5 ns / 0.5 ns (150 ps at tt) | R9 without repair: data 8,197 pins over at ss (worst 9.11 ns), capacitance 1,200 pins; clock pins at tt 156.57 ps (32 pins over 150) | R9 sign-off |
+| setup, every mode, 360 ps uncertainty, ss 1.60 V 100 C, 5% OCV | slack >= 0 | R10: -3.462 ns (func, ss), TNS -1,188 ns, 2,312 endpoints; -1.213 ns (shift, 16 endpoints). R9 without repair: -9.312 ns | R10 sign-off |
+| hold, base revision, 40 ps, ss, tt and ff | slack >= 0 | R10: met at ss, -0.013 ns at tt (1 endpoint), -0.025 ns at ff (4 endpoints) | R10 sign-off |
+| max transition, data / clock | 1.5 ns / 0.5 ns (150 ps at tt) | R10: data 1,050 pins over at ss (worst 3.471 ns), 49 at tt, capacitance 135 pins at ss; clock pins at tt 226.53 ps (30 pins over 150). R9 without repair: 8,197 data pins | R10 sign-off |
 | clock skew | 0.6 ns | R9 after routing, on sign-off's SPEF: 1.278 ns (ss), 0.733 ns (tt), 0.433 ns (ff); after the tree, on placement parasitics: 0.563, 0.300, 0.187 ns | `scripts/clock_report.tcl` on R9 |
-| port registers from the mean clock arrival | sign-off's 0.5 ns window | within the window at every corner after routing (R9, `clocks` port_skew items pass); 0.167 ns worst at ss after the tree | R9 sign-off; R9 clock report |
-| static IR drop per rail, 6 mW per SRAM | 3% | 0.91% (vccd1), 0.96% (vssd1), from the workload's activity on R9's final netlist | R9 sign-off |
+| port registers from the mean clock arrival | sign-off's 0.5 ns window | within the window at every corner after routing (R10 and R9, `clocks` port_skew items pass) | R10 sign-off |
+| static IR drop per rail, 6 mW per SRAM | 3% | passes on R10's final netlist (`ir`); 0.91% (vccd1), 0.96% (vssd1) on R9's | R10 and R9 sign-off |
 | die area | at most 7,250,000 um2 (locked outline) | 7.233 mm2 (3293.6 x 2196.0 um) | R9 |
 | utilization (cells, taps and macros over the core) | 45% | 46.1% (R9 placed database; the capped outline gives the chained RTL's cells a little more than 45%) | `scripts/check_floorplan.tcl` |
 | die aspect | width 1.5 x height | 3293.6 x 2196.0 um, 1.4998 | R9 floorplan |
@@ -59,9 +67,9 @@ Neither revision is signed off. The figures below name their run; the run record
 | allocation accepted to first payload AR | at most 6 cycles | 6, asserted (the limit) | bench, test=latency |
 | mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | signoff --only mutants, RTL 48ba8f7, bench of this commit |
 | coverage, lines / branches | 90% / 90% | 99.7% / 99.4% | signoff --only coverage, RTL 48ba8f7 |
-| DRC, LVS, antennas | clean | R9 (detailed route stopped after seven passes, no antenna repair): 3,639 router rule violations and 981 shorts (`routing`), LVS 170 shorts, 1,692 antenna nets; KLayout DRC: see the R9 record | R9 sign-off |
-| gate-level bench on the final netlist | every run passes | 24 of 24 runs pass on R9's final netlist | R9 sign-off |
-| equivalence to the RTL / to the synthesized netlist | proved | `rtl`: passes on R9, 34 of 46,311 compare points (grant-table end positions) rest on 20,000 random cycles, not a proof; `equiv`: proved | R9 sign-off |
+| DRC, LVS, antennas | clean | R10: 242 router rule violations and 88 shorts (`routing`), LVS 7 shorts and 8 wires at an SRAM edge, 116 antenna nets; KLayout DRC on R9: 786 | R10 sign-off; R9 sign-off |
+| gate-level bench on the final netlist | every run passes | 24 of 24 runs pass on R10's final netlist | R10 sign-off |
+| equivalence to the RTL / to the synthesized netlist | proved | `rtl`: passes on R10 and R9, 34 of 46,311 compare points (grant-table end positions) rest on 20,000 random cycles, not a proof; `equiv`: proved | R10 and R9 sign-off |
 | scan shift through every chain | all 12 chains | 12 of 12, 13,014 registers, 0 mismatches on R2's final netlist | `make scan-shift` |
 | no X or Z on control outputs after each reset | none | 389 samples of 8 outputs, none unknown, on RTL 48ba8f7 | `make reset-x` |
 | ECO revision: hold 60 ps, slew 1.0 ns, setup kept, at most 3% added, 2% resized or moved, hold buffers under 8% | as stated | trial E1 on R2: 1.58% added, 4.85% resized or moved (R2's own slew misses), hold buffers 1.50% of cell area; not routed to the end | E1 |
@@ -76,25 +84,19 @@ and every grant-table rank filled; mutants and coverage above their bars; the `s
 `scan_out`; synthesis settings that keep register names for the `rtl` check; a floorplan with the burst
 unit in its own column; a clock trunk with far fewer balance buffers; hold repair at three corners; views
 at three corners; stage rebuilds by content; the ECO script, its sign-off configuration and its
-hold-buffer check; doc/integration.rst. Measured on run R9's final netlist and passing: the gate-level bench
-(24 of 24), the `rtl` and `equiv` checks, power, IR drop (0.91% and 0.96%), the port-register window, crossings.
+hold-buffer check; doc/integration.rst. Measured on run R10's final netlist and passing: the gate-level bench
+(24 of 24), the `rtl` and `equiv` checks, power, IR drop, the port-register window, crossings.
 
 Open, each with its figure in signoff/pending or the run records:
-- No layout of the current RTL is signed off. Run R9 was routed and signed off without the repair stage:
-  its detailed route stops after seven passes with 4,724 violations (the last ones in the densest cell
-  bins, 53 to 66% of a 100 um bin), so `routing`, `lvs` (170 shorts) and DRC fail, and without repair
-  1,692 nets break the antenna rule and 8,197 pins the slew limit, from which setup misses by 9.3 ns at ss.
-- The repair stage's repair works on the routed layout (R9: setup -2.296 ns, hold met, 117 slew pins;
-  probe r26: -1.344 ns, 74 slew pins), but its detailed route of the ~7,000 changed nets does not end: on
-  r26's converged route its first pass gave 1,200,764 violations. The router alone on the unchanged route
-  stood at 7 (the route's own) 70% through a pass, so the violations come from the resized and added cells
-  under kept wires and the rerouted nets squeezed between them; the next run routes the whole design again
-  after repair, or repairs before detailed routing (runs/r9_cache_west.rst). The
-  worst setup path after repair is the descriptor cache's read address, longer since the cache moved to
-  the west edge.
-- The cell padding in global placement (after R9) has been run to the end of detailed routing only, in
-  probe r26 (7 violations left, 1,664 antenna nets before repair); its repair stage and sign-off have not
-  run to the end.
+- No layout of the current RTL is signed off. Run R10's sign-off fails on setup (-3.462 ns func,
+  -1.213 ns shift at ss), hold (-0.025 ns at ff, 4 endpoints), 1,050 slew and 135 capacitance pins at ss,
+  116 antenna nets, and the 400 violations of its route (routing, LVS and DRC figures in signoff/pending).
+  Its repair timed the first route's wires; the whole design was then routed again, and the new wires
+  differ, so slew and setup misses come back. Next: a second, light repair on the new route's extraction
+  with only its changed nets rerouted, or a larger repair margin before the reroute, and diodes on the
+  global route with a margin that leaves no antenna round (runs/r10_full_reroute.rst).
+- The worst setup paths start at registers clocked up to 1.07 ns later than their capture registers;
+  the new clock trunk (after R10) is aimed at that and has not been routed yet.
 - Clock skew after routing is 1.278 ns at ss and 0.733 ns at tt on R9's extracted parasitics (limit 0.6;
   0.563 ns at ss after the tree); insertion is 6.5 ns at ss against the specification's 2.5 ns aim. 32 register clock pins are over 150 ps at tt after
   routing in R9 (156.57 ps).
@@ -109,7 +111,7 @@ Open, each with its figure in signoff/pending or the run records:
 - Three mutants survive: two are equivalent (an inverted clock on one fetch-position gate, the
   `grant_read_q` value after a rewind) and one moves a rewind's execution one cycle earlier, which the
   specification does not fix (doc/design_review.rst, section Surviving mutants).
-- CI: a clean-clone dry run of `.ci/run` on commit 97b82a4 passed in 6 min 15 s, beside a repair probe;
+- CI: a clean-clone dry run of `.ci/run` on commit 1df89a8 passed in 7 min 28 s, beside a sign-off run;
   the 20-minute aim is met.
 - Release 1.0 is not declared.
 
