@@ -81,8 +81,45 @@ Results
 
 The stage's own timing after routing reads the new wires on placement
 estimates and is not a result; sign-off's extraction of the final database
-is. That run (``build/signoff/full``) had not finished when this record was
-written; its figures stand in runs/signoff.csv when it ends.
+is (``signoff run signoff/athenry_bpe.toml --record`` at eef66e9,
+runs/signoff.csv):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R10
+     - R9 (no repair stage)
+   * - setup, func / shift, ss
+     - -3.462 ns (2,312 endpoints) / -1.213 ns (16)
+     - -9.312 / -3.212 ns
+   * - hold, ss / tt / ff
+     - met / -0.013 ns / -0.025 ns (4 endpoints)
+     - -0.256 / -0.179 / -0.117 ns
+   * - slew / capacitance pins, ss
+     - 1,050 (worst 3.471 ns) / 135
+     - 8,197 / 1,200
+   * - clock-pin slew, tt
+     - 226.53 ps, 30 pins over 150
+     - 156.57 ps, 32 pins
+   * - antenna nets
+     - 116
+     - 1,692
+   * - routing rule violations / shorts
+     - 242 / 88
+     - 3,639 / 981
+   * - LVS
+     - 7 shorts, 8 wires at an SRAM edge
+     - 170 shorts
+   * - KLayout DRC
+     - 32
+     - 786
+
+Gate-level simulation (24 of 24), ``rtl``, ``equiv``, power and IR drop
+pass. The slew and setup misses are those of the new route: repair timed
+the first route's wires (74 slew pins left there). The routing shorts and
+all 32 DRC violations sit at the foot of bank 1 lane 0 beside the interface
+strip (x 2,918 to 2,935 um, y 207 to 226 um).
 
 What is open
 ------------

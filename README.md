@@ -37,7 +37,8 @@ Neither revision is signed off. The figures below name their run; the run record
   116 antenna nets. Sign-off of its final database (run at commit eef66e9, runs/signoff.csv):
   `SIGNOFF FAIL`; setup -3.462 ns (func, ss, 2,312 endpoints) and -1.213 ns (shift), hold -0.013 ns (tt)
   and -0.025 ns (ff, 4 endpoints), 1,050 slew pins at ss, since repair timed the old wires and the new
-  route differs; see runs/r10_full_reroute.rst.
+  route differs; its routing shorts and 32 DRC violations sit at the foot of bank 1 lane 0; see
+  runs/r10_full_reroute.rst.
 - After R10 the flow takes a new clock trunk (inverter H-trees west and east of the ring, branches
   through its channels): on probe r26's placement its insertion at ss fell from 5.94 to 3.74 ns (mean)
   and skew on placement estimates from 0.564 to 0.343 ns; on a global route the spread is 0.75 ns. No run
@@ -67,7 +68,7 @@ Neither revision is signed off. The figures below name their run; the run record
 | allocation accepted to first payload AR | at most 6 cycles | 6, asserted (the limit) | bench, test=latency |
 | mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | signoff --only mutants, RTL 48ba8f7, bench of this commit |
 | coverage, lines / branches | 90% / 90% | 99.7% / 99.4% | signoff --only coverage, RTL 48ba8f7 |
-| DRC, LVS, antennas | clean | R10: 242 router rule violations and 88 shorts (`routing`), LVS 7 shorts and 8 wires at an SRAM edge, 116 antenna nets; KLayout DRC on R9: 786 | R10 sign-off; R9 sign-off |
+| DRC, LVS, antennas | clean | R10: 242 router rule violations and 88 shorts (`routing`), LVS 7 shorts and 8 wires at an SRAM edge, 116 antenna nets; KLayout DRC 32 (R9: 786) | R10 sign-off |
 | gate-level bench on the final netlist | every run passes | 24 of 24 runs pass on R10's final netlist | R10 sign-off |
 | equivalence to the RTL / to the synthesized netlist | proved | `rtl`: passes on R10 and R9, 34 of 46,311 compare points (grant-table end positions) rest on 20,000 random cycles, not a proof; `equiv`: proved | R10 and R9 sign-off |
 | scan shift through every chain | all 12 chains | 12 of 12, 13,014 registers, 0 mismatches on R2's final netlist | `make scan-shift` |
