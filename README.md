@@ -41,8 +41,11 @@ Neither revision is signed off. The figures below name their run; the run record
   runs/r10_full_reroute.rst.
 - After R10 the flow takes a new clock trunk (inverter H-trees west and east of the ring, branches
   through its channels): on probe r26's placement its insertion at ss fell from 5.94 to 3.74 ns (mean)
-  and skew on placement estimates from 0.564 to 0.343 ns; on a global route the spread is 0.75 ns. No run
-  of it has passed the global route yet.
+  and skew on placement estimates from 0.564 to 0.343 ns; on a global route the spread is 0.75 ns. Its
+  first run on R10's placement (build r28; insertion 3.74 ns mean and skew 0.343 ns at ss after the tree,
+  the same) reached the global route: setup at ss -0.690 ns after the
+  tree's repair (R10: -0.836), -3.15 ns and 70 overflow on the global route (R10: -3.56 ns, 88). It has
+  not been routed in detail.
 - Runs R1 to R8 are recorded in runs/; R2 (RTL 1740785, old floorplan) was the previous complete sign-off.
 - The ECO revision has its script, configuration and hold-buffer check; one trial on R2's database (E1)
   measured the script, not the revision (runs/e1_eco_trial.rst). The base revision's repair after
