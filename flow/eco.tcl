@@ -1,11 +1,17 @@
 # Repair on a routed database: the hold and slew ECO of the industrial
 # revision, and the base revision's own last repair after detailed routing
 #
-# flow/route_repair.tcl sets repair_mode to base and sources this script.
+# flow/route_repair.tcl sets repair_mode to base and sources this script;
+# flow/route_polish.tcl sets it to polish, the base's second repair on the
+# route that the first one made.
 
 source [file join [file dirname [info script]] load.tcl]
 source $repo/flow/eco_wires.tcl
 if {![info exists repair_mode]} { set repair_mode eco }
+if {$repair_mode eq "eco"} { source $repo/flow/eco_route.tcl }
+foreach {name value} {polish_margin 20 polish_hold_margin 0.02 polish_antenna_rounds 1} {
+    if {![info exists $name]} { set $name $value }
+}
 set ::clock_tree_built 1
 
 # Start
@@ -21,6 +27,10 @@ if {$repair_mode eq "eco"} {
     set eco_build $::env(ECO_BUILD)
     set base_database $build/6_final.odb
     set mode_sdc $repo/flow/athenry_bpe_eco.sdc
+} elseif {$repair_mode eq "polish"} {
+    set eco_build $build
+    set base_database $build/5_3_repair.odb
+    set mode_sdc $repo/flow/athenry_bpe.sdc
 } else {
     set eco_build $build
     set base_database $build/5_route.odb
@@ -125,18 +135,28 @@ foreach net [$block getNets] {
 }
 set worst_setup [sta::worst_slack_cmd max]
 set base_antennas [check_antennas]
+if {$repair_mode eq "eco"} { eco_route_start }
 
 
 # Slew and capacitance
 # repair_design sizes a weak driver up first and splits a long wire with
 # buffers where that is not enough. The margin covers the new wires, which
-# are timed on placement estimates until sign-off extracts them.
+# are timed on placement estimates until sign-off extracts them. The
+# polish takes its own margin (route_polish.tcl). Setup repair sizes loads
+# up and leaves their drivers over the limit (probe of the polish on run
+# R10's route: 191 slew misses after it, none before), so slew is repaired
+# once more behind it.
 set_dont_use $delay_cells
 if {$repair_mode eq "eco"} {
     repair_design -slew_margin 10 -cap_margin 10
+} elseif {$repair_mode eq "polish"} {
+    repair_design -slew_margin $polish_margin -cap_margin $polish_margin
+    repair_timing -setup -repair_tns 100
+    repair_design -slew_margin $polish_margin -cap_margin $polish_margin
 } else {
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -repair_tns 100
+    repair_design -slew_margin 10 -cap_margin 10
 }
 report_state "after slew repair"
 
@@ -149,6 +169,8 @@ report_state "after slew repair"
 unset_dont_use $delay_cells
 if {$repair_mode eq "eco"} {
     repair_timing -hold -hold_margin 0.02 -skip_buffer_removal -max_buffer_percent 1.5
+} elseif {$repair_mode eq "polish"} {
+    repair_timing -hold -hold_margin $polish_hold_margin -skip_buffer_removal
 } else {
     repair_timing -hold -hold_margin 0.02 -skip_buffer_removal
 }
@@ -212,7 +234,11 @@ foreach inst [$block getInsts] {
 # routed again too (see eco_wires.tcl). The base's repair routes every net
 # again: on probe r26 its reroute of the 6,937 changed nets between the kept
 # wires stood at 1,200,764 violations after the first pass, while the router
-# alone on the same unchanged route kept its own 7.
+# alone on the same unchanged route kept its own 7; the polish routes every
+# net again too, since a probe of it on run R10's route, with 4,387 nets
+# routed again between the kept wires under a fresh global route of every
+# net, stood at 1,355,890 after its first
+# pass (shorts on every layer up to met4).
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -226,28 +252,34 @@ foreach net [$block getNets] {
 set unreadable [eco_destroy_unreadable $block]
 puts "ECO: $added cells added, $resized resized, $moved moved, $rerouted nets rerouted, $unreadable for unreadable wires"
 
-# Global routing
-# Every net gets new guides, and the detailed router uses them only for the
-# nets without wires. We route the whole design because the incremental
-# router (global_route -start_incremental, -end_incremental) was still in its
-# maze routing after 70 minutes on run R2's 7,565 changed nets, where this
-# takes three. Ten rounds on the overflow are enough: with fifty the router
-# took 20 minutes and still left some, which the detailed router settles.
-routing_adjustments
-global_route -allow_congestion -congestion_iterations 10
+# Routing
+# The ECO routes only its changed nets (eco_route.tcl); the base and the
+# polish route every net again, as below.
+if {$repair_mode eq "eco"} {
+    eco_route $reports $base_antennas
+} else {
+    # Global routing
+    # Every net gets new guides. Ten rounds on the overflow are enough: with
+    # fifty the router took 20 minutes and still left some, which the
+    # detailed router settles.
+    routing_adjustments
+    global_route -allow_congestion -congestion_iterations 10
 
-# Antennas of the new route
-# The base's wires are all new, so its long wires get their diodes on the
-# global route, ahead of the one detailed route. R9's detailed route had
-# 1,692 nets over the side-area ratio, most on met3.
-#
-# Jumpers to a higher layer come first, as they add no cells. The legaliser
-# inside repair_antennas keeps a cell of no group out of a region, so on
-# probe r26 7 of its 7,120 diodes beside sinks in the burst column found no
-# site and the stage stopped (DPL-0036). The regions served placement, and
-# every cell is placed by now, so they go first.
-if {$repair_mode eq "base"} {
-    write_db $build/5_2_repair_grt.odb
+    # Antennas of the new route
+    # The wires are all new, so long wires get their diodes on the global
+    # route, ahead of the one detailed route. R9's detailed route had
+    # 1,692 nets over the side-area ratio, most on met3.
+    #
+    # Jumpers to a higher layer come first, as they add no cells. The legaliser
+    # inside repair_antennas keeps a cell of no group out of a region, so on
+    # probe r26 7 of its 7,120 diodes beside sinks in the burst column found no
+    # site and the stage stopped (DPL-0036). The regions served placement, and
+    # every cell is placed by now, so they go first.
+    #
+    # Diodes get 30% of margin on the ratio: on run R10, placed with 10% on the
+    # global route, 288 nets were over the rule after the detailed route, whose
+    # wires are longer, and each further round costs a detailed route.
+    if {$repair_mode eq "base"} { write_db $build/5_2_repair_grt.odb }
     foreach group [$block getGroups] {
         foreach inst [$group getInsts] { $group removeInst $inst }
         set region [$group getRegion]
@@ -255,49 +287,47 @@ if {$repair_mode eq "base"} {
         if {$region ne "NULL"} { odb::dbRegion_destroy $region }
     }
     repair_antennas -jumper_only -iterations 3 -ratio_margin 30 -allow_congestion
-    repair_antennas -iterations 3 -ratio_margin 10 -allow_congestion
+    repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
     check_antennas -report_file $reports/eco_grt_antenna.rpt
     set ::repair_route_passes 7
-}
 
-# Detailed routing of the nets without wires
-# The base's route gets the seven passes of its first detailed route
-# (route_detail.tcl). Only nets that stop the router are routed again, not those that the
-# violation report names: each attempt costs a detailed route of the design,
-# and in the base it starts from no wires at all.
-set ripup [expr {$repair_mode eq "eco"}]
-set antenna_rounds [expr {$ripup ? 3 : 1}]
-eco_detailed_route $reports eco_route $ripup
+    # Detailed routing
+    # The route gets the seven passes of the first detailed route
+    # (route_detail.tcl). Only nets that stop the router are routed again, not
+    # those that the violation report names: each attempt costs a detailed
+    # route of the design from no wires at all.
+    set ripup 0
+    set antenna_rounds [dict get [list base 1 polish $polish_antenna_rounds] $repair_mode]
+    eco_detailed_route $reports eco_route $ripup
 
-# Antennas on the rerouted nets
-# In the ECO, nets that the base left over the limit stay so, so rounds run
-# only while there are more than in the base. The base aims at none, with one
-# round, as each round is another detailed route. Rounds stop once they no
-# longer help. On run R2 the detailed route after repair_antennas stopped
-# with DRT-0352 (input route guides are congested), so the guides are made
-# again first, with the overflow taken as above.
-set violations [check_antennas]
-set round 0
-set antenna_target [expr {$repair_mode eq "base" ? 0 : $base_antennas}]
-while {$violations > $antenna_target && $round < $antenna_rounds} {
-    repair_antennas
-    global_route -allow_congestion -congestion_iterations 10
-    eco_detailed_route $reports eco_antenna_$round $ripup
-    incr round
-    set left [check_antennas]
-    if {$left >= $violations} break
-    set violations $left
+    # Antennas on the new route
+    # The aim is none, with few rounds, as each round is another detailed
+    # route. Rounds stop once they no longer help. On run R2 the detailed route after repair_antennas stopped
+    # with DRT-0352 (input route guides are congested), so the guides are made
+    # again first, with the overflow taken as above.
+    set violations [check_antennas]
+    set round 0
+    set antenna_target 0
+    while {$violations > $antenna_target && $round < $antenna_rounds} {
+        repair_antennas
+        global_route -allow_congestion -congestion_iterations 10
+        eco_detailed_route $reports eco_antenna_$round $ripup
+        incr round
+        set left [check_antennas]
+        if {$left >= $violations} break
+        set violations $left
+    }
+    check_antennas -report_file $reports/eco_antenna.rpt
 }
-check_antennas -report_file $reports/eco_antenna.rpt
 
 report_state "after routing"
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout input} > $reports/repair_setup_paths.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout input} > $reports/repair_hold_paths.rpt
 
 # Fill: the base's final stage places it
-if {$repair_mode eq "base"} {
+if {$repair_mode ne "eco"} {
     global_connect
-    write_db $build/5_3_repair.odb
+    write_db $build/[dict get {base 5_3_repair.odb polish 5_4_polish.odb} $repair_mode]
     return
 }
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

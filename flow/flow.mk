@@ -38,7 +38,7 @@ DONE = cp $< $(<:.inputs=.done)
 # run again. hash-adopt takes the outputs in FLOW_BUILD as built from the
 # present inputs.
 HASHED := macro_views synth floorplan scan_replace pdn global_place resize detail_place place_picture \
-	cts cts_repair route route_detail route_repair final klayout_tech gds
+	cts cts_repair route route_detail route_repair route_polish final klayout_tech gds
 
 .PHONY: hash-adopt
 hash-adopt: $(HASHED:%=$(HASH)/%.inputs)
@@ -181,14 +181,20 @@ $(HASH)/route_repair.inputs: flow/route_repair.tcl flow/eco.tcl flow/eco_wires.t
 $(FLOW_BUILD)/5_3_repair.odb: $(HASH)/route_repair.inputs | $(FLOW_BUILD)/5_route.odb
 	$(call stage,route_repair,$(ROUTE_THREADS))
 
+# Second repair on the first repair's route
+$(HASH)/route_polish.inputs: flow/route_polish.tcl flow/eco.tcl flow/eco_wires.tcl $(STAGE_COMMON) $(HASH)/route_repair.inputs
+
+$(FLOW_BUILD)/5_4_polish.odb: $(HASH)/route_polish.inputs | $(FLOW_BUILD)/5_3_repair.odb
+	$(call stage,route_polish,$(ROUTE_THREADS))
+
 final: $(FLOW_BUILD)/6_final.gds
 
 # FINAL_START=5_route.odb takes the detailed route as it is, without the
 # repair stage, for a sign-off of the route alone (run R9, whose repair
 # stage's reroute did not end in the session).
-FINAL_START ?= 5_3_repair.odb
+FINAL_START ?= 5_4_polish.odb
 export FINAL_START
-FINAL_AFTER := $(if $(filter 5_route.odb,$(FINAL_START)),route_detail,route_repair)
+FINAL_AFTER := $(or $(if $(filter 5_route.odb,$(FINAL_START)),route_detail),$(if $(filter 5_3_repair.odb,$(FINAL_START)),route_repair),route_polish)
 
 $(HASH)/final.inputs: flow/final.tcl $(STAGE_COMMON) $(HASH)/$(FINAL_AFTER).inputs
 

@@ -16,6 +16,13 @@ foreach macro $macros { read_liberty $macro_views/$macro.lib }
 # arrival and the timing model carries the block's insertion delay.
 set ::clock_tree_built 1
 
+# The block's SDC drives its inputs through a buf_2, and write_timing_model
+# counts that cell into every arc from an input, the clock ports' included,
+# so chip-level timing would read hold from the views better than flat. The
+# views are written without it: the chip's own drivers take its place.
+rename set_driving_cell flow_set_driving_cell
+proc set_driving_cell {args} {}
+
 # Shift mode needs only its constraints.
 if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) eq "shift"} {
     read_sdc $repo/flow/athenry_bpe_shift.sdc
