@@ -4,11 +4,12 @@
 # guides of every net. The global router starts from them
 # (global_route -start_incremental) before any change, so that afterwards it
 # routes only the nets whose wires were destroyed and keeps every other
-# guide, which the detailed router then finds matching its net's wires. A
-# full global route moves the guides of unchanged nets away from their
-# wires: a probe of the base's second repair on run R10's route, with 4,387
-# nets routed again between kept wires under fresh guides, stood at
-# 1,355,890 violations after the first pass.
+# guide, which the detailed router then finds matching its net's wires.
+# Two probes on run R10's route compared the two ways: with a fresh global
+# route of every net, 4,387 nets routed again between the kept wires stood
+# at 1,355,890 violations after the first detailed pass; with incremental
+# guides, an ECO trial that routed 10,591 nets again stood at 82,006 after
+# the first pass and 19,926 after the third.
 
 proc eco_route_start {} {
     routing_adjustments
