@@ -93,9 +93,19 @@ foreach iterm [$clock_net getITerms] {
         continue
     }
     lassign [$iterm getAvgXY] - x y
-    lappend sinks [list [expr {$x / $micron}] [expr {$y / $micron}] $iterm 1.0]
+    # The builder moves each clock gate to the middle of its registers
+    # (within 77 um on r28, the ring's capture gates by up to 1.3 mm from
+    # where placement left them), so a gate counts from there.
     set gated [gated_net $iterm]
-    if {$gated ne "NULL"} { dict set gates $iterm $gated }
+    if {$gated ne "NULL"} {
+        dict set gates $iterm $gated
+        set loads [lmap load [$gated getITerms] { if {![$load isInputSignal]} continue; set load }]
+        if {[llength $loads]} {
+            set x [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex [$load getAvgXY] 1 }]] / [llength $loads]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex [$load getAvgXY] 2 }]] / [llength $loads]}]
+        }
+    }
+    lappend sinks [list [expr {$x / $micron}] [expr {$y / $micron}] $iterm 1.0]
 }
 
 proc centre {sinks} {
@@ -257,22 +267,35 @@ proc line_depth {count} {
 
 # Branches
 # The logic west of the ring and the burst column east of it each get an
-# H-tree. The ring's own registers (read capture flops and the interface
-# strip) sit in its channels and get a tap in each channel that holds
-# some, on the corridor.
+# H-tree. The ring's own registers (write registers, read capture flops
+# and their gates) sit in its channels. Each channel that holds some gets
+# a branch of its own, which ends in a tap for the part of the channel
+# beside each bank. The branches run up and down the corridor between the
+# banks, except to the channel below the lowest row: the corridor beside
+# that row carries about 50 met4 wires from the interface strip, and on
+# r28 both a tap net and a gate feed that were meant to run down it were
+# routed round the ring instead (3.1 and 3.4 mm, 0.85 and 1.2 ns of slew
+# at ss). That channel is fed from the ring's west edge.
 set west_box [list $core_x0 $core_y0 [expr {$ring_x0 - $macro_clearance}] $core_y1]
 set east_box [list [expr {$ring_x1 + $macro_clearance}] $core_y0 $core_x1 $core_y1]
 set west_levels 5
 set east_levels 3
+set ring_edge_x [expr {$ring_x0 - $macro_clearance}]
 set ring_rows {}
 foreach y $channels {
+    set parts [dict create]
     foreach sink $sinks {
         lassign $sink x sink_y
         if {$x > $ring_x0 && $x < $ring_x1 - $macro_clearance && abs($sink_y - $y) < 100} {
-            lappend ring_rows [list $corridor_x $y]
-            break
+            dict lappend parts [expr {$x < $corridor_x ? 0 : 1}] $x
         }
     }
+    if {![dict size $parts]} continue
+    set points [lmap bank [lsort [dict keys $parts]] {
+        set xs [dict get $parts $bank]
+        list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $y
+    }]
+    lappend ring_rows $points
 }
 proc box_centre {box} {
     lassign $box x0 y0 x1 y1
@@ -310,14 +333,13 @@ set root_y $middle_y
 
 # Every branch from the root passes the same number of inverters: the
 # shorter trees get more repeaters on the way to their centre.
-set ring_node [line_node $ring_rows]
-set depth [expr {max($west_levels, $east_levels, [line_depth [llength $ring_rows]]) + 1}]
+set depth [expr {max($west_levels, $east_levels, 1) + 1}]
 set spine_x [expr {$ring_x0 - $macro_clearance}]
 lassign [pin_centre $block clk] pin_x pin_y
 set spine [list [list $pin_x $pin_y] [list $spine_x $pin_y] [list $spine_x $root_y] [list $root_x $root_y]]
 set spine_count [expr {int(ceil([lindex [along $spine 1] 1] / $max_segment))}]
 if {($spine_count - 1 + $depth) % 2} { incr spine_count }
-puts [format "clk trunk: root at (%.0f, %.0f), spine %.0f um in %d segments, %d inverters to each tap, corridor at x %.0f, %d ring taps" \
+puts [format "clk trunk: root at (%.0f, %.0f), spine %.0f um in %d segments, %d inverters to each tap, corridor at x %.0f, %d ring channels" \
     $root_x $root_y [lindex [along $spine 1] 1] $spine_count [expr {$spine_count - 1 + $depth}] $corridor_x [llength $ring_rows]]
 
 # The pin's buffer keeps the port's load small.
@@ -333,11 +355,34 @@ set net [run $root_net [list [list $root_x $root_y] [list $west_x $root_y] [list
 htree $net $west_x $west_y [expr {[lindex $west_box 2] - [lindex $west_box 0]}] [expr {[lindex $west_box 3] - [lindex $west_box 1]}] $west_levels clk_west_h $run_nodes
 set net [run $root_net [list [list $root_x $root_y] [list $east_x $root_y] [list $east_x $east_y]] [expr {$depth - $east_levels}] clk_east]
 htree $net $east_x $east_y [expr {[lindex $east_box 2] - [lindex $east_box 0]}] [expr {[lindex $east_box 3] - [lindex $east_box 1]}] $east_levels clk_east_h $run_nodes
-if {[llength $ring_rows]} {
-    lassign $ring_node ring_x ring_y
-    set net [run $root_net [list [list $root_x $root_y] [list $ring_x $root_y] [list $ring_x $ring_y]] \
-        [expr {$depth - [line_depth [llength $ring_rows]]}] clk_ring]
-    line_tree $net $ring_rows clk_ring_t $run_nodes
+# Ring branches
+# One inverter carries the clock from the root along the middle channel
+# to the corridor, where the branches to the channels above the lowest row
+# start, so that the root net keeps few loads. The branch to the lowest
+# channel starts at the root and takes that inverter's place in its count.
+set lowest_y [tcl::mathfunc::min {*}[lmap points $ring_rows { lindex $points 0 1 }]]
+set hub_net ""
+set channel_index 0
+foreach points $ring_rows {
+    set y [lindex $points 0 1]
+    lassign [line_node $points] end_x end_y
+    set levels [line_depth [llength $points]]
+    if {$y == $lowest_y && $y < $ring_y0} {
+        set net [run $root_net [list [list $root_x $root_y] [list $ring_edge_x $root_y] [list $ring_edge_x $y] [list $end_x $y]] \
+            [expr {$depth - $levels}] clk_ring_$channel_index]
+        set above $run_nodes
+    } else {
+        if {$hub_net eq ""} { set hub_net [drive clk_ring_hub $root_x $root_y $root_net] }
+        set net [run $hub_net [list [list $corridor_x $root_y] [list $corridor_x $y] [list $end_x $y]] \
+            [expr {$depth - 1 - $levels}] clk_ring_$channel_index]
+        set above [concat [list [list $root_net $root_x $root_y]] $run_nodes]
+    }
+    if {[llength $points] == 1} {
+        lappend taps [list {*}[lindex $points 0] $net $above]
+    } else {
+        line_tree $net $points clk_ring_${channel_index}_t $above
+    }
+    incr channel_index
 }
 
 # Sinks to taps
@@ -357,14 +402,15 @@ set node_gates [dict create]
 # to the nearest tap, the read capture flops at the west bank joined a tap
 # of the west tree, whose leaf tree then ran along the channel and gained
 # 0.9 ns in global routing (probe cts, route of 4_cts.odb from r26).
+# A ring sink takes a tap of its own channel.
 set ring_taps [lmap tap $taps { if {![string match *clk_ring* [[lindex $tap 2] getName]]} continue; set tap }]
 set other_taps [lmap tap $taps { if {[string match *clk_ring* [[lindex $tap 2] getName]]} continue; set tap }]
 foreach sink $sinks {
     lassign $sink x y iterm
+    set ring [expr {[llength $ring_taps] && $x > $ring_x0 && $x < $ring_x1 - 50}]
     set best ""
-    set choices [expr {[llength $ring_taps] && $x > $ring_x0 && $x < $ring_x1 - 50 ? $ring_taps : $other_taps}]
-    foreach tap $choices {
-        set distance [expr {abs([lindex $tap 0] - $x) + abs([lindex $tap 1] - $y)}]
+    foreach tap [expr {$ring ? $ring_taps : $other_taps}] {
+        set distance [expr {($ring ? 10 : 1) * abs([lindex $tap 1] - $y) + abs([lindex $tap 0] - $x)}]
         if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $tap] }
     }
     set tap [lindex $best 1]
@@ -538,8 +584,10 @@ foreach iterm $sram_pins {
 # farther from it, so that no load gains a stage. A leaf buffer with one load
 # moves next to it. Clock gates count as well as registers: in run R4 the
 # SRAM capture gates, alone on their leaves, saw 305 ps at the typical
-# corner. The limit leaves room for the routed wires.
-set leaf_slew 0.22
+# corner. On r28's detailed route a pin's slew at the typical corner came
+# to 0.65 to 0.7 times its placement estimate at the slow one, so 0.19 ns
+# here gives about 135 ps there (0.22 left 49 pins over 150 ps).
+set leaf_slew 0.19
 set split_index 0
 set moved_leaves 0
 # A sparse leaf (six write-data registers over 440 x 550 um in run R3) needs
