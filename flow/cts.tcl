@@ -393,8 +393,12 @@ foreach points $ring_rows {
 # or fed three nodes above through the builder's buffers, the gates came
 # out up to 0.6 ns after the registers; at twelve gates a feed, the longer
 # feed nets left 20 gates 0.3 ns after the latest tap (probe cts on
-# 3_place.odb of r26).
+# 3_place.odb of r26). The feeds are clkbuf_8: up to 16 of them stand at one
+# node among the queue registers, and as clkbuf_16 they doubled the load of
+# its trunk net, whose slew then rose from 0.27 to 0.34 ns on the global
+# route and made that quadrant 0.1 ns later than the rest.
 set gate_fanout 4
+set feed_cell sky130_fd_sc_hd__clkbuf_8
 set gate_nodes [dict create]
 set tap_sinks [dict create]
 set node_gates [dict create]
@@ -438,14 +442,14 @@ foreach tap $taps {
 }
 set feeds 0
 proc feed_gates {node members fanout} {
-    global trunk_cell trunk_places feeds
+    global feed_cell trunk_places feeds
     lassign $node input x y
     set parts [list $members]
     while {[tcl::mathfunc::max {*}[lmap part $parts { llength $part }]] > $fanout} {
         set parts [concat {*}[lmap part $parts { if {[llength $part] > $fanout} { halves $part } else { list $part } }]]
     }
     foreach part $parts {
-        set net [add_buffer $trunk_cell clk_gate_feed_$feeds $x $y $input]
+        set net [add_buffer $feed_cell clk_gate_feed_$feeds $x $y $input]
         set feed [[$net getFirstOutput] getInst]
         dict set trunk_places $feed [$feed getLocation]
         foreach sink $part {
@@ -592,8 +596,8 @@ set split_index 0
 set moved_leaves 0
 # A sparse leaf (six write-data registers over 440 x 550 um in run R3) needs
 # more than one split, so the split repeats on the new edges.
-for {set round 0} {$round < 3} {incr round} {
-    estimate_parasitics -placement
+proc split_slow_leaves {} {
+    global gate_cells leaf_slew split_index moved_leaves micron
     set slow_leaves [dict create]
     foreach pin [get_pins -hierarchical */CLK] {
         # Clock gates are fed from the trunk, and a copy of their feed would
@@ -605,7 +609,6 @@ for {set round 0} {$round < 3} {incr round} {
         if {$driver eq "NULL" || ![string match sky130_fd_sc_hd__clkbuf_* [[[$driver getInst] getMaster] getName]]} continue
         dict set slow_leaves [$driver getInst] 1
     }
-    if {![dict size $slow_leaves]} break
     foreach leaf [dict keys $slow_leaves] {
         lassign [$leaf getLocation] leaf_x leaf_y
         set loads {}
@@ -646,6 +649,11 @@ for {set round 0} {$round < 3} {incr round} {
         }
         incr split_index
     }
+    return [dict size $slow_leaves]
+}
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    if {![split_slow_leaves]} break
 }
 puts "leaf buffers split for slew: $split_index, moved to their one load: $moved_leaves"
 
@@ -737,7 +745,7 @@ foreach entry [lsort -real -decreasing -index 0 $late] {
     dict incr taken $node
     set old [$iterm getNet]
     lassign $node input x y
-    set net [add_buffer $trunk_cell clk_gate_feed_$feeds $x $y $input]
+    set net [add_buffer $feed_cell clk_gate_feed_$feeds $x $y $input]
     incr feeds
     $iterm disconnect
     $iterm connect $net
@@ -959,6 +967,78 @@ for {set pass 1} {$pass <= 5} {incr pass} {
     }
 }
 puts "leaf trim buffers: $trim_index"
+
+# Balance on the global route
+# Placement estimates leave out the detours that the router takes where the
+# logic is dense: on a global route of r28's placement the groups of the
+# queue-register quadrant came 0.3 to 0.45 ns later than estimated, the
+# others 0.2 to 0.3 ns. The tree is routed once here with the route
+# stage's settings, and each group is brought towards the median group on
+# that route, by pads in front of an early one and by taking pads away from
+# a late one, so that the mean insertion stays where it was.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
+routing_adjustments
+global_route -congestion_iterations 20 -allow_congestion
+# The incremental route legalises the cells it finds out of place, and the
+# builder's leaf buffers in the burst column can stand there only in its
+# region's group.
+join_regions
+
+# Leaf edges that the route makes slow are split once more: a leaf in the
+# burst column, 135 ps at ss in the estimate, came to 142 ps at tt on the
+# global route of r28's placement.
+estimate_parasitics -global_routing
+set split_before $split_index
+global_route -start_incremental
+split_slow_leaves
+global_route -end_incremental -congestion_iterations 20 -allow_congestion
+puts "leaf buffers split for slew on the global route: [expr {$split_index - $split_before}]"
+
+estimate_parasitics -global_routing
+set means [group_latencies $groups]
+set sorted [lsort -real [dict values $means]]
+set target [lindex $sorted [expr {[llength $sorted] / 2}]]
+join_regions
+global_route -start_incremental
+set added 0
+set dropped 0
+dict for {inst mean} $means {
+    set count [expr {int(round(($target - $mean) / $pad_delay))}]
+    set input [clock_input $inst]
+    if {$count > 0} {
+        set feed [$input getNet]
+        lassign [$inst getLocation] x y
+        $input disconnect
+        for {set index 0} {$index < $count} {incr index} {
+            set feed [add_buffer $pad_cell clk_pad_$pad_index [expr {$x / $micron}] [expr {$y / $micron}] $feed]
+            incr pad_index
+            incr added
+        }
+        $input connect $feed
+    }
+    # A pad goes only where it drives the group's root alone.
+    while {$count < 0} {
+        set net [$input getNet]
+        set pad [[$net getFirstOutput] getInst]
+        if {![string match clk_pad_* [$pad getName]] || [llength [$net getITerms]] != 2} break
+        set feed [[$pad findITerm A] getNet]
+        $input disconnect
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $net
+        $input connect $feed
+        incr count
+        incr dropped
+    }
+}
+global_route -end_incremental -congestion_iterations 20 -allow_congestion
+estimate_parasitics -global_routing
+set after [lsort -real [dict values [group_latencies $groups]]]
+puts [format "balance on the global route: groups from %.3f to %.3f ns, median %.3f; %d pads added, %d taken away; now from %.3f to %.3f ns" \
+    [lindex $sorted 0] [lindex $sorted end] $target $added $dropped [lindex $after 0] [lindex $after end]]
+report_clock_latency -clock clk
 
 estimate_parasitics -placement
 join_regions
