@@ -93,9 +93,19 @@ foreach iterm [$clock_net getITerms] {
         continue
     }
     lassign [$iterm getAvgXY] - x y
-    lappend sinks [list [expr {$x / $micron}] [expr {$y / $micron}] $iterm 1.0]
+    # The builder moves each clock gate to the middle of its registers
+    # (within 77 um on r28, the ring's capture gates by up to 1.3 mm from
+    # where placement left them), so a gate counts from there.
     set gated [gated_net $iterm]
-    if {$gated ne "NULL"} { dict set gates $iterm $gated }
+    if {$gated ne "NULL"} {
+        dict set gates $iterm $gated
+        set loads [lmap load [$gated getITerms] { if {![$load isInputSignal]} continue; set load }]
+        if {[llength $loads]} {
+            set x [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex [$load getAvgXY] 1 }]] / [llength $loads]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex [$load getAvgXY] 2 }]] / [llength $loads]}]
+        }
+    }
+    lappend sinks [list [expr {$x / $micron}] [expr {$y / $micron}] $iterm 1.0]
 }
 
 proc centre {sinks} {
@@ -257,22 +267,35 @@ proc line_depth {count} {
 
 # Branches
 # The logic west of the ring and the burst column east of it each get an
-# H-tree. The ring's own registers (read capture flops and the interface
-# strip) sit in its channels and get a tap in each channel that holds
-# some, on the corridor.
+# H-tree. The ring's own registers (write registers, read capture flops
+# and their gates) sit in its channels. Each channel that holds some gets
+# a branch of its own, which ends in a tap for the part of the channel
+# beside each bank. The branches run up and down the corridor between the
+# banks, except to the channel below the lowest row: the corridor beside
+# that row carries about 50 met4 wires from the interface strip, and on
+# r28 both a tap net and a gate feed that were meant to run down it were
+# routed round the ring instead (3.1 and 3.4 mm, 0.85 and 1.2 ns of slew
+# at ss). That channel is fed from the ring's west edge.
 set west_box [list $core_x0 $core_y0 [expr {$ring_x0 - $macro_clearance}] $core_y1]
 set east_box [list [expr {$ring_x1 + $macro_clearance}] $core_y0 $core_x1 $core_y1]
 set west_levels 5
 set east_levels 3
+set ring_edge_x [expr {$ring_x0 - $macro_clearance}]
 set ring_rows {}
 foreach y $channels {
+    set parts [dict create]
     foreach sink $sinks {
         lassign $sink x sink_y
         if {$x > $ring_x0 && $x < $ring_x1 - $macro_clearance && abs($sink_y - $y) < 100} {
-            lappend ring_rows [list $corridor_x $y]
-            break
+            dict lappend parts [expr {$x < $corridor_x ? 0 : 1}] $x
         }
     }
+    if {![dict size $parts]} continue
+    set points [lmap bank [lsort [dict keys $parts]] {
+        set xs [dict get $parts $bank]
+        list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $y
+    }]
+    lappend ring_rows $points
 }
 proc box_centre {box} {
     lassign $box x0 y0 x1 y1
@@ -310,14 +333,13 @@ set root_y $middle_y
 
 # Every branch from the root passes the same number of inverters: the
 # shorter trees get more repeaters on the way to their centre.
-set ring_node [line_node $ring_rows]
-set depth [expr {max($west_levels, $east_levels, [line_depth [llength $ring_rows]]) + 1}]
+set depth [expr {max($west_levels, $east_levels, 1) + 1}]
 set spine_x [expr {$ring_x0 - $macro_clearance}]
 lassign [pin_centre $block clk] pin_x pin_y
 set spine [list [list $pin_x $pin_y] [list $spine_x $pin_y] [list $spine_x $root_y] [list $root_x $root_y]]
 set spine_count [expr {int(ceil([lindex [along $spine 1] 1] / $max_segment))}]
 if {($spine_count - 1 + $depth) % 2} { incr spine_count }
-puts [format "clk trunk: root at (%.0f, %.0f), spine %.0f um in %d segments, %d inverters to each tap, corridor at x %.0f, %d ring taps" \
+puts [format "clk trunk: root at (%.0f, %.0f), spine %.0f um in %d segments, %d inverters to each tap, corridor at x %.0f, %d ring channels" \
     $root_x $root_y [lindex [along $spine 1] 1] $spine_count [expr {$spine_count - 1 + $depth}] $corridor_x [llength $ring_rows]]
 
 # The pin's buffer keeps the port's load small.
@@ -333,11 +355,34 @@ set net [run $root_net [list [list $root_x $root_y] [list $west_x $root_y] [list
 htree $net $west_x $west_y [expr {[lindex $west_box 2] - [lindex $west_box 0]}] [expr {[lindex $west_box 3] - [lindex $west_box 1]}] $west_levels clk_west_h $run_nodes
 set net [run $root_net [list [list $root_x $root_y] [list $east_x $root_y] [list $east_x $east_y]] [expr {$depth - $east_levels}] clk_east]
 htree $net $east_x $east_y [expr {[lindex $east_box 2] - [lindex $east_box 0]}] [expr {[lindex $east_box 3] - [lindex $east_box 1]}] $east_levels clk_east_h $run_nodes
-if {[llength $ring_rows]} {
-    lassign $ring_node ring_x ring_y
-    set net [run $root_net [list [list $root_x $root_y] [list $ring_x $root_y] [list $ring_x $ring_y]] \
-        [expr {$depth - [line_depth [llength $ring_rows]]}] clk_ring]
-    line_tree $net $ring_rows clk_ring_t $run_nodes
+# Ring branches
+# One inverter carries the clock from the root along the middle channel
+# to the corridor, where the branches to the channels above the lowest row
+# start, so that the root net keeps few loads. The branch to the lowest
+# channel starts at the root and takes that inverter's place in its count.
+set lowest_y [tcl::mathfunc::min {*}[lmap points $ring_rows { lindex $points 0 1 }]]
+set hub_net ""
+set channel_index 0
+foreach points $ring_rows {
+    set y [lindex $points 0 1]
+    lassign [line_node $points] end_x end_y
+    set levels [line_depth [llength $points]]
+    if {$y == $lowest_y && $y < $ring_y0} {
+        set net [run $root_net [list [list $root_x $root_y] [list $ring_edge_x $root_y] [list $ring_edge_x $y] [list $end_x $y]] \
+            [expr {$depth - $levels}] clk_ring_$channel_index]
+        set above $run_nodes
+    } else {
+        if {$hub_net eq ""} { set hub_net [drive clk_ring_hub $root_x $root_y $root_net] }
+        set net [run $hub_net [list [list $corridor_x $root_y] [list $corridor_x $y] [list $end_x $y]] \
+            [expr {$depth - 1 - $levels}] clk_ring_$channel_index]
+        set above [concat [list [list $root_net $root_x $root_y]] $run_nodes]
+    }
+    if {[llength $points] == 1} {
+        lappend taps [list {*}[lindex $points 0] $net $above]
+    } else {
+        line_tree $net $points clk_ring_${channel_index}_t $above
+    }
+    incr channel_index
 }
 
 # Sinks to taps
@@ -348,8 +393,12 @@ if {[llength $ring_rows]} {
 # or fed three nodes above through the builder's buffers, the gates came
 # out up to 0.6 ns after the registers; at twelve gates a feed, the longer
 # feed nets left 20 gates 0.3 ns after the latest tap (probe cts on
-# 3_place.odb of r26).
+# 3_place.odb of r26). The feeds are clkbuf_8: up to 16 of them stand at one
+# node among the queue registers, and as clkbuf_16 they doubled the load of
+# its trunk net, whose slew then rose from 0.27 to 0.34 ns on the global
+# route and made that quadrant 0.1 ns later than the rest.
 set gate_fanout 4
+set feed_cell sky130_fd_sc_hd__clkbuf_8
 set gate_nodes [dict create]
 set tap_sinks [dict create]
 set node_gates [dict create]
@@ -357,14 +406,15 @@ set node_gates [dict create]
 # to the nearest tap, the read capture flops at the west bank joined a tap
 # of the west tree, whose leaf tree then ran along the channel and gained
 # 0.9 ns in global routing (probe cts, route of 4_cts.odb from r26).
+# A ring sink takes a tap of its own channel.
 set ring_taps [lmap tap $taps { if {![string match *clk_ring* [[lindex $tap 2] getName]]} continue; set tap }]
 set other_taps [lmap tap $taps { if {[string match *clk_ring* [[lindex $tap 2] getName]]} continue; set tap }]
 foreach sink $sinks {
     lassign $sink x y iterm
+    set ring [expr {[llength $ring_taps] && $x > $ring_x0 && $x < $ring_x1 - 50}]
     set best ""
-    set choices [expr {[llength $ring_taps] && $x > $ring_x0 && $x < $ring_x1 - 50 ? $ring_taps : $other_taps}]
-    foreach tap $choices {
-        set distance [expr {abs([lindex $tap 0] - $x) + abs([lindex $tap 1] - $y)}]
+    foreach tap [expr {$ring ? $ring_taps : $other_taps}] {
+        set distance [expr {($ring ? 10 : 1) * abs([lindex $tap 1] - $y) + abs([lindex $tap 0] - $x)}]
         if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $tap] }
     }
     set tap [lindex $best 1]
@@ -392,14 +442,14 @@ foreach tap $taps {
 }
 set feeds 0
 proc feed_gates {node members fanout} {
-    global trunk_cell trunk_places feeds
+    global feed_cell trunk_places feeds
     lassign $node input x y
     set parts [list $members]
     while {[tcl::mathfunc::max {*}[lmap part $parts { llength $part }]] > $fanout} {
         set parts [concat {*}[lmap part $parts { if {[llength $part] > $fanout} { halves $part } else { list $part } }]]
     }
     foreach part $parts {
-        set net [add_buffer $trunk_cell clk_gate_feed_$feeds $x $y $input]
+        set net [add_buffer $feed_cell clk_gate_feed_$feeds $x $y $input]
         set feed [[$net getFirstOutput] getInst]
         dict set trunk_places $feed [$feed getLocation]
         foreach sink $part {
@@ -538,14 +588,16 @@ foreach iterm $sram_pins {
 # farther from it, so that no load gains a stage. A leaf buffer with one load
 # moves next to it. Clock gates count as well as registers: in run R4 the
 # SRAM capture gates, alone on their leaves, saw 305 ps at the typical
-# corner. The limit leaves room for the routed wires.
-set leaf_slew 0.22
+# corner. On r28's detailed route a pin's slew at the typical corner came
+# to 0.65 to 0.7 times its placement estimate at the slow one, so 0.19 ns
+# here gives about 135 ps there (0.22 left 49 pins over 150 ps).
+set leaf_slew 0.19
 set split_index 0
 set moved_leaves 0
 # A sparse leaf (six write-data registers over 440 x 550 um in run R3) needs
 # more than one split, so the split repeats on the new edges.
-for {set round 0} {$round < 3} {incr round} {
-    estimate_parasitics -placement
+proc split_slow_leaves {} {
+    global gate_cells leaf_slew split_index moved_leaves micron
     set slow_leaves [dict create]
     foreach pin [get_pins -hierarchical */CLK] {
         # Clock gates are fed from the trunk, and a copy of their feed would
@@ -557,7 +609,6 @@ for {set round 0} {$round < 3} {incr round} {
         if {$driver eq "NULL" || ![string match sky130_fd_sc_hd__clkbuf_* [[[$driver getInst] getMaster] getName]]} continue
         dict set slow_leaves [$driver getInst] 1
     }
-    if {![dict size $slow_leaves]} break
     foreach leaf [dict keys $slow_leaves] {
         lassign [$leaf getLocation] leaf_x leaf_y
         set loads {}
@@ -598,6 +649,11 @@ for {set round 0} {$round < 3} {incr round} {
         }
         incr split_index
     }
+    return [dict size $slow_leaves]
+}
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    if {![split_slow_leaves]} break
 }
 puts "leaf buffers split for slew: $split_index, moved to their one load: $moved_leaves"
 
@@ -689,7 +745,7 @@ foreach entry [lsort -real -decreasing -index 0 $late] {
     dict incr taken $node
     set old [$iterm getNet]
     lassign $node input x y
-    set net [add_buffer $trunk_cell clk_gate_feed_$feeds $x $y $input]
+    set net [add_buffer $feed_cell clk_gate_feed_$feeds $x $y $input]
     incr feeds
     $iterm disconnect
     $iterm connect $net
@@ -911,6 +967,78 @@ for {set pass 1} {$pass <= 5} {incr pass} {
     }
 }
 puts "leaf trim buffers: $trim_index"
+
+# Balance on the global route
+# Placement estimates leave out the detours that the router takes where the
+# logic is dense: on a global route of r28's placement the groups of the
+# queue-register quadrant came 0.3 to 0.45 ns later than estimated, the
+# others 0.2 to 0.3 ns. The tree is routed once here with the route
+# stage's settings, and each group is brought towards the median group on
+# that route, by pads in front of an early one and by taking pads away from
+# a late one, so that the mean insertion stays where it was.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
+routing_adjustments
+global_route -congestion_iterations 20 -allow_congestion
+# The incremental route legalises the cells it finds out of place, and the
+# builder's leaf buffers in the burst column can stand there only in its
+# region's group.
+join_regions
+
+# Leaf edges that the route makes slow are split once more: a leaf in the
+# burst column, 135 ps at ss in the estimate, came to 142 ps at tt on the
+# global route of r28's placement.
+estimate_parasitics -global_routing
+set split_before $split_index
+global_route -start_incremental
+split_slow_leaves
+global_route -end_incremental -congestion_iterations 20 -allow_congestion
+puts "leaf buffers split for slew on the global route: [expr {$split_index - $split_before}]"
+
+estimate_parasitics -global_routing
+set means [group_latencies $groups]
+set sorted [lsort -real [dict values $means]]
+set target [lindex $sorted [expr {[llength $sorted] / 2}]]
+join_regions
+global_route -start_incremental
+set added 0
+set dropped 0
+dict for {inst mean} $means {
+    set count [expr {int(round(($target - $mean) / $pad_delay))}]
+    set input [clock_input $inst]
+    if {$count > 0} {
+        set feed [$input getNet]
+        lassign [$inst getLocation] x y
+        $input disconnect
+        for {set index 0} {$index < $count} {incr index} {
+            set feed [add_buffer $pad_cell clk_pad_$pad_index [expr {$x / $micron}] [expr {$y / $micron}] $feed]
+            incr pad_index
+            incr added
+        }
+        $input connect $feed
+    }
+    # A pad goes only where it drives the group's root alone.
+    while {$count < 0} {
+        set net [$input getNet]
+        set pad [[$net getFirstOutput] getInst]
+        if {![string match clk_pad_* [$pad getName]] || [llength [$net getITerms]] != 2} break
+        set feed [[$pad findITerm A] getNet]
+        $input disconnect
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $net
+        $input connect $feed
+        incr count
+        incr dropped
+    }
+}
+global_route -end_incremental -congestion_iterations 20 -allow_congestion
+estimate_parasitics -global_routing
+set after [lsort -real [dict values [group_latencies $groups]]]
+puts [format "balance on the global route: groups from %.3f to %.3f ns, median %.3f; %d pads added, %d taken away; now from %.3f to %.3f ns" \
+    [lindex $sorted 0] [lindex $sorted end] $target $added $dropped [lindex $after 0] [lindex $after end]]
+report_clock_latency -clock clk
 
 estimate_parasitics -placement
 join_regions
