@@ -186,6 +186,30 @@ routing.
      - 88 (20 rounds, probe r26)
      - 7 (first route); 400 after the repair stage's route and antenna round
      - r10_full_reroute.rst
+   * - R11
+     - RTL 48ba8f7, flow 00499eb (inverter clock trunk; diodes at 30% in
+       five iterations); final stage after the repair stage
+       (``FINAL_START=5_3_repair.odb``, build r28b)
+     - final stage and sign-off
+     - 64,066
+     - 46.1%
+     - -0.690 after the tree; -1.979 at sign-off
+     - -91; -1,348
+     - -0.111 (ss) at sign-off
+     - 70 (20 rounds)
+     - 71 (first route); 899 after the repair stage; sign-off 493 rules, DRC 47
+     - r11_r12_trunk_polish.rst
+   * - R12
+     - as R11, through the second repair stage (flow default, build r28)
+     - final stage and sign-off; runs/signoff.csv
+     - 64,066
+     - 46.1%
+     - -3.793 at sign-off
+     - -2,220
+     - met at ss, tt and ff at sign-off
+     - 70 (20 rounds)
+     - 9,425 after the second repair; sign-off 3,579 rules, DRC 595
+     - r11_r12_trunk_polish.rst
 
 The cell counts are those of the synthesized netlist (ABC's delay script,
 ``SYNTH_ARGS = -noabc``, no adder map), before scan, taps and repair. The

@@ -29,23 +29,23 @@ Neither revision is signed off. The figures below name their run; the run record
   repair (`FINAL_START=5_route.odb`); the timing and electrical failures are those of the unrepaired route.
   Bench, equivalence, the `rtl` check, gate-level simulation on the final netlist, power, IR drop, port
   skew, crossings, mutants and coverage pass there (runs/r9_cache_west.rst).
-- Run R10 (build r27, RTL 48ba8f7, flow eef66e9) is the first run of the flow with cells padded in
-  global placement and the first whose repair stage ends. Its first detailed route converged to 7
-  violations in seven passes. The repair stage repaired on the extracted route (setup -4.70 to -1.34 ns at
-  ss, hold met at ss, tt and ff, slew pins 5,547 to 74), then routed the whole design again, with jumpers
-  and 9,671 diodes placed on the global route; that route and one antenna round left 400 violations and
-  116 antenna nets. Sign-off of its final database (run at commit eef66e9, runs/signoff.csv):
-  `SIGNOFF FAIL`; setup -3.462 ns (func, ss, 2,312 endpoints) and -1.213 ns (shift), hold -0.013 ns (tt)
-  and -0.025 ns (ff, 4 endpoints), 1,050 slew pins at ss, since repair timed the old wires and the new
-  route differs; its routing shorts and 32 DRC violations sit at the foot of bank 1 lane 0; see
-  runs/r10_full_reroute.rst.
-- After R10 the flow takes a new clock trunk (inverter H-trees west and east of the ring, branches
-  through its channels): on probe r26's placement its insertion at ss fell from 5.94 to 3.74 ns (mean)
-  and skew on placement estimates from 0.564 to 0.343 ns; on a global route the spread is 0.75 ns. Its
-  first run on R10's placement (build r28; insertion 3.74 ns mean and skew 0.343 ns at ss after the tree,
-  the same) reached the global route: setup at ss -0.690 ns after the
-  tree's repair (R10: -0.836), -3.15 ns and 70 overflow on the global route (R10: -3.56 ns, 88). It has
-  not been routed in detail.
+- Run R10 (build r27, flow eef66e9) was the first run whose repair stage ends: it repaired on the
+  extracted first route and then routed the whole design again (runs/r10_full_reroute.rst; setup -3.462 ns
+  at sign-off).
+- Runs R11 and R12 (build r28, RTL 48ba8f7, flow 00499eb) take R10's placement with the inverter clock
+  trunk. Routed and extracted, its skew is 0.974 ns at ss, 0.538 ns at tt and 0.366 ns at ff (R9: 1.278 ns
+  at ss). R11 stops after the repair stage; R12 adds the second repair (`flow/route_polish.tcl`), the
+  flow's default path. Sign-off of both at 00499eb (`signoff run signoff/athenry_bpe.toml --record`; runs/
+  signoff.csv holds R12's figures): R12 is `SIGNOFF FAIL`, with hold met at ss, tt and ff, setup -3.793 ns
+  (func) and -0.339 ns (shift), 1,690 slew pins at ss, clock-pin slew 158.94 ps at tt, 33 antenna nets,
+  3,579 router rule violations, 20 LVS shorts and 595 DRC findings. R11 has setup -1.979 / -0.825 ns,
+  hold -0.111 ns, 70 antenna nets, 493 router violations and 47 DRC findings. Each repair stage routes every
+  net again, so its slew and setup results are those of wires that the next route replaces; the routing,
+  LVS and DRC failures crowd the corner below bank 1 lane 0, where single 1 mm wires from repair buffers
+  to the burst unit's link registers carry 33 to 55 diodes each (runs/r11_r12_trunk_polish.rst).
+- The clock trunk merged after R12 (5f4e40e) gives 0.454 ns of skew at ss and 121 ps of clock-pin slew at
+  tt on a global route of R11's placement (R11's trunk there: 0.754 ns, 149 ps). It has not been routed in
+  detail.
 - Runs R1 to R8 are recorded in runs/; R2 (RTL 1740785, old floorplan) was the previous complete sign-off.
 - The ECO revision has its script, configuration and hold-buffer check; one trial on R2's database (E1)
   measured the script, not the revision (runs/e1_eco_trial.rst). The base revision's repair after
@@ -55,12 +55,12 @@ Neither revision is signed off. The figures below name their run; the run record
 
 | target (specification) | limit | measured | source |
 | --- | --- | --- | --- |
-| setup, every mode, 360 ps uncertainty, ss 1.60 V 100 C, 5% OCV | slack >= 0 | R10: -3.462 ns (func, ss), TNS -1,188 ns, 2,312 endpoints; -1.213 ns (shift, 16 endpoints). R9 without repair: -9.312 ns | R10 sign-off |
-| hold, base revision, 40 ps, ss, tt and ff | slack >= 0 | R10: met at ss, -0.013 ns at tt (1 endpoint), -0.025 ns at ff (4 endpoints) | R10 sign-off |
-| max transition, data / clock | 1.5 ns / 0.5 ns (150 ps at tt) | R10: data 1,050 pins over at ss (worst 3.471 ns), 49 at tt, capacitance 135 pins at ss; clock pins at tt 226.53 ps (30 pins over 150). R9 without repair: 8,197 data pins | R10 sign-off |
-| clock skew | 0.6 ns | R9 after routing, on sign-off's SPEF: 1.278 ns (ss), 0.733 ns (tt), 0.433 ns (ff); after the tree, on placement parasitics: 0.563, 0.300, 0.187 ns | `scripts/clock_report.tcl` on R9 |
-| port registers from the mean clock arrival | sign-off's 0.5 ns window | within the window at every corner after routing (R10 and R9, `clocks` port_skew items pass) | R10 sign-off |
-| static IR drop per rail, 6 mW per SRAM | 3% | passes on R10's final netlist (`ir`); 0.91% (vccd1), 0.96% (vssd1) on R9's | R10 and R9 sign-off |
+| setup, every mode, 360 ps uncertainty, ss 1.60 V 100 C, 5% OCV | slack >= 0 | R12: -3.793 ns (func, ss, 2,490 endpoints, TNS -2,220 ns), -0.339 ns (shift, 9 endpoints). R11: -1.979 / -0.825 ns. R10: -3.462 / -1.213 ns | R12 and R11 sign-off |
+| hold, base revision, 40 ps, ss, tt and ff | slack >= 0 | R12: met at ss, tt and ff. R11: -0.111 ns (ss), -0.108 ns (tt), -0.076 ns (ff) | R12 and R11 sign-off |
+| max transition, data / clock | 1.5 ns / 0.5 ns (150 ps at tt) | R12: data 1,690 pins over at ss (worst 3.464 ns), 430 at tt, 4 at ff, capacitance 62 pins at ss; clock pins at tt 158.94 ps (28 pins over 150). R11: 1,725 data pins, 155.08 ps | R12 and R11 sign-off |
+| clock skew | 0.6 ns | R11/R12 trunk after routing, on OpenRCX SPEF: 0.974 ns (ss), 0.538 ns (tt), 0.366 ns (ff); R9: 1.278 ns (ss). Trunk of 5f4e40e on a global route: 0.454 ns (ss), not routed | `scripts/clock_report.tcl` on build r28's first route |
+| port registers from the mean clock arrival | sign-off's 0.5 ns window | within the window at every corner after routing (R12, R11, R10, `clocks` port_skew items pass) | R12 sign-off |
+| static IR drop per rail, 6 mW per SRAM | 3% | passes on R12's and R11's final netlists (`ir`); 0.91% (vccd1), 0.96% (vssd1) on R9's | R12, R11 and R9 sign-off |
 | die area | at most 7,250,000 um2 (locked outline) | 7.233 mm2 (3293.6 x 2196.0 um) | R9 |
 | utilization (cells, taps and macros over the core) | 45% | 46.1% (R9 placed database; the capped outline gives the chained RTL's cells a little more than 45%) | `scripts/check_floorplan.tcl` |
 | die aspect | width 1.5 x height | 3293.6 x 2196.0 um, 1.4998 | R9 floorplan |
@@ -71,9 +71,9 @@ Neither revision is signed off. The figures below name their run; the run record
 | allocation accepted to first payload AR | at most 6 cycles | 6, asserted (the limit) | bench, test=latency |
 | mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | signoff --only mutants, RTL 48ba8f7, bench of this commit |
 | coverage, lines / branches | 90% / 90% | 99.7% / 99.4% | signoff --only coverage, RTL 48ba8f7 |
-| DRC, LVS, antennas | clean | R10: 242 router rule violations and 88 shorts (`routing`), LVS 7 shorts and 8 wires at an SRAM edge, 116 antenna nets; KLayout DRC 32 (R9: 786) | R10 sign-off |
-| gate-level bench on the final netlist | every run passes | 24 of 24 runs pass on R10's final netlist | R10 sign-off |
-| equivalence to the RTL / to the synthesized netlist | proved | `rtl`: passes on R10 and R9, 34 of 46,311 compare points (grant-table end positions) rest on 20,000 random cycles, not a proof; `equiv`: proved | R10 and R9 sign-off |
+| DRC, LVS, antennas | clean | R12: 3,579 router rule violations (`routing`), 20 LVS shorts (one joins vccd1 and vssd1) and two wires at SRAM edges, 33 antenna nets, KLayout DRC 595. R11: 493, 14 shorts, 70 nets, 47 | R12 and R11 sign-off |
+| gate-level bench on the final netlist | every run passes | 24 of 24 runs pass on R12's and R11's final netlists | R12 and R11 sign-off |
+| equivalence to the RTL / to the synthesized netlist | proved | `rtl`: passes on R12, R11, R10 and R9, 34 of 46,311 compare points (grant-table end positions) rest on 20,000 random cycles, not a proof; `equiv`: proved | R12, R11, R10 and R9 sign-off |
 | scan shift through every chain | all 12 chains | 12 of 12, 13,014 registers, 0 mismatches on R2's final netlist | `make scan-shift` |
 | no X or Z on control outputs after each reset | none | 389 samples of 8 outputs, none unknown, on RTL 48ba8f7 | `make reset-x` |
 | ECO revision: hold 60 ps, slew 1.0 ns, setup kept, at most 3% added, 2% resized or moved, hold buffers under 8% | as stated | trial E1 on R2: 1.58% added, 4.85% resized or moved (R2's own slew misses), hold buffers 1.50% of cell area; not routed to the end | E1 |
@@ -88,22 +88,24 @@ and every grant-table rank filled; mutants and coverage above their bars; the `s
 `scan_out`; synthesis settings that keep register names for the `rtl` check; a floorplan with the burst
 unit in its own column; a clock trunk with far fewer balance buffers; hold repair at three corners; views
 at three corners; stage rebuilds by content; the ECO script, its sign-off configuration and its
-hold-buffer check; doc/integration.rst. Measured on run R10's final netlist and passing: the gate-level bench
-(24 of 24), the `rtl` and `equiv` checks, power, IR drop, the port-register window, crossings.
+hold-buffer check; doc/integration.rst. Measured on run R12's final netlist and passing: the gate-level bench
+(24 of 24), the `rtl` and `equiv` checks, power, IR drop, the port-register window, crossings, and hold at
+ss, tt and ff.
 
 Open, each with its figure in signoff/pending or the run records:
-- No layout of the current RTL is signed off. Run R10's sign-off fails on setup (-3.462 ns func,
-  -1.213 ns shift at ss), hold (-0.025 ns at ff, 4 endpoints), 1,050 slew and 135 capacitance pins at ss,
-  116 antenna nets, and the 400 violations of its route (routing, LVS and DRC figures in signoff/pending).
-  Its repair timed the first route's wires; the whole design was then routed again, and the new wires
-  differ, so slew and setup misses come back. Next: a second, light repair on the new route's extraction
-  with only its changed nets rerouted, or a larger repair margin before the reroute, and diodes on the
-  global route with a margin that leaves no antenna round (runs/r10_full_reroute.rst).
-- The worst setup paths start at registers clocked up to 1.07 ns later than their capture registers;
-  the new clock trunk (after R10) is aimed at that and has not been routed yet.
-- Clock skew after routing is 1.278 ns at ss and 0.733 ns at tt on R9's extracted parasitics (limit 0.6;
-  0.563 ns at ss after the tree); insertion is 6.5 ns at ss against the specification's 2.5 ns aim. 32 register clock pins are over 150 ps at tt after
-  routing in R9 (156.57 ps).
+- No layout of the current RTL is signed off. Run R12's sign-off fails on setup (-3.793 ns func,
+  -0.339 ns shift at ss), 1,690 slew and 62 capacitance pins at ss, clock-pin slew at tt (158.94 ps),
+  33 antenna nets, and the route's 3,579 rule violations, 20 LVS shorts and 595 DRC findings. Both repair
+  stages route every net again after repair, so their slew and setup results are those of wires that the
+  next route replaces. Next: route only the changed nets after each repair, with incremental guides
+  (`flow/eco_route.tcl`, probed on R10's route), and put repeaters on long single-sink nets (a wire length
+  limit in repair) ahead of antenna repair, with fewer diode iterations, so that the corner below bank 1
+  lane 0 is no longer packed with diodes (runs/r11_r12_trunk_polish.rst).
+- R12's worst path runs from `u_burst.flush_done` at the PHY edge to the descriptor cache's SRAM read
+  address in the far corner in one cycle; it needs a register stage or a placement that shortens it.
+- Clock skew after routing is 0.974 ns at ss (limit 0.6) with R11's trunk; the trunk merged after R12
+  measures 0.454 ns on a global route and has not been routed in detail. Insertion is about 4.1 ns at ss
+  against the specification's 2.5 ns aim.
 - The intake's syndrome paths (alloc pins to `alloc_ready`) miss setup at placement by 1.5 ns in R3.
 - The ECO revision has not been run on a base that meets its own targets, and its trial resized or moved
   4.85% of cells against 2%.
@@ -136,7 +138,8 @@ database with a turned macro, which it must reject.
 
 Other targets: `make model` (the protocol models, outside CI), `make bench`, `make synth`,
 `make floorplan`, `make place`, `make cts`, `make route`, `make final` (the repair on the detailed
-route, `flow/route_repair.tcl`, then fill and GDS), `make views`
+route, `flow/route_repair.tcl`, the second repair on its route, `flow/route_polish.tcl`, then fill and
+GDS; `FINAL_START=5_3_repair.odb` skips the second repair), `make views`
 (GDS, LEF, netlist, SDC of both modes, and SPEF and Liberty at the slow, typical and fast corners, each
 corner in a session of its own, in build/views), `make clock-report`, `make scan-shift` and
 `make reset-x` (each with a `-bad` target that must fail on a broken input), `make signoff`, which
@@ -144,7 +147,7 @@ rebuilds every stage, writes the views, runs the whole sign-off with `--record` 
 checks, and for the ECO revision `make eco` and `make signoff-eco` (the revision's sign-off, the
 hold-buffer check and its bad input). A stage reruns when the content of its inputs changes, not their
 dates; `make hash-adopt` takes a build folder made before that as current. Stages run on 8 threads, and the
-detailed-routing stages (`route_detail`, `route_repair`) on 14; the counts are fixed so that runs repeat.
+detailed-routing stages (`route_detail`, `route_repair`, `route_polish`) on 14; the counts are fixed so that runs repeat.
 
 Checks of the project's own, for what `signoff` does not measure:
 - `scripts/scan_shift.sh` traces the twelve chains in the final netlist and shifts a pseudo-random stream
