@@ -8,7 +8,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source $repo/flow/eco_wires.tcl
 if {![info exists repair_mode]} { set repair_mode eco }
-if {$repair_mode eq "eco"} { source $repo/flow/eco_route.tcl }
+source $repo/flow/eco_route.tcl
 foreach {name value} {polish_margin 20 polish_hold_margin 0.02 polish_antenna_rounds 1} {
     if {![info exists $name]} { set $name $value }
 }
@@ -60,16 +60,12 @@ if {$signed_off} {
     foreach corner $corners { dict set spef $corner $signoff_run/parasitics/[dict get $spef_names $corner].spef }
     puts "ECO: parasitics of sign-off run $signoff_run"
 } else {
-    foreach {layer resistance} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-        [[ord::get_db_tech] findLayer $layer] setResistance $resistance
-    }
-    foreach corner $corners extreme {max nom min} {
-        define_process_corner -ext_model_index 0 $corner
-        extract_parasitics -ext_model_file $rc_rules.$extreme.calibre
-        write_spef $eco_build/base_$corner.spef
-        dict set spef $corner $eco_build/base_$corner.spef
-    }
-    puts "ECO: no sign-off run of this database, parasitics extracted here"
+    # In a process of its own (flow/extract.tcl says why)
+    set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+    exec env EXTRACT_DB=$base_database EXTRACT_OUT=$eco_build/base FLOW_THREADS=$threads \
+        openroad -threads $threads -no_init -exit $repo/flow/extract.tcl > $reports/extract.log 2>@1
+    foreach corner $corners { dict set spef $corner $eco_build/base_$corner.spef }
+    puts "ECO: no sign-off run of this database, parasitics extracted by flow/extract.tcl"
 }
 
 # Libraries at sign-off's three corners
@@ -133,9 +129,9 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     dict set pins_before [$net getName] [eco_net_pins $net]
 }
+set guides_before [eco_guide_snapshot]
 set worst_setup [sta::worst_slack_cmd max]
 set base_antennas [check_antennas]
-if {$repair_mode eq "eco"} { eco_route_start }
 
 
 # Slew and capacitance
@@ -230,94 +226,26 @@ foreach inst [$block getInsts] {
 
 # Wires of the changed nets
 # A net is routed again when a pin was added or removed, or its cell changed
-# or moved. Nets whose routing the detailed router cannot read back are
-# routed again too (see eco_wires.tcl). The base's repair routes every net
-# again: on probe r26 its reroute of the 6,937 changed nets between the kept
-# wires stood at 1,200,764 violations after the first pass, while the router
-# alone on the same unchanged route kept its own 7; the polish routes every
-# net again too, since a probe of it on run R10's route, with 4,387 nets
-# routed again between the kept wires under a fresh global route of every
-# net, stood at 1,355,890 after its first
-# pass (shorts on every layer up to met4).
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    if {$repair_mode eq "eco" && [dict exists $pins_before $name] && [dict get $pins_before $name] eq [eco_net_pins $net]} continue
-    odb::dbWire_destroy $wire
-    incr rerouted
-}
+# or moved; every other net keeps its wires and guides (eco_route.tcl).
+# Nets whose routing the detailed router cannot read back are routed again
+# too (see eco_wires.tcl).
+set rerouted [eco_destroy_changed $pins_before]
 set unreadable [eco_destroy_unreadable $block]
 puts "ECO: $added cells added, $resized resized, $moved moved, $rerouted nets rerouted, $unreadable for unreadable wires"
 
 # Routing
-# The ECO routes only its changed nets (eco_route.tcl); the base and the
-# polish route every net again, as below.
+# Each detailed route gets the seven passes of the first one
+# (route_detail.tcl): the ECO trial on run R10's route still had 19,926
+# violations after three. The ECO keeps the base's antenna count as its
+# bound; the base's repairs aim at none, with rounds on the detailed route
+# for the nets that the first route's diodes (route.tcl) did not cover.
+set ::repair_route_passes 7
 if {$repair_mode eq "eco"} {
-    eco_route $reports $base_antennas
+    eco_route $reports $base_antennas 3 $pins_before $guides_before
+} elseif {$repair_mode eq "polish"} {
+    eco_route $reports 0 $polish_antenna_rounds $pins_before $guides_before
 } else {
-    # Global routing
-    # Every net gets new guides. Ten rounds on the overflow are enough: with
-    # fifty the router took 20 minutes and still left some, which the
-    # detailed router settles.
-    routing_adjustments
-    global_route -allow_congestion -congestion_iterations 10
-
-    # Antennas of the new route
-    # The wires are all new, so long wires get their diodes on the global
-    # route, ahead of the one detailed route. R9's detailed route had
-    # 1,692 nets over the side-area ratio, most on met3.
-    #
-    # Jumpers to a higher layer come first, as they add no cells. The legaliser
-    # inside repair_antennas keeps a cell of no group out of a region, so on
-    # probe r26 7 of its 7,120 diodes beside sinks in the burst column found no
-    # site and the stage stopped (DPL-0036). The regions served placement, and
-    # every cell is placed by now, so they go first.
-    #
-    # Diodes get 30% of margin on the ratio: on run R10, placed with 10% on the
-    # global route, 288 nets were over the rule after the detailed route, whose
-    # wires are longer, and each further round costs a detailed route.
-    if {$repair_mode eq "base"} { write_db $build/5_2_repair_grt.odb }
-    foreach group [$block getGroups] {
-        foreach inst [$group getInsts] { $group removeInst $inst }
-        set region [$group getRegion]
-        odb::dbGroup_destroy $group
-        if {$region ne "NULL"} { odb::dbRegion_destroy $region }
-    }
-    repair_antennas -jumper_only -iterations 3 -ratio_margin 30 -allow_congestion
-    repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
-    check_antennas -report_file $reports/eco_grt_antenna.rpt
-    set ::repair_route_passes 7
-
-    # Detailed routing
-    # The route gets the seven passes of the first detailed route
-    # (route_detail.tcl). Only nets that stop the router are routed again, not
-    # those that the violation report names: each attempt costs a detailed
-    # route of the design from no wires at all.
-    set ripup 0
-    set antenna_rounds [dict get [list base 1 polish $polish_antenna_rounds] $repair_mode]
-    eco_detailed_route $reports eco_route $ripup
-
-    # Antennas on the new route
-    # The aim is none, with few rounds, as each round is another detailed
-    # route. Rounds stop once they no longer help. On run R2 the detailed route after repair_antennas stopped
-    # with DRT-0352 (input route guides are congested), so the guides are made
-    # again first, with the overflow taken as above.
-    set violations [check_antennas]
-    set round 0
-    set antenna_target 0
-    while {$violations > $antenna_target && $round < $antenna_rounds} {
-        repair_antennas
-        global_route -allow_congestion -congestion_iterations 10
-        eco_detailed_route $reports eco_antenna_$round $ripup
-        incr round
-        set left [check_antennas]
-        if {$left >= $violations} break
-        set violations $left
-    }
-    check_antennas -report_file $reports/eco_antenna.rpt
+    eco_route $reports 0 3 $pins_before $guides_before
 }
 
 report_state "after routing"

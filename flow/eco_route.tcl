@@ -1,32 +1,93 @@
-# Routing of the ECO: only the changed nets, between the base's kept wires
+# Routing of a repair: only the changed nets, between the kept wires
 #
-# Sourced by flow/eco.tcl in the ECO mode only. The base's database keeps the
-# guides of every net. The global router starts from them
-# (global_route -start_incremental) before any change, so that afterwards it
-# routes only the nets whose wires were destroyed and keeps every other
-# guide, which the detailed router then finds matching its net's wires.
-# Two probes on run R10's route compared the two ways: with a fresh global
-# route of every net, 4,387 nets routed again between the kept wires stood
-# at 1,355,890 violations after the first detailed pass; with incremental
+# Sourced by flow/eco.tcl in every mode: the base revision's repair stages
+# and the ECO. Nets that the repair changed lose their wires and get new
+# guides; every other net keeps its wires and its guides, which the detailed
+# router then finds matching.
+# Probes on run R10's route compared the ways: with a fresh global route of
+# every net, 4,387 nets routed again between the kept wires stood at
+# 1,355,890 violations after the first detailed pass; with incremental
 # guides, an ECO trial that routed 10,591 nets again stood at 82,006 after
-# the first pass and 19,926 after the third.
+# the first pass and 19,926 after the third. Up to run R12 the base's
+# repairs routed every net again instead, which took their slew, setup and
+# antenna results away with the wires that they were timed on: R12's
+# second repair left 5 setup endpoints and no slew miss on its extraction,
+# and sign-off of its new route found setup -3.793 ns, 1,690 slew misses
+# and 3,579 router violations.
 
-proc eco_route_start {} {
-    routing_adjustments
-    global_route -start_incremental -allow_congestion
-}
-
-# Nets whose pins differ from a snapshot lose their wires
-proc eco_destroy_changed {before} {
-    set count 0
+# Nets whose pins differ from a snapshot, new nets included
+proc eco_changed_nets {before} {
+    set nets {}
     foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        if {[$net getSigType] in {POWER GROUND}} continue
         set name [$net getName]
         if {[dict exists $before $name] && [dict get $before $name] eq [eco_net_pins $net]} continue
+        lappend nets $net
+    }
+    return $nets
+}
+
+# Changed nets lose their wires
+proc eco_destroy_changed {before} {
+    set count 0
+    foreach net [eco_changed_nets $before] {
+        if {[$net getWire] eq "NULL"} continue
         odb::dbWire_destroy [$net getWire]
         incr count
     }
     return $count
+}
+
+# Guides of every net, to be given back to the nets that a repair leaves
+proc eco_guide_snapshot {} {
+    set guides {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set records {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend records [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+        }
+        dict set guides [$net getName] $records
+    }
+    return $guides
+}
+
+# Global routing of the changed nets between the kept wires
+# The global router routes every net again, and then every net whose pins
+# did not change gets its old guides back, so that the detailed router finds
+# its wires inside them. A new global route changes the guides of unchanged
+# nets too, as the added and moved cells shift the congestion, and their
+# wires then lie outside their guides: so routed, 5,901 changed nets of a
+# probe of the base repair on run R11's route stood at 1,207,434 violations
+# after the first detailed pass, as did a polish probe on run R10's route
+# (1,355,890). The incremental router (global_route -start_incremental)
+# keeps the other guides itself, but the timing repair stopped with
+# GRT-0703 (no segment connects to the pin position) on its first move
+# when it was started before the repair, and started after it, the router
+# saw no changed net.
+proc eco_global_route {pins guides} {
+    routing_adjustments
+    global_route -allow_congestion -congestion_iterations 10
+    set block [ord::get_db_block]
+    set kept 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        if {![dict exists $pins $name] || [dict get $pins $name] ne [eco_net_pins $net] || ![dict exists $guides $name]} continue
+        $net clearGuides
+        foreach record [dict get $guides $name] {
+            lassign $record layer via_layer x0 y0 x1 y1 congested jumper term
+            set box [odb::Rect]
+            $box init $x0 $y0 $x1 $y1
+            set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+            $guide setIsJumper $jumper
+            $guide setIsConnectedToTerm $term
+        }
+        incr kept
+    }
+    puts "ECO: guides of $kept unchanged nets given back"
 }
 
 proc eco_pin_snapshot {} {
@@ -39,20 +100,20 @@ proc eco_pin_snapshot {} {
 }
 
 # Global route of the changed nets, detailed route, and antenna rounds
-# Nets that the base left over the antenna rule stay so, so rounds run only
-# while there are more than in the base, three at most, and stop once they
-# no longer help. Each round's diodes change their nets, whose wires go.
-proc eco_route {reports base_antennas} {
-    global_route -end_incremental -allow_congestion
+# Rounds run while more nets are over the antenna rule than the target,
+# up to the given number, and stop once they no longer help. Each round's
+# diodes and jumpers change their nets, whose wires go.
+proc eco_route {reports target rounds pins guides} {
+    eco_global_route $pins $guides
     eco_detailed_route $reports eco_route 1
     set violations [check_antennas]
     set round 0
-    while {$violations > $base_antennas && $round < 3} {
+    while {$violations > $target && $round < $rounds} {
         set before [eco_pin_snapshot]
-        global_route -start_incremental -allow_congestion
+        set guides [eco_guide_snapshot]
         repair_antennas
         set changed [eco_destroy_changed $before]
-        global_route -end_incremental -allow_congestion
+        eco_global_route $before $guides
         puts "ECO: antenna round $round, $changed nets routed again"
         eco_detailed_route $reports eco_antenna_$round 1
         incr round

@@ -21,6 +21,33 @@ routing_adjustments
 # rounds instead of leaving the router searching for an hour (run R3).
 global_route -congestion_iterations 20 -allow_congestion -verbose -congestion_report_file $build/reports/5_1_congestion.rpt
 
+# Antennas on the global route
+# The first detailed route of run R11 left 1,618 nets over the antenna
+# rule, which the repair stage then fixed by routing every net again. The
+# repair stage now keeps the wires that it does not change
+# (flow/eco_route.tcl), so the long nets get their jumpers and diodes here,
+# ahead of the first detailed route, and the repair stage's rounds on the
+# detailed route take only what remains. Jumpers to a higher layer come
+# first, as they add no cells. Diodes get 10% of margin on the ratio and
+# three iterations: on run R12, 30% and five iterations piled up to 55
+# diodes on single long nets (7,636 more diodes than with R10's values),
+# and no fewer nets were over the rule after the detailed route (251 against
+# R10's 288).
+#
+# The legaliser inside repair_antennas keeps a cell of no group out of a
+# region, so on probe r26 7 of its 7,120 diodes beside sinks in the burst
+# column found no site and the stage stopped (DPL-0036). The regions served
+# placement, and every cell is placed by now, so they go first.
+foreach group [$block getGroups] {
+    foreach inst [$group getInsts] { $group removeInst $inst }
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} { odb::dbRegion_destroy $region }
+}
+repair_antennas -jumper_only -iterations 3 -ratio_margin 10 -allow_congestion
+repair_antennas -iterations 3 -ratio_margin 10 -allow_congestion
+check_antennas -report_file $build/reports/5_1_grt_antenna.rpt
+
 # Timing on the global route
 # No repair here: every repair step reroutes its changed nets in the
 # congested incremental router, which on run R7 was still on repair's first

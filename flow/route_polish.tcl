@@ -1,19 +1,17 @@
 # Second repair on the detailed route: the route that the first repair made
 # extracted again, its slew, capacitance, setup and hold misses repaired at
-# ss, tt and ff, and the design routed again
+# ss, tt and ff, and the changed nets routed again
 #
-# The first repair (flow/route_repair.tcl) routes every net again after its
-# changes, so its results are timed on wires that no longer exist: on run
-# R10 the new route had 1,050 slew misses at ss where the repair had left
-# 74. This pass mends what the new wires broke, with the ECO's machinery
-# (flow/eco.tcl), the base revision's SDC and no cap on hold buffers. Its
-# changes are a fraction of the first repair's, so the route that follows
-# differs less from the one that it was timed on.
+# The first repair (flow/route_repair.tcl) times its new and changed nets
+# on placement estimates until they are routed; this pass mends what their
+# wires turned out to be, with the ECO's machinery (flow/eco.tcl), the base
+# revision's SDC and no cap on hold buffers. Like the first repair, it keeps
+# the wires of every net that it does not change (flow/eco_route.tcl).
 
 set repair_mode polish
 
 # Slew and capacitance margin in percent: the first repair's new nets, timed
-# on placement estimates with 10%, came out of run R10's reroute up to
+# on placement estimates with 10%, came out of run R10's route up to
 # 3.47 ns against the 1.5 ns limit.
 set polish_margin 20
 
