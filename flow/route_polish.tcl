@@ -20,6 +20,8 @@ set polish_margin 20
 set polish_hold_margin 0.05
 
 # Antenna rounds after the detailed route
-set polish_antenna_rounds 1
+# Each round routes only the nets that its diodes changed (eco_route.tcl),
+# so the polish takes as many rounds as the first repair.
+set polish_antenna_rounds 3
 
 source [file join [file dirname [info script]] eco.tcl]
