@@ -4,16 +4,16 @@
 # and the ECO. Nets that the repair changed lose their wires and get new
 # guides; every other net keeps its wires and its guides, which the detailed
 # router then finds matching.
-# Probes on run R10's route compared the ways: with a fresh global route of
-# every net, 4,387 nets routed again between the kept wires stood at
-# 1,355,890 violations after the first detailed pass; with incremental
-# guides, an ECO trial that routed 10,591 nets again stood at 82,006 after
-# the first pass and 19,926 after the third. Up to run R12 the base's
-# repairs routed every net again instead, which took their slew, setup and
-# antenna results away with the wires that they were timed on: R12's
-# second repair left 5 setup endpoints and no slew miss on its extraction,
-# and sign-off of its new route found setup -3.793 ns, 1,690 slew misses
-# and 3,579 router violations.
+# Up to run R12 the base's repairs routed every net again instead, which
+# took their slew, setup and antenna results away with the wires that they
+# were timed on (R12: setup -3.793 ns, 1,690 slew misses and 3,579 router
+# violations at sign-off). Routing only the changed nets had failed before
+# for a cause found in run R13: the repairs extracted their parasitics in
+# their own session, which rewrites the wires (flow/extract.tcl). With the
+# extraction in a process of its own, R13's first repair routed 5,419
+# changed nets between the kept wires at 45,447 violations after the first
+# detailed pass and 176 after the eighth (R12's second repair, routing every
+# net again: 74,587 and 5,552).
 
 # Nets whose pins differ from a snapshot, new nets included
 proc eco_changed_nets {before} {
@@ -57,16 +57,10 @@ proc eco_guide_snapshot {} {
 # Global routing of the changed nets between the kept wires
 # The global router routes every net again, and then every net whose pins
 # did not change gets its old guides back, so that the detailed router finds
-# its wires inside them. A new global route changes the guides of unchanged
-# nets too, as the added and moved cells shift the congestion, and their
-# wires then lie outside their guides: so routed, 5,901 changed nets of a
-# probe of the base repair on run R11's route stood at 1,207,434 violations
-# after the first detailed pass, as did a polish probe on run R10's route
-# (1,355,890). The incremental router (global_route -start_incremental)
-# keeps the other guides itself, but the timing repair stopped with
-# GRT-0703 (no segment connects to the pin position) on its first move
-# when it was started before the repair, and started after it, the router
-# saw no changed net.
+# its wires inside the guides that they were routed in. The incremental
+# router (global_route -start_incremental) keeps the other guides itself,
+# but the timing repair stopped with GRT-0703 (no segment connects to the
+# pin position) on its first move when it was started before the repair.
 proc eco_global_route {pins guides} {
     routing_adjustments
     global_route -allow_congestion -congestion_iterations 10
@@ -102,10 +96,16 @@ proc eco_pin_snapshot {} {
 # Global route of the changed nets, detailed route, and antenna rounds
 # Rounds run while more nets are over the antenna rule than the target,
 # up to the given number, and stop once they no longer help. Each round's
-# diodes and jumpers change their nets, whose wires go.
+# diodes change their nets, whose wires go (repair_antennas takes them
+# itself on a detailed route).
+# Only nets that stop the detailed router are routed again from no wires
+# (ripup 0 in eco_detailed_route): in run R13's first repair every attempt
+# that also routed again the nets named in the violation report ended with
+# more violations than before it (176 to 280, 481 to 582, 714 to 931 and
+# 1,123 to 1,366), as those nets sit where the route is most crowded.
 proc eco_route {reports target rounds pins guides} {
     eco_global_route $pins $guides
-    eco_detailed_route $reports eco_route 1
+    eco_detailed_route $reports eco_route 0
     set violations [check_antennas]
     set round 0
     while {$violations > $target && $round < $rounds} {
@@ -115,7 +115,7 @@ proc eco_route {reports target rounds pins guides} {
         set changed [eco_destroy_changed $before]
         eco_global_route $before $guides
         puts "ECO: antenna round $round, $changed nets routed again"
-        eco_detailed_route $reports eco_antenna_$round 1
+        eco_detailed_route $reports eco_antenna_$round 0
         incr round
         set left [check_antennas]
         if {$left >= $violations} break

@@ -7,13 +7,14 @@
 #
 # The repair stages (flow/eco.tcl) call this script as a child process and
 # never extract in their own session: extraction rewrites the nets' wires in
-# the database, and the detailed router then reads the kept wires wrongly. A
-# detailed pass with no change at all on run R13's first route, right after
-# an extraction in the same session, is recorded in runs/ (probe rcx); the
-# repair stages that extracted in their own session stood at 1,200,764 to
-# 1,355,890 violations after the first pass of their route (probe r26, the
-# polish probe on run R10, and R13's first repair attempt at 1,254,051),
-# while an ECO trial that read sign-off's SPEF stood at 82,006.
+# the database, and the detailed router then reads the kept wires wrongly.
+# Probe rcx on run R13's first route: a detailed pass with no change at all
+# stopped with DRT-1010 (non-orthogonal wires) right after an extraction in
+# the same session, and stood at 88 violations at 70% of the pass without
+# one. The repair stages that extracted in their own session stood at
+# 1,200,764 to 1,355,890 violations after the first pass of their route
+# (probe r26, the polish probe on run R10, and R13's first repair attempt at
+# 1,254,051), while an ECO trial that read sign-off's SPEF stood at 82,006.
 
 source [file join [file dirname [info script]] load.tcl]
 read_db $::env(EXTRACT_DB)
