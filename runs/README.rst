@@ -210,6 +210,28 @@ routing.
      - 70 (20 rounds)
      - 9,425 after the second repair; sign-off 3,579 rules, DRC 595
      - r11_r12_trunk_polish.rst
+   * - R13
+     - RTL 48ba8f7, R11's placement, trunk of 5f4e40e, route and repair stage of flow 7c835f3 (build r29b)
+     - repair stage (changed nets routed alone), final stage and sign-off
+     - 64,066
+     - 46.1%
+     - -4.919 at sign-off
+     - -827
+     - -0.369 ns at ss at sign-off
+     - 95 (20 rounds)
+     - 1,366 after the repair stage; sign-off 205 rules, DRC 38
+     - r13_r14_incremental_repair.rst
+   * - R14
+     - as R13, through the second repair stage at flow 5a6be35 (flow default, build r29)
+     - final stage and sign-off; runs/signoff.csv
+     - 64,066
+     - 46.1%
+     - -3.483 at sign-off
+     - -399
+     - met at ss, tt and ff at sign-off
+     - 95 (20 rounds)
+     - 1,693 after the second repair; sign-off 191 rules, DRC 20
+     - r13_r14_incremental_repair.rst
 
 The cell counts are those of the synthesized netlist (ABC's delay script,
 ``SYNTH_ARGS = -noabc``, no adder map), before scan, taps and repair. The

@@ -9,7 +9,7 @@ slave on its own clock holds configuration and counters. It is one flat block in
 macros, to be closed at 83.33 MHz (`clk`, 12.0 ns) with a 62.5 MHz fabric clock (`hclk`), and a second
 revision, `athenry_bpe_eco`, repairs hold and slew on the routed base for the industrial stepping.
 
-![placed layout of run R9 (flow/layout_picture.py): the descriptor cache at the north-west with the AXI pins east of it, logic west of the staging ring's eight SRAMs, the burst unit in its column at the PHY edge with its interface cells at the column's foot](runs/layout.png)
+![cells of run R14's final layout (flow/layout_picture.py on build r29's 6_final.def): the descriptor cache at the north-west with the AXI pins east of it, logic west of the staging ring's eight SRAMs, the burst unit in its column at the PHY edge with its interface cells at the column's foot](runs/layout.png)
 
 ## Status
 
@@ -39,13 +39,27 @@ Neither revision is signed off. The figures below name their run; the run record
   signoff.csv holds R12's figures): R12 is `SIGNOFF FAIL`, with hold met at ss, tt and ff, setup -3.793 ns
   (func) and -0.339 ns (shift), 1,690 slew pins at ss, clock-pin slew 158.94 ps at tt, 33 antenna nets,
   3,579 router rule violations, 20 LVS shorts and 595 DRC findings. R11 has setup -1.979 / -0.825 ns,
-  hold -0.111 ns, 70 antenna nets, 493 router violations and 47 DRC findings. Each repair stage routes every
-  net again, so its slew and setup results are those of wires that the next route replaces; the routing,
+  hold -0.111 ns, 70 antenna nets, 493 router violations and 47 DRC findings. Their repair stages routed every
+  net again, so their slew and setup results were those of wires that the next route replaced; the routing,
   LVS and DRC failures crowd the corner below bank 1 lane 0, where single 1 mm wires from repair buffers
   to the burst unit's link registers carry 33 to 55 diodes each (runs/r11_r12_trunk_polish.rst).
-- The clock trunk merged after R12 (5f4e40e) gives 0.454 ns of skew at ss and 121 ps of clock-pin slew at
-  tt on a global route of R11's placement (R11's trunk there: 0.754 ns, 149 ps). It has not been routed in
-  detail.
+- Runs R13 and R14 (build r29, RTL 48ba8f7, R11's placement, the clock trunk of 5f4e40e) are the first whose
+  repair stages route only the nets that they change. Every earlier attempt had failed because the repair
+  extracted its parasitics in its own session, which rewrites the wires that the detailed router then has
+  to read back; the extraction now runs in a process of its own (`flow/extract.tcl`). R13 stops after the
+  repair stage (flow 7c835f3, build r29b); R14 adds the second repair (flow 5a6be35), the flow's default
+  path. Both signed off with `signoff run signoff/athenry_bpe.toml --record` from a checkout of their flow
+  commit; runs/signoff.csv holds R14's figures. R14 is `SIGNOFF FAIL`: setup -3.483 ns (func) and -0.418 ns
+  (shift) at ss, 695 slew and 39 capacitance pins at ss, 4 antenna nets, 191 router rule violations, 5 LVS shorts (one joins vccd1 and vssd1 at `_46797_`) and
+  20 DRC findings. Hold is met at ss, tt
+  and ff, and clock-pin slew at tt is within 150 ps. R13: setup -4.919 / -0.802 ns, hold -0.369 ns at ss,
+  1,192 slew pins, 8 antenna nets, 205 router rule violations, 2 LVS shorts, 38 DRC findings. The routing
+  findings sit in one corner of bank 1 lane 0 at the burst column's foot. Routed skew of the new trunk is
+  1.248 ns at ss, 0.665 ns at tt and 0.403 ns at ff (R13, `scripts/clock_report.tcl` on sign-off's SPEF),
+  from 24 registers behind one gate feed placed 550 um from its gates. A probe repaired setup on the global
+  route's parasitics before any detailed route, which sees the detours round the SRAMs that placement
+  estimates miss: -3.45 to -2.11 ns, and -2.39 ns after a new global route
+  (runs/r13_r14_incremental_repair.rst).
 - Runs R1 to R8 are recorded in runs/; R2 (RTL 1740785, old floorplan) was the previous complete sign-off.
 - The ECO revision has its script, configuration and hold-buffer check; one trial on R2's database (E1)
   measured the script, not the revision (runs/e1_eco_trial.rst). The base revision's repair after
@@ -55,12 +69,12 @@ Neither revision is signed off. The figures below name their run; the run record
 
 | target (specification) | limit | measured | source |
 | --- | --- | --- | --- |
-| setup, every mode, 360 ps uncertainty, ss 1.60 V 100 C, 5% OCV | slack >= 0 | R12: -3.793 ns (func, ss, 2,490 endpoints, TNS -2,220 ns), -0.339 ns (shift, 9 endpoints). R11: -1.979 / -0.825 ns. R10: -3.462 / -1.213 ns | R12 and R11 sign-off |
-| hold, base revision, 40 ps, ss, tt and ff | slack >= 0 | R12: met at ss, tt and ff. R11: -0.111 ns (ss), -0.108 ns (tt), -0.076 ns (ff) | R12 and R11 sign-off |
-| max transition, data / clock | 1.5 ns / 0.5 ns (150 ps at tt) | R12: data 1,690 pins over at ss (worst 3.464 ns), 430 at tt, 4 at ff, capacitance 62 pins at ss; clock pins at tt 158.94 ps (28 pins over 150). R11: 1,725 data pins, 155.08 ps | R12 and R11 sign-off |
-| clock skew | 0.6 ns | R11/R12 trunk after routing, on OpenRCX SPEF: 0.974 ns (ss), 0.538 ns (tt), 0.366 ns (ff); R9: 1.278 ns (ss). Trunk of 5f4e40e on a global route: 0.454 ns (ss), not routed | `scripts/clock_report.tcl` on build r28's first route |
-| port registers from the mean clock arrival | sign-off's 0.5 ns window | within the window at every corner after routing (R12, R11, R10, `clocks` port_skew items pass) | R12 sign-off |
-| static IR drop per rail, 6 mW per SRAM | 3% | passes on R12's and R11's final netlists (`ir`); 0.91% (vccd1), 0.96% (vssd1) on R9's | R12, R11 and R9 sign-off |
+| setup, every mode, 360 ps uncertainty, ss 1.60 V 100 C, 5% OCV | slack >= 0 | R14: -3.483 ns (func, ss, 855 endpoints, TNS -399 ns), -0.418 ns (shift, 10 endpoints). R13: -4.919 / -0.802 ns. R12: -3.793 / -0.339 ns | R14 and R13 sign-off |
+| hold, base revision, 40 ps, ss, tt and ff | slack >= 0 | R14: met at ss, tt and ff. R13: -0.369 ns (ss), -0.244 ns (tt), -0.171 ns (ff) | R14 and R13 sign-off |
+| max transition, data / clock | 1.5 ns / 0.5 ns (150 ps at tt) | R14: data 695 pins over at ss (worst 3.701 ns), 61 at tt, none at ff, capacitance 39 pins at ss, 4 at tt; clock pins at tt within 150 ps. R13: 1,192 data pins at ss, clock pins within 150 ps (127.2 ps) | R14 and R13 sign-off |
+| clock skew | 0.6 ns | trunk of 5f4e40e after routing, on sign-off's SPEF: 1.248 ns (ss), 0.665 ns (tt), 0.403 ns (ff), 24 registers behind one gate feed 0.7 ns late; R11/R12 trunk: 0.974 ns (ss) | `scripts/clock_report.tcl` on R13's final database |
+| port registers from the mean clock arrival | sign-off's 0.5 ns window | within the window at every corner after routing (R14, R13, R12, `clocks` port_skew items pass) | R14 sign-off |
+| static IR drop per rail, 6 mW per SRAM | 3% | passes on R14's and R13's final netlists (`ir`); 0.91% (vccd1), 0.96% (vssd1) on R9's | R14, R13 and R9 sign-off |
 | die area | at most 7,250,000 um2 (locked outline) | 7.233 mm2 (3293.6 x 2196.0 um) | R9 |
 | utilization (cells, taps and macros over the core) | 45% | 46.1% (R9 placed database; the capped outline gives the chained RTL's cells a little more than 45%) | `scripts/check_floorplan.tcl` |
 | die aspect | width 1.5 x height | 3293.6 x 2196.0 um, 1.4998 | R9 floorplan |
@@ -71,9 +85,9 @@ Neither revision is signed off. The figures below name their run; the run record
 | allocation accepted to first payload AR | at most 6 cycles | 6, asserted (the limit) | bench, test=latency |
 | mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | signoff --only mutants, RTL 48ba8f7, bench of this commit |
 | coverage, lines / branches | 90% / 90% | 99.7% / 99.4% | signoff --only coverage, RTL 48ba8f7 |
-| DRC, LVS, antennas | clean | R12: 3,579 router rule violations (`routing`), 20 LVS shorts (one joins vccd1 and vssd1) and two wires at SRAM edges, 33 antenna nets, KLayout DRC 595. R11: 493, 14 shorts, 70 nets, 47 | R12 and R11 sign-off |
-| gate-level bench on the final netlist | every run passes | 24 of 24 runs pass on R12's and R11's final netlists | R12 and R11 sign-off |
-| equivalence to the RTL / to the synthesized netlist | proved | `rtl`: passes on R12, R11, R10 and R9, 34 of 46,311 compare points (grant-table end positions) rest on 20,000 random cycles, not a proof; `equiv`: proved | R12, R11, R10 and R9 sign-off |
+| DRC, LVS, antennas | clean | R14: 191 router rule violations (`routing`), 5 LVS shorts (one joins vccd1 and vssd1 at `_46797_`), 4 antenna nets, KLayout DRC 20. R13: 205 router rule violations (`routing`), 2 LVS shorts (one joins vccd1 and vssd1 at `_46797_`), 8 antenna nets, KLayout DRC 38. R12: 3,579, 20, 33, 595 | R14 and R13 sign-off |
+| gate-level bench on the final netlist | every run passes | 24 of 24 runs pass on R14's and R13's final netlists | R14 and R13 sign-off |
+| equivalence to the RTL / to the synthesized netlist | proved | `rtl`: passes on R14, R13, R12, R11, R10 and R9, 34 of 46,311 compare points (grant-table end positions) rest on 20,000 random cycles, not a proof; `equiv`: proved | R14, R13, R12, R11 and R9 sign-off |
 | scan shift through every chain | all 12 chains | 12 of 12, 13,014 registers, 0 mismatches on R2's final netlist | `make scan-shift` |
 | no X or Z on control outputs after each reset | none | 389 samples of 8 outputs, none unknown, on RTL 48ba8f7 | `make reset-x` |
 | ECO revision: hold 60 ps, slew 1.0 ns, setup kept, at most 3% added, 2% resized or moved, hold buffers under 8% | as stated | trial E1 on R2: 1.58% added, 4.85% resized or moved (R2's own slew misses), hold buffers 1.50% of cell area; not routed to the end | E1 |
@@ -88,24 +102,29 @@ and every grant-table rank filled; mutants and coverage above their bars; the `s
 `scan_out`; synthesis settings that keep register names for the `rtl` check; a floorplan with the burst
 unit in its own column; a clock trunk with far fewer balance buffers; hold repair at three corners; views
 at three corners; stage rebuilds by content; the ECO script, its sign-off configuration and its
-hold-buffer check; doc/integration.rst. Measured on run R12's final netlist and passing: the gate-level bench
-(24 of 24), the `rtl` and `equiv` checks, power, IR drop, the port-register window, crossings, and hold at
-ss, tt and ff.
+hold-buffer check; doc/integration.rst. Measured on run R14's final netlist and passing: the gate-level bench
+(24 of 24), the `rtl` and `equiv` checks, power, IR drop, the port-register window, crossings, hold at
+ss, tt and ff, and clock-pin slew at tt. The repair stages route only the nets that they change, with
+the extraction in its own process.
 
 Open, each with its figure in signoff/pending or the run records:
-- No layout of the current RTL is signed off. Run R12's sign-off fails on setup (-3.793 ns func,
-  -0.339 ns shift at ss), 1,690 slew and 62 capacitance pins at ss, clock-pin slew at tt (158.94 ps),
-  33 antenna nets, and the route's 3,579 rule violations, 20 LVS shorts and 595 DRC findings. Both repair
-  stages route every net again after repair, so their slew and setup results are those of wires that the
-  next route replaces. Next: route only the changed nets after each repair, with incremental guides
-  (`flow/eco_route.tcl`, probed on R10's route), and put repeaters on long single-sink nets (a wire length
-  limit in repair) ahead of antenna repair, with fewer diode iterations, so that the corner below bank 1
-  lane 0 is no longer packed with diodes (runs/r11_r12_trunk_polish.rst).
-- R12's worst path runs from `u_burst.flush_done` at the PHY edge to the descriptor cache's SRAM read
-  address in the far corner in one cycle; it needs a register stage or a placement that shortens it.
-- Clock skew after routing is 0.974 ns at ss (limit 0.6) with R11's trunk; the trunk merged after R12
-  measures 0.454 ns on a global route and has not been routed in detail. Insertion is about 4.1 ns at ss
-  against the specification's 2.5 ns aim.
+- No layout of the current RTL is signed off. Run R14's sign-off fails on setup (-3.483 ns func,
+  -0.418 ns shift at ss), 695 slew and 39 capacitance pins at ss, 4 antenna nets, and the route's 191 rule violations, 5 LVS shorts (one joining vccd1 and vssd1) and 20 DRC
+  findings.
+  The repair stages repair on the detailed route's extraction but time their changed nets on placement
+  estimates, which miss the detours round the SRAMs: R13's repair left -1.35 ns and 243 slew pins on its
+  estimates, and its route came out at -4.92 ns and 1,192. Next: repair on the global route's parasitics
+  before the first detailed route (a probe took -3.45 to -2.39 ns through a new global route), so that the
+  stages after it are small (runs/r13_r14_incremental_repair.rst).
+- The routing, LVS and DRC findings of R13 and R14 crowd the south-east corner of bank 1 lane 0 at the
+  burst column's foot (x 2,920 um, y 200 um), where diodes, scan registers and large buffers pack the spot
+  that the nets from the south channel turn through.
+- The worst setup path of R13 and R14 runs through a chain of synthesis buffers on the descriptor cache's
+  candidate select; removing the synthesis buffers before placement (probe r30) raised global-route
+  overflow from 95 to 1,344 and was not taken.
+- Clock skew after routing is 1.248 ns at ss (limit 0.6) with the trunk of 5f4e40e: one gate feed serves
+  gates 550 um apart, which makes 24 registers 0.7 ns late; R13's hold misses end at one of them. Insertion is about
+  4.2 ns at ss against the specification's 2.5 ns aim.
 - The intake's syndrome paths (alloc pins to `alloc_ready`) miss setup at placement by 1.5 ns in R3.
 - The ECO revision has not been run on a base that meets its own targets, and its trial resized or moved
   4.85% of cells against 2%.
