@@ -5,15 +5,20 @@ Athenry-BPE is delivered to the chip as one flat hard block in sky130hd. It
 holds nine SRAM macros (the eight of the staging ring and the descriptor
 cache), runs on two asynchronous clocks and one supply pair, routes its
 signals on met1 to met4 and carries its own power grid on met4 and met5. The
-die is 3,293.6 x 2,196.0 um and the core 3,273.4 x 2,173.3 um (run R9). Two
+die is 3,293.6 x 2,196.0 um and the core 3,273.4 x 2,173.3 um (runs R9 to
+R14). Two
 revisions ship from the same RTL: the base revision ``athenry_bpe`` and the
 industrial revision ``athenry_bpe_eco``, a hold and slew ECO on the routed
 base database.
 
-Neither revision is signed off yet. The last complete sign-off (run R2) failed
-on setup, hold, slew, antennas and the port-register window among other
-checks, so the views described here serve floorplanning and early chip
-timing. Every figure names the run that measured it.
+Neither revision is signed off yet. The last complete sign-off (run R14)
+failed on setup (-3.483 ns in ``func`` and -0.418 ns in ``shift`` at ss),
+data-net slew and capacitance, four antenna nets, 191 router violations, 20
+DRC violations and five LVS shorts, all listed in ``signoff/pending``; hold
+at ss, tt and ff, the port-register window, clock-pin slew, IR drop and the
+functional, equivalence and gate-level checks passed. The figures below serve
+floorplanning and early chip timing. Every figure names the run that
+measured it.
 
 Pins
 ----
@@ -33,8 +38,8 @@ South   ``ahb_*``, ``hclk``, ``hresetn``    89  met2   x 522.3 to 1,615.3    12.
 South   ``clk``, ``rst_n``, ``scan_*``      28  met2   x 1,665.0 to 2,447.4  28.98
 ======  ================================  ====  =====  ====================  ============
 
-Positions and spacings are those of run R9's floorplan (build r25), read
-from its database. Neighbouring pins of a group stand a whole number of
+Positions and spacings are those of run R9's floorplan, read again from run
+R14's final database, where they are unchanged. Neighbouring pins of a group stand a whole number of
 tracks apart, so each group's spacing is even, and the floorplan stops if a
 group would stand closer than 5 um. Pins on met2 are 0.28 x 1.0 um and pins
 on met3 1.0 x 0.3 um. On the east edge ``phy_data[63:0]`` come first, then
@@ -44,7 +49,8 @@ from the west edge under the north edge (x 83.3 to 563.0 um), and the AXI
 pins run from its east side to the ring's west side.
 
 We place a register that alone drives an output, or alone takes an input,
-against the core edge beside its pin (457 port registers in run R9). The
+against the core edge beside its pin (457 port registers in run R9; sign-off
+of run R14 counts 482 port registers on ``clk`` and 79 on ``hclk``). The
 abstract LEF blocks every layer that the block uses, met5 included, so no
 chip wiring may cross the block.
 
@@ -53,10 +59,10 @@ Clocks
 
 =========  ========  =========  =====================  ==========================
 Clock      ``func``  ``shift``  Setup / hold           Mean arrival at registers,
-                                uncertainty            ss / tt / ff (run R2)
+                                uncertainty            ss / tt / ff (run R14)
 =========  ========  =========  =====================  ==========================
-``clk``    12.0 ns   40.0 ns    0.36 / 0.04 ns         5.98 / 3.34 / 2.19 ns
-``hclk``   16.0 ns   40.0 ns    0.36 / 0.04 ns         1.51 / 0.84 / 0.56 ns
+``clk``    12.0 ns   40.0 ns    0.36 / 0.04 ns         4.23 / 2.43 / 1.64 ns
+``hclk``   16.0 ns   40.0 ns    0.36 / 0.04 ns         2.21 / 1.23 / 0.79 ns
 =========  ========  =========  =====================  ==========================
 
 ``hclk`` clocks only the AHB front end and its half of the register bridge,
@@ -66,12 +72,16 @@ inside the block (the bridge's request and acknowledge, the interrupt and the
 core-ready status, each through a two-flop synchronizer), so the chip needs no
 relation between them.
 
-The mean arrivals are sign-off's, on run R2 with extracted parasitics. They
+The mean arrivals are sign-off's, on run R14 with extracted parasitics. They
 are the block's insertion delay from its clock pins, which chip timing must
 include, because the port budgets below count from the clock at the block's
-registers. The specification aims at 2.5 ns at ss for ``clk``. The clock tree
-of the current flow has not yet been through a routed, extracted run. The
-0.5 ns transition limit of clock nets applies from the clock pins on.
+registers. The specification aims at 2.5 ns at ss for ``clk``; run R14's
+tree gives 4.23 ns, which is open. Its skew after routing is 1.251 ns at ss
+in sign-off's figures (``scripts/clock_report.tcl`` on run R13, which has the
+same tree: 1.248 ns at ss, 0.665 ns at tt, 0.403 ns at ff), against the
+project's 0.6 ns, also open. The 0.5 ns transition limit of clock nets
+applies from the clock pins on; at tt the worst clock pin of run R14 sees
+126.8 ps against sign-off's 150 ps.
 
 Resets
 ------
@@ -133,9 +143,9 @@ The budgets rest on these assumptions, which the chip must meet:
   after it the clock pin of the register whose arrival is nearest the mean.
   Insertion delay therefore cancels on port paths, and only its 5% derate and
   each port register's offset from the mean come out of the budget. Sign-off
-  allows 0.5 ns of offset in ``func``. Run R2 measured 1.33 ns at ss on
-  ``clk`` (a write-data register at an SRAM pin, which fails) and 0.03 ns on
-  ``hclk``.
+  allows 0.5 ns of offset in ``func``. Run R14 measured 0.230 ns at ss on
+  ``clk`` (an intake flag register) and 0.019 ns on ``hclk``, with no port
+  register over.
 * The minimum delays are 0 ns. Inputs may change from the reference edge on,
   and outputs change no earlier than that edge.
 * Port transitions are held to the data-net limit, 1.5 ns in the base and
@@ -160,7 +170,7 @@ and join through via4.
 
 The block is fed only at the ends of its met5 straps on the west and east
 edges, not along them. Each net has 36 straps and so 72 feed pins, each
-10 x 1.6 um on met5 at the die edge (run R2). The chip grid must reach these
+10 x 1.6 um on met5 at the die edge (runs R2 to R14). The chip grid must reach these
 pins on both edges.
 
 Static IR drop is analysed on the workload's activity at the typical corner,
@@ -171,14 +181,15 @@ pins adds to it, so the chip's budget must leave the block its 3%.
 ==========  =====  ==========================================================
 Rail        Limit  Measured
 ==========  =====  ==========================================================
-``vccd1``   3%     0.99% in run S1, not yet measured on the current layout
-``vssd1``   3%     1.09% in run S1, not yet measured on the current layout
+``vccd1``   3%     0.90% (16.2 mV) in run R14, at bank 0 lane 1
+``vssd1``   3%     0.95% (17.1 mV) in run R14, at bank 0 lane 2
 ==========  =====  ==========================================================
 
-Run S1 was made on the exploratory layout and an earlier RTL. Run R2 measured
-no drop, because its gate-level workload failed and gave no activity. Block
-power is not measured on the current layout either. Run S1 gave 182.6 mW on
-the workload at tt_025C_1v80, which can serve only as an estimate.
+Block power on the workload at tt_025C_1v80, from sign-off's power check on
+run R14's final netlist with the workload's activity (100% of pins
+annotated), is 204.8 mW: 94.2 mW in the SRAMs' own models, 46.0 mW in the
+clock network, 42.6 mW in registers, 21.9 mW in combinational cells and
+0.15 mW of leakage.
 
 Scan
 ----
@@ -190,9 +201,9 @@ are no lockup latches, and no chain ends on the first stage of a synchronizer.
 Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``.
 
 ========  ========  ===============================================
-Chains    Clock     Registers per chain (run R2)
+Chains    Clock     Registers per chain (run R14)
 ========  ========  ===============================================
-0 to 10   ``clk``   1,174 to 1,176, 12,925 in all
+0 to 10   ``clk``   1,362 to 1,364, 14,986 in all
 11        ``hclk``  89
 ========  ========  ===============================================
 
@@ -200,14 +211,14 @@ Chains    Clock     Registers per chain (run R2)
 every clock gate, so all gated clocks run while it is 1. ``scan_mode`` is 1
 for the whole test. It makes the reset synchronizers pass the raw resets, and
 it gates every ``scan_out``. Each chain reaches its port through an AND with
-``scan_mode``, so ``scan_out`` stays 0 in functional mode, as in the RTL. The
-AND was added to the flow after run R2, whose netlist still drove the chains
-onto the ports, and no routed run has it yet.
+``scan_mode``, so ``scan_out`` stays 0 in functional mode, as in the RTL.
 
 In shift, ``scan_en`` and ``scan_mode`` are 1, the tester holds ``rst_n`` and
 ``hresetn`` high, and both clocks run at 25 MHz. A load of the longest chain
-then takes 1,176 cycles, or 47 us. ``make scan-shift`` shifted a stream
-through all twelve chains of run R2's netlist without a mismatch.
+then takes 1,364 cycles, or 54.6 us. ``make scan-shift`` on run R14's final
+netlist traced all twelve chains (15,075 scan registers, none outside a
+chain), shifted a stream through them without a mismatch, and saw every
+``scan_out`` at 0 with ``scan_mode`` at 0.
 
 Modes and constraints
 ---------------------
