@@ -15,11 +15,58 @@ foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
 }
 
+# Regions
+# The legaliser inside repair_antennas keeps a cell of no group out of a
+# region, so on probe r26 7 of its 7,120 diodes beside sinks in the burst
+# column found no site and the stage stopped (DPL-0036). The regions served
+# placement, and every cell is placed by now, so they go first.
+foreach group [$block getGroups] {
+    foreach inst [$group getInsts] { $group removeInst $inst }
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} { odb::dbRegion_destroy $region }
+}
+
 # Global routing
 routing_adjustments
 # A placement that does not route shows its overflow in the report after 20
 # rounds instead of leaving the router searching for an hour (run R3).
 global_route -congestion_iterations 20 -allow_congestion -verbose -congestion_report_file $build/reports/5_1_congestion.rpt
+
+# Repair on the global route
+# Placement's estimates miss the detours that the wires take round the
+# SRAMs: on run R14's build, the worst setup slack was -0.647 ns on them
+# after the tree's repair, -4.10 ns on the global route and -5.01 ns
+# extracted, and the repair stages after detailed routing, which time the
+# nets that they change on placement estimates again, came out at -4.92 ns
+# where they had estimated -1.35 ns. So the main repair runs here, on the
+# global route's parasitics, and every net that it changes is routed again
+# below with the rest. Probe grr on that build: -3.45 ns, TNS -4,246 ns and
+# 5,970 slew misses on the global route; -2.11 ns and no slew miss after
+# this repair (19.5 minutes at 6 threads); -2.39 ns and 280 slew misses on
+# the new global route. The repairs after detailed routing
+# (route_repair.tcl, route_polish.tcl) then start from that.
+#
+# Slew is repaired to 35% below the base's 1.5 ns, to 0.975 ns: the
+# industrial revision holds data nets to 1.0 ns with at most 2% of the cells
+# resized or moved and 3% added, and on run R14's final layout 2,085 nets
+# (14,178 pins) were over 1.0 ns at its corners (trial of the ECO on that
+# layout). The margin also covers the detours of the detailed route.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+puts "global route before repair: slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"
+repair_design -slew_margin 35 -cap_margin 20
+repair_timing -setup -repair_tns 100
+repair_design -slew_margin 35 -cap_margin 20
+puts "after repair on the global route: setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns on changed nets' placement estimates"
+# Repair puts buffers along a long net's route, some of them over a macro
+# (detail_place.tcl), so the legaliser gets the same reach here.
+detailed_placement -max_displacement {800 160}
+check_placement -verbose
+
+# The global route again, for the repaired netlist
+global_route -congestion_iterations 20 -allow_congestion -verbose -congestion_report_file $build/reports/5_1_congestion_repaired.rpt
 
 # Antennas on the global route
 # The first detailed route of run R11 left 1,618 nets over the antenna
@@ -33,27 +80,13 @@ global_route -congestion_iterations 20 -allow_congestion -verbose -congestion_re
 # diodes on single long nets (7,636 more diodes than with R10's values),
 # and no fewer nets were over the rule after the detailed route (251 against
 # R10's 288).
-#
-# The legaliser inside repair_antennas keeps a cell of no group out of a
-# region, so on probe r26 7 of its 7,120 diodes beside sinks in the burst
-# column found no site and the stage stopped (DPL-0036). The regions served
-# placement, and every cell is placed by now, so they go first.
-foreach group [$block getGroups] {
-    foreach inst [$group getInsts] { $group removeInst $inst }
-    set region [$group getRegion]
-    odb::dbGroup_destroy $group
-    if {$region ne "NULL"} { odb::dbRegion_destroy $region }
-}
 repair_antennas -jumper_only -iterations 3 -ratio_margin 10 -allow_congestion
 repair_antennas -iterations 3 -ratio_margin 10 -allow_congestion
 check_antennas -report_file $build/reports/5_1_grt_antenna.rpt
 
-# Timing on the global route
-# No repair here: every repair step reroutes its changed nets in the
-# congested incremental router, which on run R7 was still on repair's first
-# pass after 40 minutes, and the antenna repair on its diodes' 4,488 nets
-# after 10. Repair runs on the detailed route instead (route_repair.tcl), and
-# the antennas get their diodes there. These reports show what it meets.
+# Timing on the repaired global route
+# These reports show what the first detailed route and the repair after it
+# (route_repair.tcl) meet.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
