@@ -13,7 +13,7 @@ include tests/tests.mk
 .PHONY: help ci ci-signoff signoff signoff-eco
 
 help:
-	@echo "targets: model bench synth floorplan place cts route final views eco ci signoff signoff-eco"
+	@echo "targets: model bench synth floorplan place cts route final views eco eco-views ci signoff signoff-eco"
 
 # checks on every landing (see README)
 ci: ci-signoff ci-place
@@ -36,7 +36,7 @@ signoff: final views
 
 # Sign-off of the ECO revision on the base's routed database, with its
 # hold-buffer check and that check's bad input
-signoff-eco: final
+signoff-eco: final eco-views
 	status=0; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory hold-buffer-share-bad || { echo "FAIL  hold-buffer-share-bad"; status=1; }; \

@@ -252,11 +252,18 @@ File                                                  Contents
 ``athenry_bpe.lef``                                   abstract, every used layer blocked
 ``athenry_bpe.v``                                     final netlist, scan chains included
 ``athenry_bpe_func.sdc``, ``athenry_bpe_shift.sdc``   the mode constraints as read on the final database
-``athenry_bpe_slow.spef``, ``athenry_bpe_fast.spef``  parasitics from the kit's maximum and minimum rules
-``athenry_bpe_slow.lib``, ``athenry_bpe_fast.lib``    timing models at ss_100C_1v60 and ff_n40C_1v95
+``athenry_bpe_{slow,typical,fast}.spef``              parasitics from the kit's maximum, nominal and minimum rules
+``athenry_bpe_{slow,typical,fast}.lib``               timing models at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
 ====================================================  ===================================================
 
-The views have not yet been written from a routed layout of the current flow.
+Each timing model is written in a session that has only its own corner
+loaded, and without the SDC's driving cell, which the model would count into
+every input arc. ``make views`` has been run on run R14's final database
+(flow commit 5a6be35); its slow, typical and fast models differ as they
+should (``phy_data[0]`` clock-to-output 4.96, 2.81 and 1.88 ns into the
+smallest load). Those views carry R14's open items and serve floorplanning
+and early chip timing only.
+
 ``make eco`` writes the industrial revision's database, DEF, netlist and GDS
 into ``build/eco`` (``7_eco.odb``, ``7_eco.def``, ``7_eco.v`` and
 ``7_eco.gds``), but no LEF, SPEF or Liberty. Its outline, pins and grid are

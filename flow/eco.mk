@@ -26,6 +26,37 @@ $(ECO_BUILD)/7_eco.gds: $(ECO_BUILD)/7_eco.def $(ECO_BUILD)/klayout.lyt
 		-rd in_files="$(GDS_INPUTS)" -rd seal_file="" -rd out_file=$(abspath $@) \
 		-rd tech_file=$(abspath $(ECO_BUILD))/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py
 
+# Hand-off views of the revision
+# The same script as the base's views, one corner a session, on the
+# revision's database and SDC. The LEF is written again although outline,
+# pins and grid are the base's.
+ECO_VIEWS ?= $(ECO_BUILD)/views
+ECO_VIEW_RUN = VIEW_REVISION=athenry_bpe_eco VIEW_DATABASE=$(abspath $(ECO_BUILD))/7_eco.odb FLOW_BUILD=$(abspath $(FLOW_BUILD)) VIEWS=$(abspath $(ECO_VIEWS)) $(OPENROAD) flow/views.tcl
+ECO_VIEW_INPUTS := $(ECO_BUILD)/7_eco.odb flow/views.tcl flow/athenry_bpe_eco_func.sdc flow/athenry_bpe_eco_shift.sdc $(STAGE_COMMON)
+
+.PHONY: eco-views
+eco-views: $(addprefix $(ECO_VIEWS)/athenry_bpe_eco,.gds .lef .v _func.sdc _shift.sdc _slow.spef _typical.spef _fast.spef _slow.lib _typical.lib _fast.lib)
+
+$(ECO_VIEWS)/athenry_bpe_eco.lef $(ECO_VIEWS)/athenry_bpe_eco.v $(ECO_VIEWS)/athenry_bpe_eco_func.sdc $(ECO_VIEWS)/athenry_bpe_eco_slow.spef $(ECO_VIEWS)/athenry_bpe_eco_slow.lib &: $(ECO_VIEW_INPUTS)
+	@mkdir -p $(ECO_VIEWS)
+	VIEW_CORNER=slow $(ECO_VIEW_RUN) 2>&1 | tee $(ECO_VIEWS)/slow.log
+
+$(ECO_VIEWS)/athenry_bpe_eco_typical.spef $(ECO_VIEWS)/athenry_bpe_eco_typical.lib &: $(ECO_VIEW_INPUTS)
+	@mkdir -p $(ECO_VIEWS)
+	VIEW_CORNER=typical $(ECO_VIEW_RUN) 2>&1 | tee $(ECO_VIEWS)/typical.log
+
+$(ECO_VIEWS)/athenry_bpe_eco_fast.spef $(ECO_VIEWS)/athenry_bpe_eco_fast.lib &: $(ECO_VIEW_INPUTS)
+	@mkdir -p $(ECO_VIEWS)
+	VIEW_CORNER=fast $(ECO_VIEW_RUN) 2>&1 | tee $(ECO_VIEWS)/fast.log
+
+$(ECO_VIEWS)/athenry_bpe_eco_shift.sdc: $(ECO_VIEW_INPUTS)
+	@mkdir -p $(ECO_VIEWS)
+	VIEW_CORNER=slow VIEW_MODE=shift $(ECO_VIEW_RUN) 2>&1 | tee $(ECO_VIEWS)/shift.log
+
+$(ECO_VIEWS)/athenry_bpe_eco.gds: $(ECO_BUILD)/7_eco.gds
+	@mkdir -p $(ECO_VIEWS)
+	cp $< $@
+
 # Sign-off of the revision, and the hold-buffer target that it does not measure
 eco-signoff: eco
 	status=0; \
