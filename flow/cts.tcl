@@ -387,19 +387,20 @@ foreach points $ring_rows {
 
 # Sinks to taps
 # A register joins the nearest tap. A clock gate is fed two nodes above its
-# tap, by feed buffers of at most gate_fanout gates each standing at that
-# node, so that the gate and the leaf tree below it stand in for the last
-# trunk level and the tap's leaf tree. Behind a root buffer of their own,
-# or fed three nodes above through the builder's buffers, the gates came
-# out up to 0.6 ns after the registers; at twelve gates a feed, the longer
-# feed nets left 20 gates 0.3 ns after the latest tap (probe cts on
-# 3_place.odb of r26). The feeds are clkbuf_8: up to 16 of them stand at one
-# node among the queue registers, and as clkbuf_16 they doubled the load of
-# its trunk net, whose slew then rose from 0.27 to 0.34 ns on the global
-# route and made that quadrant 0.1 ns later than the rest.
+# tap, by feed buffers of at most gate_fanout gates each, so that the gate
+# and the leaf tree below it stand in for the last trunk level and the tap's
+# leaf tree. Behind a root buffer of their own, or fed three nodes above
+# through the builder's buffers, the gates came out up to 0.6 ns after the
+# registers; at twelve gates a feed, the longer feed nets left 20 gates
+# 0.3 ns after the latest tap (probe cts on 3_place.odb of r26). The feeds
+# are clkbuf_8: 16 of them once stood at one node among the queue registers,
+# and as clkbuf_16 they doubled the load of its trunk net, whose slew then
+# rose from 0.27 to 0.34 ns on the global route and made that quadrant
+# 0.1 ns later than the rest.
 set gate_fanout 4
 set feed_cell sky130_fd_sc_hd__clkbuf_8
 set gate_nodes [dict create]
+set gate_sinks [dict create]
 set tap_sinks [dict create]
 set node_gates [dict create]
 # Registers and gates between the ring's banks go to ring taps only. Given
@@ -422,6 +423,7 @@ foreach sink $sinks {
     if {[dict exists $gates $iterm] && [llength $nodes] >= 2} {
         dict lappend node_gates [lindex $nodes end-1] $sink
         dict set gate_nodes $iterm $nodes
+        dict set gate_sinks $iterm $sink
     } else {
         dict lappend tap_sinks [lindex $tap 2] $iterm
     }
@@ -440,24 +442,124 @@ foreach tap $taps {
     }
     lappend tap_nets $net
 }
+
+# Feed span
+# Feeds that stood at their trunk node drove up to 650 um of wire to their
+# gates (clk_gate_feed_40 on r28's placement: 876 um on the global route,
+# 0.45 ns of slew at its gates at ss), and in run R13 its 24 registers came
+# 0.7 ns after the mean once routed. A clkbuf_8 at ss reaches 0.19 ns of
+# slew at about 63 fF, which leaves 240 um of met3 or met4 (0.19 fF/um)
+# beside four gate pins. The wire's own RC at that length adds under 1 ps,
+# so its capacitance sets the bound. A feed and its gates span at most
+# feed_span, which leaves a fifth for the router's detours, and the feed
+# stands by its gates, as near its node as the span allows.
+set feed_span 200.0
+proc span {sinks} {
+    set xs [lmap sink $sinks { lindex $sink 0 }]
+    set ys [lmap sink $sinks { lindex $sink 1 }]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc feed_place {node sinks} {
+    lassign $node - node_x node_y
+    set xs [lmap sink $sinks { lindex $sink 0 }]
+    set ys [lmap sink $sinks { lindex $sink 1 }]
+    set x [expr {min(max($node_x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
+    set y [expr {min(max($node_y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
+    set spare [expr {max(0.0, $::feed_span - [span $sinks])}]
+    set step [expr {min($spare, abs($node_x - $x))}]
+    set x [expr {$node_x > $x ? $x + $step : $x - $step}]
+    set spare [expr {$spare - $step}]
+    set step [expr {min($spare, abs($node_y - $y))}]
+    set y [expr {$node_y > $y ? $y + $step : $y - $step}]
+    return [list $x $y]
+}
+
+# Feed trunks
+# Wire from a node to feeds by their gates slows every tap below the node if
+# the node's own net carries it: the latest tap came 0.36 ns later on
+# estimates, and the mean insertion on the global route at ss rose by 0.45 ns
+# (probe c1 on 3_place.odb of r28). The feeds hang instead on inverters of
+# their own (twins) beside the one that drives the node, with its input, so
+# that they pass the same stages and load no tap branch. A twin drives at
+# most trunk_wire of wire, estimated as a spanning tree over it and its
+# feeds: a clkinv_16 at ss reaches 0.25 ns of slew at about 250 fF, some
+# 1,200 um of met3 or met4 beside six feeds. With one twin for each node,
+# the busiest twin's net came to 0.55 ns of slew at ss on the global route,
+# and the mean insertion rose by 0.41 ns (probe c2).
+set trunk_wire 1000.0
+set feed_trunks [dict create]
+proc feed_trunk {input {key 0}} {
+    global feed_trunks trunk_places micron
+    if {[dict exists $feed_trunks [list $input $key]]} { return [dict get $feed_trunks [list $input $key]] }
+    set driver [[$input getFirstOutput] getInst]
+    set master [$driver getMaster]
+    lassign [$driver getLocation] x y
+    set net [add_buffer [$master getName] clk_feed_trunk_[dict size $feed_trunks] [expr {($x + [$master getWidth] / 2) / $micron}] \
+        [expr {($y + [$master getHeight] / 2) / $micron}] [[$driver findITerm A] getNet]]
+    set twin [[$net getFirstOutput] getInst]
+    dict set trunk_places $twin [$twin getLocation]
+    dict set feed_trunks [list $input $key] $net
+    return $net
+}
+proc trunk_length {x y places} {
+    set points [concat [list [list $x $y]] $places]
+    set distance [lrepeat [llength $points] Inf]
+    lset distance 0 0.0
+    set open [lsearch -all $points *]
+    set length 0.0
+    while {[llength $open]} {
+        set best [lindex $open 0]
+        foreach index $open { if {[lindex $distance $index] < [lindex $distance $best]} { set best $index } }
+        set length [expr {$length + [lindex $distance $best]}]
+        set open [lsearch -all -inline -not -exact $open $best]
+        lassign [lindex $points $best] best_x best_y
+        foreach index $open {
+            lassign [lindex $points $index] other_x other_y
+            set step [expr {abs($other_x - $best_x) + abs($other_y - $best_y)}]
+            if {$step < [lindex $distance $index]} { lset distance $index $step }
+        }
+    }
+    return $length
+}
+
 set feeds 0
 proc feed_gates {node members fanout} {
-    global feed_cell trunk_places feeds
-    lassign $node input x y
+    global feed_cell trunk_places feeds feed_span trunk_wire micron
     set parts [list $members]
-    while {[tcl::mathfunc::max {*}[lmap part $parts { llength $part }]] > $fanout} {
-        set parts [concat {*}[lmap part $parts { if {[llength $part] > $fanout} { halves $part } else { list $part } }]]
+    set wide 1
+    while {$wide} {
+        set wide 0
+        set parts [concat {*}[lmap part $parts {
+            if {[llength $part] <= $fanout && [span $part] <= $feed_span} { list $part } else { incr wide; halves $part }
+        }]]
     }
-    foreach part $parts {
-        set net [add_buffer $feed_cell clk_gate_feed_$feeds $x $y $input]
-        set feed [[$net getFirstOutput] getInst]
-        dict set trunk_places $feed [$feed getLocation]
-        foreach sink $part {
-            set iterm [lindex $sink 2]
-            $iterm disconnect
-            $iterm connect $net
+    set input [lindex $node 0]
+    lassign [[[$input getFirstOutput] getInst] getLocation] x y
+    set x [expr {$x / $micron}]
+    set y [expr {$y / $micron}]
+    set twins [list [lmap part $parts { list {*}[feed_place $node $part] $part 1.0 }]]
+    set long 1
+    while {$long} {
+        set long 0
+        set twins [concat {*}[lmap places $twins {
+            if {[llength $places] < 2 || [trunk_length $x $y $places] <= $trunk_wire} { list $places } else { incr long; halves $places }
+        }]]
+    }
+    set twin 0
+    foreach places $twins {
+        foreach place $places {
+            lassign $place feed_x feed_y part
+            set net [add_buffer $feed_cell clk_gate_feed_$feeds $feed_x $feed_y [feed_trunk $input $twin]]
+            set feed [[$net getFirstOutput] getInst]
+            dict set trunk_places $feed [$feed getLocation]
+            foreach sink $part {
+                set iterm [lindex $sink 2]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr feeds
         }
-        incr feeds
+        incr twin
     }
 }
 # The ring's capture gates lie far apart along its channels, and the ring's
@@ -725,9 +827,11 @@ set means [group_latencies $groups]
 
 # Late gates
 # A gate whose registers still come after those of the latest tap moves to
-# a feed of its own two nodes further up, which keeps the polarity. One
-# that comes out later there goes back. A node takes at most
-# late_per_node of them, so that their feeds load its net little.
+# a feed of its own two nodes further up, which keeps the polarity. The feed
+# stands by the gate on a twin of that node, so that neither the feed net
+# nor the node's own net gets the long wire. One that comes out later there
+# goes back. A node takes at most late_per_node of them, so that their twin
+# stays light.
 set late_margin 0.05
 set late_per_node 10
 set latest_tap [tcl::mathfunc::max {*}[lmap inst $tap_roots { if {![dict exists $means $inst]} continue; dict get $means $inst }]]
@@ -744,8 +848,7 @@ foreach entry [lsort -real -decreasing -index 0 $late] {
     if {[dict exists $taken $node] && [dict get $taken $node] >= $late_per_node} continue
     dict incr taken $node
     set old [$iterm getNet]
-    lassign $node input x y
-    set net [add_buffer $feed_cell clk_gate_feed_$feeds $x $y $input]
+    set net [add_buffer $feed_cell clk_gate_feed_$feeds {*}[feed_place $node [list [dict get $gate_sinks $iterm]]] [feed_trunk [lindex $node 0] late]]
     incr feeds
     $iterm disconnect
     $iterm connect $net
@@ -770,6 +873,12 @@ foreach old [lsort -unique [lmap entry $moved { lindex $entry 1 }]] {
     if {[llength [$old getITerms]] > 1} continue
     odb::dbInst_destroy [[$old getFirstOutput] getInst]
     odb::dbNet_destroy $old
+}
+dict for {key net} $feed_trunks {
+    if {[llength [$net getITerms]] > 1} continue
+    odb::dbInst_destroy [[$net getFirstOutput] getInst]
+    odb::dbNet_destroy $net
+    dict unset feed_trunks $key
 }
 estimate_parasitics -placement
 set means [group_latencies $groups]
