@@ -154,6 +154,7 @@ if {$repair_mode eq "eco"} {
     repair_timing -setup -repair_tns 100
     repair_design -slew_margin 10 -cap_margin 10
 }
+puts "ECO: [eco_buffer_drivers $reports/eco_slew_left.rpt slew_driver_$repair_mode] buffers at the drivers of nets still over"
 report_state "after slew repair"
 
 # Hold
@@ -248,9 +249,9 @@ if {$repair_mode eq "eco"} {
     eco_route $reports 0 3 $pins_before $guides_before
 }
 
-report_state "after routing"
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout input} > $reports/repair_setup_paths.rpt
-report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout input} > $reports/repair_hold_paths.rpt
+# The rerouted nets carry no parasitics here (ECO trial E2 printed a TNS of
+# 0 ns after routing), so the routed timing is read from an extraction: the
+# polish's base report, or sign-off's.
 
 # Fill: the base's final stage places it
 if {$repair_mode ne "eco"} {

@@ -190,3 +190,41 @@ proc eco_detailed_route {reports name {ripup 1}} {
     if {$failed} { error "detailed routing still failing after $attempt attempts: $message" }
     puts "ECO: detailed routing still leaves violations after $attempt attempts"
 }
+
+# Buffers at the drivers of nets that repair_design leaves over the limits
+# repair_design buffers a net along its Steiner tree, so a net whose routed
+# wire detours far beyond its pins' span keeps its slew miss after repair:
+# u_desc_cache.g_counter[14].fill_q[15] spans 240 um, routes 1,140 um and
+# loads its sdfrtp_1 with 233 fF (run R15). A buf_8 beside the driver takes
+# the whole wire. Probe drv on R15's repair stage: 190 slew pins on 13 nets
+# after repair_design, none after 13 such buffers.
+proc eco_buffer_drivers {report prefix} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set nets {}
+    set in [open $report]
+    foreach line [split [read $in] "\n"] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin]} continue
+        set object [get_pins -quiet $pin]
+        if {$object eq ""} continue
+        set net [get_nets -quiet -of_objects $object]
+        if {$net ne ""} { dict set nets [sta::sta_to_db_net $net] $net }
+    }
+    close $in
+    set added 0
+    dict for {net sta_net} $nets {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq ""} continue
+        lassign [$driver getAvgXY] found x y
+        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        if {[catch {insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $sta_net -location $location \
+                -buffer_name ${prefix}_[$net getId]} message]} {
+            puts "ECO: no driver buffer on [$net getName]: $message"
+            continue
+        }
+        incr added
+    }
+    return $added
+}
