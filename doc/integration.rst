@@ -6,18 +6,19 @@ holds nine SRAM macros (the eight of the staging ring and the descriptor
 cache), runs on two asynchronous clocks and one supply pair, routes its
 signals on met1 to met4 and carries its own power grid on met4 and met5. The
 die is 3,293.6 x 2,196.0 um and the core 3,273.4 x 2,173.3 um (runs R9 to
-R14). Two
+R16). Two
 revisions ship from the same RTL: the base revision ``athenry_bpe`` and the
 industrial revision ``athenry_bpe_eco``, a hold and slew ECO on the routed
 base database.
 
-Neither revision is signed off yet. The last complete sign-off (run R14)
-failed on setup (-3.483 ns in ``func`` and -0.418 ns in ``shift`` at ss),
-data-net slew and capacitance, four antenna nets, 191 router violations, 20
-DRC violations and five LVS shorts, all listed in ``signoff/pending``; hold
-at ss, tt and ff, the port-register window, clock-pin slew, IR drop and the
-functional, equivalence and gate-level checks passed. The figures below serve
-floorplanning and early chip timing. Every figure names the run that
+Neither revision is signed off yet. The last complete sign-off (run R16)
+left setup (-1.069 ns in ``func`` and -0.010 ns in ``shift`` at ss), 239
+data-net slew and 9 capacitance pins, one antenna net, 118 router
+violations, 2 DRC violations and six LVS shorts open, all listed in
+``signoff/pending``; hold at ss, tt and ff, the port-register window,
+clock-pin slew, IR drop and the functional, equivalence and gate-level
+checks passed. The figures below serve floorplanning and early chip timing.
+Every figure names the run that
 measured it.
 
 Pins
@@ -39,7 +40,7 @@ South   ``clk``, ``rst_n``, ``scan_*``      28  met2   x 1,665.0 to 2,447.4  28.
 ======  ================================  ====  =====  ====================  ============
 
 Positions and spacings are those of run R9's floorplan, read again from run
-R14's final database, where they are unchanged. Neighbouring pins of a group stand a whole number of
+R16's final database, where they are unchanged. Neighbouring pins of a group stand a whole number of
 tracks apart, so each group's spacing is even, and the floorplan stops if a
 group would stand closer than 5 um. Pins on met2 are 0.28 x 1.0 um and pins
 on met3 1.0 x 0.3 um. On the east edge ``phy_data[63:0]`` come first, then
@@ -50,7 +51,7 @@ pins run from its east side to the ring's west side.
 
 We place a register that alone drives an output, or alone takes an input,
 against the core edge beside its pin (457 port registers in run R9; sign-off
-of run R14 counts 482 port registers on ``clk`` and 79 on ``hclk``). The
+of run R16 counts 482 port registers on ``clk`` and 79 on ``hclk``). The
 abstract LEF blocks every layer that the block uses, met5 included, so no
 chip wiring may cross the block.
 
@@ -59,10 +60,10 @@ Clocks
 
 =========  ========  =========  =====================  ==========================
 Clock      ``func``  ``shift``  Setup / hold           Mean arrival at registers,
-                                uncertainty            ss / tt / ff (run R14)
+                                uncertainty            ss / tt / ff (run R16)
 =========  ========  =========  =====================  ==========================
-``clk``    12.0 ns   40.0 ns    0.36 / 0.04 ns         4.23 / 2.43 / 1.64 ns
-``hclk``   16.0 ns   40.0 ns    0.36 / 0.04 ns         2.21 / 1.23 / 0.79 ns
+``clk``    12.0 ns   40.0 ns    0.36 / 0.04 ns         4.29 / 2.47 / 1.66 ns
+``hclk``   16.0 ns   40.0 ns    0.36 / 0.04 ns         2.00 / 1.12 / 0.73 ns
 =========  ========  =========  =====================  ==========================
 
 ``hclk`` clocks only the AHB front end and its half of the register bridge,
@@ -72,16 +73,15 @@ inside the block (the bridge's request and acknowledge, the interrupt and the
 core-ready status, each through a two-flop synchronizer), so the chip needs no
 relation between them.
 
-The mean arrivals are sign-off's, on run R14 with extracted parasitics. They
+The mean arrivals are sign-off's, on run R16 with extracted parasitics. They
 are the block's insertion delay from its clock pins, which chip timing must
 include, because the port budgets below count from the clock at the block's
-registers. The specification aims at 2.5 ns at ss for ``clk``; run R14's
-tree gives 4.23 ns, which is open. Its skew after routing is 1.251 ns at ss
-in sign-off's figures (``scripts/clock_report.tcl`` on run R13, which has the
-same tree: 1.248 ns at ss, 0.665 ns at tt, 0.403 ns at ff), against the
-project's 0.6 ns, also open. The 0.5 ns transition limit of clock nets
-applies from the clock pins on; at tt the worst clock pin of run R14 sees
-126.8 ps against sign-off's 150 ps.
+registers. The specification aims at 2.5 ns at ss for ``clk``; run R16's
+tree gives 4.29 ns, which is open. Its skew after routing is 0.702 ns at ss
+in sign-off's figures (1.251 ns on run R14, which has the same tree),
+against the project's 0.6 ns, also open. The 0.5 ns transition limit of
+clock nets applies from the clock pins on; at tt the worst clock pin of run
+R16 sees 124.4 ps against sign-off's 150 ps.
 
 Resets
 ------
@@ -143,8 +143,8 @@ The budgets rest on these assumptions, which the chip must meet:
   after it the clock pin of the register whose arrival is nearest the mean.
   Insertion delay therefore cancels on port paths, and only its 5% derate and
   each port register's offset from the mean come out of the budget. Sign-off
-  allows 0.5 ns of offset in ``func``. Run R14 measured 0.230 ns at ss on
-  ``clk`` (an intake flag register) and 0.019 ns on ``hclk``, with no port
+  allows 0.5 ns of offset in ``func``. Run R16 measured 0.227 ns at ss on
+  ``clk`` (an intake data register) and 0.022 ns on ``hclk``, with no port
   register over.
 * The minimum delays are 0 ns. Inputs may change from the reference edge on,
   and outputs change no earlier than that edge.
@@ -170,7 +170,7 @@ and join through via4.
 
 The block is fed only at the ends of its met5 straps on the west and east
 edges, not along them. Each net has 36 straps and so 72 feed pins, each
-10 x 1.6 um on met5 at the die edge (runs R2 to R14). The chip grid must reach these
+10 x 1.6 um on met5 at the die edge (runs R2 to R16). The chip grid must reach these
 pins on both edges.
 
 Static IR drop is analysed on the workload's activity at the typical corner,
@@ -181,15 +181,14 @@ pins adds to it, so the chip's budget must leave the block its 3%.
 ==========  =====  ==========================================================
 Rail        Limit  Measured
 ==========  =====  ==========================================================
-``vccd1``   3%     0.90% (16.2 mV) in run R14, at bank 0 lane 1
-``vssd1``   3%     0.95% (17.1 mV) in run R14, at bank 0 lane 2
+``vccd1``   3%     0.90% (16.2 mV) in run R16, at bank 0 lane 1
+``vssd1``   3%     0.95% (17.1 mV) in run R16, at bank 0 lane 2
 ==========  =====  ==========================================================
 
 Block power on the workload at tt_025C_1v80, from sign-off's power check on
-run R14's final netlist with the workload's activity (100% of pins
-annotated), is 204.8 mW: 94.2 mW in the SRAMs' own models, 46.0 mW in the
-clock network, 42.6 mW in registers, 21.9 mW in combinational cells and
-0.15 mW of leakage.
+run R16's final netlist with the workload's activity, is 205.4 mW: 94.2 mW
+in the SRAMs' own models, 45.9 mW in the clock network, 42.4 mW in
+registers, 22.8 mW in combinational cells and 0.15 mW of leakage.
 
 Scan
 ----
@@ -201,7 +200,7 @@ are no lockup latches, and no chain ends on the first stage of a synchronizer.
 Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``.
 
 ========  ========  ===============================================
-Chains    Clock     Registers per chain (run R14)
+Chains    Clock     Registers per chain (runs R14, R16)
 ========  ========  ===============================================
 0 to 10   ``clk``   1,362 to 1,364, 14,986 in all
 11        ``hclk``  89
@@ -215,10 +214,10 @@ it gates every ``scan_out``. Each chain reaches its port through an AND with
 
 In shift, ``scan_en`` and ``scan_mode`` are 1, the tester holds ``rst_n`` and
 ``hresetn`` high, and both clocks run at 25 MHz. A load of the longest chain
-then takes 1,364 cycles, or 54.6 us. ``make scan-shift`` on run R14's final
-netlist traced all twelve chains (15,075 scan registers, none outside a
-chain), shifted a stream through them without a mismatch, and saw every
-``scan_out`` at 0 with ``scan_mode`` at 0.
+then takes 1,364 cycles, or 54.6 us. ``make scan-shift`` on the final netlists
+of runs R14 and R16 traced all twelve chains (15,075 scan registers, none
+outside a chain), shifted a stream through them without a mismatch, and saw
+every ``scan_out`` at 0 with ``scan_mode`` at 0.
 
 Modes and constraints
 ---------------------

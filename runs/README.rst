@@ -232,6 +232,40 @@ routing.
      - 95 (20 rounds)
      - 1,693 after the second repair; sign-off 191 rules, DRC 20
      - r13_r14_incremental_repair.rst
+   * - E2
+     - ECO script of b783fde on R14's final database (build r29)
+     - repair, detailed route and three antenna rounds; not signed off
+     - 74,935 (base cells)
+     -
+     - -2.17 (estimate)
+     -
+     - met with 60 ps before the ECO
+     - not measured
+     - 1,604 after the third antenna round
+     - e2_eco_trial_r14.rst
+   * - R15
+     - RTL 48ba8f7, R14's placement and tree, route and repair stage of flow 05c0fcc (main repair on
+       the global route; build r31b)
+     - repair stage, final stage and sign-off
+     - 64,066
+     - 46.1%
+     - -2.07 on the repaired global route; -2.445 at sign-off
+     - -56.6; -151.9
+     - met at ss, tt and ff at sign-off
+     - 89 (20 rounds)
+     - 74 (first route); 306 after the repair stage; sign-off 122 rules, DRC 12
+     - r15_r16_repair_on_global_route.rst
+   * - R16
+     - as R15, through the second repair stage (flow default, build r31)
+     - final stage and sign-off; runs/signoff.csv
+     - 64,066
+     - 46.1%
+     - -1.069 at sign-off
+     - -36.9
+     - met at ss, tt and ff at sign-off
+     - 89 (20 rounds)
+     - 471 after the second repair; sign-off 118 rules, DRC 2
+     - r15_r16_repair_on_global_route.rst
 
 The cell counts are those of the synthesized netlist (ABC's delay script,
 ``SYNTH_ARGS = -noabc``, no adder map), before scan, taps and repair. The
