@@ -124,7 +124,7 @@ Open, each with its figure in signoff/pending or the run records:
 - Three mutants survive: two are equivalent (an inverted clock on one fetch-position gate, the
   `grant_read_q` value after a rewind) and one moves a rewind's execution one cycle earlier, which the
   specification does not fix (doc/design_review.rst, section Surviving mutants).
-- CI: a clean-clone dry run of `.ci/run` on commit a8e5c7d passed in 6 min 25 s;
+- CI: a clean-clone dry run of `.ci/run` on commit fd26009 passed in 5 min 43 s;
   the 20-minute aim is met.
 - Release 1.0 is not declared.
 
