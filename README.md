@@ -30,8 +30,9 @@ Neither revision is signed off. The figures below name their run; the run record
   to a signal at `_46797_`) and 2 KLayout DRC findings. Hold is met at ss, tt and ff, and gatesim,
   `rtl`, `equiv`, power, IR drop (0.90% and 0.95%), the port-register window and clock-pin slew at tt
   pass. R15: setup -2.445 / -0.349 ns, 332 slew pins, 5 antenna nets, 122 router violations, 13 LVS shorts,
-  12 DRC findings. The routing findings sit at the foot of the burst column and the south-east corner of
-  bank 1 lane 0, where diodes pile up on long single-sink nets; the worst setup path runs from
+  12 DRC findings. Every routing, LVS and DRC finding of R16 lies in the burst interface strip at the south-east
+  corner of bank 1 lane 0, where 407 diodes pile up on long single-sink nets into the burst unit's link
+  registers; the worst setup path runs from
   `u_burst.flush_done` at the PHY edge to the descriptor cache's SRAM address at the north-west corner
   (runs/r15_r16_repair_on_global_route.rst).
 - Runs R9 to R14 (runs/r9_cache_west.rst to runs/r13_r14_incremental_repair.rst) moved the descriptor
@@ -40,7 +41,7 @@ Neither revision is signed off. The figures below name their run; the run record
   the repair stages route only the nets that they change. R14, the previous default, signed off with setup
   -3.483 / -0.418 ns, 695 slew pins, 4 antenna nets, 191 router violations, 5 LVS shorts and 20 DRC
   findings.
-- Runs R1 to R8 are recorded in runs/; R2 (RTL 1740785, old floorplan) was the previous complete sign-off.
+- Runs R1 to R8 (RTL before 48ba8f7 or earlier floorplans) are recorded in runs/.
 - The ECO revision has its script, configuration, hold-buffer check and views (`make eco-views`). Trials on
   R2's database (E1) and on R14's (E2) measured the script, not the revision (runs/e1_eco_trial.rst,
   runs/e2_eco_trial_r14.rst): on R14, hold with 60 ps was already met, 14,178 pins were over 1.0 ns, and
