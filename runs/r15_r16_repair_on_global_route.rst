@@ -239,4 +239,11 @@ What is left
   read-address select, and needs a register on the way or the select
   rearranged.
 - The clock tree of commit 442af2f (gate feeds beside their gates) is not
-  in these runs.
+  in these runs. Build r32 took it with flow 665a3d9 on the same placement:
+  tree repair -0.425 ns (R14's tree: -0.647 ns), first global route
+  overflow 47 and -2.97 ns, the repaired global route -0.89 ns and TNS
+  -17.9 ns with overflow 37, and a first detailed route with 90 violations
+  and 294 antenna nets. Extracted by ``flow/extract.tcl``, that route's
+  clock skew is 0.524 ns at ss, 0.260 ns at tt and 0.181 ns at ff
+  (``scripts/clock_report.tcl``, insertion 4.19 ns mean at ss, every port
+  register within 0.26 ns of the mean). Its repair stages did not run.

@@ -55,7 +55,7 @@ Neither revision is signed off. The figures below name their run; the run record
 | setup, every mode, 360 ps uncertainty, ss 1.60 V 100 C, 5% OCV | slack >= 0 | R16: -1.069 ns (func, ss, 75 endpoints, TNS -36.9 ns), -0.010 ns (shift, 2 endpoints). R15: -2.445 / -0.349 ns. R14: -3.483 / -0.418 ns | R16, R15 and R14 sign-off |
 | hold, base revision, 40 ps, ss, tt and ff | slack >= 0 | R16: met at ss, tt and ff. R15: met (+0.222, +0.081, +0.034 ns). R14: met | R16, R15 and R14 sign-off |
 | max transition, data / clock | 1.5 ns / 0.5 ns (150 ps at tt) | R16: data 239 pins over at ss (worst 2.718 ns), 10 at tt, capacitance 9 pins at ss, 1 at tt; clock pins at tt within 150 ps. R15: 332 / 16 data pins. R14: 695 / 61 | R16, R15 and R14 sign-off |
-| clock skew | 0.6 ns | sign-off's skew figure at ss: R16 0.702 ns, R15 0.698 ns, R14 1.251 ns (same tree, trunk of 5f4e40e); on R13's final with `scripts/clock_report.tcl`: 1.248 ns (ss), 0.665 ns (tt), 0.403 ns (ff). The tree of 442af2f (gate feeds beside their gates): 0.390 ns at ss on the global route, not yet routed | sign-off; `scripts/clock_report.tcl` |
+| clock skew | 0.6 ns | tree of 442af2f (gate feeds beside their gates) on build r32's first detailed route, extracted by `flow/extract.tcl`, before the repair stages: 0.524 ns (ss), 0.260 ns (tt), 0.181 ns (ff), insertion 4.19 ns mean at ss, `scripts/clock_report.tcl` PASS. The tree of R14 to R16: sign-off's skew figure 0.702 ns (R16), 0.698 ns (R15), 1.251 ns (R14); 1.248 ns (ss), 0.665 ns (tt), 0.403 ns (ff) on R13's final | `scripts/clock_report.tcl`; sign-off |
 | port registers from the mean clock arrival | sign-off's 0.5 ns window | within the window at every corner after routing (R16, R15, R14, `clocks` port_skew items pass) | R16 sign-off |
 | static IR drop per rail, 6 mW per SRAM | 3% | R16: 0.90% (vccd1), 0.95% (vssd1); R15: 0.90% (vccd1), 0.95% (vssd1) | R16 and R15 sign-off |
 | die area | at most 7,250,000 um2 (locked outline) | 7.233 mm2 (3293.6 x 2196.0 um) | R9 |
@@ -110,9 +110,11 @@ Open, each with its figure in signoff/pending or the run records:
   address at the north-west corner, across the die; it needs a register on the way or a placement that
   shortens it.
 - Clock skew: the tree of R14 to R16 measured 1.248 ns at ss after routing on R13. The tree of 442af2f
-  (gate feeds beside their gates, on twin trunk inverters) reads 0.390 ns at ss on the global route and is
-  not yet routed (build r32 was started on it). Insertion is about 4.3 ns at ss against the
-  specification's 2.5 ns aim.
+  (gate feeds beside their gates, on twin trunk inverters) measured 0.524, 0.260 and 0.181 ns at ss, tt
+  and ff on build r32's first detailed route (extracted, before the repair stages); that build's repaired
+  global route read -0.89 ns and TNS -17.9 ns (r31: -2.07 and -56.6) with overflow 37, and its first
+  detailed route left 90 violations and 294 antenna nets. Its repair stages did not run in the session,
+  and it is not signed off. Insertion is about 4.2 ns at ss against the specification's 2.5 ns aim.
 - The intake's syndrome paths (alloc pins to `alloc_ready`) miss setup at placement by 1.5 ns in R3.
 - The ECO revision has not been run on a base that meets its own targets. Its trial on R14 (E2) resized or
   moved 5.3% of cells against 2%, on a base whose data nets were repaired only to 1.5 ns; the base's
