@@ -246,4 +246,6 @@ What is left
   and 294 antenna nets. Extracted by ``flow/extract.tcl``, that route's
   clock skew is 0.524 ns at ss, 0.260 ns at tt and 0.181 ns at ff
   (``scripts/clock_report.tcl``, insertion 4.19 ns mean at ss, every port
-  register within 0.26 ns of the mean). Its repair stages did not run.
+  register within 0.26 ns of the mean). Its first repair stage read -1.74 ns
+  and TNS -58.5 ns on that extraction (r31: -3.08 ns and -113 ns), and
+  stopped with the session while routing its changed nets.

@@ -113,8 +113,9 @@ Open, each with its figure in signoff/pending or the run records:
   (gate feeds beside their gates, on twin trunk inverters) measured 0.524, 0.260 and 0.181 ns at ss, tt
   and ff on build r32's first detailed route (extracted, before the repair stages); that build's repaired
   global route read -0.89 ns and TNS -17.9 ns (r31: -2.07 and -56.6) with overflow 37, and its first
-  detailed route left 90 violations and 294 antenna nets. Its repair stages did not run in the session,
-  and it is not signed off. Insertion is about 4.2 ns at ss against the specification's 2.5 ns aim.
+  detailed route left 90 violations and 294 antenna nets. Its first repair stage read -1.74 ns (TNS -58.5 ns) on
+  the extracted first route (r31: -3.08 ns) and stopped with the session while routing its changed nets;
+  it is not signed off. Insertion is about 4.2 ns at ss against the specification's 2.5 ns aim.
 - The intake's syndrome paths (alloc pins to `alloc_ready`) miss setup at placement by 1.5 ns in R3.
 - The ECO revision has not been run on a base that meets its own targets. Its trial on R14 (E2) resized or
   moved 5.3% of cells against 2%, on a base whose data nets were repaired only to 1.5 ns; the base's
