@@ -467,6 +467,14 @@ set strip_y1 $core_y1
 foreach bank {0 1} {
     set strip_y1 [expr {min($strip_y1, [um [[[dict get $ring $bank 0] getBBox] yMin]] - $macro_halo)}]
 }
+# The strip stops strip_passage below the lowest macros' halo, and the rows
+# between are cut (below), so that nets from the channel under the ring
+# reach the channel east of the ring over free rows. Packed up to the halo,
+# the strip held the diodes of the link nets at the corner of bank 1 lane 0,
+# and every router violation, short and DRC finding of run R16 lay in that
+# 50 um square.
+set passage_y1 $strip_y1
+set strip_y1 [expr {$core_y0 + floor(($strip_y1 - $strip_passage - $core_y0) / $row_height) * $row_height}]
 # Cells on a port net stay in the column: the PHY port registers are placed
 # at their pins on the east edge. Nets with more loads than strip_fanout
 # (clock, resets, scan enables) do not count: through them every register
@@ -493,6 +501,37 @@ foreach inst [$burst_group getInsts] {
         if {[lindex $interface end] eq $inst} break
     }
 }
+# Output registers
+# Every output of the unit to the logic is a register fed by another of the
+# unit's registers, so that the crossing has a cycle of its own. Such a
+# register goes to the logic region, beside its loads: in the strip, its
+# loads' paths began at the PHY edge and crossed the die (run R16's worst
+# path, u_burst.flush_done into the descriptor cache's read address,
+# -1.069 ns with six wire buffers on the way).
+set outputs {}
+foreach inst $interface {
+    if {![regexp {__e?s?df} [[$inst getMaster] getName]]} continue
+    set loads 0
+    set outside 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[llength [$net getBTerms]]} { set outside 1 }
+        foreach other [$net getITerms] {
+            if {$other eq $iterm || ![$other isInputSignal]} continue
+            incr loads
+            if {[[$other getInst] getGroup] ne $logic_group} { set outside 1 }
+        }
+    }
+    if {$loads && !$outside} { lappend outputs $inst }
+}
+foreach inst $outputs {
+    $burst_group removeInst $inst
+    $logic_group addInst $inst
+    set interface [lsearch -all -inline -not -exact $interface $inst]
+}
+puts "Output registers of the burst unit in the logic region: [llength $outputs]"
 set strip_area 0
 foreach inst $interface {
     set master [$inst getMaster]
@@ -508,6 +547,53 @@ foreach inst $interface {
     $strip_group addInst $inst
 }
 puts [format "Burst interface strip from x = %.1f to %.1f um, up to y = %.1f um, %d cells" $strip_x0 $burst_x0 $strip_y1 [llength $interface]]
+
+# Routing passage
+# Rows between the strip and the halo of bank 1 lane 0 are cut from the strip's
+# west edge (or east of the fixed cells at the macro's south pins) to the
+# column, and their taps removed. No cell, diode or buffer can be placed there.
+set passage_x0 $strip_x0
+foreach inst [$block getInsts] {
+    if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[um [$box yMax]] <= $strip_y1 || [um [$box yMin]] >= $passage_y1} continue
+    if {[um [$box xMax]] <= $strip_x0 || [um [$box xMin]] >= $burst_x0} continue
+    if {[string match *tapvpwrvgnd* [[$inst getMaster] getName]]} continue
+    set passage_x0 [expr {max($passage_x0, [um [$box xMax]])}]
+}
+set passage_x0 [expr {$core_x0 + ceil(($passage_x0 - $core_x0) / $site_width) * $site_width}]
+foreach inst [$block getInsts] {
+    if {![string match *tapvpwrvgnd* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    if {[um [$box yMin]] >= $strip_y1 - 0.001 && [um [$box yMax]] <= $passage_y1 + 0.001
+        && [um [$box xMax]] > $passage_x0 && [um [$box xMin]] < $burst_x0} {
+        odb::dbInst_destroy $inst
+    }
+}
+set cut 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[um [$box yMin]] < $strip_y1 - 0.001 || [um [$box yMax]] > $passage_y1 + 0.001} continue
+    if {[um [$box xMax]] <= $passage_x0 || [um [$box xMin]] >= $burst_x0} continue
+    set site [$row getSite]
+    set pitch [$site getWidth]
+    lassign [$row getOrigin] row_x row_y
+    set orient [$row getOrient]
+    set name [$row getName]
+    set row_x1 [$box xMax]
+    odb::dbRow_destroy $row
+    set west [expr {([dbu $passage_x0] - $row_x) / $pitch}]
+    if {$west > 0} {
+        odb::dbRow_create $block ${name}_w $site $row_x $row_y $orient HORIZONTAL $west $pitch
+    }
+    set east_x [expr {$row_x + int(ceil(([dbu $burst_x0] - $row_x) / double($pitch))) * $pitch}]
+    set east [expr {($row_x1 - $east_x) / $pitch}]
+    if {$east > 0} {
+        odb::dbRow_create $block ${name}_e $site $east_x $row_y $orient HORIZONTAL $east $pitch
+    }
+    incr cut
+}
+puts [format "Routing passage from x = %.1f to %.1f um, y = %.1f to %.1f um, %d rows cut" $passage_x0 $burst_x0 $strip_y1 $passage_y1 $cut]
 
 # Pins
 # Each interface faces the unit that it serves: allocations on the west, AXI

@@ -21,6 +21,9 @@ set pre_driver sky130_fd_sc_hd__buf_8
 # Burst column: the unit's cell area at placement density, grown by a
 # quarter for repair buffers and the clock tree
 set burst_growth 1.25
+# Height of the routing passage between the burst interface strip and the
+# halo of the lowest macros (about 60 tracks of met1 and met3)
+set strip_passage 20.0
 
 # Pins
 set pin_layer_vertical met2
