@@ -1905,7 +1905,17 @@ alone, 736 nets crossed the middle of the ring, 180 of them in one channel,
 and global routing did not converge at the channels' west mouths (run R4).
 A strip reaching from the logic region to the column let the interface
 registers spread along it, and their nets to the column ran over the lowest
-macros (run R6). Every other cell is in a region west of the ring, so no
+macros (run R6). The strip stops 20 um below the lowest macros' halo, and
+the rows between are cut from its west edge to the column, so that nets from
+the channel under the ring reach the channel east of the ring over rows that
+hold no cell: packed up to the halo, the strip held the link nets' diodes at
+the south-east corner of bank 1 lane 0, where every routing violation, short
+and DRC finding of run R16 lay. The unit's output registers (each output to
+the logic is a register fed by another of the unit's registers) are placed
+with the logic, beside their loads, so that the crossing is a path from
+register to register: left in the strip, ``flush_done`` started run R16's
+worst path, which crossed the die into the descriptor cache's read address.
+Every other cell is in a region west of the ring, so no
 logic fills the ring's channels. Without the
 burst region, the placer kept the unit in the west with the rest of the logic,
 and its paths to the PHY registers crossed all eight macros on 0.7 to 2.8 mm

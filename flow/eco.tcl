@@ -185,7 +185,10 @@ report_state "after hold repair"
 # Legalization
 # Unchanged cells are locked, so that only new and resized cells move. A
 # resized cell that the floorplan fixed (a pin driver, a capture or port
-# register) is freed for this step and fixed again where it lands.
+# register) is freed for this step and fixed again where it lands. Tie cells
+# stay free: a tie that an earlier stage left against a neighbour breaks its
+# padding, and locked with that neighbour it failed the placement check
+# (build r32's first repair stage, DPL-0033 on a conb_1 against a flop).
 set locked {}
 set freed {}
 foreach inst [$block getInsts] {
@@ -193,7 +196,7 @@ foreach inst [$block getInsts] {
     set status [$inst getPlacementStatus]
     if {$status ni {PLACED FIRM FIXED} || [[$inst getMaster] isBlock] || ![dict exists $masters $name]} continue
     set same [expr {[dict get $masters $name] eq [[$inst getMaster] getName]}]
-    if {$same && $status eq "PLACED"} {
+    if {$same && $status eq "PLACED" && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     } elseif {!$same && $status ne "PLACED"} {

@@ -61,7 +61,11 @@ repair_timing -setup -repair_tns 100
 repair_design -slew_margin 35 -cap_margin 20
 puts "after repair on the global route: setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns on changed nets' placement estimates"
 # Repair puts buffers along a long net's route, some of them over a macro
-# (detail_place.tcl), so the legaliser gets the same reach here.
+# (detail_place.tcl), so the legaliser gets the same reach here. Ties keep
+# their padding (load.tcl): without it here, a tie was legalised against a
+# flop, and the repair stage, which locks unchanged cells, failed its
+# placement check on it (build r32).
+pad_ties
 detailed_placement -max_displacement {800 160}
 check_placement -verbose
 
