@@ -65,7 +65,7 @@ eco-signoff: eco
 	exit $$status
 
 hold-buffer-share: $(ECO_BUILD)/7_eco.odb scripts/hold_buffer_share.tcl
-	DATABASE=$< BASE_DATABASE=$(FLOW_BUILD)/6_final.odb $(OPENROAD) scripts/hold_buffer_share.tcl
+	DATABASE=$< BASE_DATABASE=$(FLOW_BUILD)/6_final.odb ECO_CONFIG=$(ECO_CONFIG) $(OPENROAD) scripts/hold_buffer_share.tcl
 
 # The check must fail on a copy of the revision with 8% of its cell area added
 # as hold-named delay cells, and on a database that is not there.
@@ -75,4 +75,7 @@ hold-buffer-share-bad: $(ECO_BUILD)/7_eco.odb scripts/hold_buffer_share.tcl flow
 	grep -q "^FAIL  hold buffers are" $(ECO_BUILD)/hold_bad.log
 	! DATABASE=$(ECO_BUILD)/missing.odb $(OPENROAD) scripts/hold_buffer_share.tcl > $(ECO_BUILD)/hold_missing.log
 	grep -q "^FAIL  the check cannot run" $(ECO_BUILD)/hold_missing.log
-	@echo "hold-buffer-share-bad: the padded copy and the missing database both failed"
+	sed 's|/ [0-9][0-9]*"|/ 1"|' $(ECO_CONFIG) > $(ECO_BUILD)/bad_budget.toml
+	! DATABASE=$< BASE_DATABASE=$(FLOW_BUILD)/6_final.odb ECO_CONFIG=$(ECO_BUILD)/bad_budget.toml $(OPENROAD) scripts/hold_buffer_share.tcl > $(ECO_BUILD)/hold_bad_budget.log
+	grep -q "^FAIL  the ECO budgets of" $(ECO_BUILD)/hold_bad_budget.log
+	@echo "hold-buffer-share-bad: the padded copy, the missing database and the miscounted budget all failed"

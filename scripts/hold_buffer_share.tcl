@@ -110,6 +110,25 @@ if {[catch {
         }
         puts [format "of which added against the base: %d cells, %.1f um2 (%.2f%% of cell area)" $added $added_area [expr {100.0 * $added_area / $cell_area}]]
 
+        # The ECO's budgets in its sign-off configuration divide by the base's
+        # cell count: cells with signal pins, macros and antenna diodes aside.
+        set base_cells 0
+        foreach inst [$base_block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || ![has_signal_pins $master] || [string match *__diode_* [$master getName]]} continue
+            incr base_cells
+        }
+        puts "base: $base_cells cells with signal pins, macros and antenna diodes aside"
+        if {[info exists ::env(ECO_CONFIG)]} {
+            set file [open $::env(ECO_CONFIG)]
+            set text [read $file]
+            close $file
+            set counts {}
+            foreach {all count} [regexp -all -inline {\nvalue = "[^"\n]*/ (\d+)"} $text] { lappend counts $count }
+            if {[llength $counts] < 2} { error "no cell count in the goals of $::env(ECO_CONFIG)" }
+            result [expr {[lsort -unique $counts] eq $base_cells}] "the ECO budgets of $::env(ECO_CONFIG) count [join [lsort -unique $counts] {, }] cells, the base has $base_cells"
+        }
+
         set was [frozen_parts $base_block]
         lassign $was macros_was grid_was
         lassign $now macros_now grid_now
