@@ -6,18 +6,17 @@ holds nine SRAM macros (the eight of the staging ring and the descriptor
 cache), runs on two asynchronous clocks and one supply pair, routes its
 signals on met1 to met4 and carries its own power grid on met4 and met5. The
 die is 3,293.6 x 2,196.0 um and the core 3,273.4 x 2,173.3 um (runs R9 to
-R16). Two
+R18). Two
 revisions ship from the same RTL: the base revision ``athenry_bpe`` and the
 industrial revision ``athenry_bpe_eco``, a hold and slew ECO on the routed
 base database.
 
-Neither revision is signed off yet. The last complete sign-off (run R16)
-left setup (-1.069 ns in ``func`` and -0.010 ns in ``shift`` at ss), 239
-data-net slew and 9 capacitance pins, one antenna net, 118 router
-violations, 2 DRC violations and six LVS shorts open, all listed in
-``signoff/pending``; hold at ss, tt and ff, the port-register window,
-clock-pin slew, IR drop and the functional, equivalence and gate-level
-checks passed. The figures below serve floorplanning and early chip timing.
+Neither revision is signed off yet. The last complete sign-off (run R18)
+left setup in ``func`` at ss (-2.064 ns), 145 data-net slew and 7
+capacitance pins at ss and a clock skew of 0.626 ns at ss open; routing,
+LVS, KLayout DRC and antennas were clean, and hold at ss, tt and ff, setup
+in ``shift``, the port-register window, clock-pin slew, IR drop and the
+functional, equivalence and gate-level checks passed. The figures below serve floorplanning and early chip timing.
 Every figure names the run that
 measured it.
 
@@ -40,7 +39,8 @@ South   ``clk``, ``rst_n``, ``scan_*``      28  met2   x 1,665.0 to 2,447.4  28.
 ======  ================================  ====  =====  ====================  ============
 
 Positions and spacings are those of run R9's floorplan, read again from run
-R16's final database, where they are unchanged. Neighbouring pins of a group stand a whole number of
+R16's final database, where they are unchanged (run R18's floorplan changes
+no pin). Neighbouring pins of a group stand a whole number of
 tracks apart, so each group's spacing is even, and the floorplan stops if a
 group would stand closer than 5 um. Pins on met2 are 0.28 x 1.0 um and pins
 on met3 1.0 x 0.3 um. On the east edge ``phy_data[63:0]`` come first, then
@@ -60,10 +60,10 @@ Clocks
 
 =========  ========  =========  =====================  ==========================
 Clock      ``func``  ``shift``  Setup / hold           Mean arrival at registers,
-                                uncertainty            ss / tt / ff (run R16)
+                                uncertainty            ss / tt / ff (run R18)
 =========  ========  =========  =====================  ==========================
-``clk``    12.0 ns   40.0 ns    0.36 / 0.04 ns         4.29 / 2.47 / 1.66 ns
-``hclk``   16.0 ns   40.0 ns    0.36 / 0.04 ns         2.00 / 1.12 / 0.73 ns
+``clk``    12.0 ns   40.0 ns    0.36 / 0.04 ns         4.31 / 2.26 / 1.67 ns
+``hclk``   16.0 ns   40.0 ns    0.36 / 0.04 ns         1.94 / 1.16 / 0.72 ns
 =========  ========  =========  =====================  ==========================
 
 ``hclk`` clocks only the AHB front end and its half of the register bridge,
@@ -73,15 +73,16 @@ inside the block (the bridge's request and acknowledge, the interrupt and the
 core-ready status, each through a two-flop synchronizer), so the chip needs no
 relation between them.
 
-The mean arrivals are sign-off's, on run R16 with extracted parasitics. They
-are the block's insertion delay from its clock pins, which chip timing must
-include, because the port budgets below count from the clock at the block's
-registers. The specification aims at 2.5 ns at ss for ``clk``; run R16's
-tree gives 4.29 ns, which is open. Its skew after routing is 0.702 ns at ss
-in sign-off's figures (1.251 ns on run R14, which has the same tree),
-against the project's 0.6 ns, also open. The 0.5 ns transition limit of
-clock nets applies from the clock pins on; at tt the worst clock pin of run
-R16 sees 124.4 ps against sign-off's 150 ps.
+The mean arrivals are ``scripts/clock_report.tcl``'s on run R18's final
+database with sign-off's parasitics. They are the block's insertion delay
+from its clock pins, which chip timing must include, because the port budgets
+below count from the clock at the block's registers. The specification aims
+at 2.5 ns at ss for ``clk``; run R18's tree gives 4.31 ns, which is open. Its
+skew after routing is 0.626, 0.292 and 0.198 ns at ss, tt and ff (0.524 ns
+at ss on run R17, the same tree on an older placement), against the
+project's 0.6 ns, open at ss. The 0.5 ns transition limit of clock nets
+applies from the clock pins on; clock-pin slew at tt is within sign-off's
+150 ps on run R18 (its ``clocks`` check passes).
 
 Resets
 ------
@@ -143,9 +144,9 @@ The budgets rest on these assumptions, which the chip must meet:
   after it the clock pin of the register whose arrival is nearest the mean.
   Insertion delay therefore cancels on port paths, and only its 5% derate and
   each port register's offset from the mean come out of the budget. Sign-off
-  allows 0.5 ns of offset in ``func``. Run R16 measured 0.227 ns at ss on
-  ``clk`` (an intake data register) and 0.022 ns on ``hclk``, with no port
-  register over.
+  allows 0.5 ns of offset in ``func``. On run R18 ``scripts/clock_report.tcl``
+  measured 0.196 ns at ss on ``clk`` (an intake data register) and 0.021 ns
+  on ``hclk``, with no port register over.
 * The minimum delays are 0 ns. Inputs may change from the reference edge on,
   and outputs change no earlier than that edge.
 * Port transitions are held to the data-net limit, 1.5 ns in the base and
@@ -181,14 +182,14 @@ pins adds to it, so the chip's budget must leave the block its 3%.
 ==========  =====  ==========================================================
 Rail        Limit  Measured
 ==========  =====  ==========================================================
-``vccd1``   3%     0.90% (16.2 mV) in run R16, at bank 0 lane 1
-``vssd1``   3%     0.95% (17.1 mV) in run R16, at bank 0 lane 2
+``vccd1``   3%     0.91% (16.4 mV) in run R18, at bank 0 lane 2
+``vssd1``   3%     0.96% (17.4 mV) in run R18, at bank 0 lane 2
 ==========  =====  ==========================================================
 
 Block power on the workload at tt_025C_1v80, from sign-off's power check on
-run R16's final netlist with the workload's activity, is 205.4 mW: 94.2 mW
-in the SRAMs' own models, 45.9 mW in the clock network, 42.4 mW in
-registers, 22.8 mW in combinational cells and 0.15 mW of leakage.
+run R18's final netlist with the workload's activity, is 207.4 mW: 94.2 mW
+in the SRAMs' own models, 48.1 mW in the clock network, 42.6 mW in
+registers, 22.6 mW in combinational cells and 0.15 mW of leakage.
 
 Scan
 ----
@@ -293,8 +294,10 @@ the changed nets on met1 to met4, add antenna diodes and refill. Setup must
 stay met. The logic, the clock tree, the macros, the ports with their pins and
 pin order, the outline, and the grid on met5 and via4 are frozen. The
 revision's sign-off compares all of these but the macros, which stay fixed,
-against the base database. The instance budgets are counted against the 68,267
-cells of run R2's routed layout, and are recounted when the base changes.
+against the base database. The instance budgets are counted against the 75,993
+cells of run R18's routed layout (cells with signal pins, macros and antenna
+diodes aside), and ``make hold-buffer-share`` fails when the configuration's
+count is not the base's.
 
 The script has been tried once (run E1), on run R2's database, which misses
 the base's own targets. It added 1.58% instances and resized or moved 4.85%,

@@ -266,6 +266,41 @@ routing.
      - 89 (20 rounds)
      - 471 after the second repair; sign-off 118 rules, DRC 2
      - r15_r16_repair_on_global_route.rst
+   * - R17
+     - RTL 48ba8f7, R14's placement, tree of 442af2f, route stage of 05c0fcc, repair stages with the
+       driver buffers of 665a3d9 and the tie fix of 73c41cc (build r32)
+     - final stage and sign-off
+     - 64,066
+     - 49.9% (sign-off's figure)
+     - -0.89 on the repaired global route; -1.971 at sign-off
+     - -17.9; -48.6
+     - met at ss, tt and ff at sign-off
+     - 37 (20 rounds)
+     - 90 (first route); 149 after the second repair; sign-off 41 rules, LVS 5, DRC 3
+     - r17_r18_routing_passage.rst
+   * - R18
+     - as R17 from the floorplan of 1251425 (output registers with the logic, routing passage at
+       the strip) and the tie padding of 48fab56 (build r33)
+     - final stage and sign-off; runs/signoff.csv
+     - 64,066
+     - 49.8% (sign-off's figure)
+     - -0.99 on the repaired global route; -2.064 at sign-off
+     - -66.8; -91.4
+     - met at ss, tt and ff at sign-off
+     - 120 (20 rounds)
+     - 46 (first route); 0 after the second repair; sign-off 0 rules, LVS 0
+     - r17_r18_routing_passage.rst
+   * - E3
+     - ECO script of 73c41cc on R17's final database (build r32), sign-off parasitics of R17
+     - ECO reroute, stopped after three antenna rounds; not signed off
+     - 76,200 (base cells)
+     -
+     - not read
+     - -6.23 (estimate)
+     - met with 60 ps before the ECO
+     - not measured
+     - 871 after the third antenna round
+     - r17_r18_routing_passage.rst
 
 The cell counts are those of the synthesized netlist (ABC's delay script,
 ``SYNTH_ARGS = -noabc``, no adder map), before scan, taps and repair. The

@@ -9,7 +9,7 @@ slave on its own clock holds configuration and counters. It is one flat block in
 macros, to be closed at 83.33 MHz (`clk`, 12.0 ns) with a 62.5 MHz fabric clock (`hclk`), and a second
 revision, `athenry_bpe_eco`, repairs hold and slew on the routed base for the industrial stepping.
 
-![cells of run R16's final layout (flow/layout_picture.py on build r31's 6_final.def): the descriptor cache at the north-west with the AXI pins east of it, the logic in one block west of the staging ring's eight SRAMs with an empty strip along the west edge, the burst unit in its column at the PHY edge and its densest cells at the column's foot](runs/layout.png)
+![cells of run R18's final layout (flow/layout_picture.py on build r33's 6_final.def): the descriptor cache at the north-west with the AXI pins east of it, the logic in one block west of the staging ring's eight SRAMs with an empty strip along the west edge, the burst unit in its column at the PHY edge, its interface strip at the column's foot under bank 1 with a row-free passage between the strip and the lowest macro](runs/layout.png)
 
 ## Status
 
@@ -18,23 +18,29 @@ Neither revision is signed off. The figures below name their run; the run record
 - The RTL is at commit 48ba8f7 (allocations chained into one burst, boundary registers at the burst unit,
   one-entry intake reserve). Its bench, mutants and coverage figures are from `signoff run --only
   design,bench,mutants,coverage` on that RTL, and again from run R9's full sign-off.
-- Runs R15 and R16 (build r31; RTL 48ba8f7, the placement and clock tree of R14, route and repair stages
-  of flow 05c0fcc; signed off from a checkout of 8ebb028 with `signoff run signoff/athenry_bpe.toml
-  --record`) are the first with the main repair on the global route's parasitics, ahead of the first
-  detailed route, with slew repaired to 0.975 ns (`flow/route.tcl`). The global route then read -2.07 ns
-  and TNS -57 ns where R14's read -4.10 ns and -4,584 ns. R15 stops after the first repair stage
-  (`FINAL_START=5_3_repair.odb`, build r31b); R16 adds the second, the flow's default, and runs/signoff.csv
-  holds its figures. R16 is `SIGNOFF OPEN` (every failing item has its row in signoff/pending): setup
-  -1.069 ns (func, 75 endpoints, TNS -36.9 ns) and -0.010 ns (shift, 2 endpoints) at ss, 239 slew and 9
-  capacitance pins at ss, 1 antenna net, 118 router rule violations, 6 LVS shorts (one still joins vssd1
-  to a signal at `_46797_`) and 2 KLayout DRC findings. Hold is met at ss, tt and ff, and gatesim,
-  `rtl`, `equiv`, power, IR drop (0.90% and 0.95%), the port-register window and clock-pin slew at tt
-  pass. R15: setup -2.445 / -0.349 ns, 332 slew pins, 5 antenna nets, 122 router violations, 13 LVS shorts,
-  12 DRC findings. Every routing, LVS and DRC finding of R16 lies in the burst interface strip at the south-east
-  corner of bank 1 lane 0, where 407 diodes pile up on long single-sink nets into the burst unit's link
-  registers; the worst setup path runs from
-  `u_burst.flush_done` at the PHY edge to the descriptor cache's SRAM address at the north-west corner
-  (runs/r15_r16_repair_on_global_route.rst).
+- Run R18 (build r33; RTL 48ba8f7, floorplan of 1251425, flow of 48fab56, signed off from main at
+  69a502c with `signoff run signoff/athenry_bpe.toml --record`; runs/signoff.csv holds its figures) is the
+  first with a clean layout: 0 router rule violations, 0 LVS shorts, 0 KLayout DRC findings and 0
+  antenna nets. Its floorplan stops the burst interface strip 20 um below the lowest macros' halo and cuts
+  the rows between (a routing passage where every routing, LVS and DRC finding of R16 lay), and places
+  the burst unit's 48 output registers with the logic beside their loads. Setup is met in `shift`
+  (+0.028 ns) and hold at ss, tt and ff. It ended `SIGNOFF FAIL` only because five rows of signoff/pending
+  named items that now pass (antenna, routing, LVS, DRC, shift setup; removed after the run); the items
+  that still fail are setup in `func` at ss, -2.064 ns (320 endpoints, TNS -91.4 ns, from
+  `u_regs.g_queue[2].index_q[7]` into the descriptor cache's `pick_queue_q`), 145 slew and 7 capacitance
+  pins at ss, and sign-off's clock skew figure, 0.626 ns against the project's 0.6 ns. The repairs after
+  detailed routing made its extracted slack worse (-1.41 ns on the first route, -2.39 ns after the first
+  repair stage): nets that they route again come back longer than estimated in the congested logic beside
+  the descriptor cache (runs/r17_r18_routing_passage.rst).
+- Run R17 (build r32: R14's placement with the clock tree of 442af2f, signed off from branch commit
+  73c41cc): setup -1.971 / -0.088 ns, 191 slew pins, 0 antenna nets, 41 router violations, 5 LVS shorts
+  and 3 DRC findings, all at the strip's corner, which it still has; clock skew 0.524 ns. An ECO trial on
+  it (E3) resized 1,123 cells, moved 432 and added 273 (2.04% resized or moved against the 2% budget) and
+  its reroute did not converge (871 router violations after three antenna rounds; stopped).
+- Runs R15 and R16 (build r31) put the main repair on the global route's parasitics, ahead of the first
+  detailed route (`flow/route.tcl`); R16 signed off with setup -1.069 / -0.010 ns, 239 slew pins, 1
+  antenna net, 118 router violations, 6 LVS shorts and 2 DRC findings, all in one 50 um square at the
+  strip's corner (runs/r15_r16_repair_on_global_route.rst).
 - Runs R9 to R14 (runs/r9_cache_west.rst to runs/r13_r14_incremental_repair.rst) moved the descriptor
   cache west, stopped detailed routing after seven passes, built the inverter clock trunk, found that an
   extraction in the repair's own session rewrites the wires (`flow/extract.tcl` now runs it apart), and made
@@ -52,12 +58,12 @@ Neither revision is signed off. The figures below name their run; the run record
 
 | target (specification) | limit | measured | source |
 | --- | --- | --- | --- |
-| setup, every mode, 360 ps uncertainty, ss 1.60 V 100 C, 5% OCV | slack >= 0 | R16: -1.069 ns (func, ss, 75 endpoints, TNS -36.9 ns), -0.010 ns (shift, 2 endpoints). R15: -2.445 / -0.349 ns. R14: -3.483 / -0.418 ns | R16, R15 and R14 sign-off |
-| hold, base revision, 40 ps, ss, tt and ff | slack >= 0 | R16: met at ss, tt and ff. R15: met (+0.222, +0.081, +0.034 ns). R14: met | R16, R15 and R14 sign-off |
-| max transition, data / clock | 1.5 ns / 0.5 ns (150 ps at tt) | R16: data 239 pins over at ss (worst 2.718 ns), 10 at tt, capacitance 9 pins at ss, 1 at tt; clock pins at tt within 150 ps. R15: 332 / 16 data pins. R14: 695 / 61 | R16, R15 and R14 sign-off |
-| clock skew | 0.6 ns | tree of 442af2f (gate feeds beside their gates) on build r32's first detailed route, extracted by `flow/extract.tcl`, before the repair stages: 0.524 ns (ss), 0.260 ns (tt), 0.181 ns (ff), insertion 4.19 ns mean at ss, `scripts/clock_report.tcl` PASS. The tree of R14 to R16: sign-off's skew figure 0.702 ns (R16), 0.698 ns (R15), 1.251 ns (R14); 1.248 ns (ss), 0.665 ns (tt), 0.403 ns (ff) on R13's final | `scripts/clock_report.tcl`; sign-off |
-| port registers from the mean clock arrival | sign-off's 0.5 ns window | within the window at every corner after routing (R16, R15, R14, `clocks` port_skew items pass) | R16 sign-off |
-| static IR drop per rail, 6 mW per SRAM | 3% | R16: 0.90% (vccd1), 0.95% (vssd1); R15: 0.90% (vccd1), 0.95% (vssd1) | R16 and R15 sign-off |
+| setup, every mode, 360 ps uncertainty, ss 1.60 V 100 C, 5% OCV | slack >= 0 | R18: -2.064 ns (func, ss, 320 endpoints, TNS -91.4 ns), +0.028 ns (shift). R17: -1.971 / -0.088 ns. R16: -1.069 / -0.010 ns | R18, R17 and R16 sign-off |
+| hold, base revision, 40 ps, ss, tt and ff | slack >= 0 | R18: +0.278, +0.110, +0.049 ns. R17: +0.243, +0.088, +0.050 ns. R16: met | R18, R17 and R16 sign-off |
+| max transition, data / clock | 1.5 ns / 0.5 ns (150 ps at tt) | R18: data 145 pins over at ss (worst 3.958 ns), 12 at tt, 5 at ff; capacitance 7 pins at ss, 3 at tt, 1 at ff; clock pins at tt within 150 ps (`clocks` passes). R17: 191 / 41 data pins. R16: 239 / 10 | R18, R17 and R16 sign-off |
+| clock skew | 0.6 ns | R18, `make clock-report` on sign-off's parasitics: 0.626 / 0.292 / 0.198 ns at ss / tt / ff, FAIL at ss by 26 ps (the latest registers sit behind the register file's clock gates, 4.735 ns against a mean of 4.305 ns); sign-off's figure 0.626 ns. R17 (same tree, R14's placement): 0.524 ns, insertion 4.20 ns. R16: 0.702 ns. Build r32's first route, extracted by `flow/extract.tcl`: 0.524 / 0.260 / 0.181 ns at ss / tt / ff, `scripts/clock_report.tcl` PASS | R18, R17 and R16 sign-off; `scripts/clock_report.tcl` (`make clock-report`) |
+| port registers from the mean clock arrival | sign-off's 0.5 ns window | within the window at every corner after routing (R18: 0.196 ns; R17: 0.244 ns; `clocks` port_skew items pass) | R18 and R17 sign-off |
+| static IR drop per rail, 6 mW per SRAM | 3% | R18: 0.96% (worst rail); R17: 0.95%; R16: 0.90% (vccd1), 0.95% (vssd1) | R18, R17 and R16 sign-off |
 | die area | at most 7,250,000 um2 (locked outline) | 7.233 mm2 (3293.6 x 2196.0 um) | R9 |
 | utilization (cells, taps and macros over the core) | 45% | 46.1% (R9 placed database; the capped outline gives the chained RTL's cells a little more than 45%) | `scripts/check_floorplan.tcl` |
 | die aspect | width 1.5 x height | 3293.6 x 2196.0 um, 1.4998 | R9 floorplan |
@@ -68,12 +74,12 @@ Neither revision is signed off. The figures below name their run; the run record
 | allocation accepted to first payload AR | at most 6 cycles | 6, asserted (the limit) | bench, test=latency |
 | mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | signoff --only mutants, RTL 48ba8f7, bench of this commit |
 | coverage, lines / branches | 90% / 90% | 99.7% / 99.4% | signoff --only coverage, RTL 48ba8f7 |
-| DRC, LVS, antennas | clean | R16: 118 router rule violations (`routing`), 6 LVS shorts (one joins vssd1 to a signal at `_46797_`), 1 antenna net, KLayout DRC 2. R15: 122, 13, 5, 12. R14: 191, 5, 4, 20 | R16, R15 and R14 sign-off |
-| gate-level bench on the final netlist | every run passes | 24 of 24 runs pass on R16's and R15's final netlists | R16 and R15 sign-off |
-| equivalence to the RTL / to the synthesized netlist | proved | `rtl`: passes on R9 to R16, 34 of 46,311 compare points (grant-table end positions) rest on 20,000 random cycles, not a proof; `equiv`: proved | R16 and earlier sign-off |
-| scan shift through every chain | all 12 chains | 12 of 12, 15,075 registers, 0 mismatches, `scan_out` at 0 with `scan_mode` at 0, on R16's and R14's final netlists | `make scan-shift` |
+| DRC, LVS, antennas | clean | R18: clean (0 router rule violations, 0 LVS shorts, 0 antenna nets, KLayout DRC 0). R17: 41, 5, 0, 3. R16: 118, 6, 1, 2 | R18, R17 and R16 sign-off |
+| gate-level bench on the final netlist | every run passes | 24 of 24 runs pass on R18's, R17's and R16's final netlists | R18, R17 and R16 sign-off |
+| equivalence to the RTL / to the synthesized netlist | proved | `rtl`: passes on R9 to R18, 34 of 46,311 compare points (grant-table end positions) rest on 20,000 random cycles, not a proof; `equiv`: proved | R18 and earlier sign-off |
+| scan shift through every chain | all 12 chains | 12 of 12, 15,075 registers, 0 mismatches, `scan_out` at 0 with `scan_mode` at 0, on R16's and R14's final netlists (R18: see the closing figures below) | `make scan-shift` |
 | no X or Z on control outputs after each reset | none | 389 samples of 8 outputs, none unknown, on RTL 48ba8f7 | `make reset-x` |
-| ECO revision: hold 60 ps, slew 1.0 ns, setup kept, at most 3% added, 2% resized or moved, hold buffers under 8% | as stated | trial E2 on R14: hold with 60 ps met before the ECO, 14,178 pins over 1.0 ns; 0.76% added, 5.3% resized or moved; routed, not signed off. E1 on R2: 1.58% added, 4.85% resized or moved | E2, E1 |
+| ECO revision: hold 60 ps, slew 1.0 ns, setup kept, at most 3% added, 2% resized or moved, hold buffers under 8% | as stated | trial E3 on R17: hold with 60 ps met before the ECO, 4,228 pins (632 nets) over 1.0 ns; 273 added (0.36%), 1,123 resized and 432 moved (2.04% of 76,200 cells); its reroute did not converge (871 router violations, stopped), not signed off. E2 on R14: 14,178 pins over 1.0 ns; 0.76% added, 5.3% resized or moved | E3, E2, E1 |
 
 ## What is closed and what is open
 
@@ -92,34 +98,28 @@ clock-pin slew at tt. The main repair runs on the global route's parasitics, and
 detailed routing route only the nets that they change, with the extraction in its own process.
 
 Open, each with its figure in signoff/pending or the run records:
-- No layout of the current RTL is signed off. Run R16's sign-off (flow 05c0fcc, checkout 8ebb028) is
-  `SIGNOFF OPEN` on setup (-1.069 ns func, -0.010 ns shift at ss), 239 slew and 9 capacitance pins at ss,
-  1 antenna net, and the route's 118 rule violations, 6 LVS shorts and 2 KLayout DRC findings.
-- Every routing, LVS and DRC finding of R16 lies in one 50 um square at the south-east corner of bank 1
-  lane 0 (x 2,900 to 2,950 um, y 200 to 250 um), the mouth where the channel south of the ring meets the
-  channel east of it, beside the burst column's foot. Cells and diodes of the foot crowd it, and the diodes
-  belong to long single-sink nets from placement's wire buffers to the burst unit's link registers (633
-  nets over 600 um carry 6,323 diodes on R15's global route). Next: keep cells out of that mouth at
-  placement, and break those nets with repeaters ahead of the antenna repair (a probe of the latter
-  crashed in the diode repair).
-- The repairs after detailed routing estimate their changed nets about 1.5 ns better than the next
-  extraction shows, because routed wires detour (R15's worst net spans 240 um and routes 1,140 um). A
-  buffer at the driver of each net that repair_design leaves over the limit (commit 665a3d9, probe only)
-  and a second repair make up part of it.
-- R16's worst setup path runs from `u_burst.flush_done` at the PHY edge to the descriptor cache's SRAM
-  address at the north-west corner, across the die; it needs a register on the way or a placement that
-  shortens it.
-- Clock skew: the tree of R14 to R16 measured 1.248 ns at ss after routing on R13. The tree of 442af2f
-  (gate feeds beside their gates, on twin trunk inverters) measured 0.524, 0.260 and 0.181 ns at ss, tt
-  and ff on build r32's first detailed route (extracted, before the repair stages); that build's repaired
-  global route read -0.89 ns and TNS -17.9 ns (r31: -2.07 and -56.6) with overflow 37, and its first
-  detailed route left 90 violations and 294 antenna nets. Its first repair stage read -1.74 ns (TNS -58.5 ns) on
-  the extracted first route (r31: -3.08 ns) and stopped with the session while routing its changed nets;
-  it is not signed off. Insertion is about 4.2 ns at ss against the specification's 2.5 ns aim.
+- No layout of the current RTL is signed off. Run R18's sign-off (main at 69a502c, build r33) fails on
+  setup in `func` at ss (-2.064 ns, 320 endpoints), 145 slew and 7 capacitance pins at ss, and five rows
+  of signoff/pending that named items that now pass (removed after the run; the next run shows whether it
+  is then `SIGNOFF OPEN`). Its routing, LVS, DRC and antenna checks are clean.
+- The repairs after detailed routing estimate their changed nets 1 to 2 ns better than the next
+  extraction shows. On R18 the first route read -1.41 ns, the first repair stage -2.39 ns and the second
+  -2.06 ns, each estimating about -0.6 ns; the worst register's Q net went from 61 fF to 246 fF when the
+  second stage routed it again. The nets that a stage routes again (its changed nets and about 800 whose
+  wires the router cannot read back) pass through congested logic beside the descriptor cache, where the
+  global route ends with congestion and the first detailed route's violations lay. Next: placement that
+  leaves that logic room to route (the placer's routability mode, judged at the global route on the
+  congestion there; a probe of it was started on R18's floorplan), then a repair whose rerouted nets stay
+  near their estimates.
+- Clock skew: sign-off's figure on R18 is 0.626 ns against the project's 0.6 ns (R17, the same tree on
+  R14's placement: 0.524 ns). Insertion is about 4.3 ns at ss against the specification's 2.5 ns aim.
 - The intake's syndrome paths (alloc pins to `alloc_ready`) miss setup at placement by 1.5 ns in R3.
-- The ECO revision has not been run on a base that meets its own targets. Its trial on R14 (E2) resized or
-  moved 5.3% of cells against 2%, on a base whose data nets were repaired only to 1.5 ns; the base's
-  repair on the global route now aims at 0.975 ns.
+- The ECO revision has not been run on a base that meets its own targets. Its trial on R17 (E3, a base
+  repaired to 0.975 ns) resized 1,123 cells and moved 432, 2.04% against the 2% budget (E2 on R14: 5.3%),
+  and its reroute did not converge (871 router violations after three antenna rounds, on a base that
+  still had the strip's corner; stopped). `signoff/athenry_bpe_eco.toml` counts its budgets against R18's
+  base (75,993 cells, by `scripts/hold_buffer_share.tcl`); `make hold-buffer-share` now fails when that
+  count is not the base's (seen to fail on R16's database against the old count of 68,267).
 - Three weaknesses of the chained RTL, not shown by a bench test: an idle scheduler can take an
   unchained grant as a new opener while the current burst's chain is still arriving, the silencing after a
   flag ends at the burst boundary, and a flag applied in the cycle in which a rewind's execution starts
