@@ -268,7 +268,7 @@ routing.
      - r15_r16_repair_on_global_route.rst
    * - R17
      - RTL 48ba8f7, R14's placement, tree of 442af2f, route stage of 05c0fcc, repair stages with the
-       driver buffers of 665a3d9 and the tie fix of 73c41cc (build r32)
+       driver buffers of 665a3d9 and the tie change of 48fab56 to flow/eco.tcl (branch r32fix, 73c41cc; build r32)
      - final stage and sign-off
      - 64,066
      - 49.9% (sign-off's figure)
@@ -291,7 +291,7 @@ routing.
      - 46 (first route); 0 after the second repair; sign-off 0 rules, LVS 0
      - r17_r18_routing_passage.rst
    * - E3
-     - ECO script of 73c41cc on R17's final database (build r32), sign-off parasitics of R17
+     - ECO script of 73c41cc (as 48fab56) on R17's final database (build r32), sign-off parasitics of R17
      - ECO reroute, stopped after three antenna rounds; not signed off
      - 76,200 (base cells)
      -

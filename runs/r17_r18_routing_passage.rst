@@ -5,7 +5,8 @@ Run R17 is build r32: RTL 48ba8f7, the placement of runs R11 to R16, the
 clock tree of commit 442af2f (gate feeds beside their gates on twin trunk
 inverters), the route stage of 05c0fcc and the driver buffers of 665a3d9 in
 both repair stages. Its first repair stage stopped on a placement check
-(below); it ran again with the fix of branch commit 73c41cc, and was signed
+(below); it ran again with the fix of branch r32fix's commit 73c41cc (8753679
+with the change to ``flow/eco.tcl`` that main took in 48fab56), and was signed
 off from a checkout of that commit with ``signoff run
 signoff/athenry_bpe.toml --record``.
 
@@ -229,8 +230,8 @@ ECO trial E3 on R17
 -------------------
 
 ``make eco`` with the revision's script on R17's final database and
-sign-off's parasitics of R17 (checkout of branch commit 3cfcc8e, whose
-configuration counts R17's 76,200 cells), on 6 threads:
+sign-off's parasitics of R17 (checkout of branch r32fix's commit 3cfcc8e: 73c41cc
+with the hold-buffer check of 69a502c and a configuration that counts R17's 76,200 cells), on 6 threads:
 
 - Before the ECO: hold with 60 ps met at ss, tt and ff; 4,228 pins on 632
   nets over 1.0 ns (R14 in trial E2: 14,178 pins on 2,085 nets), since the

@@ -33,7 +33,7 @@ Neither revision is signed off. The figures below name their run; the run record
   repair stage): nets that they route again come back longer than estimated in the congested logic beside
   the descriptor cache (runs/r17_r18_routing_passage.rst).
 - Run R17 (build r32: R14's placement with the clock tree of 442af2f, signed off from branch commit
-  73c41cc): setup -1.971 / -0.088 ns, 191 slew pins, 0 antenna nets, 41 router violations, 5 LVS shorts
+  73c41cc, which is 8753679 with the tie change of 48fab56 to flow/eco.tcl): setup -1.971 / -0.088 ns, 191 slew pins, 0 antenna nets, 41 router violations, 5 LVS shorts
   and 3 DRC findings, all at the strip's corner, which it still has; clock skew 0.524 ns. An ECO trial on
   it (E3) resized 1,123 cells, moved 432 and added 273 (2.04% resized or moved against the 2% budget) and
   its reroute did not converge (871 router violations after three antenna rounds; stopped).
