@@ -220,15 +220,33 @@ set ring_east 0
 set ring_south [[[dict get $ring 0 0] getBBox] yMin]
 foreach lane {0 1 2 3} { set ring_east [expr {max($ring_east, [[[dict get $ring 1 $lane] getBBox] xMax])}] }
 foreach bank {0 1} { set ring_south [expr {min($ring_south, [[[dict get $ring $bank 0] getBBox] yMin])}] }
+proc in_boxes {inst boxes} {
+    lassign [center [$inst getBBox]] x y
+    foreach box $boxes {
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { return 1 }
+    }
+    return 0
+}
+# The unit's output registers (each output to the logic is a register fed by
+# another of the unit's registers) stand with the logic, beside their loads:
+# a register outside the regions counts as one only if no load of its
+# outputs lies in them.
+set with_logic 0
 foreach inst [$block getInsts] {
     if {![string match u_burst.* [$inst getName]] || [$inst findITerm CLK] eq "NULL" || ![$inst isPlaced]} continue
     incr in_unit
-    lassign [center [$inst getBBox]] x y
-    set inside 0
-    foreach box $boxes {
-        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { set inside 1 }
+    if {[in_boxes $inst $boxes]} continue
+    set loads 0
+    set unit_loads 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach other [[$iterm getNet] getITerms] {
+            if {![$other isInputSignal]} continue
+            incr loads
+            if {[in_boxes [$other getInst] $boxes]} { incr unit_loads }
+        }
     }
-    if {!$inside} { incr outside }
+    if {$loads > 0 && $unit_loads == 0} { incr with_logic } else { incr outside }
 }
 if {$column ne "NULL"} {
     set box [lindex [$column getBoundaries] 0]
@@ -238,7 +256,19 @@ if {$strip ne "NULL"} {
     set box [lindex [$strip getBoundaries] 0]
     result [expr {[$box yMax] <= $ring_south}] [format "burst interface strip up to y = %.1f um, under the ring's south edge (%.1f um)" [um [$box yMax]] [um $ring_south]]
 }
-result [expr {$column ne "NULL" && $in_unit > 0 && $outside == 0}] "$in_unit burst unit registers, $outside outside the burst regions"
+result [expr {$column ne "NULL" && $in_unit > 0 && $outside == 0}] "$in_unit burst unit registers, $with_logic of them output registers with the logic, $outside others outside the burst regions"
+# Routing passage: no row between the strip's top and the lowest macros'
+# halo over the strip's width.
+if {$strip ne "NULL"} {
+    set box [lindex [$strip getBoundaries] 0]
+    set halo [expr {round(5 * [$block getDbUnitsPerMicron])}]
+    set rows 0
+    foreach row [$block getRows] {
+        set area [$row getBBox]
+        if {[$area yMin] >= [$box yMax] && [$area yMax] <= $ring_south - $halo && [$area xMin] < [$box xMax] && [$area xMax] > [$box xMin]} { incr rows }
+    }
+    result [expr {[$box yMax] < $ring_south - $halo && $rows == 0}] [format "routing passage from the strip's top (%.1f um) to the macros' halo (%.1f um), %d rows over the strip's width" [um [$box yMax]] [um [expr {$ring_south - $halo}]] $rows]
+}
 
 # Pins
 proc edge_of {bterm} {
