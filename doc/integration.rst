@@ -201,7 +201,7 @@ are no lockup latches, and no chain ends on the first stage of a synchronizer.
 Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``.
 
 ========  ========  ===============================================
-Chains    Clock     Registers per chain (runs R14, R16)
+Chains    Clock     Registers per chain (runs R14, R16, R18)
 ========  ========  ===============================================
 0 to 10   ``clk``   1,362 to 1,364, 14,986 in all
 11        ``hclk``  89
@@ -216,7 +216,7 @@ it gates every ``scan_out``. Each chain reaches its port through an AND with
 In shift, ``scan_en`` and ``scan_mode`` are 1, the tester holds ``rst_n`` and
 ``hresetn`` high, and both clocks run at 25 MHz. A load of the longest chain
 then takes 1,364 cycles, or 54.6 us. ``make scan-shift`` on the final netlists
-of runs R14 and R16 traced all twelve chains (15,075 scan registers, none
+of runs R14, R16 and R18 traced all twelve chains (15,075 scan registers, none
 outside a chain), shifted a stream through them without a mismatch, and saw
 every ``scan_out`` at 0 with ``scan_mode`` at 0.
 

@@ -77,7 +77,7 @@ Neither revision is signed off. The figures below name their run; the run record
 | DRC, LVS, antennas | clean | R18: clean (0 router rule violations, 0 LVS shorts, 0 antenna nets, KLayout DRC 0). R17: 41, 5, 0, 3. R16: 118, 6, 1, 2 | R18, R17 and R16 sign-off |
 | gate-level bench on the final netlist | every run passes | 24 of 24 runs pass on R18's, R17's and R16's final netlists | R18, R17 and R16 sign-off |
 | equivalence to the RTL / to the synthesized netlist | proved | `rtl`: passes on R9 to R18, 34 of 46,311 compare points (grant-table end positions) rest on 20,000 random cycles, not a proof; `equiv`: proved | R18 and earlier sign-off |
-| scan shift through every chain | all 12 chains | 12 of 12, 15,075 registers, 0 mismatches, `scan_out` at 0 with `scan_mode` at 0, on R16's and R14's final netlists (R18: see the closing figures below) | `make scan-shift` |
+| scan shift through every chain | all 12 chains | 12 of 12, 15,075 registers, 0 mismatches, `scan_out` at 0 with `scan_mode` at 0, on R18's, R16's and R14's final netlists (R18: SCAN SHIFT PASS, 2,744 shift steps at 40 ns) | `make scan-shift` |
 | no X or Z on control outputs after each reset | none | 389 samples of 8 outputs, none unknown, on RTL 48ba8f7 | `make reset-x` |
 | ECO revision: hold 60 ps, slew 1.0 ns, setup kept, at most 3% added, 2% resized or moved, hold buffers under 8% | as stated | trial E3 on R17: hold with 60 ps met before the ECO, 4,228 pins (632 nets) over 1.0 ns; 273 added (0.36%), 1,123 resized and 432 moved (2.04% of 76,200 cells); its reroute did not converge (871 router violations, stopped), not signed off. E2 on R14: 14,178 pins over 1.0 ns; 0.76% added, 5.3% resized or moved | E3, E2, E1 |
 
@@ -92,9 +92,11 @@ and every grant-table rank filled; mutants and coverage above their bars; the `s
 unit in its own column; a clock trunk with far fewer balance buffers; hold repair at three corners; views
 at three corners (`make views`, run on R14's final database) and for the ECO revision (`make eco-views`);
 stage rebuilds by content; the ECO script, its sign-off configuration and its hold-buffer check;
-doc/integration.rst. Measured on run R16's final netlist and passing: the gate-level bench (24 of 24), the
-`rtl` and `equiv` checks, power, IR drop, the port-register window, crossings, hold at ss, tt and ff, and
-clock-pin slew at tt. The main repair runs on the global route's parasitics, and the repair stages after
+doc/integration.rst. Measured on run R18's final layout and passing: routing (no rule violation), LVS,
+KLayout DRC and antennas; the gate-level bench (24 of 24), the `rtl` and `equiv` checks, power, IR drop,
+the port-register window, crossings, hold at ss, tt and ff, setup in `shift`, and clock-pin slew at tt;
+`make scan-shift` traced all twelve chains. The floorplan keeps a routing passage between the burst
+interface strip and the lowest macros, and places the burst unit's output registers with the logic. The main repair runs on the global route's parasitics, and the repair stages after
 detailed routing route only the nets that they change, with the extraction in its own process.
 
 Open, each with its figure in signoff/pending or the run records:
