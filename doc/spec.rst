@@ -1910,10 +1910,10 @@ the rows between are cut from its west edge to the column, so that nets from
 the channel under the ring reach the channel east of the ring over rows that
 hold no cell: packed up to the halo, the strip held the link nets' diodes at
 the south-east corner of bank 1 lane 0, where every routing violation, short
-and DRC finding of run R16 lay. The unit's output registers (each output to
-the logic is a register fed by another of the unit's registers) are placed
-with the logic, beside their loads, so that the crossing is a path from
-register to register: left in the strip, ``flush_done`` started run R16's
+and DRC finding of run R16 lay. The unit's registers whose loads are all in
+the logic (48 in run R18, all of them output registers that the RTL feeds
+from another of the unit's registers) are placed with the logic, beside
+their loads, so that the crossing is a path from register to register: left in the strip, ``flush_done`` started run R16's
 worst path, which crossed the die into the descriptor cache's read address.
 Every other cell is in a region west of the ring, so no
 logic fills the ring's channels. Without the
