@@ -211,6 +211,15 @@ What the runs show
   -0.612 ns and TNS -87.0 ns (R18: -0.651 ns, -86.1 ns): no gain, so the
   chains stay.
 
+- Probe read (after R18): each repair stage also routed again about 800
+  nets that it had not changed, those whose wires hold an L that ends flush
+  on one layer, because the router had once read them back wrongly
+  (DRT-1010). On R18's second repair stage's database, with all 805 such
+  nets kept, a fresh global route and one detailed-routing pass gave no
+  DRT-1010, no DRT-0206 and 0 violations, so that step went out of
+  ``flow/eco.tcl`` after this run (not yet in a full run). R18's worst
+  register's Q net was not among them: it was routed again as a changed net.
+
 What is left
 ------------
 

@@ -112,7 +112,9 @@ Open, each with its figure in signoff/pending or the run records:
   global route ends with congestion and the first detailed route's violations lay. Next: placement that
   leaves that logic room to route (the placer's routability mode, judged at the global route on the
   congestion there; a probe of it was started on R18's floorplan), then a repair whose rerouted nets stay
-  near their estimates.
+  near their estimates. The repair stages no longer route again the ~800 nets with flush-ended wires that
+  they had not changed (probe read on R18's route: all kept, one pass, 0 violations); not yet in a full
+  run.
 - Clock skew: sign-off's figure on R18 is 0.626 ns against the project's 0.6 ns (R17, the same tree on
   R14's placement: 0.524 ns). Insertion is about 4.3 ns at ss against the specification's 2.5 ns aim.
 - The intake's syndrome paths (alloc pins to `alloc_ready`) miss setup at placement by 1.5 ns in R3.
