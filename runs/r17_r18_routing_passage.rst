@@ -220,14 +220,22 @@ What the runs show
   ``flow/eco.tcl`` after this run (not yet in a full run). R18's worst
   register's Q net was not among them: it was routed again as a changed net.
 
+- Probe rd (after R18): R18's floorplan placed with the global placer's
+  routability mode (``-routability_driven``, same density and padding),
+  then the flow's stages to the first global route, on 14 threads. The
+  placer ended with its routing estimate over 34% of its tiles and 27% of
+  artificial inflation; the tree's repair read -1.633 ns, TNS -372 ns (R18:
+  -0.651 ns, -86.1 ns) and the first global route overflowed by 2,640 (R18:
+  87), at -25.6 ns. Rejected; stopped before the route stage's repair.
+
 What is left
 ------------
 
 - Setup at ss in func, and the slew and capacitance pins, all in the logic
   beside the descriptor cache and the register file, where routes detour.
-  Next: placement that leaves that logic room to route (the global placer's
-  routability mode, judged on the global route's congestion map there), so
-  that the repairs' rerouted nets stay near their estimates.
+  The placer's routability mode made the global route far worse (probe rd);
+  next is a repair that routes again only what it changes (in ``flow/eco.tcl``
+  since probe read, build r33b) and a local density limit for that logic.
 - Clock skew at ss: ``make clock-report`` on R18's final database with
   sign-off's parasitics gives 0.626, 0.292 and 0.198 ns at ss, tt and ff
   (FAIL at ss by 26 ps); the latest registers sit behind the register file's

@@ -109,10 +109,10 @@ Open, each with its figure in signoff/pending or the run records:
   -2.06 ns, each estimating about -0.6 ns; the worst register's Q net went from 61 fF to 246 fF when the
   second stage routed it again. The nets that a stage routes again (its changed nets and about 800 whose
   wires the router cannot read back) pass through congested logic beside the descriptor cache, where the
-  global route ends with congestion and the first detailed route's violations lay. Next: placement that
-  leaves that logic room to route (the placer's routability mode, judged at the global route on the
-  congestion there; a probe of it was started on R18's floorplan), then a repair whose rerouted nets stay
-  near their estimates. The repair stages no longer route again the ~800 nets with flush-ended wires that
+  global route ends with congestion and the first detailed route's violations lay. The placer's
+  routability mode made it worse (probe rd on R18's floorplan: first global route overflow 2,640 against
+  87, tree repair -1.63 ns against -0.65 ns; rejected). Next: a lower placement density for that logic,
+  and a repair whose rerouted nets stay near their estimates. The repair stages no longer route again the ~800 nets with flush-ended wires that
   they had not changed (probe read on R18's route: all kept, one pass, 0 violations); not yet in a full
   run.
 - Clock skew: sign-off's figure on R18 is 0.626 ns against the project's 0.6 ns (R17, the same tree on
