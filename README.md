@@ -27,7 +27,8 @@ Neither revision is signed off. The figures below name their run; the run record
   (+0.028 ns) and hold at ss, tt and ff. It ended `SIGNOFF FAIL` only because five rows of signoff/pending
   named items that now pass (antenna, routing, LVS, DRC, shift setup; removed after the run); the items
   that still fail are setup in `func` at ss, -2.064 ns (320 endpoints, TNS -91.4 ns, from
-  `u_regs.g_queue[2].index_q[7]` into the descriptor cache's `pick_queue_q`), 145 slew and 7 capacitance
+  `u_regs.g_queue[2].index_q[7]` into the descriptor cache's `pick_queue_q`; worse than R16's -1.069 ns),
+  145 slew and 7 capacitance
   pins at ss, and sign-off's clock skew figure, 0.626 ns against the project's 0.6 ns. The repairs after
   detailed routing made its extracted slack worse (-1.41 ns on the first route, -2.39 ns after the first
   repair stage): nets that they route again come back longer than estimated in the congested logic beside
