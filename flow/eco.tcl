@@ -231,17 +231,16 @@ foreach inst [$block getInsts] {
 # Wires of the changed nets
 # A net is routed again when a pin was added or removed, or its cell changed
 # or moved; every other net keeps its wires and guides (eco_route.tcl).
-# Nets with an L that ends flush on one layer used to be routed again as
-# well, since the router had read them back wrongly (DRT-1010); run R13
-# traced DRT-1010 to an extraction in the same session, which now runs
-# apart (extract.tcl). Probe read kept all 805 such nets of build r33's second
-# repair stage and ran one detailed-routing pass on fresh guides: no
-# DRT-1010, no DRT-0206, 0 violations. Routing them again cost each repair
-# stage of run R18 about 800 nets rerouted that the repair had not changed
-# and did not time. A net that still stops the router is routed again by
-# eco_detailed_route (eco_wires.tcl).
+# Nets whose routing the detailed router cannot read back are routed again
+# too (see eco_wires.tcl). Probe read kept all 805 such nets of build r33's
+# second repair stage and found no violation after one detailed-routing
+# pass on a fresh global route; but build r33b, whose first repair stage
+# kept them with their old guides, was left with 4,599 router violations
+# after each of its detailed routes, against 26 with them routed again
+# (build r33).
 set rerouted [eco_destroy_changed $pins_before]
-puts "ECO: $added cells added, $resized resized, $moved moved, $rerouted nets rerouted"
+set unreadable [eco_destroy_unreadable $block]
+puts "ECO: $added cells added, $resized resized, $moved moved, $rerouted nets rerouted, $unreadable for unreadable wires"
 
 # Routing
 # Each detailed route gets the seven passes of the first one

@@ -67,6 +67,75 @@ proc eco_slew_nets {report file} {
     return [dict size $worst]
 }
 
+# Wires that the detailed router cannot read back
+# Some nets leave the base's detailed routing with an L on one layer whose
+# leg ends flush (extension 0). detailed_route reads such an L back as a
+# diagonal between the far ends and stops (DRT-1010), and a net whose wire
+# it read wrongly can later fail its connectivity check (DRT-0206). Their
+# wires are destroyed, so they are routed again from their guides. The scan
+# takes every such L, a superset of what one run rejects.
+proc eco_flush_corner {decoder wire} {
+    set starts [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]
+    set vias [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]
+    set ends {}
+    set corners {}
+    set layer ""
+    set last ""
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op in $starts} {
+            set layer [[$decoder getLayer] getName]
+            set last ""
+            continue
+        }
+        if {$op in $vias} {
+            set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+            set bottom [[$via getBottomLayer] getName]
+            set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
+            continue
+        }
+        if {$op == $odb::dbWireDecoder_POINT} {
+            set point [concat [$decoder getPoint] {{}}]
+        } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+            set point [$decoder getPoint_ext]
+        } else {
+            continue
+        }
+
+        # Segment ends by layer and point, and the corners behind flush ends
+        lassign $point x y extension
+        if {$last ne ""} {
+            lassign $last x0 y0 extension0
+            if {$x != $x0 || $y != $y0} {
+                set direction [expr {$y == $y0 ? "horizontal" : "vertical"}]
+                dict lappend ends "$layer $x0 $y0" $direction
+                dict lappend ends "$layer $x $y" $direction
+                if {$extension0 eq "0"} { lappend corners "$layer $x $y" }
+                if {$extension eq "0"} { lappend corners "$layer $x0 $y0" }
+            }
+        }
+        set last $point
+    }
+    foreach corner $corners {
+        if {[llength [lsort -unique [dict get $ends $corner]]] > 1} { return 1 }
+    }
+    return 0
+}
+
+proc eco_destroy_unreadable {block} {
+    set decoder [odb::dbWireDecoder]
+    set count 0
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[eco_flush_corner $decoder $wire]} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    return $count
+}
+
 # Detailed routing with the nets that it cannot take as they are
 # An untouched net that the router rips up beside a rerouted one can lack
 # access points (DRT-1231), and one whose wires it read wrongly fails its

@@ -216,9 +216,12 @@ What the runs show
   on one layer, because the router had once read them back wrongly
   (DRT-1010). On R18's second repair stage's database, with all 805 such
   nets kept, a fresh global route and one detailed-routing pass gave no
-  DRT-1010, no DRT-0206 and 0 violations, so that step went out of
-  ``flow/eco.tcl`` after this run (not yet in a full run). R18's worst
-  register's Q net was not among them: it was routed again as a changed net.
+  DRT-1010, no DRT-0206 and 0 violations. Build r33b then took R18's
+  first route through a first repair stage that kept them with their old
+  guides: after each detailed route 4,599 router violations were left
+  (R18's stage: 26), so the step is back in ``flow/eco.tcl``. R18's worst
+  register's Q net was not among those nets: it was routed again as a
+  changed net.
 
 - Probe rd (after R18): R18's floorplan placed with the global placer's
   routability mode (``-routability_driven``, same density and padding),
@@ -234,8 +237,9 @@ What is left
 - Setup at ss in func, and the slew and capacitance pins, all in the logic
   beside the descriptor cache and the register file, where routes detour.
   The placer's routability mode made the global route far worse (probe rd);
-  next is a repair that routes again only what it changes (in ``flow/eco.tcl``
-  since probe read, build r33b) and a local density limit for that logic.
+  next is a local density limit for that logic, and a repair that routes
+  again only what it changes (keeping the flush-ended nets failed, build
+  r33b).
 - Clock skew at ss: ``make clock-report`` on R18's final database with
   sign-off's parasitics gives 0.626, 0.292 and 0.198 ns at ss, tt and ff
   (FAIL at ss by 26 ps); the latest registers sit behind the register file's

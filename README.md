@@ -113,9 +113,10 @@ Open, each with its figure in signoff/pending or the run records:
   global route ends with congestion and the first detailed route's violations lay. The placer's
   routability mode made it worse (probe rd on R18's floorplan: first global route overflow 2,640 against
   87, tree repair -1.63 ns against -0.65 ns; rejected). Next: a lower placement density for that logic,
-  and a repair whose rerouted nets stay near their estimates. The repair stages no longer route again the ~800 nets with flush-ended wires that
-  they had not changed (probe read on R18's route: all kept, one pass, 0 violations); not yet in a full
-  run.
+  and a repair whose rerouted nets stay near their estimates. Keeping the ~800 nets with flush-ended
+  wires that each stage routes again without having changed them was tried and reverted: they read back without a violation on a fresh
+  global route (probe read), but a first repair stage that kept them with their old guides left 4,599
+  router violations (build r33b; R18's stage: 26).
 - Clock skew: sign-off's figure on R18 is 0.626 ns against the project's 0.6 ns (R17, the same tree on
   R14's placement: 0.524 ns). Insertion is about 4.3 ns at ss against the specification's 2.5 ns aim.
 - The intake's syndrome paths (alloc pins to `alloc_ready`) miss setup at placement by 1.5 ns in R3.
