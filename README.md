@@ -134,8 +134,8 @@ Open, each with its figure in signoff/pending or the run records:
 - Three mutants survive: two are equivalent (an inverted clock on one fetch-position gate, the
   `grant_read_q` value after a rewind) and one moves a rewind's execution one cycle earlier, which the
   specification does not fix (doc/design_review.rst, section Surviving mutants).
-- CI: clean-clone dry runs of `.ci/run` on commits 40c8195 and ef688e7 passed in 5 min 51 s and 6 min
-  39 s (the latter beside two OpenROAD runs); the 20-minute aim is met. Its floorplan check now also holds the burst unit's output registers with the logic and the routing
+- CI: clean-clone dry runs of `.ci/run` on commits 40c8195, ef688e7 and 15bf869 passed in 5 min 51 s,
+  6 min 39 s (beside two OpenROAD runs) and 5 min 47 s; the 20-minute aim is met. Its floorplan check now also holds the burst unit's output registers with the logic and the routing
   passage over the strip, and its bad input fails on each.
 - Release 1.0 is not declared.
 
