@@ -133,6 +133,16 @@ set guides_before [eco_guide_snapshot]
 set worst_setup [sta::worst_slack_cmd max]
 set base_antennas [check_antennas]
 
+# Clock trim
+# The base revision's repairs take pads away in front of groups of
+# registers that the extraction shows late (flow/clock_trim.tcl), before
+# they repair hold and setup on the new arrivals. The ECO revision keeps
+# the base's tree.
+if {$repair_mode ne "eco"} {
+    source $repo/flow/clock_trim.tcl
+    clock_trim clk
+}
+
 
 # Slew and capacitance
 # repair_design sizes a weak driver up first and splits a long wire with

@@ -61,8 +61,18 @@ proc eco_guide_snapshot {} {
 # router (global_route -start_incremental) keeps the other guides itself,
 # but the timing repair stopped with GRT-0703 (no segment connects to the
 # pin position) on its first move when it was started before the repair.
+# This route runs with no layer adjustment. With the flow's adjustments
+# (routing_adjustments in load.tcl) its congestion rounds sent some changed
+# nets far round the crowded logic beside the descriptor cache, where the
+# kept wires leave room that the router does not see: in build r33's second
+# repair stage the Q net of u_regs.g_queue[2].index_q[10] took guides 2.4 mm
+# long for a span of 0.4 mm and came out at 289 fF against 56 fF before the
+# stage, and sign-off's worst path (R18, -2.064 ns) began on its neighbour's
+# Q net at 246 fF against 61 fF. Probe x1a repeated that stage with no
+# adjustment: its detailed route began at 804 violations and ended at none
+# after six passes, against 8,479 and 1,121 after two with them.
 proc eco_global_route {pins guides} {
-    routing_adjustments
+    foreach layer {met1 met2 met3 met4} { set_global_routing_layer_adjustment $layer 0 }
     global_route -allow_congestion -congestion_iterations 10
     set block [ord::get_db_block]
     set kept 0

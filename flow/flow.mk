@@ -179,13 +179,13 @@ $(FLOW_BUILD)/5_route.odb: $(HASH)/route_detail.inputs | $(FLOW_BUILD)/5_1_grt.o
 	$(call stage,route_detail,$(ROUTE_THREADS))
 
 # Repair on the detailed route, with the ECO's machinery
-$(HASH)/route_repair.inputs: flow/route_repair.tcl flow/eco.tcl flow/eco_wires.tcl flow/eco_route.tcl flow/extract.tcl $(STAGE_COMMON) $(HASH)/route_detail.inputs
+$(HASH)/route_repair.inputs: flow/route_repair.tcl flow/eco.tcl flow/clock_trim.tcl flow/eco_wires.tcl flow/eco_route.tcl flow/extract.tcl $(STAGE_COMMON) $(HASH)/route_detail.inputs
 
 $(FLOW_BUILD)/5_3_repair.odb: $(HASH)/route_repair.inputs | $(FLOW_BUILD)/5_route.odb
 	$(call stage,route_repair,$(ROUTE_THREADS))
 
 # Second repair on the first repair's route
-$(HASH)/route_polish.inputs: flow/route_polish.tcl flow/eco.tcl flow/eco_wires.tcl flow/eco_route.tcl flow/extract.tcl $(STAGE_COMMON) $(HASH)/route_repair.inputs
+$(HASH)/route_polish.inputs: flow/route_polish.tcl flow/eco.tcl flow/clock_trim.tcl flow/eco_wires.tcl flow/eco_route.tcl flow/extract.tcl $(STAGE_COMMON) $(HASH)/route_repair.inputs
 
 $(FLOW_BUILD)/5_4_polish.odb: $(HASH)/route_polish.inputs | $(FLOW_BUILD)/5_3_repair.odb
 	$(call stage,route_polish,$(ROUTE_THREADS))
