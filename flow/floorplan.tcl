@@ -68,10 +68,16 @@ set burst_members {}
 foreach inst [$block getInsts] {
     if {[string match u_burst.* [$inst getName]] && [is_register $inst]} { dict set burst_members [$inst getName] $inst }
 }
-# The read port's pin registers, which the burst unit's loader drives, go
-# with it.
+# The ring's read port pin registers, which the burst unit's loader
+# drives, go with it. The descriptor cache's SRAM has a read port too, which
+# the cache itself drives: up to run R18 its pin registers and the gates
+# that feed them matched here as well, and were placed in the burst column
+# and strip, 2.9 mm from the SRAM that they drive (R18: setup of
+# u_desc_cache.u_sram.read_address_n_q[3] at -1.60 ns on probe x1a, through
+# gates at the strip's foot; R16's worst path, into the same registers,
+# -1.069 ns).
 foreach inst [$block getInsts] {
-    if {![string match *u_pin_drv_addr1* [$inst getName]] && ![string match *u_pin_drv_csb1* [$inst getName]]} continue
+    if {![string match u_ring.*u_pin_drv_addr1* [$inst getName]] && ![string match u_ring.*u_pin_drv_csb1* [$inst getName]]} continue
     set driver [[[$inst findITerm A] getNet] getFirstOutput]
     if {$driver ne "NULL" && [is_register [$driver getInst]]} { dict set burst_members [[$driver getInst] getName] [$driver getInst] }
 }

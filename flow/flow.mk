@@ -131,8 +131,9 @@ check-floorplan: $(FLOW_BUILD)/3_1_global_place.odb scripts/check_floorplan.tcl
 	DATABASE=$< $(OPENROAD) scripts/check_floorplan.tcl
 
 # The same check on a copy with one ring macro turned, one inner burst
-# register moved into the logic and a row in the routing passage, which it
-# must reject for exactly those.
+# register moved into the logic, a descriptor cache register in the burst
+# column and a row in the routing passage, which it must reject for exactly
+# those.
 check-floorplan-bad: $(FLOW_BUILD)/3_1_global_place.odb
 	FLOW_BUILD=$(abspath $(FLOW_BUILD)) $(OPENROAD) flow/make_bad_floorplan.tcl
 	if DATABASE=$(FLOW_BUILD)/bad_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_floorplan_bad.log; then \
@@ -140,6 +141,7 @@ check-floorplan-bad: $(FLOW_BUILD)/3_1_global_place.odb
 	grep "FAIL  ring bank .* is R0 (MX)" $(FLOW_BUILD)/logs/check_floorplan_bad.log
 	grep "FAIL  .* burst unit registers, .* 1 others outside the burst regions" $(FLOW_BUILD)/logs/check_floorplan_bad.log
 	grep "FAIL  routing passage .* 1 rows over the strip's width" $(FLOW_BUILD)/logs/check_floorplan_bad.log
+	grep "FAIL  1 registers of other units in the burst regions" $(FLOW_BUILD)/logs/check_floorplan_bad.log
 
 # Picture of the placed design
 place-picture: $(FLOW_BUILD)/3_place.png

@@ -1,6 +1,7 @@
 # A copy of the placed design with one ring macro turned, one of the burst
-# unit's inner registers moved into the logic, and a row put back into the
-# routing passage, for check-floorplan-bad
+# unit's inner registers moved into the logic, a register of the descriptor
+# cache moved into the burst column, and a row put back into the routing
+# passage, for check-floorplan-bad
 
 set build $::env(FLOW_BUILD)
 read_db $build/3_1_global_place.odb
@@ -37,6 +38,14 @@ foreach inst [$block getInsts] {
     if {!$inner} continue
     $inst setLocation [expr {[$box xMin] - 2000000}] $y
     puts "Moved [$inst getName] west of the column"
+    break
+}
+
+# A descriptor cache register moved into the column
+foreach inst [$block getInsts] {
+    if {![string match u_desc_cache.* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+    $inst setLocation [expr {[$box xMin] + 20000}] [lindex [$inst getLocation] 1]
+    puts "Moved [$inst getName] into the column"
     break
 }
 

@@ -248,6 +248,18 @@ foreach inst [$block getInsts] {
     }
     if {$loads > 0 && $unit_loads == 0} { incr with_logic } else { incr outside }
 }
+# No other unit's register stands in the burst regions, save the ring's
+# read port registers, which the unit's loader drives.
+set foreign 0
+set foreign_example ""
+foreach inst [$block getInsts] {
+    if {[$inst findITerm CLK] eq "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set name [$inst getName]
+    if {[string match u_burst.* $name] || [string match u_ring.* $name] || ![in_boxes $inst $boxes]} continue
+    incr foreign
+    if {$foreign_example eq ""} { set foreign_example $name }
+}
+result [expr {$foreign == 0}] "$foreign registers of other units in the burst regions $foreign_example"
 if {$column ne "NULL"} {
     set box [lindex [$column getBoundaries] 0]
     result [expr {[$box xMin] > $ring_east && [$box xMax] == [$core xMax]}] [format "burst column from %.1f um to the core's east edge, east of the ring (%.1f um)" [um [$box xMin]] [um $ring_east]]
