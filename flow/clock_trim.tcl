@@ -18,7 +18,12 @@
 # that brings its mean nearer the median. Only pads go; no cell is added,
 # so an early group stays as it is. The nets of the removed pads change
 # their pins and are routed again with the stage's other changes, and the
-# stage's hold and setup repair follows on the new arrivals.
+# stage's hold and setup repair follows on the new arrivals. The caller
+# estimates and reads the parasitics again after a trim: without that, the
+# next repair stopped with EST-0104 (inconsistent parasitics state), in
+# build r34's first repair stage and in a probe on build r33's first repair
+# database, which repaired slew with them read again. Returns the number of
+# pads taken away.
 
 # A pad's names hold no escaped characters, so its pins are found by name.
 proc trim_pin_arrival {iterm} {

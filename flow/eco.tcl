@@ -140,7 +140,11 @@ set base_antennas [check_antennas]
 # the base's tree.
 if {$repair_mode ne "eco"} {
     source $repo/flow/clock_trim.tcl
-    clock_trim clk
+    if {[clock_trim clk]} {
+        estimate_parasitics -placement
+        foreach corner $corners { read_spef -corner $corner [dict get $spef $corner] }
+        report_state "after clock trim"
+    }
 }
 
 
