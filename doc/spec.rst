@@ -1890,8 +1890,9 @@ clock pins are on the south edge, and the ``hclk`` logic is a small region in
 the south.
 
 The burst unit is placed in a region of its own. Synthesis is flat, so the
-floorplan finds the unit from its registers (and the read port's pin
-registers, which its loader drives): every combinational cell whose loads are
+floorplan finds the unit from its registers (and the ring's read port pin
+registers, which its loader drives; the descriptor cache's read port
+registers stay with the logic, run R20): every combinational cell whose loads are
 all burst cells or PHY ports belongs to it. The column is as wide as the
 unit's cell area at the placement density, plus a quarter for repair buffers
 and the clock tree (124 um for 9,401 cells and 117,800 um2 of the frozen RTL).

@@ -301,6 +301,42 @@ routing.
      - not measured
      - 871 after the third antenna round
      - r17_r18_routing_passage.rst
+   * - R19
+     - R18's database to the first detailed route, repair stages of fec9fe7 and 47df796 (branch
+       commit d03dcb8; changed nets routed at no layer adjustment, clock trim), 8 threads (build r34)
+     - final stage and sign-off
+     - 64,066
+     - 49.8% (R18's placement)
+     - -1.41 on the first route; -1.160 at sign-off
+     - -47.3; -110.3
+     - met at ss, tt and ff at sign-off
+     - R18's
+     - 192 after the second repair, at the strip's east end; sign-off routing fails, 4 LVS shorts
+     - r19_r20_cache_read_port.rst
+   * - R20
+     - RTL 48ba8f7, floorplan of 5a95cd3 (descriptor cache read port with the logic), repair
+       stages of 47df796, 14 threads (build r35)
+     - final stage and sign-off; runs/signoff.csv
+     - 64,066 (build r33's synthesis, unchanged)
+     - 49.8% (sign-off's figure)
+     - -1.15 on the repaired global route; -1.05 on the first route; -0.825 at sign-off
+     - -124; -76.1; -12.0
+     - met at ss, tt and ff at sign-off
+     - 93 (20 rounds)
+     - 94 (first route); 133 after the second repair; sign-off 0 rules, LVS 0, DRC 0
+     - r19_r20_cache_read_port.rst
+   * - E4
+     - ECO script of d03dcb8 (changed nets routed at no layer adjustment) on R19's final database
+       (build r34), sign-off parasitics of R19
+     - ECO database, GDS; not signed off
+     - 75,887 (base cells)
+     -
+     - -1.16 before; -1.01 after (estimate)
+     - -110.3; -89.7 (estimate)
+     - met with 60 ps before the ECO; no hold buffer added
+     - not measured
+     - 33 after the ECO route and after two antenna rounds
+     - r19_r20_cache_read_port.rst
 
 The cell counts are those of the synthesized netlist (ABC's delay script,
 ``SYNTH_ARGS = -noabc``, no adder map), before scan, taps and repair. The

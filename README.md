@@ -9,7 +9,7 @@ slave on its own clock holds configuration and counters. It is one flat block in
 macros, to be closed at 83.33 MHz (`clk`, 12.0 ns) with a 62.5 MHz fabric clock (`hclk`), and a second
 revision, `athenry_bpe_eco`, repairs hold and slew on the routed base for the industrial stepping.
 
-![cells of run R18's final layout (flow/layout_picture.py on build r33's 6_final.def): the descriptor cache at the north-west with the AXI pins east of it, the logic in one block west of the staging ring's eight SRAMs with an empty strip along the west edge, the burst unit in its column at the PHY edge, its interface strip at the column's foot under bank 1 with a row-free passage between the strip and the lowest macro](runs/layout.png)
+![cells of run R20's final layout (flow/layout_picture.py on build r35's 6_final.def): the descriptor cache at the north-west with the AXI pins east of it, the logic in one block west of the staging ring's eight SRAMs with an empty strip along the west edge, the burst unit in its column at the PHY edge, its interface strip at the column's foot under bank 1 with a row-free passage between the strip and the lowest macro](runs/layout.png)
 
 ## Status
 
@@ -18,21 +18,25 @@ Neither revision is signed off. The figures below name their run; the run record
 - The RTL is at commit 48ba8f7 (allocations chained into one burst, boundary registers at the burst unit,
   one-entry intake reserve). Its bench, mutants and coverage figures are from `signoff run --only
   design,bench,mutants,coverage` on that RTL, and again from run R9's full sign-off.
-- Run R18 (build r33; RTL 48ba8f7, floorplan of 1251425, flow of 48fab56, signed off from main at
-  69a502c with `signoff run signoff/athenry_bpe.toml --record`; runs/signoff.csv holds its figures) is the
-  first with a clean layout: 0 router rule violations, 0 LVS shorts, 0 KLayout DRC findings and 0
-  antenna nets. Its floorplan stops the burst interface strip 20 um below the lowest macros' halo and cuts
-  the rows between (a routing passage where every routing, LVS and DRC finding of R16 lay), and places
-  the burst unit's 48 output registers with the logic beside their loads. Setup is met in `shift`
-  (+0.028 ns) and hold at ss, tt and ff. It ended `SIGNOFF FAIL` only because five rows of signoff/pending
-  named items that now pass (antenna, routing, LVS, DRC, shift setup; removed after the run); the items
-  that still fail are setup in `func` at ss, -2.064 ns (320 endpoints, TNS -91.4 ns, from
-  `u_regs.g_queue[2].index_q[7]` into the descriptor cache's `pick_queue_q`; worse than R16's -1.069 ns),
-  145 slew and 7 capacitance
-  pins at ss, and sign-off's clock skew figure, 0.626 ns against the project's 0.6 ns. The repairs after
-  detailed routing made its extracted slack worse (-1.41 ns on the first route, -2.39 ns after the first
-  repair stage): nets that they route again come back longer than estimated in the congested logic beside
-  the descriptor cache (runs/r17_r18_routing_passage.rst).
+- Run R20 (build r35; RTL 48ba8f7, floorplan of 5a95cd3, repair stages of 47df796, signed off from main at
+  47df796 with `signoff run signoff/athenry_bpe.toml --record`; runs/signoff.csv holds its figures) is the
+  best layout so far: routing, LVS, KLayout DRC and antennas clean; hold met at ss, tt and ff (+0.240,
+  +0.088, +0.047 ns); clock skew 0.582 ns at ss (`make clock-report` on its parasitics: PASS at every
+  corner); setup in `func` at ss -0.825 ns over 56 endpoints (TNS -12.0 ns; R18: -2.064 ns over 320), 10
+  slew and 2 capacitance pins at ss (R18: 145 and 7). It ended `SIGNOFF FAIL` because setup in `shift` at
+  ss missed by 0.059 ns on one path under the register bridge's 12 ns max_delay (R18: +0.028 ns), which
+  had no row in signoff/pending; the row is added, so the same database now reads OPEN on setup and
+  electrical. Its floorplan keeps the descriptor cache's read port registers with the logic (up to R18
+  they stood in the burst column, 2.9 mm from their SRAM), and its repair stages route their changed nets
+  at no layer adjustment and take clock pads away in front of late register groups on the extracted route
+  (runs/r19_r20_cache_read_port.rst).
+- Run R19 (build r34: R18's first route through the new repair stages, signed off from branch commit
+  d03dcb8 = fec9fe7 with the fix of 47df796): setup -1.160 / +0.115 ns, 29 slew pins, skew 0.426 ns; its
+  routing and LVS checks fail on 4 shorts where the interface strip meets the burst column.
+- Run R18 (build r33, signed off from main at 69a502c): the first clean layout; setup -2.064 / +0.028 ns,
+  145 slew pins, skew 0.626 ns. Its repair stages made the extracted slack worse (-1.41 ns on the first
+  route, -2.39 ns after the first repair stage), which R19 and R20 no longer do
+  (runs/r17_r18_routing_passage.rst).
 - Run R17 (build r32: R14's placement with the clock tree of 442af2f, signed off from branch commit
   73c41cc, which is 8753679 with the tie change of 48fab56 to flow/eco.tcl): setup -1.971 / -0.088 ns, 191 slew pins, 0 antenna nets, 41 router violations, 5 LVS shorts
   and 3 DRC findings, all at the strip's corner, which it still has; clock skew 0.524 ns. An ECO trial on
@@ -59,12 +63,12 @@ Neither revision is signed off. The figures below name their run; the run record
 
 | target (specification) | limit | measured | source |
 | --- | --- | --- | --- |
-| setup, every mode, 360 ps uncertainty, ss 1.60 V 100 C, 5% OCV | slack >= 0 | R18: -2.064 ns (func, ss, 320 endpoints, TNS -91.4 ns), +0.028 ns (shift). R17: -1.971 / -0.088 ns. R16: -1.069 / -0.010 ns | R18, R17 and R16 sign-off |
-| hold, base revision, 40 ps, ss, tt and ff | slack >= 0 | R18: +0.278, +0.110, +0.049 ns. R17: +0.243, +0.088, +0.050 ns. R16: met | R18, R17 and R16 sign-off |
-| max transition, data / clock | 1.5 ns / 0.5 ns (150 ps at tt) | R18: data 145 pins over at ss (worst 3.958 ns), 12 at tt, 5 at ff; capacitance 7 pins at ss, 3 at tt, 1 at ff; clock pins at tt within 150 ps (`clocks` passes). R17: 191 / 41 data pins. R16: 239 / 10 | R18, R17 and R16 sign-off |
-| clock skew | 0.6 ns | R18, `make clock-report` on sign-off's parasitics: 0.626 / 0.292 / 0.198 ns at ss / tt / ff, FAIL at ss by 26 ps (the latest registers sit behind the register file's clock gates, 4.735 ns against a mean of 4.305 ns); sign-off's figure 0.626 ns. R17 (same tree, R14's placement): 0.524 ns, insertion 4.20 ns. R16: 0.702 ns. Build r32's first route, extracted by `flow/extract.tcl`: 0.524 / 0.260 / 0.181 ns at ss / tt / ff, `scripts/clock_report.tcl` PASS | R18, R17 and R16 sign-off; `scripts/clock_report.tcl` (`make clock-report`) |
-| port registers from the mean clock arrival | sign-off's 0.5 ns window | within the window at every corner after routing (R18: 0.196 ns; R17: 0.244 ns; `clocks` port_skew items pass) | R18 and R17 sign-off |
-| static IR drop per rail, 6 mW per SRAM | 3% | R18: 0.96% (worst rail); R17: 0.95%; R16: 0.90% (vccd1), 0.95% (vssd1) | R18, R17 and R16 sign-off |
+| setup, every mode, 360 ps uncertainty, ss 1.60 V 100 C, 5% OCV | slack >= 0 | R20: -0.825 ns (func, ss, 56 endpoints, TNS -12.0 ns), -0.059 ns (shift, one path under the register bridge's 12 ns max_delay). R19: -1.160 / +0.115 ns. R18: -2.064 / +0.028 ns | R20, R19 and R18 sign-off |
+| hold, base revision, 40 ps, ss, tt and ff | slack >= 0 | R20: +0.240, +0.088, +0.047 ns. R19: +0.280, +0.112, +0.049 ns. R18: +0.278, +0.110, +0.049 ns | R20, R19 and R18 sign-off |
+| max transition, data / clock | 1.5 ns / 0.5 ns (150 ps at tt) | R20: data 10 pins over at ss (worst 1.901 ns), capacitance 2 pins at ss; clock pins at tt within 150 ps (`clocks` passes). R19: 29 / 5 pins. R18: 145 / 7 pins at ss | R20, R19 and R18 sign-off |
+| clock skew | 0.6 ns | R20, `make clock-report` on sign-off's parasitics: 0.582 / 0.363 / 0.224 ns at ss / tt / ff, PASS (sign-off's figure 0.582 ns). R19: 0.426 / 0.331 / 0.221 ns, PASS. R18, before the repair stages' clock trim: 0.626 ns at ss, FAIL | `scripts/clock_report.tcl` (`make clock-report`); R20, R19 and R18 sign-off |
+| port registers from the mean clock arrival | sign-off's 0.5 ns window | within the window at every corner after routing (R20: 0.240 ns at ss; R19: 0.159 ns; R18: 0.196 ns; `clocks` port_skew items pass) | R20, R19 and R18 sign-off |
+| static IR drop per rail, 6 mW per SRAM | 3% | R20: 0.92% (vccd1), 0.96% (vssd1); R19 and R18: 0.96% worst rail | R20, R19 and R18 sign-off |
 | die area | at most 7,250,000 um2 (locked outline) | 7.233 mm2 (3293.6 x 2196.0 um) | R9 |
 | utilization (cells, taps and macros over the core) | 45% | 46.1% (R9 placed database; the capped outline gives the chained RTL's cells a little more than 45%) | `scripts/check_floorplan.tcl` |
 | die aspect | width 1.5 x height | 3293.6 x 2196.0 um, 1.4998 | R9 floorplan |
@@ -75,12 +79,12 @@ Neither revision is signed off. The figures below name their run; the run record
 | allocation accepted to first payload AR | at most 6 cycles | 6, asserted (the limit) | bench, test=latency |
 | mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | signoff --only mutants, RTL 48ba8f7, bench of this commit |
 | coverage, lines / branches | 90% / 90% | 99.7% / 99.4% | signoff --only coverage, RTL 48ba8f7 |
-| DRC, LVS, antennas | clean | R18: clean (0 router rule violations, 0 LVS shorts, 0 antenna nets, KLayout DRC 0). R17: 41, 5, 0, 3. R16: 118, 6, 1, 2 | R18, R17 and R16 sign-off |
-| gate-level bench on the final netlist | every run passes | 24 of 24 runs pass on R18's, R17's and R16's final netlists | R18, R17 and R16 sign-off |
-| equivalence to the RTL / to the synthesized netlist | proved | `rtl`: passes on R9 to R18, 34 of 46,311 compare points (grant-table end positions) rest on 20,000 random cycles, not a proof; `equiv`: proved | R18 and earlier sign-off |
-| scan shift through every chain | all 12 chains | 12 of 12, 15,075 registers, 0 mismatches, `scan_out` at 0 with `scan_mode` at 0, on R18's, R16's and R14's final netlists (R18: SCAN SHIFT PASS, 2,744 shift steps at 40 ns) | `make scan-shift` |
+| DRC, LVS, antennas | clean | R20: clean (0 router rule violations, 0 LVS shorts, 0 antenna nets, KLayout DRC 0). R19: routing fails, 4 LVS shorts at the strip's east end, DRC and antennas clean. R18: clean | R20, R19 and R18 sign-off |
+| gate-level bench on the final netlist | every run passes | 24 of 24 runs pass on R20's, R19's and R18's final netlists | R20, R19 and R18 sign-off |
+| equivalence to the RTL / to the synthesized netlist | proved | `rtl`: passes on R9 to R20, 34 of 46,311 compare points (grant-table end positions) rest on 20,000 random cycles, not a proof; `equiv`: proved | R20 and earlier sign-off |
+| scan shift through every chain | all 12 chains | 12 of 12, 15,075 registers, 0 mismatches, `scan_out` at 0 with `scan_mode` at 0, on R20's, R18's, R16's and R14's final netlists (R20: SCAN SHIFT PASS) | `make scan-shift` |
 | no X or Z on control outputs after each reset | none | 389 samples of 8 outputs, none unknown, on RTL 48ba8f7 | `make reset-x` |
-| ECO revision: hold 60 ps, slew 1.0 ns, setup kept, at most 3% added, 2% resized or moved, hold buffers under 8% | as stated | trial E3 on R17: hold with 60 ps met before the ECO, 4,228 pins (632 nets) over 1.0 ns; 273 added (0.36%), 1,123 resized and 432 moved (2.04% of 76,200 cells); its reroute did not converge (871 router violations, stopped), not signed off. E2 on R14: 14,178 pins over 1.0 ns; 0.76% added, 5.3% resized or moved | E3, E2, E1 |
+| ECO revision: hold 60 ps, slew 1.0 ns, setup kept, at most 3% added, 2% resized or moved, hold buffers under 8% | as stated | trial E4 on R19: hold with 60 ps met before the ECO, 3,476 pins over 1.0 ns; 233 added (0.31%), 1,133 resized and 421 moved (2.05% of 75,887 cells); its reroute converged to 33 router violations and no antenna net; hold buffers 0.28% of cell area; not signed off. E3 on R17: 2.04%, reroute did not converge | E4, E3 |
 
 ## What is closed and what is open
 
@@ -93,39 +97,36 @@ and every grant-table rank filled; mutants and coverage above their bars; the `s
 unit in its own column; a clock trunk with far fewer balance buffers; hold repair at three corners; views
 at three corners (`make views`, run on R14's final database) and for the ECO revision (`make eco-views`);
 stage rebuilds by content; the ECO script, its sign-off configuration and its hold-buffer check;
-doc/integration.rst. Measured on run R18's final layout and passing: routing (no rule violation), LVS,
+doc/integration.rst. Measured on run R20's final layout and passing: routing (no rule violation), LVS,
 KLayout DRC and antennas; the gate-level bench (24 of 24), the `rtl` and `equiv` checks, power, IR drop,
-the port-register window, crossings, hold at ss, tt and ff, setup in `shift`, and clock-pin slew at tt;
-`make scan-shift` traced all twelve chains. The floorplan keeps a routing passage between the burst
-interface strip and the lowest macros, and places the burst unit's output registers with the logic. The main repair runs on the global route's parasitics, and the repair stages after
-detailed routing route only the nets that they change, with the extraction in its own process.
+the port-register window, crossings, hold at ss, tt and ff, clock-pin slew at tt, and clock skew within
+0.6 ns at ss, tt and ff (`make clock-report`); `make scan-shift` traced all twelve chains. The floorplan
+keeps a routing passage between the burst interface strip and the lowest macros, places the burst unit's
+output registers with the logic and keeps other units' registers out of the burst regions. The main
+repair runs on the global route's parasitics; the repair stages after detailed routing route only the
+nets that they change, at no layer adjustment, with the extraction in its own process, and take clock
+pads away in front of late register groups.
 
 Open, each with its figure in signoff/pending or the run records:
-- No layout of the current RTL is signed off. Run R18's sign-off (main at 69a502c, build r33) fails on
-  setup in `func` at ss (-2.064 ns, 320 endpoints), 145 slew and 7 capacitance pins at ss, and five rows
-  of signoff/pending that named items that now pass (removed after the run; the next run shows whether it
-  is then `SIGNOFF OPEN`). Its routing, LVS, DRC and antenna checks are clean.
-- The repairs after detailed routing estimate their changed nets 1 to 2 ns better than the next
-  extraction shows. On R18 the first route read -1.41 ns, the first repair stage -2.39 ns and the second
-  -2.06 ns, each estimating about -0.6 ns; the worst register's Q net went from 61 fF to 246 fF when the
-  second stage routed it again. The nets that a stage routes again (its changed nets and about 800 whose
-  wires the router cannot read back) pass through congested logic beside the descriptor cache, where the
-  global route ends with congestion and the first detailed route's violations lay. The placer's
-  routability mode made it worse (probe rd on R18's floorplan: first global route overflow 2,640 against
-  87, tree repair -1.63 ns against -0.65 ns; rejected). Next: a lower placement density for that logic,
-  and a repair whose rerouted nets stay near their estimates. Keeping the ~800 nets with flush-ended
-  wires that each stage routes again without having changed them was tried and reverted: they read back without a violation on a fresh
-  global route (probe read), but a first repair stage that kept them with their old guides left 4,599
-  router violations (build r33b; R18's stage: 26).
-- Clock skew: sign-off's figure on R18 is 0.626 ns against the project's 0.6 ns (R17, the same tree on
-  R14's placement: 0.524 ns). Insertion is about 4.3 ns at ss against the specification's 2.5 ns aim.
+- No layout of the current RTL is signed off. Run R20 (main at 47df796, build r35) misses setup at ss in
+  `func` by 0.825 ns (56 endpoints, TNS -12.0 ns, from `u_regs.g_queue[3].index_q[10]`, a size-1 register
+  whose Q net is 145 fF, into the descriptor cache's `pick_queue_q`) and in `shift` by 0.059 ns (one path
+  under the register bridge's 12 ns max_delay, not yet worked on), and has 10 slew and 2 capacitance pins
+  over at ss; all are in signoff/pending. Its second repair stage estimated -0.022 ns, so about 0.8 ns
+  still comes from nets in the logic between the register file and the descriptor cache whose routes
+  come out longer than their estimates.
+- The corner where the interface strip's east end meets the burst column holds the diodes of the long
+  link nets (331 in 60 by 70 um on R20's first route). R20 passed routing and LVS there, but its router
+  left 133 violations that sign-off's checks did not report, and R19 failed routing and LVS there (4
+  shorts). Repeaters on the link nets or link registers spread along the strip would take the diodes
+  away; not done.
+- Insertion delay is about 4.2 ns at ss against the specification's 2.5 ns aim.
 - The intake's syndrome paths (alloc pins to `alloc_ready`) miss setup at placement by 1.5 ns in R3.
-- The ECO revision has not been run on a base that meets its own targets. Its trial on R17 (E3, a base
-  repaired to 0.975 ns) resized 1,123 cells and moved 432, 2.04% against the 2% budget (E2 on R14: 5.3%),
-  and its reroute did not converge (871 router violations after three antenna rounds, on a base that
-  still had the strip's corner; stopped). `signoff/athenry_bpe_eco.toml` counts its budgets against R18's
-  base (75,993 cells, by `scripts/hold_buffer_share.tcl`); `make hold-buffer-share` now fails when that
-  count is not the base's (seen to fail on R16's database against the old count of 68,267).
+- The ECO revision has not been run on a base that meets its own targets. Its trial on R19 (E4) is
+  recorded in runs/r19_r20_cache_read_port.rst; on R17 (E3) it resized 1,123 cells and moved 432, 2.04%
+  against the 2% budget, and its reroute did not converge. `signoff/athenry_bpe_eco.toml` counts its
+  budgets against R20's base (76,023 cells, by `scripts/hold_buffer_share.tcl`), and `make
+  hold-buffer-share` fails when that count is not the base's.
 - Three weaknesses of the chained RTL, not shown by a bench test: an idle scheduler can take an
   unchained grant as a new opener while the current burst's chain is still arriving, the silencing after a
   flag ends at the burst boundary, and a flag applied in the cycle in which a rewind's execution starts
@@ -134,9 +135,10 @@ Open, each with its figure in signoff/pending or the run records:
 - Three mutants survive: two are equivalent (an inverted clock on one fetch-position gate, the
   `grant_read_q` value after a rewind) and one moves a rewind's execution one cycle earlier, which the
   specification does not fix (doc/design_review.rst, section Surviving mutants).
-- CI: clean-clone dry runs of `.ci/run` on commits 40c8195, ef688e7 and 15bf869 passed in 5 min 51 s,
-  6 min 39 s (beside two OpenROAD runs) and 5 min 47 s; the 20-minute aim is met. Its floorplan check now also holds the burst unit's output registers with the logic and the routing
-  passage over the strip, and its bad input fails on each.
+- CI: a clean-clone dry run of `.ci/run` on commit 47df796 passed in 5 min 49 s (beside two OpenROAD
+  runs); the 20-minute aim is met. Its floorplan check holds the burst unit's output registers with the
+  logic, the routing passage over the strip, and no other unit's register in the burst regions; its bad
+  input fails on each.
 - Release 1.0 is not declared.
 
 ## Building and testing
@@ -152,7 +154,8 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run signoff/athenry_bpe.toml --only lock,design,bench,mutants,coverage`, the flow from
 synthesis through global placement with its own checks, `signoff run --early` on the placed database, and
 the floorplan and scan check (`scripts/check_floorplan.tcl`), once on the placed design and once on a
-database with a turned macro, which it must reject.
+database with a turned macro, a burst register moved out of its column, a descriptor cache register
+moved into it and a row in the routing passage, which it must reject for each.
 
 Other targets: `make model` (the protocol models, outside CI), `make bench`, `make synth`,
 `make floorplan`, `make place`, `make cts`, `make route`, `make final` (the repair on the detailed
