@@ -25,8 +25,8 @@ Neither revision is signed off. The figures below name their run; the run record
   corner); setup in `func` at ss -0.825 ns over 56 endpoints (TNS -12.0 ns; R18: -2.064 ns over 320), 10
   slew and 2 capacitance pins at ss (R18: 145 and 7). It ended `SIGNOFF FAIL` because setup in `shift` at
   ss missed by 0.059 ns on one path under the register bridge's 12 ns max_delay (R18: +0.028 ns), which
-  had no row in signoff/pending; the row is added, so the same database now reads OPEN on setup and
-  electrical. Its floorplan keeps the descriptor cache's read port registers with the logic (up to R18
+  had no row in signoff/pending; with the row added, `signoff run --only slack,electrical` on the same
+  database reads OPEN on both (`SIGNOFF PARTIAL`, every other check as in the full run). Its floorplan keeps the descriptor cache's read port registers with the logic (up to R18
   they stood in the burst column, 2.9 mm from their SRAM), and its repair stages route their changed nets
   at no layer adjustment and take clock pads away in front of late register groups on the extracted route
   (runs/r19_r20_cache_read_port.rst).
@@ -135,8 +135,8 @@ Open, each with its figure in signoff/pending or the run records:
 - Three mutants survive: two are equivalent (an inverted clock on one fetch-position gate, the
   `grant_read_q` value after a rewind) and one moves a rewind's execution one cycle earlier, which the
   specification does not fix (doc/design_review.rst, section Surviving mutants).
-- CI: a clean-clone dry run of `.ci/run` on commit 47df796 passed in 5 min 49 s (beside two OpenROAD
-  runs); the 20-minute aim is met. Its floorplan check holds the burst unit's output registers with the
+- CI: clean-clone dry runs of `.ci/run` on commits 47df796 and 5e99874 passed in 5 min 49 s and 5 min
+  25 s (each beside other runs); the 20-minute aim is met. Its floorplan check holds the burst unit's output registers with the
   logic, the routing passage over the strip, and no other unit's register in the burst regions; its bad
   input fails on each.
 - Release 1.0 is not declared.
