@@ -158,6 +158,14 @@ if {$repair_mode ne "eco"} {
 # once more behind it.
 set_dont_use $delay_cells
 if {$repair_mode eq "eco"} {
+    # Driver buffers first
+    # The revision may add 3% of the cells but resize or move only 2%. On
+    # run R20, repair_design alone resized 1,175 cells and moved 432
+    # (2.11%, trial E5). With a buffer at the driver of each net over the
+    # limit first, it resized 752 and moved 251 (1.32%), for 668 cells added
+    # (trial E6).
+    puts "ECO: [eco_buffer_drivers $reports/eco_slew_first.rpt slew_first] driver buffers first"
+    report_state "after driver buffers"
     repair_design -slew_margin 10 -cap_margin 10
 } elseif {$repair_mode eq "polish"} {
     repair_design -slew_margin $polish_margin -cap_margin $polish_margin
