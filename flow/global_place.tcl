@@ -20,19 +20,15 @@ foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
 }
 
-# Timing driven, by net weights only. At three overflows the placer times
-# the design, with the resizer's buffers in place virtually, and weights the
-# nets of the worst paths; the buffers are taken out again
-# (-keep_resize_below_overflow 0), because buffers that the timing-driven
-# steps keep belong to no region, and the placer then spread them over the
-# whole die: with the interface strip, the top level never converged
-# (overflow 0.5 after 1,600 iterations, wire length 40 m against 5 m). At the
-# placer's six default overflows the weights took 48 minutes against 4 for
-# wire length alone. Placed on wire length alone, run R20 failed setup at ss
-# on paths that placement had drawn long: the PHY schedule handshake
-# (phy_sched_ready to offer_q and committed_q) through cells at the foot of
-# the burst column, 880 um from the pin, and register file outputs into the
-# descriptor cache's queue pick (runs/r19_r20_cache_read_port.rst).
+# Wire length only. Buffers that the timing-driven steps insert belong to no
+# region, and the placer then spread them over the whole die: with the
+# interface strip, the top level never converged (overflow 0.5 after 1,600
+# iterations, wire length 40 m against 5 m). With the steps weighting nets
+# only, placement took 48 minutes against 4 without them, for the same wire
+# length (9.78 against 9.75 m), so repair and timing wait for the stages
+# after placement. Run R21, weighted at three overflows (39 minutes), was
+# better after the tree's repair (-0.552 ns against -0.623 ns) but signed
+# off 0.67 ns worse than R20 at ss, with clock pins over 150 ps at tt.
 #
 # Each cell counts one site wider on either side. Without it the detailed
 # router's last violations lay in the bins of 53 to 66% cell density (run
@@ -41,8 +37,7 @@ foreach blockage [$block getBlockages] {
 # detailed routing 62,049 and 34,509 violations after its first two passes
 # (R9: 85,999 and 58,058), for -0.836 ns after the tree's repair (R9:
 # -0.413 ns; probe r26, runs/r9_cache_west.rst).
-global_placement -timing_driven -keep_resize_below_overflow 0 -timing_driven_net_reweight_overflow {64 40 20} \
-    -density $place_density -pad_left 1 -pad_right 1
+global_placement -density $place_density -pad_left 1 -pad_right 1
 
 foreach blockage $blockages {
     lassign $blockage x0 y0 x1 y1 soft

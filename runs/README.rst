@@ -337,6 +337,43 @@ routing.
      - not measured
      - 33 after the ECO route and after two antenna rounds
      - r19_r20_cache_read_port.rst
+   * - R21
+     - R20's netlist, floorplan and grid, global placement with timing-driven net weights at
+       three overflows, every later stage of cdc7b0d, 14 threads (build r36)
+     - final stage and sign-off; runs/signoff.csv
+     - 64,066 (build r33's synthesis, unchanged)
+     - sign-off's figure in runs/signoff.csv
+     - -0.552 after the tree's repair; -1.30 on the repaired global route; -1.64 on the first route;
+       -1.491 at sign-off
+     - -55; -39; not read; -15.75
+     - met at ss, tt and ff at sign-off
+     - not read
+     - 85 (first route); 6 after the second repair; sign-off 0 rules, LVS 0
+     - r21_timing_driven_placement.rst
+   * - E5
+     - ECO script of cdc7b0d's parent (``repair_design`` alone) on R20's final database (build r35),
+       sign-off parasitics of R20, 6 threads
+     - stopped before the ECO route
+     - 76,023 (base cells)
+     -
+     - -0.83 before (estimate)
+     - not read
+     - not read
+     - not measured
+     - not routed
+     - r21_timing_driven_placement.rst
+   * - E6
+     - the same with a ``buf_8`` at the driver of each net over 1.0 ns first (probe copy of the
+       script, as landed in cdc7b0d), 6 threads
+     - ECO database; not signed off
+     - 76,023 (base cells)
+     -
+     - -0.83 before; -0.58 after (estimate)
+     - not read
+     - met with 60 ps after the ECO (estimate)
+     - not measured
+     - 5 after the ECO route and three antenna rounds
+     - r21_timing_driven_placement.rst
 
 The cell counts are those of the synthesized netlist (ABC's delay script,
 ``SYNTH_ARGS = -noabc``, no adder map), before scan, taps and repair. The

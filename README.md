@@ -19,9 +19,8 @@ Neither revision is signed off. The figures below name their run; the run record
   one-entry intake reserve). Its bench, mutants and coverage figures are from `signoff run --only
   design,bench,mutants,coverage` on that RTL, and again from run R9's full sign-off.
 - Run R20 (build r35; RTL 48ba8f7, floorplan of 5a95cd3, repair stages of 47df796, signed off from main at
-  47df796 with `signoff run signoff/athenry_bpe.toml --record`; runs/signoff.csv holds its figures) is the
-  best layout so far: routing, LVS, KLayout DRC and antennas clean; hold met at ss, tt and ff (+0.240,
-  +0.088, +0.047 ns); clock skew 0.582 ns at ss (`make clock-report` on its parasitics: PASS at every
+  47df796 with `signoff run signoff/athenry_bpe.toml --record`) is the best layout so far: routing, LVS,
+  KLayout DRC and antennas clean; hold met at ss, tt and ff (+0.240, +0.088, +0.047 ns); clock skew 0.582 ns at ss (`make clock-report` on its parasitics: PASS at every
   corner); setup in `func` at ss -0.825 ns over 56 endpoints (TNS -12.0 ns; R18: -2.064 ns over 320), 10
   slew and 2 capacitance pins at ss (R18: 145 and 7). It ended `SIGNOFF FAIL` because setup in `shift` at
   ss missed by 0.059 ns on one path under the register bridge's 12 ns max_delay (R18: +0.028 ns), which
@@ -30,6 +29,14 @@ Neither revision is signed off. The figures below name their run; the run record
   they stood in the burst column, 2.9 mm from their SRAM), and its repair stages route their changed nets
   at no layer adjustment and take clock pads away in front of late register groups on the extracted route
   (runs/r19_r20_cache_read_port.rst).
+- Run R21 (build r36; R20's netlist and floorplan placed with timing-driven net weights, every later stage
+  of cdc7b0d, signed off from main at cdc7b0d with `--record`; runs/signoff.csv holds its figures) was
+  better than R20 after the tree's repair (-0.552 ns, TNS -55 ns, against -0.623 ns and -215 ns) but
+  signed off worse: setup -1.491 ns in `func` (37 endpoints, TNS -15.75 ns) and -0.109 ns in `shift`, 9
+  slew and 3 capacitance pins at ss, and 9 clock pins over 150 ps at tt (`SIGNOFF FAIL` on `clocks`);
+  routing, LVS, KLayout DRC and antennas clean. Its worst path runs from the descriptor cache's pick
+  register beside the cache's SRAM to logic 650 um south of it, beside the register file, and back. Placement went back to wire length
+  alone after it, which also brings CI back from 51 minutes (runs/r21_timing_driven_placement.rst).
 - Run R19 (build r34: R18's first route through the new repair stages, signed off from branch commit
   d03dcb8 = fec9fe7 with the fix of 47df796): setup -1.160 / +0.115 ns, 29 slew pins, skew 0.426 ns; its
   routing and LVS checks fail on 4 shorts where the interface strip meets the burst column.
@@ -53,6 +60,11 @@ Neither revision is signed off. The figures below name their run; the run record
   -3.483 / -0.418 ns, 695 slew pins, 4 antenna nets, 191 router violations, 5 LVS shorts and 20 DRC
   findings.
 - Runs R1 to R8 (RTL before 48ba8f7 or earlier floorplans) are recorded in runs/.
+- The ECO revision now buffers the driver of each net over 1.0 ns before `repair_design`. On R20's final
+  layout (trial E6) that added 668 cells (0.88%) and resized 752 and moved 251 (1.32%, within the 2%
+  budget), against 1,175 resized and 432 moved (2.11%) with `repair_design` alone (E5); its route of the
+  changed nets ended with 5 router violations and no antenna net, and hold buffers are 0.33% of cell area.
+  E6 ran from a probe copy of the script at 6 threads and is not signed off, since R20 misses setup.
 - The ECO revision has its script, configuration, hold-buffer check and views (`make eco-views`). Trials on
   R2's database (E1) and on R14's (E2) measured the script, not the revision (runs/e1_eco_trial.rst,
   runs/e2_eco_trial_r14.rst): on R14, hold with 60 ps was already met, 14,178 pins were over 1.0 ns, and
@@ -63,7 +75,7 @@ Neither revision is signed off. The figures below name their run; the run record
 
 | target (specification) | limit | measured | source |
 | --- | --- | --- | --- |
-| setup, every mode, 360 ps uncertainty, ss 1.60 V 100 C, 5% OCV | slack >= 0 | R20: -0.825 ns (func, ss, 56 endpoints, TNS -12.0 ns), -0.059 ns (shift, one path under the register bridge's 12 ns max_delay). R19: -1.160 / +0.115 ns. R18: -2.064 / +0.028 ns | R20, R19 and R18 sign-off |
+| setup, every mode, 360 ps uncertainty, ss 1.60 V 100 C, 5% OCV | slack >= 0 | R20: -0.825 ns (func, ss, 56 endpoints, TNS -12.0 ns), -0.059 ns (shift, one path under the register bridge's 12 ns max_delay). R21: -1.491 / -0.109 ns. R19: -1.160 / +0.115 ns. R18: -2.064 / +0.028 ns | R21, R20, R19 and R18 sign-off |
 | hold, base revision, 40 ps, ss, tt and ff | slack >= 0 | R20: +0.240, +0.088, +0.047 ns. R19: +0.280, +0.112, +0.049 ns. R18: +0.278, +0.110, +0.049 ns | R20, R19 and R18 sign-off |
 | max transition, data / clock | 1.5 ns / 0.5 ns (150 ps at tt) | R20: data 10 pins over at ss (worst 1.901 ns), capacitance 2 pins at ss; clock pins at tt within 150 ps (`clocks` passes). R19: 29 / 5 pins. R18: 145 / 7 pins at ss | R20, R19 and R18 sign-off |
 | clock skew | 0.6 ns | R20, `make clock-report` on sign-off's parasitics: 0.582 / 0.363 / 0.224 ns at ss / tt / ff, PASS (sign-off's figure 0.582 ns). R19: 0.426 / 0.331 / 0.221 ns, PASS. R18, before the repair stages' clock trim: 0.626 ns at ss, FAIL | `scripts/clock_report.tcl` (`make clock-report`); R20, R19 and R18 sign-off |
@@ -84,7 +96,7 @@ Neither revision is signed off. The figures below name their run; the run record
 | equivalence to the RTL / to the synthesized netlist | proved | `rtl`: passes on R9 to R20, 34 of 46,311 compare points (grant-table end positions) rest on 20,000 random cycles, not a proof; `equiv`: proved | R20 and earlier sign-off |
 | scan shift through every chain | all 12 chains | 12 of 12, 15,075 registers, 0 mismatches, `scan_out` at 0 with `scan_mode` at 0, on R20's, R18's, R16's and R14's final netlists (R20: SCAN SHIFT PASS) | `make scan-shift` |
 | no X or Z on control outputs after each reset | none | 389 samples of 8 outputs, none unknown, on RTL 48ba8f7 | `make reset-x` |
-| ECO revision: hold 60 ps, slew 1.0 ns, setup kept, at most 3% added, 2% resized or moved, hold buffers under 8% | as stated | trial E4 on R19: hold with 60 ps met before the ECO, 3,476 pins over 1.0 ns; 233 added (0.31%), 1,133 resized and 421 moved (2.05% of 75,887 cells); its reroute converged to 33 router violations and no antenna net; hold buffers 0.28% of cell area; not signed off. E3 on R17: 2.04%, reroute did not converge | E4, E3 |
+| ECO revision: hold 60 ps, slew 1.0 ns, setup kept, at most 3% added, 2% resized or moved, hold buffers under 8% | as stated | trial E6 on R20, driver buffers first: 668 added (0.88%), 752 resized and 251 moved (1.32% of 76,023 cells), 5 router violations and no antenna net after its route, hold buffers 0.33% of cell area; not signed off. E5 on R20, `repair_design` alone: 2.11%. Trial E4 on R19: hold with 60 ps met before the ECO, 3,476 pins over 1.0 ns; 233 added (0.31%), 1,133 resized and 421 moved (2.05% of 75,887 cells); its reroute converged to 33 router violations and no antenna net; hold buffers 0.28% of cell area; not signed off. E3 on R17: 2.04%, reroute did not converge | E6, E5, E4, E3 |
 
 ## What is closed and what is open
 
@@ -114,7 +126,10 @@ Open, each with its figure in signoff/pending or the run records:
   under the register bridge's 12 ns max_delay, not yet worked on), and has 10 slew and 2 capacitance pins
   over at ss; all are in signoff/pending. Its second repair stage estimated -0.022 ns, so about 0.8 ns
   still comes from nets in the logic between the register file and the descriptor cache whose routes
-  come out longer than their estimates.
+  come out longer than their estimates. Timing-driven placement (R21) did not help once routed: the
+  descriptor cache's pick and candidate registers stand beside its SRAM and their logic 650 um away
+  beside the register file, so its worst paths cross that distance twice. Next: a register stage
+  between the queue pick and the candidate count in the RTL, or a placement region for that logic.
 - The corner where the interface strip's east end meets the burst column holds the diodes of the long
   link nets (331 in 60 by 70 um on R20's first route). R20 passed routing and LVS there, but its router
   left 133 violations that sign-off's checks did not report, and R19 failed routing and LVS there (4
@@ -122,9 +137,10 @@ Open, each with its figure in signoff/pending or the run records:
   away; not done.
 - Insertion delay is about 4.2 ns at ss against the specification's 2.5 ns aim.
 - The intake's syndrome paths (alloc pins to `alloc_ready`) miss setup at placement by 1.5 ns in R3.
-- The ECO revision has not been run on a base that meets its own targets. Its trial on R19 (E4) is
-  recorded in runs/r19_r20_cache_read_port.rst; on R17 (E3) it resized 1,123 cells and moved 432, 2.04%
-  against the 2% budget, and its reroute did not converge. `signoff/athenry_bpe_eco.toml` counts its
+- The ECO revision has not been run on a base that meets its own targets. With driver buffers first it
+  fits its budgets on R20 (E6, runs/r21_timing_driven_placement.rst); its earlier trials on R19 (E4,
+  2.05%) and R17 (E3, 2.04%, reroute did not converge) are in runs/r19_r20_cache_read_port.rst and
+  runs/r17_r18_routing_passage.rst. `signoff/athenry_bpe_eco.toml` counts its
   budgets against R20's base (76,023 cells, by `scripts/hold_buffer_share.tcl`), and `make
   hold-buffer-share` fails when that count is not the base's.
 - Three weaknesses of the chained RTL, not shown by a bench test: an idle scheduler can take an
