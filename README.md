@@ -151,10 +151,11 @@ Open, each with its figure in signoff/pending or the run records:
 - Three mutants survive: two are equivalent (an inverted clock on one fetch-position gate, the
   `grant_read_q` value after a rewind) and one moves a rewind's execution one cycle earlier, which the
   specification does not fix (doc/design_review.rst, section Surviving mutants).
-- CI: clean-clone dry runs of `.ci/run` on commits 47df796 and 5e99874 passed in 5 min 49 s and 5 min
-  25 s (each beside other runs); the 20-minute aim is met. Its floorplan check holds the burst unit's output registers with the
-  logic, the routing passage over the strip, and no other unit's register in the burst regions; its bad
-  input fails on each.
+- CI: clean-clone dry runs of `.ci/run` on commits 8ec1b10 and 5e99874 passed in 5 min 14 s and 5 min
+  25 s; on cdc7b0d, whose placement was timing driven, it passed in 50 min 48 s beside other runs. The
+  20-minute aim is met with placement on wire length. Its floorplan check holds the burst unit's output
+  registers with the logic, the routing passage over the strip, and no other unit's register in the burst
+  regions; its bad input fails on each.
 - Release 1.0 is not declared.
 
 ## Building and testing
