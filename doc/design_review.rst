@@ -77,13 +77,12 @@ Plan review
      - SRAM address and mask pins allow 40 ps of transition; repair with
        buffers left about 160 violations.
      - high
-     - Each such pin has its own ``inv_16`` driver placed at the pin by the
-       floorplan script and kept through repair and ECO.
-     - sign-off electrical checks at the slow corner on the routed design:
-       196 pins at about 0.23 ns against the 40 ps limit (run R2), which
-       no cell meets, so they are now listed under ``[[timing.macro_pin]]``
-       and held to the SDC's 1.5 ns; CI placement check of driver
-       distance: pass (run R2)
+     - Each such pin has its own ``clkinv_16`` driver, fed by a ``buf_16``,
+       placed at the pin by the floorplan script ahead of every other pin
+       cell and kept through repair and ECO.
+     - sign-off electrical checks at the slow corner on the routed design,
+       against the kit's 40 ps: see the README and signoff/pending for the
+       latest run's figure; CI placement check of driver distance: pass
    * - R8
      - A capture flop 150 um from a read pin loads it with about 34 fF
        against 27.56 fF.

@@ -256,7 +256,7 @@ tapcell -distance $tap_distance -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Cells at the macro pins
-# Each address, select and mask pin has its own inv_16, each write data pin
+# Each address, select and mask pin has its own clkinv_16, each write data pin
 # its data register and each read data pin its capture register. All go to
 # the nearest free sites just outside the halo, facing the pin, and stay
 # there. Each gets the room of the widest cell that repair could swap in (for
@@ -337,7 +337,7 @@ proc pin_side {box pin} {
     return [lindex [lsort -real -index 1 $distances] 0 0]
 }
 
-# An inv_16 driven straight from its register, across the die, had an input
+# A pin driver fed straight from its register, across the die, had an input
 # edge so slow that its pin saw 0.23 ns at the slow corner. A buffer beside
 # it gives it a sharp input.
 proc add_pre_driver {driver x y} {
@@ -362,7 +362,11 @@ foreach inst [$block getInsts] {
     if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} { occupy $inst [$inst getMaster] }
 }
 
-set pinned 0
+# Pin drivers go first, since the macro allows them only 40 ps at the pin
+# and every um of wire counts. Placed in pin order, the data registers of
+# the write port took the rows next to the halo and pushed the drivers of
+# wmask0 and addr0 up to 16 um from their pins.
+set jobs {}
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} continue
     set box [$macro getBBox]
@@ -390,24 +394,38 @@ foreach macro [$block getInsts] {
         set pin_y [um [expr {([$pin yMin] + [$pin yMax]) / 2}]]
         set side [pin_side $box $pin]
         foreach cell $cells {
-            set reserve [room [$cell getMaster]]
-            set width [um [$reserve getWidth]]
-            switch $side {
-                north { set x [expr {$pin_x - $width / 2}]; set y [expr {[um [$box yMax]] + $macro_halo}] }
-                south { set x [expr {$pin_x - $width / 2}]; set y [expr {[um [$box yMin]] - $macro_halo - $row_height}] }
-                east  { set x [expr {[um [$box xMax]] + $macro_halo}]; set y [expr {$pin_y - $row_height / 2}] }
-                west  { set x [expr {[um [$box xMin]] - $macro_halo - $width}]; set y [expr {$pin_y - $row_height / 2}] }
-            }
-            place_near $cell $reserve $x $y
-            $cell setPlacementStatus FIRM
-            lassign [center [$cell getBBox]] cell_x cell_y
-            set gap [expr {abs([um $cell_x] - $pin_x) + abs([um $cell_y] - $pin_y)}]
-            if {$gap > $capture_distance} { error [format "[$cell getName] lies %.1f um from its macro pin" $gap] }
-            if {[string match *u_pin_drv* [$cell getName]]} { add_pre_driver $cell [um $cell_x] [um $cell_y] }
-            incr pinned
+            set first [string match *u_pin_drv* [$cell getName]]
+            lappend jobs [list [expr {!$first}] $cell $box $side $pin_x $pin_y]
         }
     }
 }
+
+set pinned 0
+set drivers {}
+foreach job [lsort -integer -index 0 $jobs] {
+    lassign $job later cell box side pin_x pin_y
+    # Pre-drivers beside their drivers, ahead of the data registers
+    if {$later && [llength $drivers]} {
+        foreach driver $drivers { add_pre_driver {*}$driver }
+        set drivers {}
+    }
+    set reserve [room [$cell getMaster]]
+    set width [um [$reserve getWidth]]
+    switch $side {
+        north { set x [expr {$pin_x - $width / 2}]; set y [expr {[um [$box yMax]] + $macro_halo}] }
+        south { set x [expr {$pin_x - $width / 2}]; set y [expr {[um [$box yMin]] - $macro_halo - $row_height}] }
+        east  { set x [expr {[um [$box xMax]] + $macro_halo}]; set y [expr {$pin_y - $row_height / 2}] }
+        west  { set x [expr {[um [$box xMin]] - $macro_halo - $width}]; set y [expr {$pin_y - $row_height / 2}] }
+    }
+    place_near $cell $reserve $x $y
+    $cell setPlacementStatus FIRM
+    lassign [center [$cell getBBox]] cell_x cell_y
+    set gap [expr {abs([um $cell_x] - $pin_x) + abs([um $cell_y] - $pin_y)}]
+    if {$gap > $capture_distance} { error [format "[$cell getName] lies %.1f um from its macro pin" $gap] }
+    if {!$later} { lappend drivers [list $cell [um $cell_x] [um $cell_y]] }
+    incr pinned
+}
+foreach driver $drivers { add_pre_driver {*}$driver }
 puts "Placed $pinned cells at macro pins"
 
 # Channel blockages

@@ -16,9 +16,9 @@ proc rewrite {from to edit} {
 
 foreach macro {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
     # Liberty without the 40 ps limit on address and mask pins
-    # repair_design stops at the slow corner (RSZ-0090) on a limit that no
-    # cell meets. Each such pin has its own inv_16 at the pin instead, and the
-    # SDC's transition limit holds the rest.
+    # repair_design stops at the slow corner (RSZ-0090) on it. Each such pin
+    # has its own clkinv_16 at the pin instead, and sign-off holds the pin to
+    # the kit's Liberty.
     rewrite $source/lib/${macro}_TT_1p8V_25C.lib $output/$macro.lib {{line} {
         if {[regexp {^\s*max_transition\s*:\s*0\.04\s*;} $line]} { return {} }
         return [list $line]

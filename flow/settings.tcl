@@ -17,7 +17,10 @@ set tap_distance 14.0
 set macro_top_pitch 6.9
 set macro_top_offset 0.8
 set capture_distance 50.0
-set pre_driver sky130_fd_sc_hd__buf_8
+# A buf_8 gave the inv_16 pin drivers an input edge of 0.11 ns and their pins
+# 44 to 46 ps on probe p42's placement; a buf_16 before a clkinv_16 gave 152
+# of 196 pins 39 to 41 ps and the rest up to 46 ps.
+set pre_driver sky130_fd_sc_hd__buf_16
 # Burst column: the unit's cell area at placement density, grown by a
 # quarter for repair buffers and the clock tree
 set burst_growth 1.25

@@ -91,7 +91,3 @@ what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "axi_rlast"]
 reason = "registers are word-wide, so the byte address bits are ignored; NONSEQ and SEQ start the same access; the read unit counts beats against ARLEN"
 
-# SRAM pins
-[[timing.macro_pin]]
-name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
-reason = "the SRAMs' Liberty allows 40 ps of transition on address and mask pins; each pin has its own inv_16 a few um away, fed by a buf_8 beside it, and run R3's placement reached 47 ps at worst at ss (214 of 223 control pins over 40 ps, against 0.23 ns with the inv_16 alone in run R2), since the inv_16's own edge into the pin is about 34 ps with a sharp input; held to the SDC's 1.5 ns"
