@@ -659,8 +659,10 @@ Global registers
      - [0] PENDING
      - RW1S
      - 0
-     - Software writes 1 after filling PLOAMU. The engine clears it when the
-       last PLOAMu word of a burst is strobed. Writing 0 has no effect.
+     - Software writes 1 after filling PLOAMU. The engine clears it, and sets
+       PLOAM_SENT, at the strobe of the last PLOAMu word of a burst if PENDING
+       was 1 when that word was loaded into the output FIFO. Writing 0 has no
+       effect.
    * - 0x040 to 0x06C
      - PLOAMU_0 to PLOAMU_11
      - [31:0]
@@ -705,7 +707,7 @@ IRQ_STATUS and IRQ_ENABLE bits:
      - a beat returns with non-zero ``axi_rresp``
    * - 8
      - PLOAM_SENT
-     - PLOAM_CTRL.PENDING is cleared by the engine
+     - a PLOAMu message is sent, as given for PLOAM_CTRL
    * - 9
      - REWIND_DONE
      - a rewind has executed
