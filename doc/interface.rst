@@ -698,7 +698,7 @@ IRQ_STATUS and IRQ_ENABLE bits:
      - a flag finds its grant committed or started
    * - 5
      - FLAG_MISS
-     - a flag matches no grant
+     - a flag is counted in FLAG_MISS_COUNT
    * - 6
      - UNDERRUN
      - a burst underruns
@@ -749,7 +749,10 @@ only by ``rst_n``.
      - flags that found their grant committed or started
    * - 0x094
      - FLAG_MISS_COUNT
-     - flags that matched no grant in the table
+     - flags that matched no grant in the table, also when the intake dropped
+       the flagged structure. A flag for a structure that has passed the
+       intake's checks but is not yet in the table is not counted if the table
+       then drops that structure.
    * - 0x098
      - UNDERRUN_COUNT
      - bursts that underran

@@ -502,7 +502,9 @@ inserted with its chained bit clear, so it opens a burst.
 accepted entry that is all: the scheduler deletes flagged entries when it
 reaches them. For a scheduled entry it also requests a rewind, and if the
 entry is committed or started it counts FLAG_AFTER_COMMIT. A flag that matches
-nothing, neither in the table nor in the intake, counts FLAG_MISS.
+no grant in the table counts FLAG_MISS, also when its structure was dropped in
+the intake. A flag for a structure that has passed the intake's checks but is
+not yet in the table is not counted if the table then drops that structure.
 
 The table applies each flag two cycles after the intake hands it over, four
 edges after the pins. The burst unit sees the same flag two edges after the
