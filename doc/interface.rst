@@ -872,10 +872,11 @@ Meeting requests
        PLOAM_CTRL.PENDING is 0. Order is otherwise free.
    * - AHB write to Q_ALLOC, Q_BASE or Q_SIZE of a queue in use
      - Q_ALLOC applies to structures checked after the write lands; grants
-       already in the table stay. Q_BASE and Q_SIZE apply to descriptor fills
-       issued after the write lands; cached descriptors stay. Software should
-       change them only with MATCH at 0 and no grant of the queue in the
-       table.
+       already in the table stay. A descriptor fill already chosen when
+       Q_BASE or Q_SIZE is written may use the old or the new value of each,
+       and cached descriptors stay. Software should change them only with
+       MATCH at 0, no grant of the queue in the table and no posted descriptor
+       of the queue waiting to be filled.
    * - Error flag against the scheduler starting the same grant
      - Order is free. If the flag is applied first, the grant is deleted and
        nothing else changes, except that the next grant of its chain opens a
