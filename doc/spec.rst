@@ -582,8 +582,8 @@ Scheduler
 ``bpe_scheduler`` works on one grant at a time, always the earliest accepted
 entry, which the table's head register offers. When it takes an entry it marks
 it scheduled, sends the grant's record to the burst unit, and loads the queue's
-fetch position and the space ``S = 4 Wp`` in 4-byte units. If the entry is
-flagged it deletes it instead.
+fetch position and the space ``S = 4 Wp`` in 4-byte units. A flagged entry is
+deleted instead, without a count, even one too small to open its burst.
 
 *Opening or chained.* The scheduler keeps the open burst: a bit and the chain
 number of the burst's grants, set when it sends a record, cleared when it
