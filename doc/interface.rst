@@ -504,11 +504,13 @@ handshake in the cycle in which ``phy_flush`` rises. The engine never drives
 while ``phy_flush`` or ``phy_flush_ack`` is high.
 
 The PHY must start the schedules it has taken in the order taken. A schedule
-is started when the PHY gives the first strobe of its burst. The PHY starts a
-schedule in the upstream frame whose count has ``phy_sched_frame`` as its low
-two bits, at ``phy_sched_start``, and strobes ``phy_sched_words`` times for
-it. It starts no schedule while ``phy_flush`` is high. It never drops a taken
-schedule except under a flush.
+is started when the PHY gives the first strobe of its burst, no earlier than
+the second edge after the handshake (edge *k+2* for a schedule taken at edge
+*k*), because an earlier strobe can find the burst's first words not yet in
+the output FIFO. The PHY starts a schedule in the upstream frame whose count
+has ``phy_sched_frame`` as its low two bits, at ``phy_sched_start``, and
+strobes ``phy_sched_words`` times for it. It starts no schedule while
+``phy_flush`` is high. It never drops a taken schedule except under a flush.
 
 Flush
 ~~~~~
