@@ -504,11 +504,13 @@ handshake in the cycle in which ``phy_flush`` rises. The engine never drives
 while ``phy_flush`` or ``phy_flush_ack`` is high.
 
 The PHY must start the schedules it has taken in the order taken. A schedule
-is started when the PHY gives the first strobe of its burst. The PHY starts a
-schedule in the upstream frame whose count has ``phy_sched_frame`` as its low
-two bits, at ``phy_sched_start``, and strobes ``phy_sched_words`` times for
-it. It starts no schedule while ``phy_flush`` is high. It never drops a taken
-schedule except under a flush.
+is started when the PHY gives the first strobe of its burst, no earlier than
+the second edge after the handshake (edge *k+2* for a schedule taken at edge
+*k*), because an earlier strobe can find the burst's first words not yet in
+the output FIFO. The PHY starts a schedule in the upstream frame whose count
+has ``phy_sched_frame`` as its low two bits, at ``phy_sched_start``, and
+strobes ``phy_sched_words`` times for it. It starts no schedule while
+``phy_flush`` is high. It never drops a taken schedule except under a flush.
 
 Flush
 ~~~~~
@@ -659,8 +661,10 @@ Global registers
      - [0] PENDING
      - RW1S
      - 0
-     - Software writes 1 after filling PLOAMU. The engine clears it when the
-       last PLOAMu word of a burst is strobed. Writing 0 has no effect.
+     - Software writes 1 after filling PLOAMU. The engine clears it, and sets
+       PLOAM_SENT, at the strobe of the last PLOAMu word of a burst if PENDING
+       was 1 when that word was loaded into the output FIFO. Writing 0 has no
+       effect.
    * - 0x040 to 0x06C
      - PLOAMU_0 to PLOAMU_11
      - [31:0]
@@ -696,7 +700,7 @@ IRQ_STATUS and IRQ_ENABLE bits:
      - a flag finds its grant committed or started
    * - 5
      - FLAG_MISS
-     - a flag matches no grant
+     - a flag is counted in FLAG_MISS_COUNT
    * - 6
      - UNDERRUN
      - a burst underruns
@@ -705,7 +709,7 @@ IRQ_STATUS and IRQ_ENABLE bits:
      - a beat returns with non-zero ``axi_rresp``
    * - 8
      - PLOAM_SENT
-     - PLOAM_CTRL.PENDING is cleared by the engine
+     - a PLOAMu message is sent, as given for PLOAM_CTRL
    * - 9
      - REWIND_DONE
      - a rewind has executed
@@ -747,7 +751,10 @@ only by ``rst_n``.
      - flags that found their grant committed or started
    * - 0x094
      - FLAG_MISS_COUNT
-     - flags that matched no grant in the table
+     - flags that matched no grant in the table, also when the intake dropped
+       the flagged structure. A flag for a structure that has passed the
+       intake's checks but is not yet in the table is not counted if the table
+       then drops that structure.
    * - 0x098
      - UNDERRUN_COUNT
      - bursts that underran
@@ -867,10 +874,11 @@ Meeting requests
        PLOAM_CTRL.PENDING is 0. Order is otherwise free.
    * - AHB write to Q_ALLOC, Q_BASE or Q_SIZE of a queue in use
      - Q_ALLOC applies to structures checked after the write lands; grants
-       already in the table stay. Q_BASE and Q_SIZE apply to descriptor fills
-       issued after the write lands; cached descriptors stay. Software should
-       change them only with MATCH at 0 and no grant of the queue in the
-       table.
+       already in the table stay. A descriptor fill already chosen when
+       Q_BASE or Q_SIZE is written may use the old or the new value of each,
+       and cached descriptors stay. Software should change them only with
+       MATCH at 0, no grant of the queue in the table and no posted descriptor
+       of the queue waiting to be filled.
    * - Error flag against the scheduler starting the same grant
      - Order is free. If the flag is applied first, the grant is deleted and
        nothing else changes, except that the next grant of its chain opens a

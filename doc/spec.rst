@@ -502,7 +502,9 @@ inserted with its chained bit clear, so it opens a burst.
 accepted entry that is all: the scheduler deletes flagged entries when it
 reaches them. For a scheduled entry it also requests a rewind, and if the
 entry is committed or started it counts FLAG_AFTER_COMMIT. A flag that matches
-nothing, neither in the table nor in the intake, counts FLAG_MISS.
+no grant in the table counts FLAG_MISS, also when its structure was dropped in
+the intake. A flag for a structure that has passed the intake's checks but is
+not yet in the table is not counted if the table then drops that structure.
 
 The table applies each flag two cycles after the intake hands it over, four
 edges after the pins. The burst unit sees the same flag two edges after the
@@ -580,8 +582,8 @@ Scheduler
 ``bpe_scheduler`` works on one grant at a time, always the earliest accepted
 entry, which the table's head register offers. When it takes an entry it marks
 it scheduled, sends the grant's record to the burst unit, and loads the queue's
-fetch position and the space ``S = 4 Wp`` in 4-byte units. If the entry is
-flagged it deletes it instead.
+fetch position and the space ``S = 4 Wp`` in 4-byte units. A flagged entry is
+deleted instead, without a count, even one too small to open its burst.
 
 *Opening or chained.* The scheduler keeps the open burst: a bit and the chain
 number of the burst's grants, set when it sends a record, cleared when it
