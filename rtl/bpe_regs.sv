@@ -2,10 +2,11 @@
 //
 // The AHB bridge raises a synchronized request with the address, write bit
 // and write data held steady. We perform the access in the first cycle we
-// see it, hold the read data and raise the acknowledge, and drop the
-// acknowledge when the request falls. Wide registers and the counters sit
-// behind clock gates. The burst unit gets its Q_OCCUPANCY and PLOAMU values
-// through a registered selection rather than the whole registers.
+// see it and load the read data, raise the acknowledge one cycle later, and
+// drop the acknowledge when the request falls. Wide registers and the
+// counters sit behind clock gates. The burst unit gets its Q_OCCUPANCY and
+// PLOAMU values through a registered selection rather than the whole
+// registers.
 
 module bpe_regs (
   input  logic              clk,
@@ -66,18 +67,24 @@ module bpe_regs (
 );
 
   // Handshake
+  // The acknowledge rises one cycle after the access. A reset that lands on
+  // the access edge can upset the read data as it is loaded, and it then
+  // holds the acknowledge low, so the bridge never sees such data.
   logic access;
   logic write_access;
+  logic performed_q;
 
-  assign access       = reg_request && !reg_acknowledge && reg_core_ready;
+  assign access       = reg_request && !reg_acknowledge && !performed_q && reg_core_ready;
   assign write_access = access && reg_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      performed_q     <= 1'b0;
       reg_acknowledge <= 1'b0;
       reg_core_ready  <= 1'b0;
     end else begin
-      if (access) begin
+      performed_q <= access;
+      if (performed_q) begin
         reg_acknowledge <= 1'b1;
       end else if (!reg_request) begin
         reg_acknowledge <= 1'b0;
@@ -343,10 +350,10 @@ module bpe_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reg_read_data <= '0;
-    end else if (access && !reg_write) begin
+  // No reset here, so a core reset never changes data that the bridge may be
+  // capturing. Only the next access loads it.
+  always_ff @(posedge clk) begin
+    if (access && !reg_write) begin
       reg_read_data <= read_value;
     end
   end
