@@ -95,15 +95,17 @@ module bpe_ahb_bridge (
       case (bus_state_q)
         WAIT: begin
           if (request_q) begin
-            if (acknowledge_h) begin
+            // Core-ready low wins over an acknowledge seen in the same cycle,
+            // since that acknowledge may be from before a core reset.
+            if (!core_ready_h) begin
+              request_q   <= 1'b0;
+              bus_state_q <= ERROR_FIRST;
+            end else if (acknowledge_h) begin
               request_q   <= 1'b0;
               bus_state_q <= IDLE;
               if (!write_q) begin
                 read_data_q <= reg_read_data;
               end
-            end else if (!core_ready_h) begin
-              request_q   <= 1'b0;
-              bus_state_q <= ERROR_FIRST;
             end
           end else if (settle_q[1]) begin
             if (!core_ready_h) begin
