@@ -77,19 +77,27 @@ module bpe_regs (
   assign access       = reg_request && !reg_acknowledge && !performed_q && reg_core_ready;
   assign write_access = access && reg_write;
 
+  // The request synchronizer shows its reset value for two cycles after
+  // rst_n, so the core is not ready until it has seen the bridge's own
+  // request low. A request still held from before the reset then ends with
+  // ERROR instead of being performed again.
+  logic [1:0] settle_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      settle_q        <= 2'b00;
       performed_q     <= 1'b0;
       reg_acknowledge <= 1'b0;
       reg_core_ready  <= 1'b0;
     end else begin
+      settle_q    <= {settle_q[0], 1'b1};
       performed_q <= access;
       if (performed_q) begin
         reg_acknowledge <= 1'b1;
       end else if (!reg_request) begin
         reg_acknowledge <= 1'b0;
       end
-      if (!reg_request) begin
+      if (settle_q[1] && !reg_request) begin
         reg_core_ready <= 1'b1;
       end
     end
