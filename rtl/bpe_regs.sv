@@ -2,11 +2,11 @@
 //
 // The AHB bridge raises a synchronized request with the address, write bit
 // and write data held steady. We perform the access in the first cycle we
-// see it and load the read data, raise the acknowledge one cycle later, and
-// drop the acknowledge when the request falls. Wide registers and the
-// counters sit behind clock gates. The burst unit gets its Q_OCCUPANCY and
-// PLOAMU values through a registered selection rather than the whole
-// registers.
+// see it, registering a partial read selection, and in the next cycle load
+// the read data from it and raise the acknowledge. We drop the acknowledge
+// when the request falls. Wide registers and the counters sit behind clock
+// gates. The burst unit gets its Q_OCCUPANCY and PLOAMU values through a
+// registered selection rather than the whole registers.
 
 module bpe_regs (
   input  logic              clk,
@@ -68,7 +68,7 @@ module bpe_regs (
 
   // Handshake
   // The acknowledge rises one cycle after the access. A reset that lands on
-  // the access edge can upset the read data as it is loaded, and it then
+  // the access edge can upset the read selection as it is loaded, and it then
   // holds the acknowledge low, so the bridge never sees such data.
   logic access;
   logic write_access;
@@ -316,10 +316,19 @@ module bpe_regs (
 
   assign cfg_producer = producer_q;
 
-  // Read data
+  // Read selection at the access
+  // The selection is split over two cycles to keep the crossing path from
+  // the held address short. At the access we register one word for each of
+  // the global, PLOAMU and counter groups and each queue field of the
+  // addressed queue, with the group and the field offset. These words hold
+  // the values of the access cycle, so a counter or status read returns its
+  // value from before that cycle's update.
+  logic        read_access;
+  logic        counter_space;
   logic [31:0] global_data;
-  logic [31:0] queue_data;
-  logic [31:0] read_value;
+
+  assign read_access   = access && !reg_write;
+  assign counter_space = (reg_address[9:4] == 6'h02) && (reg_address[3:0] < 4'd12);
 
   always_comb begin
     case (reg_address[3:0])
@@ -332,37 +341,60 @@ module bpe_regs (
     endcase
   end
 
+  logic [3:0]  read_group_q;
+  logic [2:0]  read_offset_q;
+  logic [31:0] global_word_q;
+  logic [31:0] ploam_word_q;
+  logic [31:0] counter_word_q;
+  logic [14:0] alloc_word_q;
+  logic [26:0] base_word_q;
+  logic [3:0]  size_word_q;
+  logic [15:0] producer_word_q;
+  logic [15:0] consumer_word_q;
+  logic [23:0] occupancy_word_q;
+
+  always_ff @(posedge clk) begin
+    if (read_access) begin
+      read_group_q     <= {queue_space, counter_space, ploam_space, global_space};
+      read_offset_q    <= queue_offset;
+      global_word_q    <= global_data;
+      ploam_word_q     <= cfg_ploam[reg_address[3:0]];
+      counter_word_q   <= counter_q[reg_address[3:0]];
+      alloc_word_q     <= {cfg_match[queue], cfg_alloc_id[queue]};
+      base_word_q      <= cfg_base[queue];
+      size_word_q      <= size_q[queue];
+      producer_word_q  <= producer_q[queue];
+      consumer_word_q  <= consumer_index[queue];
+      occupancy_word_q <= cfg_occupancy[queue];
+    end
+  end
+
+  // Read data at the acknowledge
+  // Neither stage nor its load strobe has a reset, so a core reset never
+  // changes data that the bridge may be capturing. A reset after the access
+  // still lets the load finish from words that no longer change. The group
+  // bits are one-hot or zero, and they mask the PLOAMU and counter words that
+  // an unused index (12 to 15) picks.
+  logic        read_load_q;
+  logic [31:0] queue_data;
+
   always_comb begin
-    case (queue_offset)
-      3'd0:    queue_data = {15'd0, cfg_match[queue], 2'd0, cfg_alloc_id[queue]};
-      3'd1:    queue_data = {cfg_base[queue], 5'd0};
-      3'd2:    queue_data = {28'd0, size_q[queue]};
-      3'd3:    queue_data = {16'd0, producer_q[queue]};
-      3'd4:    queue_data = {16'd0, consumer_index[queue]};
-      3'd5:    queue_data = {8'd0, cfg_occupancy[queue]};
+    case (read_offset_q)
+      3'd0:    queue_data = {15'd0, alloc_word_q[14], 2'd0, alloc_word_q[13:0]};
+      3'd1:    queue_data = {base_word_q, 5'd0};
+      3'd2:    queue_data = {28'd0, size_word_q};
+      3'd3:    queue_data = {16'd0, producer_word_q};
+      3'd4:    queue_data = {16'd0, consumer_word_q};
+      3'd5:    queue_data = {8'd0, occupancy_word_q};
       default: queue_data = '0;
     endcase
   end
 
-  always_comb begin
-    if (global_space) begin
-      read_value = global_data;
-    end else if (ploam_space) begin
-      read_value = cfg_ploam[reg_address[3:0]];
-    end else if (reg_address[9:4] == 6'h02 && reg_address[3:0] < 4'd12) begin
-      read_value = counter_q[reg_address[3:0]];
-    end else if (queue_space) begin
-      read_value = queue_data;
-    end else begin
-      read_value = '0;
-    end
-  end
-
-  // No reset here, so a core reset never changes data that the bridge may be
-  // capturing. Only the next access loads it.
   always_ff @(posedge clk) begin
-    if (access && !reg_write) begin
-      reg_read_data <= read_value;
+    read_load_q <= read_access;
+    if (read_load_q) begin
+      reg_read_data <= ({32{read_group_q[0]}} & global_word_q) | ({32{read_group_q[1]}} & ploam_word_q)
+                     | ({32{read_group_q[2]}} & counter_word_q) | ({32{read_group_q[3]}} & queue_data);
     end
   end
 
