@@ -580,10 +580,16 @@ module bpe_desc_cache (
   assign writer_position   = fifo_position_q[fifo_read_q] + writer_progress_q;
   assign writer_queue      = fifo_queue_q[fifo_read_q];
   assign writer_index      = fifo_first_q[fifo_read_q] + 4'(writer_position);
-  assign writer_ready      = beats_in_q[fifo_read_q] > {1'b0, writer_position[1]};
   assign writer_descriptor = buffer_beat[fifo_read_q][writer_position[1]][64*writer_position[0]+:64];
   assign writer_last       = (3'(writer_position) + 3'd1 ==
                               3'(fifo_position_q[fifo_read_q]) + fifo_count_q[fifo_read_q]);
+
+  // The write of a fill's last row retires the fill, which clears its slot's
+  // beat count and frees room for another fill. That row also waits for the
+  // fill's second beat when no descriptor lies in it, because the slave may
+  // hold RVALID low between the two beats.
+  assign writer_ready = (beats_in_q[fifo_read_q] > {1'b0, writer_position[1]}) &&
+                        !(writer_row_q && writer_last && beats_in_q[fifo_read_q] != 2'd2);
 
   assign write_enable  = writer_busy && writer_ready;
   assign write_address = {writer_queue, writer_index[2:0], writer_row_q};
