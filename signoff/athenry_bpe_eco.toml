@@ -124,7 +124,7 @@ reason = "held by the bridge from its request until the synchronized acknowledge
 scheme = "qualified"
 from = ["u_regs.reg_read_data"]
 to = ["u_ahb_bridge.ahb_hrdata"]
-reason = "held by the core from its acknowledge until the next request; the bridge captures it only on the synchronized acknowledge"
+reason = "loaded at the clk edge that raises the core's acknowledge, from a read selection registered at the access one cycle earlier, and neither is reset, so it holds from the acknowledge until the cycle after the core accepts the next read request, which after a core reset waits for the bridge's request to fall; the bridge captures it only on the synchronized acknowledge while it still sees the core ready"
 
 # Ports that the function leaves constant or unread
 [[allow]]
