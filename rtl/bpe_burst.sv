@@ -805,10 +805,12 @@ module bpe_burst (
   assign closing_due = new_underrun && continuing && sent_open_q && !sent_lf_q;
 
   // Silenced grants
-  // When a flagged grant ends, every later grant of its queue in the same
-  // burst sends idle words in place of its ring and bridge words. The OLT
-  // discards the flagged grant, so those frames would otherwise continue the
-  // SDU that it left unfinished. The DBRu word is still sent.
+  // When a flagged grant ends, every later grant of its queue sends idle
+  // words in place of its ring and bridge words until the rewind executes,
+  // in this burst and in any burst that starts before the flush reaches the
+  // PHY. The OLT discards the flagged grant, so those frames would otherwise
+  // go out ahead of the SDUs that the rewind sends again. The DBRu word is
+  // still sent.
   logic [15:0] silent_queue_q;
   logic        flagged_now;
   logic        silent_now;
@@ -1043,9 +1045,6 @@ module bpe_burst (
         sent_open_q <= 1'b0;
       end
 
-      if (starting) begin
-        silent_queue_q <= '0;
-      end
       if (part_end && flagged_now) begin
         silent_queue_q[record_queue_q[now_slot]] <= 1'b1;
       end
