@@ -771,7 +771,12 @@ module bpe_burst (
 
   // End report of a grant
   // The grant whose words held the first idle word underran; a grant after
-  // it in the same burst sent nothing of its own.
+  // it in the same burst sent nothing of its own. Every grant of a burst
+  // that started between an underrun and its rewind is reported as underrun
+  // too, with or without ring words. It was fitted from a position that the
+  // rewind does not keep, so it must not move its queue.
+  logic        burst_blocked_q;
+  logic        blocked_now;
   logic        this_underran;
   logic        earlier_underran;
   logic        all_sent;
@@ -779,10 +784,11 @@ module bpe_burst (
   logic [15:0] report_count;
   logic        report_header;
 
+  assign blocked_now      = starting ? ring_blocked_q : burst_blocked_q;
   assign this_underran    = new_underrun || (continuing && part_underran_q);
   assign earlier_underran = continuing && underrun_q && !part_underran_q;
   assign all_sent         = record_ended_q[now_slot] && (record_ring_words_q[now_slot] == sent_now);
-  assign report_underrun  = this_underran ? !all_sent : earlier_underran;
+  assign report_underrun  = blocked_now || (this_underran ? !all_sent : earlier_underran);
   assign report_count     = (this_underran && sent_now != 15'd0) ? sent_count_q : 16'd0;
   assign report_header    = this_underran && (sent_now != 15'd0) && (sent_count_q == 16'd0);
 
@@ -934,6 +940,7 @@ module bpe_burst (
       burst_grants_q     <= '0;
       underrun_q         <= 1'b0;
       part_underran_q    <= 1'b0;
+      burst_blocked_q    <= 1'b0;
       ring_sent_q        <= '0;
       sent_open_q        <= 1'b0;
       silent_queue_q     <= '0;
@@ -1047,6 +1054,9 @@ module bpe_burst (
 
       if (part_end && flagged_now) begin
         silent_queue_q[record_queue_q[now_slot]] <= 1'b1;
+      end
+      if (starting) begin
+        burst_blocked_q <= ring_blocked_q;
       end
 
       // underrun: drop the FIFO and the words in flight, and move the
