@@ -8,7 +8,7 @@
 // is the trailer for the burst's last grant.
 // A strobe pops the FIFO into the pop register and then the output register,
 // where the BIP goes into the trailer, and the pop stage reports each grant's
-// end at the last of its W strobes. A strobe that finds the FIFO empty
+// end at the last of its W strobes. A strobe that finds its word missing
 // turns the rest of its burst into idle words, the first of which closes a
 // frame that the last ring word left open with LF 0.
 
@@ -473,6 +473,7 @@ module bpe_burst (
   logic [14:0] load_left_q;
   logic        ring_blocked_q;
   logic [3:0]  reserved_q;
+  logic [10:0] ring_alloc_q;
   logic [10:0] read_pointer_q;
 
   logic [3:0]  load_slot;
@@ -480,6 +481,8 @@ module bpe_burst (
   logic        load_present;
   logic        follow_present;
   logic        ring_complete;
+  logic [10:0] write_ahead;
+  logic        ring_written;
   logic        ring_ready;
   logic [14:0] left_now;
   logic        issue_wanted;
@@ -489,13 +492,21 @@ module bpe_burst (
   phase_t      phase_after;
   phase_t      phase_next;
   phase_t      follow_phase;
+  logic        new_underrun;
 
   assign load_slot      = load_q[3:0];
   assign follow_slot    = load_slot + 4'd1;
   assign load_present   = load_q != tail_q;
   assign follow_present = (load_q + 5'd1) != tail_q;
   assign ring_complete  = record_ended_q[load_slot] && (ring_loaded_q == record_ring_words_q[load_slot]);
-  assign ring_ready     = !ring_blocked_q && (read_pointer_q != link_write_pointer_q);
+
+  // A ring word gets its FIFO entry once it is written or, when the record
+  // has ended, as soon as it is known to come, so that the words behind a
+  // late ring word are still built in time. The allocation runs at most
+  // eight words ahead of WP, which the sign test below relies on.
+  assign write_ahead    = link_write_pointer_q - ring_alloc_q;
+  assign ring_written   = (write_ahead != 11'd0) && !(&write_ahead[10:3]);
+  assign ring_ready     = record_ended_q[load_slot] || ring_written;
 
   // Words of the record still to load, this cycle's included
   assign left_now = (phase_q == HEADER) ? record_words_q[load_slot] : load_left_q;
@@ -553,6 +564,13 @@ module bpe_burst (
           if (record_bridge_q[load_slot]) begin
             item = ITEM_BRIDGE;
           end
+        end else if (ring_blocked_q) begin
+          // After an underrun no ring word is read until the rewind. One
+          // entry that never fills stands for the record's ring words, so
+          // the burst underruns there, and the loader goes on to the fill.
+          issue_wanted = 1'b1;
+          item         = ITEM_RING;
+          phase_after  = FILL;
         end else if (ring_ready) begin
           issue_wanted = 1'b1;
           item         = ITEM_RING;
@@ -587,7 +605,7 @@ module bpe_burst (
       phase_next = LAST;
     end
 
-    if (!load_present || reserved_q[3]) begin
+    if (!load_present || reserved_q[3] || new_underrun) begin
       issue      = 1'b0;
       advance    = 1'b0;
       phase_next = phase_q;
@@ -595,19 +613,53 @@ module bpe_burst (
   end
 
   // Word pipeline, four stages in step with the ring read
+  // Every issued word takes its FIFO entry at once. Generated words go down
+  // this pipeline, ring words are read into their entries by the reader
+  // below, so each stage carries the entry with its wrap bit.
 
   logic [3:0]       stage_valid_q;
   item_t            stage_item_q  [4];
   logic [1:0]       stage_index_q [4];
+  logic [3:0]       stage_entry_q [4];
   logic [3:0]       stage_queue_q;
+  logic [3:0]       fifo_write_q;
 
   always_ff @(posedge clk) begin
     stage_item_q[0]  <= item;
     stage_index_q[0] <= ploam_index_q;
+    stage_entry_q[0] <= fifo_write_q;
     stage_queue_q    <= record_queue_q[load_slot];
     for (int s = 1; s < 4; s++) begin
       stage_item_q[s]  <= stage_item_q[s-1];
       stage_index_q[s] <= stage_index_q[s-1];
+      stage_entry_q[s] <= stage_entry_q[s-1];
+    end
+  end
+
+  // Ring reader
+  // Ring words are read in order, each once it is written and has its
+  // entry. A word whose entry is taken in this cycle can be read at once,
+  // which is the usual case, so the read data keeps its old timing.
+  logic             allocate_ring;
+  logic             ring_pending;
+  logic             read_now;
+  logic [3:0]       read_entry;
+  logic [3:0]       ring_entry_q [8];
+  logic [3:0]       read_stage_q;
+  logic [3:0]       read_stage_entry_q [4];
+
+  assign allocate_ring = issue && item == ITEM_RING && !ring_blocked_q;
+  assign ring_pending  = read_pointer_q != ring_alloc_q;
+  assign read_now      = !ring_blocked_q && (ring_pending || allocate_ring) && (read_pointer_q != link_write_pointer_q);
+  assign read_entry    = ring_pending ? ring_entry_q[read_pointer_q[2:0]] : fifo_write_q;
+
+  always_ff @(posedge clk) begin
+    if (allocate_ring) begin
+      ring_entry_q[ring_alloc_q[2:0]] <= fifo_write_q;
+    end
+    read_stage_entry_q[0] <= read_entry;
+    for (int s = 1; s < 4; s++) begin
+      read_stage_entry_q[s] <= read_stage_entry_q[s-1];
     end
   end
 
@@ -635,7 +687,6 @@ module bpe_burst (
       ITEM_HEADER:  built_word = {96'd0, byte_swap(burst_header)};
       ITEM_PLOAM:   built_word = link_ploam_words_q;
       ITEM_DBRU:    built_word = {96'd0, byte_swap({link_occupancy_q, dbru_crc(link_occupancy_q)})};
-      ITEM_RING:    built_word = read_data;
       ITEM_BRIDGE:  built_word = BRIDGE_WORD;
       ITEM_IDLE:    built_word = IDLE_WORD;
       default:      built_word = '0;
@@ -643,38 +694,81 @@ module bpe_burst (
   end
 
   // Output FIFO
-  // Each ring word carries its history entry: the SDU count and the frame
-  // left open at its end. Ring and bridge words are marked as frame words,
-  // which a silenced grant sends as idle words.
+  // An entry is taken when its word is issued and filled when the word is
+  // built or read. Each ring word carries its history entry: the SDU count
+  // and the frame left open at its end. Ring and bridge words are marked as
+  // frame words, which a silenced grant sends as idle words. The first word
+  // of every burst is marked too, so that the rest of a burst that underran
+  // can be dropped without touching the next burst's words.
+  // An entry dropped before it filled may still get its word from the
+  // pipeline after it has been taken again. Every write therefore compares
+  // its wrap bit with the entry's own and is ignored on a mismatch.
 
   logic [127:0] fifo_data_q  [8];
   logic         fifo_ring_q  [8];
   logic         fifo_frame_q [8];
+  logic         fifo_first_q [8];
+  logic         fifo_lap_q   [8];
+  logic         fifo_ready_q [8];
   logic         fifo_ploam_q [8];
   logic         fifo_open_q  [8];
   logic [15:0]  fifo_port_q  [8];
   logic         fifo_lf_q    [8];
   logic [15:0]  fifo_count_q [8];
-  logic [3:0]   fifo_write_q;
   logic [3:0]   fifo_read_q;
   logic         fifo_push;
-  logic         fifo_empty;
+  logic         fifo_fill;
+  logic [2:0]   push_slot;
+  logic [2:0]   fill_slot;
+  logic [2:0]   write_slot;
   logic [2:0]   fifo_head;
+  logic         fifo_pop;
 
-  assign fifo_push  = stage_valid_q[3];
-  assign fifo_empty = fifo_write_q == fifo_read_q;
+  assign write_slot = fifo_write_q[2:0];
+  assign push_slot  = stage_entry_q[3][2:0];
+  assign fill_slot  = read_stage_entry_q[3][2:0];
+  assign fifo_push  = stage_valid_q[3] && (fifo_lap_q[push_slot] == stage_entry_q[3][3]);
+  assign fifo_fill  = read_stage_q[3] && (fifo_lap_q[fill_slot] == read_stage_entry_q[3][3]);
   assign fifo_head  = fifo_read_q[2:0];
 
   always_ff @(posedge clk) begin
     if (fifo_push) begin
-      fifo_data_q[fifo_write_q[2:0]]  <= built_word;
-      fifo_ring_q[fifo_write_q[2:0]]  <= built_item == ITEM_RING;
-      fifo_frame_q[fifo_write_q[2:0]] <= (built_item == ITEM_RING) || (built_item == ITEM_BRIDGE);
-      fifo_ploam_q[fifo_write_q[2:0]] <= (built_item == ITEM_PLOAM) && (built_index == 2'd2) && link_ploam_pending_q;
-      fifo_open_q[fifo_write_q[2:0]]  <= (built_item == ITEM_RING) && link_open_q;
-      fifo_port_q[fifo_write_q[2:0]]  <= link_port_q;
-      fifo_lf_q[fifo_write_q[2:0]]    <= link_lf_q;
-      fifo_count_q[fifo_write_q[2:0]] <= link_count_q;
+      fifo_data_q[push_slot]  <= built_word;
+      fifo_ploam_q[push_slot] <= (built_item == ITEM_PLOAM) && (built_index == 2'd2) && link_ploam_pending_q;
+    end
+    if (fifo_fill) begin
+      fifo_data_q[fill_slot]  <= read_data;
+      fifo_ploam_q[fill_slot] <= 1'b0;
+      fifo_open_q[fill_slot]  <= link_open_q;
+      fifo_port_q[fill_slot]  <= link_port_q;
+      fifo_lf_q[fill_slot]    <= link_lf_q;
+      fifo_count_q[fill_slot] <= link_count_q;
+    end
+    if (issue) begin
+      fifo_ring_q[write_slot]  <= item == ITEM_RING;
+      fifo_frame_q[write_slot] <= (item == ITEM_RING) || (item == ITEM_BRIDGE);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int e = 0; e < 8; e++) begin
+        fifo_first_q[e] <= 1'b0;
+        fifo_lap_q[e]   <= 1'b0;
+        fifo_ready_q[e] <= 1'b0;
+      end
+    end else begin
+      if (fifo_push) begin
+        fifo_ready_q[push_slot] <= 1'b1;
+      end
+      if (fifo_fill) begin
+        fifo_ready_q[fill_slot] <= 1'b1;
+      end
+      if (issue) begin
+        fifo_first_q[write_slot] <= item == ITEM_HEADER;
+        fifo_lap_q[write_slot]   <= fifo_write_q[3];
+        fifo_ready_q[write_slot] <= 1'b0;
+      end
     end
   end
 
@@ -705,11 +799,13 @@ module bpe_burst (
   logic        part_end;
   logic        last_word;
   logic        take_fifo;
-  logic        new_underrun;
+  logic        head_present;
+  logic        head_good;
   logic        pop_ring;
   logic [14:0] sent_now;
   logic [4:0]  first_now;
   logic [4:0]  grants_now;
+  logic        loader_inside;
 
   assign start_slot    = start_q[3:0];
   assign start_grants  = record_count_q[start_slot];
@@ -754,12 +850,21 @@ module bpe_burst (
   assign sent_after       = pop_ring ? sent_after_pop : sent_now;
   assign part_end         = burst_word && (starting ? start_single : part_single);
   assign last_word     = part_end && record_last_q[now_slot];
-  assign take_fifo     = burst_word && !(continuing && underrun_q) && !fifo_empty;
-  assign new_underrun  = burst_word && !(continuing && underrun_q) && fifo_empty;
+
+  // A strobe takes the head entry of its burst, and it is sent when filled.
+  // From the underrun to the rewind no ring word is sent, so a burst that
+  // starts in between underruns at its first ring word. After an underrun
+  // each strobe drops one entry of its burst, up to the next burst's first.
+  assign head_present  = fifo_write_q != fifo_read_q;
+  assign head_good     = head_present && fifo_ready_q[fifo_head] && !(fifo_ring_q[fifo_head] && ring_blocked_q);
+  assign take_fifo     = burst_word && !(continuing && underrun_q) && head_good;
+  assign new_underrun  = burst_word && !(continuing && underrun_q) && !head_good;
+  assign fifo_pop      = head_present && (continuing && underrun_q ? !fifo_first_q[fifo_head] : burst_word);
   assign pop_ring      = take_fifo && fifo_ring_q[fifo_head];
   assign sent_now      = starting ? 15'd0 : ring_sent_q;
   assign first_now     = starting ? start_q : burst_first_q;
   assign grants_now    = starting ? start_grants : burst_grants_q;
+  assign loader_inside = 5'(load_q - first_now) < grants_now;
 
   // The pop stage keeps the history entry of the last ring word that it sent
   // of the current grant, for the grant's SDU count and for the closing
@@ -892,7 +997,7 @@ module bpe_burst (
   logic [3:0] reserved_next;
 
   always_comb begin
-    case ({issue, take_fifo})
+    case ({issue, fifo_pop})
       2'b10:   reserved_next = reserved_q + 4'd1;
       2'b01:   reserved_next = reserved_q - 4'd1;
       default: reserved_next = reserved_q;
@@ -927,10 +1032,12 @@ module bpe_burst (
       load_left_q        <= '0;
       ring_blocked_q     <= 1'b0;
       reserved_q         <= '0;
+      ring_alloc_q       <= '0;
       read_pointer_q     <= '0;
       read_valid         <= 1'b0;
       read_address       <= '0;
       stage_valid_q      <= '0;
+      read_stage_q       <= '0;
       fifo_write_q       <= '0;
       fifo_read_q        <= '0;
       burst_active_q     <= 1'b0;
@@ -1001,19 +1108,23 @@ module bpe_burst (
       end else if (issue && item == ITEM_PLOAM) begin
         ploam_index_q <= ploam_index_q + 2'd1;
       end
-      if (issue && item == ITEM_RING) begin
+      if (allocate_ring) begin
+        ring_alloc_q <= ring_alloc_q + 11'd1;
+      end
+      if (read_now) begin
         read_pointer_q <= read_pointer_q + 11'd1;
       end
-      read_valid    <= issue && item == ITEM_RING;
+      read_valid    <= read_now;
       read_address  <= read_pointer_q[9:0];
-      stage_valid_q <= {stage_valid_q[2:0], issue};
+      stage_valid_q <= {stage_valid_q[2:0], issue && item != ITEM_RING};
+      read_stage_q  <= {read_stage_q[2:0], read_now};
       reserved_q    <= reserved_next;
 
       // FIFO
-      if (fifo_push) begin
+      if (issue) begin
         fifo_write_q <= fifo_write_q + 4'd1;
       end
-      if (take_fifo) begin
+      if (fifo_pop) begin
         fifo_read_q <= fifo_read_q + 4'd1;
       end
 
@@ -1059,18 +1170,17 @@ module bpe_burst (
         burst_blocked_q <= ring_blocked_q;
       end
 
-      // underrun: drop the FIFO and the words in flight, and move the
-      // loader to the next burst without further ring reads
+      // underrun
+      // Ring reads stop until the rewind. The words of later bursts that are
+      // already built stay in the FIFO, and a loader still inside this burst
+      // moves on to the next one. The loader issued nothing in this cycle.
       if (new_underrun) begin
-        stage_valid_q  <= '0;
-        read_valid     <= 1'b0;
-        reserved_q     <= '0;
-        fifo_write_q   <= '0;
-        fifo_read_q    <= '0;
-        load_q         <= first_now + grants_now;
-        phase_q        <= HEADER;
-        ring_loaded_q  <= '0;
         ring_blocked_q <= 1'b1;
+        if (loader_inside) begin
+          load_q        <= first_now + grants_now;
+          phase_q       <= HEADER;
+          ring_loaded_q <= '0;
+        end
       end
 
       flush_done_q <= phy_flush && flush_ack_q && !burst_active_q && !link_rewind_execute_q;
@@ -1087,9 +1197,11 @@ module bpe_burst (
         ring_loaded_q  <= '0;
         ring_blocked_q <= 1'b0;
         reserved_q     <= '0;
+        ring_alloc_q   <= link_reserve_pointer_q;
         read_pointer_q <= link_reserve_pointer_q;
         read_valid     <= 1'b0;
         stage_valid_q  <= '0;
+        read_stage_q   <= '0;
         fifo_write_q   <= '0;
         fifo_read_q    <= '0;
         sent_open_q    <= 1'b0;
