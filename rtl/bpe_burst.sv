@@ -493,6 +493,7 @@ module bpe_burst (
   phase_t      phase_next;
   phase_t      follow_phase;
   logic        new_underrun;
+  logic        read_pending;
 
   assign load_slot      = load_q[3:0];
   assign follow_slot    = load_slot + 4'd1;
@@ -605,7 +606,9 @@ module bpe_burst (
       phase_next = LAST;
     end
 
-    if (!load_present || reserved_q[3] || new_underrun) begin
+    // A generated word waits while an older ring word is read, because both
+    // would reach the FIFO in the same cycle.
+    if (!load_present || reserved_q[3] || new_underrun || (read_pending && item != ITEM_RING)) begin
       issue      = 1'b0;
       advance    = 1'b0;
       phase_next = phase_q;
@@ -613,9 +616,9 @@ module bpe_burst (
   end
 
   // Word pipeline, four stages in step with the ring read
-  // Every issued word takes its FIFO entry at once. Generated words go down
-  // this pipeline, ring words are read into their entries by the reader
-  // below, so each stage carries the entry with its wrap bit.
+  // Every issued word takes its FIFO entry at once, and a ring word enters
+  // the pipeline when it is read, which may be later. Each stage therefore
+  // carries the entry that it fills, with its wrap bit.
 
   logic [3:0]       stage_valid_q;
   item_t            stage_item_q  [4];
@@ -623,11 +626,12 @@ module bpe_burst (
   logic [3:0]       stage_entry_q [4];
   logic [3:0]       stage_queue_q;
   logic [3:0]       fifo_write_q;
+  logic [3:0]       read_entry;
 
   always_ff @(posedge clk) begin
-    stage_item_q[0]  <= item;
+    stage_item_q[0]  <= read_pending ? ITEM_RING : item;
     stage_index_q[0] <= ploam_index_q;
-    stage_entry_q[0] <= fifo_write_q;
+    stage_entry_q[0] <= read_entry;
     stage_queue_q    <= record_queue_q[load_slot];
     for (int s = 1; s < 4; s++) begin
       stage_item_q[s]  <= stage_item_q[s-1];
@@ -643,23 +647,17 @@ module bpe_burst (
   logic             allocate_ring;
   logic             ring_pending;
   logic             read_now;
-  logic [3:0]       read_entry;
   logic [3:0]       ring_entry_q [8];
-  logic [3:0]       read_stage_q;
-  logic [3:0]       read_stage_entry_q [4];
 
   assign allocate_ring = issue && item == ITEM_RING && !ring_blocked_q;
   assign ring_pending  = read_pointer_q != ring_alloc_q;
-  assign read_now      = !ring_blocked_q && (ring_pending || allocate_ring) && (read_pointer_q != link_write_pointer_q);
-  assign read_entry    = ring_pending ? ring_entry_q[read_pointer_q[2:0]] : fifo_write_q;
+  assign read_pending  = !ring_blocked_q && ring_pending && (read_pointer_q != link_write_pointer_q);
+  assign read_now      = read_pending || (allocate_ring && (read_pointer_q != link_write_pointer_q));
+  assign read_entry    = read_pending ? ring_entry_q[read_pointer_q[2:0]] : fifo_write_q;
 
   always_ff @(posedge clk) begin
     if (allocate_ring) begin
       ring_entry_q[ring_alloc_q[2:0]] <= fifo_write_q;
-    end
-    read_stage_entry_q[0] <= read_entry;
-    for (int s = 1; s < 4; s++) begin
-      read_stage_entry_q[s] <= read_stage_entry_q[s-1];
     end
   end
 
@@ -687,6 +685,7 @@ module bpe_burst (
       ITEM_HEADER:  built_word = {96'd0, byte_swap(burst_header)};
       ITEM_PLOAM:   built_word = link_ploam_words_q;
       ITEM_DBRU:    built_word = {96'd0, byte_swap({link_occupancy_q, dbru_crc(link_occupancy_q)})};
+      ITEM_RING:    built_word = read_data;
       ITEM_BRIDGE:  built_word = BRIDGE_WORD;
       ITEM_IDLE:    built_word = IDLE_WORD;
       default:      built_word = '0;
@@ -717,32 +716,24 @@ module bpe_burst (
   logic [15:0]  fifo_count_q [8];
   logic [3:0]   fifo_read_q;
   logic         fifo_push;
-  logic         fifo_fill;
   logic [2:0]   push_slot;
-  logic [2:0]   fill_slot;
   logic [2:0]   write_slot;
   logic [2:0]   fifo_head;
   logic         fifo_pop;
 
   assign write_slot = fifo_write_q[2:0];
   assign push_slot  = stage_entry_q[3][2:0];
-  assign fill_slot  = read_stage_entry_q[3][2:0];
   assign fifo_push  = stage_valid_q[3] && (fifo_lap_q[push_slot] == stage_entry_q[3][3]);
-  assign fifo_fill  = read_stage_q[3] && (fifo_lap_q[fill_slot] == read_stage_entry_q[3][3]);
   assign fifo_head  = fifo_read_q[2:0];
 
   always_ff @(posedge clk) begin
     if (fifo_push) begin
       fifo_data_q[push_slot]  <= built_word;
       fifo_ploam_q[push_slot] <= (built_item == ITEM_PLOAM) && (built_index == 2'd2) && link_ploam_pending_q;
-    end
-    if (fifo_fill) begin
-      fifo_data_q[fill_slot]  <= read_data;
-      fifo_ploam_q[fill_slot] <= 1'b0;
-      fifo_open_q[fill_slot]  <= link_open_q;
-      fifo_port_q[fill_slot]  <= link_port_q;
-      fifo_lf_q[fill_slot]    <= link_lf_q;
-      fifo_count_q[fill_slot] <= link_count_q;
+      fifo_open_q[push_slot]  <= (built_item == ITEM_RING) && link_open_q;
+      fifo_port_q[push_slot]  <= link_port_q;
+      fifo_lf_q[push_slot]    <= link_lf_q;
+      fifo_count_q[push_slot] <= link_count_q;
     end
     if (issue) begin
       fifo_ring_q[write_slot]  <= item == ITEM_RING;
@@ -760,9 +751,6 @@ module bpe_burst (
     end else begin
       if (fifo_push) begin
         fifo_ready_q[push_slot] <= 1'b1;
-      end
-      if (fifo_fill) begin
-        fifo_ready_q[fill_slot] <= 1'b1;
       end
       if (issue) begin
         fifo_first_q[write_slot] <= item == ITEM_HEADER;
@@ -1037,7 +1025,6 @@ module bpe_burst (
       read_valid         <= 1'b0;
       read_address       <= '0;
       stage_valid_q      <= '0;
-      read_stage_q       <= '0;
       fifo_write_q       <= '0;
       fifo_read_q        <= '0;
       burst_active_q     <= 1'b0;
@@ -1116,8 +1103,7 @@ module bpe_burst (
       end
       read_valid    <= read_now;
       read_address  <= read_pointer_q[9:0];
-      stage_valid_q <= {stage_valid_q[2:0], issue && item != ITEM_RING};
-      read_stage_q  <= {read_stage_q[2:0], read_now};
+      stage_valid_q <= {stage_valid_q[2:0], (issue && item != ITEM_RING) || read_now};
       reserved_q    <= reserved_next;
 
       // FIFO
@@ -1201,7 +1187,6 @@ module bpe_burst (
         read_pointer_q <= link_reserve_pointer_q;
         read_valid     <= 1'b0;
         stage_valid_q  <= '0;
-        read_stage_q   <= '0;
         fifo_write_q   <= '0;
         fifo_read_q    <= '0;
         sent_open_q    <= 1'b0;
