@@ -880,7 +880,12 @@ module bpe_grant_table #(
   logic start_execute;
   logic new_request;
 
-  assign new_request   = (flag_scheduled && !execute) || burst_underrun || stop_request;
+  // The execution that starts in this cycle covers a request that arrives
+  // in it, so the request is not raised again for a second rewind. The flag
+  // has marked its entry, which the execution returns to accepted for
+  // deletion, and a stop reaches stop_q in time. A stop in the execution
+  // cycle itself is too late for stop_q and raises a request of its own.
+  assign new_request   = ((flag_scheduled && !execute) || burst_underrun || stop_request) && !start_execute;
   assign start_execute = pending_q && !execute_q && flush_armed_q && flush_done && axi_idle && fill_idle &&
                          head_load_idle && realign_idle && !burst_done;
   assign execute       = execute_q;
