@@ -863,8 +863,9 @@ module bpe_grant_table #(
 
   // During a rewind the grants of committed bursts go on until the flush is
   // done, because the PHY may start any of them until it sees phy_flush. The
-  // scheduler's grant is the last scheduled one, so it goes on while every
-  // scheduled rank is a committed one.
+  // grants that the scheduler has still to fit all belong to the last
+  // scheduled burst, so it goes on while every scheduled rank is a committed
+  // one.
   assign continue_grants = flush_done ? 5'd0 : 5'(committed_count_q);
   assign sched_continue  = !underrun_q && !flush_done && !(|(scheduled_mask & ~committed_mask));
 

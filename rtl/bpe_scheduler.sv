@@ -8,7 +8,9 @@
 // the queue state and the grant table, and an end marker follows the frames.
 // A grant continues the open burst when it is chained to it, and otherwise
 // opens a burst and pays for the header; we close the open burst for the
-// burst unit once the intake has finished its chain.
+// burst unit once the intake has finished its chain. Chained grants of the
+// open burst are taken as soon as they are offered and wait for the fit in
+// a queue of their own.
 
 module bpe_scheduler (
   input  logic         clk,
@@ -135,6 +137,10 @@ module bpe_scheduler (
   assign overhead_words = opening ? open_overhead : 3'd1 + {2'd0, next_dbru};
   assign too_small      = opening && (next_words < 15'(open_overhead));
 
+  logic [14:0] payload_words;
+
+  assign payload_words = next_words - 15'(overhead_words);
+
   // Take or delete the earliest accepted grant
   // The record is offered one cycle after the take. A flagged first entry is
   // deleted without waiting for a record slot, and so is a grant that has to
@@ -146,35 +152,77 @@ module bpe_scheduler (
   logic       record_offer_q;
   logic [4:0] record_credit_q;
   logic       record_free;
-  logic       idle;
-  logic       able;
+  logic       accepting;
+  logic       fit_free;
+  logic       burst_waits;
+  logic       take_ready;
   logic       take;
+  logic       take_direct;
+  logic       take_ahead;
   logic       small_delete;
   logic       lost_delete;
+  logic       waiting_present;
+  logic       waiting_full;
+  logic       chain_growing;
 
+  // A chained grant of the open burst is taken even while an earlier grant
+  // is being fitted. The burst is offered only once all its records are
+  // here, and the fit of an earlier grant larger than the ring waits for
+  // that burst to start. An opening grant waits for the fit, and also while
+  // the open burst's chain may still grow, because its record closes that
+  // burst.
   assign record_valid = record_offer_q && (record_credit_q != 5'd0);
   assign record_free  = !record_pending_q && (!record_offer_q || record_valid);
-  assign idle         = !busy_q && !rewind_request && !rewind_execute;
-  assign able         = idle && next_valid && record_free;
-  assign take         = able && !next_flagged && !too_small && !chain_lost;
-  assign small_delete = idle && next_valid && !next_flagged && too_small;
-  assign lost_delete  = idle && next_valid && !next_flagged && chain_lost;
+  assign accepting    = !rewind_request && !rewind_execute;
+  assign fit_free     = !busy_q && !waiting_present;
+  assign take_ready   = opening ? (fit_free && !burst_waits) : (fit_free || !waiting_full);
+  assign take         = accepting && next_valid && record_free && !next_flagged && !too_small && !chain_lost && take_ready;
+  assign take_direct  = take && fit_free;
+  assign take_ahead   = take && !fit_free;
+  assign small_delete = accepting && next_valid && !next_flagged && too_small;
+  assign lost_delete  = accepting && next_valid && !next_flagged && chain_lost;
 
   assign sched_take    = take;
   assign sched_opening = opening;
-  assign sched_delete  = (idle && next_flagged) || small_delete || lost_delete;
+  assign sched_delete  = (accepting && next_flagged) || small_delete || lost_delete;
 
-  // Every take and delete happens in a cycle in which we are idle and an
-  // entry is offered. The table holds inserts back in all such cycles, so
-  // that its insert guard need not wait for the take decision.
-  assign sched_acting = idle && (next_valid || next_flagged);
+  // The table holds inserts back in every cycle in which we may take or
+  // delete, so that its insert guard need not wait for the take decision.
+  // An opening grant that waits for the fit or for the open burst's chain
+  // must not hold them back, or the chain could never come in. A full
+  // table takes no insert anyway, so the chain's growth is tested here
+  // without the full-table exception.
+  assign sched_acting = accepting && (next_flagged ||
+                                      (next_valid && (next_chained || too_small ||
+                                                      (fit_free && !(burst_open_q && chain_growing)))));
 
-  // The offered grant comes from the table's head register, so the queue
-  // state, the head descriptor and the producer index are read for its queue.
+  // Taken grants waiting for the fit, in key order
+  localparam int WAITING_DEPTH = 16;
+
+  logic [3:0]  waiting_queue_q [WAITING_DEPTH];
+  logic [14:0] waiting_words_q [WAITING_DEPTH];
+  logic [3:0]  waiting_read_q;
+  logic [3:0]  waiting_write_q;
+  logic [4:0]  waiting_count_q;
+  logic        start_waiting;
+  logic        start;
+
+  assign waiting_present = (waiting_count_q != 5'd0);
+  assign waiting_full    = (waiting_count_q == 5'(WAITING_DEPTH));
+  assign start_waiting   = !busy_q && waiting_present && allowed;
+  assign start           = take_direct || start_waiting;
+
+  // The next fit starts from the oldest waiting grant if there is one, else
+  // from the offered grant, so the queue state, the head descriptor and the
+  // producer index are read for that grant's queue.
+  logic [3:0]  start_queue;
+  logic [14:0] start_words;
   logic [61:0] taken_descriptor;
 
-  assign select_queue     = busy_q ? queue_q : next_queue;
-  assign position_queue   = next_queue;
+  assign start_queue      = waiting_present ? waiting_queue_q[waiting_read_q] : next_queue;
+  assign start_words      = waiting_present ? waiting_words_q[waiting_read_q] : payload_words;
+  assign select_queue     = busy_q ? queue_q : start_queue;
+  assign position_queue   = start_queue;
   assign taken_descriptor = {head_descriptor[63:48], head_descriptor[45:0]};
 
   // Fit of one frame
@@ -295,7 +343,6 @@ module bpe_scheduler (
   // chained structure of it. A table that is full with this burst from rank
   // 0 on can free no entry before the burst is sent, so the burst is closed
   // then too.
-  logic chain_growing;
   logic chain_stuck;
   logic close;
 
@@ -303,8 +350,9 @@ module bpe_scheduler (
                          (chain_held[0] && chain_held_number[5:0] == burst_chain_q) ||
                          (chain_held[1] && chain_held_number[11:6] == burst_chain_q);
   assign chain_stuck   = table_full && (head_chain == burst_chain_q);
+  assign burst_waits   = burst_open_q && chain_growing && !chain_stuck;
   assign close         = burst_open_q && !take && !record_pending_q && !record_offer_q && !rewind_request &&
-                         !rewind_execute && !(accepted_present && accepted_chained) && (!chain_growing || chain_stuck);
+                         !rewind_execute && !(accepted_present && accepted_chained) && !burst_waits;
 
   // Registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -320,6 +368,9 @@ module bpe_scheduler (
       burst_open_q       <= 1'b0;
       event_small_delete <= 1'b0;
       event_chain_lost   <= 1'b0;
+      waiting_read_q     <= '0;
+      waiting_write_q    <= '0;
+      waiting_count_q    <= '0;
     end else if (rewind_execute) begin
       busy_q             <= 1'b0;
       full_q             <= 1'b0;
@@ -332,6 +383,9 @@ module bpe_scheduler (
       burst_open_q       <= 1'b0;
       event_small_delete <= 1'b0;
       event_chain_lost   <= 1'b0;
+      waiting_read_q     <= '0;
+      waiting_write_q    <= '0;
+      waiting_count_q    <= '0;
     end else begin
       record_end_valid   <= finish;
       record_pending_q   <= take;
@@ -343,7 +397,7 @@ module bpe_scheduler (
       end else if (close) begin
         burst_open_q <= 1'b0;
       end
-      if (take || finish) begin
+      if (start || finish) begin
         full_q <= 1'b0;
       end else if (nothing_fits && !(space_q == 17'd0 || queue_empty)) begin
         full_q <= 1'b1;
@@ -354,7 +408,14 @@ module bpe_scheduler (
         record_offer_q <= 1'b0;
       end
       record_credit_q <= record_credit_q - 5'(record_valid) + 5'(burst_done);
-      if (take) begin
+      if (take_ahead) begin
+        waiting_write_q <= waiting_write_q + 4'd1;
+      end
+      if (start_waiting) begin
+        waiting_read_q <= waiting_read_q + 4'd1;
+      end
+      waiting_count_q <= waiting_count_q + 5'(take_ahead) - 5'(start_waiting);
+      if (start) begin
         busy_q             <= 1'b1;
         descriptor_valid_q <= head_valid;
       end else begin
@@ -370,24 +431,17 @@ module bpe_scheduler (
     end
   end
 
-  logic [14:0] payload_words;
-
-  assign payload_words = next_words - 15'(overhead_words);
-
   always_ff @(posedge clk) begin
     if (take) begin
       burst_chain_q <= next_chain;
     end
-    // While idle the grant fields follow the offered grant, so that only the
-    // busy flag waits for the take decision.
-    if (!busy_q) begin
-      queue_q        <= next_queue;
-      space_q        <= {payload_words, 2'b00};
-      total_q        <= {payload_words, 2'b00};
-      index_q        <= position_index;
-      offset_q       <= position_offset;
-      producer_q     <= cfg_producer[16*next_queue+:16];
-      descriptor_q   <= taken_descriptor;
+    if (take_ahead) begin
+      waiting_queue_q[waiting_write_q] <= next_queue;
+      waiting_words_q[waiting_write_q] <= payload_words;
+    end
+    // While the record is free its fields follow the offered grant, so that
+    // only the pending flag waits for the take decision.
+    if (record_free) begin
       record_frame   <= next_frame;
       record_start   <= next_start;
       record_profile <= next_profile;
@@ -397,6 +451,17 @@ module bpe_scheduler (
       record_dbru    <= next_dbru;
       record_chained <= !opening;
       record_queue   <= next_queue;
+    end
+    // While no grant is being fitted the grant fields follow the next one to
+    // start, so that only the busy flag waits for the start decision.
+    if (!busy_q) begin
+      queue_q      <= start_queue;
+      space_q      <= {start_words, 2'b00};
+      total_q      <= {start_words, 2'b00};
+      index_q      <= position_index;
+      offset_q     <= position_offset;
+      producer_q   <= cfg_producer[16*start_queue+:16];
+      descriptor_q <= taken_descriptor;
     end else begin
       producer_q <= cfg_producer[16*queue_q+:16];
       if (skip) begin
