@@ -273,6 +273,28 @@ begin
   return first_accepted() - 1;
 end;
 
+-- whether the open burst's grants start at rank 0, so that no entry can free before it is sent
+function open_burst_at_head(): boolean;
+var
+  j: count_t;
+begin
+  j := newest_record();
+  if j = count then
+    return false;
+  endif;
+  if grant[order[0]].state != G_SCHEDULED then
+    return false;
+  endif;
+  for k: rank_t do
+    if k > 0 & k <= j then
+      if grant[order[k]].opening then
+        return false;
+      endif;
+    endif;
+  endfor;
+  return true;
+end;
+
 -- The open burst can still grow while the first accepted entry is chained, and while the
 -- intake holds its chain open or a structure of it.
 function close_allowed(): boolean;
@@ -289,6 +311,21 @@ begin
     endif;
   endif;
   return !(chain_open | waiting) | !burst_current;
+end;
+
+-- An opening grant waits while the intake holds the open burst's chain open or a structure
+-- of it, since its record would close that burst, unless the table is full with that burst
+-- from rank 0 on and no entry can free before it is sent.
+function opening_waits(): boolean;
+var
+  g: gid_t;
+begin
+  if first_accepted() = count then
+    return false;
+  endif;
+  g := order[first_accepted()];
+  return !grant[g].flagged & !grant[g].chained & grant[g].words >= OPEN_OVERHEAD &
+         burst_open & (chain_open | waiting) & burst_current & !(count = GRANTS & open_burst_at_head());
 end;
 
 -- last rank of the oldest burst not yet committed, once every grant of it has a record and
@@ -763,7 +800,7 @@ end;
 -- The scheduler takes the earliest accepted grant as chained if its burst is open, and as an
 -- opening grant otherwise. A flagged grant, or one too small to open a burst, is deleted.
 rule "take grant"
-  !rewind & first_accepted() < count
+  !rewind & first_accepted() < count & !opening_waits()
 ==>
 var
   g: gid_t;
@@ -1299,7 +1336,7 @@ invariant "chained entries sit behind their predecessors"
 -- unless a structure waits for an entry.
 invariant "pending work can move"
   (count = 0 & !phy_active & reads = 0 & !flush & !flush_ack & !waiting) |
-  (!rewind & first_accepted() < count) |
+  (!rewind & first_accepted() < count & !opening_waits()) |
   close_allowed() |
   (chain_open & !waiting) |
   (waiting & count < GRANTS) |
