@@ -159,6 +159,7 @@ module bpe_scheduler (
   logic       take;
   logic       take_direct;
   logic       take_ahead;
+  logic       flagged_delete;
   logic       small_delete;
   logic       lost_delete;
   logic       waiting_present;
@@ -168,9 +169,10 @@ module bpe_scheduler (
   // A chained grant of the open burst is taken even while an earlier grant
   // is being fitted. The burst is offered only once all its records are
   // here, and the fit of an earlier grant larger than the ring waits for
-  // that burst to start. An opening grant waits for the fit, and also while
-  // the open burst's chain may still grow, because its record closes that
-  // burst.
+  // that burst to start. For the same reason a flagged or lost chained grant
+  // is deleted at once, since it holds the burst open. An opening grant
+  // waits for the fit, and also while the open burst's chain may still
+  // grow, because its record closes that burst.
   assign record_valid = record_offer_q && (record_credit_q != 5'd0);
   assign record_free  = !record_pending_q && (!record_offer_q || record_valid);
   assign accepting    = !rewind_request && !rewind_execute;
@@ -179,12 +181,16 @@ module bpe_scheduler (
   assign take         = accepting && next_valid && record_free && !next_flagged && !too_small && !chain_lost && take_ready;
   assign take_direct  = take && fit_free;
   assign take_ahead   = take && !fit_free;
-  assign small_delete = accepting && next_valid && !next_flagged && too_small;
+  assign small_delete = accepting && next_valid && !next_flagged && too_small && fit_free;
   assign lost_delete  = accepting && next_valid && !next_flagged && chain_lost;
+
+  // The table's own chained bit of its first accepted entry is used here,
+  // because the head register is stale in the cycle after a change.
+  assign flagged_delete = accepting && next_flagged && (fit_free || accepted_chained);
 
   assign sched_take    = take;
   assign sched_opening = opening;
-  assign sched_delete  = (accepting && next_flagged) || small_delete || lost_delete;
+  assign sched_delete  = flagged_delete || small_delete || lost_delete;
 
   // The table holds inserts back in every cycle in which we may take or
   // delete, so that its insert guard need not wait for the take decision.
@@ -192,9 +198,9 @@ module bpe_scheduler (
   // must not hold them back, or the chain could never come in. A full
   // table takes no insert anyway, so the chain's growth is tested here
   // without the full-table exception.
-  assign sched_acting = accepting && (next_flagged ||
-                                      (next_valid && (next_chained || too_small ||
-                                                      (fit_free && !(burst_open_q && chain_growing)))));
+  assign sched_acting = accepting && ((next_flagged && (fit_free || accepted_chained)) ||
+                                      (next_valid && (next_chained ||
+                                                      (fit_free && (too_small || !(burst_open_q && chain_growing))))));
 
   // Taken grants waiting for the fit, in key order
   localparam int WAITING_DEPTH = 16;
