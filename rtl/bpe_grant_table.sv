@@ -863,8 +863,9 @@ module bpe_grant_table #(
 
   // During a rewind the grants of committed bursts go on until the flush is
   // done, because the PHY may start any of them until it sees phy_flush. The
-  // scheduler's grant is the last scheduled one, so it goes on while every
-  // scheduled rank is a committed one.
+  // grants that the scheduler has still to fit all belong to the last
+  // scheduled burst, so it goes on while every scheduled rank is a committed
+  // one.
   assign continue_grants = flush_done ? 5'd0 : 5'(committed_count_q);
   assign sched_continue  = !underrun_q && !flush_done && !(|(scheduled_mask & ~committed_mask));
 
@@ -880,7 +881,12 @@ module bpe_grant_table #(
   logic start_execute;
   logic new_request;
 
-  assign new_request   = (flag_scheduled && !execute) || burst_underrun || stop_request;
+  // The execution that starts in this cycle covers a request that arrives
+  // in it, so the request is not raised again for a second rewind. The flag
+  // has marked its entry, which the execution returns to accepted for
+  // deletion, and a stop reaches stop_q in time. A stop in the execution
+  // cycle itself is too late for stop_q and raises a request of its own.
+  assign new_request   = ((flag_scheduled && !execute) || burst_underrun || stop_request) && !start_execute;
   assign start_execute = pending_q && !execute_q && flush_armed_q && flush_done && axi_idle && fill_idle &&
                          head_load_idle && realign_idle && !burst_done;
   assign execute       = execute_q;
