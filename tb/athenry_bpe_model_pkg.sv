@@ -308,6 +308,7 @@ package athenry_bpe_model_pkg;
     // burst as seen, on the opening grant
     logic [127:0] expected[];
     int underrun_at;
+    bit after_underrun;
     logic [31:0] bip;
 
     // own words as seen
@@ -362,6 +363,7 @@ package athenry_bpe_model_pkg;
     bit [EVENT_COUNT-1:0] events_either;
     int flags_after;
     bit queue_flagged[16];
+    bit underrun_pending;
     bit stopping;
     longint idle_from;
 
@@ -410,6 +412,7 @@ package athenry_bpe_model_pkg;
       flags_after = 0;
       foreach (queue_flagged[q])
         queue_flagged[q] = 0;
+      underrun_pending = 0;
       stopping = 0;
       idle_from = -1;
       chain_open = 0;
@@ -764,6 +767,7 @@ package athenry_bpe_model_pkg;
         fetch[q] = retired[q];
         queue_flagged[q] = 0;
       end
+      underrun_pending = 0;
       count(REWIND_DONE);
       stopping = 0;
       prune();
@@ -1059,9 +1063,37 @@ package athenry_bpe_model_pkg;
         head.members[k].silenced = 0;
         head.members[k].maybe_silenced = 0;
       end
+      silence_held(head);
       build(head);
       foreach (head.members[k])
         head.members[k].strobes_left = head.members[k].last_word + 1;
+    endfunction
+
+    // A flag on a grant of an earlier burst holds its queue until the rewind executes, so a grant of that queue
+    // in a burst that starts before then is silenced like a later grant of the flagged grant's own burst.
+    function void silence_held(grant head);
+      foreach (head.members[k]) begin
+        grant member;
+        member = head.members[k];
+        if (queue_flagged[member.queue])
+          member.silenced = 1;
+        foreach (grants[i])
+          if (grants[i].queue == member.queue && grants[i].head != head && !grants[i].deleted &&
+              (grants[i].state == STARTED || grants[i].state == ENDED)) begin
+            if (grants[i].flagged && grants[i].state == STARTED)
+              member.silenced = 1;
+            else if (grants[i].flag_pending_since >= 0)
+              member.maybe_silenced = 1;
+          end
+      end
+    endfunction
+
+    // First ring word of a burst, or -1 when none of its grants has one
+    function int first_ring_word(grant head);
+      foreach (head.members[k])
+        if (head.members[k].ring_words > 0)
+          return head.members[k].ring_first;
+      return -1;
     endfunction
 
     // The grant of a burst that owns a word
@@ -1078,10 +1110,25 @@ package athenry_bpe_model_pkg;
       grant entry;
 
       entry = owner(head, index);
+      if (index == 0)
+        head.after_underrun = underrun_pending;
       if (index == head.burst_words - 1) begin
         expected = {96'd0, head.bip};
       end else if (head.underrun_at >= 0) begin
         expected = IDLE_WORD;
+      end else if (head.after_underrun && index == first_ring_word(head)) begin
+        // The loader reads no ring word until the rewind executes, so this burst underruns at its first one.
+        head.underrun_at = index;
+        underrun_pending = 1;
+        count(UNDERRUN);
+        expected = IDLE_WORD;
+      end else if (head.after_underrun && (first_ring_word(head) < 0 || index < first_ring_word(head))) begin
+        expected = head.expected[index];
+        if (seen !== expected) begin
+          complaint = $sformatf("phy_data word %0d of the burst of %s (word %0d of %s) is %032h, expected %032h: a burst that starts between an underrun and its rewind sends its header, PLOAMu and DBRu words as built (specification, Underrun)",
+                                index, head.name(), index - entry.first_word, entry.name(), seen, expected);
+          return 0;
+        end
       end else begin
         // an underrun turns the word that found the FIFO empty and the rest before the trailer into idle words
         expected = head.expected[index];
@@ -1093,8 +1140,14 @@ package athenry_bpe_model_pkg;
         end
         if (seen !== expected && (seen === IDLE_WORD || seen === closing_word(head, index))) begin
           head.underrun_at = index;
+          underrun_pending = 1;
           count(UNDERRUN);
           expected = closing_word(head, index);
+        end
+        if (seen !== expected && entry.silenced) begin
+          complaint = $sformatf("phy_data word %0d of the burst of %s (word %0d of %s) is %032h, expected an idle word: a grant silenced by a flag on an earlier grant of its queue sends no frame before the rewind (interface, Meeting requests)",
+                                index, head.name(), index - entry.first_word, entry.name(), seen);
+          return 0;
         end
       end
       if (seen !== expected) begin
@@ -1145,6 +1198,8 @@ package athenry_bpe_model_pkg;
       entry.state = ENDED;
       if (entry.flagged || queue_flagged[queue]) begin
         queue_flagged[queue] = 1;
+      end else if (head.after_underrun) begin
+        // a burst that started between an underrun and its rewind sent nothing of its own
       end else if (underrun < 0 || underrun > entry.last_word || underrun >= entry.ring_first + entry.ring_words) begin
         retired[queue] = entry.end_position;
       end else if (underrun < entry.first_word) begin
