@@ -46,7 +46,8 @@
       "+test=big_grant",
       "+test=contiguous_grants",
       "+test=frame_interleave",
-      "+test=latency"
+      "+test=latency",
+      "+test=flag_next_burst"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2245,6 +2245,12 @@ is a ``test=NAME`` plusarg:
    * - ``test=latency``
      - Measures strobe to word (exactly 3 cycles) and allocation to first
        payload AR handshake (6 cycles under the stated conditions, limit 6).
+   * - ``test=flag_next_burst``
+     - Grant A (SDUs 6 and 7) is flagged five edges before its last strobe,
+       and the PHY starts the next burst, grant C of the same queue (SDU 8),
+       right after A and before the flush. C's ring words must be idle
+       words, the rewind must restart the queue at SDU 6, and the next grant
+       must send SDUs 6, 7 and 8 once each and in order.
 
 RTL freeze
 ----------

@@ -2268,6 +2268,74 @@ module athenry_bpe_tb;
     reg_expect(queue_register(11, Q_CONSUMER), "Q_CONSUMER of queue 11 after its next grant");
   endtask
 
+  // A flag on grant A five edges before its last strobe, with the burst of grant C, same queue, started by the PHY
+  // right after A's and so before the rewind executes. C's frames must stay off the line, and the rewind sends
+  // SDUs 6, 7 and 8 once each and in order.
+  task automatic test_flag_next_burst();
+    grant opening;
+    grant flagged;
+    grant later;
+    grant again;
+    longint earlier;
+    logic [31:0] value;
+
+    base_setup(0, 0, 0, 0, 0);
+    phy_min_lead = 1;
+    frame_cycles = 9000;
+    configure_queue(0, 16'h0410, 6);
+    post(0, 9, 264, 264);
+    wait_cycles(100);
+
+    // SDUs 0 to 5 in a grant of their own
+    phy_origin = cycle + 300 - 100 / 4;
+    send(0, 16'h0410, 100, 420, 1, 0, 0, 0, 1);
+    await_grant(0, 100, opening);
+    drain();
+    if (opening.frames.size() != 6 || model.retired[0].index != 6)
+      fail($sformatf("the first grant sent %0d SDUs and queue 0 retired at %0d, expected 6 and 6",
+                     opening.frames.size(), model.retired[0].index));
+
+    // A holds SDUs 6 and 7, C holds SDU 8; the PHY starts C as soon as A ends
+    phy_origin = cycle + 400 - frame_cycles - 1000 / 4;
+    send(1, 16'h0410, 1000, 148, 1, 0, 0, 0, 1);
+    send(1, 16'h0410, 8000, 80, 1, 0, 0, 0);
+    await_grant(1, 1000, flagged);
+    await_grant(1, 8000, later);
+    later.due = flagged.due;
+    while (flagged.state != STARTED)
+      @(posedge clk);
+    if (later.state != COMMITTED || model.reads_expected.size() != 0)
+      fail("grant C was not committed and fetched when the burst of grant A started");
+    earlier = flushes;
+    flag_at(flagged.first_strobe + 31, 1, 1000);
+    while (later.state != ENDED)
+      @(posedge clk);
+    if (!flagged.flagged || !later.silenced || later.first_strobe != flagged.last_strobe + 1 ||
+        flagged.frames.size() != 2 || later.frames.size() != 1)
+      fail($sformatf("the bench did not build the case: A flagged %b with %0d frames, C silenced %b with %0d frames, C started %0d cycles after A ended",
+                     flagged.flagged, flagged.frames.size(), later.silenced, later.frames.size(),
+                     later.first_strobe - flagged.last_strobe));
+    drain();
+    if (flushes != earlier + 1)
+      fail($sformatf("%0d rewinds after the flag on grant A, expected 1", flushes - earlier));
+    ahb_read(queue_register(0, Q_CONSUMER), value);
+    if (value != 6)
+      fail($sformatf("Q_CONSUMER of queue 0 reads %0d after the rewind, expected 6: SDUs 6 to 8 were not all sent again (interface, Meeting requests)",
+                     value));
+
+    // the next grant of queue 0 carries SDUs 6, 7 and 8 in order
+    phy_origin = cycle + 300 - 2 * frame_cycles - 1000 / 4;
+    send(2, 16'h0410, 1000, 216, 1, 0, 0, 0, 1);
+    await_grant(2, 1000, again);
+    drain();
+    if (again.begin_position.index != 6 || again.frames.size() != 3 || again.underrun_at >= 0)
+      fail($sformatf("the grant after the rewind sent %0d frames from SDU %0d, expected SDUs 6, 7 and 8: no SDU may be lost, doubled or reordered (interface, Meeting requests)",
+                     again.frames.size(), again.begin_position.index));
+    ahb_read(queue_register(0, Q_CONSUMER), value);
+    if (value != 9)
+      fail($sformatf("Q_CONSUMER of queue 0 reads %0d after SDUs 6 to 8 were sent again, expected 9", value));
+  endtask
+
   // rst_n alone in mid-traffic, with an allocation and an AHB access in the first cycle after it ends
   task automatic test_core_reset();
     logic [31:0] value;
@@ -2769,6 +2837,7 @@ module athenry_bpe_tb;
       "flag_points": test_flag_points();
       "ploam_stop": test_ploam_stop();
       "underrun": test_underrun();
+      "flag_next_burst": test_flag_next_burst();
       "drops": test_drops();
       "big_grant": test_big_grant();
       "contiguous_grants": test_contiguous_grants();
