@@ -47,7 +47,8 @@
       "+test=contiguous_grants",
       "+test=frame_interleave",
       "+test=latency",
-      "+test=flag_next_burst"
+      "+test=flag_next_burst",
+      "+test=underrun_next_burst"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2251,6 +2251,16 @@ is a ``test=NAME`` plusarg:
        right after A and before the flush. C's ring words must be idle
        words, the rewind must restart the queue at SDU 6, and the next grant
        must send SDUs 6, 7 and 8 once each and in order.
+   * - ``test=underrun_next_burst``
+     - A grant underruns at its only ring word while ``axi_arready`` is held
+       low, and the PHY starts the next burst right after it, before
+       ``phy_flush`` rises. That burst is a grant of the same queue without
+       a payload area, one whose queue is empty, one of the queue of a
+       chained grant behind the underrun, and one of another queue with four
+       ring words, with and without PLOAMu. Checks its header, PLOAMu and
+       DBRu words as built, idle words from its first ring word, the BIP of
+       its trailer, that no queue moves (Q_CONSUMER), and that every SDU goes
+       out after the rewind.
 
 RTL freeze
 ----------

@@ -2336,6 +2336,104 @@ module athenry_bpe_tb;
       fail($sformatf("Q_CONSUMER of queue 0 reads %0d after SDUs 6 to 8 were sent again, expected 9", value));
   endtask
 
+  // Grant A underruns at its only ring word because axi_arready is held low, and the PHY starts grant B right after
+  // A, before phy_flush rises. B sends its header, PLOAMu and DBRu words as built, idle words from its first ring
+  // word and a trailer with the BIP of the words sent, and moves no queue. The queues carry on after the rewind.
+  task automatic underrun_then_burst(int frame_count, bit chained_a, int queue_b, int size_b, bit ploamu_b,
+                                     string what);
+    grant first;
+    grant second;
+    grant last;
+    position_t retired_before[2];
+    logic [31:0] value;
+    logic [31:0] bip;
+    int ring;
+
+    wait_cycles(100);
+    retired_before[0] = model.retired[0];
+    retired_before[1] = model.retired[1];
+    axi_arready_percent = 0;
+    wait_cycles(4);
+    phy_origin = cycle + 200 - frame_count * frame_cycles - 1000 / 4;
+    send(frame_count, 16'h0420, 1000, 12, 0, 0, 0, 0, 1);
+    if (chained_a)
+      send(frame_count, 16'h0421, CHAINED, 8, 0, 0, 0, 0);
+    send(frame_count, queue_b == 0 ? 16'h0420 : 16'h0421, 3000, size_b, 1, ploamu_b, 0, 0);
+    await_grant(frame_count, 1000, first);
+    await_grant(frame_count, 3000, second);
+    second.due = first.due;
+    while (second.state != ENDED && cycle < phy_origin + frame_count * frame_cycles + 2000)
+      @(posedge clk);
+    last = first.members[first.members.size() - 1];
+    if (first.underrun_at != 1 || second.state != ENDED || second.first_strobe != last.last_strobe + 1)
+      fail($sformatf("%s: the bench did not build the case: A underran at word %0d, B %0s %0d cycles after A's last strobe",
+                     what, first.underrun_at, second.state == ENDED ? "ended, started" : "did not end, started",
+                     second.first_strobe - last.last_strobe));
+
+    // B's words as the Underrun section gives them, from the words seen
+    ring = model.first_ring_word(second);
+    bip = '0;
+    for (int w = 0; w < burst_seen.size() - 1; w++) begin
+      if ((ring < 0 || w < ring) && burst_seen[w] !== second.expected[w] || ring >= 0 && w >= ring && burst_seen[w] !== IDLE_WORD)
+        fail($sformatf("%s: word %0d of B is %s, expected %s: a burst that starts between an underrun and its rewind sends its header, PLOAMu and DBRu words as built and idle words from its first ring word (specification, Underrun)",
+                       what, w, hex128(burst_seen[w]), hex128(ring >= 0 && w >= ring ? IDLE_WORD : second.expected[w])));
+      bip ^= burst_seen[w][31:0] ^ burst_seen[w][63:32] ^ burst_seen[w][95:64] ^ burst_seen[w][127:96];
+    end
+    if (burst_seen.size() != second.burst_words || burst_seen[burst_seen.size() - 1] !== {96'd0, bip})
+      fail($sformatf("%s: B ends with %s after %0d words, expected the BIP %08h of the words sent after %0d words",
+                     what, hex128(burst_seen[burst_seen.size() - 1]), burst_seen.size(), bip, second.burst_words));
+
+    // no grant of B's burst moves its queue
+    axi_arready_percent = 100;
+    drain();
+    for (int q = 0; q < 2; q++) begin
+      ahb_read(queue_register(q, Q_CONSUMER), value);
+      if (value != retired_before[q].index)
+        fail($sformatf("%s: Q_CONSUMER of queue %0d reads %0d after the rewind, expected %0d: no grant of a burst that starts between an underrun and its rewind moves its queue (specification, Underrun)",
+                       what, q, value, retired_before[q].index));
+    end
+
+    // every SDU posted goes out after the rewind
+    phy_origin = cycle + 300 - (frame_count + 1) * frame_cycles - 1000 / 4;
+    send(frame_count + 1, 16'h0420, 1000, 400, 1, 0, 0, 0, 1);
+    send(frame_count + 1, 16'h0421, 2000, 400, 1, 0, 0, 0);
+    drain();
+    for (int q = 0; q < 2; q++) begin
+      ahb_read(queue_register(q, Q_CONSUMER), value);
+      if (value != model.producer[q])
+        fail($sformatf("%s: Q_CONSUMER of queue %0d reads %0d once every SDU should have gone out, expected %0d",
+                       what, q, value, model.producer[q]));
+    end
+  endtask
+
+  task automatic test_underrun_next_burst();
+    underrun_allowed = 1'b1;
+    base_setup(0, 0, 0, 0, 0);
+    phy_min_lead = 1;
+    frame_cycles = 4000;
+    configure_queue(0, 16'h0420, 4);
+    configure_queue(1, 16'h0421, 4);
+
+    // B with no payload area, and B whose payload area finds its queue empty
+    post(0, 1, 5, 8);
+    underrun_then_burst(1, 0, 0, 12, 0, "B of queue 0 without ring words");
+    post(0, 1, 5, 8);
+    underrun_then_burst(3, 0, 0, 28, 0, "B of queue 0 with its queue empty");
+
+    // B of queue 1 behind A's chained grant of queue 1
+    post(0, 1, 5, 8);
+    post(1, 1, 5, 8);
+    underrun_then_burst(5, 1, 1, 12, 0, "B of queue 1 behind a chained grant of queue 1");
+
+    // B of another queue with four ring words, without and with PLOAMu
+    post(0, 1, 5, 8);
+    post(1, 3, 60, 200);
+    underrun_then_burst(7, 0, 1, 28, 0, "B of queue 1 with four ring words");
+    post(0, 1, 5, 8);
+    post(1, 3, 60, 200);
+    underrun_then_burst(9, 0, 1, 40, 1, "B of queue 1 with PLOAMu and four ring words");
+  endtask
+
   // rst_n alone in mid-traffic, with an allocation and an AHB access in the first cycle after it ends
   task automatic test_core_reset();
     logic [31:0] value;
@@ -2838,6 +2936,7 @@ module athenry_bpe_tb;
       "ploam_stop": test_ploam_stop();
       "underrun": test_underrun();
       "flag_next_burst": test_flag_next_burst();
+      "underrun_next_burst": test_underrun_next_burst();
       "drops": test_drops();
       "big_grant": test_big_grant();
       "contiguous_grants": test_contiguous_grants();
