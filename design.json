@@ -48,7 +48,8 @@
       "+test=frame_interleave",
       "+test=latency",
       "+test=flag_next_burst",
-      "+test=underrun_next_burst"
+      "+test=underrun_next_burst",
+      "+test=flag_rewind_start"
     ]
   },
   "spec": "doc/spec.rst",

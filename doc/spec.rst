@@ -2261,6 +2261,11 @@ is a ``test=NAME`` plusarg:
        DBRu words as built, idle words from its first ring word, the BIP of
        its trailer, that no queue moves (Q_CONSUMER), and that every SDU goes
        out after the rewind.
+   * - ``test=flag_rewind_start``
+     - Three committed bursts held by the PHY, which acknowledges a flush
+       after 20 cycles. A flag on the first starts a rewind, and a flag on
+       the second is sampled 10 down to 5 edges before ``phy_flush`` falls.
+       Every round must give exactly one rewind (REWIND_COUNT).
 
 RTL freeze
 ----------

@@ -2434,6 +2434,84 @@ module athenry_bpe_tb;
     underrun_then_burst(9, 0, 1, 40, 1, "B of queue 1 with PLOAMu and four ring words");
   endtask
 
+  // Three committed single-grant bursts held by the PHY. A flag on the first starts a rewind, and a flag on the
+  // second follows it at each lead from ten to five edges before phy_flush falls. The first round, without the
+  // second flag, measures when phy_flush falls. phy_flush is a register, so it falls at the edge before the
+  // first one that samples it low.
+  localparam logic [11:0] REWIND_COUNT = 12'h0A8;
+  longint flag_sampled_edge = -1;
+  longint flush_fall_edge = -1;
+  logic flush_high_before = 1'b0;
+
+  always @(posedge clk) begin
+    if (alloc_flag_valid)
+      flag_sampled_edge = cycle;
+    if (phy_flush === 1'b0 && flush_high_before)
+      flush_fall_edge = cycle - 1;
+    flush_high_before = phy_flush === 1'b1;
+  end
+
+  task automatic test_flag_rewind_start();
+    longint first_flag;
+    longint second_flag;
+    longint fall;
+    longint fall_delay;
+    longint earlier;
+    logic [31:0] rewinds_before;
+    logic [31:0] rewinds_after;
+    int lead;
+
+    base_setup(2, 9, 0, 0, 0);
+    phy_min_lead = 1;
+    phy_ack_delay = 20;
+    frame_cycles = 6000;
+    fall_delay = 0;
+    for (int round = 0; round <= 6; round++) begin
+      lead = round == 0 ? 0 : 11 - round;
+      post(0, 4, 64, 400);
+      post(1, 2, 64, 400);
+      wait_cycles(100);
+      phy_origin = cycle + 900 - (round + 1) * frame_cycles - 1000 / 4;
+      send(round + 1, alloc_ids[0], 1000, 200, 0, 0, 0, 0, 1);
+      send(round + 1, alloc_ids[1], 2000, 200, 0, 0, 0, 0);
+      send(round + 1, alloc_ids[0], 3000, 200, 0, 0, 0, 0);
+      await_commit(round + 1, 3000);
+      wait_cycles(100);
+      ahb_read(REWIND_COUNT, rewinds_before);
+      earlier = flushes;
+      second_flag = -1;
+      flag_at(cycle + 3, round + 1, 1000);
+      first_flag = flag_sampled_edge;
+      fork
+        if (lead > 0) begin
+          flag_at(first_flag + fall_delay - lead, round + 1, 2000);
+          second_flag = flag_sampled_edge;
+        end
+        begin
+          while (phy_flush !== 1'b1)
+            @(posedge clk);
+          while (phy_flush !== 1'b0)
+            @(posedge clk);
+          #1;
+          fall = flush_fall_edge;
+        end
+      join
+      wait_cycles(400);
+      ahb_read(REWIND_COUNT, rewinds_after);
+      if (round == 0) begin
+        fall_delay = fall - first_flag;
+        if (fall_delay < 15)
+          fail($sformatf("phy_flush fell %0d edges after the flag, too soon to place a second flag", fall_delay));
+      end
+      $display("flag_rewind_start: first flag at edge %0d, second %0s, phy_flush fell at edge %0d, %0d rewinds",
+               first_flag, lead > 0 ? $sformatf("at edge %0d", second_flag) : "not sent", fall, flushes - earlier);
+      if (flushes != earlier + 1 || rewinds_after != rewinds_before + 1)
+        fail($sformatf("a flag sampled %0d edges before phy_flush fell gave %0d flushes and REWIND_COUNT grew by %0d, expected one rewind: flags while a rewind is pending are covered by it (interface, Meeting requests)",
+                       fall - second_flag, flushes - earlier, rewinds_after - rewinds_before));
+      drain();
+    end
+  endtask
+
   // rst_n alone in mid-traffic, with an allocation and an AHB access in the first cycle after it ends
   task automatic test_core_reset();
     logic [31:0] value;
@@ -2937,6 +3015,7 @@ module athenry_bpe_tb;
       "underrun": test_underrun();
       "flag_next_burst": test_flag_next_burst();
       "underrun_next_burst": test_underrun_next_burst();
+      "flag_rewind_start": test_flag_rewind_start();
       "drops": test_drops();
       "big_grant": test_big_grant();
       "contiguous_grants": test_contiguous_grants();
