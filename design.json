@@ -49,7 +49,8 @@
       "+test=latency",
       "+test=flag_next_burst",
       "+test=underrun_next_burst",
-      "+test=flag_rewind_start"
+      "+test=flag_rewind_start",
+      "+test=ahb_core_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2266,6 +2266,11 @@ is a ``test=NAME`` plusarg:
        after 20 cycles. A flag on the first starts a rewind, and a flag on
        the second is sampled 10 down to 5 edges before ``phy_flush`` falls.
        Every round must give exactly one rewind (REWIND_COUNT).
+   * - ``test=ahb_core_reset``
+     - A read of Q_SIZE of queue 0, written 9, with ``rst_n`` falling at
+       each nanosecond from 0 to 140 ns after the ``hclk`` edge that samples
+       its address phase, at each of the three phases of ``hclk`` to
+       ``clk``. Every read must end with ERROR or return 9.
 
 RTL freeze
 ----------

@@ -2512,6 +2512,53 @@ module athenry_bpe_tb;
     end
   endtask
 
+  // rst_n falls at each nanosecond of an AHB read of Q_SIZE of queue 0, written 9 (reset value 2), from the hclk
+  // edge that samples its address phase, with the hclk edge at each of its three phases to clk
+  task automatic test_ahb_core_reset();
+    logic [31:0] value;
+    logic error;
+    int errors_seen;
+    int values_seen;
+    real phase;
+    errors_seen = 0;
+    values_seen = 0;
+    for (int offset = 0; offset <= 140; offset++) begin
+      for (int alignment = 0; alignment < 3; alignment++) begin
+        reg_write(queue_register(0, Q_SIZE), 32'd9);
+        repeat (2) @(posedge hclk);
+        do begin
+          @(posedge hclk);
+          phase = $realtime - 48.0 * $floor($realtime / 48.0);
+        end while (phase < 16.0 * alignment || phase >= 16.0 * (alignment + 1));
+        fork
+          ahb_access(1'b0, queue_register(0, Q_SIZE), '0, 3'd2, value, error);
+          begin
+            @(posedge hclk);
+            #(offset);
+            rst_n = 1'b0;
+          end
+        join
+        if (error)
+          errors_seen++;
+        else if (value === 32'd9)
+          values_seen++;
+        else
+          fail($sformatf("an AHB read of Q_SIZE, with rst_n falling %0d ns after the hclk edge that sampled its address phase (hclk phase %0.1f ns), ended OKAY with %h, expected ERROR or 9 (interface, AHB-Lite)",
+                         offset, phase, value));
+        wait_cycles(4);
+        @(posedge clk);
+        #1;
+        rst_n = 1'b1;
+        while (phy_flush !== 1'b0)
+          @(posedge clk);
+        repeat (4) @(posedge hclk);
+      end
+    end
+    $display("ahb_core_reset: %0d reads ended ERROR and %0d OKAY with 9", errors_seen, values_seen);
+    if (errors_seen == 0 || values_seen == 0)
+      fail("the sweep of rst_n over an AHB read never caught the read on the bridge or never let it complete");
+  endtask
+
   // rst_n alone in mid-traffic, with an allocation and an AHB access in the first cycle after it ends
   task automatic test_core_reset();
     logic [31:0] value;
@@ -3016,6 +3063,7 @@ module athenry_bpe_tb;
       "flag_next_burst": test_flag_next_burst();
       "underrun_next_burst": test_underrun_next_burst();
       "flag_rewind_start": test_flag_rewind_start();
+      "ahb_core_reset": test_ahb_core_reset();
       "drops": test_drops();
       "big_grant": test_big_grant();
       "contiguous_grants": test_contiguous_grants();

@@ -8,7 +8,7 @@ build=${BENCH_BUILD:-build/tb}
 mkdir -p "$build"
 
 tests=(workload small_sdu core_reset ahb_reset flag_points ploam_stop underrun drops big_grant contiguous_grants
-       frame_interleave latency flag_next_burst underrun_next_burst flag_rewind_start)
+       frame_interleave latency flag_next_burst underrun_next_burst flag_rewind_start ahb_core_reset)
 if [ $# -gt 0 ]; then
     tests=("$@")
 fi
