@@ -46,7 +46,11 @@
       "+test=big_grant",
       "+test=contiguous_grants",
       "+test=frame_interleave",
-      "+test=latency"
+      "+test=latency",
+      "+test=flag_next_burst",
+      "+test=underrun_next_burst",
+      "+test=flag_rewind_start",
+      "+test=ahb_core_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2247,6 +2247,32 @@ is a ``test=NAME`` plusarg:
    * - ``test=latency``
      - Measures strobe to word (exactly 3 cycles) and allocation to first
        payload AR handshake (6 cycles under the stated conditions, limit 6).
+   * - ``test=flag_next_burst``
+     - Grant A (SDUs 6 and 7) is flagged five edges before its last strobe,
+       and the PHY starts the next burst, grant C of the same queue (SDU 8),
+       right after A and before the flush. C's ring words must be idle
+       words, the rewind must restart the queue at SDU 6, and the next grant
+       must send SDUs 6, 7 and 8 once each and in order.
+   * - ``test=underrun_next_burst``
+     - A grant underruns at its only ring word while ``axi_arready`` is held
+       low, and the PHY starts the next burst right after it, before
+       ``phy_flush`` rises. That burst is a grant of the same queue without
+       a payload area, one whose queue is empty, one of the queue of a
+       chained grant behind the underrun, and one of another queue with four
+       ring words, with and without PLOAMu. Checks its header, PLOAMu and
+       DBRu words as built, idle words from its first ring word, the BIP of
+       its trailer, that no queue moves (Q_CONSUMER), and that every SDU goes
+       out after the rewind.
+   * - ``test=flag_rewind_start``
+     - Three committed bursts held by the PHY, which acknowledges a flush
+       after 20 cycles. A flag on the first starts a rewind, and a flag on
+       the second is sampled 10 down to 5 edges before ``phy_flush`` falls.
+       Every round must give exactly one rewind (REWIND_COUNT).
+   * - ``test=ahb_core_reset``
+     - A read of Q_SIZE of queue 0, written 9, with ``rst_n`` falling at
+       each nanosecond from 0 to 140 ns after the ``hclk`` edge that samples
+       its address phase, at each of the three phases of ``hclk`` to
+       ``clk``. Every read must end with ERROR or return 9.
 
 RTL freeze
 ----------

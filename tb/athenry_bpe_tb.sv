@@ -2268,6 +2268,297 @@ module athenry_bpe_tb;
     reg_expect(queue_register(11, Q_CONSUMER), "Q_CONSUMER of queue 11 after its next grant");
   endtask
 
+  // A flag on grant A five edges before its last strobe, with the burst of grant C, same queue, started by the PHY
+  // right after A's and so before the rewind executes. C's frames must stay off the line, and the rewind sends
+  // SDUs 6, 7 and 8 once each and in order.
+  task automatic test_flag_next_burst();
+    grant opening;
+    grant flagged;
+    grant later;
+    grant again;
+    longint earlier;
+    logic [31:0] value;
+
+    base_setup(0, 0, 0, 0, 0);
+    phy_min_lead = 1;
+    frame_cycles = 9000;
+    configure_queue(0, 16'h0410, 6);
+    post(0, 9, 264, 264);
+    wait_cycles(100);
+
+    // SDUs 0 to 5 in a grant of their own
+    phy_origin = cycle + 300 - 100 / 4;
+    send(0, 16'h0410, 100, 420, 1, 0, 0, 0, 1);
+    await_grant(0, 100, opening);
+    drain();
+    if (opening.frames.size() != 6 || model.retired[0].index != 6)
+      fail($sformatf("the first grant sent %0d SDUs and queue 0 retired at %0d, expected 6 and 6",
+                     opening.frames.size(), model.retired[0].index));
+
+    // A holds SDUs 6 and 7, C holds SDU 8; the PHY starts C as soon as A ends
+    phy_origin = cycle + 400 - frame_cycles - 1000 / 4;
+    send(1, 16'h0410, 1000, 148, 1, 0, 0, 0, 1);
+    send(1, 16'h0410, 8000, 80, 1, 0, 0, 0);
+    await_grant(1, 1000, flagged);
+    await_grant(1, 8000, later);
+    later.due = flagged.due;
+    while (flagged.state != STARTED)
+      @(posedge clk);
+    if (later.state != COMMITTED || model.reads_expected.size() != 0)
+      fail("grant C was not committed and fetched when the burst of grant A started");
+    earlier = flushes;
+    flag_at(flagged.first_strobe + 31, 1, 1000);
+    while (later.state != ENDED)
+      @(posedge clk);
+    if (!flagged.flagged || !later.silenced || later.first_strobe != flagged.last_strobe + 1 ||
+        flagged.frames.size() != 2 || later.frames.size() != 1)
+      fail($sformatf("the bench did not build the case: A flagged %b with %0d frames, C silenced %b with %0d frames, C started %0d cycles after A ended",
+                     flagged.flagged, flagged.frames.size(), later.silenced, later.frames.size(),
+                     later.first_strobe - flagged.last_strobe));
+    drain();
+    if (flushes != earlier + 1)
+      fail($sformatf("%0d rewinds after the flag on grant A, expected 1", flushes - earlier));
+    ahb_read(queue_register(0, Q_CONSUMER), value);
+    if (value != 6)
+      fail($sformatf("Q_CONSUMER of queue 0 reads %0d after the rewind, expected 6: SDUs 6 to 8 were not all sent again (interface, Meeting requests)",
+                     value));
+
+    // the next grant of queue 0 carries SDUs 6, 7 and 8 in order
+    phy_origin = cycle + 300 - 2 * frame_cycles - 1000 / 4;
+    send(2, 16'h0410, 1000, 216, 1, 0, 0, 0, 1);
+    await_grant(2, 1000, again);
+    drain();
+    if (again.begin_position.index != 6 || again.frames.size() != 3 || again.underrun_at >= 0)
+      fail($sformatf("the grant after the rewind sent %0d frames from SDU %0d, expected SDUs 6, 7 and 8: no SDU may be lost, doubled or reordered (interface, Meeting requests)",
+                     again.frames.size(), again.begin_position.index));
+    ahb_read(queue_register(0, Q_CONSUMER), value);
+    if (value != 9)
+      fail($sformatf("Q_CONSUMER of queue 0 reads %0d after SDUs 6 to 8 were sent again, expected 9", value));
+  endtask
+
+  // Grant A underruns at its only ring word because axi_arready is held low, and the PHY starts grant B right after
+  // A, before phy_flush rises. B sends its header, PLOAMu and DBRu words as built, idle words from its first ring
+  // word and a trailer with the BIP of the words sent, and moves no queue. The queues carry on after the rewind.
+  task automatic underrun_then_burst(int frame_count, bit chained_a, int queue_b, int size_b, bit ploamu_b,
+                                     string what);
+    grant first;
+    grant second;
+    grant last;
+    position_t retired_before[2];
+    logic [31:0] value;
+    logic [31:0] bip;
+    int ring;
+
+    wait_cycles(100);
+    retired_before[0] = model.retired[0];
+    retired_before[1] = model.retired[1];
+    axi_arready_percent = 0;
+    wait_cycles(4);
+    phy_origin = cycle + 200 - frame_count * frame_cycles - 1000 / 4;
+    send(frame_count, 16'h0420, 1000, 12, 0, 0, 0, 0, 1);
+    if (chained_a)
+      send(frame_count, 16'h0421, CHAINED, 8, 0, 0, 0, 0);
+    send(frame_count, queue_b == 0 ? 16'h0420 : 16'h0421, 3000, size_b, 1, ploamu_b, 0, 0);
+    await_grant(frame_count, 1000, first);
+    await_grant(frame_count, 3000, second);
+    second.due = first.due;
+    while (second.state != ENDED && cycle < phy_origin + frame_count * frame_cycles + 2000)
+      @(posedge clk);
+    last = first.members[first.members.size() - 1];
+    if (first.underrun_at != 1 || second.state != ENDED || second.first_strobe != last.last_strobe + 1)
+      fail($sformatf("%s: the bench did not build the case: A underran at word %0d, B %0s %0d cycles after A's last strobe",
+                     what, first.underrun_at, second.state == ENDED ? "ended, started" : "did not end, started",
+                     second.first_strobe - last.last_strobe));
+
+    // B's words as the Underrun section gives them, from the words seen
+    ring = model.first_ring_word(second);
+    bip = '0;
+    for (int w = 0; w < burst_seen.size() - 1; w++) begin
+      if ((ring < 0 || w < ring) && burst_seen[w] !== second.expected[w] || ring >= 0 && w >= ring && burst_seen[w] !== IDLE_WORD)
+        fail($sformatf("%s: word %0d of B is %s, expected %s: a burst that starts between an underrun and its rewind sends its header, PLOAMu and DBRu words as built and idle words from its first ring word (specification, Underrun)",
+                       what, w, hex128(burst_seen[w]), hex128(ring >= 0 && w >= ring ? IDLE_WORD : second.expected[w])));
+      bip ^= burst_seen[w][31:0] ^ burst_seen[w][63:32] ^ burst_seen[w][95:64] ^ burst_seen[w][127:96];
+    end
+    if (burst_seen.size() != second.burst_words || burst_seen[burst_seen.size() - 1] !== {96'd0, bip})
+      fail($sformatf("%s: B ends with %s after %0d words, expected the BIP %08h of the words sent after %0d words",
+                     what, hex128(burst_seen[burst_seen.size() - 1]), burst_seen.size(), bip, second.burst_words));
+
+    // no grant of B's burst moves its queue
+    axi_arready_percent = 100;
+    drain();
+    for (int q = 0; q < 2; q++) begin
+      ahb_read(queue_register(q, Q_CONSUMER), value);
+      if (value != retired_before[q].index)
+        fail($sformatf("%s: Q_CONSUMER of queue %0d reads %0d after the rewind, expected %0d: no grant of a burst that starts between an underrun and its rewind moves its queue (specification, Underrun)",
+                       what, q, value, retired_before[q].index));
+    end
+
+    // every SDU posted goes out after the rewind
+    phy_origin = cycle + 300 - (frame_count + 1) * frame_cycles - 1000 / 4;
+    send(frame_count + 1, 16'h0420, 1000, 400, 1, 0, 0, 0, 1);
+    send(frame_count + 1, 16'h0421, 2000, 400, 1, 0, 0, 0);
+    drain();
+    for (int q = 0; q < 2; q++) begin
+      ahb_read(queue_register(q, Q_CONSUMER), value);
+      if (value != model.producer[q])
+        fail($sformatf("%s: Q_CONSUMER of queue %0d reads %0d once every SDU should have gone out, expected %0d",
+                       what, q, value, model.producer[q]));
+    end
+  endtask
+
+  task automatic test_underrun_next_burst();
+    underrun_allowed = 1'b1;
+    base_setup(0, 0, 0, 0, 0);
+    phy_min_lead = 1;
+    frame_cycles = 4000;
+    configure_queue(0, 16'h0420, 4);
+    configure_queue(1, 16'h0421, 4);
+
+    // B with no payload area, and B whose payload area finds its queue empty
+    post(0, 1, 5, 8);
+    underrun_then_burst(1, 0, 0, 12, 0, "B of queue 0 without ring words");
+    post(0, 1, 5, 8);
+    underrun_then_burst(3, 0, 0, 28, 0, "B of queue 0 with its queue empty");
+
+    // B of queue 1 behind A's chained grant of queue 1
+    post(0, 1, 5, 8);
+    post(1, 1, 5, 8);
+    underrun_then_burst(5, 1, 1, 12, 0, "B of queue 1 behind a chained grant of queue 1");
+
+    // B of another queue with four ring words, without and with PLOAMu
+    post(0, 1, 5, 8);
+    post(1, 3, 60, 200);
+    underrun_then_burst(7, 0, 1, 28, 0, "B of queue 1 with four ring words");
+    post(0, 1, 5, 8);
+    post(1, 3, 60, 200);
+    underrun_then_burst(9, 0, 1, 40, 1, "B of queue 1 with PLOAMu and four ring words");
+  endtask
+
+  // Three committed single-grant bursts held by the PHY. A flag on the first starts a rewind, and a flag on the
+  // second follows it at each lead from ten to five edges before phy_flush falls. The first round, without the
+  // second flag, measures when phy_flush falls. phy_flush is a register, so it falls at the edge before the
+  // first one that samples it low.
+  localparam logic [11:0] REWIND_COUNT = 12'h0A8;
+  longint flag_sampled_edge = -1;
+  longint flush_fall_edge = -1;
+  logic flush_high_before = 1'b0;
+
+  always @(posedge clk) begin
+    if (alloc_flag_valid)
+      flag_sampled_edge = cycle;
+    if (phy_flush === 1'b0 && flush_high_before)
+      flush_fall_edge = cycle - 1;
+    flush_high_before = phy_flush === 1'b1;
+  end
+
+  task automatic test_flag_rewind_start();
+    longint first_flag;
+    longint second_flag;
+    longint fall;
+    longint fall_delay;
+    longint earlier;
+    logic [31:0] rewinds_before;
+    logic [31:0] rewinds_after;
+    int lead;
+
+    base_setup(2, 9, 0, 0, 0);
+    phy_min_lead = 1;
+    phy_ack_delay = 20;
+    frame_cycles = 6000;
+    fall_delay = 0;
+    for (int round = 0; round <= 6; round++) begin
+      lead = round == 0 ? 0 : 11 - round;
+      post(0, 4, 64, 400);
+      post(1, 2, 64, 400);
+      wait_cycles(100);
+      phy_origin = cycle + 900 - (round + 1) * frame_cycles - 1000 / 4;
+      send(round + 1, alloc_ids[0], 1000, 200, 0, 0, 0, 0, 1);
+      send(round + 1, alloc_ids[1], 2000, 200, 0, 0, 0, 0);
+      send(round + 1, alloc_ids[0], 3000, 200, 0, 0, 0, 0);
+      await_commit(round + 1, 3000);
+      wait_cycles(100);
+      ahb_read(REWIND_COUNT, rewinds_before);
+      earlier = flushes;
+      second_flag = -1;
+      flag_at(cycle + 3, round + 1, 1000);
+      first_flag = flag_sampled_edge;
+      fork
+        if (lead > 0) begin
+          flag_at(first_flag + fall_delay - lead, round + 1, 2000);
+          second_flag = flag_sampled_edge;
+        end
+        begin
+          while (phy_flush !== 1'b1)
+            @(posedge clk);
+          while (phy_flush !== 1'b0)
+            @(posedge clk);
+          #1;
+          fall = flush_fall_edge;
+        end
+      join
+      wait_cycles(400);
+      ahb_read(REWIND_COUNT, rewinds_after);
+      if (round == 0) begin
+        fall_delay = fall - first_flag;
+        if (fall_delay < 15)
+          fail($sformatf("phy_flush fell %0d edges after the flag, too soon to place a second flag", fall_delay));
+      end
+      $display("flag_rewind_start: first flag at edge %0d, second %0s, phy_flush fell at edge %0d, %0d rewinds",
+               first_flag, lead > 0 ? $sformatf("at edge %0d", second_flag) : "not sent", fall, flushes - earlier);
+      if (flushes != earlier + 1 || rewinds_after != rewinds_before + 1)
+        fail($sformatf("a flag sampled %0d edges before phy_flush fell gave %0d flushes and REWIND_COUNT grew by %0d, expected one rewind: flags while a rewind is pending are covered by it (interface, Meeting requests)",
+                       fall - second_flag, flushes - earlier, rewinds_after - rewinds_before));
+      drain();
+    end
+  endtask
+
+  // rst_n falls at each nanosecond of an AHB read of Q_SIZE of queue 0, written 9 (reset value 2), from the hclk
+  // edge that samples its address phase, with the hclk edge at each of its three phases to clk
+  task automatic test_ahb_core_reset();
+    logic [31:0] value;
+    logic error;
+    int errors_seen;
+    int values_seen;
+    real phase;
+    errors_seen = 0;
+    values_seen = 0;
+    for (int offset = 0; offset <= 140; offset++) begin
+      for (int alignment = 0; alignment < 3; alignment++) begin
+        reg_write(queue_register(0, Q_SIZE), 32'd9);
+        repeat (2) @(posedge hclk);
+        do begin
+          @(posedge hclk);
+          phase = $realtime - 48.0 * $floor($realtime / 48.0);
+        end while (phase < 16.0 * alignment || phase >= 16.0 * (alignment + 1));
+        fork
+          ahb_access(1'b0, queue_register(0, Q_SIZE), '0, 3'd2, value, error);
+          begin
+            @(posedge hclk);
+            #(offset);
+            rst_n = 1'b0;
+          end
+        join
+        if (error)
+          errors_seen++;
+        else if (value === 32'd9)
+          values_seen++;
+        else
+          fail($sformatf("an AHB read of Q_SIZE, with rst_n falling %0d ns after the hclk edge that sampled its address phase (hclk phase %0.1f ns), ended OKAY with %h, expected ERROR or 9 (interface, AHB-Lite)",
+                         offset, phase, value));
+        wait_cycles(4);
+        @(posedge clk);
+        #1;
+        rst_n = 1'b1;
+        while (phy_flush !== 1'b0)
+          @(posedge clk);
+        repeat (4) @(posedge hclk);
+      end
+    end
+    $display("ahb_core_reset: %0d reads ended ERROR and %0d OKAY with 9", errors_seen, values_seen);
+    if (errors_seen == 0 || values_seen == 0)
+      fail("the sweep of rst_n over an AHB read never caught the read on the bridge or never let it complete");
+  endtask
+
   // rst_n alone in mid-traffic, with an allocation and an AHB access in the first cycle after it ends
   task automatic test_core_reset();
     logic [31:0] value;
@@ -2769,6 +3060,10 @@ module athenry_bpe_tb;
       "flag_points": test_flag_points();
       "ploam_stop": test_ploam_stop();
       "underrun": test_underrun();
+      "flag_next_burst": test_flag_next_burst();
+      "underrun_next_burst": test_underrun_next_burst();
+      "flag_rewind_start": test_flag_rewind_start();
+      "ahb_core_reset": test_ahb_core_reset();
       "drops": test_drops();
       "big_grant": test_big_grant();
       "contiguous_grants": test_contiguous_grants();
