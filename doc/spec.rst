@@ -740,7 +740,7 @@ A fill for queue ``q`` may be issued when ``fill`` is below Q_PRODUCER, at
 least four slots are free (``fill - free <= 4``) and the fill buffer has room
 for two more beats. The room counts the beats of fills that are still on AXI
 as well as those in the buffer, so at most two fills are issued and not yet
-written at any time. Counting only the buffer would let two fills be issued
+retired at any time. Counting only the buffer would let two fills be issued
 back to back into an empty buffer, and the second one's beats would land while
 the first one's rows are still being written.
 It reads the 32-byte block that holds descriptor ``fill`` (two beats at
@@ -751,6 +751,14 @@ grows by ``n``. Descriptor at block position ``p`` is bits
 qualify, the scheduler's current queue goes first, then the others in
 round-robin order. The fill buffer holds four beats (two fills) and writes one
 row per cycle.
+
+A fill retires when its last row has been written and both of its beats have
+arrived. The slave may hold RVALID low between the two beats, so the last row
+write waits for the second beat even when no descriptor of the fill lies in
+it. Only the retire frees the fill's room and clears its beat count in the
+buffer, so a late beat is never counted for the next fill of the same buffer
+slot. When the two beats arrive back to back, the last row is written in the
+same cycle as it would be without the wait.
 
 The scheduler keeps one head register per queue (64 bits and a valid bit) with
 the descriptor at the queue's fetch position, and one next register for the
