@@ -528,9 +528,8 @@ one would move it past an SDU whose first fragment the OLT never completed.
 For the same reason the table keeps one bit per queue that is set when a
 flagged grant of the queue retires and cleared when the rewind executes.
 While it is set, every other grant of that queue retires as flagged. Such a
-grant can only be a later grant of the same started burst, which the burst
-unit has silenced, or one whose burst started in the few cycles before
-``phy_flush`` reached the PHY.
+grant can only be a later grant of the same started burst or one whose burst
+the PHY started before it saw ``phy_flush``, and the burst unit silences both.
 
 *Retire.* The burst unit reports the end of each grant of a burst separately,
 when the last strobe of that grant's words has been seen (section Burst unit).
@@ -707,6 +706,8 @@ position:
    * - after an underrun, not flagged, ``c = 0``, no ring word sent
      - unchanged
    * - later grant of a burst that underran
+     - unchanged
+   * - grant of a burst that started between an underrun and its rewind
      - unchanged
 
 The ``c = 0`` case with the header sent restarts the queue at byte 0 of the SDU
@@ -896,14 +897,23 @@ StartTime, profile and FWI, and the sum of ``W`` over the burst. A handshake
 makes every grant of the burst committed, and the burst unit reports it to the
 grant table with the number of grants.
 
-*Loader.* The loader builds each burst's words in order and pushes them into an
-eight-word output FIFO, one per cycle, as long as the FIFO has credit (free
-entries minus words in flight). Generated words (header, PLOAMu, DBRu, bridge,
-idle) go through the same three-cycle pipeline as ring reads, so the FIFO order
-is the burst order. For each record it loads the record's own ``W`` words:
-header and PLOAMu for an opening record, DBRu, payload area and last word. Ring
-words are read while ``DP < WP`` and, once ``Nr`` is known, until ``Nr`` words
-are read. For the last word it needs to know whether the record ends its burst.
+*Loader.* The loader builds each burst's words in order into an eight-word
+output FIFO. Every word takes its FIFO entry when the loader issues it, at most
+one a cycle while an entry is free, and the entry is filled when the word
+leaves the four-stage word pipeline. Generated words (header, PLOAMu, DBRu,
+bridge, idle) go through the same pipeline as ring reads, so the FIFO order is
+the burst order. For each record it loads the record's own ``W`` words:
+header and PLOAMu for an opening record, DBRu, payload area and last word. A
+ring word takes its entry once it is written or, when the record has ended,
+while fewer than ``Nr`` of its ring words have entries, so a ring word that is
+late does not hold up the words behind it, the next burst's included. Ring
+words are read in order, each as soon as it is written and has its entry, and
+enter the pipeline when they are read, which is usually the cycle in which the
+entry is taken. A generated word is not issued in a cycle in which an older
+ring word is read, so at most one word enters the pipeline per cycle. Each
+stage carries its entry and the entry's wrap bit, and a word whose entry has
+been dropped and taken again meanwhile is not written.
+For the last word it needs to know whether the record ends its burst.
 It then pushes the trailer marker, or an idle word when the next record is
 present (it is then chained), and otherwise waits. A burst is offered only
 when its last record is known, so the loader never waits inside a burst that
@@ -913,7 +923,9 @@ the loader also looks up the word's history entry, and the entry travels with
 the word through the FIFO. The pop stage keeps the entry of the last ring word it popped, for the
 closing frame after an underrun.
 
-*Strobes.* The pop stage takes the FIFO head on every strobe. The first strobe
+*Strobes.* Every strobe of a burst takes the head entry of the FIFO, and the
+word is sent when the entry is filled. An entry that is not filled, or no
+entry, is an underrun (section Underrun). The first strobe
 with no burst in progress starts the oldest committed burst; with no committed
 burst the strobe gets a zero word. The pop stage counts the ``W`` strobes of
 each grant of the burst, and at the last of them it pulses
@@ -933,10 +945,13 @@ matching record is marked flagged. A flag counts as during a grant when it
 arrives before the pop stage has passed the last strobe of the grant's words,
 and the grant table, which applies the flag two cycles later, takes the same
 view (section Grant table). When the pop stage ends a flagged grant, it marks
-the grant's queue as silenced for the rest of the burst, and every later grant
-of that queue in the burst is silenced. Marks on records that have already
-ended do nothing, since their ends have passed, and every burst start clears
-the silenced queues.
+the grant's queue as silenced, and every later grant of that queue is silenced
+until the rewind executes. This covers the later grants of the same burst and
+every grant of the queue in a burst that the PHY starts before it sees
+``phy_flush``. The silenced queues are cleared by the rewind execution, which
+also clears the grant table's per-queue flagged bits, so a later grant of the
+queue is silenced exactly when the table retires it as flagged. Marks on
+records that have already ended do nothing, since their ends have passed.
 
 A silenced grant keeps its ``W`` words and their places. Its ring words are
 read from the ring as usual, so the ring is freed, but at the pop stage each
@@ -1067,11 +1082,11 @@ the schedule's. For each kind of event this gives:
      - The burst completes with every grant of it in its place. Every later
        grant of the same queue in the burst is silenced: its ring and bridge
        words go out as idle words, its DBRu word is still sent (section Burst
-       unit). The flagged grant and the silenced ones retire without moving
-       their queue, so their SDUs are sent again in later grants, and so do
-       grants of the same queue in a later burst that end before the rewind
-       executes. Grants of other queues retire normally. Rewind of every
-       grant of a later burst.
+       unit). The same holds for every grant of the queue in a later burst
+       that the PHY starts before the rewind executes. The flagged grant and
+       the silenced ones retire without moving their queue, so their SDUs
+       are sent again in later grants. Grants of other queues retire
+       normally. Rewind of every grant of a later burst.
    * - Flag sampled at the edge of the last strobe of the grant's own words or
        later, before its end report
      - Counted as after the grant: FLAG_AFTER_COMMIT, no rewind, and the
@@ -1083,8 +1098,11 @@ the schedule's. For each kind of event this gives:
      - The burst completes with idle words and its trailer. Grants of the burst
        before the one that underran retire normally. The queue of the grant
        that underran restarts after its last SDU sent whole. Later grants of
-       the burst sent nothing and retire without moving their queues. Rewind
-       of every grant of a later burst.
+       the burst sent nothing and retire without moving their queues. A
+       burst that the PHY starts before the rewind executes sends its header,
+       PLOAMu and DBRu words and idle words from its first ring word, and its
+       grants retire without moving their queues. Rewind of every grant of a
+       later burst that has not started.
    * - PLOAM state leaves Operation
      - The burst in progress completes and retires normally. Every other grant
        is deleted. Structures are discarded until ``alloc_operation`` returns.
@@ -1112,15 +1130,32 @@ and this remains a risk.
 Underrun
 --------
 
-An underrun is a strobe of a burst in progress that finds the output FIFO
-empty. In practice it happens only at a ring word. The word sent is an idle
-word, and so is every later word of the burst except the last, which is the
-trailer with the BIP of the words actually sent. In a chained burst this
-covers the words of every later grant of the burst too. The FIFO and the
-loader's words in flight are dropped, and the loader moves to the first record
-of the next burst without reading more ring words until the rewind executes;
-a burst that starts in the meantime therefore underruns at its first ring word
-as well, and is treated the same way.
+An underrun is a strobe of a burst in progress that finds its word missing:
+the head entry of the output FIFO is not filled, or there is none. In practice
+it happens only at a ring word. The word sent is an idle word, and so is every
+later word of the burst except the last, which is the trailer with the BIP of
+the words actually sent. In a chained burst this covers the words of every
+later grant of the burst too.
+
+The FIFO keeps its entries. Every later strobe of the burst drops one entry of
+that burst, until the head is the first word of the next burst, so the next
+burst's words that are already built stay in place. A loader that is still
+inside the burst moves to the first record of the next burst. No ring word is
+read until the rewind executes, and no ring word is sent in that time, even
+one that was read before the underrun. A burst that starts in the meantime
+sends its header, PLOAMu and DBRu words as built and underruns at its first
+ring word. For a record with ring words the loader issues one entry that never
+fills, followed by the record's fill, so the burst sends idle words from its
+first ring word on and ends with its trailer, which holds the BIP of the words
+sent.
+
+This needs the next burst's first words to be in the FIFO when it starts. The
+loader takes entries ahead of the ring words only for a record whose fitting
+has ended. If the missing ring word belongs to a grant that is still being
+fitted, the loader waits at that word and reaches the next burst only at the
+underrun. The next burst's header then needs the four-stage pipeline, so a
+burst that starts within about four strobes of such an underrun still finds
+its first words missing and sends idle words from there.
 
 The grant whose words hold the first idle word is the one that underran. The
 grants of the burst before it sent everything and retire normally, and the
@@ -1143,10 +1178,16 @@ like any other word sent.
 history entry, SDU count and open frame together, and the entry travels with
 the word through the FIFO. The pop stage keeps the entry of the last ring word
 that it sent of the current grant. If the grant underran before any of its
-ring words went out, ``c = 0``. Otherwise ``c`` is the kept count. If every
-ring word of the grant was sent before the underrun, the grant retires
-normally. The grant's end is reported, with ``c``, at the last strobe of its
-words.
+ring words went out, ``c = 0``. Otherwise ``c`` is the kept count. A grant
+whose ring words were all sent before the underrun retires normally, unless
+its burst started after the underrun (below). The grant's end is reported,
+with ``c``, at the last strobe of its words.
+
+Every grant of a burst that starts between an underrun and the execution of
+its rewind is reported as underrun with ``c = 0`` and no header sent, with or
+without ring words, so it retires without moving its queue. It was fitted from
+a position that the rewind does not keep, because the grants that underran or
+sent nothing before it had moved its queue's fetch position.
 
 When ``c = 0`` and at least one of the grant's ring words went out, the header
 of the grant's first frame has gone out, because it always sits in bytes 0 to
