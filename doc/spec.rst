@@ -559,9 +559,9 @@ formed from the entries directly and is not delayed.
 For example, with grant A (StartTime 900) accepted and grant B (StartTime 500)
 inserted in cycle k, the register holds B from cycle k+1 on and the scheduler
 can take B in k+1. If the scheduler takes A in cycle k, B is not inserted in
-k: an insert waits out every cycle in which the scheduler is idle and offered
-an entry, since it may take or delete one then, because B would otherwise land
-in front of the scheduled A, and the late check sees A's key only from k+1. In
+k: an insert waits out every cycle in which the scheduler may take or delete
+an entry, because B would otherwise land in front of the scheduled A, and the
+late check sees A's key only from k+1. In
 k+1 B is later than the last scheduled key, so it is dropped as out of order.
 The guard uses that wider condition rather than the take itself so that it
 does not wait for the take decision.
@@ -569,20 +569,27 @@ does not wait for the take decision.
 *Operations per cycle.* A rewind execution excludes everything else. Otherwise
 the table may mark one entry scheduled and apply one flag in the same cycle as
 one shifting operation, chosen in the order retire, delete of a flagged or too
-small entry, insert. No insert happens in a cycle in which the scheduler is idle and
-offered an entry. An insert that loses waits in the intake, and
-``alloc_ready`` accounts for it.
+small entry, insert. No insert happens in a cycle in which the scheduler may
+take or delete. That is a cycle without a pending rewind in which the table
+offers a chained entry, flagged or not, or, while the scheduler's fit is idle
+and no taken grant waits, a flagged entry, an entry too small to open a burst,
+or an opening entry whose take the open burst's chain does not hold back
+(section Scheduler). An opening entry that waits for the fit or for the chain
+does not hold inserts back, so the chain's next structure can be inserted
+ahead of it. The guard leaves out the full-table exception of the take,
+because a full table takes no insert. An insert that loses waits in the
+intake, and ``alloc_ready`` accounts for it.
 
 The table also runs the rewind sequence (section Rewind).
 
 Scheduler
 ~~~~~~~~~
 
-``bpe_scheduler`` works on one grant at a time, always the earliest accepted
-entry, which the table's head register offers. When it takes an entry it marks
-it scheduled, sends the grant's record to the burst unit, and loads the queue's
-fetch position and the space ``S = 4 Wp`` in 4-byte units. A flagged entry is
-deleted instead, without a count, even one too small to open its burst.
+``bpe_scheduler`` takes grants and fits them. It always takes the earliest
+accepted entry, which the table's head register offers: it marks the entry
+scheduled and sends the grant's record to the burst unit. A flagged entry is
+deleted instead, without a count, even one too small to open its burst. The
+fit works on one taken grant at a time.
 
 *Opening or chained.* The scheduler keeps the open burst: a bit and the chain
 number of the burst's grants, set when it sends a record, cleared when it
@@ -610,25 +617,74 @@ chained, and either of these holds:
   CHAIN_DROP when it arrives, instead of waiting forever for room.
 
 A chain that has not finished in the intake therefore keeps its burst open,
-however long its next structure takes within the gap count, unless an
-unchained accepted grant waits behind it (below). A flagged
+however long its next structure takes within the gap count. A flagged
 chained first entry keeps the burst open until it is deleted, and then its
 successor, now unchained, no longer does. Fitting never waits for a close, so
 the fetch of a chain's grants runs ahead while the chain is still arriving.
 
-The second condition was written for a chain as long as the table. Chains now
-close at 16 grants in the intake, so at every accepted depth such a chain
-closes by the first condition, and the waiting structure of the next chain
-does not hold it. The second condition can still hold when accepted grants
-with later keys, which arrived before the chain, fill the table behind an open
-burst whose chain is still arriving. The scheduler then also takes the first
-of them as an opening grant as soon as it is idle, and that record closes the
-burst as well. Either way the rest of the chain is dropped, as CHAIN_DROP, or
-as ORDER_DROP when it sorts ahead of the grant just taken, so such a chain goes
-out short. This is a limitation. The RTL keeps the second condition.
+*Opening grants.* The record of an opening grant closes the open burst, so the
+scheduler takes an opening grant only when that close would be allowed by the
+chain test above. While a burst is open and the intake reports its chain open
+or holds a chained structure of it, the opening grant waits, unless the table
+is full and its rank 0 belongs to the open burst. In that case the opening
+grant is taken and closes the burst, and the rest of the chain is dropped as
+CHAIN_DROP when it arrives. A chain as long as the table closes in the intake
+at 16 grants, and the waiting structure of the next chain carries another
+chain number, so neither holds the burst. A chain is therefore cut only by a
+full table, the gap count, a structure that does not continue it, or a flag
+or drop, and never by an accepted grant with a later key while the table has
+room.
 
-It then fits frames one per step. For the descriptor at the fetch position,
-with ``R`` bytes still to send and ``R4 = ceil(R / 4)``:
+For example, X (StartTime 100, 20 words) and U (StartTime 30,000, 10 words)
+arrive while the AXI bus is stalled, so X is still being fitted when O
+(StartTime 5,000, 10 words), which opens a chain, is inserted ahead of U. C1
+(10 words) continues O's chain 45 idle edges later. Once X's fit is done, O is
+taken. U is offered next but waits, because the intake still holds O's chain
+open. C1 is inserted ahead of U and taken as chained. After 64 counted gap
+edges the intake closes the chain, U is taken, and its record closes the
+burst. The schedules are StartTime 100 with 20 words, 5,000 with 20 words and
+30,000 with 10 words.
+
+*Taking and fitting.* An opening grant is taken only when the fit is idle and
+no taken grant waits, and the fit starts on it at once. A chained grant of the
+open burst (chained bit set, chain number equal to the open burst's) is taken
+as soon as the table offers it, even while an earlier grant is being fitted.
+It then waits, with its queue and its ``Wp``, in a queue of up to 16 taken
+grants. When the fit finishes a grant it starts the oldest waiting grant, and
+only when none waits does it start from the offered grant. We take a chain's
+grants this early because the burst unit offers a schedule only once the
+burst's last record is known, and ring room is freed only by the strobes of a
+started burst. If the later records waited for the fit, a chain whose grants
+before the last hold more frames than the ring would never be offered, since
+the first grant's fit stalls once the ring is full. With every record sent at
+once, the burst is offered, starts, and streams through the ring as a single
+large grant does (section Sizes and margins).
+
+For example, ``g1`` of 1,200 words is chained to ``g2`` of 40 words. ``g1`` is
+taken and its fit stalls once the ring is full. ``g2`` is taken in the next
+cycle in which the table offers it, and its record goes to the burst unit.
+When the intake's gap count closes the chain, the scheduler sends the close,
+the schedule of 1,240 words is offered and the PHY starts the burst. ``g1``'s
+fit finishes as the ring drains, and ``g2`` is fitted after it.
+
+While the fit is busy or taken grants wait, the scheduler acts on chained
+entries only. Besides taking a chained grant of the open burst, it deletes a
+flagged chained first entry, and a chained entry whose burst was closed
+without it, at once, because a chained first accepted entry holds the open
+burst open until it is taken or deleted. A flagged or too small
+opening entry is deleted only when the fit is idle and no taken grant waits.
+
+A flag on a chained grant that was taken early finds it scheduled and causes a
+rewind (section Rewind), where a flag on a grant that is still accepted only
+deletes it. The SDU order on the line is the same either way. A structure that
+sorts ahead of a chained grant already taken is dropped as out of order, as
+for any scheduled grant. With allocations of one frame that do not overlap,
+nothing sorts between the grants of a chain.
+
+*Fitting.* The fit starts a grant by loading its queue's fetch position and
+the space ``S = 4 Wp`` in 4-byte units, and then fits frames one per step. For
+the descriptor at the fetch position, with ``R`` bytes still to send and
+``R4 = ceil(R / 4)``:
 
 #. If ``S = 0``, or the fetch position equals Q_PRODUCER (the queue is empty),
    the grant is finished.
@@ -667,9 +723,11 @@ Each frame goes to the fetch issuer through a four-entry fragment FIFO as
 descriptor goes as a zero-byte entry so that the fetch issuer frees its slot.
 
 While a rewind is pending the scheduler takes no new grant. Until the flush is
-done it finishes the grant it is on if that grant's burst has been committed
-and nothing has underrun, because the PHY may still start that burst before it
-sees ``phy_flush``. Otherwise, and once the flush is done, it stops.
+done it finishes the grant it is on, and then the taken grants that wait, if
+their burst has been committed and nothing has underrun, because the PHY may
+still start that burst before it sees ``phy_flush``. They all belong to the
+last scheduled burst. Otherwise, and once the flush is done, it stops. The
+rewind execution empties the queue of taken grants.
 
 Queue state
 ~~~~~~~~~~~
@@ -1053,7 +1111,12 @@ The sequence is the same for all three:
 
 Structures are discarded while a stop is pending and while
 ``alloc_operation`` is low. Requests that arrive while a rewind is pending are
-covered by it; a stop turns it into a stop.
+covered by it, up to and including the cycle before the execution, in which
+every condition of step 3 holds, and a stop turns it into a stop. A flag in
+that cycle or in the execution cycle itself marks its entry, the execution
+returns the entry to accepted with its flagged bit, and the scheduler deletes
+it. A stop in the execution cycle comes too late for that execution and
+requests a new rewind.
 
 The rewind point is thus always the earliest grant whose burst has not started.
 A chain is never split by it: either its burst has started and every grant of
@@ -1589,7 +1652,7 @@ Within group A
        then 0
    * - scheduler to grant table
      - ``take`` (mark scheduled) with ``opening``, ``delete`` (flagged, too
-       small or chain lost), ``acting`` (idle with an entry offered),
+       small or chain lost), ``acting`` (it may take or delete),
        ``finish`` with end index (16) and offset (14)
      - pulses; ``acting`` comb
    * - scheduler to queue state
