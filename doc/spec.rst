@@ -49,7 +49,8 @@ Clocking and resets
 four-phase level handshake whose request and acknowledge each pass a
 ``bpe_sync`` two-flop synchronizer. Write data, address and read data are held
 stable by the sending side while the handshake is in flight, so they cross
-without synchronizers and are constrained as such. The interrupt line crosses
+without synchronizers and are constrained as such. The read data has no reset
+for this reason (section Registers and AHB bridge). The interrupt line crosses
 from ``clk`` to ``hclk`` through one ``bpe_sync`` bit, and the core's reset
 state crosses the same way so that the front end can answer ERROR while the
 core is in reset.
@@ -1055,13 +1056,33 @@ Registers and AHB bridge
 ``bpe_ahb_bridge`` is the ``hclk`` front end. It checks HSIZE and the
 synchronized core-ready bit, answers ERROR without a crossing where needed,
 and otherwise raises its request with address, write bit and write data held
-in registers. ``bpe_regs`` on ``clk`` sees the synchronized request, performs
-the access in one cycle, holds the read data and raises the acknowledge; the
-front end completes the AHB transfer when it sees the acknowledge and drops the
-request; the ``clk`` side drops the acknowledge when it sees the request low.
-After its own reset the ``clk`` side waits to see the request low before it
-accepts one, so no reset can start an access. If the core-ready bit falls while
-the front end waits, it ends the transfer with ERROR.
+in registers. ``bpe_regs`` on ``clk`` performs the access in the first cycle in
+which it sees the synchronized request and raises the acknowledge one cycle
+later. The front end completes the AHB transfer when it sees the acknowledge
+and drops the request, and the ``clk`` side drops the acknowledge when it sees
+the request low.
+
+A read is selected over the same two cycles, to keep the path from the held
+address short. At the access the core registers one word for each of the
+global, PLOAMU and counter groups and one for each field of the addressed
+queue, with the group and the field offset, and at the edge that raises the
+acknowledge it loads the read data from them. Every word is sampled at the
+access, so a counter or status read returns its value from before that
+cycle's update. The selection, its load strobe and the read-data register
+have no reset, so the read data changes only when a read is performed and
+holds from the acknowledge until the cycle after the next read access. A core reset therefore never changes read
+data that the front end may be capturing. A reset that lands on the access
+edge, and may upset the selection as it is loaded, clears the access, so the
+acknowledge stays low and the front end never sees that data.
+
+After its own reset the ``clk`` side keeps the core-ready bit low for two
+cycles, until its request synchronizer has sampled the front end's real
+request, and then raises it only when it sees the request low. A request held
+across a core reset is therefore never performed again, and no reset can
+start an access. The front end ends a waiting access with ERROR whenever it
+sees core-ready low, even if it sees the acknowledge in the same cycle, and
+completes it with OKAY only when the acknowledge reaches ``hclk`` while
+core-ready is still seen high.
 
 ``bpe_regs`` holds the register map of the interface document, the counters
 and the interrupt logic. Counter increments and event bits come as one-cycle
