@@ -895,31 +895,36 @@ Meeting requests
        reaches it, whether or not its chained successor has arrived; the
        successor then opens a burst of its own. A flag for a grant whose
        burst has started or starts before the flush silences every later
-       grant of its queue in that burst, as above; grants of other queues in
-       the burst are sent as prepared.
+       grant of its queue until the rewind executes, as given below for the
+       last strobe. Grants of other queues are sent as prepared.
    * - Chained structure against the close of its burst
      - The burst stays open while its chain is open in the intake or a
-       chained structure of it waits there. If an unchained grant that
-       arrived earlier with a later StartTime is accepted behind the burst,
-       the scheduler may take it first, which closes the burst; the rest of
-       the chain is then dropped (ORDER_DROP or CHAIN_DROP).
+       chained structure of it waits there. An unchained grant accepted
+       behind the burst, also one that arrived earlier with a later
+       StartTime, waits until the chain has finished. The chain is cut only
+       by the gap count, a structure that does not continue it, a flag or a
+       drop, or a grant table that is full with the burst from rank 0 on, in
+       which case the rest of the chain is dropped as CHAIN_DROP.
    * - Error flag against the last strobe of its grant's words
      - A grant's words end with the last of its own ``ceil(GrantSize / 4)``
        strobes (the trailer for the last grant of a burst). A flag sampled
        more than two edges before the edge that samples that strobe counts as
        during the grant: a rewind follows, every later grant of the same
-       queue in the same burst sends idle words in place of its ring and
-       bridge words (its DBRu word is still sent), and the SDUs of the
-       flagged grant, of those silenced grants and of a grant of the same
-       queue in a later burst that goes out before the rewind executes are
-       sent again later. A flag sampled more than two edges
+       queue, in the same burst or in a later burst that goes out before the
+       rewind executes, sends idle words in place of its ring and bridge
+       words (its DBRu word is still sent), and the SDUs of the flagged grant
+       and of those silenced grants are sent again later. A flag sampled
+       more than two edges
        after it counts as after the grant: no rewind, and FLAG_AFTER_COMMIT
        if the grant's end has not yet been reported, FLAG_MISS if it has.
        Within two edges either way the order is free. No SDU is lost and the
        order on the line is kept in every case.
    * - Two flags in consecutive cycles, or a flag during a rewind
      - Each is applied in turn. Flags while a rewind is pending mark their
-       grants and are covered by the same rewind.
+       grants and are covered by the same rewind, up to a flag sampled five
+       edges before ``phy_flush`` falls, which the grant table applies in the
+       cycle of the execution. A later flag meets its grant after the
+       execution, as in the row on the scheduler starting the same grant.
    * - Flush against a schedule handshake
      - A handshake in the cycle before ``phy_flush`` rises commits the
        schedule, and the flush then withdraws it.
