@@ -432,12 +432,27 @@ the changed plan. The table keeps each fault with the answer. Bench results:
      - Corrected.
      - none needed
 
-Two weaknesses remain, found while the RTL was written and not yet shown by a
-test. An idle scheduler takes any unchained accepted grant as a new burst's
-opener, which closes the current burst even if its chain is still arriving;
-the rest of that chain is then dropped. And the silencing of M12 ends at the
-burst: a grant of the same queue in a later burst that starts before the flush
-still sends its frames, which can lose an SDU in the same way.
+Three weaknesses found while the RTL was written are mended. An idle
+scheduler took any unchained accepted grant as a new burst's opener, which
+closed the current burst while its chain was still arriving, and the rest of
+that chain was dropped. An opening grant now waits while the open burst's
+chain can still grow (specification, section Scheduler), which
+``test=chain_arriving`` covers. The silencing of M12 ended at the burst, so a
+grant of the same queue in a later burst that started before the flush still
+sent its frames, ahead of the SDUs sent again. Silencing now lasts until the
+rewind executes (section Burst unit), which ``test=flag_next_burst`` covers.
+The third, a flag at the start of a rewind's execution, is given under
+Surviving mutants below.
+
+Two weaknesses remain. A burst that starts within about four strobes of an
+underrun can still find its first words missing when the missing ring word
+belongs to a grant that is still being fitted (section Underrun). It then
+sends idle words from its first word, and its grants retire without moving
+their queues, so no SDU is lost. And because the scheduler takes the later
+grants of a chain while the first is fitted, a flag on one of them now finds
+it scheduled and causes a rewind, where a flag on a grant still accepted
+only deletes it. The SDU order on the line is the same, and the rewind costs a
+refetch.
 
 Surviving mutants
 -----------------
@@ -488,9 +503,11 @@ gives 28 of 30 over all modules and 19 of 20 on the control modules.
      - survives
 
 A probe written for the last mutant found a third weakness. A flag that the
-grant table applies in exactly the cycle in which a rewind's execution starts
-sets the rewind request again, because a new request is masked by the
-execution and not by its start, so a second, needless rewind follows. The
+grant table applied in exactly the cycle in which a rewind's execution starts
+set the rewind request again, because a new request was masked by the
+execution and not by its start, so a second, needless rewind followed. The
 interface description (section Meeting requests) says that flags during a
-pending rewind are covered by the same rewind. The probe saw one extra flush
-and no lost SDU; it is not in the bench, and the RTL is unchanged.
+pending rewind are covered by the same rewind. The grant table now masks a
+new request in that cycle too (specification, section Rewind), and
+``test=flag_rewind_start`` samples the second flag from ten down to five edges
+before ``phy_flush`` falls and expects one rewind each time.
