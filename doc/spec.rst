@@ -2178,7 +2178,7 @@ Both check, as invariants:
    * - ``grant_protocol``
      - 23,340,230
      - 87,108,308
-     - 120 s
+     - 100 s
    * - ``fetch_pipeline``
      - 10,173,426
      - 138,165,778
@@ -2200,7 +2200,12 @@ no chain of three grants, no structure dropped as out of order while its chain
 is open, no idle fill for an empty host ring, and no DBRu, PLOAMu or BIP
 words, and a strobe that ends a grant waits for the report of the grant
 before it. With three grants, three ring words and two reads it ran past
-five minutes. The OLT is modeled as joining fragments by Port-ID until LF 1,
+five minutes. Its scheduler fits a grant in the step that takes it, so no
+chained grant waits behind a fit. It takes an opening grant only when the
+open burst's chain would let the burst close, as the RTL does (section
+Scheduler), but with two grants this guard meets only a full table, where the
+exception lets the take through, so a chain cut by an accepted grant with a
+later key is out of its reach. The OLT is modeled as joining fragments by Port-ID until LF 1,
 dropping a chain that holds a cut frame and receiving nothing of a flagged
 grant. It does not follow the OLT's delineation by PLI through the words after
 a cut. The pipeline model has no bursts, chains or ring data, and its fetch
