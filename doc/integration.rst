@@ -103,7 +103,7 @@ every AHB access gets ERROR, and ``ahb_irq`` falls within three ``hclk``
 edges. The core is released at the second ``clk`` edge with ``rst_n`` high,
 and a structure offered in the first cycle after that is taken at edge 4.
 ``phy_flush`` stays high until the PHY acknowledges it, so the PHY drops every
-schedule from before the reset. An AHB access sampled more than three ``clk``
+schedule from before the reset. An AHB access sampled more than five ``clk``
 and three ``hclk`` cycles after ``rst_n`` rises is served normally.
 
 While ``hresetn`` alone is low, only the AHB front end, its half of the bridge

@@ -567,16 +567,21 @@ address phase is sampled at an edge where ``ahb_hsel``, ``ahb_htrans[1]`` and
 ``ahb_hready`` are high. In the following cycle ``ahb_hreadyout`` goes low, the
 request crosses the bridge, and the access completes with ``ahb_hreadyout``
 high and, for a read, ``ahb_hrdata`` valid in the same cycle. An access
-usually takes six to eight ``hclk`` cycles of data phase; the count depends on
+usually takes seven to nine ``hclk`` cycles of data phase; the count depends on
 the phase of the two clocks, and a master must not rely on it. ``ahb_hwdata``
 is sampled at the first edge of the data phase.
 
 ERROR is the usual two-cycle response (``ahb_hresp`` high with
 ``ahb_hreadyout`` low, then both high). It is given without crossing the bridge
 for an access with ``ahb_hsize`` other than 2, and for any access while the
-``hclk`` side sees the core in reset. An access that is waiting on the bridge
-when the core enters reset also ends with ERROR, and a write in that case may
-or may not have taken effect.
+``hclk`` side sees the core in reset. An access also ends with ERROR when the
+core enters reset before the ``clk`` side has acknowledged it. If the core
+enters reset after the acknowledge, while the acknowledge is still on its way
+to ``hclk`` (about the last three ``hclk`` cycles of the data phase), the access
+ends with either OKAY or ERROR. With OKAY, a read returns the value that the
+register held before the reset. A write that ends with ERROR may or may not
+have taken effect. An OKAY never carries data that the reset has changed or
+that belongs to another access.
 
 Reads of unmapped addresses return zero with OKAY; writes to them and to
 read-only registers are ignored with OKAY.
@@ -963,7 +968,7 @@ edge 1, the core is released at edge 2. At edge 3, ``alloc_ready`` and
 ends is taken at edge 4. ``phy_flush`` stays high until the PHY has
 acknowledged it. An AHB access whose address phase is sampled within the first
 two ``hclk`` edges after ``rst_n`` rises gets ERROR; one sampled more than
-three ``clk`` cycles plus three ``hclk`` cycles after ``rst_n`` rises is served
+five ``clk`` cycles plus three ``hclk`` cycles after ``rst_n`` rises is served
 normally.
 
 ``hresetn`` alone
