@@ -587,8 +587,8 @@ Scheduler
 ~~~~~~~~~
 
 ``bpe_scheduler`` takes grants and fits them. It always takes the earliest
-accepted entry, which the table's head register offers: it marks the entry
-scheduled and sends the grant's record to the burst unit. A flagged entry is
+accepted entry, which the table's head register offers. Taking an entry marks
+it scheduled and sends the grant's record to the burst unit. A flagged entry is
 deleted instead, without a count, even one too small to open its burst. The
 fit works on one taken grant at a time.
 
@@ -1214,9 +1214,9 @@ and this remains a risk.
 Underrun
 --------
 
-An underrun is a strobe of a burst in progress that finds its word missing:
-the head entry of the output FIFO is not filled, or there is none. In practice
-it happens only at a ring word. The word sent is an idle word, and so is every
+An underrun is a strobe of a burst in progress that finds its word missing,
+because the head entry of the output FIFO is not filled or there is none. In
+practice it happens only at a ring word. The word sent is an idle word, and so is every
 later word of the burst except the last, which is the trailer with the BIP of
 the words actually sent. In a chained burst this covers the words of every
 later grant of the burst too.
@@ -1522,8 +1522,9 @@ From the burst unit (B) to the grant table (A):
      - pulse: the head grant's words have all been strobed; it retires
    * - ``burst_done_underrun``
      - 1
-     - with ``burst_done``: the grant underran, or a grant before it in the
-       same burst did
+     - with ``burst_done``: the grant underran, a grant before it in the
+       same burst did, or its burst started between an underrun and its
+       rewind
    * - ``burst_done_sdu_count``
      - 16
      - with ``burst_done``: ``c`` (0 when not underrun)
