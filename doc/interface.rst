@@ -567,16 +567,21 @@ address phase is sampled at an edge where ``ahb_hsel``, ``ahb_htrans[1]`` and
 ``ahb_hready`` are high. In the following cycle ``ahb_hreadyout`` goes low, the
 request crosses the bridge, and the access completes with ``ahb_hreadyout``
 high and, for a read, ``ahb_hrdata`` valid in the same cycle. An access
-usually takes six to eight ``hclk`` cycles of data phase; the count depends on
+usually takes seven to nine ``hclk`` cycles of data phase; the count depends on
 the phase of the two clocks, and a master must not rely on it. ``ahb_hwdata``
 is sampled at the first edge of the data phase.
 
 ERROR is the usual two-cycle response (``ahb_hresp`` high with
 ``ahb_hreadyout`` low, then both high). It is given without crossing the bridge
 for an access with ``ahb_hsize`` other than 2, and for any access while the
-``hclk`` side sees the core in reset. An access that is waiting on the bridge
-when the core enters reset also ends with ERROR, and a write in that case may
-or may not have taken effect.
+``hclk`` side sees the core in reset. An access also ends with ERROR when the
+core enters reset before the ``clk`` side has acknowledged it. If the core
+enters reset after the acknowledge, while the acknowledge is still on its way
+to ``hclk`` (about the last three ``hclk`` cycles of the data phase), the access
+ends with either OKAY or ERROR. With OKAY, a read returns the value that the
+register held before the reset. A write that ends with ERROR may or may not
+have taken effect. An OKAY never carries data that the reset has changed or
+that belongs to another access.
 
 Reads of unmapped addresses return zero with OKAY; writes to them and to
 read-only registers are ignored with OKAY.
@@ -895,31 +900,36 @@ Meeting requests
        reaches it, whether or not its chained successor has arrived; the
        successor then opens a burst of its own. A flag for a grant whose
        burst has started or starts before the flush silences every later
-       grant of its queue in that burst, as above; grants of other queues in
-       the burst are sent as prepared.
+       grant of its queue until the rewind executes, as given below for the
+       last strobe. Grants of other queues are sent as prepared.
    * - Chained structure against the close of its burst
      - The burst stays open while its chain is open in the intake or a
-       chained structure of it waits there. If an unchained grant that
-       arrived earlier with a later StartTime is accepted behind the burst,
-       the scheduler may take it first, which closes the burst; the rest of
-       the chain is then dropped (ORDER_DROP or CHAIN_DROP).
+       chained structure of it waits there. An unchained grant accepted
+       behind the burst, also one that arrived earlier with a later
+       StartTime, waits until the chain has finished. The chain is cut only
+       by the gap count, a structure that does not continue it, a flag or a
+       drop, or a grant table that is full with the burst from rank 0 on, in
+       which case the rest of the chain is dropped as CHAIN_DROP.
    * - Error flag against the last strobe of its grant's words
      - A grant's words end with the last of its own ``ceil(GrantSize / 4)``
        strobes (the trailer for the last grant of a burst). A flag sampled
        more than two edges before the edge that samples that strobe counts as
        during the grant: a rewind follows, every later grant of the same
-       queue in the same burst sends idle words in place of its ring and
-       bridge words (its DBRu word is still sent), and the SDUs of the
-       flagged grant, of those silenced grants and of a grant of the same
-       queue in a later burst that goes out before the rewind executes are
-       sent again later. A flag sampled more than two edges
+       queue, in the same burst or in a later burst that goes out before the
+       rewind executes, sends idle words in place of its ring and bridge
+       words (its DBRu word is still sent), and the SDUs of the flagged grant
+       and of those silenced grants are sent again later. A flag sampled
+       more than two edges
        after it counts as after the grant: no rewind, and FLAG_AFTER_COMMIT
        if the grant's end has not yet been reported, FLAG_MISS if it has.
        Within two edges either way the order is free. No SDU is lost and the
        order on the line is kept in every case.
    * - Two flags in consecutive cycles, or a flag during a rewind
      - Each is applied in turn. Flags while a rewind is pending mark their
-       grants and are covered by the same rewind.
+       grants and are covered by the same rewind, up to a flag sampled five
+       edges before ``phy_flush`` falls, which the grant table applies in the
+       cycle of the execution. A later flag meets its grant after the
+       execution, as in the row on the scheduler starting the same grant.
    * - Flush against a schedule handshake
      - A handshake in the cycle before ``phy_flush`` rises commits the
        schedule, and the flush then withdraws it.
@@ -958,7 +968,7 @@ edge 1, the core is released at edge 2. At edge 3, ``alloc_ready`` and
 ends is taken at edge 4. ``phy_flush`` stays high until the PHY has
 acknowledged it. An AHB access whose address phase is sampled within the first
 two ``hclk`` edges after ``rst_n`` rises gets ERROR; one sampled more than
-three ``clk`` cycles plus three ``hclk`` cycles after ``rst_n`` rises is served
+five ``clk`` cycles plus three ``hclk`` cycles after ``rst_n`` rises is served
 normally.
 
 ``hresetn`` alone

@@ -49,7 +49,8 @@ Clocking and resets
 four-phase level handshake whose request and acknowledge each pass a
 ``bpe_sync`` two-flop synchronizer. Write data, address and read data are held
 stable by the sending side while the handshake is in flight, so they cross
-without synchronizers and are constrained as such. The interrupt line crosses
+without synchronizers and are constrained as such. The read data has no reset
+for this reason (section Registers and AHB bridge). The interrupt line crosses
 from ``clk`` to ``hclk`` through one ``bpe_sync`` bit, and the core's reset
 state crosses the same way so that the front end can answer ERROR while the
 core is in reset.
@@ -528,9 +529,8 @@ one would move it past an SDU whose first fragment the OLT never completed.
 For the same reason the table keeps one bit per queue that is set when a
 flagged grant of the queue retires and cleared when the rewind executes.
 While it is set, every other grant of that queue retires as flagged. Such a
-grant can only be a later grant of the same started burst, which the burst
-unit has silenced, or one whose burst started in the few cycles before
-``phy_flush`` reached the PHY.
+grant can only be a later grant of the same started burst or one whose burst
+the PHY started before it saw ``phy_flush``, and the burst unit silences both.
 
 *Retire.* The burst unit reports the end of each grant of a burst separately,
 when the last strobe of that grant's words has been seen (section Burst unit).
@@ -560,9 +560,9 @@ formed from the entries directly and is not delayed.
 For example, with grant A (StartTime 900) accepted and grant B (StartTime 500)
 inserted in cycle k, the register holds B from cycle k+1 on and the scheduler
 can take B in k+1. If the scheduler takes A in cycle k, B is not inserted in
-k: an insert waits out every cycle in which the scheduler is idle and offered
-an entry, since it may take or delete one then, because B would otherwise land
-in front of the scheduled A, and the late check sees A's key only from k+1. In
+k: an insert waits out every cycle in which the scheduler may take or delete
+an entry, because B would otherwise land in front of the scheduled A, and the
+late check sees A's key only from k+1. In
 k+1 B is later than the last scheduled key, so it is dropped as out of order.
 The guard uses that wider condition rather than the take itself so that it
 does not wait for the take decision.
@@ -570,20 +570,27 @@ does not wait for the take decision.
 *Operations per cycle.* A rewind execution excludes everything else. Otherwise
 the table may mark one entry scheduled and apply one flag in the same cycle as
 one shifting operation, chosen in the order retire, delete of a flagged or too
-small entry, insert. No insert happens in a cycle in which the scheduler is idle and
-offered an entry. An insert that loses waits in the intake, and
-``alloc_ready`` accounts for it.
+small entry, insert. No insert happens in a cycle in which the scheduler may
+take or delete. That is a cycle without a pending rewind in which the table
+offers a chained entry, flagged or not, or, while the scheduler's fit is idle
+and no taken grant waits, a flagged entry, an entry too small to open a burst,
+or an opening entry whose take the open burst's chain does not hold back
+(section Scheduler). An opening entry that waits for the fit or for the chain
+does not hold inserts back, so the chain's next structure can be inserted
+ahead of it. The guard leaves out the full-table exception of the take,
+because a full table takes no insert. An insert that loses waits in the
+intake, and ``alloc_ready`` accounts for it.
 
 The table also runs the rewind sequence (section Rewind).
 
 Scheduler
 ~~~~~~~~~
 
-``bpe_scheduler`` works on one grant at a time, always the earliest accepted
-entry, which the table's head register offers. When it takes an entry it marks
-it scheduled, sends the grant's record to the burst unit, and loads the queue's
-fetch position and the space ``S = 4 Wp`` in 4-byte units. A flagged entry is
-deleted instead, without a count, even one too small to open its burst.
+``bpe_scheduler`` takes grants and fits them. It always takes the earliest
+accepted entry, which the table's head register offers. Taking an entry marks
+it scheduled and sends the grant's record to the burst unit. A flagged entry is
+deleted instead, without a count, even one too small to open its burst. The
+fit works on one taken grant at a time.
 
 *Opening or chained.* The scheduler keeps the open burst: a bit and the chain
 number of the burst's grants, set when it sends a record, cleared when it
@@ -611,25 +618,74 @@ chained, and either of these holds:
   CHAIN_DROP when it arrives, instead of waiting forever for room.
 
 A chain that has not finished in the intake therefore keeps its burst open,
-however long its next structure takes within the gap count, unless an
-unchained accepted grant waits behind it (below). A flagged
+however long its next structure takes within the gap count. A flagged
 chained first entry keeps the burst open until it is deleted, and then its
 successor, now unchained, no longer does. Fitting never waits for a close, so
 the fetch of a chain's grants runs ahead while the chain is still arriving.
 
-The second condition was written for a chain as long as the table. Chains now
-close at 16 grants in the intake, so at every accepted depth such a chain
-closes by the first condition, and the waiting structure of the next chain
-does not hold it. The second condition can still hold when accepted grants
-with later keys, which arrived before the chain, fill the table behind an open
-burst whose chain is still arriving. The scheduler then also takes the first
-of them as an opening grant as soon as it is idle, and that record closes the
-burst as well. Either way the rest of the chain is dropped, as CHAIN_DROP, or
-as ORDER_DROP when it sorts ahead of the grant just taken, so such a chain goes
-out short. This is a limitation. The RTL keeps the second condition.
+*Opening grants.* The record of an opening grant closes the open burst, so the
+scheduler takes an opening grant only when that close would be allowed by the
+chain test above. While a burst is open and the intake reports its chain open
+or holds a chained structure of it, the opening grant waits, unless the table
+is full and its rank 0 belongs to the open burst. In that case the opening
+grant is taken and closes the burst, and the rest of the chain is dropped as
+CHAIN_DROP when it arrives. A chain as long as the table closes in the intake
+at 16 grants, and the waiting structure of the next chain carries another
+chain number, so neither holds the burst. A chain is therefore cut only by a
+full table, the gap count, a structure that does not continue it, or a flag
+or drop, and never by an accepted grant with a later key while the table has
+room.
 
-It then fits frames one per step. For the descriptor at the fetch position,
-with ``R`` bytes still to send and ``R4 = ceil(R / 4)``:
+For example, X (StartTime 100, 20 words) and U (StartTime 30,000, 10 words)
+arrive while the AXI bus is stalled, so X is still being fitted when O
+(StartTime 5,000, 10 words), which opens a chain, is inserted ahead of U. C1
+(10 words) continues O's chain 45 idle edges later. Once X's fit is done, O is
+taken. U is offered next but waits, because the intake still holds O's chain
+open. C1 is inserted ahead of U and taken as chained. After 64 counted gap
+edges the intake closes the chain, U is taken, and its record closes the
+burst. The schedules are StartTime 100 with 20 words, 5,000 with 20 words and
+30,000 with 10 words.
+
+*Taking and fitting.* An opening grant is taken only when the fit is idle and
+no taken grant waits, and the fit starts on it at once. A chained grant of the
+open burst (chained bit set, chain number equal to the open burst's) is taken
+as soon as the table offers it, even while an earlier grant is being fitted.
+It then waits, with its queue and its ``Wp``, in a queue of up to 16 taken
+grants. When the fit finishes a grant it starts the oldest waiting grant, and
+only when none waits does it start from the offered grant. We take a chain's
+grants this early because the burst unit offers a schedule only once the
+burst's last record is known, and ring room is freed only by the strobes of a
+started burst. If the later records waited for the fit, a chain whose grants
+before the last hold more frames than the ring would never be offered, since
+the first grant's fit stalls once the ring is full. With every record sent at
+once, the burst is offered, starts, and streams through the ring as a single
+large grant does (section Sizes and margins).
+
+For example, ``g1`` of 1,200 words is chained to ``g2`` of 40 words. ``g1`` is
+taken and its fit stalls once the ring is full. ``g2`` is taken in the next
+cycle in which the table offers it, and its record goes to the burst unit.
+When the intake's gap count closes the chain, the scheduler sends the close,
+the schedule of 1,240 words is offered and the PHY starts the burst. ``g1``'s
+fit finishes as the ring drains, and ``g2`` is fitted after it.
+
+While the fit is busy or taken grants wait, the scheduler acts on chained
+entries only. Besides taking a chained grant of the open burst, it deletes a
+flagged chained first entry, and a chained entry whose burst was closed
+without it, at once, because a chained first accepted entry holds the open
+burst open until it is taken or deleted. A flagged or too small
+opening entry is deleted only when the fit is idle and no taken grant waits.
+
+A flag on a chained grant that was taken early finds it scheduled and causes a
+rewind (section Rewind), where a flag on a grant that is still accepted only
+deletes it. The SDU order on the line is the same either way. A structure that
+sorts ahead of a chained grant already taken is dropped as out of order, as
+for any scheduled grant. With allocations of one frame that do not overlap,
+nothing sorts between the grants of a chain.
+
+*Fitting.* The fit starts a grant by loading its queue's fetch position and
+the space ``S = 4 Wp`` in 4-byte units, and then fits frames one per step. For
+the descriptor at the fetch position, with ``R`` bytes still to send and
+``R4 = ceil(R / 4)``:
 
 #. If ``S = 0``, or the fetch position equals Q_PRODUCER (the queue is empty),
    the grant is finished.
@@ -668,9 +724,11 @@ Each frame goes to the fetch issuer through a four-entry fragment FIFO as
 descriptor goes as a zero-byte entry so that the fetch issuer frees its slot.
 
 While a rewind is pending the scheduler takes no new grant. Until the flush is
-done it finishes the grant it is on if that grant's burst has been committed
-and nothing has underrun, because the PHY may still start that burst before it
-sees ``phy_flush``. Otherwise, and once the flush is done, it stops.
+done it finishes the grant it is on, and then the taken grants that wait, if
+their burst has been committed and nothing has underrun, because the PHY may
+still start that burst before it sees ``phy_flush``. They all belong to the
+last scheduled burst. Otherwise, and once the flush is done, it stops. The
+rewind execution empties the queue of taken grants.
 
 Queue state
 ~~~~~~~~~~~
@@ -708,6 +766,8 @@ position:
      - unchanged
    * - later grant of a burst that underran
      - unchanged
+   * - grant of a burst that started between an underrun and its rewind
+     - unchanged
 
 The ``c = 0`` case with the header sent restarts the queue at byte 0 of the SDU
 even when the grant began with a continuation fragment. For example, grant A
@@ -740,7 +800,7 @@ A fill for queue ``q`` may be issued when ``fill`` is below Q_PRODUCER, at
 least four slots are free (``fill - free <= 4``) and the fill buffer has room
 for two more beats. The room counts the beats of fills that are still on AXI
 as well as those in the buffer, so at most two fills are issued and not yet
-written at any time. Counting only the buffer would let two fills be issued
+retired at any time. Counting only the buffer would let two fills be issued
 back to back into an empty buffer, and the second one's beats would land while
 the first one's rows are still being written.
 It reads the 32-byte block that holds descriptor ``fill`` (two beats at
@@ -751,6 +811,14 @@ grows by ``n``. Descriptor at block position ``p`` is bits
 qualify, the scheduler's current queue goes first, then the others in
 round-robin order. The fill buffer holds four beats (two fills) and writes one
 row per cycle.
+
+A fill retires when its last row has been written and both of its beats have
+arrived. The slave may hold RVALID low between the two beats, so the last row
+write waits for the second beat even when no descriptor of the fill lies in
+it. Only the retire frees the fill's room and clears its beat count in the
+buffer, so a late beat is never counted for the next fill of the same buffer
+slot. When the two beats arrive back to back, the last row is written in the
+same cycle as it would be without the wait.
 
 The scheduler keeps one head register per queue (64 bits and a valid bit) with
 the descriptor at the queue's fetch position, and one next register for the
@@ -888,14 +956,23 @@ StartTime, profile and FWI, and the sum of ``W`` over the burst. A handshake
 makes every grant of the burst committed, and the burst unit reports it to the
 grant table with the number of grants.
 
-*Loader.* The loader builds each burst's words in order and pushes them into an
-eight-word output FIFO, one per cycle, as long as the FIFO has credit (free
-entries minus words in flight). Generated words (header, PLOAMu, DBRu, bridge,
-idle) go through the same three-cycle pipeline as ring reads, so the FIFO order
-is the burst order. For each record it loads the record's own ``W`` words:
-header and PLOAMu for an opening record, DBRu, payload area and last word. Ring
-words are read while ``DP < WP`` and, once ``Nr`` is known, until ``Nr`` words
-are read. For the last word it needs to know whether the record ends its burst.
+*Loader.* The loader builds each burst's words in order into an eight-word
+output FIFO. Every word takes its FIFO entry when the loader issues it, at most
+one a cycle while an entry is free, and the entry is filled when the word
+leaves the four-stage word pipeline. Generated words (header, PLOAMu, DBRu,
+bridge, idle) go through the same pipeline as ring reads, so the FIFO order is
+the burst order. For each record it loads the record's own ``W`` words:
+header and PLOAMu for an opening record, DBRu, payload area and last word. A
+ring word takes its entry once it is written or, when the record has ended,
+while fewer than ``Nr`` of its ring words have entries, so a ring word that is
+late does not hold up the words behind it, the next burst's included. Ring
+words are read in order, each as soon as it is written and has its entry, and
+enter the pipeline when they are read, which is usually the cycle in which the
+entry is taken. A generated word is not issued in a cycle in which an older
+ring word is read, so at most one word enters the pipeline per cycle. Each
+stage carries its entry and the entry's wrap bit, and a word whose entry has
+been dropped and taken again meanwhile is not written.
+For the last word it needs to know whether the record ends its burst.
 It then pushes the trailer marker, or an idle word when the next record is
 present (it is then chained), and otherwise waits. A burst is offered only
 when its last record is known, so the loader never waits inside a burst that
@@ -905,7 +982,9 @@ the loader also looks up the word's history entry, and the entry travels with
 the word through the FIFO. The pop stage keeps the entry of the last ring word it popped, for the
 closing frame after an underrun.
 
-*Strobes.* The pop stage takes the FIFO head on every strobe. The first strobe
+*Strobes.* Every strobe of a burst takes the head entry of the FIFO, and the
+word is sent when the entry is filled. An entry that is not filled, or no
+entry, is an underrun (section Underrun). The first strobe
 with no burst in progress starts the oldest committed burst; with no committed
 burst the strobe gets a zero word. The pop stage counts the ``W`` strobes of
 each grant of the burst, and at the last of them it pulses
@@ -925,10 +1004,13 @@ matching record is marked flagged. A flag counts as during a grant when it
 arrives before the pop stage has passed the last strobe of the grant's words,
 and the grant table, which applies the flag two cycles later, takes the same
 view (section Grant table). When the pop stage ends a flagged grant, it marks
-the grant's queue as silenced for the rest of the burst, and every later grant
-of that queue in the burst is silenced. Marks on records that have already
-ended do nothing, since their ends have passed, and every burst start clears
-the silenced queues.
+the grant's queue as silenced, and every later grant of that queue is silenced
+until the rewind executes. This covers the later grants of the same burst and
+every grant of the queue in a burst that the PHY starts before it sees
+``phy_flush``. The silenced queues are cleared by the rewind execution, which
+also clears the grant table's per-queue flagged bits, so a later grant of the
+queue is silenced exactly when the table retires it as flagged. Marks on
+records that have already ended do nothing, since their ends have passed.
 
 A silenced grant keeps its ``W`` words and their places. Its ring words are
 read from the ring as usual, so the ring is freed, but at the pop stage each
@@ -974,13 +1056,33 @@ Registers and AHB bridge
 ``bpe_ahb_bridge`` is the ``hclk`` front end. It checks HSIZE and the
 synchronized core-ready bit, answers ERROR without a crossing where needed,
 and otherwise raises its request with address, write bit and write data held
-in registers. ``bpe_regs`` on ``clk`` sees the synchronized request, performs
-the access in one cycle, holds the read data and raises the acknowledge; the
-front end completes the AHB transfer when it sees the acknowledge and drops the
-request; the ``clk`` side drops the acknowledge when it sees the request low.
-After its own reset the ``clk`` side waits to see the request low before it
-accepts one, so no reset can start an access. If the core-ready bit falls while
-the front end waits, it ends the transfer with ERROR.
+in registers. ``bpe_regs`` on ``clk`` performs the access in the first cycle in
+which it sees the synchronized request and raises the acknowledge one cycle
+later. The front end completes the AHB transfer when it sees the acknowledge
+and drops the request, and the ``clk`` side drops the acknowledge when it sees
+the request low.
+
+A read is selected over the same two cycles, to keep the path from the held
+address short. At the access the core registers one word for each of the
+global, PLOAMU and counter groups and one for each field of the addressed
+queue, with the group and the field offset, and at the edge that raises the
+acknowledge it loads the read data from them. Every word is sampled at the
+access, so a counter or status read returns its value from before that
+cycle's update. The selection, its load strobe and the read-data register
+have no reset, so the read data changes only when a read is performed and
+holds from the acknowledge until the cycle after the next read access. A core reset therefore never changes read
+data that the front end may be capturing. A reset that lands on the access
+edge, and may upset the selection as it is loaded, clears the access, so the
+acknowledge stays low and the front end never sees that data.
+
+After its own reset the ``clk`` side keeps the core-ready bit low for two
+cycles, until its request synchronizer has sampled the front end's real
+request, and then raises it only when it sees the request low. A request held
+across a core reset is therefore never performed again, and no reset can
+start an access. The front end ends a waiting access with ERROR whenever it
+sees core-ready low, even if it sees the acknowledge in the same cycle, and
+completes it with OKAY only when the acknowledge reaches ``hclk`` while
+core-ready is still seen high.
 
 ``bpe_regs`` holds the register map of the interface document, the counters
 and the interrupt logic. Counter increments and event bits come as one-cycle
@@ -1030,7 +1132,12 @@ The sequence is the same for all three:
 
 Structures are discarded while a stop is pending and while
 ``alloc_operation`` is low. Requests that arrive while a rewind is pending are
-covered by it; a stop turns it into a stop.
+covered by it, up to and including the cycle before the execution, in which
+every condition of step 3 holds, and a stop turns it into a stop. A flag in
+that cycle or in the execution cycle itself marks its entry, the execution
+returns the entry to accepted with its flagged bit, and the scheduler deletes
+it. A stop in the execution cycle comes too late for that execution and
+requests a new rewind.
 
 The rewind point is thus always the earliest grant whose burst has not started.
 A chain is never split by it: either its burst has started and every grant of
@@ -1059,11 +1166,11 @@ the schedule's. For each kind of event this gives:
      - The burst completes with every grant of it in its place. Every later
        grant of the same queue in the burst is silenced: its ring and bridge
        words go out as idle words, its DBRu word is still sent (section Burst
-       unit). The flagged grant and the silenced ones retire without moving
-       their queue, so their SDUs are sent again in later grants, and so do
-       grants of the same queue in a later burst that end before the rewind
-       executes. Grants of other queues retire normally. Rewind of every
-       grant of a later burst.
+       unit). The same holds for every grant of the queue in a later burst
+       that the PHY starts before the rewind executes. The flagged grant and
+       the silenced ones retire without moving their queue, so their SDUs
+       are sent again in later grants. Grants of other queues retire
+       normally. Rewind of every grant of a later burst.
    * - Flag sampled at the edge of the last strobe of the grant's own words or
        later, before its end report
      - Counted as after the grant: FLAG_AFTER_COMMIT, no rewind, and the
@@ -1075,8 +1182,11 @@ the schedule's. For each kind of event this gives:
      - The burst completes with idle words and its trailer. Grants of the burst
        before the one that underran retire normally. The queue of the grant
        that underran restarts after its last SDU sent whole. Later grants of
-       the burst sent nothing and retire without moving their queues. Rewind
-       of every grant of a later burst.
+       the burst sent nothing and retire without moving their queues. A
+       burst that the PHY starts before the rewind executes sends its header,
+       PLOAMu and DBRu words and idle words from its first ring word, and its
+       grants retire without moving their queues. Rewind of every grant of a
+       later burst that has not started.
    * - PLOAM state leaves Operation
      - The burst in progress completes and retires normally. Every other grant
        is deleted. Structures are discarded until ``alloc_operation`` returns.
@@ -1104,15 +1214,32 @@ and this remains a risk.
 Underrun
 --------
 
-An underrun is a strobe of a burst in progress that finds the output FIFO
-empty. In practice it happens only at a ring word. The word sent is an idle
-word, and so is every later word of the burst except the last, which is the
-trailer with the BIP of the words actually sent. In a chained burst this
-covers the words of every later grant of the burst too. The FIFO and the
-loader's words in flight are dropped, and the loader moves to the first record
-of the next burst without reading more ring words until the rewind executes;
-a burst that starts in the meantime therefore underruns at its first ring word
-as well, and is treated the same way.
+An underrun is a strobe of a burst in progress that finds its word missing,
+because the head entry of the output FIFO is not filled or there is none. In
+practice it happens only at a ring word. The word sent is an idle word, and so is every
+later word of the burst except the last, which is the trailer with the BIP of
+the words actually sent. In a chained burst this covers the words of every
+later grant of the burst too.
+
+The FIFO keeps its entries. Every later strobe of the burst drops one entry of
+that burst, until the head is the first word of the next burst, so the next
+burst's words that are already built stay in place. A loader that is still
+inside the burst moves to the first record of the next burst. No ring word is
+read until the rewind executes, and no ring word is sent in that time, even
+one that was read before the underrun. A burst that starts in the meantime
+sends its header, PLOAMu and DBRu words as built and underruns at its first
+ring word. For a record with ring words the loader issues one entry that never
+fills, followed by the record's fill, so the burst sends idle words from its
+first ring word on and ends with its trailer, which holds the BIP of the words
+sent.
+
+This needs the next burst's first words to be in the FIFO when it starts. The
+loader takes entries ahead of the ring words only for a record whose fitting
+has ended. If the missing ring word belongs to a grant that is still being
+fitted, the loader waits at that word and reaches the next burst only at the
+underrun. The next burst's header then needs the four-stage pipeline, so a
+burst that starts within about four strobes of such an underrun still finds
+its first words missing and sends idle words from there.
 
 The grant whose words hold the first idle word is the one that underran. The
 grants of the burst before it sent everything and retire normally, and the
@@ -1135,10 +1262,16 @@ like any other word sent.
 history entry, SDU count and open frame together, and the entry travels with
 the word through the FIFO. The pop stage keeps the entry of the last ring word
 that it sent of the current grant. If the grant underran before any of its
-ring words went out, ``c = 0``. Otherwise ``c`` is the kept count. If every
-ring word of the grant was sent before the underrun, the grant retires
-normally. The grant's end is reported, with ``c``, at the last strobe of its
-words.
+ring words went out, ``c = 0``. Otherwise ``c`` is the kept count. A grant
+whose ring words were all sent before the underrun retires normally, unless
+its burst started after the underrun (below). The grant's end is reported,
+with ``c``, at the last strobe of its words.
+
+Every grant of a burst that starts between an underrun and the execution of
+its rewind is reported as underrun with ``c = 0`` and no header sent, with or
+without ring words, so it retires without moving its queue. It was fitted from
+a position that the rewind does not keep, because the grants that underran or
+sent nothing before it had moved its queue's fetch position.
 
 When ``c = 0`` and at least one of the grant's ring words went out, the header
 of the grant's first frame has gone out, because it always sits in bytes 0 to
@@ -1389,8 +1522,9 @@ From the burst unit (B) to the grant table (A):
      - pulse: the head grant's words have all been strobed; it retires
    * - ``burst_done_underrun``
      - 1
-     - with ``burst_done``: the grant underran, or a grant before it in the
-       same burst did
+     - with ``burst_done``: the grant underran, a grant before it in the
+       same burst did, or its burst started between an underrun and its
+       rewind
    * - ``burst_done_sdu_count``
      - 16
      - with ``burst_done``: ``c`` (0 when not underrun)
@@ -1540,7 +1674,7 @@ Within group A
        then 0
    * - scheduler to grant table
      - ``take`` (mark scheduled) with ``opening``, ``delete`` (flagged, too
-       small or chain lost), ``acting`` (idle with an entry offered),
+       small or chain lost), ``acting`` (it may take or delete),
        ``finish`` with end index (16) and offset (14)
      - pulses; ``acting`` comb
    * - scheduler to queue state
@@ -2045,7 +2179,7 @@ Both check, as invariants:
    * - ``grant_protocol``
      - 23,340,230
      - 87,108,308
-     - 120 s
+     - 100 s
    * - ``fetch_pipeline``
      - 10,173,426
      - 138,165,778
@@ -2067,7 +2201,12 @@ no chain of three grants, no structure dropped as out of order while its chain
 is open, no idle fill for an empty host ring, and no DBRu, PLOAMu or BIP
 words, and a strobe that ends a grant waits for the report of the grant
 before it. With three grants, three ring words and two reads it ran past
-five minutes. The OLT is modeled as joining fragments by Port-ID until LF 1,
+five minutes. Its scheduler fits a grant in the step that takes it, so no
+chained grant waits behind a fit. It takes an opening grant only when the
+open burst's chain would let the burst close, as the RTL does (section
+Scheduler), but with two grants this guard meets only a full table, where the
+exception lets the take through, so a chain cut by an accepted grant with a
+later key is out of its reach. The OLT is modeled as joining fragments by Port-ID until LF 1,
 dropping a chain that holds a cut frame and receiving nothing of a flagged
 grant. It does not follow the OLT's delineation by PLI through the words after
 a cut. The pipeline model has no bursts, chains or ring data, and its fetch
