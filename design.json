@@ -46,7 +46,11 @@
       "+test=big_grant",
       "+test=contiguous_grants",
       "+test=frame_interleave",
-      "+test=latency"
+      "+test=latency",
+      "+test=fill_gaps",
+      "+test=chain_over_ring",
+      "+test=chain_arriving",
+      "+test=sdu_rates"
     ]
   },
   "spec": "doc/spec.rst",

@@ -414,6 +414,7 @@ module athenry_bpe_tb;
       axi_arready <= rng.chance(axi_arready_percent);
 
       stalled = cycle >= axi_stall_from && cycle < axi_stall_to || axi_beats_allowed == 0;
+      stalled = stalled || cycle < axi_fill_hold;
       if (axi_rvalid && axi_rready !== 1'b1) begin
         // the beat stays offered
       end else if (axi_reads.size() != 0 && cycle >= axi_reads[0].due && !stalled && rng.chance(axi_rvalid_percent)) begin
@@ -421,6 +422,8 @@ module athenry_bpe_tb;
         axi_rdata <= memory.read_beat(axi_reads[0].address + 16 * axi_reads[0].sent);
         axi_rlast <= axi_rlast_noise ? 1'(rng.range(0, 1)) : axi_reads[0].sent == axi_reads[0].beats - 1;
         axi_rresp <= axi_error_every != 0 && rng.range(1, axi_error_every) == 1 ? 2'(rng.range(1, 3)) : 2'b00;
+        if (axi_fill_gap_max > 0 && memory.kind(axi_reads[0].address, 16) == 1 && axi_reads[0].sent < axi_reads[0].beats - 1)
+          axi_fill_hold = cycle + 1 + rng.range(axi_fill_gap_min, axi_fill_gap_max);
       end else begin
         axi_rvalid <= 1'b0;
         axi_rdata <= {rng.next(), rng.next()};
@@ -2721,6 +2724,345 @@ module athenry_bpe_tb;
     check_registers(8);
   endtask
 
+  // Tests of one rule each
+
+  // These runs gather the scoreboard's mismatches and report them under the rule that the run is about.
+  task automatic gather_mismatches();
+    max_errors = 1 << 30;
+  endtask
+
+  function automatic void rule_broken(string rule);
+    max_errors = 1;
+    fail(rule);
+  endfunction
+
+  function automatic void judge(string rule);
+    if (errors != 0)
+      rule_broken($sformatf("%s: %0d mismatches at the ports, the first one above", rule, errors));
+    max_errors = 1;
+  endfunction
+
+  // RVALID low between the two beats of a descriptor fill
+  int axi_fill_gap_min = 0;
+  int axi_fill_gap_max = 0;
+  longint axi_fill_hold = -1;
+
+  // Payload reads as handshaken
+  logic [39:0] payload_reads[$];
+
+  always @(posedge clk)
+    if (axi_arvalid === 1'b1 && axi_arready && core_running() && memory.kind(axi_araddr, 16) != 1)
+      payload_reads.push_back({axi_araddr, axi_arlen});
+
+  longint first_payload_beat = -1;
+
+  always @(posedge clk)
+    if (first_payload_beat < 0 && last_payload_beat >= 0)
+      first_payload_beat = last_payload_beat;
+
+  // Fills whose second beat comes after RVALID was low for some cycles, with random RDATA in between. AXI4
+  // allows the gap, and every descriptor must still be taken as it is in memory. The ring is filled with
+  // random data first, so a descriptor taken from a stale beat points nowhere.
+  task automatic test_fill_gaps();
+    logic [31:0] value;
+    bit [63:0] item;
+    int sdu;
+    int unsigned address;
+    int unsigned bytes;
+    int unsigned low;
+    int unsigned high;
+    string rule;
+
+    rule = "every descriptor must be taken from beat p/2 of its block as in memory, whatever the R timing (specification, Descriptor cache)";
+    gather_mismatches();
+    base_setup(1, 6, 0, 0, 0);
+    rewinds_expected = 1'b0;
+    memory.fill_random(model.base[0], 8 * model.ring_size(0), rng);
+
+    // one SDU at a time, so that fills of one descriptor at block positions 0, 1 and 2 follow each other
+    axi_fill_gap_min = 2;
+    axi_fill_gap_max = 2;
+    for (int n = 0; n < 6; n++) begin
+      post(0, 1, 100, 400);
+      wait_cycles(60);
+    end
+    frame_cycles = 4000;
+    phy_origin = cycle + 600 - 1000 / 4;
+    payload_reads.delete();
+    send(0, alloc_ids[0], 1000, 2000, 0, 0, 0, 0, 1);
+    drain(5000);
+
+    // the reads walk the six buffers in order
+    sdu = 0;
+    foreach (payload_reads[i]) begin
+      address = payload_reads[i][39:8];
+      bytes = 16 * (int'(payload_reads[i][7:0]) + 1);
+      for (int k = sdu; k < sdu + 2 && k < 6; k++) begin
+        item = model.descriptor(0, k);
+        low = item[31:0] & ~32'hF;
+        high = (item[31:0] + item[45:32] + 15) & ~32'hF;
+        if (address >= low && address + bytes <= high) begin
+          sdu = k;
+          break;
+        end
+        if (k == sdu + 1 || k == 5) begin
+          rule_broken($sformatf("payload read at %h with ARLEN %0d lies in the buffer of neither descriptor %0d nor %0d in memory, after fills whose beats came three cycles apart: %s",
+                                address, payload_reads[i][7:0], sdu, sdu + 1, rule));
+          return;
+        end
+      end
+    end
+    if (sdu != 5)
+      rule_broken($sformatf("the payload reads ended in the buffer of descriptor %0d, expected 5: %s", sdu, rule));
+    ahb_read(queue_register(0, Q_CONSUMER), value);
+    if (value[15:0] != 6)
+      rule_broken($sformatf("Q_CONSUMER reads %0d after a grant of 500 words over six SDUs, expected 6: %s", value[15:0], rule));
+
+    // four queues, SDUs posted one or two at a time, RVALID low for 0 to 4 cycles within every fill
+    axi_fill_gap_min = 0;
+    axi_fill_gap_max = 4;
+    for (int q = 1; q < 4; q++) begin
+      configure_queue(q, 16'h0610 + 16 * q, 4 + q);
+      memory.fill_random(model.base[q], 8 * model.ring_size(q), rng);
+    end
+    for (int round = 1; round <= 10; round++) begin
+      for (int n = 0; n < 8; n++) begin
+        post(rng.range(0, 3), rng.range(1, 2), 40, 400);
+        wait_cycles(rng.range(0, 12));
+      end
+      phy_origin = cycle + 300 - round * frame_cycles;
+      for (int q = 0; q < 4; q++)
+        send(round, alloc_ids[q], 1000 * q, 4 * rng.range(20, 200), rng.chance(50), 0, 0, 0, q == 0);
+
+      // more fills while the bursts go out, once every grant has been fitted
+      for (int q = 0; q < 4; q++)
+        await_commit(round, 1000 * q);
+      for (int n = 0; n < 6; n++) begin
+        post(rng.range(0, 3), 1, 40, 400);
+        wait_cycles(rng.range(0, 12));
+      end
+      drain(5000);
+    end
+    check_registers(4);
+    judge(rule);
+  endtask
+
+  // A chain whose first grant holds more words than the ring, with 1,000-byte SDUs on queue 0 and a chained
+  // grant of GrantSize 160 for queue 1 behind it. The fetch stops with the ring full, so the burst must be
+  // offered before every frame of the chain has gone to the fetch issuer.
+  task automatic chain_over_ring_pass(int frame_count, int grant_size, int whole);
+    logic [31:0] consumed[2];
+    logic [31:0] value;
+    longint give_up;
+    int from;
+    int words;
+    grant opening;
+    grant chained;
+    string rule;
+
+    rule = "a grant larger than the ring streams through it once its burst has started (specification, Sizes and margins)";
+    words = grant_size / 4 + 40;
+    ahb_read(queue_register(0, Q_CONSUMER), consumed[0]);
+    ahb_read(queue_register(1, Q_CONSUMER), consumed[1]);
+    phy_origin = cycle + 2500 - frame_count * frame_cycles - 100 / 4;
+    from = schedules_taken.size();
+    payload_reads.delete();
+    send(frame_count, alloc_ids[0], 100, grant_size, 1, 0, 0, 0, 1);
+    send(frame_count, alloc_ids[1], CHAINED, 160, 1);
+    give_up = cycle + 2000;
+    while (schedules_taken.size() == from && cycle < give_up)
+      @(posedge clk);
+    if (schedules_taken.size() == from) begin
+      rule_broken($sformatf("no schedule within 2,000 cycles of a chain whose first grant of %0d words holds more than the ring, after %0d payload reads: %s",
+                            grant_size / 4, payload_reads.size(), rule));
+      return;
+    end
+    drain(3 * words + 2000);
+    if (schedules_taken[from].frame != frame_count % 4 || schedules_taken[from].start != 100 ||
+        schedules_taken[from].words != words)
+      rule_broken($sformatf("the chain went out as frame %0d StartTime %0d with %0d words, expected frame %0d StartTime 100 with %0d words: %s",
+                            schedules_taken[from].frame, schedules_taken[from].start, schedules_taken[from].words,
+                            frame_count % 4, words, rule));
+    opening = find(frame_count, 100);
+    chained = find(frame_count, 100 + grant_size);
+    if (opening == null || chained == null || opening.state != ENDED || chained.state != ENDED)
+      rule_broken($sformatf("the grants at StartTime 100 and %0d were not both sent: %s", 100 + grant_size, rule));
+    ahb_read(queue_register(0, Q_CONSUMER), value);
+    if (value[15:0] != consumed[0][15:0] + whole)
+      rule_broken($sformatf("Q_CONSUMER of queue 0 moved from %0d to %0d over a grant of %0d whole SDUs: %s",
+                            consumed[0][15:0], value[15:0], whole, rule));
+    ahb_read(queue_register(1, Q_CONSUMER), value);
+    if (value[15:0] != consumed[1][15:0] + 1)
+      rule_broken($sformatf("Q_CONSUMER of queue 1 moved from %0d to %0d over its chained grant of one SDU: %s",
+                            consumed[1][15:0], value[15:0], rule));
+  endtask
+
+  task automatic test_chain_over_ring();
+    gather_mismatches();
+    base_setup(2, 6, 0, 0, 0);
+    rewinds_expected = 1'b0;
+    frame_cycles = 10000;
+
+    // GrantSize 4,800 with DBRu: 1,197 ring words, 19 whole SDUs
+    post(0, 21, 1000, 1000);
+    post(1, 1, 100, 100);
+    wait_cycles(200);
+    chain_over_ring_pass(0, 4800, 19);
+
+    // GrantSize 7,824: 31 whole SDUs, more frames than the ring and the fragment FIFO hold together
+    post(0, 31, 1000, 1000);
+    post(1, 1, 100, 100);
+    wait_cycles(200);
+    chain_over_ring_pass(1, 7824, 31);
+    check_registers(2);
+    judge("a grant larger than the ring streams through it once its burst has started (specification, Sizes and margins)");
+  endtask
+
+  // A chain still arriving while the scheduler is idle and an unchained grant with a later key waits in the
+  // table. X (queue 0) needs a ninth descriptor that cannot be fetched while axi_arready is low, so the
+  // scheduler is still on X when U and then O arrive; O opens a chain whose next structure C1 follows after
+  // the given number of counted edges, within the 63 that a chain allows.
+  task automatic chain_arriving_pass(int frame_count, int idle_cycles);
+    logic [31:0] orders_before;
+    logic [31:0] chains_before;
+    logic [31:0] value;
+    int from;
+    int tag;
+    bit wrong;
+    string seen;
+    string rule;
+
+    rule = "the burst stays open while its chain is open in the intake (interface, Meeting requests)";
+    tag = frame_count % 4;
+    ahb_read(COUNTERS + 4 * ORDER_DROP, orders_before);
+    ahb_read(COUNTERS + 4 * CHAIN_DROP, chains_before);
+    phy_origin = cycle + 600 - frame_count * frame_cycles;
+    from = schedules_taken.size();
+    axi_arready_percent = 0;
+    wait_cycles(2);
+    send(frame_count, alloc_ids[0], 100, 80, 0, 0, 0, 0, 1);
+    send(frame_count, alloc_ids[1], 30000, 40);
+    send(frame_count, alloc_ids[1], 5000, 40, .idle_cycles(10));
+    send(frame_count, alloc_ids[1], CHAINED, 40, 1, .idle_cycles(idle_cycles));
+    while (framer_queue.size() > 1)
+      @(posedge clk);
+    axi_arready_percent = 100;
+    drain(12000);
+
+    seen = "";
+    for (int i = from; i < schedules_taken.size(); i++)
+      seen = {seen, $sformatf(" (StartTime %0d, %0d words)", schedules_taken[i].start, schedules_taken[i].words)};
+    wrong = schedules_taken.size() - from != 3;
+    if (!wrong)
+      wrong = schedules_taken[from].frame != tag || schedules_taken[from].start != 100 || schedules_taken[from].words != 20 ||
+              schedules_taken[from + 1].frame != tag || schedules_taken[from + 1].start != 5000 ||
+              schedules_taken[from + 1].words != 20 || schedules_taken[from + 2].frame != tag ||
+              schedules_taken[from + 2].start != 30000 || schedules_taken[from + 2].words != 10;
+    if (wrong)
+      rule_broken($sformatf("with the chained structure %0d counted edges after the one that opened the chain, the schedules were%s, expected (StartTime 100, 20 words) (StartTime 5000, 20 words) (StartTime 30000, 10 words): %s",
+                            idle_cycles - 1, seen, rule));
+    ahb_read(COUNTERS + 4 * ORDER_DROP, value);
+    if (value != orders_before)
+      rule_broken($sformatf("ORDER_DROP_COUNT grew by %0d with the chained structure %0d counted edges after the one that opened the chain: %s",
+                            value - orders_before, idle_cycles - 1, rule));
+    ahb_read(COUNTERS + 4 * CHAIN_DROP, value);
+    if (value != chains_before)
+      rule_broken($sformatf("CHAIN_DROP_COUNT grew by %0d with the chained structure %0d counted edges after the one that opened the chain: %s",
+                            value - chains_before, idle_cycles - 1, rule));
+  endtask
+
+  task automatic test_chain_arriving();
+    gather_mismatches();
+    base_setup(2, 6, 0, 0, 0);
+    rewinds_expected = 1'b0;
+    frame_cycles = 10000;
+
+    // X takes nine 24-byte SDUs, one more than the cache holds; O, C1 and U take a fragment each
+    post(0, 12, 24, 24);
+    post(1, 12, 1000, 1000);
+    wait_cycles(300);
+    chain_arriving_pass(0, 46);
+
+    // the same with the longest gap that continues a chain
+    post(0, 12, 24, 24);
+    wait_cycles(300);
+    chain_arriving_pass(1, 64);
+    check_registers(2);
+    judge("the burst stays open while its chain is open in the intake (interface, Meeting requests)");
+  endtask
+
+  // Rates of small SDUs against the floor 8 (8 + L) / (12 (ceil((s + L) / 16) + 0.5)) Gb/s, capped at the ring's
+  // 10.67, at fabric read latencies of 2, 12 and 14 cycles. Each point posts 100 SDUs at once and sends one
+  // grant that holds them, fetched while the PHY is idle. The rate is the line bits of the frames over the time
+  // from the first to the last payload beat.
+  task automatic measure_rate(int point, int latency, int length, int offset, output real measured, output real floor_gbps);
+    int sdus;
+    int units;
+    longint line_bits;
+    grant entry;
+
+    sdus = 100;
+    axi_latency_min = latency;
+    axi_latency_max = latency;
+    post(0, sdus, length, length, 0, offset);
+    wait_cycles(300);
+    units = sdus * (2 + (length + 3) / 4);
+    phy_origin = cycle + 1500 - point * frame_cycles;
+    first_payload_beat = -1;
+    last_payload_beat = -1;
+    send(point, alloc_ids[0], 0, 4 * (3 + (units + 3) / 4), 0, 0, 0, 0, 1);
+    await_grant(point, 0, entry);
+    drain(5000);
+
+    line_bits = 0;
+    foreach (entry.frames[k])
+      line_bits += 8 * (8 + 4 * ((entry.frames[k].pli + 3) / 4));
+    floor_gbps = 8.0 * (8 + length) / (clk_period_ns * ((offset + length + 15) / 16 + 0.5));
+    if (floor_gbps > 128.0 / clk_period_ns)
+      floor_gbps = 128.0 / clk_period_ns;
+    measured = 0.0;
+    if (entry.frames.size() != sdus || first_payload_beat < 0 || last_payload_beat <= first_payload_beat)
+      rule_broken($sformatf("the grant over %0d SDUs of %0d bytes sent %0d frames, payload beats from cycle %0d to %0d",
+                            sdus, length, entry.frames.size(), first_payload_beat, last_payload_beat));
+    else if (entry.first_strobe <= last_payload_beat)
+      rule_broken($sformatf("the burst of %0d-byte SDUs started at cycle %0d, before the last payload beat at cycle %0d, so the PHY was not idle",
+                            length, entry.first_strobe, last_payload_beat));
+    else
+      measured = line_bits / ((last_payload_beat - first_payload_beat) * clk_period_ns);
+    $display("sdu_rates: %0d SDUs of %0d bytes at offset %0d, latency %0d: %0.2f cycles per SDU, %0.3f Gb/s, floor %0.3f",
+             sdus, length, offset, latency, real'(last_payload_beat - first_payload_beat) / sdus, measured, floor_gbps);
+  endtask
+
+  task automatic test_sdu_rates();
+    int latencies[3] = '{2, 12, 14};
+    int lengths[4] = '{4, 48, 64, 64};
+    int offsets[4] = '{0, 0, 0, 2};
+    int point;
+    real measured;
+    real floor_gbps;
+    string missed;
+
+    gather_mismatches();
+    base_setup(1, 10, 0, 0, 0);
+    rewinds_expected = 1'b0;
+    frame_cycles = 4000;
+    point = 0;
+    missed = "";
+    foreach (latencies[i])
+      foreach (lengths[j]) begin
+        measure_rate(point, latencies[i], lengths[j], offsets[j], measured, floor_gbps);
+        $display("FIGURE sdu_gbps_L%0d_s%0d_latency%0d %0.3f", lengths[j], offsets[j], latencies[i], measured);
+        if (measured < 0.97 * floor_gbps)
+          missed = {missed, $sformatf(" %0d bytes at offset %0d with latency %0d give %0.3f Gb/s against %0.3f;",
+                                      lengths[j], offsets[j], latencies[i], measured, floor_gbps)};
+        point++;
+      end
+    if (missed != "")
+      rule_broken($sformatf("small SDUs run more than 3%% below the floor (specification, Throughput):%s", missed));
+    check_registers(1);
+    judge("small SDUs are fetched at the floor of the specification's Throughput section, with every frame as in memory");
+  endtask
+
   // Run
 
   longint watchdog = 100000;
@@ -2774,6 +3116,10 @@ module athenry_bpe_tb;
       "contiguous_grants": test_contiguous_grants();
       "frame_interleave": test_frame_interleave();
       "latency": test_latency();
+      "fill_gaps": test_fill_gaps();
+      "chain_over_ring": test_chain_over_ring();
+      "chain_arriving": test_chain_arriving();
+      "sdu_rates": test_sdu_rates();
       default: fail($sformatf("no test named %s", test_name));
     endcase
 

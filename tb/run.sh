@@ -8,7 +8,7 @@ build=${BENCH_BUILD:-build/tb}
 mkdir -p "$build"
 
 tests=(workload small_sdu core_reset ahb_reset flag_points ploam_stop underrun drops big_grant contiguous_grants
-       frame_interleave latency)
+       frame_interleave latency fill_gaps chain_over_ring chain_arriving sdu_rates)
 if [ $# -gt 0 ]; then
     tests=("$@")
 fi
