@@ -2825,22 +2825,16 @@ module athenry_bpe_tb;
       configure_queue(q, 16'h0610 + 16 * q, 4 + q);
       memory.fill_random(model.base[q], 8 * model.ring_size(q), rng);
     end
+    // No SDU is posted while a grant of its queue may still be fitting, since the engine may then see the
+    // new Q_PRODUCER or the old one.
     for (int round = 1; round <= 10; round++) begin
-      for (int n = 0; n < 8; n++) begin
+      for (int n = 0; n < 12; n++) begin
         post(rng.range(0, 3), rng.range(1, 2), 40, 400);
         wait_cycles(rng.range(0, 12));
       end
       phy_origin = cycle + 300 - round * frame_cycles;
       for (int q = 0; q < 4; q++)
         send(round, alloc_ids[q], 1000 * q, 4 * rng.range(20, 200), rng.chance(50), 0, 0, 0, q == 0);
-
-      // more fills while the bursts go out, once every grant has been fitted
-      for (int q = 0; q < 4; q++)
-        await_commit(round, 1000 * q);
-      for (int n = 0; n < 6; n++) begin
-        post(rng.range(0, 3), 1, 40, 400);
-        wait_cycles(rng.range(0, 12));
-      end
       drain(5000);
     end
     check_registers(4);
@@ -2903,13 +2897,13 @@ module athenry_bpe_tb;
     rewinds_expected = 1'b0;
     frame_cycles = 10000;
 
-    // GrantSize 4,800 with DBRu: 1,197 ring words, 19 whole SDUs
+    // GrantSize 4,800 with DBRu, 1,197 ring words and 19 whole SDUs
     post(0, 21, 1000, 1000);
     post(1, 1, 100, 100);
     wait_cycles(200);
     chain_over_ring_pass(0, 4800, 19);
 
-    // GrantSize 7,824: 31 whole SDUs, more frames than the ring and the fragment FIFO hold together
+    // GrantSize 7,824 with 31 whole SDUs, more frames than the ring and the fragment FIFO hold together
     post(0, 31, 1000, 1000);
     post(1, 1, 100, 100);
     wait_cycles(200);
@@ -2920,7 +2914,7 @@ module athenry_bpe_tb;
 
   // A chain still arriving while the scheduler is idle and an unchained grant with a later key waits in the
   // table. X (queue 0) needs a ninth descriptor that cannot be fetched while axi_arready is low, so the
-  // scheduler is still on X when U and then O arrive; O opens a chain whose next structure C1 follows after
+  // scheduler is still on X when U and then O arrive. O opens a chain whose next structure C1 follows after
   // the given number of counted edges, within the 63 that a chain allows.
   task automatic chain_arriving_pass(int frame_count, int idle_cycles);
     logic [31:0] orders_before;
@@ -2977,7 +2971,7 @@ module athenry_bpe_tb;
     rewinds_expected = 1'b0;
     frame_cycles = 10000;
 
-    // X takes nine 24-byte SDUs, one more than the cache holds; O, C1 and U take a fragment each
+    // X takes nine 24-byte SDUs, one more than the cache holds, and O, C1 and U a fragment each
     post(0, 12, 24, 24);
     post(1, 12, 1000, 1000);
     wait_cycles(300);
