@@ -2245,6 +2245,38 @@ is a ``test=NAME`` plusarg:
    * - ``test=latency``
      - Measures strobe to word (exactly 3 cycles) and allocation to first
        payload AR handshake (6 cycles under the stated conditions, limit 6).
+   * - ``test=fill_gaps``
+     - Descriptor fills whose second beat follows the first after
+       ``axi_rvalid`` was low, with random ``axi_rdata`` meanwhile, and a
+       descriptor ring holding random data beyond Q_PRODUCER. First six SDUs
+       of one queue posted one at a time with the second beat three cycles
+       after the first, so that fills of one descriptor at block positions 0,
+       1 and 2 follow each other, then one grant of 500 words. The payload
+       reads must walk the six buffers in order and Q_CONSUMER must read 6.
+       Then ten rounds on four queues with gaps of 0 to 4 cycles. Every frame
+       is checked against the descriptors in memory.
+   * - ``test=chain_over_ring``
+     - A chain of a grant larger than the ring (1,000-byte SDUs on queue 0,
+       GrantSize 4,800 and then 7,824 with DBRu) and a chained grant of
+       GrantSize 160 with DBRu for queue 1. The schedule must be offered
+       within 2,000 cycles of the structures, and the burst (1,240 and 1,996
+       words) sent with 19 and 31 whole SDUs of queue 0.
+   * - ``test=chain_arriving``
+     - With ``axi_arready`` low, X (queue 0, StartTime 100, GrantSize 80,
+       nine SDUs of 24 bytes, one more than the cache holds) and U (queue 1,
+       StartTime 30000, GrantSize 40), then O (queue 1, StartTime 5000,
+       GrantSize 40) ten cycles later. ``axi_arready`` rises and C1 (queue 1,
+       chained, GrantSize 40, DBRu) follows O after 45 counted edges, and in
+       a second round after 63. The schedules must be StartTime 100 with 20
+       words, 5000 with 20 and 30000 with 10, with no ORDER_DROP or
+       CHAIN_DROP.
+   * - ``test=sdu_rates``
+     - 100 SDUs of 4, 48 and 64 bytes at offset 0 and of 64 bytes at offset
+       2, posted at once on one queue and fetched for one grant while the PHY
+       is idle, at fabric read latencies of 2, 12 and 14 cycles. Prints
+       ``FIGURE sdu_gbps_L<L>_s<s>_latency<n>`` for each, the line bits of
+       the frames over the time from the first to the last payload beat. Each
+       must be at least 97% of the small-SDU floor (section Throughput).
 
 RTL freeze
 ----------
