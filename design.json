@@ -50,7 +50,11 @@
       "+test=flag_next_burst",
       "+test=underrun_next_burst",
       "+test=flag_rewind_start",
-      "+test=ahb_core_reset"
+      "+test=ahb_core_reset",
+      "+test=fill_gaps",
+      "+test=chain_over_ring",
+      "+test=chain_arriving",
+      "+test=sdu_rates"
     ]
   },
   "spec": "doc/spec.rst",

@@ -8,7 +8,8 @@ build=${BENCH_BUILD:-build/tb}
 mkdir -p "$build"
 
 tests=(workload small_sdu core_reset ahb_reset flag_points ploam_stop underrun drops big_grant contiguous_grants
-       frame_interleave latency flag_next_burst underrun_next_burst flag_rewind_start ahb_core_reset)
+       frame_interleave latency flag_next_burst underrun_next_burst flag_rewind_start ahb_core_reset
+       fill_gaps chain_over_ring chain_arriving sdu_rates)
 if [ $# -gt 0 ]; then
     tests=("$@")
 fi
