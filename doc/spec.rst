@@ -2066,9 +2066,12 @@ top and address on the right, faces the AXI pins, and its read port, with data
 below and address on the left, faces the scheduler. Every macro keeps a
 channel of at least 60 um on each side with pins, and rows beside macros are at
 least 14 um tall so that they get taps. Each macro address, chip-select and
-mask pin has its own ``u_pin_drv`` inverter placed at the pin, with a
-``buf_8`` beside it that gives it a sharp input edge, and each read pin its
-``read_data_q`` capture flop within 50 um. Synthesis keeps every register of
+mask pin has its own ``u_pin_drv`` inverter (``clkinv_16``) placed at the pin
+ahead of every other pin cell, with a ``buf_16`` beside it that gives it a
+sharp input edge, because the SRAM's Liberty allows 40 ps of transition on
+address and mask pins. At the slow corner that is about 30 ps from the
+inverter itself into the pin's 6.9 fF, so the wire to the pin must stay a few
+um. Each read pin has its ``read_data_q`` capture flop within 50 um. Synthesis keeps every register of
 the SRAM wrappers, so each macro has its own pin registers: flat synthesis
 had merged those of the four lanes of a bank, whose nets then crossed the
 ring's macro rows (run R6). The ``scan_en`` and ``core_rst_n`` trees are built
@@ -2471,6 +2474,27 @@ The grant table's end positions are kept one register per entry, because
 synthesis merged the array into wide rows whose names the sign-off register
 pairing could not match. The RTL with these changes is frozen again at commit
 48ba8f7.
+
+The following changes came after that freeze, each with a testbench run that
+failed before it and passes after it. A descriptor fill retires only once both
+of its beats have arrived (``fill_gaps``). The scheduler takes the open burst's
+chained grants while it is still fitting an earlier one, and holds an opening
+grant while the open burst's chain can still grow (``chain_over_ring``,
+``chain_arriving``). The grant table covers a request in the cycle in which a
+rewind's execution starts by that execution (``flag_rewind_start``). The
+burst unit keeps a flagged queue silenced until the rewind executes, moves no
+queue for any grant of a burst that starts between an underrun and its
+rewind, and keeps the next burst's words in the output FIFO at an underrun
+(``flag_next_burst``, ``underrun_next_burst``). The register file keeps its
+read data through a core reset, becomes ready only after its request
+synchronizer has settled, and the bridge answers ERROR when it sees the core
+not ready together with the acknowledge (``ahb_core_reset``). Two changes came
+from layout reports. The register read multiplexer is split over the access
+and acknowledge cycles, which ends the crossing paths from the bridge's held
+address one register earlier (run R20 missed their bound in shift mode).
+Each SRAM address, select and mask pin is driven by a ``clkinv_16`` in place
+of an ``inv_16``, because its rise and fall edges are alike and the pin is
+held to the kit's 40 ps (section Floorplan and clocking).
 
 Changes from the architecture
 -----------------------------
