@@ -1,6 +1,7 @@
 # Timing repair against the built tree at all three corners
 
 source [file join [file dirname [info script]] load.tcl]
+source $repo/flow/buffer_chains.tcl
 
 # Port budgets now count from the register nearest the mean arrival, which
 # the SDC finds once the tree is built.
@@ -10,6 +11,9 @@ estimate_parasitics -placement
 
 repair_design
 repair_timing -setup -repair_tns 100
+if {[remove_buffer_chains]} {
+    repair_timing -setup -repair_tns 100
+}
 
 # Hold repair may use the delay cells that placement kept back.
 unset_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate* */sky130_fd_sc_hd__dlymetal*}]

@@ -8,7 +8,7 @@ ECO_STAGE = FLOW_BUILD=$(abspath $(FLOW_BUILD)) ECO_BUILD=$(abspath $(ECO_BUILD)
 
 eco: $(ECO_BUILD)/7_eco.gds
 
-$(ECO_BUILD)/7_eco.odb $(ECO_BUILD)/7_eco.def $(ECO_BUILD)/7_eco.v &: $(FLOW_BUILD)/6_final.odb flow/eco.tcl flow/eco_wires.tcl flow/eco_route.tcl flow/extract.tcl flow/athenry_bpe_eco.sdc $(STAGE_COMMON)
+$(ECO_BUILD)/7_eco.odb $(ECO_BUILD)/7_eco.def $(ECO_BUILD)/7_eco.v &: $(FLOW_BUILD)/6_final.odb flow/eco.tcl flow/buffer_chains.tcl flow/eco_wires.tcl flow/eco_route.tcl flow/extract.tcl flow/athenry_bpe_eco.sdc $(STAGE_COMMON)
 	@mkdir -p $(ECO_BUILD)
 	$(ECO_STAGE) flow/eco.tcl 2>&1 | tee $(ECO_BUILD)/eco.log
 

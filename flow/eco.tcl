@@ -7,6 +7,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source $repo/flow/eco_wires.tcl
+source $repo/flow/buffer_chains.tcl
 if {![info exists repair_mode]} { set repair_mode eco }
 source $repo/flow/eco_route.tcl
 foreach {name value} {polish_margin 20 polish_hold_margin 0.02 polish_antenna_rounds 1} {
@@ -170,10 +171,16 @@ if {$repair_mode eq "eco"} {
 } elseif {$repair_mode eq "polish"} {
     repair_design -slew_margin $polish_margin -cap_margin $polish_margin
     repair_timing -setup -repair_tns 100
+    if {[remove_buffer_chains]} {
+        repair_timing -setup -repair_tns 100
+    }
     repair_design -slew_margin $polish_margin -cap_margin $polish_margin
 } else {
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -repair_tns 100
+    if {[remove_buffer_chains]} {
+        repair_timing -setup -repair_tns 100
+    }
     repair_design -slew_margin 10 -cap_margin 10
 }
 puts "ECO: [eco_buffer_drivers $reports/eco_slew_left.rpt slew_driver_$repair_mode] buffers at the drivers of nets still over"

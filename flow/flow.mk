@@ -161,7 +161,7 @@ $(HASH)/cts.inputs: flow/cts.tcl $(STAGE_COMMON) $(HASH)/detail_place.inputs
 $(FLOW_BUILD)/4_1_cts.odb: $(HASH)/cts.inputs | $(FLOW_BUILD)/3_place.odb
 	$(call stage,cts)
 
-$(HASH)/cts_repair.inputs: flow/cts_repair.tcl $(STAGE_COMMON) $(HASH)/cts.inputs
+$(HASH)/cts_repair.inputs: flow/cts_repair.tcl flow/buffer_chains.tcl $(STAGE_COMMON) $(HASH)/cts.inputs
 
 $(FLOW_BUILD)/4_cts.odb: $(HASH)/cts_repair.inputs | $(FLOW_BUILD)/4_1_cts.odb
 	$(call stage,cts_repair)
@@ -169,7 +169,7 @@ $(FLOW_BUILD)/4_cts.odb: $(HASH)/cts_repair.inputs | $(FLOW_BUILD)/4_1_cts.odb
 # Routing and the final database
 route: $(FLOW_BUILD)/5_route.odb
 
-$(HASH)/route.inputs: flow/route.tcl $(STAGE_COMMON) $(HASH)/cts_repair.inputs
+$(HASH)/route.inputs: flow/route.tcl flow/buffer_chains.tcl $(STAGE_COMMON) $(HASH)/cts_repair.inputs
 
 $(FLOW_BUILD)/5_1_grt.odb: $(HASH)/route.inputs | $(FLOW_BUILD)/4_cts.odb
 	@mkdir -p $(FLOW_BUILD)/reports
@@ -181,13 +181,13 @@ $(FLOW_BUILD)/5_route.odb: $(HASH)/route_detail.inputs | $(FLOW_BUILD)/5_1_grt.o
 	$(call stage,route_detail,$(ROUTE_THREADS))
 
 # Repair on the detailed route, with the ECO's machinery
-$(HASH)/route_repair.inputs: flow/route_repair.tcl flow/eco.tcl flow/clock_trim.tcl flow/eco_wires.tcl flow/eco_route.tcl flow/extract.tcl $(STAGE_COMMON) $(HASH)/route_detail.inputs
+$(HASH)/route_repair.inputs: flow/route_repair.tcl flow/eco.tcl flow/buffer_chains.tcl flow/clock_trim.tcl flow/eco_wires.tcl flow/eco_route.tcl flow/extract.tcl $(STAGE_COMMON) $(HASH)/route_detail.inputs
 
 $(FLOW_BUILD)/5_3_repair.odb: $(HASH)/route_repair.inputs | $(FLOW_BUILD)/5_route.odb
 	$(call stage,route_repair,$(ROUTE_THREADS))
 
 # Second repair on the first repair's route
-$(HASH)/route_polish.inputs: flow/route_polish.tcl flow/eco.tcl flow/clock_trim.tcl flow/eco_wires.tcl flow/eco_route.tcl flow/extract.tcl $(STAGE_COMMON) $(HASH)/route_repair.inputs
+$(HASH)/route_polish.inputs: flow/route_polish.tcl flow/eco.tcl flow/buffer_chains.tcl flow/clock_trim.tcl flow/eco_wires.tcl flow/eco_route.tcl flow/extract.tcl $(STAGE_COMMON) $(HASH)/route_repair.inputs
 
 $(FLOW_BUILD)/5_4_polish.odb: $(HASH)/route_polish.inputs | $(FLOW_BUILD)/5_3_repair.odb
 	$(call stage,route_polish,$(ROUTE_THREADS))

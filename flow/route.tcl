@@ -1,6 +1,7 @@
 # Global routing and the timing that it gives
 
 source [file join [file dirname [info script]] load.tcl]
+source $repo/flow/buffer_chains.tcl
 set ::clock_tree_built 1
 load_stage 4_cts.odb all
 set block [ord::get_db_block]
@@ -58,6 +59,9 @@ report_tns
 puts "global route before repair: slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"
 repair_design -slew_margin 35 -cap_margin 20
 repair_timing -setup -repair_tns 100
+if {[remove_buffer_chains]} {
+    repair_timing -setup -repair_tns 100
+}
 repair_design -slew_margin 35 -cap_margin 20
 puts "after repair on the global route: setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns on changed nets' placement estimates"
 # Repair puts buffers along a long net's route, some of them over a macro
