@@ -36,25 +36,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=small_sdu",
+      "+test=small_sdu,sdu_rates",
       "+test=core_reset",
-      "+test=ahb_reset",
-      "+test=flag_points",
+      "+test=ahb_reset,ahb_core_reset",
+      "+test=flag_points,flag_next_burst,flag_rewind_start",
       "+test=ploam_stop",
-      "+test=underrun",
-      "+test=drops",
-      "+test=big_grant",
-      "+test=contiguous_grants",
+      "+test=underrun,underrun_next_burst",
+      "+test=drops,fill_gaps",
+      "+test=big_grant,chain_over_ring",
+      "+test=contiguous_grants,chain_arriving",
       "+test=frame_interleave",
-      "+test=latency",
-      "+test=flag_next_burst",
-      "+test=underrun_next_burst",
-      "+test=flag_rewind_start",
-      "+test=ahb_core_reset",
-      "+test=fill_gaps",
-      "+test=chain_over_ring",
-      "+test=chain_arriving",
-      "+test=sdu_rates"
+      "+test=latency"
     ]
   },
   "spec": "doc/spec.rst",

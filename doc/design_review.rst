@@ -11,7 +11,7 @@ specification, and the fourth by the protocol models (specification, section
 Protocol models) and while their rules were written into the specification.
 The last set is the review of the change to chained allocations, made from
 the requirements and the changed specification alone; its bench results are
-from the RTL and bench of that change. Runs named ``test=NAME`` are bench runs listed in the
+from the RTL and bench of that change. Entries named ``test=NAME`` are bench tests listed in the
 specification, section Test plan.
 
 Plan review

@@ -2282,15 +2282,15 @@ bit for bit from the structures, the descriptors and buffers in its memory
 model, and the strobes and flushes that it sees; it checks every AXI read
 against the sizing rules and every schedule, flush and register value. Its PHY
 model starts schedules in order, strobes every cycle within a burst unless a
-run says otherwise, and follows the flush handshake. Its AXI model returns
-data after 12 cycles with ``axi_arready`` high unless a run stalls it. Each run
-is a ``test=NAME`` plusarg:
+test says otherwise, and follows the flush handshake. Its AXI model returns
+data after 12 cycles with ``axi_arready`` high unless a test stalls it. Each
+test is named by a ``test=NAME`` plusarg:
 
 .. list-table::
    :header-rows: 1
    :widths: 20 80
 
-   * - Run
+   * - Test
      - Content and checks
    * - ``test=workload``
      - Sustained traffic on four queues: SDUs of 512 to 1,518 bytes at random
@@ -2444,6 +2444,35 @@ is a ``test=NAME`` plusarg:
        ``FIGURE sdu_gbps_L<L>_s<s>_latency<n>`` for each, the line bits of
        the frames over the time from the first to the last payload beat. Each
        must be at least 97% of the small-SDU floor (section Throughput).
+
+A run of the bench is one simulation, and sign-off allows twelve of them. The
+``test`` plusarg of a run lists one or more tests separated by commas
+(``+test=underrun,underrun_next_burst``), which run one after another. Before
+each test the bench asserts both resets as at the start of a simulation, puts
+its memory model, reference model, scoreboards and port models back in their
+first state, and waits until both clocks are in the phase that they have at
+time 0, where it starts the cycle count again. A test seeds its random
+stimulus from its own name, so it gets the same stimulus wherever it stands in
+a list. A test that fails prints its own ``BENCH FAIL`` line, its processes
+are stopped, and the run goes on with the next test. The run ends with
+``BENCH PASS`` only if every one of its tests passed.
+
+Each newer test runs behind the older test that it extends. The workload runs
+alone, because sign-off takes the power activity and ``upstream_gbps`` from
+the run named ``test=workload``. The runs are:
+
+* ``test=workload``
+* ``test=small_sdu,sdu_rates``
+* ``test=core_reset``
+* ``test=ahb_reset,ahb_core_reset``
+* ``test=flag_points,flag_next_burst,flag_rewind_start``
+* ``test=ploam_stop``
+* ``test=underrun,underrun_next_burst``
+* ``test=drops,fill_gaps``
+* ``test=big_grant,chain_over_ring``
+* ``test=contiguous_grants,chain_arriving``
+* ``test=frame_interleave``
+* ``test=latency``
 
 RTL freeze
 ----------

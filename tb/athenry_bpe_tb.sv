@@ -24,51 +24,51 @@ module athenry_bpe_tb;
 
   // Design ports
 
-  logic         rst_n = 1'b1;
-  logic         hresetn = 1'b1;
-  logic         alloc_valid = 1'b0;
+  logic         rst_n;
+  logic         hresetn;
+  logic         alloc_valid;
   logic         alloc_ready;
-  logic [63:0]  alloc_data = '0;
-  logic         alloc_first = 1'b0;
-  logic [1:0]   alloc_frame = '0;
-  logic         alloc_flag_valid = 1'b0;
-  logic [1:0]   alloc_flag_frame = '0;
-  logic [15:0]  alloc_flag_start = '0;
-  logic         alloc_operation = 1'b0;
+  logic [63:0]  alloc_data;
+  logic         alloc_first;
+  logic [1:0]   alloc_frame;
+  logic         alloc_flag_valid;
+  logic [1:0]   alloc_flag_frame;
+  logic [15:0]  alloc_flag_start;
+  logic         alloc_operation;
   logic         axi_arvalid;
-  logic         axi_arready = 1'b0;
+  logic         axi_arready;
   logic [31:0]  axi_araddr;
   logic [7:0]   axi_arlen;
-  logic         axi_rvalid = 1'b0;
+  logic         axi_rvalid;
   logic         axi_rready;
-  logic [127:0] axi_rdata = '0;
-  logic [1:0]   axi_rresp = '0;
-  logic         axi_rlast = 1'b0;
+  logic [127:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
   logic         phy_sched_valid;
-  logic         phy_sched_ready = 1'b0;
+  logic         phy_sched_ready;
   logic [1:0]   phy_sched_frame;
   logic [15:0]  phy_sched_start;
   logic [14:0]  phy_sched_words;
   logic [1:0]   phy_sched_profile;
   logic         phy_sched_fwi;
   logic         phy_flush;
-  logic         phy_flush_ack = 1'b0;
-  logic         phy_req = 1'b0;
+  logic         phy_flush_ack;
+  logic         phy_req;
   logic [127:0] phy_data;
-  logic         ahb_hsel = 1'b0;
-  logic [11:0]  ahb_haddr = '0;
-  logic [1:0]   ahb_htrans = '0;
-  logic         ahb_hwrite = 1'b0;
-  logic [2:0]   ahb_hsize = 3'd2;
-  logic [31:0]  ahb_hwdata = '0;
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
   logic         ahb_hready;
   logic         ahb_hreadyout;
   logic         ahb_hresp;
   logic [31:0]  ahb_hrdata;
   logic         ahb_irq;
-  logic         scan_en = 1'b0;
-  logic         scan_mode = 1'b0;
-  logic [11:0]  scan_in = '0;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [11:0]  scan_in;
   logic [11:0]  scan_out;
 
   // The engine is the only AHB slave, so HREADY is its own HREADYOUT
@@ -128,25 +128,31 @@ module athenry_bpe_tb;
 
   // Run control
 
-  string test_name = "workload";
+  string test_name;
   int unsigned seed = 1;
-  int max_errors = 1;
-  int errors = 0;
-  longint cycle = 0;
-  random_source rng = new(1);
-  host_memory memory = new();
-  bpe_model model = new(memory);
+  int error_limit = 1;
+  int max_errors;
+  int errors;
+  logic test_over = 1'b1;
+  longint cycle;
+  random_source rng;
+  host_memory memory;
+  bpe_model model;
   grant by_id[int];
 
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  // A test ends at its error limit, and the run goes on with the next test. Checks that fire between
+  // tests are ignored, as they would fall after the end of a run of one test.
   function automatic void fail(string reason);
+    if (test_over)
+      return;
     errors++;
     $display("MISMATCH at %0.1f ns (cycle %0d): %s", $realtime, cycle, reason);
     if (errors >= max_errors) begin
-      $display("BENCH FAIL %s", reason);
-      $finish;
+      $display("BENCH FAIL %s: %s", test_name, reason);
+      test_over = 1'b1;
     end
   endfunction
 
@@ -156,12 +162,12 @@ module athenry_bpe_tb;
 
   // Reset state as the ports see it
 
-  int core_epoch = 0;
-  longint core_high_edges = 0;
-  logic core_reset_seen = 1'b0;
-  logic ahb_reset_seen = 1'b0;
-  logic reset_flush_pending = 1'b1;
-  logic ack_seen_after_reset = 1'b0;
+  int core_epoch;
+  longint core_high_edges;
+  logic core_reset_seen;
+  logic ahb_reset_seen;
+  logic reset_flush_pending;
+  logic ack_seen_after_reset;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -171,8 +177,8 @@ module athenry_bpe_tb;
 
   // Flops behind the reset synchronizer may only be reset at the first clock edge with the reset low,
   // so reset values are judged from the second such edge.
-  longint core_low_edges = 0;
-  longint ahb_low_edges = 0;
+  longint core_low_edges;
+  longint ahb_low_edges;
 
   always @(posedge clk)
     core_low_edges <= rst_n ? 0 : core_low_edges + 1;
@@ -212,16 +218,16 @@ module athenry_bpe_tb;
   } structure_t;
 
   structure_t framer_queue[$];
-  logic operation_sampled = 1'b0;
-  logic flag_from_framer = 1'b0;
-  int flag_countdown = 0;
+  logic operation_sampled;
+  logic flag_from_framer;
+  int flag_countdown;
   logic [1:0] flag_pending_frame;
   logic [15:0] flag_pending_start;
-  int framer_gap_percent = 0;
-  longint last_accept_cycle = -1;
-  longint previous_accept_cycle = -1;
-  int chain_gap = 0;
-  logic intake_loaded = 1'b0;
+  int framer_gap_percent;
+  longint last_accept_cycle;
+  longint previous_accept_cycle;
+  int chain_gap;
+  logic intake_loaded;
 
   // A flag applies after every structure taken at or before its edge, so the model takes both here, in that order.
   // The gap count rises at each edge that samples alloc_valid low while alloc_ready is high and the input
@@ -304,8 +310,8 @@ module athenry_bpe_tb;
   end
 
   // Upstream frame n begins at phy_origin + n * frame_cycles, and a StartTime counts 4-byte words, four to a cycle.
-  longint phy_origin = 2000;
-  int frame_cycles = 2400;
+  longint phy_origin;
+  int frame_cycles;
 
   function automatic longint due_cycle(int frame_count, int start);
     return phy_origin + longint'(frame_count) * frame_cycles + start / 4;
@@ -353,20 +359,20 @@ module athenry_bpe_tb;
   } axi_read_t;
 
   axi_read_t axi_reads[$];
-  int axi_latency_min = 12;
-  int axi_latency_max = 12;
-  int axi_arready_percent = 100;
-  int axi_rvalid_percent = 100;
-  longint axi_stall_from = -1;
-  longint axi_stall_to = -1;
-  int axi_error_every = 0;
-  int axi_beats_allowed = -1;
-  logic axi_rlast_noise = 1'b0;
-  logic axi_ar_waiting = 1'b0;
+  int axi_latency_min;
+  int axi_latency_max;
+  int axi_arready_percent;
+  int axi_rvalid_percent;
+  longint axi_stall_from;
+  longint axi_stall_to;
+  int axi_error_every;
+  int axi_beats_allowed;
+  logic axi_rlast_noise;
+  logic axi_ar_waiting;
   logic [31:0] axi_ar_held_address;
   logic [7:0] axi_ar_held_length;
-  longint first_payload_ar = -1;
-  longint last_payload_beat = -1;
+  longint first_payload_ar;
+  longint last_payload_beat;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -487,8 +493,8 @@ module athenry_bpe_tb;
 
   // Payload reads in fetch order, checked against the model's sizing
   logic [39:0] reads_seen[$];
-  logic read_order_check = 1'b1;
-  logic flush_before_reads = 1'b1;
+  logic read_order_check;
+  logic flush_before_reads;
 
   always @(posedge clk) begin
     while (reads_seen.size() != 0 && model.reads_expected.size() != 0) begin
@@ -507,8 +513,8 @@ module athenry_bpe_tb;
     flush_before_reads = phy_flush;
   end
 
-  longint latency_watch = -1;
-  longint latency_seen = -1;
+  longint latency_watch;
+  longint latency_seen;
 
   // PHY
 
@@ -529,29 +535,29 @@ module athenry_bpe_tb;
   strobe_t phy_strobes[$];
   schedule_t schedules_taken[$];
   logic [127:0] burst_seen[$];
-  int phy_burst_left = 0;
-  int phy_burst_grant = -1;
-  int phy_burst_epoch = 0;
-  int phy_burst_index = 0;
-  int phy_gap_percent = 0;
-  int phy_ready_percent = 100;
-  int phy_stray_percent = 0;
-  int phy_ack_delay = 3;
-  int phy_min_lead = 100;
-  int phy_ack_timer = 0;
-  int late_schedules = 0;
-  longint phy_words_taken = 0;
-  longint first_strobe_cycle = -1;
-  longint last_strobe_cycle = -1;
-  longint bursts_started = 0;
-  longint flushes = 0;
-  longint underruns_seen = 0;
-  longint idle_words_seen = 0;
-  logic phy_check_enable = 1'b0;
-  logic rewind_due = 1'b0;
-  longint last_flush_rise = -1;
-  logic phy_flush_seen = 1'b1;
-  int flush_acknowledged_for = 0;
+  int phy_burst_left;
+  int phy_burst_grant;
+  int phy_burst_epoch;
+  int phy_burst_index;
+  int phy_gap_percent;
+  int phy_ready_percent;
+  int phy_stray_percent;
+  int phy_ack_delay;
+  int phy_min_lead;
+  int phy_ack_timer;
+  int late_schedules;
+  longint phy_words_taken;
+  longint first_strobe_cycle;
+  longint last_strobe_cycle;
+  longint bursts_started;
+  longint flushes;
+  longint underruns_seen;
+  longint idle_words_seen;
+  logic phy_check_enable;
+  logic rewind_due;
+  longint last_flush_rise;
+  logic phy_flush_seen;
+  int flush_acknowledged_for;
 
   always @(posedge clk) begin
     strobe_t strobe;
@@ -691,8 +697,8 @@ module athenry_bpe_tb;
   endfunction
 
   // Schedule channel and flush rules
-  logic sched_waiting = 1'b0;
-  logic flush_before = 1'b1;
+  logic sched_waiting;
+  logic flush_before;
   logic [35:0] sched_held;
 
   always @(posedge clk) begin
@@ -733,8 +739,8 @@ module athenry_bpe_tb;
   // nothing is enabled. The table still holds a grant for a few cycles after its words end, and a grant
   // deleted by a rewind until the scheduler reaches it, so those are counted too.
   localparam int GRANT_DEPTH = 16;
-  longint last_take = -10;
-  longint irq_quiet_since = 0;
+  longint last_take;
+  longint irq_quiet_since;
 
   function automatic int table_bound();
     int held;
@@ -764,11 +770,11 @@ module athenry_bpe_tb;
 
   // AHB-Lite master
 
-  logic ahb_data_phase = 1'b0;
-  logic ahb_error_first = 1'b0;
-  int ahb_wait_states = 0;
+  logic ahb_data_phase;
+  logic ahb_error_first;
+  int ahb_wait_states;
 
-  logic ahb_busy = 1'b0;
+  logic ahb_busy;
 
   // A task waiting on an edge runs ahead of the logic clocked by that edge in this simulator, so the bench
   // drives ports from tasks 1 ns after an edge and samples them at the edge itself.
@@ -846,7 +852,7 @@ module athenry_bpe_tb;
       ahb_data_phase <= ahb_hsel && ahb_htrans[1] && hresetn;
   end
 
-  longint ahb_front_edges = 0;
+  longint ahb_front_edges;
 
   always @(posedge hclk or negedge hresetn)
     if (!hresetn)
@@ -883,8 +889,8 @@ module athenry_bpe_tb;
 
   // Host queues
 
-  int unsigned buffer_next = 32'h2000_0000;
-  int unsigned ring_next = 32'h1000_0000;
+  int unsigned buffer_next;
+  int unsigned ring_next;
   int alloc_ids[16];
 
   task automatic configure_queue(int queue, int alloc_id, int size_log2, bit match = 1);
@@ -962,7 +968,7 @@ module athenry_bpe_tb;
                      framer_queue.size(), model.open_grants(), phy_burst_left, phy_flush));
   endtask
 
-  logic rewinds_expected = 1'b1;
+  logic rewinds_expected;
 
   // A flag just after a burst counts as FLAG_AFTER_COMMIT or FLAG_MISS, as the end report falls
   task automatic check_flag_counters();
@@ -1042,7 +1048,7 @@ module athenry_bpe_tb;
     end
   endtask
 
-  logic underrun_allowed = 1'b0;
+  logic underrun_allowed;
 
   always @(posedge clk)
     if (underruns_seen != 0 && !underrun_allowed)
@@ -2442,9 +2448,9 @@ module athenry_bpe_tb;
   // second flag, measures when phy_flush falls. phy_flush is a register, so it falls at the edge before the
   // first one that samples it low.
   localparam logic [11:0] REWIND_COUNT = 12'h0A8;
-  longint flag_sampled_edge = -1;
-  longint flush_fall_edge = -1;
-  logic flush_high_before = 1'b0;
+  longint flag_sampled_edge;
+  longint flush_fall_edge;
+  logic flush_high_before;
 
   always @(posedge clk) begin
     if (alloc_flag_valid)
@@ -3034,9 +3040,9 @@ module athenry_bpe_tb;
   endfunction
 
   // RVALID low between the two beats of a descriptor fill
-  int axi_fill_gap_min = 0;
-  int axi_fill_gap_max = 0;
-  longint axi_fill_hold = -1;
+  int axi_fill_gap_min;
+  int axi_fill_gap_max;
+  longint axi_fill_hold;
 
   // Payload reads as handshaken
   logic [39:0] payload_reads[$];
@@ -3045,7 +3051,7 @@ module athenry_bpe_tb;
     if (axi_arvalid === 1'b1 && axi_arready && core_running() && memory.kind(axi_araddr, 16) != 1)
       payload_reads.push_back({axi_araddr, axi_arlen});
 
-  longint first_payload_beat = -1;
+  longint first_payload_beat;
 
   always @(posedge clk)
     if (first_payload_beat < 0 && last_payload_beat >= 0)
@@ -3353,23 +3359,196 @@ module athenry_bpe_tb;
   longint watchdog = 100000;
 
   always @(posedge clk)
-    if (cycle >= watchdog) begin
+    if (cycle >= watchdog && !test_over) begin
       $display("watchdog: %0d structures to send, %0d grants open, %0d schedules at the PHY, burst words left %0d, flush %b, acknowledge %b",
                framer_queue.size(), model.open_grants(), phy_pending.size(), phy_burst_left, phy_flush, phy_flush_ack);
       $display("BENCH FAIL watchdog: test %s still running at cycle %0d", test_name, cycle);
-      $finish;
+      errors++;
+      test_over = 1'b1;
     end
 
-  initial begin
-    int name_hash;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("max_errors=%d", max_errors));
-    name_hash = 0;
-    for (int i = 0; i < test_name.len(); i++)
-      name_hash = name_hash * 31 + test_name[i];
-    rng = new(longint'(seed) << 32 ^ longint'(name_hash));
+  function automatic int name_hash(string name);
+    int hash;
+    hash = 0;
+    for (int i = 0; i < name.len(); i++)
+      hash = hash * 31 + name[i];
+    return hash;
+  endfunction
 
+  // Every test starts from the state of a fresh simulation: bench variables at their first values, new
+  // memory and reference models, and the random source seeded from the test's name.
+  function automatic void clear_bench();
+    errors = 0;
+    max_errors = error_limit;
+    test_over = 1'b0;
+
+    // ports
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    alloc_valid = 1'b0;
+    alloc_data = '0;
+    alloc_first = 1'b0;
+    alloc_frame = '0;
+    alloc_flag_valid = 1'b0;
+    alloc_flag_frame = '0;
+    alloc_flag_start = '0;
+    alloc_operation = 1'b0;
+    axi_arready = 1'b0;
+    axi_rvalid = 1'b0;
+    axi_rdata = '0;
+    axi_rresp = '0;
+    axi_rlast = 1'b0;
+    phy_sched_ready = 1'b0;
+    phy_flush_ack = 1'b0;
+    phy_req = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = '0;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = '0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+
+    // models and stimulus
+    cycle = 0;
+    rng = new(longint'(seed) << 32 ^ longint'(name_hash(test_name)));
+    memory = new();
+    model = new(memory);
+    by_id.delete();
+
+    // reset tracking
+    core_epoch = 0;
+    core_high_edges = 0;
+    core_reset_seen = 1'b0;
+    ahb_reset_seen = 1'b0;
+    reset_flush_pending = 1'b1;
+    ack_seen_after_reset = 1'b0;
+    core_low_edges = 0;
+    ahb_low_edges = 0;
+
+    // framer
+    framer_queue.delete();
+    operation_sampled = 1'b0;
+    flag_from_framer = 1'b0;
+    flag_countdown = 0;
+    framer_gap_percent = 0;
+    last_accept_cycle = -1;
+    previous_accept_cycle = -1;
+    chain_gap = 0;
+    intake_loaded = 1'b0;
+
+    // upstream frames
+    phy_origin = 2000;
+    frame_cycles = 2400;
+
+    // AXI slave
+    axi_reads.delete();
+    axi_latency_min = 12;
+    axi_latency_max = 12;
+    axi_arready_percent = 100;
+    axi_rvalid_percent = 100;
+    axi_stall_from = -1;
+    axi_stall_to = -1;
+    axi_error_every = 0;
+    axi_beats_allowed = -1;
+    axi_rlast_noise = 1'b0;
+    axi_ar_waiting = 1'b0;
+    first_payload_ar = -1;
+    last_payload_beat = -1;
+
+    // read order and latency
+    reads_seen.delete();
+    read_order_check = 1'b1;
+    flush_before_reads = 1'b1;
+    latency_watch = -1;
+    latency_seen = -1;
+
+    // PHY
+    phy_pending.delete();
+    phy_strobes.delete();
+    schedules_taken.delete();
+    burst_seen.delete();
+    phy_burst_left = 0;
+    phy_burst_grant = -1;
+    phy_burst_epoch = 0;
+    phy_burst_index = 0;
+    phy_gap_percent = 0;
+    phy_ready_percent = 100;
+    phy_stray_percent = 0;
+    phy_ack_delay = 3;
+    phy_min_lead = 100;
+    phy_ack_timer = 0;
+    late_schedules = 0;
+    phy_words_taken = 0;
+    first_strobe_cycle = -1;
+    last_strobe_cycle = -1;
+    bursts_started = 0;
+    flushes = 0;
+    underruns_seen = 0;
+    idle_words_seen = 0;
+    phy_check_enable = 1'b0;
+    rewind_due = 1'b0;
+    last_flush_rise = -1;
+    phy_flush_seen = 1'b1;
+    flush_acknowledged_for = 0;
+
+    // schedule channel
+    sched_waiting = 1'b0;
+    flush_before = 1'b1;
+
+    // ready and interrupt checks
+    last_take = -10;
+    irq_quiet_since = 0;
+
+    // AHB master
+    ahb_data_phase = 1'b0;
+    ahb_error_first = 1'b0;
+    ahb_wait_states = 0;
+    ahb_busy = 1'b0;
+    ahb_front_edges = 0;
+
+    // host queues
+    buffer_next = 32'h2000_0000;
+    ring_next = 32'h1000_0000;
+
+    // run expectations
+    rewinds_expected = 1'b1;
+    underrun_allowed = 1'b0;
+
+    // rewind timing
+    flag_sampled_edge = -1;
+    flush_fall_edge = -1;
+    flush_high_before = 1'b0;
+
+    // drops
+    queue_pool.delete();
+
+    // fill gaps
+    axi_fill_gap_min = 0;
+    axi_fill_gap_max = 0;
+    axi_fill_hold = -1;
+    payload_reads.delete();
+    first_payload_beat = -1;
+  endfunction
+
+  // Clocks in the phase they have at time 0, at the first multiple of both periods
+  task automatic align_clocks();
+    real period;
+    real ratio;
+    period = clk_period_ns;
+    for (int n = 1; n <= 64; n++) begin
+      ratio = n * clk_period_ns / hclk_period_ns;
+      if (ratio - $floor(ratio + 0.5) < 1.0e-6 && $floor(ratio + 0.5) - ratio < 1.0e-6) begin
+        period = n * clk_period_ns;
+        break;
+      end
+    end
+    #(period * ($floor($realtime / period) + 1) - $realtime);
+  endtask
+
+  task automatic run_test(string name);
     // Both resets are asserted only after the synchronizers have seen them high, so that every flop with an
     // asynchronous reset sees a falling edge even where its clock is gated off during reset.
     repeat (3) @(posedge clk);
@@ -3388,7 +3567,7 @@ module athenry_bpe_tb;
     repeat (6) @(posedge hclk);
     phy_check_enable = 1'b1;
 
-    case (test_name)
+    case (name)
       "workload": test_workload();
       "small_sdu": test_small_sdu();
       "core_reset": test_core_reset();
@@ -3409,13 +3588,60 @@ module athenry_bpe_tb;
       "chain_over_ring": test_chain_over_ring();
       "chain_arriving": test_chain_arriving();
       "sdu_rates": test_sdu_rates();
-      default: fail($sformatf("no test named %s", test_name));
+      default: fail($sformatf("no test named %s", name));
     endcase
+  endtask
 
-    if (errors != 0)
-      $display("BENCH FAIL %0d mismatches", errors);
-    else
+  // +test takes one test or a list separated by commas, run one after another in one simulation
+  initial begin
+    string list;
+    string tests[$];
+    string failed[$];
+    string names;
+    int from;
+    logic stopped;
+
+    list = "workload";
+    void'($value$plusargs("test=%s", list));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_errors=%d", error_limit));
+    from = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        tests.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+
+    foreach (tests[t]) begin
+      if (t > 0)
+        align_clocks();
+      test_name = tests[t];
+      clear_bench();
+
+      // the test's processes, its forks included, are stopped when it fails
+      fork
+        run_test(tests[t]);
+        wait (test_over);
+      join_any
+      disable fork;
+      stopped = test_over;
+      test_over = 1'b1;
+
+      if (errors != 0 && !stopped)
+        $display("BENCH FAIL %s: %0d mismatches", tests[t], errors);
+      if (errors != 0)
+        failed.push_back(tests[t]);
+      $display("test %s %s at cycle %0d", tests[t], errors != 0 ? "failed" : "passed", cycle);
+    end
+
+    if (failed.size() != 0) begin
+      names = failed[0];
+      for (int i = 1; i < failed.size(); i++)
+        names = {names, " ", failed[i]};
+      $display("BENCH FAIL %0d of %0d tests: %s", failed.size(), tests.size(), names);
+    end else begin
       $display("BENCH PASS");
+    end
     $finish;
   end
 

@@ -1,17 +1,16 @@
 #!/usr/bin/env bash
-# Builds the testbench as the sign-off bench check does and runs every test from the project's root.
-# Usage: [BENCH_BUILD=dir] [BENCH_RTL="files"] [BENCH_OPT=-O0] tb/run.sh [test ...]
+# Builds the testbench as the sign-off bench check does and runs each of its runs from the project's root.
+# Usage: [BENCH_BUILD=dir] [BENCH_RTL="files"] [BENCH_OPT=-O0] [BENCH_JOBS=4] tb/run.sh [test[,test...] ...]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 build=${BENCH_BUILD:-build/tb}
 mkdir -p "$build"
 
-tests=(workload small_sdu core_reset ahb_reset flag_points ploam_stop underrun drops big_grant contiguous_grants
-       frame_interleave latency flag_next_burst underrun_next_burst flag_rewind_start ahb_core_reset
-       fill_gaps chain_over_ring chain_arriving sdu_rates)
+# A run is one simulation of a list of tests: each entry of design.json's bench.plusargs, or each argument
+mapfile -t runs < <(python3 -c 'import json; print("\n".join(p.removeprefix("+test=") for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 if [ $# -gt 0 ]; then
-    tests=("$@")
+    runs=("$@")
 fi
 
 # Design files: BENCH_RTL if set, else in the order that design.json gives, else every RTL file
@@ -43,27 +42,32 @@ verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOP
 make -s -C "$build/obj" -f Vbench.mk -j "$(nproc)" OPT_FAST="${BENCH_OPT:--O1}" OPT_GLOBAL="${BENCH_OPT:--O1}" OBJCACHE= > "$build/compile.log" 2>&1 \
     || { tail -20 "$build/compile.log"; exit 1; }
 
-# Runs side by side, each with its own log
-for test in "${tests[@]}"; do
-    ( prlimit --stack=1000000000 "$build/obj/bench" +verilator+seed+1 +test="$test" +period_ns=12 \
-        > "$build/run.$test.log" 2>&1 || true ) &
+# At most BENCH_JOBS runs side by side, each with its own log
+jobs=${BENCH_JOBS:-4}
+for run in "${runs[@]}"; do
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+        sleep 0.2
+    done
+    ( prlimit --stack=1000000000 "$build/obj/bench" +verilator+seed+1 +test="$run" +period_ns=12 \
+        > "$build/run.$run.log" 2>&1 || true ) &
 done
 wait
 
 passed=0
 failed=0
-for test in "${tests[@]}"; do
-    log=$build/run.$test.log
+for run in "${runs[@]}"; do
+    log=$build/run.$run.log
     seconds=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log" | tail -1)
     figures=$(grep '^FIGURE' "$log" | tr '\n' ' ' || true)
     verdict=$(grep -v -e '^FIGURE' -e '^SIGNOFF' -e '^- ' -e '^$' "$log" | tail -1)
     if [ "$verdict" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' "$log"; then
         passed=$((passed + 1))
-        printf '%-12s pass  %6s s  %s\n' "$test" "${seconds:-?}" "$figures"
+        printf '%-48s pass  %6s s  %s\n' "$run" "${seconds:-?}" "$figures"
     else
         failed=$((failed + 1))
-        printf '%-12s FAIL  %6s s  %s\n' "$test" "${seconds:-?}" "$(grep -m1 -e 'BENCH FAIL' -e '%Error' -e '%Fatal' "$log" || echo "$verdict")"
+        printf '%-48s FAIL  %6s s  %s\n' "$run" "${seconds:-?}" "$(grep -m1 -e 'BENCH FAIL' -e '%Error' -e '%Fatal' "$log" || echo "$verdict")"
     fi
+    sed -n 's/^test \([a-z_]*\) \(passed\|failed\) at cycle \([0-9]*\)$/    \1: \2 at cycle \3/p' "$log"
 done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
