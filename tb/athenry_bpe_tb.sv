@@ -24,51 +24,53 @@ module athenry_bpe_tb;
 
   // Design ports
 
-  logic         rst_n;
-  logic         hresetn;
-  logic         alloc_valid;
+  // Inputs hold these values before any process runs, because the engine's outputs before the first reset
+  // steer which random numbers the bench draws.
+  logic         rst_n = 1'b1;
+  logic         hresetn = 1'b1;
+  logic         alloc_valid = 1'b0;
   logic         alloc_ready;
-  logic [63:0]  alloc_data;
-  logic         alloc_first;
-  logic [1:0]   alloc_frame;
-  logic         alloc_flag_valid;
-  logic [1:0]   alloc_flag_frame;
-  logic [15:0]  alloc_flag_start;
-  logic         alloc_operation;
+  logic [63:0]  alloc_data = '0;
+  logic         alloc_first = 1'b0;
+  logic [1:0]   alloc_frame = '0;
+  logic         alloc_flag_valid = 1'b0;
+  logic [1:0]   alloc_flag_frame = '0;
+  logic [15:0]  alloc_flag_start = '0;
+  logic         alloc_operation = 1'b0;
   logic         axi_arvalid;
-  logic         axi_arready;
+  logic         axi_arready = 1'b0;
   logic [31:0]  axi_araddr;
   logic [7:0]   axi_arlen;
-  logic         axi_rvalid;
+  logic         axi_rvalid = 1'b0;
   logic         axi_rready;
-  logic [127:0] axi_rdata;
-  logic [1:0]   axi_rresp;
-  logic         axi_rlast;
+  logic [127:0] axi_rdata = '0;
+  logic [1:0]   axi_rresp = '0;
+  logic         axi_rlast = 1'b0;
   logic         phy_sched_valid;
-  logic         phy_sched_ready;
+  logic         phy_sched_ready = 1'b0;
   logic [1:0]   phy_sched_frame;
   logic [15:0]  phy_sched_start;
   logic [14:0]  phy_sched_words;
   logic [1:0]   phy_sched_profile;
   logic         phy_sched_fwi;
   logic         phy_flush;
-  logic         phy_flush_ack;
-  logic         phy_req;
+  logic         phy_flush_ack = 1'b0;
+  logic         phy_req = 1'b0;
   logic [127:0] phy_data;
-  logic         ahb_hsel;
-  logic [11:0]  ahb_haddr;
-  logic [1:0]   ahb_htrans;
-  logic         ahb_hwrite;
-  logic [2:0]   ahb_hsize;
-  logic [31:0]  ahb_hwdata;
+  logic         ahb_hsel = 1'b0;
+  logic [11:0]  ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = '0;
+  logic         ahb_hwrite = 1'b0;
+  logic [2:0]   ahb_hsize = 3'd2;
+  logic [31:0]  ahb_hwdata = '0;
   logic         ahb_hready;
   logic         ahb_hreadyout;
   logic         ahb_hresp;
   logic [31:0]  ahb_hrdata;
   logic         ahb_irq;
-  logic         scan_en;
-  logic         scan_mode;
-  logic [11:0]  scan_in;
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [11:0]  scan_in = '0;
   logic [11:0]  scan_out;
 
   // The engine is the only AHB slave, so HREADY is its own HREADYOUT
@@ -3383,7 +3385,7 @@ module athenry_bpe_tb;
     max_errors = error_limit;
     test_over = 1'b0;
 
-    // ports
+    // ports as declared
     rst_n = 1'b1;
     hresetn = 1'b1;
     alloc_valid = 1'b0;
