@@ -36,9 +36,9 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=small_sdu,sdu_rates",
-      "+test=core_reset",
-      "+test=ahb_reset,ahb_core_reset",
+      "+test=small_sdu",
+      "+test=sdu_rates",
+      "+test=core_reset,ahb_reset,ahb_core_reset",
       "+test=flag_points,flag_next_burst,flag_rewind_start",
       "+test=ploam_stop",
       "+test=underrun,underrun_next_burst",

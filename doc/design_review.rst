@@ -458,8 +458,17 @@ Surviving mutants
 -----------------
 
 ``signoff run --only mutants`` on RTL 48ba8f7 left five mutants alive. Two
-now fail the bench, and ``signoff run --only mutants`` with the sharper bench
-gives 28 of 30 over all modules and 19 of 20 on the control modules.
+then failed the sharper bench, which gave 28 of 30 over all modules and 19 of
+20 on the control modules. On the mended RTL and its twenty-test bench the
+same command gives 26 of 30 over all modules (one more proved equivalent) and
+19 of 20 on the control modules, with the three survivors below and two new
+ones, which have no test yet:
+
+* bit 4 of ``load_q - first_now`` stuck at 1 in ``u_burst.loader_inside``,
+  the loader's test of whether it is inside the burst in progress, which the
+  underrun mend added;
+* bit 2 of queue 12's ``written_q`` increment in the descriptor cache stuck
+  at 1. Why no test sees it has not been analysed.
 
 .. list-table::
    :header-rows: 1

@@ -91,3 +91,54 @@ what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "axi_rlast"]
 reason = "registers are word-wide, so the byte address bits are ignored; NONSEQ and SEQ start the same access; the read unit counts beats against ARLEN"
 
+# Small-SDU floor
+# 97% of the floor of the specification's Throughput section, 8 (8 + L) /
+# (12 (ceil((s + L) / 16) + 0.5)) Gb/s capped at 10.67, for each figure of
+# test=sdu_rates (SDUs of L bytes at offset s, fabric read latency n)
+[[goal]]
+figure = "bench_sdu_gbps_L4_s0_latency2"
+min = 5.173
+
+[[goal]]
+figure = "bench_sdu_gbps_L48_s0_latency2"
+min = 10.347
+
+[[goal]]
+figure = "bench_sdu_gbps_L64_s0_latency2"
+min = 10.347
+
+[[goal]]
+figure = "bench_sdu_gbps_L64_s2_latency2"
+min = 8.465
+
+[[goal]]
+figure = "bench_sdu_gbps_L4_s0_latency12"
+min = 5.173
+
+[[goal]]
+figure = "bench_sdu_gbps_L48_s0_latency12"
+min = 10.347
+
+[[goal]]
+figure = "bench_sdu_gbps_L64_s0_latency12"
+min = 10.347
+
+[[goal]]
+figure = "bench_sdu_gbps_L64_s2_latency12"
+min = 8.465
+
+[[goal]]
+figure = "bench_sdu_gbps_L4_s0_latency14"
+min = 5.173
+
+[[goal]]
+figure = "bench_sdu_gbps_L48_s0_latency14"
+min = 10.347
+
+[[goal]]
+figure = "bench_sdu_gbps_L64_s0_latency14"
+min = 10.347
+
+[[goal]]
+figure = "bench_sdu_gbps_L64_s2_latency14"
+min = 8.465
