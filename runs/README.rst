@@ -374,6 +374,63 @@ routing.
      - not measured
      - 5 after the ECO route and three antenna rounds
      - r21_timing_driven_placement.rst
+   * - r40
+     - R20's commit (495dc15) on a replaced machine, to the first global route (build r40)
+     - first global route; stopped
+     - 64,066
+     - 46.0%
+     - -0.620 after the tree's repair; -3.05 on the first global route (both as R20)
+     - -214.86; -5,194.74
+     - +0.02 (ff, repair stage)
+     - not read
+     - not routed
+     - r22_mended_rtl.rst
+   * - P41
+     - R20's netlist with the descriptor cache SRAM at the middle of the west edge (build p41)
+     - global route; stopped
+     - 64,066
+     - 46.0%
+     - -0.73 after the tree's repair; -3.26 on the first global route
+     - -194; -5,372
+     - +0.02 (ff, repair stage)
+     - not read
+     - not routed
+     - r22_mended_rtl.rst
+   * - P42
+     - R20's netlist with the pin drivers placed first (build p42)
+     - detailed placement
+     - 64,066
+     - 46.0%
+     - SRAM pins 44 to 46 ps (inv_16 after buf_8), 39 to 46 ps with clkinv_16 after buf_16
+     -
+     - not run
+     - not run
+     - not run
+     - r22_mended_rtl.rst
+   * - R41
+     - RTL with the cache, bridge and register mends and the new pin drivers (main after 4d43c71),
+       to the tree (build r41)
+     - clock tree and repair
+     - 64,087
+     - 46.2%
+     - -0.54
+     - -14.4
+     - +0.02 (ff)
+     - not run
+     - not run
+     - r22_mended_rtl.rst
+   * - R22
+     - RTL of 6ca4a96 (every mend but the small-SDU rate), flow of 2857ef6 from the tree's repair
+       (build r42)
+     - in progress
+     - 65,994
+     - 46.5%
+     - -0.03 after the tree's repair; -0.72 on the repaired global route
+     - -0.30; -7.41
+     - +0.021 (ff, repair stage)
+     - not read
+     - not routed
+     - r22_mended_rtl.rst
 
 The cell counts are those of the synthesized netlist (ABC's delay script,
 ``SYNTH_ARGS = -noabc``, no adder map), before scan, taps and repair. The
