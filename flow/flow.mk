@@ -7,7 +7,13 @@ SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss
 MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 MACRO_VIEWS := $(foreach macro,$(MACROS),$(FLOW_BUILD)/macros/$(macro).lef $(FLOW_BUILD)/macros/$(macro).lib)
 ORFS_RESULTS := $(FLOW_BUILD)/results/sky130hd/athenry_bpe/base
-RTL_SOURCES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") design.json
+# Synthesis reads the top and the file list of design.json, not its bench
+# section, so only those are hashed: a change to the bench's run list had
+# made every stage of build r42 out of date.
+DESIGN_FILES := $(FLOW_BUILD)/hash/design_files.txt
+$(shell mkdir -p $(FLOW_BUILD)/hash && python3 -c "import json; d = json.load(open('design.json')); print(d['top']); print('\n'.join(d['files']))" > $(DESIGN_FILES).new && \
+	if cmp -s $(DESIGN_FILES).new $(DESIGN_FILES); then rm $(DESIGN_FILES).new; else mv $(DESIGN_FILES).new $(DESIGN_FILES); fi)
+RTL_SOURCES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") $(DESIGN_FILES)
 OPENROAD := openroad -threads 8 -no_init -exit
 # Detailed routing takes most of a run's time, so its stages get the machine's
 # cores (15) less one; the count is fixed so that runs repeat exactly. Runs up
