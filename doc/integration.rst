@@ -6,17 +6,18 @@ holds nine SRAM macros (the eight of the staging ring and the descriptor
 cache), runs on two asynchronous clocks and one supply pair, routes its
 signals on met1 to met4 and carries its own power grid on met4 and met5. The
 die is 3,293.6 x 2,196.0 um and the core 3,273.4 x 2,173.3 um (runs R9 to
-R20). Two
+R22). Two
 revisions ship from the same RTL: the base revision ``athenry_bpe`` and the
 industrial revision ``athenry_bpe_eco``, a hold and slew ECO on the routed
 base database.
 
-Neither revision is signed off yet. The last complete sign-off (run R20)
-left setup at ss open in ``func`` (-0.825 ns) and in ``shift`` (-0.059 ns,
-one path under the register bridge's max_delay), and 10 data-net slew and 2
-capacitance pins at ss; routing, LVS, KLayout DRC and antennas were clean,
-and hold at ss, tt and ff, the port-register window, clock-pin slew, clock
-skew (0.582 ns at ss), IR drop and the functional, equivalence and
+Neither revision is signed off yet. The last complete sign-off (run R22)
+left setup at ss open in ``func`` (-0.544 ns, inside the descriptor cache),
+93 SRAM address and mask pins over the kit's 40 ps (worst 42.9 ps), 9
+data-net slew and 2 capacitance pins at ss on two internal link nets, and one
+internal antenna net; routing, LVS and KLayout DRC were clean, and setup in
+``shift``, hold at ss, tt and ff, the port-register window, clock-pin slew,
+clock skew (0.501 ns at ss), IR drop and the functional, equivalence and
 gate-level checks passed. The figures below serve floorplanning and early chip timing.
 Every figure names the run that
 measured it.
@@ -61,10 +62,10 @@ Clocks
 
 =========  ========  =========  =====================  ==========================
 Clock      ``func``  ``shift``  Setup / hold           Mean arrival at registers,
-                                uncertainty            ss / tt / ff (run R20)
+                                uncertainty            ss / tt / ff (run R22)
 =========  ========  =========  =====================  ==========================
-``clk``    12.0 ns   40.0 ns    0.36 / 0.04 ns         4.18 / 2.23 / 1.62 ns
-``hclk``   16.0 ns   40.0 ns    0.36 / 0.04 ns         1.83 / 1.16 / 0.68 ns
+``clk``    12.0 ns   40.0 ns    0.36 / 0.04 ns         4.07 / 2.15 / 1.59 ns
+``hclk``   16.0 ns   40.0 ns    0.36 / 0.04 ns         1.92 / 1.16 / 0.72 ns
 =========  ========  =========  =====================  ==========================
 
 ``hclk`` clocks only the AHB front end and its half of the register bridge,
@@ -74,15 +75,14 @@ inside the block (the bridge's request and acknowledge, the interrupt and the
 core-ready status, each through a two-flop synchronizer), so the chip needs no
 relation between them.
 
-The mean arrivals are ``scripts/clock_report.tcl``'s on run R20's final
+The mean arrivals are ``scripts/clock_report.tcl``'s on run R22's final
 database with sign-off's parasitics. They are the block's insertion delay
 from its clock pins, which chip timing must include, because the port budgets
 below count from the clock at the block's registers. The specification aims
-at 2.5 ns at ss for ``clk``; run R20's tree gives 4.18 ns, which is open. Its
-skew after routing is 0.582, 0.363 and 0.224 ns at ss, tt and ff, within the
-project's 0.6 ns (run R18, before the repair stages' clock trim: 0.626 ns at
-ss). The 0.5 ns transition limit of clock nets applies from the clock pins
-on; clock-pin slew at tt is within sign-off's 150 ps on run R20 (its
+at 2.5 ns at ss for ``clk``; run R22's tree gives 4.07 ns, which is open. Its
+skew after routing is 0.501, 0.334 and 0.232 ns at ss, tt and ff, within the
+project's 0.6 ns. The 0.5 ns transition limit of clock nets applies from the
+clock pins on; clock-pin slew at tt is within sign-off's 150 ps on run R22 (its
 ``clocks`` check passes).
 
 Resets
@@ -145,8 +145,8 @@ The budgets rest on these assumptions, which the chip must meet:
   after it the clock pin of the register whose arrival is nearest the mean.
   Insertion delay therefore cancels on port paths, and only its 5% derate and
   each port register's offset from the mean come out of the budget. Sign-off
-  allows 0.5 ns of offset in ``func``. On run R20 ``scripts/clock_report.tcl``
-  measured 0.240 ns at ss on ``clk`` (an intake frame register) and 0.015 ns
+  allows 0.5 ns of offset in ``func``. On run R22 ``scripts/clock_report.tcl``
+  measured 0.187 ns at ss on ``clk`` (an intake frame register) and 0.018 ns
   on ``hclk``, with no port register over.
 * The minimum delays are 0 ns. Inputs may change from the reference edge on,
   and outputs change no earlier than that edge.
@@ -183,14 +183,14 @@ pins adds to it, so the chip's budget must leave the block its 3%.
 ==========  =====  ==========================================================
 Rail        Limit  Measured
 ==========  =====  ==========================================================
-``vccd1``   3%     0.92% (16.5 mV) in run R20
-``vssd1``   3%     0.96% (17.3 mV) in run R20
+``vccd1``   3%     0.93% (16.7 mV) in run R22
+``vssd1``   3%     0.97% (17.5 mV) in run R22
 ==========  =====  ==========================================================
 
 Block power on the workload at tt_025C_1v80, from sign-off's power check on
-run R20's final netlist with the workload's activity, is 206.2 mW: 94.2 mW
-in the SRAMs' own models, 47.2 mW in the clock network, 42.5 mW in
-registers, 22.2 mW in combinational cells and 0.15 mW of leakage.
+run R22's final netlist with the workload's activity, is 210.2 mW: 94.2 mW
+in the SRAMs' own models, 47.6 mW in the clock network, 45.1 mW in
+registers, 23.3 mW in combinational cells and 0.15 mW of leakage.
 
 Scan
 ----
@@ -202,9 +202,9 @@ are no lockup latches, and no chain ends on the first stage of a synchronizer.
 Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``.
 
 ========  ========  ===============================================
-Chains    Clock     Registers per chain (R14, R16, R18, R20)
+Chains    Clock     Registers per chain (R22)
 ========  ========  ===============================================
-0 to 10   ``clk``   1,362 to 1,364, 14,986 in all
+0 to 10   ``clk``   1,416 to 1,418, 15,586 in all
 11        ``hclk``  89
 ========  ========  ===============================================
 
@@ -216,8 +216,8 @@ it gates every ``scan_out``. Each chain reaches its port through an AND with
 
 In shift, ``scan_en`` and ``scan_mode`` are 1, the tester holds ``rst_n`` and
 ``hresetn`` high, and both clocks run at 25 MHz. A load of the longest chain
-then takes 1,364 cycles, or 54.6 us. ``make scan-shift`` on the final netlists
-of runs R14, R16, R18 and R20 traced all twelve chains (15,075 scan registers, none
+then takes 1,418 cycles, or 56.7 us. ``make scan-shift`` on the final netlists
+of runs R14, R16, R18, R20 and R22 traced all twelve chains (15,675 scan registers in R22, none
 outside a chain), shifted a stream through them without a mismatch, and saw
 every ``scan_out`` at 0 with ``scan_mode`` at 0.
 

@@ -422,14 +422,16 @@ routing.
    * - R22
      - RTL of 6ca4a96 (every mend but the small-SDU rate), flow of 2857ef6 from the tree's repair
        (build r42)
-     - in progress
+     - final stage and sign-off; runs/signoff.csv
      - 65,994
-     - 46.5%
-     - -0.03 after the tree's repair; -0.72 on the repaired global route
-     - -0.30; -7.41
-     - +0.021 (ff, repair stage)
-     - not read
-     - not routed
+     - 46.6% (placed, scripts/check_floorplan.tcl)
+     - -0.03 after the tree's repair; -0.72 on the repaired global route; -0.70 after the first
+       repair stage; -0.544 at sign-off
+     - -0.30; -7.41; -3.97; -2.19
+     - met at ss, tt and ff at sign-off (+0.277, +0.112, +0.051)
+     - 0
+     - 3 (first route); 37 after the first repair stage, 0 after the second; sign-off 0 rules, LVS 0,
+       DRC 0, 1 antenna net
      - r22_mended_rtl.rst
 
 The cell counts are those of the synthesized netlist (ABC's delay script,

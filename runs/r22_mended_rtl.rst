@@ -113,3 +113,90 @@ tree's repair with it:
    * - first global route
      - -3.05 ns, TNS -5,195 ns
      - -2.47 ns, TNS -3,024 ns
+   * - repaired global route
+     - -1.15 ns, TNS -124 ns
+     - -0.72 ns, TNS -7.41 ns, no overflow
+   * - first detailed route, router violations after 7 passes
+     - 94
+     - 3
+   * - first route extracted (first repair stage's base)
+     - -1.05 ns
+     - -1.01 ns; register bridge +1.85 ns
+   * - first repair stage: cells added, resized, moved
+     - not recorded here
+     - 14, 38, 17
+   * - first repair stage, extracted (second stage's base)
+     - -0.81 ns
+     - -0.70 ns, TNS -3.97 ns
+   * - second repair stage: cells added, resized, moved; estimate
+     - estimated -0.022 ns
+     - 52, 31, 18; estimated +0.01 ns
+   * - sign-off, ``func`` at ss
+     - -0.825 ns, 56 endpoints, TNS -12.0 ns
+     - -0.544 ns, 17 endpoints, TNS -2.19 ns
+   * - sign-off, ``shift`` at ss
+     - -0.059 ns (register bridge)
+     - met
+
+Where R22 fails
+---------------
+
+Sign-off (``signoff run signoff/athenry_bpe.toml -j 8 --record`` from main at
+0fd2d75) ended ``SIGNOFF FAIL``.
+Routing, LVS, KLayout DRC, the gate-level bench, equivalence, crossings,
+hold, clocks and IR drop passed; ``make clock-report`` on its parasitics
+gives a skew of 0.501, 0.334 and 0.232 ns at ss, tt and ff, insertion 4.07 ns
+at ss, and ``make scan-shift`` traced and shifted all twelve chains (15,675
+registers). What failed:
+
+- Setup in ``func`` at ss, -0.544 ns over 17 endpoints, all from
+  ``u_desc_cache.pick_queue_q[0]`` into the candidate count, block and
+  address registers. The path leaves the pick register through a ``buf_16``
+  and an ``inv_8`` into four buffers of the queue select (``clkbuf_4``,
+  ``buf_6``, ``buf_4``, ``clkbuf_4``) with 0.6 to 0.7 ns edges, 3.3 ns in
+  all, and the capture clock is 0.45 ns earlier than the launch clock.
+  The second repair stage had estimated +0.01 ns.
+- SRAM pins: 93 of 196 address and mask pins over 40 ps, worst 42.9 ps
+  (``u_ring.g_bank[1].g_lane[2].u_sram.u_macro/addr0[0]``); 54 lie within
+  1 ps of the limit.
+- Slew on two link nets from the burst unit to its interface strip, 1.650
+  ns on ``u_burst.link_onu_id_q[4]``'s Q net (9 pins over 1.5 ns), and
+  capacitance on their drivers (113.0 and 106.2 fF against 102.5), antenna
+  diodes included.
+- One antenna net, ``net3695`` on met3 at ``u_burst.link_ploam_words_q[50]``,
+  2% over its ratio, again a link net.
+- The pending row of the register bridge's ``shift`` path, which now passes,
+  had to go.
+
+The run's summary lines::
+
+    FAIL  antenna      0 of 1 items passed, 672 s
+    OPEN  electrical   15 of 19 items passed, 821 s
+    FAIL  slack        41 of 43 items passed, 822 s
+    PASS  drc          3 of 3 items passed, 2311 s
+    OPEN  goals        5 of 14 items passed, 0 s
+    SIGNOFF FAIL athenry_bpe (not signed off): 25 passed; failed: antenna, slack; open: electrical, goals
+
+and the worst path at ss::
+
+    3    0.020    0.180    0.842    5.261 ^ u_desc_cache.pick_queue_q[0]$_DFF_PN0_/Q (sky130_fd_sc_hd__sdfrtp_2)
+    8    0.239    0.377    0.453    5.715 ^ _55329_/X (sky130_fd_sc_hd__buf_16)
+   10    0.150    0.694    0.831    7.406 ^ _68172_/X (sky130_fd_sc_hd__clkbuf_4)
+   11    0.200    0.621    0.829    8.235 ^ _68173_/X (sky130_fd_sc_hd__buf_6)
+   10    0.141    0.615    0.912    9.147 ^ _68174_/X (sky130_fd_sc_hd__buf_4)
+    6    0.094    0.443    0.801    9.948 ^ _68175_/X (sky130_fd_sc_hd__clkbuf_4)
+
+(own STA of the first repair stage's database with its extracted ss
+parasitics, -0.702 ns there).
+
+``signoff/pending`` carries each of these with its figure. The layout
+picture of the README (``runs/layout.png``, ``flow/layout_picture.py`` on
+build r42's ``6_final.def``) is R22's. With the pending rows of this record,
+``signoff run --only bench,slack,electrical,antenna,goals`` on the same
+database reads OPEN on slack, electrical and antenna; its goals read ERROR
+only because the die area comes from the size check, which ``--only`` left
+out (the full run read goals OPEN). The next steps
+are a register stage or a shallower select in the descriptor cache's queue
+pick, and a driver buffer and diode on the link nets by ECO on this
+database.
+

@@ -9,13 +9,13 @@ slave on its own clock holds configuration and counters. It is one flat block in
 macros, to be closed at 83.33 MHz (`clk`, 12.0 ns) with a 62.5 MHz fabric clock (`hclk`), and a second
 revision, `athenry_bpe_eco`, repairs hold and slew on the routed base for the industrial stepping.
 
-![cells of run R20's final layout (flow/layout_picture.py on build r35's 6_final.def): the descriptor cache at the north-west with the AXI pins east of it, the logic in one block west of the staging ring's eight SRAMs with an empty strip along the west edge, the burst unit in its column at the PHY edge, its interface strip at the column's foot under bank 1 with a row-free passage between the strip and the lowest macro](runs/layout.png)
+![cells of run R22's final layout (flow/layout_picture.py on build r42's 6_final.def): the descriptor cache at the north-west with the AXI pins east of it, the logic in one block west of the staging ring's eight SRAMs with an empty strip along the west edge, the burst unit in its column at the PHY edge, its interface strip at the column's foot under bank 1 with a row-free passage between the strip and the lowest macro](runs/layout.png)
 
 ## Status
 
 Neither revision is signed off. The figures below name their run; the run records are in runs/.
 
-- The RTL is at commit 6ca4a96 plus the bench and run list of this commit: the chained RTL of 48ba8f7
+- The RTL is that of commit 6ca4a96 (rtl/ unchanged since 9df0d9c): the chained RTL of 48ba8f7
   with the mends of a fill's late second beat, a chain larger than the ring, a chain still arriving, a flag
   at the start of a rewind's execution, silencing across the burst boundary, the bursts that start between
   an underrun and its rewind, and a read crossing the register bridge at a core reset, each with a bench
@@ -25,17 +25,21 @@ Neither revision is signed off. The figures below name their run; the run record
 - The bench runs its twenty tests in twelve runs. On this RTL all pass (`signoff run --only
   lock,design,bench`, this commit), but `test=sdu_rates` measures 9 of its 12 small-SDU figures below 97%
   of the specification's floor, which sign-off holds as goals (signoff/pending).
-- No layout of this RTL has been signed off yet. Run R20 (build r35, RTL 48ba8f7, signed off from main at
-  47df796) is the best layout of the earlier RTL: routing, LVS, KLayout DRC and antennas clean; hold met at
-  ss, tt and ff (+0.240, +0.088, +0.047 ns); clock skew 0.582 ns at ss; setup in `func` at ss -0.825 ns
-  over 56 endpoints (TNS -12.0 ns) and in `shift` -0.059 ns under the register bridge's 12 ns max_delay;
-  10 slew and 2 capacitance pins at ss; its SRAM pins were then held only to 1.5 ns. R21 (build r36,
-  timing-driven placement) signed off worse (-1.491 / -0.109 ns) and placement stays on wire length
-  (runs/r21_timing_driven_placement.rst).
-- Run R22 (build r42) lays out this RTL with the flow of this commit. After the tree's repair it reads
-  -0.03 ns and TNS -0.30 ns at ss on placement estimates (R20: -0.62 ns, TNS -215 ns): the repair stages
-  now remove chains of rebuffer cells that `repair_timing` had strung on a path (27 `buf_1`, 4.5 ns, on
-  build r42) and repair again (runs/r22_mended_rtl.rst).
+- Run R22 (build r42; RTL of 6ca4a96, flow of 2857ef6 from the tree's repair on, signed off from main at
+  0fd2d75 with `signoff run signoff/athenry_bpe.toml --record`; runs/signoff.csv holds its figures) is the
+  first layout of this RTL and the best so far. Routing, LVS, KLayout DRC, the gate-level bench,
+  equivalence, crossings, hold at ss, tt and ff, clocks and IR drop pass; clock skew 0.501 / 0.334 / 0.232
+  ns at ss / tt / ff (`make clock-report`), and `make scan-shift` passes. It ended `SIGNOFF FAIL` on
+  setup in `func` at ss, -0.544 ns over 17 endpoints (TNS -2.19 ns), all from the descriptor cache's
+  queue pick into its candidate registers; 93 of 196 SRAM address and mask pins over the kit's 40 ps (worst
+  42.9 ps); slew and capacitance on two link nets from the burst unit to its interface strip (1.650 ns,
+  113 fF); one antenna net on such a link net (2% over); and the `shift` pending row that no longer had a
+  miss. All of these now stand in signoff/pending (runs/r22_mended_rtl.rst). The repair stages now remove
+  chains of rebuffer cells that `repair_timing` had strung on a path (27 `buf_1`, 4.5 ns, on build r42)
+  and repair again, which took the tree's repair from -0.82 to -0.03 ns.
+- Run R20 (build r35, RTL 48ba8f7) was the best layout of the earlier RTL: setup -0.825 / -0.059 ns,
+  10 slew and 2 capacitance pins, its SRAM pins then held only to 1.5 ns. R21 (timing-driven placement)
+  signed off worse (runs/r21_timing_driven_placement.rst), and placement stays on wire length.
 - Earlier runs R1 to R19 and the ECO trials E1 to E6 are in runs/README.rst and their records. The ECO
   revision (`make eco`, `signoff/athenry_bpe_eco.toml`) has been tried on R20 (E6: 668 cells added,
   752 resized and 251 moved, within its budgets) and not signed off.
@@ -44,12 +48,12 @@ Neither revision is signed off. The figures below name their run; the run record
 
 | target (specification) | limit | measured | source |
 | --- | --- | --- | --- |
-| setup, every mode, 360 ps uncertainty, ss 1.60 V 100 C, 5% OCV | slack >= 0 | R20: -0.825 ns (func, ss, 56 endpoints, TNS -12.0 ns), -0.059 ns (shift, one path under the register bridge's 12 ns max_delay). R21: -1.491 / -0.109 ns. R19: -1.160 / +0.115 ns. R18: -2.064 / +0.028 ns | R21, R20, R19 and R18 sign-off |
-| hold, base revision, 40 ps, ss, tt and ff | slack >= 0 | R20: +0.240, +0.088, +0.047 ns. R19: +0.280, +0.112, +0.049 ns. R18: +0.278, +0.110, +0.049 ns | R20, R19 and R18 sign-off |
-| max transition, data / clock | 1.5 ns / 0.5 ns (150 ps at tt) | R20: data 10 pins over at ss (worst 1.901 ns), capacitance 2 pins at ss; clock pins at tt within 150 ps (`clocks` passes). R19: 29 / 5 pins. R18: 145 / 7 pins at ss | R20, R19 and R18 sign-off |
-| clock skew | 0.6 ns | R20, `make clock-report` on sign-off's parasitics: 0.582 / 0.363 / 0.224 ns at ss / tt / ff, PASS (sign-off's figure 0.582 ns). R19: 0.426 / 0.331 / 0.221 ns, PASS. R18, before the repair stages' clock trim: 0.626 ns at ss, FAIL | `scripts/clock_report.tcl` (`make clock-report`); R20, R19 and R18 sign-off |
-| port registers from the mean clock arrival | sign-off's 0.5 ns window | within the window at every corner after routing (R20: 0.240 ns at ss; R19: 0.159 ns; R18: 0.196 ns; `clocks` port_skew items pass) | R20, R19 and R18 sign-off |
-| static IR drop per rail, 6 mW per SRAM | 3% | R20: 0.92% (vccd1), 0.96% (vssd1); R19 and R18: 0.96% worst rail | R20, R19 and R18 sign-off |
+| setup, every mode, 360 ps uncertainty, ss 1.60 V 100 C, 5% OCV | slack >= 0 | R22: -0.544 ns (func, ss, 17 endpoints, TNS -2.19 ns), shift met. R20 (RTL 48ba8f7): -0.825 / -0.059 ns. R21: -1.491 / -0.109 ns | R22, R21 and R20 sign-off |
+| hold, base revision, 40 ps, ss, tt and ff | slack >= 0 | R22: +0.277, +0.112, +0.051 ns. R20: +0.240, +0.088, +0.047 ns | R22 and R20 sign-off |
+| max transition, data / clock | 1.5 ns / 0.5 ns (150 ps at tt) | R22: data 9 pins over at ss on two link nets (worst 1.650 ns), capacitance 2 pins (113.0 fF against 102.5); clock pins at tt within 150 ps (`clocks` passes). R20: 10 / 2 pins | R22 and R20 sign-off |
+| clock skew | 0.6 ns | R22, `make clock-report` on sign-off's parasitics: 0.501 / 0.334 / 0.232 ns at ss / tt / ff, PASS (sign-off's figure 0.501 ns). R20: 0.582 / 0.363 / 0.224 ns | `scripts/clock_report.tcl` (`make clock-report`); R22 and R20 sign-off |
+| port registers from the mean clock arrival | sign-off's 0.5 ns window | within the window at every corner after routing (R22: 0.187 ns; R20: 0.240 ns at ss; `clocks` port_skew items pass) | R22 and R20 sign-off |
+| static IR drop per rail, 6 mW per SRAM | 3% | R22: 0.93% (vccd1), 0.97% (vssd1). R20: 0.92%, 0.96% | R22 and R20 sign-off |
 | die area | at most 7,250,000 um2 (locked outline) | 7.233 mm2 (3293.6 x 2196.0 um) | R9 |
 | utilization (cells, taps and macros over the core) | 45% | 46.1% (R9 placed database; the capped outline gives the chained RTL's cells a little more than 45%) | `scripts/check_floorplan.tcl` |
 | die aspect | width 1.5 x height | 3293.6 x 2196.0 um, 1.4998 | R9 floorplan |
@@ -57,15 +61,15 @@ Neither revision is signed off. The figures below name their run; the run record
 | upstream rate | 9.95328 Gb/s or more | 10.667 Gb/s (`FIGURE upstream_gbps`) | bench, test=workload, this RTL |
 | 64-byte SDUs at offset 2 | the specification's floor, 8.73 Gb/s | 8.641 Gb/s (`FIGURE small_sdu_gbps`, within the bench's 3%) | bench, test=small_sdu |
 | small SDUs, fabric latency 2 to 14 cycles | 97% of the specification's floor (5.33 Gb/s for 4 bytes, 10.67 for 48 and 64 bytes at offset 0, 8.73 for 64 at offset 2) | missed on 9 of 12 figures: 4 bytes 1.613 / 2.000 / 1.887, 48 bytes 7.497 / 8.931 / 8.446, 64 bytes 9.619 / 10.345 / 9.856 Gb/s at latency 2 / 12 / 14; 64 bytes at offset 2 8.791 / 8.791 / 8.775 | bench, test=sdu_rates, this RTL |
-| SRAM address and mask pin transition | 40 ps (kit's Liberty), ss | not yet measured on a routed layout of this RTL; on R22's placement (estimated parasitics) 2 of 196 pins under 40 ps, 169 at 40 to 42 ps, the worst 45.0 ps | R22 placement |
+| SRAM address and mask pin transition | 40 ps (kit's Liberty), ss | R22: 93 of 196 pins over (54 within 1 ps, worst 42.9 ps) | R22 sign-off |
 | strobe to word at the pins | at most 5 cycles | exactly 3, asserted on every strobe | bench, every run |
 | allocation accepted to first payload AR | at most 6 cycles | 6, asserted (the limit) | bench, test=latency |
 | mutants, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 19 of 20 (survivors in doc/design_review.rst) | signoff --only mutants, this RTL and bench |
 | coverage, lines / branches | 90% / 90% | 99.9% / 99.7% | signoff --only coverage, this RTL and bench |
-| DRC, LVS, antennas | clean | R20: clean (0 router rule violations, 0 LVS shorts, 0 antenna nets, KLayout DRC 0). R19: routing fails, 4 LVS shorts at the strip's east end, DRC and antennas clean. R18: clean | R20, R19 and R18 sign-off |
-| gate-level bench on the final netlist | every run passes | 24 of 24 runs pass on R20's, R19's and R18's final netlists (RTL 48ba8f7) | R20, R19 and R18 sign-off |
-| equivalence to the RTL / to the synthesized netlist | proved | `rtl`: passes on R9 to R20, 34 of 46,311 compare points (grant-table end positions) rest on 20,000 random cycles, not a proof; `equiv`: proved | R20 and earlier sign-off |
-| scan shift through every chain | all 12 chains | 12 of 12, 15,075 registers, 0 mismatches, `scan_out` at 0 with `scan_mode` at 0, on R20's, R18's, R16's and R14's final netlists (R20: SCAN SHIFT PASS) | `make scan-shift` |
+| DRC, LVS, antennas | clean | R22: routing, LVS and KLayout DRC clean; one antenna net 2% over its ratio (a link net of the burst unit). R20: clean | R22 and R20 sign-off |
+| gate-level bench on the final netlist | every run passes | 24 of 24 runs pass on R22's final and synthesized netlists (this RTL and bench); on R20's of RTL 48ba8f7 as well | R22 and R20 sign-off |
+| equivalence to the RTL / to the synthesized netlist | proved | `rtl`: passes on R22 (this RTL) and on R9 to R20, 34 of 48,123 compare points (grant-table end positions) rest on 20,000 random cycles, not a proof; `equiv`: proved | R22 and earlier sign-off |
+| scan shift through every chain | all 12 chains | 12 of 12, 15,675 registers, 0 mismatches, `scan_out` at 0 with `scan_mode` at 0, on R22's final netlist (SCAN SHIFT PASS); R20's as well | `make scan-shift` |
 | no X or Z on control outputs after each reset | none | 389 samples of 8 outputs, none unknown, on this RTL | `make reset-x` |
 | ECO revision: hold 60 ps, slew 1.0 ns, setup kept, at most 3% added, 2% resized or moved, hold buffers under 8% | as stated | trial E6 on R20, driver buffers first: 668 added (0.88%), 752 resized and 251 moved (1.32% of 76,023 cells), 5 router violations and no antenna net after its route, hold buffers 0.33% of cell area; not signed off. E5 on R20, `repair_design` alone: 2.11%. Trial E4 on R19: hold with 60 ps met before the ECO, 3,476 pins over 1.0 ns; 233 added (0.31%), 1,133 resized and 421 moved (2.05% of 75,887 cells); its reroute converged to 33 router violations and no antenna net; hold buffers 0.28% of cell area; not signed off. E3 on R17: 2.04%, reroute did not converge | E6, E5, E4, E3 |
 
@@ -73,30 +77,40 @@ Neither revision is signed off. The figures below name their run; the run record
 
 Closed: the specification with chained allocations, reviewed again from the requirements and the changed
 plan (doc/design_review.rst, section Chained allocations); the protocol models (`make model`, no error,
-three faults of the first chain text found and fixed); the RTL with chained allocations and registered
-boundaries at the burst unit; the bench, twenty tests in twelve runs, with chains, flags and underruns inside a chain
-and every grant-table rank filled; mutants and coverage above their bars; the `scan_mode` gate on
+three faults of the first chain text found and fixed; the grant protocol model run again after the
+scheduler's mend, no error);
+the RTL with chained allocations and registered boundaries at the burst unit, and its mends of a fill's
+late second beat, a chain larger than the ring, a chain still arriving, a flag at a rewind's start,
+silencing across the burst boundary, bursts started between an underrun and its rewind, and a read
+crossing the register bridge at a core reset; the bench, twenty tests in twelve runs, with chains, flags
+and underruns inside a chain and every grant-table rank filled; mutants and coverage at or above their
+bars; the `scan_mode` gate on
 `scan_out`; synthesis settings that keep register names for the `rtl` check; a floorplan with the burst
 unit in its own column; a clock trunk with far fewer balance buffers; hold repair at three corners; views
 at three corners (`make views`, run on R14's final database) and for the ECO revision (`make eco-views`);
 stage rebuilds by content; the ECO script, its sign-off configuration and its hold-buffer check;
-doc/integration.rst. Measured on run R20's final layout and passing: routing (no rule violation), LVS,
-KLayout DRC and antennas; the gate-level bench (24 of 24), the `rtl` and `equiv` checks, power, IR drop,
-the port-register window, crossings, hold at ss, tt and ff, clock-pin slew at tt, and clock skew within
-0.6 ns at ss, tt and ff (`make clock-report`); `make scan-shift` traced all twelve chains. The floorplan
+doc/integration.rst. Measured on run R22's final layout and passing: routing (no rule violation), LVS and
+KLayout DRC; the gate-level bench (24 of 24), the `rtl` and `equiv` checks, power, IR drop, the
+port-register window, crossings, hold at ss, tt and ff, clock-pin slew at tt, and clock skew within 0.6 ns
+at ss, tt and ff (`make clock-report`); `make scan-shift` traced all twelve chains. The floorplan
 keeps a routing passage between the burst interface strip and the lowest macros, places the burst unit's
 output registers with the logic and keeps other units' registers out of the burst regions. The main
 repair runs on the global route's parasitics; the repair stages after detailed routing route only the
-nets that they change, at no layer adjustment, with the extraction in its own process, and take clock
-pads away in front of late register groups.
+nets that they change, at no layer adjustment, with the extraction in its own process, take clock
+pads away in front of late register groups, and remove chains of rebuffer cells before repairing again.
 
 Open, each with its figure in signoff/pending or the run records:
-- No layout of the current RTL is signed off (run R22 is under way; R20, of the earlier RTL, missed setup
-  by 0.825 ns in `func` and 0.059 ns in `shift`). The descriptor cache's pick and candidate registers
-  stood beside its SRAM and their logic 650 um away beside the register file in R20 and R21.
+- No layout of the current RTL is signed off. Run R22 misses setup at ss in `func` by 0.544 ns (17
+  endpoints, TNS -2.19 ns), every one from `u_desc_cache.pick_queue_q[0]`, whose queue select passes four
+  buffers with 0.6 to 0.7 ns edges (3.3 ns) before the candidate count, block and address registers. A
+  register stage or a shallower select there is next; the descriptor cache SRAM moved beside the logic
+  did not help at placement (probe p41).
+- R22's two link nets from the burst unit to its interface strip break the slew limit (9 pins, worst 1.650
+  ns) and their drivers the capacitance limit (113.0 and 106.2 fF against 102.5), and one link net breaks
+  its antenna ratio by 2%. A driver buffer and a diode by ECO on R22's database are next.
 - The SRAM address and mask pins are held to the kit's 40 ps of transition. The kit's strongest inverter
-  gives about 30 ps into the pin at ss, so on R22's placement (estimated parasitics) 169 of 196 pins read
-  40 to 42 ps and the worst 45.0 ps; the routed figure comes from R22's sign-off.
+  gives about 30 ps into the pin at ss, and R22's sign-off finds 93 of 196 pins over 40 ps (54 within 1 ps
+  of it, worst 42.9 ps at `u_ring.g_bank[1].g_lane[2].u_sram.u_macro/addr0[0]`).
 - Small SDUs: `test=sdu_rates` gives 1.6 to 2.0 Gb/s for 4-byte SDUs against the 5.33 Gb/s floor, 7.5 to
   8.9 Gb/s for 48-byte and 9.6 to 10.3 Gb/s for 64-byte SDUs at offset 0 against 10.67, at fabric
   latencies 2, 12 and 14 (64-byte SDUs at offset 2 meet the floor). The fit takes one SDU per five cycles
@@ -114,16 +128,16 @@ Open, each with its figure in signoff/pending or the run records:
   cycles apart when run after another test in their list, most likely from SRAM contents and registers
   without reset that the earlier test left.
 - The corner where the interface strip's east end meets the burst column holds the diodes of the long
-  link nets; R19 failed routing and LVS there and R20 passed.
-- Insertion delay is about 4.2 ns at ss against the specification's 2.5 ns aim.
-- The ECO revision has not been run on a base that meets its own targets, and
+  link nets; R19 failed routing and LVS there, R20 and R22 passed.
+- Insertion delay is 3.83 to 4.33 ns at ss (mean 4.07, R22) against the specification's 2.5 ns aim.
+- The ECO revision has not been run on R22, nor on any base that meets its own targets, and
   `signoff/athenry_bpe_eco.toml` still counts its budgets against R20's 76,023 cells; it must be recounted
-  on the new base.
+  on the new base. Views of a signed-off layout and release 1.0 wait on that.
 - Five mutants survive (26 of 30 over all modules, the bar exactly): the three of RTL 48ba8f7, two of
   them equivalent, and two new ones in the burst unit's loader and a descriptor cache counter, which
   need better tests (doc/design_review.rst, section Surviving mutants).
-- CI: clean-clone dry runs of `.ci/run` on commits 8ec1b10 and 5e99874 passed in 5 min 14 s and 5 min
-  25 s. Its floorplan check holds the burst unit's output registers with the logic, the routing passage
+- CI: a clean-clone dry run of `.ci/run` on commit 11aebbd passed in 7 min 41 s beside build r42's
+  route. Its floorplan check holds the burst unit's output registers with the logic, the routing passage
   over the strip, and no other unit's register in the burst regions; its bad input fails on each.
 - Release 1.0 is not declared.
 
