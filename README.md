@@ -136,8 +136,8 @@ Open, each with its figure in signoff/pending or the run records:
 - Five mutants survive (26 of 30 over all modules, the bar exactly): the three of RTL 48ba8f7, two of
   them equivalent, and two new ones in the burst unit's loader and a descriptor cache counter, which
   need better tests (doc/design_review.rst, section Surviving mutants).
-- CI: a clean-clone dry run of `.ci/run` on commit 11aebbd passed in 7 min 41 s beside build r42's
-  route. Its floorplan check holds the burst unit's output registers with the logic, the routing passage
+- CI: clean-clone dry runs of `.ci/run` on commits cc8b6db and 11aebbd passed in 7 min 55 s and 7 min
+  41 s. Its floorplan check holds the burst unit's output registers with the logic, the routing passage
   over the strip, and no other unit's register in the burst regions; its bad input fails on each.
 - Release 1.0 is not declared.
 
