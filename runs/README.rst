@@ -434,6 +434,19 @@ routing.
        DRC 0, 1 antenna net
      - r22_mended_rtl.rst
 
+   * - E7
+     - ECO script of 2857ef6 on R22's final database (build r42), sign-off parasitics of R22,
+       8 threads (build eco_r42)
+     - ECO database and GDS; not signed off
+     - R22's
+     -
+     - -0.54 before; -0.19 after (estimate)
+     - not read
+     - met with 60 ps after the ECO (estimate)
+     - not measured
+     - 2 after the ECO route, 5 antenna nets after three rounds
+     - r22_mended_rtl.rst
+
 The cell counts are those of the synthesized netlist (ABC's delay script,
 ``SYNTH_ARGS = -noabc``, no adder map), before scan, taps and repair. The
 stock script gave 47,330 cells on the RTL of P1.

@@ -200,3 +200,16 @@ are a register stage or a shallower select in the descriptor cache's queue
 pick, and a driver buffer and diode on the link nets by ECO on this
 database.
 
+ECO trial on R22
+----------------
+
+Trial E7 ran ``make eco`` (``flow/eco.tcl`` in its ECO mode, 8 threads) on
+build r42's final database with R22's sign-off parasitics, writing build
+eco_r42. It added 514 cells, resized 656 and moved 223, and its own
+estimate after the hold repair read -0.19 ns for ``clk`` at ss (base -0.54
+ns), hold met with the revision's 60 ps, and no slew or capacitance miss. Its route of the 2,557 changed nets
+ended with 2 router violations, and its last antenna check with 5 nets over
+after three rounds that routed none again. The percentages against R22's
+base count were not taken, the revision's configuration still counts
+against R20's 76,023 cells, and the trial was not signed off.
+

@@ -130,7 +130,9 @@ Open, each with its figure in signoff/pending or the run records:
 - The corner where the interface strip's east end meets the burst column holds the diodes of the long
   link nets; R19 failed routing and LVS there, R20 and R22 passed.
 - Insertion delay is 3.83 to 4.33 ns at ss (mean 4.07, R22) against the specification's 2.5 ns aim.
-- The ECO revision has not been run on R22, nor on any base that meets its own targets, and
+- The ECO revision has not been signed off on R22, nor on any base that meets its own targets. Its trial
+  on R22 (E7: 514 cells added, 656 resized, 223 moved, estimated -0.19 ns, 2 router violations and 5
+  antenna nets after its route; runs/r22_mended_rtl.rst) was not signed off, and
   `signoff/athenry_bpe_eco.toml` still counts its budgets against R20's 76,023 cells; it must be recounted
   on the new base. Views of a signed-off layout and release 1.0 wait on that.
 - Five mutants survive (26 of 30 over all modules, the bar exactly): the three of RTL 48ba8f7, two of
