@@ -1,15 +1,15 @@
 // Descriptor cache: eight descriptors per queue in the 256x32 macro, the fill
-// engine, and the head and next registers of the scheduler
+// engine, and the head registers and lookahead window of the scheduler
 //
 // For each queue we keep the fill index and the low four bits of the free,
 // head (the scheduler's fetch position) and written indices, which is enough
 // because all of them lie within eight below the fill index. Fills read the
 // 32-byte block that holds the fill index into a four-beat buffer, which
-// writes one row per cycle through port 0. Port 1
-// loads the head register of each queue and the next register of the queue
-// the scheduler is working on, two rows per descriptor. A descriptor whose
-// second row is being written goes straight into a head or next register
-// that waits for it.
+// writes one row per cycle through port 0. Port 1 loads the head register of
+// each queue and the four descriptors after the head of the queue the
+// scheduler is working on, two rows per descriptor and one descriptor every
+// two cycles. A descriptor whose second row is being written goes straight
+// into a head register or window entry that waits for it.
 
 module bpe_desc_cache (
   input  logic         clk,
@@ -58,30 +58,27 @@ module bpe_desc_cache (
   logic [3:0]  cached      [16];
   logic [3:0]  fill_low    [16];
   logic [15:0] available;
-  logic [15:0] second_available;
 
 
   for (genvar q = 0; q < 16; q++) begin : g_index
     assign fill_low[q]         = fill_index[q][3:0];
     assign cached[q]           = written_low[q] - head_low[q];
     assign available[q]        = cached[q] != 4'd0;
-    assign second_available[q] = cached[q] > 4'd1;
   end
 
-  // Head and next registers
+  // Head registers and lookahead window
   logic [15:0] head_valid_q;
   logic [63:0] head_data [16];
   logic [15:0] head_loading_q;
-  logic        next_valid_q;
-  logic [3:0]  next_queue_q;
-  logic        next_held;
-  logic [63:0] next_data_q;
-  logic        next_loading_q;
+  logic [3:0]  window_valid_q;
+  logic [3:0]  window_loading_q;
+  logic [63:0] window_data_q [4];
+  logic [3:0]  window_queue_q;
+  logic        window_own;
 
   // The scheduler's consume is registered here, because it comes late in the
-  // scheduler's fit cycle. Until the head and next registers have moved, in
-  // the cycle after, neither the consumed head nor the next register is
-  // offered again.
+  // scheduler's fit cycle. Until the head register has moved, in the cycle
+  // after, the consumed head is not offered again.
   logic       consume_q;
   logic [3:0] consumed_queue_q;
 
@@ -100,16 +97,24 @@ module bpe_desc_cache (
   assign head_valid      = head_valid_q[select_queue] && !(consume_q && select_queue == consumed_queue_q);
   assign head_descriptor = head_data[select_queue];
 
-  assign next_held       = next_valid_q && (next_queue_q == current_queue);
-  assign next_descriptor_valid = next_held && !consume_q;
-  assign next_descriptor = next_data_q;
-
   // Head of the current queue after the consume that lands this cycle
   logic [3:0]  current_head_index;
   logic        current_head_valid;
+  logic [3:0]  next_index;
+  logic [1:0]  moved_entry;
 
   assign current_head_index = head_low[current_queue] + 4'(consume_q);
-  assign current_head_valid = consume_q ? next_held : head_valid_q[current_queue];
+  assign next_index         = current_head_index + 4'd1;
+  assign moved_entry        = current_head_index[1:0];
+  assign window_own         = (window_queue_q == current_queue);
+  assign current_head_valid = consume_q ? (window_own && window_valid_q[moved_entry]) : head_valid_q[current_queue];
+
+  // The window holds descriptors head + 1 to head + 4 of the current queue,
+  // each in the entry given by its index modulo 4. The entry after the head
+  // is offered as the next descriptor even in the cycle of a consume, so the
+  // scheduler can consume in every cycle.
+  assign next_descriptor_valid = window_own && window_valid_q[next_index[1:0]];
+  assign next_descriptor       = window_data_q[next_index[1:0]];
 
   // Delivery of a descriptor that arrives from port 1 or from the fill buffer
   // to the register that waits for it
@@ -118,14 +123,14 @@ module bpe_desc_cache (
   logic [3:0]  load_index;
   logic [63:0] load_data;
   logic        load_to_head;
-  logic        load_to_next;
+  logic        load_to_window;
 
   logic        bypass_done;
   logic [3:0]  bypass_queue;
   logic [3:0]  bypass_index;
   logic [63:0] bypass_data;
   logic        bypass_to_head;
-  logic        bypass_to_next;
+  logic        bypass_to_window;
 
   function automatic logic wants_head(logic [3:0] queue, logic [3:0] index, logic [3:0] current,
                                       logic [3:0] current_index, logic current_valid,
@@ -136,6 +141,18 @@ module bpe_desc_cache (
     return !queue_valid && (index == queue_index);
   endfunction
 
+  // A window entry takes index i when i is one to four after the current
+  // head and the entry is free, or is being moved to the head this cycle.
+  function automatic logic wants_window(logic [3:0] queue, logic [3:0] index, logic [3:0] current,
+                                        logic [3:0] current_index, logic own, logic moving,
+                                        logic [3:0] valid);
+    logic [3:0] distance;
+    logic       entry_free;
+    distance   = index - current_index;
+    entry_free = !valid[index[1:0]] || (moving && index[1:0] == current_index[1:0]);
+    return own && (queue == current) && (distance != 4'd0) && (distance <= 4'd4) && entry_free;
+  endfunction
+
   logic bypass_allowed;
 
   assign bypass_allowed = !rewind_request || (current_active && bypass_queue == current_queue);
@@ -144,18 +161,21 @@ module bpe_desc_cache (
                                                 current_head_valid,
                                                 head_low[load_queue],
                                                 head_valid_q[load_queue]);
-  assign load_to_next = load_done && current_active && (load_queue == current_queue) &&
-                        (load_index == current_head_index + 4'd1) && (consume_q || !next_held);
+  assign load_to_window = load_done && current_active &&
+                          wants_window(load_queue, load_index, current_queue, current_head_index, window_own,
+                                       consume_q, window_valid_q);
 
   assign bypass_to_head = bypass_done && bypass_allowed && wants_head(bypass_queue, bypass_index, current_queue, current_head_index,
                                                     current_head_valid,
                                                     head_low[bypass_queue],
                                                     head_valid_q[bypass_queue]);
-  assign bypass_to_next = bypass_done && bypass_allowed && current_active && (bypass_queue == current_queue) &&
-                          (bypass_index == current_head_index + 4'd1) && (consume_q || !next_held);
+  assign bypass_to_window = bypass_done && bypass_allowed && current_active &&
+                            wants_window(bypass_queue, bypass_index, current_queue, current_head_index, window_own,
+                                         consume_q, window_valid_q);
 
-  // One head register is written per cycle: the consume moves the next
-  // register into the head, else a port 1 load, else the fill buffer. A
+  // One head register is written per cycle: the consume moves the window
+  // entry after the head into the head, else a port 1 load, else the fill
+  // buffer. A
   // descriptor that loses is read again later. The data selects use only
   // flops (a load completes, a move is due), so that the late delivery
   // decision drives just the gate enables and not the wide muxes.
@@ -166,19 +186,15 @@ module bpe_desc_cache (
   logic        head_from_load;
   logic        head_from_bypass;
 
-  assign move_next        = consume_q && next_held;
+  assign move_next        = consume_q && window_own && window_valid_q[moved_entry];
   assign head_from_load   = !move_next && load_to_head;
   assign head_from_bypass = !move_next && !load_done && bypass_to_head;
   assign head_write       = move_next || head_from_load || head_from_bypass;
 
-  logic next_write;
-
-  assign next_write = load_to_next || (!load_done && bypass_to_next);
-
   always_comb begin
     if (move_next) begin
       head_write_queue = consumed_queue_q;
-      head_write_data  = next_data_q;
+      head_write_data  = window_data_q[moved_entry];
     end else if (load_done) begin
       head_write_queue = load_queue;
       head_write_data  = load_data;
@@ -218,33 +234,46 @@ module bpe_desc_cache (
 
   logic        stage_valid_q [3];
   logic        stage_row_q   [3];
-  logic        stage_next_q  [3];
+  logic        stage_window_q [3];
   logic [3:0]  stage_queue_q [3];
   logic [3:0]  stage_index_q [3];
   logic [31:0] row0_data_q;
 
   logic        start_load;
-  logic        start_next;
+  logic        start_window;
   logic [3:0]  start_queue;
   logic [3:0]  start_index;
 
-  // Candidates: the current queue's head, its next descriptor, then the other
-  // heads in turn
+  // Candidates: the current queue's head, the first missing descriptor of its
+  // window, then the other heads in turn
   logic [15:0] head_wanted;
   logic [3:0]  turn_q;
   logic        other_found;
   logic [3:0]  other_queue;
   logic        current_head_wanted;
-  logic        current_next_wanted;
+  logic        window_wanted;
+  logic [3:0]  window_index;
+  logic [3:0]  current_cached;
 
   for (genvar q = 0; q < 16; q++) begin : g_wanted
     assign head_wanted[q] = !head_valid_q[q] && !head_loading_q[q] && available[q];
   end
 
   assign current_head_wanted = current_active && head_wanted[current_queue];
-  assign current_next_wanted = current_active && !next_held && !next_loading_q &&
-                               second_available[current_queue] &&
-                               (head_valid_q[current_queue] || head_loading_q[current_queue]);
+  assign current_cached      = written_low[current_queue] - current_head_index;
+
+  always_comb begin
+    window_wanted = 1'b0;
+    window_index  = next_index;
+    for (int distance = 4; distance >= 1; distance--) begin
+      if (4'(distance) < current_cached &&
+          !(window_own && window_valid_q[2'(current_head_index + 4'(distance))]) &&
+          !window_loading_q[2'(current_head_index + 4'(distance))]) begin
+        window_wanted = current_active;
+        window_index  = current_head_index + 4'(distance);
+      end
+    end
+  end
 
   // Round robin: the first wanted queue at or after the turn, else the
   // first wanted queue, through a log-depth priority select
@@ -275,24 +304,24 @@ module bpe_desc_cache (
   // slots that are already freed and refilled, but the grant whose burst
   // runs must get its descriptors or underrun.
   always_comb begin
-    start_load  = 1'b0;
-    start_next  = 1'b0;
-    start_queue = other_queue;
+    start_load   = 1'b0;
+    start_window = 1'b0;
+    start_queue  = other_queue;
     if (!(stage_valid_q[0] && !stage_row_q[0]) && !rewind_execute) begin
       if (current_head_wanted) begin
         start_load  = 1'b1;
         start_queue = current_queue;
-      end else if (current_next_wanted) begin
-        start_load  = 1'b1;
-        start_next  = 1'b1;
-        start_queue = current_queue;
+      end else if (window_wanted) begin
+        start_load   = 1'b1;
+        start_window = 1'b1;
+        start_queue  = current_queue;
       end else if (other_found && !rewind_request) begin
         start_load  = 1'b1;
       end
     end
   end
 
-  assign start_index = head_low[start_queue] + 4'(start_next);
+  assign start_index = start_window ? window_index : head_low[start_queue];
 
   always_comb begin
     read_enable  = 1'b0;
@@ -315,7 +344,7 @@ module bpe_desc_cache (
       stage_valid_q[0] <= read_enable && !rewind_execute;
       stage_valid_q[1] <= stage_valid_q[0] && !rewind_execute;
       stage_valid_q[2] <= stage_valid_q[1] && !rewind_execute;
-      if (start_load && !start_next && start_queue != current_queue) begin
+      if (start_load && !start_window && start_queue != current_queue) begin
         turn_q <= start_queue + 4'd1;
       end
     end
@@ -324,18 +353,18 @@ module bpe_desc_cache (
   always_ff @(posedge clk) begin
     if (stage_valid_q[0] && !stage_row_q[0]) begin
       stage_row_q[0]   <= 1'b1;
-      stage_next_q[0]  <= stage_next_q[0];
+      stage_window_q[0] <= stage_window_q[0];
       stage_queue_q[0] <= stage_queue_q[0];
       stage_index_q[0] <= stage_index_q[0];
     end else begin
       stage_row_q[0]   <= 1'b0;
-      stage_next_q[0]  <= start_next;
+      stage_window_q[0] <= start_window;
       stage_queue_q[0] <= start_queue;
       stage_index_q[0] <= start_index;
     end
     for (int k = 1; k < 3; k++) begin
       stage_row_q[k]   <= stage_row_q[k-1];
-      stage_next_q[k]  <= stage_next_q[k-1];
+      stage_window_q[k] <= stage_window_q[k-1];
       stage_queue_q[k] <= stage_queue_q[k-1];
       stage_index_q[k] <= stage_index_q[k-1];
     end
@@ -351,37 +380,39 @@ module bpe_desc_cache (
   assign load_data  = {read_data, row0_data_q};
 
   // Loading flags
+  // A window load that lands after the head has passed its index is dropped,
+  // and its entry waits until then.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_loading_q <= '0;
-      next_loading_q <= 1'b0;
+      head_loading_q   <= '0;
+      window_loading_q <= '0;
     end else if (rewind_execute) begin
-      head_loading_q <= '0;
-      next_loading_q <= 1'b0;
+      head_loading_q   <= '0;
+      window_loading_q <= '0;
     end else begin
       for (int q = 0; q < 16; q++) begin
-        if (start_load && !start_next && start_queue == 4'(q)) begin
+        if (start_load && !start_window && start_queue == 4'(q)) begin
           head_loading_q[q] <= 1'b1;
-        end else if (load_done && !stage_next_q[2] && load_queue == 4'(q)) begin
+        end else if (load_done && !stage_window_q[2] && load_queue == 4'(q)) begin
           head_loading_q[q] <= 1'b0;
         end
       end
-      if (start_load && start_next) begin
-        next_loading_q <= 1'b1;
-      end else if (load_done && stage_next_q[2]) begin
-        next_loading_q <= 1'b0;
+      for (int e = 0; e < 4; e++) begin
+        if (start_load && start_window && start_index[1:0] == 2'(e)) begin
+          window_loading_q[e] <= 1'b1;
+        end else if (load_done && stage_window_q[2] && load_index[1:0] == 2'(e)) begin
+          window_loading_q[e] <= 1'b0;
+        end
       end
     end
   end
 
-  // Head and next valid bits
+  // Head valid bits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid_q <= '0;
-      next_valid_q <= 1'b0;
     end else if (rewind_execute) begin
       head_valid_q <= '0;
-      next_valid_q <= 1'b0;
     end else begin
       for (int q = 0; q < 16; q++) begin
         if (head_write && head_write_queue == 4'(q)) begin
@@ -390,18 +421,41 @@ module bpe_desc_cache (
           head_valid_q[q] <= 1'b0;
         end
       end
-      if (next_write) begin
-        next_valid_q <= 1'b1;
-      end else if (consume_q) begin
-        next_valid_q <= 1'b0;
+    end
+  end
+
+  // Window entries
+  // A port 1 load and the fill buffer never bring the same index, so both
+  // can land in one cycle. The window empties when the scheduler turns to
+  // another queue.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_valid_q <= '0;
+      window_queue_q <= '0;
+    end else begin
+      window_queue_q <= current_queue;
+      for (int e = 0; e < 4; e++) begin
+        if (rewind_execute || !window_own) begin
+          window_valid_q[e] <= 1'b0;
+        end else if ((load_to_window && load_index[1:0] == 2'(e)) ||
+                     (bypass_to_window && bypass_index[1:0] == 2'(e))) begin
+          window_valid_q[e] <= 1'b1;
+        end else if (consume_q && moved_entry == 2'(e)) begin
+          window_valid_q[e] <= 1'b0;
+        end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (next_write) begin
-      next_data_q  <= load_done ? load_data : bypass_data;
-      next_queue_q <= load_done ? load_queue : bypass_queue;
+  for (genvar e = 0; e < 4; e++) begin : g_window
+    logic from_load;
+
+    assign from_load = load_done && load_index[1:0] == 2'(e);
+
+    always_ff @(posedge clk) begin
+      if ((load_to_window && load_index[1:0] == 2'(e)) || (bypass_to_window && bypass_index[1:0] == 2'(e))) begin
+        window_data_q[e] <= from_load ? load_data : bypass_data;
+      end
     end
   end
 
