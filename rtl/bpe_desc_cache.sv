@@ -1,15 +1,18 @@
 // Descriptor cache: eight descriptors per queue in the 256x32 macro, the fill
 // engine, and the head registers and lookahead window of the scheduler
 //
-// For each queue we keep the fill index and the low four bits of the free,
-// head (the scheduler's fetch position) and written indices, which is enough
-// because all of them lie within eight below the fill index. Fills read the
+// For each queue we keep the fill index, the low four bits of the free index
+// and the low five bits of the head (the scheduler's fetch position) and
+// written indices. All of them lie within eight below the fill index, but
+// the head can run up to eight ahead of the written index when descriptors
+// come straight from fill beats, so their difference needs a sign. Fills read the
 // 32-byte block that holds the fill index into a four-beat buffer, which
 // writes one row per cycle through port 0. Port 1 loads the head register of
 // each queue and the four descriptors after the head of the queue the
 // scheduler is working on, two rows per descriptor and one descriptor every
-// two cycles. A descriptor whose second row is being written goes straight
-// into a head register or window entry that waits for it.
+// two cycles. Each fill beat is also offered to the head registers and the
+// window in the cycle after it lands, both descriptors at once and ahead of
+// its row writes.
 
 module bpe_desc_cache (
   input  logic         clk,
@@ -53,9 +56,9 @@ module bpe_desc_cache (
   // Per-queue indices
   logic [15:0] fill_index  [16];
   logic [3:0]  free_low    [16];
-  logic [3:0]  head_low    [16];
-  logic [3:0]  written_low [16];
-  logic [3:0]  cached      [16];
+  logic [4:0]  head_low    [16];
+  logic [4:0]  written_low [16];
+  logic [4:0]  cached      [16];
   logic [3:0]  fill_low    [16];
   logic [15:0] available;
 
@@ -63,7 +66,7 @@ module bpe_desc_cache (
   for (genvar q = 0; q < 16; q++) begin : g_index
     assign fill_low[q]         = fill_index[q][3:0];
     assign cached[q]           = written_low[q] - head_low[q];
-    assign available[q]        = cached[q] != 4'd0;
+    assign available[q]        = !cached[q][4] && (cached[q] != 5'd0);
   end
 
   // Head registers and lookahead window
@@ -75,6 +78,7 @@ module bpe_desc_cache (
   logic [63:0] window_data_q [4];
   logic [3:0]  window_queue_q;
   logic        window_own;
+  logic [3:0]  window_load;
 
   // The scheduler's consume is registered here, because it comes late in the
   // scheduler's fit cycle. Until the head register has moved, in the cycle
@@ -103,7 +107,7 @@ module bpe_desc_cache (
   logic [3:0]  next_index;
   logic [1:0]  moved_entry;
 
-  assign current_head_index = head_low[current_queue] + 4'(consume_q);
+  assign current_head_index = head_low[current_queue][3:0] + 4'(consume_q);
   assign next_index         = current_head_index + 4'd1;
   assign moved_entry        = current_head_index[1:0];
   assign window_own         = (window_queue_q == current_queue);
@@ -125,12 +129,13 @@ module bpe_desc_cache (
   logic        load_to_head;
   logic        load_to_window;
 
-  logic        bypass_done;
-  logic [3:0]  bypass_queue;
-  logic [3:0]  bypass_index;
-  logic [63:0] bypass_data;
-  logic        bypass_to_head;
-  logic        bypass_to_window;
+  logic        delivery_valid_q;
+  logic [1:0]  delivery_present;
+  logic [3:0]  delivery_queue;
+  logic [3:0]  delivery_index [2];
+  logic [63:0] delivery_data  [2];
+  logic [1:0]  delivery_to_head;
+  logic [1:0]  delivery_to_window;
 
   function automatic logic wants_head(logic [3:0] queue, logic [3:0] index, logic [3:0] current,
                                       logic [3:0] current_index, logic current_valid,
@@ -153,43 +158,44 @@ module bpe_desc_cache (
     return own && (queue == current) && (distance != 4'd0) && (distance <= 4'd4) && entry_free;
   endfunction
 
-  logic bypass_allowed;
+  logic delivery_allowed;
 
-  assign bypass_allowed = !rewind_request || (current_active && bypass_queue == current_queue);
+  assign delivery_allowed = !rewind_request || (current_active && delivery_queue == current_queue);
 
   assign load_to_head = load_done && wants_head(load_queue, load_index, current_queue, current_head_index,
                                                 current_head_valid,
-                                                head_low[load_queue],
+                                                head_low[load_queue][3:0],
                                                 head_valid_q[load_queue]);
   assign load_to_window = load_done && current_active &&
                           wants_window(load_queue, load_index, current_queue, current_head_index, window_own,
                                        consume_q, window_valid_q);
 
-  assign bypass_to_head = bypass_done && bypass_allowed && wants_head(bypass_queue, bypass_index, current_queue, current_head_index,
-                                                    current_head_valid,
-                                                    head_low[bypass_queue],
-                                                    head_valid_q[bypass_queue]);
-  assign bypass_to_window = bypass_done && bypass_allowed && current_active &&
-                            wants_window(bypass_queue, bypass_index, current_queue, current_head_index, window_own,
-                                         consume_q, window_valid_q);
+  for (genvar d = 0; d < 2; d++) begin : g_delivery
+    assign delivery_to_head[d]   = delivery_present[d] && delivery_allowed &&
+                                   wants_head(delivery_queue, delivery_index[d], current_queue, current_head_index,
+                                              current_head_valid, head_low[delivery_queue][3:0],
+                                              head_valid_q[delivery_queue]);
+    assign delivery_to_window[d] = delivery_present[d] && delivery_allowed && current_active &&
+                                   wants_window(delivery_queue, delivery_index[d], current_queue, current_head_index,
+                                                window_own, consume_q, window_valid_q);
+  end
 
   // One head register is written per cycle: the consume moves the window
-  // entry after the head into the head, else a port 1 load, else the fill
-  // buffer. A
-  // descriptor that loses is read again later. The data selects use only
-  // flops (a load completes, a move is due), so that the late delivery
+  // entry after the head into the head, else a port 1 load, else a fill
+  // beat. A descriptor that loses is read again later. The data selects use
+  // only flops (a load completes, a move is due), so that the late delivery
   // decision drives just the gate enables and not the wide muxes.
   logic        head_write;
   logic [3:0]  head_write_queue;
   logic [63:0] head_write_data;
   logic        move_next;
   logic        head_from_load;
-  logic        head_from_bypass;
+  logic        head_from_delivery;
 
   assign move_next        = consume_q && window_own && window_valid_q[moved_entry];
   assign head_from_load   = !move_next && load_to_head;
-  assign head_from_bypass = !move_next && !load_done && bypass_to_head;
-  assign head_write       = move_next || head_from_load || head_from_bypass;
+  assign head_from_delivery = !move_next && !load_done && (delivery_to_head != 2'b00);
+  assign head_write         = move_next || head_from_load || head_from_delivery;
 
   always_comb begin
     if (move_next) begin
@@ -199,8 +205,8 @@ module bpe_desc_cache (
       head_write_queue = load_queue;
       head_write_data  = load_data;
     end else begin
-      head_write_queue = bypass_queue;
-      head_write_data  = bypass_data;
+      head_write_queue = delivery_queue;
+      head_write_data  = delivery_to_head[0] ? delivery_data[0] : delivery_data[1];
     end
   end
 
@@ -253,20 +259,20 @@ module bpe_desc_cache (
   logic        current_head_wanted;
   logic        window_wanted;
   logic [3:0]  window_index;
-  logic [3:0]  current_cached;
+  logic [4:0]  current_cached;
 
   for (genvar q = 0; q < 16; q++) begin : g_wanted
     assign head_wanted[q] = !head_valid_q[q] && !head_loading_q[q] && available[q];
   end
 
   assign current_head_wanted = current_active && head_wanted[current_queue];
-  assign current_cached      = written_low[current_queue] - current_head_index;
+  assign current_cached      = written_low[current_queue] - head_low[current_queue] - 5'(consume_q);
 
   always_comb begin
     window_wanted = 1'b0;
     window_index  = next_index;
     for (int distance = 4; distance >= 1; distance--) begin
-      if (4'(distance) < current_cached &&
+      if (!current_cached[4] && 5'(distance) < current_cached &&
           !(window_own && window_valid_q[2'(current_head_index + 4'(distance))]) &&
           !window_loading_q[2'(current_head_index + 4'(distance))]) begin
         window_wanted = current_active;
@@ -321,7 +327,7 @@ module bpe_desc_cache (
     end
   end
 
-  assign start_index = start_window ? window_index : head_low[start_queue];
+  assign start_index = start_window ? window_index : head_low[start_queue][3:0];
 
   always_comb begin
     read_enable  = 1'b0;
@@ -425,8 +431,9 @@ module bpe_desc_cache (
   end
 
   // Window entries
-  // A port 1 load and the fill buffer never bring the same index, so both
-  // can land in one cycle. The window empties when the scheduler turns to
+  // A port 1 load reads only written rows and a fill beat comes before its
+  // rows are written, so the three descriptors that can land in one cycle
+  // have different indices. The window empties when the scheduler turns to
   // another queue.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -437,8 +444,7 @@ module bpe_desc_cache (
       for (int e = 0; e < 4; e++) begin
         if (rewind_execute || !window_own) begin
           window_valid_q[e] <= 1'b0;
-        end else if ((load_to_window && load_index[1:0] == 2'(e)) ||
-                     (bypass_to_window && bypass_index[1:0] == 2'(e))) begin
+        end else if (window_load[e]) begin
           window_valid_q[e] <= 1'b1;
         end else if (consume_q && moved_entry == 2'(e)) begin
           window_valid_q[e] <= 1'b0;
@@ -449,12 +455,23 @@ module bpe_desc_cache (
 
   for (genvar e = 0; e < 4; e++) begin : g_window
     logic from_load;
+    logic from_first;
 
-    assign from_load = load_done && load_index[1:0] == 2'(e);
+    assign from_load      = load_done && load_index[1:0] == 2'(e);
+    assign from_first     = delivery_index[0][1:0] == 2'(e);
+    assign window_load[e] = (load_to_window && load_index[1:0] == 2'(e)) ||
+                            (delivery_to_window[0] && delivery_index[0][1:0] == 2'(e)) ||
+                            (delivery_to_window[1] && delivery_index[1][1:0] == 2'(e));
 
     always_ff @(posedge clk) begin
-      if ((load_to_window && load_index[1:0] == 2'(e)) || (bypass_to_window && bypass_index[1:0] == 2'(e))) begin
-        window_data_q[e] <= from_load ? load_data : bypass_data;
+      if (window_load[e]) begin
+        if (from_load) begin
+          window_data_q[e] <= load_data;
+        end else if (from_first) begin
+          window_data_q[e] <= delivery_data[0];
+        end else begin
+          window_data_q[e] <= delivery_data[1];
+        end
       end
     end
   end
@@ -622,7 +639,7 @@ module bpe_desc_cache (
   logic [1:0]  writer_position;
   logic        writer_row_q;
   logic [3:0]  writer_queue;
-  logic [3:0]  writer_index;
+  logic [2:0]  writer_index;
   logic        writer_ready;
   logic        writer_last;
   logic        write_enable;
@@ -633,20 +650,48 @@ module bpe_desc_cache (
   assign writer_busy       = (fills_active_q != 2'd0);
   assign writer_position   = fifo_position_q[fifo_read_q] + writer_progress_q;
   assign writer_queue      = fifo_queue_q[fifo_read_q];
-  assign writer_index      = fifo_first_q[fifo_read_q] + 4'(writer_position);
+  assign writer_index      = fifo_first_q[fifo_read_q][2:0] + 3'(writer_position);
   assign writer_ready      = beats_in_q[fifo_read_q] > {1'b0, writer_position[1]};
   assign writer_descriptor = buffer_beat[fifo_read_q][writer_position[1]][64*writer_position[0]+:64];
   assign writer_last       = (3'(writer_position) + 3'd1 ==
                               3'(fifo_position_q[fifo_read_q]) + fifo_count_q[fifo_read_q]);
 
   assign write_enable  = writer_busy && writer_ready;
-  assign write_address = {writer_queue, writer_index[2:0], writer_row_q};
+  assign write_address = {writer_queue, writer_index, writer_row_q};
   assign write_data    = writer_row_q ? writer_descriptor[63:32] : writer_descriptor[31:0];
 
-  assign bypass_done  = write_enable && writer_row_q;
-  assign bypass_queue = writer_queue;
-  assign bypass_index = writer_index;
-  assign bypass_data  = writer_descriptor;
+  // Beat delivery
+  // The beat that landed in the last cycle, with the two descriptors of it
+  // that belong to its fill
+  logic       delivery_slot_q;
+  logic       delivery_beat_q;
+  logic [1:0] delivery_position [2];
+  logic [2:0] delivery_end;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delivery_valid_q <= 1'b0;
+    end else begin
+      delivery_valid_q <= fill_beat_valid && !rewind_execute;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    delivery_slot_q <= beat_slot_q;
+    delivery_beat_q <= beat_number_q;
+  end
+
+  assign delivery_queue = fifo_queue_q[delivery_slot_q];
+  assign delivery_end   = 3'(fifo_position_q[delivery_slot_q]) + fifo_count_q[delivery_slot_q];
+
+  for (genvar d = 0; d < 2; d++) begin : g_delivery_descriptor
+    assign delivery_position[d] = {delivery_beat_q, d[0]};
+    assign delivery_present[d]  = delivery_valid_q &&
+                                  (delivery_position[d] >= fifo_position_q[delivery_slot_q]) &&
+                                  (3'(delivery_position[d]) < delivery_end);
+    assign delivery_index[d]    = fifo_first_q[delivery_slot_q] + 4'(delivery_position[d]);
+    assign delivery_data[d]     = buffer_beat[delivery_slot_q][delivery_beat_q][64*d+:64];
+  end
 
   logic fill_retired;
 
@@ -740,8 +785,8 @@ module bpe_desc_cache (
     logic        freed_here;
     logic [15:0] fill_q;
     logic [3:0]  free_q;
-    logic [3:0]  head_q;
-    logic [3:0]  written_q;
+    logic [4:0]  head_q;
+    logic [4:0]  written_q;
 
     assign issued_here   = fill_issue && candidate_queue_q == 4'(q);
     assign written_here  = write_enable && writer_row_q && writer_queue == 4'(q);
@@ -757,8 +802,8 @@ module bpe_desc_cache (
       end else if (rewind_execute) begin
         fill_q    <= retired_index[16*q+:16];
         free_q    <= retired_index[16*q+:4];
-        head_q    <= retired_index[16*q+:4];
-        written_q <= retired_index[16*q+:4];
+        head_q    <= retired_index[16*q+:5];
+        written_q <= retired_index[16*q+:5];
       end else begin
         if (issued_here) begin
           fill_q <= candidate_fill_after_q;
@@ -767,10 +812,10 @@ module bpe_desc_cache (
           free_q <= free_q + 4'd1;
         end
         if (consumed_here) begin
-          head_q <= head_q + 4'd1;
+          head_q <= head_q + 5'd1;
         end
         if (written_here) begin
-          written_q <= written_q + 4'd1;
+          written_q <= written_q + 5'd1;
         end
       end
     end
