@@ -214,13 +214,10 @@ module athenry_bpe #(
   logic        consume;
   logic        next_descriptor_valid;
   logic [63:0] next_descriptor;
-  logic        free_valid;
-  logic [3:0]  free_queue;
 
   // Fragment FIFO
   logic        fragment_valid;
   logic        fragment_ready;
-  logic [3:0]  fragment_queue;
   logic [31:0] fragment_address;
   logic [13:0] fragment_bytes;
   logic [15:0] fragment_port;
@@ -487,7 +484,6 @@ module athenry_bpe #(
     .next_descriptor       (next_descriptor),
     .fragment_valid        (fragment_valid),
     .fragment_ready        (fragment_ready),
-    .fragment_queue        (fragment_queue),
     .fragment_address      (fragment_address),
     .fragment_bytes        (fragment_bytes),
     .fragment_port         (fragment_port),
@@ -549,8 +545,6 @@ module athenry_bpe #(
     .consume               (consume),
     .next_descriptor_valid (next_descriptor_valid),
     .next_descriptor       (next_descriptor),
-    .free_valid            (free_valid),
-    .free_queue            (free_queue),
     .fill_request_valid    (fill_request_valid),
     .fill_request_ready    (fill_request_ready),
     .fill_request_address  (fill_request_address),
@@ -568,14 +562,11 @@ module athenry_bpe #(
     .rst_n                   (core_rst_n),
     .fragment_valid          (fragment_valid),
     .fragment_ready          (fragment_ready),
-    .fragment_queue          (fragment_queue),
     .fragment_address        (fragment_address),
     .fragment_bytes          (fragment_bytes),
     .fragment_port           (fragment_port),
     .fragment_lf             (fragment_lf),
     .fragment_end            (fragment_end),
-    .free_valid              (free_valid),
-    .free_queue              (free_queue),
     .payload_request_valid   (payload_request_valid),
     .payload_request_ready   (payload_request_ready),
     .payload_request_address (payload_request_address),

@@ -1,11 +1,12 @@
 // Descriptor cache: eight descriptors per queue in the 256x32 macro, the fill
 // engine, and the head registers and lookahead window of the scheduler
 //
-// For each queue we keep the fill index, the low four bits of the free index
-// and the low five bits of the head (the scheduler's fetch position) and
-// written indices. All of them lie within eight below the fill index, but
-// the head can run up to eight ahead of the written index when descriptors
-// come straight from fill beats, so their difference needs a sign. Fills read the
+// For each queue we keep the fill index and the low five bits of the head
+// (the scheduler's fetch position) and written indices. A slot is free once
+// the head has passed it. Both indices lie within eight below the fill
+// index, but the head can run up to eight ahead of the written index when
+// descriptors come straight from fill beats, so their difference needs a
+// sign. Fills read the
 // 32-byte block that holds the fill index into a four-beat buffer, which
 // writes one row per cycle through port 0. Port 1 loads the head register of
 // each queue and the four descriptors after the head of the queue the
@@ -34,10 +35,6 @@ module bpe_desc_cache (
   output logic         next_descriptor_valid,
   output logic [63:0]  next_descriptor,
 
-  // fetch issuer
-  input  logic         free_valid,
-  input  logic [3:0]   free_queue,
-
   // AXI master
   output logic         fill_request_valid,
   input  logic         fill_request_ready,
@@ -55,7 +52,6 @@ module bpe_desc_cache (
 
   // Per-queue indices
   logic [15:0] fill_index  [16];
-  logic [3:0]  free_low    [16];
   logic [4:0]  head_low    [16];
   logic [4:0]  written_low [16];
   logic [4:0]  cached      [16];
@@ -485,7 +481,7 @@ module bpe_desc_cache (
 
   for (genvar q = 0; q < 16; q++) begin : g_fill_wanted
     assign producer[q]    = cfg_producer[16*q+:16];
-    assign fill_wanted[q] = (producer[q] != fill_index[q]) && (4'(fill_low[q] - free_low[q]) <= 4'd4);
+    assign fill_wanted[q] = (producer[q] != fill_index[q]) && (4'(fill_low[q] - head_low[q][3:0]) <= 4'd4);
   end
 
   logic        candidate_valid_q;
@@ -782,34 +778,26 @@ module bpe_desc_cache (
     logic        issued_here;
     logic        written_here;
     logic        consumed_here;
-    logic        freed_here;
     logic [15:0] fill_q;
-    logic [3:0]  free_q;
     logic [4:0]  head_q;
     logic [4:0]  written_q;
 
     assign issued_here   = fill_issue && candidate_queue_q == 4'(q);
     assign written_here  = write_enable && writer_row_q && writer_queue == 4'(q);
     assign consumed_here = consume_q && consumed_queue_q == 4'(q);
-    assign freed_here    = free_valid && free_queue == 4'(q);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         fill_q    <= '0;
-        free_q    <= '0;
         head_q    <= '0;
         written_q <= '0;
       end else if (rewind_execute) begin
         fill_q    <= retired_index[16*q+:16];
-        free_q    <= retired_index[16*q+:4];
         head_q    <= retired_index[16*q+:5];
         written_q <= retired_index[16*q+:5];
       end else begin
         if (issued_here) begin
           fill_q <= candidate_fill_after_q;
-        end
-        if (freed_here) begin
-          free_q <= free_q + 4'd1;
         end
         if (consumed_here) begin
           head_q <= head_q + 5'd1;
@@ -821,7 +809,6 @@ module bpe_desc_cache (
     end
 
     assign fill_index[q] = fill_q;
-    assign free_low[q]   = free_q;
     assign head_low[q]   = head_q;
     assign written_low[q] = written_q;
   end

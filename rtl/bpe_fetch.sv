@@ -15,16 +15,11 @@ module bpe_fetch (
   // fragment FIFO
   input  logic         fragment_valid,
   output logic         fragment_ready,
-  input  logic [3:0]   fragment_queue,
   input  logic [31:0]  fragment_address,
   input  logic [13:0]  fragment_bytes,
   input  logic [15:0]  fragment_port,
   input  logic         fragment_lf,
   input  logic         fragment_end,
-
-  // descriptor cache
-  output logic         free_valid,
-  output logic [3:0]   free_queue,
 
   // AXI master
   output logic         payload_request_valid,
@@ -61,7 +56,6 @@ module bpe_fetch (
 
   // Fragment FIFO, head at entry 0
   logic        entry_valid_q   [DEPTH];
-  logic [3:0]  entry_queue_q   [DEPTH];
   logic [31:0] entry_address_q [DEPTH];
   logic [13:0] entry_left_q    [DEPTH];
   logic [13:0] entry_pli_q     [DEPTH];
@@ -168,9 +162,6 @@ module bpe_fetch (
   assign realign_cmd_lf        = entry_lf_q[0];
   assign realign_cmd_frame_end = rest_fits;
 
-  assign free_valid = head_empty || (issue && rest_fits && entry_lf_q[0]);
-  assign free_queue = entry_queue_q[0];
-
   assign ring_reserve_pointer = reserve_q;
 
   // Grant state
@@ -242,7 +233,6 @@ module bpe_fetch (
 
     always_ff @(posedge clk) begin
       if (load_here) begin
-        entry_queue_q[e]   <= fragment_queue;
         entry_address_q[e] <= fragment_address;
         entry_left_q[e]    <= fragment_bytes;
         entry_pli_q[e]     <= fragment_bytes;
@@ -251,7 +241,6 @@ module bpe_fetch (
         entry_end_q[e]     <= fragment_end;
         entry_header_q[e]  <= 1'b1;
       end else if (shift_here) begin
-        entry_queue_q[e]   <= entry_queue_q[NEXT];
         entry_address_q[e] <= entry_address_q[NEXT];
         entry_left_q[e]    <= entry_left_q[NEXT];
         entry_pli_q[e]     <= entry_pli_q[NEXT];

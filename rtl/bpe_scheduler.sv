@@ -69,7 +69,6 @@ module bpe_scheduler (
   // fragment FIFO of the fetch issuer
   output logic         fragment_valid,
   input  logic         fragment_ready,
-  output logic [3:0]   fragment_queue,
   output logic [31:0]  fragment_address,
   output logic [13:0]  fragment_bytes,
   output logic [15:0]  fragment_port,
@@ -273,7 +272,6 @@ module bpe_scheduler (
 
   // Fragment FIFO entry
   assign fragment_valid   = finish || skip || send;
-  assign fragment_queue   = queue_q;
   assign fragment_address = buffer_address + 32'(offset_q);
   assign fragment_bytes   = (skip || finish) ? 14'd0 : fragment_size;
   assign fragment_port    = port;
