@@ -12,7 +12,7 @@
 // each queue and the four descriptors after the head of the queue the
 // scheduler is working on, two rows per descriptor and one descriptor every
 // two cycles. Each fill beat is also offered to the head registers and the
-// window in the cycle after it lands, both descriptors at once and ahead of
+// window as it lands in the buffer, both descriptors at once and ahead of
 // its row writes.
 
 module bpe_desc_cache (
@@ -125,7 +125,6 @@ module bpe_desc_cache (
   logic        load_to_head;
   logic        load_to_window;
 
-  logic        delivery_valid_q;
   logic [1:0]  delivery_present;
   logic [3:0]  delivery_queue;
   logic [3:0]  delivery_index [2];
@@ -429,8 +428,11 @@ module bpe_desc_cache (
   // Window entries
   // A port 1 load reads only written rows and a fill beat comes before its
   // rows are written, so the three descriptors that can land in one cycle
-  // have different indices. The window empties when the scheduler turns to
-  // another queue.
+  // have different indices. A load that goes to the head can still share
+  // its entry number with a beat descriptor four further on, so the data
+  // select follows the window decision and not just the landing load. A fill starts at a block of four, so the first
+  // descriptor of a beat has an even index. The window empties when the
+  // scheduler turns to another queue.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_valid_q <= '0;
@@ -451,23 +453,14 @@ module bpe_desc_cache (
 
   for (genvar e = 0; e < 4; e++) begin : g_window
     logic from_load;
-    logic from_first;
 
-    assign from_load      = load_done && load_index[1:0] == 2'(e);
-    assign from_first     = delivery_index[0][1:0] == 2'(e);
+    assign from_load      = load_to_window && load_index[1:0] == 2'(e);
     assign window_load[e] = (load_to_window && load_index[1:0] == 2'(e)) ||
-                            (delivery_to_window[0] && delivery_index[0][1:0] == 2'(e)) ||
-                            (delivery_to_window[1] && delivery_index[1][1:0] == 2'(e));
+                            (delivery_to_window[e%2] && delivery_index[e%2][1:0] == 2'(e));
 
     always_ff @(posedge clk) begin
       if (window_load[e]) begin
-        if (from_load) begin
-          window_data_q[e] <= load_data;
-        end else if (from_first) begin
-          window_data_q[e] <= delivery_data[0];
-        end else begin
-          window_data_q[e] <= delivery_data[1];
-        end
+        window_data_q[e] <= from_load ? load_data : delivery_data[e%2];
       end
     end
   end
@@ -657,36 +650,20 @@ module bpe_desc_cache (
   assign write_data    = writer_row_q ? writer_descriptor[63:32] : writer_descriptor[31:0];
 
   // Beat delivery
-  // The beat that landed in the last cycle, with the two descriptors of it
-  // that belong to its fill
-  logic       delivery_slot_q;
-  logic       delivery_beat_q;
+  // The two descriptors of the landing beat that belong to its fill
   logic [1:0] delivery_position [2];
   logic [2:0] delivery_end;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      delivery_valid_q <= 1'b0;
-    end else begin
-      delivery_valid_q <= fill_beat_valid && !rewind_execute;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    delivery_slot_q <= beat_slot_q;
-    delivery_beat_q <= beat_number_q;
-  end
-
-  assign delivery_queue = fifo_queue_q[delivery_slot_q];
-  assign delivery_end   = 3'(fifo_position_q[delivery_slot_q]) + fifo_count_q[delivery_slot_q];
+  assign delivery_queue = fifo_queue_q[beat_slot_q];
+  assign delivery_end   = 3'(fifo_position_q[beat_slot_q]) + fifo_count_q[beat_slot_q];
 
   for (genvar d = 0; d < 2; d++) begin : g_delivery_descriptor
-    assign delivery_position[d] = {delivery_beat_q, d[0]};
-    assign delivery_present[d]  = delivery_valid_q &&
-                                  (delivery_position[d] >= fifo_position_q[delivery_slot_q]) &&
+    assign delivery_position[d] = {beat_number_q, d[0]};
+    assign delivery_present[d]  = fill_beat_valid &&
+                                  (delivery_position[d] >= fifo_position_q[beat_slot_q]) &&
                                   (3'(delivery_position[d]) < delivery_end);
-    assign delivery_index[d]    = fifo_first_q[delivery_slot_q] + 4'(delivery_position[d]);
-    assign delivery_data[d]     = buffer_beat[delivery_slot_q][delivery_beat_q][64*d+:64];
+    assign delivery_index[d]    = fifo_first_q[beat_slot_q] + 4'(delivery_position[d]);
+    assign delivery_data[d]     = fill_beat_data[64*d+:64];
   end
 
   logic fill_retired;
