@@ -6,14 +6,13 @@
 // the head has passed it. Both indices lie within eight below the fill
 // index, but the head can run up to eight ahead of the written index when
 // descriptors come straight from fill beats, so their difference needs a
-// sign. Fills read the
-// 32-byte block that holds the fill index into a four-beat buffer, which
-// writes one row per cycle through port 0. Port 1 loads the head register of
-// each queue and the four descriptors after the head of the queue the
-// scheduler is working on, two rows per descriptor and one descriptor every
-// two cycles. Each fill beat is also offered to the head registers and the
-// window as it lands in the buffer, both descriptors at once and ahead of
-// its row writes.
+// sign. Fills read the 32-byte block that holds the fill index into a
+// four-beat buffer, which writes one row per cycle through port 0. Port 1
+// loads the head register of each queue and the four descriptors after the
+// head of the queue the scheduler is working on, two rows per descriptor and
+// one descriptor every two cycles. Each fill beat is also offered to the head
+// registers and the window as it lands in the buffer, both descriptors at
+// once and ahead of its row writes.
 
 module bpe_desc_cache (
   input  logic         clk,
@@ -178,7 +177,8 @@ module bpe_desc_cache (
   // One head register is written per cycle: the consume moves the window
   // entry after the head into the head, else a port 1 load, else a fill
   // beat. A descriptor that loses is read again later. The data selects use
-  // only flops (a load completes, a move is due), so that the late delivery
+  // only flops (a load completes, a move is due), apart from the choice
+  // between the two descriptors of a beat, so that the late delivery
   // decision drives just the gate enables and not the wide muxes.
   logic        head_write;
   logic [3:0]  head_write_queue;
@@ -381,8 +381,8 @@ module bpe_desc_cache (
   assign load_data  = {read_data, row0_data_q};
 
   // Loading flags
-  // A window load that lands after the head has passed its index is dropped,
-  // and its entry waits until then.
+  // A window load whose index the head passes before it lands is dropped.
+  // Its entry is not loaded again until then.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_loading_q   <= '0;
