@@ -164,12 +164,18 @@ module bpe_desc_cache (
                           wants_window(load_queue, load_index, current_queue, current_head_index, window_own,
                                        consume_q, window_valid_q);
 
+  // A beat descriptor gives way to a port 1 load that lands with the same
+  // entry number, whether the load goes to the window or not, so that the
+  // window data select needs only flops. The descriptor is read again later.
+  logic [1:0] load_same_entry;
+
   for (genvar d = 0; d < 2; d++) begin : g_delivery
+    assign load_same_entry[d]    = load_done && (load_index[1:0] == delivery_index[d][1:0]);
     assign delivery_to_head[d]   = delivery_present[d] && delivery_allowed &&
                                    wants_head(delivery_queue, delivery_index[d], current_queue, current_head_index,
                                               current_head_valid, head_low[delivery_queue][3:0],
                                               head_valid_q[delivery_queue]);
-    assign delivery_to_window[d] = delivery_present[d] && delivery_allowed && current_active &&
+    assign delivery_to_window[d] = delivery_present[d] && delivery_allowed && current_active && !load_same_entry[d] &&
                                    wants_window(delivery_queue, delivery_index[d], current_queue, current_head_index,
                                                 window_own, consume_q, window_valid_q);
   end
@@ -177,8 +183,8 @@ module bpe_desc_cache (
   // One head register is written per cycle: the consume moves the window
   // entry after the head into the head, else a port 1 load, else a fill
   // beat. A descriptor that loses is read again later. The data selects use
-  // only flops (a load completes, a move is due), apart from the choice
-  // between the two descriptors of a beat, so that the late delivery
+  // only flops (a load completes, a move is due, the parity of the head
+  // index picks the descriptor of a beat), so that the late delivery
   // decision drives just the gate enables and not the wide muxes.
   logic        head_write;
   logic [3:0]  head_write_queue;
@@ -186,11 +192,13 @@ module bpe_desc_cache (
   logic        move_next;
   logic        head_from_load;
   logic        head_from_delivery;
+  logic        delivery_head_odd;
 
   assign move_next        = consume_q && window_own && window_valid_q[moved_entry];
   assign head_from_load   = !move_next && load_to_head;
   assign head_from_delivery = !move_next && !load_done && (delivery_to_head != 2'b00);
   assign head_write         = move_next || head_from_load || head_from_delivery;
+  assign delivery_head_odd  = head_low[delivery_queue][0] ^ (consume_q && delivery_queue == consumed_queue_q);
 
   always_comb begin
     if (move_next) begin
@@ -201,7 +209,7 @@ module bpe_desc_cache (
       head_write_data  = load_data;
     end else begin
       head_write_queue = delivery_queue;
-      head_write_data  = delivery_to_head[0] ? delivery_data[0] : delivery_data[1];
+      head_write_data  = delivery_data[delivery_head_odd];
     end
   end
 
@@ -428,9 +436,7 @@ module bpe_desc_cache (
   // Window entries
   // A port 1 load reads only written rows and a fill beat comes before its
   // rows are written, so the three descriptors that can land in one cycle
-  // have different indices. A load that goes to the head can still share
-  // its entry number with a beat descriptor four further on, so the data
-  // select follows the window decision and not just the landing load. A fill starts at a block of four, so the first
+  // have different indices. A fill starts at a block of four, so the first
   // descriptor of a beat has an even index. The window empties when the
   // scheduler turns to another queue.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -454,7 +460,7 @@ module bpe_desc_cache (
   for (genvar e = 0; e < 4; e++) begin : g_window
     logic from_load;
 
-    assign from_load      = load_to_window && load_index[1:0] == 2'(e);
+    assign from_load      = load_done && load_index[1:0] == 2'(e);
     assign window_load[e] = (load_to_window && load_index[1:0] == 2'(e)) ||
                             (delivery_to_window[e%2] && delivery_index[e%2][1:0] == 2'(e));
 
