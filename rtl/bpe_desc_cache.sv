@@ -634,7 +634,10 @@ module bpe_desc_cache (
   logic [1:0]  writer_position;
   logic        writer_row_q;
   logic [3:0]  writer_queue;
-  logic [2:0]  writer_index;
+  // The writer's index counts modulo 16 but addresses one of eight slots.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0]  writer_index;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        writer_ready;
   logic        writer_last;
   logic        write_enable;
@@ -645,14 +648,14 @@ module bpe_desc_cache (
   assign writer_busy       = (fills_active_q != 2'd0);
   assign writer_position   = fifo_position_q[fifo_read_q] + writer_progress_q;
   assign writer_queue      = fifo_queue_q[fifo_read_q];
-  assign writer_index      = fifo_first_q[fifo_read_q][2:0] + 3'(writer_position);
+  assign writer_index      = fifo_first_q[fifo_read_q] + 4'(writer_position);
   assign writer_ready      = beats_in_q[fifo_read_q] > {1'b0, writer_position[1]};
   assign writer_descriptor = buffer_beat[fifo_read_q][writer_position[1]][64*writer_position[0]+:64];
   assign writer_last       = (3'(writer_position) + 3'd1 ==
                               3'(fifo_position_q[fifo_read_q]) + fifo_count_q[fifo_read_q]);
 
   assign write_enable  = writer_busy && writer_ready;
-  assign write_address = {writer_queue, writer_index, writer_row_q};
+  assign write_address = {writer_queue, writer_index[2:0], writer_row_q};
   assign write_data    = writer_row_q ? writer_descriptor[63:32] : writer_descriptor[31:0];
 
   // Beat delivery
