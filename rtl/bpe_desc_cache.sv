@@ -1,15 +1,18 @@
 // Descriptor cache: eight descriptors per queue in the 256x32 macro, the fill
-// engine, and the head and next registers of the scheduler
+// engine, and the head registers and lookahead window of the scheduler
 //
-// For each queue we keep the fill index and the low four bits of the free,
-// head (the scheduler's fetch position) and written indices, which is enough
-// because all of them lie within eight below the fill index. Fills read the
-// 32-byte block that holds the fill index into a four-beat buffer, which
-// writes one row per cycle through port 0. Port 1
-// loads the head register of each queue and the next register of the queue
-// the scheduler is working on, two rows per descriptor. A descriptor whose
-// second row is being written goes straight into a head or next register
-// that waits for it.
+// For each queue we keep the fill index and the low five bits of the head
+// (the scheduler's fetch position) and written indices. A slot is free once
+// the head has passed it. Both indices lie within eight below the fill
+// index, but the head can run up to eight ahead of the written index when
+// descriptors come straight from fill beats, so their difference needs a
+// sign. Fills read the 32-byte block that holds the fill index into a
+// four-beat buffer, which writes one row per cycle through port 0. Port 1
+// loads the head register of each queue and the four descriptors after the
+// head of the queue the scheduler is working on, two rows per descriptor and
+// one descriptor every two cycles. Each fill beat is also offered to the head
+// registers and the window as it lands in the buffer, both descriptors at
+// once and ahead of its row writes.
 
 module bpe_desc_cache (
   input  logic         clk,
@@ -31,10 +34,6 @@ module bpe_desc_cache (
   output logic         next_descriptor_valid,
   output logic [63:0]  next_descriptor,
 
-  // fetch issuer
-  input  logic         free_valid,
-  input  logic [3:0]   free_queue,
-
   // AXI master
   output logic         fill_request_valid,
   input  logic         fill_request_ready,
@@ -52,36 +51,33 @@ module bpe_desc_cache (
 
   // Per-queue indices
   logic [15:0] fill_index  [16];
-  logic [3:0]  free_low    [16];
-  logic [3:0]  head_low    [16];
-  logic [3:0]  written_low [16];
-  logic [3:0]  cached      [16];
+  logic [4:0]  head_low    [16];
+  logic [4:0]  written_low [16];
+  logic [4:0]  cached      [16];
   logic [3:0]  fill_low    [16];
   logic [15:0] available;
-  logic [15:0] second_available;
 
 
   for (genvar q = 0; q < 16; q++) begin : g_index
     assign fill_low[q]         = fill_index[q][3:0];
     assign cached[q]           = written_low[q] - head_low[q];
-    assign available[q]        = cached[q] != 4'd0;
-    assign second_available[q] = cached[q] > 4'd1;
+    assign available[q]        = !cached[q][4] && (cached[q] != 5'd0);
   end
 
-  // Head and next registers
+  // Head registers and lookahead window
   logic [15:0] head_valid_q;
   logic [63:0] head_data [16];
   logic [15:0] head_loading_q;
-  logic        next_valid_q;
-  logic [3:0]  next_queue_q;
-  logic        next_held;
-  logic [63:0] next_data_q;
-  logic        next_loading_q;
+  logic [3:0]  window_valid_q;
+  logic [3:0]  window_loading_q;
+  logic [63:0] window_data_q [4];
+  logic [3:0]  window_queue_q;
+  logic        window_own;
+  logic [3:0]  window_load;
 
   // The scheduler's consume is registered here, because it comes late in the
-  // scheduler's fit cycle. Until the head and next registers have moved, in
-  // the cycle after, neither the consumed head nor the next register is
-  // offered again.
+  // scheduler's fit cycle. Until the head register has moved, in the cycle
+  // after, the consumed head is not offered again.
   logic       consume_q;
   logic [3:0] consumed_queue_q;
 
@@ -100,16 +96,24 @@ module bpe_desc_cache (
   assign head_valid      = head_valid_q[select_queue] && !(consume_q && select_queue == consumed_queue_q);
   assign head_descriptor = head_data[select_queue];
 
-  assign next_held       = next_valid_q && (next_queue_q == current_queue);
-  assign next_descriptor_valid = next_held && !consume_q;
-  assign next_descriptor = next_data_q;
-
   // Head of the current queue after the consume that lands this cycle
   logic [3:0]  current_head_index;
   logic        current_head_valid;
+  logic [3:0]  next_index;
+  logic [1:0]  moved_entry;
 
-  assign current_head_index = head_low[current_queue] + 4'(consume_q);
-  assign current_head_valid = consume_q ? next_held : head_valid_q[current_queue];
+  assign current_head_index = head_low[current_queue][3:0] + 4'(consume_q);
+  assign next_index         = current_head_index + 4'd1;
+  assign moved_entry        = current_head_index[1:0];
+  assign window_own         = (window_queue_q == current_queue);
+  assign current_head_valid = consume_q ? (window_own && window_valid_q[moved_entry]) : head_valid_q[current_queue];
+
+  // The window holds descriptors head + 1 to head + 4 of the current queue,
+  // each in the entry given by its index modulo 4. The entry after the head
+  // is offered as the next descriptor even in the cycle of a consume, so the
+  // scheduler can consume in every cycle.
+  assign next_descriptor_valid = window_own && window_valid_q[next_index[1:0]];
+  assign next_descriptor       = window_data_q[next_index[1:0]];
 
   // Delivery of a descriptor that arrives from port 1 or from the fill buffer
   // to the register that waits for it
@@ -118,14 +122,14 @@ module bpe_desc_cache (
   logic [3:0]  load_index;
   logic [63:0] load_data;
   logic        load_to_head;
-  logic        load_to_next;
+  logic        load_to_window;
 
-  logic        bypass_done;
-  logic [3:0]  bypass_queue;
-  logic [3:0]  bypass_index;
-  logic [63:0] bypass_data;
-  logic        bypass_to_head;
-  logic        bypass_to_next;
+  logic [1:0]  delivery_present;
+  logic [3:0]  delivery_queue;
+  logic [3:0]  delivery_index [2];
+  logic [63:0] delivery_data  [2];
+  logic [1:0]  delivery_to_head;
+  logic [1:0]  delivery_to_window;
 
   function automatic logic wants_head(logic [3:0] queue, logic [3:0] index, logic [3:0] current,
                                       logic [3:0] current_index, logic current_valid,
@@ -136,55 +140,76 @@ module bpe_desc_cache (
     return !queue_valid && (index == queue_index);
   endfunction
 
-  logic bypass_allowed;
+  // A window entry takes index i when i is one to four after the current
+  // head and the entry is free, or is being moved to the head this cycle.
+  function automatic logic wants_window(logic [3:0] queue, logic [3:0] index, logic [3:0] current,
+                                        logic [3:0] current_index, logic own, logic moving,
+                                        logic [3:0] valid);
+    logic [3:0] distance;
+    logic       entry_free;
+    distance   = index - current_index;
+    entry_free = !valid[index[1:0]] || (moving && index[1:0] == current_index[1:0]);
+    return own && (queue == current) && (distance != 4'd0) && (distance <= 4'd4) && entry_free;
+  endfunction
 
-  assign bypass_allowed = !rewind_request || (current_active && bypass_queue == current_queue);
+  logic delivery_allowed;
+
+  assign delivery_allowed = !rewind_request || (current_active && delivery_queue == current_queue);
 
   assign load_to_head = load_done && wants_head(load_queue, load_index, current_queue, current_head_index,
                                                 current_head_valid,
-                                                head_low[load_queue],
+                                                head_low[load_queue][3:0],
                                                 head_valid_q[load_queue]);
-  assign load_to_next = load_done && current_active && (load_queue == current_queue) &&
-                        (load_index == current_head_index + 4'd1) && (consume_q || !next_held);
+  assign load_to_window = load_done && current_active &&
+                          wants_window(load_queue, load_index, current_queue, current_head_index, window_own,
+                                       consume_q, window_valid_q);
 
-  assign bypass_to_head = bypass_done && bypass_allowed && wants_head(bypass_queue, bypass_index, current_queue, current_head_index,
-                                                    current_head_valid,
-                                                    head_low[bypass_queue],
-                                                    head_valid_q[bypass_queue]);
-  assign bypass_to_next = bypass_done && bypass_allowed && current_active && (bypass_queue == current_queue) &&
-                          (bypass_index == current_head_index + 4'd1) && (consume_q || !next_held);
+  // A beat descriptor gives way to a port 1 load that lands with the same
+  // entry number, whether the load goes to the window or not, so that the
+  // window data select needs only flops. The descriptor is read again later.
+  logic [1:0] load_same_entry;
 
-  // One head register is written per cycle: the consume moves the next
-  // register into the head, else a port 1 load, else the fill buffer. A
-  // descriptor that loses is read again later. The data selects use only
-  // flops (a load completes, a move is due), so that the late delivery
+  for (genvar d = 0; d < 2; d++) begin : g_delivery
+    assign load_same_entry[d]    = load_done && (load_index[1:0] == delivery_index[d][1:0]);
+    assign delivery_to_head[d]   = delivery_present[d] && delivery_allowed &&
+                                   wants_head(delivery_queue, delivery_index[d], current_queue, current_head_index,
+                                              current_head_valid, head_low[delivery_queue][3:0],
+                                              head_valid_q[delivery_queue]);
+    assign delivery_to_window[d] = delivery_present[d] && delivery_allowed && current_active && !load_same_entry[d] &&
+                                   wants_window(delivery_queue, delivery_index[d], current_queue, current_head_index,
+                                                window_own, consume_q, window_valid_q);
+  end
+
+  // One head register is written per cycle: the consume moves the window
+  // entry after the head into the head, else a port 1 load, else a fill
+  // beat. A descriptor that loses is read again later. The data selects use
+  // only flops (a load completes, a move is due, the parity of the head
+  // index picks the descriptor of a beat), so that the late delivery
   // decision drives just the gate enables and not the wide muxes.
   logic        head_write;
   logic [3:0]  head_write_queue;
   logic [63:0] head_write_data;
   logic        move_next;
   logic        head_from_load;
-  logic        head_from_bypass;
+  logic        head_from_delivery;
+  logic        delivery_head_odd;
 
-  assign move_next        = consume_q && next_held;
+  assign move_next        = consume_q && window_own && window_valid_q[moved_entry];
   assign head_from_load   = !move_next && load_to_head;
-  assign head_from_bypass = !move_next && !load_done && bypass_to_head;
-  assign head_write       = move_next || head_from_load || head_from_bypass;
-
-  logic next_write;
-
-  assign next_write = load_to_next || (!load_done && bypass_to_next);
+  assign head_from_delivery = !move_next && !load_done && (delivery_to_head != 2'b00);
+  assign head_write         = move_next || head_from_load || head_from_delivery;
+  assign delivery_head_odd  = head_low[delivery_queue][0] ^ (consume_q && delivery_queue == consumed_queue_q);
 
   always_comb begin
     if (move_next) begin
       head_write_queue = consumed_queue_q;
-      head_write_data  = next_data_q;
+      head_write_data  = window_data_q[moved_entry];
     end else if (load_done) begin
       head_write_queue = load_queue;
       head_write_data  = load_data;
     end else begin
-      head_write_queue = bypass_queue;
-      head_write_data  = bypass_data;
+      head_write_queue = delivery_queue;
+      head_write_data  = delivery_data[delivery_head_odd];
     end
   end
 
@@ -218,33 +243,46 @@ module bpe_desc_cache (
 
   logic        stage_valid_q [3];
   logic        stage_row_q   [3];
-  logic        stage_next_q  [3];
+  logic        stage_window_q [3];
   logic [3:0]  stage_queue_q [3];
   logic [3:0]  stage_index_q [3];
   logic [31:0] row0_data_q;
 
   logic        start_load;
-  logic        start_next;
+  logic        start_window;
   logic [3:0]  start_queue;
   logic [3:0]  start_index;
 
-  // Candidates: the current queue's head, its next descriptor, then the other
-  // heads in turn
+  // Candidates: the current queue's head, the first missing descriptor of its
+  // window, then the other heads in turn
   logic [15:0] head_wanted;
   logic [3:0]  turn_q;
   logic        other_found;
   logic [3:0]  other_queue;
   logic        current_head_wanted;
-  logic        current_next_wanted;
+  logic        window_wanted;
+  logic [3:0]  window_index;
+  logic [4:0]  current_cached;
 
   for (genvar q = 0; q < 16; q++) begin : g_wanted
     assign head_wanted[q] = !head_valid_q[q] && !head_loading_q[q] && available[q];
   end
 
   assign current_head_wanted = current_active && head_wanted[current_queue];
-  assign current_next_wanted = current_active && !next_held && !next_loading_q &&
-                               second_available[current_queue] &&
-                               (head_valid_q[current_queue] || head_loading_q[current_queue]);
+  assign current_cached      = written_low[current_queue] - head_low[current_queue] - 5'(consume_q);
+
+  always_comb begin
+    window_wanted = 1'b0;
+    window_index  = next_index;
+    for (int distance = 4; distance >= 1; distance--) begin
+      if (!current_cached[4] && 5'(distance) < current_cached &&
+          !(window_own && window_valid_q[2'(current_head_index + 4'(distance))]) &&
+          !window_loading_q[2'(current_head_index + 4'(distance))]) begin
+        window_wanted = current_active;
+        window_index  = current_head_index + 4'(distance);
+      end
+    end
+  end
 
   // Round robin: the first wanted queue at or after the turn, else the
   // first wanted queue, through a log-depth priority select
@@ -275,24 +313,24 @@ module bpe_desc_cache (
   // slots that are already freed and refilled, but the grant whose burst
   // runs must get its descriptors or underrun.
   always_comb begin
-    start_load  = 1'b0;
-    start_next  = 1'b0;
-    start_queue = other_queue;
+    start_load   = 1'b0;
+    start_window = 1'b0;
+    start_queue  = other_queue;
     if (!(stage_valid_q[0] && !stage_row_q[0]) && !rewind_execute) begin
       if (current_head_wanted) begin
         start_load  = 1'b1;
         start_queue = current_queue;
-      end else if (current_next_wanted) begin
-        start_load  = 1'b1;
-        start_next  = 1'b1;
-        start_queue = current_queue;
+      end else if (window_wanted) begin
+        start_load   = 1'b1;
+        start_window = 1'b1;
+        start_queue  = current_queue;
       end else if (other_found && !rewind_request) begin
         start_load  = 1'b1;
       end
     end
   end
 
-  assign start_index = head_low[start_queue] + 4'(start_next);
+  assign start_index = start_window ? window_index : head_low[start_queue][3:0];
 
   always_comb begin
     read_enable  = 1'b0;
@@ -315,7 +353,7 @@ module bpe_desc_cache (
       stage_valid_q[0] <= read_enable && !rewind_execute;
       stage_valid_q[1] <= stage_valid_q[0] && !rewind_execute;
       stage_valid_q[2] <= stage_valid_q[1] && !rewind_execute;
-      if (start_load && !start_next && start_queue != current_queue) begin
+      if (start_load && !start_window && start_queue != current_queue) begin
         turn_q <= start_queue + 4'd1;
       end
     end
@@ -324,18 +362,18 @@ module bpe_desc_cache (
   always_ff @(posedge clk) begin
     if (stage_valid_q[0] && !stage_row_q[0]) begin
       stage_row_q[0]   <= 1'b1;
-      stage_next_q[0]  <= stage_next_q[0];
+      stage_window_q[0] <= stage_window_q[0];
       stage_queue_q[0] <= stage_queue_q[0];
       stage_index_q[0] <= stage_index_q[0];
     end else begin
       stage_row_q[0]   <= 1'b0;
-      stage_next_q[0]  <= start_next;
+      stage_window_q[0] <= start_window;
       stage_queue_q[0] <= start_queue;
       stage_index_q[0] <= start_index;
     end
     for (int k = 1; k < 3; k++) begin
       stage_row_q[k]   <= stage_row_q[k-1];
-      stage_next_q[k]  <= stage_next_q[k-1];
+      stage_window_q[k] <= stage_window_q[k-1];
       stage_queue_q[k] <= stage_queue_q[k-1];
       stage_index_q[k] <= stage_index_q[k-1];
     end
@@ -351,37 +389,39 @@ module bpe_desc_cache (
   assign load_data  = {read_data, row0_data_q};
 
   // Loading flags
+  // A window load whose index the head passes before it lands is dropped.
+  // Its entry is not loaded again until then.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_loading_q <= '0;
-      next_loading_q <= 1'b0;
+      head_loading_q   <= '0;
+      window_loading_q <= '0;
     end else if (rewind_execute) begin
-      head_loading_q <= '0;
-      next_loading_q <= 1'b0;
+      head_loading_q   <= '0;
+      window_loading_q <= '0;
     end else begin
       for (int q = 0; q < 16; q++) begin
-        if (start_load && !start_next && start_queue == 4'(q)) begin
+        if (start_load && !start_window && start_queue == 4'(q)) begin
           head_loading_q[q] <= 1'b1;
-        end else if (load_done && !stage_next_q[2] && load_queue == 4'(q)) begin
+        end else if (load_done && !stage_window_q[2] && load_queue == 4'(q)) begin
           head_loading_q[q] <= 1'b0;
         end
       end
-      if (start_load && start_next) begin
-        next_loading_q <= 1'b1;
-      end else if (load_done && stage_next_q[2]) begin
-        next_loading_q <= 1'b0;
+      for (int e = 0; e < 4; e++) begin
+        if (start_load && start_window && start_index[1:0] == 2'(e)) begin
+          window_loading_q[e] <= 1'b1;
+        end else if (load_done && stage_window_q[2] && load_index[1:0] == 2'(e)) begin
+          window_loading_q[e] <= 1'b0;
+        end
       end
     end
   end
 
-  // Head and next valid bits
+  // Head valid bits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid_q <= '0;
-      next_valid_q <= 1'b0;
     end else if (rewind_execute) begin
       head_valid_q <= '0;
-      next_valid_q <= 1'b0;
     end else begin
       for (int q = 0; q < 16; q++) begin
         if (head_write && head_write_queue == 4'(q)) begin
@@ -390,18 +430,44 @@ module bpe_desc_cache (
           head_valid_q[q] <= 1'b0;
         end
       end
-      if (next_write) begin
-        next_valid_q <= 1'b1;
-      end else if (consume_q) begin
-        next_valid_q <= 1'b0;
+    end
+  end
+
+  // Window entries
+  // A port 1 load reads only written rows and a fill beat comes before its
+  // rows are written, so the three descriptors that can land in one cycle
+  // have different indices. A fill starts at a block of four, so the first
+  // descriptor of a beat has an even index. The window empties when the
+  // scheduler turns to another queue.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_valid_q <= '0;
+      window_queue_q <= '0;
+    end else begin
+      window_queue_q <= current_queue;
+      for (int e = 0; e < 4; e++) begin
+        if (rewind_execute || !window_own) begin
+          window_valid_q[e] <= 1'b0;
+        end else if (window_load[e]) begin
+          window_valid_q[e] <= 1'b1;
+        end else if (consume_q && moved_entry == 2'(e)) begin
+          window_valid_q[e] <= 1'b0;
+        end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (next_write) begin
-      next_data_q  <= load_done ? load_data : bypass_data;
-      next_queue_q <= load_done ? load_queue : bypass_queue;
+  for (genvar e = 0; e < 4; e++) begin : g_window
+    logic from_load;
+
+    assign from_load      = load_done && load_index[1:0] == 2'(e);
+    assign window_load[e] = (load_to_window && load_index[1:0] == 2'(e)) ||
+                            (delivery_to_window[e%2] && delivery_index[e%2][1:0] == 2'(e));
+
+    always_ff @(posedge clk) begin
+      if (window_load[e]) begin
+        window_data_q[e] <= from_load ? load_data : delivery_data[e%2];
+      end
     end
   end
 
@@ -414,7 +480,7 @@ module bpe_desc_cache (
 
   for (genvar q = 0; q < 16; q++) begin : g_fill_wanted
     assign producer[q]    = cfg_producer[16*q+:16];
-    assign fill_wanted[q] = (producer[q] != fill_index[q]) && (4'(fill_low[q] - free_low[q]) <= 4'd4);
+    assign fill_wanted[q] = (producer[q] != fill_index[q]) && (4'(fill_low[q] - head_low[q][3:0]) <= 4'd4);
   end
 
   logic        candidate_valid_q;
@@ -568,7 +634,10 @@ module bpe_desc_cache (
   logic [1:0]  writer_position;
   logic        writer_row_q;
   logic [3:0]  writer_queue;
+  // The writer's index counts modulo 16 but addresses one of eight slots.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0]  writer_index;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        writer_ready;
   logic        writer_last;
   logic        write_enable;
@@ -595,10 +664,22 @@ module bpe_desc_cache (
   assign write_address = {writer_queue, writer_index[2:0], writer_row_q};
   assign write_data    = writer_row_q ? writer_descriptor[63:32] : writer_descriptor[31:0];
 
-  assign bypass_done  = write_enable && writer_row_q;
-  assign bypass_queue = writer_queue;
-  assign bypass_index = writer_index;
-  assign bypass_data  = writer_descriptor;
+  // Beat delivery
+  // The two descriptors of the landing beat that belong to its fill
+  logic [1:0] delivery_position [2];
+  logic [2:0] delivery_end;
+
+  assign delivery_queue = fifo_queue_q[beat_slot_q];
+  assign delivery_end   = 3'(fifo_position_q[beat_slot_q]) + fifo_count_q[beat_slot_q];
+
+  for (genvar d = 0; d < 2; d++) begin : g_delivery_descriptor
+    assign delivery_position[d] = {beat_number_q, d[0]};
+    assign delivery_present[d]  = fill_beat_valid &&
+                                  (delivery_position[d] >= fifo_position_q[beat_slot_q]) &&
+                                  (3'(delivery_position[d]) < delivery_end);
+    assign delivery_index[d]    = fifo_first_q[beat_slot_q] + 4'(delivery_position[d]);
+    assign delivery_data[d]     = fill_beat_data[64*d+:64];
+  end
 
   logic fill_retired;
 
@@ -689,46 +770,37 @@ module bpe_desc_cache (
     logic        issued_here;
     logic        written_here;
     logic        consumed_here;
-    logic        freed_here;
     logic [15:0] fill_q;
-    logic [3:0]  free_q;
-    logic [3:0]  head_q;
-    logic [3:0]  written_q;
+    logic [4:0]  head_q;
+    logic [4:0]  written_q;
 
     assign issued_here   = fill_issue && candidate_queue_q == 4'(q);
     assign written_here  = write_enable && writer_row_q && writer_queue == 4'(q);
     assign consumed_here = consume_q && consumed_queue_q == 4'(q);
-    assign freed_here    = free_valid && free_queue == 4'(q);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         fill_q    <= '0;
-        free_q    <= '0;
         head_q    <= '0;
         written_q <= '0;
       end else if (rewind_execute) begin
         fill_q    <= retired_index[16*q+:16];
-        free_q    <= retired_index[16*q+:4];
-        head_q    <= retired_index[16*q+:4];
-        written_q <= retired_index[16*q+:4];
+        head_q    <= retired_index[16*q+:5];
+        written_q <= retired_index[16*q+:5];
       end else begin
         if (issued_here) begin
           fill_q <= candidate_fill_after_q;
         end
-        if (freed_here) begin
-          free_q <= free_q + 4'd1;
-        end
         if (consumed_here) begin
-          head_q <= head_q + 4'd1;
+          head_q <= head_q + 5'd1;
         end
         if (written_here) begin
-          written_q <= written_q + 4'd1;
+          written_q <= written_q + 5'd1;
         end
       end
     end
 
     assign fill_index[q] = fill_q;
-    assign free_low[q]   = free_q;
     assign head_low[q]   = head_q;
     assign written_low[q] = written_q;
   end
