@@ -502,6 +502,7 @@ module bpe_desc_cache (
   logic [3:0]  pick_queue;
   logic        pick_valid_q;
   logic [3:0]  pick_queue_q;
+  logic [15:0] pick_select_q;
 
   assign pick_wanted = fill_wanted & ~({16{candidate_valid_q}} & (16'd1 << candidate_queue_q));
 
@@ -515,11 +516,13 @@ module bpe_desc_cache (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pick_valid_q <= 1'b0;
-      pick_queue_q <= '0;
+      pick_valid_q  <= 1'b0;
+      pick_queue_q  <= '0;
+      pick_select_q <= 16'd1;
     end else begin
-      pick_valid_q <= pick_found && !rewind_execute;
-      pick_queue_q <= pick_queue;
+      pick_valid_q  <= pick_found && !rewind_execute;
+      pick_queue_q  <= pick_queue;
+      pick_select_q <= 16'd1 << pick_queue;
     end
   end
 
@@ -533,9 +536,24 @@ module bpe_desc_cache (
   logic [2:0]  chosen_count;
   logic        candidate_load;
 
-  assign chosen_fill    = fill_index[pick_queue_q];
-  assign chosen_waiting = producer[pick_queue_q] - chosen_fill;
-  assign chosen_size    = cfg_size_log2[4*pick_queue_q+:4];
+  // The picked queue's indices and size through AND-OR selects on a one-hot
+  // copy of the pick: each select bit then loads only its own queue's 36
+  // bits. A binary select fanned out to all sixteen queues' fields, and its
+  // buffer tree cost these paths about 0.5 ns in run R22.
+  logic [15:0] chosen_producer;
+
+  always_comb begin
+    chosen_fill     = '0;
+    chosen_producer = '0;
+    chosen_size     = '0;
+    for (int q = 0; q < 16; q++) begin
+      chosen_fill     = chosen_fill | (fill_index[q] & {16{pick_select_q[q]}});
+      chosen_producer = chosen_producer | (producer[q] & {16{pick_select_q[q]}});
+      chosen_size     = chosen_size | (cfg_size_log2[4*q+:4] & {4{pick_select_q[q]}});
+    end
+  end
+
+  assign chosen_waiting = chosen_producer - chosen_fill;
   assign chosen_block   = 14'((chosen_fill & ~(16'hFFFF << chosen_size)) >> 2);
   assign chosen_room    = 3'd4 - 3'(chosen_fill[1:0]);
   assign chosen_count   = (chosen_waiting < 16'(chosen_room)) ? chosen_waiting[2:0] : chosen_room;
@@ -549,7 +567,7 @@ module bpe_desc_cache (
                               (fills_active_q != 2'd2);
   assign fill_issue         = fill_request_valid && fill_request_ready;
 
-  assign candidate_load = (!candidate_valid_q || fill_issue) && pick_valid_q && fill_wanted[pick_queue_q] &&
+  assign candidate_load = (!candidate_valid_q || fill_issue) && pick_valid_q && |(fill_wanted & pick_select_q) &&
                           !(candidate_valid_q && pick_queue_q == candidate_queue_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
