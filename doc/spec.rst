@@ -720,8 +720,8 @@ SDU instead, ``U = 18``, ``Nr = 5``, the fifth ring word ends with IDLE8, and
 92 idle words follow.
 
 Each frame goes to the fetch issuer through a four-entry fragment FIFO as
-(queue, address = buffer address + offset, bytes, Port-ID, LF). A skipped
-descriptor goes as a zero-byte entry so that the fetch issuer frees its slot.
+(address = buffer address + offset, bytes, Port-ID, LF). A skipped
+descriptor goes as a zero-byte entry, which the fetch issuer drops.
 
 While a rewind is pending the scheduler takes no new grant. Until the flush is
 done it finishes the grant it is on, and then the taken grants that wait, if
@@ -790,14 +790,18 @@ macro. Descriptor ``i`` of queue ``q`` is in slot ``i mod 8``, at rows
 ``{q, slot, 0}`` (bits [31:0]) and ``{q, slot, 1}`` (bits [63:32]). Port 0
 writes fills and port 1 serves the scheduler.
 
-For each queue the cache keeps ``free`` (descriptors below it have been freed),
-``fill`` (descriptors below it have been requested) and ``written``
-(descriptors below it are in the macro). The slots hold descriptors ``free`` to
-``fill - 1``. A slot is freed when the fetch issuer has issued the last read of
-a frame with LF 1 (or the zero-byte entry of a skipped descriptor).
+For each queue the cache keeps ``fill`` (descriptors below it have been
+requested), ``head`` (the scheduler's fetch position) and ``written``
+(descriptors below it are in the macro). The slots hold descriptors ``head``
+to ``fill - 1``, so a slot is free as soon as the scheduler has consumed its
+descriptor. Its payload reads need nothing more from the cache, because the
+fragment FIFO carries the address and length. ``head`` and ``written`` are
+kept as five low bits and their difference is taken as signed, because
+descriptors that come straight from fill beats let ``head`` run up to eight
+ahead of ``written``.
 
 A fill for queue ``q`` may be issued when ``fill`` is below Q_PRODUCER, at
-least four slots are free (``fill - free <= 4``) and the fill buffer has room
+least four slots are free (``fill - head <= 4``) and the fill buffer has room
 for two more beats. The room counts the beats of fills that are still on AXI
 as well as those in the buffer, so at most two fills are issued and not yet
 retired at any time. Counting only the buffer would let two fills be issued
@@ -810,7 +814,10 @@ grows by ``n``. Descriptor at block position ``p`` is bits
 ``[64 (p mod 2) + 63 : 64 (p mod 2)]`` of beat ``p / 2``. When several queues
 qualify, the scheduler's current queue goes first, then the others in
 round-robin order. The fill buffer holds four beats (two fills) and writes one
-row per cycle.
+row per cycle. The picked queue's fill index, Q_PRODUCER and Q_SIZE are
+selected by AND-OR terms on a registered one-hot copy of the pick. A binary
+select fanned out to all sixteen queues' fields, and its buffer tree left
+these paths 0.544 ns short of setup in run R22.
 
 A fill retires when its last row has been written and both of its beats have
 arrived. The slave may hold RVALID low between the two beats, so the last row
@@ -821,24 +828,47 @@ slot. When the two beats arrive back to back, the last row is written in the
 same cycle as it would be without the wait.
 
 The scheduler keeps one head register per queue (64 bits and a valid bit) with
-the descriptor at the queue's fetch position, and one next register for the
-queue it is working on. Both are loaded from port 1, or directly from the fill
-buffer in the cycle in which the wanted descriptor's second row is written.
-The head registers are what make the allocation latency possible: the fit
-stage never waits for the macro when the descriptor is cached.
+the descriptor at the queue's fetch position. The head registers are what make
+the allocation latency possible: the fit stage never waits for the macro when
+the descriptor is cached. For the queue that it is fitting (the current
+queue) it also has a four-entry lookahead window that holds descriptors
+``head + 1`` to ``head + 4``, each in entry ``index mod 4``. The window offers
+the descriptor after the head as the next descriptor, also in the cycle of a
+consume, and a consume moves that entry into the head register. The scheduler
+can therefore consume a descriptor in every cycle as long as the window keeps
+ahead. When the scheduler turns to another queue, the window empties and
+starts again from that queue's head.
 
-While ``rewind_request`` is high, no head or next register load starts, from
-port 1 or from the fill buffer. A grant stopped by the rewind leaves its
-queue's fetch position behind descriptors that are already in the fragment
-FIFO and whose slots may have been freed, so a load from that position could
-read a slot that a fill is about to overwrite. A port 1 load that started
+Port 1 loads the head registers and the window from descriptors below
+``written``, two rows per descriptor, so it delivers at most one descriptor
+every two cycles. It serves the current
+queue's head register first, then the first missing entry of the window, then
+the other queues' head registers in round-robin order. A window load whose
+index the head passes before it lands is dropped.
+
+Each fill beat is also offered to the head registers and the window in the
+cycle in which the fill buffer takes it, both of its descriptors at once and
+ahead of their row writes. A descriptor goes to its queue's head register if
+that register waits for exactly this index, and to the window if it is one to
+four after the current head and its entry is free. One head register is
+written per cycle, with a consume first, then a port 1 load, then a fill beat.
+A beat descriptor also gives way to a port 1 load that lands in the same
+window entry. A descriptor that loses is read through port 1 later.
+
+While ``rewind_request`` is high, only the current queue loads its head
+register and window, from port 1 or from fill beats, and only while the
+scheduler is still fitting a grant of a committed burst (section Rewind). That
+grant must get its descriptors or its burst underruns. Any other queue's
+fetch position can lie behind descriptors that a stopped grant has already
+consumed, whose slots may have been refilled, so a load from that position
+could read a slot that a fill is about to overwrite. A port 1 load that started
 before the request completes, and the cache reports ``head_load_idle`` to the
 grant table once none is in flight. The rewind waits for it, because a load
 that lands after the execution would refill a register that the execution has
 just cleared.
 
-A rewind sets ``free``, ``fill`` and ``written`` of every queue to the retired
-index and clears every head and next register.
+A rewind sets ``fill``, ``head`` and ``written`` of every queue to the retired
+index and clears every head register and the window.
 
 Fetch issuer and AXI master
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -862,7 +892,6 @@ The read is issued when fewer than eight reads are outstanding, the ring has
 room (``RP + k - DP <= 1024``, pointers modulo 2048), the realign command FIFO
 has room, and no fill is issued in the same cycle. In that cycle the fetch
 issuer advances ``a``, ``r``, ``B`` and ``RP`` and pushes the realign command.
-When ``r`` reaches 0 on a frame with LF 1 it frees the descriptor's slot.
 
 At the grant-end marker it pushes an END command if the grant issued any read,
 then sets ``B`` to 0. END reserves nothing: the word it completes was reserved
@@ -1685,20 +1714,21 @@ Within group A
        ``c``, header sent
      - pulse at ``burst_done``
    * - scheduler to descriptor cache
-     - head and next register selection, port 1 read request (row address),
-       ``written`` per queue
-     - head registers are levels; port 1 data three cycles after the request
+     - ``select_queue``, ``current_queue`` (4 each), ``current_active``,
+       ``consume``
+     - ``consume`` comb, late in the fit cycle, and registered in the cache
+   * - descriptor cache to scheduler
+     - ``head_valid``, ``head_descriptor`` (64), ``next_descriptor_valid``,
+       ``next_descriptor`` (64)
+     - comb from the head registers and the window; the consumed head is not
+       offered in the cycle after the consume
    * - descriptor cache to grant table
      - ``head_load_idle``
-     - level: no port 1 head or next register load in flight; the rewind
-       executes only while it is high
+     - level: no port 1 load in flight; the rewind executes only while it is
+       high
    * - scheduler to fetch issuer
-     - fragment FIFO: queue (4), address (32), bytes (14), Port-ID (16), LF,
-       grant end
+     - fragment FIFO: address (32), bytes (14), Port-ID (16), LF, grant end
      - valid/ready, four entries
-   * - fetch issuer to descriptor cache
-     - ``free_valid``, ``free_queue`` (4)
-     - pulse, one slot
    * - fetch issuer and fill engine to AXI master
      - AR request (address, length, kind), with the fill having priority
      - valid/ready into the AR output register
