@@ -1348,9 +1348,69 @@ offset 0 the bus keeps pace with the ring. 256-byte SDUs at offset 2 give
 run ``test=small_sdu`` prints ``FIGURE small_sdu_gbps X`` with ``X`` the line
 bits of its frames over the time from the first payload AR handshake to the
 last payload beat, with the PHY model idle until that last beat; the floor
-predicts it within 3%. Full rate needs the descriptor fill to keep ahead,
-which holds for a fabric read latency up to 14 cycles (section Sizes and
-margins).
+predicts it within 3%.
+
+*Small SDUs against the floor.* Shorter SDUs meet two limits of the
+descriptor cache that the floor does not count. We keep the floor as the
+goal, and the shortfall stands against it.
+
+* Every descriptor is two rows of the 256x32 macro, and port 0 writes one row
+  per cycle. A fill's room in the buffer is freed only once its rows are
+  written, so a queue passes at most one descriptor every two cycles.
+  4-byte SDUs need one every 1.5 cycles, and this caps them at 4.0 Gb/s,
+  75% of their floor, at any latency. At a latency of 2 cycles they take
+  2.06 cycles per SDU.
+* Each queue has eight slots, and its fill of four is issued once four are
+  free, so the four descriptors still cached must carry the fit until the
+  fill returns (section Sizes and margins, Descriptor lookahead). With a long
+  fabric read latency they run out for short SDUs, and the fit waits for the
+  fill. 48-byte SDUs take 3.87 and 4.12 cycles per SDU at latencies 12 and
+  14 against the floor's 3.5, and 4-byte SDUs 3.25 and 3.49. The eight
+  slots per queue are the size that the requirements give.
+
+``test=sdu_rates`` on the RTL of commit 2d95616 measured these rates (Gb/s,
+goal 97% of the floor):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 15 15 15 15 16
+
+   * - SDU
+     - Latency 2
+     - Latency 12
+     - Latency 14
+     - Floor
+     - Goal
+   * - 4 bytes, offset 0
+     - 3.883
+     - 2.462
+     - 2.292
+     - 5.333
+     - 5.173
+   * - 48 bytes, offset 0
+     - 10.697
+     - 9.647
+     - 9.061
+     - 10.667
+     - 10.347
+   * - 64 bytes, offset 0
+     - 10.738
+     - 10.690
+     - 10.480
+     - 10.667
+     - 10.347
+   * - 64 bytes, offset 2
+     - 8.791
+     - 8.791
+     - 8.791
+     - 8.727
+     - 8.465
+
+Seven of the twelve figures meet their goal. The five misses are the 4-byte
+SDUs at every latency and the 48-byte SDUs at latencies 12 and 14. A figure
+can lie a little above the floor, because the run divides the line bits of
+100 SDUs by the time from the first to the last payload beat, which is
+slightly less than 100 SDU periods.
 
 Latencies
 ---------
@@ -1975,20 +2035,55 @@ typical-only macro model (an estimate).
 whose ring read lands in the FIFO at the end of N+5. Eight entries cover this
 five-cycle loop at one strobe per cycle with three to spare.
 
-*Descriptor lookahead.* With 64-byte SDUs at offset 2 the bus spends 5.5
-cycles per SDU, so when four slots of a queue are free and its fill is issued,
-the four descriptors still cached hold 22 cycles of bus work. The next
-descriptor must be fitted and its first read issued within that time. The fill
-takes one cycle for AR, ``L`` cycles of fabric read latency, two beats, two
-row writes (the second one loads the head register directly), one cycle to
-fit, one through the fragment FIFO and one to size the read: ``L + 8``
-cycles. Full rate therefore holds up to ``L = 14`` cycles (168 ns). The
-figures are stated for a fabric read latency of 12 cycles (144 ns), which the
-testbench's AXI model uses, leaving two cycles of margin. Larger SDUs give
-proportionally more time (70 cycles for 256-byte SDUs).
+*Descriptor lookahead.* A queue's fill is issued once four of its eight slots
+are free, so the four descriptors still cached must keep the bus busy until
+the fill's first descriptor has been fitted and its first read issued.
+Counted from the fill request, that takes one cycle into the AR register,
+``n`` cycles of fabric read latency, two register stages from the R pins to
+the fill buffer (in the second, the beat's descriptors go straight to the
+head register or the window), one cycle to fit, one through the fragment FIFO
+and one to size the read: ``n + 6`` cycles. Four SDUs of ``c`` bus cycles
+each hold ``4c`` cycles of bus work, so full rate needs ``n <= 4c - 6``:
 
-*Outstanding reads.* Eight reads keep R busy if they hold at least ``L + 1``
-beats: 40 beats for 64-byte SDUs, against 13 needed.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 10 16 40
+
+   * - SDU
+     - ``c``
+     - ``4c``
+     - ``n`` up to
+     - Measured (section Throughput)
+   * - 64 bytes, offset 2
+     - 5.5
+     - 22
+     - 16
+     - at the floor up to 14 cycles, the longest measured
+   * - 64 bytes, offset 0
+     - 4.5
+     - 18
+     - 12
+     - at the floor at 12 cycles, 98% of it at 14
+   * - 48 bytes, offset 0
+     - 3.5
+     - 14
+     - 8
+     - 90% and 85% of the floor at 12 and 14 cycles
+   * - 4 bytes, offset 0
+     - 1.5
+     - 6
+     - none
+     - below the floor at every latency, limited first by the row writes
+
+The workload and small-SDU runs use a fabric read latency of 12 cycles
+(144 ns), so full rate holds there for SDUs of 64 bytes and more. Larger SDUs
+give proportionally more time (70 cycles for 256-byte SDUs at offset 2).
+
+*Outstanding reads.* Eight reads keep R busy if they hold at least ``n + 1``
+beats: 40 beats for 64-byte SDUs at offset 2, against 13 needed at
+``n = 12``. With 4-byte SDUs, four one-beat payload reads come with each
+two-beat fill, so eight reads hold only about ten beats, and from a latency of
+about 9 cycles the reads limit these SDUs as well.
 
 *Ring lookahead.* The ring holds 1,024 words, 12.3 us of data at one word per
 cycle, many times the fabric latency. A grant larger than the ring streams
@@ -2251,6 +2346,11 @@ its other fields. With two frames per grant it ran past five minutes, so it
 has one, and it leaves out the burst unit's record stall, the limit of
 scheduled grants and the wrap of frame tags in the key. Liveness (every state
 can reach an empty table) took far longer than five minutes and is not run.
+The pipeline model frees a slot when the fetch issuer has issued the last
+read of its frame and loads head registers only, as the RTL did before the
+lookahead window. The RTL now frees the slot when the scheduler consumes the
+descriptor, and the window and the offer of fill beats are not modelled. No
+run of the models with these changes is recorded.
 
 The models found ten rules. The first seven are written into the sections
 above. The last three were found against the chain rules as first written, and
@@ -2557,6 +2657,18 @@ Each SRAM address, select and mask pin is driven by a ``clkinv_16`` in place
 of an ``inv_16``, because its rise and fall edges are alike and the pin is
 held to the kit's 40 ps (section Floorplan and clocking).
 
+Two more changes came from reports. The descriptor cache now fits from a
+four-entry lookahead window in place of one next register, offers each fill
+beat to the head registers and the window before its rows are written, and
+frees a slot when the scheduler consumes its descriptor (section Descriptor
+cache). With that, the fetch issuer's ``free_valid`` and ``free_queue`` and
+the queue field of the fragment FIFO were removed. The reason is
+``test=sdu_rates``, which measured 9 of its 12 figures below their goal on the
+earlier RTL and 5 on this one (section Throughput). No bench test failed on
+the earlier RTL, so this change has no failing test. The fill pick selects the
+picked queue's fields through a one-hot copy of the pick, because run R22
+missed setup by 0.544 ns on the binary select. Its function is unchanged.
+
 Changes from the architecture
 -----------------------------
 
@@ -2601,7 +2713,9 @@ These decisions refine or replace statements of the architecture:
 * The realign unit may write two ring words in one cycle (one per bank), so it
   never falls behind the R channel, which is never stalled.
 * The scheduler keeps one head descriptor register per queue, loaded from the
-  cache macro or straight from the fill buffer, to meet the allocation latency.
+  cache macro or straight from fill beats, to meet the allocation latency. A
+  four-entry lookahead window for the queue that it fits lets it consume a
+  descriptor in every cycle.
 * The grant table offers its earliest accepted grant from a head register and
   does not bypass its insert port to the scheduler. Selecting the entry and
   feeding it through the bypass into the scheduler's grant registers took
