@@ -860,7 +860,9 @@ Meeting requests
        hits a word that has not been read.
    * - Descriptor fill write against descriptor read, same row
      - Cannot occur. A row is read only after its fill write has completed,
-       and a fill writes only slots whose descriptors have been freed.
+       and a fill writes a slot only after the scheduler has consumed its
+       descriptor. A read of a consumed descriptor that was already under way
+       ends within two cycles, long before a fill for the slot can return.
    * - AHB read against a counter update in the same cycle
      - The read returns the value before the update. The update is not lost.
    * - AHB write of 1 to an IRQ_STATUS bit against a new event on that bit
