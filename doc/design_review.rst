@@ -39,9 +39,9 @@ Plan review
      - 64-byte SDUs with GrantSize 200 need 11 descriptors, but a slot was
        freed only at retirement, so the grant could never complete.
      - high
-     - A slot is freed when the read of its last frame is issued. The queue's
-       retired position is its checkpoint and a rewind refills from host
-       memory.
+     - A slot is freed when the read of its last frame is issued (now when
+       the scheduler consumes its descriptor). The queue's retired position
+       is its checkpoint and a rewind refills from host memory.
      - ``test=small_sdu``: pass
    * - R3
      - A schedule already at the PHY could not be withdrawn when the PLOAM
@@ -453,6 +453,49 @@ grants of a chain while the first is fitted, a flag on one of them now finds
 it scheduled and causes a rewind, where a flag on a grant still accepted
 only deletes it. The SDU order on the line is the same, and the rewind costs a
 refetch.
+
+The rates of small SDUs are partly mended. ``test=sdu_rates`` measured 9 of
+its 12 figures below 97% of the small-SDU floor (specification, section
+Throughput), mainly because the scheduler fitted from one next register that
+port 1 refilled only after each consume, so a queue with its descriptors in
+the macro went at one SDU per five cycles. The scheduler now fits from a
+four-entry lookahead window, fill beats reach the window before their rows
+are written, and a slot is freed when the scheduler consumes its descriptor.
+The run then misses 5 of the 12 figures (Gb/s, at fabric read latencies 2,
+12 and 14 cycles):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 30 18
+
+   * - SDU
+     - RTL of run R22
+     - RTL of 2d95616
+     - Goal
+   * - 4 bytes, offset 0
+     - 1.613, 2.000, 1.887
+     - 3.883, 2.462, 2.292
+     - 5.173
+   * - 48 bytes, offset 0
+     - 7.497, 8.931, 8.446
+     - 10.697, 9.647, 9.061
+     - 10.347
+   * - 64 bytes, offset 0
+     - 9.619, 10.345, 9.856
+     - 10.738, 10.690, 10.480
+     - 10.347
+   * - 64 bytes, offset 2
+     - 8.791, 8.791, 8.775
+     - 8.791, 8.791, 8.791
+     - 8.465
+
+What remains comes from two sizes that the requirements give. Each
+descriptor is two rows of the 256x32 macro, written one row per cycle, so a
+queue passes at most one descriptor every two cycles, and 4-byte SDUs stay
+below 4.0 Gb/s at every latency. Each queue has eight slots filled four at a
+time, so only four cached descriptors cover a fill's round trip, and at
+latencies of 12 and 14 cycles the 48-byte and 4-byte SDUs wait for their
+fills. The five misses stay open as sign-off goals.
 
 Surviving mutants
 -----------------
