@@ -24,7 +24,7 @@ Neither revision is signed off. The figures below name their run; the run record
   `buf_16`, since sign-off now holds those pins to the kit's 40 ps.
 - The bench runs its twenty tests in twelve runs. On this RTL all pass (`signoff run --only
   lock,design,bench`, this commit), but `test=sdu_rates` measures 9 of its 12 small-SDU figures below 97%
-  of the specification's floor, which sign-off holds as goals (signoff/pending).
+  of the specification's floor, which sign-off holds as goals (signoff/pending); 5 on the RTL of 2d95616.
 - Run R22 (build r42; RTL of 6ca4a96, flow of 2857ef6 from the tree's repair on, signed off from main at
   0fd2d75 with `signoff run signoff/athenry_bpe.toml --record`; runs/signoff.csv holds its figures) is the
   first layout of this RTL and the best so far. Routing, LVS, KLayout DRC, the gate-level bench,
@@ -60,7 +60,7 @@ Neither revision is signed off. The figures below name their run; the run record
 | cells | about 38,000 planned | 65,994 synthesized (this RTL, each macro with its own pin registers); 64,066 (RTL 48ba8f7) | R22, R6 synthesis |
 | upstream rate | 9.95328 Gb/s or more | 10.667 Gb/s (`FIGURE upstream_gbps`) | bench, test=workload, this RTL |
 | 64-byte SDUs at offset 2 | the specification's floor, 8.73 Gb/s | 8.641 Gb/s (`FIGURE small_sdu_gbps`, within the bench's 3%) | bench, test=small_sdu |
-| small SDUs, fabric latency 2 to 14 cycles | 97% of the specification's floor (5.33 Gb/s for 4 bytes, 10.67 for 48 and 64 bytes at offset 0, 8.73 for 64 at offset 2) | missed on 9 of 12 figures: 4 bytes 1.613 / 2.000 / 1.887, 48 bytes 7.497 / 8.931 / 8.446, 64 bytes 9.619 / 10.345 / 9.856 Gb/s at latency 2 / 12 / 14; 64 bytes at offset 2 8.791 / 8.791 / 8.775 | bench, test=sdu_rates, this RTL |
+| small SDUs, fabric latency 2 to 14 cycles | 97% of the specification's floor (5.33 Gb/s for 4 bytes, 10.67 for 48 and 64 bytes at offset 0, 8.73 for 64 at offset 2) | missed on 5 of 12 figures: 4 bytes 3.883 / 2.462 / 2.292, 48 bytes 10.697 / 9.647 / 9.061 Gb/s at latency 2 / 12 / 14; 64 bytes 10.738 / 10.690 / 10.480, at offset 2 8.791 at each latency | bench, test=sdu_rates, RTL of 2d95616 |
 | SRAM address and mask pin transition | 40 ps (kit's Liberty), ss | R22: 93 of 196 pins over (54 within 1 ps, worst 42.9 ps) | R22 sign-off |
 | strobe to word at the pins | at most 5 cycles | exactly 3, asserted on every strobe | bench, every run |
 | allocation accepted to first payload AR | at most 6 cycles | 6, asserted (the limit) | bench, test=latency |
@@ -111,12 +111,13 @@ Open, each with its figure in signoff/pending or the run records:
 - The SRAM address and mask pins are held to the kit's 40 ps of transition. The kit's strongest inverter
   gives about 30 ps into the pin at ss, and R22's sign-off finds 93 of 196 pins over 40 ps (54 within 1 ps
   of it, worst 42.9 ps at `u_ring.g_bank[1].g_lane[2].u_sram.u_macro/addr0[0]`).
-- Small SDUs: `test=sdu_rates` gives 1.6 to 2.0 Gb/s for 4-byte SDUs against the 5.33 Gb/s floor, 7.5 to
-  8.9 Gb/s for 48-byte and 9.6 to 10.3 Gb/s for 64-byte SDUs at offset 0 against 10.67, at fabric
-  latencies 2, 12 and 14 (64-byte SDUs at offset 2 meet the floor). The fit takes one SDU per five cycles
-  once descriptors are in the cache macro. For 4-byte SDUs the floor is also beyond the eight outstanding
-  reads of the AXI master and the macro's one row write per cycle, so the specification's derivation has
-  to change with the mend; not done.
+- Small SDUs: with the descriptor cache's lookahead window (RTL of 2d95616), `test=sdu_rates` misses 5
+  of its 12 goals. 4-byte SDUs give 3.883 / 2.462 / 2.292 Gb/s at fabric latencies 2 / 12 / 14 against
+  the 5.33 Gb/s floor, and 48-byte SDUs 9.647 and 9.061 Gb/s at latencies 12 and 14 against 10.67. 64-byte
+  SDUs at offset 0 and 2, and 48-byte SDUs at latency 2, meet their goals. The RTL of R22 missed 9 (4 bytes
+  1.6 to 2.0 Gb/s, 48 bytes 7.5 to 8.9, 64 bytes 9.6 to 10.3). Each descriptor is two rows of the cache
+  macro, written one row per cycle, which holds 4-byte SDUs below 4.0 Gb/s, and at long latency the four
+  descriptors left of a queue's eight do not cover a fill's round trip (specification, section Throughput).
 - Two weaknesses remain after the mends (doc/design_review.rst, section Chained allocations): a burst
   that starts within about four strobes of an underrun whose missing ring word belongs to a grant still
   being fitted can still find its first words missing, and a flag on a later grant of a chain, which the
