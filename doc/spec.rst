@@ -1145,7 +1145,7 @@ The sequence is the same for all three:
    started before then has now ended and been reported, so every scheduled
    grant left in the table has not started.
 #. The table waits until no AXI read is outstanding, the fill buffer is empty,
-   no port 1 head load is in flight (``head_load_idle``) and the realign unit
+   no port 1 load is in flight (``head_load_idle``) and the realign unit
    is idle.
 #. The rewind executes in one cycle. Every scheduled entry returns to accepted
    (flagged ones stay flagged and are deleted when the scheduler reaches them);
