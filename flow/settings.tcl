@@ -19,8 +19,20 @@ set macro_top_offset 0.8
 set capture_distance 50.0
 # A buf_8 gave the inv_16 pin drivers an input edge of 0.11 ns and their pins
 # 44 to 46 ps on probe p42's placement; a buf_16 before a clkinv_16 gave 152
-# of 196 pins 39 to 41 ps and the rest up to 46 ps.
-set pre_driver sky130_fd_sc_hd__buf_16
+# of 196 pins 39 to 41 ps and the rest up to 46 ps. On run R22's routed
+# layout the buf_16 inputs came from their registers at 0.5 to 1.15 ns, and
+# a buf_16's edge grows with its input's (0.08 to 0.13 ns into 50 fF at the
+# slow corner): the pin drivers' inputs were at about 0.10 ns and 93 pins
+# ended over 40 ps by up to 2.9 ps. A bufbuf_16's four stages give the same
+# edge (0.07 / 0.10 ns into 41 fF) from any input up to 1.8 ns, with 2.3 fF
+# of input load in place of 13.3.
+set pre_driver sky130_fd_sc_hd__bufbuf_16
+# Longest wire that repair leaves without a buffer, in um. In run R22 a
+# repaired link net of the burst unit still ran 1,100 um from its buffer and
+# took 45 antenna diodes, and two scan nets of about 1 mm into the burst
+# column reached 1.65 ns and 113 fF at sign-off, over limits that the last
+# repair had estimated them within.
+set max_wire_length 700
 # Burst column: the unit's cell area at placement density, grown by a
 # quarter for repair buffers and the clock tree
 set burst_growth 1.25
