@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 load_stage 4_1_cts.odb all
 estimate_parasitics -placement
 
-repair_design -max_wire_length $max_wire_length
+repair_design
 repair_timing -setup -repair_tns 100
 if {[remove_buffer_chains]} {
     repair_timing -setup -repair_tns 100

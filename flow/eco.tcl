@@ -169,19 +169,19 @@ if {$repair_mode eq "eco"} {
     report_state "after driver buffers"
     repair_design -slew_margin 10 -cap_margin 10
 } elseif {$repair_mode eq "polish"} {
-    repair_design -slew_margin $polish_margin -cap_margin $polish_margin -max_wire_length $max_wire_length
+    repair_design -slew_margin $polish_margin -cap_margin $polish_margin
     repair_timing -setup -repair_tns 100
     if {[remove_buffer_chains]} {
         repair_timing -setup -repair_tns 100
     }
-    repair_design -slew_margin $polish_margin -cap_margin $polish_margin -max_wire_length $max_wire_length
+    repair_design -slew_margin $polish_margin -cap_margin $polish_margin
 } else {
-    repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_length
+    repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -repair_tns 100
     if {[remove_buffer_chains]} {
         repair_timing -setup -repair_tns 100
     }
-    repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_length
+    repair_design -slew_margin 10 -cap_margin 10
 }
 puts "ECO: [eco_buffer_drivers $reports/eco_slew_left.rpt slew_driver_$repair_mode] buffers at the drivers of nets still over"
 report_state "after slew repair"

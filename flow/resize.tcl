@@ -20,7 +20,7 @@ buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2
 # No fanout limit: repair meets one with chains of small buffers, which cost
 # 7 to 11 ns on the worst paths of the first run. The large nets already have
 # their trees from the scan stage.
-repair_design -max_wire_length $max_wire_length
+repair_design
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -57,12 +57,12 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
 puts "global route before repair: slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"
-repair_design -slew_margin 35 -cap_margin 20 -max_wire_length $max_wire_length
+repair_design -slew_margin 35 -cap_margin 20
 repair_timing -setup -repair_tns 100
 if {[remove_buffer_chains]} {
     repair_timing -setup -repair_tns 100
 }
-repair_design -slew_margin 35 -cap_margin 20 -max_wire_length $max_wire_length
+repair_design -slew_margin 35 -cap_margin 20
 puts "after repair on the global route: setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns on changed nets' placement estimates"
 # Repair puts buffers along a long net's route, some of them over a macro
 # (detail_place.tcl), so the legaliser gets the same reach here. Ties keep

@@ -27,12 +27,6 @@ set capture_distance 50.0
 # edge (0.07 / 0.10 ns into 41 fF) from any input up to 1.8 ns, with 2.3 fF
 # of input load in place of 13.3.
 set pre_driver sky130_fd_sc_hd__bufbuf_16
-# Longest wire that repair leaves without a buffer, in um. In run R22 a
-# repaired link net of the burst unit still ran 1,100 um from its buffer and
-# took 45 antenna diodes, and two scan nets of about 1 mm into the burst
-# column reached 1.65 ns and 113 fF at sign-off, over limits that the last
-# repair had estimated them within.
-set max_wire_length 700
 # Burst column: the unit's cell area at placement density, grown by a
 # quarter for repair buffers and the clock tree
 set burst_growth 1.25
