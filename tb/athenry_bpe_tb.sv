@@ -3335,6 +3335,7 @@ module athenry_bpe_tb;
     real measured;
     real floor_gbps;
     string missed;
+    string held;
 
     gather_mismatches();
     base_setup(1, 10, 0, 0, 0);
@@ -3342,6 +3343,7 @@ module athenry_bpe_tb;
     frame_cycles = 4000;
     point = 0;
     missed = "";
+    held = "";
     foreach (latencies[i])
       foreach (lengths[j]) begin
         measure_rate(point, latencies[i], lengths[j], offsets[j], measured, floor_gbps);
@@ -3349,12 +3351,21 @@ module athenry_bpe_tb;
         if (measured < 0.97 * floor_gbps)
           missed = {missed, $sformatf(" %0d bytes at offset %0d with latency %0d give %0.3f Gb/s against %0.3f;",
                                       lengths[j], offsets[j], latencies[i], measured, floor_gbps)};
+        if (measured < 0.97 * floor_gbps && (lengths[j] == 64 || lengths[j] == 48 && latencies[i] == 2))
+          held = {held, $sformatf(" %0d bytes at offset %0d with latency %0d give %0.3f Gb/s, %0.1f%% of %0.3f;",
+                                  lengths[j], offsets[j], latencies[i], measured, 100.0 * measured / floor_gbps,
+                                  floor_gbps)};
         point++;
       end
     // Sign-off holds each figure to the floor as a goal. A failing run here
     // would stop its mutant and coverage checks, which need every run to pass.
     if (missed != "")
       $display("small SDUs run more than 3%% below the floor (specification, Throughput):%s", missed);
+
+    // The 64-byte SDUs and the 48-byte SDUs at latency 2 reach 97% of the
+    // floor on this RTL, so a drop below it fails the run.
+    if (held != "")
+      rule_broken($sformatf("small SDUs that reach 97%% of the floor fell below it (specification, Throughput):%s", held));
     check_registers(1);
     judge("small SDUs are fetched with every frame as in memory");
   endtask
