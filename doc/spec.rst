@@ -2516,6 +2516,11 @@ test is named by a ``test=NAME`` plusarg:
      - Grants of two BWmaps whose StartTimes interleave, a BWmap without
        grants, and frame counts that wrap, with chains in each. Checks the
        frame tag, StartTime, word count and order of every schedule.
+   * - ``test=every_queue``
+     - All 16 queues configured, with 24 SDUs of 40 to 600 bytes on each,
+       and one grant of each queue in each of three frames. Every frame is
+       checked against its descriptor, and Q_CONSUMER of every queue against
+       the model.
    * - ``test=latency``
      - Measures strobe to word (exactly 3 cycles) and allocation to first
        payload AR handshake (6 cycles under the stated conditions, limit 6).
@@ -2606,7 +2611,7 @@ the run named ``test=workload``, and so does ``sdu_rates``. The runs are:
 * ``test=drops,fill_gaps``
 * ``test=big_grant,chain_over_ring``
 * ``test=contiguous_grants,chain_arriving``
-* ``test=frame_interleave``
+* ``test=frame_interleave,every_queue``
 * ``test=latency``
 
 RTL freeze

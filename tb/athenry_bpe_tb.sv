@@ -1334,6 +1334,23 @@ module athenry_bpe_tb;
     expect_schedules(0, expected);
   endtask
 
+  // All sixteen queues in use, with SDUs of 40 to 600 bytes on each and one grant of every queue in each of
+  // three frames, so that every queue's descriptors are fetched, consumed and retired
+  task automatic test_every_queue();
+    base_setup(16, 8, 24, 40, 600);
+    rewinds_expected = 1'b0;
+    frame_cycles = 2400;
+    phy_origin = cycle + 1500;
+    for (int f = 0; f < 3; f++) begin
+      wait_until(phy_origin + f * frame_cycles - 1200);
+      for (int g = 0; g < 16; g++)
+        send(f, alloc_ids[(g + 5 * f) % 16], 600 * g, 520, rng.chance(50), 0, 1'(rng.range(0, 1)), rng.range(0, 3),
+             g == 0);
+    end
+    drain();
+    check_registers(16);
+  endtask
+
   // The schedules taken from the given one on, as frame tag, StartTime and words
   function automatic void expect_schedules(int from, int expected[$]);
     if (schedules_taken.size() - from != expected.size() / 3) begin
@@ -3599,6 +3616,7 @@ module athenry_bpe_tb;
       "big_grant": test_big_grant();
       "contiguous_grants": test_contiguous_grants();
       "frame_interleave": test_frame_interleave();
+      "every_queue": test_every_queue();
       "latency": test_latency();
       "fill_gaps": test_fill_gaps();
       "chain_over_ring": test_chain_over_ring();
