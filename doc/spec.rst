@@ -2583,7 +2583,10 @@ test is named by a ``test=NAME`` plusarg:
        the frames over the time from the first to the last payload beat.
        Sign-off holds each figure to 97% of the small-SDU floor (section
        Throughput) as a goal, because a failing run would stop the mutant
-       and coverage checks. Every frame is checked as in the other tests.
+       and coverage checks. The seven figures that meet their goal (64-byte
+       SDUs, and 48-byte SDUs at latency 2) are also asserted, so the run
+       fails when one of them falls below 97% of its floor. The five misses
+       are only printed. Every frame is checked as in the other tests.
 
 A run of the bench is one simulation, and sign-off allows twelve of them. The
 ``test`` plusarg of a run lists one or more tests separated by commas
