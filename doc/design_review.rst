@@ -563,3 +563,69 @@ pending rewind are covered by the same rewind. The grant table now masks a
 new request in that cycle too (specification, section Rewind), and
 ``test=flag_rewind_start`` samples the second flag from ten down to five edges
 before ``phy_flush`` falls and expects one rewind each time.
+
+Survivors of the lookahead-window RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant check on the RTL with the lookahead window left seven survivors.
+Each was inserted into a copy of its RTL file and run against the bench. Two now fail it, and the other five have no port-level check that the
+specification supports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Mutant
+     - Test, or why none
+     - Result
+   * - bit 2 of queue 13's ``head_q`` increment in the descriptor cache
+       stuck at 1
+     - ``test=every_queue`` sends grants of all 16 queues and checks every
+       payload read, frame and Q_CONSUMER. The random part of
+       ``test=drops`` also fails with it
+     - killed (payload read at 0x2001CDC0, expected 0x2001C880)
+   * - fill beats never offered straight to the head registers and the
+       window (``delivery_present`` term stuck at 0)
+     - ``test=sdu_rates`` now fails when one of its seven figures that meet
+       the goal falls below 97% of the floor. ``test=small_sdu`` fails
+       with it as well (8.265 Gb/s)
+     - killed (48 bytes at latency 2: 10.145 Gb/s, 95.1%; 64 bytes at
+       latency 12: 9.160 Gb/s)
+   * - ``window_own`` stuck at 0 in the window's pick of a missing entry
+     - The window then loads present entries again and the other queues'
+       head registers wait for port 1. The twelve ``sdu_rates`` figures are
+       unchanged, because one queue needs no other head. In chains of 16
+       grants rotating over two or four queues (latencies 2 and 12, not in
+       the bench) the figures matched the RTL's wherever the RTL meets 97%
+       of the floor, and moved by up to 8% either way only where the RTL is
+       below it, so no stated rate covers them
+     - survives
+   * - bit 4 of ``load_q - first_now`` stuck at 1 (``loader_inside``)
+     - The loader then stays in the burst that underran. When the next
+       burst's words are already built the FIFO drops the old entries either
+       way. When the loader is still inside the burst, the next burst can
+       only start in the few strobes before ``phy_flush`` rises. A sweep of
+       57 cases (a 542-word burst of 64-byte SDUs started 36 to 40 cycles
+       after its structure, ``axi_rvalid`` low from 4 to 22 cycles before
+       its end) gave the same words with and without the mutant
+     - survives
+   * - clock of queue 13's fetch-position gate inverted
+     - Equivalent, as in the table above
+     - survives
+   * - ``!place_valid_q`` in ``realign_idle`` stuck at 1
+     - The rewind executes one cycle earlier, which no rule of the
+       specification bounds, as in the table above
+     - survives
+   * - a rewind sets ``grant_read_q`` to 1 instead of 0
+     - Equivalent in every case found, as in the table above
+     - survives
+
+The sweep for ``loader_inside`` found one case in which the RTL and the
+reference model disagree. With the burst started 36 cycles after its
+structure and ``axi_rvalid`` low from 18 cycles before its end, it underran
+at word 132 of 136, and the next burst started in the following cycle but
+sent an idle word in place of its DBRu word (word 1). The section Underrun
+allows missing first words only when the missing ring word belongs to a grant
+that is still being fitted, and here it did not. Either the loader or that
+sentence must change. The case is not yet in the bench, because the run would
+fail.
