@@ -2435,6 +2435,62 @@ module athenry_bpe_tb;
     end
   endtask
 
+  // A burst right behind a long burst that underruns near its end. Its header and DBRu words must be built
+  // when it starts (specification, Underrun).
+  task automatic test_underrun_long_burst();
+    int built;
+    underrun_allowed = 1'b1;
+    base_setup(0, 0, 0, 0, 0);
+    phy_min_lead = 2;
+    frame_cycles = 4000;
+
+    // A long burst A of 64-byte SDUs at offset 0 starts while its grant is still being fitted. The fabric then
+    // delivers its ring words at the strobe rate, so they are built only as far ahead of the strobes as the
+    // lead of A's StartTime allows. RVALID stays low from the take of B's schedule until B has ended, so A
+    // underruns with most of its words still to load. The loader must then move on to B, or B's first words
+    // are not built when B starts right after A. The lead is swept because it sets how far ahead A is built.
+    configure_queue(2, 16'h0422, 10);
+    configure_queue(3, 16'h0423, 6);
+    gather_mismatches();
+    built = 0;
+    for (int point = 0; point < 57; point++) begin
+      int frame;
+      int lead;
+      int before_end;
+      int errors_before;
+      longint stall_at;
+      grant first;
+      grant second;
+      grant last;
+      longint give_up;
+      lead = 36 + 2 * (point / 19);
+      before_end = 4 + point % 19;
+      frame = 20 + point;
+      post(2, 30, 64, 64, 0, 0);
+      post(3, 1, 5, 8);
+      wait_cycles(300);
+      errors_before = errors;
+      phy_origin = cycle + lead - frame * frame_cycles;
+      stall_at = cycle + lead + 136 - before_end;
+      send(frame, 16'h0422, 0, 542, 0, 0, 0, 0, 1);
+      send(frame, 16'h0423, 544, 12, 1, 0, 0, 0);
+      await_grant(frame, 0, first);
+      await_grant(frame, 544, second);
+      give_up = cycle + 2000;
+      wait_until(stall_at);
+      axi_stall_from = cycle;
+      axi_stall_to = cycle + 100000;
+      while (second.state != ENDED && cycle < stall_at + 400)
+        @(posedge clk);
+      axi_stall_to = cycle;
+      last = first.members[first.members.size() - 1];
+      if (errors != errors_before)
+        $display("underrun_long_burst: lead %0d, RVALID low from %0d strobes before A's end: A underran at word %0d of %0d, B started %0d cycles after A's last strobe",
+                 lead, before_end, first.underrun_at, first.burst_words, second.first_strobe - last.last_strobe);
+      drain();
+    end
+  endtask
+
   task automatic test_underrun_next_burst();
     underrun_allowed = 1'b1;
     base_setup(0, 0, 0, 0, 0);
@@ -3610,6 +3666,7 @@ module athenry_bpe_tb;
       "underrun": test_underrun();
       "flag_next_burst": test_flag_next_burst();
       "underrun_next_burst": test_underrun_next_burst();
+      "underrun_long_burst": test_underrun_long_burst();
       "flag_rewind_start": test_flag_rewind_start();
       "ahb_core_reset": test_ahb_core_reset();
       "drops": test_drops();
