@@ -2540,6 +2540,15 @@ test is named by a ``test=NAME`` plusarg:
        DBRu words as built, idle words from its first ring word, the BIP of
        its trailer, that no queue moves (Q_CONSUMER), and that every SDU goes
        out after the rewind.
+   * - ``test=underrun_long_burst``
+     - A 542-word burst of 64-byte SDUs starts while its grant is still being
+       fitted, RVALID is held low from 4 to 22 strobes before its end at
+       leads of 36 to 40 cycles, and a short burst of another queue follows
+       right after it. Checks the next burst's words as in
+       ``underrun_next_burst``. It fails on the present RTL (at a lead of 36
+       cycles with RVALID low from 18 strobes before the end, the next burst
+       sends its header and DBRu words as idle words), so it is not one of
+       sign-off's runs; ``tb/run.sh underrun_long_burst`` runs it.
    * - ``test=flag_rewind_start``
      - Three committed bursts held by the PHY, which acknowledges a flush
        after 20 cycles. A flag on the first starts a rewind, and a flag on
