@@ -2516,6 +2516,11 @@ test is named by a ``test=NAME`` plusarg:
      - Grants of two BWmaps whose StartTimes interleave, a BWmap without
        grants, and frame counts that wrap, with chains in each. Checks the
        frame tag, StartTime, word count and order of every schedule.
+   * - ``test=every_queue``
+     - All 16 queues configured, with 24 SDUs of 40 to 600 bytes on each,
+       and one grant of each queue in each of three frames. Every frame is
+       checked against its descriptor, and Q_CONSUMER of every queue against
+       the model.
    * - ``test=latency``
      - Measures strobe to word (exactly 3 cycles) and allocation to first
        payload AR handshake (6 cycles under the stated conditions, limit 6).
@@ -2535,6 +2540,15 @@ test is named by a ``test=NAME`` plusarg:
        DBRu words as built, idle words from its first ring word, the BIP of
        its trailer, that no queue moves (Q_CONSUMER), and that every SDU goes
        out after the rewind.
+   * - ``test=underrun_long_burst``
+     - A 542-word burst of 64-byte SDUs starts while its grant is still being
+       fitted, RVALID is held low from 4 to 22 strobes before its end at
+       leads of 36 to 40 cycles, and a short burst of another queue follows
+       right after it. Checks the next burst's words as in
+       ``underrun_next_burst``. It fails on the present RTL (at a lead of 36
+       cycles with RVALID low from 18 strobes before the end, the next burst
+       sends its header and DBRu words as idle words), so it is not one of
+       sign-off's runs; ``tb/run.sh underrun_long_burst`` runs it.
    * - ``test=flag_rewind_start``
      - Three committed bursts held by the PHY, which acknowledges a flush
        after 20 cycles. A flag on the first starts a rewind, and a flag on
@@ -2578,7 +2592,10 @@ test is named by a ``test=NAME`` plusarg:
        the frames over the time from the first to the last payload beat.
        Sign-off holds each figure to 97% of the small-SDU floor (section
        Throughput) as a goal, because a failing run would stop the mutant
-       and coverage checks. Every frame is checked as in the other tests.
+       and coverage checks. The seven figures that meet their goal (64-byte
+       SDUs, and 48-byte SDUs at latency 2) are also asserted, so the run
+       fails when one of them falls below 97% of its floor. The five misses
+       are only printed. Every frame is checked as in the other tests.
 
 A run of the bench is one simulation, and sign-off allows twelve of them. The
 ``test`` plusarg of a run lists one or more tests separated by commas
@@ -2606,7 +2623,7 @@ the run named ``test=workload``, and so does ``sdu_rates``. The runs are:
 * ``test=drops,fill_gaps``
 * ``test=big_grant,chain_over_ring``
 * ``test=contiguous_grants,chain_arriving``
-* ``test=frame_interleave``
+* ``test=frame_interleave,every_queue``
 * ``test=latency``
 
 RTL freeze

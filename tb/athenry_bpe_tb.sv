@@ -1334,6 +1334,23 @@ module athenry_bpe_tb;
     expect_schedules(0, expected);
   endtask
 
+  // All sixteen queues in use, with SDUs of 40 to 600 bytes on each and one grant of every queue in each of
+  // three frames, so that every queue's descriptors are fetched, consumed and retired
+  task automatic test_every_queue();
+    base_setup(16, 8, 24, 40, 600);
+    rewinds_expected = 1'b0;
+    frame_cycles = 2400;
+    phy_origin = cycle + 1500;
+    for (int f = 0; f < 3; f++) begin
+      wait_until(phy_origin + f * frame_cycles - 1200);
+      for (int g = 0; g < 16; g++)
+        send(f, alloc_ids[(g + 5 * f) % 16], 600 * g, 520, rng.chance(50), 0, 1'(rng.range(0, 1)), rng.range(0, 3),
+             g == 0);
+    end
+    drain();
+    check_registers(16);
+  endtask
+
   // The schedules taken from the given one on, as frame tag, StartTime and words
   function automatic void expect_schedules(int from, int expected[$]);
     if (schedules_taken.size() - from != expected.size() / 3) begin
@@ -2418,6 +2435,62 @@ module athenry_bpe_tb;
     end
   endtask
 
+  // A burst right behind a long burst that underruns near its end. Its header and DBRu words must be built
+  // when it starts (specification, Underrun).
+  task automatic test_underrun_long_burst();
+    int built;
+    underrun_allowed = 1'b1;
+    base_setup(0, 0, 0, 0, 0);
+    phy_min_lead = 2;
+    frame_cycles = 4000;
+
+    // A long burst A of 64-byte SDUs at offset 0 starts while its grant is still being fitted. The fabric then
+    // delivers its ring words at the strobe rate, so they are built only as far ahead of the strobes as the
+    // lead of A's StartTime allows. RVALID stays low from the take of B's schedule until B has ended, so A
+    // underruns with most of its words still to load. The loader must then move on to B, or B's first words
+    // are not built when B starts right after A. The lead is swept because it sets how far ahead A is built.
+    configure_queue(2, 16'h0422, 10);
+    configure_queue(3, 16'h0423, 6);
+    gather_mismatches();
+    built = 0;
+    for (int point = 0; point < 57; point++) begin
+      int frame;
+      int lead;
+      int before_end;
+      int errors_before;
+      longint stall_at;
+      grant first;
+      grant second;
+      grant last;
+      longint give_up;
+      lead = 36 + 2 * (point / 19);
+      before_end = 4 + point % 19;
+      frame = 20 + point;
+      post(2, 30, 64, 64, 0, 0);
+      post(3, 1, 5, 8);
+      wait_cycles(300);
+      errors_before = errors;
+      phy_origin = cycle + lead - frame * frame_cycles;
+      stall_at = cycle + lead + 136 - before_end;
+      send(frame, 16'h0422, 0, 542, 0, 0, 0, 0, 1);
+      send(frame, 16'h0423, 544, 12, 1, 0, 0, 0);
+      await_grant(frame, 0, first);
+      await_grant(frame, 544, second);
+      give_up = cycle + 2000;
+      wait_until(stall_at);
+      axi_stall_from = cycle;
+      axi_stall_to = cycle + 100000;
+      while (second.state != ENDED && cycle < stall_at + 400)
+        @(posedge clk);
+      axi_stall_to = cycle;
+      last = first.members[first.members.size() - 1];
+      if (errors != errors_before)
+        $display("underrun_long_burst: lead %0d, RVALID low from %0d strobes before A's end: A underran at word %0d of %0d, B started %0d cycles after A's last strobe",
+                 lead, before_end, first.underrun_at, first.burst_words, second.first_strobe - last.last_strobe);
+      drain();
+    end
+  endtask
+
   task automatic test_underrun_next_burst();
     underrun_allowed = 1'b1;
     base_setup(0, 0, 0, 0, 0);
@@ -3335,6 +3408,7 @@ module athenry_bpe_tb;
     real measured;
     real floor_gbps;
     string missed;
+    string held;
 
     gather_mismatches();
     base_setup(1, 10, 0, 0, 0);
@@ -3342,6 +3416,7 @@ module athenry_bpe_tb;
     frame_cycles = 4000;
     point = 0;
     missed = "";
+    held = "";
     foreach (latencies[i])
       foreach (lengths[j]) begin
         measure_rate(point, latencies[i], lengths[j], offsets[j], measured, floor_gbps);
@@ -3349,12 +3424,21 @@ module athenry_bpe_tb;
         if (measured < 0.97 * floor_gbps)
           missed = {missed, $sformatf(" %0d bytes at offset %0d with latency %0d give %0.3f Gb/s against %0.3f;",
                                       lengths[j], offsets[j], latencies[i], measured, floor_gbps)};
+        if (measured < 0.97 * floor_gbps && (lengths[j] == 64 || lengths[j] == 48 && latencies[i] == 2))
+          held = {held, $sformatf(" %0d bytes at offset %0d with latency %0d give %0.3f Gb/s, %0.1f%% of %0.3f;",
+                                  lengths[j], offsets[j], latencies[i], measured, 100.0 * measured / floor_gbps,
+                                  floor_gbps)};
         point++;
       end
     // Sign-off holds each figure to the floor as a goal. A failing run here
     // would stop its mutant and coverage checks, which need every run to pass.
     if (missed != "")
       $display("small SDUs run more than 3%% below the floor (specification, Throughput):%s", missed);
+
+    // The 64-byte SDUs and the 48-byte SDUs at latency 2 reach 97% of the
+    // floor on this RTL, so a drop below it fails the run.
+    if (held != "")
+      rule_broken($sformatf("small SDUs that reach 97%% of the floor fell below it (specification, Throughput):%s", held));
     check_registers(1);
     judge("small SDUs are fetched with every frame as in memory");
   endtask
@@ -3582,12 +3666,14 @@ module athenry_bpe_tb;
       "underrun": test_underrun();
       "flag_next_burst": test_flag_next_burst();
       "underrun_next_burst": test_underrun_next_burst();
+      "underrun_long_burst": test_underrun_long_burst();
       "flag_rewind_start": test_flag_rewind_start();
       "ahb_core_reset": test_ahb_core_reset();
       "drops": test_drops();
       "big_grant": test_big_grant();
       "contiguous_grants": test_contiguous_grants();
       "frame_interleave": test_frame_interleave();
+      "every_queue": test_every_queue();
       "latency": test_latency();
       "fill_gaps": test_fill_gaps();
       "chain_over_ring": test_chain_over_ring();
