@@ -568,7 +568,8 @@ Survivors of the lookahead-window RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The mutant check on the RTL with the lookahead window left seven survivors.
-Each was inserted into a copy of its RTL file and run against the bench. Two now fail it, and the other five have no port-level check that the
+Each was inserted into a copy of its RTL file and run against the bench. Two
+now fail it, and the other five have no port-level check that the
 specification supports:
 
 .. list-table::
@@ -627,5 +628,8 @@ at word 132 of 136, and the next burst started in the following cycle but
 sent an idle word in place of its DBRu word (word 1). The section Underrun
 allows missing first words only when the missing ring word belongs to a grant
 that is still being fitted, and here it did not. Either the loader or that
-sentence must change. The case is not yet in the bench, because the run would
-fail.
+sentence must change. ``test=underrun_long_burst`` holds the sweep and fails
+on the present RTL (at a lead of 36 cycles and ``axi_rvalid`` low from 18
+strobes before the end, the next burst's header and DBRu words are idle
+words). It is not one of sign-off's runs, because a failing run would stop
+the mutant and coverage checks.
