@@ -2438,11 +2438,7 @@ module athenry_bpe_tb;
   // A burst right behind a long burst that underruns near its end. Its header and DBRu words must be built
   // when it starts (specification, Underrun).
   task automatic test_underrun_long_burst();
-    int built;
-    underrun_allowed = 1'b1;
-    base_setup(0, 0, 0, 0, 0);
-    phy_min_lead = 2;
-    frame_cycles = 4000;
+    underrun_test_setup();
 
     // A long burst A of 64-byte SDUs at offset 0 starts while its grant is still being fitted. The fabric then
     // delivers its ring words at the strobe rate, so they are built only as far ahead of the strobes as the
@@ -2452,7 +2448,6 @@ module athenry_bpe_tb;
     configure_queue(2, 16'h0422, 10);
     configure_queue(3, 16'h0423, 6);
     gather_mismatches();
-    built = 0;
     for (int point = 0; point < 57; point++) begin
       int frame;
       int lead;
@@ -2491,11 +2486,16 @@ module athenry_bpe_tb;
     end
   endtask
 
-  task automatic test_underrun_next_burst();
+  // Underruns allowed, the PHY's two-edge lead, long frames
+  task automatic underrun_test_setup();
     underrun_allowed = 1'b1;
     base_setup(0, 0, 0, 0, 0);
     phy_min_lead = 2;
     frame_cycles = 4000;
+  endtask
+
+  task automatic test_underrun_next_burst();
+    underrun_test_setup();
     configure_queue(0, 16'h0420, 4);
     configure_queue(1, 16'h0421, 4);
 
