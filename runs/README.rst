@@ -446,6 +446,42 @@ routing.
      - not measured
      - 2 after the ECO route, 5 antenna nets after three rounds
      - r22_mended_rtl.rst
+   * - r43
+     - RTL of 86e4814 (lookahead window, one-hot fill pick), R22's flow
+     - detailed placement
+     - 68,075
+     - not measured
+     - -6.88 (R22's r42: -6.63)
+     - -17,022 (r42: -12,470)
+     - not judged
+     - not run
+     - not run
+     - r23_lookahead_window.rst
+   * - r44
+     - r43's RTL, ``bufbuf_16`` pre-drivers and a 700 um wire limit in repair (flow of 1dd7c61);
+       stopped in the global route's repair
+     - clock tree and repair
+     - 68,075
+     - not measured
+     - -0.527 after the tree's repair
+     - -128.6
+     - met (estimate)
+     - not run
+     - not run
+     - r23_lookahead_window.rst
+   * - R23
+     - RTL of 86e4814, flow of bac57b3 from the electrical repair (r44's synthesis to global
+       placement) (build r45)
+     - final stage and sign-off; runs/signoff.csv
+     - 68,075
+     - not measured
+     - -0.407 after the tree's repair; -0.62 on the repaired global route; -0.98 extracted before
+       the first repair stage, -0.34 after it; -0.801 at sign-off
+     - -18.7; -25.6; -20.4; -7.05; -3.43
+     - met at ss, tt and ff at sign-off (+0.160, +0.085, +0.050)
+     - 0
+     - 20 (first route); sign-off 0 rules, LVS 0, DRC 0, 2 antenna nets
+     - r23_lookahead_window.rst
 
 The cell counts are those of the synthesized netlist (ABC's delay script,
 ``SYNTH_ARGS = -noabc``, no adder map), before scan, taps and repair. The
