@@ -3,7 +3,8 @@
 #
 # flow/route_repair.tcl sets repair_mode to base and sources this script;
 # flow/route_polish.tcl sets it to polish, the base's second repair on the
-# route that the first one made.
+# route that the first one made, and flow/route_close.tcl to close, the third
+# on the polish's route.
 
 source [file join [file dirname [info script]] load.tcl]
 source $repo/flow/eco_wires.tcl
@@ -31,13 +32,20 @@ if {$repair_mode eq "eco"} {
 } elseif {$repair_mode eq "polish"} {
     set eco_build $build
     set base_database $build/5_3_repair.odb
+    set repaired_database $build/5_4_polish.odb
+    set mode_sdc $repo/flow/athenry_bpe.sdc
+} elseif {$repair_mode eq "close"} {
+    set eco_build $build
+    set base_database $build/[dict get {1 5_4_polish.odb 2 5_5_close.odb} $close_round]
+    set repaired_database $build/[dict get {1 5_5_close.odb 2 5_6_close.odb} $close_round]
     set mode_sdc $repo/flow/athenry_bpe.sdc
 } else {
     set eco_build $build
     set base_database $build/5_route.odb
+    set repaired_database $build/5_3_repair.odb
     set mode_sdc $repo/flow/athenry_bpe.sdc
 }
-set reports $eco_build/reports
+set reports [expr {$repair_mode eq "close" ? "$eco_build/reports/close_$close_round" : "$eco_build/reports"}]
 file mkdir $reports
 read_db $base_database
 set block [ord::get_db_block]
@@ -135,11 +143,11 @@ set worst_setup [sta::worst_slack_cmd max]
 set base_antennas [check_antennas]
 
 # Clock trim
-# The base revision's repairs take pads away in front of groups of
-# registers that the extraction shows late (flow/clock_trim.tcl), before
-# they repair hold and setup on the new arrivals. The ECO revision keeps
-# the base's tree.
-if {$repair_mode ne "eco"} {
+# The base revision's first two repairs take pads away in front of groups
+# of registers that the extraction shows late (flow/clock_trim.tcl), before
+# they repair hold and setup on the new arrivals. The closing repair and
+# the ECO revision keep the tree as it is.
+if {$repair_mode in {base polish}} {
     source $repo/flow/clock_trim.tcl
     if {[clock_trim clk]} {
         estimate_parasitics -placement
@@ -168,6 +176,11 @@ if {$repair_mode eq "eco"} {
     puts "ECO: [eco_buffer_drivers $reports/eco_slew_first.rpt slew_first] driver buffers first"
     report_state "after driver buffers"
     repair_design -slew_margin 10 -cap_margin 10
+} elseif {$repair_mode eq "close"} {
+    puts "ECO: [llength [eco_antenna_buffers $reports/eco_base_antenna.rpt antenna_buffer]] antenna buffers"
+    repair_design -slew_margin $polish_margin -cap_margin $polish_margin
+    repair_timing -setup -skip_buffer_removal -repair_tns 100
+    repair_design -slew_margin $polish_margin -cap_margin $polish_margin
 } elseif {$repair_mode eq "polish"} {
     repair_design -slew_margin $polish_margin -cap_margin $polish_margin
     repair_timing -setup -repair_tns 100
@@ -195,7 +208,7 @@ report_state "after slew repair"
 unset_dont_use $delay_cells
 if {$repair_mode eq "eco"} {
     repair_timing -hold -hold_margin 0.02 -skip_buffer_removal -max_buffer_percent 1.5
-} elseif {$repair_mode eq "polish"} {
+} elseif {$repair_mode in {polish close}} {
     repair_timing -hold -hold_margin $polish_hold_margin -skip_buffer_removal
 } else {
     repair_timing -hold -hold_margin 0.02 -skip_buffer_removal
@@ -280,7 +293,7 @@ puts "ECO: $added cells added, $resized resized, $moved moved, $rerouted nets re
 set ::repair_route_passes 7
 if {$repair_mode eq "eco"} {
     eco_route $reports $base_antennas 3 $pins_before $guides_before
-} elseif {$repair_mode eq "polish"} {
+} elseif {$repair_mode in {polish close}} {
     eco_route $reports 0 $polish_antenna_rounds $pins_before $guides_before
 } else {
     eco_route $reports 0 3 $pins_before $guides_before
@@ -293,7 +306,7 @@ if {$repair_mode eq "eco"} {
 # Fill: the base's final stage places it
 if {$repair_mode ne "eco"} {
     global_connect
-    write_db $build/[dict get {base 5_3_repair.odb polish 5_4_polish.odb} $repair_mode]
+    write_db $repaired_database
     return
 }
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -113,6 +113,8 @@ proc eco_pin_snapshot {} {
 # that also routed again the nets named in the violation report ended with
 # more violations than before it (176 to 280, 481 to 582, 714 to 931 and
 # 1,123 to 1,366), as those nets sit where the route is most crowded.
+# The closing repair sets ::eco_antenna_fix to buffers: a buf_8 at each
+# gate pin over the rule (eco_antenna_buffers) instead of diodes.
 proc eco_route {reports target rounds pins guides} {
     eco_global_route $pins $guides
     eco_detailed_route $reports eco_route 0
@@ -121,7 +123,12 @@ proc eco_route {reports target rounds pins guides} {
     while {$violations > $target && $round < $rounds} {
         set before [eco_pin_snapshot]
         set guides [eco_guide_snapshot]
-        repair_antennas
+        if {[info exists ::eco_antenna_fix] && $::eco_antenna_fix eq "buffers"} {
+            set added [eco_antenna_buffers $reports/eco_antenna_round_$round.rpt antenna_buffer_$round]
+            eco_place_new $added
+        } else {
+            repair_antennas
+        }
         set changed [eco_destroy_changed $before]
         eco_global_route $before $guides
         puts "ECO: antenna round $round, $changed nets routed again"

@@ -228,3 +228,54 @@ proc eco_buffer_drivers {report prefix} {
     }
     return $added
 }
+
+# A gate pin that stays over the antenna rule with diodes on its net gets a
+# buf_8 beside it, whose input, 4.7 times the gate area of an sdfxtp_4's D,
+# then takes the long wire. On run R23 the polish's diodes for two 1.1 mm
+# link nets of the burst unit found no free sites at their registers, landed
+# 20 to 85 um away on met4's side of the route, and left met3 at 11,098
+# against 4,026 and at 9,769 against 9,764.
+proc eco_antenna_buffers {report prefix} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    check_antennas -report_file $report
+    set pins {}
+    set added {}
+    set pin ""
+    set in [open $report]
+    foreach line [split [read $in] "\n"] {
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} continue
+        if {[string match "*(VIOLATED)*" $line]} {
+            if {$pin eq ""} { error "antenna report $report: a violation before any pin" }
+            dict set pins $pin 1
+        }
+    }
+    close $in
+    foreach name [dict keys $pins] {
+        set load [get_pins -quiet $name]
+        if {$load eq ""} { error "antenna report $report names $name, which is not a pin" }
+        set iterm [sta::sta_to_db_pin $load]
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { error "no location for $name" }
+        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $load -location $location \
+            -buffer_name ${prefix}_[[$iterm getNet] getId]
+        lappend added [lindex [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]] 0]
+    }
+    return $added
+}
+
+# Legalization of the given new cells alone, every other placed cell locked
+proc eco_place_new {cells} {
+    if {![llength $cells]} return
+    set fresh {}
+    foreach cell $cells { dict set fresh [[sta::sta_to_db_inst $cell] getName] 1 }
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $fresh [$inst getName]]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+}

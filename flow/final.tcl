@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
 # The repair stage's database, or the one that FINAL_START names (flow.mk)
-load_stage [expr {[info exists ::env(FINAL_START)] ? $::env(FINAL_START) : "5_4_polish.odb"}] all
+load_stage [expr {[info exists ::env(FINAL_START)] ? $::env(FINAL_START) : "5_6_close.odb"}] all
 
 # A Verilog module cannot hold a net and a cell of one name. The flow's
 # reset and scan-enable trees named each buffer's output net after the

@@ -44,7 +44,7 @@ DONE = cp $< $(<:.inputs=.done)
 # run again. hash-adopt takes the outputs in FLOW_BUILD as built from the
 # present inputs.
 HASHED := macro_views synth floorplan scan_replace pdn global_place resize detail_place place_picture \
-	cts cts_repair route route_detail route_repair route_polish final klayout_tech gds
+	cts cts_repair route route_detail route_repair route_polish route_close route_close_2 final klayout_tech gds
 
 .PHONY: hash-adopt
 hash-adopt: $(HASHED:%=$(HASH)/%.inputs)
@@ -198,14 +198,27 @@ $(HASH)/route_polish.inputs: flow/route_polish.tcl flow/eco.tcl flow/buffer_chai
 $(FLOW_BUILD)/5_4_polish.odb: $(HASH)/route_polish.inputs | $(FLOW_BUILD)/5_3_repair.odb
 	$(call stage,route_polish,$(ROUTE_THREADS))
 
+# Two closing repairs, each on the route before it
+$(HASH)/route_close.inputs: flow/route_close.tcl flow/eco.tcl flow/buffer_chains.tcl flow/eco_wires.tcl flow/eco_route.tcl flow/extract.tcl $(STAGE_COMMON) $(HASH)/route_polish.inputs
+
+$(FLOW_BUILD)/5_5_close.odb: $(HASH)/route_close.inputs | $(FLOW_BUILD)/5_4_polish.odb
+	$(call stage,route_close,$(ROUTE_THREADS))
+
+$(HASH)/route_close_2.inputs: $(HASH)/route_close.inputs
+
+$(FLOW_BUILD)/5_6_close.odb: $(HASH)/route_close_2.inputs | $(FLOW_BUILD)/5_5_close.odb
+	@mkdir -p $(FLOW_BUILD)/logs
+	CLOSE_ROUND=2 FLOW_BUILD=$(abspath $(FLOW_BUILD)) FLOW_THREADS=$(ROUTE_THREADS) openroad -threads $(ROUTE_THREADS) -no_init -exit flow/route_close.tcl 2>&1 | tee $(FLOW_BUILD)/logs/route_close_2.log
+	$(DONE)
+
 final: $(FLOW_BUILD)/6_final.gds
 
 # FINAL_START=5_route.odb takes the detailed route as it is, without the
 # repair stage, for a sign-off of the route alone (run R9, whose repair
 # stage's reroute did not end in the session).
-FINAL_START ?= 5_4_polish.odb
+FINAL_START ?= 5_6_close.odb
 export FINAL_START
-FINAL_AFTER := $(or $(if $(filter 5_route.odb,$(FINAL_START)),route_detail),$(if $(filter 5_3_repair.odb,$(FINAL_START)),route_repair),route_polish)
+FINAL_AFTER := $(or $(if $(filter 5_route.odb,$(FINAL_START)),route_detail),$(if $(filter 5_3_repair.odb,$(FINAL_START)),route_repair),$(if $(filter 5_4_polish.odb,$(FINAL_START)),route_polish),$(if $(filter 5_5_close.odb,$(FINAL_START)),route_close),route_close_2)
 
 $(HASH)/final.inputs: flow/final.tcl $(STAGE_COMMON) $(HASH)/$(FINAL_AFTER).inputs
 
