@@ -178,9 +178,17 @@ if {$repair_mode eq "eco"} {
     repair_design -slew_margin 10 -cap_margin 10
 } elseif {$repair_mode eq "close"} {
     puts "ECO: [llength [eco_antenna_buffers $reports/eco_base_antenna.rpt antenna_buffer]] antenna buffers"
-    repair_design -slew_margin $polish_margin -cap_margin $polish_margin
-    repair_timing -setup -skip_buffer_removal -repair_tns 100
-    repair_design -slew_margin $polish_margin -cap_margin $polish_margin
+    if {$close_round == 1} {
+        repair_design -slew_margin $polish_margin -cap_margin $polish_margin
+        repair_timing -setup -skip_buffer_removal -repair_tns 100
+        repair_design -slew_margin $polish_margin -cap_margin $polish_margin
+    } else {
+        source $repo/flow/capture_delays.tcl
+        set delays [capture_delays $reports/capture_delays.rpt $capture_delay_cells $capture_margin $capture_overshoot]
+        puts "ECO: [llength $delays] capture delays"
+        estimate_parasitics -placement
+        foreach corner $corners { read_spef -corner $corner [dict get $spef $corner] }
+    }
 } elseif {$repair_mode eq "polish"} {
     repair_design -slew_margin $polish_margin -cap_margin $polish_margin
     repair_timing -setup -repair_tns 100

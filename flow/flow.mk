@@ -199,7 +199,7 @@ $(FLOW_BUILD)/5_4_polish.odb: $(HASH)/route_polish.inputs | $(FLOW_BUILD)/5_3_re
 	$(call stage,route_polish,$(ROUTE_THREADS))
 
 # Two closing repairs, each on the route before it
-$(HASH)/route_close.inputs: flow/route_close.tcl flow/eco.tcl flow/buffer_chains.tcl flow/eco_wires.tcl flow/eco_route.tcl flow/extract.tcl $(STAGE_COMMON) $(HASH)/route_polish.inputs
+$(HASH)/route_close.inputs: flow/route_close.tcl flow/capture_delays.tcl flow/eco.tcl flow/buffer_chains.tcl flow/eco_wires.tcl flow/eco_route.tcl flow/extract.tcl $(STAGE_COMMON) $(HASH)/route_polish.inputs
 
 $(FLOW_BUILD)/5_5_close.odb: $(HASH)/route_close.inputs | $(FLOW_BUILD)/5_4_polish.odb
 	$(call stage,route_close,$(ROUTE_THREADS))

@@ -23,8 +23,17 @@ set polish_margin 20
 set polish_hold_margin 0.05
 set polish_antenna_rounds 3
 
+# Round 2
 # Round 1's diodes found no free sites at three gate pins of build r46, and
-# its antenna round mended none; round 2 buffers such pins instead.
+# its antenna round mended none, so round 2 buffers such pins instead. Its
+# timing repair only delays the clock of registers that miss setup
+# (flow/capture_delays.tcl): on build r48, a second round of repair_timing
+# and repair_design on r46's route changed 66 nets and ended at -0.206 ns
+# over 33 endpoints after its route, against r46's -0.146 over 7, with a
+# rebuffer of 0.37 ns on a path that had met.
 if {$close_round > 1} { set ::eco_antenna_fix buffers }
+set capture_delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s25_1}
+set capture_margin 0.03
+set capture_overshoot 0.1
 
 source [file join [file dirname [info script]] eco.tcl]
