@@ -6,18 +6,19 @@ holds nine SRAM macros (the eight of the staging ring and the descriptor
 cache), runs on two asynchronous clocks and one supply pair, routes its
 signals on met1 to met4 and carries its own power grid on met4 and met5. The
 die is 3,293.6 x 2,196.0 um and the core 3,273.4 x 2,173.3 um (runs R9 to
-R23). Two
+R24). Two
 revisions ship from the same RTL: the base revision ``athenry_bpe`` and the
 industrial revision ``athenry_bpe_eco``, a hold and slew ECO on the routed
 base database.
 
-Neither revision is signed off yet. The last complete sign-off (run R23)
-left setup at ss open in ``func`` (-0.801 ns, inside the burst unit), 77 SRAM
-address and mask pins over the kit's 40 ps (worst 42.2 ps), 14 data-net slew
-and 2 capacitance pins at ss on internal nets, and two internal antenna nets;
-routing, LVS and KLayout DRC were clean, and setup in ``shift``, hold at ss,
-tt and ff, the port-register window, clock-pin slew, clock skew (0.429 ns at
-ss), IR drop and the functional, equivalence and gate-level checks passed. The figures below serve floorplanning and early chip timing.
+Neither revision is signed off yet. The last complete sign-off (run R24, of
+the RTL before the loader mend of the current RTL) met setup in both modes
+(+0.000265 ns at ss in ``func``) and hold at ss, tt and ff, with no data pin
+over its slew or capacitance limit and no antenna net. It left 77 SRAM address
+and mask pins over the kit's 40 ps (worst 42.2 ps) and five small-SDU rate
+goals open. Routing, LVS and KLayout DRC were clean, and the port-register
+window, clock-pin slew, clock skew (0.503 ns at ss), IR drop and the
+functional, equivalence and gate-level checks passed. The figures below serve floorplanning and early chip timing.
 Every figure names the run that
 measured it.
 
@@ -61,7 +62,7 @@ Clocks
 
 =========  ========  =========  =====================  ==========================
 Clock      ``func``  ``shift``  Setup / hold           Mean arrival at registers,
-                                uncertainty            ss / tt / ff (run R23)
+                                uncertainty            ss / tt / ff (run R24)
 =========  ========  =========  =====================  ==========================
 ``clk``    12.0 ns   40.0 ns    0.36 / 0.04 ns         4.18 / 2.16 / 1.63 ns
 ``hclk``   16.0 ns   40.0 ns    0.36 / 0.04 ns         1.96 / 1.16 / 0.73 ns
@@ -74,14 +75,15 @@ inside the block (the bridge's request and acknowledge, the interrupt and the
 core-ready status, each through a two-flop synchronizer), so the chip needs no
 relation between them.
 
-The mean arrivals are ``scripts/clock_report.tcl``'s on run R23's final
+The mean arrivals are ``scripts/clock_report.tcl``'s on run R24's final
 database with sign-off's parasitics. They are the block's insertion delay
 from its clock pins, which chip timing must include, because the port budgets
 below count from the clock at the block's registers. The specification aims
-at 2.5 ns at ss for ``clk``; run R23's tree gives 4.18 ns, which is open. Its
-skew after routing is 0.429, 0.339 and 0.211 ns at ss, tt and ff, within the
-project's 0.6 ns. The 0.5 ns transition limit of clock nets applies from the
-clock pins on; clock-pin slew at tt is within sign-off's 150 ps on run R23 (its
+at 2.5 ns at ss for ``clk``; run R24's tree gives 4.18 ns, which is open. Its
+skew after routing is 0.503, 0.340 and 0.233 ns at ss, tt and ff, within the
+project's 0.6 ns. Seven registers of the burst unit have a clock delay cell of
+their own, which the closing repair put there to meet setup. The 0.5 ns transition limit of clock nets applies from the
+clock pins on; clock-pin slew at tt is within sign-off's 150 ps on run R24 (its
 ``clocks`` check passes).
 
 Resets
@@ -144,7 +146,7 @@ The budgets rest on these assumptions, which the chip must meet:
   after it the clock pin of the register whose arrival is nearest the mean.
   Insertion delay therefore cancels on port paths, and only its 5% derate and
   each port register's offset from the mean come out of the budget. Sign-off
-  allows 0.5 ns of offset in ``func``. On run R23 ``scripts/clock_report.tcl``
+  allows 0.5 ns of offset in ``func``. On run R24 ``scripts/clock_report.tcl``
   measured 0.163 ns at ss on ``clk`` (a PHY schedule register) and 0.027 ns
   on ``hclk``, with no port register over.
 * The minimum delays are 0 ns. Inputs may change from the reference edge on,
@@ -182,15 +184,14 @@ pins adds to it, so the chip's budget must leave the block its 3%.
 ==========  =====  ==========================================================
 Rail        Limit  Measured
 ==========  =====  ==========================================================
-``vccd1``   3%     0.94% (16.9 mV) in run R23
-``vssd1``   3%     0.98% (17.7 mV) in run R23
+``vccd1``   3%     0.94% (16.9 mV) in run R24
+``vssd1``   3%     0.98% (17.7 mV) in run R24
 ==========  =====  ==========================================================
 
 Block power on the workload at tt_025C_1v80, from sign-off's power check on
-run R23's final netlist with the workload's activity, is 213.1 mW. On run
-R22 (210.2 mW) it split into 94.2 mW in the SRAMs' own models, 47.6 mW in the
-clock network, 45.1 mW in registers, 23.3 mW in combinational cells and
-0.15 mW of leakage; R23's split was not read.
+run R24's final netlist with the workload's activity, is 213.1 mW. It splits
+into 94.2 mW in the SRAMs' own models, 47.7 mW in the clock network, 45.9 mW
+in registers, 25.3 mW in combinational cells and 0.15 mW of leakage.
 
 Scan
 ----
@@ -202,7 +203,7 @@ are no lockup latches, and no chain ends on the first stage of a synchronizer.
 Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``.
 
 ========  ========  ===============================================
-Chains    Clock     Registers per chain (R23)
+Chains    Clock     Registers per chain (R24)
 ========  ========  ===============================================
 0 to 10   ``clk``   1,431 to 1,433, 15,746 in all
 11        ``hclk``  89
@@ -217,7 +218,7 @@ it gates every ``scan_out``. Each chain reaches its port through an AND with
 In shift, ``scan_en`` and ``scan_mode`` are 1, the tester holds ``rst_n`` and
 ``hresetn`` high, and both clocks run at 25 MHz. A load of the longest chain
 then takes 1,433 cycles, or 57.3 us. ``make scan-shift`` on the final netlists
-of runs R14, R16, R18, R20, R22 and R23 traced all twelve chains (15,835 scan registers in R23, none
+of runs R14, R16, R18, R20, R22, R23 and R24 traced all twelve chains (15,835 scan registers in R24, none
 outside a chain), shifted a stream through them without a mismatch, and saw
 every ``scan_out`` at 0 with ``scan_mode`` at 0.
 

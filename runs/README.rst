@@ -482,6 +482,61 @@ routing.
      - 0
      - 20 (first route); sign-off 0 rules, LVS 0, DRC 0, 2 antenna nets
      - r23_lookahead_window.rst
+   * - r46
+     - R23's route; first closing repair (flow of b5e9157)
+     - final stage
+     - 68,075
+     - not measured
+     - -0.146 extracted (flow/extract.tcl)
+     - -0.31
+     - met at ss and ff (+0.16, +0.05)
+     - 0
+     - 0 router violations, 3 antenna nets
+     - r24_closing_repairs.rst
+   * - r47
+     - as r46 with a 0.2 ns setup margin in the first closing repair
+     - final stage
+     - 68,075
+     - not measured
+     - -0.322 extracted
+     - -5.43
+     - met at ss and ff
+     - 0
+     - 0 router violations, no antenna net
+     - r24_closing_repairs.rst
+   * - r48
+     - r46's route; second closing repair as ``repair_timing`` again
+     - final stage
+     - 68,075
+     - not measured
+     - -0.206 extracted
+     - -2.28
+     - met at ss and ff
+     - 0
+     - 0 router violations, no antenna net
+     - r24_closing_repairs.rst
+   * - r49
+     - RTL with the loader mend (88ed23a), flow of b5e9157; stopped after detailed routing
+     - detailed routing
+     - 67,907
+     - not measured
+     - -0.37 after the tree's repair; -0.72 on the repaired global route
+     - -20.3; -24.1
+     - met (estimate)
+     - not read
+     - 96 router violations after the first detailed route (R23's r45: 20)
+     - README.md (Status)
+   * - R24
+     - RTL of 86e4814; r46's route and the second closing repair of cdbaaca (build r50)
+     - final stage and sign-off; runs/signoff.csv
+     - 68,075
+     - not measured
+     - +0.000265 at sign-off
+     - 0
+     - met at ss, tt and ff at sign-off (+0.160, +0.085, +0.051)
+     - 0
+     - 0 router violations; sign-off 0 rules, LVS 0, DRC 0, no antenna net
+     - r24_closing_repairs.rst
 
 The cell counts are those of the synthesized netlist (ABC's delay script,
 ``SYNTH_ARGS = -noabc``, no adder map), before scan, taps and repair. The

@@ -51,16 +51,16 @@ start = "$base/6_final.odb"
 keep = ["logic", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["met5", "via4"]
 
-# ECO budgets against the 79,661 cells of the base database (run R23's routed
+# ECO budgets against the 79,678 cells of the base database (run R24's routed
 # layout, antenna diodes, taps and fill aside); recount when the base changes
 [[goal]]
 figure = "eco_added_pct"
-value = "100 * cells_added / 79661"
+value = "100 * cells_added / 79678"
 max = 3.0
 
 [[goal]]
 figure = "eco_resized_moved_pct"
-value = "100 * (cells_resized + cells_moved) / 79661"
+value = "100 * (cells_resized + cells_moved) / 79678"
 max = 2.0
 
 # SRAM macros of the kit

@@ -9,38 +9,41 @@ slave on its own clock holds configuration and counters. It is one flat block in
 macros, to be closed at 83.33 MHz (`clk`, 12.0 ns) with a 62.5 MHz fabric clock (`hclk`), and a second
 revision, `athenry_bpe_eco`, repairs hold and slew on the routed base for the industrial stepping.
 
-![cells of run R23's final layout (flow/layout_picture.py on build r45's 6_final.def): the descriptor cache at the north-west with the AXI pins east of it, the logic in one block west of the staging ring's eight SRAMs with an empty strip along the west edge, the burst unit in its column at the PHY edge, its interface strip at the column's foot under bank 1 with a row-free passage between the strip and the lowest macro](runs/layout.png)
+![cells of run R24's final layout (flow/layout_picture.py on build r50's 6_final.def): the descriptor cache at the north-west with the AXI pins east of it, the logic in one block west of the staging ring's eight SRAMs with an empty strip along the west edge, the burst unit in its column at the PHY edge, its interface strip at the column's foot under bank 1 with a row-free passage between the strip and the lowest macro](runs/layout.png)
 
 ## Status
 
 Neither revision is signed off. The figures below name their run; the run records are in runs/.
 
-- The RTL is that of commit 86e4814: the chained RTL of 48ba8f7 with the mends of a fill's late second
-  beat, a chain larger than the ring, a chain still arriving, a flag at the start of a rewind's execution,
-  silencing across the burst boundary, the bursts that start between an underrun and its rewind, and a
-  read crossing the register bridge at a core reset, each with a bench test that fails on the earlier RTL,
-  and the descriptor cache's four-entry lookahead window for the small-SDU rates (doc/spec.rst, sections
-  Descriptor cache and RTL freeze). The register read multiplexer is split over two cycles, the fill pick
-  selects its queue's fields through a one-hot copy, and each SRAM address, select and mask pin is driven
-  by a `clkinv_16` after a `bufbuf_16`, since sign-off holds those pins to the kit's 40 ps.
-- The bench runs twenty-one tests in twelve runs, and all pass (`signoff run --only
-  lock,design,bench,mutants,coverage` at f72df55). `test=sdu_rates` measures 5 of its 12 small-SDU figures
-  below 97% of the specification's floor, which sign-off holds as goals (signoff/pending), and fails the
-  run if one of the other seven drops below it. `test=underrun_long_burst` fails on this RTL and is kept
-  out of sign-off's runs (below).
-- Run R23 (build r45; RTL of 86e4814, flow of bac57b3, signed off from main at f72df55 with `signoff run
-  signoff/athenry_bpe.toml --record`; runs/signoff.csv holds its figures) is the first layout of this RTL.
-  Routing, LVS, KLayout DRC, the gate-level bench, equivalence, crossings, hold at ss, tt and ff, clocks,
-  power and IR drop pass; clock skew 0.429 / 0.339 / 0.211 ns at ss / tt / ff (`make clock-report`), and
-  `make scan-shift` passes. It ended `SIGNOFF OPEN`, every failing item having its row in signoff/pending:
-  setup in `func` at ss, -0.801 ns over 14 endpoints (TNS -3.43 ns), through one `a21oi_1` in the burst
-  unit's loader that drives 49.4 fF of routed wire at 1.62 ns; 14 data pins over 1.5 ns of slew (that net
-  the worst) and 2 pins over their capacitance; 77 of 196 SRAM address and mask pins over the kit's 40 ps
-  (worst 42.2 ps, R22: 93 and 42.9 ps); two antenna nets on link nets of the burst unit; and the five
-  small-SDU goals (runs/r23_lookahead_window.rst). The descriptor cache's fill pick, which held all of
-  R22's failing endpoints, now meets.
-- Run R22 (build r42, RTL 6ca4a96) was the layout of the RTL before the window: setup -0.544 ns over 17
-  endpoints, 93 SRAM pins over 40 ps, two link nets over their slew and capacitance, one antenna net
+- The RTL is the chained RTL of 48ba8f7 with the mends of a fill's late second beat, a chain larger than
+  the ring, a chain still arriving, a flag at the start of a rewind's execution, silencing across the
+  burst boundary, the bursts that start between an underrun and its rewind, a read crossing the register
+  bridge at a core reset, and the loader at an underrun, which stops only while it is inside the burst
+  (commit 88ed23a), each with a bench test that fails on the earlier RTL, and the descriptor cache's
+  four-entry lookahead window for the small-SDU rates (doc/spec.rst, sections Descriptor cache, Underrun
+  and RTL freeze). The register read multiplexer is split over two cycles, the fill pick selects its
+  queue's fields through a one-hot copy, and each SRAM address, select and mask pin is driven by a
+  `clkinv_16` after a `bufbuf_16`, since sign-off holds those pins to the kit's 40 ps.
+- The bench runs twenty-two tests in twelve runs, and all pass (`signoff run --only
+  lock,design,bench,mutants,coverage` on this RTL and bench). `test=sdu_rates` measures 5 of its 12
+  small-SDU figures below 97% of the specification's floor, which sign-off holds as goals
+  (signoff/pending), and fails the run if one of the other seven drops below it.
+- Run R24 (build r50; RTL of 86e4814, before the loader mend; flow of cdbaaca; signed off from main at
+  a917ed8 with `signoff run signoff/athenry_bpe.toml --record`, runs/signoff.csv) is R23's layout with
+  two closing repairs on its extracted route (runs/r24_closing_repairs.rst). It meets setup in `func` at
+  ss by 0.000265 ns and every other timing item: hold +0.160 / +0.085 / +0.051 ns at ss / tt / ff, no
+  data pin over its slew or capacitance limit, no antenna net. Routing, LVS, KLayout DRC, the gate-level
+  bench (24 of 24), equivalence, crossings, clocks, power (213.1 mW) and IR drop (0.94% and 0.98%) pass;
+  clock skew 0.503 / 0.340 / 0.233 ns at ss / tt / ff (`make clock-report`). It ends `SIGNOFF OPEN` on
+  two items, both in signoff/pending: 77 of 196 SRAM address and mask pins over the kit's 40 ps (worst
+  42.2 ps, as in R23) and the five small-SDU goals.
+- The loader mend of 88ed23a has no layout yet. Build r49 of it (this flow) gave -0.37 ns (TNS -20.3 ns)
+  after the tree's repair and -0.72 ns (TNS -24.1 ns) on the repaired global route, against R23's
+  build r45 at -0.41 / -19.2 and -0.62 / -25.6 ns, and 96 router violations after its first detailed
+  route (r45: 20); it was stopped there.
+- Run R23 (build r45, RTL 86e4814) missed setup by 0.801 ns through one `a21oi_1` whose nets the
+  polish's reroute had doubled in length, with 14 slew pins, 2 capacitance pins and two antenna nets
+  (runs/r23_lookahead_window.rst). Run R22 (build r42, RTL 6ca4a96) was the layout before the window
   (runs/r22_mended_rtl.rst).
 - Run R20 (build r35, RTL 48ba8f7) was the best layout of the earlier RTL: setup -0.825 / -0.059 ns,
   10 slew and 2 capacitance pins, its SRAM pins then held only to 1.5 ns. R21 (timing-driven placement)
@@ -53,28 +56,28 @@ Neither revision is signed off. The figures below name their run; the run record
 
 | target (specification) | limit | measured | source |
 | --- | --- | --- | --- |
-| setup, every mode, 360 ps uncertainty, ss 1.60 V 100 C, 5% OCV | slack >= 0 | R23: -0.801 ns (func, ss, 14 endpoints, TNS -3.43 ns), shift met. R22 (RTL 6ca4a96): -0.544 ns over 17. R20 (RTL 48ba8f7): -0.825 / -0.059 ns | R23, R22 and R20 sign-off |
-| hold, base revision, 40 ps, ss, tt and ff | slack >= 0 | R23: +0.160, +0.085, +0.050 ns. R22: +0.277, +0.112, +0.051 ns | R23 and R22 sign-off |
-| max transition, data / clock | 1.5 ns / 0.5 ns (150 ps at tt) | R23: data 14 pins over at ss (worst 1.622 ns at an `a21oi_1` of the burst unit's loader), capacitance 2 pins (49.4 fF against 44.9, 210.0 against 206.9); clock pins at tt within 150 ps (`clocks` passes). R22: 9 / 2 pins | R23 and R22 sign-off |
-| clock skew | 0.6 ns | R23, `make clock-report` on sign-off's parasitics: 0.429 / 0.339 / 0.211 ns at ss / tt / ff, PASS. R22: 0.501 / 0.334 / 0.232 ns | `scripts/clock_report.tcl` (`make clock-report`); R23 and R22 sign-off |
-| port registers from the mean clock arrival | sign-off's 0.5 ns window | within the window at every corner after routing (R23: 0.163 ns at ss, `make clock-report`; R22: 0.187 ns; `clocks` port_skew items pass) | R23 and R22 sign-off |
-| static IR drop per rail, 6 mW per SRAM | 3% | R23: 0.94% (vccd1), 0.98% (vssd1). R22: 0.93%, 0.97% | R23 and R22 sign-off |
+| setup, every mode, 360 ps uncertainty, ss 1.60 V 100 C, 5% OCV | slack >= 0 | R24: +0.000265 ns (func, ss), shift +2.566 ns; tt +1.786, ff +2.542 ns. R23: -0.801 ns (14 endpoints, TNS -3.43 ns). R20 (RTL 48ba8f7): -0.825 / -0.059 ns | R24, R23 and R20 sign-off |
+| hold, base revision, 40 ps, ss, tt and ff | slack >= 0 | R24: +0.160, +0.085, +0.051 ns. R23: +0.160, +0.085, +0.050 ns | R24 and R23 sign-off |
+| max transition, data / clock | 1.5 ns / 0.5 ns (150 ps at tt) | R24: no data pin over its slew or capacitance limit at ss, tt or ff; clock pins at tt within 150 ps (worst 122.9 ps, `clocks` passes). R23: 14 slew and 2 capacitance pins | R24 and R23 sign-off |
+| clock skew | 0.6 ns | R24, `make clock-report` on sign-off's parasitics: 0.503 / 0.340 / 0.233 ns at ss / tt / ff, PASS (R23: 0.429 / 0.339 / 0.211; the seven capture delays of the second closing repair account for the rise at ss) | `scripts/clock_report.tcl` (`make clock-report`); R24 and R23 sign-off |
+| port registers from the mean clock arrival | sign-off's 0.5 ns window | within the window at every corner after routing (R24: port skew 0.163 ns at ss; `clocks` port_skew items pass) | R24 sign-off, `make clock-report` |
+| static IR drop per rail, 6 mW per SRAM | 3% | R24: 0.94% (vccd1, 16.9 mV), 0.98% (vssd1, 17.7 mV). R23: the same | R24 and R23 sign-off |
 | die area | at most 7,250,000 um2 (locked outline) | 7.233 mm2 (3293.6 x 2196.0 um) | R9 |
 | utilization (cells, taps and macros over the core) | 45% | 46.1% (R9 placed database; the capped outline gives the chained RTL's cells a little more than 45%) | `scripts/check_floorplan.tcl` |
 | die aspect | width 1.5 x height | 3293.6 x 2196.0 um, 1.4998 | R9 floorplan |
-| cells | about 38,000 planned | 68,075 synthesized (this RTL, each macro with its own pin registers); 65,994 (RTL 6ca4a96) | R23, R22 synthesis |
+| cells | about 38,000 planned | 68,075 synthesized (RTL 86e4814, each macro with its own pin registers; R23 and R24); 67,907 (the mended RTL, build r49) | R23 and r49 synthesis |
 | upstream rate | 9.95328 Gb/s or more | 10.667 Gb/s (`FIGURE upstream_gbps`) | bench, test=workload, this RTL |
 | 64-byte SDUs at offset 2 | the specification's floor, 8.73 Gb/s | 8.641 Gb/s (`FIGURE small_sdu_gbps`, within the bench's 3%) | bench, test=small_sdu |
 | small SDUs, fabric latency 2 to 14 cycles | 97% of the specification's floor (5.33 Gb/s for 4 bytes, 10.67 for 48 and 64 bytes at offset 0, 8.73 for 64 at offset 2) | missed on 5 of 12 figures: 4 bytes 3.883 / 2.462 / 2.292, 48 bytes 10.697 / 9.647 / 9.061 Gb/s at latency 2 / 12 / 14; 64 bytes 10.738 / 10.690 / 10.480, at offset 2 8.791 at each latency | bench, test=sdu_rates, RTL of 2d95616 |
-| SRAM address and mask pin transition | 40 ps (kit's Liberty), ss | R23: 77 of 196 pins over (61 within 1 ps, worst 42.2 ps). R22: 93 over, worst 42.9 ps | R23 and R22 sign-off |
+| SRAM address and mask pin transition | 40 ps (kit's Liberty), ss | R24: 77 of 196 pins over (61 within 1 ps, worst 42.2 ps), the same pins and figures as R23. R22: 93 over, worst 42.9 ps | R24, R23 and R22 sign-off |
 | strobe to word at the pins | at most 5 cycles | exactly 3, asserted on every strobe | bench, every run |
 | allocation accepted to first payload AR | at most 6 cycles | 6, asserted (the limit) | bench, test=latency |
-| mutants, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 (survivors in doc/design_review.rst) | R23 sign-off, this RTL and bench |
+| mutants, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 (survivors in doc/design_review.rst) | R24 sign-off (RTL 86e4814); `signoff --only mutants` on the mended RTL: the same five survivors |
 | coverage, lines / branches | 90% / 90% | 99.9% / 99.7% | signoff --only coverage, this RTL and bench |
-| DRC, LVS, antennas | clean | R23: routing, LVS and KLayout DRC clean; two antenna nets over their ratio on met3 (link nets of the burst unit, 0.06% and 176% over). R22: one net, 2% over | R23 and R22 sign-off |
-| gate-level bench on the final netlist | every run passes | 24 of 24 runs pass on R23's final and synthesized netlists (this RTL and bench); on R22's of RTL 6ca4a96 as well | R23 and R22 sign-off |
-| equivalence to the RTL / to the synthesized netlist | proved | `rtl`: passes on R23 (this RTL) and on R9 to R22, 34 of 48,603 compare points (grant-table end positions) rest on 20,000 random cycles, not a proof; `equiv`: proved | R23 and earlier sign-off |
-| scan shift through every chain | all 12 chains | 12 of 12, 15,835 registers, 0 mismatches, `scan_out` at 0 with `scan_mode` at 0, on R23's final netlist (SCAN SHIFT PASS); R22's as well | `make scan-shift` |
+| DRC, LVS, antennas | clean | R24: routing, LVS and KLayout DRC clean, no antenna net. R23: two antenna nets on met3 | R24 and R23 sign-off |
+| gate-level bench on the final netlist | every run passes | 24 of 24 runs pass on R24's final and synthesized netlists (RTL 86e4814 and its bench) | R24 sign-off |
+| equivalence to the RTL / to the synthesized netlist | proved | `rtl`: passes on R24 (RTL 86e4814) and on R9 to R23, 34 of 48,603 compare points (grant-table end positions) rest on 20,000 random cycles, not a proof; `equiv`: proved | R24 and earlier sign-off |
+| scan shift through every chain | all 12 chains | 12 of 12, 15,835 registers, 0 mismatches, `scan_out` at 0 with `scan_mode` at 0, on R24's final netlist (SCAN SHIFT PASS); R23's as well | `make scan-shift` |
 | no X or Z on control outputs after each reset | none | 389 samples of 8 outputs, none unknown, on this RTL | `make reset-x` |
 | ECO revision: hold 60 ps, slew 1.0 ns, setup kept, at most 3% added, 2% resized or moved, hold buffers under 8% | as stated | trial E6 on R20, driver buffers first: 668 added (0.88%), 752 resized and 251 moved (1.32% of 76,023 cells), 5 router violations and no antenna net after its route, hold buffers 0.33% of cell area; not signed off. E5 on R20, `repair_design` alone: 2.11%. Trial E4 on R19: hold with 60 ps met before the ECO, 3,476 pins over 1.0 ns; 233 added (0.31%), 1,133 resized and 421 moved (2.05% of 75,887 cells); its reroute converged to 33 router violations and no antenna net; hold buffers 0.28% of cell area; not signed off. E3 on R17: 2.04%, reroute did not converge | E6, E5, E4, E3 |
 
@@ -86,38 +89,38 @@ three faults of the first chain text found and fixed; the grant protocol model r
 scheduler's mend, no error);
 the RTL with chained allocations and registered boundaries at the burst unit, and its mends of a fill's
 late second beat, a chain larger than the ring, a chain still arriving, a flag at a rewind's start,
-silencing across the burst boundary, bursts started between an underrun and its rewind, and a read
-crossing the register bridge at a core reset; the bench, twenty tests in twelve runs, with chains, flags
+silencing across the burst boundary, bursts started between an underrun and its rewind, a read
+crossing the register bridge at a core reset and the loader at an underrun; the bench, twenty-two tests in twelve runs, with chains, flags
 and underruns inside a chain and every grant-table rank filled; mutants and coverage at or above their
 bars; the `scan_mode` gate on
 `scan_out`; synthesis settings that keep register names for the `rtl` check; a floorplan with the burst
 unit in its own column; a clock trunk with far fewer balance buffers; hold repair at three corners; views
 at three corners (`make views`, run on R14's final database) and for the ECO revision (`make eco-views`);
 stage rebuilds by content; the ECO script, its sign-off configuration and its hold-buffer check;
-doc/integration.rst. Measured on run R23's final layout and passing: routing (no rule violation), LVS and
-KLayout DRC; the gate-level bench (24 of 24), the `rtl` and `equiv` checks, power, IR drop, the
-port-register window, crossings, hold at ss, tt and ff, clock-pin slew at tt, and clock skew within 0.6 ns
-at ss, tt and ff (`make clock-report`); `make scan-shift` traced all twelve chains. The floorplan
+doc/integration.rst. Measured on run R24's final layout and passing: setup in both modes and hold at
+ss, tt and ff; data slew and capacitance; routing (no rule violation), LVS, KLayout DRC and antennas; the
+gate-level bench (24 of 24), the `rtl` and `equiv` checks, power, IR drop, the port-register window,
+crossings, clock-pin slew at tt, and clock skew within 0.6 ns at ss, tt and ff (`make clock-report`);
+`make scan-shift` traced all twelve chains. The floorplan
 keeps a routing passage between the burst interface strip and the lowest macros, places the burst unit's
 output registers with the logic and keeps other units' registers out of the burst regions. The main
 repair runs on the global route's parasitics; the repair stages after detailed routing route only the
 nets that they change, at no layer adjustment, with the extraction in its own process, take clock
 pads away in front of late register groups, and remove chains of rebuffer cells before repairing again.
+Two closing repairs follow the polish on its extracted route: the first repairs slew, capacitance,
+setup and hold once more, and the second only delays the clock of registers that still miss setup and
+have slack on their own paths; gate pins still over the antenna rule get a `buf_8` beside them.
 
 Open, each with its figure in signoff/pending or the run records:
-- No layout of the current RTL is signed off. Run R23 misses setup at ss in `func` by 0.801 ns (14
-  endpoints, TNS -3.43 ns). The worst paths end in the burst unit's loader, through one `a21oi_1`
-  (`_094165_`) that drives 49.4 fF of routed wire at 1.62 ns; that net is also the worst of the 14 data
-  pins over 1.5 ns and one of the two capacitance pins. The last repair stage had estimated every net
-  within its margin, so the net's final wires came from that stage's own detailed route. A larger driver
-  there by ECO on R23's database is next; it was not run. R22's failing paths, all from the descriptor
-  cache's fill pick, now meet.
-- Two link nets from the burst unit to its interface strip break the antenna rule on met3 (net3609, 0.06%
-  over; net3626, ratio 11,098 against 4,026), the same class as R22's one net.
-- The SRAM address and mask pins are held to the kit's 40 ps of transition. The kit's strongest inverter
-  gives about 30 ps into the pin at ss with a sharp input. With a `bufbuf_16` before each `clkinv_16`,
-  R23's sign-off finds 77 of 196 pins over 40 ps (61 within 1 ps of it, worst 42.2 ps at
-  `u_ring.g_bank[0].g_lane[2].u_sram.u_macro/addr0[0]`; R22 with `buf_16`: 93, worst 42.9 ps).
+- The current RTL, with the loader mend of 88ed23a, has no layout. Run R24 is of the RTL before it
+  (86e4814), and its setup slack at ss is +0.000265 ns: the burst unit's path from `offer_q[0]` to
+  `phase_q[1]`, about 10.7 ns of logic, meets only through a `clkdlybuf4s15_1` in front of the capture
+  register's clock (runs/r24_closing_repairs.rst). The mend adds a registered test to that unit's issue
+  gate, so its timing needs the new layout.
+- The SRAM address and mask pins are held to the kit's 40 ps of transition, which the macro's Liberty
+  measures from 10% to 90% against the cells' 20% to 80%. With a `bufbuf_16` before each `clkinv_16`,
+  R24's sign-off finds 77 of 196 pins over 40 ps (61 within 1 ps of it, worst 42.2 ps at
+  `u_ring.g_bank[0].g_lane[2].u_sram.u_macro/addr0[0]`, whose driver's own edge is 31.6 ps), as R23 did.
 - Small SDUs: with the descriptor cache's lookahead window (this RTL; figures of 2d95616, whose function
   is the same), `test=sdu_rates` misses 5
   of its 12 goals. 4-byte SDUs give 3.883 / 2.462 / 2.292 Gb/s at fabric latencies 2 / 12 / 14 against
@@ -128,25 +131,20 @@ Open, each with its figure in signoff/pending or the run records:
   descriptors left of a queue's eight do not cover a fill's round trip (specification, section Throughput).
 - Two weaknesses remain after the mends (doc/design_review.rst, section Chained allocations): a burst
   that starts within about four strobes of an underrun whose missing ring word belongs to a grant still
-  being fitted can still find its first words missing, and a flag on a later grant of a chain, which the
+  being fitted, or to one whose fitting ended a few strobes before, can still find its first words
+  missing (no test builds the second case, nor a burst that underruns at its own first strobe), and a flag on a later grant of a chain, which the
   scheduler now takes early, causes a rewind where it used to be a plain delete. The count of flags after
   commit (FLAG_AFTER_COMMIT) runs until the rewind executes in the RTL and until the flush acknowledge in
   the bench's model; neither document fixes which, and no test compares it.
-- `test=underrun_long_burst` fails on this RTL: a 542-word burst that underruns at word 131 of 136, with
-  the next burst started one cycle after its last strobe, leaves that burst's header and DBRu words as
-  idle words, which the specification's Underrun section allows only when the missing ring word belongs
-  to a grant still being fitted. The loader or that sentence must change. The test is kept out of
-  sign-off's runs, since a failing run stops the mutant and coverage checks; `tb/run.sh
-  underrun_long_burst` runs it (doc/design_review.rst).
 - The bench's stimulus for four older tests changed with the test lists (workload: 170 bursts where the
   single-test bench gave 155, `upstream_gbps` 10.667 in both); the cause was not found. Two tests end a few
   cycles apart when run after another test in their list, most likely from SRAM contents and registers
   without reset that the earlier test left.
 - The corner where the interface strip's east end meets the burst column holds the diodes of the long
-  link nets; R19 failed routing and LVS there, R20, R22 and R23 passed.
-- Insertion delay is 3.97 to 4.39 ns at ss (mean 4.18, R23) against the specification's 2.5 ns aim.
-- The ECO revision has not been signed off on R23, nor on any base that meets its own targets; its
-  configuration now counts its budgets against R23's 79,661 cells. Its last trial was on R22 (E7: 514
+  link nets; R19 failed routing and LVS there, R20, R22, R23 and R24 passed.
+- Insertion delay is 3.97 to 4.47 ns at ss (mean 4.18, R24) against the specification's 2.5 ns aim.
+- The ECO revision has not been signed off on R24, nor on any earlier base; its configuration now
+  counts its budgets against R24's 79,678 cells. Its last trial was on R22 (E7: 514
   cells added, 656 resized, 223 moved, estimated -0.19 ns; runs/r22_mended_rtl.rst). Views of a
   signed-off layout and release 1.0 wait on that.
 - Five mutants survive (27 of 30 over all modules, 18 of 20 in control): the loader's `loader_inside`
@@ -176,8 +174,9 @@ moved into it and a row in the routing passage, which it must reject for each.
 
 Other targets: `make model` (the protocol models, outside CI), `make bench`, `make synth`,
 `make floorplan`, `make place`, `make cts`, `make route`, `make final` (the repair on the detailed
-route, `flow/route_repair.tcl`, the second repair on its route, `flow/route_polish.tcl`, then fill and
-GDS; `FINAL_START=5_3_repair.odb` skips the second repair), `make views`
+route, `flow/route_repair.tcl`, the second repair on its route, `flow/route_polish.tcl`, the two
+closing repairs, `flow/route_close.tcl`, then fill and GDS; `FINAL_START` names another database to
+finish from, such as `5_5_close.odb` after the first closing repair), `make views`
 (GDS, LEF, netlist, SDC of both modes, and SPEF and Liberty at the slow, typical and fast corners, each
 corner in a session of its own, in build/views), `make clock-report`, `make scan-shift` and
 `make reset-x` (each with a `-bad` target that must fail on a broken input), `make signoff`, which
@@ -185,7 +184,8 @@ rebuilds every stage, writes the views, runs the whole sign-off with `--record` 
 checks, and for the ECO revision `make eco` and `make signoff-eco` (the revision's sign-off, the
 hold-buffer check and its bad input). A stage reruns when the content of its inputs changes, not their
 dates; `make hash-adopt` takes a build folder made before that as current. Stages run on 8 threads, and the
-detailed-routing stages (`route_detail`, `route_repair`, `route_polish`) on 14; the counts are fixed so that runs repeat.
+detailed-routing stages (`route_detail`, `route_repair`, `route_polish` and both `route_close`
+rounds) on 14; the counts are fixed so that runs repeat.
 
 Checks of the project's own, for what `signoff` does not measure:
 - `scripts/scan_shift.sh` traces the twelve chains in the final netlist and shifts a pseudo-random stream
