@@ -493,6 +493,7 @@ module bpe_burst (
   phase_t      phase_next;
   phase_t      follow_phase;
   logic        new_underrun;
+  logic        underrun_hold;
   logic        read_pending;
 
   assign load_slot      = load_q[3:0];
@@ -608,7 +609,7 @@ module bpe_burst (
 
     // A generated word waits while an older ring word is read, because both
     // would reach the FIFO in the same cycle.
-    if (!load_present || reserved_q[3] || new_underrun || (read_pending && item != ITEM_RING)) begin
+    if (!load_present || reserved_q[3] || (new_underrun && underrun_hold) || (read_pending && item != ITEM_RING)) begin
       issue      = 1'b0;
       advance    = 1'b0;
       phase_next = phase_q;
@@ -854,6 +855,26 @@ module bpe_burst (
   assign grants_now    = starting ? start_grants : burst_grants_q;
   assign loader_inside = 5'(load_q - first_now) < grants_now;
 
+  // Loader at an underrun
+  // The loader stops in the cycle of an underrun only while it is inside the
+  // burst, which it then leaves. A loader that has passed the burst goes on,
+  // or a burst started right behind it can find its header missing.
+  // loader_inside is too slow for the issue gate, so we form it a cycle
+  // early for both loader positions, and the registered advance picks one.
+  logic [4:0] load_follow;
+  logic       inside_after;
+  logic       start_inside;
+  logic       start_inside_after;
+  logic       advance_q;
+  logic [1:0] burst_inside_q;
+  logic [1:0] start_inside_q;
+
+  assign load_follow        = load_q + 5'd1;
+  assign inside_after       = 5'(load_follow - first_now) < grants_now;
+  assign start_inside       = 5'(load_q - start_q) < start_grants;
+  assign start_inside_after = 5'(load_follow - start_q) < start_grants;
+  assign underrun_hold      = starting ? start_inside_q[advance_q] : burst_inside_q[advance_q];
+
   // The pop stage keeps the history entry of the last ring word that it sent
   // of the current grant, for the grant's SDU count and for the closing
   // frame after an underrun.
@@ -1036,6 +1057,9 @@ module bpe_burst (
       part_underran_q    <= 1'b0;
       burst_blocked_q    <= 1'b0;
       ring_sent_q        <= '0;
+      advance_q          <= 1'b0;
+      burst_inside_q     <= 2'b11;
+      start_inside_q     <= 2'b11;
       sent_open_q        <= 1'b0;
       silent_queue_q     <= '0;
       flush_done_q       <= 1'b0;
@@ -1167,6 +1191,19 @@ module bpe_burst (
           phase_q       <= HEADER;
           ring_loaded_q <= '0;
         end
+      end
+
+      // loader position for an underrun in the next cycle
+      // After a move or a rewind, and for the next burst after a start, the
+      // position is not known a cycle early, so the loader stops.
+      advance_q      <= advance;
+      burst_inside_q <= {inside_after, loader_inside};
+      start_inside_q <= {start_inside_after, start_inside};
+      if (new_underrun || link_rewind_execute_q) begin
+        burst_inside_q <= 2'b11;
+      end
+      if (starting || new_underrun || link_rewind_execute_q) begin
+        start_inside_q <= 2'b11;
       end
 
       flush_done_q <= phy_flush && flush_ack_q && !burst_active_q && !link_rewind_execute_q;
