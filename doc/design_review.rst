@@ -602,13 +602,13 @@ specification supports:
        below it, so no stated rate covers them
      - survives
    * - bit 4 of ``load_q - first_now`` stuck at 1 (``loader_inside``)
-     - The loader then stays in the burst that underran. When the next
-       burst's words are already built the FIFO drops the old entries either
-       way. When the loader is still inside the burst, the next burst can
-       only start in the few strobes before ``phy_flush`` rises. A sweep of
-       57 cases (a 542-word burst of 64-byte SDUs started 36 to 40 cycles
-       after its structure, ``axi_rvalid`` low from 4 to 22 cycles before
-       its end) gave the same words with and without the mutant
+     - The loader then counts as outside the burst in progress. When the
+       next burst's words are already built the FIFO drops the old entries
+       either way. When the loader is still inside the burst, the next burst
+       can only start in the few strobes before ``phy_flush`` rises. On the
+       RTL with the loader mend below, the mutant also survives every run of
+       sign-off's bench, ``test=underrun_long_burst`` and its sweep of 57
+       cases included
      - survives
    * - clock of queue 13's fetch-position gate inverted
      - Equivalent, as in the table above
@@ -622,14 +622,16 @@ specification supports:
      - survives
 
 The sweep for ``loader_inside`` found one case in which the RTL and the
-reference model disagree. With the burst started 36 cycles after its
+reference model disagreed. With the burst started 36 cycles after its
 structure and ``axi_rvalid`` low from 18 cycles before its end, it underran
 at word 132 of 136, and the next burst started in the following cycle but
-sent an idle word in place of its DBRu word (word 1). The section Underrun
-allows missing first words only when the missing ring word belongs to a grant
-that is still being fitted, and here it did not. Either the loader or that
-sentence must change. ``test=underrun_long_burst`` holds the sweep and fails
-on the present RTL (at a lead of 36 cycles and ``axi_rvalid`` low from 18
-strobes before the end, the next burst's header and DBRu words are idle
-words). It is not one of sign-off's runs, because a failing run would stop
-the mutant and coverage checks.
+sent idle words in place of its header and DBRu word. The loader stopped for
+one cycle at every underrun, also when it had already issued the burst's
+last word, and with only five entries ahead of the strobes that cycle left
+the next burst's first entries one cycle late. The loader now stops only
+while it is inside the burst that underran (specification, section
+Underrun). It forms that answer a cycle early, for the loader staying and for
+it advancing one record, so that ``loader_inside`` stays off the issue gate.
+``test=underrun_long_burst`` holds the sweep and is one of sign-off's runs.
+No test makes a burst underrun at its own first strobe, the case in which
+the registered answer falls back to stopping.

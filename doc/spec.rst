@@ -1262,13 +1262,18 @@ fills, followed by the record's fill, so the burst sends idle words from its
 first ring word on and ends with its trailer, which holds the BIP of the words
 sent.
 
-This needs the next burst's first words to be in the FIFO when it starts. The
-loader takes entries ahead of the ring words only for a record whose fitting
-has ended. If the missing ring word belongs to a grant that is still being
-fitted, the loader waits at that word and reaches the next burst only at the
-underrun. The next burst's header then needs the four-stage pipeline, so a
-burst that starts within about four strobes of such an underrun still finds
-its first words missing and sends idle words from there.
+This needs the next burst's first words to be in the FIFO when it starts. At
+an underrun the loader stops for one cycle only if it is still inside the
+burst that underran. A loader that has already issued that burst's last word
+goes on, and the next burst's words follow as if there had been no underrun.
+The loader takes entries ahead of the ring words only for a record whose
+fitting has ended, so it is still inside the burst at the underrun only when
+the missing ring word belongs to a grant that is still being fitted, or to
+one whose fitting ended a few strobes before. It then reaches the next burst
+only at the underrun, and the next burst's header needs the four-stage
+pipeline, so a burst that starts within about four strobes of such an
+underrun still finds its first words missing and sends idle words from
+there.
 
 The grant whose words hold the first idle word is the one that underran. The
 grants of the burst before it sent everything and retire normally, and the
@@ -2545,10 +2550,7 @@ test is named by a ``test=NAME`` plusarg:
        fitted, RVALID is held low from 4 to 22 strobes before its end at
        leads of 36 to 40 cycles, and a short burst of another queue follows
        right after it. Checks the next burst's words as in
-       ``underrun_next_burst``. It fails on the present RTL (at a lead of 36
-       cycles with RVALID low from 18 strobes before the end, the next burst
-       sends its header and DBRu words as idle words), so it is not one of
-       sign-off's runs; ``tb/run.sh underrun_long_burst`` runs it.
+       ``underrun_next_burst``.
    * - ``test=flag_rewind_start``
      - Three committed bursts held by the PHY, which acknowledges a flush
        after 20 cycles. A flag on the first starts a rewind, and a flag on
