@@ -2688,6 +2688,11 @@ the earlier RTL, so this change has no failing test. The fill pick selects the
 picked queue's fields through a one-hot copy of the pick, because run R22
 missed setup by 0.544 ns on the binary select. Its function is unchanged.
 
+The last change came from a failing test. At an underrun the loader stops
+only while it is inside the burst that underran (section Underrun), because
+a stop after it had issued the burst's last word left the next burst's header
+and DBRu entries one cycle late (``underrun_long_burst``).
+
 Changes from the architecture
 -----------------------------
 
