@@ -151,8 +151,8 @@ Open, each with its figure in signoff/pending or the run records:
   bit, the window's `window_own`, and three of RTL 48ba8f7, two of them equivalent. Two survivors of the
   window's first mutant run now fail `test=every_queue` and the rate assertions of `test=sdu_rates`
   (doc/design_review.rst, sections Surviving mutants and Survivors of the lookahead-window RTL).
-- CI: clean-clone dry runs of `.ci/run` on commits 9794c0b and f72df55 passed in 8 min 42 s and 12 min
-  54 s (the latter beside the flow runs). Its floorplan check holds the burst unit's output registers with the logic, the routing passage
+- CI: a clean-clone dry run of `.ci/run` on commit 4560633 passed in 10 min 29 s (earlier, 9794c0b in
+  8 min 42 s). Its floorplan check holds the burst unit's output registers with the logic, the routing passage
   over the strip, and no other unit's register in the burst regions; its bad input fails on each.
 - Release 1.0 is not declared.
 
