@@ -399,12 +399,6 @@ module bpe_burst (
       flush_state_q     <= FLUSH;
       phy_flush         <= 1'b1;
       phy_sched_valid   <= 1'b0;
-      phy_sched_frame   <= '0;
-      phy_sched_start   <= '0;
-      phy_sched_words   <= '0;
-      phy_sched_profile <= '0;
-      phy_sched_fwi     <= 1'b0;
-      offer_count_q     <= '0;
       flag_hold_q       <= '0;
     end else begin
       flag_hold_q <= {flag_hold_q[1:0], link_flag_q};
@@ -415,13 +409,7 @@ module bpe_burst (
             phy_flush       <= 1'b1;
             phy_sched_valid <= 1'b0;
           end else if (offer) begin
-            phy_sched_valid   <= 1'b1;
-            phy_sched_frame   <= record_frame_q[offer_slot];
-            phy_sched_start   <= record_start_q[offer_slot];
-            phy_sched_words   <= record_total_q[offer_slot];
-            phy_sched_profile <= record_profile_q[offer_slot];
-            phy_sched_fwi     <= record_fwi_q[offer_slot];
-            offer_count_q     <= record_count_q[offer_slot];
+            phy_sched_valid <= 1'b1;
           end else if (handshake) begin
             // phy_sched_ready arrives late in the cycle, so it reaches only
             // this flop, the offer pointer and the commit report. An offer
@@ -443,6 +431,28 @@ module bpe_burst (
           end
         end
       endcase
+    end
+  end
+
+  // Schedule fields
+  // The fields follow the next record in every cycle without a schedule on
+  // offer, so the offer decision, which settles late, reaches only the valid
+  // flop and not the enables of these 41 flops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phy_sched_frame   <= '0;
+      phy_sched_start   <= '0;
+      phy_sched_words   <= '0;
+      phy_sched_profile <= '0;
+      phy_sched_fwi     <= 1'b0;
+      offer_count_q     <= '0;
+    end else if (!phy_sched_valid) begin
+      phy_sched_frame   <= record_frame_q[offer_slot];
+      phy_sched_start   <= record_start_q[offer_slot];
+      phy_sched_words   <= record_total_q[offer_slot];
+      phy_sched_profile <= record_profile_q[offer_slot];
+      phy_sched_fwi     <= record_fwi_q[offer_slot];
+      offer_count_q     <= record_count_q[offer_slot];
     end
   end
 

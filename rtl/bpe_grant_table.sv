@@ -476,13 +476,12 @@ module bpe_grant_table #(
 
   assign new_match = applied_flag && insert && (insert_frame == applied_frame) && (insert_start == applied_start);
 
-  // Committed entries are the first committed_count ranks.
+  // Committed entries are the first committed_count ranks. The mask is kept
+  // in flops, loaded from the count's next value, because the rewind's
+  // continue decision that reads it fans out to the scheduler, the cache and
+  // the fetch issuer late in their cycle.
   logic [COUNT_WIDTH-1:0] committed_count_q;
   logic [DEPTH-1:0]       committed_mask;
-
-  for (genvar r = 0; r < DEPTH; r++) begin : g_committed
-    assign committed_mask[r] = (COUNT_WIDTH'(r) < committed_count_q);
-  end
 
   logic flag_scheduled;
   logic flag_committed;
@@ -839,21 +838,28 @@ module bpe_grant_table #(
   // A burst commits all its grants at once and ends them one by one, so each
   // state is a count of grants from rank 0.
   logic [COUNT_WIDTH-1:0] committed_add;
+  logic [COUNT_WIDTH-1:0] committed_count_next;
   logic                   underrun_q;
 
-  assign committed_add = burst_committed ? COUNT_WIDTH'(burst_committed_grants) : '0;
+  assign committed_add        = burst_committed ? COUNT_WIDTH'(burst_committed_grants) : '0;
+  assign committed_count_next = committed_count_q + committed_add - COUNT_WIDTH'(retire);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       committed_count_q <= '0;
+      committed_mask    <= '0;
       ended_count_q     <= '0;
       underrun_q        <= 1'b0;
     end else if (execute) begin
       committed_count_q <= '0;
+      committed_mask    <= '0;
       ended_count_q     <= '0;
       underrun_q        <= 1'b0;
     end else begin
-      committed_count_q <= committed_count_q + committed_add - COUNT_WIDTH'(retire);
+      committed_count_q <= committed_count_next;
+      for (int r = 0; r < DEPTH; r++) begin
+        committed_mask[r] <= (COUNT_WIDTH'(r) < committed_count_next);
+      end
       ended_count_q     <= ended_count_q + COUNT_WIDTH'(burst_last_strobe) - COUNT_WIDTH'(retire);
       underrun_q        <= underrun_q || burst_underrun;
     end
