@@ -515,17 +515,6 @@ routing.
      - 0
      - 0 router violations, no antenna net
      - r24_closing_repairs.rst
-   * - r49
-     - RTL with the loader mend (88ed23a), flow of b5e9157; stopped after detailed routing
-     - detailed routing
-     - 67,907
-     - not measured
-     - -0.37 after the tree's repair; -0.72 on the repaired global route
-     - -20.3; -24.1
-     - met (estimate)
-     - not read
-     - 96 router violations after the first detailed route (R23's r45: 20)
-     - README.md (Status)
    * - R24
      - RTL of 86e4814; r46's route and the second closing repair of cdbaaca (build r50)
      - final stage and sign-off; runs/signoff.csv
@@ -537,6 +526,17 @@ routing.
      - 0
      - 0 router violations; sign-off 0 rules, LVS 0, DRC 0, no antenna net
      - r24_closing_repairs.rst
+   * - R25
+     - RTL with the loader mend (88ed23a), flow of d9e01d1 (build r49)
+     - final stage and sign-off (``SIGNOFF FAIL`` on setup)
+     - 67,907
+     - not measured
+     - -0.310 at sign-off (103 endpoints); -0.37 after the tree's repair, -0.72 on the repaired global route
+     - -8.79 at sign-off
+     - met at ss, tt and ff at sign-off (+0.261, +0.093, +0.050)
+     - 0
+     - 96 router violations after the first detailed route, 0 at the end; sign-off LVS 0, DRC 0, no antenna net
+     - r25_loader_mend.rst
 
 The cell counts are those of the synthesized netlist (ABC's delay script,
 ``SYNTH_ARGS = -noabc``, no adder map), before scan, taps and repair. The
