@@ -41,7 +41,7 @@
       "+test=core_reset,ahb_reset,ahb_core_reset",
       "+test=flag_points,flag_next_burst,flag_rewind_start",
       "+test=ploam_stop",
-      "+test=underrun,underrun_next_burst,underrun_long_burst",
+      "+test=underrun,underrun_next_burst,underrun_long_burst,underrun_inside_burst",
       "+test=drops,fill_gaps",
       "+test=big_grant,chain_over_ring",
       "+test=contiguous_grants,chain_arriving",

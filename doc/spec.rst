@@ -2598,6 +2598,20 @@ test is named by a ``test=NAME`` plusarg:
        SDUs, and 48-byte SDUs at latency 2) are also asserted, so the run
        fails when one of them falls below 97% of its floor. The five misses
        are only printed. Every frame is checked as in the other tests.
+   * - ``test=underrun_inside_burst``
+     - A chain A of a 92-word grant of 20 SDUs of 64 bytes and a last grant
+       of 11 SDUs of 8 bytes or 13 SDUs of 4 bytes, followed by the next
+       burst B of another queue (DBRu, with and without PLOAMu) at the next
+       StartTime. The cache holds eight of the last grant's descriptors, so
+       its fit waits for fills near its end and ends only a few cycles before
+       its last words are due. The lead of A's StartTime is swept from 14 to
+       39 cycles at fabric read latencies of 2 and 6 cycles, so that A
+       underruns in one of its last words while the loader is still in A or
+       has only just left it, and B starts right after A. Checks B's header,
+       PLOAMu and DBRu words against the model, idle words from its first ring
+       word, the BIP of its trailer, and that B's queue does not move
+       (Q_CONSUMER). The test fails unless B starts 2 to 5 strobes after an
+       underrun in A's last grant in at least 6 of the 104 rounds.
 
 A run of the bench is one simulation, and sign-off allows twelve of them. The
 ``test`` plusarg of a run lists one or more tests separated by commas
@@ -2621,7 +2635,7 @@ the run named ``test=workload``, and so does ``sdu_rates``. The runs are:
 * ``test=core_reset,ahb_reset,ahb_core_reset``
 * ``test=flag_points,flag_next_burst,flag_rewind_start``
 * ``test=ploam_stop``
-* ``test=underrun,underrun_next_burst``
+* ``test=underrun,underrun_next_burst,underrun_long_burst,underrun_inside_burst``
 * ``test=drops,fill_gaps``
 * ``test=big_grant,chain_over_ring``
 * ``test=contiguous_grants,chain_arriving``

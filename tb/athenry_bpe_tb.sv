@@ -2486,6 +2486,127 @@ module athenry_bpe_tb;
     end
   endtask
 
+  // Payload reads by beat address, with the edge that took each
+  longint payload_ar_cycle[int unsigned];
+
+  always @(posedge clk)
+    if (axi_arvalid === 1'b1 && axi_arready && core_running() && memory.kind(axi_araddr, 16) == 2)
+      payload_ar_cycle[axi_araddr] = cycle;
+
+  // Grants that send every SDU still posted on the given queues, so that the next round starts from empty queues
+  task automatic empty_queues(int frame_count, int start, int queues[$]);
+    phy_origin = cycle + 100 - frame_count * frame_cycles - start / 4;
+    foreach (queues[k]) begin
+      int queue;
+      int units;
+      bit [63:0] item;
+      queue = queues[k];
+      units = 0;
+      for (int index = model.retired[queue].index; index % 65536 != model.producer[queue] % 65536; index++) begin
+        item = model.descriptor(queue, index);
+        units += 2 + (int'(item[45:32]) + 3) / 4;
+      end
+      if (units != 0) begin
+        send(frame_count, alloc_ids[queue], start, 4 * (3 + (units + 3) / 4), 0, 0, 0, 0, k == 0);
+        start += 4 * (3 + (units + 3) / 4);
+      end
+    end
+    drain();
+    foreach (queues[k])
+      if (model.retired[queues[k]].index % 65536 != model.producer[queues[k]] % 65536)
+        fail($sformatf("queue %0d still holds SDUs %0d to %0d after the grants that were to empty it", queues[k],
+                       model.retired[queues[k]].index, model.producer[queues[k]] - 1));
+  endtask
+
+  // A burst B right behind a burst A whose last grant underruns in its last few words while the loader is still
+  // in A or has only just left it. A is a chain: A1 of 20 SDUs of 64 bytes, fitted long before its words are
+  // due, and A2 of 11 or 13 SDUs of 4 or 8 bytes. Eight of A2's descriptors are cached, so its fit waits for
+  // one or two fills near its end, and its last frames are fetched just before their words are due. The fit
+  // ends only a few cycles before the underrun, B is taken after it, and B starts right after A. The lead of
+  // A's StartTime is swept at each fabric latency so that the underrun falls on each of A2's last words.
+  task automatic test_underrun_inside_burst();
+    int latencies[2] = '{2, 6};
+    int lengths[2] = '{8, 4};
+    int counts[2] = '{11, 13};
+    int built;
+    int points;
+
+    underrun_test_setup();
+    configure_queue(2, 16'h0422, 10);
+    configure_queue(3, 16'h0423, 10);
+    configure_queue(4, 16'h0424, 6);
+    gather_mismatches();
+    built = 0;
+    points = 104;
+    for (int point = 0; point < points; point++) begin
+      int frame;
+      int lead;
+      int length;
+      int count;
+      int units;
+      int tail_words;
+      int start_b;
+      int after_underrun;
+      int errors_before;
+      grant first;
+      grant tail;
+      grant second;
+      longint last_read;
+
+      lead = 14 + point % 26;
+      length = lengths[(point / 26) % 2];
+      count = counts[(point / 26) % 2];
+      axi_latency_min = latencies[point / 52];
+      axi_latency_max = axi_latency_min;
+      frame = 20 + point;
+      post(2, 20, 64, 64, 0, 0);
+      post(3, count, length, length, 0, 0);
+      post(4, 1, 20, 60);
+      wait_cycles(150);
+      errors_before = errors;
+
+      // A1 of 92 words holds exactly the 20 SDUs, A2 exactly its SDUs and its last word
+      units = count * (2 + length / 4);
+      tail_words = 1 + (units + 3) / 4 + (units % 4 == 3);
+      start_b = 368 + 4 * tail_words;
+      phy_origin = cycle + lead - frame * frame_cycles;
+      send(frame, alloc_ids[2], 0, 368, 0, 0, 0, 0, 1);
+      send(frame, alloc_ids[3], CHAINED, 4 * tail_words, 0, 0, 0, 0);
+      send(frame, alloc_ids[4], start_b, 48, 1, point % 2, 0, 0);
+      await_grant(frame, 0, first);
+      await_grant(frame, start_b, second);
+      while (second.state != ENDED && cycle < phy_origin + frame * frame_cycles + 2000)
+        @(posedge clk);
+      if (second.state != ENDED)
+        fail($sformatf("B of round %0d did not end", point));
+
+      // the case: A underran in A2's ring words, and B started right after A, 2 to 5 strobes after the underrun
+      tail = first.members[first.members.size() - 1];
+      after_underrun = first.burst_words - first.underrun_at;
+      if (first.underrun_at >= tail.ring_first && first.underrun_at < tail.ring_first + tail.ring_words &&
+          second.first_strobe == tail.last_strobe + 1 && after_underrun >= 2 && after_underrun <= 5)
+        built++;
+      last_read = -1;
+      if (tail.frames.size() != 0 && payload_ar_cycle.exists(tail.frames[tail.frames.size() - 1].address & ~32'hF))
+        last_read = payload_ar_cycle[tail.frames[tail.frames.size() - 1].address & ~32'hF];
+      drain();
+      reg_expect(queue_register(4, Q_CONSUMER), "Q_CONSUMER of B's queue, which must not move for a burst that starts between an underrun and its rewind (specification, Underrun)");
+      if (errors != errors_before)
+        $display("underrun_inside_burst: latency %0d, lead %0d, A2 of %0d SDUs of %0d bytes: A underran at word %0d of %0d, A2's last frame read %0d cycles before, B started %0d strobes after the underrun and %0d after A's last strobe",
+                 axi_latency_min, lead, count, length, first.underrun_at, first.burst_words,
+                 first.first_strobe + first.underrun_at - last_read, after_underrun,
+                 second.first_strobe - tail.last_strobe);
+      axi_latency_min = 12;
+      axi_latency_max = 12;
+      empty_queues(frame, 8000, '{2, 3, 4});
+    end
+    $display("underrun_inside_burst: B started 2 to 5 strobes after an underrun in A2 and right after A in %0d of %0d rounds",
+             built, points);
+    if (built < 6)
+      rule_broken($sformatf("the bench built the case in %0d of %0d rounds, fewer than 6", built, points));
+    judge("a burst that starts between an underrun and its rewind sends its header, PLOAMu and DBRu words as built and idle words from its first ring word (specification, Underrun)");
+  endtask
+
   // Underruns allowed, the PHY's two-edge lead, long frames
   task automatic underrun_test_setup();
     underrun_allowed = 1'b1;
@@ -3667,6 +3788,7 @@ module athenry_bpe_tb;
       "flag_next_burst": test_flag_next_burst();
       "underrun_next_burst": test_underrun_next_burst();
       "underrun_long_burst": test_underrun_long_burst();
+      "underrun_inside_burst": test_underrun_inside_burst();
       "flag_rewind_start": test_flag_rewind_start();
       "ahb_core_reset": test_ahb_core_reset();
       "drops": test_drops();
