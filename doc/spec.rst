@@ -2587,17 +2587,18 @@ test is named by a ``test=NAME`` plusarg:
        words, 5000 with 20 and 30000 with 10, with no ORDER_DROP or
        CHAIN_DROP.
    * - ``test=sdu_rates``
-     - 100 SDUs of 4, 48 and 64 bytes at offset 0 and of 64 bytes at offset
-       2, posted at once on one queue and fetched for one grant while the PHY
-       is idle, at fabric read latencies of 2, 12 and 14 cycles. Prints
+     - 100 SDUs posted at once on one queue and fetched for one grant, at
+       fabric read latencies of 2, 6, 12 and 14 cycles. The SDUs are of 4, 8,
+       16, 48 and 128 bytes at offset 0, of 32, 96 and 256 bytes at offset 2,
+       and of 64 bytes at offsets 0 and 2. Prints
        ``FIGURE sdu_gbps_L<L>_s<s>_latency<n>`` for each, the line bits of
-       the frames over the time from the first to the last payload beat.
-       Sign-off holds each figure to 97% of the small-SDU floor (section
-       Throughput) as a goal, because a failing run would stop the mutant
-       and coverage checks. The seven figures that meet their goal (64-byte
-       SDUs, and 48-byte SDUs at latency 2) are also asserted, so the run
-       fails when one of them falls below 97% of its floor. The five misses
-       are only printed. Every frame is checked as in the other tests.
+       the frames over the time from the first to the last payload beat. The
+       PHY is idle until the last payload beat, except for the 256-byte SDUs,
+       whose 1,653 words do not fit in the ring. Their burst starts 600
+       cycles after the structure, with about half the ring written, and no
+       underrun is allowed. The test fails when any of the 40 figures is below
+       97% of the small-SDU floor (section Throughput). Every frame is checked
+       as in the other tests.
    * - ``test=underrun_inside_burst``
      - A chain A of a 92-word grant of 20 SDUs of 64 bytes and a last grant
        of 11 SDUs of 8 bytes or 13 SDUs of 4 bytes, followed by the next

@@ -3480,12 +3480,15 @@ module athenry_bpe_tb;
   endtask
 
   // Rates of small SDUs against the floor 8 (8 + L) / (12 (ceil((s + L) / 16) + 0.5)) Gb/s, capped at the ring's
-  // 10.67, at fabric read latencies of 2, 12 and 14 cycles. Each point posts 100 SDUs at once and sends one
-  // grant that holds them, fetched while the PHY is idle. The rate is the line bits of the frames over the time
-  // from the first to the last payload beat.
+  // 10.67. Each point posts 100 SDUs at once and sends one grant that holds them, fetched while the PHY is idle.
+  // The rate is the line bits of the frames over the time from the first to the last payload beat.
   task automatic measure_rate(int point, int latency, int length, int offset, output real measured, output real floor_gbps);
     int sdus;
     int units;
+    int words;
+    int lead;
+    bit idle;
+    real floor_cycles;
     longint line_bits;
     grant entry;
 
@@ -3495,24 +3498,31 @@ module athenry_bpe_tb;
     post(0, sdus, length, length, 0, offset);
     wait_cycles(300);
     units = sdus * (2 + (length + 3) / 4);
-    phy_origin = cycle + 1500 - point * frame_cycles;
+    words = 3 + (units + 3) / 4;
+    floor_gbps = 8.0 * (8 + length) / (clk_period_ns * ((offset + length + 15) / 16 + 0.5));
+    if (floor_gbps > 128.0 / clk_period_ns)
+      floor_gbps = 128.0 / clk_period_ns;
+    floor_cycles = 8.0 * sdus * (8 + length) / (floor_gbps * clk_period_ns);
+
+    // Frames of more than the ring cannot wait for an idle PHY. Their burst starts once about half the ring is
+    // written, and the PHY then drains the ring faster than the bus fills it, without an underrun.
+    idle = words <= 1000;
+    lead = idle ? 300 + int'(1.5 * floor_cycles) : 600;
+    phy_origin = cycle + lead - point * frame_cycles;
     first_payload_beat = -1;
     last_payload_beat = -1;
-    send(point, alloc_ids[0], 0, 4 * (3 + (units + 3) / 4), 0, 0, 0, 0, 1);
+    send(point, alloc_ids[0], 0, 4 * words, 0, 0, 0, 0, 1);
     await_grant(point, 0, entry);
     drain(5000);
 
     line_bits = 0;
     foreach (entry.frames[k])
       line_bits += 8 * (8 + 4 * ((entry.frames[k].pli + 3) / 4));
-    floor_gbps = 8.0 * (8 + length) / (clk_period_ns * ((offset + length + 15) / 16 + 0.5));
-    if (floor_gbps > 128.0 / clk_period_ns)
-      floor_gbps = 128.0 / clk_period_ns;
     measured = 0.0;
     if (entry.frames.size() != sdus || first_payload_beat < 0 || last_payload_beat <= first_payload_beat)
       rule_broken($sformatf("the grant over %0d SDUs of %0d bytes sent %0d frames, payload beats from cycle %0d to %0d",
                             sdus, length, entry.frames.size(), first_payload_beat, last_payload_beat));
-    else if (entry.first_strobe <= last_payload_beat)
+    else if (idle && entry.first_strobe <= last_payload_beat)
       rule_broken($sformatf("the burst of %0d-byte SDUs started at cycle %0d, before the last payload beat at cycle %0d, so the PHY was not idle",
                             length, entry.first_strobe, last_payload_beat));
     else
@@ -3522,44 +3532,37 @@ module athenry_bpe_tb;
   endtask
 
   task automatic test_sdu_rates();
-    int latencies[3] = '{2, 12, 14};
-    int lengths[4] = '{4, 48, 64, 64};
-    int offsets[4] = '{0, 0, 0, 2};
+    int latencies[4] = '{2, 6, 12, 14};
+    int lengths[10] = '{4, 8, 16, 32, 48, 64, 64, 96, 128, 256};
+    int offsets[10] = '{0, 0, 0, 2, 0, 0, 2, 2, 0, 2};
     int point;
+    int misses;
     real measured;
     real floor_gbps;
     string missed;
-    string held;
 
     gather_mismatches();
     base_setup(1, 10, 0, 0, 0);
     rewinds_expected = 1'b0;
     frame_cycles = 4000;
     point = 0;
+    misses = 0;
     missed = "";
-    held = "";
     foreach (latencies[i])
       foreach (lengths[j]) begin
         measure_rate(point, latencies[i], lengths[j], offsets[j], measured, floor_gbps);
         $display("FIGURE sdu_gbps_L%0d_s%0d_latency%0d %0.3f", lengths[j], offsets[j], latencies[i], measured);
-        if (measured < 0.97 * floor_gbps)
-          missed = {missed, $sformatf(" %0d bytes at offset %0d with latency %0d give %0.3f Gb/s against %0.3f;",
-                                      lengths[j], offsets[j], latencies[i], measured, floor_gbps)};
-        if (measured < 0.97 * floor_gbps && (lengths[j] == 64 || lengths[j] == 48 && latencies[i] == 2))
-          held = {held, $sformatf(" %0d bytes at offset %0d with latency %0d give %0.3f Gb/s, %0.1f%% of %0.3f;",
-                                  lengths[j], offsets[j], latencies[i], measured, 100.0 * measured / floor_gbps,
-                                  floor_gbps)};
+        if (measured < 0.97 * floor_gbps) begin
+          misses++;
+          missed = {missed, $sformatf(" %0d bytes at offset %0d with latency %0d give %0.3f Gb/s, %0.1f%% of %0.3f;",
+                                      lengths[j], offsets[j], latencies[i], measured, 100.0 * measured / floor_gbps,
+                                      floor_gbps)};
+        end
         point++;
       end
-    // Sign-off holds each figure to the floor as a goal. A failing run here
-    // would stop its mutant and coverage checks, which need every run to pass.
-    if (missed != "")
-      $display("small SDUs run more than 3%% below the floor (specification, Throughput):%s", missed);
-
-    // The 64-byte SDUs and the 48-byte SDUs at latency 2 reach 97% of the
-    // floor on this RTL, so a drop below it fails the run.
-    if (held != "")
-      rule_broken($sformatf("small SDUs that reach 97%% of the floor fell below it (specification, Throughput):%s", held));
+    if (misses != 0)
+      rule_broken($sformatf("%0d of %0d small-SDU rates are below 97%% of the floor (specification, Throughput):%s",
+                            misses, point, missed));
     check_registers(1);
     judge("small SDUs are fetched with every frame as in memory");
   endtask
