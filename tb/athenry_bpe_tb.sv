@@ -2486,6 +2486,127 @@ module athenry_bpe_tb;
     end
   endtask
 
+  // Payload reads by beat address, with the edge that took each
+  longint payload_ar_cycle[int unsigned];
+
+  always @(posedge clk)
+    if (axi_arvalid === 1'b1 && axi_arready && core_running() && memory.kind(axi_araddr, 16) == 2)
+      payload_ar_cycle[axi_araddr] = cycle;
+
+  // Grants that send every SDU still posted on the given queues, so that the next round starts from empty queues
+  task automatic empty_queues(int frame_count, int start, int queues[$]);
+    phy_origin = cycle + 100 - frame_count * frame_cycles - start / 4;
+    foreach (queues[k]) begin
+      int queue;
+      int units;
+      bit [63:0] item;
+      queue = queues[k];
+      units = 0;
+      for (int index = model.retired[queue].index; index % 65536 != model.producer[queue] % 65536; index++) begin
+        item = model.descriptor(queue, index);
+        units += 2 + (int'(item[45:32]) + 3) / 4;
+      end
+      if (units != 0) begin
+        send(frame_count, alloc_ids[queue], start, 4 * (3 + (units + 3) / 4), 0, 0, 0, 0, k == 0);
+        start += 4 * (3 + (units + 3) / 4);
+      end
+    end
+    drain();
+    foreach (queues[k])
+      if (model.retired[queues[k]].index % 65536 != model.producer[queues[k]] % 65536)
+        fail($sformatf("queue %0d still holds SDUs %0d to %0d after the grants that were to empty it", queues[k],
+                       model.retired[queues[k]].index, model.producer[queues[k]] - 1));
+  endtask
+
+  // A burst B right behind a burst A whose last grant underruns in its last few words while the loader is still
+  // in A or has only just left it. A is a chain: A1 of 20 SDUs of 64 bytes, fitted long before its words are
+  // due, and A2 of 11 or 13 SDUs of 4 or 8 bytes. Eight of A2's descriptors are cached, so its fit waits for
+  // one or two fills near its end, and its last frames are fetched just before their words are due. The fit
+  // ends only a few cycles before the underrun, B is taken after it, and B starts right after A. The lead of
+  // A's StartTime is swept at each fabric latency so that the underrun falls on each of A2's last words.
+  task automatic test_underrun_inside_burst();
+    int latencies[2] = '{2, 6};
+    int lengths[2] = '{8, 4};
+    int counts[2] = '{11, 13};
+    int built;
+    int points;
+
+    underrun_test_setup();
+    configure_queue(2, 16'h0422, 10);
+    configure_queue(3, 16'h0423, 10);
+    configure_queue(4, 16'h0424, 6);
+    gather_mismatches();
+    built = 0;
+    points = 104;
+    for (int point = 0; point < points; point++) begin
+      int frame;
+      int lead;
+      int length;
+      int count;
+      int units;
+      int tail_words;
+      int start_b;
+      int after_underrun;
+      int errors_before;
+      grant first;
+      grant tail;
+      grant second;
+      longint last_read;
+
+      lead = 14 + point % 26;
+      length = lengths[(point / 26) % 2];
+      count = counts[(point / 26) % 2];
+      axi_latency_min = latencies[point / 52];
+      axi_latency_max = axi_latency_min;
+      frame = 20 + point;
+      post(2, 20, 64, 64, 0, 0);
+      post(3, count, length, length, 0, 0);
+      post(4, 1, 20, 60);
+      wait_cycles(150);
+      errors_before = errors;
+
+      // A1 of 92 words holds exactly the 20 SDUs, A2 exactly its SDUs and its last word
+      units = count * (2 + length / 4);
+      tail_words = 1 + (units + 3) / 4 + (units % 4 == 3);
+      start_b = 368 + 4 * tail_words;
+      phy_origin = cycle + lead - frame * frame_cycles;
+      send(frame, alloc_ids[2], 0, 368, 0, 0, 0, 0, 1);
+      send(frame, alloc_ids[3], CHAINED, 4 * tail_words, 0, 0, 0, 0);
+      send(frame, alloc_ids[4], start_b, 48, 1, point % 2, 0, 0);
+      await_grant(frame, 0, first);
+      await_grant(frame, start_b, second);
+      while (second.state != ENDED && cycle < phy_origin + frame * frame_cycles + 2000)
+        @(posedge clk);
+      if (second.state != ENDED)
+        fail($sformatf("B of round %0d did not end", point));
+
+      // the case: A underran in A2's ring words, and B started right after A, 2 to 5 strobes after the underrun
+      tail = first.members[first.members.size() - 1];
+      after_underrun = first.burst_words - first.underrun_at;
+      if (first.underrun_at >= tail.ring_first && first.underrun_at < tail.ring_first + tail.ring_words &&
+          second.first_strobe == tail.last_strobe + 1 && after_underrun >= 2 && after_underrun <= 5)
+        built++;
+      last_read = -1;
+      if (tail.frames.size() != 0 && payload_ar_cycle.exists(tail.frames[tail.frames.size() - 1].address & ~32'hF))
+        last_read = payload_ar_cycle[tail.frames[tail.frames.size() - 1].address & ~32'hF];
+      drain();
+      reg_expect(queue_register(4, Q_CONSUMER), "Q_CONSUMER of B's queue, which must not move for a burst that starts between an underrun and its rewind (specification, Underrun)");
+      if (errors != errors_before)
+        $display("underrun_inside_burst: latency %0d, lead %0d, A2 of %0d SDUs of %0d bytes: A underran at word %0d of %0d, A2's last frame read %0d cycles before, B started %0d strobes after the underrun and %0d after A's last strobe",
+                 axi_latency_min, lead, count, length, first.underrun_at, first.burst_words,
+                 first.first_strobe + first.underrun_at - last_read, after_underrun,
+                 second.first_strobe - tail.last_strobe);
+      axi_latency_min = 12;
+      axi_latency_max = 12;
+      empty_queues(frame, 8000, '{2, 3, 4});
+    end
+    $display("underrun_inside_burst: B started 2 to 5 strobes after an underrun in A2 and right after A in %0d of %0d rounds",
+             built, points);
+    if (built < 6)
+      rule_broken($sformatf("the bench built the case in %0d of %0d rounds, fewer than 6", built, points));
+    judge("a burst that starts between an underrun and its rewind sends its header, PLOAMu and DBRu words as built and idle words from its first ring word (specification, Underrun)");
+  endtask
+
   // Underruns allowed, the PHY's two-edge lead, long frames
   task automatic underrun_test_setup();
     underrun_allowed = 1'b1;
@@ -3359,12 +3480,15 @@ module athenry_bpe_tb;
   endtask
 
   // Rates of small SDUs against the floor 8 (8 + L) / (12 (ceil((s + L) / 16) + 0.5)) Gb/s, capped at the ring's
-  // 10.67, at fabric read latencies of 2, 12 and 14 cycles. Each point posts 100 SDUs at once and sends one
-  // grant that holds them, fetched while the PHY is idle. The rate is the line bits of the frames over the time
-  // from the first to the last payload beat.
+  // 10.67. Each point posts 100 SDUs at once and sends one grant that holds them, fetched while the PHY is idle.
+  // The rate is the line bits of the frames over the time from the first to the last payload beat.
   task automatic measure_rate(int point, int latency, int length, int offset, output real measured, output real floor_gbps);
     int sdus;
     int units;
+    int words;
+    int lead;
+    bit idle;
+    real floor_cycles;
     longint line_bits;
     grant entry;
 
@@ -3374,24 +3498,31 @@ module athenry_bpe_tb;
     post(0, sdus, length, length, 0, offset);
     wait_cycles(300);
     units = sdus * (2 + (length + 3) / 4);
-    phy_origin = cycle + 1500 - point * frame_cycles;
+    words = 3 + (units + 3) / 4;
+    floor_gbps = 8.0 * (8 + length) / (clk_period_ns * ((offset + length + 15) / 16 + 0.5));
+    if (floor_gbps > 128.0 / clk_period_ns)
+      floor_gbps = 128.0 / clk_period_ns;
+    floor_cycles = 8.0 * sdus * (8 + length) / (floor_gbps * clk_period_ns);
+
+    // Frames of more than the ring cannot wait for an idle PHY. Their burst starts once about half the ring is
+    // written, and the PHY then drains the ring faster than the bus fills it, without an underrun.
+    idle = words <= 1000;
+    lead = idle ? 300 + int'(1.5 * floor_cycles) : 600;
+    phy_origin = cycle + lead - point * frame_cycles;
     first_payload_beat = -1;
     last_payload_beat = -1;
-    send(point, alloc_ids[0], 0, 4 * (3 + (units + 3) / 4), 0, 0, 0, 0, 1);
+    send(point, alloc_ids[0], 0, 4 * words, 0, 0, 0, 0, 1);
     await_grant(point, 0, entry);
     drain(5000);
 
     line_bits = 0;
     foreach (entry.frames[k])
       line_bits += 8 * (8 + 4 * ((entry.frames[k].pli + 3) / 4));
-    floor_gbps = 8.0 * (8 + length) / (clk_period_ns * ((offset + length + 15) / 16 + 0.5));
-    if (floor_gbps > 128.0 / clk_period_ns)
-      floor_gbps = 128.0 / clk_period_ns;
     measured = 0.0;
     if (entry.frames.size() != sdus || first_payload_beat < 0 || last_payload_beat <= first_payload_beat)
       rule_broken($sformatf("the grant over %0d SDUs of %0d bytes sent %0d frames, payload beats from cycle %0d to %0d",
                             sdus, length, entry.frames.size(), first_payload_beat, last_payload_beat));
-    else if (entry.first_strobe <= last_payload_beat)
+    else if (idle && entry.first_strobe <= last_payload_beat)
       rule_broken($sformatf("the burst of %0d-byte SDUs started at cycle %0d, before the last payload beat at cycle %0d, so the PHY was not idle",
                             length, entry.first_strobe, last_payload_beat));
     else
@@ -3401,44 +3532,37 @@ module athenry_bpe_tb;
   endtask
 
   task automatic test_sdu_rates();
-    int latencies[3] = '{2, 12, 14};
-    int lengths[4] = '{4, 48, 64, 64};
-    int offsets[4] = '{0, 0, 0, 2};
+    int latencies[4] = '{2, 6, 12, 14};
+    int lengths[10] = '{4, 8, 16, 32, 48, 64, 64, 96, 128, 256};
+    int offsets[10] = '{0, 0, 0, 2, 0, 0, 2, 2, 0, 2};
     int point;
+    int misses;
     real measured;
     real floor_gbps;
     string missed;
-    string held;
 
     gather_mismatches();
     base_setup(1, 10, 0, 0, 0);
     rewinds_expected = 1'b0;
     frame_cycles = 4000;
     point = 0;
+    misses = 0;
     missed = "";
-    held = "";
     foreach (latencies[i])
       foreach (lengths[j]) begin
         measure_rate(point, latencies[i], lengths[j], offsets[j], measured, floor_gbps);
         $display("FIGURE sdu_gbps_L%0d_s%0d_latency%0d %0.3f", lengths[j], offsets[j], latencies[i], measured);
-        if (measured < 0.97 * floor_gbps)
-          missed = {missed, $sformatf(" %0d bytes at offset %0d with latency %0d give %0.3f Gb/s against %0.3f;",
-                                      lengths[j], offsets[j], latencies[i], measured, floor_gbps)};
-        if (measured < 0.97 * floor_gbps && (lengths[j] == 64 || lengths[j] == 48 && latencies[i] == 2))
-          held = {held, $sformatf(" %0d bytes at offset %0d with latency %0d give %0.3f Gb/s, %0.1f%% of %0.3f;",
-                                  lengths[j], offsets[j], latencies[i], measured, 100.0 * measured / floor_gbps,
-                                  floor_gbps)};
+        if (measured < 0.97 * floor_gbps) begin
+          misses++;
+          missed = {missed, $sformatf(" %0d bytes at offset %0d with latency %0d give %0.3f Gb/s, %0.1f%% of %0.3f;",
+                                      lengths[j], offsets[j], latencies[i], measured, 100.0 * measured / floor_gbps,
+                                      floor_gbps)};
+        end
         point++;
       end
-    // Sign-off holds each figure to the floor as a goal. A failing run here
-    // would stop its mutant and coverage checks, which need every run to pass.
-    if (missed != "")
-      $display("small SDUs run more than 3%% below the floor (specification, Throughput):%s", missed);
-
-    // The 64-byte SDUs and the 48-byte SDUs at latency 2 reach 97% of the
-    // floor on this RTL, so a drop below it fails the run.
-    if (held != "")
-      rule_broken($sformatf("small SDUs that reach 97%% of the floor fell below it (specification, Throughput):%s", held));
+    if (misses != 0)
+      rule_broken($sformatf("%0d of %0d small-SDU rates are below 97%% of the floor (specification, Throughput):%s",
+                            misses, point, missed));
     check_registers(1);
     judge("small SDUs are fetched with every frame as in memory");
   endtask
@@ -3667,6 +3791,7 @@ module athenry_bpe_tb;
       "flag_next_burst": test_flag_next_burst();
       "underrun_next_burst": test_underrun_next_burst();
       "underrun_long_burst": test_underrun_long_burst();
+      "underrun_inside_burst": test_underrun_inside_burst();
       "flag_rewind_start": test_flag_rewind_start();
       "ahb_core_reset": test_ahb_core_reset();
       "drops": test_drops();
