@@ -472,6 +472,7 @@ module bpe_burst (
   logic [14:0] ring_loaded_q;
   logic [14:0] load_left_q;
   logic        ring_blocked_q;
+  logic        ring_stopped_q;
   logic [3:0]  reserved_q;
   logic [10:0] ring_alloc_q;
   logic [10:0] read_pointer_q;
@@ -495,6 +496,7 @@ module bpe_burst (
   logic        new_underrun;
   logic        underrun_hold;
   logic        read_pending;
+  logic        leave;
 
   assign load_slot      = load_q[3:0];
   assign follow_slot    = load_slot + 4'd1;
@@ -566,10 +568,10 @@ module bpe_burst (
           if (record_bridge_q[load_slot]) begin
             item = ITEM_BRIDGE;
           end
-        end else if (ring_blocked_q) begin
-          // After an underrun no ring word is read until the rewind. One
-          // entry that never fills stands for the record's ring words, so
-          // the burst underruns there, and the loader goes on to the fill.
+        end else if (ring_stopped_q) begin
+          // Once ring reads have stopped, one entry that never fills stands
+          // for the record's ring words, so the burst underruns there, and
+          // the loader goes on to the fill.
           issue_wanted = 1'b1;
           item         = ITEM_RING;
           phase_after  = FILL;
@@ -593,6 +595,13 @@ module bpe_burst (
         end
       end
     endcase
+
+    // Leaving a given-up burst, one entry that never fills marks where it
+    // underruns
+    if (leave) begin
+      issue_wanted = 1'b1;
+      item         = ITEM_RING;
+    end
   end
 
   always_comb begin
@@ -605,6 +614,10 @@ module bpe_burst (
       phase_next = !issue_wanted ? LAST : (record_last_q[load_slot] ? HEADER : follow_phase);
     end else if (issue_wanted && left_now == 15'd2) begin
       phase_next = LAST;
+    end
+    if (leave) begin
+      advance    = 1'b1;
+      phase_next = HEADER;
     end
 
     // A generated word waits while an older ring word is read, because both
@@ -650,9 +663,9 @@ module bpe_burst (
   logic             read_now;
   logic [3:0]       ring_entry_q [8];
 
-  assign allocate_ring = issue && item == ITEM_RING && !ring_blocked_q;
+  assign allocate_ring = issue && item == ITEM_RING && !ring_stopped_q;
   assign ring_pending  = read_pointer_q != ring_alloc_q;
-  assign read_pending  = !ring_blocked_q && ring_pending && (read_pointer_q != link_write_pointer_q);
+  assign read_pending  = !ring_stopped_q && ring_pending && (read_pointer_q != link_write_pointer_q);
   assign read_now      = read_pending || (allocate_ring && (read_pointer_q != link_write_pointer_q));
   assign read_entry    = read_pending ? ring_entry_q[read_pointer_q[2:0]] : fifo_write_q;
 
@@ -699,7 +712,8 @@ module bpe_burst (
   // and the frame left open at its end. Ring and bridge words are marked as
   // frame words, which a silenced grant sends as idle words. The first word
   // of every burst is marked too, so that the rest of a burst that underran
-  // can be dropped without touching the next burst's words.
+  // can be dropped without touching the next burst's words, and so that a
+  // late ring read can be told to belong to the burst in progress.
   // An entry dropped before it filled may still get its word from the
   // pipeline after it has been taken again. Every write therefore compares
   // its wrap bit with the entry's own and is ignored on a mismatch.
@@ -875,6 +889,47 @@ module bpe_burst (
   assign start_inside_after = 5'(load_follow - start_q) < start_grants;
   assign underrun_hold      = starting ? start_inside_q[advance_q] : burst_inside_q[advance_q];
 
+  // Giving up the burst in progress
+  // A ring word still unwritten with five or fewer words ahead of it cannot
+  // be built before a PHY that strobes in every cycle takes it, so the burst
+  // will underrun there anyway. From the next cycle we read and issue no ring
+  // word, as after the underrun, which leaves the pipeline to the next
+  // burst's first words. A loader with fewer than five words ahead also
+  // leaves the burst, or it would reach the next burst too late. Only a
+  // strobe in this cycle is counted, so a pause of the PHY postpones the
+  // decision.
+  logic [3:0] pending_entry;
+  logic [3:0] pending_distance;
+  logic       pending_unwritten;
+  logic [5:1] first_ahead;
+  logic [5:1] before_pending;
+  logic       pending_in_burst;
+  logic       burst_going;
+  logic       load_late;
+  logic       read_late;
+  logic       stop_now;
+  logic       stop_started_q;
+  logic       leave_inside;
+
+  assign pending_entry     = ring_entry_q[read_pointer_q[2:0]];
+  assign pending_distance  = pending_entry - fifo_read_q;
+  assign pending_unwritten = read_pointer_q == link_write_pointer_q;
+
+  for (genvar k = 1; k <= 5; k++) begin : g_ahead
+    assign first_ahead[k]    = fifo_first_q[fifo_head + 3'(k)];
+    assign before_pending[k] = pending_distance >= 4'(k);
+  end
+
+  assign pending_in_burst = !(|(first_ahead & before_pending));
+  assign burst_going      = starting || (burst_active_q && !underrun_q);
+  assign load_late        = load_present && phase_q == RING && !ring_complete && !ring_written && loader_inside &&
+                            (reserved_q <= 4'd4 || (reserved_q == 4'd5 && burst_word));
+  assign read_late        = ring_pending && pending_unwritten && pending_in_burst &&
+                            (pending_distance <= 4'd4 || (pending_distance == 4'd5 && burst_word));
+  assign stop_now         = burst_going && !ring_stopped_q && (load_late || read_late);
+  assign leave_inside     = burst_active_q && 5'(load_q - burst_first_q) < burst_grants_q;
+  assign leave            = stop_started_q && leave_inside && load_present && reserved_q <= 4'd4;
+
   // The pop stage keeps the history entry of the last ring word that it sent
   // of the current grant, for the grant's SDU count and for the closing
   // frame after an underrun.
@@ -1040,6 +1095,8 @@ module bpe_burst (
       ring_loaded_q      <= '0;
       load_left_q        <= '0;
       ring_blocked_q     <= 1'b0;
+      ring_stopped_q     <= 1'b0;
+      stop_started_q     <= 1'b0;
       reserved_q         <= '0;
       ring_alloc_q       <= '0;
       read_pointer_q     <= '0;
@@ -1104,7 +1161,7 @@ module bpe_burst (
       // loader
       phase_q <= phase_next;
       if (advance) begin
-        load_q        <= load_q + 5'd1;
+        load_q        <= leave ? burst_first_q + burst_grants_q : load_q + 5'd1;
         ring_loaded_q <= '0;
       end else if (issue && item == ITEM_RING) begin
         ring_loaded_q <= ring_loaded_q + 15'd1;
@@ -1184,8 +1241,13 @@ module bpe_burst (
       // Ring reads stop until the rewind. The words of later bursts that are
       // already built stay in the FIFO, and a loader still inside this burst
       // moves on to the next one. The loader issued nothing in this cycle.
+      stop_started_q <= stop_now;
+      if (stop_now) begin
+        ring_stopped_q <= 1'b1;
+      end
       if (new_underrun) begin
         ring_blocked_q <= 1'b1;
+        ring_stopped_q <= 1'b1;
         if (loader_inside) begin
           load_q        <= first_now + grants_now;
           phase_q       <= HEADER;
@@ -1199,6 +1261,10 @@ module bpe_burst (
       advance_q      <= advance;
       burst_inside_q <= {inside_after, loader_inside};
       start_inside_q <= {start_inside_after, start_inside};
+      if (leave) begin
+        burst_inside_q <= 2'b00;
+        start_inside_q <= 2'b11;
+      end
       if (new_underrun || link_rewind_execute_q) begin
         burst_inside_q <= 2'b11;
       end
@@ -1219,6 +1285,8 @@ module bpe_burst (
         phase_q        <= HEADER;
         ring_loaded_q  <= '0;
         ring_blocked_q <= 1'b0;
+        ring_stopped_q <= 1'b0;
+        stop_started_q <= 1'b0;
         reserved_q     <= '0;
         ring_alloc_q   <= link_reserve_pointer_q;
         read_pointer_q <= link_reserve_pointer_q;
