@@ -385,14 +385,22 @@ module bpe_burst (
   logic [3:0]   offer_slot;
   logic [4:0]   offer_count_q;
   logic [2:0]   flag_hold_q;
+  logic [4:0]   offer_passed;
+  logic         offer_loaded;
 
   // A record that arrives after a flag is not marked by it. If the flag names
   // that grant, the grant table's rewind request reaches us four cycles after
   // the flag, so no schedule is offered in between.
-  assign handshake  = phy_sched_valid && phy_sched_ready;
-  assign offer_slot = offer_q[3:0];
-  assign offer      = (flush_state_q == NORMAL) && !link_rewind_request_q && !phy_sched_valid && (offer_q != tail_q) &&
-                      record_closed_q[offer_slot] && !(|flag_hold_q);
+  // A burst of six words or fewer waits until the loader has issued all its
+  // words. Started with the loader still inside it, it would be given up too
+  // late for the next burst's first words.
+  assign handshake    = phy_sched_valid && phy_sched_ready;
+  assign offer_slot   = offer_q[3:0];
+  assign offer_passed = load_q - offer_q;
+  assign offer_loaded = (record_total_q[offer_slot] > 15'd6) ||
+                        (offer_passed >= record_count_q[offer_slot] && offer_passed <= 5'(tail_q - offer_q));
+  assign offer        = (flush_state_q == NORMAL) && !link_rewind_request_q && !phy_sched_valid && (offer_q != tail_q) &&
+                        record_closed_q[offer_slot] && offer_loaded && !(|flag_hold_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
