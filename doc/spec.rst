@@ -980,36 +980,39 @@ grants than the table has records, which is why chains stop at 16.
 *Schedules.* The oldest burst whose schedule has not been taken is offered on
 the schedule channel when its last record is known, no flush is in progress,
 no rewind is requested and no flag has arrived in the last three cycles (see
-Flags below). The schedule carries the opening record's frame tag,
-StartTime, profile and FWI, and the sum of ``W`` over the burst. A handshake
-makes every grant of the burst committed, and the burst unit reports it to the
-grant table with the number of grants.
+Flags below). A burst of six words or fewer is offered only once the loader
+has issued every word of it (section Underrun). The schedule carries the
+opening record's frame tag, StartTime, profile and FWI, and the sum of ``W``
+over the burst. A handshake makes every grant of the burst committed, and the
+burst unit reports it to the grant table with the number of grants.
 
 *Loader.* The loader builds each burst's words in order into an eight-word
-output FIFO. Every word takes its FIFO entry when the loader issues it, at most
-one a cycle while an entry is free, and the entry is filled when the word
+output FIFO. Every word takes its FIFO entry when the loader issues it, at
+most one a cycle while an entry is free, and the entry is filled when the word
 leaves the four-stage word pipeline. Generated words (header, PLOAMu, DBRu,
 bridge, idle) go through the same pipeline as ring reads, so the FIFO order is
-the burst order. For each record it loads the record's own ``W`` words:
-header and PLOAMu for an opening record, DBRu, payload area and last word. A
-ring word takes its entry once it is written or, when the record has ended,
-while fewer than ``Nr`` of its ring words have entries, so a ring word that is
-late does not hold up the words behind it, the next burst's included. Ring
-words are read in order, each as soon as it is written and has its entry, and
-enter the pipeline when they are read, which is usually the cycle in which the
-entry is taken. A generated word is not issued in a cycle in which an older
-ring word is read, so at most one word enters the pipeline per cycle. Each
-stage carries its entry and the entry's wrap bit, and a word whose entry has
-been dropped and taken again meanwhile is not written.
-For the last word it needs to know whether the record ends its burst.
-It then pushes the trailer marker, or an idle word when the next record is
-present (it is then chained), and otherwise waits. A burst is offered only
-when its last record is known, so the loader never waits inside a burst that
-has started. It works ahead into the next burst as soon as the current one is
-loaded, so the next burst's first words wait in the FIFO. With each ring read
+the burst order. For each record it loads the record's own ``W`` words: header
+and PLOAMu for an opening record, DBRu, payload area and last word. A ring
+word takes its entry once it is written or, when the record has ended, while
+fewer than ``Nr`` of its ring words have entries, so a ring word that is late
+does not hold up the words behind it, the next burst's included. Ring words
+are read in order, each as soon as it is written and has its entry, and enter
+the pipeline when they are read, which is usually the cycle in which the entry
+is taken. A generated word is not issued in a cycle in which an older ring
+word is read, so at most one word enters the pipeline per cycle. Each stage
+carries its entry and the entry's wrap bit, and a word whose entry has been
+dropped and taken again meanwhile is not written. For the last word it needs
+to know whether the record ends its burst. It then pushes the trailer marker,
+or an idle word when the next record is present (it is then chained), and
+otherwise waits. A burst is offered only when its last record is known, so the
+loader never waits inside a burst that has started. It works ahead into the
+next burst as soon as the current one is loaded, so the next burst's first
+words wait in the FIFO. A burst in progress that a late ring word will make
+underrun is given up before the strobes reach that word, so that the loader
+still reaches the next burst in time (section Underrun). With each ring read
 the loader also looks up the word's history entry, and the entry travels with
-the word through the FIFO. The pop stage keeps the entry of the last ring word it popped, for the
-closing frame after an underrun.
+the word through the FIFO. The pop stage keeps the entry of the last ring word
+it popped, for the closing frame after an underrun.
 
 *Strobes.* Every strobe of a burst takes the head entry of the FIFO, and the
 word is sent when the entry is filled. An entry that is not filled, or no
@@ -1262,18 +1265,53 @@ fills, followed by the record's fill, so the burst sends idle words from its
 first ring word on and ends with its trailer, which holds the BIP of the words
 sent.
 
-This needs the next burst's first words to be in the FIFO when it starts. At
-an underrun the loader stops for one cycle only if it is still inside the
-burst that underran. A loader that has already issued that burst's last word
-goes on, and the next burst's words follow as if there had been no underrun.
-The loader takes entries ahead of the ring words only for a record whose
-fitting has ended, so it is still inside the burst at the underrun only when
-the missing ring word belongs to a grant that is still being fitted, or to
-one whose fitting ended a few strobes before. It then reaches the next burst
-only at the underrun, and the next burst's header needs the four-stage
-pipeline, so a burst that starts within about four strobes of such an
-underrun still finds its first words missing and sends idle words from
-there.
+The next burst can start at the strobe after the last word of the burst that
+underran, so its first words must be built by then. A word reaches the FIFO
+five cycles after the loader issues it or after its ring read, and the loader
+issues at most one word a cycle, the rate of the strobes. A lead that the
+loader loses while it waits for a ring word of a grant that is still being
+fitted is therefore never won back, and a ring word read late takes the
+pipeline from the generated words behind it. So the burst unit does not wait
+for the underrun. A ring word that is not yet written while at most four words
+are ahead of it (five, if a strobe comes in the same cycle) cannot be in the
+FIFO before a PHY that strobes in every cycle takes it. This is tested for the
+ring word at the loader's position and for the oldest ring word issued and not
+yet read, if it belongs to the burst in progress. The burst is then given up.
+From the next cycle no ring word is read or issued, as after the underrun, and
+if fewer than five words are ahead of the loader's next word, the loader
+issues one entry that never fills and moves to the first record of the next
+burst. With a PHY that strobes in every cycle none of the words given up could
+have been built in time, so the burst sends the same words and underruns at
+the same word as without giving up. A pause of the PHY postpones the decision,
+because only the strobe of the current cycle is counted, but once the burst is
+given up it underruns at the word given up, even where later pauses would have
+let that word arrive.
+
+After that nothing holds the loader up. It waits for no ring word, no ring
+read takes the pipeline, and it issues one word a cycle while the strobes take
+at most one. The words of a burst in progress come closer to the head by one
+word a cycle at most, so the burst is given up while the word concerned still
+has four or five words ahead of it. A loader that stays has at least five
+words ahead of its next word and keeps them. A loader that leaves does so with
+four words ahead, and the entry that never fills stands for the word it waited
+for. When the next burst's header is issued in the following cycle, three of
+those four words, the word given up and at least the burst's last word are
+still ahead of it. Every later word, those of the bursts after the next one
+included, is therefore issued at least five strobes before the PHY can take
+it. For example, with the loader waiting for word 131 of a burst of 136 words
+while words 127 to 130 are in the FIFO, a strobe of word 126 gives the burst
+up. The entry for word 131 is issued in the next cycle, and the next burst's
+header in the cycle after, when the strobes have reached word 128, so eight
+words are still ahead of it.
+
+A burst that the PHY starts while the loader already waits inside it is given
+up in its first cycle, and the next burst's header is issued in its third
+cycle, which is in time if the burst has at least seven words. A burst of six
+words or fewer is therefore offered only once the loader has issued all its
+words (section Burst unit). The next burst's header then waits at most for the
+ring reads of the short burst, at most one for each of its words but its
+header and last word, and the short burst starts no earlier than four cycles
+after its offer, so the header is built before the short burst's last strobe.
 
 The grant whose words hold the first idle word is the one that underran. The
 grants of the burst before it sent everything and retire normally, and the
@@ -2688,10 +2726,15 @@ the earlier RTL, so this change has no failing test. The fill pick selects the
 picked queue's fields through a one-hot copy of the pick, because run R22
 missed setup by 0.544 ns on the binary select. Its function is unchanged.
 
-The last change came from a failing test. At an underrun the loader stops
-only while it is inside the burst that underran (section Underrun), because
-a stop after it had issued the burst's last word left the next burst's header
-and DBRu entries one cycle late (``underrun_long_burst``).
+The last two changes came from failing tests. At an underrun the loader
+stops only while it is inside the burst that underran (section Underrun),
+because a stop after it had issued the burst's last word left the next
+burst's header and DBRu entries one cycle late (``underrun_long_burst``).
+The burst unit now also gives up the burst in progress as soon as one of its
+ring words can no longer arrive in time, and offers a burst of six words or
+fewer only once the loader has issued all its words (section Underrun),
+because a loader still inside the burst at the underrun reached the next
+burst too late for its header and DBRu words (``underrun_inside_burst``).
 
 Changes from the architecture
 -----------------------------
