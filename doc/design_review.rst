@@ -444,15 +444,19 @@ rewind executes (section Burst unit), which ``test=flag_next_burst`` covers.
 The third, a flag at the start of a rewind's execution, is given under
 Surviving mutants below.
 
-Two weaknesses remain. A burst that starts within about four strobes of an
-underrun can still find its first words missing when the missing ring word
-belongs to a grant that is still being fitted (section Underrun). It then
-sends idle words from its first word, and its grants retire without moving
-their queues, so no SDU is lost. And because the scheduler takes the later
-grants of a chain while the first is fitted, a flag on one of them now finds
-it scheduled and causes a rewind, where a flag on a grant still accepted
-only deletes it. The SDU order on the line is the same, and the rewind costs a
-refetch.
+A fourth, found later, is mended too. A burst that started right behind an
+underrun found its first words missing when the loader was still inside the
+burst that underran, because the grant of the missing ring word was still
+being fitted or had been fitted only a few strobes before. The burst unit now
+gives up a burst in progress as soon as one of its ring words can no longer
+arrive in time, and offers a burst of six words or fewer only once the loader
+has issued all its words (specification, section Underrun), which
+``test=underrun_inside_burst`` covers.
+
+One weakness remains. Because the scheduler takes the later grants of a chain
+while the first is fitted, a flag on one of them now finds it scheduled and
+causes a rewind, where a flag on a grant still accepted only deletes it. The
+SDU order on the line is the same, and the rewind costs a refetch.
 
 The rates of small SDUs are partly mended. ``test=sdu_rates`` measured 9 of
 its 12 figures below 97% of the small-SDU floor (specification, section

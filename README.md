@@ -18,12 +18,14 @@ Neither revision is signed off. The figures below name their run; the run record
 - The RTL is the chained RTL of 48ba8f7 with the mends of a fill's late second beat, a chain larger than
   the ring, a chain still arriving, a flag at the start of a rewind's execution, silencing across the
   burst boundary, the bursts that start between an underrun and its rewind, a read crossing the register
-  bridge at a core reset, and the loader at an underrun, which stops only while it is inside the burst
-  (commit 88ed23a), each with a bench test that fails on the earlier RTL, and the descriptor cache's
-  four-entry lookahead window for the small-SDU rates (doc/spec.rst, sections Descriptor cache, Underrun
-  and RTL freeze). The register read multiplexer is split over two cycles, the fill pick selects its
-  queue's fields through a one-hot copy, and each SRAM address, select and mask pin is driven by a
-  `clkinv_16` after a `bufbuf_16`, since sign-off holds those pins to the kit's 40 ps.
+  bridge at a core reset, the loader at an underrun, which stops only while it is inside the burst
+  (commit 88ed23a), and the give-up of a burst whose ring word can no longer arrive in time, with bursts
+  of six words or fewer offered only once they are loaded, each with a bench test that fails on the
+  earlier RTL, and the descriptor cache's four-entry lookahead window for the small-SDU rates
+  (doc/spec.rst, sections Descriptor cache, Underrun and RTL freeze). The register read multiplexer is
+  split over two cycles, the fill pick selects its queue's fields through a one-hot copy, and each SRAM
+  address, select and mask pin is driven by a `clkinv_16` after a `bufbuf_16`, since sign-off holds those
+  pins to the kit's 40 ps.
 - The bench runs twenty-two tests in twelve runs, and all pass (`signoff run --only
   lock,design,bench,mutants,coverage` on this RTL and bench). `test=sdu_rates` measures 5 of its 12
   small-SDU figures below 97% of the specification's floor, which sign-off holds as goals
@@ -37,8 +39,8 @@ Neither revision is signed off. The figures below name their run; the run record
   clock skew 0.503 / 0.340 / 0.233 ns at ss / tt / ff (`make clock-report`). It ends `SIGNOFF OPEN` on
   two items, both in signoff/pending: 77 of 196 SRAM address and mask pins over the kit's 40 ps (worst
   42.2 ps, as in R23) and the five small-SDU goals.
-- The loader mend of 88ed23a has no layout yet. Build r49 of it (this flow) gave -0.37 ns (TNS -20.3 ns)
-  after the tree's repair and -0.72 ns (TNS -24.1 ns) on the repaired global route, against R23's
+- The loader mend of 88ed23a and the give-up that followed it have no layout yet. Build r49 of the
+  first (this flow) gave -0.37 ns (TNS -20.3 ns) after the tree's repair and -0.72 ns (TNS -24.1 ns) on the repaired global route, against R23's
   build r45 at -0.41 / -19.2 and -0.62 / -25.6 ns, and 96 router violations after its first detailed
   route (r45: 20); it was stopped there.
 - Run R23 (build r45, RTL 86e4814) missed setup by 0.801 ns through one `a21oi_1` whose nets the
@@ -112,11 +114,12 @@ setup and hold once more, and the second only delays the clock of registers that
 have slack on their own paths; gate pins still over the antenna rule get a `buf_8` beside them.
 
 Open, each with its figure in signoff/pending or the run records:
-- The current RTL, with the loader mend of 88ed23a, has no layout. Run R24 is of the RTL before it
-  (86e4814), and its setup slack at ss is +0.000265 ns: the burst unit's path from `offer_q[0]` to
+- The current RTL, with the loader mend of 88ed23a and the give-up of a late burst, has no layout. Run
+  R24 is of the RTL before them (86e4814), and its setup slack at ss is +0.000265 ns: the burst unit's path from `offer_q[0]` to
   `phase_q[1]`, about 10.7 ns of logic, meets only through a `clkdlybuf4s15_1` in front of the capture
-  register's clock (runs/r24_closing_repairs.rst). The mend adds a registered test to that unit's issue
-  gate, so its timing needs the new layout.
+  register's clock (runs/r24_closing_repairs.rst). The loader mend adds a registered test to that
+  unit's issue gate, and the give-up two registered flags, a jump target for the loader and a test in
+  the offer of short bursts, so its timing needs the new layout.
 - The SRAM address and mask pins are held to the kit's 40 ps of transition, which the macro's Liberty
   measures from 10% to 90% against the cells' 20% to 80%. With a `bufbuf_16` before each `clkinv_16`,
   R24's sign-off finds 77 of 196 pins over 40 ps (61 within 1 ps of it, worst 42.2 ps at
@@ -129,13 +132,11 @@ Open, each with its figure in signoff/pending or the run records:
   1.6 to 2.0 Gb/s, 48 bytes 7.5 to 8.9, 64 bytes 9.6 to 10.3). Each descriptor is two rows of the cache
   macro, written one row per cycle, which holds 4-byte SDUs below 4.0 Gb/s, and at long latency the four
   descriptors left of a queue's eight do not cover a fill's round trip (specification, section Throughput).
-- Two weaknesses remain after the mends (doc/design_review.rst, section Chained allocations): a burst
-  that starts within about four strobes of an underrun whose missing ring word belongs to a grant still
-  being fitted, or to one whose fitting ended a few strobes before, can still find its first words
-  missing (no test builds the second case, nor a burst that underruns at its own first strobe), and a flag on a later grant of a chain, which the
-  scheduler now takes early, causes a rewind where it used to be a plain delete. The count of flags after
-  commit (FLAG_AFTER_COMMIT) runs until the rewind executes in the RTL and until the flush acknowledge in
-  the bench's model; neither document fixes which, and no test compares it.
+- One weakness remains after the mends (doc/design_review.rst, section Chained allocations): a flag on a
+  later grant of a chain, which the scheduler now takes early, causes a rewind where it used to be a
+  plain delete. The count of flags after commit (FLAG_AFTER_COMMIT) runs until the rewind executes in the
+  RTL and until the flush acknowledge in the bench's model; neither document fixes which, and no test
+  compares it.
 - The bench's stimulus for four older tests changed with the test lists (workload: 170 bursts where the
   single-test bench gave 155, `upstream_gbps` 10.667 in both); the cause was not found. Two tests end a few
   cycles apart when run after another test in their list, most likely from SRAM contents and registers
