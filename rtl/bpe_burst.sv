@@ -386,21 +386,23 @@ module bpe_burst (
   logic [4:0]   offer_count_q;
   logic [2:0]   flag_hold_q;
   logic [4:0]   offer_passed;
-  logic         offer_loaded;
+  logic [3:0]   offer_last_slot;
+  logic         offer_ready;
 
   // A record that arrives after a flag is not marked by it. If the flag names
   // that grant, the grant table's rewind request reaches us four cycles after
   // the flag, so no schedule is offered in between.
-  // A burst of six words or fewer waits until the loader has issued all its
-  // words. Started with the loader still inside it, it would be given up too
-  // late for the next burst's first words.
-  assign handshake    = phy_sched_valid && phy_sched_ready;
-  assign offer_slot   = offer_q[3:0];
-  assign offer_passed = load_q - offer_q;
-  assign offer_loaded = (record_total_q[offer_slot] > 15'd6) ||
-                        (offer_passed >= record_count_q[offer_slot] && offer_passed <= 5'(tail_q - offer_q));
-  assign offer        = (flush_state_q == NORMAL) && !link_rewind_request_q && !phy_sched_valid && (offer_q != tail_q) &&
-                        record_closed_q[offer_slot] && offer_loaded && !(|flag_hold_q);
+  // A burst of six words or fewer waits until its last grant is fitted and
+  // the loader is not inside it. Started with the loader still inside it, it
+  // would be given up too late for the next burst's first words.
+  assign handshake       = phy_sched_valid && phy_sched_ready;
+  assign offer_slot      = offer_q[3:0];
+  assign offer_passed    = load_q - offer_q;
+  assign offer_last_slot = offer_slot + record_count_q[offer_slot][3:0] - 4'd1;
+  assign offer_ready     = (record_total_q[offer_slot] > 15'd6) ||
+                           (record_ended_q[offer_last_slot] && offer_passed >= record_count_q[offer_slot]);
+  assign offer           = (flush_state_q == NORMAL) && !link_rewind_request_q && !phy_sched_valid && (offer_q != tail_q) &&
+                           record_closed_q[offer_slot] && offer_ready && !(|flag_hold_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -670,10 +672,17 @@ module bpe_burst (
   logic             ring_pending;
   logic             read_now;
   logic [3:0]       ring_entry_q [8];
+  logic [3:0]       pending_distance;
+  logic             read_yields;
 
+  // A ring read with four or fewer words ahead of its entry comes too late
+  // for a PHY that strobes in every cycle, so it waits while the loader has a
+  // generated word with five or more words ahead.
+  assign read_yields   = pending_distance <= 4'd4 && issue_wanted && item != ITEM_RING && load_present &&
+                         reserved_q >= 4'd5 && !reserved_q[3];
   assign allocate_ring = issue && item == ITEM_RING && !ring_stopped_q;
   assign ring_pending  = read_pointer_q != ring_alloc_q;
-  assign read_pending  = !ring_stopped_q && ring_pending && (read_pointer_q != link_write_pointer_q);
+  assign read_pending  = !ring_stopped_q && ring_pending && (read_pointer_q != link_write_pointer_q) && !read_yields;
   assign read_now      = read_pending || (allocate_ring && (read_pointer_q != link_write_pointer_q));
   assign read_entry    = read_pending ? ring_entry_q[read_pointer_q[2:0]] : fifo_write_q;
 
@@ -898,16 +907,16 @@ module bpe_burst (
   assign underrun_hold      = starting ? start_inside_q[advance_q] : burst_inside_q[advance_q];
 
   // Giving up the burst in progress
-  // A ring word still unwritten with five or fewer words ahead of it cannot
-  // be built before a PHY that strobes in every cycle takes it, so the burst
-  // will underrun there anyway. From the next cycle we read and issue no ring
+  // A ring word still unwritten with five or fewer words ahead of it, or any
+  // word that the loader issues with four or fewer ahead, cannot be built
+  // before a PHY that strobes in every cycle takes it, so the burst will
+  // underrun there anyway. From the next cycle we read and issue no ring
   // word, as after the underrun, which leaves the pipeline to the next
   // burst's first words. A loader with fewer than five words ahead also
   // leaves the burst, or it would reach the next burst too late. Only a
   // strobe in this cycle is counted, so a pause of the PHY postpones the
   // decision.
   logic [3:0] pending_entry;
-  logic [3:0] pending_distance;
   logic       pending_unwritten;
   logic [5:1] first_ahead;
   logic [5:1] before_pending;
@@ -930,8 +939,9 @@ module bpe_burst (
 
   assign pending_in_burst = !(|(first_ahead & before_pending));
   assign burst_going      = starting || (burst_active_q && !underrun_q);
-  assign load_late        = load_present && phase_q == RING && !ring_complete && !ring_written && loader_inside &&
-                            (reserved_q <= 4'd4 || (reserved_q == 4'd5 && burst_word));
+  assign load_late        = load_present && loader_inside &&
+                            (reserved_q <= 4'd4 ||
+                             (reserved_q == 4'd5 && burst_word && phase_q == RING && !ring_complete && !ring_written));
   assign read_late        = ring_pending && pending_unwritten && pending_in_burst &&
                             (pending_distance <= 4'd4 || (pending_distance == 4'd5 && burst_word));
   assign stop_now         = burst_going && !ring_stopped_q && (load_late || read_late);
