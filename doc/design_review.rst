@@ -448,10 +448,11 @@ A fourth, found later, is mended too. A burst that started right behind an
 underrun found its first words missing when the loader was still inside the
 burst that underran, because the grant of the missing ring word was still
 being fitted or had been fitted only a few strobes before. The burst unit now
-gives up a burst in progress as soon as one of its ring words can no longer
-arrive in time, and offers a burst of six words or fewer only once the loader
-has issued all its words (specification, section Underrun), which
-``test=underrun_inside_burst`` covers.
+gives up a burst in progress as soon as one of its words can no longer arrive
+in time, lets a late ring read wait for the generated words that can still be
+in time, and offers a burst of six words or fewer only once its grants are
+fitted and the loader is not inside it (specification, section Underrun),
+which ``test=underrun_inside_burst`` covers.
 
 One weakness remains. Because the scheduler takes the later grants of a chain
 while the first is fitted, a flag on one of them now finds it scheduled and

@@ -498,13 +498,13 @@ The engine offers one schedule per burst, in grant order, with
 carries the frame tag, StartTime, burst profile and FWI of its first grant and
 the total length of its grants, and it is offered only once the burst's last
 grant is known and every grant of it has been scheduled. A burst of at most
-six words is offered only once every word of it has its entry in the output
-FIFO, which needs the fits of its grants to have ended (specification,
-section Underrun). The fields stay stable while valid is high, and valid
-stays high until a handshake, with one exception: valid drops without a
-handshake in the cycle in which ``phy_flush`` rises. The engine never drives
-``phy_sched_valid`` and ``phy_flush`` high together, and it offers no schedule
-while ``phy_flush`` or ``phy_flush_ack`` is high.
+six words is offered only once every grant of it has also been fitted and the
+engine is not building its words (specification, section Underrun). The fields
+stay stable while valid is high, and valid stays high until a handshake, with
+one exception: valid drops without a handshake in the cycle in which
+``phy_flush`` rises. The engine never drives ``phy_sched_valid`` and
+``phy_flush`` high together, and it offers no schedule while ``phy_flush`` or
+``phy_flush_ack`` is high.
 
 The PHY must start the schedules it has taken in the order taken. A schedule
 is started when the PHY gives the first strobe of its burst, no earlier than

@@ -980,11 +980,12 @@ grants than the table has records, which is why chains stop at 16.
 *Schedules.* The oldest burst whose schedule has not been taken is offered on
 the schedule channel when its last record is known, no flush is in progress,
 no rewind is requested and no flag has arrived in the last three cycles (see
-Flags below). A burst of six words or fewer is offered only once the loader
-has issued every word of it (section Underrun). The schedule carries the
-opening record's frame tag, StartTime, profile and FWI, and the sum of ``W``
-over the burst. A handshake makes every grant of the burst committed, and the
-burst unit reports it to the grant table with the number of grants.
+Flags below). A burst of six words or fewer is offered only once its grants
+are fitted and the loader is not inside it (section Underrun). The schedule
+carries the opening record's frame tag, StartTime, profile and FWI, and the
+sum of ``W`` over the burst. A handshake makes every grant of the burst
+committed, and the burst unit reports it to the grant table with the number of
+grants.
 
 *Loader.* The loader builds each burst's words in order into an eight-word
 output FIFO. Every word takes its FIFO entry when the loader issues it, at
@@ -1274,18 +1275,23 @@ fitted is therefore never won back, and a ring word read late takes the
 pipeline from the generated words behind it. So the burst unit does not wait
 for the underrun. A ring word that is not yet written while at most four words
 are ahead of it (five, if a strobe comes in the same cycle) cannot be in the
-FIFO before a PHY that strobes in every cycle takes it. This is tested for the
-ring word at the loader's position and for the oldest ring word issued and not
-yet read, if it belongs to the burst in progress. The burst is then given up.
-From the next cycle no ring word is read or issued, as after the underrun, and
-if fewer than five words are ahead of the loader's next word, the loader
-issues one entry that never fills and moves to the first record of the next
-burst. With a PHY that strobes in every cycle none of the words given up could
-have been built in time, so the burst sends the same words and underruns at
-the same word as without giving up. A pause of the PHY postpones the decision,
-because only the strobe of the current cycle is counted, but once the burst is
-given up it underruns at the word given up, even where later pauses would have
-let that word arrive.
+FIFO before a PHY that strobes in every cycle takes it, and neither can any
+word that the loader issues with at most four words ahead. This is tested for
+the loader's next word while it is inside the burst in progress, and for the
+oldest ring word issued and not yet read, if it belongs to the burst in
+progress. The burst is then given up. From the next cycle no ring word is read
+or issued, as after the underrun, and if fewer than five words are ahead of
+the loader's next word, the loader issues one entry that never fills and moves
+to the first record of the next burst. With a PHY that strobes in every cycle
+none of the words given up could have been built in time, so the burst sends
+the same words and underruns at the same word as without giving up. A pause of
+the PHY postpones the decision, because only the strobe of the current cycle
+is counted, but once the burst is given up it underruns at the word given up,
+even where later pauses would have let that word arrive. A ring word that is
+written late and has at most four words ahead of its entry is too late as
+well, so its read waits while the loader has a generated word with five or
+more words ahead. A late read then never takes the pipeline from a word that
+can still be in time.
 
 After that nothing holds the loader up. It waits for no ring word, no ring
 read takes the pipeline, and it issues one word a cycle while the strobes take
@@ -1307,11 +1313,10 @@ words are still ahead of it.
 A burst that the PHY starts while the loader already waits inside it is given
 up in its first cycle, and the next burst's header is issued in its third
 cycle, which is in time if the burst has at least seven words. A burst of six
-words or fewer is therefore offered only once the loader has issued all its
-words (section Burst unit). The next burst's header then waits at most for the
-ring reads of the short burst, at most one for each of its words but its
-header and last word, and the short burst starts no earlier than four cycles
-after its offer, so the header is built before the short burst's last strobe.
+words or fewer is therefore offered only once its grants are fitted and the
+loader is not inside it (section Burst unit). The loader then never waits
+inside such a burst: a loader that is past it has issued all its words, and a
+loader that is still before it issues them without waiting when it gets there.
 
 The grant whose words hold the first idle word is the one that underran. The
 grants of the burst before it sent everything and retire normally, and the
@@ -2726,15 +2731,16 @@ the earlier RTL, so this change has no failing test. The fill pick selects the
 picked queue's fields through a one-hot copy of the pick, because run R22
 missed setup by 0.544 ns on the binary select. Its function is unchanged.
 
-The last two changes came from failing tests. At an underrun the loader
-stops only while it is inside the burst that underran (section Underrun),
-because a stop after it had issued the burst's last word left the next
-burst's header and DBRu entries one cycle late (``underrun_long_burst``).
-The burst unit now also gives up the burst in progress as soon as one of its
-ring words can no longer arrive in time, and offers a burst of six words or
-fewer only once the loader has issued all its words (section Underrun),
-because a loader still inside the burst at the underrun reached the next
-burst too late for its header and DBRu words (``underrun_inside_burst``).
+The last two changes came from failing tests. At an underrun the loader stops
+only while it is inside the burst that underran (section Underrun), because a
+stop after it had issued the burst's last word left the next burst's header
+and DBRu entries one cycle late (``underrun_long_burst``). The burst unit now
+also gives up the burst in progress as soon as one of its words can no longer
+arrive in time, lets a late ring read wait for the generated words that can
+still be in time, and offers a burst of six words or fewer only once its
+grants are fitted and the loader is not inside it (section Underrun), because
+a loader still inside the burst at the underrun reached the next burst too
+late for its header and DBRu words (``underrun_inside_burst``).
 
 Changes from the architecture
 -----------------------------

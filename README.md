@@ -20,7 +20,7 @@ Neither revision is signed off. The figures below name their run; the run record
   burst boundary, the bursts that start between an underrun and its rewind, a read crossing the register
   bridge at a core reset, the loader at an underrun, which stops only while it is inside the burst
   (commit 88ed23a), and the give-up of a burst whose ring word can no longer arrive in time, with bursts
-  of six words or fewer offered only once they are loaded, each with a bench test that fails on the
+  of six words or fewer offered only once they are fitted, each with a bench test that fails on the
   earlier RTL, and the descriptor cache's four-entry lookahead window for the small-SDU rates
   (doc/spec.rst, sections Descriptor cache, Underrun and RTL freeze). The register read multiplexer is
   split over two cycles, the fill pick selects its queue's fields through a one-hot copy, and each SRAM
@@ -115,11 +115,12 @@ have slack on their own paths; gate pins still over the antenna rule get a `buf_
 
 Open, each with its figure in signoff/pending or the run records:
 - The current RTL, with the loader mend of 88ed23a and the give-up of a late burst, has no layout. Run
-  R24 is of the RTL before them (86e4814), and its setup slack at ss is +0.000265 ns: the burst unit's path from `offer_q[0]` to
-  `phase_q[1]`, about 10.7 ns of logic, meets only through a `clkdlybuf4s15_1` in front of the capture
-  register's clock (runs/r24_closing_repairs.rst). The loader mend adds a registered test to that
-  unit's issue gate, and the give-up two registered flags, a jump target for the loader and a test in
-  the offer of short bursts, so its timing needs the new layout.
+  R24 is of the RTL before them (86e4814), and its setup slack at ss is +0.000265 ns: the burst unit's
+  path from `offer_q[0]` to `phase_q[1]`, about 10.7 ns of logic, meets only through a `clkdlybuf4s15_1`
+  in front of the capture register's clock (runs/r24_closing_repairs.rst). The loader mend adds a
+  registered test to that unit's issue gate, and the give-up two registered flags, a jump target for the
+  loader, a test of late ring reads in that gate and a test in the offer of short bursts, so its timing
+  needs the new layout.
 - The SRAM address and mask pins are held to the kit's 40 ps of transition, which the macro's Liberty
   measures from 10% to 90% against the cells' 20% to 80%. With a `bufbuf_16` before each `clkinv_16`,
   R24's sign-off finds 77 of 196 pins over 40 ps (61 within 1 ps of it, worst 42.2 ps at
