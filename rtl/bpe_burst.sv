@@ -385,14 +385,24 @@ module bpe_burst (
   logic [3:0]   offer_slot;
   logic [4:0]   offer_count_q;
   logic [2:0]   flag_hold_q;
+  logic [4:0]   offer_passed;
+  logic [3:0]   offer_last_slot;
+  logic         offer_ready;
 
   // A record that arrives after a flag is not marked by it. If the flag names
   // that grant, the grant table's rewind request reaches us four cycles after
   // the flag, so no schedule is offered in between.
-  assign handshake  = phy_sched_valid && phy_sched_ready;
-  assign offer_slot = offer_q[3:0];
-  assign offer      = (flush_state_q == NORMAL) && !link_rewind_request_q && !phy_sched_valid && (offer_q != tail_q) &&
-                      record_closed_q[offer_slot] && !(|flag_hold_q);
+  // A burst of six words or fewer waits until its last grant is fitted and
+  // the loader is not inside it. Started with the loader still inside it, it
+  // would be given up too late for the next burst's first words.
+  assign handshake       = phy_sched_valid && phy_sched_ready;
+  assign offer_slot      = offer_q[3:0];
+  assign offer_passed    = load_q - offer_q;
+  assign offer_last_slot = offer_slot + record_count_q[offer_slot][3:0] - 4'd1;
+  assign offer_ready     = (record_total_q[offer_slot] > 15'd6) ||
+                           (record_ended_q[offer_last_slot] && offer_passed >= record_count_q[offer_slot]);
+  assign offer           = (flush_state_q == NORMAL) && !link_rewind_request_q && !phy_sched_valid && (offer_q != tail_q) &&
+                           record_closed_q[offer_slot] && offer_ready && !(|flag_hold_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -482,6 +492,7 @@ module bpe_burst (
   logic [14:0] ring_loaded_q;
   logic [14:0] load_left_q;
   logic        ring_blocked_q;
+  logic        ring_stopped_q;
   logic [3:0]  reserved_q;
   logic [10:0] ring_alloc_q;
   logic [10:0] read_pointer_q;
@@ -505,6 +516,7 @@ module bpe_burst (
   logic        new_underrun;
   logic        underrun_hold;
   logic        read_pending;
+  logic        leave;
 
   assign load_slot      = load_q[3:0];
   assign follow_slot    = load_slot + 4'd1;
@@ -576,10 +588,10 @@ module bpe_burst (
           if (record_bridge_q[load_slot]) begin
             item = ITEM_BRIDGE;
           end
-        end else if (ring_blocked_q) begin
-          // After an underrun no ring word is read until the rewind. One
-          // entry that never fills stands for the record's ring words, so
-          // the burst underruns there, and the loader goes on to the fill.
+        end else if (ring_stopped_q) begin
+          // Once ring reads have stopped, one entry that never fills stands
+          // for the record's ring words, so the burst underruns there, and
+          // the loader goes on to the fill.
           issue_wanted = 1'b1;
           item         = ITEM_RING;
           phase_after  = FILL;
@@ -603,6 +615,13 @@ module bpe_burst (
         end
       end
     endcase
+
+    // Leaving a given-up burst, one entry that never fills marks where it
+    // underruns
+    if (leave) begin
+      issue_wanted = 1'b1;
+      item         = ITEM_RING;
+    end
   end
 
   always_comb begin
@@ -615,6 +634,10 @@ module bpe_burst (
       phase_next = !issue_wanted ? LAST : (record_last_q[load_slot] ? HEADER : follow_phase);
     end else if (issue_wanted && left_now == 15'd2) begin
       phase_next = LAST;
+    end
+    if (leave) begin
+      advance    = 1'b1;
+      phase_next = HEADER;
     end
 
     // A generated word waits while an older ring word is read, because both
@@ -659,10 +682,17 @@ module bpe_burst (
   logic             ring_pending;
   logic             read_now;
   logic [3:0]       ring_entry_q [8];
+  logic [3:0]       pending_distance;
+  logic             read_yields;
 
-  assign allocate_ring = issue && item == ITEM_RING && !ring_blocked_q;
+  // A ring read with four or fewer words ahead of its entry comes too late
+  // for a PHY that strobes in every cycle, so it waits while the loader has a
+  // generated word with five or more words ahead.
+  assign read_yields   = pending_distance <= 4'd4 && issue_wanted && item != ITEM_RING && load_present &&
+                         reserved_q >= 4'd5 && !reserved_q[3];
+  assign allocate_ring = issue && item == ITEM_RING && !ring_stopped_q;
   assign ring_pending  = read_pointer_q != ring_alloc_q;
-  assign read_pending  = !ring_blocked_q && ring_pending && (read_pointer_q != link_write_pointer_q);
+  assign read_pending  = !ring_stopped_q && ring_pending && (read_pointer_q != link_write_pointer_q) && !read_yields;
   assign read_now      = read_pending || (allocate_ring && (read_pointer_q != link_write_pointer_q));
   assign read_entry    = read_pending ? ring_entry_q[read_pointer_q[2:0]] : fifo_write_q;
 
@@ -709,7 +739,8 @@ module bpe_burst (
   // and the frame left open at its end. Ring and bridge words are marked as
   // frame words, which a silenced grant sends as idle words. The first word
   // of every burst is marked too, so that the rest of a burst that underran
-  // can be dropped without touching the next burst's words.
+  // can be dropped without touching the next burst's words, and so that a
+  // late ring read can be told to belong to the burst in progress.
   // An entry dropped before it filled may still get its word from the
   // pipeline after it has been taken again. Every write therefore compares
   // its wrap bit with the entry's own and is ignored on a mismatch.
@@ -885,6 +916,48 @@ module bpe_burst (
   assign start_inside_after = 5'(load_follow - start_q) < start_grants;
   assign underrun_hold      = starting ? start_inside_q[advance_q] : burst_inside_q[advance_q];
 
+  // Giving up the burst in progress
+  // A ring word still unwritten with five or fewer words ahead of it, or any
+  // word that the loader issues with four or fewer ahead, cannot be built
+  // before a PHY that strobes in every cycle takes it, so the burst will
+  // underrun there anyway. From the next cycle we read and issue no ring
+  // word, as after the underrun, which leaves the pipeline to the next
+  // burst's first words. A loader with fewer than five words ahead also
+  // leaves the burst, or it would reach the next burst too late. Only a
+  // strobe in this cycle is counted, so a pause of the PHY postpones the
+  // decision.
+  logic [3:0] pending_entry;
+  logic       pending_unwritten;
+  logic [5:1] first_ahead;
+  logic [5:1] before_pending;
+  logic       pending_in_burst;
+  logic       burst_going;
+  logic       load_late;
+  logic       read_late;
+  logic       stop_now;
+  logic       stop_started_q;
+  logic       leave_inside;
+
+  assign pending_entry     = ring_entry_q[read_pointer_q[2:0]];
+  assign pending_distance  = pending_entry - fifo_read_q;
+  assign pending_unwritten = read_pointer_q == link_write_pointer_q;
+
+  for (genvar k = 1; k <= 5; k++) begin : g_ahead
+    assign first_ahead[k]    = fifo_first_q[fifo_head + 3'(k)];
+    assign before_pending[k] = pending_distance >= 4'(k);
+  end
+
+  assign pending_in_burst = !(|(first_ahead & before_pending));
+  assign burst_going      = starting || (burst_active_q && !underrun_q);
+  assign load_late        = load_present && loader_inside &&
+                            (reserved_q <= 4'd4 ||
+                             (reserved_q == 4'd5 && burst_word && phase_q == RING && !ring_complete && !ring_written));
+  assign read_late        = ring_pending && pending_unwritten && pending_in_burst &&
+                            (pending_distance <= 4'd4 || (pending_distance == 4'd5 && burst_word));
+  assign stop_now         = burst_going && !ring_stopped_q && (load_late || read_late);
+  assign leave_inside     = burst_active_q && 5'(load_q - burst_first_q) < burst_grants_q;
+  assign leave            = stop_started_q && leave_inside && load_present && reserved_q <= 4'd4;
+
   // The pop stage keeps the history entry of the last ring word that it sent
   // of the current grant, for the grant's SDU count and for the closing
   // frame after an underrun.
@@ -1050,6 +1123,8 @@ module bpe_burst (
       ring_loaded_q      <= '0;
       load_left_q        <= '0;
       ring_blocked_q     <= 1'b0;
+      ring_stopped_q     <= 1'b0;
+      stop_started_q     <= 1'b0;
       reserved_q         <= '0;
       ring_alloc_q       <= '0;
       read_pointer_q     <= '0;
@@ -1114,7 +1189,7 @@ module bpe_burst (
       // loader
       phase_q <= phase_next;
       if (advance) begin
-        load_q        <= load_q + 5'd1;
+        load_q        <= leave ? burst_first_q + burst_grants_q : load_q + 5'd1;
         ring_loaded_q <= '0;
       end else if (issue && item == ITEM_RING) begin
         ring_loaded_q <= ring_loaded_q + 15'd1;
@@ -1194,8 +1269,13 @@ module bpe_burst (
       // Ring reads stop until the rewind. The words of later bursts that are
       // already built stay in the FIFO, and a loader still inside this burst
       // moves on to the next one. The loader issued nothing in this cycle.
+      stop_started_q <= stop_now;
+      if (stop_now) begin
+        ring_stopped_q <= 1'b1;
+      end
       if (new_underrun) begin
         ring_blocked_q <= 1'b1;
+        ring_stopped_q <= 1'b1;
         if (loader_inside) begin
           load_q        <= first_now + grants_now;
           phase_q       <= HEADER;
@@ -1209,6 +1289,10 @@ module bpe_burst (
       advance_q      <= advance;
       burst_inside_q <= {inside_after, loader_inside};
       start_inside_q <= {start_inside_after, start_inside};
+      if (leave) begin
+        burst_inside_q <= 2'b00;
+        start_inside_q <= 2'b11;
+      end
       if (new_underrun || link_rewind_execute_q) begin
         burst_inside_q <= 2'b11;
       end
@@ -1229,6 +1313,8 @@ module bpe_burst (
         phase_q        <= HEADER;
         ring_loaded_q  <= '0;
         ring_blocked_q <= 1'b0;
+        ring_stopped_q <= 1'b0;
+        stop_started_q <= 1'b0;
         reserved_q     <= '0;
         ring_alloc_q   <= link_reserve_pointer_q;
         read_pointer_q <= link_reserve_pointer_q;
