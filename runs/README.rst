@@ -537,6 +537,17 @@ routing.
      - 0
      - 96 router violations after the first detailed route, 0 at the end; sign-off LVS 0, DRC 0, no antenna net
      - r25_loader_mend.rst
+   * - p51
+     - RTL of b877338 (R25's with the two late enables on flops); the tree's repair with one pass, then with two (e346bfc)
+     - tree's repair
+     - 67,736 instances in the synthesized netlist (R25: 67,898)
+     - 48% after placement
+     - -0.342 with one pass; -0.068 with two
+     - -113.5; -0.27
+     - met (estimate)
+     - not run
+     - not run
+     - r25_loader_mend.rst
 
 The cell counts are those of the synthesized netlist (ABC's delay script,
 ``SYNTH_ARGS = -noabc``, no adder map), before scan, taps and repair. The

@@ -98,8 +98,13 @@ b877338):
   offer decision drives only the valid flop.
 
 The bench's twelve runs pass with the same figures and the same end cycles
-as before the change. The layout of this RTL, with the further RTL changes
-that come with it, is a new run.
+as before the change. Probe p51 took this RTL to the tree's repair, which
+then ran its second ``repair_timing`` pass only when rebuffer chains had
+been removed. p51 removed none, and its one pass left -0.342 ns, TNS
+-113.5 ns over 849 endpoints. The second pass now always runs (e346bfc), and
+p51's repair stage ended at -0.068 ns, TNS -0.27 ns, against r49's -0.37 ns,
+TNS -20.3 ns with two passes. The layout of this RTL, with the further RTL
+changes that come with it, is a new run.
 
 Not done on R25: ``make clock-report`` and ``make scan-shift``. Sign-off's
 figures were not kept in runs/signoff.csv, which keeps run R24's.
