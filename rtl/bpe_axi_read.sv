@@ -41,10 +41,15 @@ module bpe_axi_read (
   input  logic         axi_rlast
 );
 
-  localparam int OUTSTANDING = 8;
+  localparam int OUTSTANDING = 32;
+  localparam int BEATS       = 128;
 
   // Request arbitration, fill first
+  // The beat limit keeps a fill from waiting behind more than eight reads'
+  // worth of long payload bursts, since R returns in order. It is tested
+  // against a whole burst of 16 beats, so that the ready comes from flops.
   logic        table_full;
+  logic        beats_full;
   logic        skid_valid_q;
   logic        accept_ready;
   logic        push;
@@ -52,7 +57,7 @@ module bpe_axi_read (
   logic [27:0] push_address;
   logic [3:0]  push_length;
 
-  assign accept_ready          = !skid_valid_q && !table_full;
+  assign accept_ready          = !skid_valid_q && !table_full && !beats_full;
   assign fill_request_ready    = accept_ready;
   assign payload_request_ready = accept_ready && !fill_request_valid;
 
@@ -137,15 +142,17 @@ module bpe_axi_read (
   // Outstanding-read table
   logic       entry_fill_q  [OUTSTANDING];
   logic [3:0] entry_length_q[OUTSTANDING];
-  logic [2:0] write_index_q;
-  logic [2:0] read_index_q;
-  logic [3:0] count_q;
+  logic [4:0] write_index_q;
+  logic [4:0] read_index_q;
+  logic [5:0] count_q;
   logic [3:0] beat_q;
+  logic [7:0] beats_q;
   logic       head_fill;
   logic [3:0] head_length;
   logic       pop;
 
-  assign table_full  = (count_q == 4'(OUTSTANDING));
+  assign table_full  = (count_q == 6'(OUTSTANDING));
+  assign beats_full  = (beats_q > 8'(BEATS - 16));
   assign head_fill   = entry_fill_q[read_index_q];
   assign head_length = entry_length_q[read_index_q];
   assign pop         = r_valid_q && (beat_q == head_length);
@@ -156,17 +163,19 @@ module bpe_axi_read (
       read_index_q  <= '0;
       count_q       <= '0;
       beat_q        <= '0;
+      beats_q       <= '0;
     end else begin
       if (push) begin
-        write_index_q <= write_index_q + 3'd1;
+        write_index_q <= write_index_q + 5'd1;
       end
       if (pop) begin
-        read_index_q <= read_index_q + 3'd1;
+        read_index_q <= read_index_q + 5'd1;
         beat_q       <= '0;
       end else if (r_valid_q) begin
         beat_q <= beat_q + 4'd1;
       end
-      count_q <= count_q + 4'(push) - 4'(pop);
+      count_q <= count_q + 6'(push) - 6'(pop);
+      beats_q <= beats_q + (push ? 8'(push_length) + 8'd1 : 8'd0) - 8'(r_valid_q);
     end
   end
 
@@ -196,6 +205,6 @@ module bpe_axi_read (
     end
   end
 
-  assign idle = (count_q == 4'd0) && !r_valid_q && !fill_beat_valid && !realign_beat_valid;
+  assign idle = (count_q == 6'd0) && !r_valid_q && !fill_beat_valid && !realign_beat_valid;
 
 endmodule
