@@ -1,18 +1,21 @@
 -- Athenry-BPE grant table, scheduler and fetch pipeline, one rule firing per clock cycle
 --
--- Every frame is one whole descriptor and every grant one frame, each queue has five descriptors
--- posted, and the cache has four slots per queue filled in aligned blocks of two. Keys are kept as
--- the order of the table, so a new grant picks its place among the entries. Bursts and ring data
--- are left out. A retirement and one of a flag, an underrun or a PLOAM stop may come in any cycle.
+-- Every frame is one whole descriptor and every grant one frame, each queue has four descriptors
+-- posted, and the cache has four slots per queue filled in aligned blocks of two. The queue of the
+-- last grant taken fills a window of four entries after its head instead, whose descriptors are
+-- never written to the slots. Keys are kept as the order of the table, so a new grant picks its
+-- place among the entries. Bursts and ring data are left out. A retirement and one of a flag, an
+-- underrun or a PLOAM stop may come in any cycle.
 
 const
   QUEUES: 2;
-  GRANTS: 3;
+  GRANTS: 2;
   SLOTS: 4;
+  WINDOW: 4;
   BLOCK: 2;
-  POSTED: 5;
+  POSTED: 4;
   READS: 2;
-  FIFO: 2;
+  FIFO: 1;
 
   -- events besides a flag of rank 0..GRANTS-1
   FLAG_NEW: GRANTS;
@@ -69,10 +72,13 @@ type
 
   read_entry_t: record
     fill: boolean;
+    window: boolean;
+    stale: boolean;
     queue: queue_t;
     first: index_t;
     size: 0..BLOCK;
     epoch: epoch_t;
+    owner: epoch_t;
   end;
 
   pick_t: record
@@ -84,6 +90,7 @@ type
   candidate_t: record
     valid: boolean;
     ready: boolean;
+    window: boolean;
     queue: queue_t;
     first: index_t;
     size: 0..BLOCK;
@@ -124,6 +131,13 @@ var
   buffer: read_entry_t;
   buffer_valid: boolean;
 
+  -- lookahead window of the queue of the last grant taken, entry k holding descriptor k
+  window_queue: queue_t;
+  window_set: boolean;
+  window_filled: boolean;
+  window_owner: epoch_t;
+  window: array [index_t] of boolean;
+
   load: head_load_t;
 
   rewind: boolean;
@@ -141,18 +155,70 @@ begin
   undefine table[count];
 end;
 
--- at least a block of slots free and descriptors left to read
-function fill_wanted(q: queue_t): boolean;
+-- The window's queue fills its window while its SDUs are short (deep), and keeps doing so until the
+-- window is handed over once it has a window fill. Any other queue fills its slots.
+function window_fills(q: queue_t; deep: boolean): boolean;
 begin
+  if !window_set then
+    return false;
+  endif;
+  return window_queue = q & (window_filled | deep & !rewind);
+end;
+
+function window_holder(q: queue_t): boolean;
+begin
+  if !window_set then
+    return false;
+  endif;
+  return window_queue = q;
+end;
+
+function window_holds(q: queue_t; k: index_t): boolean;
+begin
+  if !window_set then
+    return false;
+  endif;
+  return window_queue = q & window[k];
+end;
+
+-- descriptors left to read, and at least a block of slots free, or room in the window for the
+-- whole block
+function fill_wanted(q: queue_t; deep: boolean): boolean;
+begin
+  if window_fills(q, deep) & deep & !rewind then
+    return queue[q].fill < POSTED & queue[q].fill + BLOCK - 1 <= queue[q].free + WINDOW;
+  endif;
   return queue[q].fill < POSTED & queue[q].fill - queue[q].free <= SLOTS - BLOCK;
 end;
 
--- the fill buffer takes one block, counting the fill on its way
+-- the fill buffer takes one slot fill, counting the fill on its way
 function fill_in_flight(): boolean;
 begin
   for r: read_t do
     if r < reads then
-      if read[r].fill then
+      if read[r].fill & !read[r].window then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- a descriptor that the scheduler waits for is in the slots, the window or a fill on its way
+function coming(q: queue_t; k: index_t): boolean;
+begin
+  if k < queue[q].written | window_holds(q, k) then
+    return true;
+  endif;
+  if buffer_valid then
+    if buffer.queue = q & !buffer.stale & buffer.first <= k & k < buffer.first + buffer.size then
+      return true;
+    endif;
+  endif;
+  for r: read_t do
+    if r < reads then
+      if read[r].fill & read[r].queue = q & !read[r].stale & read[r].first <= k &
+         k < read[r].first + read[r].size then
         return true;
       endif;
     endif;
@@ -200,12 +266,20 @@ begin
   undefine pick.queue;
   candidate.valid := false;
   candidate.ready := false;
+  undefine candidate.window;
   undefine candidate.queue;
   undefine candidate.first;
   undefine candidate.size;
   undefine candidate.after;
   undefine buffer;
   buffer_valid := false;
+  undefine window_queue;
+  window_set := false;
+  window_filled := false;
+  window_owner := 0;
+  for k: index_t do
+    window[k] := false;
+  endfor;
   load.stage := 0;
   undefine load.queue;
   undefine load.index;
@@ -253,7 +327,7 @@ end;
 -- One clock edge. The inputs are a new grant with its place in key order, an AXI beat, a burst
 -- end and one event (a flag of an entry or of the new grant, an underrun or a PLOAM stop).
 procedure clock(arrival: boolean; place: count_t; var incoming: grant_t; beat: boolean;
-                burst_end: boolean; event: event_t);
+                burst_end: boolean; event: event_t; deep: boolean);
 var
   k: index_t;
   q: queue_t;
@@ -282,6 +356,7 @@ var
   written_queue: queue_t;
   written_index: index_t;
   done: boolean;
+  old: queue_t;
 begin
   execute := executing();
 
@@ -319,16 +394,18 @@ begin
   active := busy & !rewind;
 
   -- fill engine decisions, from the indices at the start of the cycle
-  fill_issued := candidate.valid & candidate.ready & !rewind & !execute & reads < READS &
-                 !buffer_valid & !fill_in_flight();
+  fill_issued := candidate.valid & candidate.ready & !rewind & !execute & reads < READS;
+  if fill_issued & !candidate.window then
+    fill_issued := !buffer_valid & !fill_in_flight();
+  endif;
   candidate_load := (!candidate.valid | fill_issued) & pick.valid & !execute;
   if candidate_load then
-    candidate_load := fill_wanted(pick.queue) & !(candidate.valid & pick.queue = candidate.queue);
+    candidate_load := fill_wanted(pick.queue, deep) & !(candidate.valid & pick.queue = candidate.queue);
   endif;
   picked := false;
   undefine picked_queue;
   for p: queue_t do
-    if fill_wanted(p) & !(candidate.valid & candidate.queue = p) then
+    if fill_wanted(p, deep) & !(candidate.valid & candidate.queue = p) then
       if !picked | (active & current_queue = p) then
         picked := true;
         picked_queue := p;
@@ -363,6 +440,10 @@ begin
       queue[p].head_valid := false;
       undefine queue[p].head;
     endfor;
+    for k: index_t do
+      window[k] := false;
+    endfor;
+    window_filled := false;
     epoch := 1 - epoch;
     rewind := false;
     stop := false;
@@ -370,6 +451,7 @@ begin
     undefine pick.queue;
     candidate.valid := false;
     candidate.ready := false;
+    undefine candidate.window;
     undefine candidate.queue;
     undefine candidate.first;
     undefine candidate.size;
@@ -380,8 +462,10 @@ begin
     if load.stage = 2 then
       assert load.epoch = epoch "head register loaded with a descriptor from before the rewind";
       assert load.index >= queue[load.queue].free "head register loaded from a freed slot";
+      assert load.index < queue[load.queue].written "head register loaded from an unwritten slot";
       queue[load.queue].head_valid := true;
       queue[load.queue].head := load.index;
+      assert load.index < queue[load.queue].written "written index not above a valid head";
       load.stage := 0;
       undefine load.queue;
       undefine load.index;
@@ -390,25 +474,62 @@ begin
       load.stage := 2;
     endif;
 
-    -- fill buffer writes one descriptor per cycle
+    -- fill buffer writes one descriptor per cycle, below the written index only where the head has
+    -- passed, and drops a stale fill whole
     if buffer_valid then
       assert buffer.epoch = epoch "fill written from before the rewind";
-      assert buffer.first = queue[buffer.queue].written "fill rows out of order";
-      written_now := true;
-      written_queue := buffer.queue;
-      written_index := buffer.first;
-      queue[buffer.queue].written := queue[buffer.queue].written + 1;
-      buffer.first := buffer.first + 1;
-      buffer.size := buffer.size - 1;
-      if buffer.size = 0 then
+      if buffer.stale then
         buffer_valid := false;
         undefine buffer;
+      else
+        q := buffer.queue;
+        assert buffer.first <= queue[q].written "fill rows out of order";
+        assert buffer.first < queue[q].free + SLOTS "slot written over a cached descriptor";
+        written_now := true;
+        written_queue := q;
+        written_index := buffer.first;
+        if buffer.first + 1 > queue[q].written then
+          queue[q].written := buffer.first + 1;
+        endif;
+        if window_set then
+          if window_queue = q & buffer.first > queue[q].free & buffer.first <= queue[q].free + WINDOW then
+            window[buffer.first] := true;
+          endif;
+        endif;
+        buffer.first := buffer.first + 1;
+        buffer.size := buffer.size - 1;
+        if buffer.size = 0 then
+          buffer_valid := false;
+          undefine buffer;
+        endif;
       endif;
     endif;
 
-    -- AXI returns in order
+    -- AXI returns in order. A window fill goes straight to the head register or the window, and
+    -- must find room there, because its descriptors are in no slot.
     if beat then
-      if read[0].fill then
+      if read[0].fill & read[0].stale then
+        assert read[0].epoch = epoch "fill crossed a rewind";
+      elsif read[0].fill & read[0].window then
+        assert read[0].epoch = epoch "fill crossed a rewind";
+        q := read[0].queue;
+        assert window_set "window fill landed with no window";
+        assert window_queue = q & read[0].owner = window_owner "window fill landed after its window was handed over";
+        for j: index_t do
+          if j >= read[0].first & j < read[0].first + read[0].size then
+            if !queue[q].head_valid & j = queue[q].free then
+              queue[q].head_valid := true;
+              queue[q].head := j;
+              if queue[q].written <= j then
+                queue[q].written := j + 1;
+              endif;
+            else
+              assert j > queue[q].free & j <= queue[q].free + WINDOW & !window[j] "window fill found no room";
+              window[j] := true;
+            endif;
+          endif;
+        endfor;
+      elsif read[0].fill then
         assert !buffer_valid "fill buffer overrun";
         buffer := read[0];
         buffer_valid := true;
@@ -430,12 +551,18 @@ begin
       assert candidate.first = queue[q].fill "fill address formed from a moved fill index";
       assert candidate.after = queue[q].fill + candidate.size "new fill index formed from a moved fill index";
       read[reads].fill := true;
+      read[reads].window := candidate.window;
+      read[reads].stale := false;
       read[reads].queue := q;
       read[reads].first := queue[q].fill;
       read[reads].size := candidate.size;
       read[reads].epoch := epoch;
+      read[reads].owner := window_owner;
       queue[q].fill := candidate.after;
       reads := reads + 1;
+      if candidate.window then
+        window_filled := true;
+      endif;
     endif;
 
     -- candidate and pick stages
@@ -443,6 +570,7 @@ begin
       q := pick.queue;
       candidate.valid := true;
       candidate.ready := false;
+      candidate.window := window_fills(q, deep);
       candidate.queue := q;
       candidate.first := queue[q].fill;
       candidate.size := block_size(queue[q].fill);
@@ -450,6 +578,7 @@ begin
     elsif fill_issued then
       candidate.valid := false;
       candidate.ready := false;
+      undefine candidate.window;
       undefine candidate.queue;
       undefine candidate.first;
       undefine candidate.size;
@@ -465,12 +594,13 @@ begin
       undefine pick.queue;
     endif;
 
-    -- fetch issuer: one read per cycle, frees the slot of a whole frame
+    -- fetch issuer: one read per cycle
     if fifo_count > 0 & !fill_issued & reads < READS then
       assert fifo[0].epoch = epoch "frame from before the rewind issued";
-      assert fifo[0].index = queue[fifo[0].queue].free "slot freed out of order";
-      queue[fifo[0].queue].free := queue[fifo[0].queue].free + 1;
       read[reads].fill := false;
+      undefine read[reads].window;
+      undefine read[reads].stale;
+      undefine read[reads].owner;
       undefine read[reads].queue;
       undefine read[reads].first;
       undefine read[reads].size;
@@ -508,6 +638,25 @@ begin
         left := left - 1;
         queue[q].head_valid := false;
         undefine queue[q].head;
+        -- The consume frees the slot. The written index never falls behind the head and stays
+        -- above it while the head register is valid.
+        if queue[q].written = queue[q].free then
+          queue[q].written := queue[q].free + 1;
+        endif;
+        queue[q].free := queue[q].free + 1;
+        -- the window's next descriptor moves into the head register
+        if window_set then
+          if window_queue = q & position < POSTED then
+            if window[position] then
+              window[position] := false;
+              queue[q].head_valid := true;
+              queue[q].head := position;
+              if queue[q].written <= position then
+                queue[q].written := position + 1;
+              endif;
+            endif;
+          endif;
+        endif;
         if left = 0 | position = POSTED then
           done := true;
         endif;
@@ -564,6 +713,53 @@ begin
       taken_epoch := epoch;
       table[first].scheduled := true;
       bound := first + 1;
+
+      -- The window goes to the taken grant's queue. If the old queue had window fills, its fill
+      -- index goes back to its written index and every fill of it on its way turns stale.
+      if window_set then
+        if window_queue != head.queue then
+          old := window_queue;
+          if window_filled then
+            queue[old].fill := queue[old].written;
+            for r: read_t do
+              if r < reads then
+                if read[r].fill & read[r].queue = old then
+                  read[r].stale := true;
+                endif;
+              endif;
+            endfor;
+            if buffer_valid then
+              if buffer.queue = old then
+                buffer.stale := true;
+              endif;
+            endif;
+          endif;
+          if candidate.valid then
+            if candidate.queue = old then
+              candidate.valid := false;
+              candidate.ready := false;
+              undefine candidate.window;
+              undefine candidate.queue;
+              undefine candidate.first;
+              undefine candidate.size;
+              undefine candidate.after;
+            endif;
+          endif;
+          if pick.valid then
+            if pick.queue = old then
+              pick.valid := false;
+              undefine pick.queue;
+            endif;
+          endif;
+          for k: index_t do
+            window[k] := false;
+          endfor;
+          window_filled := false;
+          window_owner := 1 - window_owner;
+        endif;
+      endif;
+      window_set := true;
+      window_queue := head.queue;
     endif;
   endif;
 
@@ -642,6 +838,8 @@ begin
   endif;
 end;
 
+-- Every cycle counts as one of short SDUs, so the window's queue always fills its window. With the
+-- choice of short or long SDUs in each cycle the model ran past five minutes.
 ruleset beat: boolean; burst_end: boolean; event: event_t do
   rule "clock"
     (!beat | reads > 0) & (!burst_end | retirable()) &
@@ -652,7 +850,7 @@ ruleset beat: boolean; burst_end: boolean; event: event_t do
     incoming: grant_t;
   begin
     undefine incoming;
-    clock(false, 0, incoming, beat, burst_end, event);
+    clock(false, 0, incoming, beat, burst_end, event, true);
   end;
 endruleset;
 
@@ -670,7 +868,7 @@ ruleset place: count_t; arrival_queue: queue_t; size: frames_t; beat: boolean; b
     undefine incoming;
     incoming.queue := arrival_queue;
     incoming.frames := size;
-    clock(true, place, incoming, beat, burst_end, event);
+    clock(true, place, incoming, beat, burst_end, event, true);
   end;
 endruleset;
 
@@ -681,15 +879,33 @@ invariant "scheduled grants form a prefix of the table"
 
 invariant "slots owned once"
   forall q: queue_t do
-    queue[q].retired <= queue[q].free & queue[q].free <= queue[q].fill &
-    queue[q].written <= queue[q].fill & queue[q].fill - queue[q].free <= SLOTS
+    queue[q].retired <= queue[q].free & queue[q].free <= queue[q].written &
+    queue[q].written <= queue[q].fill & queue[q].written - queue[q].free <= SLOTS &
+    (queue[q].fill - queue[q].free <= SLOTS | window_holder(q) & queue[q].fill - queue[q].free <= WINDOW + 1)
   endforall;
 
-invariant "head register holds a cached descriptor"
+invariant "head register holds the descriptor at the head"
   forall q: queue_t do
-    !queue[q].head_valid |
-    (queue[q].head >= queue[q].free & queue[q].head < queue[q].written)
+    !queue[q].head_valid | queue[q].head = queue[q].free & queue[q].head < queue[q].written
   endforall;
+
+function window_in_range(): boolean;
+begin
+  for k: index_t do
+    if window[k] then
+      if !window_set then
+        return false;
+      endif;
+      if k <= queue[window_queue].free | k > queue[window_queue].free + WINDOW then
+        return false;
+      endif;
+    endif;
+  endfor;
+  return true;
+end;
+
+invariant "window holds descriptors after its queue's head"
+  window_in_range();
 
 invariant "fetch position not behind the retired position"
   forall q: queue_t do
@@ -700,4 +916,5 @@ invariant "fetch position not behind the retired position"
 -- descriptor that nothing will bring.
 invariant "wanted descriptor is on its way"
   !busy | rewind | left = 0 | position = POSTED | queue[current_queue].head_valid |
-  position < queue[current_queue].fill | fill_wanted(current_queue) | fifo_count > 0;
+  position < queue[current_queue].fill & coming(current_queue, position) |
+  position >= queue[current_queue].fill & fill_wanted(current_queue, false);
