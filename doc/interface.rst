@@ -483,12 +483,19 @@ AXI read channels
 ~~~~~~~~~~~~~~~~~
 
 AR follows the AXI rules: ``axi_arvalid`` stays high with stable address and
-length until the handshake. At most eight reads are outstanding. ``axi_rready``
-is high in every cycle in which the core is out of reset, because every read is
-issued only when its data already has room, so R is never stalled. Beats must
-return in issue order (one ID). Two kinds of read share AR: descriptor fills
-(always two beats, ARLEN 1) and payload reads (1 to 16 beats). Fills have
-priority when both are ready in the same cycle.
+length until the handshake. At most 32 reads and at most 128 beats are
+outstanding. ``axi_rready`` is high in every cycle in which the core is out of
+reset, because every read is issued only when its data already has room, so R
+is never stalled. Beats must return in issue order (one ID). Two kinds of read
+share AR: descriptor fills (always two beats, ARLEN 1) and payload reads (1 to
+16 beats). Fills have priority when both are ready in the same cycle.
+
+Every descriptor fill reads a 32-byte block that holds at least one
+descriptor at or above Q_CONSUMER and below Q_PRODUCER. A block can be read
+more than once. While the next SDU of the queue being fetched is 64 bytes or
+shorter, the engine reads up to 32 of that queue's descriptors ahead of it.
+When it turns to another queue, it reads the blocks of those that it has read
+but not yet used again once that queue has room.
 
 PHY schedule channel
 ~~~~~~~~~~~~~~~~~~~~

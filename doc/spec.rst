@@ -60,7 +60,7 @@ release at the second rising edge). What each reset does alone, what the ports
 show and what happens in the first cycle after release are given in the
 interface document, section Resets. Clock gates (``bpe_clock_gate``) are used
 on the grant-table entries, the per-queue state, the head-descriptor registers,
-the fill buffer and the register file.
+the entries of the lookahead window, the fill buffer and the register file.
 
 Formats
 -------
@@ -788,72 +788,118 @@ Descriptor cache
 ``bpe_desc_cache`` holds 8 descriptors for each of the 16 queues in the 256x32
 macro. Descriptor ``i`` of queue ``q`` is in slot ``i mod 8``, at rows
 ``{q, slot, 0}`` (bits [31:0]) and ``{q, slot, 1}`` (bits [63:32]). Port 0
-writes fills and port 1 serves the scheduler.
+writes fills and port 1 serves the scheduler. Beside the macro, the scheduler
+keeps one head register per queue and a 32-entry lookahead window for the
+queue that it works on.
 
 For each queue the cache keeps ``fill`` (descriptors below it have been
-requested), ``head`` (the scheduler's fetch position) and ``written``
-(descriptors below it are in the macro). The slots hold descriptors ``head``
-to ``fill - 1``, so a slot is free as soon as the scheduler has consumed its
-descriptor. Its payload reads need nothing more from the cache, because the
-fragment FIFO carries the address and length. ``head`` and ``written`` are
-kept as five low bits and their difference is taken as signed, because
-descriptors that come straight from fill beats let ``head`` run up to eight
-ahead of ``written``.
+requested), ``head`` (the scheduler's fetch position) and ``written``. A slot
+is taken by a slot fill and is free again as soon as the scheduler has
+consumed its descriptor. The descriptor's payload reads need nothing more from
+the cache, because the fragment FIFO carries the address and length.
+Descriptors from ``head`` up to ``written - 1`` are in the macro. ``written``
+never falls below ``head`` and stays above it while the queue's head register
+is valid, because a descriptor that the head register holds or that the head
+has passed needs no rows. A row write for a descriptor below ``written``
+leaves it unchanged. ``head`` and ``written`` are kept as six low bits, since
+``fill`` runs at most 32 ahead of ``head`` and ``written`` at most 8.
 
-A fill for queue ``q`` may be issued when ``fill`` is below Q_PRODUCER, at
-least four slots are free (``fill - head <= 4``) and the fill buffer has room
-for two more beats. The room counts the beats of fills that are still on AXI
-as well as those in the buffer, so at most two fills are issued and not yet
-retired at any time. Counting only the buffer would let two fills be issued
-back to back into an empty buffer, and the second one's beats would land while
-the first one's rows are still being written.
-It reads the 32-byte block that holds descriptor ``fill`` (two beats at
-``Q_BASE + 32 ((fill mod 2^SIZE_LOG2) / 4)``) and takes
+*Slot fills.* A slot fill for queue ``q`` may be issued when ``fill`` is below
+Q_PRODUCER, at least four slots are free (``fill - head <= 4``) and a buffer
+slot is free. It reads the 32-byte block that holds descriptor ``fill`` (two
+beats at ``Q_BASE + 32 ((fill mod 2^SIZE_LOG2) / 4)``) and takes
 ``n = min(4 - fill mod 4, Q_PRODUCER - fill)`` descriptors from it; ``fill``
 grows by ``n``. Descriptor at block position ``p`` is bits
 ``[64 (p mod 2) + 63 : 64 (p mod 2)]`` of beat ``p / 2``. When several queues
 qualify, the scheduler's current queue goes first, then the others in
-round-robin order. The fill buffer holds four beats (two fills) and writes one
+round-robin order. The fill buffer has two slots of two beats, and each slot
+fill holds one from its issue, so the room counts fills that are still on AXI
+as well as those in the buffer. Counting only the buffer would let two fills
+be issued back to back into an empty buffer, and the second one's beats would
+land while the first one's rows are still being written. The buffer writes one
 row per cycle. The picked queue's fill index, Q_PRODUCER and Q_SIZE are
 selected by AND-OR terms on a registered one-hot copy of the pick. A binary
 select fanned out to all sixteen queues' fields, and its buffer tree left
 these paths 0.544 ns short of setup in run R22.
 
-A fill retires when its last row has been written and both of its beats have
-arrived. The slave may hold RVALID low between the two beats, so the last row
-write waits for the second beat even when no descriptor of the fill lies in
-it. Only the retire frees the fill's room and clears its beat count in the
-buffer, so a late beat is never counted for the next fill of the same buffer
-slot. When the two beats arrive back to back, the last row is written in the
-same cycle as it would be without the wait.
+A slot fill retires when its last row has been written and both of its beats
+have arrived. The slave may hold RVALID low between the two beats, so the last
+row write waits for the second beat even when no descriptor of the fill lies
+in it. Only the retire frees the buffer slot and clears its beat count, so a
+late beat is never counted for the next fill of the same slot. When the two
+beats arrive back to back, the last row is written in the same cycle as it
+would be without the wait.
 
-The scheduler keeps one head register per queue (64 bits and a valid bit) with
-the descriptor at the queue's fetch position. The head registers are what make
-the allocation latency possible: the fit stage never waits for the macro when
-the descriptor is cached. For the queue that it is fitting (the current
-queue) it also has a four-entry lookahead window that holds descriptors
-``head + 1`` to ``head + 4``, each in entry ``index mod 4``. The window offers
-the descriptor after the head as the next descriptor, also in the cycle of a
-consume, and a consume moves that entry into the head register. The scheduler
-can therefore consume a descriptor in every cycle as long as the window keeps
-ahead. When the scheduler turns to another queue, the window empties and
-starts again from that queue's head.
+*Head registers and window.* The head register of a queue (64 bits and a valid
+bit) holds the descriptor at the queue's fetch position. The head registers
+are what make the allocation latency possible: the fit stage never waits for
+the macro when the descriptor is cached. The window holds descriptors
+``head + 1`` to ``head + 32`` of the current queue, each in entry
+``index mod 32``. It offers the descriptor after the head as the next
+descriptor, also in the cycle of a consume, and a consume moves that entry
+into the head register. The scheduler can therefore consume a descriptor in
+every cycle as long as the window keeps ahead. The window also loads while the
+scheduler waits for its next grant, for the queue of that grant, so that a
+grant that starts after a pause finds the descriptors after its head already
+there. When the current queue changes, the window empties and starts again
+from the new queue's head.
 
-Port 1 loads the head registers and the window from descriptors below
+*Window fills.* A queue of short SDUs needs more descriptors on their way than
+eight slots allow. A 4-byte SDU takes 1.5 bus cycles, and a fill takes about
+``n + 9`` cycles from the pick to the payload read of its first descriptor at
+a fabric read latency of ``n`` cycles (section Sizes and margins), so at
+``n = 14`` a queue must have about 16 descriptors requested ahead of its head.
+While the current queue's head descriptor is 64 bytes or shorter, its fills
+are therefore window fills. A window fill reads the same block as a slot fill, may be
+issued while its last descriptor lies at most 32 after the head
+(``fill - head <= 29``), and sends its descriptors straight to the head
+register and the window. They are never written to the macro, so a window fill
+needs no buffer slot and is done when its second beat arrives. Once the
+window's queue has issued a window fill, every later fill of it is a window
+fill until the window is handed over, with the slot limit of four while its
+head descriptor is longer than 64 bytes. Its rows therefore stay in order: no
+slot fill writes a descriptor above one that only the window holds. Up to
+eight fills of either kind are on their way at a time. For longer SDUs the
+slots' lookahead covers the fill's round trip (section Sizes and margins), and
+running 32 ahead of them would spend the bus on descriptors that a hand-over
+drops.
+
+*Hand-over.* When the scheduler turns to another queue and the old queue has
+issued window fills, the descriptors that only the window held are lost with
+it. The old queue's ``fill`` goes back to its ``written``, every fill of the
+old queue that is still on AXI or in the buffer is marked stale and dropped as
+it lands, a fill candidate of the old queue is dropped, and no row of it is
+written in that cycle. The queue reads those descriptors again, into its
+slots, when it next has room. Because ``written`` stays above a valid head,
+the descriptor that the head register keeps is never among them.
+
+For example, 100 SDUs of 4 bytes are posted on queue 0, and the grant that
+holds them arrives 300 cycles later. Meanwhile the slots hold descriptors 0 to
+7, the head register descriptor 0, and the window loads descriptors 1 to 7
+from port 1 and 8 to 32 from window fills. When the grant starts, the
+scheduler fits one SDU per cycle until the bus, at 1.5 cycles per SDU, holds
+it back, and window fills keep the window ahead of it.
+
+*Port 1* loads the head registers and the window from descriptors below
 ``written``, two rows per descriptor, so it delivers at most one descriptor
-every two cycles. It serves the current
-queue's head register first, then the first missing entry of the window, then
-the other queues' head registers in round-robin order. A window load whose
-index the head passes before it lands is dropped.
+every two cycles. It serves the current queue's head register first, then the
+first missing entry of the window up to seven after the head, then the other
+queues' head registers in round-robin order. A window load whose index the
+head passes before it lands is dropped.
 
-Each fill beat is also offered to the head registers and the window in the
-cycle in which the fill buffer takes it, both of its descriptors at once and
-ahead of their row writes. A descriptor goes to its queue's head register if
-that register waits for exactly this index, and to the window if it is one to
-four after the current head and its entry is free. One head register is
-written per cycle, with a consume first, then a port 1 load, then a fill beat.
-A beat descriptor also gives way to a port 1 load that lands in the same
-window entry. A descriptor that loses is read through port 1 later.
+*Fill beats.* Each fill beat is offered to the head registers and the window
+in the cycle in which it lands, both of its descriptors at once and, for a
+slot fill, ahead of their row writes. A descriptor goes to its queue's head
+register if that register waits for exactly this index, and to the window if
+it is one to 32 after the current head and its entry is free. One head
+register is written per cycle. A consume that moves the next descriptor in
+goes first, then a window fill's descriptor for the current head, then a port
+1 load, then a slot fill's descriptor. A window fill's descriptor is in no
+macro row and must not lose, and a port 1 load or a slot fill's descriptor
+that loses is read through port 1 later. A slot fill's descriptor also gives
+way to a port 1 load that lands in the same window entry. A window fill never
+meets one, because port 1 reads below ``written`` and window fills start at or
+above it.
 
 While ``rewind_request`` is high, only the current queue loads its head
 register and window, from port 1 or from fill beats, and only while the
@@ -865,7 +911,7 @@ could read a slot that a fill is about to overwrite. A port 1 load that started
 before the request completes, and the cache reports ``head_load_idle`` to the
 grant table once none is in flight. The rewind waits for it, because a load
 that lands after the execution would refill a register that the execution has
-just cleared.
+just cleared. It also waits until no fill is on its way or in the buffer.
 
 A rewind sets ``fill``, ``head`` and ``written`` of every queue to the retired
 index and clears every head register and the window.
@@ -888,7 +934,7 @@ One read is sized as follows, with both candidate lengths formed in parallel:
 * reserved ring words ``k = ceil((B + h + b + p) / 16) - ceil(B / 16)``, at most
   17.
 
-The read is issued when fewer than eight reads are outstanding, the ring has
+The read is issued when the AXI master takes a request (below), the ring has
 room (``RP + k - DP <= 1024``, pointers modulo 2048), the realign command FIFO
 has room, and no fill is issued in the same cycle. In that cycle the fetch
 issuer advances ``a``, ``r``, ``B`` and ``RP`` and pushes the realign command.
@@ -904,9 +950,15 @@ reserves ``ceil(18/16) = 2`` words. The next five reads are 16 beats each
 no padding because 1,500 is a multiple of 4.
 
 ``bpe_axi_read`` holds the AR output register with a one-entry skid buffer,
-registers R at the pins, and keeps an eight-entry table of outstanding reads
-(kind and beats). Fill beats go to the fill buffer and payload beats to the
-realign unit, in order. A non-zero ``axi_rresp`` is counted; the beat is used as
+registers R at the pins, and keeps a 32-entry table of outstanding reads
+(kind and beats) and a count of their beats. It takes a request while fewer
+than 32 reads and at most 112 beats are outstanding, so that a request of 16
+beats still fits the limit of 128. The read limit lets one-beat reads keep R
+busy at long fabric latencies (section Sizes and margins). The beat limit is
+what eight reads of 16 beats gave before, so a fill, whose beats return behind
+every earlier read, never waits behind more payload data than it did. Fill
+beats go to the descriptor cache and payload beats to the realign unit, in
+order. A non-zero ``axi_rresp`` is counted; the beat is used as
 returned.
 
 While a rewind is pending the fetch issuer follows the scheduler's rule: until
@@ -1231,8 +1283,8 @@ every later structure of its chain, one pulse each (interface document,
 Chained structures). The engine does not drop the rest of a chain on its own,
 because the grant after a cancelled first grant must open the burst.
 
-A rewind first drains the outstanding reads, at most eight of 16 beats after
-12 cycles of fabric latency, about 140 cycles or 1.7 us, and then fits the
+A rewind first drains the outstanding reads, at most 128 beats after 12 cycles
+of fabric latency, about 140 cycles or 1.7 us, and then fits the
 rewound grants again. The ONU's response time in XGS-PON is about 35 us, and
 a flag arrives while its BWmap is being delivered, so the reopened burst's
 schedule normally reaches the PHY long before its StartTime. A flag that comes
@@ -1355,26 +1407,13 @@ bits of its frames over the time from the first payload AR handshake to the
 last payload beat, with the PHY model idle until that last beat; the floor
 predicts it within 3%.
 
-*Small SDUs against the floor.* Shorter SDUs meet two limits of the
-descriptor cache that the floor does not count. We keep the floor as the
-goal, and the shortfall stands against it.
-
-* Every descriptor is two rows of the 256x32 macro, and port 0 writes one row
-  per cycle. A fill's room in the buffer is freed only once its rows are
-  written, so a queue passes at most one descriptor every two cycles.
-  4-byte SDUs need one every 1.5 cycles, and this caps them at 4.0 Gb/s,
-  75% of their floor, at any latency. At a latency of 2 cycles they take
-  2.06 cycles per SDU.
-* Each queue has eight slots, and its fill of four is issued once four are
-  free, so the four descriptors still cached must carry the fit until the
-  fill returns (section Sizes and margins, Descriptor lookahead). With a long
-  fabric read latency they run out for short SDUs, and the fit waits for the
-  fill. 48-byte SDUs take 3.87 and 4.12 cycles per SDU at latencies 12 and
-  14 against the floor's 3.5, and 4-byte SDUs 3.25 and 3.49. The eight
-  slots per queue are the size that the requirements give.
-
-``test=sdu_rates`` on the RTL of commit 2d95616 measured these rates (Gb/s,
-goal 97% of the floor):
+*Small SDUs.* SDUs of 64 bytes or less need more descriptors on their way,
+and more reads outstanding, than eight cache slots and eight reads give. The
+descriptor cache therefore fills the scheduler's queue straight into its
+lookahead window up to 32 descriptors ahead while its SDUs are that short, and
+the AXI master keeps up to 32 reads outstanding (sections Descriptor cache,
+Fetch issuer and AXI master, and Sizes and margins). ``test=sdu_rates`` on the
+RTL of commit 68a33c1 measured these rates (Gb/s, goal 97% of the floor):
 
 .. list-table::
    :header-rows: 1
@@ -1387,35 +1426,94 @@ goal 97% of the floor):
      - Floor
      - Goal
    * - 4 bytes, offset 0
-     - 3.883
-     - 2.462
-     - 2.292
+     - 6.015
+     - 5.755
+     - 5.594
      - 5.333
      - 5.173
    * - 48 bytes, offset 0
-     - 10.697
-     - 9.647
-     - 9.061
+     - 11.211
+     - 11.211
+     - 11.211
      - 10.667
      - 10.347
    * - 64 bytes, offset 0
-     - 10.738
-     - 10.690
-     - 10.480
+     - 11.085
+     - 11.085
+     - 11.085
      - 10.667
      - 10.347
    * - 64 bytes, offset 2
-     - 8.791
-     - 8.791
-     - 8.791
+     - 9.006
+     - 9.006
+     - 9.006
      - 8.727
      - 8.465
 
-Seven of the twelve figures meet their goal. The five misses are the 4-byte
-SDUs at every latency and the 48-byte SDUs at latencies 12 and 14. A figure
-can lie a little above the floor, because the run divides the line bits of
-100 SDUs by the time from the first to the last payload beat, which is
-slightly less than 100 SDU periods.
+All twelve figures meet their goal. With the run's list widened to 19 points
+from 4 to 256 bytes, at offsets 0 and 2 and at latencies 2, 6, 12 and 14,
+every one of the 76 figures was at least 100.5% of its floor. Twelve more
+points from 52 to 88 bytes, around the 64 bytes where slot fills take over
+from window fills, gave 98.7% to 103.9%, the lowest for 72-byte SDUs at offset
+0 and latency 14. The SDUs of more than 128 bytes were measured with 50 SDUs
+in place of 100, so that a grant's frames fit the ring while the PHY is idle.
+For example:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 15 15 15 15 16
+
+   * - SDU
+     - Latency 2
+     - Latency 6
+     - Latency 12
+     - Latency 14
+     - Floor
+   * - 8 bytes, offset 0
+     - 8.020
+     - 8.020
+     - 7.674
+     - 7.459
+     - 7.111
+   * - 16 bytes, offset 0
+     - 12.030
+     - 12.030
+     - 11.511
+     - 11.189
+     - 10.667
+   * - 24 bytes, offset 0
+     - 9.156
+     - 9.156
+     - 9.156
+     - 9.156
+     - 8.533
+   * - 32 bytes, offset 2
+     - 8.008
+     - 8.008
+     - 8.008
+     - 8.008
+     - 7.619
+   * - 128 bytes, offset 0
+     - 10.730
+     - 10.730
+     - 10.730
+     - 10.730
+     - 10.667
+   * - 256 bytes, offset 2
+     - 10.103
+     - 10.103
+     - 10.103
+     - 10.103
+     - 10.057
+
+The figures of short SDUs lie well above the floor, and above the ring's
+10.67 Gb/s for 16-byte SDUs, because the run measures from the first to the
+last payload beat. The window fetches descriptors 1 to 32 while the grant is
+still on its way, so the fill beats of the first third of the SDUs fall before
+the first payload beat, and the ring takes the words that the PHY has not yet
+asked for. A figure can also lie a little above the floor, because the run
+divides the line bits of 100 SDUs by the time from the first to the last
+payload beat, which is slightly less than 100 SDU periods.
 
 Latencies
 ---------
@@ -2040,55 +2138,72 @@ typical-only macro model (an estimate).
 whose ring read lands in the FIFO at the end of N+5. Eight entries cover this
 five-cycle loop at one strobe per cycle with three to spare.
 
-*Descriptor lookahead.* A queue's fill is issued once four of its eight slots
-are free, so the four descriptors still cached must keep the bus busy until
-the fill's first descriptor has been fitted and its first read issued.
-Counted from the fill request, that takes one cycle into the AR register,
-``n`` cycles of fabric read latency, two register stages from the R pins to
-the fill buffer (in the second, the beat's descriptors go straight to the
-head register or the window), one cycle to fit, one through the fragment FIFO
-and one to size the read: ``n + 6`` cycles. Four SDUs of ``c`` bus cycles
-each hold ``4c`` cycles of bus work, so full rate needs ``n <= 4c - 6``:
+*Descriptor lookahead.* A fill must return in time for its first descriptor to
+be fitted when the scheduler reaches it. Counted from the fill request, that
+takes one cycle into the AR register, ``n`` cycles of fabric read latency, two
+register stages from the R pins to the fill buffer (in the second, the beat's
+descriptors go straight to the head register or the window), one cycle to
+fit, one through the fragment FIFO and one to size the read: ``n + 6`` cycles,
+and ``n + 9`` from the pick, whose three stages run while the scheduler works.
+A slot fill is requested once four of the eight slots are free, so the four
+descriptors still cached hold ``4c`` cycles of bus work for SDUs of ``c`` bus
+cycles each, and full rate needs ``n <= 4c - 6``. A window fill may be
+requested while its last descriptor lies at most 32 after the head, up to 29
+descriptors ahead, which covers ``n <= 29c - 9``. Window fills are used while
+the head descriptor is 64 bytes or shorter. The shortest SDU that slot fills
+serve, 65 bytes at offset 0, takes ``c = 5.5`` and gives ``n <= 16``, above the
+14 cycles of the section Throughput:
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 10 10 16 40
+   :widths: 24 10 12 18 36
 
    * - SDU
      - ``c``
-     - ``4c``
-     - ``n`` up to
-     - Measured (section Throughput)
-   * - 64 bytes, offset 2
-     - 5.5
-     - 22
-     - 16
-     - at the floor up to 14 cycles, the longest measured
-   * - 64 bytes, offset 0
-     - 4.5
-     - 18
-     - 12
-     - at the floor at 12 cycles, 98% of it at 14
-   * - 48 bytes, offset 0
-     - 3.5
-     - 14
-     - 8
-     - 90% and 85% of the floor at 12 and 14 cycles
+     - Fills
+     - ``n`` up to, fills
+     - ``n`` up to, realign commands
    * - 4 bytes, offset 0
      - 1.5
-     - 6
-     - none
-     - below the floor at every latency, limited first by the row writes
+     - window
+     - 34
+     - 17
+   * - 48 bytes, offset 0
+     - 3.5
+     - window
+     - 92
+     - 47
+   * - 64 bytes, offset 2
+     - 5.5
+     - window
+     - 150
+     - 77
+   * - 65 bytes, offset 0
+     - 5.5
+     - slot
+     - 16
+     - 77
+   * - 256 bytes, offset 2
+     - 17.5
+     - slot
+     - 64
+     - above 100
 
 The workload and small-SDU runs use a fabric read latency of 12 cycles
-(144 ns), so full rate holds there for SDUs of 64 bytes and more. Larger SDUs
-give proportionally more time (70 cycles for 256-byte SDUs at offset 2).
+(144 ns), and ``test=sdu_rates`` measures up to 14.
 
-*Outstanding reads.* Eight reads keep R busy if they hold at least ``n + 1``
-beats: 40 beats for 64-byte SDUs at offset 2, against 13 needed at
-``n = 12``. With 4-byte SDUs, four one-beat payload reads come with each
-two-beat fill, so eight reads hold only about ten beats, and from a latency of
-about 9 cycles the reads limit these SDUs as well.
+*Outstanding reads.* R stays busy while the reads in flight hold at least the
+``n + 4`` beats of a round trip from the AR register to the second R stage.
+With 4-byte SDUs every 1.5 cycles bring one payload read and a quarter of a
+fill, so ``1.25 (n + 4) / 1.5 <= 32`` holds up to ``n = 34``. The 128 beats
+cover any latency below 124 cycles, and they keep a fill from waiting behind
+more than 128 beats of earlier payload reads, as eight reads of 16 beats did
+before. The realign unit's command FIFO takes 15 payload reads, and a read's
+command stays in it for about ``n + 5`` cycles, so SDUs of one read each run at
+full rate while ``(n + 5) / c <= 15``, up to about ``n = 17`` for 4-byte SDUs
+(the last column above). On the RTL of commit 68a33c1, 4-byte SDUs gave 100.0%
+of the floor at ``n = 16`` and 93.8% at ``n = 18`` in the widened
+``test=sdu_rates``.
 
 *Ring lookahead.* The ring holds 1,024 words, 12.3 us of data at one word per
 cycle, many times the fabric latency. A grant larger than the ring streams
@@ -2273,15 +2388,16 @@ Each model is cut to the smallest size at which requests collide.
        outstanding, one frame per grant, every SDU two fragments.
    * - ``fetch_pipeline``
      - The grant table with its head register, the scheduler, fragment FIFO,
-       fetch issuer, fill engine, fill buffer and port 1 head loads, one
-       clock per rule, with every table and only the stalls and bypasses
-       given here. A new grant can sort anywhere in the table, a retirement
-       and one flag, underrun or PLOAM stop can come in any cycle, and every
-       operation carries its rewind epoch.
-     - Two queues, three grants, four slots per queue filled in aligned
-       blocks of two (the fill rule at half scale), five descriptors posted
-       per queue, each frame one whole descriptor and each grant one frame,
-       two reads outstanding, a two-entry fragment FIFO.
+       fetch issuer, fill engine, fill buffer, the lookahead window with its
+       window fills and hand-over, and port 1 head loads, one clock per rule,
+       with every table and only the stalls and bypasses given here. A new
+       grant can sort anywhere in the table, a retirement and one flag,
+       underrun or PLOAM stop can come in any cycle, and every operation
+       carries its rewind epoch.
+     - Two queues, two grants, four slots per queue filled in aligned blocks
+       of two (the fill rule at half scale), a window of four entries, four
+       descriptors posted per queue, each frame one whole descriptor and each
+       grant one frame, two reads outstanding, a one-entry fragment FIFO.
 
 Both check, as invariants:
 
@@ -2302,21 +2418,24 @@ Both check, as invariants:
   intake's gap count counts as a unit that always moves, unless a structure
   waits for an entry.
 
-.. list-table:: Last run, 8 threads
+.. list-table:: Last runs
    :header-rows: 1
 
    * - Model
+     - Threads
      - States
      - Rules fired
      - Time
    * - ``grant_protocol``
+     - 8
      - 23,340,230
      - 87,108,308
      - 100 s
    * - ``fetch_pipeline``
-     - 10,173,426
-     - 138,165,778
-     - 253 s
+     - 4
+     - 7,315,602
+     - 72,412,516
+     - 249 s
 
 To see that the checks bite, the wait for the burst end report was removed
 from the rewind guard in a scratch copy, and rumur reported the error
@@ -2351,16 +2470,27 @@ its other fields. With two frames per grant it ran past five minutes, so it
 has one, and it leaves out the burst unit's record stall, the limit of
 scheduled grants and the wrap of frame tags in the key. Liveness (every state
 can reach an empty table) took far longer than five minutes and is not run.
-The pipeline model frees a slot when the fetch issuer has issued the last
-read of its frame and loads head registers only, as the RTL did before the
-lookahead window. The RTL now frees the slot when the scheduler consumes the
-descriptor, and the window and the offer of fill beats are not modelled. No
-run of the models with these changes is recorded.
+The pipeline model frees a slot when the scheduler consumes its descriptor.
+The queue of the last grant taken always fills its window, whose descriptors
+go to the head register or the window and are never written, and the window is
+handed over when the scheduler takes a grant of another queue. With the window
+it ran past five minutes at three grants, at five posted descriptors and with
+a two-entry fragment FIFO, so it has two grants, four descriptors and one
+entry. With four descriptors and four slots no window fill reaches beyond the
+slots' range. It leaves out the choice between window and slot fills by SDU
+length, the hand-over while the scheduler waits, port 1 loads of the window,
+and the offer of a slot fill's beats before its rows are written, which in the
+model reach the head register and the window as the rows are written. The
+model found one rule for the window (Descriptor cache): ``written`` must stay
+above a valid head, because a hand-over that set ``fill`` to ``written`` below
+a descriptor held in the head register left the queue with its head past its
+fill index and no fill wanted. That counterexample is not yet a test of the
+bench (Protocol model findings, section Rules found by the models).
 
-The models found ten rules. The first seven are written into the sections
-above. The last three were found against the chain rules as first written, and
-they take precedence over the close conditions of the section Scheduler and
-the flag outcomes of the section Rewind:
+The models found eleven rules. The first seven and the last are written into
+the sections above. The eighth to tenth were found against the chain rules as
+first written, and they take precedence over the close conditions of the
+section Scheduler and the flag outcomes of the section Rewind:
 
 #. After an underrun with ``c = 0`` in which the first frame's header went
    out, the queue restarts at byte 0 of that frame's SDU (Queue state).
@@ -2403,6 +2533,9 @@ the flag outcomes of the section Rewind:
    which gets nothing of the flagged grant, joins the later grant's frames to
    the SDU that the flagged grant was to finish, and drops that SDU, which
    the queue then sends only from the flagged grant's position.
+#. At a hand-over of the lookahead window the old queue's ``fill`` goes back
+   to its ``written``, which stays above the head while the head register is
+   valid (Descriptor cache).
 
 A first version of the message model rewound from the errored grant alone. It
 showed that the flush then leaves a committed grant ahead of the errored one
@@ -2594,10 +2727,11 @@ test is named by a ``test=NAME`` plusarg:
        the frames over the time from the first to the last payload beat.
        Sign-off holds each figure to 97% of the small-SDU floor (section
        Throughput) as a goal, because a failing run would stop the mutant
-       and coverage checks. The seven figures that meet their goal (64-byte
-       SDUs, and 48-byte SDUs at latency 2) are also asserted, so the run
-       fails when one of them falls below 97% of its floor. The five misses
-       are only printed. Every frame is checked as in the other tests.
+       and coverage checks. The seven figures of 64-byte SDUs and of
+       48-byte SDUs at latency 2 are also asserted, so the run fails when one
+       of them falls below 97% of its floor. The other five are only printed,
+       and meet their goal on the present RTL. Every frame is checked as in
+       the other tests.
 
 A run of the bench is one simulation, and sign-off allows twelve of them. The
 ``test`` plusarg of a run lists one or more tests separated by commas
@@ -2693,6 +2827,17 @@ only while it is inside the burst that underran (section Underrun), because
 a stop after it had issued the burst's last word left the next burst's header
 and DBRu entries one cycle late (``underrun_long_burst``).
 
+The next changes came from ``test=sdu_rates`` with its list widened to ten
+sizes from 4 to 256 bytes at latencies 2, 6, 12 and 14, in which the earlier
+RTL measured 20 of 40 figures more than 3% below the floor (section
+Throughput). The descriptor cache fills the window of the scheduler's queue
+straight from fill beats while its SDUs are 64 bytes or less, runs up to 32
+descriptors ahead for it, keeps eight fills on their way and loads the window
+while the scheduler waits for a grant (section Descriptor cache). The AXI
+master keeps up to 32 reads and 128 beats outstanding in place of eight reads
+(section Fetch issuer and AXI master). No bench test failed on the earlier
+RTL, so these changes have no failing test.
+
 Changes from the architecture
 -----------------------------
 
@@ -2730,7 +2875,10 @@ These decisions refine or replace statements of the architecture:
   none is sent out of order or twice.
 * Descriptor fills read four descriptors (one 32-byte block) as soon as four
   slots are free, instead of eight into eight slots, so the fetch never waits
-  for a whole cache refill.
+  for a whole cache refill. For a queue of SDUs of 64 bytes or less that the
+  scheduler works on, fills go straight to a lookahead window up to 32
+  descriptors ahead and are never written to the macro, because eight slots
+  and one row written per cycle cannot keep such SDUs at the floor.
 * Idle fill is made by the burst unit (bridge and idle words), so a grant's
   ring words end at ``ceil(U / 4)`` and fill passes through the ring only
   inside the last partial word.
@@ -2738,8 +2886,11 @@ These decisions refine or replace statements of the architecture:
   never falls behind the R channel, which is never stalled.
 * The scheduler keeps one head descriptor register per queue, loaded from the
   cache macro or straight from fill beats, to meet the allocation latency. A
-  four-entry lookahead window for the queue that it fits lets it consume a
+  32-entry lookahead window for the queue that it fits lets it consume a
   descriptor in every cycle.
+* The AXI master keeps up to 32 reads and 128 beats outstanding, so that
+  one-beat reads of small SDUs keep R busy at fabric read latencies up to 14
+  cycles.
 * The grant table offers its earliest accepted grant from a head register and
   does not bypass its insert port to the scheduler. Selecting the entry and
   feeding it through the bypass into the scheduler's grant registers took
