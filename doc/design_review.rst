@@ -489,13 +489,35 @@ The run then misses 5 of the 12 figures (Gb/s, at fabric read latencies 2,
      - 8.791, 8.791, 8.791
      - 8.465
 
-What remains comes from two sizes that the requirements give. Each
-descriptor is two rows of the 256x32 macro, written one row per cycle, so a
-queue passes at most one descriptor every two cycles, and 4-byte SDUs stay
-below 4.0 Gb/s at every latency. Each queue has eight slots filled four at a
-time, so only four cached descriptors cover a fill's round trip, and at
-latencies of 12 and 14 cycles the 48-byte and 4-byte SDUs wait for their
-fills. The five misses stay open as sign-off goals.
+What remained came from three limits. Each descriptor is two rows of the
+256x32 macro, written one row per cycle, and a fill's room in the buffer was
+freed only once its rows were written, so a queue passed at most one
+descriptor every two cycles, and 4-byte SDUs stayed below 4.0 Gb/s at every
+latency. Each queue has eight slots filled four at a time, so only four cached
+descriptors covered a fill's round trip, and at latencies of 12 and 14 cycles
+the 48-byte and 4-byte SDUs waited for their fills. And eight outstanding
+reads carry only about ten beats of one-beat payload reads and fills, against
+the ``n + 4`` beats of a round trip.
+
+These three are now mended at their causes (specification, sections
+Descriptor cache and Sizes and margins). While the scheduler's queue has SDUs
+of 64 bytes or less, its fills go straight into a 32-entry lookahead window,
+are never written to the macro and need no buffer room, and may run up to 32
+descriptors ahead of the head. When the scheduler turns to another queue, the
+old queue's fill index goes back to its written index, and its fills still on
+their way are dropped as they land. The window also loads while the scheduler
+waits for a grant. The AXI master keeps up to 32 reads and 128 beats
+outstanding, the beat limit being what eight reads of 16 beats allowed, so
+that a fill never waits behind more payload data than before. With the list
+of ``test=sdu_rates`` widened to ten sizes from 4 to 256 bytes at latencies
+2, 6, 12 and 14, all 40 figures meet 97% of the floor on the RTL of commit
+68a33c1, the lowest at 100.5% (256-byte SDUs at offset 2), where the earlier
+RTL missed 20 of them (specification, sections Throughput and Sizes and
+margins). Beyond the 14 cycles that the specification states, the realign
+unit's command FIFO of 15 reads is the next limit: 4-byte SDUs gave 100.0% of
+the floor at a latency of 16 cycles and 93.8% at 18. The interface now allows
+32 reads outstanding, and the bench's own check of at most eight outstanding
+reads must follow it. This change has not had a review of its own.
 
 Surviving mutants
 -----------------
