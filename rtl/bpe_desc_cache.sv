@@ -194,8 +194,9 @@ module bpe_desc_cache (
   // One head register is written per cycle: the consume moves the window
   // entry after the head into the head, else a window fill's descriptor
   // for the current head, else a port 1 load, else a fill beat. A window
-  // fill's descriptor is in no macro row, so it must not lose, and a port 1
-  // load that gives way to it is read again later, like a beat descriptor
+  // fill's descriptor is in no macro row, so it must not lose. A port 1 load
+  // gives way whenever a window fill of the current queue lands, whether it
+  // goes to the head or not, and is read again later, like a beat descriptor
   // of another fill that loses. The data selects use only flops (a load
   // completes, a move is due, a window fill of the current queue lands, the
   // parity of the head index picks the descriptor of a beat), so that the
@@ -210,8 +211,7 @@ module bpe_desc_cache (
   logic        delivery_head_odd;
 
   assign move_next          = consume_q && window_own && window_valid_q[moved_entry];
-  assign window_to_head     = fill_beat_valid && delivery_window && delivery_queue == current_queue &&
-                              !current_head_valid;
+  assign window_to_head     = fill_beat_valid && delivery_window && delivery_queue == current_queue;
   assign head_from_load     = !move_next && load_to_head;
   assign head_from_delivery = !move_next && (!load_done || window_to_head) && (delivery_to_head != 2'b00);
   assign head_write         = move_next || head_from_load || head_from_delivery;
