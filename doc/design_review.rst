@@ -511,7 +511,7 @@ outstanding, the beat limit being what eight reads of 16 beats allowed, so
 that a fill never waits behind more payload data than before. With the list
 of ``test=sdu_rates`` widened to ten sizes from 4 to 256 bytes at latencies
 2, 6, 12 and 14, all 40 figures meet 97% of the floor on the RTL of commit
-68a33c1, the lowest at 100.5% (256-byte SDUs at offset 2), where the earlier
+6b358e8, the lowest at 100.5% (256-byte SDUs at offset 2), where the earlier
 RTL missed 20 of them (specification, sections Throughput and Sizes and
 margins). Beyond the 14 cycles that the specification states, the realign
 unit's command FIFO of 15 reads is the next limit: 4-byte SDUs gave 100.0% of

@@ -896,7 +896,9 @@ register is written per cycle. A consume that moves the next descriptor in
 goes first, then a window fill's descriptor for the current head, then a port
 1 load, then a slot fill's descriptor. A window fill's descriptor is in no
 macro row and must not lose, and a port 1 load or a slot fill's descriptor
-that loses is read through port 1 later. A slot fill's descriptor also gives
+that loses is read through port 1 later. A port 1 load gives way whenever a
+window fill of the current queue lands, also when none of its descriptors goes
+to a head register, so that the choice of the written data needs only flops. A slot fill's descriptor also gives
 way to a port 1 load that lands in the same window entry. A window fill never
 meets one, because port 1 reads below ``written`` and window fills start at or
 above it.
@@ -1413,7 +1415,7 @@ descriptor cache therefore fills the scheduler's queue straight into its
 lookahead window up to 32 descriptors ahead while its SDUs are that short, and
 the AXI master keeps up to 32 reads outstanding (sections Descriptor cache,
 Fetch issuer and AXI master, and Sizes and margins). ``test=sdu_rates`` on the
-RTL of commit 68a33c1 measured these rates (Gb/s, goal 97% of the floor):
+RTL of commit 6b358e8 measured these rates (Gb/s, goal 97% of the floor):
 
 .. list-table::
    :header-rows: 1
@@ -2082,7 +2084,10 @@ core of ``(2.47 + 0.6) / 0.45`` = 6.82 mm². At a width of 1.5 times the height
 this is 3.20 mm by 2.13 mm. The ring stack of four macro rows is 1,666 um of
 macro plus three channels of 60 to 80 um, 1,846 to 1,906 um, so it fits the
 core height with about 230 um to spare; its two columns take about 1.45 mm of
-the width. The first synthesis fixes the cell area and with it these figures.
+the width. The first synthesis fixes the cell area and with it these figures. The 32-entry
+lookahead window of the descriptor cache adds about 0.1 mm² of cells: a plain
+Yosys synthesis of the cache alone, outside the flow, gave 0.209 mm² against
+0.107 mm² before it, which the flow's synthesis of that RTL must confirm.
 
 *Ring rate.* One 128-bit word per 12.0 ns is 10.67 Gb/s, 7.2% above the
 9.95328 Gb/s line. Header, PLOAMu, DBRu, idle and trailer words do not pass
@@ -2201,7 +2206,7 @@ more than 128 beats of earlier payload reads, as eight reads of 16 beats did
 before. The realign unit's command FIFO takes 15 payload reads, and a read's
 command stays in it for about ``n + 5`` cycles, so SDUs of one read each run at
 full rate while ``(n + 5) / c <= 15``, up to about ``n = 17`` for 4-byte SDUs
-(the last column above). On the RTL of commit 68a33c1, 4-byte SDUs gave 100.0%
+(the last column above). On the RTL of commit 6b358e8, 4-byte SDUs gave 100.0%
 of the floor at ``n = 16`` and 93.8% at ``n = 18`` in the widened
 ``test=sdu_rates``.
 
@@ -2835,8 +2840,9 @@ straight from fill beats while its SDUs are 64 bytes or less, runs up to 32
 descriptors ahead for it, keeps eight fills on their way and loads the window
 while the scheduler waits for a grant (section Descriptor cache). The AXI
 master keeps up to 32 reads and 128 beats outstanding in place of eight reads
-(section Fetch issuer and AXI master). No bench test failed on the earlier
-RTL, so these changes have no failing test.
+(section Fetch issuer and AXI master). These are commits 135f72a, 68a33c1 and
+6b358e8. No bench test failed on the earlier RTL, so these changes have no
+failing test.
 
 Changes from the architecture
 -----------------------------

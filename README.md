@@ -21,10 +21,10 @@ Neither revision is signed off. The figures below name their run; the run record
   bridge at a core reset, and the loader at an underrun, which stops only while it is inside the burst
   (commit 88ed23a), each with a bench test that fails on the earlier RTL, and, for the small-SDU rates,
   the descriptor cache's 32-entry lookahead window with its window fills and the AXI master's 32
-  outstanding reads (commit 68a33c1; doc/spec.rst, sections Descriptor cache, Underrun and RTL freeze).
-  The register read multiplexer is split over two cycles, the fill pick selects its queue's fields through
-  a one-hot copy, and each SRAM address, select and mask pin is driven by a `clkinv_16` after a
-  `bufbuf_16`, since sign-off holds those pins to the kit's 40 ps.
+  outstanding reads (commits 68a33c1 and 6b358e8; doc/spec.rst, sections Descriptor cache, Underrun and
+  RTL freeze). The register read multiplexer is split over two cycles, the fill pick selects its queue's
+  fields through a one-hot copy, and each SRAM address, select and mask pin is driven by a `clkinv_16`
+  after a `bufbuf_16`, since sign-off holds those pins to the kit's 40 ps.
 - The bench runs twenty-two tests in twelve runs. On this RTL its check that at most eight reads are
   outstanding fails every run, because the interface now allows 32. With that one check at 32, all
   twelve runs pass (`tb/run.sh`, built at -O0). `test=sdu_rates` then measures all 12 small-SDU
@@ -71,7 +71,7 @@ Neither revision is signed off. The figures below name their run; the run record
 | cells | about 38,000 planned | 68,075 synthesized (RTL 86e4814, each macro with its own pin registers; R23 and R24); 67,907 (the mended RTL, build r49) | R23 and r49 synthesis |
 | upstream rate | 9.95328 Gb/s or more | 10.667 Gb/s (`FIGURE upstream_gbps`) | bench, test=workload, this RTL |
 | 64-byte SDUs at offset 2 | the specification's floor, 8.73 Gb/s | 8.648 Gb/s (`FIGURE small_sdu_gbps`, within the bench's 3%; 8.641 on the RTL before 68a33c1) | bench, test=small_sdu |
-| small SDUs, fabric latency 2 to 14 cycles | 97% of the specification's floor (5.33 Gb/s for 4 bytes, 10.67 for 48 and 64 bytes at offset 0, 8.73 for 64 at offset 2) | met on all 12 figures: 4 bytes 6.015 / 5.755 / 5.594 Gb/s at latency 2 / 12 / 14, 48 bytes 11.211, 64 bytes 11.085, at offset 2 9.006 at each latency; widened to 40 figures from 4 to 256 bytes, all met (lowest 100.5%) | bench with its outstanding-read check at 32, test=sdu_rates, RTL of 68a33c1 |
+| small SDUs, fabric latency 2 to 14 cycles | 97% of the specification's floor (5.33 Gb/s for 4 bytes, 10.67 for 48 and 64 bytes at offset 0, 8.73 for 64 at offset 2) | met on all 12 figures: 4 bytes 6.015 / 5.755 / 5.594 Gb/s at latency 2 / 12 / 14, 48 bytes 11.211, 64 bytes 11.085, at offset 2 9.006 at each latency; widened to 40 figures from 4 to 256 bytes, all met (lowest 100.5%) | bench with its outstanding-read check at 32, test=sdu_rates, RTL of 6b358e8 |
 | SRAM address and mask pin transition | 40 ps (kit's Liberty), ss | R24: 77 of 196 pins over (61 within 1 ps, worst 42.2 ps), the same pins and figures as R23. R22: 93 over, worst 42.9 ps | R24, R23 and R22 sign-off |
 | strobe to word at the pins | at most 5 cycles | exactly 3, asserted on every strobe | bench, every run |
 | allocation accepted to first payload AR | at most 6 cycles | 6, asserted (the limit) | bench, test=latency |
@@ -125,11 +125,13 @@ Open, each with its figure in signoff/pending or the run records:
   R24's sign-off finds 77 of 196 pins over 40 ps (61 within 1 ps of it, worst 42.2 ps at
   `u_ring.g_bank[0].g_lane[2].u_sram.u_macro/addr0[0]`, whose driver's own edge is 31.6 ps), as R23 did.
 - Small SDUs now meet the specification's floor within 3% at every point measured, 4 to 256 bytes at
-  fabric latencies 2 to 14 cycles (68a33c1; the RTL before it missed 20 of the same 40 points). The
+  fabric latencies 2 to 14 cycles (6b358e8; the RTL before 68a33c1 missed 20 of the same 40 points). The
   bench's check of at most eight outstanding reads must follow the interface's 32 before sign-off's bench
-  run can pass. This RTL has no synthesis or layout yet; its window, fill tracker and read table add
-  about 2,200 flops and 32 clock gates, counted from the RTL. Beyond 14 cycles the realign unit's command
-  FIFO limits 4-byte SDUs (93.8% of the floor at 18 cycles).
+  run can pass. This RTL has no flow synthesis or layout yet. A plain Yosys synthesis of the descriptor
+  cache alone (typical-corner library, not the flow's settings) gives 19,484 cells and 0.209 mm2 on
+  68a33c1 against 9,358 cells and 0.107 mm2 before, mostly the 32-entry window, so the block grows by
+  about 10,000 cells and the utilization of the locked outline must be checked again. Beyond 14 cycles
+  the realign unit's command FIFO limits 4-byte SDUs (93.8% of the floor at 18 cycles).
 - Two weaknesses remain after the mends (doc/design_review.rst, section Chained allocations): a burst
   that starts within about four strobes of an underrun whose missing ring word belongs to a grant still
   being fitted, or to one whose fitting ended a few strobes before, can still find its first words
