@@ -7,8 +7,8 @@
 // index are in the macro. Fills read the 32-byte block that holds the fill
 // index into a four-beat buffer, which writes one row per cycle through port
 // 0. While the queue that the scheduler works on has short SDUs, its fills
-// go straight into a 32-entry lookahead window instead and are never
-// written, so that it can run up to 32 descriptors ahead of its head. Port 1
+// go straight into a 16-entry lookahead window instead and are never
+// written, so that it can run up to 16 descriptors ahead of its head. Port 1
 // loads the head register of each queue and the window from the macro, two
 // rows per descriptor.
 
@@ -47,7 +47,10 @@ module bpe_desc_cache (
   output logic         head_load_idle
 );
 
-  localparam int WINDOW = 32;
+  // A window of 32 entries reached the small-SDU floor at every point, but
+  // its 2,048 flops and selects took the placed utilization to 48.6%, past
+  // the floorplan's 45 +- 3 points (probe p53). Sixteen give 47.9% (p54).
+  localparam int WINDOW = 16;
 
   // Per-queue indices
   logic [15:0] fill_index  [16];
@@ -99,20 +102,20 @@ module bpe_desc_cache (
   logic [5:0]  current_head_index;
   logic        current_head_valid;
   logic [5:0]  next_index;
-  logic [4:0]  moved_entry;
+  logic [3:0]  moved_entry;
 
   assign current_head_index = head_low[current_queue] + 6'(consume_q);
   assign next_index         = current_head_index + 6'd1;
-  assign moved_entry        = current_head_index[4:0];
+  assign moved_entry        = current_head_index[3:0];
   assign window_own         = (window_queue_q == current_queue);
   assign current_head_valid = consume_q ? (window_own && window_valid_q[moved_entry]) : head_valid_q[current_queue];
 
-  // The window holds descriptors head + 1 to head + 32 of the current queue,
-  // each in the entry given by its index modulo 32. The entry after the head
+  // The window holds descriptors head + 1 to head + 16 of the current queue,
+  // each in the entry given by its index modulo 16. The entry after the head
   // is offered as the next descriptor even in the cycle of a consume, so the
   // scheduler can consume in every cycle.
-  assign next_descriptor_valid = window_own && window_valid_q[next_index[4:0]];
-  assign next_descriptor       = window_data_q[next_index[4:0]];
+  assign next_descriptor_valid = window_own && window_valid_q[next_index[3:0]];
+  assign next_descriptor       = window_data_q[next_index[3:0]];
 
   // Delivery of a descriptor that arrives from port 1 or from the fill buffer
   // to the register that waits for it
@@ -140,7 +143,7 @@ module bpe_desc_cache (
     return !queue_valid && (index == queue_index);
   endfunction
 
-  // A window entry takes index i when i is one to 32 after the current head
+  // A window entry takes index i when i is one to 16 after the current head
   // and the entry is free, or is being moved to the head this cycle.
   function automatic logic wants_window(logic [3:0] queue, logic [5:0] index, logic [3:0] current,
                                         logic [5:0] current_index, logic own, logic moving,
@@ -148,7 +151,7 @@ module bpe_desc_cache (
     logic [5:0] distance;
     logic       entry_free;
     distance   = index - current_index;
-    entry_free = !valid[index[4:0]] || (moving && index[4:0] == current_index[4:0]);
+    entry_free = !valid[index[3:0]] || (moving && index[3:0] == current_index[3:0]);
     return own && (queue == current) && (distance != 6'd0) && (distance <= 6'(WINDOW)) && entry_free;
   endfunction
 
@@ -180,7 +183,7 @@ module bpe_desc_cache (
   logic [1:0] load_same_entry;
 
   for (genvar d = 0; d < 2; d++) begin : g_delivery
-    assign load_same_entry[d]    = load_done && (load_index[4:0] == delivery_index[d][4:0]);
+    assign load_same_entry[d]    = load_done && (load_index[3:0] == delivery_index[d][3:0]);
     assign delivery_to_head[d]   = delivery_present[d] && delivery_allowed &&
                                    wants_head(delivery_queue, delivery_index[d], current_queue, current_head_index,
                                               current_head_valid, head_low[delivery_queue],
@@ -295,8 +298,8 @@ module bpe_desc_cache (
     window_index  = next_index;
     for (int distance = 7; distance >= 1; distance--) begin
       if (!current_cached[5] && 6'(distance) < current_cached &&
-          !(window_own && window_valid_q[5'(current_head_index + 6'(distance))]) &&
-          !window_loading_q[5'(current_head_index + 6'(distance))]) begin
+          !(window_own && window_valid_q[4'(current_head_index + 6'(distance))]) &&
+          !window_loading_q[4'(current_head_index + 6'(distance))]) begin
         window_wanted = window_open;
         window_index  = current_head_index + 6'(distance);
       end
@@ -426,9 +429,9 @@ module bpe_desc_cache (
         end
       end
       for (int e = 0; e < WINDOW; e++) begin
-        if (start_load && start_window && start_index[4:0] == 5'(e)) begin
+        if (start_load && start_window && start_index[3:0] == 4'(e)) begin
           window_loading_q[e] <= 1'b1;
-        end else if (load_done && stage_window_q[2] && load_index[4:0] == 5'(e)) begin
+        end else if (load_done && stage_window_q[2] && load_index[3:0] == 4'(e)) begin
           window_loading_q[e] <= 1'b0;
         end
       end
@@ -469,7 +472,7 @@ module bpe_desc_cache (
           window_valid_q[e] <= 1'b0;
         end else if (window_load[e]) begin
           window_valid_q[e] <= 1'b1;
-        end else if (consume_q && moved_entry == 5'(e)) begin
+        end else if (consume_q && moved_entry == 4'(e)) begin
           window_valid_q[e] <= 1'b0;
         end
       end
@@ -481,9 +484,9 @@ module bpe_desc_cache (
     logic        entry_clk;
     logic [63:0] entry_q;
 
-    assign from_load      = load_done && load_index[4:0] == 5'(e);
-    assign window_load[e] = (load_to_window && load_index[4:0] == 5'(e)) ||
-                            (delivery_to_window[e%2] && delivery_index[e%2][4:0] == 5'(e));
+    assign from_load      = load_done && load_index[3:0] == 4'(e);
+    assign window_load[e] = (load_to_window && load_index[3:0] == 4'(e)) ||
+                            (delivery_to_window[e%2] && delivery_index[e%2][3:0] == 4'(e));
 
     bpe_clock_gate u_gate (
       .clk         (clk),
@@ -505,8 +508,8 @@ module bpe_desc_cache (
   // then waits in the candidate register for AR. A queue fills its slots once
   // four are free. While the current queue's head descriptor is short, it
   // fills its window instead, as long as the fill's last descriptor lands at
-  // most 32 after its head. Longer SDUs get enough bus time from the slots'
-  // lookahead, and running 32 ahead of them would waste the bus on
+  // most 16 after its head. Longer SDUs get enough bus time from the slots'
+  // lookahead, and running 16 ahead of them would waste the bus on
   // descriptors that a hand-over drops. Once the window's queue has a window
   // fill, every fill of it goes to the window until the hand-over, so that
   // its slot rows stay in order.
@@ -542,7 +545,9 @@ module bpe_desc_cache (
 
   assign window_deep        = window_open && window_own && short_q;
   assign window_kind        = window_own && (window_filled_q || window_deep);
-  assign window_ahead       = fill_low[current_queue] - head_low[current_queue];
+  // Counted from the head after this cycle's consume, which saves the fill
+  // a cycle of its round trip.
+  assign window_ahead       = fill_low[current_queue] - current_head_index;
   assign window_room        = window_ahead <= (window_deep ? 6'(WINDOW - 3) : 6'd4);
   assign window_wanted_fill = window_kind && pending[current_queue] && window_room;
   assign current_select     = 16'd1 << current_queue;
