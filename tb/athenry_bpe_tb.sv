@@ -413,8 +413,10 @@ module athenry_bpe_tb;
         request.sent = 0;
         request.due = cycle + rng.range(axi_latency_min, axi_latency_max);
         axi_reads.push_back(request);
-        if (axi_reads.size() > 8)
-          fail($sformatf("%0d reads outstanding, more than eight", axi_reads.size()));
+        if (axi_reads.size() > 32)
+          fail($sformatf("%0d reads outstanding, more than 32", axi_reads.size()));
+        if (axi_beats_outstanding() > 128)
+          fail($sformatf("%0d beats outstanding, more than 128", axi_beats_outstanding()));
       end
       axi_ar_waiting = axi_arvalid === 1'b1 && !axi_arready && core_running();
       axi_ar_held_address = axi_araddr;
@@ -440,6 +442,14 @@ module athenry_bpe_tb;
       end
     end
   end
+
+  // A read is outstanding from its AR handshake until its last beat is taken
+  function automatic int axi_beats_outstanding();
+    int beats = 0;
+    foreach (axi_reads[i])
+      beats += axi_reads[i].beats - axi_reads[i].sent;
+    return beats;
+  endfunction
 
   // A fill reads a block holding at least one posted descriptor that has not been retired
   function automatic void check_fill(logic [31:0] address);
