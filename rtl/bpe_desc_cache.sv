@@ -180,10 +180,15 @@ module bpe_desc_cache (
   // written index and window fills start at or above it. Window fills also
   // fill the window while the scheduler waits between two grants of its
   // queue, because nothing else will bring their descriptors.
+  // Only a slot fill's descriptor gives way. A port 1 load of any queue can
+  // end with the same entry number as a landing window fill, which must not
+  // lose, so in that entry the window fill's data is taken instead.
   logic [1:0] load_same_entry;
+  logic [1:0] window_beat;
 
   for (genvar d = 0; d < 2; d++) begin : g_delivery
-    assign load_same_entry[d]    = load_done && (load_index[3:0] == delivery_index[d][3:0]);
+    assign window_beat[d]        = delivery_present[d] && delivery_window;
+    assign load_same_entry[d]    = load_done && !delivery_window && (load_index[3:0] == delivery_index[d][3:0]);
     assign delivery_to_head[d]   = delivery_present[d] && delivery_allowed &&
                                    wants_head(delivery_queue, delivery_index[d], current_queue, current_head_index,
                                               current_head_valid, head_low[delivery_queue],
@@ -484,7 +489,8 @@ module bpe_desc_cache (
     logic        entry_clk;
     logic [63:0] entry_q;
 
-    assign from_load      = load_done && load_index[3:0] == 4'(e);
+    assign from_load      = load_done && load_index[3:0] == 4'(e) &&
+                            !(window_beat[e%2] && delivery_index[e%2][3:0] == 4'(e));
     assign window_load[e] = (load_to_window && load_index[3:0] == 4'(e)) ||
                             (delivery_to_window[e%2] && delivery_index[e%2][3:0] == 4'(e));
 

@@ -459,7 +459,11 @@ module bpe_scheduler (
     // While no grant is being fitted the grant fields follow the next one to
     // start, so that only the busy flag waits for the start decision.
     if (!busy_q) begin
-      queue_q      <= start_queue;
+      // The queue stays while no grant is waiting or offered, so the cache's
+      // window stays on the last grant's queue and not on a stale slot's.
+      if (waiting_present || next_valid) begin
+        queue_q <= start_queue;
+      end
       space_q      <= {start_words, 2'b00};
       total_q      <= {start_words, 2'b00};
       index_q      <= position_index;
