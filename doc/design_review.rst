@@ -504,25 +504,97 @@ the 48-byte and 4-byte SDUs waited for their fills. And eight outstanding
 reads carry only about ten beats of one-beat payload reads and fills, against
 the ``n + 4`` beats of a round trip.
 
-These three are now mended at their causes (specification, sections
-Descriptor cache and Sizes and margins). While the scheduler's queue has SDUs
-of 64 bytes or less, its fills go straight into a 32-entry lookahead window,
-are never written to the macro and need no buffer room, and may run up to 32
-descriptors ahead of the head. When the scheduler turns to another queue, the
-old queue's fill index goes back to its written index, and its fills still on
-their way are dropped as they land. The window also loads while the scheduler
-waits for a grant. The AXI master keeps up to 32 reads and 128 beats
-outstanding, the beat limit being what eight reads of 16 beats allowed, so
-that a fill never waits behind more payload data than before. With the list
-of ``test=sdu_rates`` widened to ten sizes from 4 to 256 bytes at latencies
-2, 6, 12 and 14, all 40 figures meet 97% of the floor on the RTL of commit
-6b358e8, the lowest at 100.5% (256-byte SDUs at offset 2), where the earlier
-RTL missed 20 of them (specification, sections Throughput and Sizes and
-margins). Beyond the 14 cycles that the specification states, the realign
-unit's command FIFO of 15 reads is the next limit: 4-byte SDUs gave 100.0% of
-the floor at a latency of 16 cycles and 93.8% at 18. The interface now allows
-32 reads outstanding, and the bench's own check of at most eight outstanding
-reads must follow it. This change has not had a review of its own.
+These three are mended at their causes (specification, sections Descriptor
+cache and Sizes and margins), within the floorplan's area. While the
+scheduler's queue has SDUs of 64 bytes or less, its fills go straight into a
+16-entry lookahead window, are never written to the macro and need no buffer
+room, and may run up to 16 descriptors ahead of the head. When the scheduler
+turns to another queue, the old queue's fill index goes back to its written
+index, and its fills still on their way are dropped as they land. The window
+also loads while the scheduler waits for a grant. The AXI master keeps up to
+32 reads and 128 beats outstanding, the beat limit being what eight reads of 16
+beats allowed, so that a fill never waits behind more payload data than
+before. ``test=sdu_rates``, with ten sizes from 4 to 256 bytes at latencies 2,
+6, 12 and 14, asserts 97% of the floor at each of its 40 points. The earlier
+RTL missed 16 of them. A 32-entry window met all 40 (commit 6b358e8, lowest
+100.5%) but placed at 48.6% utilization, past the floorplan's 45% and its 3
+points of tolerance (probe p53). The 16-entry window places at 47.9% (probe
+p54) and meets 37 points; 4-, 8- and 16-byte SDUs at latency 14 reach 94.3%,
+which sign-off holds as goals (signoff/pending). Beyond the 14 cycles that the
+specification states, the realign unit's command FIFO of 15 reads is the next
+limit.
+
+Window fills and the late-burst give-up
+---------------------------------------
+
+The window fills of the descriptor cache, the AXI master's 32 outstanding
+reads and the burst unit's give-up of a late burst changed the plan, and were
+reviewed from the requirements, the specification and the interface, with
+probes on the bench. Probe tests stayed out of the committed bench unless the
+table says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 29 18
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - 16 queues, queue 0 with 4-byte SDUs on window fills, the others one
+       56-byte SDU a grant, latency 6: a port 1 load of queue 15's head
+       register ended with the same entry number (index 5 against 37 mod 32,
+       on the 32-entry RTL of 876f14f) as a landing window fill of queue 0, which gave way, so queue 0's fit
+       waited for a descriptor that no macro row holds and its burst underran
+     - serious
+     - only a slot fill's descriptor gives way, and in a window fill's entry
+       the window takes the fill's data (commit c62368e)
+     - the review's probe passes on c62368e; no committed test
+   * - W2
+     - while no grant was waiting or offered, the scheduler's queue, and the
+       window with it, followed a stale table slot, so the figures of
+       ``test=sdu_rates`` (one queue) rest on descriptors fetched before the
+       grant, which a grant of another queue does not get
+     - serious
+     - the idle window stays on the last grant's queue (c62368e). With six
+       queues configured and grants alternating between queues 5 and 0, 4- to
+       16-byte SDUs give 96.8%, 93.2% and 87.7% of the floor at latencies 2,
+       12 and 14; SDUs of 48 bytes and more meet it. Listed, not mended
+     - the review's probe on c62368e; no committed test
+   * - W3
+     - the bench still checked at most eight outstanding reads against the
+       interface's 32 reads and 128 beats, and failed every run
+     - serious
+     - the bench checks both limits (61449c4)
+     - every run
+   * - W4
+     - two bursts of six words, the second starting where the first ends: its
+       words do not fit the eight-entry FIFO behind the first's, the loader
+       stays inside it, and its schedule reached the PHY at cycle 49287 for
+       a start due at 49286
+     - minor
+     - not mended. A short burst is offered only once the loader has left
+       it; counting only a loader that waits for a ring word of the burst
+       would mend it
+     - the review's probe; no committed test
+   * - W5
+     - the window adds about 0.1 mm² of cells on the outline held at its
+       limit
+     - minor
+     - the window has 16 entries, placed at 47.9% utilization (probe p54),
+       where 32 entries placed at 48.6%, past the floorplan's 45% and its 3
+       points of tolerance; the specification's Die figures give both
+     - ``scripts/check_floorplan.tcl`` in CI
+
+The review also worked through a rewind in the middle of window fills (flag,
+PLOAM stop, underrun), a queue change with fills in flight and back, a
+descriptor ring of four entries with Q_PRODUCER moving during fills, the AXI
+master's count of reads and beats including its AR, skid and R registers,
+the budgets of the section Sizes and margins and the allocation latency of 6
+cycles, and found them sound. It did not check the give-up's threshold of
+seven words, a PHY that pauses its strobes, or the pipeline model.
 
 Surviving mutants
 -----------------

@@ -493,7 +493,7 @@ share AR: descriptor fills (always two beats, ARLEN 1) and payload reads (1 to
 Every descriptor fill reads a 32-byte block that holds at least one
 descriptor at or above Q_CONSUMER and below Q_PRODUCER. A block can be read
 more than once. While the next SDU of the queue being fetched is 64 bytes or
-shorter, the engine reads up to 32 of that queue's descriptors ahead of it.
+shorter, the engine reads up to 16 of that queue's descriptors ahead of it.
 When it turns to another queue, it reads the blocks of those that it has read
 but not yet used again once that queue has room.
 

@@ -789,7 +789,7 @@ Descriptor cache
 macro. Descriptor ``i`` of queue ``q`` is in slot ``i mod 8``, at rows
 ``{q, slot, 0}`` (bits [31:0]) and ``{q, slot, 1}`` (bits [63:32]). Port 0
 writes fills and port 1 serves the scheduler. Beside the macro, the scheduler
-keeps one head register per queue and a 32-entry lookahead window for the
+keeps one head register per queue and a 16-entry lookahead window for the
 queue that it works on.
 
 For each queue the cache keeps ``fill`` (descriptors below it have been
@@ -802,7 +802,7 @@ never falls below ``head`` and stays above it while the queue's head register
 is valid, because a descriptor that the head register holds or that the head
 has passed needs no rows. A row write for a descriptor below ``written``
 leaves it unchanged. ``head`` and ``written`` are kept as six low bits, since
-``fill`` runs at most 32 ahead of ``head`` and ``written`` at most 8.
+``fill`` runs at most 16 ahead of ``head`` and ``written`` at most 8.
 
 *Slot fills.* A slot fill for queue ``q`` may be issued when ``fill`` is below
 Q_PRODUCER, at least four slots are free (``fill - head <= 4``) and a buffer
@@ -834,14 +834,16 @@ would be without the wait.
 bit) holds the descriptor at the queue's fetch position. The head registers
 are what make the allocation latency possible: the fit stage never waits for
 the macro when the descriptor is cached. The window holds descriptors
-``head + 1`` to ``head + 32`` of the current queue, each in entry
-``index mod 32``. It offers the descriptor after the head as the next
+``head + 1`` to ``head + 16`` of the current queue, each in entry
+``index mod 16``. It offers the descriptor after the head as the next
 descriptor, also in the cycle of a consume, and a consume moves that entry
 into the head register. The scheduler can therefore consume a descriptor in
 every cycle as long as the window keeps ahead. The window also loads while the
-scheduler waits for its next grant, for the queue of that grant, so that a
+scheduler waits for its next grant: for the queue of that grant once it is
+waiting or offered, and until then for the queue of the last grant, so that a
 grant that starts after a pause finds the descriptors after its head already
-there. When the current queue changes, the window empties and starts again
+there. A grant of another queue finds only what the slots and port 1 give
+(section Throughput). When the current queue changes, the window empties and starts again
 from the new queue's head.
 
 *Window fills.* A queue of short SDUs needs more descriptors on their way than
@@ -851,9 +853,10 @@ a fabric read latency of ``n`` cycles (section Sizes and margins), so at
 ``n = 14`` a queue must have about 16 descriptors requested ahead of its head.
 While the current queue's head descriptor is 64 bytes or shorter, its fills
 are therefore window fills. A window fill reads the same block as a slot fill, may be
-issued while its last descriptor lies at most 32 after the head
-(``fill - head <= 29``), and sends its descriptors straight to the head
-register and the window. They are never written to the macro, so a window fill
+issued while its last descriptor lies at most 16 after the head
+(``fill - head <= 13``, with ``head`` counted after a consume that lands in
+the same cycle, which takes a cycle off the round trip), and sends its
+descriptors straight to the head register and the window. They are never written to the macro, so a window fill
 needs no buffer slot and is done when its second beat arrives. Once the
 window's queue has issued a window fill, every later fill of it is a window
 fill until the window is handed over, with the slot limit of four while its
@@ -861,8 +864,13 @@ head descriptor is longer than 64 bytes. Its rows therefore stay in order: no
 slot fill writes a descriptor above one that only the window holds. Up to
 eight fills of either kind are on their way at a time. For longer SDUs the
 slots' lookahead covers the fill's round trip (section Sizes and margins), and
-running 32 ahead of them would spend the bus on descriptors that a hand-over
-drops.
+running 16 ahead of them would spend the bus on descriptors that a hand-over
+drops. Sixteen entries are a little short of what 4-byte SDUs need at
+``n = 14``, and those SDUs reach 94% of the small-SDU floor there (section
+Throughput). A window of 32 entries met the floor at every point measured,
+but its 2,048 flops and their selects raised the placed utilization to 48.6%,
+past the floorplan's 45% with its 3 points of tolerance (probe p53, against
+47.9% with 16 entries in probe p54).
 
 *Hand-over.* When the scheduler turns to another queue and the old queue has
 issued window fills, the descriptors that only the window held are lost with
@@ -876,7 +884,7 @@ the descriptor that the head register keeps is never among them.
 For example, 100 SDUs of 4 bytes are posted on queue 0, and the grant that
 holds them arrives 300 cycles later. Meanwhile the slots hold descriptors 0 to
 7, the head register descriptor 0, and the window loads descriptors 1 to 7
-from port 1 and 8 to 32 from window fills. When the grant starts, the
+from port 1 and 8 to 16 from window fills. When the grant starts, the
 scheduler fits one SDU per cycle until the bus, at 1.5 cycles per SDU, holds
 it back, and window fills keep the window ahead of it.
 
@@ -891,17 +899,21 @@ head passes before it lands is dropped.
 in the cycle in which it lands, both of its descriptors at once and, for a
 slot fill, ahead of their row writes. A descriptor goes to its queue's head
 register if that register waits for exactly this index, and to the window if
-it is one to 32 after the current head and its entry is free. One head
+it is one to 16 after the current head and its entry is free. One head
 register is written per cycle. A consume that moves the next descriptor in
 goes first, then a window fill's descriptor for the current head, then a port
 1 load, then a slot fill's descriptor. A window fill's descriptor is in no
 macro row and must not lose, and a port 1 load or a slot fill's descriptor
 that loses is read through port 1 later. A port 1 load gives way whenever a
 window fill of the current queue lands, also when none of its descriptors goes
-to a head register, so that the choice of the written data needs only flops. A slot fill's descriptor also gives
-way to a port 1 load that lands in the same window entry. A window fill never
-meets one, because port 1 reads below ``written`` and window fills start at or
-above it.
+to a head register, so that the choice of the written data needs only flops.
+A slot fill's descriptor also gives way to a port 1 load that ends with the
+same window entry number, whether the load goes to the window or not, and
+for the same reason. A window fill's descriptor never gives way in the
+window: a port 1 load into the window cannot meet it, because port 1 reads
+below ``written`` and window fills start at or above it, and in the entry of a
+window fill's descriptor the window takes that descriptor's data even when a
+load of another queue ends with the same entry number.
 
 While ``rewind_request`` is high, only the current queue loads its head
 register and window, from port 1 or from fill beats, and only while the
@@ -1455,58 +1467,15 @@ predicts it within 3%.
 *Small SDUs.* SDUs of 64 bytes or less need more descriptors on their way,
 and more reads outstanding, than eight cache slots and eight reads give. The
 descriptor cache therefore fills the scheduler's queue straight into its
-lookahead window up to 32 descriptors ahead while its SDUs are that short, and
-the AXI master keeps up to 32 reads outstanding (sections Descriptor cache,
+lookahead window, up to 16 descriptors ahead, while its SDUs are that short,
+and the AXI master keeps up to 32 reads outstanding (sections Descriptor cache,
 Fetch issuer and AXI master, and Sizes and margins). ``test=sdu_rates`` on the
-RTL of commit 6b358e8 measured these rates (Gb/s, goal 97% of the floor):
+RTL of commit a07e4ab measured these rates (Gb/s; the run asserts 97% of the
+floor):
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 15 15 15 15 16
-
-   * - SDU
-     - Latency 2
-     - Latency 12
-     - Latency 14
-     - Floor
-     - Goal
-   * - 4 bytes, offset 0
-     - 6.015
-     - 5.755
-     - 5.594
-     - 5.333
-     - 5.173
-   * - 48 bytes, offset 0
-     - 11.211
-     - 11.211
-     - 11.211
-     - 10.667
-     - 10.347
-   * - 64 bytes, offset 0
-     - 11.085
-     - 11.085
-     - 11.085
-     - 10.667
-     - 10.347
-   * - 64 bytes, offset 2
-     - 9.006
-     - 9.006
-     - 9.006
-     - 8.727
-     - 8.465
-
-All twelve figures meet their goal. With the run's list widened to 19 points
-from 4 to 256 bytes, at offsets 0 and 2 and at latencies 2, 6, 12 and 14,
-every one of the 76 figures was at least 100.5% of its floor. Twelve more
-points from 52 to 88 bytes, around the 64 bytes where slot fills take over
-from window fills, gave 98.7% to 103.9%, the lowest for 72-byte SDUs at offset
-0 and latency 14. The SDUs of more than 128 bytes were measured with 50 SDUs
-in place of 100, so that a grant's frames fit the ring while the PHY is idle.
-For example:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 15 15 15 15 16
+   :widths: 24 13 13 13 13 12
 
    * - SDU
      - Latency 2
@@ -1514,30 +1483,54 @@ For example:
      - Latency 12
      - Latency 14
      - Floor
+   * - 4 bytes, offset 0
+     - 5.674
+     - 5.674
+     - 5.405
+     - 5.031
+     - 5.333
    * - 8 bytes, offset 0
-     - 8.020
-     - 8.020
-     - 7.674
-     - 7.459
+     - 7.565
+     - 7.565
+     - 7.207
+     - 6.709
      - 7.111
    * - 16 bytes, offset 0
-     - 12.030
-     - 12.030
-     - 11.511
-     - 11.189
+     - 11.348
+     - 11.348
+     - 10.811
+     - 10.063
      - 10.667
-   * - 24 bytes, offset 0
-     - 9.156
-     - 9.156
-     - 9.156
-     - 9.156
-     - 8.533
    * - 32 bytes, offset 2
-     - 8.008
-     - 8.008
-     - 8.008
-     - 8.008
+     - 7.820
+     - 7.820
+     - 7.820
+     - 7.820
      - 7.619
+   * - 48 bytes, offset 0
+     - 10.948
+     - 10.948
+     - 10.948
+     - 10.948
+     - 10.667
+   * - 64 bytes, offset 0
+     - 10.884
+     - 10.884
+     - 10.884
+     - 10.884
+     - 10.667
+   * - 64 bytes, offset 2
+     - 8.872
+     - 8.872
+     - 8.872
+     - 8.872
+     - 8.727
+   * - 96 bytes, offset 2
+     - 9.306
+     - 9.306
+     - 9.306
+     - 9.306
+     - 9.244
    * - 128 bytes, offset 0
      - 10.730
      - 10.730
@@ -1545,20 +1538,29 @@ For example:
      - 10.730
      - 10.667
    * - 256 bytes, offset 2
-     - 10.103
-     - 10.103
-     - 10.103
-     - 10.103
+     - 10.086
+     - 10.086
+     - 10.086
+     - 10.086
      - 10.057
 
-The figures of short SDUs lie well above the floor, and above the ring's
-10.67 Gb/s for 16-byte SDUs, because the run measures from the first to the
-last payload beat. The window fetches descriptors 1 to 32 while the grant is
-still on its way, so the fill beats of the first third of the SDUs fall before
-the first payload beat, and the ring takes the words that the PHY has not yet
-asked for. A figure can also lie a little above the floor, because the run
-divides the line bits of 100 SDUs by the time from the first to the last
-payload beat, which is slightly less than 100 SDU periods.
+Thirty-seven of the 40 figures meet 97% of the floor. The three of 4-, 8- and
+16-byte SDUs at latency 14 reach 94.3%, because the 16-entry window is a
+little short of the lookahead that such SDUs need at that latency (section
+Sizes and margins, Descriptor lookahead). Sign-off holds them as goals, and
+the run fails if one of them falls below 90% of its floor. A window of 32
+entries met all 40 points (commit 6b358e8, lowest 100.5%) but did not fit the
+floorplan's utilization (section Sizes and margins, Die).
+
+Short SDUs measure above the floor, and 16-byte SDUs above the ring's
+10.67 Gb/s, because the run counts from the first to the last payload beat:
+the window fetches the first descriptors while the grant is still on its way,
+so those fill beats fall before the first payload beat, and the ring takes the
+words that the PHY has not yet asked for. A figure can also lie a little above
+the floor, because the run divides the line bits of 100 SDUs by the time from
+the first to the last payload beat, which is slightly less than 100 SDU
+periods. The 256-byte SDUs do not fit the ring in one grant, so their burst
+starts while the grant is being fetched (section Test plan).
 
 Latencies
 ---------
@@ -2127,10 +2129,12 @@ core of ``(2.47 + 0.6) / 0.45`` = 6.82 mm². At a width of 1.5 times the height
 this is 3.20 mm by 2.13 mm. The ring stack of four macro rows is 1,666 um of
 macro plus three channels of 60 to 80 um, 1,846 to 1,906 um, so it fits the
 core height with about 230 um to spare; its two columns take about 1.45 mm of
-the width. The first synthesis fixes the cell area and with it these figures. The 32-entry
-lookahead window of the descriptor cache adds about 0.1 mm² of cells: a plain
-Yosys synthesis of the cache alone, outside the flow, gave 0.209 mm² against
-0.107 mm² before it, which the flow's synthesis of that RTL must confirm.
+the width. The first synthesis fixes the cell area and with it these figures.
+The outline is held at its limit of 7.25 mm², so the cells of later RTL raise
+the utilization instead of the core. Placed with the flow's settings, the RTL
+without window fills gave 46.8% (probe p52), a 32-entry lookahead window
+48.6% (p53, past the 45% target's 3 points of tolerance) and the 16-entry
+window 47.9% (p54).
 
 *Ring rate.* One 128-bit word per 12.0 ns is 10.67 Gb/s, 7.2% above the
 9.95328 Gb/s line. Header, PLOAMu, DBRu, idle and trailer words do not pass
@@ -2196,8 +2200,9 @@ and ``n + 9`` from the pick, whose three stages run while the scheduler works.
 A slot fill is requested once four of the eight slots are free, so the four
 descriptors still cached hold ``4c`` cycles of bus work for SDUs of ``c`` bus
 cycles each, and full rate needs ``n <= 4c - 6``. A window fill may be
-requested while its last descriptor lies at most 32 after the head, up to 29
-descriptors ahead, which covers ``n <= 29c - 9``. Window fills are used while
+requested while its last descriptor lies at most 16 after the head, up to 13
+descriptors ahead of the head counted after this cycle's consume, which
+covers ``n <= 13c - 8``. Window fills are used while
 the head descriptor is 64 bytes or shorter. The shortest SDU that slot fills
 serve, 65 bytes at offset 0, takes ``c = 5.5`` and gives ``n <= 16``, above the
 14 cycles of the section Throughput:
@@ -2214,17 +2219,17 @@ serve, 65 bytes at offset 0, takes ``c = 5.5`` and gives ``n <= 16``, above the
    * - 4 bytes, offset 0
      - 1.5
      - window
-     - 34
+     - 11
      - 17
    * - 48 bytes, offset 0
      - 3.5
      - window
-     - 92
+     - 37
      - 47
    * - 64 bytes, offset 2
      - 5.5
      - window
-     - 150
+     - 63
      - 77
    * - 65 bytes, offset 0
      - 5.5
@@ -2238,7 +2243,11 @@ serve, 65 bytes at offset 0, takes ``c = 5.5`` and gives ``n <= 16``, above the
      - above 100
 
 The workload and small-SDU runs use a fabric read latency of 12 cycles
-(144 ns), and ``test=sdu_rates`` measures up to 14.
+(144 ns), and ``test=sdu_rates`` measures up to 14. SDUs of 4 to 16 bytes
+(``c = 1.5``) are therefore bound by the window beyond about 11 cycles. The
+grant's descriptors start to arrive before its first payload read, which the
+bound does not count, so they still meet the floor at 12 cycles and fall to
+94% of it at 14 (section Throughput).
 
 *Outstanding reads.* R stays busy while the reads in flight hold at least the
 ``n + 4`` beats of a round trip from the AR register to the second R stage.
@@ -2249,9 +2258,9 @@ more than 128 beats of earlier payload reads, as eight reads of 16 beats did
 before. The realign unit's command FIFO takes 15 payload reads, and a read's
 command stays in it for about ``n + 5`` cycles, so SDUs of one read each run at
 full rate while ``(n + 5) / c <= 15``, up to about ``n = 17`` for 4-byte SDUs
-(the last column above). On the RTL of commit 6b358e8, 4-byte SDUs gave 100.0%
-of the floor at ``n = 16`` and 93.8% at ``n = 18`` in the widened
-``test=sdu_rates``.
+(the last column above). With the 32-entry window of commit 6b358e8, 4-byte
+SDUs gave 100.0% of the floor at ``n = 16`` and 93.8% at ``n = 18``; with 16
+entries the window binds first.
 
 *Ring lookahead.* The ring holds 1,024 words, 12.3 us of data at one word per
 cycle, many times the fabric latency. A grant larger than the ring streams
@@ -2899,13 +2908,16 @@ The next changes came from ``test=sdu_rates`` with its list widened to ten
 sizes from 4 to 256 bytes at latencies 2, 6, 12 and 14, in which the earlier
 RTL measured 20 of 40 figures more than 3% below the floor (section
 Throughput). The descriptor cache fills the window of the scheduler's queue
-straight from fill beats while its SDUs are 64 bytes or less, runs up to 32
+straight from fill beats while its SDUs are 64 bytes or less, runs up to 16
 descriptors ahead for it, keeps eight fills on their way and loads the window
 while the scheduler waits for a grant (section Descriptor cache). The AXI
 master keeps up to 32 reads and 128 beats outstanding in place of eight reads
-(section Fetch issuer and AXI master). These are commits 135f72a, 68a33c1 and
-6b358e8. No bench test failed on the earlier RTL, so these changes have no
-failing test.
+(section Fetch issuer and AXI master). These are commits 135f72a, 68a33c1,
+6b358e8 and a07e4ab, the last of which cut the window from 32 entries to 16 to
+keep the floorplan's utilization. ``test=sdu_rates`` asserts 97% of the floor
+at each of its 40 points and failed on the earlier RTL at 16 of them. On this
+RTL the three figures of 4- to 16-byte SDUs at latency 14 reach 94.3%, and
+sign-off holds them as goals.
 
 Changes from the architecture
 -----------------------------
@@ -2945,7 +2957,7 @@ These decisions refine or replace statements of the architecture:
 * Descriptor fills read four descriptors (one 32-byte block) as soon as four
   slots are free, instead of eight into eight slots, so the fetch never waits
   for a whole cache refill. For a queue of SDUs of 64 bytes or less that the
-  scheduler works on, fills go straight to a lookahead window up to 32
+  scheduler works on, fills go straight to a lookahead window up to 16
   descriptors ahead and are never written to the macro, because eight slots
   and one row written per cycle cannot keep such SDUs at the floor.
 * Idle fill is made by the burst unit (bridge and idle words), so a grant's
@@ -2955,7 +2967,7 @@ These decisions refine or replace statements of the architecture:
   never falls behind the R channel, which is never stalled.
 * The scheduler keeps one head descriptor register per queue, loaded from the
   cache macro or straight from fill beats, to meet the allocation latency. A
-  32-entry lookahead window for the queue that it fits lets it consume a
+  16-entry lookahead window for the queue that it fits lets it consume a
   descriptor in every cycle.
 * The AXI master keeps up to 32 reads and 128 beats outstanding, so that
   one-beat reads of small SDUs keep R busy at fabric read latencies up to 14

@@ -100,45 +100,157 @@ figure = "bench_sdu_gbps_L4_s0_latency2"
 min = 5.173
 
 [[goal]]
+figure = "bench_sdu_gbps_L8_s0_latency2"
+min = 6.897
+
+[[goal]]
+figure = "bench_sdu_gbps_L16_s0_latency2"
+min = 10.346
+
+[[goal]]
+figure = "bench_sdu_gbps_L32_s2_latency2"
+min = 7.390
+
+[[goal]]
 figure = "bench_sdu_gbps_L48_s0_latency2"
-min = 10.347
+min = 10.346
 
 [[goal]]
 figure = "bench_sdu_gbps_L64_s0_latency2"
-min = 10.347
+min = 10.346
 
 [[goal]]
 figure = "bench_sdu_gbps_L64_s2_latency2"
 min = 8.465
 
 [[goal]]
+figure = "bench_sdu_gbps_L96_s2_latency2"
+min = 8.967
+
+[[goal]]
+figure = "bench_sdu_gbps_L128_s0_latency2"
+min = 10.346
+
+[[goal]]
+figure = "bench_sdu_gbps_L256_s2_latency2"
+min = 9.755
+
+[[goal]]
+figure = "bench_sdu_gbps_L4_s0_latency6"
+min = 5.173
+
+[[goal]]
+figure = "bench_sdu_gbps_L8_s0_latency6"
+min = 6.897
+
+[[goal]]
+figure = "bench_sdu_gbps_L16_s0_latency6"
+min = 10.346
+
+[[goal]]
+figure = "bench_sdu_gbps_L32_s2_latency6"
+min = 7.390
+
+[[goal]]
+figure = "bench_sdu_gbps_L48_s0_latency6"
+min = 10.346
+
+[[goal]]
+figure = "bench_sdu_gbps_L64_s0_latency6"
+min = 10.346
+
+[[goal]]
+figure = "bench_sdu_gbps_L64_s2_latency6"
+min = 8.465
+
+[[goal]]
+figure = "bench_sdu_gbps_L96_s2_latency6"
+min = 8.967
+
+[[goal]]
+figure = "bench_sdu_gbps_L128_s0_latency6"
+min = 10.346
+
+[[goal]]
+figure = "bench_sdu_gbps_L256_s2_latency6"
+min = 9.755
+
+[[goal]]
 figure = "bench_sdu_gbps_L4_s0_latency12"
 min = 5.173
 
 [[goal]]
+figure = "bench_sdu_gbps_L8_s0_latency12"
+min = 6.897
+
+[[goal]]
+figure = "bench_sdu_gbps_L16_s0_latency12"
+min = 10.346
+
+[[goal]]
+figure = "bench_sdu_gbps_L32_s2_latency12"
+min = 7.390
+
+[[goal]]
 figure = "bench_sdu_gbps_L48_s0_latency12"
-min = 10.347
+min = 10.346
 
 [[goal]]
 figure = "bench_sdu_gbps_L64_s0_latency12"
-min = 10.347
+min = 10.346
 
 [[goal]]
 figure = "bench_sdu_gbps_L64_s2_latency12"
 min = 8.465
 
 [[goal]]
+figure = "bench_sdu_gbps_L96_s2_latency12"
+min = 8.967
+
+[[goal]]
+figure = "bench_sdu_gbps_L128_s0_latency12"
+min = 10.346
+
+[[goal]]
+figure = "bench_sdu_gbps_L256_s2_latency12"
+min = 9.755
+
+[[goal]]
 figure = "bench_sdu_gbps_L4_s0_latency14"
 min = 5.173
 
 [[goal]]
+figure = "bench_sdu_gbps_L8_s0_latency14"
+min = 6.897
+
+[[goal]]
+figure = "bench_sdu_gbps_L16_s0_latency14"
+min = 10.346
+
+[[goal]]
+figure = "bench_sdu_gbps_L32_s2_latency14"
+min = 7.390
+
+[[goal]]
 figure = "bench_sdu_gbps_L48_s0_latency14"
-min = 10.347
+min = 10.346
 
 [[goal]]
 figure = "bench_sdu_gbps_L64_s0_latency14"
-min = 10.347
+min = 10.346
 
 [[goal]]
 figure = "bench_sdu_gbps_L64_s2_latency14"
 min = 8.465
+
+[[goal]]
+figure = "bench_sdu_gbps_L96_s2_latency14"
+min = 8.967
+
+[[goal]]
+figure = "bench_sdu_gbps_L128_s0_latency14"
+min = 10.346
+
+[[goal]]
+figure = "bench_sdu_gbps_L256_s2_latency14"
+min = 9.755
