@@ -3577,6 +3577,64 @@ module athenry_bpe_tb;
     judge("small SDUs are fetched with every frame as in memory");
   endtask
 
+  // Queue 0 and queue 1, both of SDUs of 4 to 8 bytes, take turns with three grants each per round. Every grant
+  // of queue 0 takes more than eight SDUs, so its last descriptors and the one left in its head register came
+  // from window fills when the scheduler turns to queue 1. Queue 1's short grants bring the scheduler back to
+  // queue 0 within a few cycles, while queue 1's own window fills hold the bus, so no fill of queue 0 goes out
+  // in between.
+  task automatic test_handover_fill_index();
+    int latencies[3] = '{12, 14, 6};
+    int first_counts[12] = '{9, 10, 11, 12, 13, 14, 16, 17, 19, 21, 24, 27};
+    int second_counts[8] = '{1, 2, 3, 4, 5, 6, 7, 8};
+    int counts[$];
+    int starts[$];
+    int start;
+    int pair;
+    grant entry;
+    string rule;
+
+    rule = "after a hand-over of the lookahead window every later grant of the old queue must send its SDUs, because written stays above a valid head (specification, Descriptor cache)";
+    gather_mismatches();
+    base_setup(2, 10, 0, 0, 0);
+    rewinds_expected = 1'b0;
+    post(0, 600, 4, 8);
+    post(1, 200, 4, 8);
+    wait_cycles(300);
+    frame_cycles = 4000;
+    pair = 0;
+    for (int round = 0; round < 8; round++) begin
+      axi_latency_min = latencies[round % 3];
+      axi_latency_max = latencies[round % 3];
+      phy_origin = cycle + 600 - round * frame_cycles;
+      counts.delete();
+      starts.delete();
+      for (int p = 0; p < 3; p++) begin
+        counts.push_back(first_counts[pair % 12]);
+        counts.push_back(second_counts[pair % 8]);
+        pair++;
+      end
+
+      // A frame of these SDUs takes three or four units, and the fit leaves at most four, so a payload area of
+      // n words holds at least n - 1 frames
+      start = 0;
+      foreach (counts[g]) begin
+        starts.push_back(start);
+        send(round, alloc_ids[g % 2], start, 4 * (2 + counts[g]), 0, 0, 0, 0, g == 0);
+        start += 4 * (2 + counts[g]) + 256;
+      end
+      drain(5000);
+
+      foreach (counts[g]) begin
+        entry = find(round, starts[g]);
+        if (entry == null || entry.frames.size() < counts[g] - 1)
+          rule_broken($sformatf("grant %0d of round %0d (queue %0d) carries %0d frames, fewer than %0d: %s", g, round,
+                                g % 2, entry == null ? -1 : entry.frames.size(), counts[g] - 1, rule));
+      end
+    end
+    check_registers(2);
+    judge(rule);
+  endtask
+
   // Run
 
   longint watchdog = 100000;
@@ -3814,6 +3872,7 @@ module athenry_bpe_tb;
       "chain_over_ring": test_chain_over_ring();
       "chain_arriving": test_chain_arriving();
       "sdu_rates": test_sdu_rates();
+      "handover_fill_index": test_handover_fill_index();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask
