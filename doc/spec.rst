@@ -2532,8 +2532,8 @@ model reach the head register and the window as the rows are written. The
 model found one rule for the window (Descriptor cache): ``written`` must stay
 above a valid head, because a hand-over that set ``fill`` to ``written`` below
 a descriptor held in the head register left the queue with its head past its
-fill index and no fill wanted. That counterexample is not yet a test of the
-bench (Protocol model findings, section Rules found by the models).
+fill index and no fill wanted. ``test=handover_fill_index`` drives that
+case through the ports (section Test plan).
 
 The models found eleven rules. The first seven and the last are written into
 the sections above. The eighth to tenth were found against the chain rules as
@@ -2794,6 +2794,22 @@ test is named by a ``test=NAME`` plusarg:
        word, the BIP of its trailer, and that B's queue does not move
        (Q_CONSUMER). The test fails unless B starts 2 to 5 strobes after an
        underrun in A's last grant in at least 6 of the 104 rounds.
+   * - ``test=handover_fill_index``
+     - The protocol model's hand-over case (section Protocol models). Queues
+       0 and 1 hold SDUs of 4 to 8 bytes and take turns, with three grants
+       each in each of 12 rounds. Every grant of queue 0 takes at least 29
+       SDUs, more than its slots hold, so the descriptor left in its head
+       register came from a window fill when the scheduler turns to queue 1,
+       and queue 1's grants of at most five SDUs bring it back within a few
+       cycles. Odd rounds chain the six grants into one burst. The fabric
+       read latency is 40, 12, 32 and 6 cycles in turn, and ``axi_arready``
+       is high in 60% of the cycles from round 4 on. Every frame is checked,
+       and so is Q_CONSUMER. With the rule that ``written`` stays above
+       a valid head removed from a scratch copy of the RTL, queue 0's head
+       passed its fill index after one of the 36 hand-overs and the test
+       still passed, because a fill of queue 0 chosen in the cycle of the
+       consume read the head's block again. The bench therefore does not yet
+       catch the loss of that rule.
 
 A run of the bench is one simulation, and sign-off allows twelve of them. The
 ``test`` plusarg of a run lists one or more tests separated by commas
@@ -2821,7 +2837,7 @@ the run named ``test=workload``, and so does ``sdu_rates``. The runs are:
 * ``test=drops,fill_gaps``
 * ``test=big_grant,chain_over_ring``
 * ``test=contiguous_grants,chain_arriving``
-* ``test=frame_interleave,every_queue``
+* ``test=frame_interleave,every_queue,handover_fill_index``
 * ``test=latency``
 
 RTL freeze

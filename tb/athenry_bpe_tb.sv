@@ -3578,18 +3578,20 @@ module athenry_bpe_tb;
   endtask
 
   // Queue 0 and queue 1, both of SDUs of 4 to 8 bytes, take turns with three grants each per round. Every grant
-  // of queue 0 takes more than eight SDUs, so its last descriptors and the one left in its head register came
-  // from window fills when the scheduler turns to queue 1. Queue 1's short grants bring the scheduler back to
-  // queue 0 within a few cycles, while queue 1's own window fills hold the bus, so no fill of queue 0 goes out
-  // in between.
+  // of queue 0 takes more than eight SDUs, so the descriptor left in its head register came from a window fill
+  // when the scheduler turns to queue 1. Queue 1's short grants bring the scheduler back to queue 0 within a few
+  // cycles, so queue 0's first consume meets its first fill after the hand-over. Odd rounds chain the six grants
+  // into one burst, which starts each fit as soon as the one before ends. Long latencies keep the fills of the
+  // old window on their way across both hand-overs, and AR stalls move the cycle of the next fill.
   task automatic test_handover_fill_index();
-    int latencies[3] = '{12, 14, 6};
-    int first_counts[12] = '{9, 10, 11, 12, 13, 14, 16, 17, 19, 21, 24, 27};
-    int second_counts[8] = '{1, 2, 3, 4, 5, 6, 7, 8};
+    int latencies[4] = '{40, 12, 32, 6};
+    int first_counts[12] = '{30, 33, 35, 31, 38, 34, 37, 32, 36, 39, 30, 40};
+    int second_counts[6] = '{1, 2, 3, 1, 4, 2};
     int counts[$];
     int starts[$];
     int start;
     int pair;
+    int sent[2];
     grant entry;
     string rule;
 
@@ -3597,20 +3599,21 @@ module athenry_bpe_tb;
     gather_mismatches();
     base_setup(2, 10, 0, 0, 0);
     rewinds_expected = 1'b0;
-    post(0, 600, 4, 8);
-    post(1, 200, 4, 8);
+    post(0, 400, 4, 8);
+    post(1, 100, 4, 8);
     wait_cycles(300);
     frame_cycles = 4000;
     pair = 0;
-    for (int round = 0; round < 8; round++) begin
-      axi_latency_min = latencies[round % 3];
-      axi_latency_max = latencies[round % 3];
-      phy_origin = cycle + 600 - round * frame_cycles;
+    for (int round = 0; round < 12; round++) begin
+      axi_latency_min = latencies[round % 4];
+      axi_latency_max = latencies[round % 4];
+      axi_arready_percent = round < 4 ? 100 : 60;
+      phy_origin = cycle + 1000 - round * frame_cycles;
       counts.delete();
       starts.delete();
       for (int p = 0; p < 3; p++) begin
         counts.push_back(first_counts[pair % 12]);
-        counts.push_back(second_counts[pair % 8]);
+        counts.push_back(second_counts[pair % 6]);
         pair++;
       end
 
@@ -3619,17 +3622,24 @@ module athenry_bpe_tb;
       start = 0;
       foreach (counts[g]) begin
         starts.push_back(start);
-        send(round, alloc_ids[g % 2], start, 4 * (2 + counts[g]), 0, 0, 0, 0, g == 0);
-        start += 4 * (2 + counts[g]) + 256;
+        send(round, alloc_ids[g % 2], g == 0 || !round[0] ? start : CHAINED, 4 * (2 + counts[g]), 0, 0, 0, 0, g == 0);
+        start += 4 * (2 + counts[g]) + (round[0] ? 0 : 256);
       end
       drain(5000);
 
+      // each queue gets as many new SDUs as it sent frames, which keeps its ring from overflowing
+      sent = '{0, 0};
       foreach (counts[g]) begin
         entry = find(round, starts[g]);
-        if (entry == null || entry.frames.size() < counts[g] - 1)
+        if (entry == null || entry.frames.size() < counts[g] - 1) begin
           rule_broken($sformatf("grant %0d of round %0d (queue %0d) carries %0d frames, fewer than %0d: %s", g, round,
                                 g % 2, entry == null ? -1 : entry.frames.size(), counts[g] - 1, rule));
+          return;
+        end
+        sent[g % 2] += entry.frames.size();
       end
+      post(0, sent[0], 4, 8);
+      post(1, sent[1], 4, 8);
     end
     check_registers(2);
     judge(rule);
