@@ -45,7 +45,7 @@
       "+test=drops,fill_gaps",
       "+test=big_grant,chain_over_ring",
       "+test=contiguous_grants,chain_arriving",
-      "+test=frame_interleave,every_queue,handover_fill_index",
+      "+test=frame_interleave,every_queue,handover_fill_index,handover_short_sdus",
       "+test=latency"
     ]
   },

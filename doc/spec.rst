@@ -2810,6 +2810,15 @@ test is named by a ``test=NAME`` plusarg:
        still passed, because a fill of queue 0 chosen in the cycle of the
        consume read the head's block again. The bench therefore does not yet
        catch the loss of that rule.
+   * - ``test=handover_short_sdus``
+     - Queues 0 and 1 hold SDUs of 4 to 64 bytes and take turns with grants
+       of 30 to 90 words, four in each of 10 rounds, so that the queue being
+       left has window fills on their way at every hand-over. Odd rounds
+       chain the four grants into one burst. The fabric read latency is 14,
+       24, 12 and 32 cycles in turn. Every frame is checked, and so is
+       Q_CONSUMER. Each queue must also read at least one descriptor block
+       more than once, since the descriptors that a hand-over drops are read
+       again (interface, section AXI read channels).
 
 A run of the bench is one simulation, and sign-off allows twelve of them. The
 ``test`` plusarg of a run lists one or more tests separated by commas
@@ -2837,7 +2846,7 @@ the run named ``test=workload``, and so does ``sdu_rates``. The runs are:
 * ``test=drops,fill_gaps``
 * ``test=big_grant,chain_over_ring``
 * ``test=contiguous_grants,chain_arriving``
-* ``test=frame_interleave,every_queue,handover_fill_index``
+* ``test=frame_interleave,every_queue,handover_fill_index,handover_short_sdus``
 * ``test=latency``
 
 RTL freeze

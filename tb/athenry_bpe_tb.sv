@@ -3258,6 +3258,13 @@ module athenry_bpe_tb;
     if (axi_arvalid === 1'b1 && axi_arready && core_running() && memory.kind(axi_araddr, 16) != 1)
       payload_reads.push_back({axi_araddr, axi_arlen});
 
+  // Descriptor fills as handshaken, by block address
+  int fill_block_reads[int unsigned];
+
+  always @(posedge clk)
+    if (axi_arvalid === 1'b1 && axi_arready && core_running() && memory.kind(axi_araddr, 16) == 1)
+      fill_block_reads[axi_araddr]++;
+
   longint first_payload_beat;
 
   always @(posedge clk)
@@ -3645,6 +3652,60 @@ module athenry_bpe_tb;
     judge(rule);
   endtask
 
+  // Two queues of SDUs of 4 to 64 bytes take turns with long grants, so that the queue being left has window
+  // fills on their way at every hand-over. Odd rounds chain the four grants of a round into one burst, so the
+  // scheduler changes queue in the middle of it.
+  task automatic test_handover_short_sdus();
+    int latencies[4] = '{14, 24, 12, 32};
+    int words[4];
+    int start;
+    int sent[2];
+    int again[2];
+    grant entry;
+    string rule;
+
+    rule = "a queue that the window leaves must send every SDU in order and read its dropped descriptors again (interface, AXI read channels)";
+    gather_mismatches();
+    base_setup(2, 10, 0, 0, 0);
+    rewinds_expected = 1'b0;
+    post(0, 300, 4, 64);
+    post(1, 300, 4, 64);
+    wait_cycles(300);
+    frame_cycles = 4000;
+    for (int round = 0; round < 10; round++) begin
+      axi_latency_min = latencies[round % 4];
+      axi_latency_max = latencies[round % 4];
+      phy_origin = cycle + 1200 - round * frame_cycles;
+      start = 0;
+      foreach (words[g]) begin
+        words[g] = rng.range(30, 90);
+        send(round, alloc_ids[g % 2], g == 0 || !round[0] ? start : CHAINED, 4 * words[g], 0, 0, 0, 0, g == 0);
+        start += 4 * words[g] + (round[0] ? 0 : 256);
+      end
+      drain(6000);
+
+      // each queue gets as many new SDUs as it sent frames, which keeps its ring from overflowing
+      sent = '{0, 0};
+      foreach (by_id[id])
+        if (by_id[id].frame_count == round)
+          sent[by_id[id].queue] += by_id[id].frames.size();
+      post(0, sent[0], 4, 64);
+      post(1, sent[1], 4, 64);
+    end
+    check_registers(2);
+
+    again = '{0, 0};
+    foreach (fill_block_reads[address])
+      for (int q = 0; q < 2; q++)
+        if (fill_block_reads[address] > 1 && address >= model.base[q] && address < model.base[q] + 8 * model.ring_size(q))
+          again[q]++;
+    if (again[0] == 0 || again[1] == 0)
+      rule_broken($sformatf("queues 0 and 1 read %0d and %0d blocks more than once in 10 rounds: %s", again[0],
+                            again[1], rule));
+    $display("handover_short_sdus: blocks read more than once, %0d of queue 0 and %0d of queue 1", again[0], again[1]);
+    judge(rule);
+  endtask
+
   // Run
 
   longint watchdog = 100000;
@@ -3821,6 +3882,7 @@ module athenry_bpe_tb;
     axi_fill_gap_max = 0;
     axi_fill_hold = -1;
     payload_reads.delete();
+    fill_block_reads.delete();
     first_payload_beat = -1;
   endfunction
 
@@ -3883,6 +3945,7 @@ module athenry_bpe_tb;
       "chain_arriving": test_chain_arriving();
       "sdu_rates": test_sdu_rates();
       "handover_fill_index": test_handover_fill_index();
+      "handover_short_sdus": test_handover_short_sdus();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask
