@@ -3258,6 +3258,13 @@ module athenry_bpe_tb;
     if (axi_arvalid === 1'b1 && axi_arready && core_running() && memory.kind(axi_araddr, 16) != 1)
       payload_reads.push_back({axi_araddr, axi_arlen});
 
+  // Descriptor fills as handshaken, by block address
+  int fill_block_reads[int unsigned];
+
+  always @(posedge clk)
+    if (axi_arvalid === 1'b1 && axi_arready && core_running() && memory.kind(axi_araddr, 16) == 1)
+      fill_block_reads[axi_araddr]++;
+
   longint first_payload_beat;
 
   always @(posedge clk)
@@ -3577,6 +3584,128 @@ module athenry_bpe_tb;
     judge("small SDUs are fetched with every frame as in memory");
   endtask
 
+  // Queue 0 and queue 1, both of SDUs of 4 to 8 bytes, take turns with three grants each per round. Every grant
+  // of queue 0 takes more than eight SDUs, so the descriptor left in its head register came from a window fill
+  // when the scheduler turns to queue 1. Queue 1's short grants bring the scheduler back to queue 0 within a few
+  // cycles, so queue 0's first consume meets its first fill after the hand-over. Odd rounds chain the six grants
+  // into one burst, which starts each fit as soon as the one before ends. Long latencies keep the fills of the
+  // old window on their way across both hand-overs, and AR stalls move the cycle of the next fill.
+  task automatic test_handover_fill_index();
+    int latencies[4] = '{40, 12, 32, 6};
+    int first_counts[12] = '{30, 33, 35, 31, 38, 34, 37, 32, 36, 39, 30, 40};
+    int second_counts[6] = '{1, 2, 3, 1, 4, 2};
+    int counts[$];
+    int starts[$];
+    int start;
+    int pair;
+    int sent[2];
+    grant entry;
+    string rule;
+
+    rule = "after a hand-over of the lookahead window every later grant of the old queue must send its SDUs, because written stays above a valid head (specification, Descriptor cache)";
+    gather_mismatches();
+    base_setup(2, 10, 0, 0, 0);
+    rewinds_expected = 1'b0;
+    post(0, 400, 4, 8);
+    post(1, 100, 4, 8);
+    wait_cycles(300);
+    frame_cycles = 4000;
+    pair = 0;
+    for (int round = 0; round < 12; round++) begin
+      axi_latency_min = latencies[round % 4];
+      axi_latency_max = latencies[round % 4];
+      axi_arready_percent = round < 4 ? 100 : 60;
+      phy_origin = cycle + 1000 - round * frame_cycles;
+      counts.delete();
+      starts.delete();
+      for (int p = 0; p < 3; p++) begin
+        counts.push_back(first_counts[pair % 12]);
+        counts.push_back(second_counts[pair % 6]);
+        pair++;
+      end
+
+      // A frame of these SDUs takes three or four units, and the fit leaves at most four, so a payload area of
+      // n words holds at least n - 1 frames
+      start = 0;
+      foreach (counts[g]) begin
+        starts.push_back(start);
+        send(round, alloc_ids[g % 2], g == 0 || !round[0] ? start : CHAINED, 4 * (2 + counts[g]), 0, 0, 0, 0, g == 0);
+        start += 4 * (2 + counts[g]) + (round[0] ? 0 : 256);
+      end
+      drain(5000);
+
+      // each queue gets as many new SDUs as it sent frames, which keeps its ring from overflowing
+      sent = '{0, 0};
+      foreach (counts[g]) begin
+        entry = find(round, starts[g]);
+        if (entry == null || entry.frames.size() < counts[g] - 1) begin
+          rule_broken($sformatf("grant %0d of round %0d (queue %0d) carries %0d frames, fewer than %0d: %s", g, round,
+                                g % 2, entry == null ? -1 : entry.frames.size(), counts[g] - 1, rule));
+          return;
+        end
+        sent[g % 2] += entry.frames.size();
+      end
+      post(0, sent[0], 4, 8);
+      post(1, sent[1], 4, 8);
+    end
+    check_registers(2);
+    judge(rule);
+  endtask
+
+  // Two queues of SDUs of 4 to 64 bytes take turns with long grants, so that the queue being left has window
+  // fills on their way at every hand-over. Odd rounds chain the four grants of a round into one burst, so the
+  // scheduler changes queue in the middle of it.
+  task automatic test_handover_short_sdus();
+    int latencies[4] = '{14, 24, 12, 32};
+    int words[4];
+    int start;
+    int sent[2];
+    int again[2];
+    grant entry;
+    string rule;
+
+    rule = "a queue that the window leaves must send every SDU in order and read its dropped descriptors again (interface, AXI read channels)";
+    gather_mismatches();
+    base_setup(2, 10, 0, 0, 0);
+    rewinds_expected = 1'b0;
+    post(0, 300, 4, 64);
+    post(1, 300, 4, 64);
+    wait_cycles(300);
+    frame_cycles = 4000;
+    for (int round = 0; round < 10; round++) begin
+      axi_latency_min = latencies[round % 4];
+      axi_latency_max = latencies[round % 4];
+      phy_origin = cycle + 1200 - round * frame_cycles;
+      start = 0;
+      foreach (words[g]) begin
+        words[g] = rng.range(30, 90);
+        send(round, alloc_ids[g % 2], g == 0 || !round[0] ? start : CHAINED, 4 * words[g], 0, 0, 0, 0, g == 0);
+        start += 4 * words[g] + (round[0] ? 0 : 256);
+      end
+      drain(6000);
+
+      // each queue gets as many new SDUs as it sent frames, which keeps its ring from overflowing
+      sent = '{0, 0};
+      foreach (by_id[id])
+        if (by_id[id].frame_count == round)
+          sent[by_id[id].queue] += by_id[id].frames.size();
+      post(0, sent[0], 4, 64);
+      post(1, sent[1], 4, 64);
+    end
+    check_registers(2);
+
+    again = '{0, 0};
+    foreach (fill_block_reads[address])
+      for (int q = 0; q < 2; q++)
+        if (fill_block_reads[address] > 1 && address >= model.base[q] && address < model.base[q] + 8 * model.ring_size(q))
+          again[q]++;
+    if (again[0] == 0 || again[1] == 0)
+      rule_broken($sformatf("queues 0 and 1 read %0d and %0d blocks more than once in 10 rounds: %s", again[0],
+                            again[1], rule));
+    $display("handover_short_sdus: blocks read more than once, %0d of queue 0 and %0d of queue 1", again[0], again[1]);
+    judge(rule);
+  endtask
+
   // Run
 
   longint watchdog = 100000;
@@ -3753,6 +3882,7 @@ module athenry_bpe_tb;
     axi_fill_gap_max = 0;
     axi_fill_hold = -1;
     payload_reads.delete();
+    fill_block_reads.delete();
     first_payload_beat = -1;
   endfunction
 
@@ -3814,6 +3944,8 @@ module athenry_bpe_tb;
       "chain_over_ring": test_chain_over_ring();
       "chain_arriving": test_chain_arriving();
       "sdu_rates": test_sdu_rates();
+      "handover_fill_index": test_handover_fill_index();
+      "handover_short_sdus": test_handover_short_sdus();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask
