@@ -18,41 +18,34 @@ Neither revision is signed off. The figures below name their run; the run record
 - The RTL is the chained RTL of 48ba8f7 with the mends of a fill's late second beat, a chain larger than
   the ring, a chain still arriving, a flag at the start of a rewind's execution, silencing across the
   burst boundary, the bursts that start between an underrun and its rewind, a read crossing the register
-  bridge at a core reset, the loader at an underrun, which stops only while it is inside the burst
-  (commit 88ed23a), and the give-up of a burst whose ring word can no longer arrive in time, with bursts
-  of six words or fewer offered only once they are fitted, each with a bench test that fails on the
-  earlier RTL, and, for the small-SDU rates, the descriptor cache's 32-entry lookahead window with its
-  window fills and the AXI master's 32 outstanding reads (doc/spec.rst, sections Descriptor cache,
-  Underrun and RTL freeze). The register read multiplexer is split over two cycles, the fill pick selects
-  its queue's fields through a one-hot copy, and each SRAM address, select and mask pin is driven by a
-  `clkinv_16` after a `bufbuf_16`, since sign-off holds those pins to the kit's 40 ps.
-- The bench runs twenty-two tests in twelve runs, and all pass (`signoff run --only
-  lock,design,bench,mutants,coverage` on this RTL and bench). `test=sdu_rates` measures 5 of its 12
-  small-SDU figures below 97% of the specification's floor, which sign-off holds as goals
-  (signoff/pending), and fails the run if one of the other seven drops below it.
+  bridge at a core reset, the loader at an underrun (88ed23a) and the give-up of a burst whose ring word
+  can no longer arrive in time, with bursts of six words or fewer offered only once they are fitted
+  (a20bc85), each with a bench test that fails on the earlier RTL. For the small-SDU rates the descriptor
+  cache fills a 16-entry lookahead window straight from fill beats and the AXI master keeps 32 reads
+  outstanding (a07e4ab, c62368e). The committed mask of the grant table and the PHY schedule fields are
+  loaded a cycle early, so that two late enables come from flops (b877338). The register read
+  multiplexer is split over two cycles, the fill pick selects its queue's fields through a one-hot copy,
+  and each SRAM address, select and mask pin is driven by a `clkinv_16` after a `bufbuf_16` (doc/spec.rst,
+  sections Descriptor cache, Underrun, Throughput and RTL freeze).
+- BENCH_STATUS
+- This RTL has no signed-off layout. Build r51 of it (commit COMMIT_R51, this flow) was started from
+  synthesis and had not finished when this README was written: 78,188 synthesized instances, 47.8%
+  utilization at global placement, within the floorplan's 45 +- 3 points. Probe p51 (RTL b877338) showed
+  the effect of the two early enables and of the tree's repair now always running its second pass: -0.068 ns,
+  TNS -0.27 ns after the tree's repair, against build r49's -0.37 ns, TNS -20.3 ns.
+- Run R25 (build r49; RTL of 88ed23a, the loader mend; flow of d9e01d1) went through the whole flow and
+  sign-off (`signoff run signoff/athenry_bpe.toml --record`, from d9e01d1): `SIGNOFF FAIL` on setup,
+  -0.310 ns over 103 endpoints in `func` at ss, in the three path families that b877338 moved onto flops;
+  hold, data slew and capacitance, routing, LVS, DRC, antennas, the gate-level bench (24 of 24), power
+  (214.2 mW) and IR drop (0.99%) pass (runs/r25_loader_mend.rst). Its figures were not kept in
+  runs/signoff.csv.
 - Run R24 (build r50; RTL of 86e4814, before the loader mend; flow of cdbaaca; signed off from main at
-  a917ed8 with `signoff run signoff/athenry_bpe.toml --record`, runs/signoff.csv) is R23's layout with
-  two closing repairs on its extracted route (runs/r24_closing_repairs.rst). It meets setup in `func` at
-  ss by 0.000265 ns and every other timing item: hold +0.160 / +0.085 / +0.051 ns at ss / tt / ff, no
-  data pin over its slew or capacitance limit, no antenna net. Routing, LVS, KLayout DRC, the gate-level
-  bench (24 of 24), equivalence, crossings, clocks, power (213.1 mW) and IR drop (0.94% and 0.98%) pass;
-  clock skew 0.503 / 0.340 / 0.233 ns at ss / tt / ff (`make clock-report`). It ends `SIGNOFF OPEN` on
-  two items, both in signoff/pending: 77 of 196 SRAM address and mask pins over the kit's 40 ps (worst
-  42.2 ps, as in R23) and the five small-SDU goals.
-- The loader mend of 88ed23a and the give-up that followed it have no layout yet. Build r49 of the
-  first (this flow) gave -0.37 ns (TNS -20.3 ns) after the tree's repair and -0.72 ns (TNS -24.1 ns) on the repaired global route, against R23's
-  build r45 at -0.41 / -19.2 and -0.62 / -25.6 ns, and 96 router violations after its first detailed
-  route (r45: 20); it was stopped there.
-- Run R23 (build r45, RTL 86e4814) missed setup by 0.801 ns through one `a21oi_1` whose nets the
-  polish's reroute had doubled in length, with 14 slew pins, 2 capacitance pins and two antenna nets
-  (runs/r23_lookahead_window.rst). Run R22 (build r42, RTL 6ca4a96) was the layout before the window
-  (runs/r22_mended_rtl.rst).
-- Run R20 (build r35, RTL 48ba8f7) was the best layout of the earlier RTL: setup -0.825 / -0.059 ns,
-  10 slew and 2 capacitance pins, its SRAM pins then held only to 1.5 ns. R21 (timing-driven placement)
-  signed off worse (runs/r21_timing_driven_placement.rst), and placement stays on wire length.
-- Earlier runs R1 to R19 and the ECO trials E1 to E6 are in runs/README.rst and their records. The ECO
-  revision (`make eco`, `signoff/athenry_bpe_eco.toml`) has been tried on R20 (E6: 668 cells added,
-  752 resized and 251 moved, within its budgets) and not signed off.
+  a917ed8 with `signoff run signoff/athenry_bpe.toml --record`, runs/signoff.csv) is the last layout that
+  met setup: +0.000265 ns in `func` at ss, hold +0.160 / +0.085 / +0.051 ns at ss / tt / ff, no data pin
+  over its slew or capacitance limit, no antenna net, `SIGNOFF OPEN` on 77 of 196 SRAM address and mask
+  pins over the kit's 40 ps and the small-SDU goals of its RTL (runs/r24_closing_repairs.rst).
+- Runs R23 and earlier, and the ECO trials E1 to E7, are in runs/README.rst and their records. The ECO
+  revision (`make eco`, `signoff/athenry_bpe_eco.toml`) has been tried on R20 and R22 and not signed off.
 
 ## Targets and results
 
@@ -65,12 +58,12 @@ Neither revision is signed off. The figures below name their run; the run record
 | port registers from the mean clock arrival | sign-off's 0.5 ns window | within the window at every corner after routing (R24: port skew 0.163 ns at ss; `clocks` port_skew items pass) | R24 sign-off, `make clock-report` |
 | static IR drop per rail, 6 mW per SRAM | 3% | R24: 0.94% (vccd1, 16.9 mV), 0.98% (vssd1, 17.7 mV). R23: the same | R24 and R23 sign-off |
 | die area | at most 7,250,000 um2 (locked outline) | 7.233 mm2 (3293.6 x 2196.0 um) | R9 |
-| utilization (cells, taps and macros over the core) | 45% | 46.1% (R9 placed database; the capped outline gives the chained RTL's cells a little more than 45%) | `scripts/check_floorplan.tcl` |
+| utilization (cells, taps and macros over the core) | 45% (the floorplan check allows 3 points) | 47.8% at global placement of this RTL (build r51); 46.8% without the window fills (probe p52), 48.6% with a 32-entry window (p53, rejected); 46.1% on R9 | `scripts/check_floorplan.tcl` |
 | die aspect | width 1.5 x height | 3293.6 x 2196.0 um, 1.4998 | R9 floorplan |
-| cells | about 38,000 planned | 68,075 synthesized (RTL 86e4814, each macro with its own pin registers; R23 and R24); 67,907 (the mended RTL, build r49) | R23 and r49 synthesis |
+| cells | about 38,000 planned | 78,188 instances synthesized (this RTL, build r51; the window fills add about 10,600); 68,075 (RTL 86e4814, each macro with its own pin registers; R23 and R24) | r51 and R23 synthesis |
 | upstream rate | 9.95328 Gb/s or more | 10.667 Gb/s (`FIGURE upstream_gbps`) | bench, test=workload, this RTL |
 | 64-byte SDUs at offset 2 | the specification's floor, 8.73 Gb/s | 8.648 Gb/s (`FIGURE small_sdu_gbps`, within the bench's 3%; 8.641 on the RTL before 68a33c1) | bench, test=small_sdu |
-| small SDUs, fabric latency 2 to 14 cycles | 97% of the specification's floor (5.33 Gb/s for 4 bytes, 10.67 for 48 and 64 bytes at offset 0, 8.73 for 64 at offset 2) | met on all 12 figures: 4 bytes 6.015 / 5.755 / 5.594 Gb/s at latency 2 / 12 / 14, 48 bytes 11.211, 64 bytes 11.085, at offset 2 9.006 at each latency; widened to 40 figures from 4 to 256 bytes, all met (lowest 100.5%) | bench with its outstanding-read check at 32, test=sdu_rates, RTL of 6b358e8 |
+| small SDUs, fabric latency 2 to 14 cycles | 97% of the specification's floor (5.33 Gb/s for 4 bytes, 10.67 for 16, 48 and 64 bytes at offset 0, 8.73 for 64 at offset 2) | 37 of 40 figures met (4 to 256 bytes at latency 2 / 6 / 12 / 14): 4 bytes 5.674 / 5.674 / 5.405 / 5.031 Gb/s, 16 bytes 11.348 / 11.348 / 10.811 / 10.063, 48 bytes 10.948, 64 bytes 10.884; the 4-, 8- and 16-byte figures at latency 14 are 94.3%, held as goals (signoff/pending). With grants alternating between two queues (the review's probe, not a committed test), 4- to 16-byte SDUs give 96.8% / 93.2% / 87.7% at latency 2 / 12 / 14 | bench at -O0, test=sdu_rates, RTL of a07e4ab and c62368e |
 | SRAM address and mask pin transition | 40 ps (kit's Liberty), ss | R24: 77 of 196 pins over (61 within 1 ps, worst 42.2 ps), the same pins and figures as R23. R22: 93 over, worst 42.9 ps | R24, R23 and R22 sign-off |
 | strobe to word at the pins | at most 5 cycles | exactly 3, asserted on every strobe | bench, every run |
 | allocation accepted to first payload AR | at most 6 cycles | 6, asserted (the limit) | bench, test=latency |
@@ -114,21 +107,28 @@ setup and hold once more, and the second only delays the clock of registers that
 have slack on their own paths; gate pins still over the antenna rule get a `buf_8` beside them.
 
 Open, each with its figure in signoff/pending or the run records:
-- The current RTL, with the loader mend of 88ed23a and the give-up of a late burst, has no layout. Run
-  R24 is of the RTL before them (86e4814), and its setup slack at ss is +0.000265 ns: the burst unit's
-  path from `offer_q[0]` to `phase_q[1]`, about 10.7 ns of logic, meets only through a `clkdlybuf4s15_1`
-  in front of the capture register's clock (runs/r24_closing_repairs.rst). The loader mend adds a
-  registered test to that unit's issue gate, and the give-up two registered flags, a jump target for the
-  loader, a test of late ring reads in that gate and a test in the offer of short bursts, so its timing
-  needs the new layout.
+- The current RTL has no signed-off layout (build r51 in progress, see Status). Its setup at ss is
+  judged only at the tree's repair of probe p51, which had neither the give-up nor the window fills, so
+  the burst unit's path from `offer_q[0]` to `phase_q`, about 10.7 ns of logic, and the window's selects
+  have not yet been timed after routing. R24's +0.000265 ns met only through a clock delay cell in front
+  of that path's capture register.
 - The SRAM address and mask pins are held to the kit's 40 ps of transition, which the macro's Liberty
   measures from 10% to 90% against the cells' 20% to 80%. With a `bufbuf_16` before each `clkinv_16`,
   R24's sign-off finds 77 of 196 pins over 40 ps (61 within 1 ps of it, worst 42.2 ps at
-  `u_ring.g_bank[0].g_lane[2].u_sram.u_macro/addr0[0]`, whose driver's own edge is 31.6 ps), as R23 did.
-- Small SDUs now meet the specification's floor within 3% at every point measured, 4 to 256 bytes at
-  fabric latencies 2 to 14 cycles (the RTL before the window fills missed 16 of the 40 points of
-  `test=sdu_rates`). Beyond 14 cycles the realign unit's command FIFO limits 4-byte SDUs (93.8% of the
-  floor at 18 cycles).
+  `u_ring.g_bank[0].g_lane[2].u_sram.u_macro/addr0[0]`, whose driver's own edge is 31.6 ps), and R25's
+  84 (worst 41.9 ps).
+- Small SDUs: 37 of the 40 figures of `test=sdu_rates` meet 97% of the floor. The 4-, 8- and 16-byte
+  SDUs at a fabric latency of 14 cycles reach 94.3%, because the 16-entry window holds a little less than
+  such SDUs need there; a 32-entry window met all 40 but placed at 48.6% utilization, past the floorplan
+  check (specification, sections Throughput and Sizes and margins). The figures rest on descriptors that
+  the window fetches before the grant arrives, which a grant of a queue other than the last one does not
+  get: with grants alternating between two queues, the review's probe measured 96.8%, 93.2% and 87.7% of
+  the floor for 4- to 16-byte SDUs at latencies 2, 12 and 14 (doc/design_review.rst, W2). Beyond 14
+  cycles the realign unit's command FIFO is the next limit.
+- A burst of six words or fewer that starts where another such burst ends can get its schedule a cycle
+  after its StartTime, because it is offered only once the loader has left it (doc/design_review.rst, W4;
+  the review's probe, no committed test). `test=handover_fill_index` does not fail when the cache's rule
+  that `written` stays above a valid head is removed (specification, Test plan).
 - One weakness remains after the mends (doc/design_review.rst, section Chained allocations): a flag on a
   later grant of a chain, which the scheduler now takes early, causes a rewind where it used to be a
   plain delete. The count of flags after commit (FLAG_AFTER_COMMIT) runs until the rewind executes in the
