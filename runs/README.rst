@@ -548,6 +548,39 @@ routing.
      - not run
      - not run
      - r25_loader_mend.rst
+   * - p52
+     - RTL of e8ebadd: p51's with the burst unit's give-up of a late burst (a20bc85)
+     - tree's repair
+     - 67,588 instances
+     - 46.8% at global placement
+     - -1.016
+     - -1,381
+     - met (estimate)
+     - not run
+     - not run
+     - README.md (Status)
+   * - p53
+     - RTL of 876f14f: p52's with the 32-entry window and 32 outstanding reads
+     - global placement; stopped
+     - 85,524 instances
+     - 48.6%, rejected by the floorplan check (45 +- 3 points)
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not run
+     - README.md (Status)
+   * - p54
+     - p53's RTL with a 16-entry window
+     - global placement; stopped
+     - 78,547 instances
+     - 47.9%
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not run
+     - README.md (Status)
 
 The cell counts are those of the synthesized netlist (ABC's delay script,
 ``SYNTH_ARGS = -noabc``, no adder map), before scan, taps and repair. The
