@@ -2529,17 +2529,27 @@ module athenry_bpe_tb;
   endtask
 
   // A burst B right behind a burst A whose last grant underruns in its last few words while the loader is still
-  // in A or has only just left it. A is a chain: A1 of 20 SDUs of 64 bytes, fitted long before its words are
-  // due, and A2 of 11 or 13 SDUs of 4 or 8 bytes. Eight of A2's descriptors are cached, so its fit waits for
-  // one or two fills near its end, and its last frames are fetched just before their words are due. The fit
-  // ends only a few cycles before the underrun, B is taken after it, and B starts right after A. The lead of
-  // A's StartTime is swept at each fabric latency so that the underrun falls on each of A2's last words.
+  // in A or has only just left it. A is a chain: A1 of 20 SDUs of 64 bytes at offset 0 (80 payload beats) and A2
+  // of 11 SDUs of 8 bytes or 13 of 4 bytes, one beat each. The case is built in two ways, because which one
+  // reaches it depends on how fast the descriptor cache feeds A2's fit.
+  //
+  // In the first 104 rounds R runs freely. Eight of A2's descriptors are cached, so its fit may wait for one or
+  // two fills near its end, and the fit then ends only a few cycles before the underrun, with B taken after it.
+  // The lead of A's StartTime is swept at each fabric latency so that the underrun falls on each of A2's last
+  // words.
+  //
+  // In the last 40 rounds R stops after a set number of payload beats, so A2's ring words end at a chosen SDU
+  // however early its reads went out, and it stays stopped until B has started, which holds the rewind off.
+  // The stop is swept over A2's last five SDUs at a short and a long lead.
   task automatic test_underrun_inside_burst();
     int latencies[2] = '{2, 6};
     int lengths[2] = '{8, 4};
     int counts[2] = '{11, 13};
+    int hold_leads[2] = '{48, 192};
     int built;
+    int built_held;
     int points;
+    int free_points;
 
     underrun_test_setup();
     configure_queue(2, 16'h0422, 10);
@@ -2547,12 +2557,15 @@ module athenry_bpe_tb;
     configure_queue(4, 16'h0424, 6);
     gather_mismatches();
     built = 0;
-    points = 104;
+    built_held = 0;
+    free_points = 104;
+    points = free_points + 40;
     for (int point = 0; point < points; point++) begin
       int frame;
       int lead;
       int length;
       int count;
+      int held;
       int units;
       int tail_words;
       int start_b;
@@ -2562,11 +2575,21 @@ module athenry_bpe_tb;
       grant tail;
       grant second;
       longint last_read;
+      longint resume;
 
-      lead = 14 + point % 26;
-      length = lengths[(point / 26) % 2];
-      count = counts[(point / 26) % 2];
-      axi_latency_min = latencies[point / 52];
+      if (point < free_points) begin
+        lead = 14 + point % 26;
+        length = lengths[(point / 26) % 2];
+        count = counts[(point / 26) % 2];
+        held = -1;
+        axi_latency_min = latencies[point / 52];
+      end else begin
+        lead = hold_leads[((point - free_points) / 5) % 2];
+        length = lengths[((point - free_points) / 10) % 2];
+        count = counts[((point - free_points) / 10) % 2];
+        held = count - 5 + (point - free_points) % 5;
+        axi_latency_min = latencies[(point - free_points) / 20];
+      end
       axi_latency_max = axi_latency_min;
       frame = 20 + point;
       post(2, 20, 64, 64, 0, 0);
@@ -2579,14 +2602,23 @@ module athenry_bpe_tb;
       units = count * (2 + length / 4);
       tail_words = 1 + (units + 3) / 4 + (units % 4 == 3);
       start_b = 368 + 4 * tail_words;
+      if (held >= 0)
+        axi_beats_allowed = 80 + held;
       phy_origin = cycle + lead - frame * frame_cycles;
       send(frame, alloc_ids[2], 0, 368, 0, 0, 0, 0, 1);
       send(frame, alloc_ids[3], CHAINED, 4 * tail_words, 0, 0, 0, 0);
       send(frame, alloc_ids[4], start_b, 48, 1, point % 2, 0, 0);
       await_grant(frame, 0, first);
       await_grant(frame, start_b, second);
-      while (second.state != ENDED && cycle < phy_origin + frame * frame_cycles + 2000)
+
+      // R resumes once B has started, or 100 cycles after B was due if it has not
+      resume = due_cycle(frame, start_b) + 100;
+      while (second.state != ENDED && cycle < phy_origin + frame * frame_cycles + 2000) begin
+        if (second.state == STARTED || cycle >= resume)
+          axi_beats_allowed = -1;
         @(posedge clk);
+      end
+      axi_beats_allowed = -1;
       if (second.state != ENDED)
         fail($sformatf("B of round %0d did not end", point));
 
@@ -2594,24 +2626,27 @@ module athenry_bpe_tb;
       tail = first.members[first.members.size() - 1];
       after_underrun = first.burst_words - first.underrun_at;
       if (first.underrun_at >= tail.ring_first && first.underrun_at < tail.ring_first + tail.ring_words &&
-          second.first_strobe == tail.last_strobe + 1 && after_underrun >= 2 && after_underrun <= 5)
+          second.first_strobe == tail.last_strobe + 1 && after_underrun >= 2 && after_underrun <= 5) begin
         built++;
+        if (held >= 0)
+          built_held++;
+      end
       last_read = -1;
       if (tail.frames.size() != 0 && payload_ar_cycle.exists(tail.frames[tail.frames.size() - 1].address & ~32'hF))
         last_read = payload_ar_cycle[tail.frames[tail.frames.size() - 1].address & ~32'hF];
       drain();
       reg_expect(queue_register(4, Q_CONSUMER), "Q_CONSUMER of B's queue, which must not move for a burst that starts between an underrun and its rewind (specification, Underrun)");
       if (errors != errors_before)
-        $display("underrun_inside_burst: latency %0d, lead %0d, A2 of %0d SDUs of %0d bytes: A underran at word %0d of %0d, A2's last frame read %0d cycles before, B started %0d strobes after the underrun and %0d after A's last strobe",
-                 axi_latency_min, lead, count, length, first.underrun_at, first.burst_words,
+        $display("underrun_inside_burst: latency %0d, lead %0d, A2 of %0d SDUs of %0d bytes, R held after %0d of them: A underran at word %0d of %0d, A2's last frame read %0d cycles before, B started %0d strobes after the underrun and %0d after A's last strobe",
+                 axi_latency_min, lead, count, length, held, first.underrun_at, first.burst_words,
                  first.first_strobe + first.underrun_at - last_read, after_underrun,
                  second.first_strobe - tail.last_strobe);
       axi_latency_min = 12;
       axi_latency_max = 12;
       empty_queues(frame, 8000, '{2, 3, 4});
     end
-    $display("underrun_inside_burst: B started 2 to 5 strobes after an underrun in A2 and right after A in %0d of %0d rounds",
-             built, points);
+    $display("underrun_inside_burst: B started 2 to 5 strobes after an underrun in A2 and right after A in %0d of %0d rounds, %0d of them with R held",
+             built, points, built_held);
     if (built < 6)
       rule_broken($sformatf("the bench built the case in %0d of %0d rounds, fewer than 6", built, points));
     judge("a burst that starts between an underrun and its rewind sends its header, PLOAMu and DBRu words as built and idle words from its first ring word (specification, Underrun)");
