@@ -2788,16 +2788,20 @@ test is named by a ``test=NAME`` plusarg:
      - A chain A of a 92-word grant of 20 SDUs of 64 bytes and a last grant
        of 11 SDUs of 8 bytes or 13 SDUs of 4 bytes, followed by the next
        burst B of another queue (DBRu, with and without PLOAMu) at the next
-       StartTime. The cache holds eight of the last grant's descriptors, so
-       its fit waits for fills near its end and ends only a few cycles before
-       its last words are due. The lead of A's StartTime is swept from 14 to
-       39 cycles at fabric read latencies of 2 and 6 cycles, so that A
-       underruns in one of its last words while the loader is still in A or
-       has only just left it, and B starts right after A. Checks B's header,
-       PLOAMu and DBRu words against the model, idle words from its first ring
+       StartTime, so that A underruns in one of its last words while the
+       loader is still in A or has only just left it, and B starts right
+       after A. The case is built in two ways. In 104 rounds the cache holds
+       eight of the last grant's descriptors, so its fit can wait for fills
+       near its end and end only a few cycles before its last words are due,
+       and the lead of A's StartTime is swept from 14 to 39 cycles at fabric
+       read latencies of 2 and 6 cycles. In 40 more rounds the AXI model holds
+       RVALID low after the payload beat of the 6th to 10th SDU of the last
+       grant (8th to 12th for 4-byte SDUs) until B has started, at leads of
+       48 and 192 cycles and the same latencies. Checks B's header, PLOAMu
+       and DBRu words against the model, idle words from its first ring
        word, the BIP of its trailer, and that B's queue does not move
        (Q_CONSUMER). The test fails unless B starts 2 to 5 strobes after an
-       underrun in A's last grant in at least 6 of the 104 rounds.
+       underrun in A's last grant in at least 6 of the 144 rounds.
 
 A run of the bench is one simulation, and sign-off allows twelve of them. The
 ``test`` plusarg of a run lists one or more tests separated by commas
