@@ -734,3 +734,22 @@ it advancing one record, so that ``loader_inside`` stays off the issue gate.
 ``test=underrun_long_burst`` holds the sweep and is one of sign-off's runs.
 No test makes a burst underrun at its own first strobe, the case in which
 the registered answer falls back to stopping.
+
+Survivors of the window-fill RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --only mutants`` on e3de789, with the window fills, the give-up
+and the twenty-five-test bench, catches 26 of 30 over all modules (one more
+proved equivalent) and 19 of 20 on the control modules. The window's
+``window_own`` survivor is caught now. Of the five survivors, ``loader_inside``,
+the inverted clock of queue 13's fetch-position gate, ``realign_idle`` and
+``grant_read_q`` at a rewind are those of the tables above. One is new, and no
+test of the bench sees it yet:
+
+* ``index[3:0] == current_index[3:0]`` stuck at 1 in the window's entry test
+  (``wants_window``), so that a descriptor landing in a cycle of a consume
+  may take a window entry that is still valid, whatever the entry's index.
+  The 16-entry window maps two indices 16 apart to one entry, and a
+  descriptor 16 after the head only lands in the entry that the consume
+  frees, so a failing case needs a landing descriptor whose entry holds
+  another valid index in that cycle. Such a case has not been built.

@@ -27,7 +27,11 @@ Neither revision is signed off. The figures below name their run; the run record
   multiplexer is split over two cycles, the fill pick selects its queue's fields through a one-hot copy,
   and each SRAM address, select and mask pin is driven by a `clkinv_16` after a `bufbuf_16` (doc/spec.rst,
   sections Descriptor cache, Underrun, Throughput and RTL freeze).
-- BENCH_STATUS
+- The bench runs twenty-five tests in twelve runs, and all pass (`signoff run --only
+  lock,design,bench,mutants,coverage` on e3de789: bench, coverage 99.7% of lines and 99.6% of branches,
+  mutants 26 of 30 with one more proved equivalent and 19 of 20 in control). `test=sdu_rates` asserts 97%
+  of the specification's floor at 37 of its 40 points and holds the other three, at 94.3%, as sign-off goals
+  (signoff/pending). `make reset-x` passes on this RTL.
 - This RTL has no signed-off layout. Build r51 of it (commit COMMIT_R51, this flow) was started from
   synthesis and had not finished when this README was written: 78,188 synthesized instances, 47.8%
   utilization at global placement, within the floorplan's 45 +- 3 points. Probe p51 (RTL b877338) showed
@@ -67,8 +71,8 @@ Neither revision is signed off. The figures below name their run; the run record
 | SRAM address and mask pin transition | 40 ps (kit's Liberty), ss | R24: 77 of 196 pins over (61 within 1 ps, worst 42.2 ps), the same pins and figures as R23. R22: 93 over, worst 42.9 ps | R24, R23 and R22 sign-off |
 | strobe to word at the pins | at most 5 cycles | exactly 3, asserted on every strobe | bench, every run |
 | allocation accepted to first payload AR | at most 6 cycles | 6, asserted (the limit) | bench, test=latency |
-| mutants, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 (survivors in doc/design_review.rst) | R24 sign-off (RTL 86e4814); `signoff --only mutants` on the mended RTL: the same five survivors |
-| coverage, lines / branches | 90% / 90% | 99.9% / 99.7% | signoff --only coverage, this RTL and bench |
+| mutants, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 (one more proved equivalent) / 19 of 20 on this RTL; 27 of 30 / 18 of 20 on R24's RTL (survivors in doc/design_review.rst) | `signoff --only mutants` on e3de789; R24 sign-off |
+| coverage, lines / branches | 90% / 90% | 99.7% / 99.6% | signoff --only coverage on e3de789 |
 | DRC, LVS, antennas | clean | R24: routing, LVS and KLayout DRC clean, no antenna net. R23: two antenna nets on met3 | R24 and R23 sign-off |
 | gate-level bench on the final netlist | every run passes | 24 of 24 runs pass on R24's final and synthesized netlists (RTL 86e4814 and its bench) | R24 sign-off |
 | equivalence to the RTL / to the synthesized netlist | proved | `rtl`: passes on R24 (RTL 86e4814) and on R9 to R23, 34 of 48,603 compare points (grant-table end positions) rest on 20,000 random cycles, not a proof; `equiv`: proved | R24 and earlier sign-off |
@@ -81,11 +85,13 @@ Neither revision is signed off. The figures below name their run; the run record
 Closed: the specification with chained allocations, reviewed again from the requirements and the changed
 plan (doc/design_review.rst, section Chained allocations); the protocol models (`make model`, no error,
 three faults of the first chain text found and fixed; the grant protocol model run again after the
-scheduler's mend, no error);
+scheduler's mend, no error; the fetch pipeline model, cut down, run again on the window fills, which
+found the rule that `written` stays above a valid head, no error after it);
 the RTL with chained allocations and registered boundaries at the burst unit, and its mends of a fill's
 late second beat, a chain larger than the ring, a chain still arriving, a flag at a rewind's start,
 silencing across the burst boundary, bursts started between an underrun and its rewind, a read
-crossing the register bridge at a core reset and the loader at an underrun; the bench, twenty-two tests in twelve runs, with chains, flags
+crossing the register bridge at a core reset, the loader at an underrun, the give-up of a late burst
+and the window fills for small SDUs; the bench, twenty-five tests in twelve runs, with chains, flags
 and underruns inside a chain and every grant-table rank filled; mutants and coverage at or above their
 bars; the `scan_mode` gate on
 `scan_out`; synthesis settings that keep register names for the `rtl` check; a floorplan with the burst
@@ -145,10 +151,13 @@ Open, each with its figure in signoff/pending or the run records:
   counts its budgets against R24's 79,678 cells. Its last trial was on R22 (E7: 514
   cells added, 656 resized, 223 moved, estimated -0.19 ns; runs/r22_mended_rtl.rst). Views of a
   signed-off layout and release 1.0 wait on that.
-- Five mutants survive (27 of 30 over all modules, 18 of 20 in control): the loader's `loader_inside`
-  bit, the window's `window_own`, and three of RTL 48ba8f7, two of them equivalent. Two survivors of the
-  window's first mutant run now fail `test=every_queue` and the rate assertions of `test=sdu_rates`
-  (doc/design_review.rst, sections Surviving mutants and Survivors of the lookahead-window RTL).
+- Five mutants survive on this RTL (26 of 30 over all modules with one more proved equivalent, 19 of 20
+  in control): the loader's `loader_inside` bit, a new one in the window's entry test
+  (`index[3:0] == current_index[3:0]` stuck at 1 in `wants_window`, so a landing descriptor may take the
+  entry that a consume is moving out whatever its index), `grant_read_q` at a rewind, and two of RTL
+  48ba8f7 (an equivalent clock inversion and `realign_idle`). The window's `window_own` survivor is now
+  caught. The new survivor has no better test yet (doc/design_review.rst, section Survivors of the
+  lookahead-window RTL).
 - CI: a clean-clone dry run of `.ci/run` on commit 4560633 passed in 10 min 29 s (earlier, 9794c0b in
   8 min 42 s). Its floorplan check holds the burst unit's output registers with the logic, the routing passage
   over the strip, and no other unit's register in the burst regions; its bad input fails on each.
