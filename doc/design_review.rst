@@ -749,7 +749,7 @@ test of the bench sees it yet:
 * ``index[3:0] == current_index[3:0]`` stuck at 1 in the window's entry test
   (``wants_window``), so that a descriptor landing in a cycle of a consume
   may take a window entry that is still valid, whatever the entry's index.
-  The 16-entry window maps two indices 16 apart to one entry, and a
-  descriptor 16 after the head only lands in the entry that the consume
-  frees, so a failing case needs a landing descriptor whose entry holds
-  another valid index in that cycle. Such a case has not been built.
+  If every valid entry holds an index from ``head + 1`` to ``head + 16``,
+  the only valid entry that a landing descriptor can meet holds the same
+  index and the same data, and the mutant is equivalent. That has not been
+  proved, and no case that breaks it has been built.
