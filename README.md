@@ -32,11 +32,15 @@ Neither revision is signed off. The figures below name their run; the run record
   mutants 26 of 30 with one more proved equivalent and 19 of 20 in control). `test=sdu_rates` asserts 97%
   of the specification's floor at 37 of its 40 points and holds the other three, at 94.3%, as sign-off goals
   (signoff/pending). `make reset-x` passes on this RTL.
-- This RTL has no signed-off layout. Build r51 of it (commit COMMIT_R51, this flow) was started from
+- This RTL has no signed-off layout. Build r51 of it (RTL of c62368e, this flow) was started from
   synthesis and had not finished when this README was written: 78,188 synthesized instances, 47.8%
-  utilization at global placement, within the floorplan's 45 +- 3 points. Probe p51 (RTL b877338) showed
-  the effect of the two early enables and of the tree's repair now always running its second pass: -0.068 ns,
-  TNS -0.27 ns after the tree's repair, against build r49's -0.37 ns, TNS -20.3 ns.
+  utilization at global placement, within the floorplan's 45 +- 3 points. Its timing is not yet judged,
+  and it is not expected to close: probe p52, with the give-up but before the window fills, ended the
+  tree's repair at -1.016 ns, TNS -1,381 ns, mostly on paths from the burst unit's ring read pointer into
+  the fetch issuer and the realign command FIFO, and r51's placement has the window's port 1 search and
+  fill rollback from the scheduler's current queue among its worst paths. Probe p51 (RTL b877338, neither
+  change) had ended the tree's repair at -0.068 ns, TNS -0.27 ns, against build r49's -0.37 ns, TNS
+  -20.3 ns, with the two early enables and the tree's repair now always running its second pass.
 - Run R25 (build r49; RTL of 88ed23a, the loader mend; flow of d9e01d1) went through the whole flow and
   sign-off (`signoff run signoff/athenry_bpe.toml --record`, from d9e01d1): `SIGNOFF FAIL` on setup,
   -0.310 ns over 103 endpoints in `func` at ss, in the three path families that b877338 moved onto flops;
