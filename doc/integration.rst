@@ -11,12 +11,14 @@ revisions ship from the same RTL: the base revision ``athenry_bpe`` and the
 industrial revision ``athenry_bpe_eco``, a hold and slew ECO on the routed
 base database.
 
-Neither revision is signed off yet. The last complete sign-off (run R24, of
-the RTL before the loader mend of the current RTL) met setup in both modes
+Neither revision is signed off yet, and the current RTL, with the loader
+mend, the give-up of a late burst and the descriptor cache's window fills, has
+no completed layout (build r51 was started from its synthesis). The last
+sign-off that met setup (run R24, of the RTL before those changes) met setup in both modes
 (+0.000265 ns at ss in ``func``) and hold at ss, tt and ff, with no data pin
 over its slew or capacitance limit and no antenna net. It left 77 SRAM address
 and mask pins over the kit's 40 ps (worst 42.2 ps) and five small-SDU rate
-goals open. Routing, LVS and KLayout DRC were clean, and the port-register
+goals of its RTL open. Routing, LVS and KLayout DRC were clean, and the port-register
 window, clock-pin slew, clock skew (0.503 ns at ss), IR drop and the
 functional, equivalence and gate-level checks passed. The figures below serve floorplanning and early chip timing.
 Every figure names the run that
@@ -93,7 +95,9 @@ Resets
 Each is released inside the block through a two-flop synchronizer on its own
 clock, so the chip need not synchronize them. The AXI interconnect port that
 the block reads through must be reset by ``rst_n`` as well, because the block
-expects no read to be outstanding after its own reset. The interface
+expects no read to be outstanding after its own reset. The block keeps up
+to 32 reads and 128 beats outstanding on one ID and takes R in every cycle, so
+the interconnect port must accept 32 reads in flight. The interface
 document, section Resets, gives every edge of the cases below.
 
 While ``rst_n`` alone is low, the whole ``clk`` domain is held, the registers
