@@ -162,9 +162,9 @@ Open, each with its figure in signoff/pending or the run records:
   48ba8f7 (an equivalent clock inversion and `realign_idle`). The window's `window_own` survivor is now
   caught. The new survivor has no better test yet (doc/design_review.rst, section Survivors of the
   lookahead-window RTL).
-- CI: a clean-clone dry run of `.ci/run` on commit 4560633 passed in 10 min 29 s (earlier, 9794c0b in
-  8 min 42 s). Its floorplan check holds the burst unit's output registers with the logic, the routing passage
-  over the strip, and no other unit's register in the burst regions; its bad input fails on each.
+- CI: a clean-clone dry run of `.ci/run` on commit 8294d4c passed in 11 min 33 s (earlier, 4560633 in
+  10 min 29 s). Its floorplan check holds the burst unit's output registers with the logic, the routing
+  passage over the strip, and no other unit's register in the burst regions; its bad input fails on each.
 - Release 1.0 is not declared.
 
 ## Building and testing
