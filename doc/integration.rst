@@ -13,7 +13,8 @@ base database.
 
 Neither revision is signed off yet, and the current RTL, with the loader
 mend, the give-up of a late burst and the descriptor cache's window fills, has
-no completed layout (build r51 was started from its synthesis). The last
+no layout that meets timing (build r51 was stopped after the tree's repair
+at -2.865 ns). The last
 sign-off that met setup (run R24, of the RTL before those changes) met setup in both modes
 (+0.000265 ns at ss in ``func``) and hold at ss, tt and ff, with no data pin
 over its slew or capacitance limit and no antenna net. It left 77 SRAM address

@@ -558,7 +558,7 @@ routing.
      - met (estimate)
      - not run
      - not run
-     - README.md (Status)
+     - r51_window_fills.rst
    * - p53
      - RTL of 876f14f: p52's with the 32-entry window and 32 outstanding reads
      - global placement; stopped
@@ -581,6 +581,17 @@ routing.
      - not run
      - not run
      - README.md (Status)
+   * - r51
+     - RTL of c62368e: the give-up, the 16-entry window with window fills, 32 outstanding reads; flow of e346bfc
+     - tree's repair; stopped
+     - 78,188 instances
+     - 47.8% at global placement
+     - -2.865 after the tree's repair (-10.31 at placement)
+     - -7,289
+     - met (estimate)
+     - not run
+     - not run
+     - r51_window_fills.rst
 
 The cell counts are those of the synthesized netlist (ABC's delay script,
 ``SYNTH_ARGS = -noabc``, no adder map), before scan, taps and repair. The

@@ -32,15 +32,16 @@ Neither revision is signed off. The figures below name their run; the run record
   mutants 26 of 30 with one more proved equivalent and 19 of 20 in control). `test=sdu_rates` asserts 97%
   of the specification's floor at 37 of its 40 points and holds the other three, at 94.3%, as sign-off goals
   (signoff/pending). `make reset-x` passes on this RTL.
-- This RTL has no signed-off layout. Build r51 of it (RTL of c62368e, this flow) was started from
-  synthesis and had not finished when this README was written: 78,188 synthesized instances, 47.8%
-  utilization at global placement, within the floorplan's 45 +- 3 points. Its timing is not yet judged,
-  and it is not expected to close: probe p52, with the give-up but before the window fills, ended the
-  tree's repair at -1.016 ns, TNS -1,381 ns, mostly on paths from the burst unit's ring read pointer into
-  the fetch issuer and the realign command FIFO, and r51's placement has the window's port 1 search and
-  fill rollback from the scheduler's current queue among its worst paths. Probe p51 (RTL b877338, neither
-  change) had ended the tree's repair at -0.068 ns, TNS -0.27 ns, against build r49's -0.37 ns, TNS
-  -20.3 ns, with the two early enables and the tree's repair now always running its second pass.
+- This RTL has no signed-off layout. Build r51 of it (RTL of c62368e, this flow; 78,188 synthesized
+  instances, 47.8% utilization at global placement, within the floorplan's 45 +- 3 points) was stopped
+  after the tree's repair at -2.865 ns, TNS -7,289 ns (runs/r51_window_fills.rst). Its worst paths at
+  placement are new: the scheduler's current queue through the cache's selects into the window's port 1
+  search, fill room and fill rollback (-10.3 ns), and the give-up's tests in the burst unit's loader
+  (-9.7 ns); repair working down from there left paths of untouched units too. Probe p52, with the give-up
+  but not the window fills, ended the tree's repair at -1.016 ns, TNS -1,381 ns, and probe p51 (RTL
+  b877338, neither change) at -0.068 ns, TNS -0.27 ns, against build r49's -0.37 ns, TNS -20.3 ns, with
+  the two early enables and the tree's repair now always running its second pass. The RTL needs timing
+  work in the cache and the burst unit before a layout can close.
 - Run R25 (build r49; RTL of 88ed23a, the loader mend; flow of d9e01d1) went through the whole flow and
   sign-off (`signoff run signoff/athenry_bpe.toml --record`, from d9e01d1): `SIGNOFF FAIL` on setup,
   -0.310 ns over 103 endpoints in `func` at ss, in the three path families that b877338 moved onto flops;
@@ -117,11 +118,10 @@ setup and hold once more, and the second only delays the clock of registers that
 have slack on their own paths; gate pins still over the antenna rule get a `buf_8` beside them.
 
 Open, each with its figure in signoff/pending or the run records:
-- The current RTL has no signed-off layout (build r51 in progress, see Status). Its setup at ss is
-  judged only at the tree's repair of probe p51, which had neither the give-up nor the window fills, so
-  the burst unit's path from `offer_q[0]` to `phase_q`, about 10.7 ns of logic, and the window's selects
-  have not yet been timed after routing. R24's +0.000265 ns met only through a clock delay cell in front
-  of that path's capture register.
+- The current RTL has no layout that meets timing: build r51 ended the tree's repair at -2.865 ns, TNS
+  -7,289 ns, and was stopped (Status; runs/r51_window_fills.rst). R24's +0.000265 ns on the RTL before
+  the give-up and the window fills met only through a clock delay cell in front of the burst unit's
+  `phase_q`.
 - The SRAM address and mask pins are held to the kit's 40 ps of transition, which the macro's Liberty
   measures from 10% to 90% against the cells' 20% to 80%. With a `bufbuf_16` before each `clkinv_16`,
   R24's sign-off finds 77 of 196 pins over 40 ps (61 within 1 ps of it, worst 42.2 ps at
